@@ -1,0 +1,560 @@
+Skua-LDM interface
+==================
+
+Skua-LDM is seen from outside through three groups of ports: the ADC lanes
+and phase word on the west edge, the tagged charge stream to the feedback
+serializer, and the link on the east edge. This note gives every port,
+register, packet and frame, and the outcome wherever two requests meet on
+one address or resource. The arithmetic of the lane path is in the plan
+(doc/spec.rst), which this note refers to by section.
+
+Ports of the top
+----------------
+
+All budgets count from the mean clock arrival at the registers, in mode
+``func``. In mode ``shift`` both clocks run at 25 MHz and every port has a
+10 ns budget each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``adc_hg0`` .. ``adc_hg3``
+     - in
+     - 12
+     - clk_core
+     - 3.5 ns
+     - high-gain code of lane 0 to 3, unsigned
+   * - ``adc_lg0`` .. ``adc_lg3``
+     - in
+     - 12
+     - clk_core
+     - 3.5 ns
+     - low-gain code of lane 0 to 3, unsigned
+   * - ``phase_rf``
+     - in
+     - 12
+     - clk_core
+     - 4.7 ns
+     - RF phase of lane 0's sample in its bucket, 1/4,096 bucket units
+   * - ``phase_bucket``
+     - in
+     - 10
+     - clk_core
+     - 4.7 ns
+     - bucket number of lane 0's sample
+   * - ``fb_word0`` .. ``fb_word3``
+     - out
+     - 32
+     - clk_core
+     - 4.3 ns
+     - tagged charge word of lane 0 to 3
+   * - ``fb_valid``
+     - out
+     - 1
+     - clk_core
+     - 4.3 ns
+     - the four words carry samples
+   * - ``link_ro_data``
+     - out
+     - 32
+     - clk_link
+     - 5.6 ns
+     - readout frame word
+   * - ``link_ro_valid``
+     - out
+     - 1
+     - clk_link
+     - 5.6 ns
+     - readout word offered
+   * - ``link_ro_ready``
+     - in
+     - 1
+     - clk_link
+     - 5.6 ns
+     - readout word taken
+   * - ``link_cfg_data``
+     - in
+     - 16
+     - clk_link
+     - 5.6 ns
+     - configuration packet word
+   * - ``link_cfg_valid``
+     - in
+     - 1
+     - clk_link
+     - 5.6 ns
+     - configuration word offered
+   * - ``link_cfg_ready``
+     - out
+     - 1
+     - clk_link
+     - 5.6 ns
+     - configuration word taken
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - 115 MHz sample clock from the ADC
+   * - ``clk_link``
+     - in
+     - 1
+     -
+     -
+     - 80 MHz link clock, asynchronous to clk_core
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - max delay
+     - core domain reset, active low, asynchronous
+   * - ``rst_link_n``
+     - in
+     - 1
+     -
+     - max delay
+     - link domain reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 10 ns (shift)
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - static
+     - test mode: bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 40
+     - both
+     - 10 ns (shift)
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - both
+     - 10 ns (shift)
+     - chain outputs, no functional data
+
+A transfer takes place on a rising ``clk_link`` edge where valid and ready
+are both high. A sender may raise valid at any time and must hold the word
+until it is taken. Skua-LDM raises ``link_ro_valid`` only with a word that
+it will hold until taken, except that a reset of either domain ends the
+offer (see Resets).
+
+Scan chains 0 to 7 belong to lane 0, 8 to 15 to lane 1, 16 to 23 to lane 2
+and 24 to 31 to lane 3. Chains 32 to 37 hold the top's ``clk_core``
+registers and chains 38 and 39 its ``clk_link`` registers. No chain holds
+registers of both clocks and none is longer than 1,000 flops.
+
+Normal operation
+----------------
+
+Every core cycle each lane takes one sample pair and the shared phase word,
+and 10 cycles later the four tagged words leave on ``fb_word0`` to
+``fb_word3``. Latency is counted in ``clk_core`` edges from the edge that
+loads the west input register to the edge that loads the east output
+register. It is exactly 10, for every sample, with or without traffic on
+the link.
+
+The tagged word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - saturated: the low-gain code was 4,095 or the charge saturated at
+       0xFFFFF
+   * - 30
+     - in window: the sample was offered to the histogram
+   * - 29:20
+     - the lane's bucket number
+   * - 19:0
+     - charge
+
+``fb_valid`` is low while the core domain is in reset and for the 10
+cycles after, until the first sample taken after the reset reaches the
+output register. Outputs are 0 while ``fb_valid`` is low.
+
+A sample whose lane bucket lies in the configured 64-bucket window is
+offered to the histogram once the histogram is armed. Bin, bank and address
+follow from the sample (doc/spec.rst, Phase binner). A sample in the window
+before arming is counted as unarmed in its lane and is not histogrammed.
+
+Each offered update either is taken by its bank's queue or is dropped,
+and its lane counts it as accepted or dropped. Each accepted update adds
+the charge to its bin's 32-bit sum and one to its 16-bit count. Both
+saturate at their maximum and stay there until cleared.
+
+The histogram is drained over the link on command, and each drained bin is
+cleared in the same bank operation that reads it.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two or more updates to one bin in one cycle
+     - all are applied. The saturating sum of non-negative charges does not
+       depend on the order.
+   * - more updates to one bank in one cycle than its queue has free slots
+     - slots go to the lanes in rotating priority, starting from lane
+       ``cycle mod 4`` (doc/spec.rst, Crossbar and allocator). The others
+       are dropped and counted.
+   * - an update and a drain of one bin
+     - the drained value holds every update issued to the bank before the
+       drain operation issues. Updates still in the queue then are applied
+       after the clear and appear in the next drain.
+   * - an update and a clear of one bin
+     - as for a drain: updates issued before the clear are lost with it.
+   * - a drain or clear command while a drain or clear runs
+     - ignored, and STATUS bit 5 is set
+   * - a table or calibration write while samples use it
+     - the write takes effect at one ``clk_core`` edge. A sample uses, at
+       each pipeline stage, the value that the register holds in that
+       stage's cycle, so samples within four cycles of the edge may combine
+       old and new values. The bench does not check charges of samples
+       taken between the packet's last word and the write's read back.
+   * - a register read during a drain
+     - the response waits until the drain frame in progress on the link
+       has ended, and is sent between drain frames. It never delays a
+       drained bin past its frame, and no drained bin is lost.
+   * - a reset of either domain in mid-packet
+     - the packet is discarded. The decoder searches for a header again,
+       and the next whole packet with a good CRC is carried out.
+   * - a reset of either domain in mid-frame
+     - see Resets
+   * - a write and a read of one register in the order of packets
+     - carried out in packet order, so the read returns the written value
+
+Configuration packets
+---------------------
+
+Configuration travels in packets of 16-bit words on ``link_cfg_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - write
+     - read
+   * - 0
+     - sync, 0xC35A
+     - sync, 0xC35A
+   * - 1
+     - header {op, target, address}
+     - header {op, target, address}
+   * - 2
+     - data[31:16]
+     - CRC-16
+   * - 3
+     - data[15:0]
+     -
+   * - 4
+     - CRC-16
+     -
+
+The header holds op in bits 15:14 (01 write, 10 read), target in bits 13:11
+(0 to 3 one lane, 4 all lanes, 7 the top) and the register's word address in
+bits 10:0. The CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value
+0xFFFF, no reflection, no final XOR) over the bytes of every earlier word of
+the packet, sync included, most significant byte first.
+
+The decoder drops words until it sees the sync word. The word after sync
+must be a header with op 01 or 10. If it is the sync word itself, it starts
+a new packet; any other word fails the header, which is counted in REJECTS,
+and the search starts again with the next word. A packet is carried out only
+when its CRC-16 matches. A mismatch is counted in REJECTS and the search
+starts again with the next word. Reads of target 4 act on lane 0. Targets 5
+and 6 are reserved: writes are ignored and reads return 0. A write to a
+read-only register or an unused address is ignored, and a read of an unused
+address returns 0.
+
+Every read is answered by a response frame. Responses leave in packet order.
+
+Readout frames
+--------------
+
+Frames travel in 32-bit words on ``link_ro_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - {sync 0xA5C3 [31:16], type [15:12], sequence [11:0]}
+   * - 1
+     - {first [31:16], length [15:8], header check [7:0]}
+   * - 2 .. length+1
+     - payload
+   * - length+2
+     - CRC-32
+
+The header check is CRC-8 (polynomial 0x07, initial value 0, no reflection)
+over the seven bytes of words 0 and 1 before it, most significant byte first.
+The CRC-32 is that of IEEE 802.3 (reflected polynomial 0xEDB88320, initial
+value and final XOR 0xFFFFFFFF, as zlib computes it) over the bytes of words
+0 to length+1, each word most significant byte first. A receiver that loses
+alignment finds the next frame by a word whose top half is 0xA5C3 and whose
+header check matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - frame
+     - first
+     - length
+     - payload
+   * - 1
+     - drain
+     - first bin, a multiple of 8
+     - 12
+     - for bins 2i and 2i+1 of the frame (i = 0 to 3): sum(2i), sum(2i+1),
+       {count(2i+1), count(2i)}
+   * - 2
+     - read response
+     - the request's header word
+     - 1
+     - the register's value
+
+Drain frames are numbered by a 12-bit sequence counter of the core domain,
+which starts at 0 after a core reset and counts every new drain frame. A
+frame sent again after a link reset keeps its number, so a receiver must
+discard a drain frame whose number it has already taken. Response frames are
+numbered by their own 12-bit counter of the link domain, which starts at 0
+after a reset of either domain.
+
+Registers
+---------
+
+Registers are 32 bits wide, and unused bits read as 0.
+
+Top registers (target 7), core domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x534B4C01
+     - block identifier
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0x1
+     - bit 0: histogram enable
+   * - 0x002
+     - COMMAND
+     - WO
+     -
+     - bit 0: start a drain, bit 1: start a clear. Reads 0
+   * - 0x003
+     - STATUS
+     - RO, W1C
+     - 0x8
+     - bit 0 armed, bit 1 drain busy, bit 2 clear busy (RO); bit 3 core
+       reset seen, bit 4 drain cut by a link reset, bit 5 command ignored
+       (write 1 to clear)
+   * - 0x004
+     - DRAIN_FIRST
+     - RW
+     - 0x0
+     - bits 11:3: first frame of the next drain
+   * - 0x005
+     - DRAIN_LAST
+     - RO
+     - 0x0
+     - bit 31: a frame was delivered; bits 11:0: last bin of the last drain
+       frame delivered in the current or last drain
+
+Top registers (target 7), link domain. These are read and written without
+the core domain, but the port accepts no packet while either domain is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x040
+     - LINK_STATUS
+     - W1C
+     - 0x0
+     - bit 0: a core reset cut a drain frame on the link
+   * - 0x041
+     - REJECTS
+     - RO
+     - 0x0
+     - packets rejected by the decoder, 16 bits, wrapping
+   * - 0x042
+     - LINK_LAST
+     - RO
+     - 0x0
+     - bit 31: a drain frame was sent whole; bits 11:0: last bin of the last
+       drain frame whose CRC word was taken
+
+Lane registers (targets 0 to 3, or 4 for a write to all lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - LANE_INFO
+     - RO
+     - lane number
+     - bits 1:0: ``lane_id``
+   * - 0x001
+     - PED_HG
+     - RW
+     - 0
+     - bits 12:0: high-gain pedestal correction, two's complement
+   * - 0x002
+     - PED_LG
+     - RW
+     - 0
+     - bits 12:0: low-gain pedestal correction, two's complement
+   * - 0x003
+     - GAIN_HG
+     - RW
+     - 0
+     - bits 17:0: high-gain log offset, two's complement, 1/4,096 octave
+   * - 0x004
+     - GAIN_LG
+     - RW
+     - 12,288
+     - bits 17:0: low-gain log offset, two's complement, 1/4,096 octave
+   * - 0x005
+     - CEILING
+     - RW
+     - 3,840
+     - bits 11:0: high-gain crossfade ceiling
+   * - 0x006
+     - PHASE_OFFSET
+     - RW
+     - 0, 3,562, 7,123 or 10,685 by ``lane_id``
+     - bits 13:0: interleave offset, 1/4,096 bucket
+   * - 0x007
+     - WINDOW_START
+     - RW
+     - 0
+     - bits 9:0: first bucket of the window
+   * - 0x008
+     - RING_BUCKETS
+     - RW
+     - 1,024
+     - bits 10:0: buckets in a turn. 0 and values over 1,024 act as 1,024
+   * - 0x010
+     - ACCEPTED
+     - RO
+     - 0
+     - updates taken by a queue, 32 bits, wrapping
+   * - 0x011
+     - DROPPED
+     - RO
+     - 0
+     - updates refused by the allocator, 32 bits, wrapping
+   * - 0x012
+     - UNARMED
+     - RO
+     - 0
+     - in-window samples before arming, 32 bits, wrapping
+   * - 0x100 + k
+     - LOG_HG[k]
+     - RW
+     - ideal log2
+     - high-gain log table entry k: base in bits 11:0, slope in bits 25:16
+   * - 0x200 + k
+     - LOG_LG[k]
+     - RW
+     - ideal log2
+     - low-gain log table entry k, as LOG_HG
+   * - 0x300 + k
+     - EXP[k]
+     - RW
+     - ideal 2^x
+     - antilog table entry k, as LOG_HG
+
+Table entries exist for k from 0 to ``LOG_SEGMENTS`` - 1. Higher addresses
+in a table's range read 0 and ignore writes. The reset values are in the plan
+(doc/spec.rst, Lane combiner).
+
+Resets
+------
+
+Each domain has its own reset input. Assertion is asynchronous, and release
+is synchronized inside the block. The minimum length of either reset is
+100 ns, which is 8 ``clk_link`` and 11 ``clk_core`` cycles, and both clocks
+must run during it. It covers the two-stage synchronizers each way, the
+closing of the configuration port, and the flush of both sides of every
+crossing FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_core_n`` low, ``rst_link_n`` high
+     - ``link_cfg_ready`` falls at a ``clk_link`` edge within three
+       ``clk_link`` cycles, before the core logic enters reset, so no word
+       is taken by a port whose logic is in reset. The core domain then
+       resets. The stream stops (``fb_valid`` low), the histogram, lane
+       counters, tables, queues, drain and crossing FIFOs are cleared, and
+       STATUS bit 3 is set. A drain frame in progress on the link is cut
+       without its CRC word, ``link_ro_valid`` falls, and LINK_STATUS bit 0
+       is set. The decoder drops any partial packet.
+   * - ``rst_link_n`` low, ``rst_core_n`` high
+     - ``link_cfg_ready`` and ``link_ro_valid`` fall at once. The decoder,
+       framer, REJECTS and the link sides of the FIFOs are reset, and the
+       core sides are flushed. The histogram keeps running. A drain stops
+       issuing bank operations at the next frame boundary, every drained
+       frame whose CRC word had not been taken is sent again with its own
+       number after the reset, the drain then ends, and STATUS bit 4 is set.
+       DRAIN_LAST gives the last bin delivered, from which a new drain can
+       resume.
+   * - both low
+     - both domains reset as above
+   * - after release
+     - ``link_cfg_ready`` rises only when both domains have left reset, at
+       most 8 ``clk_link`` cycles after the later release, and a packet
+       whose first word is taken in the first cycle of ``link_cfg_ready``
+       is carried out. ``link_ro_valid`` stays low until then.
+   * - after a core reset
+     - every bank clears its 512 words, taking 512 cycles, and the
+       histogram arms once all eight banks have cleared and CONTROL bit 0
+       is set
+
+``link_ro_valid`` and ``link_cfg_ready`` are low while either domain is in
+reset and until both have left it.
+
+With ``scan_mode`` high, the reset inputs reach the registers directly
+without their synchronizers.

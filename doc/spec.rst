@@ -1,0 +1,393 @@
+Skua-LDM plan
+=============
+
+Skua-LDM is the fine-bucket satellite-charge spectrometer of a beam-pickup
+digitizer. Four interleaved ADC lanes, 460 MS/s together, each give one
+high-gain and one low-gain 12-bit sample per 115 MHz core cycle. We turn each
+pair into a 20-bit charge, tag it with its RF bucket, stream the four tagged
+charges east at a fixed latency of 10 cycles, and add them into a
+4,096-bin charge and count histogram, which is drained over an 80 MHz link.
+The block is built in IHP SG13G2 for a 20-year life.
+
+The ports, registers, packets and frames are in doc/interface.rst. This
+note gives the arithmetic, the units, the pipeline, the clocking and the
+floorplan, with the sizes and margins behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - content
+   * - top
+     - ``skua_ldm``
+     - crossbar and allocator with the bank queues, drain engine, readout
+       framer, configuration decoder, clock crossings, reset control,
+       stream output registers
+   * - partition, hardened once, placed four times
+     - ``skua_lane`` (``u_lane0`` to ``u_lane3``)
+     - lane configuration, lane combiner, phase binner, two histogram banks
+
+The partition has one parameter, ``LOG_SEGMENTS`` (16, 32 or 64, default
+32), and no override at its instances. Its lane number comes from the tie-off
+input ``lane_id``.
+
+Lane combiner
+-------------
+
+All quantities are integers. ``S`` is ``LOG_SEGMENTS`` and ``s`` = log2(S).
+``>>`` is an arithmetic shift (floor), and ``clamp(v, lo, hi)`` limits v to
+[lo, hi].
+
+Pedestal. Each code gets its pedestal correction, a 13-bit two's complement
+register:
+
+* ``x_hg = clamp(adc_hg + PED_HG, 0, 4095)``
+* ``x_lg = clamp(adc_lg + PED_LG, 0, 4095)``
+
+Log units. The same unit, with its own table, serves both codes. For x = 0
+the unit takes x as 1.
+
+* ``e`` = position of the leading one of x (0 to 11)
+* ``m = (x << (11 - e)) & 0x7FF``, the 11-bit fraction below the leading one
+* ``R = 11 - s``, ``k = m >> R``, ``r = m & (2^R - 1)``
+* ``L = 4096 e + base[k] + ((slope[k] * r) >> R)``, 16 bits
+
+Calibration adds the 18-bit two's complement gain offsets in the log
+domain:
+
+* ``Lh = clamp(L_hg + GAIN_HG, 0, 131071)``
+* ``Ll = clamp(L_lg + GAIN_LG, 0, 131071)``
+
+Crossfade. Below the high-gain ceiling the high-gain value is used. Over the
+256 codes up to the ceiling it hands over linearly to the low-gain value:
+
+* ``w = clamp(CEILING - x_hg, 0, 256)``
+* ``Lx = Ll + ((w * (Lh - Ll)) >> 8)``, 17 bits
+
+Antilog:
+
+* ``n = Lx >> 12`` (0 to 31), ``g = Lx & 0xFFF``
+* ``R' = 12 - s``, ``k = g >> R'``, ``r = g & (2^R' - 1)``
+* ``M = 4096 + base[k] + ((slope[k] * r) >> R')``, with the EXP table
+* ``charge = min((M << n) >> 12, 0xFFFFF)``
+
+A sample with ``x_hg = 0`` and ``x_lg = 0`` has charge 0. The saturated flag
+is set when ``adc_lg`` is 4,095 or the charge before the limit exceeds
+0xFFFFF.
+
+Tables. Each entry holds a 12-bit base and a 10-bit slope. Their reset
+values give an ideal log2 and 2^x, with ``rnd(v) = floor(v + 0.5)``:
+
+* log, both units: ``base[k] = rnd(4096 log2(1 + k/S))``,
+  ``slope[k] = rnd(4096 log2(1 + (k+1)/S)) - base[k]``
+* antilog: ``base[k] = rnd(4096 * 2^(k/S)) - 4096``,
+  ``slope[k] = rnd(4096 * 2^((k+1)/S)) - 4096 - base[k]``
+
+The largest reset slope is 358 at S = 16, so 10 bits hold every S. With the
+reset calibration a high-gain code x gives a charge within 0.2% of x, and a
+low-gain code the charge of eight times its value, which is the nominal gain
+ratio that GAIN_LG's reset value of 3 octaves (12,288) stands for.
+
+Each table entry and each calibration register is a register behind its
+own clock gate, which its write opens for one cycle.
+
+Phase binner
+------------
+
+``phase_rf`` and ``phase_bucket`` give lane 0's sample time. A lane adds its
+14-bit interleave offset, in 1/4,096 bucket, to place its own sample:
+
+* ``t = phase_rf + PHASE_OFFSET`` (15 bits), ``sub_bin = (t >> 6) & 63``
+* ``b = phase_bucket + (t >> 12)``, ``N`` = RING_BUCKETS (1,024 for 0 or
+  over 1,024)
+* lane bucket ``q = b - N`` if ``b >= N``, else ``b``. The tag carries
+  ``q & 0x3FF``.
+* window offset ``d = q - WINDOW_START``, plus ``N`` if negative
+* in window when ``d < 64``, with ``bin = {d[5:0], sub_bin}``
+
+The offsets' reset values, 0, 3,562, 7,123 and 10,685, are the 2.174 ns
+sample spacing in 1/4,096 of a 2.5 ns bucket. The wrap at ``N`` keeps a
+ring that is not 1,024 buckets long correct at the turn boundary: with
+N = 800, ``phase_bucket`` = 799 and ``phase_rf`` = 0, lanes 2 and 3 are
+tagged 0 and 1. The detector must give ``phase_bucket`` below N, since a
+larger value is reduced only once.
+
+Bins, banks and addresses
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of bin
+   * - bank (0 to 7)
+     - bin[5:3], that is sub_bin[5:3]
+   * - partition
+     - bank[2:1]
+   * - bank in partition
+     - bank[0]
+   * - address (0 to 511)
+     - {bin[11:6], bin[2:0]}
+
+At the reset offsets the four samples of a cycle lie 8.35 sub-bins apart
+(modulo 64), so they fall in four different banks at every one of the 4,096
+values of ``phase_rf``, and the sustained uniform-phase workload never puts
+two updates in one bank in a cycle.
+
+Crossbar and allocator
+----------------------
+
+Each lane offers at most one update a cycle, {bin, charge}, from its east
+output register. Each of the 8 banks has an 8-entry queue in the top. In
+each cycle:
+
+1. Each queue with an issuable operation issues one (see Drain and clear).
+2. The allocator takes the offered updates in lane order starting at lane
+   ``c mod 4``, where c counts cycles from the core reset. An update is
+   accepted when its bank's queue had fewer than 8 entries at the start of
+   the cycle, less the updates already accepted for it in this cycle. A slot
+   freed by this cycle's issue is free from the next cycle.
+3. Each lane gets its grant bit one cycle after it offered, and counts the
+   update as accepted or dropped.
+
+A queue issues its operations in the order they were accepted. A queued
+operation reaches its partition two cycles after it issues.
+
+Drain and clear
+---------------
+
+A drain or clear operation waits beside its bank's queue. It issues in the
+first cycle in which the queue is empty at the start of the cycle, or once
+it has waited 8 cycles, ahead of any queued update. A queued update then
+waits one cycle more, so under a phase that never moves every such
+operation can cost one dropped update, which is counted.
+
+The drain engine walks the bins from DRAIN_FIRST (a multiple of 8) to
+4,095 in frames of 8 bins. The 8 bins of a frame are addresses 8j to 8j+7
+of one bank. Drained values return from the bank in issue order.
+
+The engine keeps two frame buffers of 8 bins. It issues a frame's drains
+only into a free buffer, so every drain in flight has room, and fills the
+buffer as the values return. A full buffer is copied word by word into the
+drain crossing FIFO. The buffer stays held until the link domain reports,
+through a synchronized toggle, that the frame's CRC word was taken. After a
+link reset the engine flushes its side of the FIFO, sends every held frame
+again in order with its own sequence number, stops issuing new frames,
+and ends the drain with STATUS bit 4 set. DRAIN_LAST then names the last
+bin of the last frame that the link reported taken.
+
+A clear walks all 4,096 bins with clear operations in the same way and
+returns nothing.
+
+After a core reset every bank writes 0 to its 512 words on its own, one a
+cycle, and reports done. The top arms the histogram when all eight banks
+have reported done and CONTROL bit 0 is set. Clearing CONTROL bit 0 disarms
+it.
+
+Histogram bank
+--------------
+
+Each bank is a two-port 512x32 SRAM of sums and a two-port 512x16 SRAM of
+counts, read on port A and written on port B, with the same address and
+timing. An operation takes these cycles in the bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - B0
+     - operation registered at the partition's east edge
+   * - B1
+     - operation registered beside the bank, address compared against the
+       three operations ahead of it
+   * - B2
+     - read on port A
+   * - B3
+     - DOUT registered in a flop at the SRAM pin
+   * - B4
+     - select the forwarded or read value, saturating add (or 0 for drain and
+       clear), result registered
+   * - B5
+     - result written on port B; a drain also returns the old value
+
+Clock to DOUT at the slow corner is 6.6 to 6.9 ns, 7.3 to 7.6 ns with the
+11% late derate, so no logic stands between DOUT and its flop. A read of an
+address that one of the three operations ahead of it will write has not seen
+that write, including a write on port B in the same cycle, for which the
+macro has no conflict handling. The bank then uses the newest of those
+results. This window of three is the one-cycle accumulate loop: the result
+register feeds back through a select into the adder.
+
+Lane pipeline and latency
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - work
+   * - 0
+     - partition, west edge
+     - input registers for the lane and the phase word
+   * - 1
+     - partition
+     - pedestal add, leading-one detect and normalize, phase offset add
+   * - 2
+     - partition
+     - log segment select, sub-bin, bucket wrap
+   * - 3
+     - partition
+     - slope times residual, add base and exponent, window offset
+   * - 4
+     - partition
+     - gain offsets, crossfade weight
+   * - 5
+     - partition
+     - crossfade blend
+   * - 6
+     - partition
+     - antilog segment select
+   * - 7
+     - partition
+     - antilog interpolation
+   * - 8
+     - partition
+     - shift and saturate, stream word and update formed
+   * - 9
+     - partition, east edge
+     - output registers
+   * - 10
+     - top, east edge
+     - ``stream_out`` registers
+
+The plan uses 10 of the 11 cycles allowed and keeps one spare. Stages 1 to
+8 are placed progressively eastward across the 3 mm partition.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (8.70 ns) and ``clk_link`` (12.5 ns) are asynchronous. In
+``shift`` both run at 40 ns. Crossings are three asynchronous FIFOs with
+Gray pointers and two-stage synchronizers: configuration commands into
+``clk_core`` (8 entries), drain words into ``clk_link`` (16 entries) and
+read responses into ``clk_link`` (4 entries). The drain FIFO's core side
+counts only drain words.
+
+Core reset sequence. ``rst_core_n`` is first sampled in ``clk_link`` by a
+two-stage synchronizer, whose output closes ``link_cfg_ready`` at a
+``clk_link`` edge and sets an acknowledge flop. The core reset asserts when
+that flop is set, or at once while ``rst_link_n`` is low, and is released
+through the core reset synchronizer once the acknowledge has cleared. The
+link side reopens the port when the synchronized core-running flag has
+passed back into ``clk_link``. The worst case to close the port is three
+``clk_link`` cycles (37.5 ns), and the core then needs two cycles to clear
+its pipelines and FIFO side, so 100 ns leaves 45 ns of margin.
+
+Link reset. ``rst_link_n`` asserts the link domain's reset at once. The core
+domain learns of it through a synchronizer, flushes its FIFO sides and,
+in the drain engine, holds its frames for sending again.
+
+The synchronized core reset fans out to the four partitions, and is timed
+for recovery and removal, so every copy leaves reset in the same cycle.
+``scan_mode`` bypasses both synchronizers, and clock gates take ``scan_en``
+on their test enable.
+
+A read that is waiting in the command or response FIFO when a reset of
+either domain comes is lost with it, and gets no response frame.
+
+Partition ports
+---------------
+
+Every east-edge port of ``skua_lane`` is registered inside the partition,
+and on the top's side within about 150 um of the partition's edge. Vectors
+for the two banks hold bank 0 in their low half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - east, middle
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - east
+     - synchronized core reset, active low
+   * - ``lane_id``
+     - in
+     - 2
+     - east
+     - lane number, tied off in the top
+   * - ``adc_hg``, ``adc_lg``
+     - in
+     - 12 each
+     - west
+     - the lane's codes
+   * - ``phase_rf``, ``phase_bucket``
+     - in
+     - 12, 10
+     - west
+     - the phase word
+   * - ``stream_word``, ``stream_valid``
+     - out
+     - 32, 1
+     - east
+     - tagged word, cycle 9
+   * - ``upd_valid``, ``upd_bin``, ``upd_charge``
+     - out
+     - 1, 12, 20
+     - east
+     - update offered, cycle 9
+   * - ``upd_grant``
+     - in
+     - 1
+     - east
+     - the update offered one cycle earlier was accepted
+   * - ``hist_armed``
+     - in
+     - 1
+     - east
+     - the histogram is armed
+   * - ``clear_done``
+     - out
+     - 1
+     - east
+     - both banks have finished the clear after reset
+   * - ``op_valid``, ``op_kind``, ``op_addr``, ``op_charge``
+     - in
+     - 2, 4, 18, 40
+     - east
+     - one operation for each bank. Kind 0 update, 1 drain, 2 clear
+   * - ``rd_valid``, ``rd_sum``, ``rd_count``
+     - out
+     - 2, 64, 32
+     - east
+     - drained values, in issue order for each bank
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 11, 32
+     - east
+     - register access for this lane, one cycle each
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - east
+     - read data, two cycles after a read
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - east
+     - scan chains of the partition
