@@ -170,6 +170,16 @@ def log_unit(x, table, shift):
     return 4096 * exponent + base + ((slope * residual) >> residual_bits)
 
 
+def log_segment(x, shift):
+    x = max(x, 1)
+    exponent = x.bit_length() - 1
+    return ((x << (11 - exponent)) & 0x7FF) >> (11 - shift)
+
+
+def antilog_segment(value, shift):
+    return (value & 0xFFF) >> (12 - shift)
+
+
 def antilog_unit(value, table, shift):
     """Charge before the limit."""
     octave = value >> 12
