@@ -1,0 +1,107 @@
+// Reset sequencing of the core and link domains and of the crossing FIFOs.
+module reset_control (
+  input  logic clk_core,
+  input  logic clk_link,
+  input  logic rst_core_n,
+  input  logic rst_link_n,
+  input  logic scan_mode,
+  output logic core_rst_n,
+  output logic link_rst_n,
+  output logic core_xfifo_rst_n,
+  output logic link_xfifo_rst_n,
+  output logic port_open
+);
+
+  logic link_reset_synced;
+  logic core_pin_synced;        // rst_core_n seen in clk_link
+  logic core_acknowledge_n;
+  logic link_xfifo_released;
+  logic link_xfifo_request_n;
+  logic core_request_n;
+  logic core_xfifo_request_n;
+  logic core_reset_synced;
+  logic core_xfifo_synced;
+  logic core_running_synced;
+
+  // LINK DOMAIN
+  sync_2ff u_link_reset_sync (
+    .clk   (clk_link),
+    .rst_n (rst_link_n),
+    .d     (1'b1),
+    .q     (link_reset_synced)
+  );
+
+  assign link_rst_n = scan_mode ? rst_link_n : link_reset_synced;
+
+  sync_2ff u_core_pin_sync (
+    .clk   (clk_link),
+    .rst_n (rst_link_n),
+    .d     (rst_core_n),
+    .q     (core_pin_synced)
+  );
+
+  // The acknowledge comes one edge after the port has closed. It is held
+  // while the link is in reset, so a core reset then asserts at once and
+  // stays asserted when the link leaves reset first.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      core_acknowledge_n <= 1'b0;
+    end else begin
+      core_acknowledge_n <= core_pin_synced || port_open;
+    end
+  end
+
+  // Link sides of the crossings
+  assign link_xfifo_request_n = scan_mode ? rst_link_n : rst_link_n && core_acknowledge_n;
+
+  always_ff @(posedge clk_link or negedge link_xfifo_request_n) begin
+    if (!link_xfifo_request_n) begin
+      link_xfifo_released <= 1'b0;
+    end else begin
+      link_xfifo_released <= 1'b1;
+    end
+  end
+
+  assign link_xfifo_rst_n = scan_mode ? rst_link_n : link_xfifo_released;
+
+  // CORE DOMAIN
+  assign core_request_n = scan_mode ? rst_core_n : core_acknowledge_n || rst_core_n;
+
+  sync_2ff u_core_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_request_n),
+    .d     (1'b1),
+    .q     (core_reset_synced)
+  );
+
+  assign core_rst_n = scan_mode ? rst_core_n : core_reset_synced;
+
+  // Core sides of the crossings leave reset two cycles after the core logic
+  assign core_xfifo_request_n = scan_mode ? rst_core_n : core_request_n && rst_link_n;
+
+  sync_2ff u_core_xfifo_sync (
+    .clk   (clk_core),
+    .rst_n (core_xfifo_request_n),
+    .d     (core_reset_synced),
+    .q     (core_xfifo_synced)
+  );
+
+  assign core_xfifo_rst_n = scan_mode ? rst_core_n : core_xfifo_synced;
+
+  // PORT
+  sync_2ff u_core_running_sync (
+    .clk   (clk_link),
+    .rst_n (link_rst_n),
+    .d     (core_xfifo_rst_n),
+    .q     (core_running_synced)
+  );
+
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= core_pin_synced && core_acknowledge_n && link_xfifo_rst_n && core_running_synced;
+    end
+  end
+
+endmodule
