@@ -1,0 +1,26 @@
+{
+  "top": "skua_lane",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
+    "rtl/lane_config.sv",
+    "rtl/lane_combiner.sv",
+    "rtl/phase_binner.sv",
+    "rtl/lane_counters.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_512x16.sv",
+    "rtl/hist_bank.sv",
+    "rtl/skua_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/skua_lane_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

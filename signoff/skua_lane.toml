@@ -1,0 +1,51 @@
+include = "signoff/skua_lane.limits.toml"
+design = "designs/skua_lane.json"
+
+[files]
+synth = "build/skua_lane/synth/skua_lane.v"
+def = "build/skua_lane/final/skua_lane.def"
+gds = "build/skua_lane/final/skua_lane.gds"
+
+# The west inputs come from the top's pins, the east edge is registered on
+# both sides within about 150 um.
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["phase_*"]
+modes = ["func"]
+input_ns = [0.0, 5.7]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/skua_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/skua_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "lane number, tied off to a constant at each instance in the top"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched by placement, so the RTL leaves scan_out tied low"
