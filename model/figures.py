@@ -5,7 +5,7 @@ import sys
 import time
 
 from histogram import BANKS, FRAME_BINS, HistogramModel, QUEUE_DEPTH, WAIT_LIMIT, BINS
-from lane import LANES, WINDOW_BUCKETS, bank_of, place, reset_lanes
+from lane import LANES, SEGMENT_CHOICES, WINDOW_BUCKETS, LaneConfig, bank_of, combine, place, reset_lanes
 
 CYCLES = 1_000_000
 SEED = 0x5C0A
@@ -142,16 +142,33 @@ def report_fixed_phase():
     return failures
 
 
+def report_accuracy():
+    print("Charge of the reset tables against the code, high gain below the handover, low gain above the ceiling")
+    print("%-8s %-5s %14s %22s" % ("segments", "unit", "error, counts", "within 0.2% from code"))
+    for segments in SEGMENT_CHOICES:
+        config = LaneConfig(0, segments)
+        for unit, codes, expected in (("high", range(1, config.ceiling - 255), lambda x: (x, 0)),
+                                      ("low", range(1, 4095), lambda x: (4095, x))):
+            ratio = 1 if unit == "high" else 8
+            errors = [(combine(config, *expected(x)).charge - ratio * x, x) for x in codes]
+            outside = [x for error, x in errors if abs(error) > 0.002 * ratio * x]
+            print("%-8d %-5s %6d to %-4d %22d" % (segments, unit, min(errors)[0], max(errors)[0],
+                                                   max(outside) + 1 if outside else 1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Allocator figures from the histogram model.")
-    parser.add_argument("figure", choices=("throughput", "fixed-phase", "all"))
+    parser.add_argument("figure", choices=("accuracy", "throughput", "fixed-phase", "all"))
     parser.add_argument("--cycles", type=int, default=CYCLES)
     parser.add_argument("--seed", type=lambda text: int(text, 0), default=SEED)
     args = parser.parse_args()
 
     failures = 0
-    print("queue depth %d, drain wait limit %d cycles, window %d buckets"
-          % (QUEUE_DEPTH, WAIT_LIMIT, WINDOW_BUCKETS))
+    if args.figure in ("accuracy", "all"):
+        report_accuracy()
+    if args.figure != "accuracy":
+        print("queue depth %d, drain wait limit %d cycles, window %d buckets"
+              % (QUEUE_DEPTH, WAIT_LIMIT, WINDOW_BUCKETS))
     if args.figure in ("throughput", "all"):
         report_bank_spread()
         report_throughput(args.cycles, args.seed)
