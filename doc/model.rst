@@ -104,7 +104,9 @@ pacing to the design:
 
 The cycle of each drain operation therefore differs from the RTL's. The
 totals do not, so a bench compares the sum of drained and remaining counts
-and sums with the accepted updates, not the content of single frames. The
+and sums with the accepted updates, not the content of single frames.
+Without a drain or clear the histogram left in the banks is exact bin by
+bin, because it depends only on which updates were accepted. The
 drops of a fixed-phase drain (below) do not depend on the schedule.
 
 Link formats
@@ -117,7 +119,7 @@ finds frames by the sync half-word and the header check, drops a frame with
 a bad CRC-32 and searches again from the word after its sync, and drops a
 drain frame whose sequence number is not ahead of the last one it took.
 Because the core restarts its numbers at 0, the receiver must be told of a
-core reset (``core_reset``), which LINK_STATUS bit 0 or STATUS bit 3 shows.
+core reset (``core_reset``), which STATUS bit 3 shows.
 
 Test vectors
 ------------
