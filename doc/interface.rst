@@ -177,7 +177,8 @@ The tagged word is:
      - saturated: the low-gain code was 4,095 or the charge saturated at
        0xFFFFF
    * - 30
-     - in window: the sample was offered to the histogram
+     - in window: the lane bucket lies in the configured window, armed or
+       not
    * - 29:20
      - the lane's bucket number
    * - 19:0

@@ -88,9 +88,13 @@ values give an ideal log2 and 2^x, with ``rnd(v) = floor(v + 0.5)``:
   ``slope[k] = rnd(4096 * 2^((k+1)/S)) - 4096 - base[k]``
 
 The largest reset slope is 358 at S = 16, so 10 bits hold every S. With the
-reset calibration a high-gain code x gives a charge within 0.2% of x, and a
-low-gain code the charge of eight times its value, which is the nominal gain
-ratio that GAIN_LG's reset value of 3 octaves (12,288) stands for.
+reset calibration a high-gain code x gives a charge close to x, and a
+low-gain code one close to eight times its value, which is the nominal gain
+ratio that GAIN_LG's reset value of 3 octaves (12,288) stands for. The floor
+in the antilog keeps the error within 0.2% only from a high-gain code of
+about 500 and a low-gain code of about 63 upward. Below that the charge is up
+to 2 counts low (high gain), or 12 counts low to 8 counts high (low gain),
+as the reference model's accuracy table shows.
 
 Each table entry and each calibration register is a register behind its
 own clock gate, which its write opens for one cycle.
