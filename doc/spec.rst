@@ -151,7 +151,8 @@ each cycle:
 
 1. Each queue with an issuable operation issues one (see Drain and clear).
 2. The allocator takes the offered updates in lane order starting at lane
-   ``c mod 4``, where c counts cycles from the core reset. An update is
+   ``c mod 4``, where c counts cycles from 0 in the first cycle after the
+   core reset is released. An update is
    accepted when its bank's queue had fewer than 8 entries at the start of
    the cycle, less the updates already accepted for it in this cycle. A slot
    freed by this cycle's issue is free from the next cycle.
@@ -165,10 +166,13 @@ Drain and clear
 ---------------
 
 A drain or clear operation waits beside its bank's queue. It issues in the
-first cycle in which the queue is empty at the start of the cycle, or once
-it has waited 8 cycles, ahead of any queued update. A queued update then
+first cycle in which the queue is empty at the start of the cycle, or in
+its ninth cycle of waiting, ahead of any queued update. A queued update then
 waits one cycle more, so under a phase that never moves every such
-operation can cost one dropped update, which is counted.
+operation can cost one dropped update, which is counted. The reference
+model gives 506 drops for each lane in the window for a whole drain under a
+fixed phase: the first six operations of a bank fill its queue to 7 entries,
+and every later one costs one update.
 
 The drain engine walks the bins from DRAIN_FIRST (a multiple of 8) to
 4,095 in frames of 8 bins. The 8 bins of a frame are addresses 8j to 8j+7
