@@ -92,7 +92,7 @@ module reset_control (
   sync_2ff u_core_running_sync (
     .clk   (clk_link),
     .rst_n (link_rst_n),
-    .d     (core_xfifo_rst_n),
+    .d     (core_xfifo_synced),
     .q     (core_running_synced)
   );
 
@@ -100,7 +100,7 @@ module reset_control (
     if (!link_rst_n) begin
       port_open <= 1'b0;
     end else begin
-      port_open <= core_pin_synced && core_acknowledge_n && link_xfifo_rst_n && core_running_synced;
+      port_open <= core_pin_synced && core_acknowledge_n && link_xfifo_released && core_running_synced;
     end
   end
 
