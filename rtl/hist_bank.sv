@@ -97,10 +97,11 @@ module hist_bank (
     end
   end
 
-  // Clears need no old value
+  // Clears need no old value, and a forwarded word is not read. This also
+  // keeps port A off the word that port B writes in the same cycle.
   logic read_2;
 
-  assign read_2 = valid_2 && !kind_2[1];
+  assign read_2 = valid_2 && !kind_2[1] && match_2 == 3'd0;
 
   // B3: READ DATA AT THE PIN
 
