@@ -1,0 +1,46 @@
+{
+  "top": "skua_ldm",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_control.sv",
+    "rtl/async_fifo.sv",
+    "rtl/crc.sv",
+    "rtl/config_decoder.sv",
+    "rtl/readout_framer.sv",
+    "rtl/core_regs.sv",
+    "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_512x16.sv",
+    "rtl/hist_bank.sv",
+    "rtl/lane_config.sv",
+    "rtl/lane_combiner.sv",
+    "rtl/phase_binner.sv",
+    "rtl/lane_counters.sv",
+    "rtl/skua_lane.sv",
+    "rtl/xbar_alloc.sv",
+    "rtl/drain_engine.sv",
+    "rtl/stream_out.sv",
+    "rtl/skua_ldm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70},
+    {"port": "clk_link", "period_ns": 12.5, "target_ns": 12.5}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "skua_tb",
+    "files": ["tb/skua_ref_pkg.sv", "tb/skua_tb.sv"],
+    "inc": ["tb"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["skua_lane", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/skua_ldm_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
