@@ -42,6 +42,16 @@ to = ["u_reset_control.u_core_pin_sync.first_stage"]
 modes = ["func"]
 reason = "the core reset pin is first sampled in clk_link, so that the configuration port closes before the core enters reset"
 
+# Two single flops of reset_control take rst_link_n on their clear. Neither
+# can go metastable at release: the acknowledge's input is still low then,
+# and the released flag leaves reset only on the acknowledge's clk_link edge.
+[[crossing]]
+scheme = "other"
+from = ["rst_link_n"]
+to = ["u_reset_control.core_acknowledge_n", "u_reset_control.link_xfifo_released"]
+modes = ["func"]
+reason = "the acknowledge's input is held low for two clk_link edges after rst_link_n rises, and the released flag's clear rises only with the acknowledge, so both releases are safe"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
