@@ -15,7 +15,27 @@
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "skua_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_control.sv",
+      "rtl/async_fifo.sv",
+      "rtl/crc.sv",
+      "rtl/config_decoder.sv",
+      "rtl/readout_framer.sv",
+      "rtl/core_regs.sv",
+      "rtl/xbar_alloc.sv",
+      "rtl/drain_engine.sv",
+      "rtl/stream_out.sv",
+      "rtl/skua_ldm.sv",
+      "tb/skua_ref_pkg.sv",
+      "tb/skua_tb.sv"
+    ],
+    "inc": ["tb"],
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
