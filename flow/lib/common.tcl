@@ -1,0 +1,90 @@
+# Views of the slow corner, which the placement stages time against.
+
+proc read_libraries {srams {blocks {}}} {
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+    foreach sram $srams {
+        read_lef $kit/sg13g2_sram/lef/$sram.lef
+        read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    }
+
+    # hardened partitions, as {lef liberty} pairs
+    foreach block $blocks {
+        lassign $block lef liberty
+        foreach file [list $lef $liberty] {
+            if {![file exists $file]} {
+                error "view $file of a hardened partition is missing"
+            }
+        }
+        read_lef $lef
+        read_liberty $liberty
+    }
+}
+
+# Layer resistance and capacitance from the platform's correlation.
+proc set_layer_parasitics {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc require_env {names} {
+    foreach name $names {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "environment variable $name is not set"
+        }
+    }
+}
+
+# Tracks on the cells' grid: 0.48 um across, 0.42 um up, on Metal1 to Metal5.
+proc make_routing_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc block_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Cell area without fill and decap, and macro area, in um2.
+proc cell_areas {} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![string match {sg13g2_fill_*} [$master getName]] && ![string match {sg13g2_decap_*} [$master getName]]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}
+
+proc report_utilization {stage} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    lassign [cell_areas] cells macros
+    puts [format "utilization %s: cells %.0f um2, macros %.0f um2, core %.0f um2, %.1f%%" \
+        $stage $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}]]
+}

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/scripts/scan_stitch.tcl
+require_env {SDC_FILE}
+
+read_libraries $srams
+read_def $results/floorplan/${design}_pdn.def
+read_constraints $::env(SDC_FILE)
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
+
+# CHECKS
+check_macros $macro_orientation
+check_supplies {VDD VSS}
+check_constrained {*/SCD}
+
+# GLOBAL PLACEMENT
+set place_density 0.60
+global_placement -skip_io -density $place_density
+place_lane_pins
+global_placement -timing_driven -density $place_density
+report_utilization global
+
+# SCAN STITCH
+scan_stitch $scan_chains $max_chain_length $first_stage_pattern
+check_constrained
+write_def $results/place/${design}_stitched.def
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+connect_supplies
+check_placement -verbose
+check_supplies {VDD VSS}
+report_utilization placed
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 3 > $results/place/${design}_worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_def $results/place/${design}_placed.def
+write_verilog $results/place/${design}_placed.v

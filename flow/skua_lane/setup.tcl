@@ -1,0 +1,82 @@
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+source $flow_root/flow/lib/common.tcl
+source $flow_root/flow/lib/checks.tcl
+
+set design skua_lane
+set results build/skua_lane
+set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+
+# FLOORPLAN
+set core_margin_x 4.80                  ;# ten sites
+set core_margin_y 3.78                  ;# one row
+set core_sites 6599                     ;# 3167.52 um
+set core_rows 149                       ;# 563.22 um
+set macro_halo 40.0
+set macro_orientation R0                ;# pins on the south edge
+
+# Banks run west to east in number, and each holds its sums then its counts.
+set bank_pattern {u_bank(\d)}
+set bank_srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+
+# SUPPLIES
+# The SRAMs' array and periphery supplies both go to VDD.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# PINS
+# The lane and phase inputs enter on the west edge, all else on the east edge
+# below the SRAM row and its halo, with the clock in the middle.
+set pin_layers {Metal3 Metal5}
+set west_pins {adc_* phase_*}
+set clock_pin clk_core
+set clock_pin_layer Metal5
+
+proc place_lane_pins {} {
+    global west_pins clock_pin clock_pin_layer pin_layers macro_halo
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+
+    set macro_bottom [microns [$die yMax]]
+    foreach inst [block_instances] {
+        set macro_bottom [expr {min($macro_bottom, [microns [[$inst getBBox] yMin]])}]
+    }
+
+    set west_ports {}
+    foreach pattern $west_pins {
+        foreach port [get_ports $pattern] {
+            lappend west_ports [get_name $port]
+        }
+    }
+    set east_ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_name $port]
+        if {$name ni $west_ports && $name ne $clock_pin} {
+            lappend east_ports $name
+        }
+    }
+
+    place_pin -pin_name $clock_pin -layer $clock_pin_layer -pin_size {0.40 0.40} \
+        -location [list [microns [$die xMax]] [expr {[microns [$die yMax]] / 2}]] \
+        -force_to_die_boundary
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:0-[expr {$macro_bottom - $macro_halo}]
+    place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:*
+}
+
+# ROUTING
+set signal_layers {Metal2 Metal5}
+
+# SCAN
+set scan_enable scan_en
+set max_chain_length 1000
+set first_stage_pattern {*first_stage*}
+set scan_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_chains [list $chain clk_core]
+}
