@@ -1,0 +1,59 @@
+# LAYOUT
+# Every stage runs laypnr on four threads and with the placer's fixed seed, so
+# that a run repeats exactly. Each stage reads the DEF of the one before.
+PNR          = laypnr -exit -no_splash -threads 4
+OPEN_PNR     = openroad -exit -no_splash
+FLOW_LIB     = flow/lib/common.tcl flow/lib/checks.tcl
+
+LANE_PNR_NETLIST ?= build/skua_lane/synth/skua_lane.v
+LANE_PNR_SDC     ?= constraints/skua_lane_func.sdc
+LANE_FLOORPLAN    = build/skua_lane/floorplan
+LANE_PLACE        = build/skua_lane/place
+LANE_FLOW         = $(FLOW_LIB) flow/skua_lane/setup.tcl
+
+.PHONY: floorplan-lane place-lane check-floorplan picture-lane
+
+# run_stage LOG,SCRIPT,SETTINGS: a stage with its log and settings from the
+# environment, timed, and a summary of its checks and figures
+define run_stage
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "layout: $(2)"
+	@start=$$(date +%s); \
+	  $(3) $(PNR) -log $(1) $(2) > $(1:.log=.out) 2>&1 \
+	    || { tail -n 30 $(1:.log=.out); echo "layout: $(2) failed, see $(1:.log=.out)"; exit 1; }; \
+	  echo "layout: $(2) took $$(( $$(date +%s) - start )) s"
+	@grep -hE '^(utilization|check|scan chain|scan swap|scan stitch|worst slack|tns)' $(1) || true
+	@test -s $@
+endef
+
+$(LANE_FLOORPLAN)/skua_lane_floorplan.def: $(LANE_PNR_NETLIST) $(LANE_FLOW) \
+    flow/skua_lane/floorplan.tcl scripts/scan_swap.tcl
+	$(call run_stage,$(LANE_FLOORPLAN)/floorplan.log,flow/skua_lane/floorplan.tcl,SYNTH_NETLIST=$<)
+
+$(LANE_FLOORPLAN)/skua_lane_pdn.def: $(LANE_FLOORPLAN)/skua_lane_floorplan.def $(LANE_FLOW) \
+    flow/skua_lane/pdn.tcl
+	$(call run_stage,$(LANE_FLOORPLAN)/pdn.log,flow/skua_lane/pdn.tcl)
+
+$(LANE_PLACE)/skua_lane_placed.def: $(LANE_FLOORPLAN)/skua_lane_pdn.def $(LANE_PNR_SDC) $(LANE_FLOW) \
+    flow/skua_lane/place.tcl scripts/scan_stitch.tcl
+	$(call run_stage,$(LANE_PLACE)/place.log,flow/skua_lane/place.tcl,SDC_FILE=$(LANE_PNR_SDC))
+	@test -s $(LANE_PLACE)/skua_lane_placed.v
+
+$(LANE_PLACE)/skua_lane_placed.v: $(LANE_PLACE)/skua_lane_placed.def
+	@test -s $@
+
+floorplan-lane: $(LANE_FLOORPLAN)/skua_lane_pdn.def
+place-lane: $(LANE_PLACE)/skua_lane_placed.v
+
+# The check runs in OpenROAD, apart from the flow that made the layout.
+check-floorplan: $(LANE_PLACE)/skua_lane_placed.def
+	@DEF=$< $(OPEN_PNR) scripts/check_floorplan.tcl > $(LANE_PLACE)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|check-floorplan)' $(LANE_PLACE)/check_floorplan.log; \
+	  test $$status -eq 0
+
+picture-lane: $(LANE_PLACE)/skua_lane_placed.def
+	@DEF=$< IMAGE=$(LANE_PLACE)/skua_lane_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_PNR) scripts/layout_image.tcl > $(LANE_PLACE)/picture.log 2>&1 \
+	  || { tail -n 20 $(LANE_PLACE)/picture.log; exit 1; }
+	@echo "picture: $(LANE_PLACE)/skua_lane_place.png"
