@@ -29,25 +29,27 @@ module readout_framer (
 
   logic        output_valid;
   logic [31:0] output_word;
-  logic [31:0] crc_state;
-  logic [31:0] crc_next;
+  logic        output_drain;         // the output holds a word of a drain frame
   logic [3:0]  position;             // next word of the frame to load
   logic        frame_drain;
   logic [31:0] header_second;
   logic [31:0] response_value;
   logic [11:0] response_sequence;
-  logic        output_drain;         // the output holds a word of a drain frame
+  logic [31:0] crc_state;            // CRC of the frame's words before the output word
+  logic [31:0] crc_next;
   logic        crc_word_waiting;     // the output holds a CRC word
   logic [8:0]  crc_word_frame;
   logic        drain_on_link;        // a drain frame has words taken but not its CRC word
   logic        drain_crc_taken;
   logic        taken;
   logic        load_slot;
+  logic        load;
+  logic        load_crc;
+  logic        word_available;
+  logic        payload_drain;
   logic        start_response;
   logic        start_drain;
   logic        discard_drain;
-  logic        load_crc;
-  logic        load;
   logic [31:0] next_word;
   logic [7:0]  header_check;
   logic [3:0]  start_type;
@@ -70,10 +72,10 @@ module readout_framer (
   assign discard_drain = port_open && position == 4'd0 && !response_valid
                          && drain_valid && !drain_data[32];
 
-  assign start_type = start_response ? TYPE_RESPONSE : TYPE_DRAIN;
-  assign start_sequence = start_response ? response_sequence : drain_data[23:12];
-  assign start_first = start_response ? response_data[47:32] : {4'b0, drain_data[11:0]};
-  assign start_length = start_response ? RESPONSE_LENGTH : DRAIN_LENGTH;
+  assign start_type = response_valid ? TYPE_RESPONSE : TYPE_DRAIN;
+  assign start_sequence = response_valid ? response_sequence : drain_data[23:12];
+  assign start_first = response_valid ? response_data[47:32] : {4'b0, drain_data[11:0]};
+  assign start_length = response_valid ? RESPONSE_LENGTH : DRAIN_LENGTH;
 
   crc #(
     .WIDTH      (8),
@@ -86,60 +88,62 @@ module readout_framer (
     .crc_out (header_check)
   );
 
-  // WORD SELECT
-  assign load_crc = position == (frame_drain ? DRAIN_CRC_POSITION : RESPONSE_CRC_POSITION);
-
-  always_comb begin
-    next_word = output_word;
-    load = 1'b0;
-    drain_ready = discard_drain;
-    response_ready = 1'b0;
-    if (load_slot) begin
-      if (position == 4'd0) begin
-        next_word = {SYNC, start_type, start_sequence};
-        load = start_response || start_drain;
-        response_ready = start_response;
-        drain_ready = start_drain || discard_drain;
-      end else if (position == 4'd1) begin
-        next_word = header_second;
-        load = 1'b1;
-      end else if (load_crc) begin
-        next_word = ~crc_state;
-        load = 1'b1;
-      end else if (frame_drain) begin
-        next_word = drain_data[31:0];
-        load = drain_valid;
-        drain_ready = drain_valid;
-      end else begin
-        next_word = response_value;
-        load = 1'b1;
-      end
-    end
-  end
-
+  // FRAME CRC
+  // The CRC takes each word from the output register as the next one
+  // replaces it, so no FIFO word feeds the CRC logic directly.
   crc #(
     .WIDTH      (32),
     .POLYNOMIAL (32'hEDB88320),
     .REFLECTED  (1'b1),
     .DATA_WIDTH (32)
   ) u_frame_crc (
-    .crc_in  (position == 4'd0 ? 32'hFFFFFFFF : crc_state),
-    .data    (next_word),
+    .crc_in  (position == 4'd1 ? 32'hFFFFFFFF : crc_state),
+    .data    (output_word),
     .crc_out (crc_next)
   );
 
+  // WORD SELECT
+  // link_ro_ready only enables the load, so it reaches no select or CRC logic.
+  assign load_crc = position == (frame_drain ? DRAIN_CRC_POSITION : RESPONSE_CRC_POSITION);
+
+  always_comb begin
+    if (position == 4'd0) begin
+      next_word = {SYNC, start_type, start_sequence};
+      word_available = response_valid || (drain_valid && drain_data[32]);
+    end else if (position == 4'd1) begin
+      next_word = header_second;
+      word_available = 1'b1;
+    end else if (load_crc) begin
+      next_word = ~crc_next;
+      word_available = 1'b1;
+    end else if (frame_drain) begin
+      next_word = drain_data[31:0];
+      word_available = drain_valid;
+    end else begin
+      next_word = response_value;
+      word_available = 1'b1;
+    end
+  end
+
+  assign load = load_slot && word_available;
+  assign payload_drain = position != 4'd0 && position != 4'd1 && !load_crc && frame_drain;
+  assign drain_ready = start_drain || discard_drain || (load && payload_drain);
+  assign response_ready = start_response;
+
   // FRAME STATE
+  // The frame's header and response value follow the FIFO heads until the
+  // first word loads, and then hold.
   always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
       output_word <= '0;
-      crc_state <= '0;
+      output_drain <= 1'b0;
       position <= '0;
       frame_drain <= 1'b0;
       header_second <= '0;
       response_value <= '0;
       response_sequence <= '0;
-      output_drain <= 1'b0;
+      crc_state <= '0;
       crc_word_waiting <= 1'b0;
       crc_word_frame <= '0;
       drain_on_link <= 1'b0;
@@ -155,25 +159,24 @@ module readout_framer (
       end
       if (load) begin
         output_word <= next_word;
-        crc_state <= crc_next;
-        position <= load_crc ? 4'd0 : position + 1'b1;
-      end
-      if (start_response || start_drain) begin
-        frame_drain <= start_drain;
-        header_second <= {start_first, start_length, header_check};
-      end
-      if (start_response) begin
-        response_value <= response_data[31:0];
-        response_sequence <= response_sequence + 1'b1;
-      end
-      if (load) begin
         output_drain <= position == 4'd0 ? start_drain : frame_drain;
+        position <= load_crc ? 4'd0 : position + 1'b1;
         crc_word_waiting <= load_crc;
       end else if (taken) begin
         crc_word_waiting <= 1'b0;
       end
-      if (load && load_crc) begin
+      if (load && position != 4'd0) begin
+        crc_state <= crc_next;
+      end
+      if (position == 4'd0) begin
+        frame_drain <= !response_valid;
+        header_second <= {start_first, start_length, header_check};
+        response_value <= response_data[31:0];
+      end else begin
         crc_word_frame <= header_second[27:19];
+      end
+      if (start_response) begin
+        response_sequence <= response_sequence + 1'b1;
       end
       if (taken) begin
         drain_on_link <= output_drain && !crc_word_waiting;
