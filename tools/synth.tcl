@@ -95,12 +95,17 @@ report_tns > $out/tns.txt
 
 # CELL COUNTS
 # Logic cells are all cells but buffers and tie cells, as sign-off counts them.
-array set count {cells 0 buffers 0 ties 0 inverters 0 macros 0 clock_gates 0}
+# Black boxes have no area and count apart.
+array set count {cells 0 buffers 0 ties 0 inverters 0 macros 0 clock_gates 0 black_boxes 0}
 set area 0.0
 set macro_area 0.0
 foreach cell [get_cells -hierarchical *] {
     set ref [get_property $cell ref_name]
     set cell_area [get_property $cell area]
+    if {$cell_area eq ""} {
+        incr count(black_boxes)
+        continue
+    }
     set area [expr {$area + $cell_area}]
     incr count(cells)
     if {[get_property $cell is_buffer]} {
@@ -121,7 +126,7 @@ set count(logic_cells) [expr {$count(cells) - $count(buffers) - $count(ties)}]
 set count(area) [format %.1f $area]
 set count(cell_area) [format %.1f [expr {$area - $macro_area}]]
 set counts [open $out/counts.txt w]
-foreach key {cells logic_cells buffers ties inverters registers clock_gates macros area cell_area} {
+foreach key {cells logic_cells buffers ties inverters registers clock_gates macros black_boxes area cell_area} {
     puts $counts "$key $count($key)"
 }
 close $counts
