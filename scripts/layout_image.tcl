@@ -25,4 +25,4 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -width 3000 {*}$options $::env(IMAGE)
+save_image -width 2000 {*}$options $::env(IMAGE)

@@ -14,14 +14,14 @@ proc fail_on {findings what} {
     error "check $what: [llength $findings] findings"
 }
 
-# Output of a script, echoed to the log. An error in the script is raised
-# again, which with_output_to_variable would swallow.
+# Output of a script. An error in the script is raised again, which
+# with_output_to_variable would swallow.
 proc capture {script} {
     utl::redirectStringBegin
     set failed [catch {uplevel 1 $script} message options]
     set text [utl::redirectStringEnd]
-    puts -nonewline $text
     if {$failed} {
+        puts -nonewline $text
         return -options $options $message
     }
     return $text
@@ -34,6 +34,7 @@ proc read_constraints {sdc} {
         error "constraints $sdc are missing"
     }
     set text [capture {read_sdc $sdc}]
+    puts -nonewline $text
     set findings {}
     foreach line [split $text "\n"] {
         if {[regexp {not found|no valid objects|matches nothing|no such} $line]} {
@@ -49,27 +50,38 @@ proc check_constrained {{ignore {}}} {
     set text [capture {set clean [check_setup -verbose -unconstrained_endpoints -no_clock]}]
     set findings {}
     set warning ""
-    set items 0
+    set ignored 0
+    set items {}
     foreach line [split $text "\n"] {
         if {[regexp {^Warning: (.*)} $line -> warning]} {
-            set items 0
+            dict set items $warning 0
         } elseif {[regexp {^\s+(\S+)} $line -> item]} {
-            incr items
-            set ignored 0
+            dict incr items $warning
+            set matched 0
             foreach pattern $ignore {
                 if {[string match $pattern $item]} {
-                    set ignored 1
+                    set matched 1
                 }
             }
-            if {!$ignored} {
+            if {$matched} {
+                incr ignored
+            } else {
                 lappend findings "$warning $item"
             }
         } elseif {[string trim $line] ne ""} {
             lappend findings $line
         }
     }
+    dict for {warning count} $items {
+        if {$count == 0} {
+            lappend findings $warning
+        }
+    }
     if {!$clean && $warning eq ""} {
         lappend findings "check_setup failed without a report"
+    }
+    if {$ignored} {
+        puts "check constrained endpoints: $ignored pins left for later ($ignore)"
     }
     fail_on $findings "constrained endpoints"
 }
