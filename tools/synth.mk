@@ -76,6 +76,7 @@ synth-top: $(TOP_NETLIST)
 # EQUIVALENCE
 # eqcheck refuses paths through a link and inputs in its working folder, so it
 # runs in the real folder under build/ and reads copies one folder below.
+# The stages of the level's synthesis guide it, also for a placed netlist.
 # The scan outputs are taken off both sides and scan_en is held at 0, so a
 # netlist with stitched chains compares in functional mode.
 CHECK_NETLIST ?=
@@ -88,7 +89,7 @@ $(1)_REF_ARGS = --top $$($(1)_MODULE) $$(foreach lib,$$($(1)_LIBS),--lib $$(lib)
                 $$(foreach param,$$($(1)_PARAMS),-G $$(param)) $$(foreach box,$$($(1)_BOXES),--blackbox $$(box)) \
                 --remove-port scan_out --threads $$(EQ_THREADS)
 
-$$($(1)_EQ)/inputs.sha: $$($(1)_NETLIST) FORCE
+$$($(1)_EQ)/inputs.sha: $$($(1)_NETLIST) $$($(1)_CHECKED) FORCE
 	@mkdir -p $$(@D)
 	@( echo '$$($(1)_REF_ARGS)'; gatesyn --version; eqcheck --version; \
 	   sha256sum tools/eqcheck/$$($(1)_MODULE).yaml tools/eqcheck/drop_outputs.py $$($(1)_CHECKED) \
