@@ -1,0 +1,30 @@
+Runs
+====
+
+Every synthesis or layout run whose results we keep gets a row in the table
+below, and runs that need more explanation get a record of their own in this
+folder. A run is named after its level and stage, with a number (for example
+``lane-syn-32`` for the partition synthesized at ``LOG_SEGMENTS`` = 32).
+
+Columns:
+
+* commit: the commit whose RTL, constraints and scripts the run used
+* stage reached: the last stage that finished
+* WNS, TNS: setup slack in ns at the slow corner, from the run's own timing
+  report. Synthesis reports time with ideal clocks and wires by fan-out,
+  before any buffering.
+* hold: worst hold slack in ns at the fast corner
+* overflow: the global router's overflow
+* DRC count: the detailed router's violations
+* area: cell area in um2, SRAMs included, black boxes left out
+
+A dash marks a figure that the stage does not give. New rows go at the end
+of the table.
+
+.. csv-table::
+   :header: run, date, commit, stage reached, WNS, TNS, hold, overflow, DRC count, area
+
+   lane-syn-16, 2026-12-25, 66d8e81, synthesis, -1.017, -13.278, -, -, -, 690111
+   lane-syn-32, 2026-12-25, 66d8e81, synthesis, -2.485, -268.281, -, -, -, 765814
+   lane-syn-64, 2026-12-25, 66d8e81, synthesis, -1.047, -6.709, -, -, -, 914940
+   top-syn-1, 2026-12-25, 07f4d5b, synthesis, 1.162, 0.000, -, -, -, 512983
