@@ -25,6 +25,12 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# The layout flow reads the PDK's own technology LEF, whose via rules its
+# grids use and the flow platform's copy lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/skua_lane_func.sdc"]
@@ -43,6 +49,11 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 scheme = "static"
 from = ["lane_id"]
 reason = "lane number, tied off to a constant at each instance in the top"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane register is wider than 26 bits (table entries use bits 25:16 and 11:0), so the top bits of the write data are never stored"
 
 [[inserted]]
 hold = { scan_en = 0 }

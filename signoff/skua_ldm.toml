@@ -6,6 +6,12 @@ synth = "build/skua_ldm/synth/skua_ldm.v"
 def = "build/skua_ldm/final/skua_ldm.def"
 gds = "build/skua_ldm/final/skua_ldm.gds"
 
+# The layout flow reads the PDK's own technology LEF, whose via rules its
+# grids use and the flow platform's copy lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/skua_ldm_func.sdc"]
