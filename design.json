@@ -37,7 +37,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/histogram.py",
   "macros": ["skua_lane", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": null, "sdc": ["constraints/skua_ldm_func.sdc"]},

@@ -37,10 +37,10 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/lane.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/skua_lane_func.sdc"]},
+  "flow": {"config": "flow/skua_lane/setup.tcl", "sdc": ["constraints/skua_lane_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
