@@ -28,3 +28,5 @@ of the table.
    lane-syn-32, 2026-12-25, 66d8e81, synthesis, -2.485, -268.281, -, -, -, 765814
    lane-syn-64, 2026-12-25, 66d8e81, synthesis, -1.047, -6.709, -, -, -, 914940
    top-syn-1, 2026-12-25, 07f4d5b, synthesis, 1.162, 0.000, -, -, -, 512983
+   lane-place-1, 2026-12-25, aadf511, placement, 0.46, 0.00, -, -, -, 860813
+   lane-place-2, 2026-12-25, aadf511, placement, 0.59, 0.00, -, -, -, 860822

@@ -1,0 +1,194 @@
+Skua-LDM floorplan
+==================
+
+The lane partition ``skua_lane`` is hardened once and placed four times in
+the top ``skua_ldm``, as full-width strips stacked north to south. Each
+strip carries the lane pipeline from the lane and phase inputs on its west
+edge to the output registers on its east edge, and the two histogram banks
+with their four SRAMs in one row under its north edge. The figures below
+come from the run named with them (see the run records).
+
+Partition
+---------
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 3,177.12 x 570.78 um
+   * - core
+     - 3,167.52 x 563.22 um (6,599 sites of 0.48 um, 149 rows of 3.78 um)
+   * - core margin
+     - 4.80 um (ten sites) west and east, 3.78 um (one row) south and north
+   * - SRAMs
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um),
+       2 x RM_IHPSG13_2P_512x16_c2_bm_bist (402.61 x 219.77 um),
+       478,263 um2 together
+
+Utilization counts standard cells without fill and decap, plus the SRAMs,
+over the core area. Its target is 52% on the routed partition. After
+placement we still expect the clock tree and timing repair to add 15 to 20%
+to the cell area, so the core is sized for the middle of that range:
+
+* cells at placement: 382,559 um2 (run lane-place-2), of which 57,400 um2
+  came from the scan swap and 37,500 um2 from repair during placement
+* routed: 382,559 x 1.175 + 478,263 = 927,770 um2
+* core: 927,770 / 0.52 = 1.784 mm2
+
+The first placement, on a 2,990.40 x 551.88 um core, reached 52.2% already
+at placement, which would have ended at 55.6 to 56.8% when routed (run
+lane-place-1). The width then follows from the top, whose die should stay
+about 1.5 times as wide as tall (see Top), and the height from the core
+area: 149 rows give 563.22 um and 6,599 sites give 3,167.52 um.
+
+Margins are kept small because the partition has no core ring. The west
+and east margins hold the pins clear of the first cells, and one row at
+the south and north keeps the die on the row grid, so that the top can
+place the four copies on its own rows.
+
+SRAM row
+~~~~~~~~
+
+The four SRAMs stand in one row flush with the north edge of the core, in
+orientation R0, which puts all their signal pins on the south edge, facing
+the logic. From west to east the row holds bank 0's sums and counts, then
+bank 1's sums and counts, so bank 1 is nearest the east edge. The flow
+finds them by master and by the bank number in their hierarchy
+(``u_bank0``, ``u_bank1``).
+
+* halo: 40 um on every side, with the rows under it cut. Ten stacked SRAMs
+  with 40 um channels failed global routing on this kit where 40 um halos
+  passed, and our SRAMs have all their pins on one edge, so the halo mainly
+  gives the pin fan-out room below the row.
+* spacing: one halo (40 um) between SRAMs and from the east edge of the
+  core, so the row spans about 2,336 um and leaves 830 um of full-height
+  logic at the west end.
+* each bank's pipeline registers sit just under the halo of its own SRAMs
+  (run lane-place-2: the registers of ``u_bank0`` and ``u_bank1`` at 299 um,
+  under SRAM pins at 347 um).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``adc_hg``, ``adc_lg``, ``phase_rf``, ``phase_bucket``
+     - Metal3, Metal5
+   * - east, middle
+     - ``clk_core``
+     - Metal5
+   * - east, below the SRAM row and its halo
+     - every other port
+     - Metal3, Metal5
+
+Pins are placed once in the floorplan and again after a first global
+placement, so that their order follows the cells that use them. The north
+and south edges carry no pins, since the strips are stacked.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, pitch
+     - role
+   * - Metal1
+     - east-west
+     - 0.44 um, every row
+     - rails, joined to TopMetal1 by via stacks
+   * - Metal5
+     - east-west
+     - 2.0 um, pairs every 20 um, over the SRAMs only
+     - crosses the SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
+   * - TopMetal1
+     - north-south
+     - 2.2 um, pairs every 75.6 um
+     - the partition's supply pins, which the top joins from TopMetal2
+
+The SRAM straps stay over the SRAMs, so Metal5 remains free for signals
+elsewhere. VDD! runs only in the lowest 47 um of the SRAMs, and the 20 um
+pitch puts three VDD straps across it. VDDARRAY! goes to VDD.
+
+Signals are routed on Metal2 to Metal5, and Metal1 holds the rails and the
+cells' pins. Nothing but supply uses TopMetal1.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin after the floorplan and before the
+power grid, and the RTL's clock gates keep ``scan_en`` in their test
+enable. After a first global placement the flops are stitched by location
+into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: the flops are
+cut into eight horizontal bands of equal count, and each chain runs west
+along the lower half of its band and back east along the upper half, so
+both its ends lie near the east edge. No chain ends on a synchronizer's
+first stage, and none mixes clocks. Run lane-place-2 gave chains of 494
+and 495 flops, against a limit of 1,000.
+
+Utilization by stage
+~~~~~~~~~~~~~~~~~~~~
+
+Run lane-place-2, on a core of 1,784,011 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell area (um2)
+     - utilization
+   * - synthesized netlist
+     - 287,650
+     - 42.9%
+   * - after the scan swap
+     - 345,072
+     - 46.2%
+   * - after timing-driven global placement
+     - 374,661
+     - 47.8%
+   * - placed, repaired and legalized
+     - 382,559
+     - 48.3%
+   * - routed, expected at 15 to 20% growth
+     - 439,900 to 459,100
+     - 51.5 to 52.5%
+
+Checks
+~~~~~~
+
+The placement stage stops on a constraint that matches nothing, an
+unconstrained endpoint or unclocked register, a macro that is not fixed,
+lies outside the core, is off the manufacturing grid or overlaps another,
+and an unconnected supply pin or power grid. A separate check in OpenROAD
+holds the placed layout and the flow's settings to the targets above:
+utilization, halos, the SRAM row and its orientation, pin sides, scan
+chains (count, length, one clock) and routing layers.
+
+Top
+---
+
+The top stacks the four partitions north to south as full-width strips,
+``u_lane0`` at the north, each in orientation R0, with plain channels of
+30 um between them for the wires that run north and south. A strip 50 um
+wide along the west edge holds the fan-out buffers of the phase word, and a
+column along the east edge, full height, holds the top's own logic: the
+crossbar and allocator with the bank queues, the drain engine, the readout
+framer, the configuration decoder, the clock crossings and the stream
+output registers, which stay within about 150 um of the partitions' east
+edges.
+
+With partitions of 570.78 um and channels of 30 um the stack is 2,373.12 um
+tall. A 10 um margin on every side gives a die 2,393.12 um tall, and with a
+column of 330 um a die 3,577.12 um wide, 1.49 times its height.
