@@ -1,0 +1,335 @@
+Skua-LDM constraints
+====================
+
+Skua-LDM is timed at two levels: the partition ``skua_lane``, hardened once
+and placed four times, and the top ``skua_ldm``, which sees the partition
+through the Liberty and LEF that the layout flow writes for it. Each level
+has a functional mode (``func``) and a scan shift mode (``shift``), and each
+level and mode has its own SDC in ``constraints/``. The pieces that every
+SDC shares are the derates (``derates.sdc``, generated), the transition and
+fanout limits (``design_rules.sdc``) and, at the top, the clock crossings
+(``crossings.sdc``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - levels
+   * - ``clk_core``
+     - 8.70 ns
+     - 40 ns
+     - partition and top
+   * - ``clk_link``
+     - 12.5 ns
+     - 40 ns
+     - top
+
+Every clock has 0.26 ns of setup and 0.05 ns of hold uncertainty in both
+modes. The two clocks are asynchronous, so no path between them is timed
+as synchronous (see Crossings).
+
+Derates
+-------
+
+The grade asks for setup at the slow corner (``slow_1p08V_125C``) with 5%
+of on-chip variation and 6% of aging on every cell, and for hold at the
+slow and fast corners (``fast_1p32V_m40C``) on fresh cells, with the
+capture clock at least 4% late. One SDC serves every corner and check, so
+it carries the tighter value of each pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derate
+     - value
+     - from
+   * - late, cells
+     - 1.11
+     - 1 + 0.05 (variation) + 0.06 (aging)
+   * - early, cells
+     - 0.95
+     - 1 - 0.05
+   * - late, nets
+     - 1.05
+     - 1 + 0.05
+   * - early, nets
+     - 0.95
+     - 1 - 0.05
+
+The late cell derate of 1.11 also covers the 4% late capture clock that
+hold needs, and it makes hold at the fast corner slightly pessimistic
+because aging is counted on fresh cells too.
+
+``scripts/derive_derates.py`` writes ``constraints/derates.sdc``. It reads
+the corner names, supply and temperature from the PDK's standard-cell
+Liberty and takes the setup and hold corners from them. It also reads the
+Liberty of both SRAMs for OCV data. Where a library carries OCV derate
+tables, their worst factor replaces the variation share if it is tighter,
+and aging is added on top. Statistical OCV tables stop the script, because
+they cannot be turned into a flat derate without a sigma multiple. The
+PDK's files carry no OCV data, so the grade's values stand. Run the script
+with ``--check`` to compare the committed file with what the PDK gives.
+It exits with 1 on a difference and with 2 when the PDK cannot be read.
+
+Note that the SRAMs' fast view is characterized at -55 C, not at the
+cells' -40 C.
+
+Design rules
+------------
+
+Every SDC limits transitions to 0.8 ns on data and 0.4 ns on clock paths,
+and fanout to 8, the limit of the IHP cells' Liberty that also binds the
+clock tree.
+
+Top ports
+---------
+
+Port budgets are external delays, counted from the mean clock arrival at
+the registers (``at_mean_arrival`` of the sign-off helper). Before the clock
+tree is built this is the clock itself, and the flow must read the SDC
+again after the tree to pick up the reference pin. Every input is driven by
+``sg13g2_buf_4`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
+     - clk_core
+     - in 3.5 ns
+     - in 10 ns
+   * - ``phase_rf``, ``phase_bucket``
+     - clk_core
+     - in 4.7 ns
+     - in 10 ns
+   * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
+     - clk_core
+     - out 4.3 ns
+     - out 10 ns
+   * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
+     - clk_link
+     - in 5.6 ns
+     - in 10 ns
+   * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
+     - clk_link
+     - out 5.6 ns
+     - out 10 ns
+   * - ``scan_in[37:0]``, ``scan_out[37:0]``
+     - clk_core
+     - in 10 ns with setup cut, out cut
+     - 10 ns each way
+   * - ``scan_in[39:38]``, ``scan_out[39:38]``
+     - clk_link
+     - in 10 ns with setup cut, out cut
+     - 10 ns each way
+   * - ``rst_core_n``, ``rst_link_n``
+     - none in func, both in shift
+     - max delay 8.70 ns, hold cut
+     - in 10 ns
+   * - ``scan_en``, ``scan_mode``
+     -
+     - held at 0
+     - held at 1
+
+Every minimum delay is 0. The scan chains follow the clocks of their
+registers: chains 0 to 37 hold ``clk_core`` registers and chains 38 and 39
+``clk_link`` ones.
+
+Partition ports
+---------------
+
+The partition's budgets are its own and are not locked. They are also
+external delays against the mean arrival inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - shift
+   * - ``adc_hg``, ``adc_lg`` (west)
+     - in 3.9 ns
+     - in 20 ns
+   * - ``phase_rf``, ``phase_bucket`` (west)
+     - in 5.7 ns
+     - in 20 ns
+   * - every east input (``rst_core_n``, ``upd_grant``, ``hist_armed``,
+       ``op_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_in``)
+     - in 4.35 ns
+     - in 20 ns
+   * - every east output (``stream_*``, ``upd_*``, ``clear_done``,
+       ``rd_*``, ``cfg_rvalid``, ``cfg_rdata``, ``scan_out``)
+     - out 4.35 ns
+     - out 20 ns
+   * - ``lane_id``
+     - max delay 8.70 ns, hold cut
+     - max delay 40 ns, hold cut
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+
+The west budgets are the top's pin budgets plus the top's wiring to the
+partition's edge: 0.4 ns from the ADC pins, which the partition faces, and
+1.0 ns for the phase word, which fans out to all four partitions. Every
+east port is registered on both sides within about 150 um of the edge, so
+each side takes half the period (4.35 ns). In shift every port takes half
+the 40 ns period, which covers the top's 10 ns and its wiring. Drive and
+load are those of the top's pins.
+
+The top feeds ``upd_*`` and ``stream_word`` straight into the allocator and
+the stream output register, so the top's share of those paths is the
+allocator's logic after the partition's clock-to-output.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - exception
+     - reason
+   * - both, both
+     - ``set_case_analysis`` on ``scan_en`` (0 in func, 1 in shift)
+     - the mode itself. In func every scan flop loads its functional input
+       and every clock gate follows its enable.
+   * - top, both
+     - ``set_case_analysis`` on ``scan_mode`` (0 in func, 1 in shift)
+     - in the application it is static and low. In shift it takes both
+       resets past their synchronizers.
+   * - top, func
+     - ``set_max_delay 8.70 -ignore_clock_latency`` from ``rst_core_n``
+       and ``rst_link_n``, with ``set_false_path -hold``
+     - both assert asynchronously, and release passes through the reset
+       synchronizers. Assertion reaches every register within one core
+       cycle, and ``link_cfg_ready`` falls within 3.1 ns of
+       ``rst_link_n`` (8.70 ns less its 5.6 ns budget).
+   * - top, both
+     - ``set_max_delay -ignore_clock_latency`` both ways between
+       ``clk_core`` and ``clk_link``, with ``set_false_path -hold``
+     - asynchronous clocks. The bound is one period of the faster clock
+       (8.70 ns in func, 40 ns in shift), so the bits of a Gray pointer and
+       the FIFO word that it announces settle within one cycle of either
+       clock.
+   * - top, func
+     - ``set_false_path -setup`` from ``scan_in*``
+     - with ``scan_en`` low nothing captures the chain inputs. The 10 ns
+       tester budget does not fit the 8.70 ns period, and their hold check
+       stays.
+   * - top, func
+     - ``set_false_path`` to ``scan_out*``
+     - the chain outputs carry no functional data.
+   * - partition, both
+     - ``set_max_delay -ignore_clock_latency`` from ``lane_id`` (one
+       period), with ``set_false_path -hold``
+     - the top ties ``lane_id`` to a constant at each instance. The bound
+       only keeps its paths in the reports.
+
+No clock groups and no full false paths on crossings or resets are used.
+
+Crossings
+---------
+
+Every crossing and asynchronous input of the top has an entry in the
+sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - scheme
+     - modes
+   * - ``rst_core_n`` into ``u_core_pin_sync``
+     - synchronizer
+     - func
+   * - ``rst_link_n`` into the acknowledge flop and the link FIFO release
+       flop of ``reset_control``
+     - other
+     - func
+   * - ``rst_core_n``, ``rst_link_n``
+     - reset
+     - func
+   * - ``rst_core_n``, ``rst_link_n``
+     - other (reset bypass)
+     - shift
+   * - the acknowledge flop of ``reset_control``
+     - reset
+     - func
+   * - the core FIFO reset release, into ``u_core_running_sync``
+     - synchronizer
+     - both
+   * - ``frame_taken`` toggle of the readout framer
+     - synchronizer
+     - both
+   * - write and read Gray pointers of the three FIFOs
+     - synchronizer
+     - both
+   * - words of the three FIFOs
+     - qualified
+     - both
+
+The acknowledge flop and the link FIFO release flop take ``rst_link_n`` on
+their clear as single flops. Their release is safe all the same. The
+acknowledge's input is still low at the first two ``clk_link`` edges after
+``rst_link_n`` rises, and the release flop's clear rises only with the
+acknowledge, at a ``clk_link`` edge. The sign-off tool takes that entry on
+its reason alone.
+
+The partition has one crossing, ``lane_id``, listed as static.
+
+Partition views and macros
+--------------------------
+
+The top is timed with the partition's views from the layout flow:
+``build/skua_lane/final/skua_lane.lef`` and ``.gds``, and
+``skua_lane_slow.lib``, ``skua_lane_typ.lib`` and ``skua_lane_fast.lib``
+beside them. They must be written from an SDC without the
+``set_driving_cell`` line, one corner a session. Both SRAMs
+(``RM_IHPSG13_2P_512x32_c2_bm_bist`` and
+``RM_IHPSG13_2P_512x16_c2_bm_bist``) are listed by their PDK name at both
+levels.
+
+Scan is inserted by the layout flow. Both levels hold ``scan_en`` at 0 for
+the functional comparisons and list ``scan_in*`` and ``scan_out*`` as
+inserted ports.
+
+Checks
+------
+
+The early sign-off run judges the SDCs of a level in both modes at the
+three corners. It passed sdc, constrained and exceptions on these netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - sdc
+     - constrained
+     - exceptions
+   * - partition, synthesized (``build/skua_lane/synth``)
+     - 22 of 22
+     - 19 of 19
+     - 3 of 3
+   * - partition, placed with stitched chains (``build/skua_lane/place``)
+     - 22 of 22
+     - 19 of 19
+     - 3 of 3
+   * - top, synthesized, partition a black box (``build/skua_ldm/synth``)
+     - 23 of 23
+     - 12 of 12
+     - 2 of 2
+
+At the top the partition has no Liberty yet, so paths into and out of it
+were not judged, and the two scan false paths match no path until the
+top's chains are stitched. The crossings check passed on the placed
+partition (67 crossings, all from ``lane_id``) and on a flat trial netlist
+of the top with a floorplan (27,182 crossings).
