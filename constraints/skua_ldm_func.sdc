@@ -54,10 +54,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 # SCAN
 # Chains 0 to 37 hold clk_core registers, chains 38 and 39 clk_link ones.
 set core_scan_in {}
-set core_scan_out {}
 for {set chain 0} {$chain < 38} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_clock -max 10.0 [get_ports $core_scan_in]
 set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_in]
