@@ -39,6 +39,8 @@ FORCE:
 # SYNTHESIS
 # A stage is redone when the content of its inputs or settings changes: each
 # inputs.sha lists them with their hashes and is rewritten only on a change.
+# The design description counts through the lists taken from it, so an edit
+# of its other keys redoes nothing.
 define synthesis
 $(1)_FILES    := $$(call design_list,files,$$($(1)_JSON))
 $(1)_INCLUDE  := $$(call design_list,inc,$$($(1)_JSON))
@@ -53,8 +55,9 @@ $(1)_SETTINGS  = top=$$($(1)_MODULE) out=$$($(1)_SYNTH) sdc=$$($(1)_SDC) sdc_dir
 
 $$($(1)_SYNTH)/inputs.sha: FORCE
 	@mkdir -p $$(@D)
+	@test -f $$($(1)_JSON) || { echo "$$($(1)_JSON) is missing"; exit 1; }
 	@( echo '$$($(1)_SETTINGS)'; gatesyn --version; \
-	   sha256sum tools/synth.tcl $$($(1)_JSON) $$($(1)_SDC) $$($(1)_FILES) $$($(1)_LIBS) $$(TECH_LEF) ) > $$@.new
+	   sha256sum tools/synth.tcl $$($(1)_SDC) $$($(1)_FILES) $$($(1)_LIBS) $$(TECH_LEF) ) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_NETLIST): $$($(1)_SYNTH)/inputs.sha
@@ -93,7 +96,7 @@ $$($(1)_EQ)/inputs.sha: $$($(1)_NETLIST) $$($(1)_CHECKED) FORCE
 	@mkdir -p $$(@D)
 	@( echo '$$($(1)_REF_ARGS)'; gatesyn --version; eqcheck --version; \
 	   sha256sum tools/eqcheck/$$($(1)_MODULE).yaml tools/eqcheck/drop_outputs.py $$($(1)_CHECKED) \
-	             $$($(1)_SYNTH)/stages/ladder.txt $$($(1)_JSON) $$($(1)_FILES) $$($(1)_LIBS) ) > $$@.new
+	             $$($(1)_SYNTH)/stages/ladder.txt $$($(1)_FILES) $$($(1)_LIBS) ) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $$($(1)_EQ)/passed: $$($(1)_EQ)/inputs.sha
