@@ -62,7 +62,7 @@ $$($(1)_SYNTH)/inputs.sha: FORCE
 
 $$($(1)_NETLIST): $$($(1)_SYNTH)/inputs.sha
 	@rm -f $$@
-	@echo "synthesis of $$($(1)_MODULE) $$($(1)_PARAMS) into $$($(1)_SYNTH)"
+	@echo "synthesis of $$(strip $$($(1)_MODULE) $$($(1)_PARAMS)) into $$($(1)_SYNTH)"
 	@gatesyn tools/synth.tcl $$($(1)_SETTINGS) > $$($(1)_SYNTH)/synth.log 2>&1 \
 	  || { tail -n 40 $$($(1)_SYNTH)/synth.log; echo "synthesis failed, see $$($(1)_SYNTH)/synth.log"; exit 1; }
 	@grep -E 'FLOW-04[0-2]|SDC-002|ERROR' $$($(1)_SYNTH)/synth.log | tee $$($(1)_SYNTH)/summary.txt
