@@ -6,6 +6,9 @@ synth = "build/skua_lane/synth/skua_lane.v"
 def = "build/skua_lane/final/skua_lane.def"
 gds = "build/skua_lane/final/skua_lane.gds"
 
+[timing]
+max_fanout = 8                 # the IHP cells' Liberty limit, clock tree included
+
 # The west inputs come from the top's pins, the east edge is registered on
 # both sides within about 150 um.
 [[timing.port]]

@@ -6,6 +6,9 @@ synth = "build/skua_ldm/synth/skua_ldm.v"
 def = "build/skua_ldm/final/skua_ldm.def"
 gds = "build/skua_ldm/final/skua_ldm.gds"
 
+[timing]
+max_fanout = 8                 # the IHP cells' Liberty limit, clock tree included
+
 # The layout flow reads the PDK's own technology LEF, whose via rules its
 # grids use and the flow platform's copy lacks.
 [platform]
