@@ -68,6 +68,8 @@ proc check_constrained {{ignore {}}} {
             } else {
                 lappend findings "$warning $item"
             }
+        } elseif {[regexp {^\[(WARNING|INFO)} $line]} {
+            puts $line
         } elseif {[string trim $line] ne ""} {
             lappend findings $line
         }

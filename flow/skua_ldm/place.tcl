@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/scripts/scan_stitch.tcl
+require_env {SDC_FILE}
+
+read_libraries {} $partition_views
+read_def $results/floorplan/${design}_pdn.def
+read_constraints $::env(SDC_FILE)
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
+
+# CHECKS
+check_macros R0
+check_supplies {VDD VSS}
+# The functional constraints cut the chain outputs by a false path. The first
+# stage that samples rst_core_n in clk_link is bounded by the reset's
+# set_max_delay alone, which check_setup does not count.
+set constrained_apart {scan_out* *u_core_pin_sync.first_stage*/D}
+check_constrained [concat {*/SCD} $constrained_apart]
+
+# GLOBAL PLACEMENT
+# The west strip is blocked while the cells are spread, so the top's logic
+# stays in the east column beside the partitions' east edges, and freed again
+# for the port buffers of the lane and phase inputs. Legalization treats any
+# blockage as full and would push those buffers across a partition.
+set core [[ord::get_db_block] getCoreArea]
+set strip [create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] \
+    [expr {[microns [$core xMin]] + $west_strip_sites * 0.48}] [microns [$core yMax]]]]
+set place_density 0.65
+global_placement -skip_io -density $place_density
+place_top_pins
+global_placement -density $place_density
+odb::dbBlockage_destroy $strip
+report_utilization global
+
+# SCAN STITCH
+scan_stitch $scan_chains $max_chain_length $first_stage_pattern
+check_constrained $constrained_apart
+write_def $results/place/${design}_stitched.def
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+connect_supplies
+check_placement -verbose
+check_supplies {VDD VSS}
+report_utilization placed
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 3 > $results/place/${design}_worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_def $results/place/${design}_placed.def
+write_verilog $results/place/${design}_placed.v
