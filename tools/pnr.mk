@@ -10,8 +10,15 @@ LANE_PNR_SDC     ?= constraints/skua_lane_func.sdc
 LANE_FLOORPLAN    = build/skua_lane/floorplan
 LANE_PLACE        = build/skua_lane/place
 LANE_FLOW         = $(FLOW_LIB) flow/skua_lane/setup.tcl
+LANE_VIEWS        = $(LANE_PLACE)/skua_lane.lef $(LANE_PLACE)/skua_lane_slow.lib
 
-.PHONY: floorplan-lane place-lane check-floorplan picture-lane
+TOP_PNR_NETLIST  ?= build/skua_ldm/synth/skua_ldm.v
+TOP_PNR_SDC      ?= constraints/skua_ldm_func.sdc
+TOP_FLOORPLAN     = build/skua_ldm/floorplan
+TOP_PLACE         = build/skua_ldm/place
+TOP_FLOW          = $(FLOW_LIB) flow/skua_ldm/setup.tcl
+
+.PHONY: floorplan-lane place-lane check-floorplan picture-lane floorplan-top place-top picture-top
 
 # run_stage LOG,SCRIPT,SETTINGS: a stage with its log and settings from the
 # environment, timed, and a summary of its checks and figures
@@ -43,8 +50,35 @@ $(LANE_PLACE)/skua_lane_placed.def: $(LANE_FLOORPLAN)/skua_lane_pdn.def $(LANE_P
 $(LANE_PLACE)/skua_lane_placed.v: $(LANE_PLACE)/skua_lane_placed.def
 	@test -s $@
 
+# The partition's abstract and slow timing view, for the top.
+$(LANE_PLACE)/skua_lane.lef: $(LANE_PLACE)/skua_lane_placed.def $(LANE_PNR_SDC) $(LANE_FLOW) \
+    flow/skua_lane/abstract.tcl
+	$(call run_stage,$(LANE_PLACE)/abstract.log,flow/skua_lane/abstract.tcl,SDC_FILE=$(LANE_PNR_SDC))
+	@test -s $(LANE_PLACE)/skua_lane_slow.lib
+
+$(LANE_PLACE)/skua_lane_slow.lib: $(LANE_PLACE)/skua_lane.lef
+	@test -s $@
+
+$(TOP_FLOORPLAN)/skua_ldm_floorplan.def: $(TOP_PNR_NETLIST) $(LANE_VIEWS) $(TOP_FLOW) \
+    flow/skua_ldm/floorplan.tcl scripts/scan_swap.tcl
+	$(call run_stage,$(TOP_FLOORPLAN)/floorplan.log,flow/skua_ldm/floorplan.tcl,SYNTH_NETLIST=$<)
+
+$(TOP_FLOORPLAN)/skua_ldm_pdn.def: $(TOP_FLOORPLAN)/skua_ldm_floorplan.def $(TOP_FLOW) \
+    flow/skua_ldm/pdn.tcl
+	$(call run_stage,$(TOP_FLOORPLAN)/pdn.log,flow/skua_ldm/pdn.tcl)
+
+$(TOP_PLACE)/skua_ldm_placed.def: $(TOP_FLOORPLAN)/skua_ldm_pdn.def $(TOP_PNR_SDC) $(TOP_FLOW) \
+    flow/skua_ldm/place.tcl scripts/scan_stitch.tcl
+	$(call run_stage,$(TOP_PLACE)/place.log,flow/skua_ldm/place.tcl,SDC_FILE=$(TOP_PNR_SDC))
+	@test -s $(TOP_PLACE)/skua_ldm_placed.v
+
+$(TOP_PLACE)/skua_ldm_placed.v: $(TOP_PLACE)/skua_ldm_placed.def
+	@test -s $@
+
 floorplan-lane: $(LANE_FLOORPLAN)/skua_lane_pdn.def
 place-lane: $(LANE_PLACE)/skua_lane_placed.v
+floorplan-top: $(TOP_FLOORPLAN)/skua_ldm_pdn.def
+place-top: $(TOP_PLACE)/skua_ldm_placed.v
 
 # The check runs in OpenROAD, apart from the flow that made the layout.
 check-floorplan: $(LANE_PLACE)/skua_lane_placed.def
@@ -57,3 +91,9 @@ picture-lane: $(LANE_PLACE)/skua_lane_placed.def
 	  $(OPEN_PNR) scripts/layout_image.tcl > $(LANE_PLACE)/picture.log 2>&1 \
 	  || { tail -n 20 $(LANE_PLACE)/picture.log; exit 1; }
 	@echo "picture: $(LANE_PLACE)/skua_lane_place.png"
+
+picture-top: $(TOP_PLACE)/skua_ldm_placed.def $(LANE_PLACE)/skua_lane.lef
+	@DEF=$< EXTRA_LEFS=$(LANE_PLACE)/skua_lane.lef IMAGE=$(TOP_PLACE)/skua_ldm_place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPEN_PNR) scripts/layout_image.tcl > $(TOP_PLACE)/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_PLACE)/picture.log; exit 1; }
+	@echo "picture: $(TOP_PLACE)/skua_ldm_place.png"
