@@ -27,6 +27,9 @@ check_constrained [concat {*/SCD} $constrained_apart]
 set core [[ord::get_db_block] getCoreArea]
 set strip [create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] \
     [expr {[microns [$core xMin]] + $west_strip_sites * 0.48}] [microns [$core yMax]]]]
+# The timing-driven pass is left out here: it buffered the phase word inside
+# the column, which put 3 mm of wire without room for a buffer over each
+# partition.
 set place_density 0.65
 global_placement -skip_io -density $place_density
 place_top_pins
