@@ -27,13 +27,10 @@ check_constrained [concat {*/SCD} $constrained_apart]
 set core [[ord::get_db_block] getCoreArea]
 set strip [create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] \
     [expr {[microns [$core xMin]] + $west_strip_sites * 0.48}] [microns [$core yMax]]]]
-# The timing-driven pass is left out here: it buffered the phase word inside
-# the column, which put 3 mm of wire without room for a buffer over each
-# partition.
 set place_density 0.65
 global_placement -skip_io -density $place_density
 place_top_pins
-global_placement -density $place_density
+global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $strip
 report_utilization global
 
