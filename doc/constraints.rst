@@ -62,8 +62,8 @@ it carries the tighter value of each pair:
      - 1 - 0.05
 
 The late cell derate of 1.11 also covers the 4% late capture clock that
-hold needs, and it makes hold at the fast corner slightly pessimistic
-because aging is counted on fresh cells too.
+hold needs. On hold it is 7% more than the grade asks on the capture clock
+path, because the aging share is counted on fresh cells too.
 
 ``scripts/derive_derates.py`` writes ``constraints/derates.sdc``. It reads
 the corner names, supply and temperature from the PDK's standard-cell
@@ -284,7 +284,9 @@ acknowledge's input is still low at the first two ``clk_link`` edges after
 acknowledge, at a ``clk_link`` edge. The sign-off tool takes that entry on
 its reason alone.
 
-The partition has one crossing, ``lane_id``, listed as static.
+The partition has one crossing, ``lane_id``, listed as static. Its write
+data bits ``cfg_wdata[31:26]`` are allowed as unread inputs, because no
+lane register is wider than 26 bits.
 
 Partition views and macros
 --------------------------
@@ -292,8 +294,9 @@ Partition views and macros
 The top is timed with the partition's views from the layout flow:
 ``build/skua_lane/final/skua_lane.lef`` and ``.gds``, and
 ``skua_lane_slow.lib``, ``skua_lane_typ.lib`` and ``skua_lane_fast.lib``
-beside them. They must be written from an SDC without the
-``set_driving_cell`` line, one corner a session. Both SRAMs
+beside them. They must be written one corner a session, from an SDC
+without the ``set_driving_cell`` line and without the derates, which the
+top applies to the views again. Both SRAMs
 (``RM_IHPSG13_2P_512x32_c2_bm_bist`` and
 ``RM_IHPSG13_2P_512x16_c2_bm_bist``) are listed by their PDK name at both
 levels.
