@@ -31,7 +31,7 @@ Size
        478,263 um2 together
 
 Utilization counts standard cells without fill and decap, plus the SRAMs,
-over the core area. Its target is 52% on the routed partition. After
+over the core area, with cell areas from the LEF. Its target is 52% on the routed partition. After
 placement we still expect the clock tree and timing repair to add 15 to 20%
 to the cell area, so the core is sized for the middle of that range:
 
@@ -180,15 +180,111 @@ Top
 ---
 
 The top stacks the four partitions north to south as full-width strips,
-``u_lane0`` at the north, each in orientation R0, with plain channels of
-30 um between them for the wires that run north and south. A strip 50 um
-wide along the west edge holds the fan-out buffers of the phase word, and a
-column along the east edge, full height, holds the top's own logic: the
-crossbar and allocator with the bank queues, the drain engine, the readout
-framer, the configuration decoder, the clock crossings and the stream
-output registers, which stay within about 150 um of the partitions' east
-edges.
+``u_lane0`` at the north, each in orientation R0, with plain channels
+between them for the wires that run north and south. A strip along the west
+edge holds the port buffers of the lane inputs and the fan-out of the phase
+word, and a column along the east edge, full height, holds the top's own
+logic: the crossbar and allocator with the bank queues, the drain engine,
+the readout framer, the configuration decoder, the clock crossings and the
+stream output registers, next to the partitions' east edges.
 
-With partitions of 570.78 um and channels of 30 um the stack is 2,373.12 um
-tall. A 10 um margin on every side gives a die 2,393.12 um tall, and with a
-column of 330 um a die 3,577.12 um wide, 1.49 times its height.
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 3,697.92 x 2,396.52 um, 1.54 times as wide as tall
+   * - core
+     - 3,677.76 x 2,373.84 um (7,662 sites, 628 rows)
+   * - core margin
+     - 10.08 um (21 sites) west and east, 11.34 um (three rows) south and
+       north
+   * - west strip
+     - 50.40 um (105 sites)
+   * - partitions
+     - 3,177.12 x 570.78 um each
+   * - channels
+     - 30.24 um (eight rows), three of them
+   * - east column
+     - 450.24 um (938 sites)
+
+Widths are whole sites and heights whole rows, so the partitions sit on the
+top's rows. The stack is 4 x 570.78 + 3 x 30.24 = 2,373.84 um tall.
+
+The plan's column of 330 um was sized for about 14,000 cells of the top's
+own logic. The first synthesis of the top gave 30,088 cells and 513,274 um2
+by their LEF sizes, and 599,422 um2 once the scan swap had added 86,100 um2. Strip and column
+together offer (50.40 + w) x 2,373.84 um2 to those cells, and no cell stands
+in the channels:
+
+* w = 330 um: 903,000 um2, which the swapped cells alone would fill to 66%
+* w = 450.24 um: 1,188,440 um2, filled to 53.7% at placement (run
+  top-place-1), with room for the clock tree and repair
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``,
+       ``phase_rf``, ``phase_bucket``
+     - Metal3, Metal5
+   * - east
+     - every other port, ``clk_core`` included
+     - Metal3, Metal5
+
+``clk_core`` enters on the east edge, because every partition has its clock
+pin in the middle of its east edge and the top's own registers stand in the
+east column. A clock from the west edge would need a 3 mm trunk across a
+partition, where no buffer can stand.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, pitch
+     - role
+   * - Metal1
+     - east-west
+     - 0.44 um, every row
+     - rails of the strip and the column
+   * - TopMetal1
+     - north-south
+     - 2.2 um, pairs every 75.6 um, offset to put one pair in the strip
+     - joins the rails, left out over the partitions
+   * - TopMetal2
+     - east-west
+     - 4.0 um, pairs every 60 um, 26 um apart
+     - across the die, joined to the partitions' TopMetal1 pins and the
+       top's TopMetal1 straps
+
+No TopMetal2 line is wider than 5 um, so the kit's TM2.bR (5 um between
+lines that run side by side for over 50 um where either is wider than 5 um)
+does not bind, and the straps keep 26 um anyway. The grid has no ring.
+
+Placement
+~~~~~~~~~
+
+The partitions are read as their abstract and their slow timing view, both
+written from the placed partition with ideal clocks. The west strip is
+blocked while global placement spreads the cells and freed before
+legalization. Blocked, it keeps the top's logic in the column, where every
+net to the partitions' east edges is short. Freed, it takes the port buffers
+of the lane and phase inputs, which legalization would otherwise push into
+the column, across a partition.
+
+Chains 32 to 37 hold 870 ``clk_core`` flops each, and chains 38 and 39 hold
+357 and 358 ``clk_link`` flops (run top-place-1).

@@ -30,3 +30,4 @@ of the table.
    top-syn-1, 2026-12-25, 07f4d5b, synthesis, 1.162, 0.000, -, -, -, 512983
    lane-place-1, 2026-12-25, aadf511, placement, 0.46, 0.00, -, -, -, 860813
    lane-place-2, 2026-12-25, aadf511, placement, 0.59, 0.00, -, -, -, 860822
+   top-place-1, 2026-12-25, 11ecbfb, placement, 0.23, 0.00, -, -, -, 638513
