@@ -1,6 +1,3 @@
-# Holds the placed partition and its flow settings to the floorplan and scan
-# targets. Every target prints a line, and any failure or error exits 1.
-
 foreach name {DEF} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "check-floorplan: no placed layout in DEF ([expr {[info exists ::env($name)] ? $::env($name) : "unset"}])"

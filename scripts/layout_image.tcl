@@ -1,4 +1,3 @@
-# Picture of a saved layout stage, for the run records.
 foreach name {DEF IMAGE} {
     if {![info exists ::env($name)]} {
         error "environment variable $name is not set"

@@ -1,8 +1,3 @@
-# Scan stitching by location, after a first global placement. Each chain holds
-# the flops of one clock and edge, runs from its scan_in pin along the lower half
-# of a horizontal band of flops and comes back along the upper half to its
-# scan_out pin.
-
 proc is_scan_flop {inst} {
     return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
 }
@@ -176,7 +171,9 @@ proc order_chains {flops count} {
     return $chains
 }
 
-# chains: {index clock} pairs, on ports scan_in[index] and scan_out[index].
+# Stitching by location, after a first global placement. Each chain holds the
+# flops of one clock and edge. chains: {index clock} pairs, on the ports
+# scan_in[index] and scan_out[index].
 proc scan_stitch {chains max_length first_stage_pattern} {
     set block [ord::get_db_block]
 

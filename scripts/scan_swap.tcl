@@ -1,6 +1,3 @@
-# Scan swap by odb. Each flop and clock gate is rebuilt on its scan twin under
-# the same name, because swapMaster refuses cells with other pins.
-
 # True when the port reaches the net through at most depth gates.
 proc net_reaches_port {net port depth} {
     if {$net eq "NULL"} {
@@ -27,6 +24,8 @@ proc net_reaches_port {net port depth} {
     return 0
 }
 
+# Each flop and plain clock gate is rebuilt on its scan twin under the same
+# name, because swapMaster refuses a master with other pins.
 proc scan_swap {scan_enable} {
     set block [ord::get_db_block]
     set db [ord::get_db]

@@ -1,5 +1,4 @@
-# Checks that stop a stage. Each raises an error with every finding listed.
-
+# Raises an error that lists the findings, if any.
 proc fail_on {findings what} {
     if {[llength $findings] == 0} {
         puts "check $what: clean"

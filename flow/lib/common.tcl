@@ -1,5 +1,4 @@
 # Views of the slow corner, which the placement stages time against.
-
 proc read_libraries {srams {blocks {}}} {
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 

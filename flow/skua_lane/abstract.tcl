@@ -4,13 +4,18 @@ require_env {SDC_FILE}
 read_libraries $srams
 read_def $results/place/${design}_placed.def
 
-# The timing view leaves out the driving cells, which the top's constraints
-# give, because the model would count them into every arc.
-rename set_driving_cell driving_cell_kept
-proc set_driving_cell {args} {}
+# The timing view leaves out the driving cells and the derates, which the
+# top's constraints give again: the model would count the driving cell into
+# every arc, and the derates twice.
+foreach command {set_driving_cell set_timing_derate} {
+    rename $command ${command}_kept
+    proc $command {args} {}
+}
 read_constraints $::env(SDC_FILE)
-rename set_driving_cell ""
-rename driving_cell_kept set_driving_cell
+foreach command {set_driving_cell set_timing_derate} {
+    rename $command ""
+    rename ${command}_kept $command
+}
 set_layer_parasitics
 estimate_parasitics -placement
 
