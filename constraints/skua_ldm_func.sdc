@@ -54,13 +54,19 @@ set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 # SCAN
 # Chains 0 to 37 hold clk_core registers, chains 38 and 39 clk_link ones.
 set core_scan_in {}
+set core_scan_out {}
 for {set chain 0} {$chain < 38} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_clock -max 10.0 [get_ports $core_scan_in]
 set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_in]
 set_input_delay {*}$link_clock -max 10.0 [get_ports {scan_in[38] scan_in[39]}]
 set_input_delay {*}$link_clock -min 0.0 [get_ports {scan_in[38] scan_in[39]}]
+set_output_delay {*}$core_clock -max 10.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_out]
+set_output_delay {*}$link_clock -max 10.0 [get_ports {scan_out[38] scan_out[39]}]
+set_output_delay {*}$link_clock -min 0.0 [get_ports {scan_out[38] scan_out[39]}]
 
 # With scan_en low every scan flop loads its functional input, so nothing
 # captures the chain inputs. Only their hold check is kept.
