@@ -124,11 +124,11 @@ again after the tree to pick up the reference pin. Every input is driven by
      - out 10 ns
    * - ``scan_in[37:0]``, ``scan_out[37:0]``
      - clk_core
-     - in 10 ns with setup cut, out cut
+     - in 10 ns with setup cut, out 10 ns cut
      - 10 ns each way
    * - ``scan_in[39:38]``, ``scan_out[39:38]``
      - clk_link
-     - in 10 ns with setup cut, out cut
+     - in 10 ns with setup cut, out 10 ns cut
      - 10 ns each way
    * - ``rst_core_n``, ``rst_link_n``
      - none in func, both in shift
@@ -333,6 +333,10 @@ three corners. It passed sdc, constrained and exceptions on these netlists:
 
 At the top the partition has no Liberty yet, so paths into and out of it
 were not judged, and the two scan false paths match no path until the
-top's chains are stitched. The crossings check passed on the placed
+top's chains are stitched. With the placed partition's slow view standing
+in at all three corners, the top also passed constrained (19 of 19) and
+exceptions (3 of 3). Its sdc derate item then failed, only because one view
+served every corner, which sign-off takes for a view of the typical corner
+alone. The crossings check passed on the placed
 partition (67 crossings, all from ``lane_id``) and on a flat trial netlist
 of the top with a floorplan (27,182 crossings).
