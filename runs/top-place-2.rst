@@ -32,8 +32,9 @@ allocator's queue count:
 
    u_lane3/upd_bin[5]             clock to output in the view     2.21 ns
    buffers into the east column                                   1.19 ns
-   allocator: bin compare, grant, count update                    4.59 ns
-   u_xbar_alloc.count[6][3]       setup, uncertainty             -0.006 slack
+   allocator: bin compare, grant, count update                    4.70 ns
+   u_xbar_alloc.count[6][3]       setup 0.36 ns, uncertainty 0.26 ns
+   slack                                                         -0.006 ns
 
 The partition's own part is large because its ``upd_bin`` registers stand
 far from the east edge (lane-place-2: some at x = 696 um, 2.5 mm from their
