@@ -57,6 +57,5 @@ A trial global route of the placed DEF (not part of the flow) used 21% of
 the routing resources, 36% on Metal3, and left one track of overflow on one
 edge, so we expect the partition to route.
 
-The picture of the placed partition is ``skua_lane_place.png`` in this
-folder. The clock tree, timing repair after it, hold and routing are not
-run yet.
+The picture of the placed partition stands beside these records. The clock
+tree, timing repair after it, hold and routing are not run yet.
