@@ -116,7 +116,7 @@ def kit_libraries(pdk_root):
     fast = pick(cells, FAST_CORNER, CELL_LIBRARY)
     read = [setup, typical, fast]
 
-    # The SRAMs' fast view is characterised colder than the cells' one.
+    # The SRAMs' fast view is characterized colder than the cells' one.
     for macro in MACROS:
         views = [read_library(path) for path in sorted((reference / "sg13g2_sram" / "lib").glob(f"{macro}_*.lib"))]
         read.append(pick(views, SETUP_CORNER, macro))
