@@ -30,10 +30,10 @@ TOP_BOXES     = skua_lane
 TOP_SYNTH     = build/skua_ldm/synth
 TOP_EQ_ROOT   = build/skua_ldm/eqcheck
 
-# Netlist of the placement flow, for eqcheck-place
+# Netlist of the placement flow, for equiv-place
 PLACED_LANE_NETLIST ?= build/skua_lane/place/skua_lane_placed.v
 
-.PHONY: synth-lane synth-top eqcheck-lane eqcheck-top eqcheck-place FORCE
+.PHONY: synth-lane synth-top equiv-lane equiv-top equiv-place FORCE
 FORCE:
 
 # SYNTHESIS
@@ -120,8 +120,8 @@ endef
 $(eval $(call equivalence,LANE))
 $(eval $(call equivalence,TOP))
 
-eqcheck-lane: $(LANE_EQ)/passed
-eqcheck-top: $(TOP_EQ)/passed
+equiv-lane: $(LANE_EQ)/passed
+equiv-top: $(TOP_EQ)/passed
 
-eqcheck-place:
-	@$(MAKE) --no-print-directory eqcheck-lane CHECK_NETLIST=$(PLACED_LANE_NETLIST)
+equiv-place:
+	@$(MAKE) --no-print-directory equiv-lane CHECK_NETLIST=$(PLACED_LANE_NETLIST)
