@@ -15,7 +15,7 @@ ci:
 	signoff run signoff/skua_ldm.toml --only lock,design,bench
 	signoff run signoff/skua_lane.toml --only lock,design,bench
 	$(MAKE) --no-print-directory place-lane
-	$(MAKE) --no-print-directory eqcheck-place
+	$(MAKE) --no-print-directory equiv-place
 	signoff run signoff/skua_lane.toml --early $(PLACED_LANE_DEF)
 	$(MAKE) --no-print-directory $(TOP_SYNTH_NETLIST)
 	signoff run signoff/skua_ldm.toml --early $(TOP_SYNTH_NETLIST)
