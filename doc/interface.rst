@@ -5,8 +5,8 @@ Skua-LDM is seen from outside through three groups of ports: the ADC lanes
 and phase word on the west edge, the tagged charge stream to the feedback
 serializer, and the link on the east edge. This note gives every port,
 register, packet and frame, and the outcome wherever two requests meet on
-one address or resource. The arithmetic of the lane path is in the plan
-(doc/spec.rst), which this note refers to by section.
+one address or resource. The arithmetic of the lane path is in the Skua-LDM plan, which this note
+refers to by section.
 
 Ports of the top
 ----------------
@@ -190,7 +190,7 @@ output register. Outputs are 0 while ``fb_valid`` is low.
 
 A sample whose lane bucket lies in the configured 64-bucket window is
 offered to the histogram once the histogram is armed. Bin, bank and address
-follow from the sample (doc/spec.rst, Phase binner). A sample in the window
+follow from the sample (the plan, section Phase binner). A sample in the window
 before arming is counted as unarmed in its lane and is not histogrammed.
 
 Each offered update either is taken by its bank's queue or is dropped,
@@ -214,7 +214,7 @@ Ordering where requests meet
        depend on the order.
    * - more updates to one bank in one cycle than its queue has free slots
      - slots go to the lanes in rotating priority, starting from lane
-       ``cycle mod 4`` (doc/spec.rst, Crossbar and allocator). The others
+       ``cycle mod 4`` (the plan, section Crossbar and allocator). The others
        are dropped and counted.
    * - an update and a drain of one bin
      - the drained value holds every update issued to the bank before the
@@ -507,7 +507,7 @@ Lane registers (targets 0 to 3, or 4 for a write to all lanes):
 
 Table entries exist for k from 0 to ``LOG_SEGMENTS`` - 1. Higher addresses
 in a table's range read 0 and ignore writes. The reset values are in the plan
-(doc/spec.rst, Lane combiner).
+(the plan, section Lane combiner).
 
 Resets
 ------

@@ -9,8 +9,8 @@ charges east at a fixed latency of 10 cycles, and add them into a
 4,096-bin charge and count histogram, which is drained over an 80 MHz link.
 The block is built in IHP SG13G2 for a 20-year life.
 
-The ports, registers, packets and frames are in doc/interface.rst. This
-note gives the arithmetic, the units, the pipeline, the clocking and the
+The ports, registers, packets and frames are in the Skua-LDM interface
+note. This note gives the arithmetic, the units, the pipeline, the clocking and the
 floorplan, with the sizes and margins behind them.
 
 Levels
@@ -160,7 +160,9 @@ each cycle:
    update as accepted or dropped.
 
 A queue issues its operations in the order they were accepted. A queued
-operation reaches its partition two cycles after it issues.
+operation reaches its bank's first register (B0) three cycles after it
+issues, and a drained value is back at the drain engine ten cycles after the
+operation left its waiting slot.
 
 Drain and clear
 ---------------
@@ -254,10 +256,10 @@ Lane pipeline and latency
      - slope times residual, add base and exponent, window offset
    * - 4
      - partition
-     - gain offsets, crossfade weight
+     - gain offsets, crossfade weight, difference of the two logs
    * - 5
      - partition
-     - crossfade blend
+     - weight times difference, crossfade blend
    * - 6
      - partition
      - antilog segment select
