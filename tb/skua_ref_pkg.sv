@@ -239,7 +239,7 @@ package skua_ref_pkg;
       q       = (b >= n) ? b - n : b;
       d       = q - int'(window_start);
       if (d < 0) d += n;
-      in_window = d < 64;
+      in_window = d >= 0 && d < 64;
       bin     = ((d & 63) << 6) | sub_bin;
       value   = charge(adc_hg, adc_lg, saturated);
       return {saturated, in_window, q[9:0], value[19:0]};

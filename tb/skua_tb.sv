@@ -182,6 +182,7 @@ module skua_tb;
   bit          drain_resend_allowed  = 0;
   int          drain_seq_next        = 0;
   int          frames_total          = 0;
+  int          frames_repeated       = 0;
   real         drain_done_time       = 0;
   bit [479:0]  frame_store [int];
   int          response_seq_next     = 0;
@@ -224,6 +225,10 @@ module skua_tb;
   bit [31:0] rx_words [$];
   int unsigned rx_start_cycle = 0;
   int        stall_cycles    = 0;
+  bit        offer_waiting   = 0;
+  bit [31:0] offer_word      = 0;
+  int        offer_link_epoch = 0;
+  int        offer_core_epoch = 0;
 
   // MONITOR STATE
   int unsigned latency_probe_cycle = 0;
@@ -1168,6 +1173,9 @@ module skua_tb;
 
   always @(negedge clk_link) begin
     bit ready;
+    if (offer_waiting && offer_link_epoch == link_reset_epoch && offer_core_epoch == core_reset_epoch
+        && (link_ro_valid !== 1'b1 || link_ro_data !== offer_word))
+      fail($sformatf("readout word %h withdrawn or changed before it was taken", offer_word));
     ready = 1;
     case (ready_mode)
       READY_RANDOM: ready = draw_below(rng_link, 100) < ready_percent;
@@ -1185,6 +1193,10 @@ module skua_tb;
     endcase
     if (!ready) stall_cycles++;
     link_ro_ready = ready;
+    offer_waiting    = link_ro_valid === 1'b1 && !ready && rst_link_n && rst_core_n;
+    offer_word       = link_ro_data;
+    offer_link_epoch = link_reset_epoch;
+    offer_core_epoch = core_reset_epoch;
     rx_pending = 0;
     if (link_ro_valid === 1'b1 && ready) begin
       rx_pending       = 1;
@@ -1251,6 +1263,7 @@ module skua_tb;
     if (seq != drain_seq_next) begin
       if (drain_resend_allowed && frame_store.exists(seq)) begin
         if (frame_store[seq] != frame_bits()) fail($sformatf("drain frame %0d sent again with other content", seq));
+        frames_repeated++;
         return;
       end
       fail($sformatf("drain frame sequence %0d, expected %0d", seq, drain_seq_next));
@@ -1857,6 +1870,7 @@ module skua_tb;
     workload_run(500);
     start_drain(drain_last_bin + 1);
     wait_drain_done(400000.0);
+    note($sformatf("%0d drain frames sent again and discarded", frames_repeated));
     final_check();
   endtask
 
@@ -2026,11 +2040,9 @@ module skua_tb;
     note($sformatf("drain under a fixed phase took %0.0f ns, bound %0.0f ns", took_ns, bound_ns));
     run_core_cycles(300);
     final_check();
-    for (int lane = 0; lane < 4; lane++) begin
-      bit [31:0] dropped;
-      reg_read(lane, DROPPED, dropped);
-      if (dropped > 512) fail($sformatf("lane %0d dropped %0d updates in one drain of 512 bank operations", lane, dropped));
-    end
+    // The first six drains into a bank fill its queue to 7 entries, and
+    // every later one costs one update.
+    for (int lane = 0; lane < 4; lane++) reg_check(lane, DROPPED, 512 - 6);
   endtask
 
   // RESETS
@@ -2117,6 +2129,29 @@ module skua_tb;
       reg_write(TARGET_TOP, STATUS, 32'h38);
       reg_write(TARGET_TOP, LINK_STATUS, 1);
     end
+    // With scan_mode high the resets reach the registers without their
+    // synchronizers. The mode changes only while both resets are low.
+    core_reset_assert();
+    link_reset_assert();
+    #50.0;
+    scan_mode = 1;
+    #50.0;
+    core_reset_release();
+    link_reset_release();
+    wait_port_open();
+    settle_lost_reads();
+    reg_check(TARGET_TOP, TOP_ID, ID_VALUE);
+    wait_armed();
+    workload_run(300);
+    core_reset_assert();
+    link_reset_assert();
+    #50.0;
+    scan_mode = 0;
+    #50.0;
+    core_reset_release();
+    link_reset_release();
+    wait_port_open();
+    settle_lost_reads();
     wait_armed();
     workload_run(1000);
     final_check();
