@@ -33,8 +33,22 @@
   "bench": {
     "top": "skua_tb",
     "files": ["tb/skua_ref_pkg.sv", "tb/skua_tb.sv"],
-    "inc": ["tb"],
-    "plusargs": ["+test=workload"]
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=drain_stall",
+      "+test=read_drain",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=packets",
+      "+test=fixed_phase",
+      "+test=resets",
+      "+test=saturation",
+      "+test=full_queue",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/histogram.py",

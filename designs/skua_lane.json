@@ -32,9 +32,23 @@
       "tb/skua_ref_pkg.sv",
       "tb/skua_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [],
+    "data": ["tests/cases"],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=drain_stall",
+      "+test=read_drain",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=packets",
+      "+test=fixed_phase",
+      "+test=resets",
+      "+test=saturation",
+      "+test=full_queue",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lane.py",
