@@ -54,7 +54,7 @@
   "model": "model/histogram.py",
   "macros": ["skua_lane", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/skua_ldm_func.sdc"]},
+  "flow": {"config": "flow/skua_ldm/setup.tcl", "sdc": ["constraints/skua_ldm_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
