@@ -96,6 +96,13 @@ from = ["u_command_fifo.storage*", "u_drain_fifo.storage*", "u_response_fifo.sto
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
 # SCAN
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "chain inputs carry no data in func, where the tester holds them and scan_en low keeps every scan flop on its functional input"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
