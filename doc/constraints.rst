@@ -276,6 +276,9 @@ sign-off configuration:
    * - words of the three FIFOs
      - qualified
      - both
+   * - ``scan_in[31:0]`` into the partitions' chain inputs
+     - static
+     - func
 
 The acknowledge flop and the link FIFO release flop take ``rst_link_n`` on
 their clear as single flops. Their release is safe all the same. The
@@ -283,6 +286,10 @@ acknowledge's input is still low at the first two ``clk_link`` edges after
 ``rst_link_n`` rises, and the release flop's clear rises only with the
 acknowledge, at a ``clk_link`` edge. The sign-off tool takes that entry on
 its reason alone.
+
+The chain inputs into the partitions count as asynchronous in func,
+because their setup is cut. They are static there, since the tester holds
+them and ``scan_en`` keeps every scan flop on its functional input.
 
 The partition has one crossing, ``lane_id``, listed as static. Its write
 data bits ``cfg_wdata[31:26]`` are allowed as unread inputs, because no
@@ -331,12 +338,16 @@ three corners. It passed sdc, constrained and exceptions on these netlists:
      - 12 of 12
      - 2 of 2
 
-At the top the partition has no Liberty yet, so paths into and out of it
-were not judged, and the two scan false paths match no path until the
-top's chains are stitched. With the placed partition's slow view standing
-in at all three corners, the top also passed constrained (19 of 19) and
-exceptions (3 of 3). Its sdc derate item then failed, only because one view
-served every corner, which sign-off takes for a view of the typical corner
-alone. The crossings check passed on the placed
-partition (67 crossings, all from ``lane_id``) and on a flat trial netlist
-of the top with a floorplan (27,182 crossings).
+At the top the partition is a black box in the synthesized netlist, so
+paths into and out of it were not judged there, and the two scan false
+paths match no path until the top's chains are stitched. On the placed top
+(``build/skua_ldm/place``), with the placed partition's slow view standing
+in at all three corners, constrained (19 of 19) and exceptions (3 of 3,
+every exception matching paths) passed too. Its sdc derate item failed
+there, only because one view served every corner, which sign-off takes for
+a view of the typical corner alone.
+
+The crossings check passed on the placed partition (67 crossings, all from
+``lane_id``), on a flat trial netlist of the top with a floorplan (27,182
+crossings) and on the placed top with the partition's view (5,767
+crossings).
