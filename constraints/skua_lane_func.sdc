@@ -27,13 +27,23 @@ set_input_delay {*}$core_clock -max 5.7 $phase_ports
 set_input_delay {*}$core_clock -min 0.0 $phase_ports
 
 # EAST EDGE
-# Both sides register these ports, so each side takes half the period.
-set east_inputs [get_ports {rst_core_n upd_grant hist_armed op_* cfg_valid cfg_write cfg_addr cfg_wdata scan_in}]
+# The top registers these inputs within about 150 um of the edge.
+set east_inputs [get_ports {upd_grant hist_armed op_* cfg_valid cfg_write cfg_addr cfg_wdata scan_in}]
 set_input_delay {*}$core_clock -max 4.35 $east_inputs
 set_input_delay {*}$core_clock -min 0.0 $east_inputs
+
+# The top's allocator takes the update straight from the pin, so every
+# output register must stand at the edge: 2.2 ns is clock to output and
+# about 150 um of wire at the slow corner with the late derate.
 set east_outputs [get_ports {stream_word stream_valid upd_valid upd_bin upd_charge clear_done rd_* cfg_rvalid cfg_rdata scan_out}]
-set_output_delay {*}$core_clock -max 4.35 $east_outputs
+set_output_delay {*}$core_clock -max 6.5 $east_outputs
 set_output_delay {*}$core_clock -min 0.0 $east_outputs
+
+# RESET
+# The synchronized reset must reach about 4,000 flops across the 3 mm strip,
+# so the top delivers it early and recovery keeps most of the cycle.
+set_input_delay {*}$core_clock -max 2.5 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
 
 # LANE NUMBER
 # lane_id is tied off at each instance in the top, so it never changes.

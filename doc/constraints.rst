@@ -161,14 +161,17 @@ external delays against the mean arrival inside the partition.
    * - ``phase_rf``, ``phase_bucket`` (west)
      - in 5.7 ns
      - in 20 ns
-   * - every east input (``rst_core_n``, ``upd_grant``, ``hist_armed``,
-       ``op_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
-       ``cfg_wdata``, ``scan_in``)
+   * - ``rst_core_n`` (east)
+     - in 2.5 ns
+     - in 20 ns
+   * - every other east input (``upd_grant``, ``hist_armed``, ``op_*``,
+       ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``scan_in``)
      - in 4.35 ns
      - in 20 ns
    * - every east output (``stream_*``, ``upd_*``, ``clear_done``,
        ``rd_*``, ``cfg_rvalid``, ``cfg_rdata``, ``scan_out``)
-     - out 4.35 ns
+     - out 6.5 ns
      - out 20 ns
    * - ``lane_id``
      - max delay 8.70 ns, hold cut
@@ -179,15 +182,18 @@ external delays against the mean arrival inside the partition.
 
 The west budgets are the top's pin budgets plus the top's wiring to the
 partition's edge: 0.4 ns from the ADC pins, which the partition faces, and
-1.0 ns for the phase word, which fans out to all four partitions. Every
-east port is registered on both sides within about 150 um of the edge, so
-each side takes half the period (4.35 ns). In shift every port takes half
-the 40 ns period, which covers the top's 10 ns and its wiring. Drive and
-load are those of the top's pins.
-
-The top feeds ``upd_*`` and ``stream_word`` straight into the allocator and
-the stream output register, so the top's share of those paths is the
-allocator's logic after the partition's clock-to-output.
+1.0 ns for the phase word, which fans out to all four partitions. The top
+registers every east input within about 150 um of the edge, so those take
+half the period (4.35 ns). The outputs are different. The top feeds
+``upd_*`` straight into the allocator, whose decode, rotating priority and
+queue write take about 4.7 ns at the slow corner, and the first top
+placement missed by 6 ps with the partition's ``upd_bin`` registers 2.5 mm
+from their pins (run top-place-2). Every east output therefore keeps only
+2.2 ns inside the partition (6.5 ns outside), which is clock to output and
+about 150 um of wire, so its register stands at the edge. The synchronized
+reset arrives at 2.5 ns, so recovery at the far west end of the strip keeps
+about 5.9 ns. In shift every port takes half the 40 ns period, which covers
+the top's 10 ns and its wiring. Drive and load are those of the top's pins.
 
 Exceptions
 ----------
