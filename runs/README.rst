@@ -32,3 +32,5 @@ of the table.
    lane-place-2, 2026-12-25, aadf511, placement, 0.59, 0.00, -, -, -, 860822
    top-place-1, 2026-12-25, 11ecbfb, placement, 0.23, 0.00, -, -, -, 638513
    top-place-2, 2026-12-25, c4eaca3, placement, -0.006, -0.006, -, -, -, 639545
+   lane-place-3, 2026-12-25, 25710dc, placement, 0.196, 0.00, -, -, -, 860236
+   top-place-3, 2026-12-25, 25710dc, placement, 0.037, 0.00, -, -, -, 638983
