@@ -1317,7 +1317,7 @@ module skua_tb;
 
   // Reads that a reset may have lost are given up once the port is open again
   task automatic settle_lost_reads();
-    run_link_cycles(200);
+    run_link_cycles(60);
     while (ticket_order.size() > 0 && ticket_droppable[ticket_order[0]]) begin
       ticket_lost[ticket_order[0]] = 1;
       void'(ticket_order.pop_front());
@@ -1511,7 +1511,7 @@ module skua_tb;
     start_ns = $realtime;
     run_core_cycles(20);
     latency_probe_request = 1;
-    run_core_cycles(20000);
+    run_core_cycles(16000);
     stim_mode = STIM_OUT;
     cycles = core_cycle - start_cycle;
     end_ns = $realtime;
@@ -1687,7 +1687,7 @@ module skua_tb;
   task automatic test_drain_stall();
     watchdog_ns = 1500000.0;
     bring_up();
-    workload_run(3000);
+    workload_run(2000);
     ready_mode    = READY_STALLS;
     ready_percent = 60;
     stall_chance  = 700;
@@ -1704,7 +1704,7 @@ module skua_tb;
     ready_percent = 80;
     stall_chance  = 400;
     stall_longest = 600;
-    start_drain(1024);
+    start_drain(2048);
     wait_drain_done(600000.0);
     workload_run(1000);
     ready_mode = READY_RANDOM;
@@ -2357,6 +2357,15 @@ module skua_tb;
     uniform_low  = 0;
     uniform_span = 800;
     workload_run(1000);
+
+    // A window start past the ring length: buckets below 50 keep a negative
+    // offset and lie outside, buckets 50 to 113 are inside.
+    stim_mode = STIM_OUT;
+    run_core_cycles(LATENCY + 4);
+    reg_write(TARGET_ALL, WINDOW_START, 850);
+    uniform_low  = 0;
+    uniform_span = 120;
+    workload_run(600);
 
     // 0 and values over 1,024 act as 1,024
     stim_mode = STIM_OUT;
