@@ -12,6 +12,8 @@ TOP_SYNTH_NETLIST = build/skua_ldm/synth/skua_ldm.v
 # there yet stops the run.
 ci:
 	signoff lock
+	python3 scripts/derive_derates.py --check
+	python3 model/test_model.py
 	signoff run signoff/skua_ldm.toml --only lock,design,bench
 	signoff run signoff/skua_lane.toml --only lock,design,bench
 	$(MAKE) --no-print-directory place-lane
