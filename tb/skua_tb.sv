@@ -361,8 +361,8 @@ module skua_tb;
   // ARMING
   // Bit 30 of the tagged word shows the window alone, so whether an
   // in-window sample was offered follows from the armed state. Across a
-  // change of that state the samples wait here until the lanes' UNARMED
-  // counters tell where the change fell.
+  // change of that state the samples wait here until the lanes' counters
+  // tell where the change fell.
   typedef enum int {ARM_OFF, ARM_ON, ARM_RISING, ARM_FALLING} arm_t;
   arm_t        arm_state        = ARM_RISING;
   bit          arm_after_reset  = 1;
@@ -897,7 +897,7 @@ module skua_tb;
   endfunction
 
   // Presents one word from a falling link edge until a rising edge takes
-  // it. Returns 0 when a link reset cut the transfer.
+  // it. A link reset at that edge leaves the word presented.
   task automatic send_word(bit [15:0] word);
     int waited = 0;
     int epoch;
