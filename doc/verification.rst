@@ -1,0 +1,334 @@
+Skua-LDM verification
+=====================
+
+The top-level testbench ``skua_tb`` drives ``skua_ldm`` at its ports and
+checks it against its own reading of the Skua-LDM plan and the Skua-LDM
+interface note. We wrote it from those two documents, without the RTL, in
+two files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/skua_ref_pkg.sv``
+     - lane reference (registers, tables, combiner, phase binner, tagged
+       word) and the three CRCs
+   * - ``tb/skua_tb.sv``
+     - clocks and resets, lane driver and stream checker, packet sender
+       with its own decoder model, frame receiver, histogram scoreboard,
+       the twelve runs
+
+The bench uses no DPI, writes no file and does not reach inside the design.
+It reads the reference model's vectors from ``tests/cases`` with
+``$readmemh``. The SRAM macros run on the kit's own models and the clock
+gates on the kit's ``sg13g2_slgcp_1``.
+
+Stimulus and clocks
+-------------------
+
+``clk_core`` runs at the period given by ``+period_ns`` (8.7 ns). ``clk_link``
+runs at 12.5 ns with a start phase and a drift of up to 400 ppm, both drawn
+from ``+seed``, so the crossings see a different alignment in every run.
+Each process draws from its own random stream, and a run repeats exactly in
+Verilator and in the four-state simulator.
+
+Every core cycle the lane driver gives each lane a code pair and a phase
+word. Codes are uniform over 12 bits, with extra weight on 0, 4,095, the
+crossfade band below the ceiling and low-gain codes near an eighth of the
+high-gain code. The phase word follows one of four modes:
+
+* out of every window (no update offered)
+* uniform: ``phase_rf`` uniform, buckets spread over the window, lanes at
+  their reset offsets, so the four updates of a cycle meet four banks
+* fixed phase and fixed codes
+* the reference model's vectors, one group of four entries a cycle
+
+Checks in every run
+-------------------
+
+Stream:
+
+* every ``fb_word`` equals the bench's reference for the sample taken 10
+  cycles earlier, all 32 bits, and bit 30 shows window membership whether
+  or not the histogram is armed
+* ``fb_valid`` is low while the core is in reset, rises 10 to 16 cycles
+  after the release and never falls without a reset, and every word is 0
+  while it is low
+* after a lane write the bench skips the charge and saturated flag of that
+  lane's samples from 12 cycles before the packet until the write is read
+  back, and the whole word for a write of PHASE_OFFSET, WINDOW_START or
+  RING_BUCKETS, during which no sample is in a window
+
+Link ports:
+
+* ``link_cfg_ready`` and ``link_ro_valid`` are low from a link reset on, and
+  from three link cycles after a core reset on, until both domains are out
+  of reset. ``link_cfg_ready`` then rises within 8 link cycles of the later
+  release, and ``link_ro_valid`` stays low until it has.
+* a readout word offered and not taken stays offered, unchanged, until it
+  is taken or a reset comes
+
+Packets and registers:
+
+* the bench's decoder model follows every word that the port takes, so it
+  knows which packets are carried out and what REJECTS must count
+* every read gets exactly one response frame, in packet order, and each
+  value the register model knows is compared as the response arrives
+* reads that a reset may have lost are accepted as lost only for that reset
+
+Frames:
+
+* every frame starts with the sync half-word, passes its header check and
+  its CRC-32, and has type 1 with length 12 or type 2 with length 1
+* drain frames come in bin order from DRAIN_FIRST, with sequence numbers
+  that start at 0 after a core reset and count every new frame
+* a drain frame sent again after a link reset must carry the same content
+  as when it was first taken, and is then discarded
+* response frames count from 0 after a reset of either domain
+
+Histogram:
+
+* each bin keeps its offered updates in order, with the cycle of the
+  sample. A drained count must lie between the updates taken 40 cycles
+  before the drain command's last word and those taken before the frame's
+  first word, and the drained sum must be the saturating sum of exactly
+  that many first updates. Updates of one cycle to one bin may split in any
+  order.
+* a run ends by stopping the traffic and draining all 4,096 bins. Every
+  offered update must then have come out of exactly one drain, and for each
+  lane ACCEPTED + DROPPED equals the in-window samples offered and UNARMED
+  equals those seen before arming.
+* across a change of the armed state the bench holds the in-window samples
+  and places the change by the counter that stops moving: UNARMED for
+  arming, ACCEPTED + DROPPED for disarming. All lanes must put it in the
+  same cycle, and after a core reset no update may be offered before 512
+  cycles have passed.
+
+A run prints ``BENCH PASS`` as its last line, or each mismatch and then
+``BENCH FAIL`` and ``$error``. A watchdog ends a run that outlives its
+simulated time, and every wait for the design has a bound.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``+test=workload``
+     - 16,000 cycles of the uniform workload, then a full drain. Prints
+       ``FIGURE samples_per_cycle``, ``FIGURE drop_ppm`` (dropped over
+       offered, from arming), ``FIGURE latency_cycles`` (a sample found at
+       the ports, must be 10), ``FIGURE cycles`` and the start and end of
+       the workload for the power window.
+     - DR-3, the activity for power
+   * - ``+test=vectors``
+     - every lane and top register and every table entry at its reset value,
+       unused addresses and targets 5 and 6 reading 0, the reset vectors,
+       the calibration writes read back, the calibrated vectors. Each word
+       is compared with the vector file and with the bench's reference. A
+       missing or malformed file fails the run.
+     - the lane path against the reference model, SR-3
+   * - ``+test=drain_stall +seed=2``
+     - drains under the workload while ``link_ro_ready`` is low at random
+       and for stretches of up to 1,550 link cycles. A drain and a clear
+       command during the drain are ignored and set STATUS bit 5.
+     - DR-2
+   * - ``+test=read_drain +seed=3``
+     - a full drain under the workload with close to a thousand register reads
+       sent during it. STATUS shows the drain, DRAIN_LAST never runs ahead
+       of the frames received, and every response lies between frames.
+     - SR-1
+   * - ``+test=core_reset +seed=4``
+     - a non-reset configuration, then a core reset alone in mid-traffic and
+       mid-drain, with a read held on the closed port and carried out in the
+       first cycle it reopens. After it every register is at reset,
+       LINK_STATUS bit 0 reports a cut frame, the lanes' words match the
+       reset reference, no update is offered before the 512-cycle clear and
+       no update is dropped. CONTROL bit 0 then disarms and arms again
+       under traffic.
+     - DR-1, DR-3, DR-4, SR-4
+   * - ``+test=link_reset +seed=5``
+     - a link reset in the middle of a frame, then one just after a frame's
+       CRC word, each during a drain under the workload. STATUS bit 4 and
+       DRAIN_LAST report the cut, the drain resumes from DRAIN_LAST, and
+       every bin comes out exactly once.
+     - DR-6, SR-2
+   * - ``+test=packets +seed=6``
+     - A reset of the core, the link or both comes before each word of a
+       write and of a read, and the host sends the rest of the packet after
+       it. Then come truncated packets, single-bit errors in each word, 600
+       random words, writes to read-only, unused and reserved addresses,
+       masks of short registers, target 4, and a write and a read of one
+       register back to back. No register may change unless the decoder
+       model carried the packet out, REJECTS must match, and the next good
+       packet must work.
+     - DR-5
+   * - ``+test=fixed_phase +seed=7``
+     - a full drain while the phase never moves. Each lane must drop
+       exactly 506 updates, the drain must end within 9 cycles an operation
+       plus the link time of every frame, and accepted + dropped = offered.
+     - DR-7
+   * - ``+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8``
+     - Both resets start from a random state and last 100 ns. Then both
+       come together for 100 ns in mid-traffic, released together and in
+       either order. A reset of either or both domains falls at 16 points
+       through a write's and a read's crossing and at 12 points through a
+       drain frame's. Last, both are released once with ``scan_mode`` high.
+     - reset release, crossing flushes
+   * - ``+test=saturation +seed=9``
+     - GAIN_HG at its maximum under a fixed phase, so every charge saturates.
+       After 4,200 cycles the drained sums are 0xFFFFFFFF with counts below
+       the limit, after 65,600 more both sum and count saturate.
+     - saturating sums and counts
+   * - ``+test=full_queue +seed=10``
+     - lanes set so that all four meet one bank, then two lanes, then one
+       bin. The bench replays the offers through the allocator and a queue
+       of 8, and one rotation of lane priority counted from the core reset
+       must give every lane's ACCEPTED and DROPPED in all four phases.
+       Drained counts equal ACCEPTED.
+     - rotating priority, full queues
+   * - ``+test=ring +seed=11``
+     - RING_BUCKETS = 800 with the window over the turn, the ring-wrap
+       example of the plan, a window start past the ring, RING_BUCKETS of
+       0, 1,500 and 2,047 acting as 1,024, and a clear command
+     - SR-3
+
+Readings of the specification
+-----------------------------
+
+Where the plan and the interface note leave a choice, the bench takes the
+same one as the reference model note:
+
+* bit 30 is window membership, armed or not
+* a window offset still negative after adding the ring length is outside
+  the window
+* an in-window sample of charge 0 is offered and counts
+* the rotation counts every cycle from the first cycle after the core reset
+  release, and the bench finds that cycle's phase from the counts
+
+The bench also takes these readings of its own:
+
+* a write's command that waits in the crossing when a link reset comes may
+  land or be lost, but only whole
+* LINK_STATUS bit 0 must be set when a core reset cuts a drain frame of
+  which the receiver holds words. With a drain running and no word of a
+  frame taken, either value is accepted.
+* a drain is started only once the histogram is armed after a core reset,
+  and STATUS bit 2 is not checked during the clear that follows the reset
+
+Running
+-------
+
+The sign-off command's bench check builds the bench once in Verilator and
+runs every entry of the design description's plusargs. ``make bench`` runs
+the same entries in the four-state simulator (the command lines are in
+``tools/``). The data files in ``tests/cases`` must be listed as the bench's
+data.
+
+Results
+-------
+
+On the RTL of commit 278da88 every run passes, in Verilator and in the
+four-state simulator. Times are wall-clock seconds of one Verilator run at a
+time, on the shared machine with a load average of about 12 on its 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - seconds
+   * - ``workload``
+     - 253 us
+     - 1.8
+   * - ``vectors``
+     - 214 us
+     - 1.5
+   * - ``drain_stall``
+     - 439 us
+     - 3.4
+   * - ``read_drain``
+     - 319 us
+     - 2.4
+   * - ``core_reset``
+     - 178 us
+     - 1.3
+   * - ``link_reset``
+     - 279 us
+     - 1.9
+   * - ``packets``
+     - 233 us
+     - 1.5
+   * - ``fixed_phase``
+     - 327 us
+     - 2.2
+   * - ``resets``
+     - 340 us
+     - 2.4
+   * - ``saturation``
+     - 743 us
+     - 5.1
+   * - ``full_queue``
+     - 350 us
+     - 2.2
+   * - ``ring``
+     - 231 us
+     - 1.5
+   * - all twelve
+     - 3.9 ms
+     - 27.0
+
+The workload run gives ``samples_per_cycle`` 4.0000, ``drop_ppm`` 0.0 and
+``latency_cycles`` 10. The fixed-phase drain took 207 us against its bound
+of 427 us. All twelve runs also passed with seeds 2 to 23 in place of their
+own.
+
+Each class of check was shown to fail once, on a copy of the RTL with one
+fault put in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first mismatch
+   * - crossfade weight limited to 255
+     - ``workload``, ``vectors``
+     - ``fb_word0`` charge
+   * - lane priority never rotates
+     - ``full_queue``
+     - no rotation gives the lanes' counts
+   * - count wraps instead of saturating
+     - ``saturation``
+     - bin count 63 where 65,599 were offered
+   * - header check seeded with 1
+     - ``workload``
+     - frame header fails its check
+   * - REJECTS never counts
+     - ``packets``
+     - REJECTS reads 0
+   * - drain does not clear the bin
+     - ``drain_stall``
+     - drained sum does not match its updates
+   * - port reopens while the core input is low
+     - ``core_reset``, ``resets``
+     - ``link_cfg_ready`` high in reset
+
+Not checked
+-----------
+
+* the exact cycle at which a drain splits a bin's updates under traffic,
+  which the bench bounds from both sides
+* charges of samples near a table or calibration write, as the interface
+  note allows
+* scan shifting: ``scan_en`` stays low and ``scan_out`` is not read
+* wrap of the 12-bit sequence numbers, the 16-bit REJECTS and the 32-bit
+  lane counters
+* ``LOG_SEGMENTS`` other than 32, for which the bench's reference is built
+* a second link reset while held frames are being sent again, both COMMAND
+  bits in one write, and DRAIN_LAST bit 31 at the start of a later drain
+* the ``shift`` clocking (40 ns)
