@@ -165,7 +165,7 @@ module config_decoder (
   end
 
   // COMMAND FIFO
-  // Link register writes end here; every other good packet goes to the core.
+  // Link register writes stay here
   assign forward = !(header[15:14] == OP_WRITE && top_link_register);
   assign command_valid = packet_good && forward;
   assign command_data = {header,

@@ -1,4 +1,4 @@
-// Command execution in the core domain: top registers and lane register accesses.
+// Command execution in the core domain, for top registers and lane register accesses.
 module core_regs (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// Readout framer: drain and read response frames onto the link, with their checks.
+// Readout framer for drain and read response frames, with their header check and CRC.
 module readout_framer (
   input  logic        clk_link,
   input  logic        rst_n,
@@ -103,7 +103,6 @@ module readout_framer (
   );
 
   // WORD SELECT
-  // link_ro_ready only enables the load, so it reaches no select or CRC logic.
   assign load_crc = position == (frame_drain ? DRAIN_CRC_POSITION : RESPONSE_CRC_POSITION);
 
   always_comb begin

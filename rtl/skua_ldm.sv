@@ -1,4 +1,4 @@
-// Skua-LDM top: four lane partitions, the histogram crossbar, the drain path and the link.
+// Top of Skua-LDM with four lane partitions, the histogram crossbar, the drain path and the link.
 module skua_ldm (
   input  logic         clk_core,
   input  logic         clk_link,
@@ -306,7 +306,7 @@ module skua_ldm (
     end
   end
 
-  // Each lane has its own copy of the configuration bus
+  // Configuration bus, one copy a lane
   for (genvar lane = 0; lane < 4; lane++) begin : gen_cfg_boundary
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
