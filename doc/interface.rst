@@ -224,6 +224,8 @@ Ordering where requests meet
      - as for a drain: updates issued before the clear are lost with it.
    * - a drain or clear command while a drain or clear runs
      - ignored, and STATUS bit 5 is set
+   * - one COMMAND write with both bits set while idle
+     - starts a drain. The clear is dropped and STATUS bit 5 is not set
    * - a table or calibration write while samples use it
      - the write takes effect at one ``clk_core`` edge. A sample uses, at
        each pipeline stage, the value that the register holds in that
@@ -232,8 +234,8 @@ Ordering where requests meet
        taken between the packet's last word and the write's read back.
    * - a register read during a drain
      - the response waits until the drain frame in progress on the link
-       has ended, and is sent between drain frames. It never delays a
-       drained bin past its frame, and no drained bin is lost.
+       has ended, and is sent ahead of the next drain frame. It never
+       delays a drained bin past its frame, and no drained bin is lost.
    * - a reset of either domain in mid-packet
      - the packet is discarded. The decoder searches for a header again,
        and the next whole packet with a good CRC is carried out.
@@ -390,9 +392,10 @@ Top registers (target 7), core domain:
      - bit 31: a frame was delivered; bits 11:0: last bin of the last drain
        frame delivered in the current or last drain
 
-Top registers (target 7), link domain. These are read and written without
-the core domain, but the port accepts no packet while either domain is in
-reset.
+Top registers (target 7), link domain. The decoder reads and writes them
+itself, in packet order, and a read's value travels with its response. The
+port accepts no packet while either domain is in reset. They keep their
+values through a core reset.
 
 .. list-table::
    :header-rows: 1

@@ -290,14 +290,36 @@ read responses into ``clk_link`` (4 entries). The drain FIFO's core side
 counts only drain words.
 
 Core reset sequence. ``rst_core_n`` is first sampled in ``clk_link`` by a
-two-stage synchronizer, whose output closes ``link_cfg_ready`` at a
-``clk_link`` edge and sets an acknowledge flop. The core reset asserts when
-that flop is set, or at once while ``rst_link_n`` is low, and is released
-through the core reset synchronizer once the acknowledge has cleared. The
-link side reopens the port when the synchronized core-running flag has
-passed back into ``clk_link``. The worst case to close the port is three
-``clk_link`` cycles (37.5 ns), and the core then needs two cycles to clear
-its pipelines and FIFO side, so 100 ns leaves 45 ns of margin.
+two-stage synchronizer, whose output closes ``link_cfg_ready`` and
+``link_ro_valid`` at a ``clk_link`` edge. At the next edge an acknowledge
+flop sets, and the core reset, both sides of every crossing and the framer's
+frame in progress are reset at once, without waiting for a clock. While
+``rst_link_n`` is low the core reset asserts directly. The core reset request
+is the acknowledge while ``rst_core_n`` is still low, so release starts as
+soon as the pin rises: the core reset synchronizer lets go after two
+``clk_core`` edges and the core sides of the crossings two edges later. The
+core-running flag then passes back through two ``clk_link`` stages and the
+port reopens at the next edge.
+
+Worst-case times, each with one synchronizer stage resolving late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - port closed after ``rst_core_n`` falls
+     - 50 ns (37.5 ns without the late stage)
+   * - core logic in reset after ``rst_core_n`` falls
+     - 62.5 ns
+   * - port open after the later release
+     - 93.5 ns (72.3 ns without)
+   * - port open after ``rst_link_n`` rises
+     - 75 ns
+
+A core reset pulse shorter than about 62.5 ns can close the port without
+resetting the core, so the 100 ns minimum covers the worst case with 37.5 ns
+to spare.
 
 Link reset. ``rst_link_n`` asserts the link domain's reset at once. The core
 domain learns of it through a synchronizer, flushes its FIFO sides and,
@@ -314,8 +336,12 @@ either domain comes is lost with it, and gets no response frame.
 Partition ports
 ---------------
 
-Every east-edge port of ``skua_lane`` is registered inside the partition,
-and on the top's side within about 150 um of the partition's edge. Vectors
+Every east-edge port of ``skua_lane`` is registered inside the partition at
+its edge. On the top's side the operation, configuration and drained-value
+ports are registered within about 150 um of the edge. The update and stream
+ports are not registered again: the allocator's grant register and the
+``stream_out`` registers take that place, since the grant must return one
+cycle after the offer and the stream latency is 10 cycles. Vectors
 for the two banks hold bank 0 in their low half.
 
 .. list-table::
