@@ -76,25 +76,64 @@ proc read_parasitics {spef args} {
     return 1
 }
 
+# A driver without parasitics counts when its net has a load and is not
+# constant: unread outputs, such as the SRAMs' port B data, and tie cells
+# are left out.
 proc check_annotation {} {
-    sta::with_output_to_variable text {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+    sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
         fail "cannot read the parasitic annotation report"
     }
-    if {$missing > 0} {
-        fail "$missing drivers have no parasitics\n$text"
+    set listed 0
+    set missing {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+            continue
+        }
+        if {$section ne "unannotated" || [string trim $line] eq ""} {
+            continue
+        }
+        incr listed
+        set name [string trim $line]
+        set pin [lindex [get_pins -quiet $name] 0]
+        if {$pin ne ""} {
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                continue
+            }
+        } else {
+            set pin [lindex [get_ports -quiet $name] 0]
+        }
+        if {$pin eq ""} {
+            fail "unannotated driver $name is not in the netlist"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            lappend missing $name
+        }
     }
-    puts "parasitics: every driver annotated"
+    if {$listed != $count} {
+        fail "read $listed of $count unannotated drivers from the annotation report"
+    }
+    if {[llength $missing] > 0} {
+        fail "[llength $missing] loaded drivers have no parasitics: [join [lrange $missing 0 9] {, }]"
+    }
+    puts "parasitics: every loaded driver annotated ([expr {$count}] unloaded or constant left out)"
 }
 
 # Reads the level's SDC for one mode after the parasitics, so that its
 # loads and its reference pins are timed on the extracted tree.
+# CLOCK_TREE=none times a placed layout with ideal clocks.
 proc read_mode {level mode} {
     set sdc [file join [pwd] constraints ${level}_$mode.sdc]
     require_file $sdc "constraints"
-    set ::clock_tree_built 1
+    set ::clock_tree_built [expr {!([info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "none")}]
     if {[catch {read_sdc $sdc} message]} {
         fail "read_sdc $sdc: $message"
     }
-    set_propagated_clock [all_clocks]
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    } else {
+        puts "clocks: ideal, the layout has no clock tree"
+    }
 }
