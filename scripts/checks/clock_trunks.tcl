@@ -133,7 +133,7 @@ if {$level eq "skua_ldm"} {
     }
 }
 if {[llength $trunk] == 0} {
-    fail "no trunk net found below $root_port"
+    fail "no trunk net below $root_port: the tree has no repeater that drives another"
 }
 
 # WIRES
