@@ -22,3 +22,140 @@ ci:
 	$(MAKE) --no-print-directory $(TOP_SYNTH_NETLIST)
 	signoff run signoff/skua_ldm.toml --early $(TOP_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan
+
+# SIGN-OFF
+# Both levels are rebuilt to GDS by the layout targets, the sign-off command
+# judges the partition and then the top, each in a whole run, and the
+# project's own checks follow. Every step runs even after a failure, and
+# the target fails if any of them failed.
+.PHONY: signoff checks
+
+signoff:
+	@$(MAKE) --no-print-directory synth-lane place-lane final-lane views-lane synth-top place-top final-top
+	@status=0; \
+	  signoff run signoff/skua_lane.toml || status=1; \
+	  signoff run signoff/skua_ldm.toml || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: every step passed"; fi; \
+	  exit $$status
+
+# CHECKS
+# Each script of scripts/checks measures what the sign-off command leaves
+# out. By default they read the final layouts and the sign-off runs'
+# netlists and parasitics; the CHECK_* variables point them at other data,
+# and a % in a parasitics or view path stands for the corner.
+CHECKS_DIR           = build/checks
+CHECK_SIGNOFF        = build/signoff
+CHECK_LANE_DEF      ?= build/skua_lane/final/skua_lane.def
+CHECK_TOP_DEF       ?= build/skua_ldm/final/skua_ldm.def
+CHECK_TOP_GDS       ?= build/skua_ldm/final/skua_ldm.gds
+CHECK_PARTITION_LEF ?= build/skua_lane/final/skua_lane.lef
+CHECK_PARTITION_LIB ?= build/skua_lane/final/skua_lane_%.lib
+CHECK_LANE_NETLIST  ?= $(CHECK_SIGNOFF)/skua_lane/layout/final.v
+CHECK_TOP_NETLIST   ?= $(CHECK_SIGNOFF)/skua_ldm/layout/final.v
+CHECK_LANE_SPEF     ?= $(CHECK_SIGNOFF)/skua_lane/parasitics/%.spef
+CHECK_TOP_SPEF      ?= $(CHECK_SIGNOFF)/skua_ldm/parasitics/%.spef
+CHECK_CLOCK_TREE    ?= built
+CHECK_CORNERS        = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+CHECK_MODES          = func shift
+CHECK_TIMEOUT        = 3600
+CHECK_PYTHON        ?= $(PYTHON_EXE)
+
+checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
+    check-slack-table check-flat-timing check-scan check-reset-x
+
+.PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
+    check-slack-table check-flat-timing
+
+# verdict LOG,STATUS,WHAT: the script's pass or FAIL line; a run without one
+# fails
+verdict = line=$$(grep -hE '^(pass|FAIL) ' $(1)); \
+  if [ $(2) -eq 0 ] && echo "$$line" | grep -q '^pass '; then echo "$$line"; \
+  else echo "$${line:-FAIL $(3): ended with status $(2) and no verdict, see $(1)}"; failed=1; fi
+
+# each_view SCRIPT,FOLDER,AFTER: the timing engine runs the script once for
+# every level, mode and corner; AFTER runs before the verdict
+define each_view
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@mkdir -p $(2)
+	@failed=0; \
+	for level in skua_lane skua_ldm; do \
+	  for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	      role=$${corner%%:*}; name=$${corner#*:}; base=$(2)/$${level}_$${mode}_$$role; \
+	      if [ $$level = skua_lane ]; then \
+	        views="DEF=$(CHECK_LANE_DEF) SPEF=$(subst %,$$name,$(CHECK_LANE_SPEF))"; \
+	      else \
+	        views="DEF=$(CHECK_TOP_DEF) SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) \
+	          PARTITION_LEF=$(CHECK_PARTITION_LEF) PARTITION_LIB=$(subst %,$$role,$(CHECK_PARTITION_LIB))"; \
+	      fi; \
+	      env $$views LEVEL=$$level MODE=$$mode CORNER=$$role CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT=$$base.rpt \
+	        timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/$(1) > $$base.log 2>&1; status=$$?; \
+	      $(call verdict,$$base.log,$$status,$(1) $$level $$mode $$role); \
+	    done; \
+	  done; \
+	done; \
+	$(3) exit $$failed
+endef
+
+check-clock-slew:
+	$(call each_view,clock_slew.tcl,$(CHECKS_DIR)/clock_slew)
+
+# The table gathers every session's row, also when one of them failed.
+SLACK_TABLE  = $(CHECKS_DIR)/slack_table.csv
+SLACK_HEADER = level,mode,corner,setup fresh,setup TNS fresh,setup aged,setup TNS aged,hold fresh,hold TNS fresh,hold aged,hold TNS aged
+slack_rows   = { echo "$(SLACK_HEADER)"; cat $(CHECKS_DIR)/slack_table/*.rpt 2>/dev/null; } > $(SLACK_TABLE); \
+               echo "slack table: $(SLACK_TABLE), commit $$(git rev-parse --short HEAD)";
+
+check-slack-table:
+	@rm -f $(CHECKS_DIR)/slack_table/*.rpt
+	$(call each_view,slack_table.tcl,$(CHECKS_DIR)/slack_table,$(slack_rows))
+
+check-clock-trunks:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/clock_trunks
+	@failed=0; base=$(CHECKS_DIR)/clock_trunks; \
+	  LEVEL=skua_lane DEF=$(CHECK_LANE_DEF) REPORT=$$base/skua_lane.rpt \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/clock_trunks.tcl > $$base/skua_lane.log 2>&1; status=$$?; \
+	  $(call verdict,$$base/skua_lane.log,$$status,clock_trunks skua_lane); \
+	  LEVEL=skua_ldm DEF=$(CHECK_TOP_DEF) PARTITION_LEF=$(CHECK_PARTITION_LEF) REPORT=$$base/skua_ldm.rpt \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/clock_trunks.tcl > $$base/skua_ldm.log 2>&1; status=$$?; \
+	  $(call verdict,$$base/skua_ldm.log,$$status,clock_trunks skua_ldm); \
+	  exit $$failed
+
+check-floorplan-figures:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/floorplan_figures
+	@failed=0; base=$(CHECKS_DIR)/floorplan_figures/skua_ldm; \
+	  DEF=$(CHECK_TOP_DEF) PARTITION_LEF=$(CHECK_PARTITION_LEF) PARTITION_DEF=$(CHECK_LANE_DEF) REPORT=$$base.rpt \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/floorplan_figures.tcl > $$base.log 2>&1; status=$$?; \
+	  test -s $$base.rpt && cat $$base.rpt; \
+	  $(call verdict,$$base.log,$$status,floorplan_figures); \
+	  exit $$failed
+
+check-tm2-spacing:
+	@test -n "$(CHECK_PYTHON)" || { echo "checks: no Python with the klayout module is set (CHECK_PYTHON)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/tm2_spacing
+	@failed=0; base=$(CHECKS_DIR)/tm2_spacing/skua_ldm; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) scripts/checks/tm2_spacing.py $(CHECK_TOP_GDS) --top skua_ldm \
+	    --report $$base.rpt > $$base.log 2>&1; status=$$?; \
+	  $(call verdict,$$base.log,$$status,tm2_spacing); \
+	  exit $$failed
+
+# The top's netlist with the partition's linked in, once for each mode and
+# corner.
+check-flat-timing:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    role=$${corner%%:*}; name=$${corner#*:}; base=$(CHECKS_DIR)/flat_timing/$${mode}_$$role; \
+	    TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    TOP_SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) LANE_SPEF=$(subst %,$$name,$(CHECK_LANE_SPEF)) \
+	    MODE=$$mode CORNER=$$role CLOCK_TREE=$(CHECK_CLOCK_TREE) REPORT=$$base.rpt \
+	      timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/flat_timing.tcl > $$base.log 2>&1; status=$$?; \
+	    $(call verdict,$$base.log,$$status,flat_timing $$mode $$role); \
+	  done; \
+	done; \
+	exit $$failed
