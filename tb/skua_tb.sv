@@ -1831,8 +1831,9 @@ module skua_tb;
     drain_active = 0;
   endtask
 
-  task automatic link_reset_in_drain(int frames_before, bit at_boundary);
+  task automatic link_reset_in_drain(int frames_before, bit at_boundary, bit again);
     bit [31:0] value;
+    int waited = 0;
     while (drain_frames_got < frames_before) @(negedge clk_link);
     if (at_boundary) begin
       // Right after a CRC word was taken
@@ -1844,6 +1845,16 @@ module skua_tb;
     end
     pulse_reset(0, 1, 100.0 + real'(draw_below(rng_test, 200)));
     wait_port_open();
+    if (again) begin
+      // A second link reset while the held frames are sent again
+      while (rx_words.size() <= 2 && waited < 200) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      if (rx_words.size() > 2) pulse_reset(0, 1, 100.0);
+      else note("no frame was sent again after the link reset");
+      wait_port_open();
+    end
     settle_lost_reads();
     wait_drain_stopped(200000.0);
     reg_read(TARGET_TOP, STATUS, value);
@@ -1864,9 +1875,11 @@ module skua_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 90;
     start_drain(0);
-    link_reset_in_drain(60 + draw_below(rng_test, 100), 0);
+    link_reset_in_drain(60 + draw_below(rng_test, 100), 0, 0);
     start_drain(drain_last_bin + 1);
-    link_reset_in_drain(drain_frames_got + 40 + draw_below(rng_test, 60), 1);
+    link_reset_in_drain(drain_frames_got + 40 + draw_below(rng_test, 60), 1, 0);
+    start_drain(drain_last_bin + 1);
+    link_reset_in_drain(drain_frames_got + 20 + draw_below(rng_test, 40), 0, 1);
     workload_run(500);
     start_drain(drain_last_bin + 1);
     wait_drain_done(400000.0);
