@@ -152,8 +152,9 @@ Runs
        under traffic.
      - DR-1, DR-3, DR-4, SR-4
    * - ``+test=link_reset +seed=5``
-     - a link reset in the middle of a frame, then one just after a frame's
-       CRC word, each during a drain under the workload. STATUS bit 4 and
+     - a link reset in the middle of a frame, one just after a frame's CRC
+       word, and one followed by a second while the held frames are sent
+       again, each during a drain under the workload. STATUS bit 4 and
        DRAIN_LAST report the cut, the drain resumes from DRAIN_LAST, and
        every bin comes out exactly once.
      - DR-6, SR-2
@@ -232,9 +233,9 @@ data.
 Results
 -------
 
-On the RTL of commit 278da88 every run passes, in Verilator and in the
+On the RTL as of this note every run passes, in Verilator and in the
 four-state simulator. Times are wall-clock seconds of one Verilator run at a
-time, on the shared machine with a load average of about 12 on its 15 cores.
+time, on the shared 15-core machine with a load average of about 1.
 
 .. list-table::
    :header-rows: 1
@@ -244,43 +245,45 @@ time, on the shared machine with a load average of about 12 on its 15 cores.
      - seconds
    * - ``workload``
      - 253 us
-     - 1.8
+     - 1.6
    * - ``vectors``
      - 214 us
      - 1.5
    * - ``drain_stall``
      - 439 us
-     - 3.4
+     - 2.8
    * - ``read_drain``
      - 319 us
-     - 2.4
+     - 2.2
    * - ``core_reset``
      - 178 us
      - 1.3
    * - ``link_reset``
-     - 279 us
+     - 282 us
      - 1.9
    * - ``packets``
      - 233 us
-     - 1.5
+     - 1.2
    * - ``fixed_phase``
      - 327 us
-     - 2.2
+     - 2.1
    * - ``resets``
      - 340 us
-     - 2.4
+     - 2.2
    * - ``saturation``
      - 743 us
-     - 5.1
+     - 4.7
    * - ``full_queue``
      - 350 us
-     - 2.2
+     - 2.0
    * - ``ring``
      - 231 us
      - 1.5
    * - all twelve
      - 3.9 ms
-     - 27.0
+     - 24.8
+
+With a load average of about 12 the same runs took 27.0 s.
 
 The workload run gives ``samples_per_cycle`` 4.0000, ``drop_ppm`` 0.0 and
 ``latency_cycles`` 10. The fixed-phase drain took 207 us against its bound
@@ -329,6 +332,6 @@ Not checked
 * wrap of the 12-bit sequence numbers, the 16-bit REJECTS and the 32-bit
   lane counters
 * ``LOG_SEGMENTS`` other than 32, for which the bench's reference is built
-* a second link reset while held frames are being sent again, both COMMAND
-  bits in one write, and DRAIN_LAST bit 31 at the start of a later drain
+* both COMMAND bits in one write, and DRAIN_LAST bit 31 at the start of a
+  later drain
 * the ``shift`` clocking (40 ns)
