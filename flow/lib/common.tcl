@@ -87,3 +87,26 @@ proc report_utilization {stage} {
     puts [format "utilization %s: cells %.0f um2, macros %.0f um2, core %.0f um2, %.1f%%" \
         $stage $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}]]
 }
+
+# Views of the named corners (slow, typ, fast), one scene each, for the
+# stages from the clock tree on.
+proc read_corner_libraries {srams corners} {
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    set views {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+        fast {fast_1p32V_m40C fast_1p32V_m55C}}
+
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach sram $srams {
+        read_lef $kit/sg13g2_sram/lef/$sram.lef
+    }
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $views $corner] cells macros
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        foreach sram $srams {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$macros.lib
+        }
+    }
+}
