@@ -1,7 +1,9 @@
 # LAYOUT
-# Every stage runs laypnr on four threads and with the placer's fixed seed, so
-# that a run repeats exactly. Each stage reads the DEF of the one before.
-PNR          = laypnr -exit -no_splash -threads 4
+# Every stage runs laypnr with the placer's fixed seed, so that a run repeats
+# exactly. Each stage reads the DEF of the one before. The partition's stages
+# from the clock tree on take eight threads.
+PNR_THREADS ?= 4
+PNR          = laypnr -exit -no_splash -threads $(PNR_THREADS)
 OPEN_PNR     = openroad -exit -no_splash
 FLOW_LIB     = flow/lib/common.tcl flow/lib/checks.tcl
 
@@ -11,6 +13,11 @@ LANE_FLOORPLAN    = build/skua_lane/floorplan
 LANE_PLACE        = build/skua_lane/place
 LANE_FLOW         = $(FLOW_LIB) flow/skua_lane/setup.tcl
 LANE_VIEWS        = $(LANE_PLACE)/skua_lane.lef $(LANE_PLACE)/skua_lane_slow.lib
+LANE_CTS          = build/skua_lane/cts
+LANE_ROUTE        = build/skua_lane/route
+LANE_FINAL        = build/skua_lane/final
+LANE_LATE_THREADS = 8
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 TOP_PNR_NETLIST  ?= build/skua_ldm/synth/skua_ldm.v
 TOP_PNR_SDC      ?= constraints/skua_ldm_func.sdc
@@ -18,7 +25,8 @@ TOP_FLOORPLAN     = build/skua_ldm/floorplan
 TOP_PLACE         = build/skua_ldm/place
 TOP_FLOW          = $(FLOW_LIB) flow/skua_ldm/setup.tcl
 
-.PHONY: floorplan-lane place-lane check-floorplan picture-lane floorplan-top place-top picture-top
+.PHONY: floorplan-lane place-lane cts-lane route-lane final-lane views-lane check-floorplan picture-lane \
+        floorplan-top place-top picture-top
 
 # run_stage LOG,SCRIPT,SETTINGS: a stage with its log and settings from the
 # environment, timed, and a summary of its checks and figures
@@ -30,7 +38,7 @@ define run_stage
 	  $(3) $(PNR) -log $(1) $(2) > $(1:.log=.out) 2>&1 \
 	    || { tail -n 30 $(1:.log=.out); echo "layout: $(2) failed, see $(1:.log=.out)"; exit 1; }; \
 	  echo "layout: $(2) took $$(( $$(date +%s) - start )) s"
-	@grep -hE '^(utilization|check|scan chain|scan swap|scan stitch|worst slack|tns)' $(1) || true
+	@grep -hE '^(utilization|check|scan chain|scan swap|scan stitch|worst slack|tns|clock|sram clock|router|antenna|view)' $(1) || true
 	@test -s $@
 endef
 
@@ -59,6 +67,40 @@ $(LANE_PLACE)/skua_lane.lef: $(LANE_PLACE)/skua_lane_placed.def $(LANE_PNR_SDC) 
 $(LANE_PLACE)/skua_lane_slow.lib: $(LANE_PLACE)/skua_lane.lef
 	@test -s $@
 
+$(LANE_CTS)/skua_lane_cts.def: $(LANE_PLACE)/skua_lane_placed.def $(LANE_PNR_SDC) $(LANE_FLOW) \
+    flow/skua_lane/clock.tcl
+	$(call run_stage,$(LANE_CTS)/clock.log,flow/skua_lane/clock.tcl,SDC_FILE=$(LANE_PNR_SDC))
+
+$(LANE_ROUTE)/skua_lane_routed.def: $(LANE_CTS)/skua_lane_cts.def $(LANE_PNR_SDC) $(LANE_FLOW) \
+    flow/skua_lane/route.tcl
+	$(call run_stage,$(LANE_ROUTE)/route.log,flow/skua_lane/route.tcl,SDC_FILE=$(LANE_PNR_SDC))
+
+# The final DEF and netlist, then the GDS merged in KLayout with the kit's
+# cell and SRAM layouts.
+$(LANE_FINAL)/skua_lane.def: $(LANE_ROUTE)/skua_lane_routed.def $(LANE_PNR_SDC) $(LANE_FLOW) \
+    flow/skua_lane/final.tcl
+	$(call run_stage,$(LANE_FINAL)/final.log,flow/skua_lane/final.tcl,SDC_FILE=$(LANE_PNR_SDC))
+	@test -s $(LANE_FINAL)/skua_lane.v
+
+$(LANE_FINAL)/skua_lane.gds: $(LANE_FINAL)/skua_lane.def scripts/merge_gds.py
+	@echo "layout: GDS merge"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --out $@ \
+	  --srams "$(call design_list,macros,$(LANE_JSON))" > $(LANE_FINAL)/merge_gds.log 2>&1 \
+	  || { tail -n 20 $(LANE_FINAL)/merge_gds.log; exit 1; }
+	@tail -n 3 $(LANE_FINAL)/merge_gds.log
+
+# Each timing view in a session of its own with one corner loaded, so that
+# the fast view does not take the slow corner's delays.
+$(LANE_FINAL)/skua_lane_%.lib: $(LANE_FINAL)/skua_lane.def $(LANE_PNR_SDC) $(LANE_FLOW) \
+    flow/skua_lane/views.tcl
+	$(call run_stage,$(LANE_FINAL)/views_$*.log,flow/skua_lane/views.tcl,SDC_FILE=$(LANE_PNR_SDC) CORNER=$*)
+
+$(LANE_FINAL)/skua_lane.lef: $(LANE_FINAL)/skua_lane_slow.lib
+	@test -s $@
+
+$(LANE_CTS)/skua_lane_cts.def $(LANE_ROUTE)/skua_lane_routed.def $(LANE_FINAL)/skua_lane.def \
+    $(LANE_FINAL)/skua_lane_%.lib: private PNR_THREADS = $(LANE_LATE_THREADS)
+
 $(TOP_FLOORPLAN)/skua_ldm_floorplan.def: $(TOP_PNR_NETLIST) $(LANE_VIEWS) $(TOP_FLOW) \
     flow/skua_ldm/floorplan.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(TOP_FLOORPLAN)/floorplan.log,flow/skua_ldm/floorplan.tcl,SYNTH_NETLIST=$<)
@@ -77,6 +119,11 @@ $(TOP_PLACE)/skua_ldm_placed.v: $(TOP_PLACE)/skua_ldm_placed.def
 
 floorplan-lane: $(LANE_FLOORPLAN)/skua_lane_pdn.def
 place-lane: $(LANE_PLACE)/skua_lane_placed.v
+cts-lane: $(LANE_CTS)/skua_lane_cts.def
+route-lane: $(LANE_ROUTE)/skua_lane_routed.def
+final-lane: $(LANE_FINAL)/skua_lane.def $(LANE_FINAL)/skua_lane.gds
+views-lane: $(LANE_FINAL)/skua_lane.lef $(LANE_FINAL)/skua_lane_slow.lib $(LANE_FINAL)/skua_lane_typ.lib \
+    $(LANE_FINAL)/skua_lane_fast.lib
 floorplan-top: $(TOP_FLOORPLAN)/skua_ldm_pdn.def
 place-top: $(TOP_PLACE)/skua_ldm_placed.v
 
