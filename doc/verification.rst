@@ -112,6 +112,9 @@ simulated time, and every wait for the design has a bound.
 Runs
 ----
 
+The last column names the rows of the Skua-LDM design review that a run
+covers.
+
 .. list-table::
    :header-rows: 1
 
