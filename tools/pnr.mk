@@ -23,10 +23,19 @@ TOP_PNR_NETLIST  ?= build/skua_ldm/synth/skua_ldm.v
 TOP_PNR_SDC      ?= constraints/skua_ldm_func.sdc
 TOP_FLOORPLAN     = build/skua_ldm/floorplan
 TOP_PLACE         = build/skua_ldm/place
+TOP_CTS           = build/skua_ldm/cts
+TOP_ROUTE         = build/skua_ldm/route
+TOP_FINAL         = build/skua_ldm/final
 TOP_FLOW          = $(FLOW_LIB) flow/skua_ldm/setup.tcl
+
+# The top reads the partition's final views once they exist, and those of
+# its placement before that.
+TOP_LANE_VIEWS   ?= $(if $(wildcard $(LANE_FINAL)/skua_lane.lef $(LANE_FINAL)/skua_lane_slow.lib),$(LANE_FINAL),$(LANE_PLACE))
+TOP_STAGE_ENV     = LANE_VIEWS=$(TOP_LANE_VIEWS) SDC_FILE=$(TOP_PNR_SDC)
 
 .PHONY: floorplan-lane place-lane cts-lane route-lane final-lane views-lane check-floorplan picture-lane \
         floorplan-top place-top picture-top
+.PHONY: cts-top route-top final-top
 
 # run_stage LOG,SCRIPT,SETTINGS: a stage with its log and settings from the
 # environment, timed, and a summary of its checks and figures
@@ -101,18 +110,41 @@ $(LANE_FINAL)/skua_lane.lef: $(LANE_FINAL)/skua_lane_slow.lib
 $(LANE_CTS)/skua_lane_cts.def $(LANE_ROUTE)/skua_lane_routed.def $(LANE_FINAL)/skua_lane.def \
     $(LANE_FINAL)/skua_lane_%.lib: private PNR_THREADS = $(LANE_LATE_THREADS)
 
-$(TOP_FLOORPLAN)/skua_ldm_floorplan.def: $(TOP_PNR_NETLIST) $(LANE_VIEWS) $(TOP_FLOW) \
-    flow/skua_ldm/floorplan.tcl scripts/scan_swap.tcl
-	$(call run_stage,$(TOP_FLOORPLAN)/floorplan.log,flow/skua_ldm/floorplan.tcl,SYNTH_NETLIST=$<)
+$(TOP_FLOORPLAN)/skua_ldm_floorplan.def: $(TOP_PNR_NETLIST) $(TOP_LANE_VIEWS)/skua_lane.lef \
+    $(TOP_LANE_VIEWS)/skua_lane_slow.lib $(TOP_FLOW) flow/skua_ldm/floorplan.tcl scripts/scan_swap.tcl
+	$(call run_stage,$(TOP_FLOORPLAN)/floorplan.log,flow/skua_ldm/floorplan.tcl,LANE_VIEWS=$(TOP_LANE_VIEWS) SYNTH_NETLIST=$<)
 
 $(TOP_FLOORPLAN)/skua_ldm_pdn.def: $(TOP_FLOORPLAN)/skua_ldm_floorplan.def $(TOP_FLOW) \
     flow/skua_ldm/pdn.tcl
-	$(call run_stage,$(TOP_FLOORPLAN)/pdn.log,flow/skua_ldm/pdn.tcl)
+	$(call run_stage,$(TOP_FLOORPLAN)/pdn.log,flow/skua_ldm/pdn.tcl,LANE_VIEWS=$(TOP_LANE_VIEWS))
 
 $(TOP_PLACE)/skua_ldm_placed.def: $(TOP_FLOORPLAN)/skua_ldm_pdn.def $(TOP_PNR_SDC) $(TOP_FLOW) \
     flow/skua_ldm/place.tcl scripts/scan_stitch.tcl
-	$(call run_stage,$(TOP_PLACE)/place.log,flow/skua_ldm/place.tcl,SDC_FILE=$(TOP_PNR_SDC))
+	$(call run_stage,$(TOP_PLACE)/place.log,flow/skua_ldm/place.tcl,$(TOP_STAGE_ENV))
 	@test -s $(TOP_PLACE)/skua_ldm_placed.v
+
+$(TOP_CTS)/skua_ldm_cts.def: $(TOP_PLACE)/skua_ldm_placed.def $(TOP_PNR_SDC) $(TOP_FLOW) \
+    flow/skua_ldm/clock.tcl
+	$(call run_stage,$(TOP_CTS)/clock.log,flow/skua_ldm/clock.tcl,$(TOP_STAGE_ENV))
+
+$(TOP_ROUTE)/skua_ldm_routed.def: $(TOP_CTS)/skua_ldm_cts.def $(TOP_PNR_SDC) $(TOP_FLOW) \
+    flow/skua_ldm/route.tcl
+	$(call run_stage,$(TOP_ROUTE)/route.log,flow/skua_ldm/route.tcl,$(TOP_STAGE_ENV))
+
+$(TOP_FINAL)/skua_ldm.def: $(TOP_ROUTE)/skua_ldm_routed.def $(TOP_PNR_SDC) $(TOP_FLOW) \
+    flow/skua_ldm/final.tcl
+	$(call run_stage,$(TOP_FINAL)/final.log,flow/skua_ldm/final.tcl,$(TOP_STAGE_ENV))
+	@test -s $(TOP_FINAL)/skua_ldm.v
+
+# The GDS is merged in KLayout with the kit's cells and the partition's own
+# GDS, which only its final views have.
+$(TOP_FINAL)/skua_ldm.gds: $(TOP_FINAL)/skua_ldm.def scripts/merge_top_gds.py \
+    $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane.gds
+	@echo "layout: GDS merge of the top"
+	@$(or $(PYTHON_EXE),python3) scripts/merge_top_gds.py --def $< --out $@ \
+	  --block $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane.gds > $(TOP_FINAL)/merge_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_FINAL)/merge_gds.log; exit 1; }
+	@tail -n 2 $(TOP_FINAL)/merge_gds.log
 
 $(TOP_PLACE)/skua_ldm_placed.v: $(TOP_PLACE)/skua_ldm_placed.def
 	@test -s $@
@@ -126,6 +158,9 @@ views-lane: $(LANE_FINAL)/skua_lane.lef $(LANE_FINAL)/skua_lane_slow.lib $(LANE_
     $(LANE_FINAL)/skua_lane_fast.lib
 floorplan-top: $(TOP_FLOORPLAN)/skua_ldm_pdn.def
 place-top: $(TOP_PLACE)/skua_ldm_placed.v
+cts-top: $(TOP_CTS)/skua_ldm_cts.def
+route-top: $(TOP_ROUTE)/skua_ldm_routed.def
+final-top: $(TOP_FINAL)/skua_ldm.def $(TOP_FINAL)/skua_ldm.gds
 
 # The check runs in OpenROAD, apart from the flow that made the layout.
 check-floorplan: $(LANE_PLACE)/skua_lane_placed.def
