@@ -35,7 +35,9 @@ foreach inst [block_instances] {
 if {$placed != 4} {
     error "expected four partitions, found $placed"
 }
-cut_rows -halo_width_x 0 -halo_width_y $channel
+# The rows stop short of the partitions' sides, whose abstract blocks Metal1
+# up to the edge, so that no rail or cell pin touches it.
+cut_rows -halo_width_x [expr {$partition_row_gap_sites * 0.48}] -halo_width_y $channel
 
 # PINS
 # Placed again after the first global placement.

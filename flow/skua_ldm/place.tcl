@@ -7,8 +7,7 @@ read_def $results/floorplan/${design}_pdn.def
 read_constraints $::env(SDC_FILE)
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
-    sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
+set_dont_use [concat $dont_use_cells sg13g2_dlygate*]
 
 # CHECKS
 check_macros R0

@@ -5,9 +5,40 @@ source $flow_root/flow/lib/checks.tcl
 set design skua_ldm
 set results build/skua_ldm
 
-# The partition as placed, by its abstract and its slow timing view.
+# The partition by the views in LANE_VIEWS: those of its placement (abstract
+# and slow view, ideal clock) until it is finished, then its final ones.
+require_env {LANE_VIEWS}
 set partition skua_lane
-set partition_views [list [list build/skua_lane/place/skua_lane.lef build/skua_lane/place/skua_lane_slow.lib]]
+set lane_views $::env(LANE_VIEWS)
+set partition_views [list [list $lane_views/skua_lane.lef $lane_views/skua_lane_slow.lib]]
+
+# Slow and fast corners for the stages behind placement, so that hold is
+# repaired where it binds. Only the placement's views lack a fast corner, and
+# there the slow view stands in for it.
+proc read_top_libraries {} {
+    global lane_views partition
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+    define_corners slow fast
+    read_lef $kit/lef/sg13g2_tech.lef
+    read_lef $kit/lef/sg13g2_stdcell.lef
+    read_lef $lane_views/$partition.lef
+    foreach {corner kit_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        read_liberty -corner $corner $kit/lib/sg13g2_stdcell_$kit_corner.lib
+        set view $lane_views/${partition}_$corner.lib
+        if {![file exists $view] && [file tail $lane_views] eq "place"} {
+            puts "partition view: $view is missing, the slow view stands in"
+            set view $lane_views/${partition}_slow.lib
+        }
+        if {![file exists $view]} {
+            error "view $view of a hardened partition is missing"
+        }
+        read_liberty -corner $corner $view
+    }
+}
+
+# The delay cells are kept for hold repair behind the clock tree.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_*}
 
 # FLOORPLAN
 # Widths in sites of 0.48 um, heights in rows of 3.78 um.
@@ -19,6 +50,7 @@ set east_column_sites 938               ;# 450.24 um
 set partition_rows 151                  ;# 570.78 um
 set channel_rows 8                      ;# 30.24 um
 set partition_pattern {u_lane(\d)}      ;# lane 0 at the north
+set partition_row_gap_sites 4           ;# 1.92 um between rows and a partition
 
 # SUPPLIES
 proc connect_supplies {} {
@@ -56,6 +88,7 @@ proc place_top_pins {} {
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 # Chains 0 to 31 pass through the partitions. The top's own chains: 32 to 37
@@ -66,4 +99,122 @@ set first_stage_pattern {*first_stage*}
 set scan_chains {}
 for {set chain 32} {$chain < 40} {incr chain} {
     lappend scan_chains [list $chain [expr {$chain < 38 ? "clk_core" : "clk_link"}]]
+}
+
+# CLOCK TREE
+set clock_leaf_fanout 8                 ;# the cells' Liberty fanout limit
+set trunk_layers Metal4-Metal5
+
+set partition_clock_pin clk_core
+
+# Nets from the clock port to each partition's clock pin, through the tree's
+# buffers and inverters.
+proc clock_trunk_nets {} {
+    global partition_clock_pin
+    set found {}
+    foreach inst [block_instances] {
+        set net [[$inst findITerm $partition_clock_pin] getNet]
+        while {[llength [$net getBTerms]] == 0} {
+            if {$net ni $found} {
+                lappend found $net
+            }
+            set driver NULL
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+                error "clock trunk: [$net getName] is not driven by a buffer of the tree"
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net ni $found} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# REPAIR
+set setup_margin 0.10
+set hold_margin 0.05
+
+# Clock latency of the top's own registers against that of each partition's
+# registers, which is the arrival at its clock pin plus the insertion delay
+# that its timing view gives. Late arrivals, one line per clock and corner.
+proc report_clock_balance {} {
+    global partition partition_clock_pin lane_views
+    foreach clock {clk_core clk_link} {
+        foreach corner {slow fast} {
+            set latencies {}
+            foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+                if {![get_property [$pin instance] is_macro]} {
+                    lappend latencies [clock_arrival $pin $clock $corner]
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            set line [format "clock balance %s %s: %d registers, mean %.3f ns, %.3f to %.3f ns" \
+                $clock $corner [llength $latencies] $mean \
+                [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+            if {$clock eq "clk_core"} {
+                set inside [view_insertion_delay $lane_views/${partition}_$corner.lib $partition_clock_pin]
+                foreach inst [block_instances] {
+                    set arrival [clock_arrival [get_pins [$inst getName]/$partition_clock_pin] $clock $corner]
+                    append line [format ", %s %.3f + %.3f = %.3f ns" [$inst getName] $arrival $inside \
+                        [expr {$arrival + $inside}]]
+                }
+            }
+            puts $line
+        }
+    }
+}
+
+# Late arrival of a rising clock edge at a pin.
+proc clock_arrival {pin clock corner} {
+    set text [capture {report_arrival -scene $corner -digits 4 $pin}]
+    if {![regexp "\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $text -> late]} {
+        error "clock balance: no rising $clock arrival at [get_full_name $pin]: $text"
+    }
+    return $late
+}
+
+# Insertion delay of a clock pin from the view's max_clock_tree_path arc. A
+# view of the placement only, without a fast file, gives that of its slow view.
+proc view_insertion_delay {view pin} {
+    if {![file exists $view]} {
+        set view [file join [file dirname $view] [regsub {_fast\.lib$} [file tail $view] _slow.lib]]
+    }
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    set arc [string first "timing_type : max_clock_tree_path;" $text $start]
+    if {$start < 0 || $arc < 0 ||
+        ![regexp -start $arc {cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> delay]} {
+        error "clock balance: no max_clock_tree_path on $pin in $view"
+    }
+    return $delay
+}
+
+# ROUTING CHECKS
+# Markers in a report of the global or detailed router, one per violation.
+proc count_markers {report} {
+    if {![file exists $report]} {
+        error "router report $report is missing"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Gcell edges over their capacity after global routing stop the flow. The
+# report is written only where some are.
+proc check_overflow {report} {
+    set edges [expr {[file exists $report] ? [count_markers $report] : 0}]
+    if {$edges > 0} {
+        error "check global route: $edges gcell edges overflow, see $report"
+    }
+    puts "check global route: no overflow"
 }

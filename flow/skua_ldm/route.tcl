@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] setup.tcl]
+require_env {SDC_FILE}
+
+read_top_libraries
+read_def $results/cts/${design}_cts.def
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use_cells
+
+# TRUNK
+# The rule is kept in the DEF, the layers are not.
+set trunk_nets [clock_trunk_nets]
+foreach net $trunk_nets {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        error "clock trunk: [$net getName] lost its non-default rule"
+    }
+}
+set_net_routing -layers $trunk_layers [lmap net $trunk_nets {get_nets [$net getName]}]
+
+# PARTITION ANTENNAS
+# The partition's abstract has no antenna values, so a long top net into or
+# out of it can break the rule in the GDS while check_antennas passes. A
+# diode stands beside each of its inputs and beside each gate that it drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [microns [$diode_master getWidth]]
+set diodes 0
+foreach inst [block_instances] {
+    set box [$inst getBBox]
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set beside {}
+        if {[$pin isInputSignal]} {
+            lassign [$pin getAvgXY] found x y
+            if {[microns $x] - [microns [$box xMin]] < [microns [$box xMax]] - [microns $x]} {
+                set x [expr {[microns [$box xMin]] - 2 * $diode_width}]
+            } else {
+                set x [expr {[microns [$box xMax]] + $diode_width}]
+            }
+            lappend beside [list $x [microns $y]]
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                    set location [[$load getInst] getLocation]
+                    lappend beside [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
+                }
+            }
+        }
+        foreach place $beside {
+            set diode [odb::dbInst_create [ord::get_db_block] $diode_master partition_diode_$diodes]
+            $diode setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+puts "partition antennas: $diodes diodes"
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# GLOBAL ROUTE
+# Metal2 keeps room for the ways into the cells' pins. The router writes a
+# congestion report only where it overflows, so old reports are removed.
+file delete $results/route/${design}_congestion.rpt $results/route/${design}_congestion_repaired.rpt
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3-Metal5 0.15
+global_route -congestion_report_file $results/route/${design}_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/route/${design}_congestion_repaired.rpt
+check_overflow $results/route/${design}_congestion_repaired.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 30
+connect_supplies
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_balance
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_utilization routed
+write_def $results/route/${design}_global.def
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/route/${design}_route_drc.rpt -verbose 1
+puts "check detailed route: [count_markers $results/route/${design}_route_drc.rpt] violations"
+check_antennas -report_file $results/route/${design}_antenna.rpt
+
+write_def $results/route/${design}_routed.def
