@@ -110,3 +110,31 @@ proc read_corner_libraries {srams corners} {
         }
     }
 }
+
+# Rising clock arrival at a pin in one scene, midway between early and late.
+proc clock_arrival {pin scene} {
+    set text [capture {report_arrival -scene $scene -digits 4 $pin}]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins scene} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin $scene]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the registers that take an SRAM's read data.
+proc sram_read_clocks {cell} {
+    set name [get_full_name $cell]
+    set registers [get_cells -of_objects [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only]]
+    set pins [get_pins -of_objects $registers -filter "direction == input && is_clock"]
+    if {[llength $pins] == 0} {
+        error "no register takes the read data of $name"
+    }
+    return $pins
+}

@@ -103,23 +103,6 @@ set sram_clock_slew 0.32                ;# ns, four fifths of the limit, for rou
 set max_fanout 8
 set sram_clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 
-# Clock arrival midway between early and late at the slow corner.
-proc clock_arrival {pin} {
-    set text [capture {report_arrival -scene slow -digits 4 $pin}]
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [clock_arrival $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 # Nets of the tree with room for one more load, whose loads
 # arrive early enough for the advance, the nearest drivers first.
 proc tap_candidates {tree x y earliest latest count} {
@@ -132,7 +115,7 @@ proc tap_candidates {tree x y earliest latest count} {
             continue
         }
         set load [lindex $loads 0]
-        set arrival [clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        set arrival [clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slow]
         if {$arrival < $earliest || $arrival > $latest} {
             continue
         }
@@ -145,12 +128,7 @@ proc tap_candidates {tree x y earliest latest count} {
 set sram_taps {}
 foreach cell $sram_cells {
     set name [get_full_name $cell]
-    set registers [get_cells -of_objects [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only]]
-    set register_clocks [get_pins -of_objects $registers -filter "direction == input && is_clock"]
-    if {[llength $register_clocks] == 0} {
-        error "no register takes the read data of $name"
-    }
-    dict set sram_registers $name $register_clocks
+    set register_clocks [sram_read_clocks $cell]
 
     set pins [dict get $sram_clock_pins $name]
     set x 0
@@ -177,15 +155,15 @@ foreach cell $sram_cells {
     set input [$buffer findITerm A]
 
     # The buffer and its wires come on top of the arrival at the net's loads.
-    set register_arrival [mean_arrival $register_clocks]
+    set register_arrival [mean_arrival $register_clocks slow]
     set latest [expr {$register_arrival - $sram_advance}]
     set best ""
     foreach candidate [tap_candidates $tree $x $y [expr {$latest - 0.6}] $latest 8] {
         lassign $candidate reach tap
         $input connect $tap
         estimate_parasitics -placement
-        set register_arrival [mean_arrival $register_clocks]
-        set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK]]}]
+        set register_arrival [mean_arrival $register_clocks slow]
+        set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK] slow]}]
         set slew [get_property [get_pins [$buffer getName]/A] slew_max]
         puts [format "sram clock %s: on %s, driver %.0f um away, advance %.3f ns, slew %.3f ns" \
             $name [$tap getName] $reach $advance $slew]
@@ -207,8 +185,8 @@ foreach cell $sram_cells {
 estimate_parasitics -placement
 dict for {name tap} $sram_taps {
     lassign $tap net
-    set register_arrival [mean_arrival [dict get $sram_registers $name]]
-    set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK]]}]
+    set register_arrival [mean_arrival [sram_read_clocks [get_cells $name]] slow]
+    set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK] slow]}]
     puts [format "sram clock %s: tap %s, advance %.3f ns on registers at %.3f ns" \
         $name $net $advance $register_arrival]
 }

@@ -50,6 +50,11 @@ proc worst_slack_of {args} {
     return $slack
 }
 
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set advance [expr {[mean_arrival [sram_read_clocks $cell] slow] -
+        [clock_arrival [get_pins [get_full_name $cell]/A_CLK] slow]}]
+    puts [format "sram clock %s: advance %.3f ns" [get_full_name $cell] $advance]
+}
 foreach {aging late_derate} {aged 1.110 fresh 1.050} {
     set_timing_derate -late -cell_delay $late_derate
     foreach corner {slow fast} {
