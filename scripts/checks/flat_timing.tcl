@@ -58,7 +58,7 @@ puts $stream [format "# flat skua_ldm with four skua_lane netlists, %s at %s" $m
 puts $stream [format "setup wns %.3f tns %.3f" $setup $total]
 puts $stream [format "hold wns %.3f tns %.3f" $hold $hold_total]
 foreach side {max min} {
-    sta::with_output_to_variable text {report_checks -path_delay $side -format full_clock_expanded -digits 3}
+    sta::with_output_to_variable text {report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3}
     puts $stream $text
 }
 close $stream
