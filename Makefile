@@ -104,7 +104,9 @@ check-clock-slew:
 # The table gathers every session's row, also when one of them failed.
 SLACK_TABLE  = $(CHECKS_DIR)/slack_table.csv
 SLACK_HEADER = level,mode,corner,setup fresh,setup TNS fresh,setup aged,setup TNS aged,hold fresh,hold TNS fresh,hold aged,hold TNS aged
-slack_rows   = { echo "$(SLACK_HEADER)"; cat $(CHECKS_DIR)/slack_table/*.rpt 2>/dev/null; } > $(SLACK_TABLE); \
+slack_rows   = { echo "$(SLACK_HEADER)"; for level in skua_lane skua_ldm; do for mode in $(CHECK_MODES); do \
+                 for corner in $(CHECK_CORNERS); do cat $(CHECKS_DIR)/slack_table/$${level}_$${mode}_$${corner%%:*}.rpt \
+                 2>/dev/null; done; done; done; } > $(SLACK_TABLE); \
                echo "slack table: $(SLACK_TABLE), commit $$(git rev-parse --short HEAD)";
 
 check-slack-table:

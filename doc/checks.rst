@@ -1,0 +1,219 @@
+Skua-LDM own sign-off checks
+============================
+
+Skua-LDM is signed off by the sign-off command on each level, the partition
+``skua_lane`` first and then the top ``skua_ldm``. A few things that the
+design needs are not measured there: the slew on the clock trees against our
+own limit, the layers of the clock trunks, the wide-line spacing of the
+top's TopMetal2 grid, the floorplan figures of the top, slack without aging,
+timing across the hierarchy, the scan chains and the top's outputs straight
+after reset. We measure them with the scripts in ``scripts/checks/``, one for
+each check, and ``make checks`` runs them all. ``make signoff`` rebuilds
+both levels to GDS, runs the sign-off command on the partition and then on
+the top, and runs ``make checks`` after them; it fails if any step fails.
+The tool behind each step is listed in the tools note.
+
+By default every check reads the final layouts (``build/NAME/final/``) and
+the netlist and parasitics that the sign-off run of each level wrote
+(``build/signoff/NAME/layout/final.v`` and ``parasitics/CORNER.spef``).
+Timing checks run once for each level, mode (``func``, ``shift``) and corner
+(``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``), each in a
+session of its own, with the partition's view of the same corner at the
+top. Reports and logs go to ``build/checks/``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - measures
+     - limit
+     - limit from
+   * - ``check-clock-slew``
+     - ``clock_slew.tcl``
+     - slew at every pin that carries a clock: tree buffers and inverters,
+       clock gates, muxes, register, SRAM and partition clock pins
+     - 0.4 ns
+     - constraints note, Design rules
+   * - ``check-clock-trunks``
+     - ``clock_trunks.tcl``
+     - layer and width of every routed wire of the clock trunks
+     - Metal4 or above, at least twice the layer's minimum width
+     - this note, Clock trunks
+   * - ``check-tm2-spacing``
+     - ``tm2_spacing.py``
+     - spacing of TopMetal2 shapes in the merged GDS of the top
+     - 5 um where either line is wider than 5 um over a parallel run of
+       more than 50 um
+     - the kit's rule TM2.bR
+   * - ``check-floorplan-figures``
+     - ``floorplan_figures.tcl``
+     - die size and aspect ratio, channels between the partitions,
+       utilization of the routed partition
+     - channels at most 80 um, aspect 1.5 +- 0.1, utilization at most 55%
+     - floorplan note, Partition and Top
+   * - ``check-slack-table``
+     - ``slack_table.tcl``
+     - setup and hold WNS and TNS, fresh and aged, of each level
+     - no negative slack
+     - constraints note, Derates
+   * - ``check-flat-timing``
+     - ``flat_timing.tcl``
+     - setup and hold of the top with the four partition netlists linked in
+     - no negative slack
+     - constraints note, Derates
+   * - ``check-scan``
+     - ``scan_chains.py``
+     - every scan chain of each level shifted through in simulation
+     - every bit out intact, after exactly the chain's length
+     - interface note, Scan chains
+   * - ``check-reset-x``
+     - ``reset_x_tb.sv``
+     - ``link_ro_valid``, ``link_cfg_ready`` and ``fb_valid`` of the RTL top
+       from an unknown state
+     - never X from four link cycles into reset onwards
+     - interface note, Resets
+
+Every script fails with a line that starts with ``FAIL`` and names the
+check. It also fails, and never passes, when an input, a report section or
+the tool is missing, when a line cannot be parsed, or when the run crashes
+or times out (one hour a session). Only a ``pass`` line with exit status 0
+passes.
+
+Clock slew
+~~~~~~~~~~
+
+A pin is on a clock tree when the timer propagates a clock to it as a clock,
+so the list follows the tree through gates and muxes without naming cells.
+The report lists every pin over the limit and the worst pin of each mode
+and corner. At the top the partitions' clock pins are included, and the
+trees inside them are measured in the partition's own run.
+
+Clock trunks
+~~~~~~~~~~~~
+
+We keep the clock trunks on Metal4 and Metal5 at double width or more,
+because their wires are long and a thin low layer would add resistance and
+spread to every branch below them. At the top the trunk is every net from
+``clk_core`` to the four partitions' clock pins. In the partition it is every net of the tree that drives a
+buffer or inverter of the tree, that is, everything above the last buffer
+level. Vias are not counted. Wires below Metal4 or under the width are
+allowed only within 2 um of a pin of their own net, which is where the
+router reaches the cell pins on Metal1. The report lists every trunk net with
+the length it has on each layer at each width.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The drawn and fill shapes of TopMetal2 (134/0 and 134/22) are merged. The
+parts wider than 5 um are found by shrinking the shapes by 2.5 um and
+growing them back, so a line of exactly 5 um is not wide. Facing edges
+closer than 5 um over more than 50 um of projection are reported when
+either edge belongs to a wide part. The grid of the top uses 4 um lines,
+so the rule does not bind there, and the check holds the layout to that.
+
+Floorplan figures
+~~~~~~~~~~~~~~~~~
+
+The partitions are found by their master and must be stacked. The
+partition's utilization counts standard cells without fill and decap, plus
+the SRAMs, over the core (the extent of its rows), with areas from the
+LEF. It is measured on the routed partition's DEF and reported for each
+copy. The floorplan note sizes the core for 52%; the check fails above 55%.
+
+Slack table
+~~~~~~~~~~~
+
+Aged slack is timed with the sign-off SDC as committed: cells late 1.11 and
+early 0.95, nets 1.05 and 0.95. The late cell derate also makes the capture
+clock at least 4% late for hold. Fresh slack replaces the late cell derate
+with 1.05, which leaves out the 6% of aging and still keeps the capture
+clock more than 4% late. Every loaded net must have parasitics: a driver
+without them fails the check, except the constant outputs of tie cells.
+``make check-slack-table`` writes ``build/checks/slack_table.csv``, one row
+for each level, mode and corner, and the table of a run is kept in
+``runs/`` with the commit it came from.
+
+Flat timing
+~~~~~~~~~~~
+
+The top's netlist and the partition's netlist are linked hierarchically,
+the top's parasitics are read for the top and the partition's with ``-path``
+for each of ``u_lane0`` to ``u_lane3``, and the top's SDC is read for each
+mode. Unlike the top's own run, which times the partitions by their views,
+paths that cross the partition edge are timed through the partition's cells
+and wires, and the mean clock arrival behind the port budgets is taken over
+the registers of both levels.
+
+Scan chains
+~~~~~~~~~~~
+
+``scan_chains.py`` reads the level's netlist (the top's with the
+partition's), follows each ``scan_in`` bit through buffers and inverters to
+the scan input of a flop and on from its output, and ends at ``scan_out``.
+A chain that forks, loops, stops or leaves on another ``scan_out`` bit
+fails here. It then writes a testbench that holds ``scan_en``,
+``scan_mode`` and both resets high, runs both clocks at 40 ns, and drives a
+different pseudo-random pattern into every chain for twice the longest
+chain plus eight cycles. After clock edge k each chain must show the bit it
+took in cycle k - L (L its length), inverted when the chain has an odd
+number of inverters. The netlist runs from X, zero-delay, with the kit's
+cell and SRAM models.
+
+Reset from X
+~~~~~~~~~~~~
+
+The RTL top runs four-state from an unknown state, with both resets low
+for ten link cycles and then released, and 600 core cycles after. The three
+control outputs are sampled on every edge of either clock from four link
+cycles into reset onwards.
+
+Running on other data
+---------------------
+
+The ``CHECK_*`` variables of the Makefile point the checks at other data,
+for example a placed layout. A ``%`` in a parasitics path stands for the
+corner name and in a view path for the role (``slow``, ``typ``, ``fast``).
+``CHECK_LANE_SPEF=placement`` (and likewise for the top) estimates the
+wires from placement, and ``CHECK_CLOCK_TREE=none`` times a layout that has
+no clock tree with ideal clocks. Results on such data are marked so in
+their logs.
+
+Failing inputs
+--------------
+
+Each check was shown once to fail on a bad input (run checks-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - clock slew
+     - the placed partition, with no clock tree
+     - FAIL, 4,173 pins over, worst 57.7 ns at an SRAM clock pin
+   * - clock trunks
+     - the placed top, whose clock net has no wires
+     - FAIL, ``clk_core`` unrouted
+   * - TopMetal2 spacing
+     - a drawn layout with two faults and three legal pairs
+     - FAIL, exactly the two faults
+   * - floorplan figures
+     - the top with ``u_lane2`` moved 60 um south
+     - FAIL, channels of -29.76 and 90.24 um
+   * - slack table
+     - the partition timed with the top's parasitics
+     - FAIL, 4,602 loaded drivers without parasitics
+   * - flat timing
+     - the top's parasitics given as the partition's
+     - FAIL, ``read_spef -path u_lane0`` refused
+   * - scan chains
+     - the routed partition with one flop's scan enable tied low
+     - FAIL, chain 3 with 358 of 504 bits wrong
+   * - reset from X
+     - the RTL with the reset value of ``fb_valid`` removed
+     - FAIL, 20 samples with ``fb_valid`` unknown
