@@ -38,16 +38,16 @@
     "plusargs": [
       "+test=workload",
       "+test=vectors",
-      "+test=drain_stall",
-      "+test=read_drain",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=packets",
-      "+test=fixed_phase",
-      "+test=resets",
-      "+test=saturation",
-      "+test=full_queue",
-      "+test=ring"
+      "+test=drain_stall +seed=2",
+      "+test=read_drain +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=link_reset +seed=5",
+      "+test=packets +seed=6",
+      "+test=fixed_phase +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=saturation +seed=9",
+      "+test=full_queue +seed=10",
+      "+test=ring +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
