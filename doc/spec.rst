@@ -10,8 +10,9 @@ charges east at a fixed latency of 10 cycles, and add them into a
 The block is built in IHP SG13G2 for a 20-year life.
 
 The ports, registers, packets and frames are in the Skua-LDM interface
-note. This note gives the arithmetic, the units, the pipeline, the clocking and the
-floorplan, with the sizes and margins behind them.
+note, and the floorplan with its sizes and margins in the Skua-LDM
+floorplan note. This note gives the arithmetic, the units, the pipeline and
+the clocking.
 
 Levels
 ------
