@@ -67,11 +67,12 @@ checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-fi
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing
 
-# verdict LOG,STATUS,WHAT: the script's pass or FAIL line; a run without one
-# fails
-verdict = line=$$(grep -hE '^(pass|FAIL) ' $(1)); \
-  if [ $(2) -eq 0 ] && echo "$$line" | grep -q '^pass '; then echo "$$line"; \
-  else echo "$${line:-FAIL $(3): ended with status $(2) and no verdict, see $(1)}"; failed=1; fi
+# verdict LOG,STATUS,WHAT: the script's pass or FAIL line; a pass with a
+# non-zero status, or a run without either line, fails
+verdict = line=$$(grep -hE '^(pass|FAIL) ' $(1) | tail -n 1); \
+  if [ $(2) -eq 0 ] && [ "$${line%% *}" = pass ]; then echo "$$line"; \
+  elif [ "$${line%% *}" = FAIL ]; then echo "$$line"; failed=1; \
+  else echo "FAIL $(3): ended with status $(2) and no FAIL line, see $(1)"; failed=1; fi
 
 # each_view SCRIPT,FOLDER,AFTER: the timing engine runs the script once for
 # every level, mode and corner; AFTER runs before the verdict
