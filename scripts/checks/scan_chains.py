@@ -141,12 +141,16 @@ def parse_netlist(path):
                     if tokens[position] == "#":
                         raise ValueError(f"parameters on instance of {cell}")
                     name = tokens[position]
+                    if tokens[position + 1] != "(":
+                        raise ValueError(f"{cell} {name} is neither a declaration nor an instance")
                     position += 2
                     connections = {}
                     while tokens[position] != ")":
                         if tokens[position] == ",":
                             position += 1
                             continue
+                        if tokens[position] != "." or tokens[position + 2] != "(":
+                            raise ValueError(f"connection of {name} is not by name")
                         pin = tokens[position + 1]
                         if tokens[position + 3] == ")":
                             position += 4
