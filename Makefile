@@ -14,8 +14,8 @@ ci:
 	signoff lock
 	python3 scripts/derive_derates.py --check
 	python3 model/test_model.py
-	signoff run signoff/skua_ldm.toml --only lock,design,bench
-	signoff run signoff/skua_lane.toml --only lock,design,bench
+	signoff run signoff/skua_ldm.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/skua_lane.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory place-lane
 	$(MAKE) --no-print-directory equiv-place
 	signoff run signoff/skua_lane.toml --early $(PLACED_LANE_DEF)
