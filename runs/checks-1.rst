@@ -33,7 +33,7 @@ Results
      - FAIL; partition 150 wires on 9 nets, top 2 wires at the clock port
    * - TopMetal2 spacing
      - no GDS
-     - not run, the top's merged GDS was not written yet
+     - pass; 3,825 merged shapes, none wider than 5 um
    * - floorplan figures
      - pass; utilization 48.2%
      - pass; utilization 49.1%, channels 30.24 um, aspect 1.543, 8.862 mm2
@@ -86,6 +86,23 @@ does not see this::
 
   FAIL flat_timing: func slow: setup WNS 0.135 TNS 0.000, hold WNS -0.337 TNS -1.056
 
+TopMetal2 spacing. The layout flow had not merged the top's GDS yet, so we
+merged the routed top DEF with the partition's final LEF and GDS into our
+build folder by the flow's own merge script (``merge_top_gds.py``) and ran
+the check on that. The grid's 4 um straps leave no wide part.
+
+Partition on the sign-off run's parasitics. Once the partition's sign-off
+run had extracted its three corners, we ran the partition's checks again on
+those files and on its ``final.v`` (same DEF as above). Clock slew passes
+(worst 0.332 ns at the slow corner), scan shifts all 8 chains, and every
+slack is positive (``checks-1-lane-signoff-slack.csv``): setup 0.510 ns and
+hold 0.050 ns aged at their worst. Flat timing with these partition files and
+our nominal top file still fails hold by 0.310 ns at the slow corner.
+
+.. csv-table::
+   :file: checks-1-lane-signoff-slack.csv
+   :header-rows: 1
+
 Scan chains. Both levels shift every chain intact after its length, 494 and
 495 flops in the partition, 357 to 870 at the top, also behind the routed
 clock trees.
@@ -113,7 +130,10 @@ A missing input fails as well, for example
 Not run
 -------
 
-* TopMetal2 spacing on the top's merged GDS, which did not exist yet.
-* Every timing check on the sign-off runs' own parasitics and netlists.
+* TopMetal2 spacing on the GDS that the layout flow merges itself, which
+  did not exist yet.
+* The top's timing checks on its sign-off run's parasitics and netlist, and
+  flat timing with both levels' sign-off files; the top had no sign-off run
+  yet.
 * ``make signoff`` as a whole, which rebuilds both levels in the shared
   build folder while the layout runs were going on.
