@@ -77,8 +77,9 @@ Checks
      - never X from four link cycles into reset onwards
      - interface note, Resets
 
-Every script fails with a line that starts with ``FAIL`` and names the
-check. It also fails, and never passes, when an input, a report section or
+The Tcl checks share ``views.tcl``, which reads the kit's views for a
+corner, the parasitics and the mode's SDC. Every script fails with a line
+that starts with ``FAIL`` and names the check. It also fails, and never passes, when an input, a report section or
 the tool is missing, when a line cannot be parsed, or when the run crashes
 or times out (one hour a session). Only a ``pass`` line with exit status 0
 passes.

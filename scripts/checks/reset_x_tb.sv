@@ -1,4 +1,4 @@
-// Four-state run of the top from unknown state: the control outputs must be known once reset has taken hold.
+// Four-state run of the top from an unknown state through reset.
 `timescale 1ns / 1ps
 module reset_x_tb;
 
