@@ -69,20 +69,35 @@ check_placement -verbose
 # Metal2 keeps room for the ways into the cells' pins. The router writes a
 # congestion report only where it overflows, so old reports are removed.
 file delete $results/route/${design}_congestion.rpt $results/route/${design}_congestion_repaired.rpt
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3-Metal5 0.15
-global_route -congestion_report_file $results/route/${design}_congestion.rpt -verbose
+set_global_routing_layer_adjustment Metal2 0.10
+set_global_routing_layer_adjustment Metal3-Metal5 0.10
+
+# The gaps between the rows and the partitions' sides hold no cell pins, so
+# Metal2 keeps all its tracks there. The wires that run along a partition's
+# side past a channel have no other room.
+set die [[ord::get_db_block] getDieArea]
+foreach inst [block_instances] {
+    set box [$inst getBBox]
+    foreach {left right} [list [expr {[microns [$box xMin]] - $partition_row_gap_sites * 0.48}] [microns [$box xMin]] \
+        [microns [$box xMax]] [expr {[microns [$box xMax]] + $partition_row_gap_sites * 0.48}]] {
+        set_global_routing_region_adjustment [list $left [microns [$box yMin]] $right [microns [$box yMax]]] \
+            -layer Metal2 -adjustment 0
+    }
+}
+global_route -congestion_iterations 100 -congestion_report_file $results/route/${design}_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $results/route/${design}_congestion_repaired.rpt
+
+# The repairs move and add cells where the first route is fullest, so the
+# design is routed again in full rather than incrementally.
+global_route -congestion_iterations 100 -congestion_report_file $results/route/${design}_congestion_repaired.rpt
 check_overflow $results/route/${design}_congestion_repaired.rpt
 
 # ANTENNAS

@@ -158,9 +158,10 @@ proc report_clock_balance {} {
                 $clock $corner [llength $latencies] $mean \
                 [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
             if {$clock eq "clk_core"} {
-                set inside [view_insertion_delay $lane_views/${partition}_$corner.lib $partition_clock_pin]
                 foreach inst [block_instances] {
-                    set arrival [clock_arrival [get_pins [$inst getName]/$partition_clock_pin] $clock $corner]
+                    set pin [get_pins [$inst getName]/$partition_clock_pin]
+                    set arrival [clock_arrival $pin $clock $corner]
+                    set inside [view_insertion_delay $lane_views/${partition}_$corner.lib $partition_clock_pin $pin $corner]
                     append line [format ", %s %.3f + %.3f = %.3f ns" [$inst getName] $arrival $inside \
                         [expr {$arrival + $inside}]]
                 }
@@ -179,22 +180,43 @@ proc clock_arrival {pin clock corner} {
     return $late
 }
 
-# Insertion delay of a clock pin from the view's max_clock_tree_path arc. A
-# view of the placement only, without a fast file, gives that of its slow view.
-proc view_insertion_delay {view pin} {
+# Insertion delay of a clock pin from the view's max_clock_tree_path arc, at
+# the rising slew that the instance's pin sees. A view of the placement only, without a
+# fast file, gives that of its slow view.
+proc view_insertion_delay {view lib_pin pin corner} {
     if {![file exists $view]} {
         set view [file join [file dirname $view] [regsub {_fast\.lib$} [file tail $view] _slow.lib]]
     }
     set file [open $view]
     set text [read $file]
     close $file
-    set start [string first "pin(\"$pin\")" $text]
+    set start [string first "pin(\"$lib_pin\")" $text]
     set arc [string first "timing_type : max_clock_tree_path;" $text $start]
     if {$start < 0 || $arc < 0 ||
-        ![regexp -start $arc {cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> delay]} {
-        error "clock balance: no max_clock_tree_path on $pin in $view"
+        ![regexp -start $arc {cell_rise\((\w+)\) \{([^\}]*)\}} $text -> template table] ||
+        ![regexp {values\("([^"]*)"\)} $table -> values]} {
+        error "clock balance: no max_clock_tree_path on $lib_pin in $view"
     }
-    return $delay
+    set values [split $values ,]
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    if {![regexp {index_1\("([^"]*)"\)} $table -> index] &&
+        ![regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+        error "clock balance: no slew index for $lib_pin in $view"
+    }
+    set index [split $index ,]
+
+    set text [capture {report_slews -scene $corner $pin}]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+        error "clock balance: no rising slew at [get_full_name $pin]: $text"
+    }
+    set last [expr {[llength $index] - 1}]
+    for {set at 0} {$at < $last - 1 && $slew > [lindex $index $at+1]} {incr at} {}
+    set low [lindex $index $at]
+    set high [lindex $index $at+1]
+    set share [expr {max(0.0, min(1.0, ($slew - $low) / ($high - $low)))}]
+    return [expr {[lindex $values $at] + $share * ([lindex $values $at+1] - [lindex $values $at])}]
 }
 
 # ROUTING CHECKS
@@ -217,4 +239,26 @@ proc check_overflow {report} {
         error "check global route: $edges gcell edges overflow, see $report"
     }
     puts "check global route: no overflow"
+}
+
+# POWER GRID
+# No TopMetal2 wire of the grid is wider than 5 um, so that the kit's TM2.bR
+# (5 um beside a wider line over more than 50 um of run) never binds.
+proc check_wide_top_metal {args} {
+    set findings {}
+    foreach name $args {
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
+                    continue
+                }
+                set width [microns [expr {min([$wire getDX], [$wire getDY])}]]
+                if {$width > 5.0} {
+                    lappend findings [format "%s: %.2f um wide at (%.2f, %.2f)" $name $width \
+                        [microns [$wire xMin]] [microns [$wire yMin]]]
+                }
+            }
+        }
+    }
+    fail_on $findings "TopMetal2 width"
 }
