@@ -138,6 +138,101 @@ both its ends lie near the east edge. No chain ends on a synchronizer's
 first stage, and none mixes clocks. Run lane-place-2 gave chains of 494
 and 495 flops, against a limit of 1,000.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the middle of the east edge on Metal5, and the tree
+builder grows the tree from that pin west along the strip. Every cell of the
+tree drives eight pins at most, the fanout limit of the cells' Liberty,
+which binds the root as much as the leaves. The builder aims at 0.25 ns of
+slew at the slow corner rather than the 0.4 ns limit, because sign-off also
+holds every clock pin to 150 ps at the typical corner.
+
+* cells: ``sg13g2_buf_2`` to ``sg13g2_buf_16``, the root ``sg13g2_buf_16``
+* trunk: every net whose loads are all tree buffers, 247 of the 897 nets
+  of the tree. They are routed on Metal4 and Metal5 only, at 0.40 um, twice
+  the minimum width (non-default rule ``clock_trunk``).
+* leaf nets, from the last buffer level to the registers, on Metal2 to
+  Metal5 at the default rule
+* clock gates: the 104 ``sg13g2_slgcp_1`` of the lane tables each get a
+  branch of their own, balanced against the free branches
+
+Each SRAM is clocked ahead of the registers that take its read data. The
+read data settle late in the cycle, so the read path gains the advance, and
+the SRAMs' hold times (0.85 to 1.4 ns at the slow corner) are met at their
+input pins without delay cells. The SRAM clock pins are taken off the clock
+before the tree is built, since the builder would otherwise put them on a
+macro tree of their own. After the tree, each SRAM gets one buffer under its
+clock pins, which hangs on the tree net near them whose arrival gives the
+advance nearest 1.0 ns at the slow corner. The tree nets near the SRAMs are
+full or too far to take the pins without that buffer. The delay thus lies
+on the register side, and the SRAM's own part of the path is one buffer.
+
+Run lane-final-1, advance at the slow corner on the routed and extracted
+partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - tap
+     - advance (ns)
+   * - ``u_bank0.u_counts``
+     - ``clknet_1_0_0_clk_core``
+     - 0.896
+   * - ``u_bank0.u_sums``
+     - ``clknet_0_clk_core``
+     - 1.291
+   * - ``u_bank1.u_counts``
+     - ``clknet_1_0_0_clk_core``
+     - 0.897
+   * - ``u_bank1.u_sums``
+     - ``clknet_1_0_0_clk_core``
+     - 0.903
+
+After the tree, the flow reads the constraints again, so that port budgets
+count from the mean clock arrival, and repairs setup and hold with the slow
+and fast corners loaded. Hold is repaired to a margin of 0.1 ns, which hold
+into the kit's SRAMs has needed. ``scan_en`` is left free during repair, so
+that the shift paths get their hold repair as well.
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to Metal5 and Metal1 holds the rails and the
+cells' pins, as in the power grid above. For the global route Metal2 keeps
+35% of its capacity, Metal3 50% and Metal4 and Metal5 85% each, because a
+crowded Metal2 slows detailed routing most. The route is judged at global
+routing and must end without overflow before detailed routing starts.
+
+Run lane-final-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route usage
+     - detailed wire (um)
+   * - Metal2
+     - 26.1%
+     - 289,000
+   * - Metal3
+     - 33.7%
+     - 566,000
+   * - Metal4
+     - 14.0%
+     - 205,000
+   * - Metal5
+     - 22.4%
+     - 582,000
+
+Setup and hold are repaired again on the global routes. Antennas are
+repaired after global routing with a margin of 30% on the ratio, and the
+detailed router bridges what is left. Gaps in the rows take plain fill
+cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out,
+because they break the kit's Metal1 spacing rule M1.b once the rows are
+routed, and the partition meets its drop limit without them.
+
 Utilization by stage
 ~~~~~~~~~~~~~~~~~~~~
 

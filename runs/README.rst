@@ -34,3 +34,4 @@ of the table.
    top-place-2, 2026-12-25, c4eaca3, placement, -0.006, -0.006, -, -, -, 639545
    lane-place-3, 2026-12-25, 25710dc, placement, 0.196, 0.00, -, -, -, 860236
    top-place-3, 2026-12-25, 25710dc, placement, 0.037, 0.00, -, -, -, 638983
+   lane-final-1, 2026-12-25, 6df957e, final views, 0.66, 0.00, 0.07, 0, 0, 876364
