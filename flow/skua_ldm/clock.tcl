@@ -37,9 +37,13 @@ estimate_parasitics -placement
 report_clock_balance
 
 # REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells are weak and can end up driving a long wire, so limits are
+# repaired once more behind them.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 connect_supplies
 check_placement -verbose

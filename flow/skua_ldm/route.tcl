@@ -90,9 +90,13 @@ global_route -congestion_iterations 100 -congestion_report_file $results/route/$
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells are weak and can end up driving a long wire, so limits are
+# repaired once more behind them.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 
 # The repairs move and add cells where the first route is fullest, so the

@@ -137,8 +137,10 @@ proc clock_trunk_nets {} {
 }
 
 # REPAIR
+# Extracted wires gave slews up to 10% above the estimates on global routes.
 set setup_margin 0.10
 set hold_margin 0.05
+set slew_margin 20                      ;# percent of the slew and load limits
 
 # Clock latency of the top's own registers against that of each partition's
 # registers, which is the arrival at its clock pin plus the insertion delay
