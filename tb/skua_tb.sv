@@ -1680,7 +1680,25 @@ module skua_tb;
     if (vector_reference_mismatches > 0)
       note($sformatf("bench reference and vectors disagree on %0d words", vector_reference_mismatches));
     note($sformatf("%0d vector words checked", vector_checked));
+    sweep_tables();
+    workload_run(3000);
     final_check();
+  endtask
+
+  // EVERY TABLE ENTRY
+  // Each entry of every lane gets its own random word, unused bits
+  // included, and is read back before the workload runs on it.
+  task automatic sweep_tables();
+    int tables [3] = '{LOG_HG_BASE, LOG_LG_BASE, EXP_BASE};
+    stim_mode = STIM_UNIFORM;
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < SEGMENTS; k++)
+        foreach (tables[t]) reg_write(lane, tables[t] + k, draw(rng_test), 0);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < SEGMENTS; k++)
+        foreach (tables[t]) read_async(lane, tables[t] + k);
+    wait_reads();
+    release_holds();
   endtask
 
   // DRAIN UNDER WORKLOAD WITH A STALLING RECEIVER
@@ -1795,6 +1813,11 @@ module skua_tb;
         #(5.0 * link_period);
         reg_read(TARGET_TOP, STATUS, value);
         if ((value & 32'h3B) != 32'h08) fail($sformatf("STATUS %h after the core reset, expected bit 3 alone", value));
+        // Nothing is offered before the 512-cycle clear has ended
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_check(lane, ACCEPTED, 0);
+          reg_check(lane, DROPPED, 0);
+        end
       end
     join
     if (!drain_cut_seen) note("the core reset fell between drain frames");
