@@ -366,15 +366,29 @@ Power grid
      - across the die, joined to the partitions' TopMetal1 pins and the
        top's TopMetal1 straps
 
-No TopMetal2 line is wider than 5 um, so the kit's TM2.bR (5 um between
-lines that run side by side for over 50 um where either is wider than 5 um)
-does not bind, and the straps keep 26 um anyway. The grid has no ring.
+The kit's TM2.bR asks 5 um between two TopMetal2 lines that run side by
+side for over 50 um where either is wider than 5 um. We keep it true by
+design: no TopMetal2 wire of the grid is wider than 5 um, so the rule never
+binds, and the straps keep 26 um anyway. The grid stage checks every
+TopMetal2 wire of both nets after the grid is built and stops on one wider
+than 5 um. The grid has no ring. A TopMetal2 ring wider than 5 um would
+need 5 um to the other ring beside it and to every strap that runs along
+it for over 50 um. Where the grid needs more metal, it gets more 4 um
+straps, not wider ones.
+
+The block is fed from a ring of the chip around it, which joins every
+TopMetal2 strap at both of its ends. Sign-off therefore takes its supply
+points at both ends of each strap, 2 um inside it (78 points for ``VDD``
+and 80 for ``VSS``), not over the whole length of the straps. Fed that way,
+each strap carries its share of the current from the die edges, and the
+drop at the middle of the die is what the static limit of 0.8% judges.
 
 Placement
 ~~~~~~~~~
 
-The partitions are read as their abstract and their slow timing view, both
-written from the placed partition with ideal clocks. The west strip is
+The partitions are read as their abstract and their timing views: those
+of the placed partition, with ideal clocks, until the partition is
+finished, and its final views from then on (run top-final-1). The west strip is
 blocked while global placement spreads the cells and freed before
 legalization. Blocked, it keeps the top's logic in the column, where every
 net to the partitions' east edges is short. Freed, it takes the port buffers
@@ -383,3 +397,109 @@ the column, across a partition.
 
 Chains 32 to 37 hold 870 ``clk_core`` flops each, and chains 38 and 39 hold
 357 and 358 ``clk_link`` flops (run top-place-1).
+
+The rows stop four sites (1.92 um) short of each partition's west and east
+sides. The partition's abstract blocks Metal1 up to its edge, and rails or
+cell pins that reach it are shorts to the router.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the east edge, at about the middle of the die's
+height, and its trunk runs in the east column to each partition's clock
+pin, which lies in the middle of the partition's east edge. The tree
+builder takes each partition's insertion delay from the
+``max_clock_tree_path`` arc of its timing view and balances the top's own
+registers against the partitions' registers. ``clk_link`` has a tree of
+its own over its 715 registers.
+
+* fanout: eight at most for every cell of the tree, the limit of the
+  cells' Liberty
+* transition: 0.4 ns on clock nets at the slow corner, from the
+  constraints
+* trunk: every net from the ``clk_core`` port to a partition's clock pin,
+  routed on Metal4 and Metal5 only at twice the minimum width and spacing
+  (non-default rule ``clock_trunk``). The rule is given to these nets alone,
+  and the router stage checks that they still carry it.
+* everything below the trunk, and all of ``clk_link``: Metal2 to Metal5 at
+  the default rule
+
+After the tree the flow reads the constraints again, so that port budgets
+count from the mean clock arrival, and repairs slew and load with 20% of
+each limit in hand, then setup to 0.1 ns and hold to 0.05 ns, with the slow
+and fast corners loaded. The limits are repaired once more behind hold
+repair, whose delay cells can end up on long wires.
+
+The balance below is from the flow's own report (``clock balance``) on the
+extracted layout of run top-final-1, with late arrivals. A partition's
+register latency is the arrival at its clock pin plus the insertion delay
+of its view at the slew that the pin sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - top registers, mean (range)
+     - partition clock pins
+     - partition registers
+   * - ``clk_core``, slow
+     - 2.515 ns (2.473 to 2.613)
+     - 0.564 to 0.597 ns
+     - 2.292 to 2.336 ns
+   * - ``clk_core``, fast
+     - 1.102 ns (1.079 to 1.145)
+     - 0.262 to 0.289 ns
+     - 1.020 to 1.054 ns
+   * - ``clk_link``, slow
+     - 0.593 ns (0.579 to 0.605)
+     -
+     -
+   * - ``clk_link``, fast
+     - 0.272 ns (0.261 to 0.281)
+     -
+     -
+
+The top's ``clk_core`` registers thus sit 0.18 to 0.22 ns after the
+partitions' registers at the slow corner and 0.05 to 0.08 ns after them at
+the fast one, against a period of 8.70 ns.
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to Metal5. The partition's abstract carries no
+antenna values, so a long top net into or out of a partition could break
+the antenna rule in the GDS while the router's check passes. Before global
+routing, a diode (``sg13g2_antennanp``) is therefore placed beside each
+input pin of a partition and beside each top gate that a partition output
+drives, 1,716 diodes in run top-final-1.
+
+The global route keeps 90% of every layer's capacity. The gaps between the
+rows and the partitions' sides hold no cell pins, so Metal2 keeps all its
+tracks there: the wires that run along a partition's side past a channel
+have no other room, and with the general cut one gcell edge overflowed by
+one track at a channel's mouth. The design is routed once, repaired on the
+global routes, and routed again in full. That second route must end without
+overflow, or the flow stops. Antennas are then repaired with 30% margin on
+the ratio, the detailed router bridges what is left, and the rows are
+filled with plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``).
+
+Run top-final-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route usage
+     - detailed wire (um)
+   * - Metal2
+     - 26.8%
+     - 707,000
+   * - Metal3
+     - 17.9%
+     - 785,000
+   * - Metal4
+     - 42.0%
+     - 1,152,000
+   * - Metal5
+     - 15.0%
+     - 261,000
