@@ -15,6 +15,11 @@ max_fanout = 8                 # the IHP cells' Liberty limit, clock tree includ
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The top holds 38,800 cells over 8.9 mm2, where the kit's extra rules take
+# well over an hour. They are left out as at a release.
+[decks]
+extra_rules = false
+
 # POWER
 # The chip feeds the block from a ring around it, which joins every TopMetal2
 # strap at both of its ends, 2 um inside the strap.
