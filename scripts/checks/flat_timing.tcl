@@ -28,13 +28,9 @@ foreach partition $partitions {
 # One file for the top's own nets, and the partition's file for each copy.
 require_file $::env(TOP_SPEF) "parasitics of the top"
 require_file $::env(LANE_SPEF) "parasitics of the partition"
-if {[catch {read_spef $::env(TOP_SPEF)} message]} {
-    fail "read_spef $::env(TOP_SPEF): $message"
-}
+read_spef_file $::env(TOP_SPEF)
 foreach partition $partitions {
-    if {[catch {read_spef -path $partition $::env(LANE_SPEF)} message]} {
-        fail "read_spef -path $partition $::env(LANE_SPEF): $message"
-    }
+    read_spef_file $::env(LANE_SPEF) -path $partition
 }
 check_annotation
 read_mode skua_ldm $mode

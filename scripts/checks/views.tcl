@@ -70,10 +70,31 @@ proc read_parasitics {spef args} {
         return 0
     }
     require_file $spef "parasitics"
-    if {[catch {read_spef {*}$args $spef} message]} {
+    read_spef_file $spef {*}$args
+    return 1
+}
+
+# The extraction of a flat layout writes DIVIDER | when a name holds a
+# slash. Where the timer has no command to follow it, the annotation check
+# catches the nets that were not found.
+proc read_spef_file {spef args} {
+    set stream [open $spef]
+    set header [read $stream 4096]
+    close $stream
+    if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+        fail "no DIVIDER in the header of $spef"
+    }
+    set switch [expr {$divider ne "/" && [info commands sta::set_path_divider] ne ""}]
+    if {$switch} {
+        sta::set_path_divider $divider
+    }
+    set failed [catch {read_spef {*}$args $spef} message]
+    if {$switch} {
+        sta::set_path_divider /
+    }
+    if {$failed} {
         fail "read_spef $spef: $message"
     }
-    return 1
 }
 
 # A driver without parasitics counts when its net has a load and is not
