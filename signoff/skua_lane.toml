@@ -21,6 +21,13 @@ name = ["phase_*"]
 modes = ["func"]
 input_ns = [0.0, 5.7]
 
+# The top delivers the synchronized reset early, so that recovery across
+# the 3 mm strip keeps most of the cycle.
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 50.0]
