@@ -153,3 +153,50 @@ the SRAMs' input paths, whose worst setup slack is 3.54 ns. An advance of
 about 0.9 ns is therefore enough, and we keep the taps as they are. Bank 0's
 sums SRAM sits on the root net and gets 1.29 ns, because the tree nets near
 it with room for another load arrive too late.
+
+Sign-off
+--------
+
+Two whole sign-off runs on this layout took 23 and 21 minutes on eight
+cores, most of it in the kit's extra DRC rules. In the second, 27 checks
+passed, drc and lvs among them. The only open item was the reset's input
+delay of 2.5 ns against the port entry for every port, which asked for
+4.35 ns, and commit 58ff1f3 has since given ``rst_core_n`` an entry of its
+own. The record check had nothing to compare with until that run wrote
+``runs/signoff.csv``. No partition row is left in the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+   * - setup slack, func, slow
+     - +0.762 ns
+   * - hold slack, func, slow / typical / fast
+     - +0.301 / +0.161 / +0.081 ns
+   * - hold slack, shift, fast
+     - +0.081 ns
+   * - clock latency, slow
+     - 1.944 ns
+   * - clock skew
+     - 0.233 ns
+   * - port skew
+     - 0.142 ns
+   * - clock slew, typical
+     - 139.8 ps
+   * - static drop
+     - 0.063% (0.755 mV)
+   * - power
+     - 18.9 mW
+
+Not checked
+-----------
+
+* The advance was set on placement estimates and not tuned after routing,
+  and bank 0's sums SRAM hangs on the root net, so much of its clock path
+  is not shared with its registers. Its read path has 1.93 ns to spare, so
+  we left it.
+* The hold margin of 0.1 ns is applied to every endpoint, not only at the
+  SRAM pins. It cost 152 hold buffers at the tree and 36 on global routes.
+* No ECO stage was needed, so ``flow/skua_lane/eco.tcl`` does not exist.
+* The partition's views were not yet read by the top.
