@@ -219,6 +219,7 @@ module skua_tb;
   int        stall_left      = 0;
   int        stall_chance    = 3000;
   int        stall_longest   = 1500;
+  bit        ready_hold      = 0;
   bit        rx_pending      = 0;
   bit [31:0] rx_pending_word = 0;
   int        rx_pending_epoch = 0;
@@ -1191,6 +1192,7 @@ module skua_tb;
       end
       default: ;
     endcase
+    if (ready_hold) ready = 0;
     if (!ready) stall_cycles++;
     link_ro_ready = ready;
     offer_waiting    = link_ro_valid === 1'b1 && !ready && rst_link_n && rst_core_n;
@@ -2043,6 +2045,17 @@ module skua_tb;
       reg_write(TARGET_TOP, DRAIN_FIRST, data, 0);
       read_async(TARGET_TOP, DRAIN_FIRST);
     end
+    wait_reads();
+    // A lane write and a read of another register of that lane, carried
+    // out in consecutive core cycles: with link_ro_ready held low, reads
+    // fill the response path and the pairs queue in the command crossing.
+    ready_hold = 1;
+    for (int i = 0; i < 6; i++) read_async(TARGET_TOP, TOP_ID);
+    for (int lane = 1; lane < 4; lane++) begin
+      reg_write(lane, CEILING, 3000 + lane, 0);
+      read_async(lane, PED_HG);
+    end
+    ready_hold = 0;
     wait_reads();
     for (int lane = 0; lane < 4; lane++) reg_write(lane, PED_HG, 0);
     reg_write(TARGET_ALL, PED_LG, 0);
