@@ -163,7 +163,8 @@ passed, drc and lvs among them. The only open item was the reset's input
 delay of 2.5 ns against the port entry for every port, which asked for
 4.35 ns, and commit 58ff1f3 has since given ``rst_core_n`` an entry of its
 own. The record check had nothing to compare with until that run wrote
-``runs/signoff.csv``. No partition row is left in the pending list.
+``runs/signoff.csv``. No partition row is left in the pending list, and a
+third whole run at commit c49032d ended in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
