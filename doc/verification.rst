@@ -133,7 +133,9 @@ covers.
        unused addresses and targets 5 and 6 reading 0, the reset vectors,
        the calibration writes read back, the calibrated vectors. Each word
        is compared with the vector file and with the bench's reference. A
-       missing or malformed file fails the run.
+       missing or malformed file fails the run. Then every table entry of
+       every lane is written with its own random word, unused bits included,
+       each is read back, and 3,000 cycles of the workload run on them.
      - the lane path against the reference model, SR-3
    * - ``+test=drain_stall +seed=2``
      - drains under the workload while ``link_ro_ready`` is low at random
@@ -148,7 +150,8 @@ covers.
    * - ``+test=core_reset +seed=4``
      - a non-reset configuration, then a core reset alone in mid-traffic and
        mid-drain, with a read held on the closed port and carried out in the
-       first cycle it reopens. After it every register is at reset,
+       first cycle it reopens. ACCEPTED and DROPPED of every lane read 0
+       before the clear ends. After it every register is at reset,
        LINK_STATUS bit 0 reports a cut frame, the lanes' words match the
        reset reference, no update is offered before the 512-cycle clear and
        no update is dropped. CONTROL bit 0 then disarms and arms again
@@ -167,7 +170,10 @@ covers.
        it. Then come truncated packets, single-bit errors in each word, 600
        random words, writes to read-only, unused and reserved addresses,
        masks of short registers, target 4, and a write and a read of one
-       register back to back. No register may change unless the decoder
+       register back to back. Last, with ``link_ro_ready`` held low, six reads
+       fill the response path and three pairs of a lane write and a read of
+       another register of that lane queue behind them, so each pair is
+       carried out in consecutive core cycles. No register may change unless the decoder
        model carried the packet out, REJECTS must match, and the next good
        packet must work.
      - DR-5
@@ -237,8 +243,10 @@ Results
 -------
 
 On the RTL as of this note every run passes, in Verilator and in the
-four-state simulator. Times are wall-clock seconds of one Verilator run at a
-time, on the shared 15-core machine with a load average of about 1.
+four-state simulator. Times are the Verilator wall-clock seconds of each run
+in the sign-off command's bench check on commit a74ac58, with three runs at
+a time on the shared 15-core machine at a load average of about 9. The
+total is the check's own figure of simulation time.
 
 .. list-table::
    :header-rows: 1
@@ -248,45 +256,43 @@ time, on the shared 15-core machine with a load average of about 1.
      - seconds
    * - ``workload``
      - 253 us
-     - 1.6
+     - 0.8
    * - ``vectors``
-     - 214 us
-     - 1.5
+     - 292 us
+     - 0.9
    * - ``drain_stall``
      - 439 us
-     - 2.8
+     - 1.5
    * - ``read_drain``
      - 319 us
-     - 2.2
+     - 1.0
    * - ``core_reset``
-     - 178 us
-     - 1.3
+     - 177 us
+     - 0.5
    * - ``link_reset``
      - 282 us
-     - 1.9
+     - 0.9
    * - ``packets``
-     - 233 us
-     - 1.2
+     - 234 us
+     - 0.8
    * - ``fixed_phase``
      - 327 us
-     - 2.1
+     - 0.9
    * - ``resets``
      - 340 us
-     - 2.2
+     - 1.1
    * - ``saturation``
      - 743 us
-     - 4.7
+     - 2.2
    * - ``full_queue``
      - 350 us
-     - 2.0
+     - 1.0
    * - ``ring``
      - 231 us
-     - 1.5
+     - 0.8
    * - all twelve
-     - 3.9 ms
-     - 24.8
-
-With a load average of about 12 the same runs took 27.0 s.
+     - 4.0 ms
+     - 12.2
 
 The workload run gives ``samples_per_cycle`` 4.0000, ``drop_ppm`` 0.0 and
 ``latency_cycles`` 10. The fixed-phase drain took 207 us against its bound
@@ -323,6 +329,58 @@ fault put in:
    * - port reopens while the core input is low
      - ``core_reset``, ``resets``
      - ``link_cfg_ready`` high in reset
+   * - lane 3's LOG_HG entry 19 never loads
+     - ``vectors``
+     - read of header 9913 returns the entry's reset value
+   * - ACCEPTED never reset
+     - ``core_reset``
+     - ACCEPTED reads 3,406 before the clear ends
+   * - a lane write also returns read data
+     - ``packets``
+     - read of header 8801 returns the CEILING value, PED_HG expected
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutant and coverage checks run the twelve runs at
+both levels. The partition is checked where it stands in the top, as
+``u_lane0``. Figures of commit a74ac58:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top
+     - partition
+   * - mutants caught, at least 26 of 30
+     - 26 of 30
+     - 29 of 30
+   * - control mutants caught, at least 14 of 20
+     - 20 of 20
+     - 20 of 20
+   * - lines covered, at least 90%
+     - 100% of 969
+     - 100% of 422
+   * - branches covered, at least 90%
+     - 100% of 363
+     - 100% of 130
+
+No coverage exclusion is needed. The survivors show at no port under any
+input that the specification allows:
+
+* the framer's discard of drain words found at a frame boundary without a
+  frame header. They reach it only when the port closes while the drain
+  crossing keeps its words, after a core reset shorter than 100 ns or a
+  reset of one domain with ``scan_mode`` high.
+* a lost reset of lane 1's ``bin_delay``, of lane 1's ``offered_2`` and of
+  the response crossing's synchronized write pointer. Each copies a reset
+  register at the first clock edge of the reset, and until then the
+  counters are held, no update is offered and the port is closed.
+* in the partition, ``stream_word`` bit 14 set while no sample is valid,
+  which the top's stream register does not pass
+
+The record verif-mutants-1 in the runs folder gives the survivors that the
+bench answered and the tests that were added for them.
 
 Not checked
 -----------
@@ -338,3 +396,5 @@ Not checked
 * both COMMAND bits in one write, and DRAIN_LAST bit 31 at the start of a
   later drain
 * the ``shift`` clocking (40 ns)
+* a core reset shorter than 100 ns, and a reset of one domain alone with
+  ``scan_mode`` high, for which the specification gives no outcome
