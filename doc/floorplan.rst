@@ -382,6 +382,8 @@ points at both ends of each strap, 2 um inside it (78 points for ``VDD``
 and 80 for ``VSS``), not over the whole length of the straps. Fed that way,
 each strap carries its share of the current from the die edges, and the
 drop at the middle of the die is what the static limit of 0.8% judges.
+Run top-final-1 dropped 0.181% (2.18 mV) on ``VDD`` and 0.17% on ``VSS``
+at 116.6 mW, of which 75.5 mW is drawn by the four partitions.
 
 Placement
 ~~~~~~~~~

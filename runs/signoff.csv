@@ -18,3 +18,22 @@ skua_lane,setup_slack_ns,0.761591
 skua_lane,synth_cells,13757
 skua_lane,timed_endpoints,24826
 skua_lane,wire_length_um,1.64225e+06
+skua_ldm,bench_cycles,16020
+skua_ldm,bench_drop_ppm,0
+skua_ldm,bench_latency_cycles,10
+skua_ldm,bench_samples_per_cycle,4
+skua_ldm,bench_workload_end_ns,145942
+skua_ldm,bench_workload_start_ns,6568.5
+skua_ldm,cell_area_um2,672809
+skua_ldm,core_area_um2,8.73041e+06
+skua_ldm,die_area_um2,8.86214e+06
+skua_ldm,excepted_endpoints,12850
+skua_ldm,exceptions,12
+skua_ldm,hold_slack_ns,0.034405
+skua_ldm,max_delays_ns,48.7
+skua_ldm,period_ns,8.7
+skua_ldm,power_mw,116.565
+skua_ldm,setup_slack_ns,0.882933
+skua_ldm,synth_cells,30088
+skua_ldm,timed_endpoints,37217
+skua_ldm,wire_length_um,2.90571e+06

@@ -139,5 +139,44 @@ check passed on its own items. The power check could not count the
 partitions, because their whole run was not there to read, so its
 41.1 mW and the static drop of 0.144% (``VDD``) and 0.125% (``VSS``) cover
 the top's own cells alone. Both drops were read with the supplies fed at the
-ends of the TopMetal2 straps. The whole run, with drc, lvs and the rest,
-had not run on this layout yet.
+ends of the TopMetal2 straps. The size, equiv and gatesim slices passed as
+well. The rtl slice failed on register pairing: 391 of 3,977 registers'
+next states differ from the RTL, and 3,378 RTL registers, such as
+``u_xbar_alloc.entry_address[62]``, have no partner by name in the netlist.
+
+Sign-off does not see antennas behind the partition's abstract, so the
+merged GDS was also run through a stricter copy of the kit's antenna deck,
+which counts no driver that only a higher metal joins. It ran for
+20 minutes and reported no marker.
+
+Whole run
+---------
+
+Once the partition's own whole run had passed, the top's whole run
+(``signoff run signoff/skua_ldm.toml --record``) took 8 min 48 s on this
+layout. Every check passed but rtl, which stays open on its pending row for
+the register pairing above. drc ran without the kit's extra rules and
+without density, and took the partition as a black box on the strength of
+its own passing run, as did lvs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner
+     - +0.883 ns
+   * - hold slack, fast corner
+     - +0.034 ns
+   * - clock latency, slow corner
+     - 2.412 ns
+   * - clock skew among the top's registers
+     - 0.165 ns
+   * - skew among registers on port paths
+     - 0.109 ns
+   * - clock-pin slew, typical corner
+     - 125 ps
+   * - power, partitions included
+     - 116.6 mW (75.5 mW in the partitions)
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.181% (2.18 mV) and 0.17%, limit 0.8%
