@@ -31,7 +31,7 @@ TOP_FLOW          = $(FLOW_LIB) flow/skua_ldm/setup.tcl
 # The top reads the partition's final views once they exist, and those of
 # its placement before that.
 TOP_LANE_VIEWS   ?= $(if $(wildcard $(LANE_FINAL)/skua_lane.lef $(LANE_FINAL)/skua_lane_slow.lib),$(LANE_FINAL),$(LANE_PLACE))
-TOP_STAGE_ENV     = LANE_VIEWS=$(TOP_LANE_VIEWS) SDC_FILE=$(TOP_PNR_SDC)
+TOP_STAGE_ENV     = LANE_VIEWS=$(TOP_LANE_VIEWS) SDC_FILE=$(TOP_PNR_SDC) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 .PHONY: floorplan-lane place-lane cts-lane route-lane final-lane views-lane check-floorplan picture-lane \
         floorplan-top place-top picture-top
@@ -124,11 +124,11 @@ $(TOP_PLACE)/skua_ldm_placed.def: $(TOP_FLOORPLAN)/skua_ldm_pdn.def $(TOP_PNR_SD
 	@test -s $(TOP_PLACE)/skua_ldm_placed.v
 
 $(TOP_CTS)/skua_ldm_cts.def: $(TOP_PLACE)/skua_ldm_placed.def $(TOP_PNR_SDC) $(TOP_FLOW) \
-    flow/skua_ldm/clock.tcl
+    flow/skua_ldm/clock.tcl tools/layout_hooks.tcl
 	$(call run_stage,$(TOP_CTS)/clock.log,flow/skua_ldm/clock.tcl,$(TOP_STAGE_ENV))
 
 $(TOP_ROUTE)/skua_ldm_routed.def: $(TOP_CTS)/skua_ldm_cts.def $(TOP_PNR_SDC) $(TOP_FLOW) \
-    flow/skua_ldm/route.tcl
+    flow/skua_ldm/route.tcl tools/layout_hooks.tcl
 	$(call run_stage,$(TOP_ROUTE)/route.log,flow/skua_ldm/route.tcl,$(TOP_STAGE_ENV))
 
 $(TOP_FINAL)/skua_ldm.def: $(TOP_ROUTE)/skua_ldm_routed.def $(TOP_PNR_SDC) $(TOP_FLOW) \
