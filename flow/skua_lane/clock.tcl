@@ -45,7 +45,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
 estimate_parasitics -placement
 
 # TRUNK
-# A net of the tree whose loads are all tree buffers is trunk. Trunk nets run
+# A net of the tree that drives any tree buffer is above the last buffer
+# level, so it is trunk, even where it also clocks registers. Trunk nets run
 # on Metal4 and Metal5 at twice the minimum width, the leaf nets below the
 # last buffer level on the signal layers at the default rule.
 proc clock_nets {net} {
@@ -66,17 +67,15 @@ proc clock_nets {net} {
 }
 
 proc is_trunk {net} {
-    set loads 0
     foreach load [$net getITerms] {
         if {[$load isOutputSignal]} {
             continue
         }
-        incr loads
-        if {![string match {sg13g2_buf_*} [[[$load getInst] getMaster] getName]]} {
-            return 0
+        if {[string match {sg13g2_buf_*} [[[$load getInst] getMaster] getName]]} {
+            return 1
         }
     }
-    return [expr {$loads > 0}]
+    return 0
 }
 
 set tree [clock_nets [$block findNet $clock_net]]
