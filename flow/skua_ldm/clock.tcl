@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-require_env {SDC_FILE}
+require_env {SDC_FILE LAYOUT_HOOKS}
+source $::env(LAYOUT_HOOKS)
 
 read_top_libraries
 read_def $results/place/${design}_placed.def
@@ -25,7 +26,7 @@ set trunk_nets [clock_trunk_nets]
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {get_nets [$net getName]}]
+keep_net_layers [lmap net $trunk_nets {get_nets [$net getName]}] $trunk_layers
 puts "clock trunk: [llength $trunk_nets] nets on $trunk_layers with rule clock_trunk"
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-require_env {SDC_FILE}
+require_env {SDC_FILE LAYOUT_HOOKS}
+source $::env(LAYOUT_HOOKS)
 
 read_top_libraries
 read_def $results/cts/${design}_cts.def
@@ -18,7 +19,7 @@ foreach net $trunk_nets {
         error "clock trunk: [$net getName] lost its non-default rule"
     }
 }
-set_net_routing -layers $trunk_layers [lmap net $trunk_nets {get_nets [$net getName]}]
+keep_net_layers [lmap net $trunk_nets {get_nets [$net getName]}] $trunk_layers
 
 # PARTITION ANTENNAS
 # The partition's abstract has no antenna values, so a long top net into or
