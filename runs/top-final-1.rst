@@ -155,7 +155,11 @@ Whole run
 Once the partition's own whole run had passed, the top's whole run
 (``signoff run signoff/skua_ldm.toml --record``) took 8 min 48 s on this
 layout. Every check passed but rtl, which stays open on its pending row for
-the register pairing above. drc ran without the kit's extra rules and
+the register pairing above. With the rows of the passing checks removed, a
+second whole run gave SIGNOFF OPEN: 30 checks passed, rtl open, and frozen,
+rebuilt and faults not applicable. The flow, with the trunk's layers moved
+into the layout hooks (commit 31ef96d and the one after it), rebuilt the
+routed and final DEF with the same checksums. drc ran without the kit's extra rules and
 without density, and took the partition as a black box on the strength of
 its own passing run, as did lvs.
 
