@@ -123,7 +123,7 @@ lef = "build/skua_lane/final/skua_lane.lef"
 gds = "build/skua_lane/final/skua_lane.gds"
 lib = { slow = "build/skua_lane/final/skua_lane_slow.lib", typical = "build/skua_lane/final/skua_lane_typ.lib", fast = "build/skua_lane/final/skua_lane_fast.lib" }
 # The partition's whole run, for its power and its verdict
-report = "build/skua_lane/signoff/report.json"
+report = "build/signoff/skua_lane/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
