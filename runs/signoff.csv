@@ -5,19 +5,19 @@ skua_lane,bench_latency_cycles,10
 skua_lane,bench_samples_per_cycle,4
 skua_lane,bench_workload_end_ns,145942
 skua_lane,bench_workload_start_ns,6568.5
-skua_lane,cell_area_um2,398101
+skua_lane,cell_area_um2,398849
 skua_lane,core_area_um2,1.78401e+06
 skua_lane,die_area_um2,1.81344e+06
 skua_lane,excepted_endpoints,148
 skua_lane,exceptions,6
-skua_lane,hold_slack_ns,0.080885
+skua_lane,hold_slack_ns,0.067436
 skua_lane,max_delays_ns,48.7
 skua_lane,period_ns,8.7
-skua_lane,power_mw,18.8647
-skua_lane,setup_slack_ns,0.761591
+skua_lane,power_mw,18.8623
+skua_lane,setup_slack_ns,0.70021
 skua_lane,synth_cells,13757
 skua_lane,timed_endpoints,24826
-skua_lane,wire_length_um,1.64225e+06
+skua_lane,wire_length_um,1.64327e+06
 skua_ldm,bench_cycles,16020
 skua_ldm,bench_drop_ppm,0
 skua_ldm,bench_latency_cycles,10
