@@ -42,10 +42,10 @@ views-lane`` and ``make final-top``. Nothing of this run is committed.
 The partition itself closes on the narrower core. Three things stop the
 change from landing as it is:
 
-* the top's global route overflows by one track on two vertical gcell edges
-  at the mouth of the top column, where the lanes' configuration buses
-  leave the column, because the column now starts 167 um further west
-  against a die that did not shrink with it in the same places;
+* the top's global route overflows by one track on two vertical gcell
+  edges in the top column (x = 3,067 to 3,089 um), among the lanes'
+  configuration and drained-value nets; we have not traced why the
+  narrower partition moves congestion there;
 * the floorplan check still predicts routed utilization from the old growth
   estimate of 15 to 20% and reads 54.4 to 55.5%, which must follow the 4%
   that the runs show;
