@@ -139,7 +139,9 @@ proc clock_trunk_nets {} {
 # REPAIR
 # Extracted wires gave slews up to 10% above the estimates on global routes.
 set setup_margin 0.10
-set hold_margin 0.05
+# The partitions' views carry no derates, so the top's hold into them reads
+# about 0.1 ns better than flat timing at the fast corner (run checks-3).
+set hold_margin 0.15
 set slew_margin 20                      ;# percent of the slew and load limits
 
 # Clock latency of the top's own registers against that of each partition's
