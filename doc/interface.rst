@@ -390,7 +390,8 @@ Top registers (target 7), core domain:
      - RO
      - 0x0
      - bit 31: a frame was delivered; bits 11:0: last bin of the last drain
-       frame delivered in the current or last drain
+       frame delivered. A new drain keeps the old value until its own first
+       frame is delivered, and only a core reset clears it
 
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The
@@ -409,7 +410,8 @@ values through a core reset.
      - LINK_STATUS
      - W1C
      - 0x0
-     - bit 0: a core reset cut a drain frame on the link
+     - bit 0: a core reset cut a drain frame of which at least one word
+       had been taken
    * - 0x041
      - REJECTS
      - RO

@@ -112,7 +112,9 @@ Phase binner
 * lane bucket ``q = b - N`` if ``b >= N``, else ``b``. The tag carries
   ``q & 0x3FF``.
 * window offset ``d = q - WINDOW_START``, plus ``N`` if negative
-* in window when ``d < 64``, with ``bin = {d[5:0], sub_bin}``
+* in window when ``d`` is not negative and ``d < 64``, with
+  ``bin = {d[5:0], sub_bin}``. A window start at or above N leaves ``d``
+  negative, so no sample is in the window.
 
 The offsets' reset values, 0, 3,562, 7,123 and 10,685, are the 2.174 ns
 sample spacing in 1/4,096 of a 2.5 ns bucket. The wrap at ``N`` keeps a
@@ -332,7 +334,8 @@ for recovery and removal, so every copy leaves reset in the same cycle.
 on their test enable.
 
 A read that is waiting in the command or response FIFO when a reset of
-either domain comes is lost with it, and gets no response frame.
+either domain comes is lost with it, and gets no response frame. A write
+waiting there is either carried out whole or lost whole.
 
 Partition ports
 ---------------
