@@ -31,7 +31,8 @@ ci:
 .PHONY: signoff checks
 
 signoff:
-	@$(MAKE) --no-print-directory synth-lane place-lane final-lane views-lane synth-top place-top final-top
+	@$(MAKE) --no-print-directory synth-lane place-lane final-lane views-lane
+	@$(MAKE) --no-print-directory synth-top place-top final-top TOP_LANE_VIEWS=build/skua_lane/final
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run signoff/skua_ldm.toml || status=1; \
