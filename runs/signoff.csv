@@ -24,16 +24,16 @@ skua_ldm,bench_latency_cycles,10
 skua_ldm,bench_samples_per_cycle,4
 skua_ldm,bench_workload_end_ns,145942
 skua_ldm,bench_workload_start_ns,6568.5
-skua_ldm,cell_area_um2,672809
+skua_ldm,cell_area_um2,673293
 skua_ldm,core_area_um2,8.73041e+06
 skua_ldm,die_area_um2,8.86214e+06
 skua_ldm,excepted_endpoints,12850
 skua_ldm,exceptions,12
-skua_ldm,hold_slack_ns,0.034405
+skua_ldm,hold_slack_ns,0.048321
 skua_ldm,max_delays_ns,48.7
 skua_ldm,period_ns,8.7
-skua_ldm,power_mw,116.565
-skua_ldm,setup_slack_ns,0.882933
+skua_ldm,power_mw,116.307
+skua_ldm,setup_slack_ns,1.10023
 skua_ldm,synth_cells,30088
 skua_ldm,timed_endpoints,37217
-skua_ldm,wire_length_um,2.90571e+06
+skua_ldm,wire_length_um,2.83816e+06
