@@ -37,5 +37,5 @@ of the table.
    lane-final-1, 2026-12-25, 6df957e, final views, 0.66, 0.00, 0.07, 0, 0, 876364
    top-final-1, 2026-12-25, 0d9aa7c, GDS, 0.97, 0.00, 0.05, 0, 0, 672809
    lane-final-2, 2026-12-25, dd6064c, sign-off, 0.700, 0.00, 0.067, 0, 0, 877112
-   top-final-2, 2026-12-25, dd6064c, sign-off, 0.883, 0.00, 0.034, 0, 0, 672809
+   top-final-2, 2026-12-25, dd6064c, sign-off, 1.187, 0.00, 0.048, 0, 0, 668770
    top-final-3, 2026-12-25, 4915784, sign-off, 1.100, 0.00, 0.048, 0, 0, 673290

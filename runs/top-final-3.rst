@@ -34,11 +34,11 @@ global route on two gcell edges and was not kept.
      - top-final-3
    * - sign-off setup slack (ns)
      - +0.883
-     - +0.883
+     - +1.187
      - +1.100
    * - sign-off hold slack (ns)
      - +0.034
-     - +0.034
+     - +0.048
      - +0.048
    * - slew misses
      - 0
