@@ -53,3 +53,13 @@ change from landing as it is:
   traced.
 
 The next floorplan pass takes these three up before the outline is frozen.
+
+Outline at 52%
+--------------
+
+The partition's routed outline stands at 3,177.12 x 570.78 um with a core
+of 3,167.52 x 563.22 um at 49.2% (lane-final-2), and the die at 3,697.92 x
+2,396.52 um, 8.862 mm2 (top-final-3). The trial's core of 3,000.00 um gives
+52%, and with the top column, west strip and margins unchanged the die
+would be 3,530.40 x 2,396.52 um, 8.461 mm2, at an aspect of 1.47. This
+outline joins the limits once the top routes on it.
