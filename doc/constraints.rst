@@ -90,7 +90,7 @@ Top ports
 ---------
 
 Port budgets are external delays, counted from the mean clock arrival at
-the registers (``at_mean_arrival`` of the sign-off helper). Before the clock
+the registers (``at_mean_arrival`` of the sign-off command's SDC procedures). Before the clock
 tree is built this is the clock itself, and the flow must read the SDC
 again after the tree to pick up the reference pin. Every input is driven by
 ``sg13g2_buf_4`` and every output drives 20 fF.

@@ -120,7 +120,7 @@ the logs::
   FAIL slack_table: 4602 loaded drivers have no parasitics: adc_hg[0], adc_hg[10], ...
   FAIL flat_timing: read_spef -path u_lane0 build/checks/snap/skua_ldm_nominal.spef: STA-1644
   chain 3: 495 flops, 504 bits checked, 358 wrong
-  FAIL scan skua_lane: poppy ended with status 1, see build/checks/demo/scan/skua_lane.log
+  FAIL scan skua_lane: the simulator ended with status 1, see build/checks/demo/scan/skua_lane.log
   reset_x: 1032 samples, 20 with a control output unknown
   ERROR: scripts/checks/reset_x_tb.sv:67: RESET X FAIL
 
