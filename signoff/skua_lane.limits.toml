@@ -23,3 +23,7 @@ ir_drop_pct = 1.2              # partition share of the 2% per rail
 [routing]
 top_layer = "Metal5"           # signal layers Metal1 to Metal5
 top_supply_layer = "TopMetal1" # partition grid Metal5 and TopMetal1
+
+[[goal]]
+figure = "die_area_um2"
+max = 1718000.0                # partition outline at 52% utilization, about 3,010 x 571 um

@@ -73,3 +73,7 @@ max = 999.0                    # dropped updates under 0.1%
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11.0                     # west input to east output register
+
+[[goal]]
+figure = "die_area_um2"
+max = 8470000.0                # outline at 52% partition utilization, about 3,530 x 2,397 um
