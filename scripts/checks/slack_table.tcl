@@ -1,26 +1,43 @@
 set check slack_table
 source [file join [file dirname [info script]] views.tcl]
-require_env {LEVEL DEF CORNER MODE SPEF REPORT}
+require_env {LEVEL DEF CORNER MODE SPEF REPORT FLOW_HOME}
 
 set level $::env(LEVEL)
 set role $::env(CORNER)
 set mode $::env(MODE)
-set fresh_late 1.05                     ;# cells without the 6% of aging
 
 # VIEWS AND LAYOUT
+# The cells come from the flow platform's Liberty, the one the sign-off run
+# times with. The kit's own copy is a later revision whose pin capacitance
+# ranges give larger late and smaller early loads, so it reads both setup
+# and hold tighter than sign-off.
 set partition_lef [expr {[info exists ::env(PARTITION_LEF)] ? $::env(PARTITION_LEF) : ""}]
 set partition_lib [expr {[info exists ::env(PARTITION_LIB)] ? $::env(PARTITION_LIB) : ""}]
 if {$level eq "skua_ldm" && ($partition_lef eq "" || $partition_lib eq "")} {
     fail "the top needs PARTITION_LEF and PARTITION_LIB"
 }
 read_lefs $partition_lef
-read_liberties $role $partition_lib
+lassign [dict get $corner_names $role] cells memories
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
+require_file $cell_lib "cell library"
+read_liberty $cell_lib
+foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$memories.lib
+}
+if {$partition_lib ne ""} {
+    require_file $partition_lib "partition timing view"
+    read_liberty $partition_lib
+}
 require_file $::env(DEF) "layout"
 read_def $::env(DEF)
 if {[read_parasitics $::env(SPEF)]} {
     check_annotation
 }
 read_mode $level $mode
+
+# CHECKS
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 proc slack {side} {
     set value [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -35,12 +52,22 @@ proc negative_total {side} {
 }
 
 # AGED
-# The sign-off SDC's derates: cells late 1.11 and early 0.95, which also
-# makes the capture clock at least 4% late for hold.
+# The SDC's own derates, as the sign-off run times them: cells 1.11 late
+# (5% variation and 6% aging) and 0.95 early, nets 1.05 and 0.95. For hold
+# the capture clock is then 5 to 11% late.
+# Output ports read lower than in the sign-off run. Against a reference
+# register, the timing engine takes that register's early arrival for setup
+# and its late one for hold, with credit for the shared tree, where the
+# sign-off timer takes the late one for setup and the early one for hold.
 set aged [list [slack max] [negative_total max] [slack min] [negative_total min]]
 
 # FRESH
-set_timing_derate -late -cell_delay $fresh_late
+# Variation alone, 1.05 late and 0.95 early on cells and nets. Each derate
+# is set again, so that none of the SDC's stays in force.
+foreach {side factor} {-late 1.05 -early 0.95} {
+    set_timing_derate $side -cell_delay $factor
+    set_timing_derate $side -net_delay $factor
+}
 set fresh [list [slack max] [negative_total max] [slack min] [negative_total min]]
 
 set row [join [concat [list $level $mode [corner_name $role]] \
