@@ -36,6 +36,55 @@ The partition has one parameter, ``LOG_SEGMENTS`` (16, 32 or 64, default
 32), and no override at its instances. Its lane number comes from the tie-off
 input ``lane_id``.
 
+Size
+----
+
+We planned about 15,000 cells for the partition and 14,000 for the top's
+own logic, 74,000 for the block. Synthesis and the final layouts give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - run
+     - placed
+     - run
+   * - partition, each of four
+     - 15,000
+     - 13,757
+     - lane-final-2
+     - 19,668
+     - lane-final-2
+   * - top, own logic
+     - 14,000
+     - 30,088
+     - top-syn-1
+     - 39,173
+     - top-final-3
+   * - block
+     - 74,000
+     - 85,116
+     -
+     - 117,845
+     -
+
+The top's own logic is about twice the plan, and the crossbar and
+allocator are most of it. In the synthesis behind top-final-3, which gives
+the same 30,088 cells as top-syn-1, its 2,310 registers and the 14,446
+cells that feed only them make up 16,756 cells. The 64 bank-queue entries
+hold 1,856 of those registers (a 9-bit address and a 20-bit charge each).
+Any of the four lanes can write any entry, so every entry bit has a
+four-way write port. The function stays as specified.
+
+The placed figures count the component instances of the final layouts that
+are standard cells. Clock trees, repair buffers, tie cells and the 1,692
+antenna diodes are counted. The 16 SRAMs and the fill cells are not, and
+the layouts hold no tap or decap cells. With the fill (62,920 cells in each
+partition and 54,072 in the top) and the SRAMs, the block has 423,613
+instances.
+
 Lane combiner
 -------------
 
