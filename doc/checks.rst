@@ -129,14 +129,29 @@ Slack table
 ~~~~~~~~~~~
 
 Aged slack is timed with the sign-off SDC as committed: cells late 1.11 and
-early 0.95, nets 1.05 and 0.95. The late cell derate also makes the capture
-clock at least 4% late for hold. Fresh slack replaces the late cell derate
-with 1.05, which leaves out the 6% of aging and still keeps the capture
-clock more than 4% late. Every loaded net must have parasitics: a driver
-without them fails the check, except the constant outputs of tie cells.
-``make check-slack-table`` writes ``build/checks/slack_table.csv``, one row
-for each level, mode and corner, and the table of a run is kept in
-``runs/`` with the commit it came from.
+early 0.95, nets 1.05 and 0.95. The capture clock for hold is then at least
+5% late. Fresh slack sets all four derates to the variation alone, 1.05 late
+and 0.95 early on cells and nets, which leaves the 6% of aging out and still
+keeps the capture clock 5% late. Both columns keep the SDC's clock
+uncertainty. The cells are read from the Liberty of the flow scripts' IHP
+platform (``$FLOW_HOME``), which the sign-off command times with, and not
+from the kit's later revision, which our layout flow reads and which times
+both setup and hold tighter. Recovery, removal and clock gating checks
+count in both columns, as they do in sign-off.
+
+The aged columns then equal the sign-off run's slack within 3 ps, except
+on output ports timed against a reference register. There the timing
+engine takes the register's early clock arrival for setup and its late one
+for hold, with credit for the shared part of the tree, while the sign-off
+timer takes the late arrival for setup and the early one for hold. The
+partition's setup in func mode reads up to 0.142 ns lower for that reason
+(run slack-table-1).
+
+Every loaded net must have parasitics: a driver without them fails the
+check, except the constant outputs of tie cells. ``make check-slack-table``
+writes ``build/checks/slack_table.csv``, one row for each level, mode and
+corner, and the table of a run is kept in ``runs/`` with the commit it came
+from.
 
 Flat timing
 ~~~~~~~~~~~
