@@ -7,6 +7,7 @@ set root_port clk_core
 set lowest_layer Metal4
 set width_factor 2.0                    ;# times the layer's minimum width
 set pin_access 2.0                      ;# um around a pin where lower layers may reach it
+set highest_layer Metal5                ;# listed only, the check passes higher layers
 
 set partition_lef [expr {[info exists ::env(PARTITION_LEF)] ? $::env(PARTITION_LEF) : ""}]
 if {$level eq "skua_ldm" && $partition_lef eq ""} {
@@ -167,10 +168,13 @@ puts $stream "# $level trunk nets of $root_port, lowest layer $lowest_layer, wid
 puts $stream "# net, fanout, then layer: length um at width um"
 set unrouted {}
 set faults {}
+set segments {}
+set highest_level [[$tech findLayer $highest_layer] getRoutingLevel]
 foreach net $trunk {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend unrouted [$net getName]
+        lappend segments [list [$net getName] "" "" "" "" "" unrouted fault]
         puts $stream "[$net getName] [llength [input_loads $net]] unrouted"
         continue
     }
@@ -194,11 +198,28 @@ foreach net $trunk {
         }
         set low [expr {[$layer getRoutingLevel] < $lowest_level}]
         set narrow [expr {$width < $width_factor * $minimum}]
+        set verdict pass
         if {($low || $narrow) && ![near_pin $shape $boxes $reach]} {
+            set verdict fault
             lappend faults [format "%s %s %.2f um long, %.2f um wide at (%.2f %.2f)" [$net getName] [$layer getName] \
                 [expr {double($length) / $units}] [expr {double($width) / $units}] \
                 [expr {double([$shape xMin]) / $units}] [expr {double([$shape yMin]) / $units}]]
+        } elseif {$low || $narrow} {
+            set verdict "pin access"
         }
+        set rule {}
+        if {$low} {
+            lappend rule "below $lowest_layer"
+        } elseif {[$layer getRoutingLevel] > $highest_level} {
+            lappend rule "above $highest_layer"
+        }
+        if {$narrow} {
+            lappend rule narrow
+        }
+        lappend segments [list [$net getName] [$layer getName] \
+            [format %.3f [expr {double($width) / $units}]] [format %.3f [expr {double($length) / $units}]] \
+            [format %.3f [expr {double([$shape xMin]) / $units}]] [format %.3f [expr {double([$shape yMin]) / $units}]] \
+            [expr {[llength $rule] ? [join $rule " and "] : "met"}] $verdict]
     }
     set items {}
     foreach key [lsort -index 0 [dict keys $lengths]] {
@@ -210,6 +231,28 @@ foreach fault $faults {
     puts $stream "fault $fault"
 }
 close $stream
+
+# SEGMENT LIST
+# With SEGMENTS set, every wire of the trunk goes to a CSV, with the rule of
+# Metal4 or Metal5 at twice the minimum width and what the check made of it.
+# The file appears only once it is complete.
+proc csv_field {text} {
+    if {[regexp {[",]} $text]} {
+        return "\"[string map {\" \"\"} $text]\""
+    }
+    return $text
+}
+
+if {[info exists ::env(SEGMENTS)] && $::env(SEGMENTS) ne ""} {
+    set list [open $::env(SEGMENTS).part w]
+    puts $list "net,layer,width_um,length_um,x_um,y_um,rule,check"
+    foreach segment $segments {
+        puts $list [join [lmap field $segment {csv_field $field}] ,]
+    }
+    close $list
+    file rename -force $::env(SEGMENTS).part $::env(SEGMENTS)
+    puts "segments: [llength $segments] in $::env(SEGMENTS)"
+}
 
 set summary "$level: [llength $trunk] trunk nets of [llength $tree] tree nets, [llength $unrouted] unrouted, [llength $faults] wires below $lowest_layer or narrow"
 if {[llength $unrouted] > 0 || [llength $faults] > 0} {
