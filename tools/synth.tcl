@@ -51,7 +51,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-set rtl_options [list -top $setting(top)]
+# Register arrays are named by their bit over the whole array, as the sign-off
+# RTL check reads the RTL, so that the flops of queue entries, frame buffers
+# and FIFO words pair with their source registers by name. A register that
+# drives an output port straight takes the port's name (link_ro_data, de_bin).
+set rtl_options [list -top $setting(top) -arrays registers]
 foreach dir $setting(include) {
     lappend rtl_options -include $dir
 }
