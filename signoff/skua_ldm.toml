@@ -203,11 +203,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains 32 to 39 are stitched by placement, so the RTL leaves their outputs tied low"
-
-# Synthesis names the elements of these units' register arrays (queue
-# entries, frame buffers, FIFO words) apart from the RTL's, so the register
-# check cannot pair them by name. The equivalence check proves the same
-# netlist equal to the RTL, and their fan-out rests on the random runs.
-[[retimed]]
-registers = ["u_xbar_alloc.*", "u_drain_engine.*", "u_drain_fifo.*", "u_readout_framer.*"]
-reason = "register arrays renamed by synthesis; equivalence with the RTL is proved by the equivalence check"
