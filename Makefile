@@ -1,5 +1,31 @@
 .DEFAULT_GOAL := ci
 
+# SIGNATURES
+# Every synthesis, layout and view stage depends on a signature of its inputs
+# instead of on their dates. scripts/signature.py writes STAGE.sha from the
+# stage's settings, its tool's version and a hash of each file that it reads,
+# and rewrites it only when that changes, so its date moves only on a real
+# change. Its rule has the target STAGE.sha.check, a stamp of the last check.
+# The check runs while make expands that rule's recipe, which is then empty
+# unless the check failed, so that an up-to-date stage prints nothing under
+# make -n. A dry run writes STAGE.sha.dry and compares that instead.
+DRY := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),.dry)
+
+.PHONY: FORCE
+FORCE:
+
+%.sha$(DRY): %.sha.check FORCE
+	+@$(NOTHING)
+
+# sign SOURCES,SETTINGS,TOOL: the recipe of a signature rule, whose line must
+# begin with a + so that make reads the signature's date again under -n and
+# -t. The rule's prerequisites are the inputs that other rules make, SOURCES
+# the committed and kit files, and TOOL prints the tool's version.
+sign = $(eval SIGN_OUTPUT := $(shell python3 scripts/signature.py $(@:.check=) \
+         $(if $(DRY),--dry --remade '$(filter-out FORCE,$?)') --settings '$(strip $(2))' \
+         $(if $(3),--tool '$(3)') $(filter-out FORCE,$^) $(1) 2>&1))$(eval SIGN_STATUS := $(.SHELLSTATUS)) \
+       $(if $(SIGN_OUTPUT),$(info $(SIGN_OUTPUT)))$(if $(filter 0,$(SIGN_STATUS)),,@exit 1)
+
 include $(sort $(wildcard tools/*.mk))
 
 PLACED_LANE_DEF = build/skua_lane/place/skua_lane_placed.def
@@ -27,8 +53,12 @@ ci:
 # Both levels are rebuilt to GDS by the layout targets, the sign-off command
 # judges the partition and then the top, each in a whole run, and the
 # project's own checks follow. Every step runs even after a failure, and
-# the target fails if any of them failed.
+# the target fails if any of them failed. The checks' make is named through
+# CHECKS_MAKE, so that make -n prints the sign-off runs instead of starting
+# them.
 .PHONY: signoff checks
+
+CHECKS_MAKE = $(MAKE)
 
 signoff:
 	@$(MAKE) --no-print-directory synth-lane place-lane final-lane views-lane
@@ -36,7 +66,7 @@ signoff:
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run signoff/skua_ldm.toml || status=1; \
-	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  $(CHECKS_MAKE) --no-print-directory -k checks || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: every step passed"; fi; \
 	  exit $$status
 
