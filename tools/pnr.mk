@@ -51,103 +51,197 @@ define run_stage
 	@test -s $@
 endef
 
-$(LANE_FLOORPLAN)/skua_lane_floorplan.def: $(LANE_PNR_NETLIST) $(LANE_FLOW) \
-    flow/skua_lane/floorplan.tcl scripts/scan_swap.tcl
-	$(call run_stage,$(LANE_FLOORPLAN)/floorplan.log,flow/skua_lane/floorplan.tcl,SYNTH_NETLIST=$<)
+# SIGNATURES
+# A stage's output depends on STAGE.sha$(DRY) beside it, and the rule of
+# STAGE.sha.check writes that signature with sign (see the Makefile). Its
+# prerequisites are the DEFs, netlists and views that the stage reads, and
+# it names the scripts, constraints and kit files and the settings that the
+# stage passes.
+# sign_layout SCRIPT,SOURCES,SETTINGS: the signature of a layout stage
+sign_layout = $(call sign,$(1) $(2),$(3) $(PNR) $(1),laypnr -version)
 
-$(LANE_FLOORPLAN)/skua_lane_pdn.def: $(LANE_FLOORPLAN)/skua_lane_floorplan.def $(LANE_FLOW) \
-    flow/skua_lane/pdn.tcl
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ  = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ  = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+
+# kit_views CORNERS,SRAMS: the kit's LEFs and the corners' Liberty files
+kit_views = $(TECH_LEF) $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(2),$(KIT_LIBS)/sg13g2_sram/lef/$(sram).lef) \
+  $(foreach corner,$(1),$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
+    $(foreach sram,$(2),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(corner)).lib))
+
+# kit_layouts SRAMS: the kit's LEFs and GDS files and the layer map of a merge
+kit_layouts = $(TECH_LEF) $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach sram,$(1),$(KIT_LIBS)/sg13g2_sram/lef/$(sram).lef $(KIT_LIBS)/sg13g2_sram/gds/$(sram).gds) \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+LAYER_RC      = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+KLAYOUT_SIGN  = $(KLAYOUT_PYTHON) -c "import klayout.db; print(klayout.db.__version__)"
+
+# PARTITION
+LANE_CORNERS      = slow typ fast
+LANE_STAGE_ENV    = SDC_FILE=$(LANE_PNR_SDC)
+LANE_FLOORPLAN_ENV = SYNTH_NETLIST=$(LANE_PNR_NETLIST)
+LANE_READ         = $(LANE_FLOW) $(LANE_PNR_SDC) $(LANE_SOURCED)
+LANE_KIT_SLOW     = $(call kit_views,slow,$(LANE_SRAMS))
+LANE_KIT_LATE     = $(call kit_views,slow fast,$(LANE_SRAMS)) $(LAYER_RC)
+LANE_RCX          = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+$(LANE_FLOORPLAN)/floorplan.sha.check: $(LANE_PNR_NETLIST) FORCE
+	+$(call sign_layout,flow/skua_lane/floorplan.tcl,$(LANE_FLOW) scripts/scan_swap.tcl $(LANE_KIT_SLOW),$(LANE_FLOORPLAN_ENV))
+
+$(LANE_FLOORPLAN)/skua_lane_floorplan.def: $(LANE_FLOORPLAN)/floorplan.sha$(DRY)
+	$(call run_stage,$(LANE_FLOORPLAN)/floorplan.log,flow/skua_lane/floorplan.tcl,$(LANE_FLOORPLAN_ENV))
+
+$(LANE_FLOORPLAN)/pdn.sha.check: $(LANE_FLOORPLAN)/skua_lane_floorplan.def FORCE
+	+$(call sign_layout,flow/skua_lane/pdn.tcl,$(LANE_FLOW) $(LANE_KIT_SLOW))
+
+$(LANE_FLOORPLAN)/skua_lane_pdn.def: $(LANE_FLOORPLAN)/pdn.sha$(DRY)
 	$(call run_stage,$(LANE_FLOORPLAN)/pdn.log,flow/skua_lane/pdn.tcl)
 
-$(LANE_PLACE)/skua_lane_placed.def: $(LANE_FLOORPLAN)/skua_lane_pdn.def $(LANE_PNR_SDC) $(LANE_FLOW) \
-    flow/skua_lane/place.tcl scripts/scan_stitch.tcl
-	$(call run_stage,$(LANE_PLACE)/place.log,flow/skua_lane/place.tcl,SDC_FILE=$(LANE_PNR_SDC))
+$(LANE_PLACE)/place.sha.check: $(LANE_FLOORPLAN)/skua_lane_pdn.def FORCE
+	+$(call sign_layout,flow/skua_lane/place.tcl,$(LANE_READ) scripts/scan_stitch.tcl $(LANE_KIT_SLOW) $(LAYER_RC),\
+	  $(LANE_STAGE_ENV))
+
+$(LANE_PLACE)/skua_lane_placed.def: $(LANE_PLACE)/place.sha$(DRY)
+	$(call run_stage,$(LANE_PLACE)/place.log,flow/skua_lane/place.tcl,$(LANE_STAGE_ENV))
 	@test -s $(LANE_PLACE)/skua_lane_placed.v
 
 $(LANE_PLACE)/skua_lane_placed.v: $(LANE_PLACE)/skua_lane_placed.def
 	@test -s $@
 
 # The partition's abstract and slow timing view, for the top.
-$(LANE_PLACE)/skua_lane.lef: $(LANE_PLACE)/skua_lane_placed.def $(LANE_PNR_SDC) $(LANE_FLOW) \
-    flow/skua_lane/abstract.tcl
-	$(call run_stage,$(LANE_PLACE)/abstract.log,flow/skua_lane/abstract.tcl,SDC_FILE=$(LANE_PNR_SDC))
+$(LANE_PLACE)/abstract.sha.check: $(LANE_PLACE)/skua_lane_placed.def FORCE
+	+$(call sign_layout,flow/skua_lane/abstract.tcl,$(LANE_READ) $(LANE_KIT_SLOW) $(LAYER_RC),$(LANE_STAGE_ENV))
+
+$(LANE_PLACE)/skua_lane.lef: $(LANE_PLACE)/abstract.sha$(DRY)
+	$(call run_stage,$(LANE_PLACE)/abstract.log,flow/skua_lane/abstract.tcl,$(LANE_STAGE_ENV))
 	@test -s $(LANE_PLACE)/skua_lane_slow.lib
 
 $(LANE_PLACE)/skua_lane_slow.lib: $(LANE_PLACE)/skua_lane.lef
 	@test -s $@
 
-$(LANE_CTS)/skua_lane_cts.def: $(LANE_PLACE)/skua_lane_placed.def $(LANE_PNR_SDC) $(LANE_FLOW) \
-    flow/skua_lane/clock.tcl
-	$(call run_stage,$(LANE_CTS)/clock.log,flow/skua_lane/clock.tcl,SDC_FILE=$(LANE_PNR_SDC))
+$(LANE_CTS)/clock.sha.check: $(LANE_PLACE)/skua_lane_placed.def FORCE
+	+$(call sign_layout,flow/skua_lane/clock.tcl,$(LANE_READ) $(LANE_KIT_LATE),$(LANE_STAGE_ENV))
 
-$(LANE_ROUTE)/skua_lane_routed.def: $(LANE_CTS)/skua_lane_cts.def $(LANE_PNR_SDC) $(LANE_FLOW) \
-    flow/skua_lane/route.tcl
-	$(call run_stage,$(LANE_ROUTE)/route.log,flow/skua_lane/route.tcl,SDC_FILE=$(LANE_PNR_SDC))
+$(LANE_CTS)/skua_lane_cts.def: $(LANE_CTS)/clock.sha$(DRY)
+	$(call run_stage,$(LANE_CTS)/clock.log,flow/skua_lane/clock.tcl,$(LANE_STAGE_ENV))
+
+$(LANE_ROUTE)/route.sha.check: $(LANE_CTS)/skua_lane_cts.def FORCE
+	+$(call sign_layout,flow/skua_lane/route.tcl,$(LANE_READ) $(LANE_KIT_LATE),$(LANE_STAGE_ENV))
+
+$(LANE_ROUTE)/skua_lane_routed.def: $(LANE_ROUTE)/route.sha$(DRY)
+	$(call run_stage,$(LANE_ROUTE)/route.log,flow/skua_lane/route.tcl,$(LANE_STAGE_ENV))
 
 # The final DEF and netlist, then the GDS merged in KLayout with the kit's
 # cell and SRAM layouts.
-$(LANE_FINAL)/skua_lane.def: $(LANE_ROUTE)/skua_lane_routed.def $(LANE_PNR_SDC) $(LANE_FLOW) \
-    flow/skua_lane/final.tcl
-	$(call run_stage,$(LANE_FINAL)/final.log,flow/skua_lane/final.tcl,SDC_FILE=$(LANE_PNR_SDC))
+$(LANE_FINAL)/final.sha.check: $(LANE_ROUTE)/skua_lane_routed.def FORCE
+	+$(call sign_layout,flow/skua_lane/final.tcl,$(LANE_READ) $(LANE_KIT_LATE) $(LANE_RCX),$(LANE_STAGE_ENV))
+
+$(LANE_FINAL)/skua_lane.def: $(LANE_FINAL)/final.sha$(DRY)
+	$(call run_stage,$(LANE_FINAL)/final.log,flow/skua_lane/final.tcl,$(LANE_STAGE_ENV))
 	@test -s $(LANE_FINAL)/skua_lane.v
 
-$(LANE_FINAL)/skua_lane.gds: $(LANE_FINAL)/skua_lane.def scripts/merge_gds.py
+$(LANE_FINAL)/merge_gds.sha.check: $(LANE_FINAL)/skua_lane.def FORCE
+	+$(call sign,scripts/merge_gds.py $(call kit_layouts,$(LANE_SRAMS)),$(KLAYOUT_PYTHON) srams=$(LANE_SRAMS),\
+	  $(KLAYOUT_SIGN))
+
+$(LANE_FINAL)/skua_lane.gds: $(LANE_FINAL)/merge_gds.sha$(DRY)
 	@echo "layout: GDS merge"
-	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --out $@ \
-	  --srams "$(call design_list,macros,$(LANE_JSON))" > $(LANE_FINAL)/merge_gds.log 2>&1 \
+	@rm -f $@
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(LANE_FINAL)/skua_lane.def --out $@ \
+	  --srams "$(LANE_SRAMS)" > $(LANE_FINAL)/merge_gds.log 2>&1 \
 	  || { tail -n 20 $(LANE_FINAL)/merge_gds.log; exit 1; }
 	@tail -n 3 $(LANE_FINAL)/merge_gds.log
 
 # Each timing view in a session of its own with one corner loaded, so that
-# the fast view does not take the slow corner's delays.
-$(LANE_FINAL)/skua_lane_%.lib: $(LANE_FINAL)/skua_lane.def $(LANE_PNR_SDC) $(LANE_FLOW) \
-    flow/skua_lane/views.tcl
-	$(call run_stage,$(LANE_FINAL)/views_$*.log,flow/skua_lane/views.tcl,SDC_FILE=$(LANE_PNR_SDC) CORNER=$*)
+# the fast view does not take the slow corner's delays. The slow session
+# writes the LEF too.
+$(LANE_CORNERS:%=$(LANE_FINAL)/views_%.sha.check): $(LANE_FINAL)/views_%.sha.check: $(LANE_FINAL)/skua_lane.def FORCE
+	+$(call sign_layout,flow/skua_lane/views.tcl,$(LANE_READ) $(call kit_views,$*,$(LANE_SRAMS)) $(LAYER_RC) \
+	  $(LANE_RCX),$(LANE_STAGE_ENV) CORNER=$*)
+
+$(LANE_CORNERS:%=$(LANE_FINAL)/skua_lane_%.lib): $(LANE_FINAL)/skua_lane_%.lib: $(LANE_FINAL)/views_%.sha$(DRY)
+	$(call run_stage,$(LANE_FINAL)/views_$*.log,flow/skua_lane/views.tcl,$(LANE_STAGE_ENV) CORNER=$*)
 
 $(LANE_FINAL)/skua_lane.lef: $(LANE_FINAL)/skua_lane_slow.lib
 	@test -s $@
 
 $(LANE_CTS)/skua_lane_cts.def $(LANE_ROUTE)/skua_lane_routed.def $(LANE_FINAL)/skua_lane.def \
-    $(LANE_FINAL)/skua_lane_%.lib: private PNR_THREADS = $(LANE_LATE_THREADS)
+    $(LANE_CORNERS:%=$(LANE_FINAL)/skua_lane_%.lib) $(LANE_CTS)/clock.sha.check $(LANE_ROUTE)/route.sha.check \
+    $(LANE_FINAL)/final.sha.check $(LANE_CORNERS:%=$(LANE_FINAL)/views_%.sha.check): private PNR_THREADS = $(LANE_LATE_THREADS)
 
-$(TOP_FLOORPLAN)/skua_ldm_floorplan.def: $(TOP_PNR_NETLIST) $(TOP_LANE_VIEWS)/skua_lane.lef \
-    $(TOP_LANE_VIEWS)/skua_lane_slow.lib $(TOP_FLOW) flow/skua_ldm/floorplan.tcl scripts/scan_swap.tcl
-	$(call run_stage,$(TOP_FLOORPLAN)/floorplan.log,flow/skua_ldm/floorplan.tcl,LANE_VIEWS=$(TOP_LANE_VIEWS) SYNTH_NETLIST=$<)
+# TOP
+# The placement stages read the partition's abstract and slow view, the
+# later ones its fast view too, for which a placement's slow view stands in.
+TOP_FLOORPLAN_ENV = LANE_VIEWS=$(TOP_LANE_VIEWS) SYNTH_NETLIST=$(TOP_PNR_NETLIST)
+TOP_READ          = $(TOP_FLOW) $(TOP_PNR_SDC) $(TOP_SOURCED)
+TOP_KIT_SLOW      = $(call kit_views,slow)
+TOP_KIT_LATE      = $(call kit_views,slow fast) $(LAYER_RC)
+TOP_PLACE_VIEWS   = $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane_slow.lib
+TOP_LATE_VIEWS    = $(TOP_PLACE_VIEWS) $(if $(filter place,$(notdir $(TOP_LANE_VIEWS))), \
+                      $(wildcard $(TOP_LANE_VIEWS)/skua_lane_fast.lib),$(TOP_LANE_VIEWS)/skua_lane_fast.lib)
 
-$(TOP_FLOORPLAN)/skua_ldm_pdn.def: $(TOP_FLOORPLAN)/skua_ldm_floorplan.def $(TOP_FLOW) \
-    flow/skua_ldm/pdn.tcl
+$(TOP_FLOORPLAN)/floorplan.sha.check: $(TOP_PNR_NETLIST) $(TOP_PLACE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/floorplan.tcl,$(TOP_FLOW) scripts/scan_swap.tcl $(TOP_KIT_SLOW),$(TOP_FLOORPLAN_ENV))
+
+$(TOP_FLOORPLAN)/skua_ldm_floorplan.def: $(TOP_FLOORPLAN)/floorplan.sha$(DRY)
+	$(call run_stage,$(TOP_FLOORPLAN)/floorplan.log,flow/skua_ldm/floorplan.tcl,$(TOP_FLOORPLAN_ENV))
+
+$(TOP_FLOORPLAN)/pdn.sha.check: $(TOP_FLOORPLAN)/skua_ldm_floorplan.def $(TOP_PLACE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/pdn.tcl,$(TOP_FLOW) $(TOP_KIT_SLOW),LANE_VIEWS=$(TOP_LANE_VIEWS))
+
+$(TOP_FLOORPLAN)/skua_ldm_pdn.def: $(TOP_FLOORPLAN)/pdn.sha$(DRY)
 	$(call run_stage,$(TOP_FLOORPLAN)/pdn.log,flow/skua_ldm/pdn.tcl,LANE_VIEWS=$(TOP_LANE_VIEWS))
 
-$(TOP_PLACE)/skua_ldm_placed.def: $(TOP_FLOORPLAN)/skua_ldm_pdn.def $(TOP_PNR_SDC) $(TOP_FLOW) \
-    flow/skua_ldm/place.tcl scripts/scan_stitch.tcl
+$(TOP_PLACE)/place.sha.check: $(TOP_FLOORPLAN)/skua_ldm_pdn.def $(TOP_PLACE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/place.tcl,$(TOP_READ) scripts/scan_stitch.tcl $(TOP_KIT_SLOW) $(LAYER_RC),\
+	  $(TOP_STAGE_ENV))
+
+$(TOP_PLACE)/skua_ldm_placed.def: $(TOP_PLACE)/place.sha$(DRY)
 	$(call run_stage,$(TOP_PLACE)/place.log,flow/skua_ldm/place.tcl,$(TOP_STAGE_ENV))
 	@test -s $(TOP_PLACE)/skua_ldm_placed.v
 
-$(TOP_CTS)/skua_ldm_cts.def: $(TOP_PLACE)/skua_ldm_placed.def $(TOP_PNR_SDC) $(TOP_FLOW) \
-    flow/skua_ldm/clock.tcl tools/layout_hooks.tcl
+$(TOP_PLACE)/skua_ldm_placed.v: $(TOP_PLACE)/skua_ldm_placed.def
+	@test -s $@
+
+$(TOP_CTS)/clock.sha.check: $(TOP_PLACE)/skua_ldm_placed.def $(TOP_LATE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/clock.tcl,$(TOP_READ) tools/layout_hooks.tcl $(TOP_KIT_LATE),$(TOP_STAGE_ENV))
+
+$(TOP_CTS)/skua_ldm_cts.def: $(TOP_CTS)/clock.sha$(DRY)
 	$(call run_stage,$(TOP_CTS)/clock.log,flow/skua_ldm/clock.tcl,$(TOP_STAGE_ENV))
 
-$(TOP_ROUTE)/skua_ldm_routed.def: $(TOP_CTS)/skua_ldm_cts.def $(TOP_PNR_SDC) $(TOP_FLOW) \
-    flow/skua_ldm/route.tcl tools/layout_hooks.tcl
+$(TOP_ROUTE)/route.sha.check: $(TOP_CTS)/skua_ldm_cts.def $(TOP_LATE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/route.tcl,$(TOP_READ) tools/layout_hooks.tcl $(TOP_KIT_LATE),$(TOP_STAGE_ENV))
+
+$(TOP_ROUTE)/skua_ldm_routed.def: $(TOP_ROUTE)/route.sha$(DRY)
 	$(call run_stage,$(TOP_ROUTE)/route.log,flow/skua_ldm/route.tcl,$(TOP_STAGE_ENV))
 
-$(TOP_FINAL)/skua_ldm.def: $(TOP_ROUTE)/skua_ldm_routed.def $(TOP_PNR_SDC) $(TOP_FLOW) \
-    flow/skua_ldm/final.tcl
+$(TOP_FINAL)/final.sha.check: $(TOP_ROUTE)/skua_ldm_routed.def $(TOP_LATE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/final.tcl,$(TOP_READ) $(TOP_KIT_LATE) \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules,$(TOP_STAGE_ENV))
+
+$(TOP_FINAL)/skua_ldm.def: $(TOP_FINAL)/final.sha$(DRY)
 	$(call run_stage,$(TOP_FINAL)/final.log,flow/skua_ldm/final.tcl,$(TOP_STAGE_ENV))
 	@test -s $(TOP_FINAL)/skua_ldm.v
 
 # The GDS is merged in KLayout with the kit's cells and the partition's own
 # GDS, which only its final views have.
-$(TOP_FINAL)/skua_ldm.gds: $(TOP_FINAL)/skua_ldm.def scripts/merge_top_gds.py \
-    $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane.gds
+$(TOP_FINAL)/merge_gds.sha.check: $(TOP_FINAL)/skua_ldm.def $(TOP_LANE_VIEWS)/skua_lane.lef \
+    $(TOP_LANE_VIEWS)/skua_lane.gds FORCE
+	+$(call sign,scripts/merge_top_gds.py $(kit_layouts),$(or $(PYTHON_EXE),python3),$(KLAYOUT_SIGN))
+
+$(TOP_FINAL)/skua_ldm.gds: $(TOP_FINAL)/merge_gds.sha$(DRY)
 	@echo "layout: GDS merge of the top"
-	@$(or $(PYTHON_EXE),python3) scripts/merge_top_gds.py --def $< --out $@ \
+	@rm -f $@
+	@$(or $(PYTHON_EXE),python3) scripts/merge_top_gds.py --def $(TOP_FINAL)/skua_ldm.def --out $@ \
 	  --block $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane.gds > $(TOP_FINAL)/merge_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_FINAL)/merge_gds.log; exit 1; }
 	@tail -n 2 $(TOP_FINAL)/merge_gds.log
-
-$(TOP_PLACE)/skua_ldm_placed.v: $(TOP_PLACE)/skua_ldm_placed.def
-	@test -s $@
 
 floorplan-lane: $(LANE_FLOORPLAN)/skua_lane_pdn.def
 place-lane: $(LANE_PLACE)/skua_lane_placed.v

@@ -17,6 +17,7 @@ design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.a
 LANE_MODULE   = skua_lane
 LANE_JSON     = designs/skua_lane.json
 LANE_SDC      = constraints/skua_lane_func.sdc
+LANE_SOURCED  = constraints/derates.sdc constraints/design_rules.sdc $(SDC_DIR)/sdc.tcl    # sourced by the SDC
 LANE_PARAMS   = $(if $(LOG_SEGMENTS),LOG_SEGMENTS=$(LOG_SEGMENTS))
 LANE_BOXES    =
 LANE_SYNTH    = build/skua_lane/synth$(if $(LOG_SEGMENTS),/log_segments_$(LOG_SEGMENTS))
@@ -25,6 +26,7 @@ LANE_EQ_ROOT  = build/skua_lane/eqcheck$(if $(LOG_SEGMENTS),/log_segments_$(LOG_
 TOP_MODULE    = skua_ldm
 TOP_JSON      = design.json
 TOP_SDC       = constraints/skua_ldm_func.sdc
+TOP_SOURCED   = $(LANE_SOURCED) constraints/crossings.sdc
 TOP_PARAMS    =
 TOP_BOXES     = skua_lane
 TOP_SYNTH     = build/skua_ldm/synth
@@ -33,14 +35,13 @@ TOP_EQ_ROOT   = build/skua_ldm/eqcheck
 # Netlist of the placement flow, for equiv-place
 PLACED_LANE_NETLIST ?= build/skua_lane/place/skua_lane_placed.v
 
-.PHONY: synth-lane synth-top equiv-lane equiv-top equiv-place FORCE
-FORCE:
+.PHONY: synth-lane synth-top equiv-lane equiv-top equiv-place
 
 # SYNTHESIS
-# A stage is redone when the content of its inputs or settings changes: each
-# inputs.sha lists them with their hashes and is rewritten only on a change.
-# The design description counts through the lists taken from it, so an edit
-# of its other keys redoes nothing.
+# A level is synthesized again when its inputs.sha changes, which lists the
+# settings, the version and the hash of every file read, the files that the
+# SDC sources among them. The design description counts through the lists
+# taken from it, so an edit of its other keys redoes nothing.
 define synthesis
 $(1)_FILES    := $$(call design_list,files,$$($(1)_JSON))
 $(1)_INCLUDE  := $$(call design_list,inc,$$($(1)_JSON))
@@ -53,14 +54,12 @@ $(1)_SETTINGS  = top=$$($(1)_MODULE) out=$$($(1)_SYNTH) sdc=$$($(1)_SDC) sdc_dir
                  "files=$$($(1)_FILES)" "include=$$($(1)_INCLUDE)" "define=$$($(1)_DEFINES)" \
                  "param=$$($(1)_PARAMS)" "blackbox=$$($(1)_BOXES)"
 
-$$($(1)_SYNTH)/inputs.sha: FORCE
-	@mkdir -p $$(@D)
-	@test -f $$($(1)_JSON) || { echo "$$($(1)_JSON) is missing"; exit 1; }
-	@( echo '$$($(1)_SETTINGS)'; gatesyn --version; \
-	   sha256sum tools/synth.tcl $$($(1)_SDC) $$($(1)_FILES) $$($(1)_LIBS) $$(TECH_LEF) ) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$$($(1)_SYNTH)/inputs.sha.check: FORCE
+	+$$(call sign,tools/synth.tcl $$($(1)_SDC) $$($(1)_SOURCED) $$($(1)_FILES) $$($(1)_LIBS) $$(TECH_LEF),\
+	  $$($(1)_SETTINGS),gatesyn --version)
 
-$$($(1)_NETLIST): $$($(1)_SYNTH)/inputs.sha
+$$($(1)_NETLIST): $$($(1)_SYNTH)/inputs.sha$$(DRY)
+	@test -f $$($(1)_JSON) || { echo "$$($(1)_JSON) is missing"; exit 1; }
 	@rm -f $$@
 	@echo "synthesis of $$(strip $$($(1)_MODULE) $$($(1)_PARAMS)) into $$($(1)_SYNTH)"
 	@gatesyn tools/synth.tcl $$($(1)_SETTINGS) > $$($(1)_SYNTH)/synth.log 2>&1 \
@@ -92,14 +91,14 @@ $(1)_REF_ARGS = --top $$($(1)_MODULE) $$(foreach lib,$$($(1)_LIBS),--lib $$(lib)
                 $$(foreach param,$$($(1)_PARAMS),-G $$(param)) $$(foreach box,$$($(1)_BOXES),--blackbox $$(box)) \
                 --remove-port scan_out --threads $$(EQ_THREADS)
 
-$$($(1)_EQ)/inputs.sha: $$($(1)_NETLIST) $$($(1)_CHECKED) FORCE
-	@mkdir -p $$(@D)
-	@( echo '$$($(1)_REF_ARGS)'; gatesyn --version; eqcheck --version; \
-	   sha256sum tools/eqcheck/$$($(1)_MODULE).yaml tools/eqcheck/drop_outputs.py $$($(1)_CHECKED) \
-	             $$($(1)_SYNTH)/stages/ladder.txt $$($(1)_FILES) $$($(1)_LIBS) ) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$$($(1)_SYNTH)/stages/ladder.txt: $$($(1)_NETLIST)
+	@test -s $$@
 
-$$($(1)_EQ)/passed: $$($(1)_EQ)/inputs.sha
+$$($(1)_EQ)/inputs.sha.check: $$($(1)_NETLIST) $$($(1)_CHECKED) $$($(1)_SYNTH)/stages/ladder.txt FORCE
+	+$$(call sign,tools/eqcheck/$$($(1)_MODULE).yaml tools/eqcheck/drop_outputs.py $$($(1)_FILES) $$($(1)_LIBS),\
+	  $$($(1)_REF_ARGS),gatesyn --version; eqcheck --version)
+
+$$($(1)_EQ)/passed: $$($(1)_EQ)/inputs.sha$$(DRY)
 	@rm -f $$@
 	@rm -rf $$($(1)_EQ)/in && mkdir -p $$($(1)_EQ)/in
 	@echo "equivalence of $$($(1)_CHECKED) against the RTL in $$($(1)_EQ)"
