@@ -91,8 +91,10 @@ $(1)_REF_ARGS = --top $$($(1)_MODULE) $$(foreach lib,$$($(1)_LIBS),--lib $$(lib)
                 $$(foreach param,$$($(1)_PARAMS),-G $$(param)) $$(foreach box,$$($(1)_BOXES),--blackbox $$(box)) \
                 --remove-port scan_out --threads $$(EQ_THREADS)
 
+# Written before the netlist, so its empty recipe only orders it. The
+# signature fails on it if it is missing.
 $$($(1)_SYNTH)/stages/ladder.txt: $$($(1)_NETLIST)
-	@test -s $$@
+	+@$$(NOTHING)
 
 $$($(1)_EQ)/inputs.sha.check: $$($(1)_NETLIST) $$($(1)_CHECKED) $$($(1)_SYNTH)/stages/ladder.txt FORCE
 	+$$(call sign,tools/eqcheck/$$($(1)_MODULE).yaml tools/eqcheck/drop_outputs.py $$($(1)_FILES) $$($(1)_LIBS),\
