@@ -8,7 +8,7 @@ foreach name {DEF} {
 # TARGETS
 set target_utilization 52.0             ;# percent, routed
 set utilization_tolerance 3.0
-set growth {1.15 1.20}                  ;# repair and clock tree after placement
+set growth {1.03 1.05}                  ;# tree and repair after placement, 4.3% in lane-final-2
 set min_halo 40.0
 set chain_count 8
 set chain_clock clk_core
@@ -121,10 +121,6 @@ proc run_checks {} {
 
     # PIN SIDES
     set findings {}
-    set macro_bottom [$core yMax]
-    foreach inst $macros {
-        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
-    }
     set west 0
     set east 0
     foreach bterm [$block getBTerms] {
@@ -153,8 +149,6 @@ proc run_checks {} {
                     lappend findings "$name is not on the west edge"
                 } elseif {$want eq "east" && [$box xMax] != [$die xMax]} {
                     lappend findings "$name is not on the east edge"
-                } elseif {$want eq "east" && [$box yMax] > $macro_bottom} {
-                    lappend findings "$name lies beside the SRAM row"
                 }
                 if {$name eq $clock_pin} {
                     set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -192,7 +186,7 @@ proc run_checks {} {
         while 1 {
             set next [scan_loads $net]
             if {[llength $next] != 1} {
-                if {[scan_out_of $net] ne "scan_out\[$index\]"} {
+                if {"scan_out\[$index\]" ni [scan_out_of $net]} {
                     lappend findings "chain $index breaks after $length flops ([llength $next] next stages)"
                 }
                 break
@@ -289,24 +283,23 @@ proc scan_loads {net} {
     return $found
 }
 
-# Port that a net reaches through buffers, if any.
+# Ports that a net reaches through buffers. The chain's last flop can also
+# drive a functional output, so every port is collected.
 proc scan_out_of {net} {
+    set ports {}
     foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+        lappend ports [$bterm getName]
     }
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
         if {[$pin isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
             if {$out ne "NULL"} {
-                set port [scan_out_of $out]
-                if {$port ne ""} {
-                    return $port
-                }
+                lappend ports {*}[scan_out_of $out]
             }
         }
     }
-    return ""
+    return $ports
 }
 
 proc clock_root {inst} {

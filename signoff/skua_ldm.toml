@@ -1,9 +1,14 @@
 include = "signoff/skua_ldm.limits.toml"
 design = "design.json"
 
+# The layout flow's hold ECO times the routed layout before its final stage
+# with -D layout=build/skua_ldm/route/skua_ldm_routed.def.
+[vars]
+layout = "build/skua_ldm/final/skua_ldm.def"
+
 [files]
 synth = "build/skua_ldm/synth/skua_ldm.v"
-def = "build/skua_ldm/final/skua_ldm.def"
+def = "$layout"
 gds = "build/skua_ldm/final/skua_ldm.gds"
 
 [timing]

@@ -9,7 +9,7 @@ set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 # FLOORPLAN
 set core_margin_x 4.80                  ;# ten sites
 set core_margin_y 3.78                  ;# one row
-set core_sites 6599                     ;# 3167.52 um
+set core_sites 6250                     ;# 3000.00 um
 set core_rows 149                       ;# 563.22 um
 set macro_halo 40.0
 set macro_orientation R0                ;# pins on the south edge
@@ -30,22 +30,19 @@ proc connect_supplies {} {
 }
 
 # PINS
-# The lane and phase inputs enter on the west edge, all else on the east edge
-# below the SRAM row and its halo, with the clock in the middle.
+# The lane and phase inputs enter on the west edge, all else along the whole
+# east edge, with the clock in the middle. The pins beside the SRAM row reach
+# the logic through the halo east of the last SRAM. Kept below the row, the
+# pins' wires crowded the top's gcells along the edge by one track.
 set pin_layers {Metal3 Metal5}
 set west_pins {adc_* phase_*}
 set clock_pin clk_core
 set clock_pin_layer Metal5
 
 proc place_lane_pins {} {
-    global west_pins clock_pin clock_pin_layer pin_layers macro_halo
+    global west_pins clock_pin clock_pin_layer pin_layers
     set block [ord::get_db_block]
     set die [$block getDieArea]
-
-    set macro_bottom [microns [$die yMax]]
-    foreach inst [block_instances] {
-        set macro_bottom [expr {min($macro_bottom, [microns [[$inst getBBox] yMin]])}]
-    }
 
     set west_ports {}
     foreach pattern $west_pins {
@@ -65,7 +62,7 @@ proc place_lane_pins {} {
         -location [list [microns [$die xMax]] [expr {[microns [$die yMax]] / 2}]] \
         -force_to_die_boundary
     set_io_pin_constraint -pin_names $west_ports -region left:*
-    set_io_pin_constraint -pin_names $east_ports -region right:0-[expr {$macro_bottom - $macro_halo}]
+    set_io_pin_constraint -pin_names $east_ports -region right:*
     place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:*
 }
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-require_env {SDC_FILE CORNER FLOW_HOME}
+require_env {SDC_FILE CORNER SPEF_FILE}
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock to output, which hides hold misses at the top.
@@ -8,21 +8,22 @@ read_corner_libraries $srams [list $corner]
 read_def $results/final/${design}.def
 set ::clock_tree_built 1
 
-# The timing view leaves out the driving cells and the derates, which the
-# top's constraints give again: the model would count the driving cell into
-# every arc, and the derates twice.
-foreach command {set_driving_cell set_timing_derate} {
-    rename $command ${command}_kept
-    proc $command {args} {}
-}
+# The timing view leaves out the driving cells, which the model would count
+# into every arc. The derates stay: the setup and hold checks at the inputs
+# hold the partition's own clock and data paths, which the top does not derate
+# again.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
 read_constraints $::env(SDC_FILE)
-foreach command {set_driving_cell set_timing_derate} {
-    rename $command ""
-    rename ${command}_kept $command
-}
+rename set_driving_cell ""
+rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
-set_layer_parasitics
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# PARASITICS
+# The sign-off extraction of the final layout. The layout tool's own
+# extraction read the clock tree's delay 10% short at the fast corner (0.676
+# against 0.749 ns mean arrival), which put the top's registers early.
+read_spef $::env(SPEF_FILE)
 
 # CLOCK TREE
 report_clock_skew
@@ -35,6 +36,15 @@ foreach pin $clock_pins {
 puts [format "view %s: worst slew at %d clock pins %.3f ns" $corner [llength $clock_pins] $worst]
 
 write_timing_model -library_name ${design}_$corner $results/final/${design}_$corner.lib
+
+# INSERTION DELAY
+# The registers' mean arrival, midway between early and late as the port
+# budgets count it, for the top's clock balance report.
+set mean [mean_clock_arrival clk_core]
+set stream [open $results/final/${design}_$corner.clock w]
+puts $stream [format "clk_core %.4f" $mean]
+close $stream
+puts [format "view %s: mean clock arrival at the registers %.3f ns with derates" $corner $mean]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/final/${design}.lef
 }

@@ -18,6 +18,50 @@ set_cts_config -sink_clustering_size $clock_leaf_fanout
 clock_tree_synthesis -apply_ndr none
 report_cts -out_file $results/cts/${design}_cts.rpt
 
+# CLOCK ROOTS
+# The tree's root buffer is moved from the sinks' centre to the clock pin, so
+# that the port net is a short stub that the trunk rule covers from the pin on.
+# Every sink is behind it, so the balance is kept. Where the tree starts with
+# several buffers, one is added at the pin in front of them.
+foreach clock $clock_ports {
+    set port [[ord::get_db_block] findBTerm $clock]
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] > 1} {
+        insert_buffer -net $clock -buffer_cell sg13g2_buf_16 -buffer_name ${clock}_root -net_name ${clock}_root
+        set loads [[$port getNet] getITerms]
+    }
+    set root [[lindex $loads 0] getInst]
+    lassign [$port getFirstPinLocation] found x y
+    set master [$root getMaster]
+    set x [expr {[[[ord::get_db_block] getCoreArea] xMax] - [$master getWidth]}]
+    $root setLocation $x [expr {$y - [$master getHeight] / 2}]
+    $root setPlacementStatus PLACED
+    puts [format "clock root: %s at %.2f %.2f beside the %s pin" [$root getName] [microns $x] [microns $y] $clock]
+}
+
+# PARTITION TAPS
+# The buffers that drive the partitions' clock pins stand out in the column,
+# so that the trunk runs north and south away from the partitions' east edges,
+# where every partition pin's wire turns, and reaches each pin straight across.
+foreach inst [block_instances] {
+    set pin [$inst findITerm $partition_clock_pin]
+    set driver ""
+    foreach load [[$pin getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            set driver [$load getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "partition tap: [$inst getName]/$partition_clock_pin has no driver"
+    }
+    lassign [$pin getAvgXY] found x y
+    set master [$driver getMaster]
+    set x [expr {[[$inst getBBox] xMax] + [dbu $partition_tap_offset]}]
+    $driver setLocation $x [expr {$y - [$master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    puts [format "partition tap: %s at %.2f %.2f for %s" [$driver getName] [microns $x] [microns $y] [$inst getName]]
+}
+
 # TRUNK
 # Every net from the clock port to a partition's clock pin gets double width
 # and spacing on Metal4 and Metal5.
@@ -38,6 +82,9 @@ estimate_parasitics -placement
 report_clock_balance
 
 # REPAIR
+# Scan enable is left free while repairing, so that its own tree and the
+# shift paths are repaired too.
+unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -52,6 +99,7 @@ check_supplies {VDD VSS}
 report_utilization cts
 
 # TIMING
+set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
 report_clock_balance
 report_worst_slack -max

@@ -26,11 +26,26 @@ check_constrained [concat {*/SCD} $constrained_apart]
 set core [[ord::get_db_block] getCoreArea]
 set strip [create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] \
     [expr {[microns [$core xMin]] + $west_strip_sites * 0.48}] [microns [$core yMax]]]]
+
+# The column beside the partitions' east edges carries every partition pin's
+# wire north or south, and the clock trunk along them. Cells there are kept
+# sparse while they are spread, so that the vertical tracks are not taken by
+# cell pins (one gcell edge overflowed there with the core at 52%).
+set edge_strips {}
+foreach inst [block_instances] {
+    set box [$inst getBBox]
+    lappend edge_strips [create_blockage -max_density $edge_strip_density \
+        -region [list [microns [$box xMax]] [microns [$box yMin]] \
+            [expr {[microns [$box xMax]] + $edge_strip_width}] [microns [$box yMax]]]]
+}
 set place_density 0.65
 global_placement -skip_io -density $place_density
-place_top_pins
+place_top_pins 1
 global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $strip
+foreach blockage $edge_strips {
+    odb::dbBlockage_destroy $blockage
+}
 report_utilization global
 
 # SCAN STITCH

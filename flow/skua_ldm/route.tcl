@@ -27,6 +27,13 @@ keep_net_layers [lmap net $trunk_nets {get_nets [$net getName]}] $trunk_layers
 # diode stands beside each of its inputs and beside each gate that it drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [microns [$diode_master getWidth]]
+# The diodes stand one gcell away from the edge, where the gcells are half
+# blocked by the partition and hold the turns of every pin's wire, and are
+# spread over a few columns so that their pins take few Metal2 tracks in any
+# one gcell.
+set diode_offset 10.0
+set diode_columns 5
+set diode_column_pitch 4.0
 set diodes 0
 foreach inst [block_instances] {
     set box [$inst getBBox]
@@ -35,13 +42,19 @@ foreach inst [block_instances] {
         if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND}} {
             continue
         }
+        # The clock pin's tap buffer drives it straight on Metal5, so the
+        # buffer's own diffusion guards the wire, and a diode midway would
+        # make the trunk jog.
+        if {[[$pin getMTerm] getName] eq $partition_clock_pin} {
+            continue
+        }
         set beside {}
         if {[$pin isInputSignal]} {
             lassign [$pin getAvgXY] found x y
             if {[microns $x] - [microns [$box xMin]] < [microns [$box xMax]] - [microns $x]} {
-                set x [expr {[microns [$box xMin]] - 2 * $diode_width}]
+                set x [expr {[microns [$box xMin]] - $diode_offset - $diode_width - ($diodes % $diode_columns) * $diode_column_pitch}]
             } else {
-                set x [expr {[microns [$box xMax]] + $diode_width}]
+                set x [expr {[microns [$box xMax]] + $diode_offset + ($diodes % $diode_columns) * $diode_column_pitch}]
             }
             lappend beside [list $x [microns $y]]
         } else {
@@ -70,8 +83,14 @@ check_placement -verbose
 # Metal2 keeps room for the ways into the cells' pins. The router writes a
 # congestion report only where it overflows, so old reports are removed.
 file delete $results/route/${design}_congestion.rpt $results/route/${design}_congestion_repaired.rpt
-set_global_routing_layer_adjustment Metal2 0.10
-set_global_routing_layer_adjustment Metal3-Metal5 0.10
+# The vertical layers carry the runs north and south beside the partitions'
+# east edges, where the global route lacked one track in one gcell with the
+# core at 52%. The detailed router has closed every run without a marker, so
+# Metal2 and Metal4 keep more of their tracks than the horizontal layers.
+set_global_routing_layer_adjustment Metal2 0.05
+set_global_routing_layer_adjustment Metal3 0.10
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.10
 
 # The gaps between the rows and the partitions' sides hold no cell pins, so
 # Metal2 keeps all its tracks there. The wires that run along a partition's
@@ -88,6 +107,8 @@ foreach inst [block_instances] {
 global_route -congestion_iterations 100 -congestion_report_file $results/route/${design}_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Scan enable is left free, as at the clock tree.
+unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -106,10 +127,13 @@ global_route -congestion_iterations 100 -congestion_report_file $results/route/$
 check_overflow $results/route/${design}_congestion_repaired.rpt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -ratio_margin 30
+# Diodes only: a metal bridge on a clock trunk net is drawn at the default
+# width and breaks the trunk rule.
+repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
 connect_supplies
 check_placement -verbose
 
+set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -global_routing
 report_clock_balance
 report_worst_slack -max

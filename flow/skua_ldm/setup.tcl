@@ -45,11 +45,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set core_margin_x 10.08                 ;# 21 sites
 set core_margin_y 11.34                 ;# three rows
 set west_strip_sites 105                ;# 50.40 um
-set partition_sites 6619                ;# 3,177.12 um
+set partition_sites 6270                ;# 3,009.60 um
 set east_column_sites 938               ;# 450.24 um
 set partition_rows 151                  ;# 570.78 um
 set channel_rows 8                      ;# 30.24 um
 set partition_pattern {u_lane(\d)}      ;# lane 0 at the north
+set edge_strip_width 30.0               ;# um east of each partition
+set edge_strip_density 40               ;# percent, while placing
 set partition_row_gap_sites 4           ;# 1.92 um between rows and a partition
 
 # SUPPLIES
@@ -66,8 +68,12 @@ proc connect_supplies {} {
 set pin_layers {Metal3 Metal5}
 set west_pins {adc_* phase_*}
 
-proc place_top_pins {} {
-    global west_pins pin_layers
+set clock_ports {clk_core clk_link}
+set clock_pin_layer Metal5
+set clock_pin_size {1.60 0.80}          ;# twice the trunk rule's width
+
+proc place_top_pins {{clocks_at_sinks 0}} {
+    global west_pins pin_layers clock_ports clock_pin_layer clock_pin_size
     set west_ports {}
     foreach pattern $west_pins {
         foreach port [get_ports $pattern] {
@@ -77,8 +83,25 @@ proc place_top_pins {} {
     set east_ports {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_name $port]
-        if {$name ni $west_ports} {
+        if {$name ni $west_ports && !($clocks_at_sinks && $name in $clock_ports)} {
             lappend east_ports $name
+        }
+    }
+
+    # Once the cells are placed, each clock pin stands on the east edge at the
+    # mean height of its sinks, wide enough for the trunk rule to start at the
+    # pin, and the other pins are placed around it.
+    if {$clocks_at_sinks} {
+        set die [[ord::get_db_block] getDieArea]
+        foreach clock $clock_ports {
+            set heights {}
+            foreach pin [all_registers -clock_pins -clock $clock] {
+                set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+                lappend heights [microns [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+            }
+            set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+            place_pin -pin_name $clock -layer $clock_pin_layer -pin_size $clock_pin_size \
+                -location [list [microns [$die xMax]] $y] -force_to_die_boundary
         }
     }
     set_io_pin_constraint -pin_names $west_ports -region left:*
@@ -106,6 +129,7 @@ set clock_leaf_fanout 8                 ;# the cells' Liberty fanout limit
 set trunk_layers Metal4-Metal5
 
 set partition_clock_pin clk_core
+set partition_tap_offset 80.0           ;# um east of a partition's edge
 
 # Nets from the clock port to each partition's clock pin, through the tree's
 # buffers and inverters.
@@ -139,88 +163,66 @@ proc clock_trunk_nets {} {
 # REPAIR
 # Extracted wires gave slews up to 10% above the estimates on global routes.
 set setup_margin 0.10
-# The partitions' views carry no derates, so the top's hold into them reads
-# about 0.1 ns better than flat timing at the fast corner (run checks-3).
-set hold_margin 0.15
+# The partitions' views carry the sign-off derates in their input checks, so
+# the top's hold into them reads as flat timing does.
+set hold_margin 0.10
+# The hold ECO after routing brings every endpoint of the top's own logic to
+# this hold slack in flat timing across both levels.
+set eco_hold_target 0.05
+set eco_delay_cell sg13g2_dlygate4sd1_1
 set slew_margin 20                      ;# percent of the slew and load limits
 
-# Clock latency of the top's own registers against that of each partition's
-# registers, which is the arrival at its clock pin plus the insertion delay
-# that its timing view gives. Late arrivals, one line per clock and corner.
-proc report_clock_balance {} {
+# Mean arrival of clk_core, midway between early and late, at the top's own
+# registers and at the partitions' registers. A partition's registers arrive
+# at its clock pin plus the mean that its view's .clock file gives, because
+# the view's clock tree arcs carry no derates.
+proc clock_means {corner} {
     global partition partition_clock_pin lane_views
-    foreach clock {clk_core clk_link} {
-        foreach corner {slow fast} {
-            set latencies {}
-            foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-                if {![get_property [$pin instance] is_macro]} {
-                    lappend latencies [clock_arrival $pin $clock $corner]
-                }
-            }
-            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-            set line [format "clock balance %s %s: %d registers, mean %.3f ns, %.3f to %.3f ns" \
-                $clock $corner [llength $latencies] $mean \
-                [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-            if {$clock eq "clk_core"} {
-                foreach inst [block_instances] {
-                    set pin [get_pins [$inst getName]/$partition_clock_pin]
-                    set arrival [clock_arrival $pin $clock $corner]
-                    set inside [view_insertion_delay $lane_views/${partition}_$corner.lib $partition_clock_pin $pin $corner]
-                    append line [format ", %s %.3f + %.3f = %.3f ns" [$inst getName] $arrival $inside \
-                        [expr {$arrival + $inside}]]
-                }
-            }
-            puts $line
+    set top {}
+    foreach pin [all_registers -clock_pins -rise_clock clk_core -edge_triggered] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend top [mid_arrival $pin clk_core $corner]
         }
     }
+    set inside [view_mean_arrival $lane_views/${partition}_$corner.clock]
+    set lanes {}
+    foreach inst [block_instances] {
+        lappend lanes [expr {[mid_arrival [get_pins [$inst getName]/$partition_clock_pin] clk_core $corner] + $inside}]
+    }
+    return [list [mean $top] [mean $lanes] [llength $top]]
 }
 
-# Late arrival of a rising clock edge at a pin.
-proc clock_arrival {pin clock corner} {
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc mid_arrival {pin clock corner} {
     set text [capture {report_arrival -scene $corner -digits 4 $pin}]
-    if {![regexp "\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $text -> late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "clock balance: no rising $clock arrival at [get_full_name $pin]: $text"
     }
-    return $late
+    return [expr {($early + $late) / 2.0}]
 }
 
-# Insertion delay of a clock pin from the view's max_clock_tree_path arc, at
-# the rising slew that the instance's pin sees. A view of the placement only, without a
-# fast file, gives that of its slow view.
-proc view_insertion_delay {view lib_pin pin corner} {
-    if {![file exists $view]} {
-        set view [file join [file dirname $view] [regsub {_fast\.lib$} [file tail $view] _slow.lib]]
+proc view_mean_arrival {file} {
+    if {![file exists $file]} {
+        error "clock balance: $file is missing"
     }
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set start [string first "pin(\"$lib_pin\")" $text]
-    set arc [string first "timing_type : max_clock_tree_path;" $text $start]
-    if {$start < 0 || $arc < 0 ||
-        ![regexp -start $arc {cell_rise\((\w+)\) \{([^\}]*)\}} $text -> template table] ||
-        ![regexp {values\("([^"]*)"\)} $table -> values]} {
-        error "clock balance: no max_clock_tree_path on $lib_pin in $view"
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {clk_core ([-0-9.]+)} $text -> value]} {
+        error "clock balance: no clk_core arrival in $file"
     }
-    set values [split $values ,]
-    if {[llength $values] == 1} {
-        return [lindex $values 0]
-    }
-    if {![regexp {index_1\("([^"]*)"\)} $table -> index] &&
-        ![regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
-        error "clock balance: no slew index for $lib_pin in $view"
-    }
-    set index [split $index ,]
+    return $value
+}
 
-    set text [capture {report_slews -scene $corner $pin}]
-    if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
-        error "clock balance: no rising slew at [get_full_name $pin]: $text"
+proc report_clock_balance {} {
+    foreach corner {slow fast} {
+        lassign [clock_means $corner] top lanes count
+        puts [format "clock balance clk_core %s: %d top registers at %.3f ns, partition registers at %.3f ns, partitions later by %.3f ns" \
+            $corner $count $top $lanes [expr {$lanes - $top}]]
     }
-    set last [expr {[llength $index] - 1}]
-    for {set at 0} {$at < $last - 1 && $slew > [lindex $index $at+1]} {incr at} {}
-    set low [lindex $index $at]
-    set high [lindex $index $at+1]
-    set share [expr {max(0.0, min(1.0, ($slew - $low) / ($high - $low)))}]
-    return [expr {[lindex $values $at] + $share * ([lindex $values $at+1] - [lindex $values $at])}]
 }
 
 # ROUTING CHECKS

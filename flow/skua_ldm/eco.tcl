@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] setup.tcl]
+require_env {SDC_FILE TARGET_DIR}
+
+read_top_libraries
+read_def $results/route/${design}_routed.def
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -]
+
+# TARGETS
+# The endpoints that flat timing put under the hold target, in any mode and
+# corner, each with its smallest slack.
+set worst {}
+set files [glob -nocomplain [file join $::env(TARGET_DIR) targets_*.txt]]
+if {[llength $files] == 0} {
+    error "eco: no target files in $::env(TARGET_DIR)"
+}
+foreach file $files {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            error "eco: cannot read '$line' in $file"
+        }
+        lassign $line endpoint mode corner slack setup
+        if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+            dict set worst $endpoint $slack
+        }
+    }
+    close $stream
+}
+puts "eco: [dict size $worst] endpoints from [llength $files] sessions"
+
+# DELAYS
+# One delay cell in front of each endpoint: after the driver of an output
+# port's net, or before a register's pin.
+global_route -start_incremental
+set added 0
+dict for {endpoint slack} $worst {
+    set port [get_ports -quiet $endpoint]
+    if {$port ne ""} {
+        if {[get_property $port direction] ne "output"} {
+            error "eco: $endpoint is an input port"
+        }
+        insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $eco_delay_cell \
+            -buffer_name eco_hold -net_name eco_hold
+    } else {
+        set pin [get_pins -quiet $endpoint]
+        if {$pin eq ""} {
+            error "eco: no pin $endpoint in the top"
+        }
+        insert_buffer -load_pins $pin -buffer_cell $eco_delay_cell -buffer_name eco_hold -net_name eco_hold
+    }
+    incr added
+}
+detailed_placement
+connect_supplies
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $results/eco/${design}_congestion.rpt
+check_overflow $results/eco/${design}_congestion.rpt
+puts "eco: $added delay cells"
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/eco/${design}_route_drc.rpt -verbose 1
+puts "check detailed route: [count_markers $results/eco/${design}_route_drc.rpt] violations"
+check_antennas -report_file $results/eco/${design}_antenna.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_def $results/eco/${design}_eco.def
