@@ -35,7 +35,7 @@ TOP_STAGE_ENV     = LANE_VIEWS=$(TOP_LANE_VIEWS) SDC_FILE=$(TOP_PNR_SDC) LAYOUT_
 
 .PHONY: floorplan-lane place-lane cts-lane route-lane final-lane views-lane check-floorplan picture-lane \
         floorplan-top place-top picture-top
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 
 # run_stage LOG,SCRIPT,SETTINGS: a stage with its log and settings from the
 # environment, timed, and a summary of its checks and figures
@@ -158,15 +158,42 @@ $(LANE_FINAL)/skua_lane.gds: $(LANE_FINAL)/merge_gds.sha$(DRY)
 	  || { tail -n 20 $(LANE_FINAL)/merge_gds.log; exit 1; }
 	@tail -n 3 $(LANE_FINAL)/merge_gds.log
 
+# SIGN-OFF EXTRACTION
+# The views and the top's hold ECO are timed on the sign-off command's own
+# extraction of the final layout, one SPEF a corner, since the layout tool's
+# extraction read the clock tree short.
+SIGNOFF_THREADS  = 4
+LANE_EXTRACTION  = $(LANE_FINAL)/extraction
+sign_extraction  = $(call sign,$(1) $(1:.toml=.limits.toml) design.json $(2),$(3) -j $(SIGNOFF_THREADS),signoff --version)
+
+# extract CONFIG,OUT,SETTINGS: the sign-off command's extraction alone
+define extract
+	@echo "extraction: $(2)"
+	@rm -f $@
+	@signoff run $(1) $(3) --only parasitics -j $(SIGNOFF_THREADS) --out $(2) > $(2).log 2>&1 \
+	  || { tail -n 20 $(2).log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(2).log
+	@test -s $@
+endef
+
+$(LANE_FINAL)/extraction.sha.check: $(LANE_FINAL)/skua_lane.def FORCE
+	+$(call sign_extraction,signoff/skua_lane.toml,designs/skua_lane.json)
+
+$(LANE_EXTRACTION)/report.json: $(LANE_FINAL)/extraction.sha$(DRY)
+	$(call extract,signoff/skua_lane.toml,$(LANE_EXTRACTION))
+
 # Each timing view in a session of its own with one corner loaded, so that
 # the fast view does not take the slow corner's delays. The slow session
 # writes the LEF too.
-$(LANE_CORNERS:%=$(LANE_FINAL)/views_%.sha.check): $(LANE_FINAL)/views_%.sha.check: $(LANE_FINAL)/skua_lane.def FORCE
-	+$(call sign_layout,flow/skua_lane/views.tcl,$(LANE_READ) $(call kit_views,$*,$(LANE_SRAMS)) $(LAYER_RC) \
-	  $(LANE_RCX),$(LANE_STAGE_ENV) CORNER=$*)
+$(LANE_CORNERS:%=$(LANE_FINAL)/views_%.sha.check): $(LANE_FINAL)/views_%.sha.check: $(LANE_FINAL)/skua_lane.def \
+    $(LANE_EXTRACTION)/report.json FORCE
+	+$(call sign_layout,flow/skua_lane/views.tcl,$(LANE_READ) $(call kit_views,$*,$(LANE_SRAMS)),\
+	  $(LANE_STAGE_ENV) CORNER=$* \
+	  SPEF_FILE=$(LANE_EXTRACTION)/parasitics/$(CELL_CORNER_$*).spef)
 
 $(LANE_CORNERS:%=$(LANE_FINAL)/skua_lane_%.lib): $(LANE_FINAL)/skua_lane_%.lib: $(LANE_FINAL)/views_%.sha$(DRY)
-	$(call run_stage,$(LANE_FINAL)/views_$*.log,flow/skua_lane/views.tcl,$(LANE_STAGE_ENV) CORNER=$*)
+	$(call run_stage,$(LANE_FINAL)/views_$*.log,flow/skua_lane/views.tcl,$(LANE_STAGE_ENV) CORNER=$* \
+	  SPEF_FILE=$(LANE_EXTRACTION)/parasitics/$(CELL_CORNER_$*).spef)
 
 $(LANE_FINAL)/skua_lane.lef: $(LANE_FINAL)/skua_lane_slow.lib
 	@test -s $@
@@ -221,7 +248,48 @@ $(TOP_ROUTE)/route.sha.check: $(TOP_CTS)/skua_ldm_cts.def $(TOP_LATE_VIEWS) FORC
 $(TOP_ROUTE)/skua_ldm_routed.def: $(TOP_ROUTE)/route.sha$(DRY)
 	$(call run_stage,$(TOP_ROUTE)/route.log,flow/skua_ldm/route.tcl,$(TOP_STAGE_ENV))
 
-$(TOP_FINAL)/final.sha.check: $(TOP_ROUTE)/skua_ldm_routed.def $(TOP_LATE_VIEWS) FORCE
+# HOLD ECO
+# The routed top is extracted by the sign-off command, timed flat with the
+# partition's netlist and extraction in each mode and corner, and given a
+# delay cell at each endpoint of its own logic under the hold target.
+TOP_ECO          = build/skua_ldm/eco
+TOP_EXTRACTION   = $(TOP_ECO)/extraction
+ECO_MODES        = func shift
+ECO_CORNERS      = slow typ fast
+ECO_FLAT_ENV     = TOP_NETLIST=$(TOP_EXTRACTION)/layout/final.v LANE_NETLIST=$(LANE_EXTRACTION)/layout/final.v
+
+$(TOP_ECO)/extraction.sha.check: $(TOP_ROUTE)/skua_ldm_routed.def FORCE
+	+$(call sign_extraction,signoff/skua_ldm.toml,,-D layout=$(TOP_ROUTE)/skua_ldm_routed.def)
+
+$(TOP_EXTRACTION)/report.json: $(TOP_ECO)/extraction.sha$(DRY)
+	$(call extract,signoff/skua_ldm.toml,$(TOP_EXTRACTION),-D layout=$(TOP_ROUTE)/skua_ldm_routed.def)
+
+$(TOP_ECO)/targets.sha.check: $(TOP_EXTRACTION)/report.json $(LANE_EXTRACTION)/report.json FORCE
+	+$(call sign_layout,flow/skua_ldm/eco_targets.tcl,$(TOP_READ) constraints/skua_ldm_shift.sdc \
+	  $(call kit_views,$(ECO_CORNERS),$(LANE_SRAMS)),$(TOP_STAGE_ENV) $(ECO_FLAT_ENV))
+
+$(TOP_ECO)/targets.txt: $(TOP_ECO)/targets.sha$(DRY)
+	@rm -f $@ $(TOP_ECO)/targets_*.txt
+	@for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  case $$corner in slow) name=$(CELL_CORNER_slow);; typ) name=$(CELL_CORNER_typ);; fast) name=$(CELL_CORNER_fast);; esac; \
+	  $(TOP_STAGE_ENV) $(ECO_FLAT_ENV) MODE=$$mode CORNER=$$corner \
+	    TOP_SPEF=$(TOP_EXTRACTION)/parasitics/$$name.spef LANE_SPEF=$(LANE_EXTRACTION)/parasitics/$$name.spef \
+	    TARGETS=$(TOP_ECO)/targets_$${mode}_$$corner.txt \
+	    $(PNR) -log $(TOP_ECO)/targets_$${mode}_$$corner.log flow/skua_ldm/eco_targets.tcl \
+	    > $(TOP_ECO)/targets_$${mode}_$$corner.out 2>&1 \
+	    || { tail -n 20 $(TOP_ECO)/targets_$${mode}_$$corner.out; exit 1; }; \
+	  grep -h '^eco targets' $(TOP_ECO)/targets_$${mode}_$$corner.log; \
+	done; done
+	@cat $(TOP_ECO)/targets_*.txt > $@
+
+$(TOP_ECO)/eco.sha.check: $(TOP_ROUTE)/skua_ldm_routed.def $(TOP_ECO)/targets.txt $(TOP_LATE_VIEWS) FORCE
+	+$(call sign_layout,flow/skua_ldm/eco.tcl,$(TOP_READ) tools/layout_hooks.tcl $(TOP_KIT_LATE),\
+	  $(TOP_STAGE_ENV) TARGET_DIR=$(TOP_ECO))
+
+$(TOP_ECO)/skua_ldm_eco.def: $(TOP_ECO)/eco.sha$(DRY)
+	$(call run_stage,$(TOP_ECO)/eco.log,flow/skua_ldm/eco.tcl,$(TOP_STAGE_ENV) TARGET_DIR=$(TOP_ECO))
+
+$(TOP_FINAL)/final.sha.check: $(TOP_ECO)/skua_ldm_eco.def $(TOP_LATE_VIEWS) FORCE
 	+$(call sign_layout,flow/skua_ldm/final.tcl,$(TOP_READ) $(TOP_KIT_LATE) \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules,$(TOP_STAGE_ENV))
 
@@ -254,6 +322,7 @@ floorplan-top: $(TOP_FLOORPLAN)/skua_ldm_pdn.def
 place-top: $(TOP_PLACE)/skua_ldm_placed.v
 cts-top: $(TOP_CTS)/skua_ldm_cts.def
 route-top: $(TOP_ROUTE)/skua_ldm_routed.def
+eco-top: $(TOP_ECO)/skua_ldm_eco.def
 final-top: $(TOP_FINAL)/skua_ldm.def $(TOP_FINAL)/skua_ldm.gds
 
 # The check runs in OpenROAD, apart from the flow that made the layout.
