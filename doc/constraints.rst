@@ -143,6 +143,17 @@ Every minimum delay is 0. The scan chains follow the clocks of their
 registers: chains 0 to 37 hold ``clk_core`` registers and chains 38 and 39
 ``clk_link`` ones.
 
+The budgets bind the block as chip integration sees it, flat: counted from
+the mean ``clk_core`` arrival over every register of the block, the four
+partitions' and the top's together, at each corner. The top's own analysis
+counts from its own registers, which the partitions' views leave out, so
+the two references agree only while the top's registers arrive with the
+partitions'. We hold that gap to 0.20 ns in the flat timing check and
+close whatever the flat analysis still finds at the top's ports with the
+hold ECO after routing (see the floorplan note, Top). About three
+registers in four are the partitions', so the flat reference lies close to
+theirs.
+
 Partition ports
 ---------------
 
@@ -307,9 +318,13 @@ Partition views and macros
 The top is timed with the partition's views from the layout flow:
 ``build/skua_lane/final/skua_lane.lef`` and ``.gds``, and
 ``skua_lane_slow.lib``, ``skua_lane_typ.lib`` and ``skua_lane_fast.lib``
-beside them. They must be written one corner a session, from an SDC
-without the ``set_driving_cell`` line and without the derates, which the
-top applies to the views again. Both SRAMs
+beside them. They are written one corner a session, on the sign-off
+command's extraction of the final partition, from the SDC without its
+``set_driving_cell`` line, which the model would count into every arc.
+The derates stay in: the setup and hold checks at the partition's inputs
+hold its own clock and data paths, which the top does not derate again.
+Without them the top read hold into the partitions about 0.1 ns better
+than the flat analysis at the fast corner. Both SRAMs
 (``RM_IHPSG13_2P_512x32_c2_bm_bist`` and
 ``RM_IHPSG13_2P_512x16_c2_bm_bist``) are listed by their PDK name at both
 levels.
