@@ -36,8 +36,10 @@ foreach file $files {
 puts "eco: [dict size $worst] endpoints from [llength $files] sessions"
 
 # DELAYS
-# One delay cell in front of each endpoint: after the driver of an output
-# port's net, or before a register's pin.
+# Delay cells in front of each endpoint, after the driver of an output port's
+# net or before a register's pin, enough of them to bring the endpoint to the
+# target. Each cell takes at most its share of the endpoint's setup slack at
+# the slow corner, where it delays most.
 global_route -start_incremental
 set added 0
 dict for {endpoint slack} $worst {
@@ -46,16 +48,29 @@ dict for {endpoint slack} $worst {
         if {[get_property $port direction] ne "output"} {
             error "eco: $endpoint is an input port"
         }
-        insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $eco_delay_cell \
-            -buffer_name eco_hold -net_name eco_hold
+        set target $port
     } else {
-        set pin [get_pins -quiet $endpoint]
-        if {$pin eq ""} {
+        set target [get_pins -quiet $endpoint]
+        if {$target eq ""} {
             error "eco: no pin $endpoint in the top"
         }
-        insert_buffer -load_pins $pin -buffer_cell $eco_delay_cell -buffer_name eco_hold -net_name eco_hold
     }
-    incr added
+    set cells [expr {int(ceil(($eco_hold_target - $slack) / $eco_delay_fast))}]
+    set paths [find_timing_paths -path_delay max -to $target]
+    set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    if {$setup ne "" && $setup < $cells * $eco_delay_slow + $setup_margin} {
+        set cells [expr {max(0, int(floor(($setup - $setup_margin) / $eco_delay_slow)))}]
+        puts [format "eco: %s keeps %.3f ns of setup, so it takes only %d cells" $endpoint $setup $cells]
+    }
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        if {$port ne ""} {
+            insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $eco_delay_cell \
+                -buffer_name eco_hold -net_name eco_hold
+        } else {
+            insert_buffer -load_pins $target -buffer_cell $eco_delay_cell -buffer_name eco_hold -net_name eco_hold
+        }
+        incr added
+    }
 }
 detailed_placement
 connect_supplies

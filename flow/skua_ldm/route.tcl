@@ -82,7 +82,8 @@ check_placement -verbose
 # GLOBAL ROUTE
 # Metal2 keeps room for the ways into the cells' pins. The router writes a
 # congestion report only where it overflows, so old reports are removed.
-file delete $results/route/${design}_congestion.rpt $results/route/${design}_congestion_repaired.rpt
+file delete $results/route/${design}_congestion.rpt $results/route/${design}_congestion_repaired.rpt \
+    $results/route/${design}_congestion_final.rpt
 # The vertical layers carry the runs north and south beside the partitions'
 # east edges, where the global route lacked one track in one gcell with the
 # core at 52%. The detailed router has closed every run without a marker, so
@@ -122,9 +123,21 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 
 # The repairs move and add cells where the first route is fullest, so the
-# design is routed again in full rather than incrementally.
-global_route -congestion_iterations 100 -congestion_report_file $results/route/${design}_congestion_repaired.rpt
+# design is routed again in full rather than incrementally. That route goes
+# by congestion alone: kept straight by their slack, the critical nets left
+# one gcell edge beside the partitions over by one track, and every path
+# has been repaired on the first route.
+global_route -critical_nets_percentage 0 -congestion_iterations 100 -congestion_report_file $results/route/${design}_congestion_repaired.rpt
 check_overflow $results/route/${design}_congestion_repaired.rpt
+
+# Routes that go round the congestion are longer than the repair saw, so
+# slew and load are repaired once more on them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/route/${design}_congestion_final.rpt
+check_overflow $results/route/${design}_congestion_final.rpt
 
 # ANTENNAS
 # Diodes only: a metal bridge on a clock trunk net is drawn at the default
