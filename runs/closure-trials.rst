@@ -72,6 +72,15 @@ edges, at a different place in almost every run:
        derates), 937 hold cells instead of 1,262
      - none
 
+The first clean rebuild of the committed scripts then overflowed one edge
+again (x 3,117.6 um), because the top's netlist now carries the RTL's
+array register names and places a little differently. The repaired route
+had kept the critical nets straight by their slack. Routed by congestion
+alone (``-critical_nets_percentage 0``) it ended without overflow, and
+slew and load are repaired once more on those longer routes: two
+``rebuffer`` inputs had read 0.861 and 0.841 ns of slew against 0.8 ns in
+the sign-off electrical check.
+
 The cause is the demand of the partition pins' wires, which leave the
 partition on Metal3 and Metal5 and turn north or south in the first gcells
 beside the edge, where the partition blocks half a gcell and the diodes
@@ -151,6 +160,12 @@ shift).
      - -0.049
      - -0.027
      - +0.050
+
+One delay cell an endpoint left ``fb_word1[17]``, at -0.098 ns before the
+ECO, at -0.019 ns after it on the rebuilt top. The ECO now adds enough
+cells for each endpoint's deficit, at 0.09 ns a cell at the fast corner,
+and never more than the endpoint's setup slack at the slow corner allows
+at 0.30 ns a cell (166 cells for 105 endpoints there).
 
 After the ECO, flat setup is at least +0.531 ns aged and +1.028 ns fresh,
 and flat hold at least +0.050 ns aged and +0.069 ns fresh, in both modes
