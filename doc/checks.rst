@@ -164,6 +164,14 @@ paths that cross the partition edge are timed through the partition's cells
 and wires, and the mean clock arrival behind the port budgets is taken over
 the registers of both levels.
 
+Each session times the sign-off SDC's derates (aged) and then variation
+alone, 1.05 late and 0.95 early on cells and nets (fresh), and fails on a
+negative setup or hold slack in either. It also reports the mean
+``clk_core`` arrival, midway between early and late, at the top's own
+registers and at the partitions' registers, and fails where the two lie
+more than 0.20 ns apart, so that the top's own analysis and the flat one
+count the port budgets from nearly the same reference.
+
 Scan chains
 ~~~~~~~~~~~
 
