@@ -30,87 +30,87 @@ extra_rules = false
 # strap at both of its ends, 2 um inside the strap.
 [power]
 sources.VDD = [
-    ["TopMetal2", 12.08, 51.34], ["TopMetal2", 3685.84, 51.34],
-    ["TopMetal2", 12.08, 111.34], ["TopMetal2", 3685.84, 111.34],
-    ["TopMetal2", 12.08, 171.34], ["TopMetal2", 3685.84, 171.34],
-    ["TopMetal2", 12.08, 231.34], ["TopMetal2", 3685.84, 231.34],
-    ["TopMetal2", 12.08, 291.34], ["TopMetal2", 3685.84, 291.34],
-    ["TopMetal2", 12.08, 351.34], ["TopMetal2", 3685.84, 351.34],
-    ["TopMetal2", 12.08, 411.34], ["TopMetal2", 3685.84, 411.34],
-    ["TopMetal2", 12.08, 471.34], ["TopMetal2", 3685.84, 471.34],
-    ["TopMetal2", 12.08, 531.34], ["TopMetal2", 3685.84, 531.34],
-    ["TopMetal2", 12.08, 591.34], ["TopMetal2", 3685.84, 591.34],
-    ["TopMetal2", 12.08, 651.34], ["TopMetal2", 3685.84, 651.34],
-    ["TopMetal2", 12.08, 711.34], ["TopMetal2", 3685.84, 711.34],
-    ["TopMetal2", 12.08, 771.34], ["TopMetal2", 3685.84, 771.34],
-    ["TopMetal2", 12.08, 831.34], ["TopMetal2", 3685.84, 831.34],
-    ["TopMetal2", 12.08, 891.34], ["TopMetal2", 3685.84, 891.34],
-    ["TopMetal2", 12.08, 951.34], ["TopMetal2", 3685.84, 951.34],
-    ["TopMetal2", 12.08, 1011.34], ["TopMetal2", 3685.84, 1011.34],
-    ["TopMetal2", 12.08, 1071.34], ["TopMetal2", 3685.84, 1071.34],
-    ["TopMetal2", 12.08, 1131.34], ["TopMetal2", 3685.84, 1131.34],
-    ["TopMetal2", 12.08, 1191.34], ["TopMetal2", 3685.84, 1191.34],
-    ["TopMetal2", 12.08, 1251.34], ["TopMetal2", 3685.84, 1251.34],
-    ["TopMetal2", 12.08, 1311.34], ["TopMetal2", 3685.84, 1311.34],
-    ["TopMetal2", 12.08, 1371.34], ["TopMetal2", 3685.84, 1371.34],
-    ["TopMetal2", 12.08, 1431.34], ["TopMetal2", 3685.84, 1431.34],
-    ["TopMetal2", 12.08, 1491.34], ["TopMetal2", 3685.84, 1491.34],
-    ["TopMetal2", 12.08, 1551.34], ["TopMetal2", 3685.84, 1551.34],
-    ["TopMetal2", 12.08, 1611.34], ["TopMetal2", 3685.84, 1611.34],
-    ["TopMetal2", 12.08, 1671.34], ["TopMetal2", 3685.84, 1671.34],
-    ["TopMetal2", 12.08, 1731.34], ["TopMetal2", 3685.84, 1731.34],
-    ["TopMetal2", 12.08, 1791.34], ["TopMetal2", 3685.84, 1791.34],
-    ["TopMetal2", 12.08, 1851.34], ["TopMetal2", 3685.84, 1851.34],
-    ["TopMetal2", 12.08, 1911.34], ["TopMetal2", 3685.84, 1911.34],
-    ["TopMetal2", 12.08, 1971.34], ["TopMetal2", 3685.84, 1971.34],
-    ["TopMetal2", 12.08, 2031.34], ["TopMetal2", 3685.84, 2031.34],
-    ["TopMetal2", 12.08, 2091.34], ["TopMetal2", 3685.84, 2091.34],
-    ["TopMetal2", 12.08, 2151.34], ["TopMetal2", 3685.84, 2151.34],
-    ["TopMetal2", 12.08, 2211.34], ["TopMetal2", 3685.84, 2211.34],
-    ["TopMetal2", 12.08, 2271.34], ["TopMetal2", 3685.84, 2271.34],
-    ["TopMetal2", 12.08, 2331.34], ["TopMetal2", 3685.84, 2331.34]
+    ["TopMetal2", 12.08, 51.34], ["TopMetal2", 3518.32, 51.34],
+    ["TopMetal2", 12.08, 111.34], ["TopMetal2", 3518.32, 111.34],
+    ["TopMetal2", 12.08, 171.34], ["TopMetal2", 3518.32, 171.34],
+    ["TopMetal2", 12.08, 231.34], ["TopMetal2", 3518.32, 231.34],
+    ["TopMetal2", 12.08, 291.34], ["TopMetal2", 3518.32, 291.34],
+    ["TopMetal2", 12.08, 351.34], ["TopMetal2", 3518.32, 351.34],
+    ["TopMetal2", 12.08, 411.34], ["TopMetal2", 3518.32, 411.34],
+    ["TopMetal2", 12.08, 471.34], ["TopMetal2", 3518.32, 471.34],
+    ["TopMetal2", 12.08, 531.34], ["TopMetal2", 3518.32, 531.34],
+    ["TopMetal2", 12.08, 591.34], ["TopMetal2", 3518.32, 591.34],
+    ["TopMetal2", 12.08, 651.34], ["TopMetal2", 3518.32, 651.34],
+    ["TopMetal2", 12.08, 711.34], ["TopMetal2", 3518.32, 711.34],
+    ["TopMetal2", 12.08, 771.34], ["TopMetal2", 3518.32, 771.34],
+    ["TopMetal2", 12.08, 831.34], ["TopMetal2", 3518.32, 831.34],
+    ["TopMetal2", 12.08, 891.34], ["TopMetal2", 3518.32, 891.34],
+    ["TopMetal2", 12.08, 951.34], ["TopMetal2", 3518.32, 951.34],
+    ["TopMetal2", 12.08, 1011.34], ["TopMetal2", 3518.32, 1011.34],
+    ["TopMetal2", 12.08, 1071.34], ["TopMetal2", 3518.32, 1071.34],
+    ["TopMetal2", 12.08, 1131.34], ["TopMetal2", 3518.32, 1131.34],
+    ["TopMetal2", 12.08, 1191.34], ["TopMetal2", 3518.32, 1191.34],
+    ["TopMetal2", 12.08, 1251.34], ["TopMetal2", 3518.32, 1251.34],
+    ["TopMetal2", 12.08, 1311.34], ["TopMetal2", 3518.32, 1311.34],
+    ["TopMetal2", 12.08, 1371.34], ["TopMetal2", 3518.32, 1371.34],
+    ["TopMetal2", 12.08, 1431.34], ["TopMetal2", 3518.32, 1431.34],
+    ["TopMetal2", 12.08, 1491.34], ["TopMetal2", 3518.32, 1491.34],
+    ["TopMetal2", 12.08, 1551.34], ["TopMetal2", 3518.32, 1551.34],
+    ["TopMetal2", 12.08, 1611.34], ["TopMetal2", 3518.32, 1611.34],
+    ["TopMetal2", 12.08, 1671.34], ["TopMetal2", 3518.32, 1671.34],
+    ["TopMetal2", 12.08, 1731.34], ["TopMetal2", 3518.32, 1731.34],
+    ["TopMetal2", 12.08, 1791.34], ["TopMetal2", 3518.32, 1791.34],
+    ["TopMetal2", 12.08, 1851.34], ["TopMetal2", 3518.32, 1851.34],
+    ["TopMetal2", 12.08, 1911.34], ["TopMetal2", 3518.32, 1911.34],
+    ["TopMetal2", 12.08, 1971.34], ["TopMetal2", 3518.32, 1971.34],
+    ["TopMetal2", 12.08, 2031.34], ["TopMetal2", 3518.32, 2031.34],
+    ["TopMetal2", 12.08, 2091.34], ["TopMetal2", 3518.32, 2091.34],
+    ["TopMetal2", 12.08, 2151.34], ["TopMetal2", 3518.32, 2151.34],
+    ["TopMetal2", 12.08, 2211.34], ["TopMetal2", 3518.32, 2211.34],
+    ["TopMetal2", 12.08, 2271.34], ["TopMetal2", 3518.32, 2271.34],
+    ["TopMetal2", 12.08, 2331.34], ["TopMetal2", 3518.32, 2331.34]
 ]
 sources.VSS = [
-    ["TopMetal2", 12.08, 21.34], ["TopMetal2", 3685.84, 21.34],
-    ["TopMetal2", 12.08, 81.34], ["TopMetal2", 3685.84, 81.34],
-    ["TopMetal2", 12.08, 141.34], ["TopMetal2", 3685.84, 141.34],
-    ["TopMetal2", 12.08, 201.34], ["TopMetal2", 3685.84, 201.34],
-    ["TopMetal2", 12.08, 261.34], ["TopMetal2", 3685.84, 261.34],
-    ["TopMetal2", 12.08, 321.34], ["TopMetal2", 3685.84, 321.34],
-    ["TopMetal2", 12.08, 381.34], ["TopMetal2", 3685.84, 381.34],
-    ["TopMetal2", 12.08, 441.34], ["TopMetal2", 3685.84, 441.34],
-    ["TopMetal2", 12.08, 501.34], ["TopMetal2", 3685.84, 501.34],
-    ["TopMetal2", 12.08, 561.34], ["TopMetal2", 3685.84, 561.34],
-    ["TopMetal2", 12.08, 621.34], ["TopMetal2", 3685.84, 621.34],
-    ["TopMetal2", 12.08, 681.34], ["TopMetal2", 3685.84, 681.34],
-    ["TopMetal2", 12.08, 741.34], ["TopMetal2", 3685.84, 741.34],
-    ["TopMetal2", 12.08, 801.34], ["TopMetal2", 3685.84, 801.34],
-    ["TopMetal2", 12.08, 861.34], ["TopMetal2", 3685.84, 861.34],
-    ["TopMetal2", 12.08, 921.34], ["TopMetal2", 3685.84, 921.34],
-    ["TopMetal2", 12.08, 981.34], ["TopMetal2", 3685.84, 981.34],
-    ["TopMetal2", 12.08, 1041.34], ["TopMetal2", 3685.84, 1041.34],
-    ["TopMetal2", 12.08, 1101.34], ["TopMetal2", 3685.84, 1101.34],
-    ["TopMetal2", 12.08, 1161.34], ["TopMetal2", 3685.84, 1161.34],
-    ["TopMetal2", 12.08, 1221.34], ["TopMetal2", 3685.84, 1221.34],
-    ["TopMetal2", 12.08, 1281.34], ["TopMetal2", 3685.84, 1281.34],
-    ["TopMetal2", 12.08, 1341.34], ["TopMetal2", 3685.84, 1341.34],
-    ["TopMetal2", 12.08, 1401.34], ["TopMetal2", 3685.84, 1401.34],
-    ["TopMetal2", 12.08, 1461.34], ["TopMetal2", 3685.84, 1461.34],
-    ["TopMetal2", 12.08, 1521.34], ["TopMetal2", 3685.84, 1521.34],
-    ["TopMetal2", 12.08, 1581.34], ["TopMetal2", 3685.84, 1581.34],
-    ["TopMetal2", 12.08, 1641.34], ["TopMetal2", 3685.84, 1641.34],
-    ["TopMetal2", 12.08, 1701.34], ["TopMetal2", 3685.84, 1701.34],
-    ["TopMetal2", 12.08, 1761.34], ["TopMetal2", 3685.84, 1761.34],
-    ["TopMetal2", 12.08, 1821.34], ["TopMetal2", 3685.84, 1821.34],
-    ["TopMetal2", 12.08, 1881.34], ["TopMetal2", 3685.84, 1881.34],
-    ["TopMetal2", 12.08, 1941.34], ["TopMetal2", 3685.84, 1941.34],
-    ["TopMetal2", 12.08, 2001.34], ["TopMetal2", 3685.84, 2001.34],
-    ["TopMetal2", 12.08, 2061.34], ["TopMetal2", 3685.84, 2061.34],
-    ["TopMetal2", 12.08, 2121.34], ["TopMetal2", 3685.84, 2121.34],
-    ["TopMetal2", 12.08, 2181.34], ["TopMetal2", 3685.84, 2181.34],
-    ["TopMetal2", 12.08, 2241.34], ["TopMetal2", 3685.84, 2241.34],
-    ["TopMetal2", 12.08, 2301.34], ["TopMetal2", 3685.84, 2301.34],
-    ["TopMetal2", 12.08, 2361.34], ["TopMetal2", 3685.84, 2361.34]
+    ["TopMetal2", 12.08, 21.34], ["TopMetal2", 3518.32, 21.34],
+    ["TopMetal2", 12.08, 81.34], ["TopMetal2", 3518.32, 81.34],
+    ["TopMetal2", 12.08, 141.34], ["TopMetal2", 3518.32, 141.34],
+    ["TopMetal2", 12.08, 201.34], ["TopMetal2", 3518.32, 201.34],
+    ["TopMetal2", 12.08, 261.34], ["TopMetal2", 3518.32, 261.34],
+    ["TopMetal2", 12.08, 321.34], ["TopMetal2", 3518.32, 321.34],
+    ["TopMetal2", 12.08, 381.34], ["TopMetal2", 3518.32, 381.34],
+    ["TopMetal2", 12.08, 441.34], ["TopMetal2", 3518.32, 441.34],
+    ["TopMetal2", 12.08, 501.34], ["TopMetal2", 3518.32, 501.34],
+    ["TopMetal2", 12.08, 561.34], ["TopMetal2", 3518.32, 561.34],
+    ["TopMetal2", 12.08, 621.34], ["TopMetal2", 3518.32, 621.34],
+    ["TopMetal2", 12.08, 681.34], ["TopMetal2", 3518.32, 681.34],
+    ["TopMetal2", 12.08, 741.34], ["TopMetal2", 3518.32, 741.34],
+    ["TopMetal2", 12.08, 801.34], ["TopMetal2", 3518.32, 801.34],
+    ["TopMetal2", 12.08, 861.34], ["TopMetal2", 3518.32, 861.34],
+    ["TopMetal2", 12.08, 921.34], ["TopMetal2", 3518.32, 921.34],
+    ["TopMetal2", 12.08, 981.34], ["TopMetal2", 3518.32, 981.34],
+    ["TopMetal2", 12.08, 1041.34], ["TopMetal2", 3518.32, 1041.34],
+    ["TopMetal2", 12.08, 1101.34], ["TopMetal2", 3518.32, 1101.34],
+    ["TopMetal2", 12.08, 1161.34], ["TopMetal2", 3518.32, 1161.34],
+    ["TopMetal2", 12.08, 1221.34], ["TopMetal2", 3518.32, 1221.34],
+    ["TopMetal2", 12.08, 1281.34], ["TopMetal2", 3518.32, 1281.34],
+    ["TopMetal2", 12.08, 1341.34], ["TopMetal2", 3518.32, 1341.34],
+    ["TopMetal2", 12.08, 1401.34], ["TopMetal2", 3518.32, 1401.34],
+    ["TopMetal2", 12.08, 1461.34], ["TopMetal2", 3518.32, 1461.34],
+    ["TopMetal2", 12.08, 1521.34], ["TopMetal2", 3518.32, 1521.34],
+    ["TopMetal2", 12.08, 1581.34], ["TopMetal2", 3518.32, 1581.34],
+    ["TopMetal2", 12.08, 1641.34], ["TopMetal2", 3518.32, 1641.34],
+    ["TopMetal2", 12.08, 1701.34], ["TopMetal2", 3518.32, 1701.34],
+    ["TopMetal2", 12.08, 1761.34], ["TopMetal2", 3518.32, 1761.34],
+    ["TopMetal2", 12.08, 1821.34], ["TopMetal2", 3518.32, 1821.34],
+    ["TopMetal2", 12.08, 1881.34], ["TopMetal2", 3518.32, 1881.34],
+    ["TopMetal2", 12.08, 1941.34], ["TopMetal2", 3518.32, 1941.34],
+    ["TopMetal2", 12.08, 2001.34], ["TopMetal2", 3518.32, 2001.34],
+    ["TopMetal2", 12.08, 2061.34], ["TopMetal2", 3518.32, 2061.34],
+    ["TopMetal2", 12.08, 2121.34], ["TopMetal2", 3518.32, 2121.34],
+    ["TopMetal2", 12.08, 2181.34], ["TopMetal2", 3518.32, 2181.34],
+    ["TopMetal2", 12.08, 2241.34], ["TopMetal2", 3518.32, 2241.34],
+    ["TopMetal2", 12.08, 2301.34], ["TopMetal2", 3518.32, 2301.34],
+    ["TopMetal2", 12.08, 2361.34], ["TopMetal2", 3518.32, 2361.34]
 ]
 
 [[mode]]
