@@ -55,19 +55,19 @@ own logic, 74,000 for the block. Synthesis and the final layouts give:
      - 15,000
      - 13,757
      - lane-final-2
-     - 19,668
-     - lane-final-2
+     - 19,401
+     - lane-final-3
    * - top, own logic
      - 14,000
      - 30,088
      - top-syn-1
-     - 39,173
-     - top-final-3
+     - 38,912
+     - top-final-4
    * - block
      - 74,000
      - 85,116
      -
-     - 117,845
+     - 116,516
      -
 
 The top's own logic is about twice the plan, and the crossbar and
@@ -79,11 +79,13 @@ Any of the four lanes can write any entry, so every entry bit has a
 four-way write port. The function stays as specified.
 
 The placed figures count the component instances of the final layouts that
-are standard cells. Clock trees, repair buffers, tie cells and the 1,692
+are standard cells. Clock trees, repair buffers, tie cells and the 1,957
 antenna diodes are counted. The 16 SRAMs and the fill cells are not, and
-the layouts hold no tap or decap cells. With the fill (62,920 cells in each
-partition and 54,072 in the top) and the SRAMs, the block has 423,613
-instances.
+the layouts hold no tap or decap cells. With the fill (56,529 cells in each
+partition and 54,474 in the top) and the SRAMs, the block has 397,122
+instances. Synthesis of both levels in the runs behind lane-final-3 and
+top-final-4 gave the same 13,757 and 30,088 cells as the runs named in the
+table.
 
 Lane combiner
 -------------
