@@ -20,9 +20,10 @@ Size
    * - item
      - size
    * - die
-     - 3,177.12 x 570.78 um
+     - 3,009.60 x 570.78 um, 1,717,819 um2
    * - core
-     - 3,167.52 x 563.22 um (6,599 sites of 0.48 um, 149 rows of 3.78 um)
+     - 3,000.00 x 563.22 um (6,250 sites of 0.48 um, 149 rows of 3.78 um),
+       1,689,660 um2
    * - core margin
      - 4.80 um (ten sites) west and east, 3.78 um (one row) south and north
    * - SRAMs
@@ -31,20 +32,19 @@ Size
        478,263 um2 together
 
 Utilization counts standard cells without fill and decap, plus the SRAMs,
-over the core area, with cell areas from the LEF. Its target is 52% on the routed partition. After
-placement we still expect the clock tree and timing repair to add 15 to 20%
-to the cell area, so the core is sized for the middle of that range:
+over the core area, with cell areas from the LEF. Its target is 52% on the
+routed partition. The clock tree and the repairs after placement added 4.3%
+to the cell area in run lane-final-2 (382,559 to 398,849 um2), so the core
+is sized for 4% of growth:
 
-* cells at placement: 382,559 um2 (run lane-place-2), of which 57,400 um2
-  came from the scan swap and 37,500 um2 from repair during placement
-* routed: 382,559 x 1.175 + 478,263 = 927,770 um2
-* core: 927,770 / 0.52 = 1.784 mm2
+* cells at placement: 382,559 um2 (run lane-final-2)
+* routed: 382,559 x 1.04 + 478,263 = 876,124 um2
+* core: 876,124 / 0.52 = 1.685 mm2
 
-The first placement, on a 2,990.40 x 551.88 um core, reached 52.2% already
-at placement, which would have ended at 55.6 to 56.8% when routed (run
-lane-place-1). The width then follows from the top, whose die should stay
-about 1.5 times as wide as tall (see Top), and the height from the core
-area: 149 rows give 563.22 um and 6,599 sites give 3,167.52 um.
+The height stays at 149 rows (563.22 um), which keeps the top's die at
+2,396.52 um, so the width follows from the core area: 2,992 um, rounded up
+to 6,250 sites (3,000.00 um). Run lane-final-3 placed 382,537 um2 of cells
+on this core (50.9%) and routed at 51.8%, a growth of 3.6%.
 
 Margins are kept small because the partition has no core ring. The west
 and east margins hold the pins clear of the first cells, and one row at
@@ -66,11 +66,11 @@ finds them by master and by the bank number in their hierarchy
   passed, and our SRAMs have all their pins on one edge, so the halo mainly
   gives the pin fan-out room below the row.
 * spacing: one halo (40 um) between SRAMs and from the east edge of the
-  core, so the row spans about 2,336 um and leaves 830 um of full-height
-  logic at the west end.
-* each bank's pipeline registers sit just under the halo of its own SRAMs
-  (run lane-place-2: the registers of ``u_bank0`` and ``u_bank1`` at 299 um,
-  under SRAM pins at 347 um).
+  core, so the row spans about 2,336 um and leaves about 660 um of
+  full-height logic at the west end.
+* the registers that take each bank's read data sit just under the halo of
+  its own SRAMs (run lane-final-3: ``read_sum`` and ``read_count`` of both
+  banks at a median height of 287 to 299 um, under SRAM pins at 347 um).
 
 Pins
 ~~~~
@@ -87,13 +87,19 @@ Pins
    * - east, middle
      - ``clk_core``
      - Metal5
-   * - east, below the SRAM row and its halo
+   * - east, along the whole edge
      - every other port
      - Metal3, Metal5
 
 Pins are placed once in the floorplan and again after a first global
 placement, so that their order follows the cells that use them. The north
 and south edges carry no pins, since the strips are stacked.
+
+The east pins spread over the whole edge (2.10 to 568.26 um in run
+lane-final-3), and those beside the SRAM row reach the logic through the
+40 um east of the last SRAM. Every pin's wire turns north or south in the
+top's first gcells beside the partition. Kept below the SRAM row, the pins
+left those gcells one track short in the top's global route.
 
 Power grid
 ~~~~~~~~~~
@@ -135,7 +141,7 @@ into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: the flops are
 cut into eight horizontal bands of equal count, and each chain runs west
 along the lower half of its band and back east along the upper half, so
 both its ends lie near the east edge. No chain ends on a synchronizer's
-first stage, and none mixes clocks. Run lane-place-2 gave chains of 494
+first stage, and none mixes clocks. Run lane-final-3 gave chains of 494
 and 495 flops, against a limit of 1,000.
 
 Clock tree
@@ -149,9 +155,10 @@ slew at the slow corner rather than the 0.4 ns limit, because sign-off also
 holds every clock pin to 150 ps at the typical corner.
 
 * cells: ``sg13g2_buf_2`` to ``sg13g2_buf_16``, the root ``sg13g2_buf_16``
-* trunk: every net whose loads are all tree buffers, 247 of the 897 nets
-  of the tree. They are routed on Metal4 and Metal5 only, at 0.40 um, twice
-  the minimum width (non-default rule ``clock_trunk``).
+* trunk: every net that drives a buffer of the tree, 261 of the 922 nets
+  of the tree in run lane-final-3. They are routed on Metal4 and Metal5
+  only, at 0.40 um, twice the minimum width (non-default rule
+  ``clock_trunk``).
 * leaf nets, from the last buffer level to the registers, on Metal2 to
   Metal5 at the default rule
 * clock gates: the 104 ``sg13g2_slgcp_1`` of the lane tables each get a
@@ -168,27 +175,37 @@ advance nearest 1.0 ns at the slow corner. The tree nets near the SRAMs are
 full or too far to take the pins without that buffer. The delay thus lies
 on the register side, and the SRAM's own part of the path is one buffer.
 
-Run lane-final-1, advance at the slow corner on the routed and extracted
-partition:
+In run lane-final-3 all four buffers hang on the net of the tree's root
+buffer. Advance at the slow corner, when the tap was chosen (placement
+estimate) and on the routed and extracted partition:
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
      - tap
-     - advance (ns)
+     - advance at the tree (ns)
+     - advance routed (ns)
    * - ``u_bank0.u_counts``
-     - ``clknet_1_0_0_clk_core``
-     - 0.896
+     - ``clknet_0_clk_core``
+     - 1.099
+     - 1.167
    * - ``u_bank0.u_sums``
      - ``clknet_0_clk_core``
-     - 1.291
+     - 1.092
+     - 1.163
    * - ``u_bank1.u_counts``
-     - ``clknet_1_0_0_clk_core``
-     - 0.897
+     - ``clknet_0_clk_core``
+     - 1.199
+     - 1.136
    * - ``u_bank1.u_sums``
-     - ``clknet_1_0_0_clk_core``
-     - 0.903
+     - ``clknet_0_clk_core``
+     - 1.203
+     - 1.194
+
+With these advances, hold at every SRAM input is at least 0.62 ns at the
+slow corner and 0.24 ns at the fast one, aged and fresh, on the routed
+partition.
 
 After the tree, the flow reads the constraints again, so that port budgets
 count from the mean clock arrival, and repairs setup and hold with the slow
@@ -205,7 +222,7 @@ cells' pins, as in the power grid above. For the global route Metal2 keeps
 crowded Metal2 slows detailed routing most. The route is judged at global
 routing and must end without overflow before detailed routing starts.
 
-Run lane-final-1:
+Run lane-final-3:
 
 .. list-table::
    :header-rows: 1
@@ -214,17 +231,17 @@ Run lane-final-1:
      - global route usage
      - detailed wire (um)
    * - Metal2
-     - 26.1%
-     - 289,000
+     - 28.4%
+     - 298,000
    * - Metal3
-     - 33.7%
-     - 566,000
+     - 36.1%
+     - 571,000
    * - Metal4
-     - 14.0%
-     - 205,000
+     - 16.0%
+     - 213,000
    * - Metal5
-     - 22.4%
-     - 582,000
+     - 23.1%
+     - 556,000
 
 Setup and hold are repaired again on the global routes. Antennas are
 repaired after global routing with a margin of 30% on the ratio, and the
@@ -236,7 +253,7 @@ routed, and the partition meets its drop limit without them.
 Utilization by stage
 ~~~~~~~~~~~~~~~~~~~~
 
-Run lane-place-2, on a core of 1,784,011 um2:
+Run lane-final-3, on a core of 1,689,660 um2, from the stage logs:
 
 .. list-table::
    :header-rows: 1
@@ -245,20 +262,26 @@ Run lane-place-2, on a core of 1,784,011 um2:
      - cell area (um2)
      - utilization
    * - synthesized netlist
-     - 287,650
-     - 42.9%
+     - 287,564
+     - 45.3%
    * - after the scan swap
-     - 345,072
-     - 46.2%
+     - 344,986
+     - 48.7%
    * - after timing-driven global placement
-     - 374,661
-     - 47.8%
+     - 373,146
+     - 50.4%
    * - placed, repaired and legalized
-     - 382,559
-     - 48.3%
-   * - routed, expected at 15 to 20% growth
-     - 439,900 to 459,100
-     - 51.5 to 52.5%
+     - 382,537
+     - 50.9%
+   * - clock tree and repair
+     - 395,592
+     - 51.7%
+   * - routed and final
+     - 396,232
+     - 51.8%
+   * - routed, as expected from placement at 3 to 5% growth
+     - 394,013 to 401,664
+     - 51.6 to 52.1%
 
 Checks
 ~~~~~~
@@ -269,7 +292,8 @@ lies outside the core, is off the manufacturing grid or overlaps another,
 and an unconnected supply pin or power grid. A separate check in OpenROAD
 holds the placed layout and the flow's settings to the targets above:
 utilization, halos, the SRAM row and its orientation, pin sides, scan
-chains (count, length, one clock) and routing layers.
+chains (count, length, one clock) and routing layers. It judges the routed
+utilization from the placed cell area with 3 to 5% of growth.
 
 Top
 ---
@@ -292,33 +316,35 @@ Size
    * - item
      - size
    * - die
-     - 3,697.92 x 2,396.52 um, 1.54 times as wide as tall
+     - 3,530.40 x 2,396.52 um, 8,460,674 um2, 1.47 times as wide as tall
    * - core
-     - 3,677.76 x 2,373.84 um (7,662 sites, 628 rows)
+     - 3,510.24 x 2,373.84 um (7,313 sites, 628 rows)
    * - core margin
      - 10.08 um (21 sites) west and east, 11.34 um (three rows) south and
        north
    * - west strip
      - 50.40 um (105 sites)
    * - partitions
-     - 3,177.12 x 570.78 um each
+     - 3,009.60 x 570.78 um each (6,270 sites)
    * - channels
      - 30.24 um (eight rows), three of them
    * - east column
      - 450.24 um (938 sites)
 
 Widths are whole sites and heights whole rows, so the partitions sit on the
-top's rows. The stack is 4 x 570.78 + 3 x 30.24 = 2,373.84 um tall.
+top's rows. The stack is 4 x 570.78 + 3 x 30.24 = 2,373.84 um tall, and the
+width is 50.40 + 3,009.60 + 450.24 um plus the margins. The figures are
+those of run top-final-4.
 
 The plan's column of 330 um was sized for about 14,000 cells of the top's
 own logic. The first synthesis of the top gave 30,088 cells and 513,274 um2
-by their LEF sizes, and 599,422 um2 once the scan swap had added 86,100 um2. Strip and column
-together offer (50.40 + w) x 2,373.84 um2 to those cells, and no cell stands
-in the channels:
+by their LEF sizes, and 599,422 um2 once the scan swap had added 86,100 um2.
+Strip and column together offer (50.40 + w) x 2,373.84 um2 to those cells,
+and no cell stands in the channels:
 
 * w = 330 um: 903,000 um2, which the swapped cells alone would fill to 66%
-* w = 450.24 um: 1,188,440 um2, filled to 53.7% at placement (run
-  top-place-1), with room for the clock tree and repair
+* w = 450.24 um: 1,188,440 um2, filled to 53.7% at placement (638,139 um2
+  in run top-final-4), with room for the clock tree and repair
 
 Pins
 ~~~~
@@ -333,14 +359,23 @@ Pins
      - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``,
        ``phase_rf``, ``phase_bucket``
      - Metal3, Metal5
+   * - east, at the mean height of each clock's sinks
+     - ``clk_core``, ``clk_link``
+     - Metal5, 1.60 x 0.80 um
    * - east
-     - every other port, ``clk_core`` included
+     - every other port
      - Metal3, Metal5
 
 ``clk_core`` enters on the east edge, because every partition has its clock
 pin in the middle of its east edge and the top's own registers stand in the
 east column. A clock from the west edge would need a 3 mm trunk across a
 partition, where no buffer can stand.
+
+The two clock pins are placed after the first global placement, at the
+mean height of the clock's sinks (``clk_core`` at 1,303.26 um and
+``clk_link`` at 220.08 um in run top-final-4), and the other east pins are
+placed around them. At 0.80 um the pin is twice as wide as the trunk's
+wires, so the trunk's rule starts at the pin.
 
 Power grid
 ~~~~~~~~~~
@@ -378,27 +413,57 @@ straps, not wider ones.
 
 The block is fed from a ring of the chip around it, which joins every
 TopMetal2 strap at both of its ends. Sign-off therefore takes its supply
-points at both ends of each strap, 2 um inside it (78 points for ``VDD``
-and 80 for ``VSS``), not over the whole length of the straps. Fed that way,
-each strap carries its share of the current from the die edges, and the
-drop at the middle of the die is what the static limit of 0.8% judges.
-Run top-final-1 dropped 0.181% (2.18 mV) on ``VDD`` and 0.17% on ``VSS``
-at 116.6 mW, of which 75.5 mW is drawn by the four partitions.
+points at both ends of each strap, 2 um inside it (x 12.08 and 3,518.32 um,
+78 points for ``VDD`` and 80 for ``VSS``), not over the whole length of the
+straps. Fed that way, each strap carries its share of the current from the
+die edges, and the drop at the middle of the die is what the static limit
+of 0.8% judges.
+
+Run top-final-4, static drop at the typical corner with the activity of
+the workload test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - drop on ``VDD``
+     - 0.164% (1.97 mV), at the ``clk_core`` root buffer beside the pin
+   * - drop on ``VSS``
+     - 0.143% (1.72 mV)
+   * - power, whole block
+     - 115.9 mW
+   * - of it in the four partitions
+     - 75.2 mW (18.79 mW each, from run lane-final-3)
 
 Placement
 ~~~~~~~~~
 
 The partitions are read as their abstract and their timing views: those
 of the placed partition, with ideal clocks, until the partition is
-finished, and its final views from then on (run top-final-1). The west strip is
-blocked while global placement spreads the cells and freed before
-legalization. Blocked, it keeps the top's logic in the column, where every
-net to the partitions' east edges is short. Freed, it takes the port buffers
-of the lane and phase inputs, which legalization would otherwise push into
-the column, across a partition.
+finished, and its final views from then on. The final views are written
+one corner a session on the sign-off command's extraction of the final
+partition, with the sign-off derates kept, so that the checks at the
+partition's inputs hold its own clock and data paths as flat timing does.
+Each corner also gets a ``.clock`` file with the mean clock arrival at the
+partition's registers, midway between early and late, which the top's
+clock balance report reads (run lane-final-3: 1.702 ns slow, 1.125 ns
+typical and 0.789 ns fast).
+
+The west strip is blocked while global placement spreads the cells and
+freed before legalization. Blocked, it keeps the top's logic in the column,
+where every net to the partitions' east edges is short. Freed, it takes the
+port buffers of the lane and phase inputs, which legalization would
+otherwise push into the column, across a partition.
+
+A band of 30 um beside each partition's east edge is held to 40% density by
+a partial blockage while the cells are spread, and freed with the strip.
+Every partition pin's wire turns north or south there, and the clock trunk
+runs along it, so cell pins in that band take the vertical tracks that the
+global route needs most.
 
 Chains 32 to 37 hold 870 ``clk_core`` flops each, and chains 38 and 39 hold
-357 and 358 ``clk_link`` flops (run top-place-1).
+357 and 358 ``clk_link`` flops (run top-final-4).
 
 The rows stop four sites (1.92 um) short of each partition's west and east
 sides. The partition's abstract blocks Metal1 up to its edge, and rails or
@@ -407,63 +472,93 @@ cell pins that reach it are shorts to the router.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters on the east edge, at about the middle of the die's
-height, and its trunk runs in the east column to each partition's clock
-pin, which lies in the middle of the partition's east edge. The tree
-builder takes each partition's insertion delay from the
-``max_clock_tree_path`` arc of its timing view and balances the top's own
-registers against the partitions' registers. ``clk_link`` has a tree of
-its own over its 715 registers.
+The tree builder takes each partition's insertion delay from its timing
+view and balances the top's own registers against the partitions'
+registers. ``clk_link`` has a tree of its own over its 715 registers. Once
+the trees are built, each root buffer is moved beside its clock pin
+(``clkbuf_0_clk_core`` at 3,508.32 1,303.26 um in run top-final-4), so the
+port net is a short stub that the trunk rule covers from the pin on. Every
+sink stays behind the root, so the balance is kept.
+
+The buffers that drive the partitions' clock pins are moved 80 um east of
+the partitions' east edges (x 3,150.08 um), each at the height of its
+partition's clock pin. The trunk thus runs north and south clear of the
+gcells where the partition pins' wires turn, and reaches each clock pin
+straight across on Metal5.
 
 * fanout: eight at most for every cell of the tree, the limit of the
   cells' Liberty
 * transition: 0.4 ns on clock nets at the slow corner, from the
   constraints
-* trunk: every net from the ``clk_core`` port to a partition's clock pin,
-  routed on Metal4 and Metal5 only at twice the minimum width and spacing
-  (non-default rule ``clock_trunk``). The rule is given to these nets alone,
-  and the router stage checks that they still carry it.
+* trunk: every net from the ``clk_core`` port to a partition's clock pin
+  (six nets in run top-final-4), routed on Metal4 and Metal5 only at twice
+  the minimum width and spacing (non-default rule ``clock_trunk``). The
+  rule is given to these nets alone, and the router stage checks that they
+  still carry it.
 * everything below the trunk, and all of ``clk_link``: Metal2 to Metal5 at
   the default rule
 
 After the tree the flow reads the constraints again, so that port budgets
 count from the mean clock arrival, and repairs slew and load with 20% of
-each limit in hand, then setup to 0.1 ns and hold to 0.05 ns, with the slow
-and fast corners loaded. The limits are repaired once more behind hold
-repair, whose delay cells can end up on long wires.
+each limit in hand, then setup and hold to a margin of 0.10 ns each, with
+the slow and fast corners loaded. The limits are repaired once more behind
+hold repair, whose delay cells can end up on long wires. ``scan_en`` is
+left free during these repairs, so that its own buffer tree and the shift
+paths are repaired too. Held at 0 by the functional constraints, the net
+was never seen by the repair and reached 1.079 ns of slew at 14 scan
+enable pins (run closure-trials).
 
-The balance below is from the flow's own report (``clock balance``) on the
-extracted layout of run top-final-1, with late arrivals. A partition's
-register latency is the arrival at its clock pin plus the insertion delay
-of its view at the slew that the pin sees.
+A hold margin of 0.10 ns is enough because the partitions' views carry the
+sign-off derates, so the top's hold into a partition reads as it does in
+flat timing. What flat timing still finds short is closed by the hold ECO
+below.
+
+The flow's own report (``clock balance``) gives the mean arrival of
+``clk_core``, midway between early and late, at the top's own registers
+and at the partitions' registers. A partition's registers arrive at its
+clock pin plus the mean of its view's ``.clock`` file. The flat timing
+check measures the same on the linked netlists of both levels, on the
+sign-off extraction, and fails where the two means lie more than 0.20 ns
+apart.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, corner
-     - top registers, mean (range)
-     - partition clock pins
-     - partition registers
-   * - ``clk_core``, slow
-     - 2.515 ns (2.473 to 2.613)
-     - 0.564 to 0.597 ns
-     - 2.292 to 2.336 ns
-   * - ``clk_core``, fast
-     - 1.102 ns (1.079 to 1.145)
-     - 0.262 to 0.289 ns
-     - 1.020 to 1.054 ns
-   * - ``clk_link``, slow
-     - 0.593 ns (0.579 to 0.605)
-     -
-     -
-   * - ``clk_link``, fast
-     - 0.272 ns (0.261 to 0.281)
-     -
-     -
+   * - source, run
+     - corner
+     - top registers (ns)
+     - partition registers (ns)
+     - partitions later by (ns)
+   * - final stage, top-final-4
+     - slow
+     - 2.203
+     - 2.213
+     - 0.010
+   * - final stage, top-final-4
+     - fast
+     - 0.973
+     - 1.044
+     - 0.071
+   * - flat timing, checks-4
+     - slow
+     - 2.317
+     - 2.282
+     - -0.036
+   * - flat timing, checks-4
+     - typical
+     - 1.451
+     - 1.519
+     - 0.068
+   * - flat timing, checks-4
+     - fast
+     - 0.949
+     - 1.073
+     - 0.124
 
-The top's ``clk_core`` registers thus sit 0.18 to 0.22 ns after the
-partitions' registers at the slow corner and 0.05 to 0.08 ns after them at
-the fast one, against a period of 8.70 ns.
+The two reports agree on the difference within 0.06 ns, and the flat one
+stays within its bound of 0.20 ns at every corner.
+``clk_link`` arrives at its 715 registers within 0.01 ns of its mean (0.523
+ns slow, 0.232 ns fast, sign-off clocks check of run top-final-4).
 
 Routing
 ~~~~~~~
@@ -473,19 +568,39 @@ antenna values, so a long top net into or out of a partition could break
 the antenna rule in the GDS while the router's check passes. Before global
 routing, a diode (``sg13g2_antennanp``) is therefore placed beside each
 input pin of a partition and beside each top gate that a partition output
-drives, 1,716 diodes in run top-final-1.
+drives. The diodes of the inputs stand 10 um out from the partition's edge,
+in five columns 4 um apart: the first gcells beside the edge are half
+blocked by the partition and hold the turn of every pin's wire, and spread
+out, the diodes' pins take few Metal2 tracks in any one gcell. The
+partitions' clock pins get no diode. Their tap buffer drives them straight
+on Metal5, so its own diffusion guards the wire, and a diode midway would
+make the trunk jog. Run top-final-4 placed 1,643 partition diodes, and the
+antenna repair added 274, 1,917 in all.
 
-The global route keeps 90% of every layer's capacity. The gaps between the
-rows and the partitions' sides hold no cell pins, so Metal2 keeps all its
-tracks there: the wires that run along a partition's side past a channel
-have no other room, and with the general cut one gcell edge overflowed by
-one track at a channel's mouth. The design is routed once, repaired on the
-global routes, and routed again in full. That second route must end without
-overflow, or the flow stops. Antennas are then repaired with 30% margin on
-the ratio, the detailed router bridges what is left, and the rows are
-filled with plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``).
+For the global route Metal2 and Metal4, which run north and south, keep 95%
+of their capacity, and Metal3 and Metal5 keep 90%. The vertical layers
+carry the runs beside the partitions' east edges, where the global route
+lacked one track in one gcell with the core at 52% (run closure-trials),
+and the detailed router has closed every run without a marker. The gaps
+between the rows and the partitions' sides hold no cell pins, so Metal2
+keeps all its tracks there: the wires that run along a partition's side
+past a channel have no other room.
 
-Run top-final-1:
+The design is routed once and repaired on the global routes, with
+``scan_en`` free as at the clock tree. It is then routed again in full, by
+congestion alone. Kept straight by their slack, the critical nets left one
+gcell edge beside the partitions over by one track, and every path has
+been repaired on the first route already. Routes that go round the
+congestion are longer than the repair saw, so slew and load are repaired
+once more and the changed nets routed incrementally. Each route must end
+without overflow, or the flow stops. Antennas are then repaired with
+diodes only and 30% margin on the ratio, because a metal bridge on a trunk
+net would be drawn at the default width. The detailed router bridges what
+is left (57 nets in run top-final-4), and the rows are filled with plain
+fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``).
+
+Run top-final-4, usage of the first global route and detailed wire before
+the hold ECO:
 
 .. list-table::
    :header-rows: 1
@@ -494,14 +609,58 @@ Run top-final-1:
      - global route usage
      - detailed wire (um)
    * - Metal2
-     - 26.8%
-     - 707,000
+     - 24.5%
+     - 695,000
    * - Metal3
-     - 17.9%
-     - 785,000
+     - 17.6%
+     - 776,000
    * - Metal4
-     - 42.0%
-     - 1,152,000
+     - 38.9%
+     - 1,118,000
    * - Metal5
      - 15.0%
-     - 261,000
+     - 259,000
+
+Hold ECO
+~~~~~~~~
+
+The top's own repairs time the partitions through their views, and the
+references of the port budgets differ a little between that analysis and
+flat timing (Clock tree). Before the final stage, the routed top is
+therefore extracted by the sign-off command and timed flat, with the
+partition's netlist and its sign-off extraction linked into each instance,
+in both modes at all three corners, one session each. Every endpoint of
+the top's own logic under 0.05 ns of hold gets delay cells
+(``sg13g2_dlygate4sd1_1``) in front of it, after the driver of an output
+port's net or before a register's pin. The number of cells covers the
+endpoint's shortfall at 0.09 ns a cell at the fast corner. It is cut where
+the endpoint's setup slack at the slow corner, at 0.30 ns a cell, would
+fall under the setup margin of 0.10 ns. The cells are legalized and the
+changed nets routed again.
+
+Run top-final-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - endpoints under 0.05 ns
+     - 105: 102 at the fast corner in ``func`` and 105 in ``shift``, about
+       half as many at the typical corner, none at the slow one
+   * - which
+     - the stream outputs (``fb_word0`` to ``fb_word3``, ``fb_valid``),
+       ``scan_out[36]``, and the removal checks of the two flops of
+       ``u_reset_control.u_link_reset_sync`` in ``shift``
+   * - worst flat hold before the ECO
+     - -0.102 ns (``fb_word3[9]``, fast corner)
+   * - delay cells added
+     - 166, none cut by setup slack
+   * - router markers after the ECO
+     - 0
+   * - worst flat hold after the ECO, aged and fresh
+     - +0.042 ns and +0.061 ns (run checks-4)
+
+One cell took ``fb_word0[7]`` from -0.037 ns to +0.042 ns, 0.079 ns where
+the ECO counts 0.09 ns, so flat hold ends 8 ps under the ECO's target. It is
+met at every corner in both modes.
