@@ -10,13 +10,13 @@ the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
 Figures come from the runs named with their tables, whose records are in
-runs/. The current layouts are lane-final-2 for the partition and
-top-final-3 for the top.
+runs/. The current layouts are lane-final-3 for the partition and
+top-final-4 for the top, both from commit 318296b.
 
 Outline
 -------
 
-Run top-final-3, final layout:
+Run top-final-4, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,9 @@ Run top-final-3, final layout:
    * - item
      - value
    * - outline
-     - 3,697.92 x 2,396.52 um, origin at the south-west corner
+     - 3,530.40 x 2,396.52 um, origin at the south-west corner
    * - placement grid
-     - 7,704 sites of 0.48 um by 634 rows of 3.78 um
+     - 7,355 sites of 0.48 um by 634 rows of 3.78 um
    * - orientation as built
      - R0, ``u_lane0`` at the north
    * - signal pins
@@ -40,10 +40,13 @@ Pins
 ----
 
 Every signal pin is a 0.72 x 0.20 um shape at the die edge, on Metal3 or
-Metal5. The table gives the pins from north to south along each edge, with
-the span of their centres measured from the south edge (run top-final-3,
+Metal5, except the clock pins ``clk_core`` and ``clk_link``, which are
+1.60 x 0.80 um on Metal5 so that the clock trunk's wide rule starts at the
+pin. The table gives the pins from north to south along each edge, with
+the span of their centres measured from the south edge (run top-final-4,
 final layout). The pin order within a group follows placement and can
-change from one layout run to the next.
+change from one layout run to the next, and each clock pin stands at the
+mean height of its clock's sinks.
 
 .. list-table::
    :header-rows: 1
@@ -57,117 +60,117 @@ change from one layout run to the next.
    * - west
      - ``adc_hg0``, ``adc_lg0``
      - 24
-     - 20
-     - 4
-     - 1,819.02 to 1,850.10
+     - 19
+     - 5
+     - 1,819.86 to 1,848.42
    * - west
      - ``adc_hg1``, ``adc_lg1``
      - 24
-     - 20
-     - 4
-     - 1,217.58 to 1,248.66
+     - 19
+     - 5
+     - 1,218.42 to 1,246.98
    * - west
      - ``phase_rf``, ``phase_bucket``
      - 22
-     - 19
-     - 3
-     - 918.54 to 951.30
+     - 18
+     - 4
+     - 919.38 to 969.78
    * - west
      - ``adc_hg2``, ``adc_lg2``
      - 24
-     - 20
-     - 4
-     - 616.98 to 648.06
+     - 19
+     - 5
+     - 617.82 to 646.38
    * - west
      - ``adc_hg3``, ``adc_lg3``
      - 24
-     - 20
-     - 4
-     - 15.54 to 46.62
+     - 19
+     - 5
+     - 16.38 to 44.94
+   * - east
+     - ``scan_in``
+     - 40
+     - 28
+     - 12
+     - 2.10 to 2,394.42
+   * - east
+     - ``scan_out``
+     - 40
+     - 23
+     - 17
+     - 576.66 to 2,382.66
    * - east
      - ``fb_word0``
      - 32
-     - 29
-     - 3
-     - 1,252.86 to 1,905.54
-   * - east
-     - ``fb_word1``
-     - 32
-     - 26
-     - 6
-     - 70.14 to 1,283.94
-   * - east
-     - ``clk_core``
-     - 1
-     - 1
-     - 0
-     - 1,246.98
-   * - east
-     - ``fb_word2``
-     - 32
-     - 27
-     - 5
-     - 63.42 to 1,157.10
+     - 30
+     - 2
+     - 73.50 to 1,921.50
    * - east
      - ``fb_valid``
      - 1
      - 1
      - 0
-     - 1,152.90
+     - 1,846.74
+   * - east
+     - ``fb_word3``
+     - 32
+     - 26
+     - 6
+     - 13.02 to 1,310.82
+   * - east
+     - ``clk_core``
+     - 1
+     - 0
+     - 1
+     - 1,303.26
+   * - east
+     - ``fb_word1``
+     - 32
+     - 28
+     - 4
+     - 74.34 to 1,303.26
    * - east
      - ``scan_en``
      - 1
      - 1
      - 0
-     - 1,123.50
+     - 1,172.22
    * - east
-     - ``fb_word3``
+     - ``fb_word2``
      - 32
-     - 24
-     - 8
-     - 15.54 to 1,119.30
+     - 27
+     - 5
+     - 77.70 to 784.98
    * - east
      - ``link_ro_data``
      - 32
-     - 31
-     - 1
-     - 292.74 to 416.22
+     - 28
+     - 4
+     - 297.78 to 424.62
    * - east
      - ``link_ro_ready``, ``link_ro_valid``
      - 2
      - 2
      - 0
-     - 278.46 to 279.30
+     - 281.82 to 282.66
    * - east
-     - ``rst_link_n``, ``scan_mode``, ``rst_core_n``
+     - ``rst_link_n``, ``rst_core_n``, ``scan_mode``
      - 3
-     - 3
-     - 0
-     - 249.90 to 256.62
+     - 2
+     - 1
+     - 255.78 to 261.66
    * - east
      - ``clk_link``
      - 1
-     - 1
      - 0
-     - 223.02
-   * - east
-     - ``link_cfg_ready``, ``link_cfg_valid``, ``link_cfg_data``
-     - 18
-     - 17
      - 1
-     - 175.98 to 200.34
+     - 220.08
    * - east
-     - ``scan_in``
-     - 40
-     - 24
-     - 16
-     - 2.10 to 2,393.58
-   * - east
-     - ``scan_out``
-     - 40
-     - 27
-     - 13
-     - 291.06 to 2,097.90
+     - ``link_cfg_data``, ``link_cfg_valid``, ``link_cfg_ready``
+     - 18
+     - 14
+     - 4
+     - 181.02 to 201.18
 
 The west edge carries 118 inputs. The east edge carries 64 inputs and 203
 outputs. The north and south edges carry no pin. The port list, widths and
@@ -182,7 +185,7 @@ every strap at both of its ends. The drop figures below hold only when it
 does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
-Straps, run top-final-3, final layout:
+Straps, run top-final-4, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -196,12 +199,12 @@ Straps, run top-final-3, final layout:
      - 40
      - 4.0 um
      - 21.34 to 2,361.34 um, every 60 um
-     - 10.08 and 3,687.84 um
+     - 10.08 and 3,520.32 um
    * - ``VDD``
      - 39
      - 4.0 um
      - 51.34 to 2,331.34 um, every 60 um
-     - 10.08 and 3,687.84 um
+     - 10.08 and 3,520.32 um
 
 The straps are kept at 4 um, under the 5 um from which the kit's TM2.bR
 asks 5 um of spacing along a parallel run of over 50 um. A ring of the
@@ -227,16 +230,17 @@ activity of the workload test:
      - run
    * - partition
      - 1.2%
-     - 0.047% (0.56 mV)
-     - 0.063% (0.76 mV)
-     - its 42 TopMetal1 pins of each net
-     - lane-final-2
+     - 0.059% (0.71 mV)
+     - 0.054% (0.65 mV)
+     - its 40 TopMetal1 pin shapes of each net
+     - lane-final-3
    * - top
      - 0.8%
-     - 0.219% (2.63 mV)
-     - 0.160% (1.92 mV)
-     - 78 ``VDD`` and 80 ``VSS`` points at the strap ends
-     - top-final-3
+     - 0.164% (1.97 mV)
+     - 0.143% (1.72 mV)
+     - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
+       3,518.32 um
+     - top-final-4
 
 The worst points of the two levels do not coincide, so their sum is an
 upper bound on the drop at a partition's cells. Power with the same
@@ -249,11 +253,11 @@ activity, glitches not counted:
      - power
      - run
    * - whole block, typical corner, both clocks at their func periods
-     - 116.3 mW
-     - top-final-3
+     - 115.9 mW
+     - top-final-4
    * - each partition, included above
-     - 18.86 mW
-     - lane-final-2
+     - 18.79 mW
+     - lane-final-3
 
 Clocks
 ------
@@ -270,7 +274,7 @@ registers, from the pin, with extracted wires. It is the reference from
 which every port budget counts. The partitions' registers are balanced to
 the top's by the clock tree (Skua-LDM floorplan note, section Clock tree of
 the top). The spread is the largest distance of a register behind a port
-from that mean. Run top-final-3, sign-off clocks check, mode ``func``
+from that mean. Run top-final-4, sign-off clocks check, mode ``func``
 (``shift`` gives the same arrivals):
 
 .. list-table::
@@ -282,20 +286,26 @@ from that mean. Run top-final-3, sign-off clocks check, mode ``func``
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.381 ns
-     - 0.071 ns
-     - 0.549 ns
-     - 0.007 ns
+     - 2.319 ns
+     - 0.078 ns
+     - 0.523 ns
+     - 0.009 ns
    * - typical (``typ_1p20V_25C``)
-     - 1.468 ns
-     - 0.039 ns
-     - 0.350 ns
-     - 0.005 ns
+     - 1.452 ns
+     - 0.041 ns
+     - 0.337 ns
+     - 0.009 ns
    * - fast (``fast_1p32V_m40C``)
-     - 0.949 ns
-     - 0.020 ns
-     - 0.237 ns
-     - 0.005 ns
+     - 0.950 ns
+     - 0.021 ns
+     - 0.232 ns
+     - 0.009 ns
+
+Flat across both levels, the mean ``clk_core`` arrival over the registers
+of the top and the partitions together is what the budgets count from. The
+partitions' registers arrive at most 0.124 ns after the top's own (fast
+corner, run checks-4), so that mean lies within 0.1 ns of the
+arrival above.
 
 Sign-off allowed 0.26 ns of setup and 0.05 ns of hold uncertainty on both
 clocks, and the chip's clock jitter must fit in it. Every input, the clocks
@@ -317,7 +327,8 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-top-final-3:
+top-final-4. The slacks were timed on the sign-off run's database,
+parasitics and views, from or to each group of ports:
 
 .. list-table::
    :header-rows: 1
@@ -330,38 +341,38 @@ top-final-3:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - +3.260 ns
-     - +0.150 ns
+     - +3.097 ns
+     - +0.039 ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - +1.549 ns
-     - +0.241 ns
+     - +1.709 ns
+     - +0.017 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +2.595 ns
-     - +0.195 ns
+     - +2.339 ns
+     - +0.303 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - +3.226 ns
-     - +0.168 ns
+     - +4.128 ns
+     - +0.114 ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - +4.902 ns
-     - +0.192 ns
+     - +4.883 ns
+     - +0.181 ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.70 ns to every register, hold not timed
-     - +7.592 ns
+     - +7.512 ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - +0.131 ns
+     - +0.093 ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -374,8 +385,11 @@ top-final-3:
      -
 
 These slacks time the paths into and out of the partitions through the
-partition's timing views. Flat across both levels the ``fb_word1`` outputs
-are short of hold at the fast corner (see Not signed off).
+partition's timing views. The least of them, +0.017 ns of hold on
+``phase_rf[0]`` into ``u_lane2``, is also the top's least hold slack in
+sign-off. Flat across both levels every port path is met as well, with at
+least +0.761 ns of setup and +0.042 ns of hold, aged and fresh, in both
+modes (run checks-4).
 
 Resets
 ------
@@ -416,7 +430,7 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (run checks-3, on the netlists of lane-final-2 and top-final-3):
+check (run checks-4, on the netlists of lane-final-3 and top-final-4):
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +473,9 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was +0.048 ns of removal on ``rst_link_n`` at the fast
-corner (run top-final-3). The scan check held both resets high while
-shifting.
+Its smallest slack was +0.017 ns of hold on ``phase_rf[0]`` into
+``u_lane2`` at the fast corner, as in ``func`` (run top-final-4). The scan
+check held both resets high while shifting.
 
 SRAMs
 -----
@@ -539,7 +553,8 @@ Views
 -----
 
 ``make handoff`` writes the views of each level into
-``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``:
+``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. The clean
+rebuild of commit 318296b wrote them from lane-final-3 and top-final-4:
 
 .. list-table::
    :header-rows: 1
@@ -562,15 +577,20 @@ Views
      - flat timing with the netlists
    * - SDC, ``func`` and ``shift``
      - the constraints as signed off
-   * - manifest
-     - the list of files of the level
+   * - ``MANIFEST.txt``
+     - every file of both levels with its size, hash and origin
+   * - ``model_check.txt``
+     - the top's Liberty model against flat timing, port by port
+   * - ``trunks/``
+     - every wire of each level's clock trunk with its layer and width
 
 How to read them:
 
-* Check hold flat as well as on the Liberty views. The partition's own
-  views, written without derates, read about 0.1 ns of hold better than
-  flat timing at the fast corner (run checks-3), and flat timing is where
-  the block still misses (see Not signed off).
+* The Liberty views carry the sign-off derates, so none must be applied to
+  their arcs again. The top's model meets flat timing at its ports within
+  0.020 ns, except 41 hold values at the slow corner, where it asks up to
+  0.023 ns more than the layout needs. None of its values is optimistic
+  by more than 0.020 ns.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -582,8 +602,10 @@ How to read them:
 Not signed off
 --------------
 
-Both levels pass the whole sign-off run (lane-final-2 and top-final-3). The
-items below are still open or were not checked:
+Both levels pass the whole sign-off run (lane-final-3 and top-final-4)
+and the release run of the sign-off command, and every one of the
+project's own checks passes (run checks-4). The items below are still
+open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -591,45 +613,26 @@ items below are still open or were not checked:
    * - item
      - figure
      - run
-   * - ``clk_core`` port net leaves its pin on narrow metal before the
-       trunk's wide rule starts
-     - 12.80 um of Metal4 and 0.64 um of Metal5 at 0.20 um
-     - checks-3
-   * - hold at the fast corner, flat across the levels, on the
-       ``fb_word1`` outputs and one ``clk_link`` path into the decoder's
-       reject counter. We have not decided whether the port budgets bind
-       flat.
-     - -0.049 ns (TNS -1.470 ns)
-     - checks-3
-   * - routed partition utilization against 52%
-     - 49.2%
-     - lane-final-2
-   * - partition outline against its goal of 1,718,000 um2
-     - 1,813,437 um2
-     - lane-final-2
-   * - block outline against its goal of 8,470,000 um2
-     - 8,862,139 um2
-     - top-final-3
    * - the top's own logic against the planned 14,000 cells. Its logic
        cells stay under the sign-off size limit of 28,000.
      - 30,088 cells, 27,595 of them logic cells
-     - top-syn-1
+     - top-syn-1, top-final-4
    * - metal density, which sign-off did not check at either level. The
        layouts hold no metal fill.
      - not checked
-     - lane-final-2, top-final-3
+     - lane-final-3, top-final-4
    * - the kit's extra DRC rules at the top, left out for run time. The
-       partition's run included them.
+       partition's whole run included them, its release run did not.
      - not run
-     - top-final-3
+     - top-final-4
    * - the stricter antenna deck on the merged GDS, not run since
        top-final-1
      - no marker on top-final-1
      - top-final-1
-   * - the handoff views, which have not been written or compared with the
-       layouts yet
-     - not built
-     -
+   * - the top's timing model against flat timing, judged at 0.020 ns
+     - 41 hold values at the slow corner over, by at most 0.023 ns, all
+       pessimistic
+     - hand-off of commit 318296b
    * - test patterns and a timed capture mode. Only the chain shift was
        simulated, and the SRAMs have no test access.
      - none
