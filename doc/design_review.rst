@@ -83,8 +83,8 @@ come from the first review, rows SR-1 to SR-4 from the second.
      - The SRAM clock is advanced about 1.0 ns at the slow corner, tapped
        from the bank registers' leaf region, with 0.1 ns of hold margin and
        delay cells where still short.
-     - run lane-final-1: hold at every SRAM input, slow and fast, fresh
-       and aged, at least 0.13 ns with advances of 0.90 to 1.29 ns
+     - run lane-final-3: hold at every SRAM input, slow and fast, fresh
+       and aged, at least 0.24 ns with advances of 1.14 to 1.19 ns
    * - DR-9
      - An 8 um VDD strap and a 2.2 um VSS strap 2 um apart on TopMetal2. The
        plan's rule needed both lines wide.
@@ -92,7 +92,7 @@ come from the first review, rows SR-1 to SR-4 from the second.
      - The rule reads as the kit's TM2.bR: either line wider than 5 um and
        side by side for over 50 um keeps 5 um apart, in straps and rings.
      - the project's TopMetal2 spacing check on the merged GDS of the top
-       (run checks-2), seen to fail on a drawn bad layout
+       (run checks-4), seen to fail on a drawn bad layout (run checks-1)
    * - SR-1
      - A register read during a drain takes the last entry of a crossing
        FIFO that drain credits counted on, so a cleared bin is lost, or the
