@@ -39,3 +39,8 @@ of the table.
    lane-final-2, 2026-12-25, dd6064c, sign-off, 0.700, 0.00, 0.067, 0, 0, 877112
    top-final-2, 2026-12-25, dd6064c, sign-off, 1.187, 0.00, 0.048, 0, 0, 668770
    top-final-3, 2026-12-25, 4915784, sign-off, 1.100, 0.00, 0.048, 0, 0, 673290
+   closure-trials, 2026-12-26, afc4e57 to 095cebf, sign-off slack, 1.432, 0.00, 0.017, 0, 0, 670635
+   rebuild-1, 2026-12-26, 5f66478, global route, -, -, -, 1, -, -
+   rebuild-2, 2026-12-26, 095cebf, sign-off, 1.432, 0.00, 0.017, 0, 0, 670635
+   lane-final-3, 2026-12-26, 318296b, sign-off, 0.768, 0.00, 0.087, 0, 0, 874496
+   top-final-4, 2026-12-26, 318296b, sign-off, 1.432, 0.00, 0.017, 0, 0, 670635
