@@ -39,6 +39,12 @@ of what those targets wrote.
    * - four-state reset
      - pass, 1,032 samples, no control output unknown
 
+The slack table's aged columns time the sign-off SDC as committed: cells
+1.11 late and 0.95 early, nets 1.05 and 0.95, so the capture clock of a
+hold check is at least 5% late. The fresh columns set all four derates to
+variation alone, 1.05 late and 0.95 early, with no aging. Both read the
+sign-off run's netlist and parasitics of each level at each corner.
+
 The slack table's aged hold for the top equals the sign-off run's
 (+0.018 against +0.017 ns). Its aged setup for the partition at the slow
 corner reads +0.716 ns against the sign-off run's +0.768 ns, on output
