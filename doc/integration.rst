@@ -617,18 +617,19 @@ open or were not checked:
        cells stay under the sign-off size limit of 28,000.
      - 30,088 cells, 27,595 of them logic cells
      - top-syn-1, top-final-4
-   * - metal density, which sign-off did not check at either level. The
-       layouts hold no metal fill.
-     - not checked
-     - lane-final-3, top-final-4
+   * - metal and Activ density. The layouts hold no fill, and the kit's
+       density deck fails every minimum density rule on the top's GDS.
+       Fill is left to the chip.
+     - global Activ and Metal1 to Metal5 under 35%, TopMetal1 and
+       TopMetal2 under 25%, 18 to 40 windows of 800 um a layer under 25%
+     - release-1.0
    * - the kit's extra DRC rules at the top, left out for run time. The
        partition's whole run included them, its release run did not.
      - not run
      - top-final-4
-   * - the stricter antenna deck on the merged GDS, not run since
-       top-final-1
-     - no marker on top-final-1
-     - top-final-1
+   * - the kit's antenna deck without its diode credit, on the merged GDS
+     - no marker
+     - release-1.0
    * - the top's timing model against flat timing, judged at 0.020 ns
      - 41 hold values at the slow corner over, by at most 0.023 ns, all
        pessimistic

@@ -133,11 +133,39 @@ the runs table):
   read the partition's netlist from it. The supply points were moved
   (ead27a7) and the figures recorded from whole runs (318296b).
 
+Checks after the release
+------------------------
+
+Two runs of the kit's KLayout decks on the released top GDS (merged with
+the partitions and SRAMs), outside the sign-off command and the make
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - result
+     - time
+   * - the kit's antenna deck, run with the diode credit taken off every
+       gate, so that a gate counts as unprotected unless a diode joins it
+       directly
+     - no marker in any Ant rule
+     - 18 min
+   * - the kit's density deck (``run_drc.py --density_only``)
+     - fails every minimum density rule: global Activ, Metal1 to Metal5
+       (35%), TopMetal1 and TopMetal2 (25%), and the 800 um windows of
+       Metal1 to Metal5 (18 to 40 windows a layer under 25%). The block
+       holds no metal or Activ fill.
+     - 25 min
+
+The density failures are open: the block is delivered without fill (see
+the integration note).
+
 Not checked
 -----------
 
 * The kit's extra DRC rules: the release runs leave them out at this size,
   and ``[decks] extra_rules = false`` at the top.
-* The stricter antenna deck on the merged GDS, last read on top-final-1.
 * Shift-mode timing models and the reset and scan ports in the top model's
   check (see the integration note).
+* Dynamic drop and current density.
