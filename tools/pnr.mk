@@ -164,7 +164,7 @@ $(LANE_FINAL)/skua_lane.gds: $(LANE_FINAL)/merge_gds.sha$(DRY)
 # extraction read the clock tree short.
 SIGNOFF_THREADS  = 4
 LANE_EXTRACTION  = $(LANE_FINAL)/extraction
-sign_extraction  = $(call sign,$(1) $(1:.toml=.limits.toml) design.json $(2),$(3) -j $(SIGNOFF_THREADS),signoff --version)
+sign_extraction  = $(call sign,$(1) $(1:.toml=.limits.toml) $(wildcard $(1:.toml=.common.toml)) design.json $(2),$(3) -j $(SIGNOFF_THREADS),signoff --version)
 
 # extract CONFIG,OUT,SETTINGS: the sign-off command's extraction alone
 define extract
