@@ -2,6 +2,8 @@
 
 set port_clocks [dict create]
 set derates_read {}
+set constants_read [dict create]
+set exceptions_left_out {}
 
 proc record_port_clock {args} {
     set at [lsearch -exact $args -clock]
@@ -17,18 +19,53 @@ proc record_port_clock {args} {
     }
 }
 
+# A Liberty cell keeps only the false paths that start at its inputs. The
+# other exceptions are recorded and left out, so that the check compares
+# timing that the model can hold.
+proc model_exception {command arguments} {
+    if {$command eq "set_false_path" && "-to" ni $arguments && "-through" ni $arguments} {
+        set_false_path_kept {*}$arguments
+        return
+    }
+    set words [list $command]
+    foreach argument $arguments {
+        if {[string match -* $argument] || [string is double -strict $argument]} {
+            lappend words $argument
+        } else {
+            lappend words "{[join [lmap object $argument {object_name $object}]]}"
+        }
+    }
+    lappend ::exceptions_left_out [join $words]
+}
+
+proc object_name {object} {
+    foreach command {get_full_name get_name} {
+        if {![catch {$command $object} name]} {
+            return $name
+        }
+    }
+    return $object
+}
+
 # Reads an SDC with the named commands left out. With port_delays named,
-# the clock of each port delay is recorded and the delay is not set.
-# Derates are set and recorded. A name that matches nothing fails, because
-# the timer only warns about it.
+# the clock of each port delay is recorded and the delay is not set. With
+# model_exceptions named, only false paths from inputs are set. Derates
+# and case values are set and recorded. A name that matches nothing fails,
+# because the timer only warns about it.
 proc read_constraints_without {sdc left_out} {
     require_file $sdc "constraints"
-    set replaced {set_timing_derate}
+    set replaced {set_timing_derate set_case_analysis}
     foreach command $left_out {
-        if {$command eq "port_delays"} {
-            lappend replaced set_input_delay set_output_delay
-        } else {
-            lappend replaced $command
+        switch -- $command {
+            port_delays {
+                lappend replaced set_input_delay set_output_delay
+            }
+            model_exceptions {
+                lappend replaced set_false_path set_max_delay set_min_delay set_multicycle_path
+            }
+            default {
+                lappend replaced $command
+            }
         }
     }
     foreach command $replaced {
@@ -40,8 +77,19 @@ proc read_constraints_without {sdc left_out} {
                     set_timing_derate_kept {*}$args
                 }
             }
+            set_case_analysis {
+                proc set_case_analysis {value objects} {
+                    foreach object $objects {
+                        dict set ::constants_read [get_full_name $object] $value
+                    }
+                    set_case_analysis_kept $value $objects
+                }
+            }
             set_input_delay - set_output_delay {
                 proc $command {args} { record_port_clock {*}$args }
+            }
+            set_false_path - set_max_delay - set_min_delay - set_multicycle_path {
+                proc $command {args} "model_exception $command \$args"
             }
             default {
                 proc $command {args} {}

@@ -1,9 +1,10 @@
 set check handoff_liberty
 source [file join [file dirname [info script]] .. checks views.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
-require_env {LEVEL CORNER DEF SPEF SDC LIBERTY NOTE}
+require_env {LEVEL MODE CORNER DEF SPEF SDC LIBERTY NOTE}
 
 set level $::env(LEVEL)
+set mode $::env(MODE)
 set role $::env(CORNER)
 set partition_lef [expr {[info exists ::env(PARTITION_LEF)] ? $::env(PARTITION_LEF) : ""}]
 set partition_lib [expr {[info exists ::env(PARTITION_LIB)] ? $::env(PARTITION_LIB) : ""}]
@@ -19,9 +20,12 @@ read_def $::env(DEF)
 read_spef_file $::env(SPEF)
 check_annotation
 
-# FUNCTIONAL MODE
+# MODE
 # Port budgets follow the routed tree, as in sign-off. The driving cells are
 # left out, or every arc of the model would carry the slow buffer's delay.
+if {![regexp "_${mode}\\.sdc$" $::env(SDC)]} {
+    fail "$::env(SDC) is not the constraints of the $mode mode"
+}
 set ::clock_tree_built 1
 read_constraints_without $::env(SDC) {set_driving_cell}
 set_propagated_clock [all_clocks]
@@ -29,7 +33,7 @@ if {[llength $derates_read] == 0} {
     fail "$::env(SDC) sets no derates"
 }
 
-write_timing_model -library_name ${level}_$role $::env(LIBERTY)
+write_timing_model -library_name ${level}_${mode}_$role $::env(LIBERTY)
 require_file $::env(LIBERTY) "timing model"
 
 # CONDITIONS
@@ -69,7 +73,9 @@ puts $stream "  derates:     applied, as read from the SDC"
 foreach derate $derates_read {
     puts $stream "               set_timing_derate $derate"
 }
-puts $stream "  mode:        func, [file tail $::env(SDC)] without its set_driving_cell lines"
-puts $stream "  clocks:      latency propagated through the routed tree ([join [lmap clock [all_clocks] {get_name $clock}] {, }])"
+puts $stream "  mode:        $mode, [file tail $::env(SDC)] without its set_driving_cell lines"
+puts $stream "  held:        [join [lmap {name value} [lsort -stride 2 $constants_read] {format "%s = %s" $name $value}] {, }]"
+set periods [lmap clock [all_clocks] {format "%s %g ns" [get_name $clock] [get_property $clock period]}]
+puts $stream "  clocks:      latency propagated through the routed tree ([join $periods {, }])"
 close $stream
-puts "pass $check: $level $role written to $::env(LIBERTY)"
+puts "pass $check: $level $mode $role written to $::env(LIBERTY)"

@@ -1,4 +1,4 @@
-"""Lists every file of a hand-off folder with its size, its hash, the commit and what made it."""
+"""Lists every file of a hand-off folder with its size, its hash, its mode, the commit and what made it."""
 
 import argparse
 import fnmatch
@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--signoff", action="append", default=[], help="report.json of a sign-off run")
     parser.add_argument("--made-by", action="append", default=[], metavar="PATTERN=SCRIPT",
                         help="files under the folder that a script wrote")
+    parser.add_argument("--mode", action="append", default=[], metavar="PATTERN=MODE",
+                        help="files under the folder that hold one mode only; the rest serve every mode")
     parser.add_argument("--note", action="append", default=[], help="a paragraph of the header")
     parser.add_argument("-o", "--out", type=Path, required=True)
     arguments = parser.parse_args()
@@ -82,6 +84,7 @@ def main():
             fail(f"source {source} is missing")
         sources.setdefault(sha256(source), []).append(source)
     writers = [rule.split("=", 1) for rule in arguments.made_by]
+    modes = [rule.split("=", 1) for rule in arguments.mode]
 
     rows = []
     external = {}
@@ -97,11 +100,14 @@ def main():
             origin = f"written by {writer[0]}"
         else:
             fail(f"{relative} is neither a copy of a listed source nor written by exactly one listed script")
+        mode = sorted({name for pattern, name in modes if fnmatch.fnmatch(str(relative), pattern)})
+        if len(mode) > 1:
+            fail(f"{relative} matches the patterns of several modes ({', '.join(mode)})")
         if path.suffix == ".sdc":
             _, absolute = closure([path])
             for name in absolute:
                 external.setdefault(name, set()).add(path.name)
-        rows.append((str(relative), path.stat().st_size, digest, origin))
+        rows.append((str(relative), path.stat().st_size, digest, mode[0] if mode else "any", origin))
     if not rows:
         fail(f"{arguments.root} holds no files")
 
@@ -113,9 +119,9 @@ def main():
         lines += [f"The SDC files source {name} in place ({', '.join(sorted(readers))}), which the reader "
                   "must have at that path.", ""]
     width = max(len(row[0]) for row in rows)
-    lines.append(f"{'file':{width}}  {'bytes':>11}  {'sha256':64}  {'commit':15}  made by")
-    for relative, size, digest, origin in rows:
-        lines.append(f"{relative:{width}}  {size:11}  {digest}  {revision:15}  {arguments.run}: {origin}")
+    lines.append(f"{'file':{width}}  {'bytes':>11}  {'sha256':64}  {'mode':5}  {'commit':15}  made by")
+    for relative, size, digest, mode, origin in rows:
+        lines.append(f"{relative:{width}}  {size:11}  {digest}  {mode:5}  {revision:15}  {arguments.run}: {origin}")
     arguments.out.write_text("\n".join(lines) + "\n")
     print(f"manifest: {len(rows)} files in {arguments.out}, commit {revision}")
 
