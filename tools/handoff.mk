@@ -7,12 +7,15 @@ HANDOFF_DIR       ?= build/handoff
 HANDOFF_WORK       = $(HANDOFF_DIR)/work
 HANDOFF_LANE      ?= build/skua_lane/final
 HANDOFF_TOP       ?= build/skua_ldm/final
+HANDOFF_LANE_GDS  ?= $(HANDOFF_LANE)/skua_lane_filled.gds
+HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP)/skua_ldm_filled.gds
 HANDOFF_SIGNOFF   ?= build/signoff
 HANDOFF_PARTITION_VIEWS ?= $(HANDOFF_LANE)
 HANDOFF_PNR        = laypnr -exit -no_splash -threads 3
 HANDOFF_PYTHON    ?= python3
 HANDOFF_TIMEOUT    = 3600
 HANDOFF_CORNERS    = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_MODES      = func shift
 HANDOFF_LEVELS     = skua_lane skua_ldm
 
 # The grid's top layer of each level, where the abstract must have its
@@ -20,9 +23,9 @@ HANDOFF_LEVELS     = skua_lane skua_ldm
 handoff_grid_layer = $(shell sed -n 's/^define_pdn_grid -name core .*-pins \([A-Za-z0-9]*\).*/\1/p' flow/$(1)/pdn.tcl)
 
 HANDOFF_CORNER_NAMES = $(foreach corner,$(HANDOFF_CORNERS),$(word 2,$(subst :, ,$(corner))))
-HANDOFF_INPUTS = $(HANDOFF_LANE)/skua_lane.def $(HANDOFF_LANE)/skua_lane.gds $(HANDOFF_LANE)/skua_lane.lef \
+HANDOFF_INPUTS = $(HANDOFF_LANE)/skua_lane.def $(HANDOFF_LANE_GDS) $(HANDOFF_LANE)/skua_lane.lef \
                  $(HANDOFF_LANE)/skua_lane_slow.lib $(HANDOFF_LANE)/skua_lane_typ.lib $(HANDOFF_LANE)/skua_lane_fast.lib \
-                 $(HANDOFF_TOP)/skua_ldm.def $(HANDOFF_TOP)/skua_ldm.gds \
+                 $(HANDOFF_TOP)/skua_ldm.def $(HANDOFF_TOP_GDS) \
                  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json \
                    $(HANDOFF_SIGNOFF)/$(level)/layout/final.v \
                    $(foreach name,$(HANDOFF_CORNER_NAMES),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(name).spef) \
@@ -58,14 +61,14 @@ handoff-inputs:
 	  if [ $$missing -ne 0 ]; then echo "handoff: FAIL, inputs missing"; exit 1; fi; \
 	  echo "handoff: every input is there"
 
-# GDS, the partition's abstract, the sign-off parasitics and both modes' SDC
-# with the files that they source.
+# GDS under the level's name, the partition's abstract, the sign-off
+# parasitics and both modes' SDC with the files that they source.
 handoff-copies:
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(foreach kind,gds lef liberty netlist spef sdc,$(HANDOFF_DIR)/$$level/$(kind)); \
 	done
-	@cp $(HANDOFF_LANE)/skua_lane.gds $(HANDOFF_DIR)/skua_lane/gds/
-	@cp $(HANDOFF_TOP)/skua_ldm.gds $(HANDOFF_DIR)/skua_ldm/gds/
+	@cp $(HANDOFF_LANE_GDS) $(HANDOFF_DIR)/skua_lane/gds/skua_lane.gds
+	@cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/skua_ldm/gds/skua_ldm.gds
 	@cp $(HANDOFF_LANE)/skua_lane.lef $(HANDOFF_DIR)/skua_lane/lef/
 	@for level in $(HANDOFF_LEVELS); do \
 	  for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
@@ -99,57 +102,55 @@ handoff-netlists:
 	@$(HANDOFF_PYTHON) scripts/handoff/check_lef.py $(HANDOFF_DIR)/skua_ldm/lef/skua_ldm.lef --macro skua_ldm \
 	  --def $(HANDOFF_TOP)/skua_ldm.def --supply-layer $(call handoff_grid_layer,skua_ldm)
 
-# One session for each level and corner, the top's with the partition's
-# view of the same corner from HANDOFF_PARTITION_VIEWS. The partition's final
-# views carry no derates, so the top's model is optimistic on port paths that
-# end inside a partition. The partition's models of this run carry them, and
-# the loop writes them first.
+# One session for each level, mode and corner. The top's func models take
+# the partition's view of the same corner from HANDOFF_PARTITION_VIEWS, its
+# shift models the partition's shift models of this run, which the loop
+# writes first.
 handoff-liberty:
 	@for level in $(HANDOFF_LEVELS); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    role=$${corner%%:*}; name=$${corner#*:}; \
-	    if [ $$level = skua_ldm ]; then \
-	      def=$(HANDOFF_TOP)/skua_ldm.def; partition="PARTITION_LEF=$(HANDOFF_LANE)/skua_lane.lef PARTITION_LIB=$(HANDOFF_PARTITION_VIEWS)/skua_lane_$$role.lib"; \
-	    else \
-	      def=$(HANDOFF_LANE)/skua_lane.def; partition=""; \
-	    fi; \
-	    $(call handoff_session,$(HANDOFF_WORK)/liberty_$${level}_$$role.log,scripts/handoff/liberty.tcl,\
-	      env $$partition LEVEL=$$level CORNER=$$role DEF=$$def \
-	      SPEF=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$name.spef SDC=$(HANDOFF_DIR)/$$level/sdc/$${level}_func.sdc \
-	      LIBERTY=$(HANDOFF_DIR)/$$level/liberty/$${level}_$$role.lib NOTE=$(HANDOFF_WORK)/liberty_$${level}_$$role.txt); \
+	  notes=""; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      role=$${corner%%:*}; name=$${corner#*:}; model=$${level}_$${mode}_$$role; \
+	      if [ $$level = skua_ldm ]; then \
+	        def=$(HANDOFF_TOP)/skua_ldm.def; \
+	        if [ $$mode = func ]; then view=$(HANDOFF_PARTITION_VIEWS)/skua_lane_$$role.lib; \
+	        else view=$(HANDOFF_DIR)/skua_lane/liberty/skua_lane_$${mode}_$$role.lib; fi; \
+	        partition="PARTITION_LEF=$(HANDOFF_LANE)/skua_lane.lef PARTITION_LIB=$$view"; \
+	      else \
+	        def=$(HANDOFF_LANE)/skua_lane.def; partition=""; \
+	      fi; \
+	      $(call handoff_session,$(HANDOFF_WORK)/liberty_$$model.log,scripts/handoff/liberty.tcl,\
+	        env $$partition LEVEL=$$level MODE=$$mode CORNER=$$role DEF=$$def \
+	        SPEF=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$name.spef SDC=$(HANDOFF_DIR)/$$level/sdc/$${level}_$$mode.sdc \
+	        LIBERTY=$(HANDOFF_DIR)/$$level/liberty/$$model.lib NOTE=$(HANDOFF_WORK)/liberty_$$model.txt); \
+	      notes="$$notes $(HANDOFF_WORK)/liberty_$$model.txt"; \
+	    done; \
 	  done; \
-	  { echo "Timing models of $$level"; echo; \
-	    echo "Each model was written in a session of its own with one corner loaded, from the final layout"; \
-	    echo "with the sign-off parasitics. The models carry the derates listed, so none must be applied to"; \
-	    echo "their arcs again. A model holds no path exceptions: an input that a false path removes has no"; \
-	    echo "arc, and an exception to an output (the false path to scan_out) is not applied, so the"; \
-	    echo "integration constraints must give them again."; \
-	    if [ $$level = skua_ldm ]; then echo; \
-	      echo "The top's model times the partitions by the view named for each corner, whose arcs carry"; \
-	      echo "derates only if that view was written with them. ../../model_check.txt compares the model"; \
-	      echo "with flat timing of the top and the partitions' netlists."; fi; \
-	    for corner in $(HANDOFF_CORNERS); do echo; cat $(HANDOFF_WORK)/liberty_$${level}_$${corner%%:*}.txt || exit 1; done; \
-	  } > $(HANDOFF_DIR)/$$level/liberty/README || exit 1; \
+	  $(HANDOFF_PYTHON) scripts/handoff/liberty_readme.py --level $$level $$([ $$level = skua_ldm ] && echo --top) \
+	    $$notes -o $(HANDOFF_DIR)/$$level/liberty/README || exit 1; \
 	done
 
-# The top's model against flat timing of the top with the four partition
-# netlists linked in, at each corner.
+# The top's model of each mode against flat timing of the top with the four
+# partition netlists linked in, at each corner.
 handoff-model-check:
-	@corners=""; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  role=$${corner%%:*}; name=$${corner#*:}; \
-	  $(call handoff_session,$(HANDOFF_WORK)/model_check_flat_$$role.log,scripts/handoff/model_check.tcl,\
-	    SIDE=flat CORNER=$$role SDC=$(HANDOFF_DIR)/skua_ldm/sdc/skua_ldm_func.sdc \
-	    TOP_NETLIST=$(HANDOFF_SIGNOFF)/skua_ldm/layout/final.v LANE_NETLIST=$(HANDOFF_SIGNOFF)/skua_lane/layout/final.v \
-	    TOP_SPEF=$(HANDOFF_SIGNOFF)/skua_ldm/parasitics/$$name.spef LANE_SPEF=$(HANDOFF_SIGNOFF)/skua_lane/parasitics/$$name.spef \
-	    TABLE=$(HANDOFF_WORK)/model_check_flat_$$role.tsv); \
-	  $(call handoff_session,$(HANDOFF_WORK)/model_check_model_$$role.log,scripts/handoff/model_check.tcl,\
-	    SIDE=model CORNER=$$role SDC=$(HANDOFF_DIR)/skua_ldm/sdc/skua_ldm_func.sdc \
-	    MODEL=$(HANDOFF_DIR)/skua_ldm/liberty/skua_ldm_$$role.lib NETLIST=$(HANDOFF_DIR)/skua_ldm/netlist/skua_ldm.v \
-	    TABLE=$(HANDOFF_WORK)/model_check_model_$$role.tsv); \
-	  corners="$$corners --corner $$role:$(HANDOFF_WORK)/model_check_flat_$$role.tsv:$(HANDOFF_WORK)/model_check_model_$$role.tsv"; \
+	@tables=""; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    role=$${corner%%:*}; name=$${corner#*:}; sdc=$(HANDOFF_DIR)/skua_ldm/sdc/skua_ldm_$$mode.sdc; \
+	    $(call handoff_session,$(HANDOFF_WORK)/model_check_flat_$${mode}_$$role.log,scripts/handoff/model_check.tcl,\
+	      SIDE=flat MODE=$$mode CORNER=$$role SDC=$$sdc \
+	      TOP_NETLIST=$(HANDOFF_SIGNOFF)/skua_ldm/layout/final.v LANE_NETLIST=$(HANDOFF_SIGNOFF)/skua_lane/layout/final.v \
+	      TOP_SPEF=$(HANDOFF_SIGNOFF)/skua_ldm/parasitics/$$name.spef LANE_SPEF=$(HANDOFF_SIGNOFF)/skua_lane/parasitics/$$name.spef \
+	      TABLE=$(HANDOFF_WORK)/model_check_flat_$${mode}_$$role.tsv); \
+	    $(call handoff_session,$(HANDOFF_WORK)/model_check_model_$${mode}_$$role.log,scripts/handoff/model_check.tcl,\
+	      SIDE=model MODE=$$mode CORNER=$$role SDC=$$sdc \
+	      MODEL=$(HANDOFF_DIR)/skua_ldm/liberty/skua_ldm_$${mode}_$$role.lib NETLIST=$(HANDOFF_DIR)/skua_ldm/netlist/skua_ldm.v \
+	      TABLE=$(HANDOFF_WORK)/model_check_model_$${mode}_$$role.tsv); \
+	    tables="$$tables --corner $$mode:$$role:$(HANDOFF_WORK)/model_check_flat_$${mode}_$$role.tsv:$(HANDOFF_WORK)/model_check_model_$${mode}_$$role.tsv"; \
+	  done; \
 	done; \
-	$(HANDOFF_PYTHON) scripts/handoff/model_check.py $$corners --title "skua_ldm timing model against flat timing" \
+	$(HANDOFF_PYTHON) scripts/handoff/model_check.py $$tables --title "skua_ldm timing model against flat timing" \
 	  -o $(HANDOFF_DIR)/model_check.txt
 
 # Every wire of the clock trunks, listed by the trunk check. The top's
@@ -176,14 +177,16 @@ handoff-trunks:
 handoff-manifest:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: FAIL, HANDOFF_RUN is not set"; exit 1; }
 	@$(HANDOFF_PYTHON) -B scripts/handoff/manifest.py --root $(HANDOFF_DIR) --exclude work --run $(HANDOFF_RUN) \
-	  $(foreach file,$(HANDOFF_LANE)/skua_lane.gds $(HANDOFF_TOP)/skua_ldm.gds $(HANDOFF_LANE)/skua_lane.lef \
+	  $(foreach file,$(HANDOFF_LANE_GDS) $(HANDOFF_TOP_GDS) $(HANDOFF_LANE)/skua_lane.lef \
 	    $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/*.spef)) \
 	    $(wildcard constraints/*.sdc),--source $(file)) \
 	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(HANDOFF_SIGNOFF)/$(level)/report.json) \
-	  --made-by '*/liberty/*=scripts/handoff/liberty.tcl' --made-by '*/netlist/*=scripts/handoff/netlists.tcl' \
+	  --made-by '*/liberty/*.lib=scripts/handoff/liberty.tcl' --made-by '*/liberty/README=scripts/handoff/liberty_readme.py' \
+	  --made-by '*/netlist/*=scripts/handoff/netlists.tcl' \
 	  --made-by 'skua_ldm/lef/skua_ldm.lef=scripts/handoff/netlists.tcl' \
 	  --made-by 'trunks/*=scripts/checks/clock_trunks.tcl' \
 	  --made-by 'model_check.txt=scripts/handoff/model_check.tcl and model_check.py' \
+	  $(foreach mode,$(HANDOFF_MODES),--mode '*_$(mode)_*.lib=$(mode)' --mode '*_$(mode).sdc=$(mode)') \
 	  --note "Sign-off reads the SDC files from the project's root (constraints/). The copies in */sdc read the same way from their own folder." \
-	  --note "Timing models: the conditions of each are in */liberty/README. Model check (model_check.txt): $$(tail -n 1 $(HANDOFF_DIR)/model_check.txt | sed 's/^model check: //')." \
+	  --note "Timing models: one for each level, mode (func or shift) and corner, with the conditions of each in */liberty/README. Model check (model_check.txt): $$(tail -n 1 $(HANDOFF_DIR)/model_check.txt | sed 's/^model check: //')." \
 	  -o $(HANDOFF_DIR)/MANIFEST.txt
