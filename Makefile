@@ -93,10 +93,10 @@ CHECK_TIMEOUT        = 3600
 CHECK_PYTHON        ?= $(PYTHON_EXE)
 
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing check-scan check-reset-x
+    check-slack-table check-flat-timing check-scan check-reset-x check-current-density
 
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing
+    check-slack-table check-flat-timing check-current-density
 
 # verdict LOG,STATUS,WHAT: the script's pass or FAIL line; a pass with a
 # non-zero status, or a run without either line, fails
@@ -193,3 +193,57 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+# CURRENT DENSITY
+# Average currents at the slow corner against the technology LEF's limits:
+# both supply grids at the workload's power, every clock net and the most
+# active signal nets. The timing engine gives each instance's power and each
+# net's currents, the partition's first because each copy in the top draws
+# it. The grids are solved in OpenROAD, whose model has a node at every
+# cell's supply pin, where the timing engine's solver joins a rail between
+# two via stacks into one segment and so misses what the rail collects.
+# Each partition copy is solved from the TopVia2 arrays that the top lands
+# on it, and the top from the ring points of the sign-off configuration.
+CURRENT_DENSITY_DIR   = $(CHECKS_DIR)/current_density
+CHECK_GRID           ?= openroad -exit -no_splash -threads 4
+CHECK_TECH_LEF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECK_LANE_ACTIVITY  ?= $(CHECK_SIGNOFF)/skua_lane/activity/activity.tcl
+CHECK_TOP_ACTIVITY   ?= $(CHECK_SIGNOFF)/skua_ldm/activity/activity.tcl
+CHECK_TOP_SOURCES    ?= signoff/skua_ldm.common.toml
+CURRENT_DENSITY_SLOW  = slow_1p08V_125C
+
+check-current-density:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@rm -rf $(CURRENT_DENSITY_DIR) && mkdir -p $(CURRENT_DENSITY_DIR)
+	@failed=0; base=$(CURRENT_DENSITY_DIR); \
+	  run() { step=$$1; shift; start=$$(date +%s); \
+	    timeout $(CHECK_TIMEOUT) env "$$@" < /dev/null > $$base/$$step.log 2>&1; status=$$?; \
+	    printf '%s\t%s\n' $$step $$(($$(date +%s) - start)) >> $$base/times.tsv; }; \
+	  run skua_lane.load LEVEL=skua_lane DEF=$(CHECK_LANE_DEF) SPEF=$(subst %,$(CURRENT_DENSITY_SLOW),$(CHECK_LANE_SPEF)) \
+	    ACTIVITY=$(CHECK_LANE_ACTIVITY) OUT=$$base $(CHECK_STA) scripts/checks/current_density_load.tcl; \
+	  $(call verdict,$$base/skua_lane.load.log,$$status,current_density_load skua_lane); \
+	  run skua_ldm.load LEVEL=skua_ldm DEF=$(CHECK_TOP_DEF) SPEF=$(subst %,$(CURRENT_DENSITY_SLOW),$(CHECK_TOP_SPEF)) \
+	    ACTIVITY=$(CHECK_TOP_ACTIVITY) PARTITION_LEF=$(CHECK_PARTITION_LEF) PARTITION_LIB=$(subst %,slow,$(CHECK_PARTITION_LIB)) \
+	    PARTITION_POWER=$$base/skua_lane.power.tsv OUT=$$base $(CHECK_STA) scripts/checks/current_density_load.tcl; \
+	  $(call verdict,$$base/skua_ldm.load.log,$$status,current_density_load skua_ldm); \
+	  for copy in $$(cat $$base/skua_lane.copies 2>/dev/null); do \
+	    for net in VDD VSS; do \
+	      run skua_lane.$$copy.$$net LEVEL=skua_lane DEF=$(CHECK_LANE_DEF) NET=$$net POWER=$$base/skua_lane.power.tsv \
+	        SOURCES=$$base/skua_lane.$$copy.$$net.points OUT=$$base/skua_lane.$$copy.$$net \
+	        $(CHECK_GRID) scripts/checks/current_density_grid.tcl; \
+	      $(call verdict,$$base/skua_lane.$$copy.$$net.log,$$status,current_density_grid skua_lane $$copy $$net); \
+	    done; \
+	  done; \
+	  for net in VDD VSS; do \
+	    run skua_ldm.$$net.points python3 scripts/checks/current_density.py points $(CHECK_TOP_SOURCES) --net $$net \
+	      --output $$base/skua_ldm.$$net.points; \
+	    $(call verdict,$$base/skua_ldm.$$net.points.log,$$status,current_density_points skua_ldm $$net); \
+	    run skua_ldm.$$net LEVEL=skua_ldm DEF=$(CHECK_TOP_DEF) PARTITION_LEF=$(CHECK_PARTITION_LEF) NET=$$net \
+	      POWER=$$base/skua_ldm.power.tsv SOURCES=$$base/skua_ldm.$$net.points OUT=$$base/skua_ldm.$$net \
+	      $(CHECK_GRID) scripts/checks/current_density_grid.tcl; \
+	    $(call verdict,$$base/skua_ldm.$$net.log,$$status,current_density_grid skua_ldm $$net); \
+	  done; \
+	  run report python3 scripts/checks/current_density.py report $$base --lef $(CHECK_TECH_LEF) \
+	    --report $$base/current_density.rpt; \
+	  $(call verdict,$$base/report.log,$$status,current_density); \
+	  exit $$failed
