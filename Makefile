@@ -79,7 +79,7 @@ CHECKS_DIR           = build/checks
 CHECK_SIGNOFF        = build/signoff
 CHECK_LANE_DEF      ?= build/skua_lane/final/skua_lane.def
 CHECK_TOP_DEF       ?= build/skua_ldm/final/skua_ldm.def
-CHECK_TOP_GDS       ?= build/skua_ldm/final/skua_ldm.gds
+CHECK_TOP_GDS       ?= build/skua_ldm/final/skua_ldm_filled.gds
 CHECK_PARTITION_LEF ?= build/skua_lane/final/skua_lane.lef
 CHECK_PARTITION_LIB ?= build/skua_lane/final/skua_lane_%.lib
 CHECK_LANE_NETLIST  ?= $(CHECK_SIGNOFF)/skua_lane/layout/final.v
@@ -93,7 +93,7 @@ CHECK_TIMEOUT        = 3600
 CHECK_PYTHON        ?= $(PYTHON_EXE)
 
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing check-scan check-reset-x check-current-density
+    check-slack-table check-flat-timing check-scan check-reset-x check-current-density check-fill-timing
 
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-current-density
