@@ -6,8 +6,8 @@ Skua-LDM is signed off by the sign-off command on each level, the partition
 design needs are not measured there: the slew on the clock trees against our
 own limit, the layers of the clock trunks, the wide-line spacing of the
 top's TopMetal2 grid, the floorplan figures of the top, slack without aging,
-timing across the hierarchy, the scan chains and the top's outputs straight
-after reset. We measure them with the scripts in ``scripts/checks/``, one for
+timing across the hierarchy, the scan chains, the top's outputs straight
+after reset, current density, and the timing effect of the fill. We measure them with the scripts in ``scripts/checks/``, one for
 each check, and ``make checks`` runs them all. ``make signoff`` rebuilds
 both levels to GDS, runs the sign-off command on the partition and then on
 the top, and runs ``make checks`` after them; it fails if any step fails.
@@ -76,6 +76,21 @@ Checks
        from an unknown state
      - never X from four link cycles into reset onwards
      - interface note, Resets
+   * - ``check-current-density``
+     - ``current_density_load.tcl``, ``current_density_grid.tcl``,
+       ``current_density.py``
+     - average current of every supply wire and via array, every clock
+       net segment and the 200 most active signal nets of each level, at
+       the slow corner and the workload's power
+     - the DC average current limit of each layer and cut
+     - the kit's technology LEF
+   * - ``check-fill-timing``
+     - ``fill_rc/`` (``fill_boxes.py``, ``extract.tcl``, ``spef_fill.py``,
+       ``clock_arrival.tcl``, ``summary.py``)
+     - flat timing and clock arrivals with the metal fill's capacitance
+       added, against the same without it
+     - no negative slack with the fill
+     - constraints note, Derates
 
 The Tcl checks share ``views.tcl``, which reads the kit's views for a
 corner, the parasitics and the mode's SDC. Every script fails with a line
@@ -171,6 +186,51 @@ negative setup or hold slack in either. It also reports the mean
 registers and at the partitions' registers, and fails where the two lie
 more than 0.20 ns apart, so that the top's own analysis and the flat one
 count the port budgets from nearly the same reference.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The timing engine gives each instance's power at ``slow_1p08V_125C`` from
+the sign-off run's workload activity, and the current that each clock net
+and each of the 200 most active signal nets carries: the capacitance
+downstream of a wire or via, wires and pins, times 1.08 V, times the net's
+clock rate (115 MHz for ``clk_core``, 80 MHz for ``clk_link``, gated or
+not) or half its toggle rate. The supply grids are solved in OpenROAD at
+1.08 V, net by net: the top from the ring points of its sign-off
+configuration, and each partition copy from the TopVia2 arrays that the
+top lands on it, with the partition's own power. The script then finds the
+drawn shape or via array under every segment and divides its current by the
+width or the number of cuts.
+
+The limits are the technology LEF's ``DCCURRENTDENSITY AVERAGE`` values,
+used as given. The SG13G2 Process Specification, section 2.15 (Maximum
+Current Densities), gives the same values for 11 years at 105 C, estimated
+in its Attachment A (Measurement Conditions) for less than 0.01% failures,
+and gives no derating to another life or temperature. A pass therefore
+does not by itself show the block's 20 years at 125 C. Black's equation
+with a current exponent of 2 and an activation energy of 0.8 eV, which are
+our own assumptions and not the kit's, allows about 40% of the listed
+values for 20 years at 125 C. The release record compares the worst use
+with that figure.
+
+Only DC averages are judged. RMS and peak limits of the signal and clock
+nets are not checked, and the shift mode is not analysed.
+
+Fill timing
+~~~~~~~~~~~
+
+The sign-off extraction reads the database, which holds no fill. This check
+extracts each level with the layout tool and the kit's extraction rules
+twice, without fill and with the level's own metal fill (from its filled
+GDS) added as shapes of a grounded net, and adds each net's difference in
+total capacitance to the sign-off SPEF of every corner, spread over the
+net's nodes in proportion to their ground capacitance. Grounded fill is an
+upper bound, since floating fill couples in series. The partition's nets
+take the partition's difference, and the top's nets the top's. The top is
+then timed flat, as in the flat timing check, on both sets of files, and
+the clock arrivals at the registers of both levels are reported. The check
+fails on a negative slack with the fill and on a level without fill. Its
+figures are estimates.
 
 Scan chains
 ~~~~~~~~~~~
