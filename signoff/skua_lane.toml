@@ -4,7 +4,7 @@ design = "designs/skua_lane.json"
 [files]
 synth = "build/skua_lane/synth/skua_lane.v"
 def = "build/skua_lane/final/skua_lane.def"
-gds = "build/skua_lane/final/skua_lane.gds"
+gds = "build/skua_lane/final/skua_lane_filled.gds"
 
 [timing]
 max_fanout = 8                 # the IHP cells' Liberty limit, clock tree included
@@ -34,6 +34,9 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+[decks]
+density = true
 
 # The layout flow reads the PDK's own technology LEF, whose via rules its
 # grids use and the flow platform's copy lacks.

@@ -11,10 +11,13 @@ layout = "build/skua_ldm/final/skua_ldm.def"
 [files]
 synth = "build/skua_ldm/synth/skua_ldm.v"
 def = "$layout"
-gds = "build/skua_ldm/final/skua_ldm.gds"
+gds = "build/skua_ldm/final/skua_ldm_filled.gds"
 
 [timing]
 max_fanout = 8                 # the IHP cells' Liberty limit, clock tree included
+
+[decks]
+density = true
 
 # The layout flow reads the PDK's own technology LEF, whose via rules its
 # grids use and the flow platform's copy lacks.
@@ -122,7 +125,7 @@ sdc = ["constraints/skua_ldm_shift.sdc"]
 [[macro]]
 name = "skua_lane"
 lef = "build/skua_lane/final/skua_lane.lef"
-gds = "build/skua_lane/final/skua_lane.gds"
+gds = "build/skua_lane/final/skua_lane_filled.gds"
 lib = { slow = "build/skua_lane/final/skua_lane_slow.lib", typical = "build/skua_lane/final/skua_lane_typ.lib", fast = "build/skua_lane/final/skua_lane_fast.lib" }
 # The partition's whole run, for its power and its verdict
 report = "build/signoff/skua_lane/report.json"
