@@ -297,17 +297,17 @@ $(TOP_FINAL)/skua_ldm.def: $(TOP_FINAL)/final.sha$(DRY)
 	$(call run_stage,$(TOP_FINAL)/final.log,flow/skua_ldm/final.tcl,$(TOP_STAGE_ENV))
 	@test -s $(TOP_FINAL)/skua_ldm.v
 
-# The GDS is merged in KLayout with the kit's cells and the partition's own
-# GDS, which only its final views have.
+# The GDS is merged in KLayout with the kit's cells and the partition's
+# filled GDS, which only its final views have.
 $(TOP_FINAL)/merge_gds.sha.check: $(TOP_FINAL)/skua_ldm.def $(TOP_LANE_VIEWS)/skua_lane.lef \
-    $(TOP_LANE_VIEWS)/skua_lane.gds FORCE
+    $(TOP_LANE_VIEWS)/skua_lane_filled.gds FORCE
 	+$(call sign,scripts/merge_top_gds.py $(kit_layouts),$(or $(PYTHON_EXE),python3),$(KLAYOUT_SIGN))
 
 $(TOP_FINAL)/skua_ldm.gds: $(TOP_FINAL)/merge_gds.sha$(DRY)
 	@echo "layout: GDS merge of the top"
 	@rm -f $@
 	@$(or $(PYTHON_EXE),python3) scripts/merge_top_gds.py --def $(TOP_FINAL)/skua_ldm.def --out $@ \
-	  --block $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane.gds > $(TOP_FINAL)/merge_gds.log 2>&1 \
+	  --block $(TOP_LANE_VIEWS)/skua_lane.lef $(TOP_LANE_VIEWS)/skua_lane_filled.gds > $(TOP_FINAL)/merge_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_FINAL)/merge_gds.log; exit 1; }
 	@tail -n 2 $(TOP_FINAL)/merge_gds.log
 
@@ -315,7 +315,10 @@ floorplan-lane: $(LANE_FLOORPLAN)/skua_lane_pdn.def
 place-lane: $(LANE_PLACE)/skua_lane_placed.v
 cts-lane: $(LANE_CTS)/skua_lane_cts.def
 route-lane: $(LANE_ROUTE)/skua_lane_routed.def
-final-lane: $(LANE_FINAL)/skua_lane.def $(LANE_FINAL)/skua_lane.gds
+# The partition's fill reads the top's DEF: final-lane fills it once the top
+# has one, and final-top otherwise.
+final-lane: $(LANE_FINAL)/skua_lane.def $(LANE_FINAL)/skua_lane.gds \
+    $(if $(wildcard $(TOP_FINAL)/skua_ldm.def),$(LANE_FINAL)/skua_lane_filled.gds)
 views-lane: $(LANE_FINAL)/skua_lane.lef $(LANE_FINAL)/skua_lane_slow.lib $(LANE_FINAL)/skua_lane_typ.lib \
     $(LANE_FINAL)/skua_lane_fast.lib
 floorplan-top: $(TOP_FLOORPLAN)/skua_ldm_pdn.def
@@ -323,7 +326,8 @@ place-top: $(TOP_PLACE)/skua_ldm_placed.v
 cts-top: $(TOP_CTS)/skua_ldm_cts.def
 route-top: $(TOP_ROUTE)/skua_ldm_routed.def
 eco-top: $(TOP_ECO)/skua_ldm_eco.def
-final-top: $(TOP_FINAL)/skua_ldm.def $(TOP_FINAL)/skua_ldm.gds
+final-top: $(TOP_FINAL)/skua_ldm.def $(TOP_FINAL)/skua_ldm.gds $(LANE_FINAL)/skua_lane_filled.gds \
+    $(TOP_FINAL)/skua_ldm_filled.gds
 
 # The check runs in OpenROAD, apart from the flow that made the layout.
 check-floorplan: $(LANE_PLACE)/skua_lane_placed.def
