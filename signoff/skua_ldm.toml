@@ -1,7 +1,7 @@
 include = "signoff/skua_ldm.common.toml"
 
-# The top holds 38,800 cells over 8.5 mm2, where the kit's extra rules take
-# well over an hour. They are left out as at a release, and run on their own
-# from skua_ldm_extra.toml.
+# The kit's extra DRC rules took 16 min on the top of 38,800 cells (run
+# top-extra-1), so the whole run keeps them. A release run of this size
+# leaves them out.
 [decks]
-extra_rules = false
+extra_rules = true
