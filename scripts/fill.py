@@ -393,6 +393,8 @@ def main():
                                           "instances the fill keeps free")
     parser.add_argument("--blocks", nargs="*", default=[],
                         help="cell names or patterns whose outlines no fill enters, on any layer")
+    parser.add_argument("--over-blocks", nargs="*", default=[], choices=["Metal5", "TopMetal1", "TopMetal2"],
+                        help="layers on which fill may pass over the blocks, which must hold none of them")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -423,6 +425,17 @@ def main():
     source = Source(layout, top, skip)
     outline_index = layout.find_layer(*OUTLINE)
     cells = instance_outlines(layout, top, outline_index)
+
+    # A block that draws none of a layer takes that layer's fill over it,
+    # since fill there lies a full layer above the block's own metal.
+    for name in args.over_blocks:
+        for block in block_names:
+            cell = layout.cell(block)
+            for index in layout.layer_indexes():
+                if layout.get_info(index).layer == GDS_LAYER[name] and not cell.bbox_per_layer(index).empty():
+                    fail(f"{block} draws {name}, so fill on {name} cannot pass over it")
+    if args.over_blocks:
+        lines.append(f"fill passes over the blocks on {' '.join(args.over_blocks)}, which they do not draw")
     lines.append(f"blocks: {' '.join(skip) or 'none'}, {blocks.count()} instances, "
                  f"cells cover {cells.area() / 1e6 / die_area * 100:.1f}% of the die")
 
@@ -525,7 +538,8 @@ def main():
             drawn += source.region(layer, (NOFILL,))
             drawn += source.region(TRANS, (DRAWN,)).sized(um(spec["trans"]))
             drawn += trunk_keep[name] + top_keep[name].sized(keep)
-        drawn += blocks.sized(margin)
+        if name not in args.over_blocks:
+            drawn += blocks.sized(margin)
         free = inner.sized(-margin) - drawn
         free = free.sized(-spec["sizes"][-1] // 2).sized(spec["sizes"][-1] // 2) & free
         tiles = fill_layer(layout, free, spec)

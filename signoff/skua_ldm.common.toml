@@ -1,5 +1,4 @@
-# The top's configuration, shared by the sign-off run (skua_ldm.toml) and
-# the run with the kit's extra DRC rules (skua_ldm_extra.toml).
+# The top's configuration. skua_ldm.toml includes it and sets the decks.
 include = "signoff/skua_ldm.limits.toml"
 design = "design.json"
 
