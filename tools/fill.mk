@@ -26,12 +26,16 @@ define fill_gds
 endef
 
 # The partition's TopMetal2 fill keeps clear of the top's straps, read from the top's DEF.
+# The SRAMs draw nothing above Metal4, and the partition's TopMetal2 reaches
+# the kit's 25% only with fill over them as well.
+FILL_OVER_SRAMS = TopMetal1 TopMetal2
+
 $(FILL_LANE)/fill.sha.check: $(FILL_LANE)/skua_lane.gds $(FILL_LANE)/skua_lane.def $(FILL_TOP)/skua_ldm.def FORCE
-	+$(call sign,scripts/fill.py $(FILL_KIT),$(KLAYOUT_PYTHON) blocks=$(LANE_SRAMS),$(KLAYOUT_SIGN))
+	+$(call sign,scripts/fill.py $(FILL_KIT),$(KLAYOUT_PYTHON) blocks=$(LANE_SRAMS) over=$(FILL_OVER_SRAMS),$(KLAYOUT_SIGN))
 
 $(FILL_LANE)/skua_lane_filled.gds: $(FILL_LANE)/fill.sha$(DRY)
 	$(call fill_gds,$(FILL_LANE),--gds $(FILL_LANE)/skua_lane.gds --def $(FILL_LANE)/skua_lane.def \
-	  --top-def $(FILL_TOP)/skua_ldm.def --blocks $(LANE_SRAMS))
+	  --top-def $(FILL_TOP)/skua_ldm.def --blocks $(LANE_SRAMS) --over-blocks $(FILL_OVER_SRAMS))
 
 $(FILL_TOP)/fill.sha.check: $(FILL_TOP)/skua_ldm.gds $(FILL_TOP)/skua_ldm.def FORCE
 	+$(call sign,scripts/fill.py $(FILL_KIT),$(KLAYOUT_PYTHON) blocks=skua_lane,$(KLAYOUT_SIGN))
