@@ -11,7 +11,9 @@ the resets and scan use the east edge. The block has one supply pair,
 
 Figures come from the runs named with their tables, whose records are in
 runs/. The current layouts are lane-final-3 for the partition and
-top-final-4 for the top, both from commit 318296b.
+top-final-4 for the top, both from commit 318296b. Release 1.1 (run
+release-1.1, commit c51965d) rebuilt the same databases, byte for byte,
+and adds the fill to the GDS of both levels.
 
 Outline
 -------
@@ -258,6 +260,42 @@ activity, glitches not counted:
    * - each partition, included above
      - 18.79 mW
      - lane-final-3
+
+Current density
+~~~~~~~~~~~~~~~
+
+The average current of every strap, rail, via array and clock wire was
+compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
+AVERAGE``) at the slow corner, 1.08 V and 125 C, with the workload's power
+(``check-current-density``, see the checks note). The worst use of the
+limit, run release-1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply grid
+     - clock nets
+     - signal nets
+   * - partition
+     - 8.4%, Metal1 rail (36.7 uA on 0.44 um)
+     - 11.3%, single Via1 cut on the first clock level (45 uA)
+     - 1.2%
+   * - top
+     - 14.5%, Metal1 rail at the east edge (63.6 uA at 3,498.78,
+       1,300.32 um)
+     - 12.2%, single Via1 cut on the clock root net (48.8 uA)
+     - 1.4%
+
+The supply currents at the slow corner are 67.7 mA on each net, with the
+workload's power of 73.1 mW by the layout tool's power analysis. That
+analysis reads lower than the sign-off command's: 14.9 mW against 18.8 mW
+for the partition at the typical corner, the gap being in the flops'
+internal power. Scaled by that ratio, the worst use would be 18.4%. The strap ends carry at most 1.48 mA
+each, 2.3% of a 4 um TopMetal2 strap's limit. The kit states its limits for 11 years at 105 C
+and gives no derating. With our own estimate by Black's equation, 20 years
+at 125 C allow about 40% of the listed values, so the worst use above is
+about 36% of that.
 
 Clocks
 ------
@@ -549,6 +587,188 @@ Inside the outline the flow keeps these areas free of cells:
 Along the west and east edges the chip's ring and strap joints should stay
 on TopMetal1 and TopMetal2, clear of the Metal3 and Metal5 signal pins.
 
+Fill
+----
+
+Both levels are delivered filled on every layer that the kit's density
+deck checks except GatPoly: Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2. ``scripts/fill.py`` draws the fill after the final layout, in
+the GDS alone, as plain shapes on the kit's filler datatype (22) in each
+level's own top cell: the partition's in ``skua_lane``, the top's in
+``skua_ldm`` over the channels, the east column, the west strip and the
+margins. The top draws nothing inside the partitions, on any layer. The
+databases and the DEF files hold no fill, so LEF, netlists and SPEF are
+unchanged by it.
+
+The shapes follow the kit's filler rules (AFil, M1Fil to M5Fil, TM1Fil,
+TM2Fil), with sizes and spacings read from the kit's rule values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tiles
+     - spacing between tiles
+     - kept from drawn shapes
+     - kept from the outline and the SRAMs
+   * - Activ
+     - 3.4 to 5.0 um
+     - 1.0 um
+     - 0.42 um, and outside every cell outline
+     - 1.0 um
+   * - Metal1 to Metal5
+     - 2.0 to 5.0 um
+     - 0.6 um, 1.2 um in open areas
+     - 0.42 um
+     - 0.6 um
+   * - TopMetal1, TopMetal2
+     - 5.0 to 10.0 um
+     - 3.0 um
+     - 3.0 um
+     - 3.0 um
+
+Activ fill can only go where no cell lies, since no device layer may be
+drawn over a cell: in the partition that is the SRAMs' 40 um halos, at the
+top the channels and margins. The fill cells of the rows already carry
+Activ and GatPoly. GatPoly is left unfilled, because the cells' own gate
+and fill-cell poly give 22.8% (partition) and 21.8% (top) against the
+kit's minimum of 15%, and poly fill would take room from Activ fill, whose
+margin is the thinner.
+
+No fill lies inside an SRAM outline on Activ to Metal5. TopMetal1 and
+TopMetal2 fill passes over the SRAMs, which draw nothing above Metal4.
+Clock trunk wires (Metal4 and Metal5 at twice minimum width) keep fill
+1.0 um away on their own layer and on the layers directly above and below
+(1.3 um on TopMetal1). Counted as grounded metal, fill at 1.0 um on both
+sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
+ground and 0.074 fF/um to one neighbour at minimum spacing, and the
+keep-out costs little density because the trunks are short (the
+partition's 17.6 mm on Metal4 and 36.7 mm on Metal5, the top's 1.9 and
+0.8 mm).
+
+The partition's TopMetal2 fill is drawn for its four places in this top.
+The top's straps cross the four copies at y offsets 1.02 um apart, so the
+partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
+12.00 um + k x 30 um in its own coordinates), plus 3.0 um. A chip that
+places the partition elsewhere must draw its fill again.
+
+Densities after fill, kit density deck, run release-1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limits
+     - partition
+     - top
+   * - Activ
+     - 35 to 55%
+     - 37.3%
+     - 38.1%
+   * - GatPoly
+     - 15% or more
+     - 22.8%
+     - 21.8%
+   * - Metal1
+     - 35 to 60%
+     - 51.7%
+     - 52.1%
+   * - Metal2
+     - 35 to 60%
+     - 42.8%
+     - 41.8%
+   * - Metal3
+     - 35 to 60%
+     - 42.1%
+     - 41.3%
+   * - Metal4
+     - 35 to 60%
+     - 48.6%
+     - 46.8%
+   * - Metal5
+     - 35 to 60%
+     - 38.5%
+     - 41.2%
+   * - TopMetal1
+     - 25 to 70%
+     - 46.4%
+     - 46.3%
+   * - TopMetal2
+     - 25 to 70%
+     - 35.1%
+     - 49.0%
+
+Every 800 um window of Activ and Metal1 to Metal5 lies between 25% and its
+maximum.
+
+The chip must not fill inside the block's outline on any layer, and its
+own fill outside must keep the kit's filler spacing to the outline (1.0 um
+on Activ, 0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1 and TopMetal2).
+The TopMetal2 straps end 10.08 um inside the east and west edges, where
+the ring joins them, and chip fill must keep 3.0 um from them.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The sign-off extraction reads the database, which holds no fill. We
+estimated the fill's effect with ``check-fill-timing`` (checks note): each
+level extracted with and without its metal fill as grounded shapes, the
+difference added to each net of the sign-off SPEF, and the top timed flat
+with the four partitions. Grounded fill is an upper bound on the added
+capacitance: 12.6% on the partition's nets (9.3% on its clock nets) and
+7.6% on the top's (13.2% on its clock nets). Estimates, aged, flat, run
+release-1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup without, with fill
+     - hold without, with fill
+     - mean ``clk_core`` arrival, top registers
+     - mean ``clk_core`` arrival, partition registers
+   * - func, slow
+     - +0.761, +0.593 ns
+     - +0.234, +0.242 ns
+     - +0.150 ns
+     - +0.076 ns
+   * - func, typical
+     - +2.471, +2.373 ns
+     - +0.164, +0.161 ns
+     - +0.097 ns
+     - +0.056 ns
+   * - func, fast
+     - +2.906, +2.857 ns
+     - +0.042, +0.057 ns
+     - +0.066 ns
+     - +0.043 ns
+   * - shift, slow
+     - +22.829, +22.559 ns
+     - +0.115, +0.023 ns
+     - +0.150 ns
+     - +0.076 ns
+   * - shift, typical
+     - +25.446, +25.275 ns
+     - +0.099, +0.046 ns
+     - +0.097 ns
+     - +0.056 ns
+   * - shift, fast
+     - +26.896, +26.793 ns
+     - +0.042, +0.048 ns
+     - +0.066 ns
+     - +0.043 ns
+
+``clk_link`` arrives 0.014 to 0.031 ns later. Fresh hold stays at +0.059 ns
+or more. The signed-off margins cover the estimate: no slack turns
+negative, and the two levels' mean arrivals stay within 0.104 ns of each
+other, inside the 0.20 ns of the flat check. The top's sign-off hold of
++0.017 ns at the fast corner (the phase word into the partitions' views)
+is covered by flat timing, whose smallest ``func`` hold at that corner is
++0.057 ns with the fill. The smallest hold with fill, +0.023 ns, is
+``rst_core_n`` into the reset synchronizers in shift at the slow corner,
+where the top's clock tree gains 0.150 ns against the port's budget. The
+insertion delays of the Clocks table grow by up to the figures above.
+
 Views
 -----
 
@@ -567,8 +787,10 @@ rebuild of commit 318296b wrote them from lane-final-3 and top-final-4:
    * - LEF
      - the abstract: outline, pins and obstructions, for the chip's
        placement and routing
-   * - Liberty, slow, typical and fast, aged
-     - the chip's timing of the block as one cell
+   * - Liberty, slow, typical and fast, aged, one file for each of the
+       ``func`` and ``shift`` modes (for example ``skua_ldm_shift_slow.lib``)
+     - the chip's timing of the block as one cell, in mission mode and in
+       scan shift
    * - netlist without physical cells
      - simulation and flat timing
    * - netlist with physical cells
@@ -587,10 +809,22 @@ rebuild of commit 318296b wrote them from lane-final-3 and top-final-4:
 How to read them:
 
 * The Liberty views carry the sign-off derates, so none must be applied to
-  their arcs again. The top's model meets flat timing at its ports within
-  0.020 ns, except 41 hold values at the slow corner, where it asks up to
-  0.023 ns more than the layout needs. None of its values is optimistic
-  by more than 0.020 ns.
+  their arcs again. Each mode's model holds that mode's case analysis
+  (``func``: ``scan_en`` and ``scan_mode`` low; ``shift``: both high) and
+  clock periods, and its ``README`` lists them. Exceptions that a Liberty
+  cell cannot hold (the resets' ``set_max_delay -ignore_clock_latency``,
+  the false path to ``scan_out`` in ``func`` and the bounds between the
+  two clocks) are left out of the models and must come from the chip's
+  constraints, as ``model_check.txt`` lists them.
+* ``model_check.txt`` compares the top's model of each mode with flat
+  timing of the top and the four partitions at every port but the clocks,
+  the resets (recovery and removal) and scan ports included, on each
+  clock and at each corner. A value that only one side times fails the
+  check. Every other value is judged against 0.020 ns: the models are
+  never optimistic by more than that, and are pessimistic by up to
+  0.054 ns at ``scan_out`` (the partition's output arc gives 2.95 ns where
+  its netlist gives 2.87 ns with 0.14 pF on the pin) and by up to 0.023 ns
+  on 41 hold values at the slow corner.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -602,10 +836,10 @@ How to read them:
 Not signed off
 --------------
 
-Both levels pass the whole sign-off run (lane-final-3 and top-final-4)
-and the release run of the sign-off command, and every one of the
-project's own checks passes (run checks-4). The items below are still
-open or were not checked:
+Both levels pass the whole sign-off run with density judged and the
+release run of the sign-off command, and every one of the project's own
+checks passes (run release-1.1). The items below are still open or were
+not checked:
 
 .. list-table::
    :header-rows: 1
@@ -617,27 +851,45 @@ open or were not checked:
        cells stay under the sign-off size limit of 28,000.
      - 30,088 cells, 27,595 of them logic cells
      - top-syn-1, top-final-4
-   * - metal and Activ density. The layouts hold no fill, and the kit's
-       density deck fails every minimum density rule on the top's GDS.
-       Fill is left to the chip.
-     - global Activ and Metal1 to Metal5 under 35%, TopMetal1 and
-       TopMetal2 under 25%, 18 to 40 windows of 800 um a layer under 25%
-     - release-1.0
-   * - the kit's extra DRC rules at the top, left out for run time. The
-       partition's whole run included them, its release run did not.
-     - not run
-     - top-final-4
+   * - the fill's effect on timing, which the sign-off extraction does not
+       see. Our estimate with grounded fill leaves every flat slack
+       positive.
+     - flat hold at least +0.023 ns aged, setup at least +0.593 ns, top
+       clock arrival up to 0.150 ns later
+     - release-1.1
+   * - GatPoly fill. None is drawn, since the cells' own poly meets the
+       kit's minimum.
+     - 22.8% partition, 21.8% top, against 15%
+     - release-1.1
+   * - the partition's TopMetal2 fill, drawn for its four places in this
+       top. Elsewhere it must be drawn again.
+     - 19 bands kept free
+     - fill-1
+   * - current density for 20 years at 125 C. The kit's limits hold for
+       11 years at 105 C, with no derating given. Against our own Black's
+       equation estimate of 40% of the limits, the worst use is 36%.
+     - 14.5% of the kit's limits
+     - release-1.1
+   * - RMS and peak current of signal and clock nets, and current density
+       in the shift mode
+     - not analysed
+     -
    * - the kit's antenna deck without its diode credit, on the merged GDS
      - no marker
      - release-1.0
-   * - the top's timing model against flat timing, judged at 0.020 ns
-     - 41 hold values at the slow corner over, by at most 0.023 ns, all
-       pessimistic
-     - hand-off of commit 318296b
+   * - the top's timing models against flat timing, judged at 0.020 ns,
+       both modes, every port but the clocks
+     - 73 values at the slow corner over in each mode (41 hold values and
+       32 ``scan_out`` outputs), and 32 ``scan_out`` outputs at the typical
+       and fast corners, by at most 0.054 ns, all pessimistic
+     - release-1.1
+   * - the partition's own timing models against its flat timing
+     - not compared
+     -
    * - test patterns and a timed capture mode. Only the chain shift was
        simulated, and the SRAMs have no test access.
      - none
      -
-   * - dynamic drop and current density
+   * - dynamic drop
      - not analysed
      -
