@@ -310,7 +310,7 @@ def fill_layer(layout, free, spec):
     large = sizes[0]
     passes = [(large, size) for size in sizes] + [(size, large) for size in sizes[1:]] \
         + [(size, size) for size in sizes[1:]]
-    helper = layout.create_cell("FILL_TILE")
+    tile_cell = layout.create_cell("FILL_TILE")
     container = layout.create_cell("FILL_PASS")
     target = layout.layer(*spec["layer"])
     for index, (along, across) in enumerate(passes):
@@ -318,12 +318,12 @@ def fill_layer(layout, free, spec):
         if width * height < spec["min_area"] * 1e6:
             continue
         space = um(spec["open_space"] if index == 0 else spec["space"])
-        helper.clear()
-        helper.shapes(target).insert(db.Box(0, 0, width, height))
+        tile_cell.clear()
+        tile_cell.shapes(target).insert(db.Box(0, 0, width, height))
         remaining = db.Region()
         untouched = db.Region()
         container.clear()
-        container.fill_region(rest, helper.cell_index(), db.Box(0, 0, width, height), db.Vector(width + space, 0),
+        container.fill_region(rest, tile_cell.cell_index(), db.Box(0, 0, width, height), db.Vector(width + space, 0),
                         db.Vector(0, height + space), None, remaining, db.Vector(um(spec["space"]), um(spec["space"])),
                         untouched)
         shapes.insert(db.RecursiveShapeIterator(layout, container, target))
@@ -331,7 +331,7 @@ def fill_layer(layout, free, spec):
         if rest.is_empty():
             break
     layout.delete_cell(container.cell_index())
-    layout.delete_cell(helper.cell_index())
+    layout.delete_cell(tile_cell.cell_index())
     return shapes
 
 
