@@ -170,3 +170,19 @@ Not checked
 * RMS and peak current limits, current density in the shift mode, dynamic
   drop, test patterns beyond the scan shift, and the partition's own timing
   models against its flat timing.
+
+Pictures
+--------
+
+runs/skua_ldm_fill.png shows the filled top GDS of this run and
+runs/skua_ldm_fill_detail.png a window of it (x 650 to 890 um, y 500 to
+660 um): the TopMetal2 straps (dark), the channel above the south partition
+with Activ fill (green) between metal fill, an SRAM halo with Activ fill
+(lower left), and the SRAM to its right with only TopMetal1 (pink) and
+TopMetal2 (grey) fill over it. Both were drawn by scripts/gds_image.py:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/gds_image.py build/skua_ldm/final/skua_ldm_filled.gds --out runs/skua_ldm_fill.png --width 1000
+   $PYTHON_EXE scripts/gds_image.py build/skua_ldm/final/skua_ldm_filled.gds --out runs/skua_ldm_fill_detail.png \
+       --width 1200 --window 650 500 890 660
