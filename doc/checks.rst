@@ -269,7 +269,8 @@ their logs.
 Failing inputs
 --------------
 
-Each check was shown once to fail on a bad input (run checks-1):
+Each check was shown once to fail on a bad input (run checks-1, and run
+release-1.1 for the two checks added with it):
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,15 @@ Each check was shown once to fail on a bad input (run checks-1):
    * - reset from X
      - the RTL with the reset value of ``fb_valid`` removed
      - FAIL, 20 samples with ``fb_valid`` unknown
+   * - current density
+     - every limit scaled to a tenth (``CURRENT_DENSITY_LIMIT_SCALE=0.1``,
+       read only for this test)
+     - FAIL, 12 pieces over the limit, worst 144.6%
+   * - current density
+     - a missing activity file, a Metal1 rail deleted from the shape list,
+       one clock via at 1,000 times its current, a non-numeric activity
+       line
+     - FAIL each, with its own message
+   * - fill timing
+     - a partition GDS whose top cell holds no fill
+     - FAIL, no metal fill in the top cell ``skua_lane``

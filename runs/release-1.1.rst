@@ -159,6 +159,18 @@ metal, flat, aged:
 
 The integration note (section Fill) has the table by mode and corner.
 
+Checks seen to fail
+-------------------
+
+The new checks were each shown to fail on a bad input before the run (the
+checks note lists the current density and fill timing cases, and fill-1 the
+fill script's). The model check of the hand-off failed on the ``func``
+model given as the ``shift`` one (its library name is checked), on the same
+model renamed, with 44 values timed on one side only (``scan_in`` setup and
+reset removal), on a table entry made untimed, and on a table cut short. A
+value lowered by 0.3 ns is listed as optimistic and counted in the verdict
+line, but does not stop ``make handoff``.
+
 Not checked
 -----------
 
