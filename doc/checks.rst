@@ -229,7 +229,8 @@ upper bound, since floating fill couples in series. The partition's nets
 take the partition's difference, and the top's nets the top's. The top is
 then timed flat, as in the flat timing check, on both sets of files, and
 the clock arrivals at the registers of both levels are reported. The check
-fails on a negative slack with the fill and on a level without fill. Its
+fails on a negative slack with the fill, on the levels' mean ``clk_core``
+arrivals more than 0.20 ns apart with it, and on a level without fill. Its
 figures are estimates.
 
 Scan chains

@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--balance-limit", type=float, default=0.20,
+                        help="ns between the levels' mean clk_core arrivals, as in the flat timing check")
     args = parser.parse_args()
     folder = Path(args.dir)
 
@@ -51,12 +53,14 @@ def main():
             "fresh hold with | clock (level) mean late arrival without, with, change"]
     worst = {"setup": 1e9, "hold": 1e9, "fresh hold": 1e9, "fresh setup": 1e9}
     largest_shift = 0.0
+    balance = 0.0
     for mode in args.modes:
         for corner in args.corners:
             base = flat(folder / f"base_{mode}_{corner}.rpt")
             filled = flat(folder / f"fill_{mode}_{corner}.rpt")
             for key in worst:
                 worst[key] = min(worst[key], filled[key])
+            balance = max(balance, abs(filled["balance"]))
             clocks = []
             before = arrivals(folder / f"base_{mode}_{corner}.arrival")
             after = arrivals(folder / f"fill_{mode}_{corner}.arrival")
@@ -74,8 +78,9 @@ def main():
     print("\n".join(rows))
     summary = (f"with the fill estimate, aged setup {worst['setup']:.3f}, aged hold {worst['hold']:.3f}, "
                f"fresh setup {worst['fresh setup']:.3f}, fresh hold {worst['fresh hold']:.3f} ns; "
-               f"largest clock arrival change {largest_shift:.3f} ns (estimate, fill as grounded metal)")
-    if min(worst.values()) < 0:
+               f"largest clock arrival change {largest_shift:.3f} ns, levels' mean arrivals within "
+               f"{balance:.3f} ns (estimate, fill as grounded metal)")
+    if min(worst.values()) < 0 or balance > args.balance_limit:
         fail(summary)
     print(f"pass fill_timing: {summary}")
 
