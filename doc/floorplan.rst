@@ -480,6 +480,18 @@ the trees are built, each root buffer is moved beside its clock pin
 port net is a short stub that the trunk rule covers from the pin on. Every
 sink stays behind the root, so the balance is kept.
 
+The top's registers include 4,412 behind 124 clock gates (the groups are
+listed in the specification, Clocks and resets). The gates are ordinary
+sinks of the tree to the builder, which grows a branch under each gate and
+balances the gated branches against the free ones and against the
+partitions. The kit's only gate with a test enable, ``sg13g2_slgcp_1``,
+reaches about 0.6 ns of slew on 29 clock pins at the slow corner, so every
+gate drives one buffer or inverter of its own, which drives the
+registers: 124 of 124 in the first tree of release 1.2. The placer puts
+each gate beside its registers, since the gate's output net and its
+enable net both pull it there. Only the trunks are kept from release 1.1.
+Everything below them is rebuilt with the top.
+
 The buffers that drive the partitions' clock pins are moved 80 um east of
 the partitions' east edges (x 3,150.08 um), each at the height of its
 partition's clock pin. The trunk thus runs north and south clear of the

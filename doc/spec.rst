@@ -87,6 +87,67 @@ instances. Synthesis of both levels in the runs behind lane-final-3 and
 top-final-4 gave the same 13,757 and 30,088 cells as the runs named in the
 table.
 
+Power and size of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 met every limit, but the top's own logic took 30,088 cells
+against 14,000 planned and about 40.8 mW of the block's 115.9 mW at the
+workload's activity (typical corner, power by instance in the sign-off
+command's report of run release-1.1). Most of it was registers that hold
+their value through the workload yet took a clock edge every cycle, and
+the bank queues' write selects. The top was therefore changed after the
+RTL freeze for size and power alone, with every port's behaviour kept
+cycle for cycle. The partition was not changed.
+
+Baseline, the top's own power by kind from that report (the table by unit
+is in runs/release-1.1-power-by-unit.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the top
+     - registers
+     - power (mW)
+   * - all registers
+     - 5,935
+     - 27.1
+   * - bank queue entries
+     - 1,856
+     - 8.0
+   * - drain engine frame buffers (``bin_sum``, ``bin_count``)
+     - 768
+     - 3.5
+   * - storage of the drain, command and response FIFOs
+     - 1,104
+     - 4.6
+   * - drained words from the banks (``rd_sum``, ``rd_count``)
+     - 384
+     - 1.9
+   * - configuration buses to the partitions
+     - 300
+     - 1.5
+   * - ``clk_core`` clock tree
+     -
+     - 7.5
+
+The registers that hold their value, 4,412 of them and about 19.5 mW, now
+sit behind 124 clock gates (see Clocks and resets), and each bank's queue
+writes through four column selects in place of eight entry selects with a
+hold path each. We expect:
+
+* cells: the hold path of 3,728 registers and half of the queue's write
+  selects go, which synthesis puts at 19,282 cells (from 30,088) and
+  419,312 um2 of cell area (from 512,983), with the 124 gates included
+* power: on the workload each queue writes about one entry a cycle and the
+  other groups load only during drains, reads and configuration, so about
+  nine tenths of the 19.5 mW go, less about 0.8 mW for the gates' own
+  clock pins, and the gated branches of the leaf tree stop as well. That
+  gives a top of about 22 mW and a block of about 97 mW, against the
+  target of 102 mW.
+
+The figures after the change, from the same report of the release run,
+are in the release record.
+
 Lane combiner
 -------------
 
@@ -218,6 +279,22 @@ operation reaches its bank's first register (B0) three cycles after it
 issues, and a drained value is back at the drain engine ten cycles after the
 operation left its waiting slot.
 
+Queue storage. Each bank's queue is a ring of 8 entries of 29 bits (a
+9-bit address and a 20-bit charge) with a write pointer, a read pointer and
+a count. The entries form four columns, entry e in column e mod 4. The
+lanes accepted into one bank in one cycle have ranks 0 to 3 in the cycle's
+lane order and write the entries from the write pointer on, one each, so
+each column takes at most one of them. Each bank therefore has one
+four-way select a column, which picks the lane whose target entry lies in
+that column, and both entries of the column take their data from it.
+
+Each entry is a register behind its own clock gate (``sg13g2_slgcp_1``),
+opened by the entry's write, so an entry takes a clock edge only in the
+cycle in which it is written and has no hold path. The entries keep their
+asynchronous reset. An entry's address reaches ``op_addr`` in idle cycles,
+so the reset value is visible at the allocator's outputs from the first
+cycle. A queue is read through one 8-way select on the read pointer.
+
 Drain and clear
 ---------------
 
@@ -236,7 +313,9 @@ of one bank. Drained values return from the bank in issue order.
 
 The engine keeps two frame buffers of 8 bins. It issues a frame's drains
 only into a free buffer, so every drain in flight has room, and fills the
-buffer as the values return. A full buffer is copied word by word into the
+buffer as the values return. Each bin of a buffer is a 48-bit register
+behind its own clock gate, opened in the cycle in which that bin is
+filled. A full buffer is copied word by word into the
 drain crossing FIFO. The buffer stays held until the link domain reports,
 through a synchronized toggle, that the frame's CRC word was taken. After a
 link reset the engine flushes its side of the FIFO, sends every held frame
@@ -383,6 +462,73 @@ The synchronized core reset fans out to the four partitions, and is timed
 for recovery and removal, so every copy leaves reset in the same cycle.
 ``scan_mode`` bypasses both synchronizers, and clock gates take ``scan_en``
 on their test enable.
+
+Clock gates. Registers that are written together and hold their value
+otherwise sit behind a clock gate of their own, the kit's
+``sg13g2_slgcp_1``, whose enable is the group's write. Its latch takes the
+enable while the clock is low, so the enable must settle before the rising
+edge at the gate. The test enable of every gate is ``scan_en`` or its
+group's reset, so in scan shift every gated register shifts on every edge.
+The gates are also open while reset is asserted, because a two-state
+simulator would otherwise load a register whose reset was held low from
+power-up only on a clock edge that the gate lets through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - registers each
+     - clock
+     - enable
+   * - bank queue entries
+     - 64
+     - 29
+     - ``clk_core``
+     - the entry's write
+   * - drain engine frame buffer bins
+     - 16
+     - 48
+     - ``clk_core``
+     - the bin's fill
+   * - drain FIFO words
+     - 16
+     - 33
+     - ``clk_core``
+     - the write to that word
+   * - response FIFO words
+     - 4
+     - 48
+     - ``clk_core``
+     - the write to that word
+   * - command FIFO words
+     - 8
+     - 48
+     - ``clk_link``
+     - the write to that word
+   * - drained word from a bank (``rd_sum``, ``rd_count``)
+     - 8
+     - 48
+     - ``clk_core``
+     - the bank's read valid from the partition
+   * - configuration request to a partition (``lane_cfg_addr``,
+       ``lane_cfg_wdata``)
+     - 4
+     - 43
+     - ``clk_core``
+     - the lane's request valid
+   * - configuration read data from a partition (``cfg_rdata``)
+     - 4
+     - 32
+     - ``clk_core``
+     - the lane's read valid
+
+The boundary registers of the last three groups are read only in the cycle
+after they load, together with the valid that loaded them. A partition
+takes the request address and data only with its request valid, and the
+core registers and the drain engine read the read data and drained words
+only with their valid, so the values they hold between loads are never
+seen at a port.
 
 A read that is waiting in the command or response FIFO when a reset of
 either domain comes is lost with it, and gets no response frame. A write
