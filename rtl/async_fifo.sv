@@ -5,6 +5,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_test_enable,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -47,14 +48,19 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        storage[index] <= '0;
-      end
-    end else if (write_enable) begin
-      storage[write_binary[DEPTH_LOG2-1:0]] <= wr_data;
-    end
+  // Each word of the storage is a register behind its own clock gate,
+  // opened by the write to that word: a held word takes no clock edge. The
+  // gate is also open in scan shift and while the write side's reset is
+  // asserted.
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_word
+    gated_register #(.WIDTH(WIDTH), .RESET_VALUE('0)) u_word (
+      .clk         (wr_clk),
+      .rst_n       (wr_rst_n),
+      .write       (write_enable && write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(index)),
+      .test_enable (wr_test_enable),
+      .d           (wr_data),
+      .q           (storage[index])
+    );
   end
 
   sync_2ff #(.WIDTH(DEPTH_LOG2 + 1)) u_read_pointer_sync (

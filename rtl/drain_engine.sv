@@ -3,6 +3,7 @@ module drain_engine (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         xfifo_rst_n,
+  input  logic         test_enable,
   input  logic         drain_start,
   input  logic         clear_start,
   input  logic [8:0]   drain_first,
@@ -251,23 +252,19 @@ module drain_engine (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-        for (int slot = 0; slot < FRAME_BINS; slot++) begin
-          bin_sum[buffer][slot] <= '0;
-          bin_count[buffer][slot] <= '0;
-        end
-      end
-    end else begin
-      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-        for (int slot = 0; slot < FRAME_BINS; slot++) begin
-          if (fill[buffer] && filled[buffer][2:0] == 3'(slot)) begin
-            bin_sum[buffer][slot] <= fill_sum[buffer];
-            bin_count[buffer][slot] <= fill_count[buffer];
-          end
-        end
-      end
+  // Each bin of a frame buffer is a register behind its own clock gate,
+  // opened by the fill of that bin: a held frame takes no clock edge. The
+  // gate is also open in scan shift and while reset is asserted.
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : gen_buffer
+    for (genvar slot = 0; slot < FRAME_BINS; slot++) begin : gen_slot
+      gated_register #(.WIDTH(48), .RESET_VALUE(48'd0)) u_bin (
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .write       (fill[buffer] && filled[buffer][2:0] == 3'(slot)),
+        .test_enable (test_enable),
+        .d           ({fill_sum[buffer], fill_count[buffer]}),
+        .q           ({bin_sum[buffer][slot], bin_count[buffer][slot]})
+      );
     end
   end
 

@@ -287,10 +287,7 @@ module skua_ldm (
       lane_op_charge <= '0;
       clear_done <= '0;
       rd_valid <= '0;
-      rd_sum <= '0;
-      rd_count <= '0;
       cfg_rvalid <= '0;
-      cfg_rdata <= '0;
     end else begin
       lane_hist_armed <= {4{hist_armed}};
       lane_op_valid <= op_valid;
@@ -299,52 +296,92 @@ module skua_ldm (
       lane_op_charge <= op_charge;
       clear_done <= lane_clear_done;
       rd_valid <= lane_rd_valid;
-      rd_sum <= lane_rd_sum;
-      rd_count <= lane_rd_count;
       cfg_rvalid <= lane_cfg_rvalid;
-      cfg_rdata <= lane_cfg_rdata;
     end
   end
 
-  // Configuration bus, one copy a lane
+  // Gated registers at the boundary: each group loads only with its valid
+  // and is read only while that valid is set. Their gates, and every other
+  // gate of the top, are also open in scan shift and while their own reset
+  // is asserted.
+  logic core_gate_test;
+  logic core_xfifo_gate_test;
+  logic link_xfifo_gate_test;
+
+  assign core_gate_test = scan_en | ~core_rst_n;
+  assign core_xfifo_gate_test = scan_en | ~core_xfifo_rst_n;
+  assign link_xfifo_gate_test = scan_en | ~link_xfifo_rst_n;
+
+  // A drained word is read by the drain engine only with its bank's valid
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_rd_boundary
+    gated_register #(.WIDTH(48), .RESET_VALUE(48'd0)) u_rd_word (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .write       (lane_rd_valid[bank]),
+      .test_enable (core_gate_test),
+      .d           ({lane_rd_sum[32 * bank +: 32], lane_rd_count[16 * bank +: 16]}),
+      .q           ({rd_sum[32 * bank +: 32], rd_count[16 * bank +: 16]})
+    );
+  end
+
+  // Configuration bus, one copy a lane. Address and data load with the
+  // lane's request, which is the only cycle in which the lane reads them;
+  // read data load with the lane's read valid, which is the only cycle in
+  // which the core registers read them.
   for (genvar lane = 0; lane < 4; lane++) begin : gen_cfg_boundary
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         lane_cfg_valid[lane] <= 1'b0;
         lane_cfg_write[lane] <= 1'b0;
-        lane_cfg_addr[lane] <= '0;
-        lane_cfg_wdata[lane] <= '0;
       end else begin
         lane_cfg_valid[lane] <= cfg_valid[lane];
         lane_cfg_write[lane] <= cfg_write;
-        lane_cfg_addr[lane] <= cfg_addr;
-        lane_cfg_wdata[lane] <= cfg_wdata;
       end
     end
+
+    gated_register #(.WIDTH(43), .RESET_VALUE(43'd0)) u_cfg_request (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .write       (cfg_valid[lane]),
+      .test_enable (core_gate_test),
+      .d           ({cfg_addr, cfg_wdata}),
+      .q           ({lane_cfg_addr[lane], lane_cfg_wdata[lane]})
+    );
+
+    gated_register #(.WIDTH(32), .RESET_VALUE(32'd0)) u_cfg_response (
+      .clk         (clk_core),
+      .rst_n       (core_rst_n),
+      .write       (lane_cfg_rvalid[lane]),
+      .test_enable (core_gate_test),
+      .d           (lane_cfg_rdata[32 * lane +: 32]),
+      .q           (cfg_rdata[32 * lane +: 32])
+    );
   end
 
   // HISTOGRAM
   xbar_alloc u_xbar_alloc (
-    .clk_core   (clk_core),
-    .rst_n      (core_rst_n),
-    .upd_valid  (upd_valid),
-    .upd_bin    (upd_bin),
-    .upd_charge (upd_charge),
-    .upd_grant  (upd_grant),
-    .de_valid   (de_valid),
-    .de_kind    (de_kind),
-    .de_bin     (de_bin),
-    .de_ready   (de_ready),
-    .op_valid   (op_valid),
-    .op_kind    (op_kind),
-    .op_addr    (op_addr),
-    .op_charge  (op_charge)
+    .clk_core    (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (core_gate_test),
+    .upd_valid   (upd_valid),
+    .upd_bin     (upd_bin),
+    .upd_charge  (upd_charge),
+    .upd_grant   (upd_grant),
+    .de_valid    (de_valid),
+    .de_kind     (de_kind),
+    .de_bin      (de_bin),
+    .de_ready    (de_ready),
+    .op_valid    (op_valid),
+    .op_kind     (op_kind),
+    .op_addr     (op_addr),
+    .op_charge   (op_charge)
   );
 
   drain_engine u_drain_engine (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
     .xfifo_rst_n (core_xfifo_rst_n),
+    .test_enable (core_gate_test),
     .drain_start (drain_start),
     .clear_start (clear_start),
     .drain_first (drain_first),
@@ -413,8 +450,9 @@ module skua_ldm (
     .WIDTH      (48),
     .DEPTH_LOG2 (3)
   ) u_command_fifo (
-    .wr_clk   (clk_link),
-    .wr_rst_n (link_xfifo_rst_n),
+    .wr_clk         (clk_link),
+    .wr_rst_n       (link_xfifo_rst_n),
+    .wr_test_enable (link_xfifo_gate_test),
     .wr_valid (command_push_valid),
     .wr_data  (command_push_data),
     .wr_ready (command_push_ready),
@@ -429,8 +467,9 @@ module skua_ldm (
     .WIDTH      (33),
     .DEPTH_LOG2 (4)
   ) u_drain_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (core_xfifo_rst_n),
+    .wr_clk         (clk_core),
+    .wr_rst_n       (core_xfifo_rst_n),
+    .wr_test_enable (core_xfifo_gate_test),
     .wr_valid (drain_push_valid),
     .wr_data  (drain_push_data),
     .wr_ready (drain_push_ready),
@@ -445,8 +484,9 @@ module skua_ldm (
     .WIDTH      (48),
     .DEPTH_LOG2 (2)
   ) u_response_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (core_xfifo_rst_n),
+    .wr_clk         (clk_core),
+    .wr_rst_n       (core_xfifo_rst_n),
+    .wr_test_enable (core_xfifo_gate_test),
     .wr_valid (response_push_valid),
     .wr_data  (response_push_data),
     .wr_ready (response_push_ready),

@@ -2,6 +2,7 @@
 module xbar_alloc (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [3:0]   upd_valid,
   input  logic [47:0]  upd_bin,
   input  logic [79:0]  upd_charge,
@@ -19,6 +20,7 @@ module xbar_alloc (
   localparam int LANES = 4;
   localparam int BANKS = 8;
   localparam int DEPTH = 8;
+  localparam int COLUMNS = 4;
 
   // ROTATING PRIORITY
 
@@ -88,22 +90,33 @@ module xbar_alloc (
     end
   end
 
-  // Queue writes, at most one lane an entry
+  // Queue writes, at most one lane an entry. Each queue is four columns:
+  // entry e belongs to column e mod 4. The lanes accepted into one bank in
+  // one cycle have different ranks, so they write consecutive entries from
+  // the write pointer on, and each column takes at most one of them: the
+  // lane whose target entry lies in that column. One select a column serves
+  // both of its entries.
   logic        entry_write [BANKS][DEPTH];
-  logic [8:0]  entry_address_next [BANKS][DEPTH];
-  logic [19:0] entry_charge_next [BANKS][DEPTH];
+  logic [8:0]  column_address [BANKS][COLUMNS];
+  logic [19:0] column_charge [BANKS][COLUMNS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         entry_write[bank][entry] = 1'b0;
-        entry_address_next[bank][entry] = '0;
-        entry_charge_next[bank][entry] = '0;
         for (int lane = 0; lane < LANES; lane++) begin
           if (accept[bank][lane] && target[bank][lane] == 3'(entry)) begin
             entry_write[bank][entry] = 1'b1;
-            entry_address_next[bank][entry] = entry_address_next[bank][entry] | lane_address[lane];
-            entry_charge_next[bank][entry] = entry_charge_next[bank][entry] | lane_charge[lane];
+          end
+        end
+      end
+      for (int column = 0; column < COLUMNS; column++) begin
+        column_address[bank][column] = '0;
+        column_charge[bank][column] = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (accept[bank][lane] && target[bank][lane][1:0] == 2'(column)) begin
+            column_address[bank][column] = column_address[bank][column] | lane_address[lane];
+            column_charge[bank][column] = column_charge[bank][column] | lane_charge[lane];
           end
         end
       end
@@ -208,23 +221,22 @@ module xbar_alloc (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int entry = 0; entry < DEPTH; entry++) begin
-          entry_address[bank][entry] <= '0;
-          entry_charge[bank][entry] <= '0;
-        end
-      end
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int entry = 0; entry < DEPTH; entry++) begin
-          if (entry_write[bank][entry]) begin
-            entry_address[bank][entry] <= entry_address_next[bank][entry];
-            entry_charge[bank][entry] <= entry_charge_next[bank][entry];
-          end
-        end
-      end
+  // QUEUE ENTRIES
+
+  // Each entry is a register behind its own clock gate, opened by the
+  // entry's write: an entry that holds its value takes no clock edge. The
+  // gate is also open in scan shift and while reset is asserted, as every
+  // gated register of the block is.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+      gated_register #(.WIDTH(29), .RESET_VALUE(29'd0)) u_entry (
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .write       (entry_write[bank][entry]),
+        .test_enable (test_enable),
+        .d           ({column_address[bank][entry % COLUMNS], column_charge[bank][entry % COLUMNS]}),
+        .q           ({entry_address[bank][entry], entry_charge[bank][entry]})
+      );
     end
   end
 
