@@ -176,6 +176,20 @@ check-tm2-spacing:
 	  $(call verdict,$$base.log,$$status,tm2_spacing); \
 	  exit $$failed
 
+# The top's own power by unit and kind of cell, from the sign-off run's
+# power of each instance and the final netlist that the run exported with
+# it. It fails unless its total is the run's block power less the
+# partitions, within 0.5%.
+POWER_BY_UNIT_DIR   = $(CHECKS_DIR)/power_by_unit
+POWER_BY_UNIT_NOTE ?=
+
+.PHONY: power-by-unit
+power-by-unit:
+	@mkdir -p $(POWER_BY_UNIT_DIR)
+	@python3 scripts/power_by_unit.py $(CHECK_SIGNOFF)/skua_ldm/power/instances.tsv $(CHECK_TOP_NETLIST) \
+	  --report $(CHECK_SIGNOFF)/skua_ldm/report.json --csv $(POWER_BY_UNIT_DIR)/skua_ldm.csv \
+	  $(if $(POWER_BY_UNIT_NOTE),--note "$(POWER_BY_UNIT_NOTE)")
+
 # The top's netlist with the partition's linked in, once for each mode and
 # corner.
 check-flat-timing:
