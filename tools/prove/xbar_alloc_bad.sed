@@ -1,0 +1,1 @@
+s/\.d           ({column_address\[bank\]\[entry % COLUMNS\], column_charge\[bank\]\[entry % COLUMNS\]}),/.d           ((bank == 3 \&\& entry == 6) ? {column_address[bank][3], column_charge[bank][3]} : {column_address[bank][entry % COLUMNS], column_charge[bank][entry % COLUMNS]}),/
