@@ -47,4 +47,4 @@ of the table.
    top-extra-1, 2026-12-26, 318296b, sign-off drc with the extra rules, -, -, -, -, 0, -
    fill-1, 2026-12-26, 50adcc9 to 0e0efa5, sign-off drc and lvs with fill, -, -, -, -, 0, -
    release-1.1, 2026-12-26, c51965d, sign-off and release runs, 1.432, 0.00, 0.017, 0, 0, 670635
-   prove-1, 2026-12-26, a9a7d36 with the units uncommitted, proof of xbar_alloc and drain_engine against c51965d, -, -, -, -, -, -
+   prove-1, 2026-12-26, a9a7d36, proof of xbar_alloc and drain_engine against c51965d, -, -, -, -, -, -

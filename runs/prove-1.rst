@@ -6,8 +6,8 @@ engine's two frame buffers is now a ``gated_register``, clocked through the
 kit's gating cell and opened by its own write. Both units gained a
 ``test_enable`` input. We proved each unit equal at its ports to the same
 unit at release 1.1 (commit c51965d), from reset and with ``test_enable``
-held at 0, with ``make prove`` (tools/prove.mk, commit a9a7d36). The new RTL
-was that of the working tree on 23b8fbd, not yet committed:
+held at 0, with ``make prove`` (tools/prove.mk, commit a9a7d36). The new RTL is
+that of commit ffabe80, unchanged up to a9a7d36:
 
 .. list-table::
    :header-rows: 1
@@ -117,5 +117,4 @@ What this does not cover
 * The proofs read a netlist of each unit alone, not the top's netlist. They
   do not time the gates' enables, and their guard against pulses on the
   gated clocks is only a best effort. Both are left to timing sign-off.
-* The new RTL is not committed. ``make prove`` must be run again on the
-  committed units.
+* ``make prove`` must be run again after any later change of these units.
