@@ -213,7 +213,10 @@ check-flat-timing:
 # both supply grids at the workload's power, every clock net and the most
 # active signal nets. The timing engine gives each instance's power and each
 # net's currents, the partition's first because each copy in the top draws
-# it. The grids are solved in OpenROAD, whose model has a node at every
+# it. The engine's power reads well under the sign-off run's with the same
+# activity, so each level's instance power is scaled up to the sign-off
+# figure where that is the larger, and the check fails without the sign-off
+# reports. The grids are solved in OpenROAD, whose model has a node at every
 # cell's supply pin, where the timing engine's solver joins a rail between
 # two via stacks into one segment and so misses what the rail collects.
 # Each partition copy is solved from the TopVia2 arrays that the top lands
@@ -224,6 +227,8 @@ CHECK_TECH_LEF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g
 CHECK_LANE_ACTIVITY  ?= $(CHECK_SIGNOFF)/skua_lane/activity/activity.tcl
 CHECK_TOP_ACTIVITY   ?= $(CHECK_SIGNOFF)/skua_ldm/activity/activity.tcl
 CHECK_TOP_SOURCES    ?= signoff/skua_ldm.common.toml
+CHECK_LANE_REPORT    ?= $(CHECK_SIGNOFF)/skua_lane/report.json
+CHECK_TOP_REPORT     ?= $(CHECK_SIGNOFF)/skua_ldm/report.json
 CURRENT_DENSITY_SLOW  = slow_1p08V_125C
 
 check-current-density:
@@ -240,9 +245,12 @@ check-current-density:
 	    ACTIVITY=$(CHECK_TOP_ACTIVITY) PARTITION_LEF=$(CHECK_PARTITION_LEF) PARTITION_LIB=$(subst %,slow,$(CHECK_PARTITION_LIB)) \
 	    PARTITION_POWER=$$base/skua_lane.power.tsv OUT=$$base $(CHECK_STA) scripts/checks/current_density_load.tcl; \
 	  $(call verdict,$$base/skua_ldm.load.log,$$status,current_density_load skua_ldm); \
+	  run power python3 scripts/checks/current_density.py scale $$base \
+	    --lane-report $(CHECK_LANE_REPORT) --top-report $(CHECK_TOP_REPORT); \
+	  $(call verdict,$$base/power.log,$$status,current_density_power); \
 	  for copy in $$(cat $$base/skua_lane.copies 2>/dev/null); do \
 	    for net in VDD VSS; do \
-	      run skua_lane.$$copy.$$net LEVEL=skua_lane DEF=$(CHECK_LANE_DEF) NET=$$net POWER=$$base/skua_lane.power.tsv \
+	      run skua_lane.$$copy.$$net LEVEL=skua_lane DEF=$(CHECK_LANE_DEF) NET=$$net POWER=$$base/skua_lane.grid_power.tsv \
 	        SOURCES=$$base/skua_lane.$$copy.$$net.points OUT=$$base/skua_lane.$$copy.$$net \
 	        $(CHECK_GRID) scripts/checks/current_density_grid.tcl; \
 	      $(call verdict,$$base/skua_lane.$$copy.$$net.log,$$status,current_density_grid skua_lane $$copy $$net); \
@@ -253,7 +261,7 @@ check-current-density:
 	      --output $$base/skua_ldm.$$net.points; \
 	    $(call verdict,$$base/skua_ldm.$$net.points.log,$$status,current_density_points skua_ldm $$net); \
 	    run skua_ldm.$$net LEVEL=skua_ldm DEF=$(CHECK_TOP_DEF) PARTITION_LEF=$(CHECK_PARTITION_LEF) NET=$$net \
-	      POWER=$$base/skua_ldm.power.tsv SOURCES=$$base/skua_ldm.$$net.points OUT=$$base/skua_ldm.$$net \
+	      POWER=$$base/skua_ldm.grid_power.tsv SOURCES=$$base/skua_ldm.$$net.points OUT=$$base/skua_ldm.$$net \
 	      $(CHECK_GRID) scripts/checks/current_density_grid.tcl; \
 	    $(call verdict,$$base/skua_ldm.$$net.log,$$status,current_density_grid skua_ldm $$net); \
 	  done; \

@@ -1,6 +1,9 @@
 import argparse
 import csv
+import hashlib
+import json
 import os
+import re
 import sys
 import tomllib
 from collections import defaultdict
@@ -341,24 +344,150 @@ def net_results(path, limits):
     return results, nets, patches, clocks
 
 
-# REPORT
-def power_line(path):
+# INSTANCE POWER
+POWER_HEADER = "instance\tcell\tpower_w"
+
+
+def read_power(path):
     if not Path(path).is_file():
         fail(f"instance power {path} is missing")
-    own = 0.0
-    partitions = []
-    for line in Path(path).read_text().splitlines()[1:]:
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0] != POWER_HEADER:
+        fail(f"unexpected header in {path}")
+    rows = []
+    for line_number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != 3:
-            fail(f"cannot read '{line}' in {path}")
-        watts = number(fields[2], path)
-        if fields[1] == "skua_lane":
-            partitions.append(watts)
-        else:
-            own += watts
-    text = f"Workload power {(own + sum(partitions)) * 1e3:.3f} mW: cells and SRAMs {own * 1e3:.3f} mW"
+            fail(f"cannot read line {line_number} of {path}: {line}")
+        rows.append((fields[0], fields[1], number(fields[2], f"{path} line {line_number}")))
+    if not rows:
+        fail(f"no instance in {path}")
+    return rows
+
+
+def split_power(rows):
+    own = sum(watts for name, cell, watts in rows if cell != "skua_lane")
+    partitions = [watts for name, cell, watts in rows if cell == "skua_lane"]
+    return own, partitions
+
+
+def write_power(path, rows):
+    lines = [POWER_HEADER] + [f"{name}\t{cell}\t{watts:.6e}" for name, cell, watts in rows]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# SIGN-OFF POWER
+# The power check of a sign-off run gives the level's power with the
+# workload's activity, at its own corner. At the top it counts every
+# partition copy at the power of the partition's run, so the top's own cells
+# draw the rest.
+def signoff_power(path):
+    if not Path(path).is_file():
+        fail(f"sign-off report {path} is missing")
+    try:
+        report = json.loads(Path(path).read_text())
+        check = report["checks"]["power"]
+        milliwatts = float(check["figures"]["power_mw"]["value"])
+        total = next(item["text"] for item in check["items"] if item["name"] == "total")
+    except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
+        fail(f"cannot read the power of the sign-off report {path}: {error!r}")
+    found = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", total)
+    if not found:
+        fail(f"cannot read the run and corner of the power in {path}: {total}")
+    if check.get("status") != "pass" or milliwatts <= 0:
+        fail(f"the power check of {path} has status {check.get('status')} and {milliwatts} mW")
+    return milliwatts * 1e-3, found.group(1), found.group(2), found.group(3), report
+
+
+# The top's own sign-off power is only right if its run counted the same
+# partition report as the one read here, so the report's hash is held
+# against the one that the top's run lists among its inputs.
+def partition_input(top_report, top_path, lane_path):
+    inputs = top_report.get("inputs", {})
+    listed = [digest for name, digest in inputs.items() if name.endswith("skua_lane/report.json")]
+    if len(listed) != 1:
+        fail(f"{top_path} lists {len(listed)} partition reports among its inputs, not one")
+    if hashlib.sha256(Path(lane_path).read_bytes()).hexdigest() != listed[0]:
+        fail(f"{top_path} was run on another partition report than {lane_path}")
+
+
+# SCALE
+# Each level's supply currents take the larger of two powers with the same
+# activity: the timing engine's at the slow corner, and the sign-off run's.
+# The engine's power of every instance is scaled up by one factor per level
+# where the sign-off figure is the larger, which keeps its spread over the
+# cells. A partition copy at the top draws the partition's scaled power.
+def scale(arguments):
+    folder = Path(arguments.folder)
+    lane_rows = read_power(folder / "skua_lane.power.tsv")
+    top_rows = read_power(folder / "skua_ldm.power.tsv")
+    lane_signoff, run, mode, corner, lane_report = signoff_power(arguments.lane_report)
+    top_signoff, top_run, top_mode, top_corner, top_report = signoff_power(arguments.top_report)
+    if (top_run, top_mode, top_corner) != (run, mode, corner):
+        fail(f"the partition's sign-off power is of {run} {mode} {corner}, the top's of {top_run} {top_mode} {top_corner}")
+    partition_input(top_report, arguments.top_report, arguments.lane_report)
+
+    lane_engine, lane_partitions = split_power(lane_rows)
+    top_engine, top_partitions = split_power(top_rows)
+    if lane_partitions or not top_partitions:
+        fail(f"{len(lane_partitions)} partitions in the partition, {len(top_partitions)} in the top")
+    top_own_signoff = top_signoff - len(top_partitions) * lane_signoff
+    if lane_engine <= 0 or top_engine <= 0 or top_own_signoff <= 0:
+        fail(f"no power to scale: {lane_engine * 1e3:.3f} and {top_engine * 1e3:.3f} mW from the timing engine, "
+             f"{top_own_signoff * 1e3:.3f} mW for the top's own cells from sign-off")
+
+    lines = ["level\tdrawn_by\tengine_w\tsignoff_w\tused\tfactor\tsignoff_corner"]
+    factors = {}
+    for level, engine, signoff, drawn_by in (("skua_lane", lane_engine, lane_signoff, "cells and SRAMs"),
+                                             ("skua_ldm", top_engine, top_own_signoff, "top's own cells and SRAMs")):
+        used = "signoff" if signoff > engine else "engine"
+        factors[level] = max(signoff, engine) / engine
+        lines.append(f"{level}\t{drawn_by}\t{engine:.6e}\t{signoff:.6e}\t{used}\t{factors[level]:.6f}\t{corner}")
+        print(f"{level} {drawn_by}: timing engine {engine * 1e3:.3f} mW at slow_1p08V_125C, sign-off "
+              f"{signoff * 1e3:.3f} mW at {corner}; the {'sign-off' if used == 'signoff' else 'engine'} "
+              f"figure feeds the grid, factor {factors[level]:.3f}")
+
+    lane_scaled = [(name, cell, watts * factors["skua_lane"]) for name, cell, watts in lane_rows]
+    lane_total = sum(watts for name, cell, watts in lane_scaled)
+    top_scaled = [(name, cell, lane_total if cell == "skua_lane" else watts * factors["skua_ldm"])
+                  for name, cell, watts in top_rows]
+    write_power(folder / "skua_lane.grid_power.tsv", lane_scaled)
+    write_power(folder / "skua_ldm.grid_power.tsv", top_scaled)
+    Path(folder / "power_scale.tsv").write_text("\n".join(lines) + "\n")
+    top_total = sum(watts for name, cell, watts in top_scaled)
+    print(f"pass {CHECK}_power: grids fed at {lane_total * 1e3:.3f} mW a partition and {top_total * 1e3:.3f} mW "
+          f"for the block ({run}, {mode}), factors {factors['skua_lane']:.3f} partition and "
+          f"{factors['skua_ldm']:.3f} top own cells")
+
+
+def read_scale(path):
+    if not Path(path).is_file():
+        fail(f"power scale {path} is missing")
+    lines = Path(path).read_text().splitlines()
+    entries = {}
+    for line_number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[4] not in ("signoff", "engine"):
+            fail(f"cannot read line {line_number} of {path}: {line}")
+        where = f"{path} line {line_number}"
+        entries[fields[0]] = {"drawn_by": fields[1], "engine": number(fields[2], where),
+                              "signoff": number(fields[3], where), "used": fields[4],
+                              "factor": number(fields[5], where), "corner": fields[6]}
+    if sorted(entries) != sorted(LEVELS):
+        fail(f"{path} does not hold exactly one line for each level")
+    return entries
+
+
+# REPORT
+def power_line(path, entry):
+    own, partitions = split_power(read_power(path))
+    text = [f"Grid power {(own + sum(partitions)) * 1e3:.3f} mW: cells and SRAMs {own * 1e3:.3f} mW"]
     if partitions:
-        text += f", {len(partitions)} partition copies {partitions[0] * 1e3:.3f} mW each"
+        text[0] += f", {len(partitions)} partition copies {partitions[0] * 1e3:.3f} mW each"
+    used = "sign-off" if entry["used"] == "signoff" else "timing engine's"
+    text.append(f"The {entry['drawn_by']} take the {used} figure: timing engine {entry['engine'] * 1e3:.3f} mW "
+                f"at slow_1p08V_125C, sign-off {entry['signoff'] * 1e3:.3f} mW at {entry['corner']}, "
+                f"factor {entry['factor']:.3f}")
     return text
 
 
@@ -400,6 +529,7 @@ def report(arguments):
     copies = copies_path.read_text().split()
     if not copies:
         fail(f"no partition copy in {copies_path}")
+    scales = read_scale(folder / "power_scale.tsv")
 
     lines = [f"# current density at slow_1p08V_125C, limits from {arguments.lef}"]
     if scale != 1:
@@ -445,7 +575,8 @@ def report(arguments):
             grid_all += results
         nets, names, patches, clocks = net_results(folder / f"{level}.nets.csv", limits)
 
-        lines += ["", f"LEVEL {level}", "", power_line(folder / f"{level}.power.tsv"), "", "Supply currents"] + supplies
+        lines += ["", f"LEVEL {level}", ""] + power_line(folder / f"{level}.grid_power.tsv", scales[level])
+        lines += ["", "Supply currents"] + supplies
         lines.append("")
         table(lines, "Power grid, worst use of the limit per layer", grid_all, routing, count_pieces(grid_all))
         lines += ["", "Not judged here, the cells' and macros' own metal (a partition's in its own grid)"] + pin_lines
@@ -480,6 +611,9 @@ def report(arguments):
 
     Path(arguments.report).write_text("\n".join(lines) + "\n")
     text = f"worst {worst[0]:.1f}% of the limit, {worst[1]}; " + ", ".join(summary)
+    text += "; grids at the " + ", ".join(
+        f"{'sign-off' if scales[level]['used'] == 'signoff' else 'timing engine'} power x{scales[level]['factor']:.3f} "
+        f"({'partition' if level == 'skua_lane' else 'top own cells'})" for level in LEVELS)
     if scale != 1:
         text += f"; limits scaled by {scale_text}"
     if unmatched_all:
@@ -523,6 +657,10 @@ points_parser = commands.add_parser("points", help="the top's supply points of o
 points_parser.add_argument("configuration")
 points_parser.add_argument("--net", required=True)
 points_parser.add_argument("--output", required=True)
+scale_parser = commands.add_parser("scale", help="each level's instance power for the grids, at the larger of two figures")
+scale_parser.add_argument("folder")
+scale_parser.add_argument("--lane-report", required=True, help="the partition's sign-off report.json")
+scale_parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
 report_parser = commands.add_parser("report", help="judge every run in a folder against the LEF limits")
 report_parser.add_argument("folder")
 report_parser.add_argument("--lef", required=True, help="technology LEF")
@@ -530,5 +668,7 @@ report_parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 if arguments.command == "points":
     points(arguments)
+elif arguments.command == "scale":
+    scale(arguments)
 else:
     report(arguments)

@@ -28,8 +28,9 @@ proc um {dbu} {
 }
 
 # INSTANCE POWER
-# Every instance takes the power that the load run found for it at the slow
-# corner. A row that names no instance, or an instance without a row, fails.
+# Every instance takes its power from the scale step, the load run's figure
+# raised to the sign-off power where that is the larger. A row that names no
+# instance, or an instance without a row, fails.
 require_file $::env(POWER) "instance power"
 set stream [open $::env(POWER)]
 gets $stream header
