@@ -81,7 +81,8 @@ Checks
        ``current_density.py``
      - average current of every supply wire and via array, every clock
        net segment and the 200 most active signal nets of each level, at
-       the slow corner and the workload's power
+       the slow corner, with the grids at the larger of the timing
+       engine's and the sign-off run's power
      - the DC average current limit of each layer and cut
      - the kit's technology LEF
    * - ``check-fill-timing``
@@ -202,6 +203,23 @@ top lands on it, with the partition's own power. The script then finds the
 drawn shape or via array under every segment and divides its current by the
 width or the number of cuts.
 
+The timing engine's power reads lower than the power check of the sign-off
+run with the same activity, so the grids take the larger of the two for each
+level. The sign-off figure is the ``power_mw`` of the level's
+``report.json``, at ``typ_1p20V_25C``. The sign-off run counts each
+partition copy in the top at the partition's own figure, so the top's own
+cells and SRAMs take the top's figure less that of the copies. Where the
+sign-off figure is the larger, every instance of the level is scaled by one
+factor, which keeps the engine's spread of the power over the cells, and
+each partition copy in the top draws the partition's scaled power. Applied
+at 1.08 V, the typical figure gives 11% more current than at its own
+1.2 V. The check names the figure used and the factor of each level in its
+output. It fails when a sign-off report is missing or cannot be read, when
+its power check did not pass, when the two levels' figures come from
+different tests, modes or corners, and when the top's run lists another
+partition report among its inputs. The clock and signal currents do not
+depend on the power.
+
 The limits are the technology LEF's ``DCCURRENTDENSITY AVERAGE`` values,
 used as given. The SG13G2 Process Specification, section 2.15 (Maximum
 Current Densities), gives the same values for 11 years at 105 C, estimated
@@ -210,7 +228,7 @@ and gives no derating to another life or temperature. A pass therefore
 does not by itself show the block's 20 years at 125 C. Black's equation
 with a current exponent of 2 and an activation energy of 0.8 eV, which are
 our own assumptions and not the kit's, allows about 40% of the listed
-values for 20 years at 125 C. The release record compares the worst use
+values for 20 years at 125 C. The integration note compares the worst use
 with that figure.
 
 Only DC averages are judged. RMS and peak limits of the signal and clock
@@ -270,8 +288,9 @@ their logs.
 Failing inputs
 --------------
 
-Each check was shown once to fail on a bad input (run checks-1, and run
-release-1.1 for the two checks added with it):
+Each check was shown once to fail on a bad input (run checks-1, run
+release-1.1 for the two checks added with it, and run current-density-2 for
+the sign-off power):
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +330,12 @@ release-1.1 for the two checks added with it):
      - a missing activity file, a Metal1 rail deleted from the shape list,
        one clock via at 1,000 times its current, a non-numeric activity
        line
+     - FAIL each, with its own message
+   * - current density
+     - the top's sign-off report missing (``CHECK_TOP_REPORT`` set to a
+       file that does not exist), a partition report cut short, a top
+       report without its power figure, the top's report given as the
+       partition's
      - FAIL each, with its own message
    * - fill timing
      - a partition GDS whose top cell holds no fill

@@ -266,9 +266,9 @@ Current density
 
 The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
-AVERAGE``) at the slow corner, 1.08 V and 125 C, with the workload's power
-(``check-current-density``, see the checks note). The worst use of the
-limit, run release-1.1:
+AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
+the sign-off power (``check-current-density``, see the checks note). The
+worst use of the limit, release-1.1 data, check rerun at the sign-off power:
 
 .. list-table::
    :header-rows: 1
@@ -278,24 +278,48 @@ limit, run release-1.1:
      - clock nets
      - signal nets
    * - partition
-     - 8.4%, Metal1 rail (36.7 uA on 0.44 um)
+     - 12.7%, Metal1 rail (55.8 uA on 0.44 um)
      - 11.3%, single Via1 cut on the first clock level (45 uA)
      - 1.2%
    * - top
-     - 14.5%, Metal1 rail at the east edge (63.6 uA at 3,498.78,
+     - 25.0%, Metal1 rail at the east edge (110 uA at 3,498.78,
        1,300.32 um)
      - 12.2%, single Via1 cut on the clock root net (48.8 uA)
      - 1.4%
 
-The supply currents at the slow corner are 67.7 mA on each net, with the
-workload's power of 73.1 mW by the layout tool's power analysis. That
-analysis reads lower than the sign-off command's: 14.9 mW against 18.8 mW
-for the partition at the typical corner, the gap being in the flops'
-internal power. Scaled by that ratio, the worst use would be 18.4%. The strap ends carry at most 1.48 mA
-each, 2.3% of a 4 um TopMetal2 strap's limit. The kit states its limits for 11 years at 105 C
-and gives no derating. With our own estimate by Black's equation, 20 years
-at 125 C allow about 40% of the listed values, so the worst use above is
-about 36% of that.
+The grids draw the sign-off run's power with the workload's activity,
+18.79 mW for each partition and 115.9 mW for the block (40.78 mW of it in
+the top's own cells), taken at 1.08 V. That gives 17.40 mA on each net of a
+partition and 107.3 mA on each net of the top. The layout tool's power
+analysis reads lower with the same activity at the slow corner, 12.38 mW
+for a partition and 23.60 mW for the top's own cells, so the check scales
+them by 1.517 and 1.729. At the same corner the two analyses differ almost
+only in the scan flops. The clock and signal currents do not depend on the
+power. The strap ends carry at most 2.28 mA each, 3.6% of a 4 um TopMetal2
+strap's limit.
+
+The kit states its limits for 11 years at 105 C and gives no derating. With
+our own estimate by Black's equation, 20 years at 125 C allow about 40% of
+the listed values. Against that estimate the worst use is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst use of the kit's limit
+     - of the 20-year estimate
+   * - top supply grid (Metal1 rails)
+     - 25.0%
+     - 62.5%
+   * - partition supply grid
+     - 12.7%
+     - 31.7%
+   * - clock nets
+     - 12.2%
+     - 30.5%
+   * - signal nets
+     - 1.4%
+     - 3.5%
 
 Clocks
 ------
@@ -867,9 +891,9 @@ not checked:
      - fill-1
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is 36%.
-     - 14.5% of the kit's limits
-     - release-1.1
+       equation estimate of 40% of the limits, the worst use is 62.5%.
+     - 25.0% of the kit's limits
+     - release-1.1 data, check rerun at the sign-off power
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed

@@ -48,3 +48,4 @@ of the table.
    fill-1, 2026-12-26, 50adcc9 to 0e0efa5, sign-off drc and lvs with fill, -, -, -, -, 0, -
    release-1.1, 2026-12-26, c51965d, sign-off and release runs, 1.432, 0.00, 0.017, 0, 0, 670635
    prove-1, 2026-12-26, a9a7d36, proof of xbar_alloc and drain_engine against c51965d, -, -, -, -, -, -
+   current-density-2, 2026-12-26, cb7c2ed on c51965d data, current density check at the sign-off power, -, -, -, -, -, -
