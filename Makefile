@@ -269,3 +269,35 @@ check-current-density:
 	    --report $$base/current_density.rpt; \
 	  $(call verdict,$$base/report.log,$$status,current_density); \
 	  exit $$failed
+
+# PICTURES
+# The top's final layout whole, drawn as the run records' earlier pictures
+# were, and one bank queue of the crossbar with its entries' clock gates,
+# registers and the inverters below the gates, with a caption of its
+# figures. PICTURE_DIR=runs writes them over the run records' copies.
+PICTURE_DIR           ?= build/pictures
+PICTURE_RELEASE       ?= 1.2
+PICTURE_TOP_DEF       ?= build/skua_ldm/final/skua_ldm.def
+PICTURE_PARTITION_LEF ?= build/skua_lane/final/skua_lane.lef
+PICTURE_BANK          ?= 3
+PICTURE_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+PICTURE_KIT            = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PICTURE_LEFS           = $(PICTURE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                         $(wildcard $(PICTURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x*_c2_bm_bist.lef) $(PICTURE_PARTITION_LEF)
+
+.PHONY: pictures picture-top-final picture-bank-queue
+
+pictures: picture-top-final picture-bank-queue
+
+picture-top-final:
+	@mkdir -p $(PICTURE_DIR)
+	@image=$(PICTURE_DIR)/skua_ldm_final_$(PICTURE_RELEASE).png; rm -f $$image; \
+	  output=$$(DEF=$(PICTURE_TOP_DEF) EXTRA_LEFS=$(PICTURE_PARTITION_LEF) IMAGE=$$image QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads 2 scripts/layout_image.tcl 2>&1) && test -s $$image \
+	  || { echo "$$output" | tail -n 20; echo "picture: $$image failed"; exit 1; }; \
+	  echo "picture: $$image"
+
+picture-bank-queue:
+	@mkdir -p $(PICTURE_DIR)
+	@$(PICTURE_PYTHON) scripts/bank_queue_image.py $(PICTURE_TOP_DEF) --lef $(PICTURE_LEFS) --bank $(PICTURE_BANK) \
+	  --out $(PICTURE_DIR)/skua_ldm_bank_queue.png --caption $(PICTURE_DIR)/skua_ldm_bank_queue.txt
