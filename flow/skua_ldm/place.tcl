@@ -56,6 +56,26 @@ write_def $results/place/${design}_stitched.def
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 buffer_ports
+
+# PHASE WORD HOLD
+# Each bit of the phase inputs passes a delay cell between its port buffer
+# and its fan-out to the four partitions. Hold into the partitions rests on
+# the balance of the two levels' trees, which neither the hold repair nor
+# the hold ECO can change, so the margin is built here. Setup has about
+# 1.7 ns to spare on these paths.
+foreach port [get_ports phase_*] {
+    set port_pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $port_pins] != 1} {
+        error "phase delay: [get_name $port] drives [llength $port_pins] pins, not one port buffer"
+    }
+    set port_buffer [get_cells -of_objects $port_pins]
+    set fanout_net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+    insert_buffer -net [get_name $fanout_net] -buffer_cell $phase_delay_cell \
+        -buffer_name phase_delay -net_name phase_delay
+}
+set phase_delays [get_cells phase_delay*]
+set_dont_touch $phase_delays
+puts "phase delay: [llength $phase_delays] cells $phase_delay_cell"
 repair_design
 detailed_placement
 connect_supplies

@@ -172,6 +172,7 @@ set eco_hold_target 0.05
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_delay_fast 0.09                 ;# ns a cell at the fast corner, early
 set eco_delay_slow 0.30                 ;# ns a cell at the slow corner, late
+set phase_delay_cell sg13g2_dlygate4sd3_1   ;# on each phase input ahead of its fan-out
 set slew_margin 20                      ;# percent of the slew and load limits
 
 # Mean arrival of clk_core, midway between early and late, at the top's own
