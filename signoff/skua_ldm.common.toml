@@ -191,7 +191,7 @@ reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_command_fifo.storage*", "u_drain_fifo.storage*", "u_response_fifo.storage*"]
+from = ["u_command_fifo.gen_word*", "u_drain_fifo.gen_word*", "u_response_fifo.gen_word*"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
 # SCAN
