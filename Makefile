@@ -135,14 +135,19 @@ check-clock-slew:
 
 # The table gathers every session's row, also when one of them failed.
 SLACK_TABLE  = $(CHECKS_DIR)/slack_table.csv
+SLACK_PORTS  = $(CHECKS_DIR)/slack_table_ports.csv
+SLACK_PORTS_HEADER = level,mode,corner,inputs,hold fresh,hold aged
 SLACK_HEADER = level,mode,corner,setup fresh,setup TNS fresh,setup aged,setup TNS aged,hold fresh,hold TNS fresh,hold aged,hold TNS aged
 slack_rows   = { echo "$(SLACK_HEADER)"; for level in skua_lane skua_ldm; do for mode in $(CHECK_MODES); do \
                  for corner in $(CHECK_CORNERS); do cat $(CHECKS_DIR)/slack_table/$${level}_$${mode}_$${corner%%:*}.rpt \
                  2>/dev/null; done; done; done; } > $(SLACK_TABLE); \
-               echo "slack table: $(SLACK_TABLE), commit $$(git rev-parse --short HEAD)";
+               echo "slack table: $(SLACK_TABLE), commit $$(git rev-parse --short HEAD)"; \
+               { echo "$(SLACK_PORTS_HEADER)"; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+                 cat $(CHECKS_DIR)/slack_table/skua_ldm_$${mode}_$${corner%%:*}.ports 2>/dev/null; done; done; } \
+                 > $(SLACK_PORTS); echo "slack table of the ports into the partitions: $(SLACK_PORTS)";
 
 check-slack-table:
-	@rm -f $(CHECKS_DIR)/slack_table/*.rpt
+	@rm -f $(CHECKS_DIR)/slack_table/*.rpt $(CHECKS_DIR)/slack_table/*.ports
 	$(call each_view,slack_table.tcl,$(CHECKS_DIR)/slack_table,$(slack_rows))
 
 check-clock-trunks:

@@ -163,6 +163,13 @@ timer takes the late arrival for setup and the early one for hold. The
 partition's setup in func mode reads up to 0.142 ns lower for that reason
 (run slack-table-1).
 
+The top's sessions also give the worst hold from the phase inputs and from
+the ADC inputs, which enter the partitions' registers. Their margin rests
+on the balance of the two levels' trees, which the top's hold repair and
+hold ECO cannot change, so the phase inputs carry a delay cell each and the
+check fails where their hold falls under 0.05 ns, fresh or aged, at any
+corner. ``build/checks/slack_table_ports.csv`` gathers these rows.
+
 Every loaded net must have parasitics: a driver without them fails the
 check, except the constant outputs of tie cells. ``make check-slack-table``
 writes ``build/checks/slack_table.csv``, one row for each level, mode and
@@ -186,7 +193,8 @@ negative setup or hold slack in either. It also reports the mean
 ``clk_core`` arrival, midway between early and late, at the top's own
 registers and at the partitions' registers, and fails where the two lie
 more than 0.20 ns apart, so that the top's own analysis and the flat one
-count the port budgets from nearly the same reference.
+count the port budgets from nearly the same reference. The top's mean is
+also given apart for the registers behind a clock gate and the free ones.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -313,6 +321,10 @@ the sign-off power):
    * - slack table
      - the partition timed with the top's parasitics
      - FAIL, 4,602 loaded drivers without parasitics
+   * - slack table, phase inputs
+     - the release 1.1 layout, whose phase inputs have no delay cell
+     - FAIL at the fast corner in both modes, phase hold +0.027 ns fresh
+       and +0.018 ns aged
    * - flat timing
      - the top's parasitics given as the partition's
      - FAIL, ``read_spef -path u_lane0`` refused

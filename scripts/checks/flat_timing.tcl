@@ -62,15 +62,21 @@ foreach side {max min} {
 
 # CLOCK BALANCE
 # Mean arrival of clk_core, midway between early and late, at the top's own
-# registers and at the partitions' registers.
-set means {top {} partitions {}}
+# registers and at the partitions' registers. The top's registers behind a
+# clock gate, inside a gated register of the RTL, are also averaged apart.
+set gated_pattern {\.u_(entry|bin|word|rd_word|cfg_request|cfg_response)\.q}
+set means {top {} partitions {} gated {} free {}}
 foreach pin [all_registers -clock_pins -rise_clock clk_core -edge_triggered] {
     sta::with_output_to_variable text {report_arrival -digits 4 $pin}
     if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         continue
     }
-    set side [expr {[string match u_lane* [get_full_name $pin]] ? "partitions" : "top"}]
+    set name [get_full_name $pin]
+    set side [expr {[string match u_lane* $name] ? "partitions" : "top"}]
     dict lappend means $side [expr {($early + $late) / 2.0}]
+    if {$side eq "top"} {
+        dict lappend means [expr {[regexp $gated_pattern $name] ? "gated" : "free"}] [expr {($early + $late) / 2.0}]
+    }
 }
 foreach side {top partitions} {
     set values [dict get $means $side]
@@ -80,6 +86,12 @@ foreach side {top partitions} {
     set mean_$side [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 set balance [expr {$mean_partitions - $mean_top}]
+foreach group {gated free} {
+    set values [dict get $means $group]
+    set mean_$group [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+}
+puts $stream [format "clock balance of the top: %d gated registers at %.3f ns, %d free registers at %.3f ns" \
+    [llength [dict get $means gated]] $mean_gated [llength [dict get $means free]] $mean_free]
 puts $stream [format "clock balance: %d top registers at %.3f ns, %d partition registers at %.3f ns, partitions later by %.3f ns" \
     [llength [dict get $means top]] $mean_top [llength [dict get $means partitions]] $mean_partitions $balance]
 

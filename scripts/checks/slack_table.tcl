@@ -61,6 +61,27 @@ proc negative_total {side} {
 # sign-off timer takes the late one for setup and the early one for hold.
 set aged [list [slack max] [negative_total max] [slack min] [negative_total min]]
 
+# PORTS INTO THE PARTITIONS
+# Hold from the phase and ADC inputs, which enter the partitions' registers
+# and rest on the balance of the two levels' trees. The phase inputs carry
+# a delay cell at the top and must keep this margin.
+set phase_hold_limit 0.05
+proc port_hold {pattern} {
+    set paths [find_timing_paths -from [get_ports $pattern] -path_delay min]
+    if {[llength $paths] == 0} {
+        fail "no hold path from $pattern in $::mode at $::role"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set port_groups {}
+if {$level eq "skua_ldm"} {
+    set port_groups {phase phase_* adc adc_*}
+}
+set port_aged {}
+foreach {group pattern} $port_groups {
+    dict set port_aged $group [port_hold $pattern]
+}
+
 # FRESH
 # Variation alone, 1.05 late and 0.95 early on cells and nets. Each derate
 # is set again, so that none of the SDC's stays in force.
@@ -69,6 +90,23 @@ foreach {side factor} {-late 1.05 -early 0.95} {
     set_timing_derate $side -net_delay $factor
 }
 set fresh [list [slack max] [negative_total max] [slack min] [negative_total min]]
+set port_rows {}
+set port_short {}
+foreach {group pattern} $port_groups {
+    set hold_fresh [port_hold $pattern]
+    set hold_aged [dict get $port_aged $group]
+    lappend port_rows [join [list $level $mode [corner_name $role] $group \
+        [format %.3f $hold_fresh] [format %.3f $hold_aged]] ,]
+    if {$group eq "phase" && min($hold_fresh, $hold_aged) < $phase_hold_limit} {
+        lappend port_short [format "phase inputs' hold %.3f fresh, %.3f aged, under %.2f ns" \
+            $hold_fresh $hold_aged $phase_hold_limit]
+    }
+}
+set stream [open [file rootname $::env(REPORT)].ports w]
+foreach port_row $port_rows {
+    puts $stream $port_row
+}
+close $stream
 
 set row [join [concat [list $level $mode [corner_name $role]] \
     [lmap value [concat [lrange $fresh 0 1] [lrange $aged 0 1] [lrange $fresh 2 3] [lrange $aged 2 3]] {format %.3f $value}]] ,]
@@ -82,5 +120,8 @@ set summary [format "%s %s %s: setup %.3f fresh, %.3f aged; hold %.3f fresh, %.3
     $level $mode $role $setup_fresh $setup_aged $hold_fresh $hold_aged]
 if {min($setup_fresh, $setup_aged, $hold_fresh, $hold_aged) < 0} {
     fail $summary
+}
+if {[llength $port_short]} {
+    fail "$summary; [join $port_short {; }]"
 }
 puts "pass $check: $summary"
