@@ -128,3 +128,159 @@ come from the first review, rows SR-1 to SR-4 from the second.
        and asserts inside the core only after that, or at once while the
        link is in reset. The 100 ns minimum reset length covers it.
      - bench run ``test=core_reset``
+
+Release 1.2
+-----------
+
+The plan's section on the power and area recovery of the top was reviewed
+once more by a reader who had the requirements and the plan, and its
+findings DR-10 to DR-13 were fixed in the plan. The specification's new
+queue storage, clock gates and power estimate were then read by one fresh
+reviewer who had only the requirements, the plan and the specification and
+the kit's Liberty. Rows RR-1 to RR-12 are that reviewer's findings. The
+runs named in the last column are recorded in the runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-10
+     - A clock gate per queue entry hung below a frozen leaf level clocks
+       1,856 of the top's 5,220 ``clk_core`` registers about 0.59 ns late,
+       and the flat check's 0.20 ns bound on the levels' mean arrivals
+       fails.
+     - high
+     - Only the trunks stay fixed. The top's tree below them is rebuilt
+       with the gates, each gate driving a branch of its own.
+     - clock transition check and flat timing balance on the re-laid top
+       (release-1.2)
+   * - DR-11
+     - The plan listed the entries' resets as waste. Every flip-flop of
+       the kit has a reset pin, and an entry's address reaches ``op_addr``
+       from cycle 1, so dropping them saves nothing and breaks equivalence.
+     - medium
+     - The resets stay.
+     - sequential equivalence of ``xbar_alloc`` with release 1.1 from
+       reset (prove-1)
+   * - DR-12
+     - The top's sign-off hold of +0.017 ns (fast, ``phase_rf`` into a
+       partition) rests on the balance of the two trees, which the rebuilt
+       tree moves, and the hold ECO does not repair paths into the
+       partitions.
+     - medium
+     - A delay cell on each phase input, between its port buffer and its
+       fan-out, built by the placement stage and kept from repair.
+     - sign-off hold at every corner, fresh and aged, slack table
+       (release-1.2)
+   * - DR-13
+     - The power target rested on a cell count, and gating alone saves
+       about 7 mW.
+     - medium
+     - The target is taken from the power by instance of the release 1.1
+       report (102 mW for the block).
+     - sign-off power of the re-laid top and the power by unit and kind
+       before and after (release-1.2)
+   * - RR-1
+     - The builder balances each gate's clock pin, not its registers, so
+       the gated registers land a gate and a buffer (0.5 to 0.6 ns at the
+       slow corner) late and the top's mean moves about 0.45 ns.
+     - high
+     - None needed in the flow: the builder balances the registers below
+       the gates. On the routed top of run top-final-5 the gated
+       registers' mean arrival was 0.024 ns later than the free ones' at
+       the slow corner, and flat timing put the partitions 0.075 ns
+       before and 0.076 ns after the top at the slow and fast corners.
+       The flat timing check now prints the gated and free means.
+     - flat timing check (top-final-5, release-1.2)
+   * - RR-2
+     - The estimate counted nine tenths of the held registers' 19.5 mW,
+       but their clock pins draw only about 9.9 mW, so the block could
+       land near 102 mW rather than 97 mW.
+     - high
+     - The specification's estimate now counts only the clock pins' energy
+       from Liberty as certain. The measured figure decides: the top's own
+       power fell from 40.78 to 16.70 mW and the block's to 91.86 mW.
+     - sign-off power of the re-laid top (top-final-5, release-1.2)
+   * - RR-3
+     - A power report that gives unannotated clock nets the full clock
+       activity would credit no gating at all.
+     - medium
+     - The sign-off command simulates the final netlist on the workload,
+       so every gated clock net carries its own activity.
+     - power by unit of the re-laid top (release-1.2)
+   * - RR-4
+     - One buffer under each gate driving 29 to 48 clock pins breaks the
+       fanout limit of 8.
+     - medium
+     - The floorplan note was unclear. Each gate drives one cell, and the
+       branch below it fans out at eight pins a cell at most.
+     - sign-off electrical check (fanout) and clock transition check
+       (release-1.2)
+   * - RR-5
+     - The gate's enable must settle before the gate's clock edge, which
+       comes 0.46 to 0.61 ns ahead of the registers', on the path from the
+       partitions' update outputs that was already the top's longest.
+     - medium
+     - Timed by the sign-off command as a clock gating check. No gate
+       enable is among the worst paths: the top's worst setup in run
+       top-final-5 is +0.445 ns, on the core reset into a partition.
+     - sign-off setup slack at the slow corner, aged (top-final-5,
+       release-1.2)
+   * - RR-6
+     - The command FIFO's gated words on ``clk_link`` need a deeper branch
+       than the link tree's 0.52 ns, which moves the link registers apart.
+     - low
+     - The builder balances ``clk_link`` with its gated branch as for
+       ``clk_core``.
+     - sign-off clocks check and hold on ``clk_link`` (release-1.2)
+   * - RR-7
+     - The ADC inputs enter the same partition registers as the phase word
+       with 0 ns minimum input delay, and rest on the same balance.
+     - medium
+     - The slack table now gives the hold from the phase and the ADC
+       inputs at every corner and mode, and fails if the phase inputs'
+       falls under 0.05 ns. The ADC inputs keep +0.081 ns aged at the fast
+       corner in run top-final-5 and get no delay cell.
+     - slack table of the ports into the partitions (top-final-5,
+       release-1.2)
+   * - RR-8
+     - Only a bounded proof of ``xbar_alloc`` was planned, and the boundary
+       groups hold values between loads that the partitions see at their
+       inputs.
+     - medium
+     - ``xbar_alloc`` and ``drain_engine`` are proved equal to release 1.1
+       after reset with no depth bound. The boundary groups and the FIFOs
+       rest on the locked testbench and the crossings check.
+     - prove-1, bench, sign-off crossings check
+   * - RR-9
+     - A stuck enable of a boundary gate (for example ``rd_sum`` of one
+       bank loading every cycle) changes no port, so only a scan capture
+       could find it, and none is run.
+     - medium
+     - Not fixed. Test patterns are still open.
+     - none
+   * - RR-10
+     - Mutants that force a boundary enable to 1 or drop a reset term of a
+       test enable change no port, and the locked bench cannot gain tests.
+     - low
+     - Survivors are listed with their reason.
+     - sign-off mutants check (release-1.2)
+   * - RR-11
+     - The core side of the crossings asserts its reset from the link
+       domain and now reaches the gates' test enables. A frame buffer gate
+       opened by a link reset would spoil held frames.
+     - low
+     - The specification names each group's reset. The frame buffers open
+       on the core reset only.
+     - sign-off crossings check, bench run ``test=link_reset``
+   * - RR-12
+     - The expected figures did not name their run, and a queue writes
+       half an entry a cycle on the workload, not one.
+     - low
+     - Figures corrected and named.
+     - none

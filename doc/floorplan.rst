@@ -486,8 +486,9 @@ sinks of the tree to the builder, which grows a branch under each gate and
 balances the gated branches against the free ones and against the
 partitions. The kit's only gate with a test enable, ``sg13g2_slgcp_1``,
 reaches about 0.6 ns of slew on 29 clock pins at the slow corner, so every
-gate drives one buffer or inverter of its own, which drives the
-registers: 124 of 124 in the first tree of release 1.2. The placer puts
+gate drives a single buffer or inverter of its own, and the branch below
+it fans out to the registers at eight pins a cell at most (124 of 124
+gates in run top-final-5). The placer puts
 each gate beside its registers, since the gate's output net and its
 enable net both pull it there. Only the trunks are kept from release 1.1.
 Everything below them is rebuilt with the top.

@@ -138,15 +138,69 @@ hold path each. We expect:
 * cells: the hold path of 3,728 registers and half of the queue's write
   selects go, which synthesis puts at 19,282 cells (from 30,088) and
   419,312 um2 of cell area (from 512,983), with the 124 gates included
-* power: on the workload each queue writes about one entry a cycle and the
-  other groups load only during drains, reads and configuration, so about
-  nine tenths of the 19.5 mW go, less about 0.8 mW for the gates' own
-  clock pins, and the gated branches of the leaf tree stop as well. That
-  gives a top of about 22 mW and a block of about 97 mW, against the
-  target of 102 mW.
+* power: on the workload the eight queues write four entries a cycle
+  between them, half an entry a queue, and the other groups load only
+  during drains, reads and configuration. From the typical Liberty a scan
+  flip-flop's clock pin takes 20.5 fJ a cycle (2.4 uW at 115 MHz), so
+  gating removes at least the 9.9 mW that the 4,412 registers' clock pins
+  draw, less about 0.3 mW for the gates. The clock pin energy does not
+  explain the other 9.6 mW that the report gives these registers, and the
+  gated branches of the leaf tree stop too, but we count on neither in
+  advance. That gives a block of at most 106 mW
+  from the clock pins alone and about 97 mW if most of the rest goes,
+  against the target of 102 mW.
 
-The figures after the change, from the same report of the release run,
-are in the release record.
+Measured on the first layout of the changed top (run top-final-5), from
+the same report at the same workload activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the top
+     - release 1.1 (mW)
+     - after (mW)
+   * - bank queue entries
+     - 8.01
+     - 0.87
+   * - drain engine frame buffers
+     - 3.50
+     - 0.12
+   * - FIFO storage
+     - 4.64
+     - 0.22
+   * - drained words from the banks
+     - 1.89
+     - 0.07
+   * - configuration buses
+     - 1.46
+     - 0.01
+   * - the 124 clock gates
+     -
+     - 0.24
+   * - other registers
+     - 7.57
+     - 7.57
+   * - ``clk_core`` clock tree
+     - 7.53
+     - 3.25
+   * - ``clk_link`` clock tree
+     - 0.84
+     - 0.37
+   * - repair and port buffers
+     - 4.35
+     - 3.09
+   * - other logic
+     - 0.99
+     - 0.89
+   * - the top's own logic
+     - 40.78
+     - 16.70
+   * - block
+     - 115.94
+     - 91.86
+
+Synthesis gave 19,282 cells (run top-syn-2). The release run's figures are
+in its record.
 
 Lane combiner
 -------------
@@ -469,9 +523,11 @@ otherwise sit behind a clock gate of their own, the kit's
 enable while the clock is low, so the enable must settle before the rising
 edge at the gate. The test enable of every gate is ``scan_en`` or its
 group's reset, so in scan shift every gated register shifts on every edge.
-The gates are also open while reset is asserted, because a two-state
-simulator would otherwise load a register whose reset was held low from
-power-up only on a clock edge that the gate lets through.
+The gates are also open while the reset of their own registers is
+asserted, because a two-state simulator would otherwise load a register
+whose reset was held low from power-up only on a clock edge that the gate
+lets through. A link reset alone resets only the crossings, so it opens no
+gate of the frame buffers, whose held frames are sent again after it.
 
 .. list-table::
    :header-rows: 1
@@ -479,48 +535,48 @@ power-up only on a clock edge that the gate lets through.
    * - group
      - gates
      - registers each
-     - clock
+     - clock and reset
      - enable
    * - bank queue entries
      - 64
      - 29
-     - ``clk_core``
+     - ``clk_core``, core reset
      - the entry's write
    * - drain engine frame buffer bins
      - 16
      - 48
-     - ``clk_core``
+     - ``clk_core``, core reset
      - the bin's fill
    * - drain FIFO words
      - 16
      - 33
-     - ``clk_core``
+     - ``clk_core``, core side of the crossings
      - the write to that word
    * - response FIFO words
      - 4
      - 48
-     - ``clk_core``
+     - ``clk_core``, core side of the crossings
      - the write to that word
    * - command FIFO words
      - 8
      - 48
-     - ``clk_link``
+     - ``clk_link``, link side of the crossings
      - the write to that word
    * - drained word from a bank (``rd_sum``, ``rd_count``)
      - 8
      - 48
-     - ``clk_core``
+     - ``clk_core``, core reset
      - the bank's read valid from the partition
    * - configuration request to a partition (``lane_cfg_addr``,
        ``lane_cfg_wdata``)
      - 4
      - 43
-     - ``clk_core``
+     - ``clk_core``, core reset
      - the lane's request valid
    * - configuration read data from a partition (``cfg_rdata``)
      - 4
      - 32
-     - ``clk_core``
+     - ``clk_core``, core reset
      - the lane's read valid
 
 The boundary registers of the last three groups are read only in the cycle

@@ -49,3 +49,6 @@ of the table.
    release-1.1, 2026-12-26, c51965d, sign-off and release runs, 1.432, 0.00, 0.017, 0, 0, 670635
    prove-1, 2026-12-26, a9a7d36, proof of xbar_alloc and drain_engine against c51965d, -, -, -, -, -, -
    current-density-2, 2026-12-26, cb7c2ed on c51965d data, current density check at the sign-off power, -, -, -, -, -, -
+   top-syn-2, 2026-12-26, ffabe80, synthesis, -, -, -, -, -, 419312
+   top-final-5, 2026-12-26, fef618b, sign-off, 0.445, 0.00, 0.080, 0, 0, 587416
+   top-gates-1, 2026-12-26, fef618b with the gates moved, sign-off extraction of the routed top, -, -, -, 1 and 0, 0, -
