@@ -10,15 +10,18 @@ the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
 Figures come from the runs named with their tables, whose records are in
-runs/. The current layouts are lane-final-3 for the partition and
-top-final-4 for the top, both from commit 318296b. Release 1.1 (run
-release-1.1, commit c51965d) rebuilt the same databases, byte for byte,
-and adds the fill to the GDS of both levels.
+runs/. The current layouts are lane-final-3 for the partition, from commit
+318296b and unchanged since release 1.1 (run release-1.1, commit c51965d),
+and top-final-5 for the top. The top was laid out again with the scripts
+of commit fef618b after its RTL was changed for size and power (commit
+ffabe80, Skua-LDM plan, section Power and size of the top). The GDS of
+both levels carries the fill. Figures of the project's own checks on the
+re-laid top are marked "checks on top-final-5".
 
 Outline
 -------
 
-Run top-final-4, final layout:
+Run top-final-5, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +48,13 @@ Every signal pin is a 0.72 x 0.20 um shape at the die edge, on Metal3 or
 Metal5, except the clock pins ``clk_core`` and ``clk_link``, which are
 1.60 x 0.80 um on Metal5 so that the clock trunk's wide rule starts at the
 pin. The table gives the pins from north to south along each edge, with
-the span of their centres measured from the south edge (run top-final-4,
+the span of their centres measured from the south edge (run top-final-5,
 final layout). The pin order within a group follows placement and can
 change from one layout run to the next, and each clock pin stands at the
-mean height of its clock's sinks.
+mean height of its clock's sinks. The west edge is unchanged from release
+1.1. On the east edge most pins moved with the re-placed column (all but
+six ``fb_word`` bits and 66 of the 80 scan pins), so the chip must take the
+new abstract in place of release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -90,89 +96,89 @@ mean height of its clock's sinks.
      - 5
      - 16.38 to 44.94
    * - east
-     - ``scan_in``
-     - 40
-     - 28
-     - 12
-     - 2.10 to 2,394.42
-   * - east
      - ``scan_out``
      - 40
      - 23
      - 17
      - 576.66 to 2,382.66
    * - east
+     - ``scan_in``
+     - 40
+     - 28
+     - 12
+     - 2.10 to 2,333.10
+   * - east
      - ``fb_word0``
      - 32
-     - 30
-     - 2
-     - 73.50 to 1,921.50
+     - 25
+     - 7
+     - 85.26 to 1,924.86
    * - east
-     - ``fb_valid``
-     - 1
-     - 1
-     - 0
-     - 1,846.74
-   * - east
-     - ``fb_word3``
+     - ``fb_word1``
      - 32
-     - 26
-     - 6
-     - 13.02 to 1,310.82
+     - 25
+     - 7
+     - 84.42 to 1,281.42
    * - east
      - ``clk_core``
      - 1
      - 0
      - 1
-     - 1,303.26
+     - 1,259.58
    * - east
-     - ``fb_word1``
+     - ``fb_word3``
      - 32
-     - 28
-     - 4
-     - 74.34 to 1,303.26
+     - 24
+     - 8
+     - 18.06 to 1,169.70
    * - east
      - ``scan_en``
      - 1
      - 1
      - 0
-     - 1,172.22
+     - 1,143.66
    * - east
      - ``fb_word2``
      - 32
-     - 27
-     - 5
-     - 77.70 to 784.98
+     - 24
+     - 8
+     - 85.26 to 681.66
    * - east
      - ``link_ro_data``
      - 32
      - 28
      - 4
-     - 297.78 to 424.62
+     - 384.30 to 468.30
    * - east
      - ``link_ro_ready``, ``link_ro_valid``
      - 2
      - 2
      - 0
-     - 281.82 to 282.66
+     - 364.14 to 365.82
    * - east
      - ``rst_link_n``, ``rst_core_n``, ``scan_mode``
      - 3
-     - 2
-     - 1
-     - 255.78 to 261.66
+     - 3
+     - 0
+     - 308.70 to 316.26
    * - east
      - ``clk_link``
      - 1
      - 0
      - 1
-     - 220.08
+     - 301.98
    * - east
      - ``link_cfg_data``, ``link_cfg_valid``, ``link_cfg_ready``
      - 18
-     - 14
-     - 4
-     - 181.02 to 201.18
+     - 12
+     - 6
+     - 249.06 to 273.42
+   * - east
+     - ``fb_valid``
+     - 1
+     - 1
+     - 0
+     - 34.86
 
 The west edge carries 118 inputs. The east edge carries 64 inputs and 203
 outputs. The north and south edges carry no pin. The port list, widths and
@@ -187,7 +193,7 @@ every strap at both of its ends. The drop figures below hold only when it
 does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
-Straps, run top-final-4, final layout:
+Straps, run top-final-5, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +244,11 @@ activity of the workload test:
      - lane-final-3
    * - top
      - 0.8%
-     - 0.164% (1.97 mV)
-     - 0.143% (1.72 mV)
+     - 0.133% (1.59 mV)
+     - 0.120% (1.44 mV)
      - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
        3,518.32 um
-     - top-final-4
+     - top-final-5
 
 The worst points of the two levels do not coincide, so their sum is an
 upper bound on the drop at a partition's cells. Power with the same
@@ -255,8 +261,11 @@ activity, glitches not counted:
      - power
      - run
    * - whole block, typical corner, both clocks at their func periods
-     - 115.9 mW
-     - top-final-4
+     - 91.86 mW
+     - top-final-5
+   * - the top's own cells, included above
+     - 16.70 mW
+     - top-final-5
    * - each partition, included above
      - 18.79 mW
      - lane-final-3
@@ -268,7 +277,7 @@ The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
 AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
 the sign-off power (``check-current-density``, see the checks note). The
-worst use of the limit, release-1.1 data, check rerun at the sign-off power:
+worst use of the limit, checks on top-final-5:
 
 .. list-table::
    :header-rows: 1
@@ -282,21 +291,22 @@ worst use of the limit, release-1.1 data, check rerun at the sign-off power:
      - 11.3%, single Via1 cut on the first clock level (45 uA)
      - 1.2%
    * - top
-     - 25.0%, Metal1 rail at the east edge (110 uA at 3,498.78,
-       1,300.32 um)
-     - 12.2%, single Via1 cut on the clock root net (48.8 uA)
-     - 1.4%
+     - 25.6%, Metal1 rail in the east column (113 uA at 3,459.90,
+       1,247.40 um)
+     - 11.9%, single Via1 cut on the clock root net (47.4 uA)
+     - 1.6%
 
 The grids draw the sign-off run's power with the workload's activity,
-18.79 mW for each partition and 115.9 mW for the block (40.78 mW of it in
+18.79 mW for each partition and 91.86 mW for the block (16.70 mW of it in
 the top's own cells), taken at 1.08 V. That gives 17.40 mA on each net of a
-partition and 107.3 mA on each net of the top. The layout tool's power
+partition and 85.06 mA on each net of the top. The layout tool's power
 analysis reads lower with the same activity at the slow corner, 12.38 mW
-for a partition and 23.60 mW for the top's own cells, so the check scales
-them by 1.517 and 1.729. At the same corner the two analyses differ almost
-only in the scan flops. The clock and signal currents do not depend on the
-power. The strap ends carry at most 2.28 mA each, 3.6% of a 4 um TopMetal2
-strap's limit.
+for a partition and 10.96 mW for the top's own cells, so the check scales
+them by 1.517 and 1.524. At release 1.1 the two analyses differed, at the
+same corner, almost only in the scan flops. We have not repeated that
+comparison on the re-laid top. The clock and signal currents do not depend
+on the power. The strap ends carry at most 2.10 mA each, 3.3% of a 4 um
+TopMetal2 strap's limit.
 
 The kit states its limits for 11 years at 105 C and gives no derating. With
 our own estimate by Black's equation, 20 years at 125 C allow about 40% of
@@ -309,17 +319,17 @@ the listed values. Against that estimate the worst use is:
      - worst use of the kit's limit
      - of the 20-year estimate
    * - top supply grid (Metal1 rails)
-     - 25.0%
-     - 62.5%
+     - 25.6%
+     - 64.0%
    * - partition supply grid
      - 12.7%
      - 31.7%
    * - clock nets
-     - 12.2%
-     - 30.5%
+     - 11.9%
+     - 29.7%
    * - signal nets
-     - 1.4%
-     - 3.5%
+     - 1.6%
+     - 4.0%
 
 Clocks
 ------
@@ -336,7 +346,7 @@ registers, from the pin, with extracted wires. It is the reference from
 which every port budget counts. The partitions' registers are balanced to
 the top's by the clock tree (Skua-LDM floorplan note, section Clock tree of
 the top). The spread is the largest distance of a register behind a port
-from that mean. Run top-final-4, sign-off clocks check, mode ``func``
+from that mean. Run top-final-5, sign-off clocks check, mode ``func``
 (``shift`` gives the same arrivals):
 
 .. list-table::
@@ -348,26 +358,32 @@ from that mean. Run top-final-4, sign-off clocks check, mode ``func``
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.319 ns
+     - 2.352 ns
      - 0.078 ns
-     - 0.523 ns
-     - 0.009 ns
+     - 0.878 ns
+     - 0.034 ns
    * - typical (``typ_1p20V_25C``)
-     - 1.452 ns
-     - 0.041 ns
-     - 0.337 ns
-     - 0.009 ns
+     - 1.485 ns
+     - 0.043 ns
+     - 0.547 ns
+     - 0.030 ns
    * - fast (``fast_1p32V_m40C``)
-     - 0.950 ns
-     - 0.021 ns
-     - 0.232 ns
-     - 0.009 ns
+     - 0.995 ns
+     - 0.032 ns
+     - 0.358 ns
+     - 0.028 ns
+
+The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
+resets), each driving a branch of its own, and the arrivals above are the
+mean over gated and free registers alike. In flat timing the top's gated
+``clk_core`` registers arrive 0.016 to 0.024 ns after its free ones (checks
+on top-final-5).
 
 Flat across both levels, the mean ``clk_core`` arrival over the registers
 of the top and the partitions together is what the budgets count from. The
-partitions' registers arrive at most 0.124 ns after the top's own (fast
-corner, run checks-4), so that mean lies within 0.1 ns of the
-arrival above.
+partitions' registers arrive up to 0.076 ns after the top's own at the fast
+corner and 0.075 ns before them at the slow corner (checks on top-final-5),
+so that mean lies within 0.06 ns of the arrival above.
 
 Sign-off allowed 0.26 ns of setup and 0.05 ns of hold uncertainty on both
 clocks, and the chip's clock jitter must fit in it. Every input, the clocks
@@ -389,7 +405,7 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-top-final-4. The slacks were timed on the sign-off run's database,
+top-final-5. The slacks were timed on the sign-off run's database,
 parasitics and views, from or to each group of ports:
 
 .. list-table::
@@ -403,38 +419,38 @@ parasitics and views, from or to each group of ports:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - +3.097 ns
-     - +0.039 ns
+     - +3.070 ns
+     - +0.080 ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - +1.709 ns
-     - +0.017 ns
+     - +0.567 ns
+     - +0.374 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +2.339 ns
-     - +0.303 ns
+     - +2.521 ns
+     - +0.281 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - +4.128 ns
-     - +0.114 ns
+     - +3.774 ns
+     - +0.145 ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - +4.883 ns
-     - +0.181 ns
+     - +4.850 ns
+     - +0.164 ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.70 ns to every register, hold not timed
-     - +7.512 ns
+     - +7.571 ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - +0.093 ns
+     - +0.119 ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -447,11 +463,24 @@ parasitics and views, from or to each group of ports:
      -
 
 These slacks time the paths into and out of the partitions through the
-partition's timing views. The least of them, +0.017 ns of hold on
-``phase_rf[0]`` into ``u_lane2``, is also the top's least hold slack in
-sign-off. Flat across both levels every port path is met as well, with at
-least +0.761 ns of setup and +0.042 ns of hold, aged and fresh, in both
-modes (run checks-4).
+partition's timing views. The least of them, +0.080 ns of hold on
+``adc_hg1[4]`` into ``u_lane1``, is also the top's least hold slack in
+sign-off. Each phase input now passes a delay cell between its port buffer
+and its fan-out to the four partitions, so its hold no longer rests on the
+balance of the two levels' trees. That gives the phase inputs +0.374 ns of
+hold at the fast corner, aged (checks on top-final-5), against +0.017 ns at
+release 1.1. The cell takes 0.70 ns at the slow corner, and the phase
+inputs' setup of +0.567 ns is now the least of any port. The slack table
+check fails where the phase inputs' hold falls under 0.05 ns.
+
+The top's worst setup in sign-off, +0.445 ns at the slow corner, is on no
+port. It is the synchronized core reset from ``u_reset_control`` into the
+``rst_core_n`` pin of ``u_lane1``, which the partition's view times as a
+setup check. Flat across both levels every path is met, with at least
++0.391 ns of setup (the same reset, into the partition's configuration
+registers) and +0.049 ns of hold (``fb_word1[8]`` at the fast corner),
+aged, in both modes. Fresh, the least are +0.791 ns and +0.086 ns (checks
+on top-final-5).
 
 Resets
 ------
@@ -492,7 +521,8 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (run checks-4, on the netlists of lane-final-3 and top-final-4):
+check (checks on top-final-5, on the netlists of lane-final-3 and
+top-final-5):
 
 .. list-table::
    :header-rows: 1
@@ -535,8 +565,8 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was +0.017 ns of hold on ``phase_rf[0]`` into
-``u_lane2`` at the fast corner, as in ``func`` (run top-final-4). The scan
+Its smallest slack was +0.080 ns of hold on ``adc_hg1[4]`` into
+``u_lane1`` at the fast corner, as in ``func`` (run top-final-5). The scan
 check held both resets high while shifting.
 
 SRAMs
@@ -655,7 +685,7 @@ Activ fill can only go where no cell lies, since no device layer may be
 drawn over a cell: in the partition that is the SRAMs' 40 um halos, at the
 top the channels and margins. The fill cells of the rows already carry
 Activ and GatPoly. GatPoly is left unfilled, because the cells' own gate
-and fill-cell poly give 22.8% (partition) and 21.8% (top) against the
+and fill-cell poly give 22.8% (partition) and 22.0% (top) against the
 kit's minimum of 15%, and poly fill would take room from Activ fill, whose
 margin is the thinner.
 
@@ -676,7 +706,8 @@ partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
 12.00 um + k x 30 um in its own coordinates), plus 3.0 um. A chip that
 places the partition elsewhere must draw its fill again.
 
-Densities after fill, kit density deck, run release-1.1:
+Densities after fill, kit density deck in the whole sign-off runs of
+lane-final-3 and top-final-5:
 
 .. list-table::
    :header-rows: 1
@@ -688,35 +719,35 @@ Densities after fill, kit density deck, run release-1.1:
    * - Activ
      - 35 to 55%
      - 37.3%
-     - 38.1%
+     - 37.9%
    * - GatPoly
      - 15% or more
      - 22.8%
-     - 21.8%
+     - 22.0%
    * - Metal1
      - 35 to 60%
      - 51.7%
-     - 52.1%
+     - 52.4%
    * - Metal2
      - 35 to 60%
      - 42.8%
-     - 41.8%
+     - 42.5%
    * - Metal3
      - 35 to 60%
      - 42.1%
-     - 41.3%
+     - 42.0%
    * - Metal4
      - 35 to 60%
      - 48.6%
-     - 46.8%
+     - 47.4%
    * - Metal5
      - 35 to 60%
      - 38.5%
-     - 41.2%
+     - 41.5%
    * - TopMetal1
      - 25 to 70%
      - 46.4%
-     - 46.3%
+     - 46.2%
    * - TopMetal2
      - 25 to 70%
      - 35.1%
@@ -740,8 +771,8 @@ level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
 capacitance: 12.6% on the partition's nets (9.3% on its clock nets) and
-7.6% on the top's (13.2% on its clock nets). Estimates, aged, flat, run
-release-1.1:
+8.3% on the top's (15.9% on its clock nets). Estimates, aged, flat, checks
+on top-final-5:
 
 .. list-table::
    :header-rows: 1
@@ -752,53 +783,58 @@ release-1.1:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - +0.761, +0.593 ns
-     - +0.234, +0.242 ns
-     - +0.150 ns
+     - +0.391, +0.065 ns
+     - +0.264, +0.293 ns
+     - +0.108 ns
      - +0.076 ns
    * - func, typical
-     - +2.471, +2.373 ns
-     - +0.164, +0.161 ns
-     - +0.097 ns
-     - +0.056 ns
+     - +1.793, +1.664 ns
+     - +0.147, +0.161 ns
+     - +0.071 ns
+     - +0.057 ns
    * - func, fast
-     - +2.906, +2.857 ns
-     - +0.042, +0.057 ns
-     - +0.066 ns
+     - +2.474, +2.389 ns
+     - +0.049, +0.075 ns
+     - +0.048 ns
      - +0.043 ns
    * - shift, slow
-     - +22.829, +22.559 ns
-     - +0.115, +0.023 ns
-     - +0.150 ns
+     - +21.380, +21.081 ns
+     - +0.250, +0.177 ns
+     - +0.108 ns
      - +0.076 ns
    * - shift, typical
-     - +25.446, +25.275 ns
-     - +0.099, +0.046 ns
-     - +0.097 ns
-     - +0.056 ns
+     - +24.609, +24.419 ns
+     - +0.147, +0.137 ns
+     - +0.071 ns
+     - +0.057 ns
    * - shift, fast
-     - +26.896, +26.793 ns
-     - +0.042, +0.048 ns
-     - +0.066 ns
+     - +26.368, +26.268 ns
+     - +0.049, +0.075 ns
+     - +0.048 ns
      - +0.043 ns
 
-``clk_link`` arrives 0.014 to 0.031 ns later. Fresh hold stays at +0.059 ns
-or more. The signed-off margins cover the estimate: no slack turns
-negative, and the two levels' mean arrivals stay within 0.104 ns of each
-other, inside the 0.20 ns of the flat check. The top's sign-off hold of
-+0.017 ns at the fast corner (the phase word into the partitions' views)
-is covered by flat timing, whose smallest ``func`` hold at that corner is
-+0.057 ns with the fill. The smallest hold with fill, +0.023 ns, is
-``rst_core_n`` into the reset synchronizers in shift at the slow corner,
-where the top's clock tree gains 0.150 ns against the port's budget. The
-insertion delays of the Clocks table grow by up to the figures above.
+``clk_link`` arrives 0.031 to 0.073 ns later. Fresh, setup stays at
++0.587 ns or more and hold at +0.100 ns or more. The signed-off margins
+cover the estimate: no slack turns negative, and the two levels' mean
+arrivals stay within 0.104 ns of each other, inside the 0.20 ns of the flat
+check. The fill takes most from the setup of the synchronized core reset
+into ``u_lane1``, which falls from +0.391 ns flat without fill to
++0.065 ns with it at the slow corner. The top's sign-off hold of
++0.080 ns at the fast corner (the ADC inputs into the partitions' views)
+stays positive in flat timing, where no hold at that corner falls under
++0.075 ns with the fill. That least hold is ``fb_word0[0]`` in both modes.
+In shift at the slow corner ``rst_core_n`` into the reset synchronizers
+loses 0.073 ns, to +0.177 ns, because the top's clock tree gains 0.108 ns
+against the port's budget. The insertion delays of the Clocks table grow
+by up to the figures above.
 
 Views
 -----
 
 ``make handoff`` writes the views of each level into
-``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. The clean
-rebuild of commit 318296b wrote them from lane-final-3 and top-final-4:
+``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 1.1
+wrote them from lane-final-3 and top-final-4, and the release run writes
+them again from lane-final-3 and top-final-5:
 
 .. list-table::
    :header-rows: 1
@@ -830,6 +866,9 @@ rebuild of commit 318296b wrote them from lane-final-3 and top-final-4:
    * - ``trunks/``
      - every wire of each level's clock trunk with its layer and width
 
+The model-check figures below and under Not signed off are those of
+release 1.1 until the release run repeats the model check on top-final-5.
+
 How to read them:
 
 * The Liberty views carry the sign-off derates, so none must be applied to
@@ -860,10 +899,15 @@ How to read them:
 Not signed off
 --------------
 
-Both levels pass the whole sign-off run with density judged and the
-release run of the sign-off command, and every one of the project's own
-checks passes (run release-1.1). The items below are still open or were
-not checked:
+The partition passes its whole sign-off run with density judged, run again
+on lane-final-3 beside the re-laid top, and every one of the project's own
+checks passes (checks on top-final-5). The top's whole run top-final-5
+passed 27 of its 31 checks. Crossings passed on the same layout once the
+configuration named the gated FIFO words (commit c85767e, see the run's
+record). Levels and record failed because the partition's run and
+runs/signoff.csv were older than the new top, and both have been renewed
+since. The mutants bar is open (below). The release run checks the top
+again. The items below are still open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -871,36 +915,48 @@ not checked:
    * - item
      - figure
      - run
-   * - the top's own logic against the planned 14,000 cells. Its logic
-       cells stay under the sign-off size limit of 28,000.
-     - 30,088 cells, 27,595 of them logic cells
-     - top-syn-1, top-final-4
+   * - the top's own logic against the planned 14,000 cells. It is under
+       the target of 26,000 synthesized cells, and its logic cells stay
+       under the sign-off size limit of 28,000.
+     - 19,282 cells, 17,812 of them logic cells
+     - top-syn-2, top-final-5
+   * - the sign-off bar on mutants at the top (85% caught), which is met
+       only with the second testbench. At a release the locked testbench
+       alone binds.
+     - 25 of 30 caught with the locked testbench, against 26 needed. With
+       the second testbench, see the verification note.
+     - top-final-5
    * - the fill's effect on timing, which the sign-off extraction does not
        see. Our estimate with grounded fill leaves every flat slack
        positive.
-     - flat hold at least +0.023 ns aged, setup at least +0.593 ns, top
-       clock arrival up to 0.150 ns later
-     - release-1.1
+     - flat hold at least +0.075 ns aged, setup at least +0.065 ns, top
+       clock arrival up to 0.108 ns later
+     - checks on top-final-5
+   * - the top's setup margin on the synchronized core reset into the
+       partitions' ``rst_core_n``, the least in the block, of which the
+       fill estimate takes most
+     - +0.445 ns at sign-off, +0.065 ns flat with fill, slow corner, aged
+     - top-final-5, checks on top-final-5
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
-     - 22.8% partition, 21.8% top, against 15%
-     - release-1.1
+     - 22.8% partition, 22.0% top, against 15%
+     - lane-final-3, top-final-5
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
      - 19 bands kept free
      - fill-1
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is 62.5%.
-     - 25.0% of the kit's limits
-     - release-1.1 data, check rerun at the sign-off power
+       equation estimate of 40% of the limits, the worst use is 64%.
+     - 25.6% of the kit's limits
+     - checks on top-final-5
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed
      -
    * - the kit's antenna deck without its diode credit, on the merged GDS
      - no marker
-     - release-1.0
+     - release-1.0, not repeated on top-final-5
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
      - 73 values at the slow corner over in each mode (41 hold values and
