@@ -15,7 +15,7 @@ set_dont_use $dont_use_cells
 # by hand below, to the trunk alone.
 estimate_parasitics -placement
 set_cts_config -sink_clustering_size $clock_leaf_fanout
-clock_tree_synthesis -apply_ndr none
+clock_tree_synthesis -apply_ndr none -no_inverters
 report_cts -out_file $results/cts/${design}_cts.rpt
 
 # CLOCK ROOTS

@@ -40,7 +40,6 @@ if {$placed != 4} {
 cut_rows -halo_width_x [expr {$partition_row_gap_sites * 0.48}] -halo_width_y $channel
 
 # PINS
-# Placed again after the first global placement.
 place_top_pins
 
 # SCAN SWAP

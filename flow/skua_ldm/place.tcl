@@ -40,7 +40,6 @@ foreach inst [block_instances] {
 }
 set place_density 0.65
 global_placement -skip_io -density $place_density
-place_top_pins 1
 global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $strip
 foreach blockage $edge_strips {

@@ -63,50 +63,17 @@ proc connect_supplies {} {
 
 # PINS
 # Lane and phase inputs enter on the west edge, where the ADC abuts, and all
-# else on the east edge. The sample clock comes in on the east side too, next
-# to the partitions' clock pins and the top's own registers.
+# else on the east edge. The pins stay where release 1.1 placed them, on
+# Metal3 and Metal5, with each clock pin on Metal5 wide enough for the trunk
+# rule to start at the pin. pins.tcl is generated from that release's final
+# DEF by scripts/pin_places.py.
 set pin_layers {Metal3 Metal5}
 set west_pins {adc_* phase_*}
-
 set clock_ports {clk_core clk_link}
-set clock_pin_layer Metal5
-set clock_pin_size {1.60 0.80}          ;# twice the trunk rule's width
 
-proc place_top_pins {{clocks_at_sinks 0}} {
-    global west_pins pin_layers clock_ports clock_pin_layer clock_pin_size
-    set west_ports {}
-    foreach pattern $west_pins {
-        foreach port [get_ports $pattern] {
-            lappend west_ports [get_name $port]
-        }
-    }
-    set east_ports {}
-    foreach port [concat [all_inputs] [all_outputs]] {
-        set name [get_name $port]
-        if {$name ni $west_ports && !($clocks_at_sinks && $name in $clock_ports)} {
-            lappend east_ports $name
-        }
-    }
-
-    # Once the cells are placed, each clock pin stands on the east edge at the
-    # mean height of its sinks, wide enough for the trunk rule to start at the
-    # pin, and the other pins are placed around it.
-    if {$clocks_at_sinks} {
-        set die [[ord::get_db_block] getDieArea]
-        foreach clock $clock_ports {
-            set heights {}
-            foreach pin [all_registers -clock_pins -clock $clock] {
-                set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-                lappend heights [microns [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
-            }
-            set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
-            place_pin -pin_name $clock -layer $clock_pin_layer -pin_size $clock_pin_size \
-                -location [list [microns [$die xMax]] $y] -force_to_die_boundary
-        }
-    }
-    set_io_pin_constraint -pin_names $west_ports -region left:*
-    set_io_pin_constraint -pin_names $east_ports -region right:*
-    place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:*
+proc place_top_pins {} {
+    global flow_root
+    source $flow_root/flow/skua_ldm/pins.tcl
 }
 
 # ROUTING
