@@ -24,6 +24,14 @@ density = true
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# BENCH
+# A second bench of the top cuts drain frames with core and link resets at
+# every word and checks every port in every cycle around them.
+[[extra_bench]]
+top = "skua_edges_tb"
+files = ["tb/skua_ref_pkg.sv", "tests/skua_edges_tb.sv"]
+plusargs = ["+test=core_cuts +seed=1", "+test=link_cuts +seed=2", "+test=core_cuts +seed=3"]
+
 # POWER
 # The chip feeds the block from a ring around it, which joins every TopMetal2
 # strap at both of its ends, 2 um inside the strap.
