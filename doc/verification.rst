@@ -343,8 +343,9 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutant and coverage checks run the twelve runs at
-both levels. The partition is checked where it stands in the top, as
-``u_lane0``. Figures of commit a74ac58:
+both levels, and at the top the runs of the reset edge bench below. The
+partition is checked where it stands in the top, as ``u_lane0``. Figures
+of commit a74ac58:
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +382,155 @@ input that the specification allows:
 
 The record verif-mutants-1 in the runs folder gives the survivors that the
 bench answered and the tests that were added for them.
+
+Reset edge bench
+----------------
+
+A second testbench of the top, ``skua_edges_tb`` in
+``tests/skua_edges_tb.sv``, covers the cycles around resets. It is listed as
+an extra bench in ``signoff/skua_ldm.common.toml``, so the top's coverage
+and mutant checks run its three runs after the twelve of ``skua_tb``. The
+bench check and a release run only ``skua_tb``. We wrote it from the plan
+and the interface note, and it takes the lane reference and the CRCs from
+``tb/skua_ref_pkg.sv``.
+
+The ADC codes and the phase word change in every core cycle, through every
+reset, and every port is checked in every cycle:
+
+* while ``fb_valid`` is high each ``fb_word`` equals the reference of the
+  sample taken 10 cycles earlier, and while it is low each word is 0
+* ``fb_valid`` falls only with a core reset, after the link port has closed
+  and at most five link cycles after ``rst_core_n`` falls. It rises at
+  exactly the 13th core edge after ``rst_core_n`` rises: two for the
+  synchronizer, one that takes the first sample and ten of latency. The
+  bench releases the pin at least 0.5 ns away from a core edge, so that the
+  count is exact.
+* ``link_cfg_ready`` and ``link_ro_valid`` are low from a link reset on and
+  from the third link edge after ``rst_core_n`` falls, and the port reopens
+  within eight link edges of the later release
+* a readout word offered and not taken stays unchanged until it is taken
+  or a reset ends the offer
+* every frame passes its header check and CRC-32. A new drain frame
+  carries the next sequence number and the next eight bins, and a frame
+  sent again after a link reset equals its first copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+   * - ``+test=core_cuts +seed=1``, ``+test=core_cuts +seed=3``
+     - a core reset of 100 to 250 ns at each of 16 points of a drain frame
+       on the link: the header offered and held back, 1 to 14 words taken,
+       the whole frame taken. Each cut is in a new drain under traffic.
+       After each release the window sees a burst of 1 to 40 samples well
+       before the 512-cycle clear ends. Every lane's ACCEPTED and DROPPED
+       must then read 0 and UNARMED the burst, STATUS 0x8 (bits 0 and 2 not
+       compared) and 0 after bit 3 is written, CONTROL, DRAIN_FIRST and
+       DRAIN_LAST their reset values. LINK_STATUS bit 0 must be set exactly
+       when 1 to 14 words of the frame had been taken, and LINK_LAST keeps
+       its value. A drain of six frames ends the run.
+   * - ``+test=link_cuts +seed=2``
+     - bins 3,072 to 4,095 are filled by 1,200 to 1,600 cycles of the
+       uniform workload, after which ACCEPTED must equal each lane's offered
+       updates and DROPPED must be 0. A link reset of 100 to 250 ns then
+       falls at each of the same 16 points, each in a drain resumed from
+       DRAIN_LAST. At most two frames may follow a reset, STATUS bit 4 must
+       be set once the drain ends, DRAIN_LAST and LINK_LAST must name the
+       last frame received whole, and every filled bin must leave its bank
+       exactly once with its exact sum and count.
+
+On the RTL of commit ffabe80 the three runs pass. Both tests also passed
+with seeds 1 to 40, starting in turn from zeros, all ones and a random
+state. In the mutant check they took 0.6 s (139 us), 0.4 s (90 us) and
+0.6 s (138 us) with no mutant on, against 15.3 s for the twelve runs of
+``skua_tb``. Run alone against that check's mutated top, the bench fails on
+18 of the 30 mutants drawn over all modules and on 18 of the 20 control
+mutants, and passes with no mutant on.
+
+Survivors of the gated top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both benches, the draw on the gated top is the same as with
+``skua_tb`` alone, and so are the survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - caught
+     - bar
+   * - mutants over all modules
+     - 25 of 30 (2 more proved equivalent)
+     - 26
+   * - control mutants
+     - 19 of 20
+     - 14
+
+The check over all modules stays one mutant short. No survivor shows at a
+port under any input that the interface note allows, so no test can
+answer them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 0
+     - the framer never discards a drain word found at a frame boundary
+       without a frame header
+     - Every copy of a frame into the drain crossing starts with its header,
+       and the framer returns to word 0 before a frame ends only when the
+       port closes. A link reset resets both sides of the crossing with the
+       port, and a core reset one link edge after the port has closed, and
+       the port reopens only after both sides have left reset. A
+       non-header word therefore never heads the crossing at a frame
+       boundary. It does after a core reset pulse short enough to close the
+       port without resetting the core, which the 100 ns minimum excludes,
+       or after a reset of one domain alone with ``scan_mode`` high.
+   * - 7
+     - lane 1's ``bin_delay`` is never reset
+     - The allocator reads ``upd_bin`` only with ``upd_valid``, which
+       follows ``sample_valid``. The first valid update comes ten core edges
+       after the release, when all five stages hold samples taken after it.
+   * - 9
+     - lane 1's ``offered_2`` is never reset
+     - It copies ``offered_1``, which is reset, so the first core edge in
+       reset loads 0. The synchronizer keeps the core in reset for at least
+       two edges, and the lane counters are in reset until then.
+   * - 16
+     - the response crossing's synchronized write pointer is never reset
+     - It copies its first stage, which is reset, so the first link edge in
+       reset loads 0. Until then the framer cannot take a response: a link
+       reset holds it in reset, and a core reset closes the port one link
+       edge before it resets the crossing and reopens it only after the
+       crossing has left reset.
+   * - 31
+     - lane 2's ``rd_sum`` is never reset
+     - The top loads it only in a cycle in which the lane's ``rd_valid`` is
+       set. Both come from the same edge register, and after a reset
+       ``rd_valid`` can be set only by an edge that has also reloaded
+       ``rd_sum`` from its bank.
+   * - 108 (control)
+     - the decoder's ``header`` also loads while the port is closed
+     - ``header`` is read only with a good packet, and after the port
+       reopens the decoder searches for a sync word and loads a new header
+       before any packet can be good.
+
+We also simulated each of the five survivors' mutated tops beside the
+unmutated top, with the same stimulus and every port compared at every
+edge of both clocks: 30 seeds of 200 us each, with core, link and both
+resets of 100 to 400 ns at random points of traffic, drains and reads. No
+port differed. With core reset pulses of 3 to 63 ns in their place,
+mutant 0 differed in 3 of the 30 seeds (the framer stalls on the leftover
+words and no further drain frame comes), and the other four still did not.
+This side-by-side harness is not kept in the repository.
+
+The partition's checks do not run this bench, and need not. They pass with
+``skua_tb`` alone (29 of 30 and 20 of 20 mutants, 100% of lines and
+branches), and their one survivor, ``stream_word`` bit 14 set while no
+sample is valid, does not pass the top's stream register either.
 
 Not checked
 -----------
