@@ -24,16 +24,16 @@ skua_ldm,bench_latency_cycles,10
 skua_ldm,bench_samples_per_cycle,4
 skua_ldm,bench_workload_end_ns,145942
 skua_ldm,bench_workload_start_ns,6568.5
-skua_ldm,cell_area_um2,587416
+skua_ldm,cell_area_um2,578808
 skua_ldm,core_area_um2,8.33275e+06
 skua_ldm,die_area_um2,8.46067e+06
 skua_ldm,excepted_endpoints,12850
 skua_ldm,exceptions,12
-skua_ldm,hold_slack_ns,0.080172
+skua_ldm,hold_slack_ns,0.051172
 skua_ldm,max_delays_ns,48.7
 skua_ldm,period_ns,8.7
-skua_ldm,power_mw,91.8578
-skua_ldm,setup_slack_ns,0.445016
+skua_ldm,power_mw,91.4986
+skua_ldm,setup_slack_ns,0.829475
 skua_ldm,synth_cells,19282
 skua_ldm,timed_endpoints,37217
-skua_ldm,wire_length_um,2.47385e+06
+skua_ldm,wire_length_um,2.47784e+06
