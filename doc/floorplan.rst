@@ -359,7 +359,7 @@ Pins
      - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``,
        ``phase_rf``, ``phase_bucket``
      - Metal3, Metal5
-   * - east, at the mean height of each clock's sinks
+   * - east, where release 1.1 placed them
      - ``clk_core``, ``clk_link``
      - Metal5, 1.60 x 0.80 um
    * - east
@@ -371,11 +371,14 @@ pin in the middle of its east edge and the top's own registers stand in the
 east column. A clock from the west edge would need a 3 mm trunk across a
 partition, where no buffer can stand.
 
-The two clock pins are placed after the first global placement, at the
-mean height of the clock's sinks (``clk_core`` at 1,303.26 um and
-``clk_link`` at 220.08 um in run top-final-4), and the other east pins are
-placed around them. At 0.80 um the pin is twice as wide as the trunk's
-wires, so the trunk's rule starts at the pin.
+Up to release 1.1 the two clock pins were placed after the first global
+placement, at the mean height of the clock's sinks (``clk_core`` at
+1,303.26 um and ``clk_link`` at 220.08 um in run top-final-4), and the
+other east pins around them. From release 1.2 every pin is placed from a
+list generated from release 1.1's final DEF (flow/skua_ldm/pins.tcl), at
+the floorplan, so the re-laid top keeps the released pins. At 0.80 um the
+clock pin is twice as wide as the trunk's wires, so the trunk's rule starts
+at the pin.
 
 Power grid
 ~~~~~~~~~~
@@ -486,9 +489,12 @@ sinks of the tree to the builder, which grows a branch under each gate and
 balances the gated branches against the free ones and against the
 partitions. The kit's only gate with a test enable, ``sg13g2_slgcp_1``,
 reaches about 0.6 ns of slew on 29 clock pins at the slow corner, so every
-gate drives a single buffer or inverter of its own, and the branch below
-it fans out to the registers at eight pins a cell at most (124 of 124
-gates in run top-final-5). The placer puts
+gate drives a single buffer of its own, and the branch below it fans out
+to the registers at eight pins a cell at most, two buffer levels under
+each of the 124 gates in run top-final-6. The tree is built of buffers
+alone. With inverters, the builder put an inverter pair under each gate
+and, with the released pins, left the top's registers about 0.2 ns after
+the partitions' at the slow corner (run top-final-6 records the trial). The placer puts
 each gate beside its registers, since the gate's output net and its
 enable net both pull it there. Only the trunks are kept from release 1.1.
 Everything below them is rebuilt with the top.
