@@ -48,13 +48,11 @@ Every signal pin is a 0.72 x 0.20 um shape at the die edge, on Metal3 or
 Metal5, except the clock pins ``clk_core`` and ``clk_link``, which are
 1.60 x 0.80 um on Metal5 so that the clock trunk's wide rule starts at the
 pin. The table gives the pins from north to south along each edge, with
-the span of their centres measured from the south edge (run top-final-5,
-final layout). The pin order within a group follows placement and can
-change from one layout run to the next, and each clock pin stands at the
-mean height of its clock's sinks. The west edge is unchanged from release
-1.1. On the east edge most pins moved with the re-placed column (all but
-six ``fb_word`` bits and 66 of the 80 scan pins), so the chip must take the
-new abstract in place of release 1.1's.
+the span of their centres measured from the south edge (run top-final-4,
+final layout). Since release 1.2 the pins are read from a list
+generated from release 1.1's final DEF (flow/skua_ldm/pins.tcl), so the
+re-laid top keeps every pin where release 1.1 had it (checked on run
+top-final-6).
 
 .. list-table::
    :header-rows: 1
@@ -96,89 +94,89 @@ new abstract in place of release 1.1's.
      - 5
      - 16.38 to 44.94
    * - east
+     - ``scan_in``
+     - 40
+     - 28
+     - 12
+     - 2.10 to 2,394.42
+   * - east
      - ``scan_out``
      - 40
      - 23
      - 17
      - 576.66 to 2,382.66
    * - east
-     - ``scan_in``
-     - 40
-     - 28
-     - 12
-     - 2.10 to 2,333.10
-   * - east
      - ``fb_word0``
      - 32
-     - 25
-     - 7
-     - 85.26 to 1,924.86
-   * - east
-     - ``fb_word1``
-     - 32
-     - 25
-     - 7
-     - 84.42 to 1,281.42
-   * - east
-     - ``clk_core``
-     - 1
-     - 0
-     - 1
-     - 1,259.58
-   * - east
-     - ``fb_word3``
-     - 32
-     - 24
-     - 8
-     - 18.06 to 1,169.70
-   * - east
-     - ``scan_en``
-     - 1
-     - 1
-     - 0
-     - 1,143.66
-   * - east
-     - ``fb_word2``
-     - 32
-     - 24
-     - 8
-     - 85.26 to 681.66
-   * - east
-     - ``link_ro_data``
-     - 32
-     - 28
-     - 4
-     - 384.30 to 468.30
-   * - east
-     - ``link_ro_ready``, ``link_ro_valid``
+     - 30
      - 2
-     - 2
-     - 0
-     - 364.14 to 365.82
-   * - east
-     - ``rst_link_n``, ``rst_core_n``, ``scan_mode``
-     - 3
-     - 3
-     - 0
-     - 308.70 to 316.26
-   * - east
-     - ``clk_link``
-     - 1
-     - 0
-     - 1
-     - 301.98
-   * - east
-     - ``link_cfg_data``, ``link_cfg_valid``, ``link_cfg_ready``
-     - 18
-     - 12
-     - 6
-     - 249.06 to 273.42
+     - 73.50 to 1,921.50
    * - east
      - ``fb_valid``
      - 1
      - 1
      - 0
-     - 34.86
+     - 1,846.74
+   * - east
+     - ``fb_word3``
+     - 32
+     - 26
+     - 6
+     - 13.02 to 1,310.82
+   * - east
+     - ``clk_core``
+     - 1
+     - 0
+     - 1
+     - 1,303.26
+   * - east
+     - ``fb_word1``
+     - 32
+     - 28
+     - 4
+     - 74.34 to 1,303.26
+   * - east
+     - ``scan_en``
+     - 1
+     - 1
+     - 0
+     - 1,172.22
+   * - east
+     - ``fb_word2``
+     - 32
+     - 27
+     - 5
+     - 77.70 to 784.98
+   * - east
+     - ``link_ro_data``
+     - 32
+     - 28
+     - 4
+     - 297.78 to 424.62
+   * - east
+     - ``link_ro_ready``, ``link_ro_valid``
+     - 2
+     - 2
+     - 0
+     - 281.82 to 282.66
+   * - east
+     - ``rst_link_n``, ``rst_core_n``, ``scan_mode``
+     - 3
+     - 2
+     - 1
+     - 255.78 to 261.66
+   * - east
+     - ``clk_link``
+     - 1
+     - 0
+     - 1
+     - 220.08
+   * - east
+     - ``link_cfg_data``, ``link_cfg_valid``, ``link_cfg_ready``
+     - 18
+     - 14
+     - 4
+     - 181.02 to 201.18
 
 The west edge carries 118 inputs. The east edge carries 64 inputs and 203
 outputs. The north and south edges carry no pin. The port list, widths and
