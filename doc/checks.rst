@@ -282,6 +282,66 @@ for ten link cycles and then released, and 600 core cycles after. The three
 control outputs are sampled on every edge of either clock from four link
 cycles into reset onwards.
 
+Survivors in lockstep
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check leaves five survivors that no legal input shows at
+a port (verification note, Survivors of the gated top), and the sign-off
+command no longer finishes its proof of one of them.
+``make check-survivors`` stands in for that proof. It runs each survivor
+beside the unmutated top and passes only if no port ever differs. It reads
+the RTL alone and is not part of ``make checks``.
+
+``tests/survivors/mutate.py`` writes each mutant into a copy of the RTL in
+``build/checks/survivors/``. Every module on the path from the top to the
+change is copied under a new name, so only the named instance changes,
+and each edit must match exactly once in the committed RTL. A lost reset
+is written as a register without reset that loads at every clock edge,
+also during reset, which is how the mutant check makes it.
+
+The testbench ``tests/survivors/survivors_tb.sv`` drives both tops with the
+same inputs:
+
+* random ADC codes and phases in every core cycle, mostly inside the window
+* ``link_ro_ready`` high in 85% of link cycles
+* configuration packets in random order: drains from random first bins,
+  clears, arming, status and pedestal writes, counter and register reads
+* core, link and combined resets of 100 to 399 ns, one every 2 to 14 us
+
+Every port is compared just before each falling edge and 1 ns after each
+rising edge of both clocks. The run is four-state, so an X on one side
+only also counts as a difference. Each mutant and seed runs in a simulator
+session of its own, two at a time, and the defaults of 40 seeds of 500 us
+take about 7 minutes. A session that ends with an error, or without its
+summary line, fails the check. The report ``report.txt`` gives each
+mutant's completed seeds, core cycles, reset pulses, readout words and
+result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``SURVIVORS_MUTANTS``
+     - ``0 7 9 16 31``
+     - mutants to run. The generator also knows mutant 20, which the
+       top's bench catches.
+   * - ``SURVIVORS_SEEDS``
+     - 1 to 40
+     - seeds, which also set the phase of the link clock
+   * - ``SURVIVORS_LENGTH_US``
+     - 500
+     - length of a run
+   * - ``SURVIVORS_SHORT_RESETS``
+     - 0
+     - 1 makes every reset pulse 3 to 62 ns long, under the interface's
+       100 ns minimum
+
+Random start values are not run, because the readout port's data register
+has no reset and the two tops would then differ at ``link_ro_data`` while
+``link_ro_valid`` is low.
+
 Running on other data
 ---------------------
 
@@ -297,8 +357,8 @@ Failing inputs
 --------------
 
 Each check was shown once to fail on a bad input (run checks-1, run
-release-1.1 for the two checks added with it, and run current-density-2 for
-the sign-off power):
+release-1.1 for the two checks added with it, run current-density-2 for
+the sign-off power and run survivors-1 for the survivors in lockstep):
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +412,13 @@ the sign-off power):
    * - fill timing
      - a partition GDS whose top cell holds no fill
      - FAIL, no metal fill in the top cell ``skua_lane``
+   * - survivors in lockstep
+     - mutant 0 with reset pulses of 3 to 62 ns
+       (``SURVIVORS_SHORT_RESETS=1``), and mutant 20 with legal resets
+     - FAIL, mutant 0 different at ``link_ro_data`` and ``link_ro_valid``
+       in 5 of 40 seeds, and 11 more ended on the decoder's assertion in
+       both tops. Mutant 20 different at ``fb_valid`` in 8 of 8 seeds.
+   * - survivors in lockstep
+     - the kit's cell models missing, and mutant 31's edits run on a copy
+       of the RTL with one of their lines changed
+     - FAIL each, with its own message

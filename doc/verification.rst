@@ -525,7 +525,9 @@ resets of 100 to 400 ns at random points of traffic, drains and reads. No
 port differed. With core reset pulses of 3 to 63 ns in their place,
 mutant 0 differed in 3 of the 30 seeds (the framer stalls on the leftover
 words and no further drain frame comes), and the other four still did not.
-This side-by-side harness is not kept in the repository.
+The own check ``make check-survivors`` (checks note, Survivors in
+lockstep) repeats this from the committed RTL and found no port difference
+for any of the five in 40 seeds of 500 us (run survivors-1).
 
 The partition's checks do not run this bench, and need not. They pass with
 ``skua_tb`` alone (29 of 30 and 20 of 20 mutants, 100% of lines and

@@ -53,3 +53,4 @@ of the table.
    top-final-5, 2026-12-26, fef618b, sign-off, 0.445, 0.00, 0.080, 0, 0, 587416
    top-gates-1, 2026-12-26, fef618b with the gates moved, sign-off extraction of the routed top, -, -, -, 1 and 0, 0, -
    top-final-6, 2026-12-26, 6a972fa, sign-off, 0.829, 0.00, 0.051, 0, 0, 578808
+   survivors-1, 2026-12-26, ffabe80 RTL, lockstep simulation of the top's five mutant survivors against the unmutated top, -, -, -, -, -, -
