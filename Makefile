@@ -93,7 +93,8 @@ CHECK_TIMEOUT        = 3600
 CHECK_PYTHON        ?= $(PYTHON_EXE)
 
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing check-scan check-reset-x check-current-density check-fill-timing
+    check-slack-table check-flat-timing check-scan check-reset-x check-current-density check-fill-timing \
+    check-survivors
 
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-current-density
