@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-require_env {SDC_FILE TARGET_DIR}
+require_env {SDC_FILE TARGET_DIR LAYOUT_HOOKS}
+source $::env(LAYOUT_HOOKS)
 
 read_top_libraries
 read_def $results/route/${design}_routed.def
@@ -41,6 +42,36 @@ puts "eco: [dict size $worst] endpoints from [llength $files] sessions"
 # target. Each cell takes at most its share of the endpoint's setup slack at
 # the slow corner, where it delays most.
 global_route -start_incremental
+
+# CLOCK ROOT
+# The root buffer of clk_core drives the trunk to all four partition taps,
+# up to 1 mm from the pin. Where the tree builder sized it below the largest
+# buffer it is replaced, in place at the core's east edge (run top-final-6:
+# sg13g2_buf_8, 0.441 ns of slew at the farthest tap at the slow corner,
+# against the limit of 0.4 ns). Its two nets are routed again on the
+# trunk's layers and rule.
+set clock_root_cell sg13g2_buf_16
+set trunk_nets [clock_trunk_nets]
+keep_net_layers [lmap net $trunk_nets {get_nets [$net getName]}] $trunk_layers
+set root [[lindex [[[[ord::get_db_block] findBTerm clk_core] getNet] getITerms] 0] getInst]
+if {[[$root getMaster] getName] ne $clock_root_cell} {
+    lassign [$root getLocation] x y
+    replace_cell [$root getName] $clock_root_cell
+    set width [[$root getMaster] getWidth]
+    $root setLocation [expr {[[[ord::get_db_block] getCoreArea] xMax] - $width}] $y
+    $root setPlacementStatus PLACED
+    foreach iterm [$root getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    puts "eco: clock root [$root getName] is now $clock_root_cell"
+}
+
 set added 0
 dict for {endpoint slack} $worst {
     set port [get_ports -quiet $endpoint]
