@@ -190,13 +190,14 @@ runs named in the last column are recorded in the runs folder.
        the gated registers land a gate and a buffer (0.5 to 0.6 ns at the
        slow corner) late and the top's mean moves about 0.45 ns.
      - high
-     - None needed in the flow: the builder balances the registers below
-       the gates. On the routed top of run top-final-5 the gated
-       registers' mean arrival was 0.024 ns later than the free ones' at
-       the slow corner, and flat timing put the partitions 0.075 ns
-       before and 0.076 ns after the top at the slow and fast corners.
-       The flat timing check now prints the gated and free means.
-     - flat timing check (top-final-5, release-1.2)
+     - The builder balances the registers below the gates, once the
+       tree is built of buffers alone (run top-final-6). In release 1.2
+       the gated registers' mean arrival is 0.043 ns after the free
+       ones' at the slow corner, and flat timing puts the partitions
+       0.053 ns before and 0.072 ns after the top at the slow and fast
+       corners. The flat timing check now prints the gated and free
+       means.
+     - flat timing check (release-1.2)
    * - RR-2
      - The estimate counted nine tenths of the held registers' 19.5 mW,
        but their clock pins draw only about 9.9 mW, so the block could
@@ -204,8 +205,8 @@ runs named in the last column are recorded in the runs folder.
      - high
      - The specification's estimate now counts only the clock pins' energy
        from Liberty as certain. The measured figure decides: the top's own
-       power fell from 40.78 to 16.70 mW and the block's to 91.86 mW.
-     - sign-off power of the re-laid top (top-final-5, release-1.2)
+       power fell from 40.78 to 16.35 mW and the block's to 91.51 mW.
+     - sign-off power of the re-laid top (release-1.2)
    * - RR-3
      - A power report that gives unannotated clock nets the full clock
        activity would credit no gating at all.
@@ -227,10 +228,9 @@ runs named in the last column are recorded in the runs folder.
        partitions' update outputs that was already the top's longest.
      - medium
      - Timed by the sign-off command as a clock gating check. No gate
-       enable is among the worst paths: the top's worst setup in run
-       top-final-5 is +0.445 ns, on the core reset into a partition.
-     - sign-off setup slack at the slow corner, aged (top-final-5,
-       release-1.2)
+       enable is among the worst paths: the top's worst setup in release
+       1.2 is +0.853 ns, on a phase input into a partition.
+     - sign-off setup slack at the slow corner, aged (release-1.2)
    * - RR-6
      - The command FIFO's gated words on ``clk_link`` need a deeper branch
        than the link tree's 0.52 ns, which moves the link registers apart.
@@ -244,10 +244,9 @@ runs named in the last column are recorded in the runs folder.
      - medium
      - The slack table now gives the hold from the phase and the ADC
        inputs at every corner and mode, and fails if the phase inputs'
-       falls under 0.05 ns. The ADC inputs keep +0.081 ns aged at the fast
-       corner in run top-final-5 and get no delay cell.
-     - slack table of the ports into the partitions (top-final-5,
-       release-1.2)
+       falls under 0.05 ns. The ADC inputs keep +0.061 ns aged at the fast
+       corner in release 1.2 and get no delay cell.
+     - slack table of the ports into the partitions (release-1.2)
    * - RR-8
      - Only a bounded proof of ``xbar_alloc`` was planned, and the boundary
        groups hold values between loads that the partitions see at their
@@ -268,8 +267,12 @@ runs named in the last column are recorded in the runs folder.
      - Mutants that force a boundary enable to 1 or drop a reset term of a
        test enable change no port, and the locked bench cannot gain tests.
      - low
-     - Survivors are listed with their reason.
-     - sign-off mutants check (release-1.2)
+     - Survivors are listed with their reason in the verification note.
+       The top's bar stays open (25 of 30): the one survivor that the
+       sign-off command proved equivalent at release 1.1 is no longer
+       decided within its prover's limit, and the own lockstep check
+       stands in.
+     - sign-off mutants check, check-survivors (release-1.2)
    * - RR-11
      - The core side of the crossings asserts its reset from the link
        domain and now reaches the gates' test enables. A frame buffer gate

@@ -150,24 +150,24 @@ hold path each. We expect:
   from the clock pins alone and about 97 mW if most of the rest goes,
   against the target of 102 mW.
 
-Measured on the first layout of the changed top (run top-final-5), from
-the same report at the same workload activity:
+Measured on the layout of release 1.2 (run release-1.2), from the same
+report at the same workload activity:
 
 .. list-table::
    :header-rows: 1
 
    * - part of the top
      - release 1.1 (mW)
-     - after (mW)
+     - release 1.2 (mW)
    * - bank queue entries
      - 8.01
-     - 0.87
+     - 0.88
    * - drain engine frame buffers
      - 3.50
-     - 0.12
+     - 0.13
    * - FIFO storage
      - 4.64
-     - 0.22
+     - 0.23
    * - drained words from the banks
      - 1.89
      - 0.07
@@ -179,25 +179,25 @@ the same report at the same workload activity:
      - 0.24
    * - other registers
      - 7.57
-     - 7.57
+     - 7.58
    * - ``clk_core`` clock tree
      - 7.53
-     - 3.25
+     - 2.86
    * - ``clk_link`` clock tree
      - 0.84
-     - 0.37
+     - 0.38
    * - repair and port buffers
      - 4.35
      - 3.09
    * - other logic
      - 0.99
-     - 0.89
+     - 0.90
    * - the top's own logic
      - 40.78
-     - 16.70
+     - 16.35
    * - block
      - 115.94
-     - 91.86
+     - 91.51
 
 Synthesis gave 19,282 cells (run top-syn-2). The release run's figures are
 in its record.
