@@ -12,16 +12,19 @@ the resets and scan use the east edge. The block has one supply pair,
 Figures come from the runs named with their tables, whose records are in
 runs/. The current layouts are lane-final-3 for the partition, from commit
 318296b and unchanged since release 1.1 (run release-1.1, commit c51965d),
-and top-final-5 for the top. The top was laid out again with the scripts
-of commit fef618b after its RTL was changed for size and power (commit
-ffabe80, Skua-LDM plan, section Power and size of the top). The GDS of
-both levels carries the fill. Figures of the project's own checks on the
-re-laid top are marked "checks on top-final-5".
+and release-1.2 for the top (commit 77c3649). The top was laid out again
+after its RTL was changed for size and power (commit ffabe80, Skua-LDM
+plan, section Power and size of the top). Release 1.2 places the pins
+where release 1.1 had them and builds the top's clock tree of buffers
+alone, as run top-final-6 did, and its ECO stage makes the root buffer of
+``clk_core`` an ``sg13g2_buf_16`` (flow/skua_ldm/eco.tcl). The GDS of both
+levels carries the fill. Figures of the project's own checks on the
+release's top are marked "checks of release-1.2".
 
 Outline
 -------
 
-Run top-final-5, final layout:
+Run release-1.2, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +194,7 @@ every strap at both of its ends. The drop figures below hold only when it
 does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
-Straps, run top-final-5, final layout:
+Straps, run release-1.2, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +245,11 @@ activity of the workload test:
      - lane-final-3
    * - top
      - 0.8%
-     - 0.133% (1.59 mV)
+     - 0.132% (1.59 mV)
      - 0.120% (1.44 mV)
      - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
        3,518.32 um
-     - top-final-5
+     - release-1.2
 
 The worst points of the two levels do not coincide, so their sum is an
 upper bound on the drop at a partition's cells. Power with the same
@@ -259,11 +262,11 @@ activity, glitches not counted:
      - power
      - run
    * - whole block, typical corner, both clocks at their func periods
-     - 91.86 mW
-     - top-final-5
+     - 91.51 mW
+     - release-1.2
    * - the top's own cells, included above
-     - 16.70 mW
-     - top-final-5
+     - 16.35 mW
+     - release-1.2
    * - each partition, included above
      - 18.79 mW
      - lane-final-3
@@ -275,7 +278,7 @@ The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
 AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
 the sign-off power (``check-current-density``, see the checks note). The
-worst use of the limit, checks on top-final-5:
+worst use of the limit, checks of release-1.2:
 
 .. list-table::
    :header-rows: 1
@@ -289,21 +292,21 @@ worst use of the limit, checks on top-final-5:
      - 11.3%, single Via1 cut on the first clock level (45 uA)
      - 1.2%
    * - top
-     - 25.6%, Metal1 rail in the east column (113 uA at 3,459.90,
-       1,247.40 um)
-     - 11.9%, single Via1 cut on the clock root net (47.4 uA)
-     - 1.6%
+     - 22.5%, Metal1 rail in the east column (98.9 uA at 3,467.10,
+       1,300.32 um)
+     - 12.1%, single Via1 cut on the clock root net (48.6 uA)
+     - 1.4%
 
 The grids draw the sign-off run's power with the workload's activity,
-18.79 mW for each partition and 91.86 mW for the block (16.70 mW of it in
+18.79 mW for each partition and 91.51 mW for the block (16.35 mW of it in
 the top's own cells), taken at 1.08 V. That gives 17.40 mA on each net of a
-partition and 85.06 mA on each net of the top. The layout tool's power
+partition and 84.73 mA on each net of the top. The layout tool's power
 analysis reads lower with the same activity at the slow corner, 12.38 mW
-for a partition and 10.96 mW for the top's own cells, so the check scales
-them by 1.517 and 1.524. At release 1.1 the two analyses differed, at the
+for a partition and 10.68 mW for the top's own cells, so the check scales
+them by 1.517 and 1.531. At release 1.1 the two analyses differed, at the
 same corner, almost only in the scan flops. We have not repeated that
 comparison on the re-laid top. The clock and signal currents do not depend
-on the power. The strap ends carry at most 2.10 mA each, 3.3% of a 4 um
+on the power. The strap ends carry at most 2.09 mA each, 3.3% of a 4 um
 TopMetal2 strap's limit.
 
 The kit states its limits for 11 years at 105 C and gives no derating. With
@@ -317,17 +320,17 @@ the listed values. Against that estimate the worst use is:
      - worst use of the kit's limit
      - of the 20-year estimate
    * - top supply grid (Metal1 rails)
-     - 25.6%
-     - 64.0%
+     - 22.5%
+     - 56.2%
    * - partition supply grid
      - 12.7%
      - 31.7%
    * - clock nets
-     - 11.9%
-     - 29.7%
+     - 12.1%
+     - 30.3%
    * - signal nets
-     - 1.6%
-     - 4.0%
+     - 1.4%
+     - 3.4%
 
 Clocks
 ------
@@ -344,7 +347,7 @@ registers, from the pin, with extracted wires. It is the reference from
 which every port budget counts. The partitions' registers are balanced to
 the top's by the clock tree (Skua-LDM floorplan note, section Clock tree of
 the top). The spread is the largest distance of a register behind a port
-from that mean. Run top-final-5, sign-off clocks check, mode ``func``
+from that mean. Run release-1.2, sign-off clocks check, mode ``func``
 (``shift`` gives the same arrivals):
 
 .. list-table::
@@ -356,31 +359,31 @@ from that mean. Run top-final-5, sign-off clocks check, mode ``func``
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.352 ns
-     - 0.078 ns
-     - 0.878 ns
-     - 0.034 ns
+     - 2.332 ns
+     - 0.111 ns
+     - 0.841 ns
+     - 0.053 ns
    * - typical (``typ_1p20V_25C``)
-     - 1.485 ns
-     - 0.043 ns
-     - 0.547 ns
-     - 0.030 ns
+     - 1.474 ns
+     - 0.063 ns
+     - 0.526 ns
+     - 0.037 ns
    * - fast (``fast_1p32V_m40C``)
-     - 0.995 ns
-     - 0.032 ns
-     - 0.358 ns
-     - 0.028 ns
+     - 0.979 ns
+     - 0.043 ns
+     - 0.347 ns
+     - 0.029 ns
 
 The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
 resets), each driving a branch of its own, and the arrivals above are the
 mean over gated and free registers alike. In flat timing the top's gated
-``clk_core`` registers arrive 0.016 to 0.024 ns after its free ones (checks
-on top-final-5).
+``clk_core`` registers arrive 0.026 to 0.043 ns after its free ones (checks
+of release-1.2).
 
 Flat across both levels, the mean ``clk_core`` arrival over the registers
 of the top and the partitions together is what the budgets count from. The
-partitions' registers arrive up to 0.076 ns after the top's own at the fast
-corner and 0.075 ns before them at the slow corner (checks on top-final-5),
+partitions' registers arrive up to 0.072 ns after the top's own at the fast
+corner and 0.053 ns before them at the slow corner (checks of release-1.2),
 so that mean lies within 0.06 ns of the arrival above.
 
 Sign-off allowed 0.26 ns of setup and 0.05 ns of hold uncertainty on both
@@ -403,7 +406,7 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-top-final-5. The slacks were timed on the sign-off run's database,
+release-1.2. The slacks were timed on the sign-off run's database,
 parasitics and views, from or to each group of ports:
 
 .. list-table::
@@ -417,38 +420,38 @@ parasitics and views, from or to each group of ports:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - +3.070 ns
-     - +0.080 ns
+     - +3.109 ns
+     - +0.060 ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - +0.567 ns
-     - +0.374 ns
+     - +0.853 ns
+     - +0.380 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +2.521 ns
-     - +0.281 ns
+     - +2.665 ns
+     - +0.282 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - +3.774 ns
-     - +0.145 ns
+     - +3.709 ns
+     - +0.141 ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - +4.850 ns
-     - +0.164 ns
+     - +4.844 ns
+     - +0.156 ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.70 ns to every register, hold not timed
-     - +7.571 ns
+     - +7.122 ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - +0.119 ns
+     - +0.099 ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -461,24 +464,25 @@ parasitics and views, from or to each group of ports:
      -
 
 These slacks time the paths into and out of the partitions through the
-partition's timing views. The least of them, +0.080 ns of hold on
-``adc_hg1[4]`` into ``u_lane1``, is also the top's least hold slack in
-sign-off. Each phase input now passes a delay cell between its port buffer
-and its fan-out to the four partitions, so its hold no longer rests on the
-balance of the two levels' trees. That gives the phase inputs +0.374 ns of
-hold at the fast corner, aged (checks on top-final-5), against +0.017 ns at
-release 1.1. The cell takes 0.70 ns at the slow corner, and the phase
-inputs' setup of +0.567 ns is now the least of any port. The slack table
-check fails where the phase inputs' hold falls under 0.05 ns.
+partition's timing views. The least of them, +0.060 ns of hold on
+``adc_lg3[11]`` into ``u_lane3``, is also the top's least hold slack in
+sign-off. Each phase input passes a delay cell between its port buffer and
+its fan-out to the four partitions, so its hold does not rest on the
+balance of the two levels' trees. That gives the phase inputs +0.380 ns of
+hold at the fast corner, aged (+0.381 ns in the slack table check, checks
+of release-1.2), against +0.017 ns at release 1.1. The slack table check
+fails where the phase inputs' hold falls under 0.05 ns.
 
-The top's worst setup in sign-off, +0.445 ns at the slow corner, is on no
-port. It is the synchronized core reset from ``u_reset_control`` into the
-``rst_core_n`` pin of ``u_lane1``, which the partition's view times as a
-setup check. Flat across both levels every path is met, with at least
-+0.391 ns of setup (the same reset, into the partition's configuration
-registers) and +0.049 ns of hold (``fb_word1[8]`` at the fast corner),
-aged, in both modes. Fresh, the least are +0.791 ns and +0.086 ns (checks
-on top-final-5).
+The delay cell costs the phase inputs about 0.7 ns of setup at the slow
+corner, so their +0.853 ns (``phase_rf[9]`` into ``u_lane3``) is the least
+of any port and also the top's worst setup in sign-off. The synchronized
+core reset from ``u_reset_control`` into the partitions' ``rst_core_n``
+pins, which the partition's view times as a setup check, keeps +1.091 ns
+(``u_lane2``). Flat across both levels every path is met, with at least
++0.761 ns of setup (inside the partitions, from ``u_lane_combiner``'s
+weights to its blend, alike in all four) and +0.057 ns of hold
+(``fb_word3[4]`` at the fast corner), aged, in both modes. Fresh, the
+least are +1.068 ns and +0.075 ns (checks of release-1.2).
 
 Resets
 ------
@@ -519,8 +523,8 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (checks on top-final-5, on the netlists of lane-final-3 and
-top-final-5):
+check (checks of release-1.2, on the netlists of lane-final-3 and
+release-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +567,8 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was +0.080 ns of hold on ``adc_hg1[4]`` into
-``u_lane1`` at the fast corner, as in ``func`` (run top-final-5). The scan
+Its smallest slack was +0.060 ns of hold on ``adc_lg3[11]`` into
+``u_lane3`` at the fast corner, as in ``func`` (run release-1.2). The scan
 check held both resets high while shifting.
 
 SRAMs
@@ -695,8 +699,8 @@ Clock trunk wires (Metal4 and Metal5 at twice minimum width) keep fill
 sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
 ground and 0.074 fF/um to one neighbour at minimum spacing, and the
 keep-out costs little density because the trunks are short (the
-partition's 17.6 mm on Metal4 and 36.7 mm on Metal5, the top's 1.9 and
-0.8 mm).
+partition's 17.6 mm on Metal4 and 36.7 mm on Metal5, the top's 1.8 and
+1.2 mm).
 
 The partition's TopMetal2 fill is drawn for its four places in this top.
 The top's straps cross the four copies at y offsets 1.02 um apart, so the
@@ -705,7 +709,7 @@ partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
 places the partition elsewhere must draw its fill again.
 
 Densities after fill, kit density deck in the whole sign-off runs of
-lane-final-3 and top-final-5:
+release-1.2 (the partition's gives the figures of lane-final-3 again):
 
 .. list-table::
    :header-rows: 1
@@ -733,19 +737,19 @@ lane-final-3 and top-final-5:
    * - Metal3
      - 35 to 60%
      - 42.1%
-     - 42.0%
+     - 41.9%
    * - Metal4
      - 35 to 60%
      - 48.6%
-     - 47.4%
+     - 47.2%
    * - Metal5
      - 35 to 60%
      - 38.5%
-     - 41.5%
+     - 41.4%
    * - TopMetal1
      - 25 to 70%
      - 46.4%
-     - 46.2%
+     - 46.3%
    * - TopMetal2
      - 25 to 70%
      - 35.1%
@@ -769,8 +773,8 @@ level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
 capacitance: 12.6% on the partition's nets (9.3% on its clock nets) and
-8.3% on the top's (15.9% on its clock nets). Estimates, aged, flat, checks
-on top-final-5:
+8.6% on the top's (16.3% on its clock nets). Estimates, aged, flat, checks
+of release-1.2:
 
 .. list-table::
    :header-rows: 1
@@ -781,58 +785,59 @@ on top-final-5:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - +0.391, +0.065 ns
-     - +0.264, +0.293 ns
-     - +0.108 ns
-     - +0.076 ns
+     - +0.761, +0.593 ns
+     - +0.210, +0.230 ns
+     - +0.124 ns
+     - +0.085 ns
    * - func, typical
-     - +1.793, +1.664 ns
-     - +0.147, +0.161 ns
-     - +0.071 ns
-     - +0.057 ns
+     - +1.948, +1.870 ns
+     - +0.152, +0.153 ns
+     - +0.080 ns
+     - +0.058 ns
    * - func, fast
-     - +2.474, +2.389 ns
-     - +0.049, +0.075 ns
-     - +0.048 ns
-     - +0.043 ns
+     - +2.554, +2.500 ns
+     - +0.057, +0.076 ns
+     - +0.056 ns
+     - +0.047 ns
    * - shift, slow
-     - +21.380, +21.081 ns
-     - +0.250, +0.177 ns
-     - +0.108 ns
-     - +0.076 ns
+     - +21.859, +21.539 ns
+     - +0.196, +0.175 ns
+     - +0.124 ns
+     - +0.085 ns
    * - shift, typical
-     - +24.609, +24.419 ns
-     - +0.147, +0.137 ns
-     - +0.071 ns
-     - +0.057 ns
+     - +24.944, +24.737 ns
+     - +0.115, +0.100 ns
+     - +0.080 ns
+     - +0.058 ns
    * - shift, fast
-     - +26.368, +26.268 ns
-     - +0.049, +0.075 ns
-     - +0.048 ns
-     - +0.043 ns
+     - +26.625, +26.511 ns
+     - +0.057, +0.054 ns
+     - +0.056 ns
+     - +0.047 ns
 
-``clk_link`` arrives 0.031 to 0.073 ns later. Fresh, setup stays at
-+0.587 ns or more and hold at +0.100 ns or more. The signed-off margins
+``clk_link`` arrives 0.025 to 0.059 ns later. Fresh, setup stays at
++0.954 ns or more and hold at +0.072 ns or more. The signed-off margins
 cover the estimate: no slack turns negative, and the two levels' mean
-arrivals stay within 0.104 ns of each other, inside the 0.20 ns of the flat
-check. The fill takes most from the setup of the synchronized core reset
-into ``u_lane1``, which falls from +0.391 ns flat without fill to
-+0.065 ns with it at the slow corner. The top's sign-off hold of
-+0.080 ns at the fast corner (the ADC inputs into the partitions' views)
-stays positive in flat timing, where no hold at that corner falls under
-+0.075 ns with the fill. That least hold is ``fb_word0[0]`` in both modes.
-In shift at the slow corner ``rst_core_n`` into the reset synchronizers
-loses 0.073 ns, to +0.177 ns, because the top's clock tree gains 0.108 ns
-against the port's budget. The insertion delays of the Clocks table grow
-by up to the figures above.
+arrivals stay within 0.089 ns of each other, inside the 0.20 ns of the flat
+check. The least setup with fill is the partitions' own path from
+``u_lane_combiner``'s weights to its blend, which falls from +0.761 ns flat
+without fill to +0.593 ns with it at the slow corner. The top's sign-off
+hold of +0.060 ns at the fast corner (the ADC inputs into the partitions'
+views) stays positive in flat timing, where no ``func`` hold at that corner
+falls under +0.076 ns with the fill (``fb_word2[6]``). In shift
+``rst_core_n`` into the first stage of its synchronizer loses 0.021 ns of
+hold at the slow corner, to +0.175 ns, and 0.005 ns at the fast corner, to
++0.054 ns, which is the least hold with the fill. It loses because the
+top's clock tree gains up to 0.124 ns against the port's budget. The
+insertion delays of the Clocks table grow by up to the figures above.
 
 Views
 -----
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 1.1
-wrote them from lane-final-3 and top-final-4, and the release run writes
-them again from lane-final-3 and top-final-5:
+wrote them from lane-final-3 and top-final-4, and release 1.2 from
+lane-final-3 and release-1.2:
 
 .. list-table::
    :header-rows: 1
@@ -864,9 +869,6 @@ them again from lane-final-3 and top-final-5:
    * - ``trunks/``
      - every wire of each level's clock trunk with its layer and width
 
-The model-check figures below and under Not signed off are those of
-release 1.1 until the release run repeats the model check on top-final-5.
-
 How to read them:
 
 * The Liberty views carry the sign-off derates, so none must be applied to
@@ -884,8 +886,8 @@ How to read them:
   check. Every other value is judged against 0.020 ns: the models are
   never optimistic by more than that, and are pessimistic by up to
   0.054 ns at ``scan_out`` (the partition's output arc gives 2.95 ns where
-  its netlist gives 2.87 ns with 0.14 pF on the pin) and by up to 0.023 ns
-  on 41 hold values at the slow corner.
+  its netlist gives 2.87 ns with 0.14 pF on the pin) and by up to 0.024 ns
+  on 107 hold values at the slow corner (release-1.2).
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -898,14 +900,11 @@ Not signed off
 --------------
 
 The partition passes its whole sign-off run with density judged, run again
-on lane-final-3 beside the re-laid top, and every one of the project's own
-checks passes (checks on top-final-5). The top's whole run top-final-5
-passed 27 of its 31 checks. Crossings passed on the same layout once the
-configuration named the gated FIFO words (commit c85767e, see the run's
-record). Levels and record failed because the partition's run and
-runs/signoff.csv were older than the new top, and both have been renewed
-since. The mutants bar is open (below). The release run checks the top
-again. The items below are still open or were not checked:
+on lane-final-3 in release 1.2. The top's whole run of release 1.2 passed
+30 checks, and frozen, rebuilt and faults do not apply to it. Its mutants
+bar is open (below), so the sign-off command reports the top as not signed
+off. Every one of the project's own checks passes (checks of release-1.2).
+The items below are still open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -917,50 +916,46 @@ again. The items below are still open or were not checked:
        the target of 26,000 synthesized cells, and its logic cells stay
        under the sign-off size limit of 28,000.
      - 19,282 cells, 17,812 of them logic cells
-     - top-syn-2, top-final-5
-   * - the sign-off bar on mutants at the top (85% caught), which is met
-       only with the second testbench. At a release the locked testbench
-       alone binds.
-     - 25 of 30 caught with the locked testbench, against 26 needed. With
-       the second testbench, see the verification note.
-     - top-final-5
+     - top-syn-2, release-1.2
+   * - the sign-off bar on mutants at the top (85% caught), missed by one
+       mutant with the locked testbench and with both testbenches. No
+       survivor shows at a port under a legal input.
+     - 25 of 30 caught, against 26 needed. The reason is recorded in
+       signoff/pending, and the verification note (section Survivors of
+       the gated top) gives the survivors and the own check that stands in.
+     - release-1.2
    * - the fill's effect on timing, which the sign-off extraction does not
        see. Our estimate with grounded fill leaves every flat slack
        positive.
-     - flat hold at least +0.075 ns aged, setup at least +0.065 ns, top
-       clock arrival up to 0.108 ns later
-     - checks on top-final-5
-   * - the top's setup margin on the synchronized core reset into the
-       partitions' ``rst_core_n``, the least in the block, of which the
-       fill estimate takes most
-     - +0.445 ns at sign-off, +0.065 ns flat with fill, slow corner, aged
-     - top-final-5, checks on top-final-5
+     - flat hold at least +0.054 ns aged, setup at least +0.593 ns, top
+       clock arrival up to 0.124 ns later
+     - checks of release-1.2
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
      - 22.8% partition, 22.0% top, against 15%
-     - lane-final-3, top-final-5
+     - lane-final-3, release-1.2
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
      - 19 bands kept free
      - fill-1
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is 64%.
-     - 25.6% of the kit's limits
-     - checks on top-final-5
+       equation estimate of 40% of the limits, the worst use is 56%.
+     - 22.5% of the kit's limits
+     - checks of release-1.2
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed
      -
    * - the kit's antenna deck without its diode credit, on the merged GDS
      - no marker
-     - release-1.0, not repeated on top-final-5
+     - release-1.0, not repeated on release-1.2
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
-     - 73 values at the slow corner over in each mode (41 hold values and
+     - 139 values at the slow corner over in each mode (107 hold values and
        32 ``scan_out`` outputs), and 32 ``scan_out`` outputs at the typical
        and fast corners, by at most 0.054 ns, all pessimistic
-     - release-1.1
+     - release-1.2
    * - the partition's own timing models against its flat timing
      - not compared
      -
