@@ -54,3 +54,5 @@ of the table.
    top-gates-1, 2026-12-26, fef618b with the gates moved, sign-off extraction of the routed top, -, -, -, 1 and 0, 0, -
    top-final-6, 2026-12-26, 6a972fa, sign-off, 0.829, 0.00, 0.051, 0, 0, 578808
    survivors-1, 2026-12-26, ffabe80 RTL, lockstep simulation of the top's five mutant survivors against the unmutated top, -, -, -, -, -, -
+   release-1.2-1, 2026-12-26, 2aa9277, own checks (clock transition failed at one pin), 0.829, 0.00, 0.051, 0, 0, 578808
+   release-1.2, 2026-12-26, 77c3649, sign-off and release runs, 0.853, 0.00, 0.060, 0, 0, 578830
