@@ -34,6 +34,10 @@ On a clean checkout of 77c3649 with an empty build/, in one script:
 #. ``signoff run signoff/skua_lane.toml --release``
 #. ``signoff run signoff/skua_ldm.toml --release``
 
+CI (``.ci/run``, which runs ``make ci``) passed on a clean checkout of
+2aa9277 in 540 s and of the documents' commit 8b74187 in 498 s, with the
+top's mutants check open on the pending row.
+
 A first attempt (run release-1.2-1) on commit 2aa9277 stopped at the own checks: the clock
 transition check found one pin over its limit, the trunk's first tap at
 0.441 ns at the slow corner, because the tree builder had sized the
