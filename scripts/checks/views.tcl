@@ -35,6 +35,37 @@ proc corner_name {role} {
     return [lindex [dict get $::corner_names $role] 0]
 }
 
+# Ports of a module from the head of a netlist written by the layout
+# export: {direction range name} for each declaration.
+proc module_ports {netlist module} {
+    require_file $netlist "netlist"
+    set stream [open $netlist]
+    set header ""
+    while {[gets $stream line] >= 0} {
+        append header $line "\n"
+        if {[string match "*;*" $line] && [string match "module $module *" $header]} {
+            break
+        }
+    }
+    set declarations {}
+    while {[gets $stream line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} {
+            break
+        }
+        if {![regexp {^(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_]*);$} $line -> direction range name]} {
+            close $stream
+            fail "cannot read the port declaration '$line' of $module in $netlist"
+        }
+        lappend declarations [list $direction [string trim $range] $name]
+    }
+    close $stream
+    if {![regexp "^module $module \\(" $header] || [llength $declarations] == 0} {
+        fail "no ports of module $module at the head of $netlist"
+    }
+    return $declarations
+}
+
 proc read_lefs {{partition_lef ""}} {
     read_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
     read_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -12,35 +12,6 @@ set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
 # The flat side links the top's netlist with the partition's and reads the
 # sign-off parasitics for each. The model side wraps the top's timing model
 # in a module with the same ports.
-proc module_ports {netlist module} {
-    require_file $netlist "netlist"
-    set stream [open $netlist]
-    set header ""
-    while {[gets $stream line] >= 0} {
-        append header $line "\n"
-        if {[string match "*;*" $line] && [string match "module $module *" $header]} {
-            break
-        }
-    }
-    set declarations {}
-    while {[gets $stream line] >= 0} {
-        set line [string trim $line]
-        if {$line eq ""} {
-            break
-        }
-        if {![regexp {^(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_]*);$} $line -> direction range name]} {
-            close $stream
-            fail "cannot read the port declaration '$line' of $module in $netlist"
-        }
-        lappend declarations [list $direction [string trim $range] $name]
-    }
-    close $stream
-    if {![regexp "^module $module \\(" $header] || [llength $declarations] == 0} {
-        fail "no ports of module $module at the head of $netlist"
-    }
-    return $declarations
-}
-
 if {$side eq "flat"} {
     require_env {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF}
     read_lefs
