@@ -93,11 +93,11 @@ CHECK_TIMEOUT        = 3600
 CHECK_PYTHON        ?= $(PYTHON_EXE)
 
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing check-scan check-reset-x check-current-density check-fill-timing \
+    check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
     check-survivors
 
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing check-current-density
+    check-slack-table check-flat-timing check-views check-current-density
 
 # verdict LOG,STATUS,WHAT: the script's pass or FAIL line; a pass with a
 # non-zero status, or a run without either line, fails
@@ -212,6 +212,37 @@ check-flat-timing:
 	    $(call verdict,$$base.log,$$status,flat_timing $$mode $$role); \
 	  done; \
 	done; \
+	exit $$failed
+
+# PARTITION VIEWS
+# Each of the partition's timing views against the partition's netlist on
+# the sign-off extraction of the same corner, port by port, one session a
+# corner and side. CHECK_PARTITION_LIB names the views and
+# CHECK_VIEW_LIBRARY the library that each must hold.
+VIEW_CHECK_DIR      = $(CHECKS_DIR)/views
+CHECK_LANE_SDC     ?= constraints/skua_lane_func.sdc
+CHECK_VIEW_LIBRARY ?= skua_lane_%
+
+check-views:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@rm -rf $(VIEW_CHECK_DIR) && mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; base=$(VIEW_CHECK_DIR); tables=""; \
+	for corner in $(CHECK_CORNERS); do \
+	  role=$${corner%%:*}; name=$${corner#*:}; \
+	  for side in flat view; do \
+	    start=$$(date +%s); \
+	    SIDE=$$side CORNER=$$role SDC=$(CHECK_LANE_SDC) NETLIST=$(CHECK_LANE_NETLIST) \
+	    SPEF=$(subst %,$$name,$(CHECK_LANE_SPEF)) VIEW=$(subst %,$$role,$(CHECK_PARTITION_LIB)) \
+	    LIBRARY=$(subst %,$$role,$(CHECK_VIEW_LIBRARY)) \
+	    TABLE=$$base/$${side}_$$role.tsv \
+	      timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/view_check.tcl > $$base/$${side}_$$role.log 2>&1; status=$$?; \
+	    printf '%s\t%s\n' $${side}_$$role $$(($$(date +%s) - start)) >> $$base/times.tsv; \
+	    $(call verdict,$$base/$${side}_$$role.log,$$status,view_check $$side $$role); \
+	  done; \
+	  tables="$$tables --corner $$role:$$base/flat_$$role.tsv:$$base/view_$$role.tsv"; \
+	done; \
+	python3 scripts/checks/view_check.py $$tables --report $$base/view_check.rpt > $$base/compare.log 2>&1; status=$$?; \
+	$(call verdict,$$base/compare.log,$$status,view_check); \
 	exit $$failed
 
 # CURRENT DENSITY
