@@ -6,7 +6,8 @@ Skua-LDM is signed off by the sign-off command on each level, the partition
 design needs are not measured there: the slew on the clock trees against our
 own limit, the layers of the clock trunks, the wide-line spacing of the
 top's TopMetal2 grid, the floorplan figures of the top, slack without aging,
-timing across the hierarchy, the scan chains, the top's outputs straight
+timing across the hierarchy, the partition's timing views against its
+own flat timing, the scan chains, the top's outputs straight
 after reset, current density, and the timing effect of the fill. We measure them with the scripts in ``scripts/checks/``, one for
 each check, and ``make checks`` runs them all. ``make signoff`` rebuilds
 both levels to GDS, runs the sign-off command on the partition and then on
@@ -65,6 +66,13 @@ Checks
      - setup and hold of the top with the four partition netlists linked in
      - no negative slack
      - constraints note, Derates
+   * - ``check-views``
+     - ``view_check.tcl``, ``view_check.py``
+     - setup and hold at every input and clock to output at every output of
+       each timing view of the partition, against flat timing of the
+       partition at the same corner
+     - no value optimistic by more than 0.020 ns
+     - this note, Partition views
    * - ``check-scan``
      - ``scan_chains.py``
      - every scan chain of each level shifted through in simulation
@@ -195,6 +203,72 @@ registers and at the partitions' registers, and fails where the two lie
 more than 0.20 ns apart, so that the top's own analysis and the flat one
 count the port budgets from nearly the same reference. The top's mean is
 also given apart for the registers behind a clock gate and the free ones.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top times each partition copy by its timing view of the same corner
+(``build/skua_lane/final/skua_lane_slow.lib``, ``_typ`` and ``_fast``).
+``make check-views`` times each view against the partition's sign-off
+netlist on the sign-off extraction of that corner, in one session for each
+corner and side. The view side wraps the view in a module with the
+netlist's ports. Both sides read the func SDC as the views were written,
+without the driving cells and with the derates and propagated clocks.
+
+Every port but ``clk_core`` then gets a delay of 0 on the clock, and the
+clock uncertainty is 0, so that the slack at a port gives the view's value:
+
+* setup and hold at each input, which at ``rst_core_n`` are recovery and
+  removal
+* the latest and the earliest clock to output at each output
+* the delay of each arc from an input straight to an output, of which
+  there are none today
+
+Inputs are timed with the outputs unconstrained and outputs with the inputs
+unconstrained, so that an arc straight through does not mix into either.
+Exceptions that a Liberty cell cannot hold are left out of both sides and
+listed in the report. Today that is the ``set_max_delay
+-ignore_clock_latency`` from ``lane_id``. The view's setup arc there counts
+the clock latency as credit, and reads up to 1.515 ns less than flat
+timing with the exception kept (run views-1). ``lane_id`` is tied off in
+the top, so no path reaches it.
+
+A difference is optimistic where the view makes the top look better than
+flat timing: a smaller setup or hold, a later earliest or an earlier
+latest output, a shorter longest or a longer shortest arc through. A value
+optimistic by more than 0.020 ns fails, the tolerance of the hand-off
+model check. Pessimistic differences are listed. The check also fails:
+
+* on a port of the netlist that the view lacks, or a pin of the view that
+  the netlist lacks (supply pins aside)
+* on a value that one side times and the other does not
+* on a view whose library name, nominal voltage or nominal temperature is
+  not that of its corner
+* on a view whose clock to output lies nearer another corner's flat timing
+  than its own at any port where it misses its own by more than the
+  tolerance, which is how a view written with several corners loaded shows
+* when a session fails or a table is missing, cut short or unreadable
+
+The report ``build/checks/views/view_check.rpt`` gives the worst
+optimistic and pessimistic difference of each corner by kind and by port
+group, and the mean of each kind over the ports, flat at every corner and
+in the view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``CHECK_PARTITION_LIB``
+     - ``build/skua_lane/final/skua_lane_%.lib``
+     - the views, ``%`` standing for the corner's role
+   * - ``CHECK_VIEW_LIBRARY``
+     - ``skua_lane_%``
+     - the library name that each view must hold
+   * - ``CHECK_LANE_SDC``
+     - ``constraints/skua_lane_func.sdc``
+     - the constraints of both sides
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -358,7 +432,8 @@ Failing inputs
 
 Each check was shown once to fail on a bad input (run checks-1, run
 release-1.1 for the two checks added with it, run current-density-2 for
-the sign-off power and run survivors-1 for the survivors in lockstep):
+the sign-off power, run survivors-1 for the survivors in lockstep and run
+views-1 for the partition views):
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +463,14 @@ the sign-off power and run survivors-1 for the survivors in lockstep):
    * - flat timing
      - the top's parasitics given as the partition's
      - FAIL, ``read_spef -path u_lane0`` refused
+   * - partition views
+     - a fast view written by OpenROAD with the three corners loaded
+     - FAIL, 528 values optimistic, clock to output up to 1.436 ns late and
+       hold up to 0.099 ns short, all 206 outputs nearer the slow corner,
+       the view's head at 1.08 V and 125 C
+   * - partition views
+     - the fast view cut short, and the fast view without ``upd_valid``
+     - FAIL, the view does not read, and ``upd_valid`` is not in the view
    * - scan chains
      - the routed partition with one flop's scan enable tied low
      - FAIL, chain 3 with 358 of 504 bits wrong
