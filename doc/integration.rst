@@ -949,16 +949,19 @@ The items below are still open or were not checked:
      -
    * - the kit's antenna deck without its diode credit, on the merged GDS
      - no marker
-     - release-1.0, not repeated on release-1.2
+     - top-antenna-1 (release 1.2), release-1.0
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
      - 139 values at the slow corner over in each mode (107 hold values and
        32 ``scan_out`` outputs), and 32 ``scan_out`` outputs at the typical
        and fast corners, by at most 0.054 ns, all pessimistic
      - release-1.2
-   * - the partition's own timing models against its flat timing
-     - not compared
-     -
+   * - the partition's timing views against its flat timing, judged at
+       0.020 ns, func mode, every port. The shift mode, pin capacitances
+       and output slews are not compared.
+     - 2,202 values, none optimistic by more than 0.0003 ns, pessimistic by
+       up to 0.0233 ns (latest clock to output, slow corner)
+     - views-1
    * - test patterns and a timed capture mode. Only the chain shift was
        simulated, and the SRAMs have no test access.
      - none

@@ -58,3 +58,4 @@ of the table.
    release-1.2, 2026-12-26, 77c3649, sign-off and release runs, 0.853, 0.00, 0.060, 0, 0, 578830
    mutants-retry-1, 2026-12-26, 1b76f6e, the top's mutant check on sign-off 1.6d (25 of 30 as at release 1.2), -, -, -, -, -, -
    views-1, 2026-12-26, 7015eaf on 77c3649 data, own check of the partition's timing views against flat timing, -, -, -, -, -, -
+   top-antenna-1, 2026-12-26, 77c3649, the kit's antenna deck without diode credit on the filled top (no marker), -, -, -, -, -, -
