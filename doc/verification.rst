@@ -518,6 +518,14 @@ answer them:
        reopens the decoder searches for a sync word and loads a new header
        before any packet can be good.
 
+Survivor 31 is also proved. With each bank's half of ``rd_sum`` seen only
+in the cycles with that bank's ``rd_valid``, as the top's drained-word
+register loads it, the mutated partition equals the unmutated one at every
+port in every cycle after a two-cycle reset, with no bound on depth (``make
+prove-survivors``, run prove-survivors-1). The same proof of survivor 7,
+with ``upd_bin`` seen only with ``upd_valid``, ended undecided, so survivor
+7 rests on the simulation below.
+
 We also simulated each of the five survivors' mutated tops beside the
 unmutated top, with the same stimulus and every port compared at every
 edge of both clocks: 30 seeds of 200 us each, with core, link and both

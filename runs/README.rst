@@ -59,3 +59,4 @@ of the table.
    mutants-retry-1, 2026-12-26, 1b76f6e, the top's mutant check on sign-off 1.6d (25 of 30 as at release 1.2), -, -, -, -, -, -
    views-1, 2026-12-26, 7015eaf on 77c3649 data, own check of the partition's timing views against flat timing, -, -, -, -, -, -
    top-antenna-1, 2026-12-26, 77c3649, the kit's antenna deck without diode credit on the filled top (no marker), -, -, -, -, -, -
+   prove-survivors-1, 2026-12-26, e7d0b3f, proof of the partition with survivor 31 against the unmutated partition, -, -, -, -, -, -
