@@ -60,3 +60,4 @@ of the table.
    views-1, 2026-12-26, 7015eaf on 77c3649 data, own check of the partition's timing views against flat timing, -, -, -, -, -, -
    top-antenna-1, 2026-12-26, 77c3649, the kit's antenna deck without diode credit on the filled top (no marker), -, -, -, -, -, -
    prove-survivors-1, 2026-12-26, e7d0b3f, proof of the partition with survivor 31 against the unmutated partition, -, -, -, -, -, -
+   signoff-1.2-2, 2026-12-26, 14af178, clean make signoff with check-views (files equal release-1.2), 0.853, 0.00, 0.060, 0, 0, 578830
