@@ -922,8 +922,9 @@ The items below are still open or were not checked:
        survivor shows at a port under a legal input.
      - 25 of 30 caught, against 26 needed. The reason is recorded in
        signoff/pending, and the verification note (section Survivors of
-       the gated top) gives the survivors and the own check that stands in.
-     - release-1.2
+       the gated top) gives the survivors and the own checks that stand
+       in. Survivor 31 is proved on the partition as the top observes it.
+     - release-1.2, mutants-retry-1, prove-survivors-1
    * - the fill's effect on timing, which the sign-off extraction does not
        see. Our estimate with grounded fill leaves every flat slack
        positive.
