@@ -524,7 +524,11 @@ register loads it, the mutated partition equals the unmutated one at every
 port in every cycle after a two-cycle reset, with no bound on depth (``make
 prove-survivors``, run prove-survivors-1). The same proof of survivor 7,
 with ``upd_bin`` seen only with ``upd_valid``, ended undecided, so survivor
-7 rests on the simulation below.
+7 rests on the simulation below. Survivor 9 was tried with the core reset
+synchronizer in front of the partition, and no proof was found, while the
+partition alone, whose reset may end before a clock edge, is found to
+differ at ``cfg_rdata`` (run prove-survivors-2). It rests on the
+synchronizer's two edges and on the simulation below.
 
 We also simulated each of the five survivors' mutated tops beside the
 unmutated top, with the same stimulus and every port compared at every

@@ -61,3 +61,4 @@ of the table.
    top-antenna-1, 2026-12-26, 77c3649, the kit's antenna deck without diode credit on the filled top (no marker), -, -, -, -, -, -
    prove-survivors-1, 2026-12-26, e7d0b3f, proof of the partition with survivor 31 against the unmutated partition, -, -, -, -, -, -
    signoff-1.2-2, 2026-12-26, 14af178, clean make signoff with check-views (files equal release-1.2), 0.853, 0.00, 0.060, 0, 0, 578830
+   prove-survivors-2, 2026-12-26, 51ccfff, proof of survivor 9 behind the reset synchronizer (undecided) and on the partition alone (different), -, -, -, -, -, -
