@@ -27,6 +27,7 @@ sign = $(eval SIGN_OUTPUT := $(shell python3 scripts/signature.py $(@:.check=) \
        $(if $(SIGN_OUTPUT),$(info $(SIGN_OUTPUT)))$(if $(filter 0,$(SIGN_STATUS)),,@exit 1)
 
 include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
 
 PLACED_LANE_DEF = build/skua_lane/place/skua_lane_placed.def
 TOP_SYNTH_NETLIST = build/skua_ldm/synth/skua_ldm.v
