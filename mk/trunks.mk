@@ -66,3 +66,88 @@ check-trunk-wires-bad:
 	  done; \
 	  if [ $$failed -eq 0 ]; then echo "pass trunk_wires bad: every bad layout failed"; fi; \
 	  exit $$failed
+
+# SPARE FLIP-FLOPS
+# Every spare flip-flop of LEVEL with its clock path, or, when its clock is
+# tied, the nearest ungated clk_core leaf with room, as a CSV in OUT. The
+# transitions come from a placement estimate unless SPARE_SPEF names an
+# extraction.
+LEVEL               ?= skua_ldm
+SPARE_DEF           ?= build/$(LEVEL)/final/$(LEVEL).def
+SPARE_SPEF          ?=
+SPARE_DIR           ?= $(CHECKS_DIR)/spare_flops
+OUT                 ?= $(SPARE_DIR)/$(LEVEL).csv
+SPARE_PARTITION_LEF ?= $(CHECK_PARTITION_LEF)
+SPARE_PARTITION_LIB ?= $(subst %,slow,$(CHECK_PARTITION_LIB))
+spare_views          = $(if $(filter skua_ldm,$(LEVEL)),PARTITION_LEF=$(SPARE_PARTITION_LEF) PARTITION_LIB=$(SPARE_PARTITION_LIB))
+
+.PHONY: spare-flops spare-flops-test picture-spares
+
+spare-flops:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@mkdir -p $(dir $(OUT))
+	@failed=0; log=$(basename $(OUT)).log; rm -f $(OUT); \
+	  LEVEL=$(LEVEL) DEF=$(SPARE_DEF) CSV=$(OUT) SPEF=$(SPARE_SPEF) $(spare_views) \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/spare_flops.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(leaves|  )' $$log; \
+	  $(call verdict,$$log,$$status,spare_flops $(LEVEL)); \
+	  test -s $(OUT) && echo "spare flip-flops: $(OUT)"; \
+	  exit $$failed
+
+# Test layouts: copies of SPARE_TEST_SOURCE with its own spares removed and
+# test spares added by the script's TEST_SPARES mode. The good one (a flop on
+# a new ungated leaf, a tied flop) must pass with the expected rows, the
+# gated one (a flop on a gated leaf and one on a full leaf) must fail on
+# both, and the one without spares must fail. The picture must draw the
+# gated one and refuse the one without spares.
+SPARE_TEST_SOURCE ?= build/skua_ldm/final/skua_ldm.def
+SPARE_TEST_DIR    ?= $(SPARE_DIR)/test
+
+spare-flops-test:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@mkdir -p $(SPARE_TEST_DIR)
+	@failed=0; base=$(SPARE_TEST_DIR); \
+	  for case in none good gated; do \
+	    LEVEL=skua_ldm DEF=$(SPARE_TEST_SOURCE) TEST_SPARES=$$case TEST_DEF=$$base/skua_ldm_$$case.def \
+	      PARTITION_LEF=$(SPARE_PARTITION_LEF) PARTITION_LIB=$(SPARE_PARTITION_LIB) \
+	      timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/spare_flops.tcl > $$base/$$case.add.log 2>&1 \
+	      || { tail -n 3 $$base/$$case.add.log; echo "FAIL spare_flops test: $$case layout not written"; exit 1; }; \
+	    grep -h '^test spares: [0-9s]' $$base/$$case.add.log; \
+	    $(MAKE) --no-print-directory spare-flops LEVEL=skua_ldm SPARE_DEF=$$base/skua_ldm_$$case.def \
+	      OUT=$$base/$$case.csv > $$base/$$case.out 2>&1; echo "$$?" > $$base/$$case.status; \
+	    grep -hE '^(pass|FAIL|  )' $$base/$$case.out; \
+	  done; \
+	  good=$$base/good.csv; gated=$$base/gated.csv; \
+	  if [ "$$(cat $$base/good.status)" = 0 ] \
+	    && awk -F, '$$1 == "spare_c90_sdfrbpq_1_0" && $$7 == "leaf" && $$9 == "no" && $$18 == "ok"' $$good | grep -q . \
+	    && awk -F, '$$1 == "spare_c90_sdfrbpq_1_1" && $$7 == "tied" && $$13 != "" && $$18 == "ok"' $$good | grep -q .; then \
+	    echo "passed as it must: good, one flop on an ungated leaf, one tied with a leaf offered"; \
+	  else echo "FAIL spare_flops test: the good layout did not pass with the expected rows, see $$good"; failed=1; fi; \
+	  if [ "$$(cat $$base/gated.status)" != 0 ] && grep -q '^FAIL spare_flops' $$base/gated.out \
+	    && awk -F, '$$1 == "spare_c91_sdfrbpq_1_0" && $$9 == "yes" && $$18 ~ /clock gate/' $$gated | grep -q . \
+	    && awk -F, '$$1 == "spare_c91_sdfrbpq_1_1" && $$11 == 9 && $$18 ~ /fanout 9/' $$gated | grep -q .; then \
+	    echo "failed as it must: gated, one flop below a clock gate and one on a leaf of 9"; \
+	  else echo "FAIL spare_flops test: the gated layout did not fail on both flops, see $$gated"; failed=1; fi; \
+	  if [ "$$(cat $$base/none.status)" != 0 ] && grep -q '^FAIL spare_flops.*no instance named' $$base/none.out; then \
+	    echo "failed as it must: none, no spare cell"; \
+	  else echo "FAIL spare_flops test: the layout without spares did not fail"; failed=1; fi; \
+	  if $(MAKE) --no-print-directory picture-spares LEVEL=skua_ldm SPARE_DEF=$$base/skua_ldm_gated.def \
+	      SPARE_PICTURE=$$base/skua_ldm_spares.png > $$base/picture.out 2>&1 && test -s $$base/skua_ldm_spares.png; then \
+	    tail -n 1 $$base/picture.out; \
+	  else cat $$base/picture.out; echo "FAIL spare_flops test: no picture of the gated layout"; failed=1; fi; \
+	  if $(MAKE) --no-print-directory picture-spares LEVEL=skua_ldm SPARE_DEF=$$base/skua_ldm_none.def \
+	      SPARE_PICTURE=$$base/none.png > $$base/picture_none.out 2>&1; then \
+	    echo "FAIL spare_flops test: a picture of a layout without spares"; failed=1; \
+	  else echo "failed as it must: picture of none, $$(grep -h 'no instance' $$base/picture_none.out)"; fi; \
+	  if [ $$failed -eq 0 ]; then echo "pass spare_flops test"; fi; \
+	  exit $$failed
+
+# PICTURE OF THE SPARES
+# The level's cells in grey, blocks in blue, spare cells in red and a frame
+# around each cluster, named by its cluster (c07 for spare_c07_*).
+SPARE_PICTURE ?= $(PICTURE_DIR)/$(LEVEL)_spares.png
+
+picture-spares:
+	@mkdir -p $(dir $(SPARE_PICTURE))
+	@rm -f $(SPARE_PICTURE)
+	$(PICTURE_PYTHON) scripts/spare_image.py $(SPARE_DEF) --lef $(PICTURE_LEFS) --out $(SPARE_PICTURE)

@@ -1,0 +1,434 @@
+set check spare_flops
+source [file join [file dirname [info script]] views.tcl]
+require_env {LEVEL DEF}
+
+set level $::env(LEVEL)
+set leaf_root clk_core                  ;# domain of the leaves offered to a tied flop
+set fanout_limit 8
+set slew_limit 0.4                      ;# ns, as the clock slew check
+set spare_pattern {spare_*}
+
+# VIEWS AND LAYOUT
+set partition_lef [expr {[info exists ::env(PARTITION_LEF)] ? $::env(PARTITION_LEF) : ""}]
+set partition_lib [expr {[info exists ::env(PARTITION_LIB)] ? $::env(PARTITION_LIB) : ""}]
+if {$level eq "skua_ldm" && ($partition_lef eq "" || $partition_lib eq "")} {
+    fail "the top needs PARTITION_LEF and PARTITION_LIB"
+}
+read_lefs $partition_lef
+read_liberties slow $partition_lib
+require_file $::env(DEF) "layout"
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+if {[$block getName] ne $level} {
+    fail "$::env(DEF) holds [$block getName], not $level"
+}
+
+proc um {value} {
+    return [format %.2f [expr {double($value) / $::units}]]
+}
+
+proc master_of {inst} {
+    return [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [master_of $inst]]
+}
+
+proc is_clock_gate {inst} {
+    return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+proc is_flop {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![is_clock_gate $inst]}]
+}
+
+proc is_tie {inst} {
+    return [string match {sg13g2_tie*} [master_of $inst]]
+}
+
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return NULL
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+proc output_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            return [$pin getNet]
+        }
+    }
+    return NULL
+}
+
+# Clock path of a net up to its root port. The kind is leaf when a port is
+# reached, tied when a tie cell drives the path, and open or logic when the
+# path ends without a driver or on another cell.
+proc clock_path {net} {
+    set path [list [$net getName]]
+    set gated 0
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            set root [[lindex [$net getBTerms] 0] getName]
+            return [dict create kind leaf root $root gated $gated path [concat $path [list "$root port"]]]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [dict create kind open root "" gated $gated path $path]
+        }
+        set inst [$driver getInst]
+        lappend path "[$inst getName] [master_of $inst]"
+        if {[is_tie $inst]} {
+            return [dict create kind tied root "" gated $gated path $path]
+        }
+        if {[is_clock_gate $inst]} {
+            set gated 1
+            set input [$inst findITerm CLK]
+        } elseif {[is_repeater $inst]} {
+            set input [$inst findITerm A]
+        } else {
+            return [dict create kind logic root "" gated $gated path $path]
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return [dict create kind open root "" gated $gated path $path]
+        }
+        lappend path [$net getName]
+    }
+    fail "clock path from [lindex $path 0] deeper than 100 cells"
+}
+
+proc pin_center {pin} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# LEAVES
+# Tree nets below a root port, through repeaters and clock gates, whose
+# every load is a flip-flop's clock pin, each with whether a clock gate lies
+# above it. Nets with a non-default rule are trunks and left out.
+proc clock_leaves {port} {
+    set root [$::block findBTerm $port]
+    if {$root eq "NULL" || [$root getNet] eq "NULL"} {
+        fail "no net on the clock port $port"
+    }
+    set nets [list [$root getNet]]
+    set gated [dict create [[$root getNet] getName] 0]
+    set leaves {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        set loads [input_loads $net]
+        set sinks 0
+        foreach pin $loads {
+            set inst [$pin getInst]
+            set terminal [[$pin getMTerm] getName]
+            if {[is_flop $inst] && $terminal eq "CLK"} {
+                incr sinks
+            } elseif {[is_repeater $inst] || ([is_clock_gate $inst] && $terminal eq "CLK")} {
+                set next [output_net $inst]
+                if {$next ne "NULL" && ![dict exists $gated [$next getName]]} {
+                    dict set gated [$next getName] [expr {[dict get $gated [$net getName]] || [is_clock_gate $inst]}]
+                    lappend nets $next
+                }
+            }
+        }
+        if {$sinks > 0 && $sinks == [llength $loads] && [$net getNonDefaultRule] eq "NULL"} {
+            lappend leaves [list $net [dict get $gated [$net getName]] $sinks]
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $leaves]
+}
+
+# TEST SPARES
+# With TEST_SPARES set, the layout's own spare cells are removed with the
+# nets that only they used, so that the test starts from a layout without
+# spares at any release. Test spares are then added, the layout is written
+# to TEST_DEF and the session ends. TEST_SPARES=good adds cluster c90: a tie
+# cell, a flop with its clock tied, and a buffer that makes a new leaf for a
+# second flop, since at release 1.2 hardly any ungated leaf has a free sink.
+# TEST_SPARES=gated adds cluster c91 too, with one flop on a gated leaf and
+# one on a full ungated leaf. TEST_SPARES=none adds nothing. The places are
+# not legalized.
+proc add_test_cell {master name near offset} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    lassign [$near getLocation] x y
+    $inst setLocation [expr {$x + round($offset * $::units)}] $y
+    $inst setOrient [$near getOrient]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc add_test_cluster {cluster near clocks} {
+    set tie [add_test_cell sg13g2_tielo ${cluster}_tie_0 $near 10]
+    set tie_net [odb::dbNet_create $::block ${cluster}_tie_0_lo]
+    [$tie findITerm L_LO] connect $tie_net
+    set index 0
+    foreach clock $clocks {
+        set flop [add_test_cell sg13g2_sdfrbpq_1 ${cluster}_sdfrbpq_1_$index $near [expr {20 + 20 * $index}]]
+        foreach pin {D SCD SCE RESET_B} {
+            [$flop findITerm $pin] connect $tie_net
+        }
+        [$flop findITerm CLK] connect [expr {$clock eq "tied" ? $tie_net : $clock}]
+        puts "test spares: [$flop getName] on [expr {$clock eq "tied" ? "its tie" : [$clock getName]}]"
+        incr index
+    }
+}
+
+proc first_leaf {leaves gated room} {
+    foreach leaf $leaves {
+        lassign $leaf net leaf_gated sinks
+        if {$leaf_gated == $gated && ($sinks < $::fanout_limit) == $room} {
+            return $net
+        }
+    }
+    fail "test spares: no [expr {$gated ? "gated" : "ungated"}] $::leaf_root leaf [expr {$room ? "with" : "without"} ] room"
+}
+
+proc remove_spares {} {
+    set nets {}
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![string match $::spare_pattern [$inst getName]]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getName] ni $nets} {
+                lappend nets [[$pin getNet] getName]
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr count
+    }
+    foreach name $nets {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "test spares: $count spare cells of the layout removed"
+}
+
+if {[info exists ::env(TEST_SPARES)] && $::env(TEST_SPARES) ne ""} {
+    require_env {TEST_DEF}
+    if {$::env(TEST_SPARES) ni {none good gated}} {
+        fail "TEST_SPARES is none, good or gated, not $::env(TEST_SPARES)"
+    }
+    remove_spares
+    if {$::env(TEST_SPARES) eq "none"} {
+        write_def $::env(TEST_DEF)
+        puts "test spares: $::env(TEST_DEF)"
+        exit 0
+    }
+    set leaves [clock_leaves $leaf_root]
+    set full [first_leaf $leaves 0 0]
+    set near [[driver_of $full] getInst]
+    set upper [[$near findITerm A] getNet]
+    set buffer [add_test_cell sg13g2_buf_8 spare_c90_buf_8_0 $near 80]
+    set new_leaf [odb::dbNet_create $block spare_c90_buf_8_0_leaf]
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm X] connect $new_leaf
+    add_test_cluster spare_c90 $near [list $new_leaf tied]
+    if {$::env(TEST_SPARES) eq "gated"} {
+        set gated_leaf [first_leaf $leaves 1 1]
+        add_test_cluster spare_c91 [[driver_of $gated_leaf] getInst] [list $gated_leaf $full]
+    }
+    write_def $::env(TEST_DEF)
+    puts "test spares: $::env(TEST_DEF)"
+    exit 0
+}
+
+# SPARE FLIP-FLOPS
+require_env {CSV}
+set spares {}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} {
+        lappend spares $inst
+        if {[is_flop $inst]} {
+            lappend flops $inst
+        }
+    }
+}
+if {[llength $spares] == 0} {
+    fail "no instance named $spare_pattern in $::env(DEF)"
+}
+if {[llength $flops] == 0} {
+    fail "[llength $spares] spare cells, none of them a flip-flop"
+}
+set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+
+# Kinds of flip-flop that the level's own registers use.
+set own_kinds {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]] && [is_flop $inst] && [master_of $inst] ni $own_kinds} {
+        lappend own_kinds [master_of $inst]
+    }
+}
+
+# TIMING
+# Transitions come from the sign-off extraction when SPEF is given, and
+# otherwise from a placement estimate, which also covers nets that no
+# extraction has seen yet, such as a spare's new leaf.
+set spef [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne "" ? $::env(SPEF) : "placement"}]
+read_parasitics $spef
+read_mode $level func
+
+proc worst_slew {net} {
+    set worst 0.0
+    foreach pin [input_loads $net] {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {![string is double -strict $slew]} {
+            fail "no slew at $name"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+# OFFERED LEAVES
+# A leaf of clk_core is offered to a spare when no clock gate lies above it,
+# it has fewer than 8 sinks and its worst sink transition is under the
+# limit.
+set leaves [clock_leaves $leaf_root]
+set offered {}
+foreach leaf $leaves {
+    lassign $leaf net gated sinks
+    if {$gated || $sinks >= $fanout_limit} {
+        continue
+    }
+    set slew [worst_slew $net]
+    if {$slew < $slew_limit} {
+        lappend offered [list $net $sinks $slew [dict get [clock_path $net] path]]
+    }
+}
+puts "leaves: [llength $leaves] of $leaf_root, [llength [lsearch -all -index 1 $leaves 0]] ungated,\
+    [llength $offered] ungated with room for one more sink"
+
+proc nearest_leaf {pin} {
+    lassign [pin_center $pin] x y
+    set best {}
+    set best_distance -1
+    foreach entry $::offered {
+        set net [lindex $entry 0]
+        if {$net eq [$pin getNet]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            lassign [pin_center $other] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best_distance $distance
+                set best $entry
+            }
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# LIST
+proc csv_field {text} {
+    if {[regexp {[",]} $text]} {
+        return "\"[string map {\" \"\"} $text]\""
+    }
+    return $text
+}
+
+set rows {}
+set problems {}
+set tied_count 0
+set leaf_hung 0
+foreach inst $flops {
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    lassign [$inst getLocation] x y
+    set row [list [$inst getName] [master_of $inst] [um $x] [um $y] [$inst getOrient]]
+    set faults {}
+    if {[master_of $inst] ni $own_kinds} {
+        lappend faults "kind not used by the level's registers ([join $own_kinds { }])"
+    }
+    if {$net eq "NULL"} {
+        set path [dict create kind open root "" gated 0 path {}]
+        lappend row "" open "" "" "" "" ""
+        lappend faults "clock pin open"
+    } else {
+        set path [clock_path $net]
+        set kind [dict get $path kind]
+        lappend row [$net getName] $kind [dict get $path root]
+        if {$kind eq "leaf"} {
+            incr leaf_hung
+            set fanout [llength [input_loads $net]]
+            set slew [worst_slew $net]
+            lappend row [expr {[dict get $path gated] ? "yes" : "no"}] [join [dict get $path path] " < "] \
+                $fanout [format %.3f $slew]
+            if {[dict get $path gated]} {
+                lappend faults "a clock gate lies on its path"
+            }
+            if {$fanout > $fanout_limit} {
+                lappend faults "leaf fanout $fanout over $fanout_limit"
+            }
+            if {$slew > $slew_limit} {
+                lappend faults [format "transition %.3f ns over %.1f ns" $slew $slew_limit]
+            }
+        } else {
+            lappend row "" [join [dict get $path path] " < "] "" ""
+            if {$kind eq "tied"} {
+                incr tied_count
+            } elseif {$kind eq "logic"} {
+                lappend faults "clock pin driven by [lindex [dict get $path path] end]"
+            } else {
+                lappend faults "clock pin open"
+            }
+        }
+    }
+    if {[dict get $path kind] ne "leaf" || [llength $faults] > 0} {
+        lassign [nearest_leaf $pin] entry distance
+        if {[llength $entry] == 0} {
+            lappend faults "no ungated $leaf_root leaf with room"
+            lappend row "" "" "" "" ""
+        } else {
+            lassign $entry leaf fanout slew leaf_path
+            lappend row [$leaf getName] [um $distance] $fanout [format %.3f $slew] [join $leaf_path " < "]
+        }
+    } else {
+        lappend row "" "" "" "" ""
+    }
+    lappend row [expr {[llength $faults] ? [join $faults "; "] : "ok"}]
+    lappend rows $row
+    if {[llength $faults] > 0} {
+        lappend problems "[$inst getName]: [join $faults {; }]"
+    }
+}
+
+set stream [open $::env(CSV).part w]
+puts $stream [join {name master x_um y_um orient clock_net clock domain gated clock_path leaf_fanout
+    worst_transition_ns nearest_leaf distance_um nearest_fanout nearest_transition_ns nearest_path verdict} ,]
+foreach row $rows {
+    puts $stream [join [lmap field $row {csv_field $field}] ,]
+}
+close $stream
+file rename -force $::env(CSV).part $::env(CSV)
+
+set summary "$level: [llength $flops] spare flip-flops of [llength $spares] spare cells, $leaf_hung on leaves, $tied_count tied, parasitics $spef"
+if {[llength $problems] > 0} {
+    foreach problem [lrange $problems 0 9] {
+        puts "  $problem"
+    }
+    fail "$summary, [llength $problems] with a fault"
+}
+puts "pass $check: $summary"
