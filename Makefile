@@ -62,8 +62,10 @@ ci:
 CHECKS_MAKE = $(MAKE)
 
 signoff:
-	@$(MAKE) --no-print-directory synth-lane place-lane final-lane views-lane
-	@$(MAKE) --no-print-directory synth-top place-top final-top TOP_LANE_VIEWS=build/skua_lane/final
+	@$(MAKE) --no-print-directory synth-lane place-lane route-lane views-base-lane
+	@$(MAKE) --no-print-directory final-lane views-lane TOP_BASE_VIEWS=build/skua_lane/base
+	@$(MAKE) --no-print-directory synth-top place-top final-top TOP_LANE_VIEWS=build/skua_lane/final \
+	  TOP_BASE_VIEWS=build/skua_lane/base
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run signoff/skua_ldm.toml || status=1; \

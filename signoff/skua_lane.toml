@@ -1,9 +1,14 @@
 include = "signoff/skua_lane.limits.toml"
 design = "designs/skua_lane.json"
 
+# The top's layout takes its partition views from the routed layout before
+# the spares, extracted with -D layout=build/skua_lane/route/skua_lane_routed.def.
+[vars]
+layout = "build/skua_lane/final/skua_lane.def"
+
 [files]
 synth = "build/skua_lane/synth/skua_lane.v"
-def = "build/skua_lane/final/skua_lane.def"
+def = "$layout"
 gds = "build/skua_lane/final/skua_lane_filled.gds"
 
 [timing]
@@ -34,6 +39,14 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Spares take free sites of the routed layout, and every cell of it stays in
+# place. Fill cells under a spare give way and the gap is filled again.
+[frozen]
+start = "build/skua_lane/route/skua_lane_routed.def"
+keep = ["placement", "pins", "outline"]
+except = ["FILLER_*"]
+reason = "fill cells give way to the spares and are placed again around them"
 
 [decks]
 density = true

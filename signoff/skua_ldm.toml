@@ -5,3 +5,9 @@ include = "signoff/skua_ldm.common.toml"
 # leaves them out.
 [decks]
 extra_rules = true
+
+# Spares take free sites of the routed layout after the hold ECO, and every
+# cell of it stays in place. Fill is placed after the spares.
+[frozen]
+start = "build/skua_ldm/eco/skua_ldm_eco.def"
+keep = ["placement", "pins", "outline"]

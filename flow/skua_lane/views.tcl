@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
-require_env {SDC_FILE CORNER SPEF_FILE}
+require_env {SDC_FILE CORNER SPEF_FILE VIEW_DEF VIEW_DIR}
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock to output, which hides hold misses at the top.
 set corner $::env(CORNER)
 read_corner_libraries $srams [list $corner]
-read_def $results/final/${design}.def
+read_def $::env(VIEW_DEF)
 set ::clock_tree_built 1
 
 # The timing view leaves out the driving cells, which the model would count
@@ -35,16 +35,16 @@ foreach pin $clock_pins {
 }
 puts [format "view %s: worst slew at %d clock pins %.3f ns" $corner [llength $clock_pins] $worst]
 
-write_timing_model -library_name ${design}_$corner $results/final/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 
 # INSERTION DELAY
 # The registers' mean arrival, midway between early and late as the port
 # budgets count it, for the top's clock balance report.
 set mean [mean_clock_arrival clk_core]
-set stream [open $results/final/${design}_$corner.clock w]
+set stream [open $::env(VIEW_DIR)/${design}_$corner.clock w]
 puts $stream [format "clk_core %.4f" $mean]
 close $stream
 puts [format "view %s: mean clock arrival at the registers %.3f ns with derates" $corner $mean]
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/final/${design}.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${design}.lef
 }

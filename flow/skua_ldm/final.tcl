@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 require_env {SDC_FILE}
 
 read_top_libraries
-read_def $results/eco/${design}_eco.def
+read_def $results/spares/${design}_spares.def
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

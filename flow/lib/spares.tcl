@@ -1,0 +1,347 @@
+# SPARE CELLS
+# A cluster's kinds and counts. The flip-flops are the scan flops with
+# asynchronous reset that synthesis uses. Every input is tied low through the
+# cluster's own tie cells, at most eight inputs to each, and every output is
+# left open. A flip-flop's clock and reset are tied low too, so that it holds
+# 0 and loads no clock tree until an ECO joins it to a leaf.
+set spare_mix {
+    sg13g2_sdfrbpq_1     2
+    sg13g2_mux2_1        2
+    sg13g2_nand2_1       2
+    sg13g2_nor2_1        2
+    sg13g2_and2_1        1
+    sg13g2_or2_1         1
+    sg13g2_xor2_1        1
+    sg13g2_inv_1         2
+    sg13g2_buf_2         2
+    sg13g2_buf_8         1
+    sg13g2_dlygate4sd3_1 2
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_row_reach 6                   ;# rows searched above and below a point
+set spare_wire_keepout 0.24             ;# um beside a held wire
+set spare_held_layers {Metal1 Metal2}
+
+proc spare_kind {master} {
+    regsub {^sg13g2_} $master {} kind
+    return $kind
+}
+
+proc input_terms {master} {
+    set found {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            lappend found [$mterm getName]
+        }
+    }
+    return $found
+}
+
+# FREE SITES
+# For each row, the site intervals that no cell, macro halo or held wire on
+# Metal1 or Metal2 covers. A held Metal2 wire over a pin shuts it in, since
+# the new wiring may not move it. Fill cells count as free, since the caller has removed those
+# that a cluster needs.
+proc row_free_intervals {} {
+    global spare_wire_keepout spare_held_layers
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set keepout [dbu $spare_wire_keepout]
+
+    set taken {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match {sg13g2_fill_*} [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        if {[$master isBlock]} {
+            set halo [$inst getHalo]
+            if {$halo ne "NULL"} {
+                set x0 [expr {$x0 - [$halo xMin]}]; set y0 [expr {$y0 - [$halo yMin]}]
+                set x1 [expr {$x1 + [$halo xMax]}]; set y1 [expr {$y1 + [$halo yMax]}]
+            }
+        }
+        lappend taken [list $x0 $y0 $x1 $y1]
+    }
+
+    # held wires on Metal1 and Metal2, and vias' ends there
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] vx vy
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $spare_held_layers} {
+                        lappend taken [list [expr {$vx + [$box xMin] - $keepout}] [expr {$vy + [$box yMin]}] \
+                            [expr {$vx + [$box xMax] + $keepout}] [expr {$vy + [$box yMax]}]]
+                    }
+                }
+            } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in $spare_held_layers} {
+                lappend taken [list [expr {[$shape xMin] - $keepout}] [$shape yMin] \
+                    [expr {[$shape xMax] + $keepout}] [$shape yMax]]
+            }
+        }
+    }
+
+    # rectangles by the rows that they cross
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set base [[$block getCoreArea] yMin]
+    set by_row [dict create]
+    foreach rect $taken {
+        lassign $rect x0 y0 x1 y1
+        set first [expr {int(floor(double($y0 - $base) / $row_height))}]
+        set last [expr {int(ceil(double($y1 - $base) / $row_height)) - 1}]
+        for {set level $first} {$level <= $last} {incr level} {
+            dict lappend by_row $level $rect
+        }
+    }
+
+    set free {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set ry0 [$box yMin]; set ry1 [$box yMax]; set rx0 [$box xMin]
+        set count [$row getSiteCount]
+        set used [lrepeat $count 0]
+        set level [expr {int(round(double($ry0 - $base) / $row_height))}]
+        set crossing [expr {[dict exists $by_row $level] ? [dict get $by_row $level] : {}}]
+        foreach rect $crossing {
+            lassign $rect x0 y0 x1 y1
+            if {$y1 <= $ry0 || $y0 >= $ry1} {
+                continue
+            }
+            set first [expr {max(0, int(floor(double($x0 - $rx0) / $site_width)))}]
+            set last [expr {min($count - 1, int(ceil(double($x1 - $rx0) / $site_width)) - 1)}]
+            for {set site $first} {$site <= $last} {incr site} {
+                lset used $site 1
+            }
+        }
+        set intervals {}
+        set start -1
+        for {set site 0} {$site <= $count} {incr site} {
+            set busy [expr {$site == $count || [lindex $used $site]}]
+            if {!$busy && $start < 0} {
+                set start $site
+            } elseif {$busy && $start >= 0} {
+                lappend intervals [list $start $site]
+                set start -1
+            }
+        }
+        lappend free [list $row $intervals]
+    }
+    return $free
+}
+
+# CLUSTERS
+# Each cell goes to the free place nearest the cluster's point, rows first.
+# A free interval is split as cells take it, so later cells pack beside them.
+proc place_spare_cluster {name point free_name} {
+    upvar 1 $free_name free
+    global spare_mix spare_row_reach
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    lassign $point px py
+    set px [dbu $px]; set py [dbu $py]
+
+    set cells {}
+    foreach {master count} $spare_mix {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells [list $master "${name}_[spare_kind $master]_$index"]
+        }
+    }
+    lappend cells {*}[spare_tie_cells $name]
+
+    # rows near the point, nearest first
+    set order {}
+    for {set index 0} {$index < [llength $free]} {incr index} {
+        set box [[lindex $free $index 0] getBBox]
+        lappend order [list $index [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+    }
+    set order [lrange [lsort -real -index 1 $order] 0 [expr {2 * $spare_row_reach}]]
+
+    set placed {}
+    foreach cell $cells {
+        lassign $cell master_name inst_name
+        set master [$db findMaster $master_name]
+        set best {}
+        foreach entry $order {
+            set index [lindex $entry 0]
+            lassign [lindex $free $index] row intervals
+            set site_width [[$row getSite] getWidth]
+            set sites [expr {[$master getWidth] / $site_width}]
+            set rx0 [[$row getBBox] xMin]
+            set want [expr {int(round(double($px - $rx0) / $site_width))}]
+            for {set slot 0} {$slot < [llength $intervals]} {incr slot} {
+                lassign [lindex $intervals $slot] start end
+                if {$end - $start < $sites} {
+                    continue
+                }
+                set site [expr {min(max($want, $start), $end - $sites)}]
+                set cost [expr {abs($site - $want) * $site_width + 4 * [lindex $entry 1]}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $slot $site $sites]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "spares: no free place for $inst_name within $spare_row_reach rows of $point"
+        }
+        lassign $best cost index slot site sites
+        lassign [lindex $free $index] row intervals
+        lassign [lindex $intervals $slot] start end
+        set pieces {}
+        if {$site > $start} {
+            lappend pieces [list $start $site]
+        }
+        if {$end > $site + $sites} {
+            lappend pieces [list [expr {$site + $sites}] $end]
+        }
+        set intervals [lreplace $intervals $slot $slot {*}$pieces]
+        lset free $index 1 $intervals
+
+        set inst [odb::dbInst_create $block $master $inst_name]
+        set rx0 [[$row getBBox] xMin]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$rx0 + $site * [[$row getSite] getWidth]}] [[$row getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        lappend placed $inst
+    }
+    tie_spare_cluster $name $placed
+    return $placed
+}
+
+proc spare_tie_cells {name} {
+    global spare_mix spare_tie_cell spare_tie_fanout
+    set db [ord::get_db]
+    set inputs 0
+    foreach {master count} $spare_mix {
+        incr inputs [expr {$count * [llength [input_terms [$db findMaster $master]]]}]
+    }
+    set ties {}
+    for {set index 0} {$index < ($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr index} {
+        lappend ties [list $spare_tie_cell "${name}_tie_$index"]
+    }
+    return $ties
+}
+
+# Each input goes to the nearest tie cell that has room.
+proc tie_spare_cluster {name insts} {
+    global spare_tie_cell spare_tie_pin spare_tie_fanout
+    set block [ord::get_db_block]
+    set ties {}
+    set loads {}
+    foreach inst $insts {
+        if {[[$inst getMaster] getName] eq $spare_tie_cell} {
+            set net [odb::dbNet_create $block "[$inst getName]_low"]
+            [$inst findITerm $spare_tie_pin] connect $net
+            lappend ties [list $inst $net 0]
+        }
+    }
+    foreach inst $insts {
+        if {[[$inst getMaster] getName] eq $spare_tie_cell} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach term [input_terms [$inst getMaster]] {
+            set best -1
+            for {set index 0} {$index < [llength $ties]} {incr index} {
+                lassign [lindex $ties $index] tie net count
+                if {$count >= $spare_tie_fanout} {
+                    continue
+                }
+                lassign [$tie getLocation] tx ty
+                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            if {$best < 0} {
+                error "spares: no tie cell with room for [$inst getName]/$term"
+            }
+            lassign [lindex $ties $best] tie net count
+            [$inst findITerm $term] connect $net
+            lset ties $best 2 [expr {$count + 1}]
+        }
+    }
+}
+
+# Fill cells that a spare overlaps are removed, and their count returned.
+proc remove_fill_under {spares} {
+    set fill [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {sg13g2_fill_*} [[$inst getMaster] getName]]} {
+            dict lappend fill [[$inst getBBox] yMin] $inst
+        }
+    }
+    set removed {}
+    foreach spare $spares {
+        set box [$spare getBBox]
+        if {![dict exists $fill [$box yMin]]} {
+            continue
+        }
+        foreach inst [dict get $fill [$box yMin]] {
+            if {$inst in $removed} {
+                continue
+            }
+            set other [$inst getBBox]
+            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax]} {
+                lappend removed $inst
+            }
+        }
+    }
+    foreach inst $removed {
+        odb::dbInst_destroy $inst
+    }
+    return [llength $removed]
+}
+
+# Cell area of every instance named spare_*, in um2.
+proc spare_area {} {
+    set area 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            incr count
+        }
+    }
+    return [list $count $area]
+}
+
+# Centroid in um of the cells whose names begin with one of the prefixes.
+proc cells_centroid {prefixes} {
+    set sx 0.0; set sy 0.0; set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                lassign [$inst getLocation] x y
+                set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "spares: no cell begins with $prefixes"
+    }
+    return [list [microns [expr {$sx / $count}]] [microns [expr {$sy / $count}]]]
+}
