@@ -282,6 +282,21 @@ Run lane-final-3, on a core of 1,689,660 um2, from the stage logs:
    * - routed, as expected from placement at 3 to 5% growth
      - 394,013 to 401,664
      - 51.6 to 52.1%
+   * - with the spares, release 1.3
+     - 400,044
+     - 52.0% (51.98%)
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the partition holds 11 spare clusters of 23 cells
+(3,812 um2, Skua-LDM plan, Spare cells and metal-only changes): a grid of
+four columns at x = 380, 1,130, 1,880 and 2,630 um and two rows at y = 80
+and 220 um, below the SRAM halo, two clusters 30 um west and east of the
+centroid of the lane configuration, and one at the centroid of the
+counters. Their area comes from the headroom between the routed 51.76% and
+the 52% target (4,128 um2). The spare stage runs between routing and the
+final stage, and it is the only one that writes into the routed layout.
 
 Checks
 ~~~~~~
@@ -683,3 +698,16 @@ Run top-final-4:
 One cell took ``fb_word0[7]`` from -0.037 ns to +0.042 ns, 0.079 ns where
 the ECO counts 0.09 ns, so flat hold ends 8 ps under the ECO's target. It is
 met at every corner in both modes.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the top holds 68 spare clusters of 23 cells (1,564 cells,
+23,565 um2, Skua-LDM plan, Spare cells and metal-only changes), placed after
+the hold ECO and ahead of the fill: a grid of three columns over the east
+column and 16 rows over the core's height, four in the west strip, four
+25 um round the centroid of the configuration decoder and top registers,
+four round that of the drain engine and framer, and two 12 um east of each
+partition's east edge, 120 um above and below its middle, beside the
+partition's boundary registers. The column's grid is 150 um by 148 um, so a
+``buf_8`` stands within 150 um of any point of the column.

@@ -243,6 +243,13 @@ Ordering where requests meet
      - see Resets
    * - a write and a read of one register in the order of packets
      - carried out in packet order, so the read returns the written value
+   * - a LANE_MASK write while the lane's updates flow (release 1.4)
+     - the mask takes effect at one ``clk_core`` edge of the lane's armed
+       register. Updates offered before it are applied, those queued
+       included, and every later in-window sample of a masked lane counts
+       in UNARMED. Each in-window sample counts exactly once in ACCEPTED,
+       DROPPED or UNARMED. The bench checks only that sum for samples taken
+       between the packet's last word and the write's read back.
 
 Configuration packets
 ---------------------
@@ -361,13 +368,14 @@ Top registers (target 7), core domain:
    * - 0x000
      - ID
      - RO
-     - 0x534B4C01
-     - block identifier
+     - 0x534B4C01, 0x534B4C02 from release 1.4
+     - block identifier. The low byte is the revision of the metal layers
    * - 0x001
      - CONTROL
      - RW
      - 0x1
-     - bit 0: histogram enable
+     - bit 0: histogram enable (ENABLE). From release 1.4, bits 7:4:
+       LANE_MASK, one bit a lane, reset 0 (see Lane mask)
    * - 0x002
      - COMMAND
      - WO
@@ -392,6 +400,32 @@ Top registers (target 7), core domain:
      - bit 31: a frame was delivered; bits 11:0: last bin of the last drain
        frame delivered. A new drain keeps the old value until its own first
        frame is delivered, and only a core reset clears it
+
+Lane mask
+~~~~~~~~~
+
+From release 1.4, CONTROL bit 4 + i masks lane i (``u_lane<i>``, whose
+``lane_id`` is i, with inputs ``adc_hg<i>`` and ``adc_lg<i>`` and stream
+word ``fb_word<i>``). A masked lane is held unarmed: the top's armed
+register beside that partition's east edge (``lane_hist_armed[i]``) then
+takes 0 in place of ``hist_armed``, so the lane sends no update and counts
+its in-window samples in UNARMED, as every lane does while the histogram
+is disabled. Its tagged stream to the feedback serializer is unchanged.
+The bank mapping is unchanged too, so drains and clears are as before and
+the masked lane's samples are simply left out. With a fixed phase each
+lane fills its own sub-bins, which then stay empty while that lane is
+masked. A write to CONTROL writes ENABLE and LANE_MASK together, and a
+read returns both. The mask reaches the armed register one cycle after the
+CONTROL register, one cycle ahead of ENABLE, which passes ``hist_armed``
+first (see Ordering where requests meet).
+LANE_MASK resets to 0 with the core reset, while the histogram re-arms by
+itself when the clear after reset ends. Software that keeps a lane masked
+therefore writes CONTROL again when STATUS bit 3 shows a core reset.
+Releases 1.0 to 1.3 read bits 7:4 as 0 and ignore them on a write. The low
+byte of ID counts the metal revisions of the release 1.3 base: 0x01 as
+built, 0x02 with the lane mask. The mask is made in the metal layers
+alone, on spare cells of release 1.3 (Skua-LDM plan, Spare cells and
+metal-only changes).
 
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The

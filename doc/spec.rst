@@ -684,3 +684,221 @@ for the two banks hold bank 0 in their low half.
      - 1, 8, 8
      - east
      - scan chains of the partition
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 held no spare cell, so any change after masks are made would
+need every mask again. The block serves in the tunnel for twenty years,
+and the changes most likely to be asked of it there are small: a gate in a
+lane's configuration or counters, a register bit at the top, a different
+decode or read-back, a per-lane bit at a partition's east edge. Release 1.3
+therefore adds spare cells to the base layers of both levels, with the
+function of release 1.2 kept port for port. Its base masks are made before
+any such change is known, so a later change must keep them. Release 1.4
+makes the first one, the lane mask of the Skua-LDM interface note, in the
+metal layers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - base layers (wells, implants, Activ, GatPoly, Cont)
+     - metal layers (Metal1 up, vias)
+     - function
+   * - 1.3
+     - release 1.2's cells in the same places at both levels, spares in
+       free sites
+     - release 1.2's wires, and new wires for the spares' ties only
+     - release 1.2's
+   * - 1.4
+     - those of 1.3, unchanged
+     - the lane mask and the revision, wired on spares of the top
+     - release 1.3's, with LANE_MASK and ID 0x534B4C02
+
+Spare plan
+~~~~~~~~~~
+
+Spares stand in clusters of 23 cells. The mix builds small logic and
+registers, and it is the same at both levels, so that one mapping script
+serves both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - for
+   * - 2
+     - ``sg13g2_sdfrbpq_1``
+     - a register bit, the scan flop with asynchronous reset that both
+       levels use (reset to 0; a bit that resets to 1 is stored inverted,
+       as synthesis does)
+   * - 2, 2, 2, 1, 1, 1
+     - ``mux2_1``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``,
+       ``xor2_1``
+     - enables, decodes, read-back and compare logic
+   * - 2
+     - ``inv_1``
+     - polarity
+   * - 2
+     - ``buf_2``
+     - local fan-out
+   * - 1
+     - ``buf_8``
+     - a repeater for a net across the top's east column, and a new clock
+       leaf for spare flip-flops
+   * - 2
+     - ``dlygate4sd3_1``
+     - hold repair, of a scan hop in shift mode among others
+   * - 5
+     - ``tielo``
+     - every input tied low, at most eight inputs to a tie cell (the
+       cells' fanout limit)
+
+A cluster covers 346.6 um2. Every output is left open. A spare
+flip-flop's clock, reset, data, scan input and scan enable are all tied
+low, so that it holds 0 from power-up (its reset is held) and loads no
+clock tree. The sign-off command and the own checks see these flops as
+constant registers without a clock. An ECO that uses one joins:
+
+* its clock to an ungated ``clk_core`` leaf with room under the fanout of
+  8 and the 0.4 ns clock transition limit. Every leaf of the top already
+  drives 8 registers, so at the top a spare ``buf_8`` becomes a new leaf,
+  fed from the nearest net of the ungated tree with room. A leaf below a
+  clock gate is never used, because a bit there loads only when the gate
+  opens, and a ``clk_link`` leaf cannot hold a core-domain bit.
+* its reset to a net with room in the reset tree of the register whose
+  reset it must share (for LANE_MASK, that of ``control_enable``, the core
+  reset).
+* its scan enable to a net with room in the ``scan_en`` tree, of the same
+  polarity as the neighbouring flops'.
+* its scan input and output into a chain, after a flop of the same leaf
+  or, on a new leaf, of a leaf fed from the same tree net. Synchronizer
+  stages are never neighbours. Chains stay under 1,000 flops (the longest
+  has 870).
+
+runs/spare-flops-1.3-skua_ldm.csv and runs/spare-flops-1.3-skua_lane.csv
+list every spare flip-flop with its tie and the nearest ungated leaf, and
+that leaf's path to the root.
+
+Clusters are placed on a regular grid over each level's standard-cell
+rows, with more of them beside the logic that changes most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - beside the logic
+     - clusters
+     - cells
+     - area (um2)
+   * - partition
+     - 4 x 2 over the rows below the SRAM halo
+     - 2 at the lane configuration, 1 at the counters
+     - 11
+     - 253
+     - 3,812
+   * - top
+     - 3 x 16 over the east column, 4 in the west strip
+     - 4 at the configuration decoder and top registers, 4 at the drain
+       engine and framer, 2 at each partition's east edge by its boundary
+       registers
+     - 68
+     - 1,564
+     - 23,565
+
+The partition's outline is fixed, and its routed utilization was 51.76%
+against the target of 52%. Its spare area is derived from the headroom to
+that target, 4,128 um2 of cells on the core of 1,689,660 um2, and stays
+well under the 52.5% that the plan allows. The 11 clusters take 3,812 um2
+and put the routed partition at 51.98%. Most of the spares go to the top,
+which has no utilization target. With each partition placed four times,
+the block holds 112 clusters.
+
+Each spare holds its inputs low and toggles nothing, so it adds leakage
+only, under 0.1 mW for the block at the typical corner.
+
+Inserting the spares
+~~~~~~~~~~~~~~~~~~~~
+
+Spares go into each level's routed layout (the partition's after routing,
+the top's after its hold ECO), with every existing cell in place. A
+cluster's cells take the free sites nearest its point, in rows within six
+of it. A site is free where no cell stands and no wire of Metal1 or Metal2
+passes over it (with 0.24 um to spare), so that the new pins are reachable
+without moving a wire. Fill cells under a spare give way, and the rows are
+filled again. The tie nets are then routed in a scratch session that turns
+every other net into special wiring, so that the router cannot move it,
+and only the new wiring is spliced into the layout. The sign-off
+configuration of each level compares the final layout with its routed
+layout before the spares (``[frozen]``, keeping placement, pins and
+outline). An own check compares every clock trunk net wire for wire with
+release 1.2 (Skua-LDM checks, Trunk wires and spare flip-flops).
+
+The spares' tie wires change the coupling of their neighbours, and so the
+partition's timing views, by up to a picosecond. The top's layout up to its
+hold ECO is therefore built on the partition's views of its routed layout
+before the spares, which equal release 1.2's, and only the top's spare
+stage, its final stage and sign-off read the views of release 1.3.
+
+At release 1.3 a digest of each level's base layers is committed
+(eco/base-1.3-skua_lane.digest and eco/base-1.3-skua_ldm.digest): every
+cell's name, master, place and orientation, and a hash by geometry of each
+base layer of the filled GDS (Skua-LDM checks, Base layers). Every layout
+stage runs at a fixed thread count, so that the base repeats exactly, and
+the released DEF and GDS are kept with the hand-off manifest.
+
+ECO method
+~~~~~~~~~~
+
+A change after release 1.3 is made as an ECO. rtl/, tb/, tests/, model/
+and the flow stay as released, so ``make signoff`` rebuilds the release
+1.3 layout. The change stands as patches in eco/, which make applies to a
+copy under build/eco/src. The steps:
+
+#. The patched RTL is synthesized by the top's own synthesis script, and
+   register names match those of release 1.3. The changed and new
+   registers' cones in that netlist are compared with those of 1.3, and
+   the difference is written as the smallest set of gate edits at the
+   points where the two differ, on spare kinds (eco/lane_mask.tcl). A new
+   gate is the nearest free spare of its kind to the cells it joins, and
+   the stage stops when no spare of a kind is left.
+#. The rebuilt 1.3 base is compared with its committed digest, and the
+   build stops on any difference.
+#. A scripted stage applies the edits to the rebuilt 1.3 top: spares are
+   reconnected, no cell is placed, moved or resized, a spare's inputs
+   either join the patch or stay on their tie, and nets longer than the
+   repeater distance (400 um) go through spare ``buf_8`` repeaters. The
+   stage stops on a floating input or a net over 8 loads. The changed nets
+   are routed with every other net held and spliced in, and the metal
+   fill is drawn again.
+#. The ECO configuration (signoff/skua_ldm_eco.toml, with the top's locked
+   limits) proves the patched netlist equivalent to the resynthesized
+   patched RTL and to the patched RTL, and its ``[frozen]`` table keeps base
+   layers, pins and outline against the 1.3 top. It runs every check of
+   the top's own sign-off, with the patched bench, and every own check runs
+   on the patched top: clock transition, trunks and their wire comparison
+   with 1.3, TopMetal2 spacing, floorplan figures, the slack table, flat
+   timing and balance, scan shift through every chain, four-state reset,
+   current density, fill timing and the model's check. An own check
+   compares the base layers of the 1.3 and 1.4 filled GDS layer by layer.
+
+The lane mask of release 1.4 takes 38 spares of the top: 4 flip-flops,
+5 ``mux2_1``, 10 ``and2_1``, 5 ``or2_1``, 1 ``nor2_1``, 4 ``inv_1`` and
+9 ``buf_8`` (8 repeaters on the masks' way to the partitions' east edges
+and a new clock leaf). The CONTROL write enable, the CONTROL and ID
+selects and the top-read strobe were all found as nets of 1.3, so no
+decode is rebuilt. The four armed registers ``lane_hist_armed[0]`` to
+``[3]`` of release 1.3, one beside each partition's east edge, take the
+mask through an AND gate each.
+
+A metal-only change has limits, and a request is screened against them
+first. No cell can be added, so there is no new clock gate, synchronizer,
+port or antenna diode, at most two flip-flops a cluster, and a long net
+must find spare repeaters on its way. A change inside the partition must
+be made in all four placements alike, and it needs new partition views and
+the top's timing again. A ``clk_link`` register needs a ``clk_link`` leaf.
+Where part of a change cannot be wired on the spares in metal alone, it is
+not forced into the base: it stays open, with what was missing.
