@@ -505,3 +505,107 @@ views-1 for the partition views):
      - the kit's cell models missing, and mutant 31's edits run on a copy
        of the RTL with one of their lines changed
      - FAIL each, with its own message
+
+Trunk wires and spare flip-flops
+--------------------------------
+
+From release 1.3 on, spare cells are inserted into the routed database of
+each level and their tie nets are routed with every other net held. Two
+own checks and a picture show that this left the clock trunks as they were
+and where the spare flip-flops can take a clock. Neither check is part of
+``make checks``; both are run by their own targets in ``mk/trunks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - fails on
+   * - ``check-trunk-wires``
+     - ``trunk_wires.py``
+     - ``TRUNK_LANE_DEF``, ``TRUNK_TOP_DEF`` (the final layouts by
+       default) and ``runs/trunks-TRUNK_RELEASE-LEVEL.txt``
+     - any line of a trunk net on one side only
+   * - ``spare-flops``
+     - ``spare_flops.tcl``
+     - ``LEVEL``, ``SPARE_DEF``, and ``SPARE_SPEF`` if set; writes ``OUT``
+     - a spare flip-flop below a clock gate, on a leaf of more than 8
+       sinks or over 0.4 ns, with its clock open or driven by logic, of a
+       kind the level's registers do not use, or tied with no leaf to offer
+   * - ``picture-spares``
+     - ``spare_image.py``
+     - ``LEVEL``, ``SPARE_DEF``; writes ``SPARE_PICTURE``
+     - a layout without spare cells
+
+Trunk wires
+~~~~~~~~~~~
+
+The trunk nets are chosen as the clock trunk check chooses them: at the top
+the 6 nets from ``clk_core`` to the four partitions' clock pins, in the
+partition the 261 tree nets that drive a buffer or inverter of the tree.
+At release 1.2 these are exactly the nets with the ``clock_trunk`` rule.
+The script reads the DEF text and the LEFs, and writes every trunk net as
+sorted lines: its pins and options, each wire segment with layer, width,
+rule and both ends (every ``*`` resolved, the lower end first), each via
+with its place, and each patch in absolute coordinates. A segment moved by
+one track, a lost via or a lost rule therefore shows as a line on one side
+only, and the report names the net and its first differing lines. A trunk
+net that turns up in the special nets is listed too.
+
+``make trunk-wires-reference`` writes the references from the layouts
+given, and the first line of each holds the command that wrote it. The
+committed references are those of release 1.2. At release 1.4 the check is
+run with ``TRUNK_RELEASE=1.3`` against references written from 1.3.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is an instance named ``spare_*`` whose cell has a ``CLK``
+pin and no ``GCLK`` pin. Its clock pin is followed up through buffers,
+inverters and clock gates to a port, which names its domain, or to a tie
+cell. A leaf of ``clk_core`` is a tree net whose every load is a
+flip-flop's clock pin, and it is offered to a spare when no clock gate lies
+above it, it has fewer than 8 sinks and its worst sink transition is under
+0.4 ns. Nets with a non-default rule are never offered. Transitions come
+from a placement estimate at the slow corner unless ``SPARE_SPEF`` names an
+extraction, so new spare wiring is estimated too.
+
+.. list-table:: Columns of the spare list
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``name``, ``master``, ``x_um``, ``y_um``, ``orient``
+     - the instance and its place
+   * - ``clock_net``, ``clock``
+     - net on ``CLK``, and ``leaf``, ``tied``, ``open`` or ``logic``
+   * - ``domain``, ``gated``, ``clock_path``
+     - root port, whether a clock gate lies on the path, and every net and
+       cell from the pin up to the port (or the tie)
+   * - ``leaf_fanout``, ``worst_transition_ns``
+     - sinks of its leaf, spare included, and the worst transition at them
+   * - ``nearest_leaf``, ``distance_um``, ``nearest_fanout``,
+       ``nearest_transition_ns``, ``nearest_path``
+     - for a flop that is not on a good leaf, the offered leaf with the
+       pin nearest to its clock pin (Manhattan distance), and that leaf's
+       path
+   * - ``verdict``
+     - ``ok`` or its faults
+
+``make picture-spares`` draws the level's cells in grey, blocks in blue and
+spare cells in red, with a frame around each cluster named by its cluster
+(``c07`` for ``spare_c07_*``). It uses KLayout, because OpenROAD's
+``save_image`` without its GUI leaves out highlights, rulers and labels.
+
+Both checks fail when a file is missing, a line cannot be read, no trunk
+net is found or the layout holds no spare flip-flop.
+``make check-trunk-wires-bad`` passes only when the comparison fails on a
+copy of the top with a trunk segment moved by one track, with a trunk via
+left out, with a trunk point that is not a number, on a partition whose
+clock port was taken off its net, and on a layout that does not exist.
+``make spare-flops-test`` removes the spares of ``SPARE_TEST_SOURCE`` and
+adds its own, then passes only when a flop on an ungated leaf and a tied
+flop pass, a flop below a clock gate and one on a leaf of 9 sinks fail, the
+layout without spares fails, and the picture refuses it (run
+trunk-checks-1).
