@@ -522,7 +522,7 @@ def compare(arguments):
         elif name not in old:
             report.append(f"{name}: a trunk net of the layout, not of the reference")
         else:
-            report.append(f"{name}: {len(gone)} lines only in the reference, {len(added)} only in the layout")
+            report.append(f"{name}: {len(gone)} of its lines only in the reference, {len(added)} only in the layout")
         report += [f"  - {line}" for line in gone[:arguments.lines]]
         report += [f"  + {line}" for line in added[:arguments.lines]]
     if arguments.report:
