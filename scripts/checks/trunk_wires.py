@@ -93,7 +93,7 @@ class Layout:
         section = None
         statement = []
         start = 0
-        ends = {"NONDEFAULTRULES", "COMPONENTS", "NETS", "SPECIALNETS"}
+        sections = {"NONDEFAULTRULES", "COMPONENTS", "NETS", "SPECIALNETS"}
         with open(self.path) as stream:
             for number, line in enumerate(stream, 1):
                 words = tokens_of(line)
@@ -106,7 +106,7 @@ class Layout:
                         self.units = int(words[3])
                     elif words[0] == "TRACKS":
                         self.tracks.setdefault((words[-2], words[1]), int(words[6]))
-                    elif words[0] in ends:
+                    elif words[0] in sections:
                         section = words[0]
                     continue
                 if words[0] == "END" and len(words) > 1 and words[1] == section:
