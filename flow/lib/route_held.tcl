@@ -78,14 +78,21 @@ puts "route held: $held nets held as $held_shapes special shapes, [llength $rout
 # ROUTE
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 global_route -verbose
-detailed_route -output_drc $::env(DEF_OUT).drc -verbose 1
-if {![file exists $::env(DEF_OUT).drc]} {
-    error "route held: the router wrote no report"
+# A marker left between two new nets is repaired by routing again from the
+# result, at most twice.
+for {set round 0} {$round < 3} {incr round} {
+    detailed_route -output_drc $::env(DEF_OUT).drc -verbose 1
+    if {![file exists $::env(DEF_OUT).drc]} {
+        error "route held: the router wrote no report"
+    }
+    set report [open $::env(DEF_OUT).drc]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "route held: $markers violations after round [expr {$round + 1}]"
+    if {$markers == 0} {
+        break
+    }
 }
-set report [open $::env(DEF_OUT).drc]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "route held: $markers violations"
 if {$markers > 0} {
     error "route held: the new wiring has $markers violations, see $::env(DEF_OUT).drc"
 }

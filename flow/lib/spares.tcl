@@ -20,9 +20,11 @@ set spare_mix {
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_tie_fanout 8
-set spare_row_reach 6                   ;# rows searched above and below a point
+set spare_row_reach 20                  ;# rows searched above and below a point
+set spare_x_reach 150.0                 ;# um searched east and west of a point
 set spare_wire_keepout 0.24             ;# um beside a held wire
 set spare_held_layers {Metal1 Metal2}
+set spare_pin_layers {Metal2}
 
 proc spare_kind {master} {
     regsub {^sg13g2_} $master {} kind
@@ -32,7 +34,7 @@ proc spare_kind {master} {
 proc input_terms {master} {
     set found {}
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
             lappend found [$mterm getName]
         }
     }
@@ -40,12 +42,13 @@ proc input_terms {master} {
 }
 
 # FREE SITES
-# For each row, the site intervals that no cell, macro halo or held wire on
-# Metal1 or Metal2 covers. A held Metal2 wire over a pin shuts it in, since
-# the new wiring may not move it. Fill cells count as free, since the caller has removed those
+# For each row, the site intervals that no cell, macro halo or held Metal1
+# wire covers, and the spans that held Metal2 wires take over the row. A
+# held Metal2 wire over a pin shuts it in, since the new wiring may not move
+# it, so a cell goes only where its pins' columns are clear of Metal2. Fill cells count as free, since the caller has removed those
 # that a cluster needs.
 proc row_free_intervals {} {
-    global spare_wire_keepout spare_held_layers
+    global spare_wire_keepout spare_held_layers spare_pin_layers
     set block [ord::get_db_block]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set keepout [dbu $spare_wire_keepout]
@@ -69,6 +72,7 @@ proc row_free_intervals {} {
     }
 
     # held wires on Metal1 and Metal2, and vias' ends there
+    set over {}
     set shape [odb::dbShape]
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -89,13 +93,23 @@ proc row_free_intervals {} {
                 }
                 foreach box [$via getBoxes] {
                     if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $spare_held_layers} {
-                        lappend taken [list [expr {$vx + [$box xMin] - $keepout}] [expr {$vy + [$box yMin]}] \
+                        set rect [list [expr {$vx + [$box xMin] - $keepout}] [expr {$vy + [$box yMin]}] \
                             [expr {$vx + [$box xMax] + $keepout}] [expr {$vy + [$box yMax]}]]
+                        if {[[$box getTechLayer] getName] in $spare_pin_layers} {
+                            lappend over $rect
+                        } else {
+                            lappend taken $rect
+                        }
                     }
                 }
             } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in $spare_held_layers} {
-                lappend taken [list [expr {[$shape xMin] - $keepout}] [$shape yMin] \
+                set rect [list [expr {[$shape xMin] - $keepout}] [$shape yMin] \
                     [expr {[$shape xMax] + $keepout}] [$shape yMax]]
+                if {[[$shape getTechLayer] getName] in $spare_pin_layers} {
+                    lappend over $rect
+                } else {
+                    lappend taken $rect
+                }
             }
         }
     }
@@ -110,6 +124,15 @@ proc row_free_intervals {} {
         set last [expr {int(ceil(double($y1 - $base) / $row_height)) - 1}]
         for {set level $first} {$level <= $last} {incr level} {
             dict lappend by_row $level $rect
+        }
+    }
+    set over_row [dict create]
+    foreach rect $over {
+        lassign $rect x0 y0 x1 y1
+        set first [expr {int(floor(double($y0 - $base) / $row_height))}]
+        set last [expr {int(ceil(double($y1 - $base) / $row_height)) - 1}]
+        for {set level $first} {$level <= $last} {incr level} {
+            dict lappend over_row $level [list $x0 $x1 $y0 $y1]
         }
     }
 
@@ -143,21 +166,98 @@ proc row_free_intervals {} {
                 set start -1
             }
         }
-        lappend free [list $row $intervals]
+        set spans [expr {[dict exists $over_row $level] ? [lsort -integer -index 0 [dict get $over_row $level]] : {}}]
+        lappend free [list $row $intervals $spans]
     }
     return $free
 }
 
 # CLUSTERS
-# Each cell goes to the free place nearest the cluster's point, rows first.
-# A free interval is split as cells take it, so later cells pack beside them.
+# Each cell goes to the free place nearest the cluster's point whose pin
+# columns no held Metal2 wire crosses. A free interval is split as cells
+# take it, so later cells pack beside them.
+proc pin_columns {master} {
+    set columns {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+                    lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$mterm getName]]
+                }
+            }
+        }
+    }
+    return $columns
+}
+
+# Every pin of a cell at X in a row keeps a place for a via: a Metal2 track
+# or its own centre over which no held Metal2 shape passes within the pin's
+# height (FS rows are flipped).
+proc pins_clear {columns x spans row} {
+    set ry [[$row getBBox] yMin]
+    set height [[$row getBBox] dy]
+    set flipped [expr {[$row getOrient] eq "MX"}]
+    set pitch 480
+    set pad 150                         ;# half a via's Metal2 landing
+    set pins [dict create]
+    foreach column $columns {
+        lassign $column px0 px1 py0 py1 name
+        dict lappend pins $name $column
+    }
+    dict for {name boxes} $pins {
+        set open 0
+        foreach column $boxes {
+            lassign $column px0 px1 py0 py1
+            set a [expr {$x + $px0}]
+            set b [expr {$x + $px1}]
+            if {$flipped} {
+                set c [expr {$ry + $height - $py1}]
+                set d [expr {$ry + $height - $py0}]
+            } else {
+                set c [expr {$ry + $py0}]
+                set d [expr {$ry + $py1}]
+            }
+            set places [list [expr {($a + $b) / 2}]]
+            for {set track [expr {int(ceil(double($a) / $pitch)) * $pitch}]} {$track <= $b} {incr track $pitch} {
+                lappend places $track
+            }
+            foreach place $places {
+                set last [lsearch -integer -bisect -index 0 $spans [expr {$place + $pad}]]
+                set blocked 0
+                for {set index $last} {$index >= 0 && $index > $last - 40} {incr index -1} {
+                    lassign [lindex $spans $index] s0 s1 t0 t1
+                    if {$s1 >= $place - $pad && $s0 <= $place + $pad && $t1 >= $c && $t0 <= $d} {
+                        set blocked 1
+                        break
+                    }
+                }
+                if {!$blocked} {
+                    set open 1
+                    break
+                }
+            }
+            if {$open} {
+                break
+            }
+        }
+        if {!$open} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc place_spare_cluster {name point free_name} {
     upvar 1 $free_name free
-    global spare_mix spare_row_reach
+    global spare_mix spare_row_reach spare_x_reach
     set block [ord::get_db_block]
     set db [ord::get_db]
     lassign $point px py
     set px [dbu $px]; set py [dbu $py]
+    set reach [dbu $spare_x_reach]
 
     set cells {}
     foreach {master count} $spare_mix {
@@ -171,6 +271,9 @@ proc place_spare_cluster {name point free_name} {
     set order {}
     for {set index 0} {$index < [llength $free]} {incr index} {
         set box [[lindex $free $index 0] getBBox]
+        if {[$box xMax] < $px - $reach || [$box xMin] > $px + $reach} {
+            continue
+        }
         lappend order [list $index [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
     }
     set order [lrange [lsort -real -index 1 $order] 0 [expr {2 * $spare_row_reach}]]
@@ -179,31 +282,52 @@ proc place_spare_cluster {name point free_name} {
     foreach cell $cells {
         lassign $cell master_name inst_name
         set master [$db findMaster $master_name]
+        set columns [pin_columns $master]
         set best {}
         foreach entry $order {
             set index [lindex $entry 0]
-            lassign [lindex $free $index] row intervals
+            lassign [lindex $free $index] row intervals spans
             set site_width [[$row getSite] getWidth]
             set sites [expr {[$master getWidth] / $site_width}]
             set rx0 [[$row getBBox] xMin]
             set want [expr {int(round(double($px - $rx0) / $site_width))}]
+            set limit [expr {$reach / $site_width}]
             for {set slot 0} {$slot < [llength $intervals]} {incr slot} {
                 lassign [lindex $intervals $slot] start end
-                if {$end - $start < $sites} {
+                if {$end - $start < $sites || $end < $want - $limit || $start > $want + $limit} {
                     continue
                 }
-                set site [expr {min(max($want, $start), $end - $sites)}]
-                set cost [expr {abs($site - $want) * $site_width + 4 * [lindex $entry 1]}]
-                if {$best eq "" || $cost < [lindex $best 0]} {
-                    set best [list $cost $index $slot $site $sites]
+                # positions from the nearest to the wanted site outwards
+                set nearest [expr {min(max($want, $start), $end - $sites)}]
+                for {set step 0} {$step <= $end - $start} {incr step} {
+                    set found ""
+                    foreach site [list [expr {$nearest - $step}] [expr {$nearest + $step}]] {
+                        if {$site < $start || $site > $end - $sites || abs($site - $want) > $limit} {
+                            continue
+                        }
+                        if {[pins_clear $columns [expr {$rx0 + $site * $site_width}] $spans $row]} {
+                            set found $site
+                            break
+                        }
+                    }
+                    if {$found ne ""} {
+                        set cost [expr {abs($found - $want) * $site_width + 4 * [lindex $entry 1]}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $index $slot $found $sites]
+                        }
+                        break
+                    }
+                    if {$nearest - $step < $start && $nearest + $step > $end - $sites} {
+                        break
+                    }
                 }
             }
         }
         if {$best eq ""} {
-            error "spares: no free place for $inst_name within $spare_row_reach rows of $point"
+            error "spares: no free place for $inst_name within $spare_row_reach rows and $spare_x_reach um of $point"
         }
         lassign $best cost index slot site sites
-        lassign [lindex $free $index] row intervals
+        lassign [lindex $free $index] row intervals spans
         lassign [lindex $intervals $slot] start end
         set pieces {}
         if {$site > $start} {
@@ -240,44 +364,51 @@ proc spare_tie_cells {name} {
     return $ties
 }
 
-# Each input goes to the nearest tie cell that has room.
+# Inputs are taken row by row and west to east in groups of the tie fanout,
+# so that neighbouring pins share a tie net, and each group goes to the
+# nearest tie cell not yet taken.
 proc tie_spare_cluster {name insts} {
     global spare_tie_cell spare_tie_pin spare_tie_fanout
     set block [ord::get_db_block]
     set ties {}
-    set loads {}
+    set pins {}
     foreach inst $insts {
+        lassign [$inst getLocation] x y
         if {[[$inst getMaster] getName] eq $spare_tie_cell} {
-            set net [odb::dbNet_create $block "[$inst getName]_low"]
-            [$inst findITerm $spare_tie_pin] connect $net
-            lappend ties [list $inst $net 0]
-        }
-    }
-    foreach inst $insts {
-        if {[[$inst getMaster] getName] eq $spare_tie_cell} {
+            lappend ties $inst
             continue
         }
-        lassign [$inst getLocation] x y
         foreach term [input_terms [$inst getMaster]] {
-            set best -1
-            for {set index 0} {$index < [llength $ties]} {incr index} {
-                lassign [lindex $ties $index] tie net count
-                if {$count >= $spare_tie_fanout} {
-                    continue
-                }
-                lassign [$tie getLocation] tx ty
-                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-                if {$best < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
+            lappend pins [list $y $x [$inst getName] $term $inst]
+        }
+    }
+    set pins [lsort -integer -index 1 $pins]
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_fanout} {
+        set group [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]]
+        set sx 0; set sy 0
+        foreach pin $group {
+            incr sx [lindex $pin 1]; incr sy [lindex $pin 0]
+        }
+        set cx [expr {$sx / [llength $group]}]; set cy [expr {$sy / [llength $group]}]
+        set best -1
+        for {set index 0} {$index < [llength $ties]} {incr index} {
+            lassign [[lindex $ties $index] getLocation] tx ty
+            set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
             }
-            if {$best < 0} {
-                error "spares: no tie cell with room for [$inst getName]/$term"
-            }
-            lassign [lindex $ties $best] tie net count
-            [$inst findITerm $term] connect $net
-            lset ties $best 2 [expr {$count + 1}]
+        }
+        if {$best < 0} {
+            error "spares: no tie cell left in $name"
+        }
+        set tie [lindex $ties $best]
+        set ties [lreplace $ties $best $best]
+        set net [odb::dbNet_create $block "[$tie getName]_low"]
+        [$tie findITerm $spare_tie_pin] connect $net
+        foreach pin $group {
+            [[lindex $pin 4] findITerm [lindex $pin 3]] connect $net
         }
     }
 }

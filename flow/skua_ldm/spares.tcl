@@ -37,10 +37,14 @@ foreach group {{u_core_regs. u_config_decoder.} {u_drain_engine. u_readout_frame
 }
 foreach inst [lsort [lmap inst [block_instances] {$inst getName}]] {
     set box [[$block findInst $inst] getBBox]
-    set edge [expr {[microns [$box xMax]] + 12.0}]
+    set edge [expr {[microns [$box xMax]] + 60.0}]
     set middle [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
     lappend points [list $edge [expr {$middle - 120.0}]] [list $edge [expr {$middle + 120.0}]]
 }
+
+# Cluster 18's ties met in the one Metal3 gap that the held wiring leaves at
+# (3141, 974), so its point moves a few rows south.
+lset points 18 1 [expr {[lindex $points 18 1] - 15.0}]
 
 # PLACEMENT
 # Every existing cell stays where it is. The final stage fills the rows.
