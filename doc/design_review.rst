@@ -287,3 +287,201 @@ runs named in the last column are recorded in the runs folder.
      - low
      - Figures corrected and named.
      - none
+
+Releases 1.3 and 1.4
+--------------------
+
+The plan's section on spare cells and the metal-only change was reviewed
+by a reader who had the requirements and the plan, and its findings DR-14
+to DR-18 were fixed in the plan. The specification's spare plan, ECO
+method and lane mask were then read by one fresh reviewer who had only the
+requirements, the plan and the specification. Rows SR-20 to SR-39 are that
+reviewer's findings. The runs named in the last column are recorded in the
+runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A 1.4 build that rebuilt the 1.3 base from history and checked the
+       ECO against that same rebuild would pass a drifted base. With rtl/
+       and tb/ moved to 1.4, the 1.3 top could no longer be signed off.
+     - high
+     - rtl/, tb/, tests/ and the flow stay as at 1.3. The change is a patch
+       in eco/ applied to a copy, the ECO a script with its own sign-off
+       configuration. A digest of each level's base is committed at 1.3,
+       and the 1.4 build stops on any difference.
+     - the 1.4 ``make signoff`` from a clean checkout with the digest
+       compared before the ECO stage (seen to fail on a changed base, run
+       base-checks-1), and the ECO configuration's whole run (release-1.4)
+   * - DR-15
+     - A spare flip-flop on a gated leaf loses its writes, and one on a
+       ``clk_link`` leaf cannot hold a core-domain bit.
+     - medium
+     - Spare flip-flops have tied clocks. The ECO joins a used one to an
+       ungated ``clk_core`` leaf with room, at the top a new leaf of a
+       spare buffer on the ungated tree, since every top leaf has 8 loads.
+     - the spare list with each clock path (runs/spare-flops-1.3-*.csv),
+       the patched bench's CONTROL writes in mid-traffic (eco-bench-1) and
+       the ECO configuration's gate simulation (release-1.4)
+   * - DR-16
+     - A used spare flip-flop's scan hops need hold in shift mode, and the
+       mix had no delay cell.
+     - medium
+     - Every cluster holds two delay cells and two small buffers. A used
+       flip-flop joins its chain after a flop of the same leaf or of a
+       sibling leaf.
+     - the ECO configuration's shift-mode hold at every corner, fresh and
+       aged, and the scan shift check through every chain of the patched
+       top (release-1.4)
+   * - DR-17
+     - A spare area of 2% of the partition's logic overruns its 52%
+       utilization target.
+     - medium
+     - The partition's spare area is derived from its headroom: 11
+       clusters, 3,812 um2, routed at 51.98%. Most spares go to the top.
+     - floorplan figures of the 1.3 partition (release-1.3)
+   * - DR-18
+     - Routing the ties or the ECO nets on a routed layout lets the
+       router move neighbours, clock trunks among them.
+     - medium
+     - Ties and ECO nets are routed with every other net held as special
+       wiring and spliced in. Every trunk net is compared wire for wire
+       with the previous release.
+     - the trunk wire comparison, trunk report and flat clock balance at
+       1.3 and 1.4 (release-1.3, release-1.4)
+   * - SR-20
+     - The top's cluster groups added up to 76 against the 68 placed.
+     - medium
+     - The specification's table was wrong: 4, not 8, clusters stand at
+       each of the decoder and the drain engine. 48 + 4 + 4 + 4 + 8 = 68.
+     - the spare stage's log (68 clusters, 1,564 cells) in release-1.3
+   * - SR-21
+     - 16 partition clusters put the routed partition at 52.08%, over its
+       52% target.
+     - medium
+     - 11 clusters (3,812 um2), routed at 51.98%.
+     - floorplan figures of the 1.3 partition (release-1.3)
+   * - SR-22
+     - A used spare flip-flop left with its scan enable tied low breaks
+       its chain in shift mode.
+     - high
+     - The ECO joins its scan enable to a net with room in the
+       ``scan_en`` tree of the neighbouring flops' polarity.
+     - scan shift through every chain of the patched top (release-1.4)
+   * - SR-23
+     - The interface note did not say which bit masks which lane.
+     - medium
+     - Bit 4 + i masks lane i, named by instance, ``lane_id``, inputs and
+       stream word.
+     - patched bench, each lane masked alone (eco-bench-1)
+   * - SR-24
+     - No ordering was given for a mask write against updates in flight.
+     - medium
+     - New row in the interface note's ordering table. Each in-window
+       sample counts once in ACCEPTED, DROPPED or UNARMED.
+     - patched bench, mask set and cleared in mid-traffic (eco-bench-1)
+   * - SR-25
+     - The change needs four per-lane armed registers, which the 1.3
+       specification did not name.
+     - high
+     - Named: ``lane_hist_armed[0]`` to ``[3]``, one beside each
+       partition's east edge in the 1.3 netlist.
+     - the ECO stage finds them by name (release-1.4)
+   * - SR-26
+     - Rebuilding whole cones from a new synthesis on 2-input spares could
+       take hundreds of gates, and no spare budget was shown.
+     - high
+     - The patch is the smallest set of edits at the points where the
+       cones differ, 38 spares, listed in the specification, and the stage
+       stops when a kind runs out.
+     - the ECO stage's edit list (release-1.4) and the ECO equivalence
+       check
+   * - SR-27
+     - The ECO's verification listed equivalence and the base layers only.
+     - medium
+     - The specification lists every check of the top's own sign-off and
+       every own check on the patched top.
+     - release-1.4
+   * - SR-28
+     - A leaf near its transition limit, or with little hold, could take
+       the new flop.
+     - medium
+     - The flops take a new leaf of a spare ``buf_8``. Its transition and
+       the hold of every path through it are measured.
+     - clock transition check and flat hold on the patched top
+       (release-1.4)
+   * - SR-29
+     - Choosing the reset by the leaf's registers could put the mask on
+       another reset than CONTROL's.
+     - low
+     - The reset comes from the reset tree of ``control_enable``.
+     - patched bench, core and link resets with the mask set (eco-bench-1)
+   * - SR-30
+     - The edge clusters stand in the band where the partitions' pin
+       wires turn.
+     - medium
+     - Kept. Their ties routed with no marker, and so did the 1.4 edits.
+     - router markers of the spare and ECO stages (release-1.3,
+       release-1.4)
+   * - SR-31
+     - The metal-only method needs the 1.3 layout to repeat exactly.
+     - medium
+     - Every layout stage runs at a fixed thread count, the digest is
+       compared before the ECO, and the released DEF and GDS are kept
+       with the hand-off manifest. The 1.3 top up to its hold ECO was
+       found equal to release 1.2's by content.
+     - release-1.3 and release-1.4 from clean checkouts
+   * - SR-32
+     - The method's limits were not listed, and a partition or
+       ``clk_link`` change was not described.
+     - low
+     - Limits listed in the specification.
+     - none
+   * - SR-33
+     - Parts of the plan looked shaped by the lane mask.
+     - low
+     - The reason for the metal-only path and the general basis of each
+       cluster group are stated.
+     - none
+   * - SR-34
+     - The ID's low byte was called the metal revision while 1.2 and 1.3
+       both read 0x01.
+     - low
+     - Defined as the metal revision of the 1.3 base.
+     - patched bench, ID read (eco-bench-1)
+   * - SR-35
+     - After a core reset the mask clears while the histogram re-arms by
+       itself.
+     - low
+     - Stated in the interface note, with what software does.
+     - patched bench, core reset with the mask set (eco-bench-1)
+   * - SR-36
+     - "Every bin still fills" is false under a fixed phase.
+     - low
+     - Wording corrected.
+     - none
+   * - SR-37
+     - The tied spare flip-flops are unclocked registers.
+     - medium
+     - Stated in the specification. They hold 0 with their reset held.
+     - the sign-off timing and equivalence checks of both levels
+       (release-1.3)
+   * - SR-38
+     - A 150 um repeater distance would use up the column's ``buf_8``.
+     - low
+     - 400 um. The four mask nets take 8 repeaters.
+     - the ECO configuration's electrical check (release-1.4)
+   * - SR-39
+     - A reconnected spare could keep a floating input, or a tie an
+       overload.
+     - low
+     - The ECO stage fails on a floating input and on any changed net over
+       8 loads.
+     - the ECO stage's connection check (release-1.4)
