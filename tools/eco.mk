@@ -1,0 +1,131 @@
+# ECO SOURCES
+# rtl/, tb/, tests/ and model/ stay as committed. eco-sources copies them to
+# ECO_SOURCES and applies the patches of eco/ in order with patch -p1. A
+# patch that fails, or needs an offset or fuzz, stops it and leaves no copy,
+# so nothing can run on a stale one. Every eco target makes the copy anew,
+# so two of them must not run at the same time.
+ECO_DIR       = build/eco
+ECO_SOURCES   = $(ECO_DIR)/src
+ECO_PATCHES   = eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_JSON      = designs/skua_ldm_eco.json
+ECO_CONFIG    = signoff/skua_ldm_eco.toml
+ECO_SYNTH     = build/skua_ldm_eco/synth
+ECO_DISTURB  ?=
+
+# Changes to the committed files under which the patches must not apply
+ECO_DISTURB_offset   = sed -i '1i // moved' $(1)/rtl/core_regs.sv
+ECO_DISTURB_conflict = sed -i 's/534B4C01/534B4C03/' $(1)/rtl/core_regs.sv
+
+.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-synth
+
+# eco_copy FOLDER: a fresh copy of the committed sources with the patches
+define eco_copy
+@rm -rf $(1) $(1).new && mkdir -p $(1).new
+@cp -R rtl tb tests model $(1).new/
+@find $(1).new -name __pycache__ -prune -exec rm -rf {} +
+@$(if $(ECO_DISTURB),$(or $(call ECO_DISTURB_$(ECO_DISTURB),$(1).new),false),true)
+@for file in $(ECO_PATCHES); do \
+  test -s $$file || { echo "eco: $$file is missing or empty"; exit 1; }; \
+  log=$$(patch -p1 -d $(1).new --batch --forward --fuzz=0 --no-backup-if-mismatch < $$file 2>&1); status=$$?; \
+  if [ $$status -ne 0 ] || echo "$$log" | grep -qiE 'offset|fuzz|fail|reject|malformed|garbage|skip|reversed|ignor'; then \
+    echo "$$log"; echo "eco: $$file does not apply cleanly"; exit 1; \
+  fi; \
+  echo "eco: $$file applied to $$(echo "$$log" | grep -c '^patching file') files"; \
+done
+@mv $(1).new $(1)
+endef
+
+eco-sources:
+	$(call eco_copy,$(ECO_SOURCES))
+
+# Passes only if the patches are refused on each disturbed copy
+eco-sources-bad:
+	@mkdir -p $(ECO_DIR)
+	@for case in offset conflict; do \
+	  if $(MAKE) --no-print-directory eco-sources ECO_SOURCES=$(ECO_DIR)/bad ECO_DISTURB=$$case \
+	       > $(ECO_DIR)/bad_$$case.log 2>&1; then \
+	    echo "eco-sources-bad: the patches applied to the copy with the $$case change"; exit 1; \
+	  fi; \
+	  grep -q 'does not apply cleanly' $(ECO_DIR)/bad_$$case.log \
+	    || { cat $(ECO_DIR)/bad_$$case.log; echo "eco-sources-bad: $$case failed for another reason"; exit 1; }; \
+	  echo "eco-sources-bad: the copy with the $$case change is refused"; \
+	done
+	@rm -rf $(ECO_DIR)/bad $(ECO_DIR)/bad.new
+
+# MODEL
+eco-model: eco-sources
+	@PYTHONDONTWRITEBYTECODE=1 python3 $(ECO_SOURCES)/model/test_model.py
+
+# BENCH
+# The patched testbench in poppy through the bench target of bench.mk, then
+# the patched reset edge bench with the runs that the ECO configuration lists
+# for it, through a design description written for it. The edge bench finds
+# fb_valid unknown in the first cycle in four states, before the reset has
+# reached its register, so its runs get the plusarg for a random start, for
+# which bench.mk runs the design two-state from random values.
+ECO_BENCH_DIR  = $(ECO_DIR)/bench
+ECO_EDGES_DIR  = $(ECO_DIR)/edges
+ECO_EDGES_JSON = $(ECO_EDGES_DIR)/design.json
+
+# eco_bench_json SOURCE,CONFIG,OUT: SOURCE with its bench replaced by the
+# first extra bench of CONFIG
+eco_bench_json = python3 -c 'import json, sys, tomllib; \
+  design = json.load(open(sys.argv[1])); extra = tomllib.load(open(sys.argv[2], "rb"))["extra_bench"][0]; \
+  runs = [run + " +verilator+rand+reset+2" for run in extra["plusargs"]]; \
+  design["bench"].update(top=extra["top"], files=extra["files"], plusargs=runs); \
+  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(1) $(2) $(3)
+
+eco-bench: eco-sources
+	@mkdir -p $(ECO_EDGES_DIR)
+	@$(call eco_bench_json,$(ECO_JSON),$(ECO_CONFIG),$(ECO_EDGES_JSON))
+	@status=0; \
+	  $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_BENCH_DIR) || status=1; \
+	  $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_EDGES_JSON) BENCH_DIR=$(ECO_EDGES_DIR) || status=1; \
+	  exit $$status
+
+# Each fault goes into a copy of the patched RTL, and the run named with it
+# must fail there with a mismatch. eco-bench-bad passes only if every fault
+# is caught. A fault is its run, the file it changes and a sed script.
+ECO_FAULT_DIR = $(ECO_DIR)/faults
+ECO_FAULTS    = mask_ignored mask_reversed no_read_back old_id
+
+ECO_FAULT_mask_ignored  = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
+ECO_FAULT_mask_reversed = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
+ECO_FAULT_no_read_back  = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
+ECO_FAULT_old_id        = workload core_regs.sv s/534B4C02/534B4C01/
+
+eco-bench-bad: eco-sources
+	@rm -rf $(ECO_FAULT_DIR)
+	@for fault in $(ECO_FAULTS); do $(MAKE) --no-print-directory eco-fault-$$fault || exit 1; done
+	@echo "eco-bench-bad: every fault was caught"
+
+eco-fault-%:
+	@test -n "$(ECO_FAULT_$*)" || { echo "eco-bench-bad: no fault named $*"; exit 1; }
+	@test -d $(ECO_SOURCES)/rtl || { echo "eco-bench-bad: $(ECO_SOURCES) is missing, run make eco-sources"; exit 1; }
+	@rm -rf $(ECO_FAULT_DIR)/$* && mkdir -p $(ECO_FAULT_DIR)/$*
+	@cp -R $(ECO_SOURCES)/rtl $(ECO_FAULT_DIR)/$*/
+	@sed -i '$(wordlist 3,$(words $(ECO_FAULT_$*)),$(ECO_FAULT_$*))' $(ECO_FAULT_DIR)/$*/rtl/$(word 2,$(ECO_FAULT_$*))
+	@! cmp -s $(ECO_FAULT_DIR)/$*/rtl/$(word 2,$(ECO_FAULT_$*)) $(ECO_SOURCES)/rtl/$(word 2,$(ECO_FAULT_$*)) \
+	  || { echo "eco-bench-bad: fault $* changes nothing"; exit 1; }
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]]; \
+	  runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[4]]; \
+	  design["bench"]["plusargs"] = runs; json.dump(design, open(sys.argv[5], "w"), indent=2); \
+	  sys.exit(0 if len(runs) == 1 else "no run " + sys.argv[4])' \
+	  $(ECO_JSON) $(ECO_SOURCES)/rtl/ $(ECO_FAULT_DIR)/$*/rtl/ $(word 1,$(ECO_FAULT_$*)) $(ECO_FAULT_DIR)/$*/design.json
+	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_FAULT_DIR)/$*/design.json BENCH_DIR=$(ECO_FAULT_DIR)/$* \
+	     > $(ECO_FAULT_DIR)/$*/bench.log 2>&1; then \
+	  cat $(ECO_FAULT_DIR)/$*/bench.log; echo "eco-bench-bad: fault $* passed $(word 1,$(ECO_FAULT_$*))"; exit 1; \
+	fi
+	@grep -q 'MISMATCH' $(ECO_FAULT_DIR)/$*/run1.log \
+	  || { tail -n 20 $(ECO_FAULT_DIR)/$*/run1.log; echo "eco-bench-bad: fault $* failed with no mismatch"; exit 1; }
+	@echo "eco-bench-bad: fault $* caught by $(word 1,$(ECO_FAULT_$*)):$$(grep -m 1 MISMATCH $(ECO_FAULT_DIR)/$*/run1.log | cut -d']' -f2)"
+
+# SYNTHESIS
+# The patched RTL goes through the top's own synthesis rule of synth.mk, with
+# the ECO's design description and folder in place of the top's, so the
+# netlist is signed and remade like the top's and keeps the partitions as
+# black boxes.
+eco-synth: eco-sources
+	@mkdir -p $(ECO_SYNTH)
+	@$(MAKE) --no-print-directory $(ECO_SYNTH)/skua_ldm.v TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH)
