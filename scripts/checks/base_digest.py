@@ -33,6 +33,7 @@ BASE_LAYERS = [
 REQUIRED = ["Activ", "GatPoly", "Cont"]     # empty in no real layout
 TILE = 50                                   # um, the grid at which merged shapes are cut
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+FILL_MASTER = re.compile(r"_fill_|_decap_")     # listed after the logic cells
 
 
 class Unusable(Exception):
@@ -344,7 +345,10 @@ def compare(committed_path, lines, units, show, label):
     for kind, entries in (("moved", moved), ("with another master", changed), ("added", added),
                           ("removed", removed)):
         if entries:
-            problems.append(f"components {kind}: {len(entries)}")
+            fill = [entry for entry in entries if FILL_MASTER.search(entry.split()[1])]
+            logic = [entry for entry in entries if not FILL_MASTER.search(entry.split()[1])]
+            entries = logic + fill
+            problems.append(f"components {kind}: {len(entries)}, of which {len(fill)} fill or decap")
             for entry in entries[:show]:
                 problems.append(f"  {entry}")
             if len(entries) > show:
