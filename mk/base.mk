@@ -126,7 +126,7 @@ check-base-layers-bad: $(BASE_BAD)/skua_lane.digest
 	  $(BASE_COMPARE) $(BASE_LANE_GDS) $$base/moved.gds --report $$base/layers_moved.rpt --threads $(BASE_THREADS) \
 	    > $$base/layers_moved.log 2>&1; status=$$?; \
 	  grep -vE '^(pass|FAIL) ' $$base/layers_moved.log; \
-	  $(call base_expect,layers_moved,'1 base layers differ: Activ 1/0'); \
+	  $(call base_expect,layers_moved,'1 of 16 base layers differ: Activ 1/0'); \
 	  $(BASE_COMPARE) $(BASE_LANE_GDS) $$base/missing.gds --report $$base/layers_missing.rpt \
 	    > $$base/layers_missing.log 2>&1; status=$$?; \
 	  $(call base_expect,layers_missing,'missing.gds is missing'); \

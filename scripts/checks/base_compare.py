@@ -122,7 +122,7 @@ def main():
     if empty:
         fail(f"no shape on {', '.join(sorted(empty))} in A or B, so nothing was compared ({elapsed:.0f} s)")
     if differing:
-        fail(f"{len(differing)} base layers differ: {', '.join(differing)} ({elapsed:.0f} s)")
+        fail(f"{len(differing)} of {len(BASE_LAYERS)} base layers differ: {', '.join(differing)} ({elapsed:.0f} s)")
     print(f"pass base_compare: {len(BASE_LAYERS)} base layers equal by geometry ({elapsed:.0f} s)")
 
 
