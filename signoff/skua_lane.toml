@@ -45,8 +45,6 @@ load_ff = 20.0
 [frozen]
 start = "build/skua_lane/route/skua_lane_routed.def"
 keep = ["placement", "pins", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the spares and are placed again around them"
 
 [decks]
 density = true
