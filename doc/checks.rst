@@ -609,3 +609,164 @@ adds its own, then passes only when a flop on an ungated leaf and a tied
 flop pass, a flop below a clock gate and one on a leaf of 9 sinks fail, the
 layout without spares fails, and the picture refuses it (run
 trunk-checks-1).
+
+Base layers
+-----------
+
+Release 1.3 adds spare cells to both levels without moving a cell of
+release 1.2, and release 1.4 changes only metal layers. Two own checks hold
+the base layers to that, each with its targets in ``mk/base.mk``. Neither
+is part of ``make checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - fails on
+   * - ``base-digest``
+     - ``base_digest.py``
+     - ``LEVEL`` (``skua_lane`` or ``skua_ldm``), that level's final DEF
+       and filled GDS; writes ``DIGEST``
+     - an input it cannot use
+   * - ``check-base-digest``
+     - ``base_digest.py``
+     - both levels' final DEF and filled GDS, and
+       ``eco/base-1.3-skua_lane.digest`` and
+       ``eco/base-1.3-skua_ldm.digest``
+     - a component or base layer that differs from the committed digest
+   * - ``check-base-layers``
+     - ``base_compare.py``
+     - two filled GDS files, ``BASE_A`` and ``BASE_B``
+     - any area of A xor B on a base layer
+
+We take the base layers from the layer table of the SG13G2 Layout Rules
+(section 2): every layer below Metal1 from which a mask is made, with its
+drawing, mask, filler and block datatypes. Pin, text, OPC and nofill
+datatypes make no mask and are left out. Metal1 and above, the vias and
+the top metals are not base layers. The list is kept once, in
+``base_digest.py``, and both scripts read it.
+
+.. list-table:: Base layers
+   :header-rows: 1
+
+   * - layer
+     - GDS layer/datatype
+     - shapes in the release 1.2 top (partition)
+   * - Activ, mask, filler
+     - 1/0, 1/20, 1/22
+     - 12,257,264 (2,974,980), 0, 23,740 (3,560)
+   * - GatPoly, filler
+     - 5/0, 5/22
+     - 9,470,604 (2,310,394), 0
+   * - Cont
+     - 6/0
+     - 22,939,419 (5,135,959)
+   * - nSD, block
+     - 7/0, 7/21
+     - 0, 0
+   * - pSD
+     - 14/0
+     - 2,063,789 (472,665)
+   * - SalBlock
+     - 28/0
+     - 0
+   * - NWell
+     - 31/0
+     - 1,417,385 (333,418)
+   * - nBuLay, block
+     - 32/0, 32/21
+     - 0, 0
+   * - ThickGateOx
+     - 44/0
+     - 0
+   * - PWell, block
+     - 46/0, 46/21
+     - 0, 0
+
+The empty layers are kept in the list, so that a shape drawn on one of
+them later is seen.
+
+Digest
+~~~~~~
+
+A level's digest is a text file with one line for each base layer and one
+for each component of the final DEF, fill cells included. A component line
+gives the instance name, master, x and y in DEF units and the orientation,
+sorted by name. The placement status is left out, so locking a cell as
+``FIXED`` at release 1.3 is not a change. A layer line gives the number of
+shapes of that layer in the GDS, flattened under the level's top cell, and
+a SHA-256 hash of its merged geometry.
+
+To spread the merge over four threads, each layer is merged in tiles of
+50 um on a grid fixed at the origin, and the merged shapes are cut at the
+tile edges. The pieces, in integer database units (1 nm), are sorted by
+tile and then as text, and hashed. Because the grid is fixed, the pieces
+depend on the geometry alone. No cell name, hierarchy, shape order, GDS
+header or date enters the hash. The partition's base layers flattened into
+one cell of another name, with the shapes in reverse order, give the same
+digest, and so does a run on one thread (run base-checks-1). The digest's
+first line names the grid and the database unit, and a digest written with
+another grid is refused.
+
+``check-base-digest`` reads the committed digest before it computes the
+fresh one, which it writes to ``BASE_DIR``. It lists the components moved,
+given another master, added and removed (the first ``BASE_SHOW`` of each,
+logic cells before fill cells) and names every layer whose count or hash
+differs. It fails on any difference. It also fails when a file is missing,
+when a DEF has no ``COMPONENTS`` section, ends inside it or holds another
+number of components than it declares, when a line of a digest cannot be
+read, when a digest holds no layer or no component, when the GDS has no
+shape on Activ, GatPoly or Cont, and when the run takes longer than
+``BASE_TIMEOUT`` (1,800 s).
+
+The committed digests are written at release 1.3, from that release's
+final layouts, by ``make base-digest LEVEL=skua_lane
+DIGEST=eco/base-1.3-skua_lane.digest`` and the same for ``skua_ldm``. Until
+then ``eco/`` holds neither, and ``make check-base-digest`` fails because
+they are missing.
+
+Base-layer comparison
+~~~~~~~~~~~~~~~~~~~~~
+
+A digest shows that a layer differs but not where. ``base_compare.py``
+takes the XOR of each base layer of the two files, flattened and merged,
+on the same tiles. The report gives the shapes in A and in B, the area of
+A xor B and its first five difference boxes in um, for each layer. Between
+release 1.3 and 1.4, whose fill is drawn again and whose DEFs differ, this
+is the comparison to run on the filled GDS of each level.
+
+Inputs and run times
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``BASE_LANE_DEF``, ``BASE_LANE_GDS``
+     - ``build/skua_lane/final/skua_lane.def``, ``skua_lane_filled.gds``
+   * - ``BASE_TOP_DEF``, ``BASE_TOP_GDS``
+     - ``build/skua_ldm/final/skua_ldm.def``, ``skua_ldm_filled.gds``
+   * - ``BASE_LANE_DIGEST``, ``BASE_TOP_DIGEST``
+     - ``eco/base-1.3-skua_lane.digest``, ``eco/base-1.3-skua_ldm.digest``
+   * - ``BASE_DIR``
+     - ``build/checks/base``
+   * - ``BASE_THREADS``, ``BASE_TIMEOUT``, ``BASE_SHOW``
+     - 4, 1,800 s, 10
+
+On the release 1.2 layouts with four threads (run base-checks-1), a digest
+of the top takes 56 to 79 s and about 1.8 GB, and one of the partition 14
+to 21 s. The base-layer comparison takes 124 s on the top and 34 s on the
+partition.
+
+``make check-base-digest-bad`` passes only when the digest comparison
+fails on a copy of the partition with one logic cell moved by one site
+(0.48 um) in the DEF and one Activ shape moved by 5 nm in the GDS, naming
+that cell and Activ 1/0 alone, and fails as well on a DEF that does not
+exist, a digest without layer lines, a DEF cut off inside its
+``COMPONENTS`` section and a time limit of 5 s. ``make
+check-base-layers-bad`` passes only when the comparison of the partition
+with the moved Activ shape fails on Activ 1/0 alone (0.0074 um2), and when
+a missing file fails.
