@@ -320,11 +320,43 @@ foreach leaf $leaves {
 puts "leaves: [llength $leaves] of $leaf_root, [llength [lsearch -all -index 1 $leaves 0]] ungated,\
     [llength $offered] ungated with room for one more sink"
 
-proc nearest_leaf {pin} {
+# FEEDS FOR A NEW LEAF
+# Where no ungated leaf has room (the top, where every leaf has 8 sinks), a
+# used spare flip-flop takes a spare buffer as a new leaf, fed from a net
+# that drives ungated leaves' buffers and has room for one more load.
+set feeds {}
+if {[llength $offered] == 0} {
+    set seen {}
+    foreach leaf $leaves {
+        lassign $leaf net gated sinks
+        if {$gated} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+            continue
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+        if {$feed eq "NULL" || [$feed getName] in $seen} {
+            continue
+        }
+        lappend seen [$feed getName]
+        set loads [llength [input_loads $feed]]
+        if {$loads < $fanout_limit} {
+            lappend feeds [list $feed $loads [worst_slew $feed] [dict get [clock_path $feed] path]]
+        }
+    }
+    puts "feeds: [llength $feeds] nets of $leaf_root that drive ungated leaf buffers and have room for a new leaf"
+}
+
+proc nearest_leaf {pin {candidates ""}} {
+    if {$candidates eq ""} {
+        set candidates $::offered
+    }
     lassign [pin_center $pin] x y
     set best {}
     set best_distance -1
-    foreach entry $::offered {
+    foreach entry $candidates {
         set net [lindex $entry 0]
         if {$net eq [$pin getNet]} {
             continue
@@ -398,7 +430,11 @@ foreach inst $flops {
     }
     if {[dict get $path kind] ne "leaf" || [llength $faults] > 0} {
         lassign [nearest_leaf $pin] entry distance
-        if {[llength $entry] == 0} {
+        if {[llength $entry] == 0 && [llength $feeds] > 0} {
+            lassign [nearest_leaf $pin $feeds] entry distance
+            lassign $entry feed fanout slew feed_path
+            lappend row "new leaf on [$feed getName]" [um $distance] $fanout [format %.3f $slew] [join $feed_path " < "]
+        } elseif {[llength $entry] == 0} {
             lappend faults "no ungated $leaf_root leaf with room"
             lappend row "" "" "" "" ""
         } else {
