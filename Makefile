@@ -97,10 +97,19 @@ CHECK_PYTHON        ?= $(PYTHON_EXE)
 
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
-    check-survivors
+    check-survivors check-trunk-wires check-spare-flops check-base-digest
 
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
-    check-slack-table check-flat-timing check-views check-current-density
+    check-slack-table check-flat-timing check-views check-current-density check-spare-flops
+
+# Every spare flip-flop of both levels with its clock, or the leaf that an
+# ECO would give it.
+check-spare-flops:
+	@failed=0; \
+	for level in skua_lane skua_ldm; do \
+	  $(MAKE) --no-print-directory spare-flops LEVEL=$$level OUT=$(CHECKS_DIR)/spare_flops/$$level.csv \
+	    SPARE_SPEF=$(CHECK_SIGNOFF)/$$level/parasitics/slow_1p08V_125C.spef || failed=1; \
+	done; exit $$failed
 
 # verdict LOG,STATUS,WHAT: the script's pass or FAIL line; a pass with a
 # non-zero status, or a run without either line, fails
