@@ -708,7 +708,10 @@ header or date enters the hash. The partition's base layers flattened into
 one cell of another name, with the shapes in reverse order, give the same
 digest, and so does a run on one thread (run base-checks-1). The digest's
 first line names the grid and the database unit, and a digest written with
-another grid is refused.
+another grid is refused. The pieces are hashed as KLayout writes polygons
+as text, so a KLayout release that writes them otherwise changes every hash
+and fails the check, and the digests must then be written again from the
+release 1.3 layouts.
 
 ``check-base-digest`` reads the committed digest before it computes the
 fresh one, which it writes to ``BASE_DIR``. It lists the components moved,

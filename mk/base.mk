@@ -32,7 +32,8 @@ base_verdict = line=$$(grep -hE '^(pass|FAIL) ' $(1) | tail -n 1); \
 
 base-digest:
 	@test -n "$(BASE_PYTHON)" || { echo "FAIL base_digest: no Python with the klayout module is set (BASE_PYTHON)"; exit 1; }
-	@case "$(LEVEL)" in skua_lane|skua_ldm) ;; *) echo "FAIL base_digest: LEVEL must be skua_lane or skua_ldm"; exit 1;; esac
+	@case "$(if $(filter command line environment,$(origin LEVEL)),$(LEVEL))" in skua_lane|skua_ldm) ;; \
+	  *) echo "FAIL base_digest: name the level on the command line (LEVEL=skua_lane or LEVEL=skua_ldm)"; exit 1;; esac
 	@test -n "$(DIGEST)" || { echo "FAIL base_digest: name the digest to write (DIGEST=path)"; exit 1; }
 	@mkdir -p $(BASE_DIR)
 	@failed=0; log=$(BASE_DIR)/$(LEVEL).write.log; start=$$(date +%s); \

@@ -4,6 +4,9 @@ import sys
 import time
 from pathlib import Path
 
+import klayout.db as db
+
+sys.dont_write_bytecode = True     # no cache folder beside the checks
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from base_digest import BASE_LAYERS, REQUIRED, Unusable, layer_key, read_layout, run_tiles  # noqa: E402
 
@@ -16,37 +19,28 @@ def fail(message):
     sys.exit(1)
 
 
-def make_receiver():
-    import klayout.db as db
+class Difference(db.TileOutputReceiver):
+    def __init__(self):
+        self.tiles = 0
+        self.count = 0
+        self.area = 0
+        self.kept = db.Region()
 
-    class Difference(db.TileOutputReceiver):
-        def __init__(self):
-            self.tiles = 0
-            self.count = 0
-            self.area = 0
-            self.kept = db.Region()
-
-        def put(self, ix, iy, tile, region, dbu, clip):
-            self.tiles += 1
-            count = region.count()
-            if count:
-                self.count += count
-                self.area += region.area()
-                if self.kept.count() < KEEP:
-                    self.kept.insert(region)
-
-    return Difference()
+    def put(self, ix, iy, tile, region, dbu, clip):
+        self.tiles += 1
+        count = region.count()
+        if count:
+            self.count += count
+            self.area += region.area()
+            if self.kept.count() < KEEP:
+                self.kept.insert(region)
 
 
 def compare_layer(first, second, index_a, index_b, threads):
-    import klayout.db as db
-
-    layout_a, top_a = first
-    layout_b, top_b = second
     inputs = {}
     boxes = []
     counts = []
-    for name, layout, top, index in (("a", layout_a, top_a, index_a), ("b", layout_b, top_b, index_b)):
+    for name, (_, top), index in (("a", first, index_a), ("b", second, index_b)):
         if index is None:
             inputs[name] = db.Region()
             counts.append(0)
@@ -55,13 +49,13 @@ def compare_layer(first, second, index_a, index_b, threads):
         counts.append(db.Region(top.begin_shapes_rec(index)).count())
         if counts[-1]:
             boxes.append(top.bbox_per_layer(index))
-    receiver = make_receiver()
+    difference = Difference()
     if boxes:
-        run_tiles(inputs, XOR_SCRIPT, boxes, layout_a.dbu, threads, receiver)
-    return counts, receiver
+        run_tiles(inputs, XOR_SCRIPT, boxes, first[0].dbu, threads, difference)
+    return counts, difference
 
 
-def main():
+def compare_files():
     parser = argparse.ArgumentParser(description="Base layers of two filled GDS files compared by geometry")
     parser.add_argument("first", help="GDS A")
     parser.add_argument("second", help="GDS B")
@@ -124,6 +118,13 @@ def main():
     if differing:
         fail(f"{len(differing)} of {len(BASE_LAYERS)} base layers differ: {', '.join(differing)} ({elapsed:.0f} s)")
     print(f"pass base_compare: {len(BASE_LAYERS)} base layers equal by geometry ({elapsed:.0f} s)")
+
+
+def main():
+    try:
+        compare_files()
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")
 
 
 if __name__ == "__main__":

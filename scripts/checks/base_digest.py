@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+import klayout.db as db
+
 # BASE LAYERS
 # Mask layers below Metal1 in the kit's layer table (SG13G2 Layout Rules,
 # section 2): drawing, mask, filler and block datatypes. Pin, text, OPC and
@@ -64,7 +66,7 @@ def read_components(path):
         for number, line in enumerate(stream, 1):
             words = line.split()
             if declared is None:
-                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) >= 4:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) >= 4 and words[3].isdigit():
                     units = int(words[3])
                 if words[:1] == ["COMPONENTS"]:
                     if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
@@ -117,8 +119,6 @@ def parse_component(words, path, number):
 
 # GDS LAYERS
 def read_layout(path, top_name):
-    import klayout.db as db
-
     path = Path(path)
     if not path.is_file():
         raise Unusable(f"{path} is missing")
@@ -153,8 +153,6 @@ def tile_frame(boxes, dbu):
 
 def run_tiles(inputs, script, boxes, dbu, threads, receiver):
     """Runs SCRIPT over the fixed tile grid with INPUTS {name: iterator or Region}."""
-    import klayout.db as db
-
     processor = db.TilingProcessor()
     processor.dbu = dbu
     processor.threads = threads
@@ -171,22 +169,17 @@ def run_tiles(inputs, script, boxes, dbu, threads, receiver):
         raise Unusable(f"{receiver.tiles} of {columns * rows} tiles came back")
 
 
-def make_receiver():
-    import klayout.db as db
+class Pieces(db.TileOutputReceiver):
+    """Each tile's count of pieces and their text, by the tile's lower left corner."""
 
-    class Pieces(db.TileOutputReceiver):
-        """Each tile's count of pieces and their text, by the tile's lower left corner."""
+    def __init__(self):
+        self.texts = {}
+        self.tiles = 0
 
-        def __init__(self):
-            self.texts = {}
-            self.tiles = 0
-
-        def put(self, ix, iy, tile, value, dbu, clip):
-            self.tiles += 1
-            if value[0]:
-                self.texts[(tile.bottom, tile.left)] = value
-
-    return Pieces()
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.tiles += 1
+        if value[0]:
+            self.texts[(tile.bottom, tile.left)] = value
 
 
 def tile_pieces(count, text):
@@ -204,8 +197,6 @@ MERGE_SCRIPT = "var r = shapes.merged & _tile; _output(result, [r.count, r.to_s(
 
 def layer_digests(layout, top, threads):
     """(key, shapes, pieces, sha256) of every base layer, from the flattened, merged geometry."""
-    import klayout.db as db
-
     rows = []
     for name, layer, datatype in BASE_LAYERS:
         index = layout.find_layer(layer, datatype)
@@ -215,7 +206,7 @@ def layer_digests(layout, top, threads):
         if index is not None:
             shapes = db.Region(top.begin_shapes_rec(index)).count()
         if shapes:
-            receiver = make_receiver()
+            receiver = Pieces()
             run_tiles({"shapes": top.begin_shapes_rec(index)}, MERGE_SCRIPT, [top.bbox_per_layer(index)],
                       layout.dbu, threads, receiver)
             for corner in sorted(receiver.texts):
@@ -370,8 +361,6 @@ def compare(committed_path, lines, units, show, label):
 # SPOIL
 def spoil(arguments):
     """A copy of the DEF with one cell moved by one site and of the GDS with one Activ shape moved by 5 nm."""
-    import klayout.db as db
-
     source = Path(arguments.def_file)
     if not source.is_file():
         raise Unusable(f"{source} is missing")
@@ -457,6 +446,8 @@ def main():
             compare(arguments.digest, lines, units, arguments.show, label)
     except Unusable as error:
         fail(str(error))
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")
 
 
 if __name__ == "__main__":
