@@ -615,8 +615,9 @@ Base layers
 
 Release 1.3 adds spare cells to both levels without moving a cell of
 release 1.2, and release 1.4 changes only metal layers. Two own checks hold
-the base layers to that, each with its targets in ``mk/base.mk``. Neither
-is part of ``make checks``.
+the base layers to that, each with its targets in ``mk/base.mk``.
+``make checks`` runs ``check-base-digest``, and the ECO stage of release
+1.4 runs it before it starts. ``check-base-layers`` is run on its own.
 
 .. list-table::
    :header-rows: 1
@@ -727,8 +728,8 @@ shape on Activ, GatPoly or Cont, and when the run takes longer than
 The committed digests are written at release 1.3, from that release's
 final layouts, by ``make base-digest LEVEL=skua_lane
 DIGEST=eco/base-1.3-skua_lane.digest`` and the same for ``skua_ldm``. Until
-then ``eco/`` holds neither, and ``make check-base-digest`` fails because
-they are missing.
+then ``eco/`` holds neither, and ``make check-base-digest``, and with it
+``make checks``, fails because they are missing.
 
 Base-layer comparison
 ~~~~~~~~~~~~~~~~~~~~~
