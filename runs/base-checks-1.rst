@@ -130,7 +130,9 @@ Both targets passed, because every case failed as it must:
 
 The moved Activ shape was written into a copy of its cell, with a new cell
 name and a new GDS header, and every other base layer of that file hashed
-as before.
+as before. After commit 2c7ac53, which changed only error handling and the
+level's default, the partition's comparison with its release 1.2 digest and
+both bad targets were run again with the same results.
 
 Not run
 -------
