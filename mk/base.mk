@@ -18,7 +18,6 @@ BASE_DIGEST        = timeout $(BASE_TIMEOUT) $(BASE_PYTHON) scripts/checks/base_
 BASE_COMPARE       = timeout $(BASE_TIMEOUT) $(BASE_PYTHON) scripts/checks/base_compare.py
 base_def           = $(if $(filter skua_lane,$(1)),$(BASE_LANE_DEF),$(BASE_TOP_DEF))
 base_gds           = $(if $(filter skua_lane,$(1)),$(BASE_LANE_GDS),$(BASE_TOP_GDS))
-base_digest        = $(if $(filter skua_lane,$(1)),$(BASE_LANE_DIGEST),$(BASE_TOP_DIGEST))
 
 # base_verdict LOG,STATUS,WHAT: the script's last pass or FAIL line; a pass
 # with a non-zero status, a time-out or a run without either line fails
