@@ -4,8 +4,8 @@
 # patch that fails, or needs an offset or fuzz, stops it and leaves no copy,
 # so nothing can run on a stale one. Every eco target makes the copy anew,
 # so two of them must not run at the same time.
-ECO_DIR       = build/eco
-ECO_SOURCES   = $(ECO_DIR)/src
+ECO_BUILD     = build/eco
+ECO_SOURCES   = $(ECO_BUILD)/src
 ECO_PATCHES   = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_JSON      = designs/skua_ldm_eco.json
 ECO_CONFIG    = signoff/skua_ldm_eco.toml
@@ -16,7 +16,7 @@ ECO_DISTURB  ?=
 ECO_DISTURB_offset   = sed -i '1i // moved' $(1)/rtl/core_regs.sv
 ECO_DISTURB_conflict = sed -i 's/534B4C01/534B4C03/' $(1)/rtl/core_regs.sv
 
-.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-synth
+.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-synth eco-equiv eco-equiv-bad
 
 # eco_copy FOLDER: a fresh copy of the committed sources with the patches
 define eco_copy
@@ -40,17 +40,17 @@ eco-sources:
 
 # Passes only if the patches are refused on each disturbed copy
 eco-sources-bad:
-	@mkdir -p $(ECO_DIR)
+	@mkdir -p $(ECO_BUILD)
 	@for case in offset conflict; do \
-	  if $(MAKE) --no-print-directory eco-sources ECO_SOURCES=$(ECO_DIR)/bad ECO_DISTURB=$$case \
-	       > $(ECO_DIR)/bad_$$case.log 2>&1; then \
+	  if $(MAKE) --no-print-directory eco-sources ECO_SOURCES=$(ECO_BUILD)/bad ECO_DISTURB=$$case \
+	       > $(ECO_BUILD)/bad_$$case.log 2>&1; then \
 	    echo "eco-sources-bad: the patches applied to the copy with the $$case change"; exit 1; \
 	  fi; \
-	  grep -q 'does not apply cleanly' $(ECO_DIR)/bad_$$case.log \
-	    || { cat $(ECO_DIR)/bad_$$case.log; echo "eco-sources-bad: $$case failed for another reason"; exit 1; }; \
+	  grep -q 'does not apply cleanly' $(ECO_BUILD)/bad_$$case.log \
+	    || { cat $(ECO_BUILD)/bad_$$case.log; echo "eco-sources-bad: $$case failed for another reason"; exit 1; }; \
 	  echo "eco-sources-bad: the copy with the $$case change is refused"; \
 	done
-	@rm -rf $(ECO_DIR)/bad $(ECO_DIR)/bad.new
+	@rm -rf $(ECO_BUILD)/bad $(ECO_BUILD)/bad.new
 
 # MODEL
 eco-model: eco-sources
@@ -63,8 +63,8 @@ eco-model: eco-sources
 # fb_valid unknown in the first cycle in four states, before the reset has
 # reached its register, so its runs get the plusarg for a random start, for
 # which bench.mk runs the design two-state from random values.
-ECO_BENCH_DIR  = $(ECO_DIR)/bench
-ECO_EDGES_DIR  = $(ECO_DIR)/edges
+ECO_BENCH_DIR  = $(ECO_BUILD)/bench
+ECO_EDGES_DIR  = $(ECO_BUILD)/edges
 ECO_EDGES_JSON = $(ECO_EDGES_DIR)/design.json
 
 # eco_bench_json SOURCE,CONFIG,OUT: SOURCE with its bench replaced by the
@@ -86,13 +86,15 @@ eco-bench: eco-sources
 # Each fault goes into a copy of the patched RTL, and the run named with it
 # must fail there with a mismatch. eco-bench-bad passes only if every fault
 # is caught. A fault is its run, the file it changes and a sed script.
-ECO_FAULT_DIR = $(ECO_DIR)/faults
-ECO_FAULTS    = mask_ignored mask_reversed no_read_back old_id
+ECO_FAULT_DIR = $(ECO_BUILD)/faults
+ECO_FAULTS    = mask_ignored mask_reversed mask_lane2_lost mask_not_reset no_read_back old_id
 
-ECO_FAULT_mask_ignored  = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
-ECO_FAULT_mask_reversed = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
-ECO_FAULT_no_read_back  = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
-ECO_FAULT_old_id        = workload core_regs.sv s/534B4C02/534B4C01/
+ECO_FAULT_mask_ignored    = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
+ECO_FAULT_mask_reversed   = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
+ECO_FAULT_mask_lane2_lost = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
+ECO_FAULT_mask_not_reset  = core_reset core_regs.sv s/lane_mask <= '\''0;/lane_mask <= lane_mask;/
+ECO_FAULT_no_read_back    = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
+ECO_FAULT_old_id          = workload core_regs.sv s/534B4C02/534B4C01/
 
 eco-bench-bad: eco-sources
 	@rm -rf $(ECO_FAULT_DIR)
@@ -129,3 +131,23 @@ eco-fault-%:
 eco-synth: eco-sources
 	@mkdir -p $(ECO_SYNTH)
 	@$(MAKE) --no-print-directory $(ECO_SYNTH)/skua_ldm.v TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH)
+
+# EQUIVALENCE
+# The netlist of eco-synth against the patched RTL by the top's equivalence
+# rule of synth.mk, in a folder beside the netlist.
+eco-equiv: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_SYNTH)/eqcheck/skua_ldm/passed \
+	  TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH) TOP_EQ_ROOT=$(ECO_SYNTH)/eqcheck
+
+# Passes only if the unpatched top's netlist is found different from the
+# patched RTL
+eco-equiv-bad: eco-synth
+	@test -s $(TOP_NETLIST) || { echo "eco-equiv-bad: $(TOP_NETLIST) is missing"; exit 1; }
+	@if $(MAKE) --no-print-directory $(ECO_SYNTH)/eqcheck_bad/skua_ldm/passed CHECK_NETLIST=$(TOP_NETLIST) \
+	     TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH) TOP_EQ_ROOT=$(ECO_SYNTH)/eqcheck_bad \
+	     > $(ECO_BUILD)/equiv_bad.log 2>&1; then \
+	  cat $(ECO_BUILD)/equiv_bad.log; echo "eco-equiv-bad: the unpatched netlist passed"; exit 1; \
+	fi
+	@grep -h 'Verdict' $(ECO_SYNTH)/eqcheck_bad/skua_ldm/eqcheck.log | grep -qv 'Verdict: EQUIVALENT' \
+	  || { tail -n 20 $(ECO_BUILD)/equiv_bad.log; echo "eco-equiv-bad: failed with no verdict"; exit 1; }
+	@echo "eco-equiv-bad: $$(grep -h -m 1 -o 'Verdict: .*' $(ECO_SYNTH)/eqcheck_bad/skua_ldm/eqcheck.log | cut -c1-160)"
