@@ -546,6 +546,208 @@ The partition's checks do not run this bench, and need not. They pass with
 branches), and their one survivor, ``stream_word`` bit 14 set while no
 sample is valid, does not pass the top's stream register either.
 
+Lane mask bench of release 1.4
+------------------------------
+
+Release 1.4 adds LANE_MASK to CONTROL (bits 7:4, reset 0 with the core
+reset) and raises the ID to 0x534B4C02. A lane whose mask bit is set is
+held unarmed at the top's per-lane armed register, so its in-window
+samples count in UNARMED and reach no bin, while its tagged words and
+every other lane go on as before. The RTL, the testbench and the model
+stay locked at release 1.3. ``make eco-sources`` copies ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` to ``build/eco/src`` and applies the patches of
+``eco/`` to the copy, and ``designs/skua_ldm_eco.json`` and
+``signoff/skua_ldm_eco.toml`` name only that copy. The copy must be made
+before the ECO configuration is run.
+
+The bench patch keeps every check and run of the locked bench and changes
+its reading of the armed state:
+
+* the register model holds LANE_MASK beside ENABLE, a CONTROL read returns
+  both fields, and the ID is 0x534B4C02, which the reset edge bench takes
+  from the same package
+* the armed state is kept for each lane. A lane is armed when ENABLE is
+  set, the clear after the core reset has ended and its mask bit is 0.
+* a CONTROL write holds the in-window samples of each lane whose armed
+  state it changes, and the lane's own counters place the change as
+  before. The lanes that one write changes, in either direction, must all
+  change in one cycle.
+* a masked lane's in-window samples must count in UNARMED and in no bin,
+  and its tagged words are compared in full as every lane's are
+
+The added checks sit in existing runs, so the bench still has twelve
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added checks
+   * - every run
+     - ID reads 0x534B4C02 at bring-up, and every CONTROL write is read
+       back with both fields
+   * - ``+test=core_reset +seed=4``
+     - Lanes 1 and 3 are masked (0xA1) through the traffic, the drain and
+       the core reset, and CONTROL reads 0x01 after the reset. Later, each
+       under the uniform workload: each lane masked alone (0x11, 0x21,
+       0x41, 0x81, each write unmasking one lane and masking the next), all
+       four (0xF1, STATUS still armed), ENABLE cleared with all four masked
+       (0xF0), lanes 1 and 3 unmasked while disabled (0x50), ENABLE set
+       again (0x51) and the mask cleared (0x01). Twice the traffic stops
+       and each lane's UNARMED and ACCEPTED + DROPPED must equal the
+       bench's counts. The run fails if no in-window word of some lane was
+       compared while that lane was masked.
+   * - ``+test=read_drain +seed=3``
+     - lane 1 masked from before the drain to after it, under traffic
+   * - ``+test=packets +seed=6``
+     - CONTROL written with 0xFFFFFFF1 and 0xFFFFFF0F reads 0xF1 and 0x01
+   * - ``+test=full_queue +seed=10``
+     - a phase with lanes 2 and 3 masked on one bank. The allocator replay
+       must give the counts of lanes 0 and 1, and the bins of lanes 2 and 3
+       must drain empty.
+   * - ``+test=ring +seed=11``
+     - lane 3 masked through the clear and the last drain
+   * - ``skua_edges_tb``, ``+test=core_cuts``
+     - a mask of 1 to 15 is written before each of the 16 cut drains, and
+       CONTROL must read 0x01 after every core reset
+
+A mask bit reaches the lane's armed register one cycle before ENABLE does,
+because ENABLE passes the top's ``hist_armed`` register first. A write that
+changes both fields can therefore move lanes one cycle apart, or arm a lane
+for one cycle when it clears the lane's mask bit and ENABLE together. The
+interface note gives no outcome for such a write, and the bench stops with
+a mismatch on one rather than guess, so no run writes both fields at once.
+
+Running the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make eco-sources``
+     - fresh copy and patches. It fails, and leaves no copy, if a patch
+       fails or needs an offset or fuzz.
+   * - ``make eco-model``
+     - the patched model's own tests, with cases for ID, CONTROL and
+       masked lanes
+   * - ``make eco-bench``
+     - the twelve runs of the patched bench and the three of the patched
+       reset edge bench, in the four-state simulator. The edge bench finds
+       ``fb_valid`` unknown in its first cycle in four states, on the
+       locked sources too, so its runs start two-state from random values.
+   * - ``make eco-synth``
+     - the patched RTL through the top's synthesis rule into
+       ``build/skua_ldm_eco/synth``
+   * - ``make eco-equiv``
+     - that netlist against the patched RTL, by the top's equivalence rule
+   * - ``make eco-equiv-bad``
+     - passes only if the unpatched top's netlist fails against the
+       patched RTL
+   * - ``make eco-sources-bad``
+     - passes only if the patches are refused on a copy with one line added
+       at the top of ``rtl/core_regs.sv`` and on one with its ID changed
+   * - ``make eco-bench-bad``
+     - passes only if each fault below makes its run fail with a mismatch
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the patched RTL
+     - run
+     - first mismatch
+   * - mask not applied at the armed register
+     - ``core_reset``
+     - bin 0 drained count 1 outside 0..0
+   * - mask bits applied to the lanes in reverse order
+     - ``full_queue``
+     - no rotation gives the counts of the phase with lanes 2 and 3 masked
+   * - lane 2's mask bit lost at the armed register
+     - ``core_reset``
+     - lane 2's counters put the disarming at 74 of 63 samples
+   * - LANE_MASK not reset
+     - ``core_reset``
+     - CONTROL returned 0xA1 after the core reset, 0x01 expected
+   * - LANE_MASK not read back
+     - ``packets``
+     - CONTROL returned 0x01, 0xF1 expected
+   * - ID left at 0x534B4C01
+     - ``workload``
+     - ID returned 0x534B4C01
+
+Results of the patched bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the ECO configuration on the patches of commit 6a3b45a, with
+``-j 4``, after ``make eco-sources``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+   * - eco-bench-1
+     - ``signoff run signoff/skua_ldm_eco.toml --only
+       lock,design,bench,coverage``
+     - pass. All twelve runs pass, in 18.3 s of simulation. Coverage is
+       100% of 934 lines and 354 branches. ``samples_per_cycle`` is 4,
+       ``drop_ppm`` 0 and ``latency_cycles`` 10, as before.
+   * - eco-mutants-1
+     - ``signoff run signoff/skua_ldm_eco.toml --only mutants``
+     - fail, 25 of 30 caught (2 more proved equivalent) against 26, and 19
+       of 20 control mutants
+   * - eco-locked-1
+     - ``signoff run signoff/skua_ldm.toml --only lock,design,bench``
+     - pass on the unpatched sources, in 16.6 s of simulation
+
+The draw of eco-mutants-1 holds no mutant in the changed logic, and its
+survivors are those of the gated top above, by number and change (0, 7,
+9, 16 and 31, and control mutant 108). The faults of ``make
+eco-bench-bad`` stand in for the changed logic. The run ends in a failure
+where the top's ends open, because the row in ``signoff/pending`` is
+keyed to the configuration ``skua_ldm`` and not to ``skua_ldm_eco``.
+
+The added checks lengthen the runs that hold them. The sign-off command
+ran them in these simulated times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - locked bench
+     - patched bench
+   * - ``core_reset``
+     - 177 us
+     - 225 us
+   * - ``full_queue``
+     - 350 us
+     - 422 us
+   * - ``read_drain``, ``packets``, ``ring``
+     - 785 us
+     - 791 us
+   * - all twelve
+     - 3.99 ms
+     - 4.11 ms
+
+In the four-state simulator ``make eco-bench`` passes all twelve runs and
+the three of the edge bench, ``make eco-model`` passes 53 tests and ``make
+eco-bench-bad`` catches all six faults. The run ``core_reset`` compared
+2,238 to 4,574 in-window words of each lane while it was masked. ``make
+eco-synth`` gives 19,283 cells with 5,939 registers, four more than the
+top's netlist, and ``make eco-equiv`` proves that netlist equal to the
+patched RTL in 70 s. ``make eco-equiv-bad`` fails the unpatched top's
+netlist against the patched RTL, undecided (exit 2).
+
+Not checked in the patched bench:
+
+* a CONTROL write that changes ENABLE and LANE_MASK together
+* a mask during ``fixed_phase``, ``saturation``, ``drain_stall``,
+  ``link_reset`` and ``resets``, whose checks are unchanged
+* gate-level simulation of the resynthesized netlist, and every check of
+  the routed ECO, which belong to the layout ECO
+
 Not checked
 -----------
 
