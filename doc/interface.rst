@@ -417,7 +417,11 @@ lane fills its own sub-bins, which then stay empty while that lane is
 masked. A write to CONTROL writes ENABLE and LANE_MASK together, and a
 read returns both. The mask reaches the armed register one cycle after the
 CONTROL register, one cycle ahead of ENABLE, which passes ``hist_armed``
-first (see Ordering where requests meet).
+first (see Ordering where requests meet). A single write that clears
+ENABLE and a lane's mask bit together therefore arms that lane for one
+cycle, and its samples in that cycle are added. Software that unmasks a
+lane while disabling the histogram clears ENABLE in one write and the mask
+bit in the next. The bench makes no such combined write.
 LANE_MASK resets to 0 with the core reset, while the histogram re-arms by
 itself when the clear after reset ends. Software that keeps a lane masked
 therefore writes CONTROL again when STATUS bit 3 shows a core reset.
