@@ -7,8 +7,30 @@ def = "build/skua_ldm_eco/final/skua_ldm.def"
 gds = "build/skua_ldm_eco/final/skua_ldm_filled.gds"
 
 # FROZEN
-# The [frozen] table of the metal-only change is added here with the layout
-# ECO, started from the rebuilt release 1.3 top.
+# A metal-only change: the rebuilt release 1.3 top's cells, fill cells
+# included, stay the same cells in the same places, with its pins and
+# outline.
+[frozen]
+start = "build/skua_ldm/final/skua_ldm.def"
+keep = ["base_layers", "pins", "outline"]
+
+# GOALS
+# The project's own targets, held through the change.
+[[goal]]
+figure = "power_mw"
+max = 102.0                    # block power at the workload
+
+[[goal]]
+figure = "synth_cells"
+max = 26000.0                  # the top's synthesized cells
+
+[[goal]]
+figure = "bench_drop_ppm"
+max = 0.0                      # no update dropped in the workload
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 10.0
 
 [timing]
 max_fanout = 8                 # the IHP cells' Liberty limit, clock tree included
