@@ -352,3 +352,41 @@ picture-bank-queue:
 	@mkdir -p $(PICTURE_DIR)
 	@$(PICTURE_PYTHON) scripts/bank_queue_image.py $(PICTURE_TOP_DEF) --lef $(PICTURE_LEFS) --bank $(PICTURE_BANK) \
 	  --out $(PICTURE_DIR)/skua_ldm_bank_queue.png --caption $(PICTURE_DIR)/skua_ldm_bank_queue.txt
+
+# RELEASE 1.4 CHECKS
+# The own checks on the patched top read its layout and the ECO
+# configuration's sign-off run. ECO_SIGNOFF_VIEW holds links that put that
+# run where the checks look for the top's, beside the partition's run.
+ECO_SIGNOFF_VIEW = build/signoff_eco
+ECO_CHECK_VARS   = CHECK_SIGNOFF=$(ECO_SIGNOFF_VIEW) CHECKS_DIR=build/checks_eco \
+                   CHECK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def \
+                   CHECK_TOP_GDS=build/skua_ldm_eco/final/skua_ldm_filled.gds \
+                   CHECK_TOP_FILLED_GDS=build/skua_ldm_eco/final/skua_ldm_filled.gds \
+                   CHECK_TOP_SOURCES=signoff/skua_ldm_eco.toml \
+                   TRUNK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def TRUNK_RELEASE=1.3 \
+                   TRUNK_DIR=build/checks_eco/trunk_wires
+
+.PHONY: checks-eco handoff-eco eco-signoff-view
+
+eco-signoff-view:
+	@mkdir -p $(ECO_SIGNOFF_VIEW)
+	@ln -sfn ../signoff/skua_lane $(ECO_SIGNOFF_VIEW)/skua_lane
+	@ln -sfn ../signoff/skua_ldm_eco $(ECO_SIGNOFF_VIEW)/skua_ldm
+
+# Every own check of the top on the patched top, the spare list of its
+# flip-flops, and its base layers against release 1.3's layer by layer.
+checks-eco: eco-signoff-view
+	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-clock-slew check-clock-trunks check-tm2-spacing \
+	  check-floorplan-figures check-slack-table check-flat-timing check-views check-scan check-reset-x \
+	  check-current-density check-fill-timing check-trunk-wires; status=$$?; \
+	$(MAKE) --no-print-directory spare-flops LEVEL=skua_ldm SPARE_DEF=build/skua_ldm_eco/final/skua_ldm.def \
+	  OUT=build/checks_eco/spare_flops/skua_ldm.csv \
+	  SPARE_SPEF=$(ECO_SIGNOFF_VIEW)/skua_ldm/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory check-base-layers BASE_A=build/skua_ldm/final/skua_ldm_filled.gds \
+	  BASE_B=build/skua_ldm_eco/final/skua_ldm_filled.gds BASE_DIR=build/checks_eco/base || status=1; \
+	exit $$status
+
+# The hand-off views of the partition and the patched top.
+handoff-eco: eco-signoff-view
+	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=build/skua_ldm_eco/final HANDOFF_SIGNOFF=$(ECO_SIGNOFF_VIEW) \
+	  HANDOFF_DIR=build/handoff_eco
