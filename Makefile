@@ -53,9 +53,10 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS by the layout targets, the sign-off command
-# judges the partition and then the top, each in a whole run, and the
-# project's own checks follow. Every step runs even after a failure, and
+# Both levels are rebuilt to GDS by the layout targets, the ECO stage
+# patches the rebuilt top in its metal layers, the sign-off command judges
+# the partition and then the top, each in a whole run, and the project's
+# own checks follow. Every step runs even after a failure, and
 # the target fails if any of them failed. The checks' make is named through
 # CHECKS_MAKE, so that make -n prints the sign-off runs instead of starting
 # them.
@@ -68,12 +69,22 @@ signoff:
 	@$(MAKE) --no-print-directory final-lane views-lane TOP_BASE_VIEWS=build/skua_lane/base
 	@$(MAKE) --no-print-directory synth-top place-top final-top TOP_LANE_VIEWS=build/skua_lane/final \
 	  TOP_BASE_VIEWS=build/skua_lane/base
+	@$(MAKE) --no-print-directory eco-synth eco-layout TOP_LANE_VIEWS=build/skua_lane/final \
+	  TOP_BASE_VIEWS=build/skua_lane/base
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
-	  signoff run signoff/skua_ldm.toml || status=1; \
-	  $(CHECKS_MAKE) --no-print-directory -k checks || status=1; \
+	  signoff run $(SIGNOFF_TOP) || status=1; \
+	  $(CHECKS_MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: every step passed"; fi; \
 	  exit $$status
+
+# From release 1.4 the top is signed off in its ECO configuration, on the
+# patched layout, and the rebuilt 1.3 top's own whole run is left out: its
+# base is compared with the committed digest before the ECO stage, and the
+# ECO configuration's frozen check keeps it. SIGNOFF_TOP=signoff/skua_ldm.toml
+# SIGNOFF_CHECKS=checks runs it as at release 1.3.
+SIGNOFF_TOP    ?= signoff/skua_ldm_eco.toml
+SIGNOFF_CHECKS ?= checks-eco check-survivors
 
 # CHECKS
 # Each script of scripts/checks measures what the sign-off command leaves
@@ -366,7 +377,7 @@ ECO_CHECK_VARS   = CHECK_SIGNOFF=$(ECO_SIGNOFF_VIEW) CHECKS_DIR=build/checks_eco
                    TRUNK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def TRUNK_RELEASE=1.3 \
                    TRUNK_DIR=build/checks_eco/trunk_wires
 
-.PHONY: checks-eco handoff-eco eco-signoff-view
+.PHONY: checks-eco eco-signoff-view
 
 eco-signoff-view:
 	@mkdir -p $(ECO_SIGNOFF_VIEW)
@@ -375,6 +386,8 @@ eco-signoff-view:
 
 # Every own check of the top on the patched top, the spare list of its
 # flip-flops, and its base layers against release 1.3's layer by layer.
+# make handoff writes the hand-off views of the partition and the patched
+# top.
 checks-eco: eco-signoff-view
 	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-clock-slew check-clock-trunks check-tm2-spacing \
 	  check-floorplan-figures check-slack-table check-flat-timing check-views check-scan check-reset-x \
@@ -386,7 +399,3 @@ checks-eco: eco-signoff-view
 	  BASE_B=build/skua_ldm_eco/final/skua_ldm_filled.gds BASE_DIR=build/checks_eco/base || status=1; \
 	exit $$status
 
-# The hand-off views of the partition and the patched top.
-handoff-eco: eco-signoff-view
-	@$(MAKE) --no-print-directory handoff HANDOFF_TOP=build/skua_ldm_eco/final HANDOFF_SIGNOFF=$(ECO_SIGNOFF_VIEW) \
-	  HANDOFF_DIR=build/handoff_eco

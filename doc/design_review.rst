@@ -399,7 +399,7 @@ runs folder.
        take hundreds of gates, and no spare budget was shown.
      - high
      - The patch is the smallest set of edits at the points where the
-       cones differ, 38 spares, listed in the specification, and the stage
+       cones differ, 42 spares, listed in the specification, and the stage
        stops when a kind runs out.
      - the ECO stage's edit list (release-1.4) and the ECO equivalence
        check

@@ -885,10 +885,14 @@ copy under build/eco/src. The steps:
    current density, fill timing and the model's check. An own check
    compares the base layers of the 1.3 and 1.4 filled GDS layer by layer.
 
-The lane mask of release 1.4 takes 38 spares of the top: 4 flip-flops,
-5 ``mux2_1``, 10 ``and2_1``, 5 ``or2_1``, 1 ``nor2_1``, 4 ``inv_1`` and
+The lane mask of release 1.4 takes 42 spares of the top: 4 flip-flops,
+5 ``mux2_1``, 10 ``and2_1``, 5 ``or2_1``, 1 ``nor2_1``, 4 ``inv_1``,
 9 ``buf_8`` (8 repeaters on the masks' way to the partitions' east edges
-and a new clock leaf). The CONTROL write enable, the CONTROL and ID
+and a new clock leaf) and 4 ``buf_2``. A net of release 1.3 whose pins all
+stand more than 200 um from a new load reaches it through a ``buf_2``
+beside its driver, so that a small gate of the old logic does not drive a
+long new wire (the first trial left one such net at 1.12 ns of
+transition). The CONTROL write enable, the CONTROL and ID
 selects and the top-read strobe were all found as nets of 1.3, so no
 decode is rebuilt. The four armed registers ``lane_hist_armed[0]`` to
 ``[3]`` of release 1.3, one beside each partition's east edge, take the

@@ -131,12 +131,54 @@ proc eco_gate {kind out pins {near ""}} {
     set point [eco_centroid [dict values $pins] $near]
     set inst [eco_take_spare $kind $point]
     dict for {pin name} $pins {
-        eco_connect $inst $pin [eco_net $name]
+        eco_connect $inst $pin [eco_near_copy $name $inst]
     }
     eco_connect $inst [eco_output_pin $inst] [eco_net $out]
     lassign [eco_center $inst] x y
     eco_note gate [$inst getName] $out [format "%.2f %.2f" [microns $x] [microns $y]]
     return $inst
+}
+
+# A net of release 1.3 whose every pin stands far from the new load reaches
+# it through a spare buffer taken beside the driver, so that a small gate of
+# the old logic does not drive a long new wire.
+set eco_local_distance 200.0            ;# um from a driver that it drives unbuffered
+set eco_local_reach 80.0                ;# um from the driver to its buffer at most
+set eco_local_buffer buf_2
+
+proc eco_near_copy {name load} {
+    global eco_local_distance eco_local_buffer eco_local_reach
+    set net [eco_net $name]
+    if {[string match eco_* $name]} {
+        return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $load} {
+            set distance [eco_distance [eco_center [$iterm getInst]] [eco_center $load]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+    }
+    if {$driver eq "" || $nearest <= [dbu $eco_local_distance]} {
+        return $net
+    }
+    set buffer [eco_take_spare $eco_local_buffer [eco_center $driver]]
+    if {[eco_distance [eco_center $buffer] [eco_center $driver]] > [dbu $eco_local_reach]} {
+        error "eco: no spare $eco_local_buffer within $eco_local_reach um of the driver of $name"
+    }
+    set copy [eco_net eco_copy_[$load getName]_[$net getId]]
+    eco_connect $buffer A $net
+    eco_connect $buffer X $copy
+    eco_note buffer [$buffer getName] [$copy getName] "from $name for [$load getName]"
+    return $copy
 }
 
 proc eco_rewire {inst_name pin net} {
