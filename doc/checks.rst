@@ -571,6 +571,15 @@ above it, it has fewer than 8 sinks and its worst sink transition is under
 from a placement estimate at the slow corner unless ``SPARE_SPEF`` names an
 extraction, so new spare wiring is estimated too.
 
+Where no ungated leaf has room, as at the top, where each of the 149
+ungated leaves drives 8 registers, a tied spare is offered instead the
+nearest net that drives ungated leaf buffers and has room for one more
+load. The ECO method hangs a spare ``buf_8`` there as a new leaf, and the
+``nearest_leaf`` column then reads ``new leaf on`` that net.
+``make check-spare-flops`` writes the list of both levels from the sign-off
+extraction; runs/spare-flops-1.3-*.csv are the lists of release 1.3, and
+the patched top's list shows its four used flip-flops on the new leaf.
+
 .. list-table:: Columns of the spare list
    :header-rows: 1
 
