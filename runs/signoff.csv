@@ -32,7 +32,7 @@ skua_ldm,exceptions,12
 skua_ldm,hold_slack_ns,0.060882
 skua_ldm,max_delays_ns,48.7
 skua_ldm,period_ns,8.7
-skua_ldm,power_mw,91.4986
+skua_ldm,power_mw,91.5244
 skua_ldm,setup_slack_ns,0.852291
 skua_ldm,synth_cells,19282
 skua_ldm,timed_endpoints,37589
