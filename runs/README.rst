@@ -62,3 +62,9 @@ of the table.
    prove-survivors-1, 2026-12-26, e7d0b3f, proof of the partition with survivor 31 against the unmutated partition, -, -, -, -, -, -
    signoff-1.2-2, 2026-12-26, 14af178, clean make signoff with check-views (files equal release-1.2), 0.853, 0.00, 0.060, 0, 0, 578830
    prove-survivors-2, 2026-12-26, 51ccfff, proof of survivor 9 behind the reset synchronizer (undecided) and on the partition alone (different), -, -, -, -, -, -
+   trunk-checks-1, 2026-12-26, 0b288e5, trunk wire comparison and spare list on the development spare layouts (trunks equal 1.2), -, -, -, -, -, -
+   base-checks-1, 2026-12-26, 7449fee, base digest and base-layer comparison on release 1.2 and on bad copies, -, -, -, -, -, -
+   spares-1, 2026-12-26, d1bb26c, spare stage at both levels (four trials; ties routed with every other wire held), 0.852, 0.00, 0.061, 0, 0, 602395
+   eco-bench-1, 2026-12-26, 6a3b45a, patched bench and coverage of the ECO configuration, -, -, -, -, -, -
+   eco-mutants-1, 2026-12-26, 6a3b45a, mutants of the patched copy (25 of 30 with the same survivors), -, -, -, -, -, -
+   eco-layout-1, 2026-12-26, 025bf5c, ECO stage of the lane mask on the 1.3 development top (five trials), 0.841, 0.00, 0.064, 0, 0, 602395
