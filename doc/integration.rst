@@ -10,9 +10,15 @@ the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
 Figures come from the runs named with their tables, whose records are in
-runs/. The current layouts are lane-final-3 for the partition, from commit
-318296b and unchanged since release 1.1 (run release-1.1, commit c51965d),
-and release-1.2 for the top (commit 77c3649). The top was laid out again
+runs/. Release 1.4 (commit da6b466, run release-1.4) is the current one:
+release 1.3's layouts with the lane mask and ID 0x534B4C02 wired in the
+top's metal layers on spare cells. Release 1.3 (commit 4899473, run
+release-1.3) added the spare cells to both levels' base layers, with every
+cell of release 1.2 in place, so the pins, outline, grid, clock trunks and
+every figure of the tables below that the spares do not touch are release
+1.2's. Before the spares, the layouts were lane-final-3 for the partition,
+from commit 318296b and unchanged since release 1.1 (run release-1.1,
+commit c51965d), and release-1.2 for the top (commit 77c3649). The top was laid out again
 after its RTL was changed for size and power (commit ffabe80, Skua-LDM
 plan, section Power and size of the top). Release 1.2 places the pins
 where release 1.1 had them and builds the top's clock tree of buffers
@@ -552,7 +558,8 @@ release-1.2):
    * - 32 to 37
      - clk_core
      - top
-     - 870
+     - 870, and 874 in chain 32 from release 1.4, which holds the four
+       LANE_MASK flops
    * - 38, 39
      - clk_link
      - top
@@ -899,11 +906,12 @@ How to read them:
 Not signed off
 --------------
 
-The partition passes its whole sign-off run with density judged, run again
-on lane-final-3 in release 1.2. The top's whole run of release 1.2 passed
-30 checks, and frozen, rebuilt and faults do not apply to it. Its mutants
-bar is open (below), so the sign-off command reports the top as not signed
-off. Every one of the project's own checks passes (checks of release-1.2).
+The partition passes its whole sign-off run with density judged (31
+checks at releases 1.3 and 1.4, its frozen check included). The patched
+top's whole run in its ECO configuration passes every check but its
+mutants bar (below), as the top's did at releases 1.2 and 1.3, so the
+sign-off command reports the top as not signed off. Every one of the
+project's own checks passes on the patched top (checks of release-1.4).
 The items below are still open or were not checked:
 
 .. list-table::
@@ -918,8 +926,9 @@ The items below are still open or were not checked:
      - 19,282 cells, 17,812 of them logic cells
      - top-syn-2, release-1.2
    * - the sign-off bar on mutants at the top (85% caught), missed by one
-       mutant with the locked testbench and with both testbenches. No
-       survivor shows at a port under a legal input.
+       mutant with the locked testbench and with both testbenches, and in
+       the ECO configuration with the patched testbench. No survivor shows
+       at a port under a legal input.
      - 25 of 30 caught, against 26 needed. The reason is recorded in
        signoff/pending, and the verification note (section Survivors of
        the gated top) gives the survivors and the own checks that stand
