@@ -780,7 +780,9 @@ constant registers without a clock. An ECO that uses one joins:
 
 runs/spare-flops-1.3-skua_ldm.csv and runs/spare-flops-1.3-skua_lane.csv
 list every spare flip-flop with its tie and the nearest ungated leaf, and
-that leaf's path to the root.
+that leaf's path to the root. The partition has one ungated leaf with
+room, 700 um from the nearest spare, so an ECO there would take a new leaf
+too.
 
 Clusters are placed on a regular grid over each level's standard-cell
 rows, with more of them beside the logic that changes most:
