@@ -68,3 +68,5 @@ of the table.
    eco-bench-1, 2026-12-26, 6a3b45a, patched bench and coverage of the ECO configuration, -, -, -, -, -, -
    eco-mutants-1, 2026-12-26, 6a3b45a, mutants of the patched copy (25 of 30 with the same survivors), -, -, -, -, -, -
    eco-layout-1, 2026-12-26, 025bf5c, ECO stage of the lane mask on the 1.3 development top (five trials), 0.841, 0.00, 0.064, 0, 0, 602395
+   release-1.3, 2026-12-26, 4899473, sign-off and release runs with the spares, 0.852, 0.00, 0.061, 0, 0, 602395
+   release-1.4, 2026-12-27, da6b466, sign-off and release runs of the partition and the ECO configuration, 0.841, 0.00, 0.064, 0, 0, 602395
