@@ -422,7 +422,10 @@ runs folder.
        another reset than CONTROL's.
      - low
      - The reset comes from the reset tree of ``control_enable``.
-     - patched bench, core and link resets with the mask set (eco-bench-1)
+     - patched bench, core reset with lanes 1 and 3 masked, CONTROL reads
+       0x01 after it (eco-bench-1), and the ECO configuration's
+       equivalence check, which compares resets; a link reset with the
+       mask set is not run
    * - SR-30
      - The edge clusters stand in the band where the partitions' pin
        wires turn.
@@ -461,7 +464,8 @@ runs folder.
        itself.
      - low
      - Stated in the interface note, with what software does.
-     - patched bench, core reset with the mask set (eco-bench-1)
+     - patched bench, core reset with the mask set and CONTROL read back
+       after it (eco-bench-1)
    * - SR-36
      - "Every bin still fills" is false under a fixed phase.
      - low
