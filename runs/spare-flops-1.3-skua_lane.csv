@@ -1,3 +1,4 @@
+# spare flip-flops of skua_lane, release-1.3 (commit 4899473), written by make check-spare-flops (scripts/checks/spare_flops.tcl) on the sign-off extraction
 name,master,x_um,y_um,orient,clock_net,clock,domain,gated,clock_path,leaf_fanout,worst_transition_ns,nearest_leaf,distance_um,nearest_fanout,nearest_transition_ns,nearest_path,verdict
 spare_c00_sdfrbpq_1_0,sg13g2_sdfrbpq_1,381.12,64.26,R0,spare_c00_tie_1_low,tied,,,spare_c00_tie_1_low < spare_c00_tie_1 sg13g2_tielo,,,clknet_leaf_86_clk_core,698.73,7,0.157,clknet_leaf_86_clk_core < clkbuf_leaf_86_clk_core sg13g2_buf_4 < clknet_5_13__f_clk_core < clkbuf_5_13__f_clk_core sg13g2_buf_2 < clknet_leaf_8_clk_core < clkbuf_leaf_8_clk_core sg13g2_buf_8 < clknet_2_1__f_clk_core < clkbuf_2_1__f_clk_core sg13g2_buf_16 < clknet_1_0_0_clk_core < clkbuf_1_0_0_clk_core sg13g2_buf_8 < clknet_0_clk_core < clkbuf_0_clk_core sg13g2_buf_16 < clk_core < clk_core port,ok
 spare_c00_sdfrbpq_1_1,sg13g2_sdfrbpq_1,319.20,71.82,R0,spare_c00_tie_1_low,tied,,,spare_c00_tie_1_low < spare_c00_tie_1 sg13g2_tielo,,,clknet_leaf_86_clk_core,753.09,7,0.157,clknet_leaf_86_clk_core < clkbuf_leaf_86_clk_core sg13g2_buf_4 < clknet_5_13__f_clk_core < clkbuf_5_13__f_clk_core sg13g2_buf_2 < clknet_leaf_8_clk_core < clkbuf_leaf_8_clk_core sg13g2_buf_8 < clknet_2_1__f_clk_core < clkbuf_2_1__f_clk_core sg13g2_buf_16 < clknet_1_0_0_clk_core < clkbuf_1_0_0_clk_core sg13g2_buf_8 < clknet_0_clk_core < clkbuf_0_clk_core sg13g2_buf_16 < clk_core < clk_core port,ok
