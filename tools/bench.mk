@@ -43,3 +43,45 @@ bench:
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
+
+# BENCH FAULTS
+# Each fault goes into a copy of rtl/, and the run named with it must fail
+# there with a mismatch. bench-bad passes only if every fault is caught. A
+# fault is its run, the file it changes and a sed script.
+BENCH_FAULT_DIR = build/bench/faults
+BENCH_FAULTS    = mask_ignored mask_reversed mask_lane2_lost mask_not_reset no_read_back old_id
+
+BENCH_FAULT_mask_ignored    = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
+BENCH_FAULT_mask_reversed   = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
+BENCH_FAULT_mask_lane2_lost = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
+BENCH_FAULT_mask_not_reset  = core_reset core_regs.sv s/lane_mask <= '\''0;/lane_mask <= lane_mask;/
+BENCH_FAULT_no_read_back    = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
+BENCH_FAULT_old_id          = workload core_regs.sv s/534B4C02/534B4C01/
+
+.PHONY: bench-bad
+
+bench-bad:
+	@rm -rf $(BENCH_FAULT_DIR)
+	@for fault in $(BENCH_FAULTS); do $(MAKE) --no-print-directory bench-fault-$$fault || exit 1; done
+	@echo "bench-bad: every fault was caught"
+
+bench-fault-%:
+	@test -n "$(BENCH_FAULT_$*)" || { echo "bench-bad: no fault named $*"; exit 1; }
+	@rm -rf $(BENCH_FAULT_DIR)/$* && mkdir -p $(BENCH_FAULT_DIR)/$*
+	@cp -R rtl $(BENCH_FAULT_DIR)/$*/
+	@sed -i '$(wordlist 3,$(words $(BENCH_FAULT_$*)),$(BENCH_FAULT_$*))' $(BENCH_FAULT_DIR)/$*/rtl/$(word 2,$(BENCH_FAULT_$*))
+	@! cmp -s $(BENCH_FAULT_DIR)/$*/rtl/$(word 2,$(BENCH_FAULT_$*)) rtl/$(word 2,$(BENCH_FAULT_$*)) \
+	  || { echo "bench-bad: fault $* changes nothing"; exit 1; }
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [name.replace("rtl/", sys.argv[2], 1) if name.startswith("rtl/") else name for name in design["files"]]; \
+	  runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[3]]; \
+	  design["bench"]["plusargs"] = runs; json.dump(design, open(sys.argv[4], "w"), indent=2); \
+	  sys.exit(0 if len(runs) == 1 else "no run " + sys.argv[3])' \
+	  $(BENCH_JSON) $(BENCH_FAULT_DIR)/$*/rtl/ $(word 1,$(BENCH_FAULT_$*)) $(BENCH_FAULT_DIR)/$*/design.json
+	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_FAULT_DIR)/$*/design.json BENCH_DIR=$(BENCH_FAULT_DIR)/$* \
+	     > $(BENCH_FAULT_DIR)/$*/bench.log 2>&1; then \
+	  cat $(BENCH_FAULT_DIR)/$*/bench.log; echo "bench-bad: fault $* passed $(word 1,$(BENCH_FAULT_$*))"; exit 1; \
+	fi
+	@grep -q 'MISMATCH' $(BENCH_FAULT_DIR)/$*/run1.log \
+	  || { tail -n 20 $(BENCH_FAULT_DIR)/$*/run1.log; echo "bench-bad: fault $* failed with no mismatch"; exit 1; }
+	@echo "bench-bad: fault $* caught by $(word 1,$(BENCH_FAULT_$*)):$$(grep -m 1 MISMATCH $(BENCH_FAULT_DIR)/$*/run1.log | cut -d']' -f2)"

@@ -1,25 +1,29 @@
 # METAL-ONLY ECO
-# The patch of eco/lane_mask.tcl on the rebuilt release 1.3 top. The stage
-# starts only after both levels' base layers have been compared with their
-# committed digests. The edits reconnect spares, the changed nets are routed
-# with every other wire held and spliced in, and the final checks, netlists,
-# GDS merge and metal fill follow as for the 1.3 top.
+# A gate-level patch (ECO_PATCH, a script of edits in the form of
+# flow/lib/eco_edits.tcl) on the rebuilt top. The stage starts only after
+# both levels' base layers have been compared with their committed digests
+# (BASE_LANE_DIGEST, BASE_TOP_DIGEST of mk/base.mk). The edits reconnect
+# spares, the changed nets are routed with every other wire held and spliced
+# in, and the final checks, netlists, GDS merge and metal fill follow as for
+# the top. Release 1.4 used it with the lane mask's edits; the head has no
+# patch, so eco-layout stops until one is named.
 ECO_TOP      = build/skua_ldm_eco
 ECO_EDIT     = $(ECO_TOP)/edit
 ECO_FINAL    = $(ECO_TOP)/final
-ECO_PATCH    = eco/lane_mask.tcl
+ECO_PATCH   ?=
 ECO_FLOW     = flow/lib/eco_edits.tcl flow/skua_ldm/eco_metal.tcl
 ECO_ENV      = LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_EDITS=$(ECO_PATCH) ECO_DIR=$(ECO_EDIT)
 
 .PHONY: eco-layout
 
-# Both levels' rebuilt base against the digests of release 1.3: a
-# difference stops the build here.
+# Both levels' rebuilt base against the committed digests: a difference
+# stops the build here.
 $(ECO_TOP)/base.ok: $(TOP_FINAL)/skua_ldm_filled.gds $(LANE_FINAL)/skua_lane_filled.gds \
-    $(TOP_FINAL)/skua_ldm.def $(LANE_FINAL)/skua_lane.def eco/base-1.3-skua_lane.digest eco/base-1.3-skua_ldm.digest
+    $(TOP_FINAL)/skua_ldm.def $(LANE_FINAL)/skua_lane.def $(BASE_LANE_DIGEST) $(BASE_TOP_DIGEST)
+	@test -n "$(ECO_PATCH)" || { echo "eco: no patch is named (ECO_PATCH)"; exit 1; }
 	@mkdir -p $(ECO_TOP)
 	@rm -f $@
-	@$(MAKE) --no-print-directory check-base-digest || { echo "eco: the rebuilt base differs from release 1.3"; exit 1; }
+	@$(MAKE) --no-print-directory check-base-digest || { echo "eco: the rebuilt base differs from its digests"; exit 1; }
 	@touch $@
 
 $(ECO_EDIT)/edit.sha.check: $(TOP_FINAL)/skua_ldm.def $(TOP_LANE_VIEWS)/skua_lane.lef $(ECO_TOP)/base.ok FORCE
