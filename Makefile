@@ -43,8 +43,6 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/skua_ldm.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/skua_lane.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/skua_ldm_eco.toml --only lock,design,bench
 	$(MAKE) --no-print-directory place-lane
 	$(MAKE) --no-print-directory equiv-place
 	signoff run signoff/skua_lane.toml --early $(PLACED_LANE_DEF)
@@ -53,10 +51,9 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS by the layout targets, the ECO stage
-# patches the rebuilt top in its metal layers, the sign-off command judges
-# the partition and then the top, each in a whole run, and the project's
-# own checks follow. Every step runs even after a failure, and
+# Both levels are rebuilt to GDS by the layout targets, the sign-off
+# command judges the partition and then the top, each in a whole run, and
+# the project's own checks follow. Every step runs even after a failure, and
 # the target fails if any of them failed. The checks' make is named through
 # CHECKS_MAKE, so that make -n prints the sign-off runs instead of starting
 # them.
@@ -69,8 +66,6 @@ signoff:
 	@$(MAKE) --no-print-directory final-lane views-lane TOP_BASE_VIEWS=build/skua_lane/base
 	@$(MAKE) --no-print-directory synth-top place-top final-top TOP_LANE_VIEWS=build/skua_lane/final \
 	  TOP_BASE_VIEWS=build/skua_lane/base
-	@$(MAKE) --no-print-directory eco-synth eco-layout TOP_LANE_VIEWS=build/skua_lane/final \
-	  TOP_BASE_VIEWS=build/skua_lane/base
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run $(SIGNOFF_TOP) || status=1; \
@@ -78,13 +73,8 @@ signoff:
 	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: every step passed"; fi; \
 	  exit $$status
 
-# From release 1.4 the top is signed off in its ECO configuration, on the
-# patched layout, and the rebuilt 1.3 top's own whole run is left out: its
-# base is compared with the committed digest before the ECO stage, and the
-# ECO configuration's frozen check keeps it. SIGNOFF_TOP=signoff/skua_ldm.toml
-# SIGNOFF_CHECKS=checks runs it as at release 1.3.
-SIGNOFF_TOP    ?= signoff/skua_ldm_eco.toml
-SIGNOFF_CHECKS ?= checks-eco check-survivors
+SIGNOFF_TOP    ?= signoff/skua_ldm.toml
+SIGNOFF_CHECKS ?= checks
 
 # CHECKS
 # Each script of scripts/checks measures what the sign-off command leaves
@@ -363,39 +353,3 @@ picture-bank-queue:
 	@mkdir -p $(PICTURE_DIR)
 	@$(PICTURE_PYTHON) scripts/bank_queue_image.py $(PICTURE_TOP_DEF) --lef $(PICTURE_LEFS) --bank $(PICTURE_BANK) \
 	  --out $(PICTURE_DIR)/skua_ldm_bank_queue.png --caption $(PICTURE_DIR)/skua_ldm_bank_queue.txt
-
-# RELEASE 1.4 CHECKS
-# The own checks on the patched top read its layout and the ECO
-# configuration's sign-off run. ECO_SIGNOFF_VIEW holds links that put that
-# run where the checks look for the top's, beside the partition's run.
-ECO_SIGNOFF_VIEW = build/signoff_eco
-ECO_CHECK_VARS   = CHECK_SIGNOFF=$(ECO_SIGNOFF_VIEW) CHECKS_DIR=build/checks_eco \
-                   CHECK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def \
-                   CHECK_TOP_GDS=build/skua_ldm_eco/final/skua_ldm_filled.gds \
-                   CHECK_TOP_FILLED_GDS=build/skua_ldm_eco/final/skua_ldm_filled.gds \
-                   CHECK_TOP_SOURCES=signoff/skua_ldm_eco.toml \
-                   TRUNK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def TRUNK_RELEASE=1.3 \
-                   TRUNK_DIR=build/checks_eco/trunk_wires
-
-.PHONY: checks-eco eco-signoff-view
-
-eco-signoff-view:
-	@mkdir -p $(ECO_SIGNOFF_VIEW)
-	@ln -sfn ../signoff/skua_lane $(ECO_SIGNOFF_VIEW)/skua_lane
-	@ln -sfn ../signoff/skua_ldm_eco $(ECO_SIGNOFF_VIEW)/skua_ldm
-
-# Every own check of the top on the patched top, the spare list of its
-# flip-flops, and its base layers against release 1.3's layer by layer.
-# make handoff writes the hand-off views of the partition and the patched
-# top.
-checks-eco: eco-signoff-view
-	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-clock-slew check-clock-trunks check-tm2-spacing \
-	  check-floorplan-figures check-slack-table check-flat-timing check-views check-scan check-reset-x \
-	  check-current-density check-fill-timing check-trunk-wires; status=$$?; \
-	$(MAKE) --no-print-directory spare-flops LEVEL=skua_ldm SPARE_DEF=build/skua_ldm_eco/final/skua_ldm.def \
-	  OUT=build/checks_eco/spare_flops/skua_ldm.csv \
-	  SPARE_SPEF=$(ECO_SIGNOFF_VIEW)/skua_ldm/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) --no-print-directory check-base-layers BASE_A=build/skua_ldm/final/skua_ldm_filled.gds \
-	  BASE_B=build/skua_ldm_eco/final/skua_ldm_filled.gds BASE_DIR=build/checks_eco/base || status=1; \
-	exit $$status
-

@@ -1,7 +1,9 @@
 # BASE LAYERS
 # A level's digest holds every component of its final DEF and a hash of each
 # base layer of its filled GDS. check-base-digest compares the rebuilt
-# layouts with the committed digests of release 1.3, and check-base-layers
+# layouts with the committed digests of the release whose base they are
+# (eco/base-RELEASE-LEVEL.digest; release 2.0's are written once its base
+# is signed off), and check-base-layers
 # compares the base layers of two filled GDS files by geometry.
 BASE_DIR          ?= build/checks/base
 BASE_PYTHON       ?= $(PYTHON_EXE)
@@ -12,8 +14,8 @@ BASE_LANE_DEF     ?= build/skua_lane/final/skua_lane.def
 BASE_LANE_GDS     ?= build/skua_lane/final/skua_lane_filled.gds
 BASE_TOP_DEF      ?= build/skua_ldm/final/skua_ldm.def
 BASE_TOP_GDS      ?= build/skua_ldm/final/skua_ldm_filled.gds
-BASE_LANE_DIGEST  ?= eco/base-1.3-skua_lane.digest
-BASE_TOP_DIGEST   ?= eco/base-1.3-skua_ldm.digest
+BASE_LANE_DIGEST  ?= eco/base-2.0-skua_lane.digest
+BASE_TOP_DIGEST   ?= eco/base-2.0-skua_ldm.digest
 BASE_DIGEST        = timeout $(BASE_TIMEOUT) $(BASE_PYTHON) scripts/checks/base_digest.py
 BASE_COMPARE       = timeout $(BASE_TIMEOUT) $(BASE_PYTHON) scripts/checks/base_compare.py
 base_def           = $(if $(filter skua_lane,$(1)),$(BASE_LANE_DEF),$(BASE_TOP_DEF))

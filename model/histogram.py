@@ -19,6 +19,31 @@ FRAME_TURNAROUND = 40   # full buffer to the taken toggle, link model only
 
 UPDATE, DRAIN, CLEAR = 0, 1, 2
 
+IDENTIFIER = 0x534B4C02  # low byte: revision of the metal layers
+
+
+# TOP REGISTERS
+
+class Control:
+    """CONTROL: ENABLE in bit 0 and LANE_MASK in bits 7:4, both written by
+    one write. A lane whose mask bit is set is held unarmed."""
+
+    def __init__(self):
+        self.enable = True
+        self.lane_mask = 0
+
+    def write(self, data):
+        self.enable = bool(data & 1)
+        self.lane_mask = data >> 4 & 0xF
+
+    def read(self):
+        return self.lane_mask << 4 | int(self.enable)
+
+    def armed_lanes(self, cleared=True):
+        """Each lane's armed input, once the clear after the core reset has
+        ended or not."""
+        return [cleared and self.enable and not self.lane_mask >> lane & 1 for lane in range(LANES)]
+
 
 # BANKS
 
@@ -149,7 +174,9 @@ class HistogramModel:
 
     def step(self, offers=(None,) * LANES, armed=True):
         """One core cycle. offers[lane] is (bin, charge) for an in-window sample, or None.
+        armed is a flag for all lanes or a list with a flag for each lane.
         Returns the grant of each lane."""
+        armed_lanes = [armed] * LANES if isinstance(armed, bool) else list(armed)
         self._place()
 
         # issue, one operation a queue
@@ -175,7 +202,7 @@ class HistogramModel:
             offer = offers[lane]
             if offer is None:
                 continue
-            if not armed:
+            if not armed_lanes[lane]:
                 self.unarmed[lane] += 1
                 continue
             bin_number, charge = offer
@@ -234,18 +261,26 @@ class RunResult:
     words: list     # tagged words, one list of four a stimulus cycle
 
 
-def run(lanes, stimulus, armed_from=0, commands=None, drain_first=0, **options):
+def run(lanes, stimulus, armed_from=0, commands=None, drain_first=0, lane_masks=None, **options):
     """Drive the lane path and the histogram from per-cycle stimulus.
 
     stimulus[i] is ((adc_hg, adc_lg) x 4, phase_rf, phase_bucket) and is in
     the west input registers in cycle i, so its updates are offered in cycle
-    i + 9. armed_from and the keys of commands ('drain' or 'clear') are
-    allocator cycles.
+    i + 9. armed_from, the keys of commands ('drain' or 'clear') and the keys
+    of lane_masks (LANE_MASK from that cycle on) are allocator cycles.
     """
     model = HistogramModel(**options)
     commands = dict(commands or {})
     if any(cycle < 0 for cycle in commands):
         raise ValueError("command cycles must not be negative")
+    masks = dict(lane_masks or {})
+    control = Control()
+
+    def armed():
+        if model.cycle in masks:
+            control.write(masks[model.cycle] << 4 | 1)
+        return control.armed_lanes(model.cycle >= armed_from)
+
     pending = deque()
     words = []
     for _ in range(LANE_LATENCY):
@@ -256,10 +291,10 @@ def run(lanes, stimulus, armed_from=0, commands=None, drain_first=0, **options):
         words.append([s.word for s in samples])
         pending.append(tuple((s.bin, s.charge) if s.in_window else None for s in samples))
         _command(model, commands, drain_first)
-        model.step(pending.popleft(), model.cycle >= armed_from)
+        model.step(pending.popleft(), armed())
     while pending:
         _command(model, commands, drain_first)
-        model.step(pending.popleft(), model.cycle >= armed_from)
+        model.step(pending.popleft(), armed())
     while commands:
         _command(model, commands, drain_first)
         model.step()

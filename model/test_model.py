@@ -160,6 +160,33 @@ class RegisterTest(unittest.TestCase):
             self.assertEqual(config.ring, ring)
 
 
+# TOP REGISTERS
+
+class ControlTest(unittest.TestCase):
+    def test_identifier_holds_the_metal_revision(self):
+        self.assertEqual(histogram.IDENTIFIER, 0x534B4C02)
+        self.assertEqual(histogram.IDENTIFIER & 0xFF, 2)
+
+    def test_one_write_sets_both_fields(self):
+        control = histogram.Control()
+        self.assertEqual(control.read(), 0x01)
+        control.write(0xFFFFFFFF)
+        self.assertEqual((control.enable, control.lane_mask, control.read()), (True, 0xF, 0xF1))
+        control.write(0x0000005E)
+        self.assertEqual((control.enable, control.lane_mask, control.read()), (False, 0x5, 0x50))
+        control.write(0xFFFFFF01)
+        self.assertEqual(control.read(), 0x01)
+
+    def test_armed_lanes(self):
+        control = histogram.Control()
+        self.assertEqual(control.armed_lanes(), [True] * 4)
+        control.write(0x51)
+        self.assertEqual(control.armed_lanes(), [False, True, False, True])
+        self.assertEqual(control.armed_lanes(cleared=False), [False] * 4)
+        control.write(0xA0)
+        self.assertEqual(control.armed_lanes(), [False] * 4)
+
+
 # PHASE BINNER
 
 class BinnerTest(unittest.TestCase):
@@ -239,6 +266,39 @@ class HistogramTest(unittest.TestCase):
         model = histogram.run(lane.reset_lanes(), stimulus, armed_from=14).model
         self.assertEqual(model.unarmed, [5] * 4)
         self.assertEqual(model.accepted, [15] * 4)
+
+    def test_each_lane_masked_alone(self):
+        stimulus = [([(100, 0)] * 4, 0, 0)] * 20
+        for masked in range(4):
+            model = histogram.run(lane.reset_lanes(), stimulus, lane_masks={0: 1 << masked}).model
+            self.assertEqual(model.unarmed, [20 if n == masked else 0 for n in range(4)])
+            self.assertEqual(model.accepted, [0 if n == masked else 20 for n in range(4)])
+            self.assertEqual(model.dropped, [0] * 4)
+
+    def test_mask_set_and_cleared_in_mid_traffic(self):
+        # Samples are offered in cycles 9 to 48, lanes 1 and 3 masked in 20 to 29
+        stimulus = [([(100, 0)] * 4, 0, 0)] * 40
+        model = histogram.run(lane.reset_lanes(), stimulus, lane_masks={20: 0b1010, 30: 0}).model
+        self.assertEqual(model.unarmed, [0, 10, 0, 10])
+        self.assertEqual(model.accepted, [40, 30, 40, 30])
+
+    def test_bins_fill_from_the_unmasked_lanes(self):
+        rng = random.Random(11)
+        stimulus = [([(rng.randrange(4096), rng.randrange(4096)) for _ in range(4)],
+                     rng.randrange(4096), rng.randrange(64)) for _ in range(2000)]
+        for mask in (0b0001, 0b0100, 0b0110, 0b1111):
+            result = histogram.run(lane.reset_lanes(), stimulus, lane_masks={0: mask})
+            model = result.model
+            in_window = [sum(words[n] >> 30 & 1 for words in result.words) for n in range(4)]
+            charges = sum(words[n] & 0xFFFFF for words in result.words for n in range(4)
+                          if words[n] >> 30 & 1 and not mask >> n & 1)
+            for n in range(4):
+                masked = mask >> n & 1
+                self.assertEqual(model.unarmed[n], in_window[n] if masked else 0)
+                self.assertEqual(model.accepted[n], 0 if masked else in_window[n])
+            self.assertEqual(model.dropped, [0] * 4)
+            sums, counts = model.histogram()
+            self.assertEqual((sum(counts), sum(sums)), (sum(model.accepted), charges))
 
     def test_drain_issues_at_once_into_an_empty_queue(self):
         model = HistogramModel()

@@ -92,6 +92,7 @@ module skua_ldm (
 
   // CORE REGISTERS
   logic         hist_armed;
+  logic [3:0]   lane_mask;
   logic [3:0]   cfg_valid;
   logic         cfg_write;
   logic [10:0]  cfg_addr;
@@ -289,7 +290,7 @@ module skua_ldm (
       rd_valid <= '0;
       cfg_rvalid <= '0;
     end else begin
-      lane_hist_armed <= {4{hist_armed}};
+      lane_hist_armed <= {4{hist_armed}} & ~lane_mask;
       lane_op_valid <= op_valid;
       lane_op_kind <= op_kind;
       lane_op_addr <= op_addr;
@@ -435,6 +436,7 @@ module skua_ldm (
     .cfg_rdata      (cfg_rdata),
     .clear_done     (clear_done),
     .hist_armed     (hist_armed),
+    .lane_mask      (lane_mask),
     .drain_start    (drain_start),
     .clear_start    (clear_start),
     .drain_first    (drain_first),

@@ -1,4 +1,4 @@
-include = "signoff/skua_lane.limits.toml"
+include = ["signoff/skua_lane_g125.limits.toml", "signoff/skua_lane.limits.toml"]
 design = "designs/skua_lane.json"
 
 # The top's layout takes its partition views from the routed layout before

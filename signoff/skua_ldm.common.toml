@@ -1,5 +1,5 @@
 # The top's configuration. skua_ldm.toml includes it and sets the decks.
-include = "signoff/skua_ldm.limits.toml"
+include = ["signoff/skua_ldm_g125.limits.toml", "signoff/skua_ldm.limits.toml"]
 design = "design.json"
 
 # The layout flow's hold ECO times the routed layout before its final stage

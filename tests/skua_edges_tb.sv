@@ -773,6 +773,8 @@ module skua_edges_tb;
       wait_status(0, 1, 20000.0);
       stim_mode = STIM_WINDOW;
       run_core_cycles(100 + draw_below(rng_test, 200));
+      // A lane mask that the core reset must clear
+      reg_write(TARGET_TOP, CONTROL, 32'h01 | 32'(position % 15 + 1) << 4);
       if (position == 0) ready_hold = 1;
       start_drain(8 * draw_below(rng_test, 500));
       wait_cut_point(position, frame);

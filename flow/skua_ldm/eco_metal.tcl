@@ -1,4 +1,4 @@
-# Applies a gate-level patch (ECO_EDITS) to the final layout of release 1.3
+# Applies a gate-level patch (ECO_EDITS) to the top's final layout
 # in the metal layers alone, and lists the nets whose pins changed.
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/eco_edits.tcl
