@@ -25,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70},
+    {"port": "clk_core", "period_ns": 8.00, "target_ns": 8.00},
     {"port": "clk_link", "period_ns": 12.5, "target_ns": 12.5}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

@@ -13,7 +13,7 @@
     "rtl/skua_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 8.70, "target_ns": 8.70}],
+  "clocks": [{"port": "clk_core", "period_ns": 8.00, "target_ns": 8.00}],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "bench": {
     "top": "skua_tb",

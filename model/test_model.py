@@ -139,7 +139,7 @@ class RegisterTest(unittest.TestCase):
         config.write(lane.LANE_INFO, 3)
         self.assertEqual(config.read(lane.LANE_INFO), 2)
         self.assertEqual(config.read(0x009), 0)
-        self.assertEqual(config.read(lane.PHASE_OFFSET), 7123)
+        self.assertEqual(config.read(lane.PHASE_OFFSET), 6554)
         self.assertEqual(config.read(lane.GAIN_LG), 12288)
         self.assertEqual(config.read(lane.CEILING), 3840)
         self.assertEqual(config.read(lane.RING_BUCKETS), 1024)
@@ -163,9 +163,10 @@ class RegisterTest(unittest.TestCase):
 # TOP REGISTERS
 
 class ControlTest(unittest.TestCase):
-    def test_identifier_holds_the_metal_revision(self):
-        self.assertEqual(histogram.IDENTIFIER, 0x534B4C02)
-        self.assertEqual(histogram.IDENTIFIER & 0xFF, 2)
+    def test_identifier_holds_the_base_and_metal_revisions(self):
+        self.assertEqual(histogram.IDENTIFIER, 0x534B4C20)
+        self.assertEqual((histogram.IDENTIFIER >> 4) & 0xF, 2)   # base revision of release 2.0
+        self.assertEqual(histogram.IDENTIFIER & 0xF, 0)          # no metal change on that base yet
 
     def test_one_write_sets_both_fields(self):
         control = histogram.Control()
@@ -216,8 +217,9 @@ class BinnerTest(unittest.TestCase):
 
     def test_carry_from_phase_rf(self):
         placement = lane.place(lane.LaneConfig(3), 4095, 5)
-        self.assertEqual((placement.bucket, placement.sub_bin), (8, 38))
-        self.assertEqual(placement.bin, 8 << 6 | 38)
+        # 4,095 + 9,830 = 13,925 units: 3 buckets and 1,637 units, sub-bin 25
+        self.assertEqual((placement.bucket, placement.sub_bin), (8, 25))
+        self.assertEqual(placement.bin, 8 << 6 | 25)
 
     def test_bin_bank_address(self):
         pairs = set()

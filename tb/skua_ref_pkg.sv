@@ -9,7 +9,7 @@ package skua_ref_pkg;
   localparam int CHARGE_MAX    = 'hFFFFF;
   localparam int LOG_MAX       = 131071;
 
-  localparam bit [31:0] ID_VALUE      = 32'h534B4C02;
+  localparam bit [31:0] ID_VALUE      = 32'h534B4C20;
   localparam bit [15:0] PACKET_SYNC   = 16'hC35A;
   localparam bit [15:0] FRAME_SYNC    = 16'hA5C3;
 
@@ -44,7 +44,7 @@ package skua_ref_pkg;
   localparam int TARGET_ALL    = 4;
   localparam int TARGET_TOP    = 7;
 
-  localparam int RESET_OFFSET [4] = '{0, 3562, 7123, 10685};
+  localparam int RESET_OFFSET [4] = '{0, 3277, 6554, 9830};
 
   function automatic int round_half_up(real value);
     return int'($floor(value + 0.5));
