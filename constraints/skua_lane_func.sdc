@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk_core -period 8.70 [get_ports clk_core]
+create_clock -name clk_core -period 8.00 [get_ports clk_core]
 set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -47,7 +47,7 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
 
 # LANE NUMBER
 # lane_id is tied off at each instance in the top, so it never changes.
-# The bound only keeps its paths in the timing report.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports lane_id]
+# The bound of one core period only keeps its paths in the timing report.
+set_max_delay [get_property [get_clocks clk_core] period] -ignore_clock_latency -from [get_ports lane_id]
 # A constant has no hold to meet.
 set_false_path -hold -from [get_ports lane_id]

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 8.70 [get_ports clk_core]
+create_clock -name clk_core -period 8.00 [get_ports clk_core]
 create_clock -name clk_link -period 12.5 [get_ports clk_link]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -47,7 +47,7 @@ set_output_delay {*}$link_clock -min 0.0 $link_outputs
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers.
 # Assertion must reach every register within one core cycle.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
+set_max_delay [get_property [get_clocks clk_core] period] -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 # Release is resynchronized, so there is no hold to meet.
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 
