@@ -56,7 +56,7 @@ BENCH_FAULT_mask_reversed   = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_m
 BENCH_FAULT_mask_lane2_lost = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
 BENCH_FAULT_mask_not_reset  = core_reset core_regs.sv s/lane_mask <= '\''0;/lane_mask <= lane_mask;/
 BENCH_FAULT_no_read_back    = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
-BENCH_FAULT_old_id          = workload core_regs.sv s/534B4C02/534B4C01/
+BENCH_FAULT_old_id          = workload core_regs.sv s/534B4C20/534B4C02/
 
 .PHONY: bench-bad
 
