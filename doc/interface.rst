@@ -101,7 +101,7 @@ All budgets count from the mean clock arrival at the registers, in mode
      - 1
      -
      -
-     - 115 MHz sample clock from the ADC
+     - 125 MHz sample clock from the ADC (115 MHz up to release 1.4)
    * - ``clk_link``
      - in
      - 1
@@ -368,8 +368,9 @@ Top registers (target 7), core domain:
    * - 0x000
      - ID
      - RO
-     - 0x534B4C01, 0x534B4C02 from release 1.4
-     - block identifier. The low byte is the revision of the metal layers
+     - 0x534B4C20
+     - block identifier. Bits 7:4 hold the base revision and bits 3:0 the
+       metal revision (0x534B4C01 up to release 1.3, 0x534B4C02 at 1.4)
    * - 0x001
      - CONTROL
      - RW
@@ -425,11 +426,10 @@ bit in the next. The bench makes no such combined write.
 LANE_MASK resets to 0 with the core reset, while the histogram re-arms by
 itself when the clear after reset ends. Software that keeps a lane masked
 therefore writes CONTROL again when STATUS bit 3 shows a core reset.
-Releases 1.0 to 1.3 read bits 7:4 as 0 and ignore them on a write. The low
-byte of ID counts the metal revisions of the release 1.3 base: 0x01 as
-built, 0x02 with the lane mask. The mask is made in the metal layers
-alone, on spare cells of release 1.3 (Skua-LDM plan, Spare cells and
-metal-only changes).
+Releases 1.0 to 1.3 read bits 7:4 as 0 and ignore them on a write. At
+release 1.4 the mask was made in the metal layers alone, on spare cells of
+release 1.3, and ID read 0x534B4C02. From release 2.0 it is part of the
+base's logic (Skua-LDM plan, Release 2.0).
 
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The
@@ -505,7 +505,7 @@ Lane registers (targets 0 to 3, or 4 for a write to all lanes):
    * - 0x006
      - PHASE_OFFSET
      - RW
-     - 0, 3,562, 7,123 or 10,685 by ``lane_id``
+     - 0, 3,277, 6,554 or 9,830 by ``lane_id``
      - bits 13:0: interleave offset, 1/4,096 bucket
    * - 0x007
      - WINDOW_START
@@ -557,7 +557,7 @@ Resets
 
 Each domain has its own reset input. Assertion is asynchronous, and release
 is synchronized inside the block. The minimum length of either reset is
-100 ns, which is 8 ``clk_link`` and 11 ``clk_core`` cycles, and both clocks
+100 ns, which is 8 ``clk_link`` and 12 ``clk_core`` cycles, and both clocks
 must run during it. It covers the two-stage synchronizers each way, the
 closing of the configuration port, and the flush of both sides of every
 crossing FIFO.

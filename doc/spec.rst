@@ -2,12 +2,14 @@ Skua-LDM plan
 =============
 
 Skua-LDM is the fine-bucket satellite-charge spectrometer of a beam-pickup
-digitizer. Four interleaved ADC lanes, 460 MS/s together, each give one
-high-gain and one low-gain 12-bit sample per 115 MHz core cycle. We turn each
+digitizer. Four interleaved ADC lanes, 500 MS/s together, each give one
+high-gain and one low-gain 12-bit sample per 125 MHz core cycle. We turn each
 pair into a 20-bit charge, tag it with its RF bucket, stream the four tagged
 charges east at a fixed latency of 10 cycles, and add them into a
 4,096-bin charge and count histogram, which is drained over an 80 MHz link.
-The block is built in IHP SG13G2 for a 20-year life.
+The block is built in IHP SG13G2 for a 20-year life. Releases 1.0 to 1.4
+served a 460 MS/s digitizer at 115 MHz, and release 2.0 is the same
+spectrometer at 125 MHz on new base layers (Release 2.0 below).
 
 The ports, registers, packets and frames are in the Skua-LDM interface
 note, and the floorplan with its sizes and margins in the Skua-LDM
@@ -282,8 +284,14 @@ Phase binner
   ``bin = {d[5:0], sub_bin}``. A window start at or above N leaves ``d``
   negative, so no sample is in the window.
 
-The offsets' reset values, 0, 3,562, 7,123 and 10,685, are the 2.174 ns
-sample spacing in 1/4,096 of a 2.5 ns bucket. The wrap at ``N`` keeps a
+The offsets' reset values, 0, 3,277, 6,554 and 9,830, are the 2.000 ns
+lane spacing at 500 MS/s in 1/4,096 of a 2.5 ns bucket (3,276.8 units a
+lane, rounded). The four samples of a cycle then lie 12.8 sub-bins apart,
+so they still fall in four different banks. ENABLE resets to 1, so the
+histogram arms by itself after reset and these values must be right for
+the rate: with the 460 MS/s values of releases 1.0 to 1.4 (0, 3,562, 7,123
+and 10,685, a 2.174 ns spacing) lanes 1 to 3 would bin 4.5, 8.9 and 13.4
+sub-bins late. The wrap at ``N`` keeps a
 ring that is not 1,024 buckets long correct at the turn boundary: with
 N = 800, ``phase_bucket`` = 799 and ``phase_rf`` = 0, lanes 2 and 3 are
 tagged 0 and 1. The detector must give ``phase_bucket`` below N, since a
@@ -469,7 +477,7 @@ The plan uses 10 of the 11 cycles allowed and keeps one spare. Stages 1 to
 Clocks and resets
 -----------------
 
-``clk_core`` (8.70 ns) and ``clk_link`` (12.5 ns) are asynchronous. In
+``clk_core`` (8.00 ns) and ``clk_link`` (12.5 ns) are asynchronous. In
 ``shift`` both run at 40 ns. Crossings are three asynchronous FIFOs with
 Gray pointers and two-stage synchronizers: configuration commands into
 ``clk_core`` (8 entries), drain words into ``clk_link`` (16 entries) and
@@ -488,7 +496,11 @@ soon as the pin rises: the core reset synchronizer lets go after two
 core-running flag then passes back through two ``clk_link`` stages and the
 port reopens at the next edge.
 
-Worst-case times, each with one synchronizer stage resolving late:
+Worst-case times, each with one synchronizer stage resolving late. The
+release of ``rst_core_n`` takes four ``clk_core`` edges and three
+``clk_link`` edges (32 ns and 37.5 ns, and one period of each more with the
+late stages). After ``rst_link_n`` rises the core's four edges overlap the
+link side's, so that time does not follow the core period.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +512,7 @@ Worst-case times, each with one synchronizer stage resolving late:
    * - core logic in reset after ``rst_core_n`` falls
      - 62.5 ns
    * - port open after the later release
-     - 93.5 ns (72.3 ns without)
+     - 90.0 ns (69.5 ns without)
    * - port open after ``rst_link_n`` rises
      - 75 ns
 
@@ -715,6 +727,11 @@ metal layers alone.
      - those of 1.3, unchanged
      - the lane mask and the revision, wired on spares of the top
      - release 1.3's, with LANE_MASK and ID 0x534B4C02
+   * - 2.0
+     - new at both levels, spares placed with the other cells
+     - new
+     - release 1.4's at 125 MHz, with the 500 MS/s PHASE_OFFSET reset
+       values and ID 0x534B4C20
 
 Spare plan
 ~~~~~~~~~~
@@ -856,15 +873,16 @@ ECO method
 ~~~~~~~~~~
 
 A change after release 1.3 is made as an ECO. rtl/, tb/, tests/, model/
-and the flow stay as released, so ``make signoff`` rebuilds the release
-1.3 layout. The change stands as patches in eco/, which make applies to a
-copy under build/eco/src. The steps:
+and the flow stay as released, so ``make signoff`` rebuilds the released
+base. The change stands as patches in eco/, which make applies to a copy
+under build/eco/src. The steps, as release 1.4 took them:
 
 #. The patched RTL is synthesized by the top's own synthesis script, and
    register names match those of release 1.3. The changed and new
    registers' cones in that netlist are compared with those of 1.3, and
    the difference is written as the smallest set of gate edits at the
-   points where the two differ, on spare kinds (eco/lane_mask.tcl). A new
+   points where the two differ, on spare kinds (eco/lane_mask.tcl at
+   release 1.4). A new
    gate is the nearest free spare of its kind to the cells it joins, and
    the stage stops when no spare of a kind is left.
 #. The rebuilt 1.3 base is compared with its committed digest, and the
@@ -876,8 +894,8 @@ copy under build/eco/src. The steps:
    stage stops on a floating input or a net over 8 loads. The changed nets
    are routed with every other net held and spliced in, and the metal
    fill is drawn again.
-#. The ECO configuration (signoff/skua_ldm_eco.toml, with the top's locked
-   limits) proves the patched netlist equivalent to the resynthesized
+#. The ECO configuration (signoff/skua_ldm_eco.toml at release 1.4, with
+   the top's locked limits) proves the patched netlist equivalent to the resynthesized
    patched RTL and to the patched RTL, and its ``[frozen]`` table keeps base
    layers, pins and outline against the 1.3 top. It runs every check of
    the top's own sign-off, with the patched bench, and every own check runs
@@ -908,3 +926,57 @@ be made in all four placements alike, and it needs new partition views and
 the top's timing again. A ``clk_link`` register needs a ``clk_link`` leaf.
 Where part of a change cannot be wired on the spares in metal alone, it is
 not forced into the base: it stays open, with what was missing.
+
+Release 2.0
+-----------
+
+Release 2.0 is the spectrometer of release 1.4 for a 500 MS/s digitizer,
+with ``clk_core`` at 8.00 ns in ``func`` and every other limit as before:
+throughput 4 samples a cycle, drops under 0.1%, the stream latency of 10
+cycles, the I/O delays in ns (the ADC's and the detector's output timing
+does not shrink with their rate), ``clk_link`` at 80 MHz, shift at 25 MHz,
+the uncertainties of 260 and 50 ps, corners, derates, outline and
+utilization. Its limits are each level's 2.0 limits file, included ahead of
+the specification's, so the 8.00 ns clock binds and the 8.70 ns one is met
+through it. The block's power goal scales to 110 mW (102 mW times
+125/115), since the power is nearly all dynamic.
+
+Function. The lane mask and the revision of release 1.4 are part of the
+RTL, the model and the bench. Ports, registers and the stream latency are
+those of release 1.4, cycle for cycle, except for two reset values:
+``PHASE_OFFSET`` (Phase binner) and ID, which reads 0x534B4C20. The low
+byte of ID holds the base revision in bits 7:4 and the metal revision in
+bits 3:0, so a later metal-only change on the 2.0 base reads 0x534B4C21.
+Times given in core periods (the reset reopening above, the configuration
+port's bounds in the Skua-LDM constraints note) are worked at 8.00 ns.
+
+Base layers. Both levels get new base layers, so the spares do not have to
+fit around a finished layout:
+
+* The spare clusters of the spare plan above are placed with the other
+  cells and fixed before the clock tree.
+* The clock tree leaves an ungated leaf of a cluster's domain with room
+  for one more load within 200 um of each spare flip-flop. At release 1.3
+  every ungated leaf of the top drove 8 loads, so the lane mask needed a
+  new leaf.
+* Decap cells go into the rows after hold repair and before detailed
+  routing, so that the router sees their Metal1. In any region they take
+  at most half of the free sites, so that the top's post-route hold ECO
+  and later changes still find room. They go first around the SRAM row,
+  the clock tree's root buffers and the bank queues. Utilization counts
+  cells without fill and decap.
+
+The floorplan note gives the order of the stages and the amounts.
+
+Later changes. A change on the 2.0 base follows the ECO method above, with
+the 2.0 layouts in place of release 1.3's: the patch stands in eco/, the
+rebuilt base is compared with the 2.0 digests (eco/base-2.0-skua_lane.digest
+and eco/base-2.0-skua_ldm.digest, committed with the release) before the
+ECO stage, and the change's own configuration keeps the base layers, pins
+and outline of the 2.0 top in its ``[frozen]`` table.
+
+Releases 1.0 to 1.4 are rebuilt from their own commits. Each is judged
+against the files locked in its time (its own tb/, vectors and limits
+files, listed with their checksums in its release record), since the head's
+lock holds the 2.0 fragments and no longer the ECO configuration's limits.
+
