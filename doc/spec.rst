@@ -977,6 +977,7 @@ and outline of the 2.0 top in its ``[frozen]`` table.
 
 Releases 1.0 to 1.4 are rebuilt from their own commits. Each is judged
 against the files locked in its time (its own tb/, vectors and limits
-files, listed with their checksums in its release record), since the head's
+files, listed with their checksums in its release record and in
+runs/locked-files-1.x.csv), since the head's
 lock holds the 2.0 fragments and no longer the ECO configuration's limits.
 

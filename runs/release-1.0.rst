@@ -169,3 +169,15 @@ Not checked
 * Shift-mode timing models and the reset and scan ports in the top model's
   check (see the integration note).
 * Dynamic drop and current density.
+
+Locked files
+------------
+
+This release is rebuilt from commit 318296b against the files locked in its
+time, which are its own: the 7 files of tb/, tests/cases/ and the limits
+files in signoff/ at that commit. Their SHA-256 checksums are the rows
+1.0 of runs/locked-files-1.x.csv (written by scripts/locked_files.py from
+git). The head's lock holds the two 2.0 limits fragments and no longer
+these files, so ``signoff lock`` on a clean checkout of 318296b fails where
+this record shows a pass. Tried on da6b466 (release 1.4), it reported
+``2 of 4 locked files are missing or changed``, the two fragments.

@@ -198,3 +198,15 @@ TopMetal2 (grey) fill over it. Both were drawn by scripts/gds_image.py:
    $PYTHON_EXE scripts/gds_image.py build/skua_ldm/final/skua_ldm_filled.gds --out runs/skua_ldm_fill.png --width 1000
    $PYTHON_EXE scripts/gds_image.py build/skua_ldm/final/skua_ldm_filled.gds --out runs/skua_ldm_fill_detail.png \
        --width 1200 --window 650 500 890 660
+
+Locked files
+------------
+
+This release is rebuilt from commit c51965d against the files locked in its
+time, which are its own: the 7 files of tb/, tests/cases/ and the limits
+files in signoff/ at that commit. Their SHA-256 checksums are the rows
+1.1 of runs/locked-files-1.x.csv (written by scripts/locked_files.py from
+git). The head's lock holds the two 2.0 limits fragments and no longer
+these files, so ``signoff lock`` on a clean checkout of c51965d fails where
+this record shows a pass. Tried on da6b466 (release 1.4), it reported
+``2 of 4 locked files are missing or changed``, the two fragments.

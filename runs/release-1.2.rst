@@ -231,3 +231,15 @@ Not checked or failed
   limits, and the partition's own models against its flat timing were not
   run, as before.
 * The fill's timing effect is our own estimate.
+
+Locked files
+------------
+
+This release is rebuilt from commit 77c3649 against the files locked in its
+time, which are its own: the 7 files of tb/, tests/cases/ and the limits
+files in signoff/ at that commit. Their SHA-256 checksums are the rows
+1.2 of runs/locked-files-1.x.csv (written by scripts/locked_files.py from
+git). The head's lock holds the two 2.0 limits fragments and no longer
+these files, so ``signoff lock`` on a clean checkout of 77c3649 fails where
+this record shows a pass. Tried on da6b466 (release 1.4), it reported
+``2 of 4 locked files are missing or changed``, the two fragments.

@@ -165,3 +165,15 @@ Left out or unchecked
   is release 1.2's.
 * The spares' own behaviour is not simulated beyond the sign-off
   command's gate simulation of the netlist, in which they hold 0.
+
+Locked files
+------------
+
+This release is rebuilt from commit 4899473 against the files locked in its
+time, which are its own: the 8 files of tb/, tests/cases/ and the limits
+files in signoff/ at that commit. Their SHA-256 checksums are the rows
+1.3 of runs/locked-files-1.x.csv (written by scripts/locked_files.py from
+git). The head's lock holds the two 2.0 limits fragments and no longer
+these files, so ``signoff lock`` on a clean checkout of 4899473 fails where
+this record shows a pass. Tried on da6b466 (release 1.4), it reported
+``2 of 4 locked files are missing or changed``, the two fragments.

@@ -232,3 +232,15 @@ Left out or unchecked
   it alone.
 * A single CONTROL write that clears ENABLE and a mask bit together arms
   that lane for one cycle (interface note); the bench makes no such write.
+
+Locked files
+------------
+
+This release is rebuilt from commit da6b466 against the files locked in its
+time, which are its own: the 8 files of tb/, tests/cases/ and the limits
+files in signoff/ at that commit. Their SHA-256 checksums are the rows
+1.4 of runs/locked-files-1.x.csv (written by scripts/locked_files.py from
+git). The head's lock holds the two 2.0 limits fragments and no longer
+these files, so ``signoff lock`` on a clean checkout of da6b466 fails where
+this record shows a pass. Tried on da6b466 (release 1.4), it reported
+``2 of 4 locked files are missing or changed``, the two fragments.
