@@ -9,6 +9,15 @@ word come in on the west edge, and the tagged stream, the link, the clocks,
 the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
+The tables below are those of release 1.4, the latest signed-off release,
+at 115 MHz (``clk_core`` 8.70 ns). Release 2.0, which the head of the
+repository now builds, is the same block for a 500 MS/s digitizer:
+``clk_core`` at 8.00 ns (125 MHz), ID 0x534B4C20, the ``PHASE_OFFSET``
+reset values of 2.000 ns lane spacing and new base layers at both levels
+(Skua-LDM plan, Release 2.0). Its reset assertion bound is one period of
+8.00 ns, and the other I/O delays and the link are unchanged. Its layouts
+are not signed off yet, so no figure of this note is a 2.0 figure.
+
 Figures come from the runs named with their tables, whose records are in
 runs/. Release 1.4 (commit da6b466, run release-1.4) is the current one:
 release 1.3's layouts with the lane mask and ID 0x534B4C02 wired in the
