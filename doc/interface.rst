@@ -429,7 +429,13 @@ therefore writes CONTROL again when STATUS bit 3 shows a core reset.
 Releases 1.0 to 1.3 read bits 7:4 as 0 and ignore them on a write. At
 release 1.4 the mask was made in the metal layers alone, on spare cells of
 release 1.3, and ID read 0x534B4C02. From release 2.0 it is part of the
-base's logic (Skua-LDM plan, Release 2.0).
+base's logic (Skua-LDM plan, Release 2.0). The 1.x values of ID predate the
+split of its low byte into base and metal revisions, so they read as base
+revision 0. Release 2.0 keeps the mask's cycle ahead of ENABLE, so that
+every port behaves as at release 1.4. After a core reset the histogram
+re-arms when the clear ends, 512 cycles (4.1 us) after the core leaves
+reset, so a lane that must stay masked is masked again within that time or
+its updates in between are added.
 
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The
@@ -516,7 +522,9 @@ Lane registers (targets 0 to 3, or 4 for a write to all lanes):
      - RING_BUCKETS
      - RW
      - 1,024
-     - bits 10:0: buckets in a turn. 0 and values over 1,024 act as 1,024
+     - bits 10:0: buckets in a turn. 0 and values over 1,024 act as 1,024.
+       1 and 2 are not supported, since ``phase_bucket`` plus the lane's
+       carry can then reach 2N and is reduced only once
    * - 0x010
      - ACCEPTED
      - RO
@@ -557,7 +565,8 @@ Resets
 
 Each domain has its own reset input. Assertion is asynchronous, and release
 is synchronized inside the block. The minimum length of either reset is
-100 ns, which is 8 ``clk_link`` and 12 ``clk_core`` cycles, and both clocks
+100 ns, which is 8 ``clk_link`` and 12.5 ``clk_core`` cycles (a reset
+counted in core cycles lasts 13), and both clocks
 must run during it. It covers the two-stage synchronizers each way, the
 closing of the configuration port, and the flush of both sides of every
 crossing FIFO.
@@ -568,8 +577,8 @@ crossing FIFO.
    * - event
      - outcome
    * - ``rst_core_n`` low, ``rst_link_n`` high
-     - ``link_cfg_ready`` falls at a ``clk_link`` edge within three
-       ``clk_link`` cycles, before the core logic enters reset, so no word
+     - ``link_cfg_ready`` falls at a ``clk_link`` edge within four
+       ``clk_link`` cycles (50 ns with a synchronizer stage resolving late), before the core logic enters reset, so no word
        is taken by a port whose logic is in reset. The core domain then
        resets. The stream stops (``fb_valid`` low), the histogram, lane
        counters, tables, queues, drain and crossing FIFOs are cleared, and

@@ -83,7 +83,7 @@ four-way write port. The function stays as specified.
 The placed figures count the component instances of the final layouts that
 are standard cells. Clock trees, repair buffers, tie cells and the 1,957
 antenna diodes are counted. The 16 SRAMs and the fill cells are not, and
-the layouts hold no tap or decap cells. With the fill (56,529 cells in each
+the layouts of releases 1.0 to 1.4 hold no tap or decap cells. With the fill (56,529 cells in each
 partition and 54,474 in the top) and the SRAMs, the block has 397,122
 instances. Synthesis of both levels in the runs behind lane-final-3 and
 top-final-4 gave the same 13,757 and 30,088 cells as the runs named in the
@@ -314,8 +314,8 @@ Bins, banks and addresses
    * - address (0 to 511)
      - {bin[11:6], bin[2:0]}
 
-At the reset offsets the four samples of a cycle lie 8.35 sub-bins apart
-(modulo 64), so they fall in four different banks at every one of the 4,096
+At the reset offsets the four samples of a cycle lie 12.8 sub-bins apart
+(819 or 820 units against a bank's 512), so they fall in four different banks at every one of the 4,096
 values of ``phase_rf``, and the sustained uniform-phase workload never puts
 two updates in one bank in a cycle.
 
@@ -420,8 +420,10 @@ timing. An operation takes these cycles in the bank:
    * - B5
      - result written on port B; a drain also returns the old value
 
-Clock to DOUT at the slow corner is 6.6 to 6.9 ns, 7.3 to 7.6 ns with the
-11% late derate, so no logic stands between DOUT and its flop. A read of an
+Clock to DOUT at the slow corner is 6.6 to 6.9 ns, 7.3 to 7.7 ns with the
+11% late derate, against 7.74 ns of the 8.00 ns period less the
+uncertainty, so the read lives on the SRAM clock's advance over the
+register side (floorplan note) and no logic stands between DOUT and its flop. A read of an
 address that one of the three operations ahead of it will write has not seen
 that write, including a write on port B in the same cycle, for which the
 macro has no conflict handling. The bank then uses the newest of those
@@ -780,8 +782,8 @@ clock tree. The sign-off command and the own checks see these flops as
 constant registers without a clock. An ECO that uses one joins:
 
 * its clock to an ungated ``clk_core`` leaf with room under the fanout of
-  8 and the 0.4 ns clock transition limit. Every leaf of the top already
-  drives 8 registers, so at the top a spare ``buf_8`` becomes a new leaf,
+  8 and the 0.4 ns clock transition limit. At release 1.3 every leaf of the
+  top already drove 8 registers, so at the top a spare ``buf_8`` became a new leaf,
   fed from the nearest net of the ungated tree with room. A leaf below a
   clock gate is never used, because a bit there loads only when the gate
   opens, and a ``clk_link`` leaf cannot hold a core-domain bit.
@@ -947,18 +949,64 @@ those of release 1.4, cycle for cycle, except for two reset values:
 ``PHASE_OFFSET`` (Phase binner) and ID, which reads 0x534B4C20. The low
 byte of ID holds the base revision in bits 7:4 and the metal revision in
 bits 3:0, so a later metal-only change on the 2.0 base reads 0x534B4C21.
-Times given in core periods (the reset reopening above, the configuration
-port's bounds in the Skua-LDM constraints note) are worked at 8.00 ns.
+Times given in core periods are worked at 8.00 ns: the reset reopening
+above, and the bounds of one core period in the constraints (the reset
+pins' assertion and ``lane_id``, 8.00 ns, and the configuration port's
+``link_cfg_ready`` after ``rst_link_n``, 2.4 ns, which is the period less
+its 5.6 ns budget; Skua-LDM constraints note). Release 2.0 serves the
+500 MS/s digitizer only. A 2.0 block on a 460 MS/s digitizer would bin
+lanes 1 to 3 about 4.5, 8.9 and 13.4 sub-bins early after every reset, so
+software there must clear ENABLE, write the 460 MS/s offsets and set
+ENABLE again after each core reset.
+
+Timing. Every setup path with a fixed budget in ns loses 0.70 ns against
+release 1.4 (a budget given as a share of the period loses half that).
+We take at least +0.20 ns of aged setup at the slow corner as the target
+at every level, flat and in the fill's estimate, with every hold as
+before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.4 at 8.70 ns
+     - estimate at 8.00 ns
+     - target
+   * - partition, port paths under its own budgets
+     - +0.768 ns
+     - about +0.07 ns
+     - +0.20 ns
+   * - top, a phase input through its hold delay cells
+     - +0.841 ns
+     - about +0.14 ns
+     - +0.20 ns
+   * - flat timing across the levels
+     - +0.761 ns
+     - about +0.06 ns
+     - +0.20 ns
+   * - fill timing estimate, flat
+     - +0.593 ns
+     - about -0.11 ns
+     - +0.20 ns
+
+The phase inputs' setup cannot be taken from their hold delay cells, which
+hold their fast-corner hold at least 0.05 ns, so that gain comes from the
+partition's phase budget or the clock's arrival. The partition keeps 52%
+utilization without spares and below 52.5% with them, so timing repair at
+8.00 ns has about 4,100 um2 of cell area left to 52% on the fixed outline
+of release 1.3; the first synthesis and placement at 8.00 ns measure it.
 
 Base layers. Both levels get new base layers, so the spares do not have to
 fit around a finished layout:
 
 * The spare clusters of the spare plan above are placed with the other
   cells and fixed before the clock tree.
-* The clock tree leaves an ungated leaf of a cluster's domain with room
-  for one more load within 200 um of each spare flip-flop. At release 1.3
-  every ungated leaf of the top drove 8 loads, so the lane mask needed a
-  new leaf.
+* The clock tree leaves ungated leaves of a cluster's domain with a free
+  load for every spare flip-flop within 200 um of it, so that the two
+  flip-flops of one cluster do not count on the same free load, and the
+  leaves still meet the 0.4 ns clock transition with that load added. At
+  release 1.3 every ungated leaf of the top drove 8 loads, so the lane
+  mask needed a new leaf.
 * Decap cells go into the rows after hold repair and before detailed
   routing, so that the router sees their Metal1. In any region they take
   at most half of the free sites, so that the top's post-route hold ECO
