@@ -40,6 +40,7 @@ TOP_SYNTH_NETLIST = build/skua_ldm/synth/skua_ldm.v
 ci:
 	signoff lock
 	python3 scripts/derive_derates.py --check
+	python3 scripts/check_grade.py --self-test
 	python3 model/test_model.py
 	signoff run signoff/skua_ldm.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/skua_lane.toml --only lock,design,bench,coverage,mutants
