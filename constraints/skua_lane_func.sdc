@@ -20,10 +20,10 @@ set core_clock [at_mean_arrival clk_core]
 
 # WEST EDGE
 set adc_ports [get_ports {adc_hg adc_lg}]
-set_input_delay {*}$core_clock -max 3.9 $adc_ports
+set_input_delay {*}$core_clock -max 4.15 $adc_ports
 set_input_delay {*}$core_clock -min 0.0 $adc_ports
 set phase_ports [get_ports {phase_rf phase_bucket}]
-set_input_delay {*}$core_clock -max 5.7 $phase_ports
+set_input_delay {*}$core_clock -max 6.25 $phase_ports
 set_input_delay {*}$core_clock -min 0.0 $phase_ports
 
 # EAST EDGE
@@ -33,8 +33,9 @@ set_input_delay {*}$core_clock -max 4.35 $east_inputs
 set_input_delay {*}$core_clock -min 0.0 $east_inputs
 
 # The top's allocator takes the update straight from the pin, so every
-# output register must stand at the edge: 2.2 ns is clock to output and
-# about 150 um of wire at the slow corner with the late derate.
+# output register must stand at the edge: the 1.5 ns left inside is clock
+# to output and little more than 100 um of wire at the slow corner with the
+# late derate.
 set east_outputs [get_ports {stream_word stream_valid upd_valid upd_bin upd_charge clear_done rd_* cfg_rvalid cfg_rdata scan_out}]
 set_output_delay {*}$core_clock -max 6.5 $east_outputs
 set_output_delay {*}$core_clock -min 0.0 $east_outputs

@@ -15,16 +15,17 @@ gds = "build/skua_lane/final/skua_lane_filled.gds"
 max_fanout = 8                 # the IHP cells' Liberty limit, clock tree included
 
 # The west inputs come from the top's pins, the east edge is registered on
-# both sides within about 150 um.
+# both sides within about 150 um. The budgets are fixed in ns, since the
+# top's paths to the pins do not shrink with the period.
 [[timing.port]]
 name = ["adc_*"]
 modes = ["func"]
-input_ns = [0.0, 3.9]
+input_ns = [0.0, 4.15]
 
 [[timing.port]]
 name = ["phase_*"]
 modes = ["func"]
-input_ns = [0.0, 5.7]
+input_ns = [0.0, 6.25]
 
 # The top delivers the synchronized reset early, so that recovery across
 # the 3 mm strip keeps most of the cycle.
@@ -32,6 +33,17 @@ input_ns = [0.0, 5.7]
 name = ["rst_core_n"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["upd_grant", "hist_armed", "op_*", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+
+# The top's allocator takes the update straight from the pin.
+[[timing.port]]
+name = ["stream_word", "stream_valid", "upd_valid", "upd_bin", "upd_charge", "clear_done", "rd_*", "cfg_rvalid", "cfg_rdata", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["*"]
