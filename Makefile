@@ -52,21 +52,24 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS by the layout targets, the sign-off
-# command judges the partition and then the top, each in a whole run, and
-# the project's own checks follow. Every step runs even after a failure, and
-# the target fails if any of them failed. The checks' make is named through
-# CHECKS_MAKE, so that make -n prints the sign-off runs instead of starting
-# them.
+# Both levels are rebuilt to GDS by the layout targets, stage by stage in
+# the order of release 2.0: placement with the spares, clock tree and hold
+# repair, decap, global route, detailed route, then the top's hold ECO, fill
+# and views. The partition is finished first, so that every stage of the top
+# reads its final views. The sign-off command then judges the partition and
+# the top, each in a whole run, and the project's own checks follow. Every
+# step runs even after a failure, and the target fails if any of them
+# failed. The checks' make is named through CHECKS_MAKE, so that make -n
+# prints the sign-off runs instead of starting them.
 .PHONY: signoff checks
 
 CHECKS_MAKE = $(MAKE)
+LANE_STAGES = synth-lane place-lane cts-lane decap-lane global-lane route-lane final-lane views-lane
+TOP_STAGES  = synth-top place-top cts-top decap-top global-top route-top eco-top final-top
 
 signoff:
-	@$(MAKE) --no-print-directory synth-lane place-lane route-lane views-base-lane
-	@$(MAKE) --no-print-directory final-lane views-lane TOP_BASE_VIEWS=build/skua_lane/base
-	@$(MAKE) --no-print-directory synth-top place-top final-top TOP_LANE_VIEWS=build/skua_lane/final \
-	  TOP_BASE_VIEWS=build/skua_lane/base
+	@$(MAKE) --no-print-directory $(LANE_STAGES)
+	@$(MAKE) --no-print-directory $(TOP_STAGES) TOP_LANE_VIEWS=build/skua_lane/final TOP_BASE_VIEWS=build/skua_lane/final
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run $(SIGNOFF_TOP) || status=1; \

@@ -476,3 +476,210 @@ proc cells_centroid {prefixes} {
     }
     return [list [microns [expr {$sx / $count}]] [microns [expr {$sy / $count}]]]
 }
+
+# SPARES IN THE BASE
+# From release 2.0 the clusters take free sites of the legal placement and
+# are fixed there before the clock tree, so that the later stages place and
+# route around them.
+proc place_spares {points} {
+    set free [row_free_intervals]
+    set spares {}
+    set number 0
+    foreach point $points {
+        lappend spares {*}[place_spare_cluster [format spare_c%02d $number] $point free]
+        incr number
+    }
+    foreach inst $spares {
+        $inst setPlacementStatus FIRM
+    }
+    hold_spares
+    lassign [spare_area] count area
+    puts [format "spares: %d clusters, %d cells, %.0f um2, fixed" $number $count $area]
+}
+
+# Repair must not size, buffer or remove a spare or its tie nets. The mark
+# does not pass through the DEF, so every stage that repairs sets it again.
+proc hold_spares {} {
+    set cells [get_cells -quiet spare_*]
+    if {[llength $cells] == 0} {
+        error "spares: no cell named spare_* in the layout"
+    }
+    set_dont_touch $cells
+    set_dont_touch [get_nets -quiet spare_*]
+}
+
+proc spare_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] == 0} {
+        error "spares: no spare flip-flop in the layout"
+    }
+    return $found
+}
+
+# SPARE LEAVES
+# Each spare flip-flop is lent to the clock of the nearest ungated register
+# for the tree builder, which puts it into the leaf cluster of its
+# neighbours, and tied again once the tree stands. That leaf is then left
+# with a free load beside the flop for a later change. A flop with no
+# ungated register of any clock within reach has no domain, since a change
+# there could clock no bit without a new branch, and stays tied. Returns the
+# lent flops with their tie nets.
+proc lend_spare_clocks {clock_ports reach} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach port $clock_ports {
+        set net [[$block findBTerm $port] getNet]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GATE] eq "NULL" &&
+                ![string match spare_* [$inst getName]]} {
+                lassign [$pin getAvgXY] -> x y
+                lappend registers [list $x $y $net]
+            }
+        }
+    }
+    set lent {}
+    set kept 0
+    foreach inst [spare_flops] {
+        set pin [$inst findITerm CLK]
+        set tie [$pin getNet]
+        if {$tie eq "NULL" || ![string match spare_*_low [$tie getName]]} {
+            error "spares: [$inst getName]/CLK is not on its cluster's tie"
+        }
+        lassign [$pin getAvgXY] -> x y
+        set nearest ""
+        foreach register $registers {
+            lassign $register rx ry net
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $net]
+            }
+        }
+        if {$nearest eq "" || [microns [lindex $nearest 0]] > $reach} {
+            puts [format "spare leaf %s: no ungated register within %.0f um, stays tied" [$inst getName] $reach]
+            incr kept
+            continue
+        }
+        $pin disconnect
+        $pin connect [lindex $nearest 1]
+        lappend lent $inst $tie
+    }
+    puts "spare leaves: [expr {[llength $lent] / 2}] spare flip-flops lent to the tree, $kept without a domain"
+    return $lent
+}
+
+# The distance is the Manhattan one from the flop's clock pin to the nearest
+# pin of its leaf, the driver's included, as the spare list measures it.
+proc return_spare_clocks {lent fanout_limit reach_limit} {
+    set leaves {}
+    foreach {inst tie} $lent {
+        set pin [$inst findITerm CLK]
+        lappend leaves [$pin getNet]
+        $pin disconnect
+        $pin connect $tie
+    }
+    # A leaf that the tree builder gave to spares alone is left with no load.
+    # It takes the nearest register of a leaf of the same tree that keeps
+    # another, so that its buffer drives a real load and has room.
+    foreach leaf [lsort -unique $leaves] {
+        set loads [lmap load [$leaf getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        if {[llength $loads] > 0} {
+            continue
+        }
+        lassign [[$leaf getFirstOutput] getAvgXY] -> x y
+        set best ""
+        foreach net [ungated_leaves $leaf] {
+            set sinks [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+            if {[llength $sinks] < 2} {
+                continue
+            }
+            foreach pin $sinks {
+                if {[[$pin getMTerm] getName] ne "CLK" || [string match spare_* [[$pin getInst] getName]]} {
+                    continue
+                }
+                lassign [$pin getAvgXY] -> px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $pin $net]
+                }
+            }
+        }
+        if {$best eq "" || [microns [lindex $best 0]] > 2 * $reach_limit} {
+            error "spares: no register near [$leaf getName], which spares alone use"
+        }
+        lassign $best distance pin source
+        $pin disconnect
+        $pin connect $leaf
+        puts [format "spare leaves: %s takes %s/CLK from %s, %.1f um from its driver" [$leaf getName] \
+            [[$pin getInst] getName] [$source getName] [microns $distance]]
+    }
+
+    set findings {}
+    set worst 0.0
+    foreach {inst tie} $lent leaf $leaves {
+        set loads [lmap load [$leaf getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        lassign [[$inst findITerm CLK] getAvgXY] -> x y
+        set reach -1
+        foreach other [$leaf getITerms] {
+            lassign [$other getAvgXY] -> ox oy
+            set distance [microns [expr {abs($ox - $x) + abs($oy - $y)}]]
+            if {$reach < 0 || $distance < $reach} {
+                set reach $distance
+            }
+        }
+        if {[llength $loads] >= $fanout_limit || [llength $loads] == 0} {
+            lappend findings "[$inst getName]: leaf [$leaf getName] keeps [llength $loads] loads"
+        }
+        if {$reach > $reach_limit} {
+            lappend findings [format "%s: leaf %s is %.1f um away" [$inst getName] [$leaf getName] $reach]
+        }
+        set worst [expr {max($worst, $reach)}]
+        puts [format "spare leaf %s: %s, %d loads, %.1f um" [$inst getName] [$leaf getName] [llength $loads] $reach]
+    }
+    puts [format "spare leaves: %d flip-flops tied again, farthest %.1f um from its leaf" \
+        [expr {[llength $lent] / 2}] $worst]
+    fail_on $findings "spare leaves"
+}
+
+# Leaf nets of the ungated tree that holds a net: from its root port down
+# through buffers and inverters alone, the nets that drive registers.
+proc ungated_leaves {net} {
+    for {set depth 0} {[llength [$net getBTerms]] == 0} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $depth > 64} {
+            error "spares: [$net getName] has no clock port above it"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set nets [list $net]
+    set leaves {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set current [lindex $nets $index]
+        set registers 0
+        foreach pin [$current getITerms] {
+            if {[$pin isOutputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GATE] eq "NULL"} {
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+

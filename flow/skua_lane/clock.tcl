@@ -35,6 +35,9 @@ foreach cell $sram_cells {
     }
 }
 
+set spare_reach 200.0                   ;# um from a spare flip-flop to a leaf with room
+set lent [lend_spare_clocks [list $clock_pin] $spare_reach]
+
 # TREE
 # Leaves and root alike drive eight pins at most, the fanout limit of the
 # cells' Liberty. The slew aim is tighter than the 0.4 ns limit, so that clock
@@ -148,49 +151,71 @@ foreach cell $sram_cells {
     foreach pin $pins {
         $pin connect $net
     }
-    $buffer setLocation $x [expr {$y - [dbu [expr {$macro_halo + 2 * 3.78}]]}]
+    set under [list $x [expr {$y - [dbu [expr {$macro_halo + 2 * 3.78}]]}]]
     $buffer setPlacementStatus PLACED
     connect_supplies
     set input [$buffer findITerm A]
 
     # The buffer and its wires come on top of the arrival at the net's loads.
+    # It stands under the SRAM's clock pins, or beside the tap net's load
+    # nearest them where the long tap wire would leave its input too slow
+    # (the west SRAM of bank 0 on the root net at 8.00 ns).
     set register_arrival [mean_arrival $register_clocks slow]
     set latest [expr {$register_arrival - $sram_advance}]
     set best ""
     foreach candidate [tap_candidates $tree $x $y [expr {$latest - 0.6}] $latest 8] {
         lassign $candidate reach tap
-        $input connect $tap
-        estimate_parasitics -placement
-        set register_arrival [mean_arrival $register_clocks slow]
-        set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK] slow]}]
-        set slew [get_property [get_pins [$buffer getName]/A] slew_max]
-        puts [format "sram clock %s: on %s, driver %.0f um away, advance %.3f ns, slew %.3f ns" \
-            $name [$tap getName] $reach $advance $slew]
-        $input disconnect
-        if {$slew > $sram_clock_slew} {
-            continue
+        set beside ""
+        foreach load [$tap getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            lassign [$load getAvgXY] -> load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$beside eq "" || $distance < [lindex $beside 0]} {
+                set beside [list $distance $load_x [expr {$load_y - [dbu 3.78]}]]
+            }
         }
-        if {$best eq "" || abs($advance - $sram_advance) < abs([lindex $best 1] - $sram_advance)} {
-            set best [list $tap $advance]
+        foreach {place point} [list under $under beside [lrange $beside 1 2]] {
+            $buffer setLocation {*}$point
+            $input connect $tap
+            estimate_parasitics -placement
+            set register_arrival [mean_arrival $register_clocks slow]
+            set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK] slow]}]
+            set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+            set pin_slew [get_property [get_pins $name/A_CLK] slew_max]
+            puts [format "sram clock %s: on %s %s, driver %.0f um away, advance %.3f ns, slew %.3f ns, at the pins %.3f ns" \
+                $name [$tap getName] $place $reach $advance $slew $pin_slew]
+            $input disconnect
+            if {max($slew, $pin_slew) > $sram_clock_slew} {
+                continue
+            }
+            if {$best eq "" || abs($advance - $sram_advance) < abs([lindex $best 1] - $sram_advance)} {
+                set best [list $tap $advance $point $place]
+            }
         }
     }
     if {$best eq ""} {
         error "no net of the tree clocks $name [format %.1f $sram_advance] ns ahead within $sram_clock_slew ns of slew"
     }
-    set tap [lindex $best 0]
+    lassign $best tap advance point place
+    $buffer setLocation {*}$point
     $input connect $tap
-    dict set sram_taps $name [$tap getName]
+    dict set sram_taps $name [list [$tap getName] $place]
 }
 estimate_parasitics -placement
 dict for {name tap} $sram_taps {
-    lassign $tap net
+    lassign $tap net place
     set register_arrival [mean_arrival [sram_read_clocks [get_cells $name]] slow]
     set advance [expr {$register_arrival - [clock_arrival [get_pins $name/A_CLK] slow]}]
-    puts [format "sram clock %s: tap %s, advance %.3f ns on registers at %.3f ns" \
-        $name $net $advance $register_arrival]
+    puts [format "sram clock %s: tap %s, buffer %s, advance %.3f ns on registers at %.3f ns" \
+        $name $net $place $advance $register_arrival]
 }
 
 detailed_placement
+
+return_spare_clocks $lent $max_fanout $spare_reach
+hold_spares
 
 # TIMING REPAIR
 # Port budgets follow the tree from here on, so the constraints are read

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 require_env {SDC_FILE FLOW_HOME}
 
 read_corner_libraries $srams {slow fast}
-read_def $results/spares/${design}_spares.def
+read_def $results/route/${design}_routed.def
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -32,6 +32,12 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+
+# SPARE CELLS
+# The clusters take free sites of the legal placement and stay fixed there,
+# so that the clock tree can leave a leaf with room beside each flip-flop.
+source $flow_root/flow/skua_lane/spares.tcl
+place_spares [spare_points]
 connect_supplies
 check_placement -verbose
 check_supplies {VDD VSS}

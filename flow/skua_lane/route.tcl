@@ -2,64 +2,21 @@ source [file join [file dirname [info script]] setup.tcl]
 require_env {SDC_FILE}
 
 read_corner_libraries $srams {slow fast}
-read_def $results/cts/${design}_cts.def
+read_def $results/route/${design}_global.def
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_layer_parasitics
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
-    sg13g2_fill_* sg13g2_decap_*}
-
-# LAYERS
-# Signals on Metal2 to Metal5, Metal1 holds the rails and the cells' pins.
-# The clock trunk keeps to Metal4 and Metal5 under its wide rule.
 set_routing_layers -signal [join $signal_layers -]
-set trunk 0
-foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-        set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
-        incr trunk
-    }
-}
-if {$trunk == 0} {
-    error "no clock trunk net carries the rule clock_trunk"
-}
-puts "clock trunk: $trunk nets on Metal4 and Metal5"
-
-# GLOBAL ROUTE
-# Crowding Metal2 slows detailed routing most, so it keeps the least of its
-# capacity for the global route.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $results/route/${design}_congestion.rpt -verbose
-
-# REPAIR ON GLOBAL ROUTES
-# Scan enable is left free, so that the shift paths keep their hold.
-unset_case_analysis [get_ports $scan_enable]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-connect_supplies
-global_route -end_incremental -congestion_report_file $results/route/${design}_congestion_repair.rpt
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -ratio_margin 30
-connect_supplies
-check_placement -verbose
-write_def $results/route/${design}_global.def
+read_guides $results/route/${design}_global.guide
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/route/${design}_route_drc.rpt \
     -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
 # FILL
-# Plain fill cells only. Decap cells break the kit's Metal1 spacing rule
-# (M1.b) once the rows are routed.
+# Plain fill cells only. Decap cells added to routed rows break the kit's
+# Metal1 spacing rule (M1.b), so they go in before the global route.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement -verbose

@@ -1,6 +1,7 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 source $flow_root/flow/lib/common.tcl
 source $flow_root/flow/lib/checks.tcl
+source $flow_root/flow/lib/spares.tcl
 
 set design skua_lane
 set results build/skua_lane

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-require_env {SDC_FILE CORNER SPEF_FILE VIEW_DEF VIEW_DIR}
+require_env {SDC_FILE CORNER VIEW_DEF VIEW_DIR}
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock to output, which hides hold misses at the top.
@@ -22,8 +22,18 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # The sign-off extraction of the final layout. The layout tool's own
 # extraction read the clock tree's delay 10% short at the fast corner (0.676
-# against 0.749 ns mean arrival), which put the top's registers early.
-read_spef $::env(SPEF_FILE)
+# against 0.749 ns mean arrival), which put the top's registers early. The
+# early views, which the top is placed on before the partition is routed,
+# take the placement estimate of the clock tree stage instead (no SPEF_FILE).
+# The estimate needs the signal layers: without them the slow view's mean
+# arrival read 2.424 ns, where the clock stage had its registers at 1.8 ns.
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    set_layer_parasitics
+    set_routing_layers -signal [join $signal_layers -]
+    estimate_parasitics -placement
+}
 
 # CLOCK TREE
 report_clock_skew

@@ -13,6 +13,8 @@ set_dont_use $dont_use_cells
 # The tree takes each partition's insertion delay from its timing view and
 # balances the top's own registers against it. Non-default rules are given
 # by hand below, to the trunk alone.
+set spare_reach 200.0                   ;# um from a spare flip-flop to a leaf with room
+set lent [lend_spare_clocks $clock_ports $spare_reach]
 estimate_parasitics -placement
 set_cts_config -sink_clustering_size $clock_leaf_fanout
 clock_tree_synthesis -apply_ndr none -no_inverters
@@ -43,17 +45,37 @@ foreach clock $clock_ports {
 # The buffers that drive the partitions' clock pins stand out in the column,
 # so that the trunk runs north and south away from the partitions' east edges,
 # where every partition pin's wire turns, and reaches each pin straight across.
-foreach inst [block_instances] {
-    set pin [$inst findITerm $partition_clock_pin]
-    set driver ""
-    foreach load [[$pin getNet] getITerms] {
+# Where the tree builder gave two partitions one driver, each gets a buffer of
+# the driver's kind of its own under it (run placed-2.0-1, on the partition's
+# early views), so that every pin is still reached straight across.
+proc partition_driver {inst} {
+    global partition_clock_pin
+    foreach load [[[$inst findITerm $partition_clock_pin] getNet] getITerms] {
         if {[$load isOutputSignal]} {
-            set driver [$load getInst]
+            return [$load getInst]
         }
     }
-    if {$driver eq ""} {
-        error "partition tap: [$inst getName]/$partition_clock_pin has no driver"
+    error "partition tap: [$inst getName]/$partition_clock_pin has no driver"
+}
+
+set tapped [dict create]
+foreach inst [block_instances] {
+    dict lappend tapped [[partition_driver $inst] getName] $inst
+}
+dict for {driver insts} $tapped {
+    if {[llength $insts] < 2} {
+        continue
     }
+    set master [[[[ord::get_db_block] findInst $driver] getMaster] getName]
+    foreach inst $insts {
+        insert_buffer -load_pins [get_pins [$inst getName]/$partition_clock_pin] -buffer_cell $master \
+            -buffer_name partition_tap -net_name partition_tap
+    }
+    puts "partition tap: $driver drove [llength $insts] partitions, each now has a $master of its own"
+}
+foreach inst [block_instances] {
+    set pin [$inst findITerm $partition_clock_pin]
+    set driver [partition_driver $inst]
     lassign [$pin getAvgXY] found x y
     set master [$driver getMaster]
     set x [expr {[[$inst getBBox] xMax] + [dbu $partition_tap_offset]}]
@@ -72,6 +94,9 @@ foreach net $trunk_nets {
 }
 keep_net_layers [lmap net $trunk_nets {get_nets [$net getName]}] $trunk_layers
 puts "clock trunk: [llength $trunk_nets] nets on $trunk_layers with rule clock_trunk"
+
+return_spare_clocks $lent $clock_leaf_fanout $spare_reach
+hold_spares
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean clock arrival.

@@ -2,13 +2,14 @@ source [file join [file dirname [info script]] setup.tcl]
 require_env {SDC_FILE}
 
 read_top_libraries
-read_def $results/spares/${design}_spares.def
+read_def $results/eco/${design}_eco.def
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fill cells only, because the decap cells break the kit's M1.b.
+# Plain fill cells only. Decap added to routed rows breaks the kit's M1.b,
+# so it goes in before the global route.
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose

@@ -1,12 +1,14 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 source $flow_root/flow/lib/common.tcl
 source $flow_root/flow/lib/checks.tcl
+source $flow_root/flow/lib/spares.tcl
 
 set design skua_ldm
 set results build/skua_ldm
 
-# The partition by the views in LANE_VIEWS: those of its placement (abstract
-# and slow view, ideal clock) until it is finished, then its final ones.
+# The partition by the views in LANE_VIEWS: its early views, written from
+# its clock tree stage on the placement estimate, until it is finished, then
+# its final ones.
 require_env {LANE_VIEWS}
 set partition skua_lane
 set lane_views $::env(LANE_VIEWS)
