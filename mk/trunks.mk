@@ -69,12 +69,15 @@ check-trunk-wires-bad:
 
 # SPARE FLIP-FLOPS
 # Every spare flip-flop of LEVEL with its clock path, or, when its clock is
-# tied, the nearest ungated clk_core leaf with room, as a CSV in OUT. The
+# tied, the nearest ungated leaf with room of its domain, as a CSV in OUT.
+# A tied flop fails without such a leaf within SPARE_REACH um, unless no
+# ungated register of any clock stands that near (no domain). The
 # transitions come from a placement estimate unless SPARE_SPEF names an
 # extraction.
 LEVEL               ?= skua_ldm
 SPARE_DEF           ?= build/$(LEVEL)/final/$(LEVEL).def
 SPARE_SPEF          ?=
+SPARE_REACH         ?= 200
 SPARE_DIR           ?= $(CHECKS_DIR)/spare_flops
 OUT                 ?= $(SPARE_DIR)/$(LEVEL).csv
 SPARE_PARTITION_LEF ?= $(CHECK_PARTITION_LEF)
@@ -87,7 +90,7 @@ spare-flops:
 	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
 	@mkdir -p $(dir $(OUT))
 	@failed=0; log=$(basename $(OUT)).log; rm -f $(OUT); \
-	  LEVEL=$(LEVEL) DEF=$(SPARE_DEF) CSV=$(OUT) SPEF=$(SPARE_SPEF) $(spare_views) \
+	  LEVEL=$(LEVEL) DEF=$(SPARE_DEF) CSV=$(OUT) SPEF=$(SPARE_SPEF) REACH=$(SPARE_REACH) $(spare_views) \
 	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/spare_flops.tcl > $$log 2>&1; status=$$?; \
 	  grep -E '^(leaves|  )' $$log; \
 	  $(call verdict,$$log,$$status,spare_flops $(LEVEL)); \

@@ -8,6 +8,17 @@ set fanout_limit 8
 set slew_limit 0.4                      ;# ns, as the clock slew check
 set spare_pattern {spare_*}
 
+# From release 2.0 the tree leaves a leaf with room within REACH um of each
+# spare flip-flop, in the domain of its nearest ungated register. A flop with
+# no ungated register of any clock within that distance has no domain and
+# is owed no leaf. Without REACH, every tied flop is offered the nearest
+# clk_core leaf with room at any distance, or a feed for a new leaf, as the
+# lists of releases 1.3 and 1.4 were written.
+set reach [expr {[info exists ::env(REACH)] && $::env(REACH) ne "" ? $::env(REACH) : ""}]
+if {$reach ne "" && ![string is double -strict $reach]} {
+    fail "REACH is a distance in um, not $reach"
+}
+
 # VIEWS AND LAYOUT
 set partition_lef [expr {[info exists ::env(PARTITION_LEF)] ? $::env(PARTITION_LEF) : ""}]
 set partition_lib [expr {[info exists ::env(PARTITION_LIB)] ? $::env(PARTITION_LIB) : ""}]
@@ -24,8 +35,12 @@ if {[$block getName] ne $level} {
     fail "$::env(DEF) holds [$block getName], not $level"
 }
 
+proc microns {value} {
+    return [expr {double($value) / $::units}]
+}
+
 proc um {value} {
-    return [format %.2f [expr {double($value) / $::units}]]
+    return [format %.2f [microns $value]]
 }
 
 proc master_of {inst} {
@@ -305,27 +320,62 @@ proc worst_slew {net} {
 # A leaf of clk_core is offered to a spare when no clock gate lies above it,
 # it has fewer than 8 sinks and its worst sink transition is under the
 # limit.
-set leaves [clock_leaves $leaf_root]
-set offered {}
-foreach leaf $leaves {
-    lassign $leaf net gated sinks
-    if {$gated || $sinks >= $fanout_limit} {
-        continue
+set roots [list $leaf_root]
+if {$reach ne "" && [$block findBTerm clk_link] ne "NULL"} {
+    lappend roots clk_link
+}
+set registers {}
+foreach root $roots {
+    set root_leaves [clock_leaves $root]
+    set root_offered {}
+    foreach leaf $root_leaves {
+        lassign $leaf net gated sinks
+        if {$gated} {
+            continue
+        }
+        foreach pin [input_loads $net] {
+            if {![string match $spare_pattern [[$pin getInst] getName]]} {
+                lappend registers [list $pin $root]
+            }
+        }
+        if {$sinks >= $fanout_limit} {
+            continue
+        }
+        set slew [worst_slew $net]
+        if {$slew < $slew_limit} {
+            lappend root_offered [list $net $sinks $slew [dict get [clock_path $net] path]]
+        }
     }
-    set slew [worst_slew $net]
-    if {$slew < $slew_limit} {
-        lappend offered [list $net $sinks $slew [dict get [clock_path $net] path]]
+    dict set offered_by $root $root_offered
+    puts "leaves: [llength $root_leaves] of $root, [llength [lsearch -all -index 1 $root_leaves 0]] ungated,\
+        [llength $root_offered] ungated with room for one more sink"
+    if {$root eq $leaf_root} {
+        set leaves $root_leaves
+        set offered $root_offered
     }
 }
-puts "leaves: [llength $leaves] of $leaf_root, [llength [lsearch -all -index 1 $leaves 0]] ungated,\
-    [llength $offered] ungated with room for one more sink"
+
+# Clock and distance in um of the ungated register nearest a pin.
+proc nearest_register {pin} {
+    lassign [pin_center $pin] x y
+    set best {"" -1}
+    foreach register $::registers {
+        lassign $register other root
+        lassign [pin_center $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {[lindex $best 1] < 0 || $distance < [lindex $best 1]} {
+            set best [list $root $distance]
+        }
+    }
+    return $best
+}
 
 # FEEDS FOR A NEW LEAF
 # Where no ungated leaf has room (the top, where every leaf has 8 sinks), a
 # used spare flip-flop takes a spare buffer as a new leaf, fed from a net
 # that drives ungated leaves' buffers and has room for one more load.
 set feeds {}
-if {[llength $offered] == 0} {
+if {[llength $offered] == 0 && $reach eq ""} {
     set seen {}
     foreach leaf $leaves {
         lassign $leaf net gated sinks
@@ -385,6 +435,7 @@ set rows {}
 set problems {}
 set tied_count 0
 set leaf_hung 0
+set without_domain 0
 foreach inst $flops {
     set pin [$inst findITerm CLK]
     set net [$pin getNet]
@@ -428,9 +479,31 @@ foreach inst $flops {
             }
         }
     }
-    if {[dict get $path kind] ne "leaf" || [llength $faults] > 0} {
-        lassign [nearest_leaf $pin] entry distance
-        if {[llength $entry] == 0 && [llength $feeds] > 0} {
+    set domain ""
+    if {$reach ne "" && [dict get $path kind] ne "leaf"} {
+        lassign [nearest_register $pin] domain register_distance
+        if {$domain ne "" && [microns $register_distance] > $reach} {
+            set domain none
+        }
+    }
+    if {$domain eq "none"} {
+        lappend row "" "" "" "" ""
+        set note [format "no domain, nearest ungated register %.0f um" [microns $register_distance]]
+    } elseif {[dict get $path kind] ne "leaf" || [llength $faults] > 0} {
+        if {$domain ne ""} {
+            lassign [nearest_leaf $pin [dict get $offered_by $domain]] entry distance
+        } else {
+            lassign [nearest_leaf $pin] entry distance
+        }
+        if {$domain ne "" && ([llength $entry] == 0 || [microns $distance] > $reach)} {
+            lappend faults [format "no ungated %s leaf with room within %.0f um" $domain $reach]
+            if {[llength $entry] == 0} {
+                lappend row "" "" "" "" ""
+            } else {
+                lassign $entry leaf fanout slew leaf_path
+                lappend row [$leaf getName] [um $distance] $fanout [format %.3f $slew] [join $leaf_path " < "]
+            }
+        } elseif {[llength $entry] == 0 && [llength $feeds] > 0} {
             lassign [nearest_leaf $pin $feeds] entry distance
             lassign $entry feed fanout slew feed_path
             lappend row "new leaf on [$feed getName]" [um $distance] $fanout [format %.3f $slew] [join $feed_path " < "]
@@ -444,7 +517,14 @@ foreach inst $flops {
     } else {
         lappend row "" "" "" "" ""
     }
-    lappend row [expr {[llength $faults] ? [join $faults "; "] : "ok"}]
+    if {[llength $faults]} {
+        lappend row [join $faults "; "]
+    } elseif {$domain eq "none"} {
+        lappend row "ok, $note"
+        incr without_domain
+    } else {
+        lappend row ok
+    }
     lappend rows $row
     if {[llength $faults] > 0} {
         lappend problems "[$inst getName]: [join $faults {; }]"
@@ -461,6 +541,9 @@ close $stream
 file rename -force $::env(CSV).part $::env(CSV)
 
 set summary "$level: [llength $flops] spare flip-flops of [llength $spares] spare cells, $leaf_hung on leaves, $tied_count tied, parasitics $spef"
+if {$reach ne ""} {
+    append summary ", a leaf with room within $reach um of each, $without_domain without a domain"
+}
 if {[llength $problems] > 0} {
     foreach problem [lrange $problems 0 9] {
         puts "  $problem"
