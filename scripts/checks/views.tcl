@@ -91,11 +91,13 @@ proc read_liberties {role {partition_lib ""}} {
 }
 
 # A SPEF of the sign-off run, or "placement" for an estimate on a layout
-# that is not routed yet. A SPEF that misses a loaded net fails the check,
+# that is not routed yet, on the signal layers of the flow (without them the
+# estimate put the partition's clock tree 0.6 ns late). A SPEF that misses a loaded net fails the check,
 # because the timer would silently keep that net without wire load.
 proc read_parasitics {spef args} {
     if {$spef eq "placement"} {
         source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+        set_routing_layers -signal Metal2-Metal5
         estimate_parasitics -placement
         puts "parasitics: placement estimate, not extracted"
         return 0
