@@ -86,6 +86,24 @@ proc report_utilization {stage} {
     lassign [cell_areas] cells macros
     puts [format "utilization %s: cells %.0f um2, macros %.0f um2, core %.0f um2, %.1f%%" \
         $stage $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}]]
+
+    # standard cells as the area counts them, with buffers and spares apart
+    array set count {cells 0 buffers 0 spares 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match {sg13g2_fill_*} $master] || [string match {sg13g2_decap_*} $master]} {
+            continue
+        }
+        incr count(cells)
+        if {[string match {sg13g2_buf_*} $master]} {
+            incr count(buffers)
+        }
+        if {[string match {spare_*} [$inst getName]]} {
+            incr count(spares)
+        }
+    }
+    puts [format "utilization %s: %d standard cells, %d without buffers, %d of them spares" \
+        $stage $count(cells) [expr {$count(cells) - $count(buffers)}] $count(spares)]
 }
 
 # Views of the named corners (slow, typ, fast), one scene each, for the
