@@ -431,6 +431,52 @@ proc csv_field {text} {
     return $text
 }
 
+# FREE LOADS
+# With REACH, every tied flop of a domain is given a free load of its own:
+# candidate leaves within reach, nearest pairs first, each leaf up to its
+# room, so that the two flops of a cluster never count on one free load.
+set assigned [dict create]
+if {$reach ne ""} {
+    set pairs {}
+    foreach inst $flops {
+        set pin [$inst findITerm CLK]
+        if {[$pin getNet] eq "NULL" || [dict get [clock_path [$pin getNet]] kind] ne "tied"} {
+            continue
+        }
+        lassign [nearest_register $pin] domain register_distance
+        if {$domain eq "" || [microns $register_distance] > $reach} {
+            continue
+        }
+        lassign [pin_center $pin] x y
+        foreach entry [dict get $offered_by $domain] {
+            set best -1
+            foreach other [[lindex $entry 0] getITerms] {
+                lassign [pin_center $other] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$best < 0 || $distance < $best} {
+                    set best $distance
+                }
+            }
+            if {[microns $best] <= $reach} {
+                lappend pairs [list $best [$inst getName] $entry]
+            }
+        }
+    }
+    set room [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance name entry
+        set leaf [[lindex $entry 0] getName]
+        if {![dict exists $room $leaf]} {
+            dict set room $leaf [expr {$fanout_limit - [lindex $entry 1]}]
+        }
+        if {[dict exists $assigned $name] || [dict get $room $leaf] <= 0} {
+            continue
+        }
+        dict set assigned $name [list $entry $distance]
+        dict incr room $leaf -1
+    }
+}
+
 set rows {}
 set problems {}
 set tied_count 0
@@ -490,13 +536,15 @@ foreach inst $flops {
         lappend row "" "" "" "" ""
         set note [format "no domain, nearest ungated register %.0f um" [microns $register_distance]]
     } elseif {[dict get $path kind] ne "leaf" || [llength $faults] > 0} {
-        if {$domain ne ""} {
+        if {[dict exists $assigned [$inst getName]]} {
+            lassign [dict get $assigned [$inst getName]] entry distance
+        } elseif {$domain ne ""} {
             lassign [nearest_leaf $pin [dict get $offered_by $domain]] entry distance
         } else {
             lassign [nearest_leaf $pin] entry distance
         }
-        if {$domain ne "" && ([llength $entry] == 0 || [microns $distance] > $reach)} {
-            lappend faults [format "no ungated %s leaf with room within %.0f um" $domain $reach]
+        if {$domain ne "" && ![dict exists $assigned [$inst getName]]} {
+            lappend faults [format "no free load of its own on an ungated %s leaf within %.0f um" $domain $reach]
             if {[llength $entry] == 0} {
                 lappend row "" "" "" "" ""
             } else {
@@ -531,6 +579,37 @@ foreach inst $flops {
     }
 }
 
+# LOADED LEAVES
+# The leaves must meet the clock transition limit with their given spares
+# on them: the flops join their leaves in this session, and the leaves are
+# timed on a placement estimate, since no extraction holds the new wires.
+set loaded_worst 0.0
+if {[dict size $assigned] > 0} {
+    dict for {name entry} $assigned {
+        set pin [[$block findInst $name] findITerm CLK]
+        $pin disconnect
+        $pin connect [lindex $entry 0 0]
+    }
+    read_parasitics placement
+    set loaded [dict create]
+    dict for {name entry} $assigned {
+        set leaf [lindex $entry 0 0]
+        if {![dict exists $loaded [$leaf getName]]} {
+            dict set loaded [$leaf getName] [worst_slew $leaf]
+        }
+        set slew [dict get $loaded [$leaf getName]]
+        set loaded_worst [expr {max($loaded_worst, $slew)}]
+        if {$slew >= $slew_limit} {
+            set index [lsearch -index 0 $rows $name]
+            set row [lindex $rows $index]
+            lset rows $index 17 [format "transition %.3f ns with the spares on %s" $slew [$leaf getName]]
+            lappend problems [format "%s: transition %.3f ns on %s with the spares on it" $name $slew [$leaf getName]]
+        }
+    }
+    puts [format "loaded leaves: %d spares on %d leaves, worst transition %.3f ns with them" \
+        [dict size $assigned] [dict size $loaded] $loaded_worst]
+}
+
 set stream [open $::env(CSV).part w]
 puts $stream [join {name master x_um y_um orient clock_net clock domain gated clock_path leaf_fanout
     worst_transition_ns nearest_leaf distance_um nearest_fanout nearest_transition_ns nearest_path verdict} ,]
@@ -542,7 +621,8 @@ file rename -force $::env(CSV).part $::env(CSV)
 
 set summary "$level: [llength $flops] spare flip-flops of [llength $spares] spare cells, $leaf_hung on leaves, $tied_count tied, parasitics $spef"
 if {$reach ne ""} {
-    append summary ", a leaf with room within $reach um of each, $without_domain without a domain"
+    append summary [format ", a free load of its own within %s um for %d, worst leaf transition %.3f ns with them, %d without a domain" \
+        $reach [dict size $assigned] $loaded_worst $without_domain]
 }
 if {[llength $problems] > 0} {
     foreach problem [lrange $problems 0 9] {
