@@ -165,10 +165,17 @@ proc run_checks {} {
         [expr {[llength $findings] ? [join [lrange $findings 0 4] "; "] : "$west west, $east east on $pin_layers, $clock_pin in the middle of the east edge"}]
 
     # SCAN CHAINS
+    # Spare flip-flops stand tied in their clusters and join no chain.
     set findings {}
     set flops {}
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        } else {
             dict set flops $inst 0
         }
     }
@@ -227,7 +234,7 @@ proc run_checks {} {
         lappend findings "$loose scan flops in no chain"
     }
     target scan_chains [expr {[llength $findings] == 0}] \
-        [expr {[llength $findings] ? [join [lrange $findings 0 4] "; "] : "$chain_count chains on $chain_clock, lengths $lengths"}]
+        [expr {[llength $findings] ? [join [lrange $findings 0 4] "; "] : "$chain_count chains on $chain_clock, lengths $lengths, $spares spare flops apart"}]
 
     # ROUTING LAYERS
     set findings {}

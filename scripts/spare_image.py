@@ -8,12 +8,14 @@ import klayout.lay as lay
 
 SPARE = re.compile(r"^spare_([^_]+)_")
 PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
+DECAP = "sg13g2_decap_"
 FLIPPED = ("E", "W", "FE", "FW")
 
 STYLES = {
     "die": ("#ffffff", "#000000", 1),
     "cell": ("#d4d4d4", "#b4b4b4", 0),
     "block": ("#c4cede", "#7080a0", 0),
+    "decap": ("#58b058", "#58b058", 0),
     "spare": ("#e00000", "#800000", 0),
     "cluster": ("#e00000", "#e00000", 0),
     "text": ("#000000", "#000000", 0),
@@ -126,8 +128,13 @@ def main():
     layers = {key: layout.layer(number, 0) for number, key in enumerate(STYLES, 1)}
     top.shapes(layers["die"]).insert(die_box)
     spare_names = {name for names in clusters.values() for name in names}
+    decaps = 0
     for name, (master, _, _, _) in components.items():
         if name in spare_names:
+            continue
+        if master.startswith(DECAP):
+            top.shapes(layers["decap"]).insert(box(name))
+            decaps += 1
             continue
         if master in blocks:
             block_box = box(name)
@@ -193,7 +200,7 @@ def main():
     view.save_image(args.out, args.width, height)
     print("\n".join(lines))
     print(f"picture-spares: {args.out}, {design}, {len(clusters)} clusters, {len(spare_names)} spare cells, "
-          f"{args.width} x {height} px")
+          f"{decaps} decap cells, {args.width} x {height} px")
 
 
 if __name__ == "__main__":

@@ -1,8 +1,8 @@
 include = ["signoff/skua_lane_g125.limits.toml", "signoff/skua_lane.limits.toml"]
 design = "designs/skua_lane.json"
 
-# The top's layout takes its partition views from the routed layout before
-# the spares, extracted with -D layout=build/skua_lane/route/skua_lane_routed.def.
+# The layout flow extracts the final partition for its views with this
+# path, and another layout with -D layout=FILE.
 [vars]
 layout = "build/skua_lane/final/skua_lane.def"
 
@@ -52,8 +52,9 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Spares take free sites of the routed layout, and every cell of it stays in
-# place. Fill cells under a spare give way and the gap is filled again.
+# The spares and decap stand in the layout from placement and from before
+# the global route, so the final stage keeps every cell of the routed
+# layout.
 [frozen]
 start = "build/skua_lane/route/skua_lane_routed.def"
 keep = ["placement", "pins", "outline"]

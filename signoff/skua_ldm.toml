@@ -6,8 +6,9 @@ include = "signoff/skua_ldm.common.toml"
 [decks]
 extra_rules = true
 
-# Spares take free sites of the routed layout after the hold ECO, and every
-# cell of it stays in place. Fill is placed after the spares.
+# The spares and decap stand in the layout from placement and from before
+# the global route, so the final stage adds the fill alone to the layout of
+# the hold ECO.
 [frozen]
 start = "build/skua_ldm/eco/skua_ldm_eco.def"
 keep = ["placement", "pins", "outline"]

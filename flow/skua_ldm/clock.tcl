@@ -45,9 +45,9 @@ foreach clock $clock_ports {
 # The buffers that drive the partitions' clock pins stand out in the column,
 # so that the trunk runs north and south away from the partitions' east edges,
 # where every partition pin's wire turns, and reaches each pin straight across.
-# Where the tree builder gave two partitions one driver, each gets a buffer of
-# the driver's kind of its own under it (run placed-2.0-1, on the partition's
-# early views), so that every pin is still reached straight across.
+# Where the tree builder gave two partitions one driver, as it did on a
+# partition view with a late clock, each gets a buffer of the driver's kind
+# of its own under it, so that every pin is still reached straight across.
 proc partition_driver {inst} {
     global partition_clock_pin
     foreach load [[[$inst findITerm $partition_clock_pin] getNet] getITerms] {
