@@ -8,6 +8,163 @@ edge to the output registers on its east edge, and the two histogram banks
 with their four SRAMs in one row under its north edge. The figures below
 come from the run named with them (see the run records).
 
+Stages
+------
+
+From release 2.0 both levels are laid out on new base layers, and the
+spare cells and the decap go into the rows with the other cells. Each level
+runs these stages in order, one session of the layout tool each, and each
+stage reads what the one before it wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - writes
+     - why it stands here
+   * - synthesis
+     - the level's netlist
+     -
+   * - floorplan and scan swap
+     - die, rows, SRAMs or partitions, pins, and every flop on its scan
+       twin
+     - the scan replacement of the stock flow fails once the grid exists
+   * - grid
+     - the supply grid
+     -
+   * - placement with spares
+     - placed, stitched and repaired cells, the spare clusters fixed in
+       free sites, the partition's abstract
+     - the spares stand among the cells before the tree, so that the tree
+       can leave a free load beside every spare flip-flop
+   * - clock tree and hold repair
+     - the tree, the SRAM clock taps, setup and hold repaired on the
+       placement estimate, and the partition's early views
+     - the spare flip-flops are lent to the tree and tied again here
+   * - decap
+     - decap in at most half of each region's free sites
+     - after the repair that adds most cells, and before routing, so that
+       the router sees its Metal1
+   * - global route
+     - the global routes, their repair and the antenna repair, with the
+       estimate's netlist and SPEF for flat timing
+     - layout trials are judged here
+   * - detailed route
+     - the routed layout, and the partition's fill cells
+     -
+   * - hold ECO, top only
+     - delay cells at the top's endpoints under 0.05 ns of flat hold
+     - it needs the routed top and the partition's final extraction
+   * - fill
+     - the top's fill cells, then the metal and Activ fill of both GDS files
+     -
+   * - views
+     - the partition's final LEF and timing views on the sign-off
+       extraction, one corner a session
+     -
+   * - sign-off
+     - each level's whole sign-off run and the project's own checks
+     -
+
+``make signoff`` runs the partition's stages to its final views first, and
+then every stage of the top on those views. Before the partition is
+finished, the top reads its early views instead, written from the
+partition's clock tree stage on the placement estimate, one corner a
+session. In run placed-2.0-1 they put the mean clock arrival at the
+partition's registers at 1.658, 1.162 and 0.864 ns at the slow, typical
+and fast corners, against 1.703, 1.125 and 0.789 ns in release 1.4's final
+views.
+
+The post-route spare stage of release 1.3 has left the default flow. The
+ECO method stays for later metal-only changes on the 2.0 base: the spare
+mapping, the held routing of flow/lib/route_held.tcl with
+scripts/splice_nets.py, the frozen check and the base digests.
+
+Decap
+-----
+
+We size the decap of each level from the charge that it switches in a
+cycle. Nearly all of the power is dynamic, so that charge is the same at
+125 MHz as at release 1.4's 115 MHz. The decap is to hold a cycle's charge
+to a droop of 10% of the 1.20 V supply (0.12 V) as if it alone supplied it.
+The kit's ``sg13g2_decap_8`` holds 35.5 fF (2.79 fF/um2) and
+``sg13g2_decap_4`` 17.9 fF (2.47 fF/um2) at the typical corner, and they
+leak 0.67 and 0.33 nA (scripts/decap_capacitance.sp).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top's own cells
+   * - power at the workload, release 1.4, typical corner
+     - 18.79 mW
+     - 16.42 mW (the block's 91.58 mW less four partitions)
+   * - the same at 125 MHz
+     - 20.4 mW
+     - 17.9 mW
+   * - charge a cycle, power over frequency and supply
+     - 136 pC
+     - 119 pC
+   * - decap for 10% droop
+     - 1,135 pF
+     - 992 pF
+   * - free row area after hold repair (run placed-2.0-1)
+     - 667,088 um2
+     - 596,559 um2
+   * - half of it in ``decap_8``
+     - 930 pF
+     - 832 pF
+
+At both levels half of the free sites hold less than the aim, so every
+region takes its half, and the rest of a cycle's charge comes from the grid
+and from the cells that do not switch in it. The other half of the free
+sites is left to the repairs of the global route, the top's hold ECO and
+later metal-only changes.
+
+The decap stage works in square regions of 48 um. It takes the regions in
+order of their distance from the places that switch most: the SRAM row with
+its halo and the clock tree's root buffer in the partition, and the root
+buffers of both clocks and the eight bank queues at the top. In each run of
+free sites of a region it places ``decap_8`` and then ``decap_4`` from the
+west end, up to half of the run, and fixes them. At the top none goes within
+30 um of a partition's sides, where every partition pin's wire turns and
+the antenna diodes and the global route's repair need the sites. With decap
+there, the repaired route left one gcell edge beside ``u_lane1`` over by a
+track.
+
+The stage then counts, from the layout, the share of each region's free
+sites that the decap takes, and stops above 50%. Utilization counts the
+cells without fill and decap. Run placed-2.0-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``decap_8``
+     - ``decap_4``
+     - area
+     - capacitance
+     - of the free area
+     - largest share in a region
+   * - partition
+     - 21,640
+     - 3,268
+     - 298,563 um2
+     - 826.7 pF
+     - 44.8%
+     - 49.5%
+   * - top
+     - 11,199
+     - 4,124
+     - 172,167 um2
+     - 471.4 pF
+     - 28.9%
+     - 49.1%
+
+With ``DECAP_FILL=0.7`` the partition's stage stopped at 70.0% in region
+43,4. The decap leaks about 19 uW in each partition and 11 uW at the top.
+
 Partition
 ---------
 
@@ -207,6 +364,61 @@ With these advances, hold at every SRAM input is at least 0.62 ns at the
 slow corner and 0.24 ns at the fast one, aged and fresh, on the routed
 partition.
 
+At 8.00 ns the buffer under the pins of ``u_bank0.u_sums`` read 0.411 ns
+of input slew on the root net, 2,121 um from its driver, in a trial. The
+buffer may therefore also stand beside the tap net's load nearest the SRAM's
+clock pins, which puts the long wire behind it, and of the two places the
+stage takes the one with the advance nearest 1.0 ns within the slew of
+0.32 ns at the buffer and at the pins. Each SRAM's tap and its slacks at
+8.00 ns, aged, on the global route's estimate (run placed-2.0-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - tap, buffer
+     - advance after the tree, at global route (ns)
+     - read, slow (ns)
+     - input setup, slow (ns)
+     - input hold, slow and fast (ns)
+   * - ``u_bank0.u_counts``
+     - ``clknet_0_clk_core``, beside the tap
+     - 1.051, 1.037
+     - +1.194
+     - +4.733
+     - +0.544, +0.209
+   * - ``u_bank0.u_sums``
+     - ``clknet_0_clk_core``, under the pins
+     - 1.029, 1.003
+     - +0.941
+     - +4.331
+     - +0.708, +0.277
+   * - ``u_bank1.u_counts``
+     - ``clknet_0_clk_core``, under the pins
+     - 1.192, 1.086
+     - +1.247
+     - +4.956
+     - +0.573, +0.241
+   * - ``u_bank1.u_sums``
+     - ``clknet_0_clk_core``, beside the tap
+     - 1.050, 1.020
+     - +0.934
+     - +4.612
+     - +0.508, +0.237
+
+Clock to DOUT takes 7.3 to 7.7 ns of the 7.74 ns left by the uncertainty,
+so with ideal clocks at placement the read paths keep only +0.094 to
++0.310 ns, and each gains its advance.
+
+Each spare flip-flop is joined to the clock before the tree is built, so
+that the tree builder puts it in a leaf with its neighbours, and tied again
+once the tree stands (its SRAM taps taken). Its leaf is then left with a
+free load beside it. Where the builder gave a leaf to spares alone, that
+leaf takes the nearest register of another leaf that keeps one more, so
+that its buffer drives a real load. The stage stops where a spare's leaf is
+full or its nearest pin lies over 200 um away (run placed-2.0-1: all 22 at
+most 185.7 um from their leaves).
+
 After the tree, the flow reads the constraints again, so that port budgets
 count from the mean clock arrival, and repairs setup and hold with the slow
 and fast corners loaded. Hold is repaired to a margin of 0.1 ns, which hold
@@ -246,9 +458,10 @@ Run lane-final-3:
 Setup and hold are repaired again on the global routes. Antennas are
 repaired after global routing with a margin of 30% on the ratio, and the
 detailed router bridges what is left. Gaps in the rows take plain fill
-cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out,
-because they break the kit's Metal1 spacing rule M1.b once the rows are
-routed, and the partition meets its drop limit without them.
+cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Up to release 1.4 decap
+cells were left out, because added to routed rows they break the kit's
+Metal1 spacing rule M1.b. From release 2.0 they go in before the global
+route (Decap above).
 
 Utilization by stage
 ~~~~~~~~~~~~~~~~~~~~
@@ -286,17 +499,60 @@ Run lane-final-3, on a core of 1,689,660 um2, from the stage logs:
      - 400,044
      - 52.0% (51.98%)
 
+At 8.00 ns, with the spares placed among the cells, run placed-2.0-1 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell area (um2)
+     - utilization
+     - standard cells, without buffers
+   * - synthesized netlist
+     - 288,154
+     - 45.4%
+     - 13,824, 13,370
+   * - placed, with the spares, repaired and legalized
+     - 386,342
+     - 51.2%
+     - 18,820, 15,847
+   * - clock tree and repair
+     - 402,363
+     - 52.1%
+     - 19,697, 15,898
+   * - global route and its repair
+     - 403,998
+     - 52.2%
+     - 19,973, 15,910
+
+The partition is 0.2% over its target of 52% before its detailed route,
+under the 52.5% that the plan allows with spares. The tree and its repair
+added 4.1% to the placed cell area, about as at release 1.3.
+
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 the partition holds 11 spare clusters of 23 cells
-(3,812 um2, Skua-LDM plan, Spare cells and metal-only changes): a grid of
-four columns at x = 380, 1,130, 1,880 and 2,630 um and two rows at y = 80
-and 220 um, below the SRAM halo, two clusters 30 um west and east of the
-centroid of the lane configuration, and one at the centroid of the
-counters. Their area comes from the headroom between the routed 51.76% and
-the 52% target (4,128 um2). The spare stage runs between routing and the
-final stage, and it is the only one that writes into the routed layout.
+The partition holds 11 spare clusters of 23 cells (3,812 um2, Skua-LDM
+plan, Spare cells and metal-only changes): a grid of four columns at
+x = 380, 1,130, 1,880 and 2,630 um and two rows at y = 80 and 220 um,
+below the SRAM halo, two clusters 30 um west and east of the centroid of
+the lane configuration, and one at the centroid of the counters. At release
+1.3 a spare stage put them into the routed layout, and their area came from
+the headroom between the routed 51.76% and the 52% target (4,128 um2).
+
+From release 2.0 the placement stage puts them at the same points into free
+sites of the legal placement and fixes them there, before the clock tree,
+which leaves each spare flip-flop a free load on a leaf beside it (Clock
+tree above). The spare list (``make spare-flops``) gives each tied
+flip-flop a free load of its own on an ungated leaf of its domain, the clock
+of its nearest ungated register, within 200 um, so that the two flops of a
+cluster never count on the same load, and times those leaves with the
+spares joined against the 0.4 ns clock transition. It fails on a flop
+without one. On the global route of run placed-2.0-1 every flop has its
+load at most 152.2 um away (median 48.6 um), on leaves of at most 0.190 ns
+of transition with the spares joined (runs/spare-flops-2.0-skua_lane.csv).
+Release 1.4's final partition fails it, with 21 of its 22 flops short of a
+leaf.
 
 Checks
 ~~~~~~
@@ -457,9 +713,9 @@ the workload test:
 Placement
 ~~~~~~~~~
 
-The partitions are read as their abstract and their timing views: those
-of the placed partition, with ideal clocks, until the partition is
-finished, and its final views from then on. The final views are written
+The partitions are read as their abstract and their timing views: the
+early views of the partition's clock tree stage, on its placement estimate,
+until the partition is finished, and its final views from then on. The final views are written
 one corner a session on the sign-off command's extraction of the final
 partition, with the sign-off derates kept, so that the checks at the
 partition's inputs hold its own clock and data paths as flat timing does.
@@ -518,7 +774,9 @@ The buffers that drive the partitions' clock pins are moved 80 um east of
 the partitions' east edges (x 3,150.08 um), each at the height of its
 partition's clock pin. The trunk thus runs north and south clear of the
 gcells where the partition pins' wires turn, and reaches each clock pin
-straight across on Metal5.
+straight across on Metal5. Where the tree builder gives two partitions one
+driver, as it did on an early view with a late clock, each partition gets a
+buffer of that driver's kind of its own, placed in the same way.
 
 * fanout: eight at most for every cell of the tree, the limit of the
   cells' Liberty
@@ -711,3 +969,19 @@ four round that of the drain engine and framer, and two 12 um east of each
 partition's east edge, 120 um above and below its middle, beside the
 partition's boundary registers. The column's grid is 150 um by 148 um, so a
 ``buf_8`` stands within 150 um of any point of the column.
+
+From release 2.0 the placement stage puts the clusters at the same points
+into free sites of the legal placement and fixes them, before the clock
+tree. The tree stage lends each spare flip-flop to the clock of its nearest
+ungated register within 200 um, ``clk_core`` or ``clk_link``, and ties it
+again after the tree, as in the partition. The eight flops of the four
+clusters in the west strip (``c48`` to ``c51``) have no register of either
+clock within 200 um, since the strip holds only port buffers and the phase
+word's delay cells. They have no domain, stay tied through the tree and are
+owed no leaf: a change there could clock no bit without a new branch across
+a partition. On the global route of run placed-2.0-1 the other 128 flops
+have a free load of their own, 120 on ``clk_core`` leaves and 8 on
+``clk_link`` leaves, at most 94.3 um away (median 22.7 um), with leaf
+transitions of at most 0.197 ns with the spares joined
+(runs/spare-flops-2.0-skua_ldm.csv). Release 1.4's patched top fails the
+same list, with 115 of its 136 flops short of a leaf.

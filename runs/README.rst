@@ -70,3 +70,4 @@ of the table.
    eco-layout-1, 2026-12-26, 025bf5c, ECO stage of the lane mask on the 1.3 development top (five trials), 0.841, 0.00, 0.064, 0, 0, 602395
    release-1.3, 2026-12-26, 4899473, sign-off and release runs with the spares, 0.852, 0.00, 0.061, 0, 0, 602395
    release-1.4, 2026-12-27, da6b466, sign-off and release runs of the partition and the ECO configuration, 0.841, 0.00, 0.064, 0, 0, 602395
+   placed-2.0-1, 2026-12-27, d18e862, global route of both levels at 8.00 ns (partition / top), 0.09 / 0.16, 0.00 / 0.00, 0.10 / 0.06, 0 / 0, -, 882261 / 614116
