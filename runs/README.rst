@@ -70,3 +70,5 @@ of the table.
    eco-layout-1, 2026-12-26, 025bf5c, ECO stage of the lane mask on the 1.3 development top (five trials), 0.841, 0.00, 0.064, 0, 0, 602395
    release-1.3, 2026-12-26, 4899473, sign-off and release runs with the spares, 0.852, 0.00, 0.061, 0, 0, 602395
    release-1.4, 2026-12-27, da6b466, sign-off and release runs of the partition and the ECO configuration, 0.841, 0.00, 0.064, 0, 0, 602395
+   lane-budgets-1, 2026-12-27, 513497f on da6b466 data, flat timing of release 1.4 at 8.00 ns for the partition's port budgets, -, -, -, -, -, -
+   sdc-870-1, 2026-12-27, 47b2881, sdc check at both levels with func at 8.70 ns (fails) and at 8.00 ns (passes), -, -, -, -, -, -
