@@ -21,7 +21,7 @@ Clocks
      - shift
      - levels
    * - ``clk_core``
-     - 8.70 ns
+     - 8.00 ns
      - 40 ns
      - partition and top
    * - ``clk_link``
@@ -132,7 +132,7 @@ again after the tree to pick up the reference pin. Every input is driven by
      - 10 ns each way
    * - ``rst_core_n``, ``rst_link_n``
      - none in func, both in shift
-     - max delay 8.70 ns, hold cut
+     - max delay 8.00 ns, hold cut
      - in 10 ns
    * - ``scan_en``, ``scan_mode``
      -
@@ -167,10 +167,10 @@ external delays against the mean arrival inside the partition.
      - func
      - shift
    * - ``adc_hg``, ``adc_lg`` (west)
-     - in 3.9 ns
+     - in 4.15 ns
      - in 20 ns
    * - ``phase_rf``, ``phase_bucket`` (west)
-     - in 5.7 ns
+     - in 6.25 ns
      - in 20 ns
    * - ``rst_core_n`` (east)
      - in 2.5 ns
@@ -185,26 +185,95 @@ external delays against the mean arrival inside the partition.
      - out 6.5 ns
      - out 20 ns
    * - ``lane_id``
-     - max delay 8.70 ns, hold cut
+     - max delay 8.00 ns, hold cut
      - max delay 40 ns, hold cut
    * - ``scan_en``
      - held at 0
      - held at 1
 
-The west budgets are the top's pin budgets plus the top's wiring to the
-partition's edge: 0.4 ns from the ADC pins, which the partition faces, and
-1.0 ns for the phase word, which fans out to all four partitions. The top
-registers every east input within about 150 um of the edge, so those take
-half the period (4.35 ns). The outputs are different. The top feeds
-``upd_*`` straight into the allocator, whose decode, rotating priority and
-queue write take about 4.7 ns at the slow corner, and the first top
-placement missed by 6 ps with the partition's ``upd_bin`` registers 2.5 mm
-from their pins (run top-place-2). Every east output therefore keeps only
-2.2 ns inside the partition (6.5 ns outside), which is clock to output and
-about 150 um of wire, so its register stands at the edge. The synchronized
-reset arrives at 2.5 ns, so recovery at the far west end of the strip keeps
-about 5.9 ns. In shift every port takes half the 40 ns period, which covers
-the top's 10 ns and its wiring. Drive and load are those of the top's pins.
+The top's paths to the partition's pins, from its own registers or from
+its pins with their fixed budgets, take the same time at any period. Only
+the partition's share of the cycle shrinks with it, so the budgets are set
+in ns from the top's flat timing. We timed release 1.4's routed top with
+four copies of its routed partition flat, on the sign-off netlists and
+extractions, at the slow corner, aged, with the 8.00 ns func SDC (run
+lane-budgets-1). The top's figure for an input is the input delay that
+gives, in the partition's own timing with its ``sg13g2_buf_4`` driver, the
+arrival that the flat timing has at the partition's input buffer. For an
+output it is the output delay that gives the required time that the flat
+timing has at the partition's output buffer. Both count from the mean
+``clk_core`` arrival at the registers of that partition, and each is the
+worst over the bits and the four copies. Timed at 8.70 ns they agree to
+within 1 ps.
+
+Each group keeps the top's margin from release 1.4 and gives the partition
+the rest of the period. At the west edge the top had outgrown its 8.70 ns
+budgets: the ADC pins' wiring takes 0.44 ns where 0.4 ns was allowed, and
+the phase word 1.32 ns where 1.0 ns was allowed, because the delay cell that
+protects its hold came after those budgets. There the top gets at least
+0.20 ns of margin, the most that the flat timing check allows between the
+two levels' clocks, and the budget is rounded up to 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget at 8.70 ns
+     - top's figure
+     - budget at 8.00 ns
+     - top's margin
+     - partition's share
+   * - ``adc_hg``, ``adc_lg``
+     - in 3.9 ns
+     - 3.935 ns (``u_lane3``, ``adc_hg[0]``)
+     - in 4.15 ns
+     - 0.215 ns
+     - 3.59 ns
+   * - ``phase_rf``, ``phase_bucket``
+     - in 5.7 ns
+     - 6.018 ns (``u_lane0``, ``phase_bucket[7]``)
+     - in 6.25 ns
+     - 0.232 ns
+     - 1.49 ns
+   * - ``rst_core_n``
+     - in 2.5 ns
+     - 2.266 ns (``u_lane2``)
+     - in 2.5 ns
+     - 0.234 ns
+     - 5.24 ns
+   * - every other east input
+     - in 4.35 ns (half the period)
+     - 1.805 ns (``u_lane3``, ``upd_grant``)
+     - in 4.35 ns
+     - 2.545 ns
+     - 3.39 ns
+   * - every east output
+     - out 6.5 ns
+     - 5.887 ns (``u_lane0``, ``upd_bin``)
+     - out 6.5 ns
+     - 0.613 ns
+     - 1.24 ns
+
+The partition's share is the period less the budget and the 0.26 ns of
+setup uncertainty. The east inputs keep far more margin than they need,
+since the top registers them within about 150 um of the edge. They are no
+longer half the period, which at 8.00 ns would be 4.0 ns. The outputs keep
+theirs because the top feeds ``upd_*`` straight into the allocator, whose
+decode, rotating priority and queue write take about 4.7 ns at the slow
+corner, and the first top placement missed by 6 ps with the partition's
+``upd_bin`` registers 2.5 mm from their pins (run top-place-2). Every east
+output therefore keeps only 1.5 ns inside the partition, so its register
+stands at the edge. The synchronized reset arrives by 2.5 ns, so recovery
+at the far west end of the strip keeps about 5.2 ns.
+
+Against these budgets the release 1.4 partition misses by 0.078 ns from
+``phase_rf[10]``, 0.007 ns from ``rst_core_n`` and 0.031 ns to
+``cfg_rdata[1]`` at 8.00 ns. Flat with the top, every path through the
+partition's pins still meets 8.00 ns, by 0.132 ns at the least (the phase
+word into ``u_lane0``).
+
+In shift every port takes half the 40 ns period, which covers the top's
+10 ns and its wiring. Drive and load are those of the top's pins.
 
 Exceptions
 ----------
@@ -224,30 +293,32 @@ Exceptions
      - in the application it is static and low. In shift it takes both
        resets past their synchronizers.
    * - top, func
-     - ``set_max_delay 8.70 -ignore_clock_latency`` from ``rst_core_n``
-       and ``rst_link_n``, with ``set_false_path -hold``
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk_core``
+       period (8.00 ns) from ``rst_core_n`` and ``rst_link_n``, with
+       ``set_false_path -hold``
      - both assert asynchronously, and release passes through the reset
        synchronizers. Assertion reaches every register within one core
-       cycle, and ``link_cfg_ready`` falls within 3.1 ns of
-       ``rst_link_n`` (8.70 ns less its 5.6 ns budget).
+       cycle, and ``link_cfg_ready`` falls within 2.4 ns of
+       ``rst_link_n`` (8.00 ns less its 5.6 ns budget).
    * - top, both
      - ``set_max_delay -ignore_clock_latency`` both ways between
        ``clk_core`` and ``clk_link``, with ``set_false_path -hold``
      - asynchronous clocks. The bound is one period of the faster clock
-       (8.70 ns in func, 40 ns in shift), so the bits of a Gray pointer and
+       (8.00 ns in func, 40 ns in shift), so the bits of a Gray pointer and
        the FIFO word that it announces settle within one cycle of either
        clock.
    * - top, func
      - ``set_false_path -setup`` from ``scan_in*``
      - with ``scan_en`` low nothing captures the chain inputs. The 10 ns
-       tester budget does not fit the 8.70 ns period, and their hold check
+       tester budget does not fit the 8.00 ns period, and their hold check
        stays.
    * - top, func
      - ``set_false_path`` to ``scan_out*``
      - the chain outputs carry no functional data.
    * - partition, both
      - ``set_max_delay -ignore_clock_latency`` from ``lane_id`` (one
-       period), with ``set_false_path -hold``
+       period, 8.00 ns in func and 40 ns in shift), with
+       ``set_false_path -hold``
      - the top ties ``lane_id`` to a constant at each instance. The bound
        only keeps its paths in the reports.
 
@@ -336,8 +407,17 @@ inserted ports.
 Checks
 ------
 
+The sdc check holds ``clk_core`` to 8.00 ns in func at both levels. On
+the release 1.4 layouts it passed with the 2.0 SDCs, 22 of 22 items at the
+partition and 23 of 23 at the top, and failed at each level on the period
+and the design's target with only the func clock set back to 8.70 ns (run
+sdc-870-1). The exceptions check passed 3 of 3 items at both levels at
+8.00 ns. The shift SDCs need no change, since both clocks shift at 40 ns
+and no shift bound depends on the func period.
+
 The early sign-off run judges the SDCs of a level in both modes at the
-three corners. It passed sdc, constrained and exceptions on these netlists:
+three corners. At 8.70 ns it passed sdc, constrained and exceptions on
+these netlists:
 
 .. list-table::
    :header-rows: 1
