@@ -34,8 +34,7 @@ set_input_delay {*}$core_clock -min 0.0 $east_inputs
 
 # The top's allocator takes the update straight from the pin, so every
 # output register must stand at the edge: the 1.5 ns left inside is clock
-# to output and little more than 100 um of wire at the slow corner with the
-# late derate.
+# to output and a short wire at the slow corner with the late derate.
 set east_outputs [get_ports {stream_word stream_valid upd_valid upd_bin upd_charge clear_done rd_* cfg_rvalid cfg_rdata scan_out}]
 set_output_delay {*}$core_clock -max 6.5 $east_outputs
 set_output_delay {*}$core_clock -min 0.0 $east_outputs
