@@ -46,6 +46,11 @@ package skua_ref_pkg;
 
   localparam int RESET_OFFSET [4] = '{0, 3277, 6554, 9830};
 
+  // Lane spacing of the 500 MS/s digitizer in phase units of a bucket
+  localparam real SAMPLE_NS    = 2.0;
+  localparam real BUCKET_NS    = 2.5;
+  localparam int  BUCKET_UNITS = 4096;
+
   function automatic int round_half_up(real value);
     return int'($floor(value + 0.5));
   endfunction
@@ -63,6 +68,10 @@ package skua_ref_pkg;
     entry[11:0]  = base[11:0];
     entry[25:16] = slope[9:0];
     return entry;
+  endfunction
+
+  function automatic int lane_spacing(int lane);
+    return round_half_up(real'(lane) * SAMPLE_NS / BUCKET_NS * real'(BUCKET_UNITS));
   endfunction
 
   function automatic int clamp(int value, int low, int high);

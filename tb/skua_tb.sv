@@ -15,8 +15,8 @@ module skua_tb;
   // PORTS
   logic        clk_core       = 0;
   logic        clk_link       = 0;
-  logic        rst_core_n     = 0;
-  logic        rst_link_n     = 0;
+  logic        rst_core_n     = 1;
+  logic        rst_link_n     = 1;
   logic [11:0] adc_hg [4]     = '{default: '0};
   logic [11:0] adc_lg [4]     = '{default: '0};
   logic [11:0] phase_rf       = 0;
@@ -77,12 +77,29 @@ module skua_tb;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
+  // A wrong stream word comes back in every cycle, so each lane reports
+  // its first few and counts the rest, and the run goes on to the checks
+  // after it.
+  localparam int STREAM_REPORTS = 4;
+  int stream_reported [4] = '{default: 0};
+  int stream_unreported   = 0;
+
+  function automatic void stream_fail(int lane, string message);
+    if (stream_reported[lane] < STREAM_REPORTS) begin
+      stream_reported[lane]++;
+      fail(message);
+    end else begin
+      stream_unreported++;
+    end
+  endfunction
+
   task automatic finish_bench();
-    if (errors == 0) begin
+    if (errors == 0 && stream_unreported == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
-      $error("bench found %0d mismatches", errors);
+      $display("BENCH FAIL: %0d mismatches and %0d more stream words in test %s", errors, stream_unreported,
+               test_name);
+      $error("bench found %0d mismatches", errors + stream_unreported);
     end
     $finish;
   endtask
@@ -249,7 +266,7 @@ module skua_tb;
   bit          offer_logging = 0;
 
   // STIMULUS
-  typedef enum int {STIM_OUT, STIM_UNIFORM, STIM_FIXED, STIM_VECTOR} stim_t;
+  typedef enum int {STIM_OUT, STIM_UNIFORM, STIM_FIXED, STIM_VECTOR, STIM_SWEEP} stim_t;
   stim_t     stim_mode      = STIM_OUT;
   int        out_bucket     = 512;
   int        uniform_low    = 0;
@@ -260,6 +277,8 @@ module skua_tb;
   bit        fixed_codes    = 0;
   int        fixed_hg [4]   = '{default: 0};
   int        fixed_lg [4]   = '{default: 0};
+  int        sweep_rf       = 0;
+  int        sweep_end      = 0;
 
   localparam int VECTOR_MAX = 65536;
   bit [95:0] vector_mem [VECTOR_MAX];
@@ -316,6 +335,15 @@ module skua_tb;
             hg[lane] = fixed_hg[lane];
             lg[lane] = fixed_lg[lane];
           end
+      end
+      STIM_SWEEP: begin
+        rf = sweep_rf;
+        bucket = fixed_bucket;
+        for (int lane = 0; lane < 4; lane++) begin
+          hg[lane] = fixed_hg[lane];
+          lg[lane] = fixed_lg[lane];
+        end
+        if (++sweep_rf == sweep_end) stim_mode = STIM_OUT;
       end
       STIM_VECTOR: begin
         if (vector_index < vector_count) begin
@@ -585,20 +613,22 @@ module skua_tb;
       int        charge = hold == HOLD_NONE ? int'(expected[19:0]) : int'(observed[19:0]);
       int        cycle = int'(core_cycle) - LATENCY - 1;
       if ($isunknown(observed)) begin
-        fail($sformatf("fb_word%0d has unknown bits: %h", lane, observed));
+        stream_fail(lane, $sformatf("fb_word%0d has unknown bits: %h", lane, observed));
         continue;
       end
       if (hold == HOLD_NONE && observed != expected)
-        fail($sformatf("fb_word%0d = %h, expected %h (sample of cycle %0d)", lane, observed, expected, cycle));
+        stream_fail(lane, $sformatf("fb_word%0d = %h, expected %h (sample of cycle %0d)", lane, observed, expected,
+                                    cycle));
       if (hold == HOLD_CHARGE && observed[30:20] != expected[30:20])
-        fail($sformatf("fb_word%0d window and bucket %h, expected %h", lane, observed[30:20], expected[30:20]));
+        stream_fail(lane, $sformatf("fb_word%0d window and bucket %h, expected %h", lane, observed[30:20],
+                                    expected[30:20]));
       if (hold == HOLD_ALL && observed[30])
         fail($sformatf("bench: fb_word%0d in a window while its position registers change", lane));
       if (hist_has_file[slot]) begin
         vector_checked++;
         if (observed != hist_file[slot][lane])
-          fail($sformatf("fb_word%0d = %h, vector expects %h (vector cycle %0d)", lane, observed,
-                         hist_file[slot][lane], vector_checked / 4));
+          stream_fail(lane, $sformatf("fb_word%0d = %h, vector expects %h (vector cycle %0d)", lane, observed,
+                                      hist_file[slot][lane], vector_checked / 4));
         if (expected != hist_file[slot][lane]) begin
           vector_reference_mismatches++;
           if (vector_reference_mismatches <= 10)
@@ -723,8 +753,12 @@ module skua_tb;
     link_release_time = $realtime;
   endtask
 
-  // Both resets from time zero, released in a random order
+  // Both resets fall just after time zero and are released in a random
+  // order. A reset pin that starts low makes no falling edge, and a
+  // four-state run then leaves the asynchronously reset registers unknown
+  // until their first clock edge.
   task automatic power_on_reset(real length_ns);
+    #0.5;
     rst_core_n = 0;
     rst_link_n = 0;
     core_assert_time = 0;
@@ -1374,11 +1408,22 @@ module skua_tb;
     access(ACCESS_RESOLVE, 0, 0, 0, value);
   endtask
 
+  task automatic check_offsets(string after);
+    bit [31:0] value;
+    reg_check(TARGET_TOP, TOP_ID, ID_VALUE);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(lane, PHASE_OFFSET, value);
+      if (value != 32'(models[lane].phase_offset))
+        fail($sformatf("lane %0d PHASE_OFFSET reads %0d after %s, expected %0d", lane, value, after,
+                       models[lane].phase_offset));
+    end
+  endtask
+
   task automatic bring_up();
     stim_mode = STIM_OUT;
     power_on_reset(150.0 + real'(draw_below(rng_test, 150)));
     wait_port_open();
-    reg_check(TARGET_TOP, TOP_ID, ID_VALUE);
+    check_offsets("power-up");
     wait_armed();
   endtask
 
@@ -1649,6 +1694,103 @@ module skua_tb;
     end
   endtask
 
+  // LANE SPACING
+  // With the lanes at their reset offsets, phase_rf sweeps two whole
+  // sub-bins at one bucket. Over k whole sub-bins the bin positions of a
+  // lane's updates add up to k * (start + offset) + 32 * k * (k - 1), so the
+  // offset that the lane bins with comes out exact to the unit. Each lane
+  // has a charge of its own, which tells whose updates a bin holds. The
+  // drain of the sweep is only recorded, and its bins are compared with the
+  // scoreboard after the spacing, so that a lane binned late is reported as
+  // such before the bins it missed.
+  localparam int SWEEP_LENGTH = 128;
+  localparam int SWEEP_BUCKET = 58;
+
+  task automatic check_lane_spacing(string after);
+    int     first_bin = SWEEP_BUCKET * 64;
+    int     sub_bins = SWEEP_LENGTH / 64;
+    int     start = draw_below(rng_test, BUCKET_UNITS - SWEEP_LENGTH + 1);
+    int     charges [4], counts [4] = '{default: 0};
+    longint positions [4] = '{default: 0};
+    real    measured [4];
+    bit     saturated, occupied = 0;
+    sb_mode_t mode = sb_mode;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (RESET_OFFSET[lane] != lane_spacing(lane))
+        fail($sformatf("bench: lane %0d reset offset %0d, the 500 MS/s spacing gives %0d", lane,
+                       RESET_OFFSET[lane], lane_spacing(lane)));
+      if (models[lane].phase_offset != 14'(RESET_OFFSET[lane]) || models[lane].window_start != 0
+          || models[lane].ring() != 1024 || arm_state[lane] != ARM_ON)
+        fail($sformatf("bench: lane %0d not at its reset placement or not armed for the spacing sweep", lane));
+      fixed_hg[lane] = 400 + 700 * lane;
+      fixed_lg[lane] = fixed_hg[lane] / 8;
+      charges[lane] = models[lane].charge(fixed_hg[lane], fixed_lg[lane], saturated);
+    end
+
+    // Bins of the sweep emptied first
+    stim_mode = STIM_OUT;
+    run_core_cycles(LATENCY + 20);
+    for (int bin = first_bin; bin < 4096; bin++) occupied |= sb_cycle[bin].size() != 0;
+    if (occupied) begin
+      start_drain(first_bin);
+      wait_drain_done(100000.0);
+    end
+
+    fixed_bucket = SWEEP_BUCKET;
+    sweep_rf  = start;
+    sweep_end = start + SWEEP_LENGTH;
+    stim_mode = STIM_SWEEP;
+    while (stim_mode == STIM_SWEEP) @(negedge clk_core);
+    run_core_cycles(LATENCY + 40);
+    for (int bin = first_bin; bin < 4096; bin++) drained_seen[bin] = 0;
+    sb_mode = SB_RECORD;
+    start_drain(first_bin);
+    wait_drain_done(100000.0);
+    sb_mode = mode;
+
+    for (int bin = first_bin; bin < 4096; bin++) begin
+      int owner = -1;
+      if (!drained_seen[bin] || drained_count[bin] == 0) continue;
+      for (int lane = 0; lane < 4; lane++)
+        if (64'(drained_sum[bin]) == longint'(charges[lane]) * drained_count[bin]) owner = lane;
+      if (owner < 0) begin
+        fail($sformatf("bin %0d drained %0d / %0d, not the charge of one lane of the spacing sweep", bin,
+                       drained_sum[bin], drained_count[bin]));
+        continue;
+      end
+      counts[owner] += drained_count[bin];
+      positions[owner] += longint'(bin - first_bin) * drained_count[bin];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      real error, late;
+      if (counts[lane] != SWEEP_LENGTH) begin
+        fail($sformatf("lane %0d: %0d of its %0d spacing sweep updates drained after %s", lane, counts[lane],
+                       SWEEP_LENGTH, after));
+        measured[lane] = -1.0;
+        continue;
+      end
+      measured[lane] = 64.0 * real'(positions[lane]) / real'(SWEEP_LENGTH) - real'(start) - 32.0 * real'(sub_bins - 1);
+      error = measured[lane] - real'(lane_spacing(lane));
+      late = error / 64.0;
+      if (error > 0.25 || error < -0.25)
+        fail($sformatf("lane %0d bins %0.1f sub-bins %s after %s: offset %0.1f units, %0d for %0.3f ns at 500 MS/s",
+                       lane, late < 0.0 ? -late : late, late < 0.0 ? "early" : "late", after, measured[lane],
+                       lane_spacing(lane), real'(lane) * SAMPLE_NS));
+    end
+    note($sformatf("lane offsets binned after %s: %0.1f %0.1f %0.1f %0.1f units (sweep from phase_rf %0d)", after,
+                   measured[0], measured[1], measured[2], measured[3], start));
+
+    // Every update of the sweep was offered long before the drain
+    for (int bin = first_bin; bin < 4096; bin++) begin
+      longint sum = 0;
+      foreach (sb_charge[bin][i]) sum += sb_charge[bin][i];
+      if (!drained_seen[bin] || drained_count[bin] != sb_cycle[bin].size() || 64'(drained_sum[bin]) != saturate_sum(sum))
+        fail($sformatf("bin %0d drained %0d / %0d after the spacing sweep, expected %0d / %0d", bin, drained_sum[bin],
+                       drained_count[bin], saturate_sum(sum), sb_cycle[bin].size()));
+      score_pop(bin, sb_cycle[bin].size());
+    end
+  endtask
+
   // A bucket outside every lane's window, before and after a configuration
   function automatic int quiet_bucket(lane_model previous [4], lane_model updated [4]);
     for (int bucket = 0; bucket < 1024; bucket += 7) begin
@@ -1675,6 +1817,7 @@ module skua_tb;
     watchdog_ns = 900000.0;
     bring_up();
     check_reset_registers();
+    check_lane_spacing("power-up");
     if (load_vectors(VECTORS_RESET)) play_vectors();
 
     if (load_config(CONFIG_CAL)) begin
@@ -1817,6 +1960,8 @@ module skua_tb;
     reg_write(3, CEILING, 2000);
     reg_write(2, EXP_BASE + 30, 32'h01000F00);
     reg_write(0, PHASE_OFFSET, RESET_OFFSET[3]);
+    reg_write(1, PHASE_OFFSET, RESET_OFFSET[2]);
+    reg_write(2, PHASE_OFFSET, RESET_OFFSET[1]);
     reg_write(3, PHASE_OFFSET, RESET_OFFSET[0]);
     reg_write(TARGET_ALL, WINDOW_START, 100);
     reg_write(TARGET_TOP, CONTROL, 32'hA1);
@@ -1851,8 +1996,10 @@ module skua_tb;
       fail($sformatf("LINK_STATUS %h, expected bit 0 = %0d", value, link_status[0]));
     reg_write(TARGET_TOP, LINK_STATUS, 1);
     reg_check(TARGET_TOP, LINK_STATUS, 0);
+    check_offsets("the core reset");
     for (int lane = 0; lane < 4; lane++) begin
-      reg_check(lane, PHASE_OFFSET, RESET_OFFSET[lane]);
+      if (models[lane].phase_offset != 14'(RESET_OFFSET[lane]))
+        fail($sformatf("bench: lane %0d's model not at its reset offset after the core reset", lane));
       reg_check(lane, DROPPED, 0);
     end
     reg_check(TARGET_TOP, DRAIN_LAST, 0);
@@ -1863,6 +2010,7 @@ module skua_tb;
     reg_check(TARGET_TOP, STATUS, 32'h09, 32'h3F);
     reg_write(TARGET_TOP, STATUS, 32'h08);
     check_status(32'h01, 32'h3F);
+    check_lane_spacing("the core reset");
     workload_run(1000);
     // Disarmed, in-window samples count as unarmed and reach no bin
     reg_write(TARGET_TOP, CONTROL, 0);
@@ -1953,6 +2101,7 @@ module skua_tb;
       wait_port_open();
     end
     settle_lost_reads();
+    check_offsets("a link reset");
     wait_drain_stopped(200000.0);
     reg_read(TARGET_TOP, STATUS, value);
     if (!value[4]) fail($sformatf("STATUS %h does not report the drain cut by the link reset", value));
@@ -1967,6 +2116,9 @@ module skua_tb;
   task automatic test_link_reset();
     watchdog_ns = 1200000.0;
     bring_up();
+    // Lanes 0 and 2 off their reset offsets, 1 and 3 at them
+    reg_write(0, PHASE_OFFSET, 1 + draw_below(rng_test, 16383));
+    reg_write(2, PHASE_OFFSET, (RESET_OFFSET[2] + 1 + draw_below(rng_test, 16383)) % 16384);
     workload_run(2000);
     stim_mode = STIM_UNIFORM;
     ready_mode = READY_RANDOM;
@@ -2184,6 +2336,7 @@ module skua_tb;
     watchdog_ns = 1500000.0;
     // Both resets from an unknown start, at their minimum length
     stim_mode = STIM_OUT;
+    #0.5;
     rst_core_n = 0;
     rst_link_n = 0;
     core_quiet = 1;
@@ -2192,7 +2345,7 @@ module skua_tb;
     core_reset_release();
     link_reset_release();
     wait_port_open();
-    reg_check(TARGET_TOP, TOP_ID, ID_VALUE);
+    check_offsets("power-up from a random state");
     wait_armed();
     workload_run(500);
 

@@ -15,8 +15,8 @@ module skua_edges_tb;
   // PORTS
   logic        clk_core       = 0;
   logic        clk_link       = 0;
-  logic        rst_core_n     = 0;
-  logic        rst_link_n     = 0;
+  logic        rst_core_n     = 1;
+  logic        rst_link_n     = 1;
   logic [11:0] adc_hg [4]     = '{default: '0};
   logic [11:0] adc_lg [4]     = '{default: '0};
   logic [11:0] phase_rf       = 0;
@@ -568,9 +568,15 @@ module skua_edges_tb;
     #(real'(shortest + draw_below(rng_test, longest - shortest + 1)));
   endtask
 
-  // Both resets from time zero, released in either order
+  // Both resets fall just after time zero and are released in either
+  // order. A reset pin that starts low makes no falling edge, and a
+  // four-state run then leaves the asynchronously reset registers unknown
+  // until their first clock edge.
   task automatic power_on();
     stim_mode = STIM_RANDOM;
+    #0.5;
+    rst_core_n = 0;
+    rst_link_n = 0;
     hold_reset(150, 300);
     if (draw_below(rng_test, 2) == 0) begin
       link_reset_release();
