@@ -18,7 +18,10 @@ release 1.4's routed layouts and set the partition's budgets from them
   scratch copy
 
 Each session ran in the checks' timing engine (``CHECK_STA``, 3 threads),
-from scratch scripts in the style of scripts/checks/flat_timing.tcl that
+from the scripts now kept in scripts/budgets/ (port_figures.tcl for the
+figures at each leaf pin, flat_through.tcl and lane_slack.tcl for the
+slacks, combine.py for the table), in the style of
+scripts/checks/flat_timing.tcl, that
 read the design with the procedures of scripts/checks/views.tcl. Every
 loaded driver was annotated. A session took about a minute.
 
