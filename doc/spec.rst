@@ -989,6 +989,14 @@ before:
      - about -0.11 ns
      - +0.20 ns
 
+The partition's estimate holds under its 1.4 budgets. Its budgets derived
+again at 8.00 ns from flat timing give the top's side at least 0.2 ns at the
+west edge (Skua-LDM constraints note), and under them release 1.4's
+partition already reads -0.078 ns alone (``phase_rf``), -0.031 ns
+(``cfg_rdata``) and -0.007 ns (``rst_core_n``), while flat timing through
+the same pins keeps +0.132 ns or more (run lane-budgets-1). The new
+partition layout must close those three groups.
+
 The phase inputs' setup cannot be taken from their hold delay cells, which
 hold their fast-corner hold at least 0.05 ns, so that gain comes from the
 partition's phase budget or the clock's arrival. The partition keeps 52%
