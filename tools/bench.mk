@@ -49,14 +49,19 @@ bench:
 # there with a mismatch. bench-bad passes only if every fault is caught. A
 # fault is its run, the file it changes and a sed script.
 BENCH_FAULT_DIR = build/bench/faults
-BENCH_FAULTS    = mask_ignored mask_reversed mask_lane2_lost mask_not_reset no_read_back old_id
+BENCH_FAULTS    = mask_ignored mask_reversed mask_lane2_lost mask_not_reset no_read_back old_id \
+                  offsets_460 offset_460_lane3 offsets_swapped id_base_zero
 
-BENCH_FAULT_mask_ignored    = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
-BENCH_FAULT_mask_reversed   = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
-BENCH_FAULT_mask_lane2_lost = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
-BENCH_FAULT_mask_not_reset  = core_reset core_regs.sv s/lane_mask <= '\''0;/lane_mask <= lane_mask;/
-BENCH_FAULT_no_read_back    = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
-BENCH_FAULT_old_id          = workload core_regs.sv s/534B4C20/534B4C02/
+BENCH_FAULT_mask_ignored     = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
+BENCH_FAULT_mask_reversed    = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
+BENCH_FAULT_mask_lane2_lost  = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
+BENCH_FAULT_mask_not_reset   = core_reset core_regs.sv s/lane_mask <= '\''0;/lane_mask <= lane_mask;/
+BENCH_FAULT_no_read_back     = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
+BENCH_FAULT_old_id           = workload core_regs.sv s/534B4C20/534B4C02/
+BENCH_FAULT_offsets_460      = vectors lane_config.sv s/14'\''d3277;/14'\''d3562;/;s/14'\''d6554;/14'\''d7123;/;s/14'\''d9830;/14'\''d10685;/
+BENCH_FAULT_offset_460_lane3 = workload lane_config.sv s/14'\''d9830;/14'\''d10685;/
+BENCH_FAULT_offsets_swapped  = core_reset lane_config.sv s/14'\''d3277;/14'\''d6554;/;t;s/14'\''d6554;/14'\''d3277;/
+BENCH_FAULT_id_base_zero     = resets core_regs.sv s/534B4C20/534B4C00/
 
 .PHONY: bench-bad
 
@@ -85,3 +90,19 @@ bench-fault-%:
 	@grep -q 'MISMATCH' $(BENCH_FAULT_DIR)/$*/run1.log \
 	  || { tail -n 20 $(BENCH_FAULT_DIR)/$*/run1.log; echo "bench-bad: fault $* failed with no mismatch"; exit 1; }
 	@echo "bench-bad: fault $* caught by $(word 1,$(BENCH_FAULT_$*)):$$(grep -m 1 MISMATCH $(BENCH_FAULT_DIR)/$*/run1.log | cut -d']' -f2)"
+
+# RESET EDGE BENCH
+# The extra bench of the top's configuration through the bench target, in
+# a copy of the design description that names it in place of skua_tb.
+BENCH_EDGES_DIR    = build/bench/edges
+BENCH_EDGES_CONFIG = signoff/skua_ldm.common.toml
+
+.PHONY: bench-edges
+
+bench-edges:
+	@mkdir -p $(BENCH_EDGES_DIR)
+	@python3 -c 'import json, sys, tomllib; design = json.load(open(sys.argv[1])); \
+	  extra = tomllib.load(open(sys.argv[2], "rb")).get("extra_bench") or sys.exit("bench-edges: no extra bench in " + sys.argv[2]); \
+	  design["bench"].update(top=extra[0]["top"], files=extra[0]["files"], plusargs=extra[0]["plusargs"]); \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(BENCH_JSON) $(BENCH_EDGES_CONFIG) $(BENCH_EDGES_DIR)/design.json
+	@$(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_EDGES_DIR)/design.json BENCH_DIR=$(BENCH_EDGES_DIR)
