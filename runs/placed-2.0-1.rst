@@ -194,6 +194,21 @@ route. No RTL was changed. The gains are estimates from the paths above.
   partition's east edge would free most of the cycle for the recovery path,
   at one more core cycle of reset.
 
+Checks seen to fail
+-------------------
+
+* The spare list with ``SPARE_REACH`` 200 on release 1.4's final layouts
+  (the partition on its sign-off extraction, the patched top on the ECO
+  configuration's): ``FAIL spare_flops: skua_lane: ... a free load of its
+  own within 200 um for 1 ... 21 with a fault`` and, at the top, 115 of 136
+  flops with a fault. On this run's global routes both levels pass.
+* The decap stage with ``DECAP_FILL=0.7``: ``check decap share: 70.0% of
+  the free sites in region 43,4, above 50%``. It had reached its aim of
+  1,135 pF within 678 um of the SRAM row and the clock root, where with
+  half the sites it fills every region.
+* ``check-path-classes`` fails at the slow corner on the classes named
+  above, and passes at the fast corner.
+
 Fails and trials on the way
 ---------------------------
 
