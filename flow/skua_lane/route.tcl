@@ -8,7 +8,7 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -]
-read_guides $results/route/${design}_global.guide
+read_global_route_segments $results/route/${design}_global.segments
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/route/${design}_route_drc.rpt \

@@ -165,5 +165,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_def $results/route/${design}_global.def
 write_verilog $results/route/${design}_global.v
-write_guides $results/route/${design}_global.guide
+write_global_route_segments $results/route/${design}_global.segments
 

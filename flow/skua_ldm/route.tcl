@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -]
 keep_net_layers [lmap net [clock_trunk_nets] {get_nets [$net getName]}] $trunk_layers
-read_guides $results/route/${design}_global.guide
+read_global_route_segments $results/route/${design}_global.segments
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/route/${design}_route_drc.rpt -verbose 1
