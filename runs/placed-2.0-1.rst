@@ -61,6 +61,13 @@ overflow`` twice at the top). Decap, spare lists and SRAM taps are given in
 the floorplan note (Decap, and the partition's Clock tree and Spare
 cells), from this run.
 
+The sign-off command's early run on both placed layouts, spares in place
+(``--early build/LEVEL/place/LEVEL_placed.def``), gave ``SIGNOFF
+PARTIAL`` with every check that it runs passing: exceptions, sdc (22 of 22
+and 23 of 23) and constrained, the top's without the partition's Liberty,
+which its configuration takes from the final views. The floorplan check
+passed 6 of 6 targets.
+
 Setup by path class
 -------------------
 
