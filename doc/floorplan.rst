@@ -13,7 +13,7 @@ Stages
 
 From release 2.0 both levels are laid out on new base layers, and the
 spare cells and the decap go into the rows with the other cells. Each level
-runs these stages in order, one session of the layout tool each, and each
+runs these stages in order, one tool session each, and each
 stage reads what the one before it wrote:
 
 .. list-table::
