@@ -112,13 +112,13 @@ All budgets count from the mean clock arrival at the registers, in mode
      - in
      - 1
      -
-     - max delay
+     - max delay 8.00 ns (one ``clk_core`` period)
      - core domain reset, active low, asynchronous
    * - ``rst_link_n``
      - in
      - 1
      -
-     - max delay
+     - max delay 8.00 ns (one ``clk_core`` period)
      - link domain reset, active low, asynchronous
    * - ``scan_en``
      - in

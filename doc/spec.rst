@@ -42,7 +42,8 @@ Size
 ----
 
 We planned about 15,000 cells for the partition and 14,000 for the top's
-own logic, 74,000 for the block. Synthesis and the final layouts give:
+own logic, 74,000 for the block. Synthesis and the final layouts of
+release 1.1 gave:
 
 .. list-table::
    :header-rows: 1
@@ -844,7 +845,7 @@ only, under 0.1 mW for the block at the typical corner.
 Inserting the spares
 ~~~~~~~~~~~~~~~~~~~~
 
-Spares go into each level's routed layout (the partition's after routing,
+At release 1.3 spares went into each level's routed layout (the partition's after routing,
 the top's after its hold ECO), with every existing cell in place. A
 cluster's cells take the free sites nearest its point, in rows within six
 of it. A site is free where no cell stands and no wire of Metal1 or Metal2
@@ -941,7 +942,10 @@ the uncertainties of 260 and 50 ps, corners, derates, outline and
 utilization. Its limits are each level's 2.0 limits file, included ahead of
 the specification's, so the 8.00 ns clock binds and the 8.70 ns one is met
 through it. The block's power goal scales to 110 mW (102 mW times
-125/115), since the power is nearly all dynamic.
+125/115 is 110.9 mW, rounded down), since the power is nearly all dynamic.
+The aging derate is the grade's 6% (constraints note), which takes no clock rate, and
+static IR drop grows with the current, to about 0.064% in the partition
+and 0.145% at the top from release 1.4's figures, against 1.2% and 0.8%.
 
 Function. The lane mask and the revision of release 1.4 are part of the
 RTL, the model and the bench. Ports, registers and the stream latency are
