@@ -121,6 +121,8 @@ module skua_edges_tb;
 
   task automatic run_link_clock();
     bit [63:0] state = 64'hC2B2AE3D27D4EB4F ^ (64'(seed) << 7);
+    // The first draws of nearby seeds differ only in their low bits
+    repeat (8) void'(draw(state));
     #(real'(draw_below(state, 12500)) / 1000.0);
     forever begin
       #(link_period / 2.0) clk_link = 1;
