@@ -61,7 +61,7 @@ ci:
 # step runs even after a failure, and the target fails if any of them
 # failed. The checks' make is named through CHECKS_MAKE, so that make -n
 # prints the sign-off runs instead of starting them.
-.PHONY: signoff checks
+.PHONY: signoff checks checks-metal-change
 
 CHECKS_MAKE = $(MAKE)
 LANE_STAGES = synth-lane place-lane cts-lane decap-lane global-lane route-lane final-lane views-lane
@@ -102,9 +102,14 @@ CHECK_MODES          = func shift
 CHECK_TIMEOUT        = 3600
 CHECK_PYTHON        ?= $(PYTHON_EXE)
 
+# The trunk wires and the base digest are compared with a released base,
+# so they join the checks of a metal-only change on it (TRUNK_RELEASE and
+# BASE_*_DIGEST name the release), not those of the new 2.0 base.
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
-    check-survivors check-trunk-wires check-spare-flops check-base-digest
+    check-survivors check-spare-flops
+
+checks-metal-change: checks check-trunk-wires check-base-digest
 
 .PHONY: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-current-density check-spare-flops
