@@ -151,7 +151,7 @@ module survivors_tb;
   endtask
 
   // CLOCKS
-  always #4.35 clk_core = ~clk_core;
+  always #4.0 clk_core = ~clk_core;
 
   initial begin
     #(real'(seed % 125) / 10.0);
