@@ -13,7 +13,7 @@ two files:
      - content
    * - ``tb/skua_ref_pkg.sv``
      - lane reference (registers, tables, combiner, phase binner, tagged
-       word) and the three CRCs
+       word), the lane spacing at 500 MS/s and the three CRCs
    * - ``tb/skua_tb.sv``
      - clocks and resets, lane driver and stream checker, packet sender
        with its own decoder model, frame receiver, histogram scoreboard,
@@ -24,14 +24,27 @@ It reads the reference model's vectors from ``tests/cases`` with
 ``$readmemh``. The SRAM macros run on the kit's own models and the clock
 gates on the kit's ``sg13g2_slgcp_1``.
 
+The testbenches in ``tb/`` and ``tests/`` and the vectors in
+``tests/cases`` are final for release 2.0 at commit 0ddf38f. The release's
+sign-off runs take them as they stand there.
+
 Stimulus and clocks
 -------------------
 
-``clk_core`` runs at the period given by ``+period_ns`` (8.7 ns). ``clk_link``
-runs at 12.5 ns with a start phase and a drift of up to 400 ppm, both drawn
-from ``+seed``, so the crossings see a different alignment in every run.
-Each process draws from its own random stream, and a run repeats exactly in
-Verilator and in the four-state simulator.
+``clk_core`` runs at the period given by ``+period_ns`` (8.00 ns, from the
+design description). ``clk_link`` runs at 12.5 ns with a start phase and a
+drift of up to 400 ppm, both drawn from ``+seed``, so the crossings see a
+different alignment in every run. Each process draws from its own random
+stream, and a run repeats exactly in Verilator and in the four-state
+simulator.
+
+Both reset pins start high and fall 0.5 ns after time zero, before the
+first edge of either clock. A pin that is low from its declaration makes no
+falling edge, and in four states the asynchronously reset registers would
+then stay unknown until a clock edge reaches them. The main bench passed
+that way only because its ``clk_link`` first rose at about 6.3 ns in every
+run, before the first check of ``fb_valid`` at 8 ns, and the reset edge
+bench failed.
 
 Every core cycle the lane driver gives each lane a code pair and a phase
 word. Codes are uniform over 12 bits, with extra weight on 0, 4,095, the
@@ -43,6 +56,8 @@ high-gain code. The phase word follows one of four modes:
   their reset offsets, so the four updates of a cycle meet four banks
 * fixed phase and fixed codes
 * the reference model's vectors, one group of four entries a cycle
+* a sweep of ``phase_rf`` over consecutive values at one bucket, with a
+  fixed code pair for each lane (Reset values below)
 
 Checks in every run
 -------------------
@@ -59,6 +74,14 @@ Stream:
   lane's samples from 12 cycles before the packet until the write is read
   back, and the whole word for a write of PHASE_OFFSET, WINDOW_START or
   RING_BUCKETS, during which no sample is in a window
+* a wrong word usually comes back in every cycle, so each lane reports its
+  first four mismatching words and counts the rest, and the run goes on to
+  the checks after it. The run fails on either.
+
+Reset values:
+
+* at bring-up, after the power-up reset, ID reads 0x534B4C20 and every
+  lane's PHASE_OFFSET its reset value
 
 Link ports:
 
@@ -130,8 +153,9 @@ covers.
      - DR-3, the activity for power
    * - ``+test=vectors``
      - every lane and top register and every table entry at its reset value,
-       unused addresses and targets 5 and 6 reading 0, the reset vectors,
-       the calibration writes read back, the calibrated vectors. Each word
+       unused addresses and targets 5 and 6 reading 0, the lane spacing
+       sweep after power-up, the reset vectors, the calibration writes read
+       back, the calibrated vectors. Each word
        is compared with the vector file and with the bench's reference. A
        missing or malformed file fails the run. Then every table entry of
        every lane is written with its own random word, unused bits included,
@@ -148,21 +172,25 @@ covers.
        of the frames received, and every response lies between frames.
      - SR-1
    * - ``+test=core_reset +seed=4``
-     - a non-reset configuration, then a core reset alone in mid-traffic and
-       mid-drain, with a read held on the closed port and carried out in the
-       first cycle it reopens. ACCEPTED and DROPPED of every lane read 0
-       before the clear ends. After it every register is at reset,
-       LINK_STATUS bit 0 reports a cut frame, the lanes' words match the
-       reset reference, no update is offered before the 512-cycle clear and
-       no update is dropped. CONTROL bit 0 then disarms and arms again
-       under traffic.
+     - a non-reset configuration, with the lanes' PHASE_OFFSET values
+       swapped in pairs (lane 0 with 3, 1 with 2), then a core reset alone
+       in mid-traffic and mid-drain, with a read held on the closed port and
+       carried out in the first cycle it reopens. ACCEPTED and DROPPED of
+       every lane read 0 before the clear ends. After it every register is
+       at reset, ID and every PHASE_OFFSET included, LINK_STATUS bit 0
+       reports a cut frame, the lanes' words match the reset reference, no
+       update is offered before the 512-cycle clear and no update is
+       dropped. The lane spacing sweep follows. CONTROL bit 0 then disarms
+       and arms again under traffic.
      - DR-1, DR-3, DR-4, SR-4
    * - ``+test=link_reset +seed=5``
-     - a link reset in the middle of a frame, one just after a frame's CRC
-       word, and one followed by a second while the held frames are sent
-       again, each during a drain under the workload. STATUS bit 4 and
-       DRAIN_LAST report the cut, the drain resumes from DRAIN_LAST, and
-       every bin comes out exactly once.
+     - lanes 0 and 2 swap their reset offsets, then a link reset in the
+       middle of a frame, one just after a frame's CRC word, and one followed
+       by a second while the held frames are sent again, each during a drain
+       under the workload. STATUS bit 4 and DRAIN_LAST report the cut, the
+       drain resumes from DRAIN_LAST, and every bin comes out exactly once.
+       After each link reset ID and every lane's PHASE_OFFSET read as
+       before it.
      - DR-6, SR-2
    * - ``+test=packets +seed=6``
      - A reset of the core, the link or both comes before each word of a
@@ -183,7 +211,8 @@ covers.
        plus the link time of every frame, and accepted + dropped = offered.
      - DR-7
    * - ``+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8``
-     - Both resets start from a random state and last 100 ns. Then both
+     - Both resets start from a random state and last 100 ns, after which
+       ID and every PHASE_OFFSET read their reset values. Then both
        come together for 100 ns in mid-traffic, released together and in
        either order. A reset of either or both domains falls at 16 points
        through a write's and a read's crossing and at 12 points through a
@@ -206,6 +235,83 @@ covers.
        example of the plan, a window start past the ring, RING_BUCKETS of
        0, 1,500 and 2,047 acting as 1,024, and a clear command
      - SR-3
+
+Reset values of release 2.0
+---------------------------
+
+Release 2.0 changes two reset values. PHASE_OFFSET resets to 0, 3,277,
+6,554 and 9,830 in lanes 0 to 3, the 2.000 ns lane spacing at 500 MS/s in
+1/4,096 of a 2.5 ns bucket, and ID to 0x534B4C20 (base revision 2 in bits
+7:4, metal revision 0 in bits 3:0). ENABLE resets to 1 as well, so the
+lanes bin with these offsets as soon as the clear has ended, before
+software has written anything.
+
+The bench reads ID and every lane's PHASE_OFFSET after each kind of reset
+and compares them with its register model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - run
+     - lanes before the reset
+     - PHASE_OFFSET expected
+   * - power-up
+     - every run but ``resets``, at bring-up
+     - none
+     - reset values
+   * - power-up from a random state
+     - ``resets``
+     - none
+     - reset values
+   * - core reset alone, in a drain
+     - ``core_reset``
+     - offsets swapped in pairs
+     - reset values
+   * - each of four link resets alone, in drains
+     - ``link_reset``
+     - lanes 0 and 2 swapped
+     - the values before the reset, since the lanes keep their state
+
+The ``packets`` and ``resets`` runs read ID after their other resets too,
+as before.
+
+A read-back shows the register and not where a lane's updates land. The
+``vectors`` run after power-up and the ``core_reset`` run after its core
+reset therefore also measure the offset that each lane bins with, with no
+PHASE_OFFSET write since the reset:
+
+* bins 3,712 to 4,095 are drained first if the scoreboard holds updates
+  there
+* each lane gets its own code pair (high-gain codes 400, 1,100, 1,800 and
+  2,500), so the charge in a bin tells which lane filled it
+* ``phase_bucket`` stays at 58 while ``phase_rf`` takes 128 consecutive
+  values from a random start ``s``, two whole sub-bins
+* after a drain from bin 3,712, the positions of a lane's updates counted
+  from that bin add up to 2 (s + offset) + 64, so the offset comes out
+  exact to the unit
+* each lane must return its 128 updates, and its offset must be the lane
+  number times 2.000 ns / 2.5 ns times 4,096, rounded. The bench works
+  this out from the sample period, not from its register model, and
+  reports the difference in sub-bins.
+
+The sweep's drain is at first only recorded. Its bins are compared with the
+scoreboard after the offsets have been judged, so that a lane that bins
+late is reported as late before the bins it missed are. With the 460 MS/s
+values of releases 1.0 to 1.4 in the RTL (fault ``offsets_460`` below), the
+``vectors`` run reports:
+
+.. code-block:: text
+
+   MISMATCH lane 1 bins 4.5 sub-bins late after power-up: offset 3562.0 units, 3277 for 2.000 ns at 500 MS/s
+   MISMATCH lane 2 bins 8.9 sub-bins late after power-up: offset 7123.0 units, 6554 for 4.000 ns at 500 MS/s
+   MISMATCH lane 3 bins 13.4 sub-bins late after power-up: offset 10685.0 units, 9830 for 6.000 ns at 500 MS/s
+
+The reset vectors in ``tests/cases``, which ``model/gen_vectors.py`` writes
+for the reset configuration, also run with no PHASE_OFFSET write after
+power-up. They compare the tagged word, whose bucket shows a wrong offset
+only where it moves a lane's carry into the next bucket, so they find such
+a fault in some words but cannot tell by how much a lane is off.
 
 Readings of the specification
 -----------------------------
@@ -234,19 +340,34 @@ Running
 -------
 
 The sign-off command's bench check builds the bench once in Verilator and
-runs every entry of the design description's plusargs. ``make bench`` runs
-the same entries in the four-state simulator (the command lines are in
-``tools/``). The data files in ``tests/cases`` must be listed as the bench's
-data.
+runs every entry of the design description's plusargs. The make targets run
+them in the four-state simulator (the command lines are in ``tools/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it runs
+   * - ``make bench``
+     - the twelve runs of ``skua_tb``, as the design description lists them
+   * - ``make bench-edges``
+     - the three runs of the reset edge bench, as
+       ``signoff/skua_ldm.common.toml`` lists them
+   * - ``make bench-bad``
+     - each fault of the table below in a copy of ``rtl/``, with the run
+       named for it, which must fail with a mismatch
+
+The data files in ``tests/cases`` must be listed as the bench's data.
 
 Results
 -------
 
-On the RTL as of this note every run passes, in Verilator and in the
-four-state simulator. Times are the Verilator wall-clock seconds of each run
-in the sign-off command's bench check on commit a74ac58, with three runs at
-a time on the shared 15-core machine at a load average of about 9. The
-total is the check's own figure of simulation time.
+On the RTL of release 2.0 every run passes, in Verilator and in the
+four-state simulator, at both levels (run bench-2.0-1, bench of commit
+517c364). Times are the Verilator wall-clock seconds of each run in the
+top's bench check, with four jobs at a time on the shared 15-core machine,
+which other work loaded as well. The total is the check's own figure of
+simulation time. The partition's check ran the same twelve runs in 18.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -255,49 +376,50 @@ total is the check's own figure of simulation time.
      - simulated
      - seconds
    * - ``workload``
-     - 253 us
-     - 0.8
-   * - ``vectors``
-     - 292 us
+     - 240 us
      - 0.9
+   * - ``vectors``
+     - 293 us
+     - 1.3
    * - ``drain_stall``
-     - 439 us
-     - 1.5
+     - 432 us
+     - 1.7
    * - ``read_drain``
-     - 319 us
+     - 315 us
      - 1.0
    * - ``core_reset``
-     - 177 us
-     - 0.5
+     - 239 us
+     - 0.7
    * - ``link_reset``
-     - 282 us
-     - 0.9
+     - 276 us
+     - 1.1
    * - ``packets``
      - 234 us
-     - 0.8
+     - 0.7
    * - ``fixed_phase``
-     - 327 us
-     - 0.9
+     - 325 us
+     - 1.4
    * - ``resets``
-     - 340 us
-     - 1.1
+     - 328 us
+     - 1.2
    * - ``saturation``
-     - 743 us
-     - 2.2
+     - 691 us
+     - 3.5
    * - ``full_queue``
-     - 350 us
-     - 1.0
+     - 413 us
+     - 1.5
    * - ``ring``
-     - 231 us
+     - 220 us
      - 0.8
    * - all twelve
      - 4.0 ms
-     - 12.2
+     - 16.0
 
 The workload run gives ``samples_per_cycle`` 4.0000, ``drop_ppm`` 0.0 and
-``latency_cycles`` 10. The fixed-phase drain took 207 us against its bound
-of 427 us. All twelve runs also passed with seeds 2 to 23 in place of their
-own.
+``latency_cycles`` 10. The fixed-phase drain took 206 us against its bound
+of 402 us. Both spacing sweeps find the offsets 0, 3,277, 6,554 and 9,830.
+In the four-state simulator the twelve runs also passed with each of the
+seeds 12 to 23 as well as their own, 156 runs in all.
 
 Each class of check was shown to fail once, on a copy of the RTL with one
 fault put in:
@@ -339,13 +461,68 @@ fault put in:
      - ``packets``
      - read of header 8801 returns the CEILING value, PED_HG expected
 
+``make bench-bad`` keeps a set of such faults as a check of the committed
+bench. Each fault goes into a copy of ``rtl/``, and the run named with it
+must fail with a mismatch. In run bench-2.0-1 it caught all ten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - run
+     - first mismatch
+   * - ``mask_ignored``
+     - LANE_MASK not applied at the armed register
+     - ``core_reset``
+     - bin 2 drained count 1 outside 0..0
+   * - ``mask_reversed``
+     - mask bits applied to the lanes in reverse order
+     - ``full_queue``
+     - no rotation gives the counts of the phase with lanes 2 and 3 masked
+   * - ``mask_lane2_lost``
+     - lane 2's mask bit lost at the armed register
+     - ``core_reset``
+     - lane 2's counters put the disarming at 78 of 67 samples
+   * - ``mask_not_reset``
+     - LANE_MASK without its reset
+     - ``core_reset``
+     - CONTROL returned 0xA1 after the core reset, 0x01 expected
+   * - ``no_read_back``
+     - LANE_MASK not read back
+     - ``packets``
+     - CONTROL returned 0x01, 0xF1 expected
+   * - ``old_id``
+     - ID of release 1.4, 0x534B4C02
+     - ``workload``
+     - ID returned 0x534B4C02
+   * - ``offsets_460``
+     - PHASE_OFFSET reset values of 460 MS/s in all lanes
+     - ``vectors``
+     - ``fb_word3`` tagged with bucket 515 where 514 was due, in the first
+       words after the power-up reset. The spacing sweep then finds lanes 1
+       to 3 binning 4.5, 8.9 and 13.4 sub-bins late.
+   * - ``offset_460_lane3``
+     - the same in lane 3 alone
+     - ``workload``
+     - ``fb_word3`` tagged with bucket 515 where 514 was due
+   * - ``offsets_swapped``
+     - lanes 1 and 2 with each other's reset value
+     - ``core_reset``
+     - ``fb_word1`` tagged with bucket 514 where 513 was due
+   * - ``id_base_zero``
+     - ID's base revision left at 0, 0x534B4C00
+     - ``resets``
+     - ID returned 0x534B4C00 after the power-up from a random state
+
 Mutants and coverage
 --------------------
 
 The sign-off command's mutant and coverage checks run the twelve runs at
 both levels, and at the top the runs of the reset edge bench below. The
 partition is checked where it stands in the top, as ``u_lane0``. Figures
-of commit a74ac58:
+of release 2.0, from runs mutants-2.0-1 (mutants, bench of commit 517c364)
+and bench-2.0-1 (coverage):
 
 .. list-table::
    :header-rows: 1
@@ -354,31 +531,25 @@ of commit a74ac58:
      - top
      - partition
    * - mutants caught, at least 26 of 30
-     - 26 of 30
-     - 29 of 30
+     - 25 of 30, 2 more proved equivalent (26 of 30 beside other checks)
+     - 29 of 30, 3 more proved equivalent and 1 set aside
    * - control mutants caught, at least 14 of 20
-     - 20 of 20
-     - 20 of 20
+     - 19 of 20
+     - 20 of 20, 1 more proved equivalent
    * - lines covered, at least 90%
-     - 100% of 969
+     - 100% of 934
      - 100% of 422
    * - branches covered, at least 90%
-     - 100% of 363
+     - 100% of 354
      - 100% of 130
 
-No coverage exclusion is needed. The survivors show at no port under any
-input that the specification allows:
-
-* the framer's discard of drain words found at a frame boundary without a
-  frame header. They reach it only when the port closes while the drain
-  crossing keeps its words, after a core reset shorter than 100 ns or a
-  reset of one domain with ``scan_mode`` high.
-* a lost reset of lane 1's ``bin_delay``, of lane 1's ``offered_2`` and of
-  the response crossing's synchronized write pointer. Each copies a reset
-  register at the first clock edge of the reset, and until then the
-  counters are held, no update is offered and the port is closed.
-* in the partition, ``stream_word`` bit 14 set while no sample is valid,
-  which the top's stream register does not pass
+No coverage exclusion is needed. The survivors and the reasons why no
+legal input shows them are given under Survivors of the gated top below.
+The top's figure over all modules is that of the check run alone. Run
+beside another check, as CI runs it, the check proves survivor 16
+equivalent (or sets it aside) in 31 to 35 s of its prover's 42 s CPU
+limit and catches 26 of 30. The row of ``signoff/pending`` stays for the
+run alone and for a run in which that proof misses the limit.
 
 The record verif-mutants-1 in the runs folder gives the survivors that the
 bench answered and the tests that were added for them.
@@ -448,11 +619,29 @@ state. In the mutant check they took 0.6 s (139 us), 0.4 s (90 us) and
 18 of the 30 mutants drawn over all modules and on 18 of the 20 control
 mutants, and passes with no mutant on.
 
+Until release 2.0 the bench drove both reset pins low from their
+declaration, which makes no falling edge. In four states the registers with
+an asynchronous reset stayed unknown until a clock edge reached them, and
+every run failed at the first core cycle (``fb_valid is unknown`` at 8 ns)
+while the sign-off command's two-state runs passed. The pins now start high
+and fall 0.5 ns after time zero, before either clock's first edge. ``make
+bench-edges`` runs the three runs in the four-state simulator, from the
+extra bench's entry in ``signoff/skua_ldm.common.toml``, with no random
+start. On the 2.0 RTL all three pass there, and both tests pass with seeds
+1 to 40 as well. The bench before the change still fails all three under
+the same target (run bench-2.0-1). The sign-off command's coverage and
+mutant checks run them in Verilator, where they pass in 0.5 s (134 us),
+0.4 s (88 us) and 0.6 s (134 us).
+
 Survivors of the gated top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With both benches, the draw on the gated top is the same as with
-``skua_tb`` alone, and so are the survivors:
+``skua_tb`` alone, and so are the survivors. On the RTL of release 2.0 the
+draw and every verdict are those of the gated top of release 1.2, mutant
+for mutant (run mutants-2.0-1). No mutant of the draw lies in the lane mask
+or in the changed reset values, which the faults of ``make bench-bad``
+stand in for.
 
 .. list-table::
    :header-rows: 1
@@ -461,15 +650,16 @@ With both benches, the draw on the gated top is the same as with
      - caught
      - bar
    * - mutants over all modules
-     - 25 of 30 (2 more proved equivalent)
+     - 25 of 30 (2 more proved equivalent) run alone, 26 of 30 beside other
+       checks
      - 26
    * - control mutants
      - 19 of 20
      - 14
 
 The check over all modules stays one mutant short. No survivor shows at a
-port under any input that the interface note allows, so no test can
-answer them:
+port under any input that the interface note allows, so the bench of
+release 2.0, which could gain tests, still has none that answers them:
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +712,8 @@ Survivor 31 is also proved. With each bank's half of ``rd_sum`` seen only
 in the cycles with that bank's ``rd_valid``, as the top's drained-word
 register loads it, the mutated partition equals the unmutated one at every
 port in every cycle after a two-cycle reset, with no bound on depth (``make
-prove-survivors``, run prove-survivors-1). The same proof of survivor 7,
+prove-survivors``, run prove-survivors-1, and again on the RTL of release
+2.0 in run mutants-2.0-1). The same proof of survivor 7,
 with ``upd_bin`` seen only with ``upd_valid``, ended undecided, so survivor
 7 rests on the simulation below. Survivor 9 was tried with the core reset
 synchronizer in front of the partition, and no proof was found, while the
@@ -539,33 +730,32 @@ mutant 0 differed in 3 of the 30 seeds (the framer stalls on the leftover
 words and no further drain frame comes), and the other four still did not.
 The own check ``make check-survivors`` (checks note, Survivors in
 lockstep) repeats this from the committed RTL and found no port difference
-for any of the five in 40 seeds of 500 us (run survivors-1).
+for any of the five in 40 seeds of 500 us (run survivors-1). On the RTL of
+release 2.0, with ``clk_core`` at 8.00 ns, it found none again (run
+mutants-2.0-1).
 
 The partition's checks do not run this bench, and need not. They pass with
-``skua_tb`` alone (29 of 30 and 20 of 20 mutants, 100% of lines and
-branches), and their one survivor, ``stream_word`` bit 14 set while no
-sample is valid, does not pass the top's stream register either.
+``skua_tb`` alone (29 of 30 and 20 of 20 mutants at release 2.0, 100% of
+lines and branches), and their one survivor, ``stream_word`` bit 14 set
+while no sample is valid, does not pass the top's stream register either:
+``stream_out`` takes the lanes' words only in a cycle with all four
+``stream_valid`` bits set, and 0 otherwise.
 
-Lane mask bench of release 1.4
-------------------------------
+Lane mask
+---------
 
-Release 1.4 adds LANE_MASK to CONTROL (bits 7:4, reset 0 with the core
-reset) and raises the ID to 0x534B4C02. A lane whose mask bit is set is
-held unarmed at the top's per-lane armed register, so its in-window
-samples count in UNARMED and reach no bin, while its tagged words and
-every other lane go on as before. The RTL, the testbench and the model
-stay locked at release 1.3. ``make eco-sources`` copies ``rtl/``, ``tb/``,
-``tests/`` and ``model/`` to ``build/eco/src`` and applies the patches of
-``eco/`` to the copy, and ``designs/skua_ldm_eco.json`` and
-``signoff/skua_ldm_eco.toml`` name only that copy. The copy must be made
-before the ECO configuration is run.
+Release 1.4 added LANE_MASK to CONTROL (bits 7:4, reset 0 with the core
+reset). A lane whose mask bit is set is held unarmed at the top's per-lane
+armed register, so its in-window samples count in UNARMED and reach no bin,
+while its tagged words and every other lane go on as before. At release
+1.4 the checks below were a patch to the locked bench, run on a patched
+copy of the sources (run eco-bench-1). From release 2.0 they are part of
+the bench, with the ID of release 2.0.
 
-The bench patch keeps every check and run of the locked bench and changes
-its reading of the armed state:
+The bench keeps its reading of the armed state for each lane:
 
-* the register model holds LANE_MASK beside ENABLE, a CONTROL read returns
-  both fields, and the ID is 0x534B4C02, which the reset edge bench takes
-  from the same package
+* the register model holds LANE_MASK beside ENABLE, and a CONTROL read
+  returns both fields
 * the armed state is kept for each lane. A lane is armed when ENABLE is
   set, the clear after the core reset has ended and its mask bit is 0.
 * a CONTROL write holds the in-window samples of each lane whose armed
@@ -575,17 +765,15 @@ its reading of the armed state:
 * a masked lane's in-window samples must count in UNARMED and in no bin,
   and its tagged words are compared in full as every lane's are
 
-The added checks sit in existing runs, so the bench still has twelve
-runs:
+The mask checks sit in existing runs:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - added checks
+     - mask checks
    * - every run
-     - ID reads 0x534B4C02 at bring-up, and every CONTROL write is read
-       back with both fields
+     - every CONTROL write is read back with both fields
    * - ``+test=core_reset +seed=4``
      - Lanes 1 and 3 are masked (0xA1) through the traffic, the drain and
        the core reset, and CONTROL reads 0x01 after the reset. Later, each
@@ -618,136 +806,6 @@ for one cycle when it clears the lane's mask bit and ENABLE together. The
 interface note gives no outcome for such a write, and the bench stops with
 a mismatch on one rather than guess, so no run writes both fields at once.
 
-Running the patched copy
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - command
-     - what it does
-   * - ``make eco-sources``
-     - fresh copy and patches. It fails, and leaves no copy, if a patch
-       fails or needs an offset or fuzz.
-   * - ``make eco-model``
-     - the patched model's own tests, with cases for ID, CONTROL and
-       masked lanes
-   * - ``make eco-bench``
-     - the twelve runs of the patched bench and the three of the patched
-       reset edge bench, in the four-state simulator. The edge bench finds
-       ``fb_valid`` unknown in its first cycle in four states, on the
-       locked sources too, so its runs start two-state from random values.
-   * - ``make eco-synth``
-     - the patched RTL through the top's synthesis rule into
-       ``build/skua_ldm_eco/synth``
-   * - ``make eco-equiv``
-     - that netlist against the patched RTL, by the top's equivalence rule
-   * - ``make eco-equiv-bad``
-     - passes only if the unpatched top's netlist fails against the
-       patched RTL
-   * - ``make eco-sources-bad``
-     - passes only if the patches are refused on a copy with one line added
-       at the top of ``rtl/core_regs.sv`` and on one with its ID changed
-   * - ``make eco-bench-bad``
-     - passes only if each fault below makes its run fail with a mismatch
-
-.. list-table::
-   :header-rows: 1
-
-   * - fault in the patched RTL
-     - run
-     - first mismatch
-   * - mask not applied at the armed register
-     - ``core_reset``
-     - bin 0 drained count 1 outside 0..0
-   * - mask bits applied to the lanes in reverse order
-     - ``full_queue``
-     - no rotation gives the counts of the phase with lanes 2 and 3 masked
-   * - lane 2's mask bit lost at the armed register
-     - ``core_reset``
-     - lane 2's counters put the disarming at 74 of 63 samples
-   * - LANE_MASK not reset
-     - ``core_reset``
-     - CONTROL returned 0xA1 after the core reset, 0x01 expected
-   * - LANE_MASK not read back
-     - ``packets``
-     - CONTROL returned 0x01, 0xF1 expected
-   * - ID left at 0x534B4C01
-     - ``workload``
-     - ID returned 0x534B4C01
-
-Results of the patched bench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-We ran the ECO configuration on the patches of commit 6a3b45a, with
-``-j 4``, after ``make eco-sources``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - command
-     - result
-   * - eco-bench-1
-     - ``signoff run signoff/skua_ldm_eco.toml --only
-       lock,design,bench,coverage``
-     - pass. All twelve runs pass, in 18.3 s of simulation. Coverage is
-       100% of 934 lines and 354 branches. ``samples_per_cycle`` is 4,
-       ``drop_ppm`` 0 and ``latency_cycles`` 10, as before.
-   * - eco-mutants-1
-     - ``signoff run signoff/skua_ldm_eco.toml --only mutants``
-     - fail, 25 of 30 caught (2 more proved equivalent) against 26, and 19
-       of 20 control mutants
-   * - eco-locked-1
-     - ``signoff run signoff/skua_ldm.toml --only lock,design,bench``
-     - pass on the unpatched sources, in 16.6 s of simulation
-
-The draw of eco-mutants-1 holds no mutant in the changed logic, and its
-survivors are those of the gated top above, by number and change (0, 7,
-9, 16 and 31, and control mutant 108). The faults of ``make
-eco-bench-bad`` stand in for the changed logic. The run ends in a failure
-where the top's ends open, because the row in ``signoff/pending`` is
-keyed to the configuration ``skua_ldm`` and not to ``skua_ldm_eco``.
-
-The added checks lengthen the runs that hold them. The sign-off command
-ran them in these simulated times:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - locked bench
-     - patched bench
-   * - ``core_reset``
-     - 177 us
-     - 225 us
-   * - ``full_queue``
-     - 350 us
-     - 422 us
-   * - ``read_drain``, ``packets``, ``ring``
-     - 785 us
-     - 791 us
-   * - all twelve
-     - 3.99 ms
-     - 4.11 ms
-
-In the four-state simulator ``make eco-bench`` passes all twelve runs and
-the three of the edge bench, ``make eco-model`` passes 53 tests and ``make
-eco-bench-bad`` catches all six faults. The run ``core_reset`` compared
-2,238 to 4,574 in-window words of each lane while it was masked. ``make
-eco-synth`` gives 19,283 cells with 5,939 registers, four more than the
-top's netlist, and ``make eco-equiv`` proves that netlist equal to the
-patched RTL in 70 s. ``make eco-equiv-bad`` fails the unpatched top's
-netlist against the patched RTL, undecided (exit 2).
-
-Not checked in the patched bench:
-
-* a CONTROL write that changes ENABLE and LANE_MASK together
-* a mask during ``fixed_phase``, ``saturation``, ``drain_stall``,
-  ``link_reset`` and ``resets``, whose checks are unchanged
-* gate-level simulation of the resynthesized netlist, and every check of
-  the routed ECO, which belong to the layout ECO
-
 Not checked
 -----------
 
@@ -764,3 +822,9 @@ Not checked
 * the ``shift`` clocking (40 ns)
 * a core reset shorter than 100 ns, and a reset of one domain alone with
   ``scan_mode`` high, for which the specification gives no outcome
+* a CONTROL write that changes ENABLE and LANE_MASK together, and a mask
+  during ``fixed_phase``, ``saturation``, ``drain_stall``, ``link_reset``
+  and ``resets``
+* the lane spacing at buckets other than 58 and across the ring's turn,
+  which the stream check and the scoreboard cover with the reference's
+  offsets, and a sweep after a link reset, which is checked by read-back

@@ -73,3 +73,5 @@ of the table.
    lane-budgets-1, 2026-12-27, 513497f on da6b466 data, flat timing of release 1.4 at 8.00 ns for the partition's port budgets, -, -, -, -, -, -
    sdc-870-1, 2026-12-27, 47b2881, sdc check at both levels with func at 8.70 ns (fails) and at 8.00 ns (passes), -, -, -, -, -, -
    placed-2.0-1, 2026-12-27, d18e862, global route of both levels at 8.00 ns (partition / top), 0.09 / 0.16, 0.00 / 0.00, 0.10 / 0.06, 0 / 0, -, 882261 / 614116
+   bench-2.0-1, 2026-12-27, 517c364, bench and coverage of both levels with the four-state bench and edge bench and the bench faults, -, -, -, -, -, -
+   mutants-2.0-1, 2026-12-27, 517c364 and 0ddf38f, mutants of both levels (top 25 of 30 alone and 26 of 30 beside other checks) and the survivors' own checks, -, -, -, -, -, -
