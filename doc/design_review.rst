@@ -489,3 +489,191 @@ runs folder.
      - The ECO stage fails on a floating input and on any changed net over
        8 loads.
      - the ECO stage's connection check (release-1.4)
+
+Release 2.0
+-----------
+
+The plan's section on release 2.0 (the 125 MHz grade on new base layers)
+was reviewed by a reader who had the requirements and the plan, and its
+findings DR-19 to DR-23 were fixed in the plan. The specification's and
+interface note's 2.0 changes were then read by one fresh reviewer who had
+only the requirements, the plan and the specification. Rows SR-40 to SR-56
+are that reviewer's findings, with the specification's fixes made before
+any layout run at 8.00 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - ``PHASE_OFFSET`` keeps its 460 MS/s reset values, so at 500 MS/s
+       lanes 1 to 3 bin 4.5, 8.9 and 13.4 sub-bins late from reset, and the
+       histogram arms by itself.
+     - high
+     - Reset values 0, 3,277, 6,554 and 9,830, ID 0x534B4C20, in RTL,
+       model, regenerated vectors, bench and interface note.
+     - bench at 8.00 ns: every lane's ``PHASE_OFFSET`` and the ID read back
+       after power-up, the core reset and each link reset, the spacing
+       sweep after power-up and the core reset, ``test=vectors`` with the
+       model's reset vectors, the workload's 0 ppm; ``make bench-bad``
+       with the 460 MS/s values, one lane's value, two lanes swapped and
+       the ID's base revision at 0, all caught (run bench-2.0-1)
+   * - DR-20
+     - A configuration that leaves out the 8.00 ns fragment, or lists it
+       after the specification's file, binds 8.70 ns, and an SDC at 8.70 ns
+       passes.
+     - medium
+     - One include list per level, fragment first; design descriptions at
+       8.00 ns.
+     - run sdc-870-1 (an SDC at 8.70 ns fails the sdc check at both
+       levels on period and target); ``scripts/check_grade.py`` in CI,
+       seen to fail on three spoiled copies; the record check of the first
+       whole 2.0 run, since runs/signoff.csv still holds 1.4's
+       ``period_ns`` of 8.7 (open)
+   * - DR-21
+     - The 2.0 lock makes a clean checkout of a 1.x release fail the lock
+       check where its record shows a pass.
+     - medium
+     - A 1.x release is rebuilt from its commit against its own locked
+       files, listed with checksums.
+     - runs/locked-files-1.x.csv (scripts/locked_files.py) and the
+       Locked files section of each 1.x release record; lock tried on
+       da6b466 (fails on the two 2.0 fragments); README; the 2.0 release
+       record (open until the release)
+   * - DR-22
+     - Decap placed before routing takes the free sites that spares and
+       the top's hold ECO need, or moves after routing and breaks M1.b.
+     - medium
+     - Spares placed with the cells and fixed before the tree; decap after
+       hold repair in at most half of each region's free sites.
+     - run placed-2.0-1: spare lists (a free load of its own within 200 um
+       for each of 22 and 128 flip-flops; 1.4's layouts fail), the decap
+       share check (49.5% and 49.1% largest, fails at 70%); DRC with decap
+       and the top's hold ECO report need the detailed route (open)
+   * - DR-23
+     - One-period bounds written as 8.70 ns would allow 8.3 ns paths at
+       8.00 ns, and the documents' reset and port times are worked at
+       8.70 ns.
+     - low
+     - Bounds taken from the clock's period in the SDC; times recomputed
+       at 8.00 ns.
+     - run sdc-870-1 (reset pins', ``lane_id``'s and the crossing bounds
+       read 8.000 ns at 8.00 and 8.700 ns at 8.70); the reset edge bench
+       four-state at 8.00 ns, three runs and seeds 1 to 40 of both tests
+       (``make bench-edges``, run bench-2.0-1; the old bench fails)
+   * - SR-40
+     - Nothing fails if the judged ``clk_core`` period is 8.70 ns.
+     - medium
+     - Own check of the include order and the periods.
+     - ``scripts/check_grade.py --self-test`` in CI; run sdc-870-1
+   * - SR-41
+     - The specification gives neither the +0.20 ns target nor the
+       estimates at 8.00 ns, nor that the SRAM read needs the clock's
+       advance.
+     - medium
+     - Timing table in the specification's Release 2.0 section; clock to
+       DOUT against 7.74 ns in Histogram bank.
+     - run placed-2.0-1 (path classes against +0.20 ns; SRAM advance
+       1.003 to 1.086 ns, read +0.934 to +1.247 ns at global route)
+   * - SR-42
+     - The phase inputs' setup target and their hold delay cells pull
+       against each other.
+     - medium
+     - Stated: the gain comes from the phase budget or the clock's arrival,
+       not from the hold cells.
+     - run placed-2.0-1 (top phase inputs +0.107 ns, partition +0.178 ns
+       at global route, with the changes each calls for); open until
+       closure
+   * - SR-43
+     - One free leaf load could serve both flip-flops of a cluster.
+     - medium
+     - A free load of its own for every spare flip-flop within 200 um,
+       with the leaves timed against 0.4 ns.
+     - spare lists of run placed-2.0-1 (leaf transitions at most
+       0.197 ns on a placement estimate)
+   * - SR-44
+     - Bins, banks and addresses still gave the 460 MS/s spacing of 8.35
+       sub-bins.
+     - medium
+     - 12.8 sub-bins, 819 or 820 units against a bank's 512.
+     - model sweep of every ``phase_rf`` in the review; bench spacing
+       sweep (run bench-2.0-1)
+   * - SR-45
+     - The partition has about 4,100 um2 to 52% for timing repair at
+       8.00 ns.
+     - medium
+     - 52% without spares and below 52.5% with them, stated.
+     - run placed-2.0-1 (52.2% with spares at global route; closure open)
+   * - SR-46
+     - 12 core cycles are 96 ns, under the 100 ns minimum reset.
+     - low
+     - 12.5 cycles; a reset counted in core cycles lasts 13.
+     - none (document fix)
+   * - SR-47
+     - The port closes within four link cycles in the worst case, not
+       three.
+     - low
+     - Four cycles, 50 ns.
+     - bench run ``test=core_reset`` (port closing around resets)
+   * - SR-48
+     - The one-period bounds are named differently in the documents.
+     - low
+     - Named once with their 8.00 ns values; the reset pins' 8.00 ns in
+       the port table.
+     - run sdc-870-1
+   * - SR-49
+     - Under the base and metal split the 1.x IDs read as base 0.
+     - low
+     - Stated that they predate the split.
+     - none (document fix)
+   * - SR-50
+     - Release 2.0 keeps the mask's cycle ahead of ENABLE without saying
+       so, and the re-mask window after a core reset is not given.
+     - low
+     - Kept so that every port behaves as at 1.4; window of 512 cycles
+       (4.1 us) stated.
+     - not run: the bench makes no combined write (listed open)
+   * - SR-51
+     - A 2.0 part on a 460 MS/s digitizer bins lanes early after each
+       reset.
+     - low
+     - 2.0 serves 500 MS/s only; the software sequence for 460 MS/s is
+       given.
+     - none (document fix)
+   * - SR-52
+     - Release 1.x statements read as current (no decap, the 1.1 size
+       table, every leaf at 8, spares into routed layouts).
+     - low
+     - Marked as releases 1.1 and 1.3.
+     - none (document fix)
+   * - SR-53
+     - Clock to DOUT aged is 7.66 ns, stated as 7.6 ns.
+     - low
+     - 7.3 to 7.7 ns.
+     - run placed-2.0-1 (SRAM read slack with each SRAM's advance)
+   * - SR-54
+     - RING_BUCKETS of 1 or 2 tags samples outside the ring. This
+       predates 2.0.
+     - low
+     - Stated as not supported in the interface note; no RTL change.
+     - model sweep of N = 1 to 5 (fails at 1 and 2 only)
+   * - SR-55
+     - Figures loose at 125 MHz: a share-of-period budget loses half the
+       0.70 ns, the power goal of 110.9 mW is given as 110 mW.
+     - low
+     - Stated in the specification; the partition's budgets in ns.
+     - run lane-budgets-1
+   * - SR-56
+     - The requirements give no 2.0 targets; aging, IR drop and the decap
+       region at 125 MHz are not derived.
+     - low
+     - The specification's Release 2.0 section is the amendment; aging is
+       the grade's flat 6%; IR drop scaled; the decap region is 48 um
+       square (floorplan note).
+     - run placed-2.0-1 (decap regions); IR and current density at the
+       first whole 2.0 run (open)
