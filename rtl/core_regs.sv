@@ -17,7 +17,7 @@ module core_regs (
   input  logic [127:0] cfg_rdata,        // lane k in bits 32k+31:32k
   input  logic [3:0]   clear_done,
   output logic         hist_armed,
-  output logic [3:0]   lane_mask,
+  output logic [3:0]   lane_mask,        // LANE_MASK, in step with hist_armed
   output logic         drain_start,
   output logic         clear_start,
   output logic [8:0]   drain_first,
@@ -61,6 +61,7 @@ module core_regs (
   logic        start_clear;
   logic        command_ignored;
   logic        control_enable;
+  logic [3:0]  control_mask;
   logic        reset_seen;
   logic        drain_was_cut;
   logic        ignored_seen;
@@ -141,7 +142,7 @@ module core_regs (
   always_comb begin
     case (held_address)
       ADDRESS_ID:          top_value = IDENTIFIER;
-      ADDRESS_CONTROL:     top_value = {24'b0, lane_mask, 3'b0, control_enable};
+      ADDRESS_CONTROL:     top_value = {24'b0, control_mask, 3'b0, control_enable};
       ADDRESS_STATUS:      top_value = status_value;
       ADDRESS_DRAIN_FIRST: top_value = {20'b0, drain_first, 3'b000};
       ADDRESS_DRAIN_LAST:  top_value = {last_valid, 19'b0, last_bin};
@@ -177,9 +178,15 @@ module core_regs (
   end
 
   // TOP REGISTERS
+  // CONTROL holds ENABLE and LANE_MASK. ENABLE reaches the lanes through
+  // hist_armed, a cycle after the register, so the mask goes out through
+  // its own register beside hist_armed: from release 2.0 both take effect
+  // in the same cycle, and a write that clears ENABLE and a mask bit
+  // together leaves that lane unarmed throughout.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       control_enable <= 1'b1;
+      control_mask <= '0;
       lane_mask <= '0;
       drain_first <= '0;
       reset_seen <= 1'b1;
@@ -189,7 +196,7 @@ module core_regs (
     end else begin
       if (top_write && held_address == ADDRESS_CONTROL) begin
         control_enable <= held_data[0];
-        lane_mask <= held_data[7:4];
+        control_mask <= held_data[7:4];
       end
       if (top_write && held_address == ADDRESS_DRAIN_FIRST) begin
         drain_first <= held_data[11:3];
@@ -208,6 +215,7 @@ module core_regs (
         ignored_seen <= 1'b0;
       end
       hist_armed <= control_enable && &clear_done;
+      lane_mask <= control_mask;
     end
   end
 
