@@ -55,8 +55,8 @@ BENCH_FAULTS    = mask_ignored mask_reversed mask_lane2_lost mask_not_reset no_r
 BENCH_FAULT_mask_ignored     = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
 BENCH_FAULT_mask_reversed    = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
 BENCH_FAULT_mask_lane2_lost  = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
-BENCH_FAULT_mask_not_reset   = core_reset core_regs.sv s/lane_mask <= '\''0;/lane_mask <= lane_mask;/
-BENCH_FAULT_no_read_back     = packets core_regs.sv s/{24'\''b0, lane_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
+BENCH_FAULT_mask_not_reset   = core_reset core_regs.sv s/control_mask <= '\''0;/control_mask <= control_mask;/
+BENCH_FAULT_no_read_back     = packets core_regs.sv s/{24'\''b0, control_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
 BENCH_FAULT_old_id           = workload core_regs.sv s/534B4C20/534B4C02/
 BENCH_FAULT_offsets_460      = vectors lane_config.sv s/14'\''d3277;/14'\''d3562;/;s/14'\''d6554;/14'\''d7123;/;s/14'\''d9830;/14'\''d10685;/
 BENCH_FAULT_offset_460_lane3 = workload lane_config.sv s/14'\''d9830;/14'\''d10685;/
@@ -106,3 +106,58 @@ bench-edges:
 	  design["bench"].update(top=extra[0]["top"], files=extra[0]["files"], plusargs=extra[0]["plusargs"]); \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(BENCH_JSON) $(BENCH_EDGES_CONFIG) $(BENCH_EDGES_DIR)/design.json
 	@$(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_EDGES_DIR)/design.json BENCH_DIR=$(BENCH_EDGES_DIR)
+
+# CONTROL DIRECTED TEST
+# tests/skua_control_tb.sv on the design description's RTL, four-state, with
+# the first clock's period. A run passes when poppy exits 0 and the last
+# line is CONTROL PASS. bench-control-old runs the same test on the RTL of
+# commit ed02528, whose mask reaches the armed registers a cycle ahead of
+# ENABLE, and passes only if check a fails there.
+BENCH_CONTROL_DIR     = build/bench/control
+BENCH_CONTROL_OLD_DIR = build/bench/control-old
+BENCH_CONTROL_OLD_RTL = ed02528
+BENCH_CONTROL_FILES   = tb/skua_ref_pkg.sv tests/skua_control_tb.sv
+BENCH_CONTROL_SIM     = poppy sim --top skua_control_tb --seed 1 --threads 1 --build-threads 1 +define+FUNCTIONAL
+
+# control_files RTL: the design's files with rtl/ read from the folder RTL
+control_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print("\n".join(f.replace("rtl/", sys.argv[2], 1) if f.startswith("rtl/") else f for f in d["files"]))' $(BENCH_JSON) $(1)
+
+.PHONY: bench-control bench-control-old
+
+bench-control:
+	@test -f $(BENCH_JSON) || { echo "bench-control: $(BENCH_JSON) is missing"; exit 1; }
+	@mkdir -p $(BENCH_CONTROL_DIR)
+	@{ $(call control_files,rtl/) && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } \
+	  > $(BENCH_CONTROL_DIR)/files.f
+	@period=$$($(call bench_field,period)); \
+	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_DIR)/files.f +period_ns=$$period \
+	     < /dev/null > $(BENCH_CONTROL_DIR)/run.log 2>&1 \
+	   && [ "$$(tail -n 1 $(BENCH_CONTROL_DIR)/run.log)" = "CONTROL PASS" ]; then \
+	  grep 'CONTROL writes' $(BENCH_CONTROL_DIR)/run.log | cut -d']' -f2; echo "bench-control: pass"; \
+	else \
+	  tail -n 20 $(BENCH_CONTROL_DIR)/run.log; echo "bench-control: FAIL (see $(BENCH_CONTROL_DIR)/run.log)"; exit 1; \
+	fi
+
+bench-control-old:
+	@test -f $(BENCH_JSON) || { echo "bench-control-old: $(BENCH_JSON) is missing"; exit 1; }
+	@rm -rf $(BENCH_CONTROL_OLD_DIR) && mkdir -p $(BENCH_CONTROL_OLD_DIR)/rtl
+	@for file in $$($(call control_files,rtl/) | grep '^rtl/'); do \
+	  git show $(BENCH_CONTROL_OLD_RTL):$$file > $(BENCH_CONTROL_OLD_DIR)/$$file || exit 1; \
+	done
+	@! cmp -s $(BENCH_CONTROL_OLD_DIR)/rtl/core_regs.sv rtl/core_regs.sv \
+	  || { echo "bench-control-old: rtl/core_regs.sv equals that of $(BENCH_CONTROL_OLD_RTL)"; exit 1; }
+	@{ $(call control_files,$(BENCH_CONTROL_OLD_DIR)/rtl/) \
+	   && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } > $(BENCH_CONTROL_OLD_DIR)/files.f
+	@period=$$($(call bench_field,period)); \
+	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_OLD_DIR)/files.f +period_ns=$$period \
+	     < /dev/null > $(BENCH_CONTROL_OLD_DIR)/run.log 2>&1; then \
+	  echo "bench-control-old: FAIL, the test passed on the RTL of $(BENCH_CONTROL_OLD_RTL)"; exit 1; \
+	fi
+	@for lane in 0 1 2 3; do \
+	  grep -q "MISMATCH check a: lane $$lane " $(BENCH_CONTROL_OLD_DIR)/run.log \
+	    || { tail -n 20 $(BENCH_CONTROL_OLD_DIR)/run.log; \
+	         echo "bench-control-old: FAIL, no mismatch of check a for lane $$lane on the RTL of $(BENCH_CONTROL_OLD_RTL)"; exit 1; }; \
+	done
+	@sed -n 's/.*MISMATCH check \([a-z]*\): lane \([0-3]\) .*/check \1, lane \2/p' $(BENCH_CONTROL_OLD_DIR)/run.log | sort | uniq -c
+	@echo "bench-control-old: pass, the test fails on the RTL of $(BENCH_CONTROL_OLD_RTL):$$(grep -m 1 'MISMATCH check a:' $(BENCH_CONTROL_OLD_DIR)/run.log | cut -d']' -f2)"
