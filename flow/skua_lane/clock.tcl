@@ -228,8 +228,8 @@ unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 report_clock_skew
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -20,7 +20,8 @@ report_utilization netlist
 
 # MACROS
 # The SRAMs stand in one row under the north edge of the core, bank 1 at the
-# east end, one halo apart and one halo from the east edge.
+# east end, one halo apart. A strip of rows east of the last halo takes the
+# buffers and registers of the east pins beside the SRAM row.
 set srams_found {}
 foreach inst [block_instances] {
     set name [$inst getName]
@@ -35,7 +36,7 @@ if {[llength $srams_found] != 4} {
 }
 
 set core [[ord::get_db_block] getCoreArea]
-set right [expr {[microns [$core xMax]] - $macro_halo}]
+set right [expr {[microns [$core xMax]] - $macro_halo - $east_strip}]
 set top [microns [$core yMax]]
 foreach entry [lsort -integer -decreasing -index 0 $srams_found] {
     set inst [lindex $entry 1]

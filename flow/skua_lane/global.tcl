@@ -42,8 +42,8 @@ unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $results/route/${design}_congestion_repair.rpt

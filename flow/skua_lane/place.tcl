@@ -27,9 +27,53 @@ scan_stitch $scan_chains $max_chain_length $first_stage_pattern
 check_constrained
 write_def $results/place/${design}_stitched.def
 
-# REPAIR AND LEGALIZATION
+# PORT BUFFERS
+# The top takes the east outputs straight into its allocator and read logic,
+# so each output's buffer is sized for the pin and its load and stands at
+# the pin, with the register that drives it and any buffers between beside
+# it. Where the placer left them they drove some 250 um of wire to the pin
+# from a buf_1.
+set output_buffer sg13g2_buf_4
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
+
+set block [ord::get_db_block]
+set edge_x [expr {[[$block getCoreArea] xMax] - [dbu 1.0]}]
+set moved 0
+foreach port [all_outputs] {
+    set bterm [$block findBTerm [get_name $port]]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set buffer [[[$bterm getNet] getFirstOutput] getInst]
+    if {!$found || [[$buffer getMaster] getName] ne $output_buffer} {
+        continue
+    }
+    set buffer_x [expr {$edge_x - [[$buffer getMaster] getWidth]}]
+    $buffer setLocation $buffer_x $pin_y
+    incr moved
+    set x $buffer_x
+    set cell $buffer
+    while {1} {
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL" || [$net getITermCount] != 2 || [$net getFirstOutput] eq "NULL"} {
+            break
+        }
+        set cell [[$net getFirstOutput] getInst]
+        set master [$cell getMaster]
+        set chained [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+        if {!$chained && ![$master isSequential]} {
+            break
+        }
+        set x [expr {$x - [$master getWidth]}]
+        $cell setLocation $x $pin_y
+        if {!$chained} {
+            break
+        }
+    }
+}
+puts "port buffers: $moved outputs on $output_buffer at their pins"
+
+# REPAIR AND LEGALIZATION
 repair_design
 detailed_placement
 

@@ -13,6 +13,7 @@ set core_margin_y 3.78                  ;# one row
 set core_sites 6250                     ;# 3000.00 um
 set core_rows 149                       ;# 563.22 um
 set macro_halo 40.0
+set east_strip 48.0                     ;# um of rows between the last halo and the east edge
 set macro_orientation R0                ;# pins on the south edge
 
 # Banks run west to east in number, and each holds its sums then its counts.
@@ -69,6 +70,12 @@ proc place_lane_pins {} {
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
+
+# REPAIR
+# Setup repair aims past the release's target of 0.20 ns, since without a
+# margin it stops at zero and gives the rest away to area. Hold keeps 0.1 ns.
+set setup_margin 0.30
+set hold_margin 0.10
 
 # SCAN
 set scan_enable scan_en
