@@ -25,7 +25,7 @@ input_ns = [0.0, 4.15]
 [[timing.port]]
 name = ["phase_*"]
 modes = ["func"]
-input_ns = [0.0, 6.25]
+input_ns = [0.20, 6.25]
 
 # The top delivers the synchronized reset early, so that recovery across
 # the 3 mm strip keeps most of the cycle.

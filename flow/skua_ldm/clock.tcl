@@ -8,6 +8,7 @@ read_constraints $::env(SDC_FILE)
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
+hold_phase_delays
 
 # CLOCK TREES
 # The tree takes each partition's insertion delay from its timing view and

@@ -142,6 +142,17 @@ set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_delay_fast 0.09                 ;# ns a cell at the fast corner, early
 set eco_delay_slow 0.30                 ;# ns a cell at the slow corner, late
 set phase_delay_cell sg13g2_dlygate4sd3_1   ;# on each phase input ahead of its fan-out
+
+# A DEF keeps no dont-touch, so every stage that repairs timing marks the
+# phase word's delay cells again. Unmarked, the tree stage's setup repair
+# took all 22 out.
+proc hold_phase_delays {} {
+    set cells [get_cells -quiet phase_delay*]
+    if {[llength $cells] != 22} {
+        error "phase delay: found [llength $cells] of the 22 delay cells"
+    }
+    set_dont_touch $cells
+}
 set slew_margin 20                      ;# percent of the slew and load limits
 
 # Mean arrival of clk_core, midway between early and late, at the top's own

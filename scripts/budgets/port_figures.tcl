@@ -9,8 +9,10 @@ set ports {adc_hg adc_lg phase_rf phase_bucket rst_core_n upd_grant hist_armed o
 # DESIGN
 # LEVEL=flat links the top with four partitions, LEVEL=lane the partition
 # alone with its own SDC.
+set role [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set early [expr {[info exists ::env(EDGE)] && $::env(EDGE) eq "early"}]
 read_lefs
-read_liberties slow
+read_liberties $role
 if {$::env(LEVEL) eq "flat"} {
     require_env {TOP_NETLIST TOP_SPEF}
     set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
@@ -37,6 +39,15 @@ if {$::env(LEVEL) eq "flat"} {
 }
 set period [get_property [get_clocks clk_core] period]
 
+# EDGE=early gives the earliest arrival for the minimum input delays,
+# FRESH=1 the variation alone in place of the aged derates.
+if {[info exists ::env(FRESH)] && $::env(FRESH)} {
+    foreach {side factor} {-late 1.05 -early 0.95} {
+        set_timing_derate $side -cell_delay $factor
+        set_timing_derate $side -net_delay $factor
+    }
+}
+
 # CLOCK REFERENCE
 # Mean of early and late clk_core arrival over each partition's registers,
 # macros left out, as at_mean_arrival counts it.
@@ -62,6 +73,10 @@ proc clocked_time {command pin} {
     sta::with_output_to_variable text {$command -digits 4 $pin}
     if {![regexp {\(clk_core \^\) r ([-0-9.]+|---):([-0-9.]+|---) f ([-0-9.]+|---):([-0-9.]+|---)} $text -> rise_min rise_max fall_min fall_max]} {
         return ""
+    }
+    if {$::early && $command eq "report_arrival"} {
+        set values [lsearch -all -inline -not -exact [list $rise_min $fall_min] ---]
+        return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
     }
     set values [lsearch -all -inline -not -exact [list $rise_max $fall_max] ---]
     if {![llength $values]} {
@@ -112,4 +127,4 @@ foreach partition $partitions {
     }
 }
 close $stream
-puts "pass $check: $::env(LEVEL) at $period ns, [file tail $::env(REPORT)] written"
+puts "pass $check: $::env(LEVEL) at $period ns, [corner_name $role][expr {$early ? ", earliest" : ""}], [file tail $::env(REPORT)] written"
