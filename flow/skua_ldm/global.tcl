@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
+hold_phase_delays
 hold_spares
 
 # TRUNK
@@ -88,10 +89,11 @@ file delete $results/route/${design}_congestion.rpt $results/route/${design}_con
 # The vertical layers carry the runs north and south beside the partitions'
 # east edges, where the global route lacked one track in one gcell with the
 # core at 52%. The detailed router has closed every run without a marker, so
-# Metal2 and Metal4 keep more of their tracks than the horizontal layers.
-set_global_routing_layer_adjustment Metal2 0.05
+# Metal2 and Metal4 keep all their tracks for the global route; with 5% held
+# back, the 2.0 top left one or two gcell edges over by a track there.
+set_global_routing_layer_adjustment Metal2 0.00
 set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.00
 set_global_routing_layer_adjustment Metal5 0.10
 
 # The gaps between the rows and the partitions' sides hold no cell pins, so
