@@ -415,14 +415,19 @@ is disabled. Its tagged stream to the feedback serializer is unchanged.
 The bank mapping is unchanged too, so drains and clears are as before and
 the masked lane's samples are simply left out. With a fixed phase each
 lane fills its own sub-bins, which then stay empty while that lane is
-masked. A write to CONTROL writes ENABLE and LANE_MASK together, and a
-read returns both. The mask reaches the armed register one cycle after the
-CONTROL register, one cycle ahead of ENABLE, which passes ``hist_armed``
-first (see Ordering where requests meet). A single write that clears
-ENABLE and a lane's mask bit together therefore arms that lane for one
-cycle, and its samples in that cycle are added. Software that unmasks a
-lane while disabling the histogram clears ENABLE in one write and the mask
-bit in the next. The bench makes no such combined write.
+masked.
+
+A write to CONTROL writes ENABLE and LANE_MASK together, and a read returns
+both. From release 2.0 the mask leaves CONTROL through a register beside
+``hist_armed``, so both fields reach the armed registers at the same
+``clk_core`` edge (see Ordering where requests meet). One write that changes
+both fields moves all the lanes it changes in the same cycle, and a write
+that clears ENABLE and a lane's mask bit together leaves that lane unarmed
+throughout. At release 1.4 the mask arrived one cycle ahead of ENABLE,
+which passed ``hist_armed`` first. Such a write then armed the lane for one
+cycle and added its samples of that cycle, so software cleared ENABLE in
+one write and the mask bit in the next.
+
 LANE_MASK resets to 0 with the core reset, while the histogram re-arms by
 itself when the clear after reset ends. Software that keeps a lane masked
 therefore writes CONTROL again when STATUS bit 3 shows a core reset.
@@ -431,11 +436,10 @@ release 1.4 the mask was made in the metal layers alone, on spare cells of
 release 1.3, and ID read 0x534B4C02. From release 2.0 it is part of the
 base's logic (Skua-LDM plan, Release 2.0). The 1.x values of ID predate the
 split of its low byte into base and metal revisions, so they read as base
-revision 0. Release 2.0 keeps the mask's cycle ahead of ENABLE, so that
-every port behaves as at release 1.4. After a core reset the histogram
-re-arms when the clear ends, 512 cycles (4.1 us) after the core leaves
-reset, so a lane that must stay masked is masked again within that time or
-its updates in between are added.
+revision 0. After a core reset the histogram re-arms when the clear ends,
+512 cycles (4.1 us) after the core leaves reset, so a lane that must stay
+masked is masked again within that time or its updates in between are
+added.
 
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The

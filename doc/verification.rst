@@ -356,6 +356,11 @@ them in the four-state simulator (the command lines are in ``tools/``):
    * - ``make bench-bad``
      - each fault of the table below in a copy of ``rtl/``, with the run
        named for it, which must fail with a mismatch
+   * - ``make bench-control``
+     - the directed test of CONTROL on ``rtl/``
+   * - ``make bench-control-old``
+     - the same test on ``rtl/`` of commit ed02528, which passes only if
+       check a fails there for all four lanes
 
 The data files in ``tests/cases`` must be listed as the bench's data.
 
@@ -799,12 +804,61 @@ The mask checks sit in existing runs:
      - a mask of 1 to 15 is written before each of the 16 cut drains, and
        CONTROL must read 0x01 after every core reset
 
-A mask bit reaches the lane's armed register one cycle before ENABLE does,
-because ENABLE passes the top's ``hist_armed`` register first. A write that
-changes both fields can therefore move lanes one cycle apart, or arm a lane
-for one cycle when it clears the lane's mask bit and ENABLE together. The
-interface note gives no outcome for such a write, and the bench stops with
-a mismatch on one rather than guess, so no run writes both fields at once.
+The bench refuses a CONTROL write that changes ENABLE and LANE_MASK
+together (its ``top_write`` stops with a mismatch on one), so no run of
+``skua_tb`` writes both fields at once. Up to release 1.4 the mask reached
+the armed register one cycle ahead of ENABLE, and such a write could move
+lanes one cycle apart or arm a lane for one cycle. The bench is locked, so
+the combined writes of release 2.0 are checked by a directed test outside
+it.
+
+Directed test of CONTROL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``skua_control_tb`` in ``tests/skua_control_tb.sv`` drives the top at its
+ports and takes the CRCs and addresses from ``tb/skua_ref_pkg.sv``. It is
+not among the sign-off command's runs. The phase word and bucket stay at 0,
+so every sample of every lane lies in the window at the reset offsets and
+an armed lane offers an update in every cycle. After the histogram first
+arms, the test keeps the expected armed state of each lane and compares it
+in every core cycle with two probes:
+
+* ``lane_hist_armed[i]`` must take a write's new state at exactly the third
+  ``clk_core`` edge after the cycle in which ``u_core_regs`` carries out the
+  write, for ENABLE and for the mask alike
+* ``upd_valid`` of ``u_lane<i>`` must follow that state two edges later
+
+Every write is read back from CONTROL. For each lane i in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - writes and what must hold
+   * - a
+     - from ENABLE set with lane i masked, one write clears both. Lane i
+       stays unarmed in every cycle, its ACCEPTED + DROPPED do not change
+       across the write and its UNARMED grows.
+   * - b
+     - from ENABLE and the mask clear, one write sets ENABLE and lane i's
+       mask bit. Lane i stays unarmed in every cycle and the other three
+       arm, with the same counter checks as in a.
+   * - c
+     - ordinary writes: lane i's mask bit alone, set and cleared, then
+       ENABLE alone, cleared and set. At the end 0xFFFFFFF1 and 0xFFFFFF0F
+       must read back as 0xF1 and 0x01.
+   * - d
+     - the other two combined writes, which clear ENABLE and set lane i's
+       mask bit, then set ENABLE and clear it. All four lanes change in the
+       same cycle.
+
+On the RTL of commit fa6cdf0 all 34 writes pass, over 2,865 checked core
+cycles. On the RTL of commit ed02528, which has the mask timing of release
+1.4, check a fails for every lane: ``lane_hist_armed[i]`` is 1 at the
+second edge after the write, ``upd_valid`` follows, and ACCEPTED +
+DROPPED grows by one. Checks c and d fail there as well, because the mask
+arrives at the second edge, while check b passes, because the mask arrives
+first and holds the lane unarmed (run control-2.0-1).
 
 Not checked
 -----------
@@ -822,9 +876,11 @@ Not checked
 * the ``shift`` clocking (40 ns)
 * a core reset shorter than 100 ns, and a reset of one domain alone with
   ``scan_mode`` high, for which the specification gives no outcome
-* a CONTROL write that changes ENABLE and LANE_MASK together, and a mask
-  during ``fixed_phase``, ``saturation``, ``drain_stall``, ``link_reset``
-  and ``resets``
+* a CONTROL write that changes ENABLE and LANE_MASK together in
+  ``skua_tb``. The directed test of CONTROL makes such writes, with
+  constant samples only.
+* a mask during ``fixed_phase``, ``saturation``, ``drain_stall``,
+  ``link_reset`` and ``resets``
 * the lane spacing at buckets other than 58 and across the ring's turn,
   which the stream check and the scoreboard cover with the reference's
   offsets, and a sweep after a link reset, which is checked by read-back

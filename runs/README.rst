@@ -75,3 +75,4 @@ of the table.
    placed-2.0-1, 2026-12-27, d18e862, global route of both levels at 8.00 ns (partition / top), 0.09 / 0.16, 0.00 / 0.00, 0.10 / 0.06, 0 / 0, -, 882261 / 614116
    bench-2.0-1, 2026-12-27, 517c364, bench and coverage of both levels with the four-state bench and edge bench and the bench faults, -, -, -, -, -, -
    mutants-2.0-1, 2026-12-27, 517c364 and 0ddf38f, mutants of both levels (top 25 of 30 alone and 26 of 30 beside other checks) and the survivors' own checks, -, -, -, -, -, -
+   control-2.0-1, 2026-12-27, fa6cdf0 and ed02528, directed test of CONTROL (passes on fa6cdf0 and fails check a on ed02528) and bench and coverage of both levels, -, -, -, -, -, -

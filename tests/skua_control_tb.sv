@@ -1,0 +1,410 @@
+`timescale 1ns/1ps
+
+module skua_control_tb;
+  import skua_ref_pkg::*;
+
+  // SETTINGS
+  real core_period   = 8.0;
+  real link_period   = 12.5;
+  real link_phase_ns = 3.1;
+  real watchdog_ns   = 1.0e6;
+  int  errors        = 0;
+  int  error_limit   = 400;
+
+  // The write executes in one core cycle, CONTROL takes it at the next
+  // edge, hist_armed and the mask output register at the one after, and
+  // lane_hist_armed at the third.
+  localparam int ARM_LATENCY = 3;
+
+  // PORTS
+  logic        clk_core       = 0;
+  logic        clk_link       = 0;
+  logic        rst_core_n     = 1;
+  logic        rst_link_n     = 1;
+  logic [11:0] adc_hg [4]     = '{12'd200, 12'd300, 12'd400, 12'd500};
+  logic [11:0] adc_lg [4]     = '{default: 12'd25};
+  logic [11:0] phase_rf       = 0;
+  logic [9:0]  phase_bucket   = 0;
+  wire  [31:0] fb_word [4];
+  wire         fb_valid;
+  wire  [31:0] link_ro_data;
+  wire         link_ro_valid;
+  logic        link_ro_ready  = 1;
+  logic [15:0] link_cfg_data  = 0;
+  logic        link_cfg_valid = 0;
+  wire         link_cfg_ready;
+  logic        scan_en        = 0;
+  logic        scan_mode      = 0;
+  logic [39:0] scan_in        = 0;
+  wire  [39:0] scan_out;
+
+  skua_ldm dut (
+    .clk_core       (clk_core),
+    .clk_link       (clk_link),
+    .rst_core_n     (rst_core_n),
+    .rst_link_n     (rst_link_n),
+    .adc_hg0        (adc_hg[0]),
+    .adc_hg1        (adc_hg[1]),
+    .adc_hg2        (adc_hg[2]),
+    .adc_hg3        (adc_hg[3]),
+    .adc_lg0        (adc_lg[0]),
+    .adc_lg1        (adc_lg[1]),
+    .adc_lg2        (adc_lg[2]),
+    .adc_lg3        (adc_lg[3]),
+    .phase_rf       (phase_rf),
+    .phase_bucket   (phase_bucket),
+    .fb_word0       (fb_word[0]),
+    .fb_word1       (fb_word[1]),
+    .fb_word2       (fb_word[2]),
+    .fb_word3       (fb_word[3]),
+    .fb_valid       (fb_valid),
+    .link_ro_data   (link_ro_data),
+    .link_ro_valid  (link_ro_valid),
+    .link_ro_ready  (link_ro_ready),
+    .link_cfg_data  (link_cfg_data),
+    .link_cfg_valid (link_cfg_valid),
+    .link_cfg_ready (link_cfg_ready),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // PROBES
+  wire [3:0]  armed_register = dut.lane_hist_armed;
+  wire [3:0]  lane_update    = {dut.u_lane3.upd_valid, dut.u_lane2.upd_valid,
+                                dut.u_lane1.upd_valid, dut.u_lane0.upd_valid};
+  wire        write_executes = dut.u_core_regs.top_write === 1'b1
+                               && dut.u_core_regs.held_address === 11'(CONTROL);
+  wire [31:0] write_data     = dut.u_core_regs.held_data;
+
+  // REPORTING
+  string group = "setup";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("[%0.1f ns] MISMATCH check %s: %s", $realtime, group, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      $display("CONTROL PASS");
+    end else begin
+      $display("CONTROL FAIL: %0d mismatches", errors);
+      $error("control test found %0d mismatches", errors);
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    forever begin
+      #(core_period / 2.0) clk_core = 1;
+      #(core_period / 2.0) clk_core = 0;
+    end
+  end
+
+  initial begin
+    #(link_phase_ns);
+    forever begin
+      #(link_period / 2.0) clk_link = 1;
+      #(link_period / 2.0) clk_link = 0;
+    end
+  end
+
+  task automatic run_core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic run_link_cycles(int count);
+    repeat (count) @(negedge clk_link);
+  endtask
+
+  // ARMED STATE MODEL
+  // Every sample of every lane lies in the window, so an armed lane offers
+  // an update in every cycle, two edges after its armed register.
+  int unsigned cycle          = 0;
+  bit          model_on       = 0;
+  bit [3:0]    armed_expected = 0;
+  bit [3:0]    armed_delayed [2];
+  bit [3:0]    armed_due      = 0;
+  bit          change_due     = 0;
+  int unsigned due_cycle      = 0;
+  int          writes_seen    = 0;
+  int unsigned write_cycle    = 0;
+  bit [3:0]    armed_at_write = 0;
+  int          changed_after [4] = '{default: -1};
+  longint      cycles_checked = 0;
+
+  always @(negedge clk_core) begin
+    cycle++;
+    if (model_on) begin
+      if (change_due && cycle == due_cycle) begin
+        armed_expected = armed_due;
+        change_due = 0;
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        if (armed_register[lane] !== armed_expected[lane])
+          fail($sformatf("lane %0d armed register is %b in cycle %0d, expected %b (write executed in cycle %0d)",
+                         lane, armed_register[lane], cycle, armed_expected[lane], write_cycle));
+        if (lane_update[lane] !== armed_delayed[1][lane])
+          fail($sformatf("lane %0d upd_valid is %b in cycle %0d, expected %b", lane, lane_update[lane], cycle,
+                         armed_delayed[1][lane]));
+        if (changed_after[lane] < 0 && cycle <= write_cycle + 8
+            && armed_register[lane] !== armed_at_write[lane])
+          changed_after[lane] = int'(cycle - write_cycle);
+      end
+      armed_delayed[1] = armed_delayed[0];
+      armed_delayed[0] = armed_expected;
+      cycles_checked++;
+    end
+
+    if (write_executes) begin
+      armed_due      = {4{write_data[0]}} & ~write_data[7:4];
+      due_cycle      = cycle + ARM_LATENCY;
+      change_due     = 1;
+      write_cycle    = cycle;
+      armed_at_write = armed_register;
+      changed_after  = '{default: -1};
+      writes_seen++;
+    end
+  end
+
+  // CONFIGURATION PACKETS
+  // A word is presented from a falling link edge and taken at the first
+  // rising edge with link_cfg_ready high.
+  task automatic send_word(bit [15:0] word);
+    int waited = 0;
+    @(negedge clk_link);
+    link_cfg_data  = word;
+    link_cfg_valid = 1;
+    forever begin
+      @(posedge clk_link);
+      if (link_cfg_ready === 1'b1) break;
+      if (++waited > 4000) begin
+        fail("link_cfg_ready stayed low for 4,000 link cycles");
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic send_packet(int op, int target, int address, bit [31:0] data);
+    bit [15:0] words [$];
+    bit [15:0] crc = 16'hFFFF;
+    words.push_back(PACKET_SYNC);
+    words.push_back(packet_header(op, target, address));
+    if (op == 1) begin
+      words.push_back(data[31:16]);
+      words.push_back(data[15:0]);
+    end
+    foreach (words[i]) crc = crc16_word(crc, words[i]);
+    words.push_back(crc);
+    foreach (words[i]) send_word(words[i]);
+    @(negedge clk_link);
+    link_cfg_valid = 0;
+  endtask
+
+  // READOUT
+  // link_ro_ready stays high, so every word offered is taken. No drain is
+  // started, so every frame is a response.
+  bit [31:0] rx_words [$];
+  int        responses      = 0;
+  bit [15:0] response_header;
+  bit [31:0] response_value;
+
+  always @(posedge clk_link) begin
+    if (rst_link_n && link_ro_valid === 1'b1) begin
+      rx_words.push_back(link_ro_data);
+      if (rx_words.size() == 1 && link_ro_data[31:16] != FRAME_SYNC) begin
+        fail($sformatf("readout word %h where a frame header was due", link_ro_data));
+        rx_words.delete();
+      end else if (rx_words.size() >= 2 && rx_words.size() == int'(rx_words[1][15:8]) + 3) begin
+        if (rx_words[0][15:12] != 4'd2) begin
+          fail($sformatf("frame %h %h is not a response", rx_words[0], rx_words[1]));
+        end else begin
+          response_header = rx_words[1][31:16];
+          response_value  = rx_words[2];
+          responses++;
+        end
+        rx_words.delete();
+      end
+    end
+  end
+
+  // REGISTER ACCESS
+  task automatic reg_read(int target, int address, output bit [31:0] value);
+    int responses_before = responses;
+    int waited = 0;
+    send_packet(2, target, address, 0);
+    while (responses == responses_before) begin
+      @(negedge clk_link);
+      if (++waited > 4000) begin
+        fail($sformatf("no response to the read of %0d:%h", target, address));
+        finish_test();
+      end
+    end
+    if (response_header != packet_header(2, target, address))
+      fail($sformatf("response to header %h, expected %h", response_header, packet_header(2, target, address)));
+    value = response_value;
+  endtask
+
+  task automatic read_offered(int lane, output longint offered, output longint unarmed);
+    bit [31:0] accepted, dropped, unarmed_value;
+    reg_read(lane, ACCEPTED, accepted);
+    reg_read(lane, DROPPED, dropped);
+    reg_read(lane, UNARMED, unarmed_value);
+    offered = longint'(accepted) + longint'(dropped);
+    unarmed = longint'(unarmed_value);
+  endtask
+
+  // One CONTROL write, let its change land, then read it back. Every lane
+  // that changes must change at exactly ARM_LATENCY, and no other lane may
+  // move.
+  task automatic write_control(bit [31:0] data, bit [7:0] reads_back);
+    bit [31:0] value;
+    bit [3:0]  armed_before = armed_expected;
+    bit [3:0]  armed_after  = {4{data[0]}} & ~data[7:4];
+    int        writes_before = writes_seen;
+    string     lanes = "";
+    send_packet(1, TARGET_TOP, CONTROL, data);
+    while (writes_seen == writes_before) @(negedge clk_core);
+    run_core_cycles(ARM_LATENCY + 6);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (armed_before[lane] != armed_after[lane]) begin
+        lanes = {lanes, $sformatf(" lane %0d %s after %0d", lane, armed_after[lane] ? "armed" : "disarmed",
+                                  changed_after[lane])};
+        if (changed_after[lane] != ARM_LATENCY)
+          fail($sformatf("lane %0d %s %0d edges after the write of %h executed, expected %0d", lane,
+                         armed_after[lane] ? "armed" : "disarmed", changed_after[lane], data, ARM_LATENCY));
+      end else if (changed_after[lane] >= 0) begin
+        fail($sformatf("lane %0d changed %0d edges after the write of %h, which leaves it %s", lane,
+                       changed_after[lane], data, armed_after[lane] ? "armed" : "unarmed"));
+      end
+    end
+    note($sformatf("check %s: CONTROL %h in cycle %0d:%s", group, data, write_cycle,
+                   lanes.len() > 0 ? lanes : " no lane changes"));
+    reg_read(TARGET_TOP, CONTROL, value);
+    if (value !== 32'(reads_back))
+      fail($sformatf("CONTROL reads %h after the write of %h, expected %h", value, data, reads_back));
+  endtask
+
+  // A combined write must leave the lane's offered count alone and count
+  // its samples in UNARMED.
+  task automatic combined_write(int lane, bit [7:0] data);
+    longint offered_before, offered_after, unarmed_before, unarmed_after;
+    read_offered(lane, offered_before, unarmed_before);
+    write_control(data, data);
+    read_offered(lane, offered_after, unarmed_after);
+    if (offered_after != offered_before)
+      fail($sformatf("lane %0d ACCEPTED + DROPPED went from %0d to %0d across the write of %h", lane,
+                     offered_before, offered_after, data));
+    if (unarmed_after <= unarmed_before)
+      fail($sformatf("lane %0d UNARMED stayed at %0d across the write of %h", lane, unarmed_before, data));
+  endtask
+
+  // RESET AND ARMING
+  task automatic bring_up();
+    bit [31:0] value;
+    real start;
+    #0.5;
+    rst_core_n = 0;
+    rst_link_n = 0;
+    #(200.0);
+    rst_core_n = 1;
+    #(17.0);
+    rst_link_n = 1;
+
+    start = $realtime;
+    while (link_cfg_ready !== 1'b1) begin
+      @(negedge clk_link);
+      if ($realtime - start > 20000.0) begin
+        fail("link_cfg_ready never rose after reset");
+        finish_test();
+      end
+    end
+
+    forever begin
+      reg_read(TARGET_TOP, STATUS, value);
+      if (value[0] === 1'b1) break;
+      if ($realtime - start > 20000.0) begin
+        fail("histogram not armed 20 us after reset");
+        finish_test();
+      end
+      run_link_cycles(40);
+    end
+    run_core_cycles(4);
+  endtask
+
+  // TESTS
+  task automatic run_test();
+    bit [31:0] value;
+    bit [7:0]  mask;
+
+    bring_up();
+    reg_read(TARGET_TOP, CONTROL, value);
+    if (value !== 32'h01) fail($sformatf("CONTROL reads %h after reset, expected 01", value));
+    if (armed_register !== 4'hF) fail($sformatf("armed registers %b after arming, expected 1111", armed_register));
+    armed_expected = 4'hF;
+    armed_delayed  = '{4'hF, 4'hF};
+    model_on = 1;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      mask = 8'(1 << (4 + lane));
+
+      // Ordinary writes: the mask alone, then ENABLE alone
+      group = "c";
+      write_control(32'h01 | mask, 8'h01 | mask);
+
+      // From ENABLE with lane masked, clear both in one write
+      group = "a";
+      combined_write(lane, 8'h00);
+
+      // From disabled and unmasked, set both in one write
+      group = "b";
+      combined_write(lane, 8'h01 | mask);
+
+      group = "c";
+      write_control(32'h01, 8'h01);
+      write_control(32'h00, 8'h00);
+      write_control(32'h01, 8'h01);
+
+      // The other two combined writes move every lane in one cycle
+      group = "d";
+      write_control(32'h00 | mask, 8'h00 | mask);
+      write_control(32'h01, 8'h01);
+    end
+
+    // Reserved bits are ignored on a write and read as 0
+    group = "c";
+    write_control(32'hFFFFFFF1, 8'hF1);
+    write_control(32'hFFFFFF0F, 8'h01);
+
+    run_core_cycles(20);
+    group = "end";
+    if (writes_seen != 34) fail($sformatf("%0d CONTROL writes executed, expected 34", writes_seen));
+    note($sformatf("%0d CONTROL writes, %0d core cycles checked", writes_seen, cycles_checked));
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.0;
+    if (!$value$plusargs("link_phase_ns=%f", link_phase_ns)) link_phase_ns = 3.1;
+    note($sformatf("core period %0.3f ns, link phase %0.3f ns", core_period, link_phase_ns));
+    run_test();
+    finish_test();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: still running at %0.0f ns", $realtime));
+    finish_test();
+  end
+
+endmodule
