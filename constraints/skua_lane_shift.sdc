@@ -24,6 +24,9 @@ set core_clock [at_mean_arrival clk_core]
 set timed_inputs [get_ports {adc_hg adc_lg phase_rf phase_bucket rst_core_n upd_grant hist_armed op_* cfg_valid cfg_write cfg_addr cfg_wdata scan_in}]
 set_input_delay {*}$core_clock -max 20.0 $timed_inputs
 set_input_delay {*}$core_clock -min 0.0 $timed_inputs
+# The phase word's minimum is that of func: the top's delay cells stand on
+# these paths in every mode.
+set_input_delay {*}$core_clock -min 0.20 [get_ports {phase_rf phase_bucket}]
 set timed_outputs [get_ports {stream_word stream_valid upd_valid upd_bin upd_charge clear_done rd_* cfg_rvalid cfg_rdata scan_out}]
 set_output_delay {*}$core_clock -max 20.0 $timed_outputs
 set_output_delay {*}$core_clock -min 0.0 $timed_outputs

@@ -24,7 +24,7 @@ input_ns = [0.0, 4.15]
 
 [[timing.port]]
 name = ["phase_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.20, 6.25]
 
 # The top delivers the synchronized reset early, so that recovery across
