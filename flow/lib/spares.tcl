@@ -619,19 +619,46 @@ proc return_spare_clocks {lent fanout_limit reach_limit} {
             [[$pin getInst] getName] [$source getName] [microns $distance]]
     }
 
+    # A spare whose leaf ended far from it takes the nearest other leaf of its
+    # tree that still has a free load within reach, one spare a free load.
+    set claimed {}
+    foreach leaf $leaves {
+        dict incr claimed [$leaf getName]
+    }
+    set placed_leaves {}
+    foreach {inst tie} $lent leaf $leaves {
+        lassign [[$inst findITerm CLK] getAvgXY] -> x y
+        if {[leaf_reach $leaf $x $y] > $reach_limit} {
+            set best ""
+            foreach net [ungated_leaves $leaf] {
+                set loads [llength [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]]
+                set taken [expr {[dict exists $claimed [$net getName]] ? [dict get $claimed [$net getName]] : 0}]
+                if {$loads + $taken >= $fanout_limit} {
+                    continue
+                }
+                set reach [leaf_reach $net $x $y]
+                if {$reach <= $reach_limit && ($best eq "" || $reach < [lindex $best 0])} {
+                    set best [list $reach $net]
+                }
+            }
+            if {$best ne ""} {
+                dict incr claimed [$leaf getName] -1
+                set leaf [lindex $best 1]
+                dict incr claimed [$leaf getName]
+                puts [format "spare leaves: %s takes the free load of %s, %.1f um away" [$inst getName] \
+                    [$leaf getName] [lindex $best 0]]
+            }
+        }
+        lappend placed_leaves $leaf
+    }
+    set leaves $placed_leaves
+
     set findings {}
     set worst 0.0
     foreach {inst tie} $lent leaf $leaves {
         set loads [lmap load [$leaf getITerms] { if {[$load isOutputSignal]} continue; set load }]
         lassign [[$inst findITerm CLK] getAvgXY] -> x y
-        set reach -1
-        foreach other [$leaf getITerms] {
-            lassign [$other getAvgXY] -> ox oy
-            set distance [microns [expr {abs($ox - $x) + abs($oy - $y)}]]
-            if {$reach < 0 || $distance < $reach} {
-                set reach $distance
-            }
-        }
+        set reach [leaf_reach $leaf $x $y]
         if {[llength $loads] >= $fanout_limit || [llength $loads] == 0} {
             lappend findings "[$inst getName]: leaf [$leaf getName] keeps [llength $loads] loads"
         }
@@ -644,6 +671,19 @@ proc return_spare_clocks {lent fanout_limit reach_limit} {
     puts [format "spare leaves: %d flip-flops tied again, farthest %.1f um from its leaf" \
         [expr {[llength $lent] / 2}] $worst]
     fail_on $findings "spare leaves"
+}
+
+# Distance in um from a point to the nearest pin of a net.
+proc leaf_reach {net x y} {
+    set reach -1
+    foreach other [$net getITerms] {
+        lassign [$other getAvgXY] -> ox oy
+        set distance [microns [expr {abs($ox - $x) + abs($oy - $y)}]]
+        if {$reach < 0 || $distance < $reach} {
+            set reach $distance
+        }
+    }
+    return $reach
 }
 
 # Leaf nets of the ungated tree that holds a net: from its root port down
