@@ -677,3 +677,179 @@ any layout run at 8.00 ns.
        square (floorplan note).
      - run placed-2.0-1 (decap regions); IR and current density at the
        first whole 2.0 run (open)
+
+The closure review of release 2.0 read the requirements, the plan (above
+all its section Release 2.0: the 125 MHz grade on new base layers), the
+constraints note and the closure commits on main from ed02528 to 1866b96,
+with the constraints, sign-off configuration, flow files and scripts that
+they change, the runs placed-2.0-1, lane-budgets-1 and control-2.0-1, and
+the headers of a sign-off extraction of the partition in the build area.
+It did not read the specification, the integration and verification notes,
+the directed test of CONTROL, the tools' make include or the model, and no
+report or log lies behind the figures that the commit messages give, since
+none has a run record. Nothing was run for the review. Rows CR-1 to CR-10
+are its findings, worked from those sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The partition's phase minimum of 0.20 ns rests on 0.343 ns taken on
+       global routes, where the flat reference lies about a quarter of the
+       levels' clock gap after the partitions' mean, because 5,224 of
+       about 21,000 registers are the top's. At placed-2.0-1 the top's
+       registers were 0.457 ns late at the slow corner (bound 0.20 ns), and
+       the gap of the measured routes is not recorded. Closing the gap to
+       the far side of the bound takes up to a quarter of the gap plus
+       0.20 ns from the figure, about 0.16 ns at that gap, which is more
+       than the 0.143 ns kept. The root buffer that the top's hold ECO
+       replaces after routing moves the tree again. The partition's phase
+       hold cells are gone and the top's hold ECO does not repair paths
+       into the partitions, so such a miss first shows in the flat check
+       at sign-off.
+     - high
+     - Open. The figure is measured again on both levels' final layouts
+       and sign-off extractions, after the top's hold ECO, with that run's
+       flat clock balance beside it. The 0.20 ns minimum stands only if
+       the smallest figure over the 22 bits and four copies is at least
+       0.20 ns there, and a figure from global routes needs 0.05 ns more
+       for the balance that may still move. The flat check must show the
+       phase word's hold at least 0.05 ns at every corner, as the plan
+       asks.
+     - open
+   * - CR-2
+     - The figure comes from the kindest hold case. With ``FRESH=1`` the
+       capture clock is derated 1.05 late, while the hold checks carry the
+       SDC's 1.11, which moves the partitions' mean later by 0.03 of the
+       top's insertion to the partition's clock pin. The flat capture clock
+       also carries the late share of that insertion (0.08 of it, aged),
+       which the partition's own analysis, clocked from its pin, cannot
+       see. With about 0.36 ns of insertion to the pin (lane-budgets-1)
+       that is some 0.04 ns at the slow corner. ``port_figures.tcl`` reads
+       the func SDC alone, so the minimum in shift (b0531f9) has no
+       measurement, and the phase entry of ``signoff/skua_lane.toml`` now
+       binds in shift with a 6.25 ns maximum where the general entry asks
+       for 20 ns.
+     - medium
+     - Open. The figure is taken with the SDC's own derates as well as
+       fresh, at the fast and slow corners, in func and shift, less the
+       late share of the top's insertion. The phase word gets a shift
+       entry of its own with 20 ns.
+     - open
+   * - CR-3
+     - The figure cannot be checked or repeated from the repository. No
+       run record holds it, and the constraints note (Partition ports)
+       still gives no phase minimum. The one combining step,
+       ``scripts/budgets/combine.py``, adds the 8.70 ns maximum budgets
+       and keeps the largest figure over bits and copies, which for a
+       minimum is the kindest. ``port_figures.tcl`` prints a pass whatever
+       it reads and writes a leaf without an early arrival as an empty
+       field, which the combining step counts as untimed and lets pass.
+       The partition's session with a 0 minimum needs an SDC other than
+       the committed one, which now carries 0.20 ns.
+     - medium
+     - Open. A minimum mode in the combining step that keeps the smallest
+       figure and fails on an untimed leaf and on a figure below the SDC's
+       minimum, seen to fail once, a run record with the figures, and the
+       minimum with its derivation in the constraints note.
+     - open
+   * - CR-4
+     - Commit fa6cdf0 changes when LANE_MASK takes effect, against the
+       plan's rule for release 2.0 that every port behaves cycle for cycle
+       as at release 1.4 apart from ``PHASE_OFFSET`` and ID, and against
+       the fix of SR-50. A write that sets only a lane's mask bit now
+       disarms the lane at the third ``clk_core`` edge after the write
+       instead of the second (check c of control-2.0-1), so the lane sends
+       one more cycle of updates and counts that cycle's samples as
+       accepted or dropped instead of UNARMED. The locked bench makes no
+       combined write and cannot tell the two timings apart.
+     - medium
+     - Open. Either release 1.4's timing is kept, or the plan's held list
+       is amended for the lane mask and reviewed again, with SR-50
+       updated.
+     - run control-2.0-1 shows the new timing (the rule itself is open)
+   * - CR-5
+     - The top's global route now gives Metal2 and Metal4 all their tracks
+       (9c67746), so the overflow check passes on the same gcell edges
+       beside the partitions' east edges that it found one or two tracks
+       over, with no track held back for pin access on Metal2 (the comment
+       above the settings still says that Metal2 keeps room). The global
+       route's estimates then assume routes that the detailed router may
+       have to detour, and the statement that the router closed every run
+       without a marker rests on release 1.x.
+     - medium
+     - Open. The 2.0 top's detailed route is shown without a marker, with
+       the routed length of the nets through those edges against the
+       global route, or the edges are relieved and the reserve restored.
+     - open
+   * - CR-6
+     - The fitted wire capacitances (21ff927) come from the partition
+       alone, where Metal5 runs beside the partition grid's straps and the
+       SRAMs block Metal1 to Metal4, and ``set_layer_parasitics`` applies
+       them at the top too. There Metal2 and Metal4 carry the column's
+       north and south runs and are now estimated 30% and 32% below the
+       platform's values (0.119 and 0.113 fF/um against 0.169 and 0.166),
+       so the top's repair and its +0.20 ns target at the global route are
+       judged on wires that may read short. Sign-off extracts afresh and
+       nothing passes there on the fit, but a miss shows only after
+       routing. The fit has no term for vias and Metal1 and records no
+       residual. The scales of 1.12 and 0.88 on capacitance alone are right
+       for setup and hold, because the sign-off extraction writes one
+       nominal set with ``C_UNIT`` 1.12 PF at the slow corner and 0.88 PF
+       at the fast one and leaves resistance unscaled.
+     - medium
+     - Open. The estimates are fitted to, or checked against, the top's
+       own sign-off extraction once it is routed, with the residual of each
+       layer in a run record.
+     - open
+   * - CR-7
+     - The east strip moves the SRAM row 48 um west, but the floorplan note
+       (SRAM row) still puts the row one halo from the east edge with about
+       660 um of logic west of it, and the SRAM taps, advances and read and
+       input hold slacks that it gives predate the move. The output
+       registers are drawn to their pins after the chains are stitched, so
+       their scan neighbours can lie some 250 um away. The faster
+       ``buf_4`` outputs also shorten the paths into the top's boundary
+       registers, where flat hold was -0.215 ns at placed-2.0-1. The east
+       outputs reach +0.139 ns at the global route (``rd_count[15]``),
+       under the +0.20 ns target.
+     - low
+     - Open. The floorplan note is updated and the SRAM figures measured
+       again. Flat hold from the east outputs is shown after the top's
+       hold ECO.
+     - open
+   * - CR-8
+     - The partition's setup repair aims at 0.30 ns, but the hold repair
+       that follows it at the tree and at the global route is given no
+       setup margin, so it can spend setup slack below 0.30 ns on the
+       estimate.
+     - low
+     - Open. The hold repair takes the same setup margin.
+     - open
+   * - CR-9
+     - The spare fallback (2c48cf7) checks the new leaf for its fanout and
+       distance alone. Its clock transition with up to 200 um more wire
+       and its arrival against the logic that the spare will join are not
+       checked, and ``ungated_leaves`` descends through inverters, so a
+       leaf behind an odd number of them would qualify.
+     - low
+     - Open. Each moved spare's leaf is timed against 0.4 ns on the final
+       extraction, and the search follows buffers only.
+     - spare lists of placed-2.0-1 on a placement estimate (final layouts
+       open)
+   * - CR-10
+     - ``scripts/eco_room.py`` (1866b96) fails only when the ECO adds no
+       cell. Cells that the legalizer moved after routing (25, up to
+       32.8 um, at its first use) and removed cells are only printed, so a
+       moved clock buffer or phase delay cell, which would shift the
+       figures of CR-1, passes. Its first use has no run record.
+     - low
+     - Open. The script fails on a moved clock tree cell, phase delay cell
+       or spare, and on a removed cell.
+     - open
