@@ -339,6 +339,7 @@ check-current-density:
 PICTURE_DIR           ?= build/pictures
 PICTURE_RELEASE       ?= 1.2
 PICTURE_TOP_DEF       ?= build/skua_ldm/final/skua_ldm.def
+PICTURE_LANE_DEF      ?= build/skua_lane/final/skua_lane.def
 PICTURE_PARTITION_LEF ?= build/skua_lane/final/skua_lane.lef
 PICTURE_BANK          ?= 3
 PICTURE_PYTHON        ?= $(or $(PYTHON_EXE),python3)
@@ -346,14 +347,26 @@ PICTURE_KIT            = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PICTURE_LEFS           = $(PICTURE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                          $(wildcard $(PICTURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x*_c2_bm_bist.lef) $(PICTURE_PARTITION_LEF)
 
-.PHONY: pictures picture-top-final picture-bank-queue
+.PHONY: pictures picture-top-final picture-lane-final picture-top-clock picture-bank-queue
 
-pictures: picture-top-final picture-bank-queue
+pictures: picture-top-final picture-lane-final picture-top-clock picture-bank-queue
 
 picture-top-final:
 	@mkdir -p $(PICTURE_DIR)
 	@image=$(PICTURE_DIR)/skua_ldm_final_$(PICTURE_RELEASE).png; rm -f $$image; \
 	  output=$$(DEF=$(PICTURE_TOP_DEF) EXTRA_LEFS=$(PICTURE_PARTITION_LEF) IMAGE=$$image QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads 2 scripts/layout_image.tcl 2>&1) && test -s $$image \
+	  || { echo "$$output" | tail -n 20; echo "picture: $$image failed"; exit 1; }; \
+	  echo "picture: $$image"
+
+# The partition's final layout, and the top's with its clock nets drawn.
+picture-lane-final picture-top-clock:
+	@mkdir -p $(PICTURE_DIR)
+	@if [ $@ = picture-lane-final ]; then \
+	  image=$(PICTURE_DIR)/skua_lane_final_$(PICTURE_RELEASE).png; def=$(PICTURE_LANE_DEF); lefs=""; clock=0; \
+	else image=$(PICTURE_DIR)/skua_ldm_clock_$(PICTURE_RELEASE).png; def=$(PICTURE_TOP_DEF); \
+	  lefs=$(PICTURE_PARTITION_LEF); clock=1; fi; rm -f $$image; \
+	  output=$$(DEF=$$def EXTRA_LEFS=$$lefs CLOCK=$$clock IMAGE=$$image QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads 2 scripts/layout_image.tcl 2>&1) && test -s $$image \
 	  || { echo "$$output" | tail -n 20; echo "picture: $$image failed"; exit 1; }; \
 	  echo "picture: $$image"

@@ -16,12 +16,13 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# cells and macros over the rows, without the grid and signal wires
+# cells and macros over the rows, without the grid and signal wires; with
+# CLOCK=1 the clock nets' wires on top
+set clock [expr {[info exists ::env(CLOCK)] && $::env(CLOCK)}]
 set options {}
-foreach {control value} {
-    {Nets/Signal} false {Nets/Clock} false {Nets/Power} false {Nets/Ground} false
-    {Tracks/Pref} false {Tracks/Non Pref} false
-} {
+foreach {control value} [list \
+    {Nets/Signal} false {Nets/Clock} [expr {$clock ? "true" : "false"}] {Nets/Power} false {Nets/Ground} false \
+    {Tracks/Pref} false {Tracks/Non Pref} false] {
     lappend options -display_option [list $control $value]
 }
 save_image -width 2000 {*}$options $::env(IMAGE)
