@@ -107,7 +107,7 @@ CHECK_PYTHON        ?= $(PYTHON_EXE)
 # BASE_*_DIGEST name the release), not those of the new 2.0 base.
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
-    check-survivors check-spare-flops
+    check-survivors check-spare-flops check-phase-minimum
 
 checks-metal-change: checks check-trunk-wires check-base-digest
 

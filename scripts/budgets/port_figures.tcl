@@ -10,6 +10,7 @@ set ports {adc_hg adc_lg phase_rf phase_bucket rst_core_n upd_grant hist_armed o
 # LEVEL=flat links the top with four partitions, LEVEL=lane the partition
 # alone with its own SDC.
 set role [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set early [expr {[info exists ::env(EDGE)] && $::env(EDGE) eq "early"}]
 read_lefs
 read_liberties $role
@@ -26,7 +27,7 @@ if {$::env(LEVEL) eq "flat"} {
         read_spef_file $::env(LANE_SPEF) -path $partition
     }
     check_annotation
-    read_mode skua_ldm func
+    read_mode skua_ldm $mode
 } else {
     set partitions {""}
     read_verilog $::env(LANE_NETLIST)
@@ -35,7 +36,15 @@ if {$::env(LEVEL) eq "flat"} {
     }
     read_spef_file $::env(LANE_SPEF)
     check_annotation
-    read_mode skua_lane func
+    if {[info exists ::env(LANE_SDC)]} {
+        # a scratch copy of the partition's SDC, with every minimum at 0
+        require_file $::env(LANE_SDC) "constraints"
+        set ::clock_tree_built 1
+        read_sdc $::env(LANE_SDC)
+        set_propagated_clock [all_clocks]
+    } else {
+        read_mode skua_lane $mode
+    }
 }
 set period [get_property [get_clocks clk_core] period]
 
@@ -127,4 +136,4 @@ foreach partition $partitions {
     }
 }
 close $stream
-puts "pass $check: $::env(LEVEL) at $period ns, [corner_name $role][expr {$early ? ", earliest" : ""}], [file tail $::env(REPORT)] written"
+puts "pass $check: $::env(LEVEL) $mode at $period ns, [corner_name $role][expr {$early ? ", earliest" : ""}], [file tail $::env(REPORT)] written"
