@@ -24,8 +24,13 @@ input_ns = [0.0, 4.15]
 
 [[timing.port]]
 name = ["phase_*"]
-modes = ["func", "shift"]
+modes = ["func"]
 input_ns = [0.20, 6.25]
+
+[[timing.port]]
+name = ["phase_*"]
+modes = ["shift"]
+input_ns = [0.20, 20.0]
 
 # The top delivers the synchronized reset early, so that recovery across
 # the 3 mm strip keeps most of the cycle.
@@ -53,11 +58,9 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 # The spares and decap stand in the layout from placement and from before
-# the global route, so the final stage keeps every cell of the routed
-# layout.
-[frozen]
-start = "build/skua_lane/route/skua_lane_routed.def"
-keep = ["placement", "pins", "outline"]
+# the global route, and the final DEF is the routed one unchanged, so the
+# partition has no fix or ECO for a frozen table to compare (the sign-off
+# command refuses a start that is the final layout itself).
 
 [decks]
 density = true
