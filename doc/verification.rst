@@ -526,8 +526,8 @@ Mutants and coverage
 The sign-off command's mutant and coverage checks run the twelve runs at
 both levels, and at the top the runs of the reset edge bench below. The
 partition is checked where it stands in the top, as ``u_lane0``. Figures
-of release 2.0, from runs mutants-2.0-1 (mutants, bench of commit 517c364)
-and bench-2.0-1 (coverage):
+of release 2.0 on the RTL of commit fa6cdf0, from runs mutants-2.0-2
+(mutants) and control-2.0-1 (coverage):
 
 .. list-table::
    :header-rows: 1
@@ -536,13 +536,13 @@ and bench-2.0-1 (coverage):
      - top
      - partition
    * - mutants caught, at least 26 of 30
-     - 25 of 30, 2 more proved equivalent (26 of 30 beside other checks)
+     - 25 of 30, 2 more proved equivalent
      - 29 of 30, 3 more proved equivalent and 1 set aside
    * - control mutants caught, at least 14 of 20
      - 19 of 20
      - 20 of 20, 1 more proved equivalent
    * - lines covered, at least 90%
-     - 100% of 934
+     - 100% of 936
      - 100% of 422
    * - branches covered, at least 90%
      - 100% of 354
@@ -550,11 +550,12 @@ and bench-2.0-1 (coverage):
 
 No coverage exclusion is needed. The survivors and the reasons why no
 legal input shows them are given under Survivors of the gated top below.
-The top's figure over all modules is that of the check run alone. Run
-beside another check, as CI runs it, the check proves survivor 16
-equivalent (or sets it aside) in 31 to 35 s of its prover's 42 s CPU
-limit and catches 26 of 30. The row of ``signoff/pending`` stays for the
-run alone and for a run in which that proof misses the limit.
+The top's figure over all modules is the same run alone and beside other
+checks, as CI runs it. On the earlier 2.0 RTL (commit f2a61ac) the check
+run beside another check proved survivor 16 equivalent (or set it aside)
+in 31 to 35 s of its prover's 42 s CPU limit and caught 26 of 30 (run
+mutants-2.0-1). On the RTL of fa6cdf0 that proof missed the limit in both
+such runs. The row of ``signoff/pending`` stays while it does.
 
 The record verif-mutants-1 in the runs folder gives the survivors that the
 bench answered and the tests that were added for them.
@@ -644,9 +645,11 @@ Survivors of the gated top
 With both benches, the draw on the gated top is the same as with
 ``skua_tb`` alone, and so are the survivors. On the RTL of release 2.0 the
 draw and every verdict are those of the gated top of release 1.2, mutant
-for mutant (run mutants-2.0-1). No mutant of the draw lies in the lane mask
-or in the changed reset values, which the faults of ``make bench-bad``
-stand in for.
+for mutant (run mutants-2.0-1). On the RTL of commit fa6cdf0 the
+survivors and counts are the same (run mutants-2.0-2). No mutant of the
+draw lies in the lane mask, its new output register or the changed reset
+values, which the faults of ``make bench-bad`` and the directed test of
+CONTROL stand in for.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +658,7 @@ stand in for.
      - caught
      - bar
    * - mutants over all modules
-     - 25 of 30 (2 more proved equivalent) run alone, 26 of 30 beside other
+     - 25 of 30 (2 more proved equivalent), run alone and beside other
        checks
      - 26
    * - control mutants
@@ -718,7 +721,7 @@ in the cycles with that bank's ``rd_valid``, as the top's drained-word
 register loads it, the mutated partition equals the unmutated one at every
 port in every cycle after a two-cycle reset, with no bound on depth (``make
 prove-survivors``, run prove-survivors-1, and again on the RTL of release
-2.0 in run mutants-2.0-1). The same proof of survivor 7,
+2.0 in runs mutants-2.0-1 and mutants-2.0-2). The same proof of survivor 7,
 with ``upd_bin`` seen only with ``upd_valid``, ended undecided, so survivor
 7 rests on the simulation below. Survivor 9 was tried with the core reset
 synchronizer in front of the partition, and no proof was found, while the
@@ -736,8 +739,8 @@ words and no further drain frame comes), and the other four still did not.
 The own check ``make check-survivors`` (checks note, Survivors in
 lockstep) repeats this from the committed RTL and found no port difference
 for any of the five in 40 seeds of 500 us (run survivors-1). On the RTL of
-release 2.0, with ``clk_core`` at 8.00 ns, it found none again (run
-mutants-2.0-1).
+release 2.0, with ``clk_core`` at 8.00 ns, it found none again (runs
+mutants-2.0-1 and mutants-2.0-2).
 
 The partition's checks do not run this bench, and need not. They pass with
 ``skua_tb`` alone (29 of 30 and 20 of 20 mutants at release 2.0, 100% of

@@ -76,3 +76,4 @@ of the table.
    bench-2.0-1, 2026-12-27, 517c364, bench and coverage of both levels with the four-state bench and edge bench and the bench faults, -, -, -, -, -, -
    mutants-2.0-1, 2026-12-27, 517c364 and 0ddf38f, mutants of both levels (top 25 of 30 alone and 26 of 30 beside other checks) and the survivors' own checks, -, -, -, -, -, -
    control-2.0-1, 2026-12-27, fa6cdf0 and ed02528, directed test of CONTROL (passes on fa6cdf0 and fails check a on ed02528) and bench and coverage of both levels, -, -, -, -, -, -
+   mutants-2.0-2, 2026-12-27, fa6cdf0, mutants of both levels (top 25 of 30 alone and twice beside other checks) and the survivors' own checks, -, -, -, -, -, -
