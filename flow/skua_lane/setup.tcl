@@ -40,9 +40,13 @@ set pin_layers {Metal3 Metal5}
 set west_pins {adc_* phase_*}
 set clock_pin clk_core
 set clock_pin_layer Metal5
+# The placer draws the east pins to the logic under the SRAM row, and at
+# two tracks apart they packed 17 pins into a gcell of the top beside
+# u_lane1's south-east corner, one track short. Five tracks spread them.
+set pin_spacing_tracks 5
 
 proc place_lane_pins {} {
-    global west_pins clock_pin clock_pin_layer pin_layers
+    global west_pins clock_pin clock_pin_layer pin_layers pin_spacing_tracks
     set block [ord::get_db_block]
     set die [$block getDieArea]
 
@@ -65,7 +69,8 @@ proc place_lane_pins {} {
         -force_to_die_boundary
     set_io_pin_constraint -pin_names $west_ports -region left:*
     set_io_pin_constraint -pin_names $east_ports -region right:*
-    place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:*
+    place_pins -hor_layers $pin_layers -ver_layers {Metal2 Metal4} -exclude top:* -exclude bottom:* \
+        -min_distance $pin_spacing_tracks -min_distance_in_tracks
 }
 
 # ROUTING
