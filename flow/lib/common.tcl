@@ -26,19 +26,36 @@ proc read_libraries {srams {blocks {}}} {
 
 # Layer resistance and capacitance from the platform's correlation.
 # The platform's wire capacitances were fitted on small designs. Fitted to
-# the sign-off extraction of the routed 2.0 partition (scripts/rc_fit.py, on
-# 8,161 nets over 50 um), Metal5 holds almost twice as much per um and Metal2
-# and Metal4 less, so the estimates missed long Metal5 nets by up to 2 ns.
+# the sign-off extraction of each routed 2.0 level (scripts/rc_fit.py, on
+# nets over 50 um), the partition's Metal5 holds almost twice as much per um
+# and its Metal2 and Metal4 less, so the estimates missed long Metal5 nets by
+# up to 2 ns. The top's column crowds its vertical layers instead.
 # The sign-off rules scale one nominal set by 1.12 at the slow corner and
 # 0.88 at the fast one, and a single corner takes the slow scale.
 proc set_layer_parasitics {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    set layers {
-        Metal2 2.53519e-03 1.19e-04
-        Metal3 1.54329e-03 1.68e-04
-        Metal4 6.31424e-04 1.13e-04
-        Metal5 6.84051e-04 1.50e-04
+    set fits {
+        skua_lane {
+            layers {
+                Metal2 2.53519e-03 1.19e-04
+                Metal3 1.54329e-03 1.68e-04
+                Metal4 6.31424e-04 1.13e-04
+                Metal5 6.84051e-04 1.50e-04
+            }
+            horizontal 1.59e-04 vertical 1.16e-04
+        }
+        skua_ldm {
+            layers {
+                Metal2 2.53519e-03 2.22e-04
+                Metal3 1.54329e-03 1.52e-04
+                Metal4 6.31424e-04 1.77e-04
+                Metal5 6.84051e-04 1.22e-04
+            }
+            horizontal 1.37e-04 vertical 2.00e-04
+        }
     }
+    set fit [dict get $fits $::design]
+    set layers [dict get $fit layers]
     set scales {slow 1.12 typ 1.00 fast 0.88}
     foreach corner [sta::corners] {
         set name [$corner name]
@@ -47,7 +64,8 @@ proc set_layer_parasitics {} {
             set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$scale * $capacitance}] -corner $name
         }
         set_wire_rc -signal -corner $name -resistance 2.07259e-03 \
-            -h_capacitance [expr {$scale * 1.59e-04}] -v_capacitance [expr {$scale * 1.16e-04}]
+            -h_capacitance [expr {$scale * [dict get $fit horizontal]}] \
+            -v_capacitance [expr {$scale * [dict get $fit vertical]}]
     }
 }
 
