@@ -1,9 +1,13 @@
 """Where the top's post-route hold ECO put its delay cells, beside the decap:
 each new cell's place, and every decap or other cell that the legalizer moved
-to make room, from the routed DEF and the ECO's DEF."""
+to make room, from the routed DEF and the ECO's DEF. It fails without a new
+cell, on a removed cell, and on a moved clock tree cell, phase delay cell or
+spare, whose places the clock balance, the phase word's minimum and the spare
+lists rest on."""
 import argparse
 import csv
 import re
+import fnmatch
 import sys
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M)
@@ -23,6 +27,10 @@ def main():
     parser.add_argument("eco")
     parser.add_argument("--prefix", default="eco_hold")
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--held", nargs="*", default=["clkbuf_*", "clk_*_root", "partition_tap*", "phase_delay*", "spare_*"],
+                        help="name patterns of cells that must not move")
+    parser.add_argument("--allow", nargs="*", default=["clkbuf_0_clk_core"],
+                        help="held cells that the ECO itself moves: the clock root, set at the core's edge as a buf_16")
     args = parser.parse_args()
 
     before, after = components(args.routed), components(args.eco)
@@ -51,8 +59,17 @@ def main():
     print(f"eco_room: {len(added)} cells added ({len(stray)} not named {args.prefix}*), {len(removed)} removed")
     print(f"eco_room: {len(decap)} decap cells moved, farthest {max([d for *_, d in decap], default=0):.2f} um; "
           f"{len(others)} other cells moved, farthest {max([d for *_, d in others], default=0):.2f} um")
+    held = [name for name, master, _ in moved if any(fnmatch.fnmatch(name, pattern) for pattern in args.held)
+            and name not in args.allow]
+    faults = []
     if removed:
-        print("eco_room: removed " + " ".join(removed[:20]))
+        faults.append(f"{len(removed)} cells removed ({' '.join(removed[:10])})")
+    if held:
+        faults.append(f"{len(held)} held cells moved ({' '.join(sorted(held)[:10])})")
+    if faults:
+        print("FAIL eco_room: " + "; ".join(faults))
+        sys.exit(1)
+    print(f"pass eco_room: {len(added)} cells added, none removed, no held cell moved")
 
 
 if __name__ == "__main__":

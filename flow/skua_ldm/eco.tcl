@@ -36,6 +36,27 @@ foreach file $files {
 }
 puts "eco: [dict size $worst] endpoints from [llength $files] sessions"
 
+# SLEW ON THE EXTRACTION
+# The estimates read the column's Metal2 and Metal4 wires about 45% light,
+# so a long net north or south in the column can reach the router with its
+# transition over the limit (run closure-2.0-1: 74 pins, up to 1.335 ns,
+# behind a buf_4 that drove 1 mm). Slew and load are repaired here on the
+# sign-off command's extraction of the routed top, before the hold cells.
+file delete $results/eco/${design}_congestion_slew.rpt $results/eco/${design}_congestion.rpt
+foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef [file join $::env(TARGET_DIR) extraction parasitics $file.spef]
+    if {![file exists $spef]} {
+        error "eco: no extraction $spef"
+    }
+    read_spef -corner $corner $spef
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $results/eco/${design}_congestion_slew.rpt
+check_overflow $results/eco/${design}_congestion_slew.rpt
+
 # DELAYS
 # Delay cells in front of each endpoint, after the driver of an output port's
 # net or before a register's pin, enough of them to bring the endpoint to the
