@@ -635,9 +635,12 @@ any layout run at 8.00 ns.
      - Release 2.0 keeps the mask's cycle ahead of ENABLE without saying
        so, and the re-mask window after a core reset is not given.
      - low
-     - Kept so that every port behaves as at 1.4; window of 512 cycles
-       (4.1 us) stated.
-     - not run: the bench makes no combined write (listed open)
+     - Kept at first so that every port behaved as at 1.4; window of 512
+       cycles (4.1 us) stated. Later changed: the mask now takes effect in
+       the same cycle as ENABLE (commit fa6cdf0, see CR-4).
+     - run control-2.0-1 (the directed test of combined writes passes on
+       the 2.0 RTL and fails on release 1.4's); the locked bench makes no
+       combined write
    * - SR-51
      - A 2.0 part on a 460 MS/s digitizer bins lanes early after each
        reset.

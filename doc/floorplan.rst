@@ -75,6 +75,59 @@ partition's registers at 1.658, 1.162 and 0.864 ns at the slow, typical
 and fast corners, against 1.703, 1.125 and 0.789 ns in release 1.4's final
 views.
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Every stage before the detailed route judges timing on estimated wires,
+and the sign-off command extracts the routed layout afresh with the kit's
+rules. The platform's capacitances per um were fitted on small designs,
+and on the first routed 2.0 partition they read the configuration read
+mux 2.1 ns short (+1.675 ns at the global route, -0.438 ns in the
+sign-off extraction), so its repair never saw the path. We fitted each
+routing layer's capacitance to that extraction, each net's total against
+its routed length per layer over the 8,161 nets of 50 um or more
+(``scripts/rc_fit.py``, run closure-2.0-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform (fF/um)
+     - fitted nominal (fF/um)
+   * - Metal2
+     - 0.169
+     - 0.119
+   * - Metal3
+     - 0.183
+     - 0.168
+   * - Metal4
+     - 0.166
+     - 0.113
+   * - Metal5
+     - 0.086
+     - 0.150
+
+The sign-off extraction scales one nominal set of capacitances by 1.12 at
+the slow corner and by 0.88 at the fast corner and leaves the resistance
+unscaled, so the estimates do the same, corner by corner, and keep the
+platform's resistances. A refit on the next routed partition gave the
+same values to within 0.012 fF/um.
+
+The top has a fit of its own, from its routed layout before the hold ECO
+(14,141 nets): Metal2 0.222, Metal3 0.152, Metal4 0.177 and Metal5
+0.122 fF/um. Its column crowds the vertical layers, so Metal2 and Metal4
+hold about twice what the partition's do. On the partition's fit the top
+had signed off with 74 pins over the 0.8 ns transition limit, up to
+1.335 ns behind a ``buf_4`` that drove 1 mm of Metal4 north through the
+column (0.148 pF estimated, 0.318 pF extracted). Single nets in the column
+still differ from the fit by up to a factor of two, so the hold ECO
+repairs slew and load once more on the sign-off extraction of the routed
+top before it adds its delay cells (see Top, Hold ECO).
+
+The fit has no term for vias or Metal1 pins, and short nets read a little
+low. Sign-off timing does not depend on it, since the sign-off command
+extracts afresh.
+
 The post-route spare stage of release 1.3 has left the default flow. The
 ECO method stays for later metal-only changes on the 2.0 base: the spare
 mapping, the held routing of flow/lib/route_held.tcl with
@@ -222,8 +275,9 @@ finds them by master and by the bank number in their hierarchy
   with 40 um channels failed global routing on this kit where 40 um halos
   passed, and our SRAMs have all their pins on one edge, so the halo mainly
   gives the pin fan-out room below the row.
-* spacing: one halo (40 um) between SRAMs and from the east edge of the
-  core, so the row spans about 2,336 um and leaves about 660 um of
+* spacing: one halo (40 um) between SRAMs. From release 2.0 the last
+  halo ends 48 um short of the core's east edge, and that strip keeps its
+  rows (below). The row spans about 2,336 um and leaves about 612 um of
   full-height logic at the west end.
 * the registers that take each bank's read data sit just under the halo of
   its own SRAMs (run lane-final-3: ``read_sum`` and ``read_count`` of both
@@ -253,10 +307,32 @@ placement, so that their order follows the cells that use them. The north
 and south edges carry no pins, since the strips are stacked.
 
 The east pins spread over the whole edge (2.10 to 568.26 um in run
-lane-final-3), and those beside the SRAM row reach the logic through the
-40 um east of the last SRAM. Every pin's wire turns north or south in the
-top's first gcells beside the partition. Kept below the SRAM row, the pins
-left those gcells one track short in the top's global route.
+lane-final-3). Every pin's wire turns north or south in the top's first
+gcells beside the partition, and kept below the SRAM row, the pins left
+those gcells one track short in the top's global route.
+
+The placer draws the east pins to the logic below the SRAM row. At the
+default two tracks apart they packed up to 17 pins on Metal3 and Metal5
+into 7.2 um of the edge from 0 to 115 um, and the top's global route left
+the gcell beside ``u_lane1``'s south-east corner one track short in every
+trial with the top's own wire fit. Five tracks apart they spread evenly
+from 0 to about 290 um (28 pins in each 28.8 um), which removed that
+overflow, for 0.08 ns of the partition's setup (+0.408 to +0.328 ns at
+sign-off, run closure-2.0-1).
+
+Up to release 1.4 the pins beside the SRAM row reached the logic through
+the 40 um halo east of the last SRAM, which holds no rows, so the
+legalizer put their buffers and registers below the row. At 8.00 ns that
+left the east outputs with 0.044 ns at the global route (run
+placed-2.0-1): ``rd_sum[25]`` drove some 250 um of wire to its pin from an
+``sg13g2_buf_1``. From release 2.0 the SRAM row moves 48 um west, and the
+strip between the last halo and the east edge keeps its rows. After the
+placement each output's buffer (``sg13g2_buf_4``) is set at its pin, with
+the chain of buffers and the register behind it beside it, and the
+legalizer then finds them room in the strip or just below it (run
+closure-2.0-1). Inputs keep the buffer that the placer gives them. The
+moves come after scan stitching, so a moved register's chain neighbours
+can lie some 250 um away. The shift paths have 40 ns.
 
 Power grid
 ~~~~~~~~~~

@@ -949,8 +949,14 @@ and 0.145% at the top from release 1.4's figures, against 1.2% and 0.8%.
 
 Function. The lane mask and the revision of release 1.4 are part of the
 RTL, the model and the bench. Ports, registers and the stream latency are
-those of release 1.4, cycle for cycle, except for two reset values:
-``PHASE_OFFSET`` (Phase binner) and ID, which reads 0x534B4C20. The low
+those of release 1.4, cycle for cycle, except for two reset values and the
+lane mask's timing. The reset values are ``PHASE_OFFSET``'s (Phase binner)
+and ID's, which reads 0x534B4C20. LANE_MASK now reaches the lanes' armed
+registers in the same cycle as ENABLE, one cycle later than at release
+1.4, so that one CONTROL write that clears ENABLE and a lane's mask bit
+together no longer arms that lane for a cycle (interface note, Lane
+mask). A write of the mask alone therefore takes effect one cycle later
+than at release 1.4, and the lane sends one more cycle of updates. The low
 byte of ID holds the base revision in bits 7:4 and the metal revision in
 bits 3:0, so a later metal-only change on the 2.0 base reads 0x534B4C21.
 Times given in core periods are worked at 8.00 ns: the reset reopening
