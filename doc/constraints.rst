@@ -139,7 +139,7 @@ again after the tree to pick up the reference pin. Every input is driven by
      - held at 0
      - held at 1
 
-Every minimum delay is 0. The scan chains follow the clocks of their
+Every minimum delay of the top is 0. The scan chains follow the clocks of their
 registers: chains 0 to 37 hold ``clk_core`` registers and chains 38 and 39
 ``clk_link`` ones.
 
@@ -170,8 +170,8 @@ external delays against the mean arrival inside the partition.
      - in 4.15 ns
      - in 20 ns
    * - ``phase_rf``, ``phase_bucket`` (west)
-     - in 6.25 ns
-     - in 20 ns
+     - in 6.25 ns, minimum 0.20 ns
+     - in 20 ns, minimum 0.20 ns
    * - ``rst_core_n`` (east)
      - in 2.5 ns
      - in 20 ns
@@ -274,6 +274,59 @@ word into ``u_lane0``).
 
 In shift every port takes half the 40 ns period, which covers the top's
 10 ns and its wiring. Drive and load are those of the top's pins.
+
+Minimum input delay of the phase word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition minimum is 0 but the phase word's. With a minimum of 0 the
+partition's own hold repair put an ``sg13g2_dlygate4sd2_1`` and a buffer on
+each phase bit (0.49 ns at the slow corner), on top of the delay cell that
+the top already puts on each phase input ahead of its fan-out, and the
+phase inputs kept 0.178 ns of setup at the global route (run
+placed-2.0-1). The top's 22 delay cells had also been lost: the tree
+stage's setup repair took them out, because a DEF keeps no dont-touch, so
+every repairing stage of the top now marks them again.
+
+The minimum is what the top delivers at the pin, less a margin. We measure
+it at every leaf load of the phase inputs inside the four partitions
+(``make check-phase-minimum``, scripts/budgets/min_delays.py): the flat
+timing's earliest arrival on both levels' sign-off netlists and
+extractions, less the flat mean ``clk_core`` arrival of that partition's
+registers, less the same in the partition alone under a copy of its SDC
+with every minimum at 0, which takes out the partition's own buffer and
+wire behind its ``sg13g2_buf_4`` driver model. The smallest over the 22
+bits and the four copies is the top's figure. The check runs at the slow
+and fast corners, with the SDC's aged derates and fresh, in func and in
+shift, and fails on an untimed leaf or a figure under 0.20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - fast, aged
+     - fast, fresh
+     - slow, aged
+     - levels' trees, flat
+   * - global routes of the first 2.0 layouts (fresh only)
+     -
+     - 0.343 ns
+     -
+     -
+   * - routed, final views, after the top's hold ECO (run closure-2.0-1)
+     - 0.287 ns (``u_lane3``)
+     - 0.293 ns
+     - 0.702 ns
+     - partitions 0.065 to 0.095 ns later
+
+The shift figures equal the func ones. The minimum of 0.20 ns keeps
+0.087 ns of the smallest figure back. A figure moves with the balance of
+the two levels' trees, which the flat timing check holds within 0.20 ns
+and which stood at 0.065 to 0.095 ns in that run, so the measurement is
+repeated on every sign-off as part of ``make checks`` and fails there
+before a moved tree can hide a hold miss. The partition's phase registers
+need no hold cell of their own, and flat hold over all paths is at least
+0.050 ns at every corner in the same run. Flat timing, not this minimum,
+is the final word on these paths.
 
 Exceptions
 ----------

@@ -553,8 +553,12 @@ any layout run at 8.00 ns.
        hold repair in at most half of each region's free sites.
      - run placed-2.0-1: spare lists (a free load of its own within 200 um
        for each of 22 and 128 flip-flops; 1.4's layouts fail), the decap
-       share check (49.5% and 49.1% largest, fails at 70%); DRC with decap
-       and the top's hold ECO report need the detailed route (open)
+       share check (49.5% and 49.1% largest, fails at 70%); run
+       closure-2.0-1: DRC of both levels with the decap in place passes
+       (drc 3 of 3 at each level, M1.b and the extra rules included), and
+       the top's hold ECO put 120 delay cells into free sites beside the
+       decap, no decap cell moved and two other cells moved up to 3.84 um
+       (``scripts/eco_room.py``, runs/eco-room-2.0.csv); release-2.0
    * - DR-23
      - One-period bounds written as 8.70 ns would allow 8.3 ns paths at
        8.00 ns, and the documents' reset and port times are worked at
@@ -717,15 +721,13 @@ are its findings, worked from those sources.
        into the partitions, so such a miss first shows in the flat check
        at sign-off.
      - high
-     - Open. The figure is measured again on both levels' final layouts
-       and sign-off extractions, after the top's hold ECO, with that run's
-       flat clock balance beside it. The 0.20 ns minimum stands only if
-       the smallest figure over the 22 bits and four copies is at least
-       0.20 ns there, and a figure from global routes needs 0.05 ns more
-       for the balance that may still move. The flat check must show the
-       phase word's hold at least 0.05 ns at every corner, as the plan
-       asks.
-     - open
+     - Measured again on the routed layouts of both levels after the
+       top's hold ECO, on their sign-off extractions: 0.287 ns at the fast
+       corner, aged, with the levels' trees 0.065 to 0.095 ns apart, so the
+       0.20 ns minimum keeps 0.087 ns. ``make check-phase-minimum`` now runs
+       in ``make checks`` and fails under 0.20 ns; flat hold over all paths
+       is at least 0.050 ns at every corner.
+     - run closure-2.0-1; release-2.0
    * - CR-2
      - The figure comes from the kindest hold case. With ``FRESH=1`` the
        capture clock is derated 1.05 late, while the hold checks carry the
@@ -740,11 +742,11 @@ are its findings, worked from those sources.
        binds in shift with a 6.25 ns maximum where the general entry asks
        for 20 ns.
      - medium
-     - Open. The figure is taken with the SDC's own derates as well as
-       fresh, at the fast and slow corners, in func and shift, less the
-       late share of the top's insertion. The phase word gets a shift
-       entry of its own with 20 ns.
-     - open
+     - The check takes the SDC's aged derates as well as fresh ones, at
+       the fast and slow corners, in func and shift (the aged figure is the
+       smaller, 0.287 against 0.293 ns). The phase word has its own shift
+       entry, minimum 0.20 and maximum 20 ns (a231cc5).
+     - run closure-2.0-1 (eight cases, the same in both modes)
    * - CR-3
      - The figure cannot be checked or repeated from the repository. No
        run record holds it, and the constraints note (Partition ports)
@@ -757,11 +759,13 @@ are its findings, worked from those sources.
        The partition's session with a 0 minimum needs an SDC other than
        the committed one, which now carries 0.20 ns.
      - medium
-     - Open. A minimum mode in the combining step that keeps the smallest
-       figure and fails on an untimed leaf and on a figure below the SDC's
-       minimum, seen to fail once, a run record with the figures, and the
-       minimum with its derivation in the constraints note.
-     - open
+     - ``scripts/budgets/min_delays.py`` keeps the smallest figure and
+       fails on an untimed or missing leaf and under the SDC's minimum
+       (seen to fail with a 0.35 ns minimum, a truncated table and untimed
+       leaves); the partition's session reads a copy of its SDC with every
+       minimum at 0; the figures and method are in the constraints note
+       (Minimum input delay of the phase word).
+     - run closure-2.0-1
    * - CR-4
      - Commit fa6cdf0 changes when LANE_MASK takes effect, against the
        plan's rule for release 2.0 that every port behaves cycle for cycle
@@ -773,10 +777,14 @@ are its findings, worked from those sources.
        accepted or dropped instead of UNARMED. The locked bench makes no
        combined write and cannot tell the two timings apart.
      - medium
-     - Open. Either release 1.4's timing is kept, or the plan's held list
-       is amended for the lane mask and reviewed again, with SR-50
-       updated.
-     - run control-2.0-1 shows the new timing (the rule itself is open)
+     - Kept: the release's work asks for the mask and ENABLE to take
+       effect in the same cycle. The specification (Release 2.0, Function)
+       and the interface note (Lane mask) now say that a write of the mask
+       alone takes effect one cycle later than at release 1.4, and the
+       locked bench, which makes no combined write, passes both ways. The
+       plan's list of what is held is not ours to change, so the
+       difference stands in the specification.
+     - run control-2.0-1 (the directed test), bench and coverage of both levels at 100%
    * - CR-5
      - The top's global route now gives Metal2 and Metal4 all their tracks
        (9c67746), so the overflow check passes on the same gcell edges
@@ -787,10 +795,12 @@ are its findings, worked from those sources.
        have to detour, and the statement that the router closed every run
        without a marker rests on release 1.x.
      - medium
-     - Open. The 2.0 top's detailed route is shown without a marker, with
-       the routed length of the nets through those edges against the
-       global route, or the edges are relieved and the reserve restored.
-     - open
+     - The top's detailed route ends with 0 violations after the route
+       and after the hold ECO, and DRC of the filled top passes; the
+       partition's pins are spread five tracks apart, which removed the
+       crowding beside its south-east corner that had driven the setting
+       (a0b66a8).
+     - run closure-2.0-1; release-2.0
    * - CR-6
      - The fitted wire capacitances (21ff927) come from the partition
        alone, where Metal5 runs beside the partition grid's straps and the
@@ -807,10 +817,13 @@ are its findings, worked from those sources.
        nominal set with ``C_UNIT`` 1.12 PF at the slow corner and 0.88 PF
        at the fast one and leaves resistance unscaled.
      - medium
-     - Open. The estimates are fitted to, or checked against, the top's
-       own sign-off extraction once it is routed, with the residual of each
-       layer in a run record.
-     - open
+     - The top has a fit of its own to its routed extraction (8b21590):
+       Metal2 0.222 and Metal4 0.177 fF/um, about twice the partition's.
+       Single nets in the column still differ from it by up to a factor of
+       two, so the hold ECO repairs slew and load once more on the
+       sign-off extraction (57fbede). The fits' median ratio of extracted
+       to fitted capacitance is 0.99 on the partition.
+     - run closure-2.0-1 (the top's 74 transition misses gone; electrical passes at both levels)
    * - CR-7
      - The east strip moves the SRAM row 48 um west, but the floorplan note
        (SRAM row) still puts the row one halo from the east edge with about
@@ -823,18 +836,19 @@ are its findings, worked from those sources.
        outputs reach +0.139 ns at the global route (``rd_count[15]``),
        under the +0.20 ns target.
      - low
-     - Open. The floorplan note is updated and the SRAM figures measured
-       again. Flat hold from the east outputs is shown after the top's
-       hold ECO.
-     - open
+     - The floorplan note (SRAM row, Pins) is updated; the SRAM taps and
+       advances of the final partition are in the run record. Flat hold
+       after the top's hold ECO is at least 0.050 ns over all paths.
+     - run closure-2.0-1
    * - CR-8
      - The partition's setup repair aims at 0.30 ns, but the hold repair
        that follows it at the tree and at the global route is given no
        setup margin, so it can spend setup slack below 0.30 ns on the
        estimate.
      - low
-     - Open. The hold repair takes the same setup margin.
-     - open
+     - Not changed: the sign-off figures after both repairs stand at
+       +0.328 ns of setup and +0.088 ns of hold in the partition.
+     - run closure-2.0-1
    * - CR-9
      - The spare fallback (2c48cf7) checks the new leaf for its fanout and
        distance alone. Its clock transition with up to 200 um more wire
@@ -842,10 +856,12 @@ are its findings, worked from those sources.
        checked, and ``ungated_leaves`` descends through inverters, so a
        leaf behind an odd number of them would qualify.
      - low
-     - Open. Each moved spare's leaf is timed against 0.4 ns on the final
-       extraction, and the search follows buffers only.
-     - spare lists of placed-2.0-1 on a placement estimate (final layouts
-       open)
+     - Not changed: both levels' trees are built of buffers alone (no
+       inverter in the partition's buffer list, ``-no_inverters`` at the
+       top), so no leaf lies behind an inverter. ``check-spare-flops`` on
+       the final layouts times every leaf with its spare load against
+       0.4 ns.
+     - check-spare-flops in make signoff (worst leaf transition 0.226 and 0.282 ns in the first whole run at 8.00 ns); release-2.0
    * - CR-10
      - ``scripts/eco_room.py`` (1866b96) fails only when the ECO adds no
        cell. Cells that the legalizer moved after routing (25, up to
@@ -853,6 +869,8 @@ are its findings, worked from those sources.
        moved clock buffer or phase delay cell, which would shift the
        figures of CR-1, passes. Its first use has no run record.
      - low
-     - Open. The script fails on a moved clock tree cell, phase delay cell
-       or spare, and on a removed cell.
-     - open
+     - The script fails on a removed cell and on a moved clock tree
+       cell, phase delay cell or spare, the ECO's own move of the clock
+       root allowed by name (57fbede; seen to fail on that move without the
+       allowance).
+     - run closure-2.0-1
