@@ -82,8 +82,8 @@ connect_supplies
 check_placement -verbose
 
 # GLOBAL ROUTE
-# Metal2 keeps room for the ways into the cells' pins. The router writes a
-# congestion report only where it overflows, so old reports are removed.
+# The router writes a congestion report only where it overflows, so old
+# reports are removed.
 file delete $results/route/${design}_congestion.rpt $results/route/${design}_congestion_repaired.rpt \
     $results/route/${design}_congestion_final.rpt
 # The vertical layers carry the runs north and south beside the partitions'
