@@ -424,7 +424,8 @@ both. From release 2.0 the mask leaves CONTROL through a register beside
 both fields moves all the lanes it changes in the same cycle, and a write
 that clears ENABLE and a lane's mask bit together leaves that lane unarmed
 throughout. At release 1.4 the mask arrived one cycle ahead of ENABLE,
-which passed ``hist_armed`` first. Such a write then armed the lane for one
+which passed ``hist_armed`` first, so a write of the mask alone now takes
+effect one cycle later than it did then. Such a write then armed the lane for one
 cycle and added its samples of that cycle, so software cleared ENABLE in
 one write and the mask bit in the next.
 
