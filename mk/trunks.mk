@@ -2,7 +2,7 @@
 # Every trunk net of both levels, wire for wire, against the reference of
 # TRUNK_RELEASE in runs/. The references are written from that release's
 # final layouts by trunk-wires-reference.
-TRUNK_RELEASE       ?= 1.2
+TRUNK_RELEASE       ?= 2.0
 TRUNK_LANE_DEF      ?= build/skua_lane/final/skua_lane.def
 TRUNK_TOP_DEF       ?= build/skua_ldm/final/skua_ldm.def
 TRUNK_PARTITION_LEF ?= build/skua_lane/final/skua_lane.lef
