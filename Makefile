@@ -103,8 +103,9 @@ CHECK_TIMEOUT        = 3600
 CHECK_PYTHON        ?= $(PYTHON_EXE)
 
 # The trunk wires and the base digest are compared with a released base,
-# so they join the checks of a metal-only change on it (TRUNK_RELEASE and
-# BASE_*_DIGEST name the release), not those of the new 2.0 base.
+# release 2.0's by default, so they join the checks of a metal-only change
+# on it (TRUNK_RELEASE and BASE_*_DIGEST name the release) and not those of
+# a new base.
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
     check-survivors check-spare-flops check-phase-minimum

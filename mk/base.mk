@@ -2,9 +2,9 @@
 # A level's digest holds every component of its final DEF and a hash of each
 # base layer of its filled GDS. check-base-digest compares the rebuilt
 # layouts with the committed digests of the release whose base they are
-# (eco/base-RELEASE-LEVEL.digest; release 2.0's are written once its base
-# is signed off), and check-base-layers
-# compares the base layers of two filled GDS files by geometry.
+# (eco/base-RELEASE-LEVEL.digest, release 2.0's by default), and
+# check-base-layers compares the base layers of two filled GDS files by
+# geometry.
 BASE_DIR          ?= build/checks/base
 BASE_PYTHON       ?= $(PYTHON_EXE)
 BASE_THREADS      ?= 4
