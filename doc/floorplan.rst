@@ -218,16 +218,17 @@ cells without fill and decap. Run placed-2.0-1:
 With ``DECAP_FILL=0.7`` the partition's stage stopped at 70.0% in region
 43,4. The decap leaks about 19 uW in each partition and 11 uW at the top.
 
-On the final layouts of run closure-2.0-1 the partition holds 21,565
-``decap_8`` and 3,519 ``decap_4`` (828.5 pF, largest share 50.0% in region
-61,8) and the top 11,119 and 4,132 (468.7 pF, 49.2% in region 72,48). That
-is 73% and 47% of the charge that our droop rule asks for (1,135 and
-992 pF), so both levels fall short of the rule, the top by half. The rule
-is our own, static IR drop is well within its shares, and dynamic drop is
-not analysed, so the shortfall stays open rather than taking more than
-half of any region's sites, which the top's hold ECO and later changes
-need (120 ECO delay cells found room beside the decap without moving any
-of it).
+On the final layouts of release 2.0 (run release-2.0) the partition holds
+21,565 ``decap_8`` and 3,519 ``decap_4`` (828.5 pF, largest share 50.0% in
+region 61,8) and the top 11,271 and 4,013 (472.0 pF, 49.2% in region
+72,48). That is 73% and 48% of the charge that our droop rule asks for
+(1,135 and 992 pF), so both levels fall short of the rule, the top by
+half. The rule is our own, static IR drop is well within its shares
+(0.097% and 0.145%), and dynamic drop is not analysed, so the shortfall
+stays open rather than taking more than half of any region's sites, which
+the top's hold ECO and later changes need. The ECO's 247 delay cells found
+room beside the decap without moving any of it (runs/eco-room-2.0.csv;
+120 cells in run closure-2.0-1).
 
 Partition
 ---------
