@@ -9,37 +9,28 @@ word come in on the west edge, and the tagged stream, the link, the clocks,
 the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
-The tables below are those of release 1.4, the latest signed-off release,
-at 115 MHz (``clk_core`` 8.70 ns). Release 2.0, which the head of the
-repository now builds, is the same block for a 500 MS/s digitizer:
-``clk_core`` at 8.00 ns (125 MHz), ID 0x534B4C20, the ``PHASE_OFFSET``
-reset values of 2.000 ns lane spacing and new base layers at both levels
-(Skua-LDM plan, Release 2.0). Its reset assertion bound is one period of
-8.00 ns, and the other I/O delays and the link are unchanged. Its layouts
-are not signed off yet, so no figure of this note is a 2.0 figure.
+The tables below are those of release 2.0 (commit 669f5ba), the block for
+a 500 MS/s digitizer: ``clk_core`` at 8.00 ns (125 MHz), ID 0x534B4C20,
+the ``PHASE_OFFSET`` reset values of 2.000 ns lane spacing and new base
+layers at both levels (Skua-LDM plan, Release 2.0). A 2.0 block serves
+that digitizer only. Its reset assertion bound is one period of 8.00 ns,
+and the other port budgets, the link and the outline are those of release
+1.4. A write of the lane mask alone takes effect one cycle later than at
+release 1.4 (Skua-LDM interface note, Lane mask).
 
-Figures come from the runs named with their tables, whose records are in
-runs/. Release 1.4 (commit da6b466, run release-1.4) is the current one:
-release 1.3's layouts with the lane mask and ID 0x534B4C02 wired in the
-top's metal layers on spare cells. Release 1.3 (commit 4899473, run
-release-1.3) added the spare cells to both levels' base layers, with every
-cell of release 1.2 in place, so the pins, outline, grid, clock trunks and
-every figure of the tables below that the spares do not touch are release
-1.2's. Before the spares, the layouts were lane-final-3 for the partition,
-from commit 318296b and unchanged since release 1.1 (run release-1.1,
-commit c51965d), and release-1.2 for the top (commit 77c3649). The top was laid out again
-after its RTL was changed for size and power (commit ffabe80, Skua-LDM
-plan, section Power and size of the top). Release 1.2 places the pins
-where release 1.1 had them and builds the top's clock tree of buffers
-alone, as run top-final-6 did, and its ECO stage makes the root buffer of
-``clk_core`` an ``sg13g2_buf_16`` (flow/skua_ldm/eco.tcl). The GDS of both
-levels carries the fill. Figures of the project's own checks on the
-release's top are marked "checks of release-1.2".
+Run release-2.0 built both levels from a clean clone of that commit, then
+ran the whole sign-off command, the project's own checks and ``make
+handoff`` on the result. Every table names the run it comes from, and
+figures of the own checks are marked "checks of release-2.0". The run's
+records are in runs/ (the slack tables runs/release-2.0-slack.csv and
+runs/release-2.0-slack-ports.csv among them). Releases 1.0 to 1.4 stay
+rebuildable from their own commits, and their figures are in their run
+records.
 
 Outline
 -------
 
-Run release-1.2, final layout:
+Run release-2.0, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +57,13 @@ Every signal pin is a 0.72 x 0.20 um shape at the die edge, on Metal3 or
 Metal5, except the clock pins ``clk_core`` and ``clk_link``, which are
 1.60 x 0.80 um on Metal5 so that the clock trunk's wide rule starts at the
 pin. The table gives the pins from north to south along each edge, with
-the span of their centres measured from the south edge (run top-final-4,
-final layout). Since release 1.2 the pins are read from a list
-generated from release 1.1's final DEF (flow/skua_ldm/pins.tcl), so the
-re-laid top keeps every pin where release 1.1 had it (checked on run
-top-final-6).
+the span of their centres measured from the south edge (run release-2.0,
+final layout). The top still places every pin from the list generated from
+release 1.1's final DEF (flow/skua_ldm/pins.tcl), so the pins stand where
+release 1.1 had them, and the final DEF of release-2.0 gives the table of
+release 1.1 again. The partition's own east pins moved at release 2.0 (five
+tracks apart, Skua-LDM floorplan note, section Pins), which changes only
+the partition's views, not the block's edge.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +202,7 @@ every strap at both of its ends. The drop figures below hold only when it
 does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
-Straps, run release-1.2, final layout:
+Straps, run release-2.0, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +234,7 @@ Each rail may drop 2% of the supply inside the block, 1.2% in the
 partition's grid and 0.8% in the top's. Sign-off took the strap ends as
 ideal supplies, so the drop in the chip's own ring and supply comes on top
 of these figures. Static drop at the typical corner (1.2 V), with the
-activity of the workload test:
+activity of the workload test, run release-2.0:
 
 .. list-table::
    :header-rows: 1
@@ -251,40 +244,34 @@ activity of the workload test:
      - ``VDD``
      - ``VSS``
      - fed at
-     - run
    * - partition
      - 1.2%
-     - 0.059% (0.71 mV)
-     - 0.054% (0.65 mV)
+     - 0.097% (1.17 mV)
+     - 0.062% (0.75 mV)
      - its 40 TopMetal1 pin shapes of each net
-     - lane-final-3
    * - top
      - 0.8%
-     - 0.132% (1.59 mV)
-     - 0.120% (1.44 mV)
+     - 0.145% (1.74 mV)
+     - 0.131% (1.57 mV)
      - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
        3,518.32 um
-     - release-1.2
 
 The worst points of the two levels do not coincide, so their sum is an
 upper bound on the drop at a partition's cells. Power with the same
-activity, glitches not counted:
+activity, both clocks at their ``func`` periods, typical corner, glitches
+not counted, run release-2.0:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - power
-     - run
-   * - whole block, typical corner, both clocks at their func periods
-     - 91.51 mW
-     - release-1.2
+   * - whole block
+     - 100.13 mW, against the goal of 110 mW
    * - the top's own cells, included above
-     - 16.35 mW
-     - release-1.2
+     - 17.81 mW
    * - each partition, included above
-     - 18.79 mW
-     - lane-final-3
+     - 20.58 mW
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -293,7 +280,7 @@ The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
 AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
 the sign-off power (``check-current-density``, see the checks note). The
-worst use of the limit, checks of release-1.2:
+worst use of the limit, checks of release-2.0:
 
 .. list-table::
    :header-rows: 1
@@ -303,25 +290,26 @@ worst use of the limit, checks of release-1.2:
      - clock nets
      - signal nets
    * - partition
-     - 12.7%, Metal1 rail (55.8 uA on 0.44 um)
-     - 11.3%, single Via1 cut on the first clock level (45 uA)
-     - 1.2%
+     - 15.5%, Metal1 rail (68.3 uA on 0.44 um)
+     - 10.3%, single Via1 cut on ``clknet_1_0_0_clk_core``, the first
+       level of the tree (41.0 uA)
+     - 1.1%
    * - top
-     - 22.5%, Metal1 rail in the east column (98.9 uA at 3,467.10,
-       1,300.32 um)
-     - 12.1%, single Via1 cut on the clock root net (48.6 uA)
-     - 1.4%
+     - 20.0%, Metal1 rail in the east column (88.2 uA at 3,462.65,
+       1,307.88 um)
+     - 9.4%, single Via1 cut on the clock root net (37.8 uA)
+     - 1.8%
 
-The grids draw the sign-off run's power with the workload's activity,
-18.79 mW for each partition and 91.51 mW for the block (16.35 mW of it in
-the top's own cells), taken at 1.08 V. That gives 17.40 mA on each net of a
-partition and 84.73 mA on each net of the top. The layout tool's power
-analysis reads lower with the same activity at the slow corner, 12.38 mW
-for a partition and 10.68 mW for the top's own cells, so the check scales
-them by 1.517 and 1.531. At release 1.1 the two analyses differed, at the
+The grids draw the sign-off power with the workload's activity, 20.58 mW
+for each partition and 100.13 mW for the block (17.81 mW of it in the top's
+own cells), taken at 1.08 V. That gives 19.06 mA on each net of a
+partition and 92.72 mA on each net of the top. The timing engine's power
+analysis reads lower with the same activity at the slow corner, 13.56 mW
+for a partition and 11.61 mW for the top's own cells, so the check scales
+them by 1.518 and 1.534. At release 1.1 the two analyses differed, at the
 same corner, almost only in the scan flops. We have not repeated that
-comparison on the re-laid top. The clock and signal currents do not depend
-on the power. The strap ends carry at most 2.09 mA each, 3.3% of a 4 um
+comparison at release 2.0. The clock and signal currents do not depend on
+the power. The strap ends carry at most 2.31 mA each, 3.6% of a 4 um
 TopMetal2 strap's limit.
 
 The kit states its limits for 11 years at 105 C and gives no derating. With
@@ -335,22 +323,22 @@ the listed values. Against that estimate the worst use is:
      - worst use of the kit's limit
      - of the 20-year estimate
    * - top supply grid (Metal1 rails)
-     - 22.5%
-     - 56.2%
+     - 20.0%
+     - 50.1%
    * - partition supply grid
-     - 12.7%
-     - 31.7%
+     - 15.5%
+     - 38.8%
    * - clock nets
-     - 12.1%
-     - 30.3%
+     - 10.3%
+     - 25.6%
    * - signal nets
-     - 1.4%
-     - 3.4%
+     - 1.8%
+     - 4.4%
 
 Clocks
 ------
 
-``clk_core`` (8.70 ns, 115 MHz from the ADC) and ``clk_link`` (12.5 ns,
+``clk_core`` (8.00 ns, 125 MHz from the ADC) and ``clk_link`` (12.5 ns,
 80 MHz) are asynchronous. They need no phase or frequency relation, and
 every path between them passes through the block's crossing FIFOs and
 synchronizers, so the chip must not time paths between the two clocks
@@ -359,11 +347,10 @@ shift both run at 40 ns.
 
 The insertion delay below is the mean arrival of the clock at the top's own
 registers, from the pin, with extracted wires. It is the reference from
-which every port budget counts. The partitions' registers are balanced to
-the top's by the clock tree (Skua-LDM floorplan note, section Clock tree of
-the top). The spread is the largest distance of a register behind a port
-from that mean. Run release-1.2, sign-off clocks check, mode ``func``
-(``shift`` gives the same arrivals):
+which every port budget counts in the top's sign-off. The spread is the
+largest distance of a register behind a port from that mean. Run
+release-2.0, sign-off clocks check, mode ``func`` (``shift`` gives the same
+arrivals):
 
 .. list-table::
    :header-rows: 1
@@ -374,32 +361,34 @@ from that mean. Run release-1.2, sign-off clocks check, mode ``func``
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.332 ns
-     - 0.111 ns
-     - 0.841 ns
-     - 0.053 ns
+     - 2.047 ns
+     - 0.174 ns
+     - 0.931 ns
+     - 0.083 ns
    * - typical (``typ_1p20V_25C``)
-     - 1.474 ns
-     - 0.063 ns
-     - 0.526 ns
-     - 0.037 ns
+     - 1.297 ns
+     - 0.109 ns
+     - 0.585 ns
+     - 0.057 ns
    * - fast (``fast_1p32V_m40C``)
-     - 0.979 ns
-     - 0.043 ns
-     - 0.347 ns
-     - 0.029 ns
+     - 0.869 ns
+     - 0.073 ns
+     - 0.388 ns
+     - 0.040 ns
 
 The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
 resets), each driving a branch of its own, and the arrivals above are the
-mean over gated and free registers alike. In flat timing the top's gated
-``clk_core`` registers arrive 0.026 to 0.043 ns after its free ones (checks
-of release-1.2).
+mean over gated and free registers alike. In flat timing the top's 4,028
+gated ``clk_core`` registers arrive 0.036 to 0.063 ns after its 1,200 free
+ones (checks of release-2.0).
 
-Flat across both levels, the mean ``clk_core`` arrival over the registers
-of the top and the partitions together is what the budgets count from. The
-partitions' registers arrive up to 0.072 ns after the top's own at the fast
-corner and 0.053 ns before them at the slow corner (checks of release-1.2),
-so that mean lies within 0.06 ns of the arrival above.
+Flat across both levels the partitions' registers arrive 0.156 ns (slow),
+0.163 ns (typical) and 0.161 ns (fast) after the top's own, inside the flat
+check's bound of 0.20 ns (checks of release-2.0). The mean ``clk_core``
+arrival over the registers of both levels, which flat timing counts the
+budgets from, therefore lies about 0.12 ns after the arrival above at every
+corner. A chip that times the block with its timing models (Views) takes
+every arc from the clock pin and depends on neither mean.
 
 Sign-off allowed 0.26 ns of setup and 0.05 ns of hold uncertainty on both
 clocks, and the chip's clock jitter must fit in it. Every input, the clocks
@@ -421,8 +410,8 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-release-1.2. The slacks were timed on the sign-off run's database,
-parasitics and views, from or to each group of ports:
+release-2.0. The slacks were timed on the sign-off run's database,
+parasitics and views, aged, from or to each group of ports:
 
 .. list-table::
    :header-rows: 1
@@ -435,38 +424,38 @@ parasitics and views, from or to each group of ports:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - +3.109 ns
-     - +0.060 ns
+     - +2.245 ns
+     - +0.098 ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - +0.853 ns
-     - +0.380 ns
+     - +1.053 ns
+     - +0.174 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +2.665 ns
-     - +0.282 ns
+     - +1.767 ns
+     - +0.310 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - +3.709 ns
-     - +0.141 ns
+     - +3.501 ns
+     - +0.146 ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - +4.844 ns
-     - +0.156 ns
+     - +4.728 ns
+     - +0.142 ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
-     - 8.70 ns to every register, hold not timed
-     - +7.122 ns
+     - 8.00 ns to every register, hold not timed
+     - +6.940 ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - +0.099 ns
+     - +0.072 ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -479,25 +468,35 @@ parasitics and views, from or to each group of ports:
      -
 
 These slacks time the paths into and out of the partitions through the
-partition's timing views. The least of them, +0.060 ns of hold on
-``adc_lg3[11]`` into ``u_lane3``, is also the top's least hold slack in
-sign-off. Each phase input passes a delay cell between its port buffer and
-its fan-out to the four partitions, so its hold does not rest on the
-balance of the two levels' trees. That gives the phase inputs +0.380 ns of
-hold at the fast corner, aged (+0.381 ns in the slack table check, checks
-of release-1.2), against +0.017 ns at release 1.1. The slack table check
-fails where the phase inputs' hold falls under 0.05 ns.
+partition's timing views. The least of them, +0.072 ns of hold on
+``scan_in[27]`` into ``u_lane3``, is also the top's least hold slack in
+sign-off, in both modes. Of the data inputs the ADC inputs keep the least
+hold, +0.098 ns on ``adc_lg2[9]`` into ``u_lane2``. Each phase input passes
+a delay cell (``sg13g2_dlygate4sd3_1``) between its port buffer and its
+fan-out to the four partitions, so its hold does not rest on the balance of
+the two levels' trees. That gives the phase inputs +0.174 ns of hold at the
+fast corner, aged (+0.173 ns in the slack table check, checks of
+release-2.0). The slack table check fails where the phase inputs' hold
+falls under 0.05 ns.
 
-The delay cell costs the phase inputs about 0.7 ns of setup at the slow
-corner, so their +0.853 ns (``phase_rf[9]`` into ``u_lane3``) is the least
-of any port and also the top's worst setup in sign-off. The synchronized
-core reset from ``u_reset_control`` into the partitions' ``rst_core_n``
-pins, which the partition's view times as a setup check, keeps +1.091 ns
-(``u_lane2``). Flat across both levels every path is met, with at least
-+0.761 ns of setup (inside the partitions, from ``u_lane_combiner``'s
-weights to its blend, alike in all four) and +0.057 ns of hold
-(``fb_word3[4]`` at the fast corner), aged, in both modes. Fresh, the
-least are +1.068 ns and +0.075 ns (checks of release-1.2).
+The delay cell costs the phase inputs about 0.8 ns of setup at the slow
+corner (0.785 ns on ``phase_rf[4]`` in flat timing), so their +1.053 ns
+(``phase_bucket[3]`` into ``u_lane0``) is the least of any port and also
+the top's worst setup in sign-off. The synchronized core reset from
+``u_reset_control`` into the partitions' ``rst_core_n`` pins, which the
+partition's view times as a setup check, keeps +1.626 ns (``u_lane3``).
+Inside the partitions the phase word has a minimum input delay of 0.20 ns,
+and the top delivers at least 0.319 ns at every leaf load at the fast
+corner, aged (0.325 ns fresh, 0.792 ns at the slow corner), in both modes
+(checks of release-2.0, Skua-LDM constraints note, section Minimum input
+delay of the phase word).
+
+Flat across both levels every path is met, aged, in both modes. The least
+setup is +0.863 ns (``phase_rf[4]`` into ``u_lane0``'s phase binner, slow
+corner). The least hold is +0.029 ns at the stream output ``fb_word1[2]``
+at the fast corner, which flat timing counts from the later mean arrival
+of both levels (Clocks). Fresh, the least are +1.047 ns and +0.069 ns
+(checks of release-2.0).
 
 Resets
 ------
@@ -538,8 +537,7 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (checks of release-1.2, on the netlists of lane-final-3 and
-release-1.2):
+check (checks of release-2.0, on the final netlists of run release-2.0):
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +565,7 @@ release-1.2):
    * - 32 to 37
      - clk_core
      - top
-     - 870, and 874 in chain 32 from release 1.4, which holds the four
-       LANE_MASK flops
+     - 871 or 872
    * - 38, 39
      - clk_link
      - top
@@ -583,8 +580,8 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was +0.060 ns of hold on ``adc_lg3[11]`` into
-``u_lane3`` at the fast corner, as in ``func`` (run release-1.2). The scan
+Its smallest slack was +0.072 ns of hold on ``scan_in[27]`` into
+``u_lane3`` at the fast corner, as in ``func`` (run release-2.0). The scan
 check held both resets high while shifting.
 
 SRAMs
@@ -703,7 +700,7 @@ Activ fill can only go where no cell lies, since no device layer may be
 drawn over a cell: in the partition that is the SRAMs' 40 um halos, at the
 top the channels and margins. The fill cells of the rows already carry
 Activ and GatPoly. GatPoly is left unfilled, because the cells' own gate
-and fill-cell poly give 22.8% (partition) and 22.0% (top) against the
+and fill-cell poly give 23.2% (partition) and 22.3% (top) against the
 kit's minimum of 15%, and poly fill would take room from Activ fill, whose
 margin is the thinner.
 
@@ -715,8 +712,8 @@ Clock trunk wires (Metal4 and Metal5 at twice minimum width) keep fill
 sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
 ground and 0.074 fF/um to one neighbour at minimum spacing, and the
 keep-out costs little density because the trunks are short (the
-partition's 17.6 mm on Metal4 and 36.7 mm on Metal5, the top's 1.8 and
-1.2 mm).
+partition's 17.4 mm on Metal4 and 36.1 mm on Metal5, the top's 2.5 and
+1.1 mm, run release-2.0).
 
 The partition's TopMetal2 fill is drawn for its four places in this top.
 The top's straps cross the four copies at y offsets 1.02 um apart, so the
@@ -724,8 +721,10 @@ partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
 12.00 um + k x 30 um in its own coordinates), plus 3.0 um. A chip that
 places the partition elsewhere must draw its fill again.
 
-Densities after fill, kit density deck in the whole sign-off runs of
-release-1.2 (the partition's gives the figures of lane-final-3 again):
+Densities after fill, run release-2.0. The partition's column is the fill
+report's own count, since the density report of the partition's sign-off
+run was not kept. The top's is the kit's density deck in the sign-off run,
+which the fill report matches to within 0.05 points.
 
 .. list-table::
    :header-rows: 1
@@ -736,43 +735,43 @@ release-1.2 (the partition's gives the figures of lane-final-3 again):
      - top
    * - Activ
      - 35 to 55%
-     - 37.3%
-     - 37.9%
+     - 39.5%
+     - 40.1%
    * - GatPoly
      - 15% or more
-     - 22.8%
-     - 22.0%
+     - 23.2%
+     - 22.3%
    * - Metal1
      - 35 to 60%
-     - 51.7%
-     - 52.4%
+     - 48.4%
+     - 49.1%
    * - Metal2
      - 35 to 60%
      - 42.8%
-     - 42.5%
+     - 42.4%
    * - Metal3
      - 35 to 60%
-     - 42.1%
-     - 41.9%
+     - 42.9%
+     - 42.4%
    * - Metal4
      - 35 to 60%
-     - 48.6%
-     - 47.2%
+     - 49.6%
+     - 48.3%
    * - Metal5
      - 35 to 60%
-     - 38.5%
-     - 41.4%
+     - 37.8%
+     - 40.6%
    * - TopMetal1
      - 25 to 70%
-     - 46.4%
-     - 46.3%
+     - 46.0%
+     - 45.8%
    * - TopMetal2
      - 25 to 70%
      - 35.1%
      - 49.0%
 
-Every 800 um window of Activ and Metal1 to Metal5 lies between 25% and its
-maximum.
+The kit's density rules passed at both levels in the sign-off DRC of run
+release-2.0.
 
 The chip must not fill inside the block's outline on any layer, and its
 own fill outside must keep the kit's filler spacing to the outline (1.0 um
@@ -788,9 +787,8 @@ estimated the fill's effect with ``check-fill-timing`` (checks note): each
 level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
-capacitance: 12.6% on the partition's nets (9.3% on its clock nets) and
-8.6% on the top's (16.3% on its clock nets). Estimates, aged, flat, checks
-of release-1.2:
+capacitance: 12.2% on the partition's nets and 8.0% on the top's.
+Estimates, aged, flat, checks of release-2.0:
 
 .. list-table::
    :header-rows: 1
@@ -801,59 +799,55 @@ of release-1.2:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - +0.761, +0.593 ns
-     - +0.210, +0.230 ns
-     - +0.124 ns
-     - +0.085 ns
+     - +0.863, +0.743 ns
+     - +0.281, +0.283 ns
+     - +0.069 ns
+     - +0.037 ns
    * - func, typical
-     - +1.948, +1.870 ns
-     - +0.152, +0.153 ns
-     - +0.080 ns
-     - +0.058 ns
+     - +1.692, +1.616 ns
+     - +0.151, +0.156 ns
+     - +0.046 ns
+     - +0.027 ns
    * - func, fast
-     - +2.554, +2.500 ns
-     - +0.057, +0.076 ns
-     - +0.056 ns
-     - +0.047 ns
+     - +2.155, +2.112 ns
+     - +0.029, +0.057 ns
+     - +0.031 ns
+     - +0.020 ns
    * - shift, slow
-     - +21.859, +21.539 ns
-     - +0.196, +0.175 ns
-     - +0.124 ns
-     - +0.085 ns
+     - +22.948, +22.520 ns
+     - +0.281, +0.283 ns
+     - +0.069 ns
+     - +0.037 ns
    * - shift, typical
-     - +24.944, +24.737 ns
-     - +0.115, +0.100 ns
-     - +0.080 ns
-     - +0.058 ns
+     - +25.616, +25.347 ns
+     - +0.151, +0.156 ns
+     - +0.046 ns
+     - +0.027 ns
    * - shift, fast
-     - +26.625, +26.511 ns
-     - +0.057, +0.054 ns
-     - +0.056 ns
-     - +0.047 ns
+     - +27.120, +26.984 ns
+     - +0.029, +0.057 ns
+     - +0.031 ns
+     - +0.020 ns
 
-``clk_link`` arrives 0.025 to 0.059 ns later. Fresh, setup stays at
-+0.954 ns or more and hold at +0.072 ns or more. The signed-off margins
-cover the estimate: no slack turns negative, and the two levels' mean
-arrivals stay within 0.089 ns of each other, inside the 0.20 ns of the flat
-check. The least setup with fill is the partitions' own path from
-``u_lane_combiner``'s weights to its blend, which falls from +0.761 ns flat
-without fill to +0.593 ns with it at the slow corner. The top's sign-off
-hold of +0.060 ns at the fast corner (the ADC inputs into the partitions'
-views) stays positive in flat timing, where no ``func`` hold at that corner
-falls under +0.076 ns with the fill (``fb_word2[6]``). In shift
-``rst_core_n`` into the first stage of its synchronizer loses 0.021 ns of
-hold at the slow corner, to +0.175 ns, and 0.005 ns at the fast corner, to
-+0.054 ns, which is the least hold with the fill. It loses because the
-top's clock tree gains up to 0.124 ns against the port's budget. The
-insertion delays of the Clocks table grow by up to the figures above.
+``clk_link`` arrives 0.022 to 0.051 ns later. Fresh, setup stays at
++0.934 ns or more and hold at +0.097 ns or more. The signed-off margins
+cover the estimate: no slack turns negative, the least setup keeps more
+than the +0.20 ns that release 2.0 targets (Skua-LDM plan, Release 2.0),
+and the two levels' mean arrivals stay within 0.151 ns of each other,
+inside the 0.20 ns of the flat check. The least setup with fill is the
+phase input ``phase_rf[4]`` into ``u_lane0``, which falls from +0.863 ns
+flat without fill to +0.743 ns with it at the slow corner. The least hold
+is the stream output ``fb_word1[2]`` at the fast corner, which rises from
++0.029 ns to +0.057 ns with the fill, in both modes. The insertion delays
+of the Clocks table grow by up to the figures above.
 
 Views
 -----
 
 ``make handoff`` writes the views of each level into
-``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 1.1
-wrote them from lane-final-3 and top-final-4, and release 1.2 from
-lane-final-3 and release-1.2:
+``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 2.0's
+were written on the clean build of commit 669f5ba from the final layouts
+and sign-off extractions of run release-2.0, 40 files in all:
 
 .. list-table::
    :header-rows: 1
@@ -861,8 +855,8 @@ lane-final-3 and release-1.2:
    * - view
      - use
    * - GDS
-     - the full layout, partitions and SRAMs included, top cell of the
-       level's name, for the chip's GDS merge
+     - the full layout with its fill, partitions and SRAMs included, top
+       cell of the level's name, for the chip's GDS merge
    * - LEF
      - the abstract: outline, pins and obstructions, for the chip's
        placement and routing
@@ -876,7 +870,7 @@ lane-final-3 and release-1.2:
      - LVS of the chip
    * - SPEF, one per corner
      - flat timing with the netlists
-   * - SDC, ``func`` and ``shift``
+   * - SDC, ``func`` and ``shift``, with the files that they source
      - the constraints as signed off
    * - ``MANIFEST.txt``
      - every file of both levels with its size, hash and origin
@@ -884,44 +878,54 @@ lane-final-3 and release-1.2:
      - the top's Liberty model against flat timing, port by port
    * - ``trunks/``
      - every wire of each level's clock trunk with its layer and width
+       (5,152 segments in the partition, 94 at the top)
 
 How to read them:
 
 * The Liberty views carry the sign-off derates, so none must be applied to
   their arcs again. Each mode's model holds that mode's case analysis
-  (``func``: ``scan_en`` and ``scan_mode`` low; ``shift``: both high) and
-  clock periods, and its ``README`` lists them. Exceptions that a Liberty
-  cell cannot hold (the resets' ``set_max_delay -ignore_clock_latency``,
-  the false path to ``scan_out`` in ``func`` and the bounds between the
-  two clocks) are left out of the models and must come from the chip's
-  constraints, as ``model_check.txt`` lists them.
+  (``scan_en`` and ``scan_mode`` low in ``func``, both high in ``shift``)
+  and clock periods (``clk_core`` at 8 ns and ``clk_link`` at 12.5 ns in
+  ``func``, both at 40 ns in ``shift``), and its ``README`` lists them. Exceptions that a
+  Liberty cell cannot hold (the resets' ``set_max_delay
+  -ignore_clock_latency`` of 8.00 ns, the false path to ``scan_out`` in
+  ``func`` and the bounds between the two clocks) are left out of the
+  models and must come from the chip's constraints, as ``model_check.txt``
+  lists them.
 * ``model_check.txt`` compares the top's model of each mode with flat
   timing of the top and the four partitions at every port but the clocks,
   the resets (recovery and removal) and scan ports included, on each
   clock and at each corner. A value that only one side times fails the
-  check. Every other value is judged against 0.020 ns: the models are
-  never optimistic by more than that, and are pessimistic by up to
-  0.054 ns at ``scan_out`` (the partition's output arc gives 2.95 ns where
-  its netlist gives 2.87 ns with 0.14 pF on the pin) and by up to 0.024 ns
-  on 107 hold values at the slow corner (release-1.2).
+  check. Every other value is judged against 0.020 ns. In run release-2.0
+  the models are never optimistic by more than 0.001 ns, and are
+  pessimistic by up to 0.023 ns at ``scan_out`` (latest clock to output,
+  slow corner). In each mode 32 ``scan_out`` values at the slow corner and
+  3 at the typical corner lie over 0.020 ns, all pessimistic, and no data,
+  reset or hold value does.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
-* The committed SDCs source ``derates.sdc``, ``design_rules.sdc`` and
-  ``crossings.sdc`` from beside them, and the sign-off command's SDC
-  procedures. A chip flow without those procedures can time the
-  ports against the arrivals of the Clocks table instead.
+* The SDCs source ``derates.sdc`` and ``design_rules.sdc`` (and, at the
+  top, ``crossings.sdc``) from beside them, and the sign-off command's SDC
+  procedures from that command's installation, whose path ``MANIFEST.txt``
+  names. A chip flow without those procedures can time the ports against
+  the arrivals of the Clocks table instead.
+* ``MANIFEST.txt`` names each view's origin with the verdict of the
+  sign-off run that read it, FAIL for both levels (see Not signed off).
 
 Not signed off
 --------------
 
-The partition passes its whole sign-off run with density judged (31
-checks at releases 1.3 and 1.4, its frozen check included). The patched
-top's whole run in its ECO configuration passes every check but its
-mutants bar (below), as the top's did at releases 1.2 and 1.3, so the
-sign-off command reports the top as not signed off. Every one of the
-project's own checks passes on the patched top (checks of release-1.4).
-The items below are still open or were not checked:
+In run release-2.0 the partition passed 28 checks of its whole sign-off
+run, DRC with density, LVS, antenna, drop and every timing check among
+them, and failed only its record check, because runs/signoff.csv still
+held release 1.4's figures at 8.70 ns. The top passed 29 checks and failed
+its levels check (the partition's report said FAIL) and its record check
+for the same reason, and its mutants bar stays open (below), as at
+releases 1.2 to 1.4. The run's figures were recorded afterwards at commit
+669f5ba. The sign-off command therefore reported neither level as signed
+off in that run. Every one of the project's own checks passed (checks of
+release-2.0). The items below are still open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -929,58 +933,65 @@ The items below are still open or were not checked:
    * - item
      - figure
      - run
-   * - the top's own logic against the planned 14,000 cells. It is under
-       the target of 26,000 synthesized cells, and its logic cells stay
-       under the sign-off size limit of 28,000.
-     - 19,282 cells, 17,812 of them logic cells
-     - top-syn-2, release-1.2
+   * - the top's own logic against the planned 14,000 cells. The sign-off
+       size check passes (28,000 planned, at most 42,000 logic cells).
+     - 19,384 synthesized cells, 17,918 of them logic cells
+     - release-2.0
    * - the sign-off bar on mutants at the top (85% caught), missed by one
-       mutant with the locked testbench and with both testbenches, and in
-       the ECO configuration with the patched testbench. No survivor shows
-       at a port under a legal input.
-     - 25 of 30 caught, against 26 needed. The reason is recorded in
-       signoff/pending, and the verification note (section Survivors of
-       the gated top) gives the survivors and the own checks that stand
-       in. Survivor 31 is proved on the partition as the top observes it.
-     - release-1.2, mutants-retry-1, prove-survivors-1
+       mutant with the locked testbench. No survivor shows at a port under
+       a legal input.
+     - 25 of 30 caught, against 26 needed, the same five survivors (0, 7,
+       9, 16, 31) in every run. The reason is recorded in signoff/pending,
+       and the verification note (section Survivors of the gated top)
+       gives the survivors and the own checks that stand in. The
+       survivor check ran each of the five for 40 seeds with no port
+       differing.
+     - release-2.0, mutants-2.0-1, mutants-2.0-2, checks of release-2.0
    * - the fill's effect on timing, which the sign-off extraction does not
        see. Our estimate with grounded fill leaves every flat slack
        positive.
-     - flat hold at least +0.054 ns aged, setup at least +0.593 ns, top
-       clock arrival up to 0.124 ns later
-     - checks of release-1.2
+     - flat hold at least +0.057 ns aged, setup at least +0.743 ns, top
+       clock arrival up to 0.069 ns later
+     - checks of release-2.0
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
-     - 22.8% partition, 22.0% top, against 15%
-     - lane-final-3, release-1.2
+     - 23.2% partition, 22.3% top, against 15%
+     - release-2.0
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
      - 19 bands kept free
-     - fill-1
+     - release-2.0
+   * - decap against our droop rule (Skua-LDM floorplan note, section
+       Decap). Both levels hold less than the rule asks.
+     - 828.5 of 1,135 pF in a partition (73%), 472.0 of 992 pF at the top
+       (48%)
+     - release-2.0
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is 56%.
-     - 22.5% of the kit's limits
-     - checks of release-1.2
+       equation estimate of 40% of the limits, the worst use is 50.1%.
+     - 20.0% of the kit's limits
+     - checks of release-2.0
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed
      -
-   * - the kit's antenna deck without its diode credit, on the merged GDS
-     - no marker
+   * - the kit's antenna deck without its diode credit, on the merged GDS.
+       Sign-off's own antenna check passed at both levels of release 2.0,
+       but the kit's deck was not run on its GDS.
+     - no marker at release 1.2
      - top-antenna-1 (release 1.2), release-1.0
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
-     - 139 values at the slow corner over in each mode (107 hold values and
-       32 ``scan_out`` outputs), and 32 ``scan_out`` outputs at the typical
-       and fast corners, by at most 0.054 ns, all pessimistic
-     - release-1.2
+     - in each mode 32 ``scan_out`` values at the slow corner and 3 at the
+       typical corner over, by at most 0.023 ns, all pessimistic
+     - release-2.0 (``make handoff``)
    * - the partition's timing views against its flat timing, judged at
        0.020 ns, func mode, every port. The shift mode, pin capacitances
        and output slews are not compared.
-     - 2,202 values, none optimistic by more than 0.0003 ns, pessimistic by
-       up to 0.0233 ns (latest clock to output, slow corner)
-     - views-1
+     - 2,202 values, none optimistic by more than 0.0001 ns, pessimistic by
+       up to 0.0175 ns (latest clock to output at ``cfg_rdata[7]``, slow
+       corner)
+     - checks of release-2.0
    * - test patterns and a timed capture mode. Only the chain shift was
        simulated, and the SRAMs have no test access.
      - none
