@@ -557,8 +557,12 @@ any layout run at 8.00 ns.
        closure-2.0-1: DRC of both levels with the decap in place passes
        (drc 3 of 3 at each level, M1.b and the extra rules included), and
        the top's hold ECO put 120 delay cells into free sites beside the
-       decap, no decap cell moved and two other cells moved up to 3.84 um
-       (``scripts/eco_room.py``, runs/eco-room-2.0.csv); release-2.0
+       decap, no decap cell moved and two other cells moved up to 3.84 um;
+       run release-2.0 on a clean build: DRC with the decap passes at both
+       levels in the whole runs and the partition's release run, and the
+       top's hold ECO put 247 delay cells beside the decap, none removed,
+       no decap cell moved and four other cells moved up to 1.44 um
+       (``scripts/eco_room.py``, runs/eco-room-2.0.csv)
    * - DR-23
      - One-period bounds written as 8.70 ns would allow 8.3 ns paths at
        8.00 ns, and the documents' reset and port times are worked at

@@ -646,7 +646,9 @@ With both benches, the draw on the gated top is the same as with
 ``skua_tb`` alone, and so are the survivors. On the RTL of release 2.0 the
 draw and every verdict are those of the gated top of release 1.2, mutant
 for mutant (run mutants-2.0-1). On the RTL of commit fa6cdf0 the
-survivors and counts are the same (run mutants-2.0-2). No mutant of the
+survivors and counts are the same (run mutants-2.0-2), also when the
+check ran alone once more on sign-off 1.6d before the release (run
+mutants-retry-2) and in the whole runs of release 2.0. No mutant of the
 draw lies in the lane mask, its new output register or the changed reset
 values, which the faults of ``make bench-bad`` and the directed test of
 CONTROL stand in for.
