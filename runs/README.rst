@@ -79,3 +79,5 @@ of the table.
    mutants-2.0-2, 2026-12-27, fa6cdf0, mutants of both levels (top 25 of 30 alone and twice beside other checks) and the survivors' own checks, -, -, -, -, -, -
    closure-2.0-1, 2026-12-27, fa6cdf0 to e1967d7, sign-off extraction of both routed levels at 8.00 ns (partition / top; hold flat at the fast corner), 0.328 / 0.791, 0.000 / 0.000, 0.088 / 0.050, 0 / 0, 0 / 0, 882047 / 7490544
    mutants-retry-2, 2026-12-27, 41484dc, the top's mutant check again on sign-off 1.6d (25 of 30 with the same five survivors), -, -, -, -, -, -
+   release-2.0, 2026-12-27, 669f5ba, sign-off and release runs at 8.00 ns on a clean build (partition / top), 0.345 / 1.053, 0.000 / 0.000, 0.090 / 0.072, 0 / 0, 0 / 0, 882047 / 7487564
+   top-antenna-2, 2026-12-27, 669f5ba, the kit's antenna deck without diode credit on the filled top of release 2.0, -, -, -, -, -, -
