@@ -169,7 +169,8 @@ engine takes the register's early clock arrival for setup and its late one
 for hold, with credit for the shared part of the tree, while the sign-off
 timer takes the late arrival for setup and the early one for hold. The
 partition's setup in func mode reads up to 0.142 ns lower for that reason
-(run slack-table-1).
+(run slack-table-1), and 0.145 ns lower at the slow corner, aged, at
+release 2.0 (+0.200 against +0.345 ns, run release-2.0).
 
 The top's sessions also give the worst hold from the phase inputs and from
 the ADC inputs, which enter the partitions' registers. Their margin rests

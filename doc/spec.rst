@@ -982,22 +982,30 @@ before:
      - release 1.4 at 8.70 ns
      - estimate at 8.00 ns
      - target
+     - release 2.0
    * - partition, port paths under its own budgets
      - +0.768 ns
      - about +0.07 ns
      - +0.20 ns
+     - +0.345 ns
    * - top, a phase input through its hold delay cells
      - +0.841 ns
      - about +0.14 ns
      - +0.20 ns
+     - +1.053 ns
    * - flat timing across the levels
      - +0.761 ns
      - about +0.06 ns
      - +0.20 ns
+     - +0.863 ns
    * - fill timing estimate, flat
      - +0.593 ns
      - about -0.11 ns
      - +0.20 ns
+     - +0.743 ns
+
+The last column comes from run release-2.0, after the closure changes of
+the floorplan and constraints notes.
 
 The partition's estimate holds under its 1.4 budgets. Its budgets derived
 again at 8.00 ns from flat timing give the top's side at least 0.2 ns at the
