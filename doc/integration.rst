@@ -18,9 +18,10 @@ and the other port budgets, the link and the outline are those of release
 1.4. A write of the lane mask alone takes effect one cycle later than at
 release 1.4 (Skua-LDM interface note, Lane mask).
 
-Run release-2.0 built both levels from a clean clone of that commit, then
-ran the whole sign-off command, the project's own checks and ``make
-handoff`` on the result. Every table names the run it comes from, and
+Run release-2.0 built both levels from a clean clone of commit 41484dc,
+whose sources commit 669f5ba keeps unchanged, then ran the whole sign-off
+command, the project's own checks, ``make handoff`` and the release runs
+on the result. Every table names the run it comes from, and
 figures of the own checks are marked "checks of release-2.0". The run's
 records are in runs/ (the slack tables runs/release-2.0-slack.csv and
 runs/release-2.0-slack-ports.csv among them). Releases 1.0 to 1.4 stay
@@ -916,16 +917,17 @@ How to read them:
 Not signed off
 --------------
 
-In run release-2.0 the partition passed 28 checks of its whole sign-off
-run, DRC with density, LVS, antenna, drop and every timing check among
-them, and failed only its record check, because runs/signoff.csv still
-held release 1.4's figures at 8.70 ns. The top passed 29 checks and failed
-its levels check (the partition's report said FAIL) and its record check
-for the same reason, and its mutants bar stays open (below), as at
-releases 1.2 to 1.4. The run's figures were recorded afterwards at commit
-669f5ba. The sign-off command therefore reported neither level as signed
-off in that run. Every one of the project's own checks passed (checks of
-release-2.0). The items below are still open or were not checked:
+In run release-2.0 the partition's release run gave ``SIGNOFF PASS
+skua_lane`` (30 checks, DRC with density, LVS, antenna, drop and every
+timing check among them). The top's whole run passed every check but its
+mutants bar, which stays open on its pending row (below), so the sign-off
+command reports the top as ``SIGNOFF OPEN`` and not signed off, and its
+release run fails on that item alone, as at releases 1.2 to 1.4. The first
+whole runs of that build failed only their record checks, because
+runs/signoff.csv still held release 1.4's figures at 8.70 ns, and the
+top's levels check that follows from the partition's verdict; the figures
+were recorded at commit 669f5ba before the release runs. Every one of the
+project's own checks passed (checks of release-2.0). The items below are still open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -975,11 +977,11 @@ release-2.0). The items below are still open or were not checked:
        in the shift mode
      - not analysed
      -
-   * - the kit's antenna deck without its diode credit, on the merged GDS.
-       Sign-off's own antenna check passed at both levels of release 2.0,
-       but the kit's deck was not run on its GDS.
-     - no marker at release 1.2
-     - top-antenna-1 (release 1.2), release-1.0
+   * - the kit's antenna deck without its diode credit, on the merged GDS,
+       which the sign-off command's antenna check cannot replace across the
+       partition's abstract. Run outside ``make``.
+     - no marker on release 2.0's filled top; 14 markers on a known antenna
+     - top-antenna-2
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
      - in each mode 32 ``scan_out`` values at the slow corner and 3 at the
