@@ -578,7 +578,7 @@ nearest net that drives ungated leaf buffers and has room for one more
 load. The ECO method hangs a spare ``buf_8`` there as a new leaf, and the
 ``nearest_leaf`` column then reads ``new leaf on`` that net.
 ``make check-spare-flops`` writes the list of both levels from the sign-off
-extraction; runs/spare-flops-1.3-*.csv are the lists of release 1.3, and
+extraction; ``runs/spare-flops-1.3-*.csv`` are the lists of release 1.3, and
 the patched top's list shows its four used flip-flops on the new leaf.
 
 .. list-table:: Columns of the spare list

@@ -327,7 +327,7 @@ runs folder.
      - Spare flip-flops have tied clocks. The ECO joins a used one to an
        ungated ``clk_core`` leaf with room, at the top a new leaf of a
        spare buffer on the ungated tree, since every top leaf has 8 loads.
-     - the spare list with each clock path (runs/spare-flops-1.3-*.csv),
+     - the spare list with each clock path (``runs/spare-flops-1.3-*.csv``),
        the patched bench's CONTROL writes in mid-traffic (eco-bench-1) and
        the ECO configuration's gate simulation (release-1.4)
    * - DR-16

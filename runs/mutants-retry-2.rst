@@ -1,5 +1,5 @@
 mutants-retry-2: the top's mutant check again, on the RTL of release 2.0
-=======================================================================
+========================================================================
 
 The top's whole run ends ``SIGNOFF OPEN`` on one item, the mutant bar over
 all modules, which stands in ``signoff/pending`` with a 'tool:' reason
