@@ -1,0 +1,162 @@
+# ECO SOURCES
+# rtl/, tb/, tests/ and model/ stay as committed. eco-sources copies them to
+# ECO_SOURCES and applies the patches of eco/ in order with patch -p1. A
+# patch that fails, or needs an offset or fuzz, stops it and leaves no copy,
+# so nothing can run on a stale one. Every eco target makes the copy anew,
+# so two of them must not run at the same time.
+ECO_BUILD     = build/eco
+ECO_SOURCES   = $(ECO_BUILD)/src
+ECO_PATCHES   = eco/rtl.patch eco/model.patch eco/bench.patch eco/edges.patch eco/control.patch
+ECO_JSON      = designs/skua_ldm_eco.json
+ECO_CONFIG    = signoff/skua_ldm_eco.toml
+ECO_SYNTH     = build/skua_ldm_eco/synth
+ECO_DISTURB  ?=
+
+# Changes to the committed files under which the patches must not apply
+ECO_DISTURB_offset   = sed -i '1i // moved' $(1)/rtl/stream_out.sv
+ECO_DISTURB_conflict = sed -i 's/534B4C20/534B4C23/' $(1)/rtl/core_regs.sv
+
+.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-control eco-synth eco-equiv eco-equiv-bad
+
+# eco_copy FOLDER: a fresh copy of the committed sources with the patches
+define eco_copy
+@rm -rf $(1) $(1).new && mkdir -p $(1).new
+@cp -R rtl tb tests model $(1).new/
+@find $(1).new -name __pycache__ -prune -exec rm -rf {} +
+@$(if $(ECO_DISTURB),$(or $(call ECO_DISTURB_$(ECO_DISTURB),$(1).new),false),true)
+@for file in $(ECO_PATCHES); do \
+  test -s $$file || { echo "eco: $$file is missing or empty"; exit 1; }; \
+  log=$$(patch -p1 -d $(1).new --batch --forward --fuzz=0 --no-backup-if-mismatch < $$file 2>&1); status=$$?; \
+  if [ $$status -ne 0 ] || echo "$$log" | grep -qiE 'offset|fuzz|fail|reject|malformed|garbage|skip|reversed|ignor'; then \
+    echo "$$log"; echo "eco: $$file does not apply cleanly"; exit 1; \
+  fi; \
+  echo "eco: $$file applied to $$(echo "$$log" | grep -c '^patching file') files"; \
+done
+@mv $(1).new $(1)
+endef
+
+eco-sources:
+	$(call eco_copy,$(ECO_SOURCES))
+
+# Passes only if the patches are refused on each disturbed copy
+eco-sources-bad:
+	@mkdir -p $(ECO_BUILD)
+	@for case in offset conflict; do \
+	  if $(MAKE) --no-print-directory eco-sources ECO_SOURCES=$(ECO_BUILD)/bad ECO_DISTURB=$$case \
+	       > $(ECO_BUILD)/bad_$$case.log 2>&1; then \
+	    echo "eco-sources-bad: the patches applied to the copy with the $$case change"; exit 1; \
+	  fi; \
+	  grep -q 'does not apply cleanly' $(ECO_BUILD)/bad_$$case.log \
+	    || { cat $(ECO_BUILD)/bad_$$case.log; echo "eco-sources-bad: $$case failed for another reason"; exit 1; }; \
+	  echo "eco-sources-bad: the copy with the $$case change is refused"; \
+	done
+	@rm -rf $(ECO_BUILD)/bad $(ECO_BUILD)/bad.new
+
+# MODEL
+eco-model: eco-sources
+	@PYTHONDONTWRITEBYTECODE=1 python3 $(ECO_SOURCES)/model/test_model.py
+
+# BENCH
+# The patched testbench in poppy through the bench target of bench.mk, then
+# the patched reset edge bench with the runs that the ECO configuration lists
+# for it, through a design description written for it. The edge bench finds
+# fb_valid unknown in the first cycle in four states, before the reset has
+# reached its register, so its runs get the plusarg for a random start, for
+# which bench.mk runs the design two-state from random values.
+ECO_BENCH_DIR  = $(ECO_BUILD)/bench
+ECO_EDGES_DIR  = $(ECO_BUILD)/edges
+ECO_EDGES_JSON = $(ECO_EDGES_DIR)/design.json
+
+# eco_bench_json SOURCE,CONFIG,OUT: SOURCE with its bench replaced by the
+# first extra bench of CONFIG
+eco_bench_json = python3 -c 'import json, sys, tomllib; \
+  design = json.load(open(sys.argv[1])); extra = tomllib.load(open(sys.argv[2], "rb"))["extra_bench"][0]; \
+  runs = [run + " +verilator+rand+reset+2" for run in extra["plusargs"]]; \
+  design["bench"].update(top=extra["top"], files=extra["files"], plusargs=runs); \
+  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(1) $(2) $(3)
+
+eco-bench: eco-sources
+	@mkdir -p $(ECO_EDGES_DIR)
+	@$(call eco_bench_json,$(ECO_JSON),$(ECO_CONFIG),$(ECO_EDGES_JSON))
+	@status=0; \
+	  $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_BENCH_DIR) || status=1; \
+	  $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_EDGES_JSON) BENCH_DIR=$(ECO_EDGES_DIR) || status=1; \
+	  exit $$status
+
+# Each fault goes into a copy of the patched RTL, and the run named with it
+# must fail there with a mismatch. eco-bench-bad passes only if every fault
+# is caught. A fault is its run, the file it changes and a sed script:
+# release 2.0's words (no mark), the mark an edge late (from a register of
+# the mask), the mark outside the valid term, the lanes' marks reversed,
+# and release 2.0's ID.
+ECO_FAULT_DIR = $(ECO_BUILD)/faults
+ECO_FAULTS    = no_mark mark_late mark_ungated mark_reversed old_id
+
+ECO_FAULT_no_mark       = mask_mark stream_out.sv s/ | lane_mask\[lane\];/;/
+ECO_FAULT_mark_late     = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | mask_late[lane];/;s/^  logic \[127:0\] marked_word;/  logic [127:0] marked_word;\n  logic [3:0] mask_late;\n  always_ff @(posedge clk_core) mask_late <= lane_mask;/
+ECO_FAULT_mark_ungated  = mask_reset stream_out.sv s/valid ? marked_word\[31:0\] : '\''0;/valid ? marked_word[31:0] : {lane_mask[0], 31'\''b0};/
+ECO_FAULT_mark_reversed = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | lane_mask[3 - lane];/
+ECO_FAULT_old_id        = workload core_regs.sv s/534B4C21/534B4C20/
+
+eco-bench-bad: eco-sources
+	@rm -rf $(ECO_FAULT_DIR)
+	@for fault in $(ECO_FAULTS); do $(MAKE) --no-print-directory eco-fault-$$fault || exit 1; done
+	@echo "eco-bench-bad: every fault was caught"
+
+eco-fault-%:
+	@test -n "$(ECO_FAULT_$*)" || { echo "eco-bench-bad: no fault named $*"; exit 1; }
+	@test -d $(ECO_SOURCES)/rtl || { echo "eco-bench-bad: $(ECO_SOURCES) is missing, run make eco-sources"; exit 1; }
+	@rm -rf $(ECO_FAULT_DIR)/$* && mkdir -p $(ECO_FAULT_DIR)/$*
+	@cp -R $(ECO_SOURCES)/rtl $(ECO_FAULT_DIR)/$*/
+	@sed -i '$(wordlist 3,$(words $(ECO_FAULT_$*)),$(ECO_FAULT_$*))' $(ECO_FAULT_DIR)/$*/rtl/$(word 2,$(ECO_FAULT_$*))
+	@! cmp -s $(ECO_FAULT_DIR)/$*/rtl/$(word 2,$(ECO_FAULT_$*)) $(ECO_SOURCES)/rtl/$(word 2,$(ECO_FAULT_$*)) \
+	  || { echo "eco-bench-bad: fault $* changes nothing"; exit 1; }
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]]; \
+	  runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[4]]; \
+	  design["bench"]["plusargs"] = runs; json.dump(design, open(sys.argv[5], "w"), indent=2); \
+	  sys.exit(0 if len(runs) == 1 else "no run " + sys.argv[4])' \
+	  $(ECO_JSON) $(ECO_SOURCES)/rtl/ $(ECO_FAULT_DIR)/$*/rtl/ $(word 1,$(ECO_FAULT_$*)) $(ECO_FAULT_DIR)/$*/design.json
+	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_FAULT_DIR)/$*/design.json BENCH_DIR=$(ECO_FAULT_DIR)/$* \
+	     > $(ECO_FAULT_DIR)/$*/bench.log 2>&1; then \
+	  cat $(ECO_FAULT_DIR)/$*/bench.log; echo "eco-bench-bad: fault $* passed $(word 1,$(ECO_FAULT_$*))"; exit 1; \
+	fi
+	@grep -q 'MISMATCH' $(ECO_FAULT_DIR)/$*/run1.log \
+	  || { tail -n 20 $(ECO_FAULT_DIR)/$*/run1.log; echo "eco-bench-bad: fault $* failed with no mismatch"; exit 1; }
+	@echo "eco-bench-bad: fault $* caught by $(word 1,$(ECO_FAULT_$*)):$$(grep -m 1 MISMATCH $(ECO_FAULT_DIR)/$*/run1.log | cut -d']' -f2)"
+
+# CONTROL DIRECTED TEST
+# The patched tests/skua_control_tb.sv on the patched RTL, through the
+# bench-control target of bench.mk with the ECO's design description.
+eco-control: eco-sources
+	@$(MAKE) --no-print-directory bench-control BENCH_JSON=$(ECO_JSON) BENCH_CONTROL_DIR=$(ECO_BUILD)/control \
+	  BENCH_CONTROL_FILES="$(ECO_SOURCES)/tb/skua_ref_pkg.sv $(ECO_SOURCES)/tests/skua_control_tb.sv"
+
+# SYNTHESIS
+# The patched RTL goes through the top's own synthesis rule of synth.mk, with
+# the ECO's design description and folder in place of the top's, so the
+# netlist is signed and remade like the top's and keeps the partitions as
+# black boxes.
+eco-synth: eco-sources
+	@mkdir -p $(ECO_SYNTH)
+	@$(MAKE) --no-print-directory $(ECO_SYNTH)/skua_ldm.v TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH)
+
+# EQUIVALENCE
+# The netlist of eco-synth against the patched RTL by the top's equivalence
+# rule of synth.mk, in a folder beside the netlist.
+eco-equiv: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_SYNTH)/eqcheck/skua_ldm/passed \
+	  TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH) TOP_EQ_ROOT=$(ECO_SYNTH)/eqcheck
+
+# Passes only if the unpatched top's netlist is found different from the
+# patched RTL
+eco-equiv-bad: eco-synth
+	@test -s $(TOP_NETLIST) || { echo "eco-equiv-bad: $(TOP_NETLIST) is missing"; exit 1; }
+	@if $(MAKE) --no-print-directory $(ECO_SYNTH)/eqcheck_bad/skua_ldm/passed CHECK_NETLIST=$(TOP_NETLIST) \
+	     TOP_JSON=$(ECO_JSON) TOP_SYNTH=$(ECO_SYNTH) TOP_EQ_ROOT=$(ECO_SYNTH)/eqcheck_bad \
+	     > $(ECO_BUILD)/equiv_bad.log 2>&1; then \
+	  cat $(ECO_BUILD)/equiv_bad.log; echo "eco-equiv-bad: the unpatched netlist passed"; exit 1; \
+	fi
+	@grep -h 'Verdict' $(ECO_SYNTH)/eqcheck_bad/skua_ldm/eqcheck.log | grep -qv 'Verdict: EQUIVALENT' \
+	  || { tail -n 20 $(ECO_BUILD)/equiv_bad.log; echo "eco-equiv-bad: failed with no verdict"; exit 1; }
+	@echo "eco-equiv-bad: $$(grep -h -m 1 -o 'Verdict: .*' $(ECO_SYNTH)/eqcheck_bad/skua_ldm/eqcheck.log | cut -c1-160)"
