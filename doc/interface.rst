@@ -175,7 +175,8 @@ The tagged word is:
      - field
    * - 31
      - saturated: the low-gain code was 4,095 or the charge saturated at
-       0xFFFFF
+       0xFFFFF. From release 2.1 it is also 1 while the lane is masked
+       (see Lane mask)
    * - 30
      - in window: the lane bucket lies in the configured window, armed or
        not
@@ -370,7 +371,8 @@ Top registers (target 7), core domain:
      - RO
      - 0x534B4C20
      - block identifier. Bits 7:4 hold the base revision and bits 3:0 the
-       metal revision (0x534B4C01 up to release 1.3, 0x534B4C02 at 1.4)
+       metal revision (0x534B4C01 up to release 1.3, 0x534B4C02 at 1.4,
+       0x534B4C21 at 2.1)
    * - 0x001
      - CONTROL
      - RW
@@ -411,7 +413,9 @@ word ``fb_word<i>``). A masked lane is held unarmed: the top's armed
 register beside that partition's east edge (``lane_hist_armed[i]``) then
 takes 0 in place of ``hist_armed``, so the lane sends no update and counts
 its in-window samples in UNARMED, as every lane does while the histogram
-is disabled. Its tagged stream to the feedback serializer is unchanged.
+is disabled. Up to release 2.0 its tagged stream to the feedback
+serializer is unchanged, and from release 2.1 its words carry a mark in
+bit 31 (see Lane mask).
 The bank mapping is unchanged too, so drains and clears are as before and
 the masked lane's samples are simply left out. With a fixed phase each
 lane fills its own sub-bins, which then stay empty while that lane is
@@ -441,6 +445,112 @@ revision 0. After a core reset the histogram re-arms when the clear ends,
 512 cycles (4.1 us) after the core leaves reset, so a lane that must stay
 masked is masked again within that time or its updates in between are
 added.
+
+From release 2.1, bit 31 of ``fb_word<i>`` is 1 while lane i is masked,
+so that the feedback serializer can leave the lane's words out. A
+saturated charge sets the bit as before.
+Bits 30:0, ``fb_valid``, the latency of 10 cycles and the histogram path
+are those of release 2.0, and a lane that is not masked sends exactly the
+words of release 2.0. The mark follows LANE_MASK alone, so a lane held
+unarmed by a clear ENABLE is not marked. It is taken from ``lane_mask``,
+the register beside ``hist_armed``, and joins bit 31 ahead of the output
+register inside the word's valid term, so every output stays 0 while
+``fb_valid`` is low. At release 2.1 it is made in the top's metal layers
+alone, on spare cells of the 2.0 top (Skua-LDM plan, Release 2.1).
+
+We count ``clk_core`` edges from the edge at which CONTROL takes the write
+(edge 0). ENABLE and the mask both reach ``lane_hist_armed`` at edge 2, and
+the mark changes at that same edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - effect of a mask write on lane i
+   * - 0
+     - CONTROL takes the write
+   * - 1
+     - ``lane_mask[i]`` takes the new mask. ``fb_word<i>`` loads its last
+       word under the old mask, which is the last marked word when the
+       mask is cleared
+   * - 2
+     - ``fb_word<i>`` loads its first word under the new mask, which is
+       the first marked word when the mask is set. ``lane_hist_armed[i]``
+       takes the new mask
+   * - 3
+     - the lane's own armed register takes it
+   * - 4
+     - the lane's ``upd_valid`` follows. The first update is withheld
+       (mask set) or offered (mask cleared, with ENABLE set)
+
+The word loaded at edge 2 holds the sample that the west input register
+took at edge -8, so the mark reaches samples taken up to 8 cycles before
+the write. The lane decides whether to offer a sample in its cycle 8, from
+its own armed register, so the first sample that the mask holds back or
+lets through is the one taken at edge -5. The mark therefore leads the
+histogram by three samples, those taken at edges -8, -7 and -6. With the
+mask set their words are marked while their updates are still offered,
+and with the mask cleared their words are unmarked while they still count
+in UNARMED.
+
+The mask cannot change while ``fb_valid`` is low after a core reset.
+``lane_mask`` resets to 0 with the core, and the earliest CONTROL write
+after the reset arrives well after the stream restarts. Counted from the
+rise of ``rst_core_n`` with ``clk_link`` running, the RTL gives these
+earliest edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - edge
+     - time, periods of 8.00 and 12.5 ns
+   * - the core logic leaves its reset synchronizer
+     - ``clk_core``
+     - 2
+     -
+   * - ``fb_valid`` rises with the first sample's word
+     - ``clk_core``
+     - 13
+     - 96 to 104 ns
+   * - ``link_cfg_ready`` rises
+     - ``clk_link``
+     - 5
+     -
+   * - the five words of a CONTROL write are taken
+     - ``clk_link``
+     - 6 to 10
+     -
+   * - the decoder pushes the command into the command FIFO
+     - ``clk_link``
+     - 11
+     - over 125 ns
+   * - the write pointer has crossed the FIFO's two-stage synchronizer
+     - ``clk_core``
+     - 2nd after the push
+     -
+   * - the core registers hold the command
+     - ``clk_core``
+     - 3rd after the push
+     -
+   * - CONTROL takes the write (edge 0 above)
+     - ``clk_core``
+     - 4th after the push, 19 or later
+     -
+   * - ``lane_mask`` takes it
+     - ``clk_core``
+     - 5th after the push, 20 or later
+     - over 157 ns
+
+The mask thus changes at least seven ``clk_core`` edges, over 53 ns, after
+``fb_valid`` rises, and its first marked word follows one edge later. A
+reset of the link as well, or a later packet, only delays the write. A
+lane masked before a core reset therefore sends its first words after the
+reset unmarked, until the write that masks it again takes effect. These
+counts are derived from the RTL. The bench of release 2.1 measures them
+in its run ``mask_reset``, which masks a lane before a core reset and
+makes the earliest write after it.
 
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The
