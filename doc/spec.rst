@@ -9,7 +9,9 @@ charges east at a fixed latency of 10 cycles, and add them into a
 4,096-bin charge and count histogram, which is drained over an 80 MHz link.
 The block is built in IHP SG13G2 for a 20-year life. Releases 1.0 to 1.4
 served a 460 MS/s digitizer at 115 MHz, and release 2.0 is the same
-spectrometer at 125 MHz on new base layers (Release 2.0 below).
+spectrometer at 125 MHz on new base layers (Release 2.0 below). Release
+2.1 marks a masked lane's words, in the metal layers of the 2.0 top
+(Release 2.1 below).
 
 The ports, registers, packets and frames are in the Skua-LDM interface
 note, and the floorplan with its sizes and margins in the Skua-LDM
@@ -735,6 +737,12 @@ metal layers alone.
      - new
      - release 1.4's at 125 MHz, with the 500 MS/s PHASE_OFFSET reset
        values and ID 0x534B4C20
+   * - 2.1
+     - those of 2.0, unchanged
+     - the mark of a masked lane and the revision, wired on spares of the
+       top
+     - release 2.0's, with bit 31 of a masked lane's word set and ID
+       0x534B4C21
 
 Spare plan
 ~~~~~~~~~~
@@ -1055,3 +1063,35 @@ files, listed with their checksums in its release record and in
 runs/locked-files-1.x.csv), since the head's
 lock holds the 2.0 fragments and no longer the ECO configuration's limits.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of the top on the 2.0 base. While lane
+i is masked (LANE_MASK, CONTROL bits 7:4), bit 31 of ``fb_word<i>`` is 1,
+as it already is for a saturated charge, so that the feedback serializer
+can leave the lane's words out. Bits 30:0, ``fb_valid`` and the histogram
+path are those of release 2.0, and a lane that is not masked sends exactly
+the words of release 2.0. The mark joins bit 31 inside the word's valid
+term, so every output stays 0 while ``fb_valid`` is low. The mask cannot
+change during that time after a core reset, because the earliest CONTROL
+write reaches it several cycles after ``fb_valid`` rises. ID reads
+0x534B4C21 (base revision 2, metal revision 1). The rule of the mark, with
+its edges after a CONTROL write and the counts after a core reset, is
+given in the interface note (Lane mask).
+
+The change is made as an ECO by the method above, in the top's metal
+layers alone, on spare cells of the 2.0 top. The base layers of both
+levels, the partition, the constraints, the clock trees, the latency of 10
+cycles and the throughput of 4 samples a cycle are held. The ECO
+configuration (signoff/skua_ldm_eco.toml) keeps the base layers, pins and
+outline of the rebuilt 2.0 top in its ``[frozen]`` table.
+
+The mark is taken combinationally from the mask's register beside
+``hist_armed``, so it changes at the same edge as the armed registers. A
+flip-flop copy of the mask would move it an edge later and would not cure
+a long net's transition, so long nets go through spare buffers, and a
+spare flip-flop is used only for a measured setup miss. No cell is
+placed, because a cell in the free sites that the half-site decap leaves
+would change the base layers. For the same reason a hold miss is repaired
+with the clusters' delay cells and buffers, not by the flow's hold repair,
+which adds cells.
