@@ -323,15 +323,18 @@ shift, and fails on an untimed leaf or a figure under 0.20 ns.
      - 0.792 ns
      - partitions 0.156 to 0.163 ns later
 
-The shift figures equal the func ones. At release 2.0 the minimum of
-0.20 ns keeps 0.119 ns of the smallest figure back (0.087 ns in run
-closure-2.0-1). A figure moves with the balance of the two levels' trees,
-which the flat timing check holds within 0.20 ns, so the measurement is
-repeated on every sign-off as part of ``make checks`` and fails there
-before a moved tree can hide a hold miss. The partition's phase registers
-need no hold cell of their own, and flat hold over all paths is at least
-0.029 ns aged and 0.069 ns fresh at the fast corner in run release-2.0. Flat timing, not this minimum,
-is the final word on these paths.
+The shift figures equal the func ones. In run release-2.0 the top
+delivers 0.325 ns fresh and 0.319 ns aged at the fast corner, so the
+minimum of 0.20 ns in the partition's SDC keeps 0.119 ns of the smallest
+figure back (0.087 ns in run closure-2.0-1). The minimum keeps the
+partition's own hold repair off the phase inputs. A figure moves with the
+balance of the two levels' trees, which the flat timing check holds within
+0.20 ns, so the measurement is repeated on every sign-off as part of
+``make checks`` and fails there before a moved tree can hide a hold miss.
+The partition's phase registers need no hold cell of their own, and flat
+hold over all paths is at least 0.029 ns aged and 0.069 ns fresh at the
+fast corner in run release-2.0. Flat timing, not this minimum, is the
+final word on these paths.
 
 Exceptions
 ----------
