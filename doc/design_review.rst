@@ -532,9 +532,11 @@ any layout run at 8.00 ns.
        8.00 ns.
      - run sdc-870-1 (an SDC at 8.70 ns fails the sdc check at both
        levels on period and target); ``scripts/check_grade.py`` in CI,
-       seen to fail on three spoiled copies; the record check of the first
-       whole 2.0 run, since runs/signoff.csv still holds 1.4's
-       ``period_ns`` of 8.7 (open)
+       seen to fail on three spoiled copies; run release-2.0, whose first
+       whole runs failed the record check on release 1.4's figures
+       (``period_ns: 8, recorded as 8.7``), whose figures were recorded at
+       8.00 ns in 669f5ba, and whose release runs of both levels then
+       passed the record check
    * - DR-21
      - The 2.0 lock makes a clean checkout of a 1.x release fail the lock
        check where its record shows a pass.
@@ -543,8 +545,10 @@ any layout run at 8.00 ns.
        files, listed with checksums.
      - runs/locked-files-1.x.csv (scripts/locked_files.py) and the
        Locked files section of each 1.x release record; lock tried on
-       da6b466 (fails on the two 2.0 fragments); README; the 2.0 release
-       record (open until the release)
+       da6b466 (fails on the two 2.0 fragments); the release list (Runs,
+       Releases); run release-2.0, whose Locked files section lists the
+       ten files of the 2.0 lock at 669f5ba (runs/locked-files-2.0.csv),
+       with ``signoff lock`` finding 0 of 10 missing or changed
    * - DR-22
      - Decap placed before routing takes the free sites that spares and
        the top's hold ECO need, or moves after routing and breaks M1.b.
@@ -595,8 +599,12 @@ any layout run at 8.00 ns.
      - Stated: the gain comes from the phase budget or the clock's arrival,
        not from the hold cells.
      - run placed-2.0-1 (top phase inputs +0.107 ns, partition +0.178 ns
-       at global route, with the changes each calls for); open until
-       closure
+       at global route, with the changes each calls for); run
+       release-2.0, where a phase input is the top's worst setup path at
+       +1.053 ns (``phase_bucket[3]`` into ``u_lane0``), the partition's
+       worst path is +0.345 ns on ``cfg_rdata[4]``, flat setup is
+       +0.863 ns, and the top's delay cells still deliver 0.319 ns against
+       the 0.20 ns phase minimum
    * - SR-43
      - One free leaf load could serve both flip-flops of a cluster.
      - medium
@@ -616,7 +624,9 @@ any layout run at 8.00 ns.
        8.00 ns.
      - medium
      - 52% without spares and below 52.5% with them, stated.
-     - run placed-2.0-1 (52.2% with spares at global route; closure open)
+     - run placed-2.0-1 (52.2% with spares at global route); run
+       release-2.0 after closure at 8.00 ns (routed 51.97% without the
+       spares and 52.2% with them)
    * - SR-46
      - 12 core cycles are 96 ns, under the 100 ns minimum reset.
      - low
@@ -686,8 +696,10 @@ any layout run at 8.00 ns.
      - The specification's Release 2.0 section is the amendment; aging is
        the grade's flat 6%; IR drop scaled; the decap region is 48 um
        square (floorplan note).
-     - run placed-2.0-1 (decap regions); IR and current density at the
-       first whole 2.0 run (open)
+     - run placed-2.0-1 (decap regions); run release-2.0 (static IR drop
+       0.097% in the partition against 1.2% and 0.145% at the top against
+       0.8%; current density at most 20.0% of the kit's limits, top grid on
+       Metal1, with the partition's grid at 15.5%)
 
 The closure review of release 2.0 read the requirements, the plan (above
 all its section Release 2.0: the 125 MHz grade on new base layers), the
@@ -878,3 +890,77 @@ are its findings, worked from those sources.
        root allowed by name (57fbede; seen to fail on that move without the
        allowance).
      - run closure-2.0-1
+
+Release 2.1
+-----------
+
+The plan of release 2.1, the mark of a masked lane's feedback words made
+in the top's metal layers on the 2.0 base, was reviewed before the ECO
+stage. Rows DR-24 to DR-28 are the review's findings, with the fix taken
+for each and the test or run that will cover it. A run marked
+release-2.1 (pending) has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - The reset edge bench (``tests/skua_edges_tb.sv``, locked at 2.0)
+       compares every ``fb_word`` with a model that has no mark, while its
+       drains mask lanes, so the ECO configuration's bench fails.
+     - high
+     - The patches of eco/ include the edge bench, which expects bit 31
+       wherever saturation or a mask in force sets it.
+     - the ECO configuration's bench and netlist bench, extra benches
+       included, in run release-2.1 (pending)
+   * - DR-25
+     - The locked testbench fails on any CONTROL write that changes both
+       ENABLE and LANE_MASK, and its arm model keeps release 1.4's skew of
+       one cycle between them.
+     - high
+     - The patched bench replaces that guard and arm model with release
+       2.0's rule, and keeps every other check.
+     - the patched bench's combined write (run ``mask_mark``) on the RTL
+       and the netlist, in run release-2.1 (pending)
+   * - DR-26
+     - A flip-flop copy of the mask, meant to cure a long net's
+       transition, would not cure it and would move the mark an edge
+       later.
+     - medium
+     - The mark is combinational from ``lane_mask``. Long nets go through
+       spare buffers, and a spare flip-flop is used only for a measured
+       setup miss.
+     - the ECO configuration's electrical check (transition 0.8 ns) and
+       setup on the ``fb_word*[31]`` paths, fresh and aged, in run
+       release-2.1 (pending); the bench fault with the mark an edge late,
+       which run ``mask_mark`` must catch
+   * - DR-27
+     - A mask write landing while ``fb_valid`` is low after a core reset
+       has no stated outcome, and it cannot occur: ``fb_valid`` rises
+       about 104 ns after the reset, and the earliest write reaches
+       ``lane_mask`` at about 150 ns.
+     - low
+     - The bench masks a lane before a core reset and makes the earliest
+       write after it, with its first marked word. The specification
+       states that the mask cannot change while ``fb_valid`` is low, and
+       the interface note (Lane mask) gives the counts from the RTL, with
+       ``fb_valid`` at the 13th ``clk_core`` edge after the release and
+       ``lane_mask`` at the 20th at the earliest (over 157 ns).
+     - run ``mask_reset`` of the patched bench, in run release-2.1
+       (pending); the bench fault with the mark outside the valid term,
+       which run ``mask_reset`` must catch
+   * - DR-28
+     - The free sites that the half-site decap leaves are no resource of
+       a metal-only change, and a hold repair by the flow's hold step
+       would add cells and fail the base comparison.
+     - low
+     - Release 2.1 places no cell. Repairs use the clusters' delay cells
+       and buffers.
+     - the frozen check (base layers, pins and outline) and the
+       base-layer comparison of the filled GDS, in run release-2.1
+       (pending)
