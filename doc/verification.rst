@@ -364,6 +364,10 @@ them in the four-state simulator (the command lines are in ``tools/``):
 
 The data files in ``tests/cases`` must be listed as the bench's data.
 
+Synthesis keeps the RTL's register names, arrays included, so the sign-off
+command's RTL check pairs every register of both levels with the RTL
+without exemption.
+
 Results
 -------
 

@@ -81,3 +81,90 @@ of the table.
    mutants-retry-2, 2026-12-27, 41484dc, the top's mutant check again on sign-off 1.6d (25 of 30 with the same five survivors), -, -, -, -, -, -
    release-2.0, 2026-12-27, 669f5ba, sign-off and release runs at 8.00 ns on a clean build (partition / top), 0.345 / 1.053, 0.000 / 0.000, 0.090 / 0.072, 0 / 0, 0 / 0, 882047 / 7487564
    top-antenna-2, 2026-12-27, 669f5ba, the kit's antenna deck without diode credit on the filled top of release 2.0, -, -, -, -, -, -
+
+Releases
+--------
+
+Each release is a commit whose clean build and sign-off have a record of
+their own in this folder (``release-<version>``). The date is that of the
+release run in the table above, and for release 1.0 that of its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit, date
+     - change
+     - verdicts
+   * - 1.0
+     - 318296b, 2026-12-26
+     - closure at the 52% outline (runs closure-trials, lane-final-3 and
+       top-final-4), the hand-off target and the integration note
+     - ``SIGNOFF PASS`` at both levels in the whole and the release runs
+   * - 1.1
+     - c51965d, 2026-12-26
+     - release 1.0's layouts, rebuilt byte for byte, with metal and Activ
+       fill added in the GDS (run fill-1), the kit's extra DRC rules at the
+       top (run top-extra-1), current density and the fill's timing
+       estimate among the own checks, and timing models of both modes
+     - ``SIGNOFF PASS`` at both levels in the whole and the release runs
+   * - 1.2
+     - 77c3649, 2026-12-26
+     - the top rebuilt for size and power, with the registers that hold
+       their value behind 124 clock gates and the bank queues written
+       through column selects. Every port behaves as before, cycle for
+       cycle
+     - ``SIGNOFF PASS skua_lane``. The top's whole run is ``SIGNOFF OPEN``
+       and its release run fails, on the mutants row alone
+   * - 1.3
+     - 4899473, 2026-12-26
+     - spare cells in the base layers of both levels, 11 clusters of 23
+       cells in the partition and 68 at the top, in free sites of release
+       1.2's routed layouts, with release 1.2's function
+     - ``SIGNOFF PASS skua_lane``. The top's whole run is ``SIGNOFF OPEN``
+       and its release run fails, on the mutants row alone
+   * - 1.4
+     - da6b466, 2026-12-27
+     - LANE_MASK in CONTROL bits 7:4, which holds a failed or noisy ADC
+       lane unarmed, and ID 0x534B4C02, in the metal layers alone. Patches
+       in eco/ changed a copy of the RTL, model and bench, and a scripted
+       ECO stage wired the change on 42 spare cells of the rebuilt 1.3 top
+       with every other net held. The ECO configuration's frozen check
+       kept the 1.3 top's base layers, pins and outline
+     - ``SIGNOFF PASS skua_lane``. ``SIGNOFF OPEN skua_ldm_eco`` in the
+       whole run, and a failed release run, on the mutants row alone
+   * - 2.0
+     - 669f5ba, 2026-12-27
+     - release 1.4's spectrometer for a 500 MS/s digitizer, with
+       ``clk_core`` at 8.00 ns on new base layers of both levels.
+       ``PHASE_OFFSET`` resets for 2.000 ns lane spacing, ID reads
+       0x534B4C20, and LANE_MASK is part of the RTL and takes effect with
+       ENABLE (run control-2.0-1). Timing closed at 8.00 ns (run
+       closure-2.0-1), and the 2.0 base digests and trunk references were
+       committed for later metal-only changes
+     - ``SIGNOFF PASS skua_lane`` in its release run. ``SIGNOFF OPEN
+       skua_ldm`` in the whole run, and a failed release run (31 checks
+       passed), on the mutants row alone, whose reason starts with
+       'tool:'
+
+A release run allows nothing open, so the top's pending mutants row fails
+it from release 1.2 on. Release 2.0's first whole runs failed only their
+record checks, because runs/signoff.csv still held release 1.4's figures
+at 8.70 ns. The figures were recorded at 8.00 ns in commit 669f5ba, which
+changes runs/signoff.csv alone, before the release runs. Pictures of
+release 2.0's final layouts and of the top's clock tree are
+skua_ldm_final_2.0.png, skua_lane_final_2.0.png and skua_ldm_clock_2.0.png
+in this folder.
+
+The RTL was frozen at commit 3934ed9. It changed after at ffabe80, for the
+top's size and power (Skua-LDM plan, Size), and at fa6cdf0, so that the
+lane mask takes effect with ENABLE (Skua-LDM interface note, Lane mask).
+No RTL was changed for timing, and a later RTL change needs a reason from
+a report, a review or a failing test. Release 2.1, the mark of a masked
+lane's feedback words in the top's metal layers on the 2.0 base, is made
+as patches in eco/ (Skua-LDM plan, Release 2.1).
+
+Every release is rebuilt from its commit. A 1.x release is judged against
+the files locked in its time, its own tb/, vectors and limits files, which
+locked-files-1.x.csv lists with their checksums. A 1.x checkout fails the
+head's lock, which holds the 2.0 files (locked-files-2.0.csv).
