@@ -44,6 +44,8 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/skua_ldm.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/skua_lane.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory eco-sources eco-model eco-control
+	signoff run signoff/skua_ldm_eco.toml --only lock,design,bench
 	$(MAKE) --no-print-directory place-lane
 	$(MAKE) --no-print-directory equiv-place
 	signoff run signoff/skua_lane.toml --early $(PLACED_LANE_DEF)
@@ -56,8 +58,9 @@ ci:
 # the order of release 2.0: placement with the spares, clock tree and hold
 # repair, decap, global route, detailed route, then the top's hold ECO, fill
 # and views. The partition is finished first, so that every stage of the top
-# reads its final views. The sign-off command then judges the partition and
-# the top, each in a whole run, and the project's own checks follow. Every
+# reads its final views. The ECO stage then patches the rebuilt top in its
+# metal layers once both bases equal their digests. The sign-off command
+# judges the partition and the patched top, each in a whole run, and the project's own checks follow. Every
 # step runs even after a failure, and the target fails if any of them
 # failed. The checks' make is named through CHECKS_MAKE, so that make -n
 # prints the sign-off runs instead of starting them.
@@ -70,6 +73,8 @@ TOP_STAGES  = synth-top place-top cts-top decap-top global-top route-top eco-top
 signoff:
 	@$(MAKE) --no-print-directory $(LANE_STAGES)
 	@$(MAKE) --no-print-directory $(TOP_STAGES) TOP_LANE_VIEWS=build/skua_lane/final TOP_BASE_VIEWS=build/skua_lane/final
+	@$(MAKE) --no-print-directory eco-sources eco-synth eco-layout ECO_PATCH=$(ECO_EDITS) \
+	  TOP_LANE_VIEWS=build/skua_lane/final TOP_BASE_VIEWS=build/skua_lane/final
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run $(SIGNOFF_TOP) || status=1; \
@@ -77,8 +82,14 @@ signoff:
 	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: every step passed"; fi; \
 	  exit $$status
 
-SIGNOFF_TOP    ?= signoff/skua_ldm.toml
-SIGNOFF_CHECKS ?= checks
+# From release 2.1 the top is signed off in its ECO configuration, on the
+# patched layout, and the rebuilt 2.0 top's own whole run is left out: its
+# base is compared with the committed digests before the ECO stage, and the
+# ECO configuration's frozen check keeps it. Release 2.0's own run is made
+# from its commit.
+ECO_EDITS      ?= eco/fb_mark.tcl
+SIGNOFF_TOP    ?= signoff/skua_ldm_eco.toml
+SIGNOFF_CHECKS ?= checks-eco
 
 # CHECKS
 # Each script of scripts/checks measures what the sign-off command leaves
@@ -376,3 +387,40 @@ picture-bank-queue:
 	@mkdir -p $(PICTURE_DIR)
 	@$(PICTURE_PYTHON) scripts/bank_queue_image.py $(PICTURE_TOP_DEF) --lef $(PICTURE_LEFS) --bank $(PICTURE_BANK) \
 	  --out $(PICTURE_DIR)/skua_ldm_bank_queue.png --caption $(PICTURE_DIR)/skua_ldm_bank_queue.txt
+
+# RELEASE 2.1 CHECKS
+# The own checks on the patched top read its layout and the ECO
+# configuration's sign-off run. ECO_SIGNOFF_VIEW holds links that put that
+# run where the checks look for the top's, beside the partition's run.
+ECO_SIGNOFF_VIEW = build/signoff_eco
+ECO_CHECK_VARS   = CHECK_SIGNOFF=$(ECO_SIGNOFF_VIEW) CHECKS_DIR=build/checks_eco \
+                   CHECK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def \
+                   CHECK_TOP_GDS=build/skua_ldm_eco/final/skua_ldm_filled.gds \
+                   CHECK_TOP_FILLED_GDS=build/skua_ldm_eco/final/skua_ldm_filled.gds \
+                   CHECK_TOP_SOURCES=signoff/skua_ldm_eco.toml CHECK_DESIGN=designs/skua_ldm_eco.json \
+                   TRUNK_TOP_DEF=build/skua_ldm_eco/final/skua_ldm.def TRUNK_RELEASE=2.0 \
+                   TRUNK_DIR=build/checks_eco/trunk_wires
+
+.PHONY: checks-eco eco-signoff-view
+
+eco-signoff-view:
+	@mkdir -p $(ECO_SIGNOFF_VIEW)
+	@ln -sfn ../signoff/skua_lane $(ECO_SIGNOFF_VIEW)/skua_lane
+	@ln -sfn ../signoff/skua_ldm_eco $(ECO_SIGNOFF_VIEW)/skua_ldm
+
+# Every own check of the top on the patched top, the trunk wires against
+# release 2.0's, the spare list of its flip-flops (what the ECO used), and
+# its base layers against the rebuilt 2.0 top's layer by layer. make
+# handoff writes the hand-off views of the partition and the patched top.
+checks-eco: eco-signoff-view
+	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-clock-slew check-clock-trunks check-tm2-spacing \
+	  check-floorplan-figures check-slack-table check-flat-timing check-views check-scan check-reset-x \
+	  check-current-density check-fill-timing check-survivors check-phase-minimum check-trunk-wires; status=$$?; \
+	$(MAKE) --no-print-directory spare-flops LEVEL=skua_lane OUT=build/checks_eco/spare_flops/skua_lane.csv \
+	  SPARE_SPEF=$(ECO_SIGNOFF_VIEW)/skua_lane/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory spare-flops LEVEL=skua_ldm SPARE_DEF=build/skua_ldm_eco/final/skua_ldm.def \
+	  OUT=build/checks_eco/spare_flops/skua_ldm.csv \
+	  SPARE_SPEF=$(ECO_SIGNOFF_VIEW)/skua_ldm/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory check-base-layers BASE_A=build/skua_ldm/final/skua_ldm_filled.gds \
+	  BASE_B=build/skua_ldm_eco/final/skua_ldm_filled.gds BASE_DIR=build/checks_eco/base || status=1; \
+	exit $$status

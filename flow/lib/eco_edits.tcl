@@ -4,6 +4,7 @@
 # inputs are taken off their tie and joined to the patch's nets, and every
 # net whose pins change is listed for routing with the rest held.
 set eco_used {}
+set eco_blocked {}                      ;# spares whose output pin the held wires shut in
 set eco_changed {}
 set eco_log {}
 set eco_repeater_cell buf_8
@@ -84,12 +85,13 @@ proc eco_distance {a b} {
 
 # The nearest spare of the kind that no edit has taken.
 proc eco_take_spare {kind point} {
-    global eco_used
+    global eco_used eco_blocked
     set best ""
     set best_distance 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match spare_c* $name] || [[$inst getMaster] getName] ne "sg13g2_$kind" || $name in $eco_used} {
+        if {![string match spare_c* $name] || [[$inst getMaster] getName] ne "sg13g2_$kind" || $name in $eco_used
+                || $name in $eco_blocked} {
             continue
         }
         set distance [eco_distance [eco_center $inst] $point]

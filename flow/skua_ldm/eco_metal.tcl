@@ -11,6 +11,16 @@ read_lef $lane_views/$partition.lef
 read_def $results/final/${design}.def
 make_routing_tracks
 
+# SHUT-IN SPARES
+# Spares whose output lies under other nets' wires have no access point
+# while those wires are held, so the edits pass over them.
+if {[info exists ::env(ECO_SHUT)]} {
+    set stream [open $::env(ECO_SHUT)]
+    set eco_blocked [lsearch -all -inline -not [split [read $stream] \n] {}]
+    close $stream
+    puts "eco: [llength $eco_blocked] spares shut in by the held wires"
+}
+
 # EDITS
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
