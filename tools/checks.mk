@@ -56,11 +56,12 @@ check-scan-top:
 # FOUR-STATE RESET
 # The RTL top from unknown state: the control outputs are sampled on every
 # clock edge from four link cycles into reset onwards and must never be X.
-RESET_X_DIR = $(CHECKS_DIR)/reset_x
+RESET_X_DIR   = $(CHECKS_DIR)/reset_x
+CHECK_DESIGN ?= design.json
 
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	@{ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN) \
 	   && for model in $(CHECK_MODELS); do echo $$model; done; } > $(RESET_X_DIR)/files.f
 	@timeout $(CHECK_TIMEOUT) $(CHECK_SIM) -f $(RESET_X_DIR)/files.f scripts/checks/reset_x_tb.sv +define+FUNCTIONAL \
 	  --top reset_x_tb --seed 1 < /dev/null > $(RESET_X_DIR)/run.log 2>&1; status=$$?; \

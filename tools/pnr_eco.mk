@@ -12,7 +12,8 @@ ECO_EDIT     = $(ECO_TOP)/edit
 ECO_FINAL    = $(ECO_TOP)/final
 ECO_PATCH   ?=
 ECO_FLOW     = flow/lib/eco_edits.tcl flow/skua_ldm/eco_metal.tcl
-ECO_ENV      = LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_EDITS=$(ECO_PATCH) ECO_DIR=$(ECO_EDIT)
+ECO_SHUT     = $(ECO_EDIT)/shut_spares.txt
+ECO_ENV      = LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_EDITS=$(ECO_PATCH) ECO_DIR=$(ECO_EDIT) ECO_SHUT=$(ECO_SHUT)
 
 .PHONY: eco-layout
 
@@ -26,9 +27,15 @@ $(ECO_TOP)/base.ok: $(TOP_FINAL)/skua_ldm_filled.gds $(LANE_FINAL)/skua_lane_fil
 	@$(MAKE) --no-print-directory check-base-digest || { echo "eco: the rebuilt base differs from its digests"; exit 1; }
 	@touch $@
 
-$(ECO_EDIT)/edit.sha.check: $(TOP_FINAL)/skua_ldm.def $(TOP_LANE_VIEWS)/skua_lane.lef $(ECO_TOP)/base.ok FORCE
-	+$(call sign_layout,flow/skua_ldm/eco_metal.tcl,$(TOP_FLOW) $(ECO_FLOW) $(ECO_PATCH) $(TOP_KIT_SLOW),\
-	  LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_EDITS=$(ECO_PATCH))
+# Spares whose output pin the held wires shut in, from the base's routing
+$(ECO_SHUT): $(TOP_FINAL)/skua_ldm.def scripts/spare_access.py $(ECO_TOP)/base.ok
+	@mkdir -p $(ECO_EDIT)
+	@python3 scripts/spare_access.py --def $(TOP_FINAL)/skua_ldm.def \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef --out $@
+
+$(ECO_EDIT)/edit.sha.check: $(TOP_FINAL)/skua_ldm.def $(TOP_LANE_VIEWS)/skua_lane.lef $(ECO_TOP)/base.ok $(ECO_SHUT) FORCE
+	+$(call sign_layout,flow/skua_ldm/eco_metal.tcl,$(TOP_FLOW) $(ECO_FLOW) $(ECO_PATCH) $(ECO_SHUT) $(TOP_KIT_SLOW),\
+	  LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_EDITS=$(ECO_PATCH) ECO_SHUT=$(ECO_SHUT))
 
 $(ECO_EDIT)/skua_ldm_edited.def: $(ECO_EDIT)/edit.sha$(DRY)
 	$(call run_stage,$(ECO_EDIT)/edit.log,flow/skua_ldm/eco_metal.tcl,$(ECO_ENV))
