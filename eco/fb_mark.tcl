@@ -21,7 +21,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # ID
-# _06418_ is high while a read of ID executes, the term that the read mux
-# gives the ID's set bits. Bit 0 now reads 1.
-eco_gate or2_1 eco_resp_d0 {A _06409_ B _06418_} {u_core_regs.response_data[0]$_DFFE_PP0P_}
+# _06536_ is low while a read of ID executes (the select that the read mux
+# gives the ID's set bits), so its inverse is ORed into bit 0, which now
+# reads 1.
+eco_gate inv_1 eco_id_read {A _06536_} {u_core_regs.response_data[0]$_DFFE_PP0P_}
+eco_gate or2_1 eco_resp_d0 {A _06409_ B eco_id_read} {u_core_regs.response_data[0]$_DFFE_PP0P_}
 eco_rewire {u_core_regs.response_data[0]$_DFFE_PP0P_} D eco_resp_d0
