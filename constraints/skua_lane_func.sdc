@@ -22,10 +22,10 @@ set core_clock [at_mean_arrival clk_core]
 set adc_ports [get_ports {adc_hg adc_lg}]
 set_input_delay {*}$core_clock -max 4.15 $adc_ports
 set_input_delay {*}$core_clock -min 0.0 $adc_ports
-# The top's delay cells hold the phase word at least 0.34 ns after the
-# partition's mean clock at the fast corner, fresh, in flat timing. The
-# minimum keeps 0.14 ns of that back, so that the partition's own hold
-# repair leaves the phase inputs alone.
+# The top's delay cells must hold the phase word later than this minimum
+# after the partition's clock at the fast corner, fresh and aged, in flat
+# timing. The minimum stays below what the top delivers, so that the
+# partition's own hold repair leaves the phase inputs alone.
 set phase_ports [get_ports {phase_rf phase_bucket}]
 set_input_delay {*}$core_clock -max 6.25 $phase_ports
 set_input_delay {*}$core_clock -min 0.20 $phase_ports

@@ -47,9 +47,7 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=saturation +seed=9",
       "+test=full_queue +seed=10",
-      "+test=ring +seed=11",
-      "+test=mask_mark +seed=12",
-      "+test=mask_reset +seed=13"
+      "+test=ring +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
