@@ -58,43 +58,52 @@ eco-model: eco-sources
 
 # BENCH
 # The patched testbench in poppy through the bench target of bench.mk, then
-# the patched reset edge bench with the runs that the ECO configuration lists
-# for it, through a design description written for it. The edge bench finds
-# fb_valid unknown in the first cycle in four states, before the reset has
-# reached its register, so its runs get the plusarg for a random start, for
-# which bench.mk runs the design two-state from random values.
+# each extra bench of the ECO configuration (the patched reset edge bench,
+# and the patched testbench's runs of the mark) through a design description
+# written for it. The edge bench finds fb_valid unknown in the first cycle in
+# four states, before the reset has reached its register, so its runs get
+# the plusarg for a random start, for which bench.mk runs the design
+# two-state from random values.
 ECO_BENCH_DIR  = $(ECO_BUILD)/bench
-ECO_EDGES_DIR  = $(ECO_BUILD)/edges
-ECO_EDGES_JSON = $(ECO_EDGES_DIR)/design.json
+ECO_EXTRA_DIR  = $(ECO_BUILD)/extra
 
-# eco_bench_json SOURCE,CONFIG,OUT: SOURCE with its bench replaced by the
-# first extra bench of CONFIG
+# eco_bench_json SOURCE,CONFIG,INDEX,OUT: SOURCE with its bench replaced by
+# extra bench INDEX of CONFIG
 eco_bench_json = python3 -c 'import json, sys, tomllib; \
-  design = json.load(open(sys.argv[1])); extra = tomllib.load(open(sys.argv[2], "rb"))["extra_bench"][0]; \
-  runs = [run + " +verilator+rand+reset+2" for run in extra["plusargs"]]; \
+  design = json.load(open(sys.argv[1])); extra = tomllib.load(open(sys.argv[2], "rb"))["extra_bench"][int(sys.argv[3])]; \
+  start = " +verilator+rand+reset+2" if extra["top"] == "skua_edges_tb" else ""; \
+  runs = [run + start for run in extra["plusargs"]]; \
   design["bench"].update(top=extra["top"], files=extra["files"], plusargs=runs); \
-  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(1) $(2) $(3)
+  json.dump(design, open(sys.argv[4], "w"), indent=2)' $(1) $(2) $(3) $(4)
+
+ECO_EXTRA_COUNT = $(shell python3 -c 'import tomllib; print(len(tomllib.load(open("$(ECO_CONFIG)", "rb")).get("extra_bench", [])))')
 
 eco-bench: eco-sources
-	@mkdir -p $(ECO_EDGES_DIR)
-	@$(call eco_bench_json,$(ECO_JSON),$(ECO_CONFIG),$(ECO_EDGES_JSON))
 	@status=0; \
 	  $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_BENCH_DIR) || status=1; \
-	  $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_EDGES_JSON) BENCH_DIR=$(ECO_EDGES_DIR) || status=1; \
+	  for index in $$(seq 0 $$(( $(ECO_EXTRA_COUNT) - 1 ))); do \
+	    mkdir -p $(ECO_EXTRA_DIR)/$$index; \
+	    $(call eco_bench_json,$(ECO_JSON),$(ECO_CONFIG),$$index,$(ECO_EXTRA_DIR)/$$index/design.json) || status=1; \
+	    $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_EXTRA_DIR)/$$index/design.json \
+	      BENCH_DIR=$(ECO_EXTRA_DIR)/$$index || status=1; \
+	  done; \
 	  exit $$status
 
 # Each fault goes into a copy of the patched RTL, and the run named with it
 # must fail there with a mismatch. eco-bench-bad passes only if every fault
 # is caught. A fault is its run, the file it changes and a sed script:
 # release 2.0's words (no mark), the mark an edge late (from a register of
-# the mask), the mark outside the valid term, the lanes' marks reversed,
-# and release 2.0's ID.
+# the mask), every lane marked by any lane's mask, the lanes' marks
+# reversed, and release 2.0's ID. A mark outside the word's valid term
+# shows at no port, since the mask is 0 whenever fb_valid is low, and has
+# no fault here. A run is looked up in the design description and then in
+# the ECO configuration's extra benches of the same testbench.
 ECO_FAULT_DIR = $(ECO_BUILD)/faults
-ECO_FAULTS    = no_mark mark_late mark_ungated mark_reversed old_id
+ECO_FAULTS    = no_mark mark_late mark_any_lane mark_reversed old_id
 
 ECO_FAULT_no_mark       = mask_mark stream_out.sv s/ | lane_mask\[lane\];/;/
 ECO_FAULT_mark_late     = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | mask_late[lane];/;s/^  logic \[127:0\] marked_word;/  logic [127:0] marked_word;\n  logic [3:0] mask_late;\n  always_ff @(posedge clk_core) mask_late <= lane_mask;/
-ECO_FAULT_mark_ungated  = mask_reset stream_out.sv s/valid ? marked_word\[31:0\] : '\''0;/valid ? marked_word[31:0] : {lane_mask[0], 31'\''b0};/
+ECO_FAULT_mark_any_lane = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | (|lane_mask);/
 ECO_FAULT_mark_reversed = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | lane_mask[3 - lane];/
 ECO_FAULT_old_id        = workload core_regs.sv s/534B4C21/534B4C20/
 
@@ -111,12 +120,16 @@ eco-fault-%:
 	@sed -i '$(wordlist 3,$(words $(ECO_FAULT_$*)),$(ECO_FAULT_$*))' $(ECO_FAULT_DIR)/$*/rtl/$(word 2,$(ECO_FAULT_$*))
 	@! cmp -s $(ECO_FAULT_DIR)/$*/rtl/$(word 2,$(ECO_FAULT_$*)) $(ECO_SOURCES)/rtl/$(word 2,$(ECO_FAULT_$*)) \
 	  || { echo "eco-bench-bad: fault $* changes nothing"; exit 1; }
-	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	@python3 -c 'import json, sys, tomllib; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [name.replace(sys.argv[2], sys.argv[3]) for name in design["files"]]; \
-	  runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[4]]; \
+	  extra = tomllib.load(open(sys.argv[6], "rb")).get("extra_bench", []); \
+	  listed = design["bench"]["plusargs"] + [run for bench in extra if bench["top"] == design["bench"]["top"] \
+	    for run in bench["plusargs"]]; \
+	  runs = [run for run in listed if run.split()[0] == "+test=" + sys.argv[4]]; \
 	  design["bench"]["plusargs"] = runs; json.dump(design, open(sys.argv[5], "w"), indent=2); \
 	  sys.exit(0 if len(runs) == 1 else "no run " + sys.argv[4])' \
-	  $(ECO_JSON) $(ECO_SOURCES)/rtl/ $(ECO_FAULT_DIR)/$*/rtl/ $(word 1,$(ECO_FAULT_$*)) $(ECO_FAULT_DIR)/$*/design.json
+	  $(ECO_JSON) $(ECO_SOURCES)/rtl/ $(ECO_FAULT_DIR)/$*/rtl/ $(word 1,$(ECO_FAULT_$*)) $(ECO_FAULT_DIR)/$*/design.json \
+	  $(ECO_CONFIG)
 	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_FAULT_DIR)/$*/design.json BENCH_DIR=$(ECO_FAULT_DIR)/$* \
 	     > $(ECO_FAULT_DIR)/$*/bench.log 2>&1; then \
 	  cat $(ECO_FAULT_DIR)/$*/bench.log; echo "eco-bench-bad: fault $* passed $(word 1,$(ECO_FAULT_$*))"; exit 1; \
