@@ -388,6 +388,42 @@ picture-bank-queue:
 	@$(PICTURE_PYTHON) scripts/bank_queue_image.py $(PICTURE_TOP_DEF) --lef $(PICTURE_LEFS) --bank $(PICTURE_BANK) \
 	  --out $(PICTURE_DIR)/skua_ldm_bank_queue.png --caption $(PICTURE_DIR)/skua_ldm_bank_queue.txt
 
+# MARK PATHS
+# Setup and hold of the paths into the four fb_word<i>[31] registers, from
+# the mask registers and out to the ports, fresh and aged, and the ECO nets'
+# transition, at every corner and mode of the top. The table gathers every
+# session's rows. check-mark-paths-bad runs it on the 2.0 top, which has no
+# ECO net, and passes only if that fails.
+MARK_DIR    = $(CHECKS_DIR)/mark_paths
+MARK_TABLE  = $(CHECKS_DIR)/mark_paths.csv
+MARK_HEADER = mode,corner,paths,fresh,aged
+
+.PHONY: check-mark-paths check-mark-paths-bad
+
+# mark_run DEF,FOLDER: one session a mode and corner
+mark_run = failed=0; \
+  for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+    role=$${corner%%:*}; name=$${corner\#*:}; base=$(2)/$${mode}_$$role; \
+    env DEF=$(1) SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) PARTITION_LEF=$(CHECK_PARTITION_LEF) \
+      PARTITION_LIB=$(subst %,$$role,$(CHECK_PARTITION_LIB)) MODE=$$mode CORNER=$$role REPORT=$$base.rpt \
+      timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/mark_paths.tcl > $$base.log 2>&1; status=$$?; \
+    $(call verdict,$$base.log,$$status,mark_paths $$mode $$role); \
+  done; done
+
+check-mark-paths:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@rm -rf $(MARK_DIR) && mkdir -p $(MARK_DIR)
+	@$(call mark_run,$(CHECK_TOP_DEF),$(MARK_DIR)); \
+	  { echo "$(MARK_HEADER)"; cat $(MARK_DIR)/*.rpt 2>/dev/null; } > $(MARK_TABLE); \
+	  exit $$failed
+
+check-mark-paths-bad:
+	@rm -rf $(MARK_DIR)_bad && mkdir -p $(MARK_DIR)_bad
+	@$(call mark_run,build/skua_ldm/final/skua_ldm.def,$(MARK_DIR)_bad) > $(MARK_DIR)_bad/verdicts.txt; \
+	  if grep -q '^pass ' $(MARK_DIR)_bad/verdicts.txt; then \
+	    cat $(MARK_DIR)_bad/verdicts.txt; echo "FAIL mark_paths bad: a session passed on the 2.0 top"; exit 1; fi; \
+	  echo "pass mark_paths bad: every session failed on the 2.0 top: $$(head -n 1 $(MARK_DIR)_bad/verdicts.txt)"
+
 # RELEASE 2.1 CHECKS
 # The own checks on the patched top read its layout and the ECO
 # configuration's sign-off run. ECO_SIGNOFF_VIEW holds links that put that
@@ -415,7 +451,8 @@ eco-signoff-view:
 checks-eco: eco-signoff-view
 	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-clock-slew check-clock-trunks check-tm2-spacing \
 	  check-floorplan-figures check-slack-table check-flat-timing check-views check-scan check-reset-x \
-	  check-current-density check-fill-timing check-survivors check-phase-minimum check-trunk-wires; status=$$?; \
+	  check-current-density check-fill-timing check-survivors check-phase-minimum check-trunk-wires \
+	  check-mark-paths; status=$$?; \
 	$(MAKE) --no-print-directory spare-flops LEVEL=skua_lane OUT=build/checks_eco/spare_flops/skua_lane.csv \
 	  SPARE_SPEF=$(ECO_SIGNOFF_VIEW)/skua_lane/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory spare-flops LEVEL=skua_ldm SPARE_DEF=build/skua_ldm_eco/final/skua_ldm.def \
