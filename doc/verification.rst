@@ -17,7 +17,7 @@ two files:
    * - ``tb/skua_tb.sv``
      - clocks and resets, lane driver and stream checker, packet sender
        with its own decoder model, frame receiver, histogram scoreboard,
-       the twelve runs
+       the twelve runs of release 2.0 (release 2.1 patches in two more)
 
 The bench uses no DPI, writes no file and does not reach inside the design.
 It reads the reference model's vectors from ``tests/cases`` with
@@ -26,7 +26,8 @@ gates on the kit's ``sg13g2_slgcp_1``.
 
 The testbenches in ``tb/`` and ``tests/`` and the vectors in
 ``tests/cases`` are final for release 2.0 at commit 0ddf38f. The release's
-sign-off runs take them as they stand there.
+sign-off runs take them as they stand there. Release 2.1 leaves them so
+and runs a patched copy (Release 2.1 below).
 
 Stimulus and clocks
 -------------------
@@ -80,8 +81,9 @@ Stream:
 
 Reset values:
 
-* at bring-up, after the power-up reset, ID reads 0x534B4C20 and every
-  lane's PHASE_OFFSET its reset value
+* at bring-up, after the power-up reset, ID reads 0x534B4C20 (0x534B4C21
+  in the patched bench of release 2.1) and every lane's PHASE_OFFSET its
+  reset value
 
 Link ports:
 
@@ -349,7 +351,8 @@ them in the four-state simulator (the command lines are in ``tools/``):
    * - command
      - what it runs
    * - ``make bench``
-     - the twelve runs of ``skua_tb``, as the design description lists them
+     - the twelve runs of ``skua_tb``, as release 2.0's design description
+       lists them
    * - ``make bench-edges``
      - the three runs of the reset edge bench, as
        ``signoff/skua_ldm.common.toml`` lists them
@@ -527,10 +530,10 @@ must fail with a mismatch. In run bench-2.0-1 it caught all ten:
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant and coverage checks run the twelve runs at
-both levels, and at the top the runs of the reset edge bench below. The
-partition is checked where it stands in the top, as ``u_lane0``. Figures
-of release 2.0 on the RTL of commit fa6cdf0, from runs mutants-2.0-2
+In the configuration of release 2.0, the sign-off command's mutant and
+coverage checks run the twelve runs at both levels, and at the top the runs
+of the reset edge bench below. The partition is checked where it stands in
+the top, as ``u_lane0``. Figures of release 2.0 on the RTL of commit fa6cdf0, from runs mutants-2.0-2
 (mutants) and control-2.0-1 (coverage):
 
 .. list-table::
@@ -571,9 +574,10 @@ A second testbench of the top, ``skua_edges_tb`` in
 ``tests/skua_edges_tb.sv``, covers the cycles around resets. It is listed as
 an extra bench in ``signoff/skua_ldm.common.toml``, so the top's coverage
 and mutant checks run its three runs after the twelve of ``skua_tb``. The
-bench check and a release run only ``skua_tb``. We wrote it from the plan
-and the interface note, and it takes the lane reference and the CRCs from
-``tb/skua_ref_pkg.sv``.
+bench check and a release run only ``skua_tb``. The ECO configuration of
+release 2.1 lists the patched copy instead (Release 2.1 below). We wrote it
+from the plan and the interface note, and it takes the lane reference and
+the CRCs from ``tb/skua_ref_pkg.sv``.
 
 The ADC codes and the phase word change in every core cycle, through every
 reset, and every port is checked in every cycle:
@@ -819,7 +823,8 @@ together (its ``top_write`` stops with a mismatch on one), so no run of
 the armed register one cycle ahead of ENABLE, and such a write could move
 lanes one cycle apart or arm a lane for one cycle. The bench is locked, so
 the combined writes of release 2.0 are checked by a directed test outside
-it.
+it. The patched bench of release 2.1 drops this guard and makes such
+writes in its run ``mask_mark`` (Release 2.1 below).
 
 Directed test of CONTROL
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,11 +890,314 @@ Not checked
 * the ``shift`` clocking (40 ns)
 * a core reset shorter than 100 ns, and a reset of one domain alone with
   ``scan_mode`` high, for which the specification gives no outcome
-* a CONTROL write that changes ENABLE and LANE_MASK together in
-  ``skua_tb``. The directed test of CONTROL makes such writes, with
-  constant samples only.
+* a CONTROL write that changes ENABLE and LANE_MASK together in the
+  ``skua_tb`` of release 2.0. The directed test of CONTROL makes such
+  writes, with constant samples only.
 * a mask during ``fixed_phase``, ``saturation``, ``drain_stall``,
   ``link_reset`` and ``resets``
 * the lane spacing at buckets other than 58 and across the ring's turn,
   which the stream check and the scoreboard cover with the reference's
   offsets, and a sweep after a link reset, which is checked by read-back
+
+Release 2.1
+-----------
+
+Release 2.1 sets bit 31 of ``fb_word<i>`` while lane i is masked and reads
+ID 0x534B4C21, as a change in the top's metal layers on the 2.0 base. The
+committed RTL, benches, tests and model stay those of release 2.0, and the
+sections above describe them as the configuration of release 2.0 runs
+them. Release 2.1 is checked on a patched copy of the sources. ``make
+eco-sources`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` to
+``build/eco/src`` and applies the patches of ``eco/`` in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - what it changes
+   * - ``rtl.patch``
+     - ID in ``core_regs``, and ``lane_mask`` into ``stream_out``, where it
+       is ORed into bit 31 of each lane's word inside the word's valid term
+   * - ``model.patch``
+     - the model's ID and mark, with new unit tests
+   * - ``bench.patch``
+     - the mark, release 2.0's arming rule, the ID and the runs
+       ``mask_mark`` and ``mask_reset`` in ``skua_tb``
+   * - ``edges.patch``
+     - the mark in the stream model of ``skua_edges_tb``, and the ID
+   * - ``control.patch``
+     - every word compared in ``skua_control_tb``, the mark's edge, and
+       the ID
+
+Each patch is applied with no fuzz. If one fails or needs an offset or
+fuzz, ``make eco-sources`` stops and leaves no copy, so nothing runs on a
+copy that the patches no longer fit. ``make eco-sources-bad`` shows this on
+two disturbed copies, one with a line added at the top of
+``rtl/stream_out.sv`` (the hunks there would land at an offset) and one with
+the ID changed in ``rtl/core_regs.sv`` (a hunk no longer matches). It passes
+only if both are refused. The ECO configuration and its design description
+read the patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it runs
+   * - ``make eco-sources``
+     - the patched copy, made anew
+   * - ``make eco-sources-bad``
+     - the two disturbed copies, which must be refused
+   * - ``make eco-model``
+     - the patched model's unit tests
+   * - ``make eco-bench``
+     - the twelve runs of the patched ``skua_tb``, then each extra bench of
+       the ECO configuration, in the four-state simulator
+   * - ``make eco-bench-bad``
+     - each fault of the table under Faults of the mark, with the run named
+       for it
+   * - ``make eco-control``
+     - the patched directed test of CONTROL
+
+Every target makes the copy again, so two of them must not run at the same
+time.
+
+Patched testbench
+~~~~~~~~~~~~~~~~~
+
+The patched ``skua_tb`` keeps every check of the locked bench but two,
+which follow the mask timing of release 1.4:
+
+* ``top_write`` stops the run on a CONTROL write that changes ENABLE and
+  LANE_MASK together
+* the arm model takes the mask to reach the armed register one cycle ahead
+  of ENABLE
+
+From release 2.0 both fields reach the armed registers at the same
+``clk_core`` edge (interface note, Lane mask). The patched bench follows
+that rule, so a write of both fields moves every lane that it changes in
+one cycle and leaves the other lanes alone. ``mask_mark`` needs this,
+because it writes both fields together. The bench was locked at release
+2.0, so the combined writes of that release were made by the directed test
+of CONTROL.
+
+The patched bench adds these checks and rules:
+
+* every ``fb_word<i>`` is compared in every core cycle with bit 31 as the
+  saturation or lane i's mask in force. Where a hold leaves the saturated
+  flag unknown, only the mark is checked.
+* the mask is timed from the ports. A CONTROL write's command enters the
+  command FIFO at the link edge after the one that took its last word.
+  Counted in ``clk_core`` edges after that push, the core registers hold
+  the command at the third, CONTROL takes it at the fourth and
+  ``lane_mask`` at the fifth, and the word loaded at the sixth is the first
+  under the new mask.
+* every arming change that a write makes must fall exactly three samples
+  after that write's first word under the new mask, where the lane's
+  counters place it
+* where a ``clk_core`` edge falls at the very time of the push, the
+  pointer is sampled from before it, and the bench also accepts the mark
+  one word earlier
+* a CONTROL write made with a read outstanding stops the run, because a
+  command that waits behind a read in the core registers arrives later
+  than the count above
+* a CONTROL write in the clear after a core reset only decides whether a
+  lane arms when the clear ends. The in-window samples of a lane that it
+  holds back count in UNARMED.
+* ID must read 0x534B4C21 wherever the locked bench expects 0x534B4C20.
+  The shared package keeps release 2.0's ID for the benches of release
+  2.0.
+
+It has two new runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+   * - ``+test=mask_mark +seed=12``
+     - Every sample lies in every lane's window, so the counters place each
+       arming change at its sample. In each lane the mask is set and
+       cleared alone, written with ENABLE in all four ways, written while
+       ENABLE is clear and moved to the next lane in one write. All four
+       lanes are then masked with ENABLE set and clear. The run fails if a
+       lane shows no unsaturated marked word or fewer than eight changes of
+       its mark at their edge, or if no arming change is checked against
+       its write.
+   * - ``+test=mask_reset +seed=13``
+     - Each lane in turn is masked before a core reset alone of at least
+       100 ns, released between two core edges, and the earliest CONTROL
+       write after the reset masks it again. Every output must be 0 while
+       ``fb_valid`` is low and the words unmarked until the write takes
+       effect. ``fb_valid`` must rise at the 13th ``clk_core`` edge after
+       ``rst_core_n`` rises, the command must be pushed six ``clk_link``
+       edges after ``link_cfg_ready`` rises and the first marked word must
+       follow the rise of ``fb_valid``. ID is read after every reset.
+
+The sign-off command allows a bench twelve runs. The ECO configuration's
+design description therefore keeps the twelve runs of release 2.0, and
+``mask_mark`` and ``mask_reset`` stand in the ECO configuration as a second
+extra bench of the same testbench, after the patched reset edge bench. The
+sign-off command's bench check and a release run take only the twelve,
+as in the configuration of release 2.0, and its coverage and mutant checks
+run the extra benches as well. ``make eco-bench`` runs all of them.
+
+Reset edge bench and CONTROL test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched reset edge bench expects bit 31 of ``fb_word<i>`` as the
+saturation or lane i's mask in force. Unlike ``skua_tb`` it takes each
+CONTROL write from two signals of ``u_core_regs`` as the write executes,
+and passes it through CONTROL and ``lane_mask`` to the word loaded at the
+third edge. The core reset clears its mask with the stream. ID must read
+0x534B4C21, and ``core_cuts`` reports the marked words compared in each
+lane and fails if a lane has none. Every other check is unchanged. In
+``make eco-bench`` its runs start from random values in two states.
+
+The patched directed test of CONTROL compares every ``fb_word`` in every
+core cycle with the lane reference, bit 31 as the saturation or the mask in
+force. Each lane's mark must move exactly three edges after a write that
+changes it and never otherwise. Three more writes run with lanes 0 and 1
+saturated, 37 writes in all, and ID must read 0x534B4C21.
+
+Model
+~~~~~
+
+The patched model reads ID 0x534B4C21. ``run()`` marks a masked lane's word
+of stimulus i from the ``lane_masks`` value in force at allocator cycle
+i + 12. The word is loaded into the output register at the end of cycle
+i + 9 with ``lane_mask`` of that cycle, and the same register value reaches
+the allocator's armed input three cycles later. The new unit tests mark
+each lane alone, set and clear a mask in mid-stream (keys 20 and 30 mark
+exactly the words of samples 8 to 17), mark the words of samples that were
+offered armed before the write, keep the saturation under the mark, and
+check that unmasked lanes send release 2.0's words.
+
+Faults of the mark
+~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-bad`` puts each fault into a copy of the patched RTL, and
+the run named with it must fail there with a mismatch. A run is looked up
+in the design description and then in the extra benches of the same
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change in the patched RTL
+     - run
+   * - ``no_mark``
+     - release 2.0's words, with no mark
+     - ``mask_mark``
+   * - ``mark_late``
+     - the mark an edge late, from a register of the mask
+     - ``mask_mark``
+   * - ``mark_any_lane``
+     - every lane marked by any lane's mask
+     - ``mask_mark``
+   * - ``mark_reversed``
+     - the lanes' marks reversed
+     - ``mask_mark``
+   * - ``old_id``
+     - release 2.0's ID, 0x534B4C20
+     - ``workload``
+
+A mark outside the word's valid term has no fault here. In functional
+mode it shows at no port, because ``lane_mask`` resets with the stream and no write reaches it
+while ``fb_valid`` is low, so the mask is 0 whenever ``fb_valid`` is low.
+The first set of faults had one (``mark_ungated``), and ``mask_reset``
+passed on it for that reason.
+
+Results of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the commit messages named with them. Every
+result is on the patched copy with all five patches applied in order,
+unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what ran
+     - result
+     - commit
+   * - ``skua_tb``, the twelve runs with ``mask_mark`` and ``mask_reset``
+     - all 14 pass in the four-state simulator and in Verilator
+     - 2bafbf4
+   * - ``mask_mark``
+     - 47 CONTROL writes, 17 of them with ENABLE and the mask together.
+       Marked words 1,662, 1,557, 1,624 and 1,563 in lanes 0 to 3, and 88
+       arming changes found three samples after the mark.
+     - 2bafbf4
+   * - ``mask_reset``
+     - from the rise of ``rst_core_n``, ``fb_valid`` at ``clk_core`` edge
+       13 and ``lane_mask`` at edges 22, 23, 21 and 21 in lanes 0 to 3,
+       and at 21 to 23 over 18 more seeds. The interface note (Lane mask)
+       gives these beside the counts derived from the RTL.
+     - 2bafbf4
+   * - reset edge bench, the three runs
+     - pass from a random two-state start, also in four states, and with
+       ``core_cuts`` seeds 4 to 8 and ``link_cuts`` seeds 9 and 10
+     - e71808e
+   * - reset edge bench on the committed 2.0 RTL
+     - all three fail, every run on the ID and both ``core_cuts`` runs on
+       unmarked words of masked lanes
+     - e71808e
+   * - ``core_cuts +seed=1`` with the mark an edge late, an edge early
+       (from CONTROL), lanes reversed, in place of the saturation and XORed
+       with it, and ``link_cuts`` with the old ID
+     - each fails
+     - e71808e
+   * - directed test of CONTROL
+     - passes, 3,009 cycles and 1,559 marked words
+     - 59badb1
+   * - directed test of CONTROL on the committed 2.0 RTL
+     - fails with 1,506 mismatches, bit 31 wrong in 343, 344, 391 and 391
+       cycles of lanes 0 to 3, and the ID
+     - 59badb1
+   * - directed test of CONTROL with the mark an edge late or early, lanes
+       reversed, in place of the saturation or XORed with it, and the old
+       ID
+     - each fails
+     - 59badb1
+   * - model unit tests
+     - 59 pass, and ``gen_vectors.py --check`` finds the lane vectors
+       unchanged. Against the committed model 7 of them fail.
+     - 524f176
+   * - ``make eco-bench-bad``
+     - ``no_mark``, ``mark_late`` and ``mark_reversed`` fail ``mask_mark``,
+       and ``old_id`` fails ``workload``
+     - 2bafbf4
+
+``mark_any_lane`` replaced ``mark_ungated`` in commit 6441268, whose
+message gives no result for it. We read the output of one run of
+``make eco-bench-bad`` on that commit's tools, which is kept in no run
+record. It caught all five faults, and ``mark_any_lane`` failed
+``mask_mark`` on this word:
+
+.. code-block:: text
+
+   MISMATCH fb_word1 = c1600996, expected 41600996 with lane 1 not masked (sample of cycle 1162)
+
+Weak points and what is not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The patched ``skua_tb`` times a CONTROL write from the ports and assumes
+  that no earlier command waits in the core registers. It fails a CONTROL
+  write made with a read outstanding, and no run makes one.
+* The branch for a ``clk_core`` edge at the very time of the push never
+  ran in any seed.
+* The earliest write after a reset is measured only with the link
+  running. ``mask_reset`` resets the core alone.
+* ``mask_mark`` and ``mask_reset`` are not among the runs of the sign-off
+  command's bench check or of a release run. Only ``make eco-bench`` and
+  the coverage and mutant checks of other runs take them.
+* The reset edge bench masks lanes only in ``core_cuts``, so on the 2.0 RTL
+  ``link_cuts`` catches only the ID.
+* The model's rule was derived from the RTL. It is checked only by the
+  agreement of the benches, whose timing of the mark matches it, and
+  ``run()`` was never compared with a simulation directly.
+* With ``scan_mode`` high, a core reset alone leaves the link side of the
+  command FIFO running, so a write could reach the mask early, while
+  ``fb_valid`` is still low. This is a test-mode case outside the
+  functional rule of the design review's DR-27, and no run makes it.
