@@ -552,6 +552,31 @@ counts are derived from the RTL. The bench of release 2.1 measures them
 in its run ``mask_reset``, which masks a lane before a core reset and
 makes the earliest write after it.
 
+In that run (seed 13, patched bench of commit 2bafbf4) the core was reset
+alone four times with ``clk_link`` running, and edges are counted from the
+rise of ``rst_core_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_core`` edge
+     - time after the rise of ``rst_core_n``
+   * - ``fb_valid`` rises
+     - 13
+     - 99.5 to 101.9 ns
+   * - ``lane_mask`` takes the mask
+     - 21 to 23
+     -
+   * - the first marked word is loaded
+     - 22 to 24
+     - 173.5 to 187.5 ns
+
+Over 18 more seeds ``lane_mask`` took the mask at edge 21 to 23, within
+the bound of edge 20 or later given above. These edges, and the rule that
+the mask cannot change while ``fb_valid`` is low, hold in functional mode
+(``scan_mode`` low).
+
 Top registers (target 7), link domain. The decoder reads and writes them
 itself, in packet order, and a read's value travels with its response. The
 port accepts no packet while either domain is in reset. They keep their
