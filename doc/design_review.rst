@@ -941,16 +941,19 @@ release-2.1 (pending) has not been made yet.
        which run ``mask_mark`` must catch
    * - DR-27
      - A mask write landing while ``fb_valid`` is low after a core reset
-       has no stated outcome, and it cannot occur: ``fb_valid`` rises
-       about 104 ns after the reset, and the earliest write reaches
-       ``lane_mask`` at about 150 ns.
+       has no stated outcome. In functional mode it cannot occur, as
+       ``fb_valid`` rises about 104 ns after the reset and the earliest
+       write reaches ``lane_mask`` at about 150 ns. With ``scan_mode`` high
+       it can occur (test mode), because a core reset alone then leaves the
+       link side of the command FIFO running.
      - low
      - The bench masks a lane before a core reset and makes the earliest
        write after it, with its first marked word. The specification
        states that the mask cannot change while ``fb_valid`` is low, and
        the interface note (Lane mask) gives the counts from the RTL, with
        ``fb_valid`` at the 13th ``clk_core`` edge after the release and
-       ``lane_mask`` at the 20th at the earliest (over 157 ns).
+       ``lane_mask`` at the 20th at the earliest (over 157 ns). The figures
+       measured in run ``mask_reset`` are given there as well.
      - run ``mask_reset`` of the patched bench, in run release-2.1
        (pending); the bench fault with the mark outside the valid term,
        which run ``mask_reset`` must catch
