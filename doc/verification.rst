@@ -924,7 +924,8 @@ eco-sources`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` to
      - the mark, release 2.0's arming rule, the ID and the runs
        ``mask_mark`` and ``mask_reset`` in ``skua_tb``
    * - ``edges.patch``
-     - the mark in the stream model of ``skua_edges_tb``, and the ID
+     - the mark in the stream model of ``skua_edges_tb``, timed from the
+       ports, and the ID
    * - ``control.patch``
      - every word compared in ``skua_control_tb``, the mark's edge, and
        the ID
@@ -955,6 +956,9 @@ read the patched copy.
    * - ``make eco-bench-bad``
      - each fault of the table under Faults of the mark, with the run named
        for it
+   * - ``make eco-bench-netlist``
+     - ``mask_mark``, ``mask_reset`` and the edge bench's ``core_cuts`` runs
+       on the ECO stage's final netlist
    * - ``make eco-control``
      - the patched directed test of CONTROL
 
@@ -1039,19 +1043,32 @@ design description therefore keeps the twelve runs of release 2.0, and
 extra bench of the same testbench, after the patched reset edge bench. The
 sign-off command's bench check and a release run take only the twelve,
 as in the configuration of release 2.0, and its coverage and mutant checks
-run the extra benches as well. ``make eco-bench`` runs all of them.
+run the extra benches as well, on the RTL alone. ``make eco-bench`` runs all
+of them on the RTL, and ``make eco-bench-netlist`` runs the mark's runs on
+the final netlist (Runs on the final netlist below).
 
 Reset edge bench and CONTROL test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patched reset edge bench expects bit 31 of ``fb_word<i>`` as the
-saturation or lane i's mask in force. Unlike ``skua_tb`` it takes each
-CONTROL write from two signals of ``u_core_regs`` as the write executes,
-and passes it through CONTROL and ``lane_mask`` to the word loaded at the
-third edge. The core reset clears its mask with the stream. ID must read
-0x534B4C21, and ``core_cuts`` reports the marked words compared in each
-lane and fails if a lane has none. Every other check is unchanged. In
-``make eco-bench`` its runs start from random values in two states.
+saturation or lane i's mask in force. It times each CONTROL write from the
+ports, as the patched ``skua_tb`` does, and holds no hierarchical reference
+into the design, so it builds on a netlist as well as on the RTL. The
+command enters the command FIFO at the ``clk_link`` edge after the one that
+took its last word. Counted in ``clk_core`` edges after that push, CONTROL
+takes it at the fourth and ``lane_mask`` at the fifth, and the word loaded
+at the sixth is the first under the new mask. Where a ``clk_core`` edge
+falls at the very time of the push, the bench accepts either mask in the
+word loaded one edge earlier. The core reset clears its mask with the
+stream. ID must read 0x534B4C21, and ``core_cuts`` reports the marked words
+compared in each lane and fails if a lane has none. Every other check is
+unchanged. In ``make eco-bench`` its runs start from random values in two
+states.
+
+The first version of this patch (commit e71808e) took each write from two
+signals of ``u_core_regs`` as it executed. The sign-off rules forbid a bench
+to reach inside the design, and a netlist lacks those signals, so commit
+7be58e0 replaced it with the timing above.
 
 The patched directed test of CONTROL compares every ``fb_word`` in every
 core cycle with the lane reference, bit 31 as the saturation or the mask in
@@ -1092,6 +1109,10 @@ testbench.
    * - ``mark_late``
      - the mark an edge late, from a register of the mask
      - ``mask_mark``
+   * - ``mark_early``
+     - the mark an edge early, because the mask register takes the write
+       itself. This moves the arming an edge early as well.
+     - ``mask_mark``
    * - ``mark_any_lane``
      - every lane marked by any lane's mask
      - ``mask_mark``
@@ -1107,6 +1128,23 @@ mode it shows at no port, because ``lane_mask`` resets with the stream and no wr
 while ``fb_valid`` is low, so the mask is 0 whenever ``fb_valid`` is low.
 The first set of faults had one (``mark_ungated``), and ``mask_reset``
 passed on it for that reason.
+
+Runs on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the extra benches on the RTL alone, in its
+coverage and mutant checks, and leaves them out of a release run. Its
+gate-level check takes only the twelve runs of the design description.
+``make eco-bench-netlist`` therefore runs ``mask_mark``, ``mask_reset`` and
+both ``core_cuts`` runs of the edge bench on the ECO stage's final netlist
+(``build/skua_ldm_eco/final/skua_ldm.v``), with the partitions' RTL and the
+kit's cell and SRAM models, and with no delays. The ``core_cuts`` runs
+start from random values in two states, as in ``make eco-bench``.
+
+``make checks-eco``, which ``make signoff`` runs after the sign-off command,
+now ends with ``make eco-bench``, ``make eco-bench-bad`` and ``make
+eco-bench-netlist``. A whole run thus covers every patched run on the RTL,
+the faults of the mark and the mark's runs on the final netlist.
 
 Results of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1136,18 +1174,26 @@ unless a row says otherwise.
        gives these beside the counts derived from the RTL.
      - 2bafbf4
    * - reset edge bench, the three runs
-     - pass from a random two-state start, also in four states, and with
-       ``core_cuts`` seeds 4 to 8 and ``link_cuts`` seeds 9 and 10
-     - e71808e
+     - pass in the simulator from a random two-state start and in four
+       states, with 635, 603, 624 and 671 marked words in lanes 0 to 3 in
+       ``core_cuts +seed=1`` and 760, 596, 680 and 664 in ``+seed=3``. They
+       also pass in Verilator, at 0.6 to 1.0 s a run.
+     - 7be58e0
+   * - ``core_cuts +seed=1`` on the synthesized ECO netlist
+     - passes from random starts 1 and 2 and from all ones
+     - 7be58e0
    * - reset edge bench on the committed 2.0 RTL
      - all three fail, every run on the ID and both ``core_cuts`` runs on
        unmarked words of masked lanes
-     - e71808e
-   * - ``core_cuts +seed=1`` with the mark an edge late, an edge early
-       (from CONTROL), lanes reversed, in place of the saturation and XORed
-       with it, and ``link_cuts`` with the old ID
+     - 7be58e0
+   * - reset edge bench with the mark an edge late
+     - both ``core_cuts`` runs fail. ``link_cuts`` writes no mask and
+       passes.
+     - 7be58e0
+   * - ``core_cuts +seed=1`` with the mask an edge early and with the lanes
+       reversed
      - each fails
-     - e71808e
+     - 7be58e0
    * - directed test of CONTROL
      - passes, 3,009 cycles and 1,559 marked words
      - 59badb1
@@ -1189,9 +1235,15 @@ Weak points and what is not checked
   ran in any seed.
 * The earliest write after a reset is measured only with the link
   running. ``mask_reset`` resets the core alone.
-* ``mask_mark`` and ``mask_reset`` are not among the runs of the sign-off
-  command's bench check or of a release run. Only ``make eco-bench`` and
-  the coverage and mutant checks of other runs take them.
+* ``mask_mark``, ``mask_reset`` and the edge bench are not among the runs
+  of the sign-off command's bench check, gate-level check or a release
+  run. Its coverage and mutant checks run them on the RTL, and on the
+  final netlist only ``make eco-bench-netlist`` runs them, with no delays
+  and the partitions as RTL. ``link_cuts`` does not run on the netlist.
+* No result of ``make eco-bench-netlist``, or of ``mark_early`` in ``make
+  eco-bench-bad``, is recorded in a commit or a run record yet. Of the
+  edge bench, only ``core_cuts +seed=1`` has run on a netlist, on the
+  synthesized ECO netlist (commit 7be58e0).
 * The reset edge bench masks lanes only in ``core_cuts``, so on the 2.0 RTL
   ``link_cuts`` catches only the ID.
 * The model's rule was derived from the RTL. It is checked only by the
