@@ -369,10 +369,10 @@ Top registers (target 7), core domain:
    * - 0x000
      - ID
      - RO
-     - 0x534B4C20
+     - 0x534B4C21
      - block identifier. Bits 7:4 hold the base revision and bits 3:0 the
        metal revision (0x534B4C01 up to release 1.3, 0x534B4C02 at 1.4,
-       0x534B4C21 at 2.1)
+       0x534B4C20 at 2.0)
    * - 0x001
      - CONTROL
      - RW
@@ -543,8 +543,8 @@ earliest edges:
      - 5th after the push, 20 or later
      - over 157 ns
 
-The mask thus changes at least seven ``clk_core`` edges, over 53 ns, after
-``fb_valid`` rises, and its first marked word follows one edge later. A
+The mask thus changes at least seven ``clk_core`` edges (56 ns at 8.00 ns)
+after ``fb_valid`` rises, and its first marked word follows one edge later. A
 reset of the link as well, or a later packet, only delays the write. A
 lane masked before a core reset therefore sends its first words after the
 reset unmarked, until the write that masks it again takes effect. These
