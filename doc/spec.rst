@@ -1072,9 +1072,10 @@ as it already is for a saturated charge, so that the feedback serializer
 can leave the lane's words out. Bits 30:0, ``fb_valid`` and the histogram
 path are those of release 2.0, and a lane that is not masked sends exactly
 the words of release 2.0. The mark joins bit 31 inside the word's valid
-term, so every output stays 0 while ``fb_valid`` is low. The mask cannot
-change during that time after a core reset, because the earliest CONTROL
-write reaches it several cycles after ``fb_valid`` rises. ID reads
+term, so every output stays 0 while ``fb_valid`` is low. In functional
+mode (``scan_mode`` low) the mask cannot change during that time after a
+core reset, because the earliest CONTROL write reaches it several cycles
+after ``fb_valid`` rises. ID reads
 0x534B4C21 (base revision 2, metal revision 1). The rule of the mark, with
 its edges after a CONTROL write and the counts after a core reset, is
 given in the interface note (Lane mask).
