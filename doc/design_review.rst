@@ -916,8 +916,11 @@ release-2.1 (pending) has not been made yet.
      - high
      - The patches of eco/ include the edge bench, which expects bit 31
        wherever saturation or a mask in force sets it.
-     - the ECO configuration's bench and netlist bench, extra benches
-       included, in run release-2.1 (pending)
+     - the ECO configuration's coverage and mutant checks, which run its
+       extra benches (the patched edge bench among them) on the RTL
+       outside a release run; ``make eco-bench`` on the RTL and ``make
+       eco-bench-netlist`` (``core_cuts`` on the final netlist), in run
+       release-2.1 (pending)
    * - DR-25
      - The locked testbench fails on any CONTROL write that changes both
        ENABLE and LANE_MASK, and its arm model keeps release 1.4's skew of
@@ -925,8 +928,11 @@ release-2.1 (pending) has not been made yet.
      - high
      - The patched bench replaces that guard and arm model with release
        2.0's rule, and keeps every other check.
-     - the patched bench's combined write (run ``mask_mark``) on the RTL
-       and the netlist, in run release-2.1 (pending)
+     - run ``mask_mark`` (the combined writes) on the RTL in the ECO
+       configuration's coverage and mutant checks and in ``make
+       eco-bench``, and on the final netlist in ``make eco-bench-netlist``,
+       with the sign-off equivalence and RTL checks tying the netlist to
+       the patched RTL, in run release-2.1 (pending)
    * - DR-26
      - A flip-flop copy of the mask, meant to cure a long net's
        transition, would not cure it and would move the mark an edge
@@ -954,9 +960,10 @@ release-2.1 (pending) has not been made yet.
        ``fb_valid`` at the 13th ``clk_core`` edge after the release and
        ``lane_mask`` at the 20th at the earliest (over 157 ns). The figures
        measured in run ``mask_reset`` are given there as well.
-     - run ``mask_reset`` of the patched bench, in run release-2.1
-       (pending); the bench fault with the mark outside the valid term,
-       which run ``mask_reset`` must catch
+     - run ``mask_reset`` of the patched bench on the RTL (``make
+       eco-bench``, and the ECO configuration's coverage and mutant checks)
+       and on the final netlist (``make eco-bench-netlist``), in run
+       release-2.1 (pending)
    * - DR-28
      - The free sites that the half-site decap leaves are no resource of
        a metal-only change, and a hold repair by the flow's hold step
