@@ -390,13 +390,16 @@ picture-bank-queue:
 
 # MARK PATHS
 # Setup and hold of the paths into the four fb_word<i>[31] registers, from
-# the mask registers and out to the ports, fresh and aged, and the ECO nets'
-# transition, at every corner and mode of the top. The table gathers every
+# the mask registers and out to the ports, fresh and aged, and the worst
+# transition of the nets that the edits changed, at every corner and mode
+# of the top. The table gathers every
 # session's rows. check-mark-paths-bad runs it on the 2.0 top, which has no
-# ECO net, and passes only if that fails.
+# path from the mask registers, and passes only if every session fails for
+# that reason.
 MARK_DIR    = $(CHECKS_DIR)/mark_paths
 MARK_TABLE  = $(CHECKS_DIR)/mark_paths.csv
 MARK_HEADER = mode,corner,paths,fresh,aged
+MARK_NETS  ?= build/skua_ldm_eco/edit/eco_nets.txt
 
 .PHONY: check-mark-paths check-mark-paths-bad
 
@@ -404,7 +407,7 @@ MARK_HEADER = mode,corner,paths,fresh,aged
 mark_run = failed=0; \
   for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
     role=$${corner%%:*}; name=$${corner\#*:}; base=$(2)/$${mode}_$$role; \
-    env DEF=$(1) SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) PARTITION_LEF=$(CHECK_PARTITION_LEF) \
+    env DEF=$(1) SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) PARTITION_LEF=$(CHECK_PARTITION_LEF) ECO_NETS=$(MARK_NETS) \
       PARTITION_LIB=$(subst %,$$role,$(CHECK_PARTITION_LIB)) MODE=$$mode CORNER=$$role REPORT=$$base.rpt \
       timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/mark_paths.tcl > $$base.log 2>&1; status=$$?; \
     $(call verdict,$$base.log,$$status,mark_paths $$mode $$role); \
@@ -420,8 +423,8 @@ check-mark-paths:
 check-mark-paths-bad:
 	@rm -rf $(MARK_DIR)_bad && mkdir -p $(MARK_DIR)_bad
 	@$(call mark_run,build/skua_ldm/final/skua_ldm.def,$(MARK_DIR)_bad) > $(MARK_DIR)_bad/verdicts.txt; \
-	  if grep -q '^pass ' $(MARK_DIR)_bad/verdicts.txt; then \
-	    cat $(MARK_DIR)_bad/verdicts.txt; echo "FAIL mark_paths bad: a session passed on the 2.0 top"; exit 1; fi; \
+	  if grep -v -q 'no max path from lane_mask' $(MARK_DIR)_bad/verdicts.txt; then \
+	    cat $(MARK_DIR)_bad/verdicts.txt; echo "FAIL mark_paths bad: a session on the 2.0 top did not fail for want of the mask's paths"; exit 1; fi; \
 	  echo "pass mark_paths bad: every session failed on the 2.0 top: $$(head -n 1 $(MARK_DIR)_bad/verdicts.txt)"
 
 # RELEASE 2.1 CHECKS
@@ -445,8 +448,10 @@ eco-signoff-view:
 	@ln -sfn ../signoff/skua_ldm_eco $(ECO_SIGNOFF_VIEW)/skua_ldm
 
 # Every own check of the top on the patched top, the trunk wires against
-# release 2.0's, the spare list of its flip-flops (what the ECO used), and
-# its base layers against the rebuilt 2.0 top's layer by layer. make
+# release 2.0's, the spare list of its flip-flops (what the ECO used), its
+# base layers against the rebuilt 2.0 top's layer by layer, and the patched
+# benches: every run on the RTL, the faults of the mark, and the runs of
+# the mark on the final netlist. make
 # handoff writes the hand-off views of the partition and the patched top.
 checks-eco: eco-signoff-view
 	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-clock-slew check-clock-trunks check-tm2-spacing \
@@ -460,4 +465,7 @@ checks-eco: eco-signoff-view
 	  SPARE_SPEF=$(ECO_SIGNOFF_VIEW)/skua_ldm/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory check-base-layers BASE_A=build/skua_ldm/final/skua_ldm_filled.gds \
 	  BASE_B=build/skua_ldm_eco/final/skua_ldm_filled.gds BASE_DIR=build/checks_eco/base || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory eco-bench-bad || status=1; \
+	$(MAKE) --no-print-directory eco-bench-netlist || status=1; \
 	exit $$status

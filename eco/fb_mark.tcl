@@ -14,6 +14,10 @@ set word_valid {_13553_ net2595 net2589 net2589}
 for {set lane 0} {$lane < 4} {incr lane} {
     set gate [lindex $word_gate $lane]
     set mask "u_core_regs.lane_mask\[$lane\]"
+    eco_expect "u_stream_out.fb_word$lane\[31\]\$_DFF_PP0_" D [lindex $word_d $lane]
+    eco_expect $gate X [lindex $word_d $lane]
+    eco_expect $gate A [lindex $word_valid $lane]
+    eco_expect "$mask\$_DFF_PP0_" Q $mask
     eco_gate buf_8 eco_mask_$lane [list A $mask] "$mask\$_DFF_PP0_"
     set far [eco_repeat eco_mask_$lane $gate]
     eco_gate mux2_1 eco_mark_$lane [list A0 [lindex $word_d $lane] A1 [lindex $word_valid $lane] S $far] $gate
@@ -24,6 +28,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # _06536_ is low while a read of ID executes (the select that the read mux
 # gives the ID's set bits), so its inverse is ORed into bit 0, which now
 # reads 1.
-eco_gate inv_1 eco_id_read {A _06536_} {u_core_regs.response_data[0]$_DFFE_PP0P_}
+# The inverter stands beside the NAND that drives _06536_, whose load
+# beside response_data[0] would otherwise double that net's transition.
+eco_expect _19845_ Y _06536_
+eco_expect {u_core_regs.response_data[0]$_DFFE_PP0P_} D _06409_
+eco_gate inv_1 eco_id_read {A _06536_} _19845_
 eco_gate or2_1 eco_resp_d0 {A _06409_ B eco_id_read} {u_core_regs.response_data[0]$_DFFE_PP0P_}
 eco_rewire {u_core_regs.response_data[0]$_DFFE_PP0P_} D eco_resp_d0

@@ -183,6 +183,16 @@ proc eco_near_copy {name load} {
     return $copy
 }
 
+# The patch names nets of one netlist: each is checked at a pin before the
+# edits, so that a rebuilt base with other names stops here.
+proc eco_expect {inst_name pin net} {
+    set iterm [[eco_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"
+            || [string map {\\ {}} [[$iterm getNet] getName]] ne [string map {\\ {}} $net]} {
+        error "eco: $inst_name/$pin is not on $net"
+    }
+}
+
 proc eco_rewire {inst_name pin net} {
     eco_connect [eco_inst $inst_name] $pin [eco_net $net]
     eco_note rewire $inst_name/$pin $net

@@ -1,5 +1,5 @@
 # The patched top: checks, netlists and timing on the layout tool's
-# extraction, as the final stage writes them for release 1.3.
+# extraction, as the final stage writes them for the base.
 source [file join [file dirname [info script]] setup.tcl]
 require_env {SDC_FILE ECO_DIR}
 
@@ -34,7 +34,13 @@ read_spef $::env(ECO_DIR)/${design}.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set patch_nets [get_nets {eco_top_read eco_ctrl_read eco_id_read eco_resp_* eco_mask_* eco_armed_* eco_clock_leaf_*}]
+# The nets that the edits changed, as the edit stage listed them
+set stream [open $::env(ECO_DIR)/../edit/eco_nets.txt]
+set patch_nets {}
+foreach name [lsearch -all -inline -not [split [read $stream] \n] {}] {
+    lappend patch_nets {*}[get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+}
+close $stream
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -digits 3 > $::env(ECO_DIR)/${design}_worst_hold_paths.rpt
 report_checks -path_delay max -through $patch_nets -group_path_count 10 -format full_clock_expanded \

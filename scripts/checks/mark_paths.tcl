@@ -1,6 +1,6 @@
 set check mark_paths
 source [file join [file dirname [info script]] views.tcl]
-require_env {DEF CORNER MODE SPEF REPORT FLOW_HOME PARTITION_LEF PARTITION_LIB}
+require_env {DEF CORNER MODE SPEF REPORT FLOW_HOME PARTITION_LEF PARTITION_LIB ECO_NETS}
 
 set role $::env(CORNER)
 set mode $::env(MODE)
@@ -75,20 +75,37 @@ foreach {side factor} {-late 1.05 -early 0.95} {
 set fresh [slacks]
 
 # TRANSITION
-# The ECO's own nets, at the load pins, against the 0.8 ns limit on data.
+# Every net that the edits changed, tapped nets included, at its pins,
+# against the 0.8 ns limit on data. The ECO's tie nets are left out.
+require_file $::env(ECO_NETS) "list of the ECO's nets"
+set stream [open $::env(ECO_NETS)]
+set names [lsearch -all -inline -not [split [read $stream] \n] {}]
+close $stream
 set transition 0.0
-set eco_nets [get_nets eco_*]
-if {[llength $eco_nets] == 0} {
-    fail "no ECO net (eco_*) in the layout"
-}
-foreach net $eco_nets {
+set worst_net ""
+set measured 0
+foreach name $names {
+    if {[string match spare_c*_tie_* $name]} {
+        continue
+    }
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $net] != 1} {
+        fail "net $name of the ECO is not in the layout"
+    }
+    incr measured
     foreach pin [get_pins -of_objects $net] {
         set value [get_property $pin slew_max]
         if {![string is double -strict $value]} {
             fail "no slew at [get_full_name $pin]"
         }
-        set transition [expr {max($transition, $value)}]
+        if {$value > $transition} {
+            set transition $value
+            set worst_net $name
+        }
     }
+}
+if {$measured == 0} {
+    fail "no net of the ECO in $::env(ECO_NETS)"
 }
 
 set labels {register_setup register_hold mask_setup mask_hold port_setup port_hold}
@@ -100,8 +117,8 @@ puts $stream [join [list $mode [corner_name $role] eco_transition [format %.3f $
 close $stream
 
 set least [tcl::mathfunc::min {*}$aged {*}$fresh]
-set summary [format "%s %s: fb_word*\[31\] setup %.3f aged, hold %.3f aged; from lane_mask setup %.3f aged; ECO nets' transition %.3f ns" \
-    $mode $role [lindex $aged 0] [lindex $aged 1] [lindex $aged 2] $transition]
+set summary [format "%s %s: fb_word*\[31\] setup %.3f aged, hold %.3f aged; from lane_mask setup %.3f aged; transition %.3f ns on %s, worst of %d ECO nets" \
+    $mode $role [lindex $aged 0] [lindex $aged 1] [lindex $aged 2] $transition $worst_net $measured]
 if {$least < 0 || $transition > 0.8} {
     fail $summary
 }
