@@ -16,7 +16,8 @@ ECO_DISTURB  ?=
 ECO_DISTURB_offset   = sed -i '1i // moved' $(1)/rtl/stream_out.sv
 ECO_DISTURB_conflict = sed -i 's/534B4C20/534B4C23/' $(1)/rtl/core_regs.sv
 
-.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-control eco-synth eco-equiv eco-equiv-bad
+.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-bench-netlist eco-control eco-synth eco-equiv \
+        eco-equiv-bad
 
 # eco_copy FOLDER: a fresh copy of the committed sources with the patches
 define eco_copy
@@ -93,16 +94,18 @@ eco-bench: eco-sources
 # must fail there with a mismatch. eco-bench-bad passes only if every fault
 # is caught. A fault is its run, the file it changes and a sed script:
 # release 2.0's words (no mark), the mark an edge late (from a register of
-# the mask), every lane marked by any lane's mask, the lanes' marks
+# the mask) or early (the mask register taking the write itself, which also
+# moves the arming), every lane marked by any lane's mask, the lanes' marks
 # reversed, and release 2.0's ID. A mark outside the word's valid term
 # shows at no port, since the mask is 0 whenever fb_valid is low, and has
 # no fault here. A run is looked up in the design description and then in
 # the ECO configuration's extra benches of the same testbench.
 ECO_FAULT_DIR = $(ECO_BUILD)/faults
-ECO_FAULTS    = no_mark mark_late mark_any_lane mark_reversed old_id
+ECO_FAULTS    = no_mark mark_late mark_early mark_any_lane mark_reversed old_id
 
 ECO_FAULT_no_mark       = mask_mark stream_out.sv s/ | lane_mask\[lane\];/;/
 ECO_FAULT_mark_late     = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | mask_late[lane];/;s/^  logic \[127:0\] marked_word;/  logic [127:0] marked_word;\n  logic [3:0] mask_late;\n  always_ff @(posedge clk_core) mask_late <= lane_mask;/
+ECO_FAULT_mark_early    = mask_mark core_regs.sv s/^      lane_mask <= control_mask;/      lane_mask <= (top_write \&\& held_address == ADDRESS_CONTROL) ? held_data[7:4] : control_mask;/
 ECO_FAULT_mark_any_lane = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | (|lane_mask);/
 ECO_FAULT_mark_reversed = mask_mark stream_out.sv s/ | lane_mask\[lane\];/ | lane_mask[3 - lane];/
 ECO_FAULT_old_id        = workload core_regs.sv s/534B4C21/534B4C20/
@@ -144,6 +147,36 @@ eco-fault-%:
 eco-control: eco-sources
 	@$(MAKE) --no-print-directory bench-control BENCH_JSON=$(ECO_JSON) BENCH_CONTROL_DIR=$(ECO_BUILD)/control \
 	  BENCH_CONTROL_FILES="$(ECO_SOURCES)/tb/skua_ref_pkg.sv $(ECO_SOURCES)/tests/skua_control_tb.sv"
+
+# NETLIST BENCH
+# The runs of the mark (mask_mark, mask_reset) and the edge bench's
+# core_cuts on the ECO stage's final netlist, with the partitions' RTL and
+# the kit's cell and SRAM models, zero-delay. The sign-off command runs its
+# extra benches on the RTL alone.
+ECO_NETLIST       ?= build/skua_ldm_eco/final/skua_ldm.v
+ECO_NETLIST_DIR    = $(ECO_BUILD)/netlist
+ECO_NETLIST_RUNS   = 1:+test=mask_mark 1:+test=mask_reset 0:+test=core_cuts
+
+eco-bench-netlist: eco-sources
+	@test -s $(ECO_NETLIST) || { echo "eco-bench-netlist: $(ECO_NETLIST) is missing"; exit 1; }
+	@status=0; \
+	  for index in 0 1; do \
+	    mkdir -p $(ECO_NETLIST_DIR)/$$index; \
+	    python3 -c 'import json, sys, tomllib; \
+	      design = json.load(open(sys.argv[1])); lane = json.load(open(sys.argv[2])); \
+	      extra = tomllib.load(open(sys.argv[3], "rb"))["extra_bench"][int(sys.argv[4])]; \
+	      wanted = [item.split(":", 1)[1] for item in sys.argv[6].split() if item.split(":", 1)[0] == sys.argv[4]]; \
+	      start = " +verilator+rand+reset+2" if extra["top"] == "skua_edges_tb" else ""; \
+	      runs = [run + start for run in extra["plusargs"] if any(run.startswith(want + " ") for want in wanted)]; \
+	      design["files"] = lane["files"] + [sys.argv[5]]; \
+	      design["bench"].update(top=extra["top"], files=extra["files"], plusargs=runs); \
+	      json.dump(design, open(sys.argv[7], "w"), indent=2); sys.exit(0 if runs else "no run")' \
+	      $(ECO_JSON) designs/skua_lane.json $(ECO_CONFIG) $$index $(ECO_NETLIST) "$(ECO_NETLIST_RUNS)" \
+	      $(ECO_NETLIST_DIR)/$$index/design.json || status=1; \
+	    $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_NETLIST_DIR)/$$index/design.json \
+	      BENCH_DIR=$(ECO_NETLIST_DIR)/$$index || status=1; \
+	  done; \
+	  exit $$status
 
 # SYNTHESIS
 # The patched RTL goes through the top's own synthesis rule of synth.mk, with
