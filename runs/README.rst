@@ -81,6 +81,8 @@ of the table.
    mutants-retry-2, 2026-12-27, 41484dc, the top's mutant check again on sign-off 1.6d (25 of 30 with the same five survivors), -, -, -, -, -, -
    release-2.0, 2026-12-27, 669f5ba, sign-off and release runs at 8.00 ns on a clean build (partition / top), 0.345 / 1.053, 0.000 / 0.000, 0.090 / 0.072, 0 / 0, 0 / 0, 882047 / 7487564
    top-antenna-2, 2026-12-27, 669f5ba, the kit's antenna deck without diode credit on the filled top of release 2.0, -, -, -, -, -, -
+   eco-2.1-1, 2026-12-27, 945140c, "the ECO stage of release 2.1 on the rebuilt 2.0 base: 12 spares, held routing clean, then frozen, equivalence, RTL and a first whole run of the ECO configuration", 1.053, 0.000, 0.072, 0, 0, -
+   eco-mutants-2.1-1, 2026-12-27, 7be58e0, the ECO configuration's mutant check on the patched sources (25 of 30 with release 2.0's five survivors), -, -, -, -, -, -
 
 Releases
 --------
