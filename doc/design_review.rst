@@ -974,3 +974,117 @@ release-2.1 (pending) has not been made yet.
      - the frozen check (base layers, pins and outline) and the
        base-layer comparison of the filled GDS, in run release-2.1
        (pending)
+
+Review of the release 2.1 patches and ECO
+-----------------------------------------
+
+One reviewer who had not worked on the change read the patches of eco/,
+the ECO script with its library, the spare list script, the ECO and bench
+make rules, the ECO configuration and the own checks around them, against
+the requirements, the plan's Release 2.1 section with its review, the
+interface note and the specification. The reviewer ran the patched
+``mask_mark``, the three edge bench runs, the model's tests, a fault with
+the mark an edge early and a static timing session on the ECO layout, and
+no layout or sign-off run. The reviewer found the RTL change, the cycle
+rule (RTL, model, both benches, the CONTROL test and the interface note's
+edge counts), the counts after a core reset, the gate edits and the
+patches' strict application sound. Rows RV-1 to RV-11 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - The ID's spare inverter stood beside ``response_data[0]``, 164 um
+       from the driver of ``_06536_``, whose transition rose from 0.344 to
+       0.731 ns at the slow corner. The mark check measured only nets
+       named ``eco_*``, which left out every tapped net.
+     - medium
+     - The inverter takes the spare beside the driver (30 um). The mark
+       check measures every net that the edit stage lists (worst
+       0.537 ns, on ``lane_mask[2]``).
+     - commit 0c3c663, run eco-2.1-1 and ``check-mark-paths`` in run
+       release-2.1 (pending)
+   * - RV-2
+     - The first whole run of the ECO configuration read a patched copy
+       made before the edge bench's last patch.
+     - medium
+     - That run is not a release figure. ``make signoff`` makes the copy
+       before the ECO stage and the sign-off runs. A stamp that ties the
+       copy to the patches was not added.
+     - run release-2.1 (pending), from a clean build
+   * - RV-3
+     - The sign-off command runs extra benches on the RTL alone and not in
+       a release run, so the runs of the mark and the edge bench never ran
+       on a netlist, while DR-24, DR-25 and DR-27 said they did.
+     - medium
+     - The rows are corrected. ``make eco-bench-netlist`` runs
+       ``mask_mark``, ``mask_reset`` and ``core_cuts`` on the final
+       netlist, in ``checks-eco``.
+     - run eco-2.1-1 (all four runs pass), run release-2.1 (pending)
+   * - RV-4
+     - The pending row of the top's mutants named ``skua_ldm`` alone, which
+       does not cover the ECO configuration.
+     - medium
+     - The row covers ``skua_ldm*`` and names run eco-mutants-2.1-1 (25 of
+       30, release 2.0's survivors).
+     - run eco-mutants-2.1-1
+   * - RV-5
+     - The patched benches, their faults and the equivalence fault were
+       in no target that ``make signoff`` or CI runs, and no fault moved
+       the mark an edge early.
+     - low
+     - ``checks-eco`` runs ``eco-bench``, ``eco-bench-bad`` and
+       ``eco-bench-netlist``; fault ``mark_early`` added. CI runs the
+       patched model, the CONTROL test and the ECO configuration's bench.
+       ``eco-equiv-bad`` stays outside both.
+     - run eco-2.1-1 (``mark_early`` caught by ``mask_mark``)
+   * - RV-6
+     - The mark check's bad case passed on any failure, a missing
+       extraction included.
+     - low
+     - Each session must fail for want of the mask's paths. It still
+       reads the ECO run's extraction beside the 2.0 layout, since a 2.1
+       build makes no extraction of the 2.0 top.
+     - run eco-2.1-1
+   * - RV-7
+     - The ECO's final stage reported paths through release 1.4's net
+       names.
+     - low
+     - It reads the nets that the edit stage listed.
+     - commit 0c3c663
+   * - RV-8
+     - The edits name nets of the 2.0 netlist without checking them, so a
+       rebuilt base with other names would be caught only by the
+       equivalence check after routing.
+     - low
+     - Every named net is checked at its pin before the edits
+       (``eco_expect``).
+     - commit 0c3c663
+   * - RV-9
+     - No bench masks a lane across a link reset or cuts a CONTROL write
+       in its crossing.
+     - low
+     - Open. A link reset leaves the mask by design (RTL), and no test
+       shows it.
+     - none (open)
+   * - RV-10
+     - The testbench fails any CONTROL write more than 400 cycles after a
+       reset, so a write at the end of the 512-cycle clear, where
+       ``hist_armed`` and ``lane_mask`` change at one edge, is not tested.
+     - low
+     - Open.
+     - none (open)
+   * - RV-11
+     - The verification note, the interface note's ID row, the
+       specification's mask rule and one bound of the interface note were
+       out of date or loose.
+     - low
+     - Corrected (the rule in functional mode, ID 0x534B4C21, at least
+       seven ``clk_core`` edges, 56 ns).
+     - commits b0127d3, d6d4258 and 632b54c
