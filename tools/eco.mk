@@ -16,7 +16,8 @@ ECO_DISTURB  ?=
 ECO_DISTURB_offset   = sed -i '1i // moved' $(1)/rtl/stream_out.sv
 ECO_DISTURB_conflict = sed -i 's/534B4C20/534B4C23/' $(1)/rtl/core_regs.sv
 
-.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-bench-netlist eco-control eco-synth eco-equiv \
+.PHONY: eco-sources eco-sources-bad eco-model eco-bench eco-bench-bad eco-bench-old eco-bench-netlist eco-control eco-synth \
+        eco-equiv \
         eco-equiv-bad
 
 # eco_copy FOLDER: a fresh copy of the committed sources with the patches
@@ -147,6 +148,29 @@ eco-fault-%:
 eco-control: eco-sources
 	@$(MAKE) --no-print-directory bench-control BENCH_JSON=$(ECO_JSON) BENCH_CONTROL_DIR=$(ECO_BUILD)/control \
 	  BENCH_CONTROL_FILES="$(ECO_SOURCES)/tb/skua_ref_pkg.sv $(ECO_SOURCES)/tests/skua_control_tb.sv"
+
+# The patched testbench's runs of the mark and the workload on release
+# 2.0's RTL (rtl/ as committed): passes only if both fail with a mismatch.
+ECO_OLD_DIR = $(ECO_BUILD)/old
+
+eco-bench-old: eco-sources
+	@rm -rf $(ECO_OLD_DIR) && mkdir -p $(ECO_OLD_DIR)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [name.replace(sys.argv[2], "rtl/", 1) for name in design["files"]]; \
+	  design["bench"]["plusargs"] = ["+test=mask_mark +seed=12", "+test=workload"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_JSON) $(ECO_SOURCES)/rtl/ $(ECO_OLD_DIR)/design.json
+	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_OLD_DIR)/design.json BENCH_DIR=$(ECO_OLD_DIR) \
+	     > $(ECO_OLD_DIR)/bench.log 2>&1; then \
+	  cat $(ECO_OLD_DIR)/bench.log; echo "eco-bench-old: the patched bench passed on release 2.0's RTL"; exit 1; \
+	fi
+	@for run in 1 2; do \
+	  grep -q MISMATCH $(ECO_OLD_DIR)/run$$run.log \
+	    || { tail -n 20 $(ECO_OLD_DIR)/run$$run.log; echo "eco-bench-old: run $$run failed with no mismatch"; exit 1; }; \
+	  echo "eco-bench-old: run $$run fails on release 2.0's RTL:$$(grep -m 1 MISMATCH $(ECO_OLD_DIR)/run$$run.log | cut -d']' -f2)"; \
+	done
+	@grep -q 'MISMATCH fb_word.* with lane . masked' $(ECO_OLD_DIR)/run1.log \
+	  || { echo "eco-bench-old: mask_mark found no unmarked word of a masked lane"; exit 1; }
+	@echo "eco-bench-old: mask_mark:$$(grep -m 1 'MISMATCH fb_word.* with lane . masked' $(ECO_OLD_DIR)/run1.log | cut -d']' -f2)"
 
 # NETLIST BENCH
 # The runs of the mark (mask_mark, mask_reset) and the edge bench's
