@@ -37,3 +37,22 @@ skua_ldm,setup_slack_ns,1.05334
 skua_ldm,synth_cells,19384
 skua_ldm,timed_endpoints,37637
 skua_ldm,wire_length_um,2.49699e+06
+skua_ldm_eco,bench_cycles,16020
+skua_ldm_eco,bench_drop_ppm,0
+skua_ldm_eco,bench_latency_cycles,10
+skua_ldm_eco,bench_samples_per_cycle,4
+skua_ldm_eco,bench_workload_end_ns,134184
+skua_ldm_eco,bench_workload_start_ns,6024
+skua_ldm_eco,cell_area_um2,616286
+skua_ldm_eco,core_area_um2,8.33275e+06
+skua_ldm_eco,die_area_um2,8.46067e+06
+skua_ldm_eco,excepted_endpoints,12866
+skua_ldm_eco,exceptions,12
+skua_ldm_eco,hold_slack_ns,0.072041
+skua_ldm_eco,max_delays_ns,48
+skua_ldm_eco,period_ns,8
+skua_ldm_eco,power_mw,100.138
+skua_ldm_eco,setup_slack_ns,1.05296
+skua_ldm_eco,synth_cells,19404
+skua_ldm_eco,timed_endpoints,37637
+skua_ldm_eco,wire_length_um,2.50011e+06
