@@ -897,8 +897,8 @@ Release 2.1
 The plan of release 2.1, the mark of a masked lane's feedback words made
 in the top's metal layers on the 2.0 base, was reviewed before the ECO
 stage. Rows DR-24 to DR-28 are the review's findings, with the fix taken
-for each and the test or run that will cover it. A run marked
-release-2.1 (pending) has not been made yet.
+for each and the test or run that covers it. Run release-2.1 is the clean
+build of commit 945140c with its release runs (runs, release-2.1).
 
 .. list-table::
    :header-rows: 1
@@ -919,8 +919,9 @@ release-2.1 (pending) has not been made yet.
      - the ECO configuration's coverage and mutant checks, which run its
        extra benches (the patched edge bench among them) on the RTL
        outside a release run; ``make eco-bench`` on the RTL and ``make
-       eco-bench-netlist`` (``core_cuts`` on the final netlist), in run
-       release-2.1 (pending)
+       eco-bench-netlist`` (``core_cuts`` on the final netlist), all
+       passing in run release-2.1, where the whole run's coverage and
+       mutant checks built the patched edge bench
    * - DR-25
      - The locked testbench fails on any CONTROL write that changes both
        ENABLE and LANE_MASK, and its arm model keeps release 1.4's skew of
@@ -932,7 +933,8 @@ release-2.1 (pending) has not been made yet.
        configuration's coverage and mutant checks and in ``make
        eco-bench``, and on the final netlist in ``make eco-bench-netlist``,
        with the sign-off equivalence and RTL checks tying the netlist to
-       the patched RTL, in run release-2.1 (pending)
+       the patched RTL, all passing in run release-2.1 (5,943 registers
+       proved at both checks)
    * - DR-26
      - A flip-flop copy of the mask, meant to cure a long net's
        transition, would not cure it and would move the mark an edge
@@ -943,7 +945,10 @@ release-2.1 (pending) has not been made yet.
        setup miss.
      - the ECO configuration's electrical check (transition 0.8 ns) and
        setup on the ``fb_word*[31]`` paths, fresh and aged, in run
-       release-2.1 (pending); the bench fault with the mark an edge late,
+       release-2.1 (transition 0.537 ns at worst on the changed nets, aged
+       setup +2.477 ns into the ``fb_word*[31]`` registers and +5.525 ns
+       from ``lane_mask`` at the slow corner, no spare flip-flop used); the
+       bench fault with the mark an edge late,
        which run ``mask_mark`` must catch
    * - DR-27
      - A mask write landing while ``fb_valid`` is low after a core reset
@@ -962,8 +967,8 @@ release-2.1 (pending) has not been made yet.
        measured in run ``mask_reset`` are given there as well.
      - run ``mask_reset`` of the patched bench on the RTL (``make
        eco-bench``, and the ECO configuration's coverage and mutant checks)
-       and on the final netlist (``make eco-bench-netlist``), in run
-       release-2.1 (pending)
+       and on the final netlist (``make eco-bench-netlist``), passing in
+       run release-2.1
    * - DR-28
      - The free sites that the half-site decap leaves are no resource of
        a metal-only change, and a hold repair by the flow's hold step
@@ -973,7 +978,8 @@ release-2.1 (pending) has not been made yet.
        and buffers.
      - the frozen check (base layers, pins and outline) and the
        base-layer comparison of the filled GDS, in run release-2.1
-       (pending)
+       (frozen: 0 changes each; 16 base layers equal by geometry; no cell
+       placed or moved by the ECO)
 
 Review of the release 2.1 patches and ECO
 -----------------------------------------
@@ -1009,7 +1015,8 @@ patches' strict application sound. Rows RV-1 to RV-11 are the findings.
        check measures every net that the edit stage lists (worst
        0.537 ns, on ``lane_mask[2]``).
      - commit 0c3c663, run eco-2.1-1 and ``check-mark-paths`` in run
-       release-2.1 (pending)
+       release-2.1 (0.537 ns at worst; the sign-off electrical check's
+       worst stays 0.620 ns, a net of the 2.0 top)
    * - RV-2
      - The first whole run of the ECO configuration read a patched copy
        made before the edge bench's last patch.
@@ -1017,7 +1024,8 @@ patches' strict application sound. Rows RV-1 to RV-11 are the findings.
      - That run is not a release figure. ``make signoff`` makes the copy
        before the ECO stage and the sign-off runs. A stamp that ties the
        copy to the patches was not added.
-     - run release-2.1 (pending), from a clean build
+     - run release-2.1, a clean build whose ``make signoff`` made the copy
+       from all five patches
    * - RV-3
      - The sign-off command runs extra benches on the RTL alone and not in
        a release run, so the runs of the mark and the edge bench never ran
@@ -1026,7 +1034,7 @@ patches' strict application sound. Rows RV-1 to RV-11 are the findings.
      - The rows are corrected. ``make eco-bench-netlist`` runs
        ``mask_mark``, ``mask_reset`` and ``core_cuts`` on the final
        netlist, in ``checks-eco``.
-     - run eco-2.1-1 (all four runs pass), run release-2.1 (pending)
+     - runs eco-2.1-1 and release-2.1 (all four runs pass)
    * - RV-4
      - The pending row of the top's mutants named ``skua_ldm`` alone, which
        does not cover the ECO configuration.

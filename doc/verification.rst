@@ -1215,11 +1215,12 @@ unless a row says otherwise.
        and ``old_id`` fails ``workload``
      - 2bafbf4
 
-``mark_any_lane`` replaced ``mark_ungated`` in commit 6441268, whose
-message gives no result for it. We read the output of one run of
-``make eco-bench-bad`` on that commit's tools, which is kept in no run
-record. It caught all five faults, and ``mark_any_lane`` failed
-``mask_mark`` on this word:
+``mark_any_lane`` replaced ``mark_ungated`` in commit 6441268, and
+``mark_early`` was added in 4ff1701. In runs eco-2.1-1 and release-2.1
+``make eco-bench-bad`` caught all six faults, and ``make eco-bench-old``
+found the patched bench failing on release 2.0's RTL, in the ID and in an
+unmarked word of a masked lane. ``mark_any_lane`` failed ``mask_mark`` on
+this word:
 
 .. code-block:: text
 
@@ -1240,10 +1241,11 @@ Weak points and what is not checked
   run. Its coverage and mutant checks run them on the RTL, and on the
   final netlist only ``make eco-bench-netlist`` runs them, with no delays
   and the partitions as RTL. ``link_cuts`` does not run on the netlist.
-* No result of ``make eco-bench-netlist``, or of ``mark_early`` in ``make
-  eco-bench-bad``, is recorded in a commit or a run record yet. Of the
-  edge bench, only ``core_cuts +seed=1`` has run on a netlist, on the
-  synthesized ECO netlist (commit 7be58e0).
+* On the final netlist, ``make eco-bench-netlist`` ran ``core_cuts`` with
+  seeds 1 and 3, ``mask_mark`` and ``mask_reset``, all passing, in runs
+  eco-2.1-1 and release-2.1; ``link_cuts`` and the twelve runs of the
+  design description run there only in the sign-off command's gate-level
+  check.
 * The reset edge bench masks lanes only in ``core_cuts``, so on the 2.0 RTL
   ``link_cuts`` catches only the ID.
 * The model's rule was derived from the RTL. It is checked only by the

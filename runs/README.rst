@@ -83,6 +83,7 @@ of the table.
    top-antenna-2, 2026-12-27, 669f5ba, the kit's antenna deck without diode credit on the filled top of release 2.0, -, -, -, -, -, -
    eco-2.1-1, 2026-12-27, 945140c, "the ECO stage of release 2.1 on the rebuilt 2.0 base: 12 spares, held routing clean, then frozen, equivalence, RTL and a first whole run of the ECO configuration", 1.053, 0.000, 0.072, 0, 0, -
    eco-mutants-2.1-1, 2026-12-27, 7be58e0, the ECO configuration's mutant check on the patched sources (25 of 30 with release 2.0's five survivors), -, -, -, -, -, -
+   release-2.1, 2026-12-27, 35e34bf, "sign-off and release runs of the partition and the ECO configuration on a clean build of 945140c (partition / top)", 0.345 / 1.053, 0.000 / 0.000, 0.090 / 0.072, 0 / 0, 0 / 0, 882047 / -
 
 Releases
 --------
@@ -148,6 +149,15 @@ release run in the table above, and for release 1.0 that of its commit.
        skua_ldm`` in the whole run, and a failed release run (31 checks
        passed), on the mutants row alone, whose reason starts with
        'tool:'
+   * - 2.1
+     - 35e34bf, 2026-12-27
+     - bit 31 of a masked lane's ``fb_word`` and ID 0x534B4C21, in the
+       top's metal layers alone on 12 spare cells of the rebuilt 2.0 top,
+       from patches in eco/ (runs eco-2.1-1 and release-2.1). Base layers,
+       pins, outline and every trunk wire equal release 2.0's
+     - ``SIGNOFF PASS skua_lane`` in its whole and release runs.
+       ``SIGNOFF OPEN skua_ldm_eco`` on the mutants row alone (whole run
+       after the record), and a failed release run on that row alone
 
 A release run allows nothing open, so the top's pending mutants row fails
 it from release 1.2 on. Release 2.0's first whole runs failed only their
@@ -164,7 +174,12 @@ lane mask takes effect with ENABLE (Skua-LDM interface note, Lane mask).
 No RTL was changed for timing, and a later RTL change needs a reason from
 a report, a review or a failing test. Release 2.1, the mark of a masked
 lane's feedback words in the top's metal layers on the 2.0 base, is made
-as patches in eco/ (Skua-LDM plan, Release 2.1).
+as patches in eco/ (Skua-LDM plan, Release 2.1), so rtl/ stays release
+2.0's. Release 2.1's whole run of the ECO configuration failed only its
+record check, as runs/signoff.csv had no row for it; commit 35e34bf
+records the rows before the release runs. The picture of release 2.1's
+top is skua_ldm_final_2.1.png, and its locked files are in
+locked-files-2.1.csv.
 
 Every release is rebuilt from its commit. A 1.x release is judged against
 the files locked in its time, its own tb/, vectors and limits files, which
