@@ -13,7 +13,7 @@ Lane mask). Against release 2.0 it adds:
   its locked limits, equal to the top's), with a frozen check of base
   layers, pins and outline against the rebuilt 2.0 top
 * the ECO stage (eco/fb_mark.tcl) on the rebuilt 2.0 top, after both bases
-  are compared with eco/base-2.0-*.digest: twelve spares, the changed nets
+  are compared with ``eco/base-2.0-*.digest``: twelve spares, the changed nets
   routed with every other wire held, and the fill drawn again
 
 rtl/, model/, tb/, tests/ and the layout flow stay as at release 2.0, so
@@ -123,11 +123,11 @@ Figures
    "bench: samples a cycle, drops, latency", "", "4, 0 ppm, 10 cycles"
    "mutants (all / control)", "29 of 30 / 20 of 20", "25 of 30 / 19 of 20"
 
-The trunk wires of both levels equal runs/trunks-2.0-*.txt line by line
+The trunk wires of both levels equal ``runs/trunks-2.0-*.txt`` line by line
 (249 and 8 nets), and the 16 base layers of the 2.0 and 2.1 filled GDS are
 equal by geometry (100 s). The spare lists of the final layouts show 22 of
 22 partition and 126 of 126 top flip-flops with a free load of their own,
-none of them used (runs/spare-flops-2.1-*.csv). The ECO's spares are listed
+none of them used (``runs/spare-flops-2.1-*.csv``). The ECO's spares are listed
 in runs/eco-edits-2.1.tsv. The tables of this record were copied from the
 release build: runs/release-2.1-slack.csv, runs/release-2.1-slack-ports.csv
 and runs/release-2.1-mark-paths.csv.
