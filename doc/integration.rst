@@ -9,29 +9,52 @@ word come in on the west edge, and the tagged stream, the link, the clocks,
 the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
-The tables below are those of release 2.0 (commit 669f5ba), the block for
-a 500 MS/s digitizer: ``clk_core`` at 8.00 ns (125 MHz), ID 0x534B4C20,
-the ``PHASE_OFFSET`` reset values of 2.000 ns lane spacing and new base
-layers at both levels (Skua-LDM plan, Release 2.0). A 2.0 block serves
-that digitizer only. Its reset assertion bound is one period of 8.00 ns,
-and the other port budgets, the link and the outline are those of release
-1.4. A write of the lane mask alone takes effect one cycle later than at
-release 1.4 (Skua-LDM interface note, Lane mask).
+The tables below are those of release 2.1 (commit 35e34bf), the block of
+release 2.0 for a 500 MS/s digitizer with one change at its outputs: while
+lane i is masked (LANE_MASK, CONTROL bits 7:4), bit 31 of ``fb_word<i>``
+is 1, as it already is for a saturated charge, so that the chip's feedback
+serializer can leave that lane's words out. ID reads 0x534B4C21 (release
+2.0 read 0x534B4C20). Bits 30:0, ``fb_valid`` and every other port behave
+as at release 2.0, and a lane that is not masked sends the words of
+release 2.0. The mark follows a CONTROL write and a core reset with the
+edges given in the Skua-LDM interface note (section Lane mask), and every
+output stays 0 while ``fb_valid`` is low. The rest is release 2.0's:
+``clk_core`` at 8.00 ns (125 MHz), the ``PHASE_OFFSET`` reset values of
+2.000 ns lane spacing, the reset assertion bound of one period, and the
+other port budgets, the link and the outline of release 1.4 (Skua-LDM
+plan, Release 2.1). The block serves that digitizer only. A write
+of the lane mask alone takes effect one cycle later than at release 1.4.
 
-Run release-2.0 built both levels from a clean clone of commit 41484dc,
-whose sources commit 669f5ba keeps unchanged, then ran the whole sign-off
-command, the project's own checks, ``make handoff`` and the release runs
-on the result. Every table names the run it comes from, and
-figures of the own checks are marked "checks of release-2.0". The run's
-records are in runs/ (the slack tables runs/release-2.0-slack.csv and
-runs/release-2.0-slack-ports.csv among them). Releases 1.0 to 1.4 stay
+The change was made as an ECO in the top's metal layers alone. Twelve
+spare cells of the 2.0 top were wired in and 35 nets routed again, with
+every other wire held, and no cell was added, removed, moved or resized.
+The partition is release 2.0's. The base layers of the patched top equal
+2.0's layer by layer (16 layers, equal by geometry), both rebuilt bases
+equal the committed 2.0 digests, and every trunk net of both levels equals
+2.0's line by line (checks of release-2.1). Outline, pins and supply straps
+are unchanged.
+
+Run release-2.1 built both levels from a clean clone. The base stages ran
+at commit 6441268, and ``make signoff`` at commit 945140c found them
+current by their signatures, then ran the ECO stage, the whole sign-off
+command on the partition and on the top's ECO configuration
+(``skua_ldm_eco``), and the project's own checks on the patched top. The
+top's figures were recorded as commit 35e34bf, and ``make handoff`` and
+the release runs followed. Every table names the run it comes from, and
+figures of the own checks are marked "checks of release-2.1". The run's
+records are in runs/ (the slack tables runs/release-2.1-slack.csv and
+runs/release-2.1-slack-ports.csv and the mark paths
+runs/release-2.1-mark-paths.csv among them). Releases 1.0 to 2.0 stay
 rebuildable from their own commits, and their figures are in their run
 records.
 
 Outline
 -------
 
-Run release-2.0, final layout:
+The outline is release 2.0's. In run release-2.1 the ECO configuration's
+frozen check found no change to the outline, the pins or the base layers
+against the rebuilt 2.0 top, and the hand-off LEF measures 3,530.40 x
+2,396.52 um with 387 pins. Run release-2.0, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +85,8 @@ the span of their centres measured from the south edge (run release-2.0,
 final layout). The top still places every pin from the list generated from
 release 1.1's final DEF (flow/skua_ldm/pins.tcl), so the pins stand where
 release 1.1 had them, and the final DEF of release-2.0 gives the table of
-release 1.1 again. The partition's own east pins moved at release 2.0 (five
+release 1.1 again. Release 2.1 moved no pin (frozen check, run
+release-2.1). The partition's own east pins moved at release 2.0 (five
 tracks apart, Skua-LDM floorplan note, section Pins), which changes only
 the partition's views, not the block's edge.
 
@@ -203,7 +227,9 @@ every strap at both of its ends. The drop figures below hold only when it
 does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
-Straps, run release-2.0, final layout:
+Straps, run release-2.0, final layout. The ECO of release 2.1 routed on
+Metal2 to Metal5 alone, and the hand-off LEF of run release-2.1 again holds
+39 ``VDD`` and 40 ``VSS`` shapes on TopMetal2:
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +261,7 @@ Each rail may drop 2% of the supply inside the block, 1.2% in the
 partition's grid and 0.8% in the top's. Sign-off took the strap ends as
 ideal supplies, so the drop in the chip's own ring and supply comes on top
 of these figures. Static drop at the typical corner (1.2 V), with the
-activity of the workload test, run release-2.0:
+activity of the workload test, run release-2.1:
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +286,7 @@ activity of the workload test, run release-2.0:
 The worst points of the two levels do not coincide, so their sum is an
 upper bound on the drop at a partition's cells. Power with the same
 activity, both clocks at their ``func`` periods, typical corner, glitches
-not counted, run release-2.0:
+not counted, run release-2.1:
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +294,7 @@ not counted, run release-2.0:
    * - item
      - power
    * - whole block
-     - 100.13 mW, against the goal of 110 mW
+     - 100.14 mW, against the goal of 110 mW
    * - the top's own cells, included above
      - 17.81 mW
    * - each partition, included above
@@ -281,7 +307,7 @@ The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
 AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
 the sign-off power (``check-current-density``, see the checks note). The
-worst use of the limit, checks of release-2.0:
+worst use of the limit, checks of release-2.1:
 
 .. list-table::
    :header-rows: 1
@@ -302,14 +328,14 @@ worst use of the limit, checks of release-2.0:
      - 1.8%
 
 The grids draw the sign-off power with the workload's activity, 20.58 mW
-for each partition and 100.13 mW for the block (17.81 mW of it in the top's
+for each partition and 100.14 mW for the block (17.81 mW of it in the top's
 own cells), taken at 1.08 V. That gives 19.06 mA on each net of a
 partition and 92.72 mA on each net of the top. The timing engine's power
 analysis reads lower with the same activity at the slow corner, 13.56 mW
 for a partition and 11.61 mW for the top's own cells, so the check scales
 them by 1.518 and 1.534. At release 1.1 the two analyses differed, at the
 same corner, almost only in the scan flops. We have not repeated that
-comparison at release 2.0. The clock and signal currents do not depend on
+comparison since. The clock and signal currents do not depend on
 the power. The strap ends carry at most 2.31 mA each, 3.6% of a 4 um
 TopMetal2 strap's limit.
 
@@ -350,7 +376,7 @@ The insertion delay below is the mean arrival of the clock at the top's own
 registers, from the pin, with extracted wires. It is the reference from
 which every port budget counts in the top's sign-off. The spread is the
 largest distance of a register behind a port from that mean. Run
-release-2.0, sign-off clocks check, mode ``func`` (``shift`` gives the same
+release-2.1, sign-off clocks check, mode ``func`` (``shift`` gives the same
 arrivals):
 
 .. list-table::
@@ -362,7 +388,7 @@ arrivals):
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.047 ns
+     - 2.048 ns
      - 0.174 ns
      - 0.931 ns
      - 0.083 ns
@@ -374,18 +400,18 @@ arrivals):
    * - fast (``fast_1p32V_m40C``)
      - 0.869 ns
      - 0.073 ns
-     - 0.388 ns
+     - 0.389 ns
      - 0.040 ns
 
 The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
 resets), each driving a branch of its own, and the arrivals above are the
 mean over gated and free registers alike. In flat timing the top's 4,028
-gated ``clk_core`` registers arrive 0.036 to 0.063 ns after its 1,200 free
-ones (checks of release-2.0).
+gated ``clk_core`` registers arrive 0.037 to 0.063 ns after its 1,200 free
+ones (checks of release-2.1).
 
 Flat across both levels the partitions' registers arrive 0.156 ns (slow),
 0.163 ns (typical) and 0.161 ns (fast) after the top's own, inside the flat
-check's bound of 0.20 ns (checks of release-2.0). The mean ``clk_core``
+check's bound of 0.20 ns (checks of release-2.1). The mean ``clk_core``
 arrival over the registers of both levels, which flat timing counts the
 budgets from, therefore lies about 0.12 ns after the arrival above at every
 corner. A chip that times the block with its timing models (Views) takes
@@ -411,8 +437,8 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-release-2.0. The slacks were timed on the sign-off run's database,
-parasitics and views, aged, from or to each group of ports:
+release-2.1. The slacks are the sign-off run's own, timed on its database,
+parasitics and views, aged, the least from or to each group of ports:
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +457,12 @@ parasitics and views, aged, from or to each group of ports:
      - clk_core
      - in 4.7 ns
      - +1.053 ns
-     - +0.174 ns
+     - +0.173 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +1.767 ns
-     - +0.310 ns
+     - +1.768 ns
+     - +0.308 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
@@ -450,7 +476,7 @@ parasitics and views, aged, from or to each group of ports:
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.00 ns to every register, hold not timed
-     - +6.940 ns
+     - +6.941 ns
      -
    * - ``scan_in``
      - as the chain
@@ -475,9 +501,9 @@ sign-off, in both modes. Of the data inputs the ADC inputs keep the least
 hold, +0.098 ns on ``adc_lg2[9]`` into ``u_lane2``. Each phase input passes
 a delay cell (``sg13g2_dlygate4sd3_1``) between its port buffer and its
 fan-out to the four partitions, so its hold does not rest on the balance of
-the two levels' trees. That gives the phase inputs +0.174 ns of hold at the
-fast corner, aged (+0.173 ns in the slack table check, checks of
-release-2.0). The slack table check fails where the phase inputs' hold
+the two levels' trees. That gives the phase inputs +0.173 ns of hold at the
+fast corner, aged, the same in the slack table check (checks of
+release-2.1). The slack table check fails where the phase inputs' hold
 falls under 0.05 ns.
 
 The delay cell costs the phase inputs about 0.8 ns of setup at the slow
@@ -488,16 +514,64 @@ the top's worst setup in sign-off. The synchronized core reset from
 partition's view times as a setup check, keeps +1.626 ns (``u_lane3``).
 Inside the partitions the phase word has a minimum input delay of 0.20 ns,
 and the top delivers at least 0.319 ns at every leaf load at the fast
-corner, aged (0.325 ns fresh, 0.792 ns at the slow corner), in both modes
-(checks of release-2.0, Skua-LDM constraints note, section Minimum input
+corner, aged (0.325 ns fresh, 0.789 ns at the slow corner), in both modes
+(checks of release-2.1, Skua-LDM constraints note, section Minimum input
 delay of the phase word).
 
 Flat across both levels every path is met, aged, in both modes. The least
-setup is +0.863 ns (``phase_rf[4]`` into ``u_lane0``'s phase binner, slow
-corner). The least hold is +0.029 ns at the stream output ``fb_word1[2]``
+setup is +0.860 ns (``phase_rf[4]`` into ``u_lane0``'s phase binner, slow
+corner). The least hold is +0.029 ns at the stream output ``fb_word1[17]``
 at the fast corner, which flat timing counts from the later mean arrival
-of both levels (Clocks). Fresh, the least are +1.047 ns and +0.069 ns
-(checks of release-2.0).
+of both levels (Clocks). Fresh, the least are +1.042 ns and +0.069 ns
+(checks of release-2.1).
+
+Mark paths
+~~~~~~~~~~
+
+The mark of lane i runs from its ``lane_mask`` register through the ECO's
+spare buffers and multiplexer into the register of ``fb_word<i>[31]``.
+The own check ``check-mark-paths`` times every path into these four
+registers, the paths from the ``lane_mask`` registers alone and the paths
+out to the four ports, and it measures the transition of each of the 25
+nets that the ECO changed, its tie nets aside, against the 0.8 ns limit on
+data. Mode ``func``, aged, checks of release-2.1
+(runs/release-2.1-mark-paths.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup into bit 31
+     - hold into bit 31
+     - setup from ``lane_mask``
+     - setup, hold to the ports
+     - worst transition
+   * - slow
+     - +2.477 ns
+     - +1.065 ns
+     - +5.525 ns
+     - +1.850, +0.684 ns
+     - 0.537 ns (``lane_mask[2]``)
+   * - typical
+     - +4.496 ns
+     - +0.624 ns
+     - +6.418 ns
+     - +2.464, +0.403 ns
+     - 0.321 ns
+   * - fast
+     - +5.615 ns
+     - +0.389 ns
+     - +6.922 ns
+     - +2.816, +0.241 ns
+     - 0.190 ns
+
+The shift mode gives the same hold and transition and more setup. The
+least setup into bit 31 starts at the ``stream_valid`` output of
+``u_lane3``, not at the mask. The check times the ports with the project's
+SDC as its own timer reads it, and its port figures lie below the sign-off
+run's for the same four bits (+2.049 ns setup at the slow corner, +0.322 ns
+hold at the fast corner), which the Port budgets table includes. We have
+not traced that difference.
 
 Resets
 ------
@@ -538,7 +612,7 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (checks of release-2.0, on the final netlists of run release-2.0):
+check (checks of release-2.1, on the final netlists of run release-2.1):
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +656,7 @@ shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
 Its smallest slack was +0.072 ns of hold on ``scan_in[27]`` into
-``u_lane3`` at the fast corner, as in ``func`` (run release-2.0). The scan
+``u_lane3`` at the fast corner, as in ``func`` (run release-2.1). The scan
 check held both resets high while shifting.
 
 SRAMs
@@ -668,7 +742,8 @@ level's own top cell: the partition's in ``skua_lane``, the top's in
 ``skua_ldm`` over the channels, the east column, the west strip and the
 margins. The top draws nothing inside the partitions, on any layer. The
 databases and the DEF files hold no fill, so LEF, netlists and SPEF are
-unchanged by it.
+unchanged by it. The patched top of release 2.1 was filled again after the
+ECO.
 
 The shapes follow the kit's filler rules (AFil, M1Fil to M5Fil, TM1Fil,
 TM2Fil), with sizes and spacings read from the kit's rule values:
@@ -714,7 +789,7 @@ sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
 ground and 0.074 fF/um to one neighbour at minimum spacing, and the
 keep-out costs little density because the trunks are short (the
 partition's 17.4 mm on Metal4 and 36.1 mm on Metal5, the top's 2.5 and
-1.1 mm, run release-2.0).
+1.1 mm, run release-2.1).
 
 The partition's TopMetal2 fill is drawn for its four places in this top.
 The top's straps cross the four copies at y offsets 1.02 um apart, so the
@@ -722,10 +797,9 @@ partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
 12.00 um + k x 30 um in its own coordinates), plus 3.0 um. A chip that
 places the partition elsewhere must draw its fill again.
 
-Densities after fill, run release-2.0. The partition's column is the fill
-report's own count, since the density report of the partition's sign-off
-run was not kept. The top's is the kit's density deck in the sign-off run,
-which the fill report matches to within 0.05 points.
+Densities after fill, run release-2.1, from the kit's density deck in the
+sign-off run of each level, which the fill reports match to within 0.05
+points. Both columns equal release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +846,7 @@ which the fill report matches to within 0.05 points.
      - 49.0%
 
 The kit's density rules passed at both levels in the sign-off DRC of run
-release-2.0.
+release-2.1.
 
 The chip must not fill inside the block's outline on any layer, and its
 own fill outside must keep the kit's filler spacing to the outline (1.0 um
@@ -789,7 +863,7 @@ level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
 capacitance: 12.2% on the partition's nets and 8.0% on the top's.
-Estimates, aged, flat, checks of release-2.0:
+Estimates, aged, flat, checks of release-2.1:
 
 .. list-table::
    :header-rows: 1
@@ -800,55 +874,66 @@ Estimates, aged, flat, checks of release-2.0:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - +0.863, +0.743 ns
+     - +0.860, +0.741 ns
      - +0.281, +0.283 ns
      - +0.069 ns
      - +0.037 ns
    * - func, typical
-     - +1.692, +1.616 ns
+     - +1.692, +1.617 ns
      - +0.151, +0.156 ns
      - +0.046 ns
      - +0.027 ns
    * - func, fast
-     - +2.155, +2.112 ns
-     - +0.029, +0.057 ns
+     - +2.155, +2.111 ns
+     - +0.029, +0.056 ns
      - +0.031 ns
      - +0.020 ns
    * - shift, slow
-     - +22.948, +22.520 ns
+     - +22.938, +22.519 ns
      - +0.281, +0.283 ns
      - +0.069 ns
      - +0.037 ns
    * - shift, typical
-     - +25.616, +25.347 ns
+     - +25.617, +25.346 ns
      - +0.151, +0.156 ns
      - +0.046 ns
      - +0.027 ns
    * - shift, fast
-     - +27.120, +26.984 ns
-     - +0.029, +0.057 ns
+     - +27.121, +26.983 ns
+     - +0.029, +0.056 ns
      - +0.031 ns
      - +0.020 ns
 
 ``clk_link`` arrives 0.022 to 0.051 ns later. Fresh, setup stays at
-+0.934 ns or more and hold at +0.097 ns or more. The signed-off margins
++0.930 ns or more and hold at +0.097 ns or more. The signed-off margins
 cover the estimate: no slack turns negative, the least setup keeps more
 than the +0.20 ns that release 2.0 targets (Skua-LDM plan, Release 2.0),
 and the two levels' mean arrivals stay within 0.151 ns of each other,
 inside the 0.20 ns of the flat check. The least setup with fill is the
-phase input ``phase_rf[4]`` into ``u_lane0``, which falls from +0.863 ns
-flat without fill to +0.743 ns with it at the slow corner. The least hold
-is the stream output ``fb_word1[2]`` at the fast corner, which rises from
-+0.029 ns to +0.057 ns with the fill, in both modes. The insertion delays
-of the Clocks table grow by up to the figures above.
+phase input ``phase_rf[4]`` into ``u_lane0``, which falls from +0.860 ns
+flat without fill to +0.741 ns with it at the slow corner. The least hold
+is at the stream outputs at the fast corner, in both modes: +0.029 ns on
+``fb_word1[17]`` without fill, and +0.056 ns on ``fb_word0[1]`` and
+``fb_word1[2]`` with it. The insertion delays of the Clocks table grow by
+up to the figures above.
 
 Views
 -----
 
 ``make handoff`` writes the views of each level into
-``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 2.0's
-were written on the clean build of commit 669f5ba from the final layouts
-and sign-off extractions of run release-2.0, 40 files in all:
+``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 2.1's
+were written on the clean build of run release-2.1, 40 files in all. The
+top's views are the patched top's: its GDS is the ECO's filled layout, its
+netlists hold the twelve spare cells in use, and its SPEF and SDC are
+those read by the ECO configuration's sign-off run. The partition's views
+come from its rebuilt 2.0 layout and its own sign-off run.
+
+By the hashes in the two runs' ``MANIFEST.txt``, the LEF of both levels,
+the top's SDC files, the trunk lists and the partition's GDS, netlists and
+Liberty views are byte for byte those of run release-2.0. The partition's
+SPEF differs in its date line alone and its ``func`` SDC in a comment. The
+top's GDS, netlists, Liberty views and SPEF are new, and a chip that holds
+release 2.0's views must take these again.
 
 .. list-table::
    :header-rows: 1
@@ -897,12 +982,13 @@ How to read them:
   timing of the top and the four partitions at every port but the clocks,
   the resets (recovery and removal) and scan ports included, on each
   clock and at each corner. A value that only one side times fails the
-  check. Every other value is judged against 0.020 ns. In run release-2.0
-  the models are never optimistic by more than 0.001 ns, and are
-  pessimistic by up to 0.023 ns at ``scan_out`` (latest clock to output,
-  slow corner). In each mode 32 ``scan_out`` values at the slow corner and
-  3 at the typical corner lie over 0.020 ns, all pessimistic, and no data,
-  reset or hold value does.
+  check. Every other value is judged against 0.020 ns. In run release-2.1
+  the models of the patched top are never optimistic by more than
+  0.001 ns, and are pessimistic by up to 0.023 ns at ``scan_out`` (latest
+  clock to output, slow corner). In each mode 32 ``scan_out`` values at the
+  slow corner and 3 at the typical corner lie over 0.020 ns, all
+  pessimistic, and no data, reset or hold value does. The data ports,
+  ``fb_word*[31]`` among them, agree within 0.014 ns.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -912,22 +998,32 @@ How to read them:
   names. A chip flow without those procedures can time the ports against
   the arrivals of the Clocks table instead.
 * ``MANIFEST.txt`` names each view's origin with the verdict of the
-  sign-off run that read it, FAIL for both levels (see Not signed off).
+  sign-off run that read it: PASS for the partition's run and FAIL for the
+  top's, whose whole run failed its record check (see Not signed off). It
+  names commit 945140c+changes, the change being the figures in
+  runs/signoff.csv that commit 35e34bf holds.
 
 Not signed off
 --------------
 
-In run release-2.0 the partition's release run gave ``SIGNOFF PASS
+In run release-2.1 the partition's release run gave ``SIGNOFF PASS
 skua_lane`` (30 checks, DRC with density, LVS, antenna, drop and every
-timing check among them). The top's whole run passed every check but its
-mutants bar, which stays open on its pending row (below), so the sign-off
-command reports the top as ``SIGNOFF OPEN`` and not signed off, and its
-release run fails on that item alone, as at releases 1.2 to 1.4. The first
-whole runs of that build failed only their record checks, because
-runs/signoff.csv still held release 1.4's figures at 8.70 ns, and the
-top's levels check that follows from the partition's verdict; the figures
-were recorded at commit 669f5ba before the release runs. Every one of the
-project's own checks passed (checks of release-2.0). The items below are still open or were not checked:
+timing check among them). The top's ECO configuration is open on its
+mutants bar alone, a 'tool:' row of signoff/pending (below), so the top is
+not signed off. Its whole run in ``make signoff`` ended ``SIGNOFF FAIL
+skua_ldm_eco`` with 30 checks passed, mutants open and record failed,
+because runs/signoff.csv had no row for ``skua_ldm_eco`` yet. The figures
+were recorded as commit 35e34bf, and the top's release run then gave
+``SIGNOFF FAIL skua_ldm_eco (not signed off): 31 passed; failed:
+mutants``, since a release run allows nothing open, as at releases 1.2 to
+2.0. The frozen, equivalence and RTL checks passed in both runs of the
+top. The release runs ran 590 of the kit's DRC rules, leaving out the
+extra rules as the sign-off command does in a release of over 10,000
+cells, and the whole runs of both levels ran all 862 and passed. Every one
+of the project's own checks passed, the base layers, the trunk wires and
+the mark paths among them, and so did the patched benches on the RTL and
+on the ECO's final netlist, with all six of their faults caught (checks of
+release-2.1). The items below are still open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -937,42 +1033,46 @@ project's own checks passed (checks of release-2.0). The items below are still o
      - run
    * - the top's own logic against the planned 14,000 cells. The sign-off
        size check passes (28,000 planned, at most 42,000 logic cells).
-     - 19,384 synthesized cells, 17,918 of them logic cells
-     - release-2.0
+     - 19,404 synthesized cells, 17,922 of them logic cells, in the patched
+       RTL's synthesis that the equivalence check compares with the layout
+     - release-2.1
    * - the sign-off bar on mutants at the top (85% caught), missed by one
-       mutant with the locked testbench. No survivor shows at a port under
-       a legal input.
+       mutant with the design's own testbench, on the patched RTL as on
+       2.0's. No survivor shows at a port under a legal input.
      - 25 of 30 caught, against 26 needed, the same five survivors (0, 7,
-       9, 16, 31) in every run. The reason is recorded in signoff/pending,
-       and the verification note (section Survivors of the gated top)
-       gives the survivors and the own checks that stand in. The
-       survivor check ran each of the five for 40 seeds with no port
-       differing.
-     - release-2.0, mutants-2.0-1, mutants-2.0-2, checks of release-2.0
+       9, 16, 31) in every run, 19 of 20 in control logic. The reason is
+       recorded in signoff/pending, and the verification note (section
+       Survivors of the gated top) gives the survivors and the own checks
+       that stand in. The survivor check ran each of the five for 40 seeds
+       with no port differing, on release 2.0's RTL, whose modules that
+       hold the survivors the patches leave unchanged.
+     - release-2.1, eco-mutants-2.1-1, mutants-2.0-2, checks of
+       release-2.1
    * - the fill's effect on timing, which the sign-off extraction does not
        see. Our estimate with grounded fill leaves every flat slack
        positive.
-     - flat hold at least +0.057 ns aged, setup at least +0.743 ns, top
+     - flat hold at least +0.056 ns aged, setup at least +0.741 ns, top
        clock arrival up to 0.069 ns later
-     - checks of release-2.0
+     - checks of release-2.1
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
      - 23.2% partition, 22.3% top, against 15%
-     - release-2.0
+     - release-2.1
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
      - 19 bands kept free
-     - release-2.0
+     - release-2.1
    * - decap against our droop rule (Skua-LDM floorplan note, section
        Decap). Both levels hold less than the rule asks.
      - 828.5 of 1,135 pF in a partition (73%), 472.0 of 992 pF at the top
-       (48%)
+       (48%). Not measured at release 2.1, whose decap cells lie in the
+       base layers that equal 2.0's.
      - release-2.0
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
        equation estimate of 40% of the limits, the worst use is 50.1%.
      - 20.0% of the kit's limits
-     - checks of release-2.0
+     - checks of release-2.1
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed
@@ -980,20 +1080,22 @@ project's own checks passed (checks of release-2.0). The items below are still o
    * - the kit's antenna deck without its diode credit, on the merged GDS,
        which the sign-off command's antenna check cannot replace across the
        partition's abstract. Run outside ``make``.
-     - no marker on release 2.0's filled top; 14 markers on a known antenna
+     - no marker on release 2.0's filled top; 14 markers on a known antenna.
+       Not run on the patched top of release 2.1, which passed the
+       sign-off antenna check.
      - top-antenna-2
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
      - in each mode 32 ``scan_out`` values at the slow corner and 3 at the
        typical corner over, by at most 0.023 ns, all pessimistic
-     - release-2.0 (``make handoff``)
+     - release-2.1 (``make handoff``)
    * - the partition's timing views against its flat timing, judged at
        0.020 ns, func mode, every port. The shift mode, pin capacitances
        and output slews are not compared.
      - 2,202 values, none optimistic by more than 0.0001 ns, pessimistic by
        up to 0.0175 ns (latest clock to output at ``cfg_rdata[7]``, slow
        corner)
-     - checks of release-2.0
+     - checks of release-2.1
    * - test patterns and a timed capture mode. Only the chain shift was
        simulated, and the SRAMs have no test access.
      - none
