@@ -999,9 +999,9 @@ How to read them:
   the arrivals of the Clocks table instead.
 * ``MANIFEST.txt`` names each view's origin with the verdict of the
   sign-off run that read it: PASS for the partition's run and FAIL for the
-  top's, whose whole run failed its record check (see Not signed off). It
-  names commit 945140c+changes, the change being the figures in
-  runs/signoff.csv that commit 35e34bf holds.
+  top's, whose whole run in ``make signoff`` failed its record check (see
+  Not signed off). The hand-off was written again on a checkout of
+  35e34bf, whose manifest names that commit, with the same model check.
 
 Not signed off
 --------------
@@ -1013,10 +1013,11 @@ mutants bar alone, a 'tool:' row of signoff/pending (below), so the top is
 not signed off. Its whole run in ``make signoff`` ended ``SIGNOFF FAIL
 skua_ldm_eco`` with 30 checks passed, mutants open and record failed,
 because runs/signoff.csv had no row for ``skua_ldm_eco`` yet. The figures
-were recorded as commit 35e34bf, and the top's release run then gave
+were recorded as commit 35e34bf. The top's release run then gave
 ``SIGNOFF FAIL skua_ldm_eco (not signed off): 31 passed; failed:
 mutants``, since a release run allows nothing open, as at releases 1.2 to
-2.0. The frozen, equivalence and RTL checks passed in both runs of the
+2.0, and a whole run on the recorded rows gave ``SIGNOFF OPEN
+skua_ldm_eco (not signed off): 31 passed; open: mutants``. The frozen, equivalence and RTL checks passed in both runs of the
 top. The release runs ran 590 of the kit's DRC rules, leaving out the
 extra rules as the sign-off command does in a release of over 10,000
 cells, and the whole runs of both levels ran all 862 and passed. Every one

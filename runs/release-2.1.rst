@@ -42,10 +42,12 @@ lock`` compares, in one script:
 #. ``signoff run signoff/skua_lane.toml --release`` and ``signoff run
    signoff/skua_ldm_eco.toml --release``, each with its own ``--out``,
    side by side from 15:35
-#. ``make handoff`` (15:52 to 15:53)
+#. ``make handoff`` (15:52 to 15:53), and again on a checkout of 35e34bf
+   at 16:22, whose manifest names that commit (the same 40 files and
+   model check)
 #. a whole run of ``skua_ldm_eco`` with the recorded rows, ``signoff run
-   signoff/skua_ldm_eco.toml --out build/whole/skua_ldm_eco``, from 16:00
-   UTC
+   signoff/skua_ldm_eco.toml --out build/whole/skua_ldm_eco``, 16:00 to
+   16:21 UTC
 
 The release runs and the hand-off ran on 945140c with the recorded rows of
 35e34bf in runs/signoff.csv. Between 945140c and 35e34bf the build reads
@@ -92,6 +94,9 @@ Results
      - ``SIGNOFF FAIL skua_ldm_eco: 31 passed; failed: mutants`` (15:35 to
        15:58 UTC), on the 'tool:' pending row alone, as a release run
        allows nothing open
+   * - top's ECO configuration, whole run after the record
+     - ``SIGNOFF OPEN skua_ldm_eco (not signed off): 31 passed; open:
+       mutants``
    * - hand-off
      - 40 files; model check of both modes at three corners: 0 values
        optimistic, 4 of 24 groups over 0.020 ns pessimistic, largest
