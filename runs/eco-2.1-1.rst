@@ -95,6 +95,10 @@ driver of ``_06536_``, which raised that net's transition from 0.344 to
 takes the spare beside the driver, 30 um away (commit 0c3c663), and every
 net that the edits name is checked at its pin before the edits, so that a
 base with other names stops the stage.
+With lane 0's valid term named wrongly in a scratch copy of the edits
+(``net2595`` for ``_13553_``), the edit stage stopped before any edit::
+
+    Error: eco_metal.tcl, 27 eco: _26978_/A is not on net2595
 
 Mark paths
 ----------
