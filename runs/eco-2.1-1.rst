@@ -144,3 +144,10 @@ Benches on the final netlist
 ``mask_mark``::
 
     eco-bench-bad: fault mark_early caught by mask_mark: MISMATCH fb_word0 = c2f00ab0, expected 42f00ab0 with lane 0 not masked (sample of cycle 1161)
+
+``make eco-bench-old`` (commit d97cc6e's tools) ran the patched
+testbench's ``mask_mark`` and ``workload`` on release 2.0's RTL, and both
+failed, as they must::
+
+    eco-bench-old: run 1 fails on release 2.0's RTL: MISMATCH read of header b800 returned 534b4c20, expected 534b4c21
+    eco-bench-old: mask_mark: MISMATCH fb_word0 = 41500000, expected c1500000 with lane 0 masked (sample of cycle 1162)
