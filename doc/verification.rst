@@ -1217,9 +1217,10 @@ unless a row says otherwise.
 
 ``mark_any_lane`` replaced ``mark_ungated`` in commit 6441268, and
 ``mark_early`` was added in 4ff1701. In runs eco-2.1-1 and release-2.1
-``make eco-bench-bad`` caught all six faults, and ``make eco-bench-old``
-found the patched bench failing on release 2.0's RTL, in the ID and in an
-unmarked word of a masked lane. ``mark_any_lane`` failed ``mask_mark`` on
+``make eco-bench-bad`` caught all six faults. In run eco-2.1-1 ``make
+eco-bench-old`` found the patched bench failing on release 2.0's RTL, in
+the ID and in an unmarked word of a masked lane; the release build does
+not run that target. ``mark_any_lane`` failed ``mask_mark`` on
 this word:
 
 .. code-block:: text
