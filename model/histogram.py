@@ -14,12 +14,13 @@ SUM_MAX = 0xFFFFFFFF
 COUNT_MAX = 0xFFFF
 
 LANE_LATENCY = 9        # west input register to east output register
+MASK_LEAD = 3           # lane_mask to the offer: lane_hist_armed, hist_armed_east, upd_valid
 DRAIN_RETURN = 7        # issue to drained value back at the engine
 FRAME_TURNAROUND = 40   # full buffer to the taken toggle, link model only
 
 UPDATE, DRAIN, CLEAR = 0, 1, 2
 
-IDENTIFIER = 0x534B4C20  # low byte: base revision in bits 7:4, metal revision in bits 3:0
+IDENTIFIER = 0x534B4C21  # low byte: base revision in bits 7:4, metal revision in bits 3:0
 
 
 # TOP REGISTERS
@@ -268,6 +269,12 @@ def run(lanes, stimulus, armed_from=0, commands=None, drain_first=0, lane_masks=
     the west input registers in cycle i, so its updates are offered in cycle
     i + 9. armed_from, the keys of commands ('drain' or 'clear') and the keys
     of lane_masks (LANE_MASK from that cycle on) are allocator cycles.
+
+    The word of stimulus i is loaded into the output register at the end of
+    cycle i + 9 and takes bit 31 of a masked lane from lane_mask in that
+    cycle. The same register value is first seen by the allocator
+    MASK_LEAD cycles later, so the word carries the mask of cycle i + 12,
+    and words of samples taken before a mask write can be marked.
     """
     model = HistogramModel(**options)
     commands = dict(commands or {})
@@ -299,7 +306,16 @@ def run(lanes, stimulus, armed_from=0, commands=None, drain_first=0, lane_masks=
         _command(model, commands, drain_first)
         model.step()
     model.flush()
+    for index, lane_words in enumerate(words):
+        mask = mask_in_force(masks, index + LANE_LATENCY + MASK_LEAD)
+        words[index] = [word | (mask >> lane & 1) << 31 for lane, word in enumerate(lane_words)]
     return RunResult(model, words)
+
+
+def mask_in_force(lane_masks, cycle):
+    """LANE_MASK in force at an allocator cycle, from the keys of lane_masks."""
+    keys = [key for key in lane_masks if key <= cycle]
+    return lane_masks[max(keys)] if keys else 0
 
 
 def _command(model, commands, drain_first):

@@ -410,6 +410,7 @@ module skua_ldm (
     .rst_n        (core_rst_n),
     .stream_word  (stream_word),
     .stream_valid (stream_valid),
+    .lane_mask    (lane_mask),
     .fb_word0     (fb_word0),
     .fb_word1     (fb_word1),
     .fb_word2     (fb_word2),
