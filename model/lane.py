@@ -4,7 +4,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 LANES = 4
-RESET_PHASE_OFFSETS = (0, 3277, 6554, 9830)
+RESET_PHASE_OFFSETS = (0, 3562, 7123, 10685)
 SEGMENT_CHOICES = (16, 32, 64)
 DEFAULT_SEGMENTS = 32
 

@@ -139,7 +139,7 @@ class RegisterTest(unittest.TestCase):
         config.write(lane.LANE_INFO, 3)
         self.assertEqual(config.read(lane.LANE_INFO), 2)
         self.assertEqual(config.read(0x009), 0)
-        self.assertEqual(config.read(lane.PHASE_OFFSET), 6554)
+        self.assertEqual(config.read(lane.PHASE_OFFSET), 7123)
         self.assertEqual(config.read(lane.GAIN_LG), 12288)
         self.assertEqual(config.read(lane.CEILING), 3840)
         self.assertEqual(config.read(lane.RING_BUCKETS), 1024)
@@ -164,9 +164,9 @@ class RegisterTest(unittest.TestCase):
 
 class ControlTest(unittest.TestCase):
     def test_identifier_holds_the_base_and_metal_revisions(self):
-        self.assertEqual(histogram.IDENTIFIER, 0x534B4C21)
-        self.assertEqual((histogram.IDENTIFIER >> 4) & 0xF, 2)   # base revision of release 2.0
-        self.assertEqual(histogram.IDENTIFIER & 0xF, 1)          # first metal change on that base
+        self.assertEqual(histogram.IDENTIFIER, 0x534B4C30)
+        self.assertEqual((histogram.IDENTIFIER >> 4) & 0xF, 3)   # base revision of the new base
+        self.assertEqual(histogram.IDENTIFIER & 0xF, 0)          # no metal change on that base
 
     def test_one_write_sets_both_fields(self):
         control = histogram.Control()
@@ -217,9 +217,9 @@ class BinnerTest(unittest.TestCase):
 
     def test_carry_from_phase_rf(self):
         placement = lane.place(lane.LaneConfig(3), 4095, 5)
-        # 4,095 + 9,830 = 13,925 units: 3 buckets and 1,637 units, sub-bin 25
-        self.assertEqual((placement.bucket, placement.sub_bin), (8, 25))
-        self.assertEqual(placement.bin, 8 << 6 | 25)
+        # 4,095 + 10,685 = 14,780 units: 3 buckets and 2,492 units, sub-bin 38
+        self.assertEqual((placement.bucket, placement.sub_bin), (8, 38))
+        self.assertEqual(placement.bin, 8 << 6 | 38)
 
     def test_bin_bank_address(self):
         pairs = set()
