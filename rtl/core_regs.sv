@@ -52,6 +52,7 @@ module core_regs (
   logic        lane_access;
   logic [1:0]  access_lane;
   logic        response_slot;
+  logic        command_waits;
   logic        execute;
   logic        top_write;
   logic [31:0] top_value;
@@ -77,7 +78,13 @@ module core_regs (
   // A response is pushed one cycle after it is formed, so a read also waits
   // for that push before it counts on a free entry.
   assign response_slot = response_ready && !response_valid;
-  assign execute = held_valid && !lane_waiting && start_hold == 2'b00
+
+  // A bank drops every operation offered before its clear after the core
+  // reset has ended, so a drain or clear command waits here until all
+  // eight banks have cleared.
+  assign command_waits = held_write && held_target == TARGET_TOP && held_address == ADDRESS_COMMAND
+                         && held_data[1:0] != 2'b00 && !(&clear_done);
+  assign execute = held_valid && !lane_waiting && start_hold == 2'b00 && !command_waits
                    && (held_write || response_slot);
   assign top_write = execute && held_write && held_target == TARGET_TOP;
   assign command_ready = !held_valid;
