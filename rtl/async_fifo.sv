@@ -5,6 +5,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_storage_rst_n,
   input  logic             wr_test_enable,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
@@ -50,12 +51,12 @@ module async_fifo #(
 
   // Each word of the storage is a register behind its own clock gate,
   // opened by the write to that word: a held word takes no clock edge. The
-  // gate is also open in scan shift and while the write side's reset is
+  // gate is also open in scan shift and while the storage's reset is
   // asserted.
   for (genvar index = 0; index < DEPTH; index++) begin : gen_word
     gated_register #(.WIDTH(WIDTH), .RESET_VALUE('0)) u_word (
       .clk         (wr_clk),
-      .rst_n       (wr_rst_n),
+      .rst_n       (wr_storage_rst_n),
       .write       (write_enable && write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(index)),
       .test_enable (wr_test_enable),
       .d           (wr_data),

@@ -31,8 +31,7 @@ module drain_engine (
 
   // LINK STATE
 
-  // A link reset is seen here only through the crossing reset, which
-  // asserts asynchronously, so it is synchronized before the walk uses it.
+  // A link reset is seen here only through the crossing reset
   logic link_down;
 
   sync_2ff u_link_down (
@@ -42,10 +41,13 @@ module drain_engine (
     .q     (link_down)
   );
 
-  // The taken toggle restarts at 0 with the link, so its edge detector is
-  // reset with the crossing and never sees that restart as a frame taken.
+  // The taken toggle restarts at 0 as soon as the link resets, while the
+  // crossing reset here follows through a synchronizer. The edge is taken a
+  // stage after the synchronizer, so that a restart reaches the acknowledge
+  // only once that reset has cleared the detector.
   logic taken_synced;
   logic taken_previous;
+  logic taken_older;
   logic taken_edge;
 
   sync_2ff u_frame_taken (
@@ -58,12 +60,14 @@ module drain_engine (
   always_ff @(posedge clk_core or negedge xfifo_rst_n) begin
     if (!xfifo_rst_n) begin
       taken_previous <= 1'b0;
+      taken_older <= 1'b0;
     end else begin
       taken_previous <= taken_synced;
+      taken_older <= taken_previous;
     end
   end
 
-  assign taken_edge = taken_synced != taken_previous;
+  assign taken_edge = taken_previous != taken_older;
 
   // FRAME BUFFERS
 

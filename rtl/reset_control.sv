@@ -9,6 +9,7 @@ module reset_control (
   output logic link_rst_n,
   output logic core_xfifo_rst_n,
   output logic link_xfifo_rst_n,
+  output logic link_storage_rst_n,
   output logic port_open
 );
 
@@ -18,7 +19,8 @@ module reset_control (
   logic link_xfifo_released;
   logic link_xfifo_request_n;
   logic core_request_n;
-  logic core_xfifo_request_n;
+  logic link_storage_released;
+  logic core_xfifo_input;
   logic core_reset_synced;
   logic core_xfifo_synced;
   logic core_running_synced;
@@ -67,6 +69,19 @@ module reset_control (
   // CORE DOMAIN
   assign core_request_n = scan_mode ? rst_core_n : core_acknowledge_n || rst_core_n;
 
+  // Command FIFO words
+  // The core side reads these words until its own reset, which a link reset
+  // reaches only through a synchronizer, so a link reset alone leaves them.
+  // They are reset with the core reset request.
+  sync_2ff u_link_storage_sync (
+    .clk   (clk_link),
+    .rst_n (core_request_n),
+    .d     (1'b1),
+    .q     (link_storage_released)
+  );
+
+  assign link_storage_rst_n = scan_mode ? rst_link_n : link_storage_released;
+
   sync_2ff u_core_reset_sync (
     .clk   (clk_core),
     .rst_n (core_request_n),
@@ -76,13 +91,17 @@ module reset_control (
 
   assign core_rst_n = scan_mode ? rst_core_n : core_reset_synced;
 
-  // Core sides of the crossings leave reset two cycles after the core logic
-  assign core_xfifo_request_n = scan_mode ? rst_core_n : core_request_n && rst_link_n;
+  // Core sides of the crossings leave reset two cycles after the core logic.
+  // A link reset reaches them as data through this synchronizer, so they
+  // enter reset just after a clk_core edge and are cleared before the next
+  // one, and the core registers outside them never sample them while they
+  // clear.
+  assign core_xfifo_input = core_reset_synced && rst_link_n;
 
   sync_2ff u_core_xfifo_sync (
     .clk   (clk_core),
-    .rst_n (core_xfifo_request_n),
-    .d     (core_reset_synced),
+    .rst_n (core_request_n),
+    .d     (core_xfifo_input),
     .q     (core_xfifo_synced)
   );
 
@@ -100,7 +119,8 @@ module reset_control (
     if (!link_rst_n) begin
       port_open <= 1'b0;
     end else begin
-      port_open <= core_pin_synced && core_acknowledge_n && link_xfifo_released && core_running_synced;
+      port_open <= core_pin_synced && core_acknowledge_n && link_xfifo_released && link_storage_released
+                   && core_running_synced;
     end
   end
 

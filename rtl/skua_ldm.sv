@@ -38,6 +38,7 @@ module skua_ldm (
   logic link_rst_n;
   logic core_xfifo_rst_n;
   logic link_xfifo_rst_n;
+  logic link_storage_rst_n;
   logic port_open;
 
   // LANE EDGE, LANE SIDE
@@ -133,8 +134,9 @@ module skua_ldm (
     .core_rst_n       (core_rst_n),
     .link_rst_n       (link_rst_n),
     .core_xfifo_rst_n (core_xfifo_rst_n),
-    .link_xfifo_rst_n (link_xfifo_rst_n),
-    .port_open        (port_open)
+    .link_xfifo_rst_n   (link_xfifo_rst_n),
+    .link_storage_rst_n (link_storage_rst_n),
+    .port_open          (port_open)
   );
 
   // LANES
@@ -307,11 +309,11 @@ module skua_ldm (
   // is asserted.
   logic core_gate_test;
   logic core_xfifo_gate_test;
-  logic link_xfifo_gate_test;
+  logic link_storage_gate_test;
 
   assign core_gate_test = scan_en | ~core_rst_n;
   assign core_xfifo_gate_test = scan_en | ~core_xfifo_rst_n;
-  assign link_xfifo_gate_test = scan_en | ~link_xfifo_rst_n;
+  assign link_storage_gate_test = scan_en | ~link_storage_rst_n;
 
   // A drained word is read by the drain engine only with its bank's valid
   for (genvar bank = 0; bank < 8; bank++) begin : gen_rd_boundary
@@ -453,51 +455,54 @@ module skua_ldm (
     .WIDTH      (48),
     .DEPTH_LOG2 (3)
   ) u_command_fifo (
-    .wr_clk         (clk_link),
-    .wr_rst_n       (link_xfifo_rst_n),
-    .wr_test_enable (link_xfifo_gate_test),
-    .wr_valid (command_push_valid),
-    .wr_data  (command_push_data),
-    .wr_ready (command_push_ready),
-    .rd_clk   (clk_core),
-    .rd_rst_n (core_xfifo_rst_n),
-    .rd_valid (command_pop_valid),
-    .rd_data  (command_pop_data),
-    .rd_ready (command_pop_ready)
+    .wr_clk           (clk_link),
+    .wr_rst_n         (link_xfifo_rst_n),
+    .wr_storage_rst_n (link_storage_rst_n),
+    .wr_test_enable   (link_storage_gate_test),
+    .wr_valid         (command_push_valid),
+    .wr_data          (command_push_data),
+    .wr_ready         (command_push_ready),
+    .rd_clk           (clk_core),
+    .rd_rst_n         (core_xfifo_rst_n),
+    .rd_valid         (command_pop_valid),
+    .rd_data          (command_pop_data),
+    .rd_ready         (command_pop_ready)
   );
 
   async_fifo #(
     .WIDTH      (33),
     .DEPTH_LOG2 (4)
   ) u_drain_fifo (
-    .wr_clk         (clk_core),
-    .wr_rst_n       (core_xfifo_rst_n),
-    .wr_test_enable (core_xfifo_gate_test),
-    .wr_valid (drain_push_valid),
-    .wr_data  (drain_push_data),
-    .wr_ready (drain_push_ready),
-    .rd_clk   (clk_link),
-    .rd_rst_n (link_xfifo_rst_n),
-    .rd_valid (drain_pop_valid),
-    .rd_data  (drain_pop_data),
-    .rd_ready (drain_pop_ready)
+    .wr_clk           (clk_core),
+    .wr_rst_n         (core_xfifo_rst_n),
+    .wr_storage_rst_n (core_xfifo_rst_n),
+    .wr_test_enable   (core_xfifo_gate_test),
+    .wr_valid         (drain_push_valid),
+    .wr_data          (drain_push_data),
+    .wr_ready         (drain_push_ready),
+    .rd_clk           (clk_link),
+    .rd_rst_n         (link_xfifo_rst_n),
+    .rd_valid         (drain_pop_valid),
+    .rd_data          (drain_pop_data),
+    .rd_ready         (drain_pop_ready)
   );
 
   async_fifo #(
     .WIDTH      (48),
     .DEPTH_LOG2 (2)
   ) u_response_fifo (
-    .wr_clk         (clk_core),
-    .wr_rst_n       (core_xfifo_rst_n),
-    .wr_test_enable (core_xfifo_gate_test),
-    .wr_valid (response_push_valid),
-    .wr_data  (response_push_data),
-    .wr_ready (response_push_ready),
-    .rd_clk   (clk_link),
-    .rd_rst_n (link_xfifo_rst_n),
-    .rd_valid (response_pop_valid),
-    .rd_data  (response_pop_data),
-    .rd_ready (response_pop_ready)
+    .wr_clk           (clk_core),
+    .wr_rst_n         (core_xfifo_rst_n),
+    .wr_storage_rst_n (core_xfifo_rst_n),
+    .wr_test_enable   (core_xfifo_gate_test),
+    .wr_valid         (response_push_valid),
+    .wr_data          (response_push_data),
+    .wr_ready         (response_push_ready),
+    .rd_clk           (clk_link),
+    .rd_rst_n         (link_xfifo_rst_n),
+    .rd_valid         (response_pop_valid),
+    .rd_data          (response_pop_data),
+    .rd_ready         (response_pop_ready)
   );
 
   // LINK
