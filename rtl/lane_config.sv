@@ -216,9 +216,9 @@ module lane_config #(
   always_comb begin
     case (lane_id)
       2'd0:    lane_phase_default = 14'd0;
-      2'd1:    lane_phase_default = 14'd3277;
-      2'd2:    lane_phase_default = 14'd6554;
-      default: lane_phase_default = 14'd9830;
+      2'd1:    lane_phase_default = 14'd3562;
+      2'd2:    lane_phase_default = 14'd7123;
+      default: lane_phase_default = 14'd10685;
     endcase
   end
 
