@@ -172,7 +172,16 @@ reason = "the acknowledge's input is held low for two clk_link edges after rst_l
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
-reason = "reset pins, asserted asynchronously and released through the reset synchronizers"
+reason = "reset pins, released through the reset synchronizers. rst_link_n asserts at once only the link domain and the link sides of the crossings, which reset whole. rst_core_n asserts the core domain whole, together with the command FIFO's words, through the acknowledge"
+
+# A link reset reaches the core sides of the crossings only as data, so they
+# enter reset in step with clk_core while the rest of the core domain runs.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_link_n"]
+to = ["u_reset_control.u_core_xfifo_sync.first_stage"]
+modes = ["func"]
+reason = "a link reset sampled in clk_core, so that the core sides of the crossings are cleared just after a clk_core edge and no core register outside them samples them while they clear"
 
 [[crossing]]
 scheme = "reset"
