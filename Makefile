@@ -44,8 +44,6 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/skua_ldm.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/skua_lane.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory eco-sources eco-model eco-control
-	signoff run signoff/skua_ldm_eco.toml --only lock,design,bench
 	$(MAKE) --no-print-directory place-lane
 	$(MAKE) --no-print-directory equiv-place
 	signoff run signoff/skua_lane.toml --early $(PLACED_LANE_DEF)
@@ -54,15 +52,13 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS by the layout targets, stage by stage in
-# the order of release 2.0: placement with the spares, clock tree and hold
-# repair, decap, global route, detailed route, then the top's hold ECO, fill
-# and views. The partition is finished first, so that every stage of the top
-# reads its final views. The ECO stage then patches the rebuilt top in its
-# metal layers once both bases equal their digests. The sign-off command
-# judges the partition and the patched top, each in a whole run, and the project's own checks follow. Every
-# step runs even after a failure, and the target fails if any of them
-# failed. The checks' make is named through CHECKS_MAKE, so that make -n
+# Both levels are rebuilt to GDS by the layout targets, stage by stage:
+# placement with the spares, clock tree and hold repair, decap, global
+# route, detailed route, then the top's hold ECO, fill and views. The
+# partition is finished first, so that every stage of the top reads its
+# final views. The sign-off command judges both levels, each in a whole
+# run, and the project's own checks follow. Every step runs even after a
+# failure, and the target fails if any of them failed. The checks' make is named through CHECKS_MAKE, so that make -n
 # prints the sign-off runs instead of starting them.
 .PHONY: signoff checks checks-metal-change
 
@@ -73,8 +69,6 @@ TOP_STAGES  = synth-top place-top cts-top decap-top global-top route-top eco-top
 signoff:
 	@$(MAKE) --no-print-directory $(LANE_STAGES)
 	@$(MAKE) --no-print-directory $(TOP_STAGES) TOP_LANE_VIEWS=build/skua_lane/final TOP_BASE_VIEWS=build/skua_lane/final
-	@$(MAKE) --no-print-directory eco-sources eco-synth eco-layout ECO_PATCH=$(ECO_EDITS) \
-	  TOP_LANE_VIEWS=build/skua_lane/final TOP_BASE_VIEWS=build/skua_lane/final
 	@status=0; \
 	  signoff run signoff/skua_lane.toml || status=1; \
 	  signoff run $(SIGNOFF_TOP) || status=1; \
@@ -82,14 +76,8 @@ signoff:
 	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: every step passed"; fi; \
 	  exit $$status
 
-# From release 2.1 the top is signed off in its ECO configuration, on the
-# patched layout, and the rebuilt 2.0 top's own whole run is left out: its
-# base is compared with the committed digests before the ECO stage, and the
-# ECO configuration's frozen check keeps it. Release 2.0's own run is made
-# from its commit.
-ECO_EDITS      ?= eco/fb_mark.tcl
-SIGNOFF_TOP    ?= signoff/skua_ldm_eco.toml
-SIGNOFF_CHECKS ?= checks-eco
+SIGNOFF_TOP    ?= signoff/skua_ldm.toml
+SIGNOFF_CHECKS ?= checks
 
 # CHECKS
 # Each script of scripts/checks measures what the sign-off command leaves
@@ -428,7 +416,9 @@ check-mark-paths-bad:
 	  echo "pass mark_paths bad: every session failed on the 2.0 top: $$(head -n 1 $(MARK_DIR)_bad/verdicts.txt)"
 
 # RELEASE 2.1 CHECKS
-# The own checks on the patched top read its layout and the ECO
+# These serve release 2.1's ECO configuration and run at its commit
+# (ec37bd1), whose rtl/ lacks the patches that the head's sources hold. The
+# own checks on the patched top read its layout and the ECO
 # configuration's sign-off run. ECO_SIGNOFF_VIEW holds links that put that
 # run where the checks look for the top's, beside the partition's run.
 ECO_SIGNOFF_VIEW = build/signoff_eco

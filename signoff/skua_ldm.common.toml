@@ -32,6 +32,12 @@ top = "skua_edges_tb"
 files = ["tb/skua_ref_pkg.sv", "tests/skua_edges_tb.sv"]
 plusargs = ["+test=core_cuts +seed=1", "+test=link_cuts +seed=2", "+test=core_cuts +seed=3"]
 
+# The testbench's runs beyond the twelve of the design description
+[[extra_bench]]
+top = "skua_tb"
+files = ["tb/skua_ref_pkg.sv", "tb/skua_tb.sv"]
+plusargs = ["+test=mask_mark +seed=12", "+test=mask_reset +seed=13"]
+
 # POWER
 # The chip feeds the block from a ring around it, which joins every TopMetal2
 # strap at both of its ends, 2 um inside the strap.
