@@ -1,4 +1,6 @@
 # ECO SOURCES
+# These targets serve release 2.1 and run at its commit (ec37bd1). The
+# head's sources already hold the patches, so eco-sources refuses them.
 # rtl/, tb/, tests/ and model/ stay as committed. eco-sources copies them to
 # ECO_SOURCES and applies the patches of eco/ in order with patch -p1. A
 # patch that fails, or needs an offset or fuzz, stops it and leaves no copy,

@@ -2,15 +2,14 @@
 # The views of both levels for chip integration, built into HANDOFF_DIR from
 # whatever the final layouts and the sign-off runs hold at the time. Nothing
 # is rebuilt: a missing input stops the target before anything is written.
-# Every laypnr session takes three threads, one session at a time. From
-# release 2.1 the top is the patched one, with its ECO configuration's run.
+# Every laypnr session takes three threads, one session at a time.
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_WORK       = $(HANDOFF_DIR)/work
 HANDOFF_LANE      ?= build/skua_lane/final
-HANDOFF_TOP       ?= build/skua_ldm_eco/final
+HANDOFF_TOP       ?= build/skua_ldm/final
 HANDOFF_LANE_GDS  ?= $(HANDOFF_LANE)/skua_lane_filled.gds
 HANDOFF_TOP_GDS   ?= $(HANDOFF_TOP)/skua_ldm_filled.gds
-HANDOFF_SIGNOFF   ?= build/signoff_eco
+HANDOFF_SIGNOFF   ?= build/signoff
 HANDOFF_PARTITION_VIEWS ?= $(HANDOFF_LANE)
 HANDOFF_PNR        = laypnr -exit -no_splash -threads 3
 HANDOFF_PYTHON    ?= python3
@@ -41,7 +40,7 @@ handoff_session = $(3) timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PNR) $(2) > $(1) 2>&
 .PHONY: handoff handoff-inputs handoff-copies handoff-netlists handoff-liberty handoff-model-check \
         handoff-trunks handoff-manifest
 
-handoff: eco-signoff-view
+handoff:
 	@$(MAKE) --no-print-directory handoff-inputs
 	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) trunks work model_check.txt MANIFEST.txt)
 	@mkdir -p $(HANDOFF_WORK)
