@@ -44,6 +44,7 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/skua_ldm.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/skua_lane.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory bench-control
 	$(MAKE) --no-print-directory place-lane
 	$(MAKE) --no-print-directory equiv-place
 	signoff run signoff/skua_lane.toml --early $(PLACED_LANE_DEF)
