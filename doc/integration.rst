@@ -589,7 +589,7 @@ released in either order.
    * - reset
      - alone, it
    * - ``rst_core_n``
-     - closes the configuration port within three ``clk_link`` cycles, then
+     - closes the configuration port within four ``clk_link`` cycles, then
        resets the core domain: stream, histogram, lane counters, tables,
        queues, drain and the crossing FIFOs. A drain frame in progress on
        the link is cut. After release every bank clears its 512 words, and

@@ -215,8 +215,8 @@ Ordering where requests meet
        depend on the order.
    * - more updates to one bank in one cycle than its queue has free slots
      - slots go to the lanes in rotating priority, starting from lane
-       ``cycle mod 4`` (the plan, section Crossbar and allocator). The others
-       are dropped and counted.
+       ``(cycle + 1) mod 4`` (the plan, section Crossbar and allocator). The
+       others are dropped and counted.
    * - an update and a drain of one bin
      - the drained value holds every update issued to the bank before the
        drain operation issues. Updates still in the queue then are applied
@@ -235,7 +235,9 @@ Ordering where requests meet
        taken between the packet's last word and the write's read back.
    * - a register read during a drain
      - the response waits until the drain frame in progress on the link
-       has ended, and is sent ahead of the next drain frame. It never
+       has ended, and is sent ahead of the next drain frame, so at most two
+       drain frames end between the read's last packet word and its
+       response. It never
        delays a drained bin past its frame, and no drained bin is lost.
    * - a reset of either domain in mid-packet
      - the packet is discarded. The decoder searches for a header again,
@@ -296,6 +298,9 @@ read-only register or an unused address is ignored, and a read of an unused
 address returns 0.
 
 Every read is answered by a response frame. Responses leave in packet order.
+Packets are carried out one at a time in packet order, whatever their
+target, so a response frame leaves after every earlier write has taken
+effect.
 
 Readout frames
 --------------
@@ -388,7 +393,8 @@ Top registers (target 7), core domain:
      - STATUS
      - RO, W1C
      - 0x8
-     - bit 0 armed, bit 1 drain busy, bit 2 clear busy (RO); bit 3 core
+     - bit 0 armed, bit 1 drain busy (until the link has taken the CRC word
+       of the drain's last frame), bit 2 clear busy (RO); bit 3 core
        reset seen, bit 4 drain cut by a link reset, bit 5 command ignored
        (write 1 to clear)
    * - 0x004
@@ -663,8 +669,8 @@ Lane registers (targets 0 to 3, or 4 for a write to all lanes):
      - RW
      - 1,024
      - bits 10:0: buckets in a turn. 0 and values over 1,024 act as 1,024.
-       1 and 2 are not supported, since ``phase_bucket`` plus the lane's
-       carry can then reach 2N and is reduced only once
+       1 to 3 are not supported, since ``phase_bucket`` plus the lane's
+       carry (up to 4) can then reach 2N and is reduced only once
    * - 0x010
      - ACCEPTED
      - RO
@@ -709,7 +715,8 @@ is synchronized inside the block. The minimum length of either reset is
 counted in core cycles lasts 13), and both clocks
 must run during it. It covers the two-stage synchronizers each way, the
 closing of the configuration port, and the flush of both sides of every
-crossing FIFO.
+crossing FIFO. These times hold with ``clk_core`` at 8.00 to 8.70 ns and
+``clk_link`` at 12.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -724,7 +731,8 @@ crossing FIFO.
        counters, tables, queues, drain and crossing FIFOs are cleared, and
        STATUS bit 3 is set. A drain frame in progress on the link is cut
        without its CRC word, ``link_ro_valid`` falls, and LINK_STATUS bit 0
-       is set. The decoder drops any partial packet.
+       is set. The decoder drops any partial packet, which REJECTS does not
+       count.
    * - ``rst_link_n`` low, ``rst_core_n`` high
      - ``link_cfg_ready`` and ``link_ro_valid`` fall at once. The decoder,
        framer, REJECTS and the link sides of the FIFOs are reset, and the
@@ -744,10 +752,13 @@ crossing FIFO.
    * - after a core reset
      - every bank clears its 512 words, taking 512 cycles, and the
        histogram arms once all eight banks have cleared and CONTROL bit 0
-       is set
+       is set. With CONTROL bit 0 set, the first sample offered is the one
+       taken in cycle 508 (cycle 0 holds the first sample in the west input
+       register).
 
 ``link_ro_valid`` and ``link_cfg_ready`` are low while either domain is in
 reset and until both have left it.
 
 With ``scan_mode`` high, the reset inputs reach the registers directly
-without their synchronizers.
+without their synchronizers, and the outcome of a reset of one domain alone
+is free, so a tester resets both together.

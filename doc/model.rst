@@ -82,10 +82,10 @@ Histogram
 and queues. Each queue first issues one operation from its contents at the
 start of the cycle. A waiting drain or clear goes first when that queue is
 empty or when the operation has waited 8 cycles. The allocator then takes
-the offered updates from lane ``cycle mod 4`` on, against the occupancy at
-the start of the cycle. Banks apply operations in issue order with
-saturating sums and counts, so a drained value holds exactly the updates
-issued to its bank before the drain.
+the offered updates from lane ``(cycle + 1) mod 4`` on, against the
+occupancy at the start of the cycle. Banks apply operations in issue order
+with saturating sums and counts, so a drained value holds exactly the
+updates issued to its bank before the drain.
 
 ``histogram.run`` drives the lane path and the histogram from a list of
 per-cycle stimulus, four code pairs and the phase word a cycle. It returns
@@ -338,8 +338,8 @@ The RTL and the testbench must make the same choices as the model:
 
 * Cycle 0 is the first cycle after the core reset, in which the first sample
   is in the west input register, so ``fb_valid`` rises in cycle 10. The
-  allocator's rotation counts from it, and a sample taken in cycle i is
-  offered in cycle i + 9.
+  allocator's rotation starts at lane (c + 1) mod 4 in cycle c, and a
+  sample taken in cycle i is offered in cycle i + 9.
 * Arming is decided in the cycle of the offer. A sample that would be
   offered before arming is counted as unarmed.
 * Bit 30 of the tagged word is window membership, whether or not the

@@ -331,8 +331,9 @@ each cycle:
 
 1. Each queue with an issuable operation issues one (see Drain and clear).
 2. The allocator takes the offered updates in lane order starting at lane
-   ``c mod 4``, where c counts cycles from 0 in the first cycle after the
-   core reset is released. An update is
+   ``(c + 1) mod 4``, where c counts cycles from 0 in the cycle in which the
+   first sample after the core reset is in the west input register. An
+   update is
    accepted when its bank's queue had fewer than 8 entries at the start of
    the cycle, less the updates already accepted for it in this cycle. A slot
    freed by this cycle's issue is free from the next cycle.
@@ -685,7 +686,8 @@ for the two banks hold bank 0 in their low half.
      - out
      - 2, 64, 32
      - east
-     - drained values, in issue order for each bank
+     - drained values, in issue order for each bank, at the sixth
+       ``clk_core`` edge after the edge that takes the drain on ``op_valid``
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 11, 32

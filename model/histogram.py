@@ -90,8 +90,10 @@ class _Walk:
 class HistogramModel:
     """Crossbar, allocator, bank queues, drain and clear, at cycle level.
 
-    cycle counts from the core reset and is the allocator's cycle, so the
-    rotating priority starts at lane cycle mod 4.
+    cycle 0 is the cycle in which the first sample after the core reset is
+    in the west input register. The allocator's counter took its first count
+    at the edge that loaded that sample, so its rotating priority starts at
+    lane (cycle + 1) mod 4.
     """
 
     def __init__(self, drain_return=DRAIN_RETURN, frame_turnaround=FRAME_TURNAROUND):
@@ -197,7 +199,7 @@ class HistogramModel:
         # allocate against the occupancy at the start of the cycle
         grants = [False] * LANES
         free = [QUEUE_DEPTH - n for n in start]
-        first_lane = self.cycle % LANES
+        first_lane = (self.cycle + 1) % LANES
         for index in range(LANES):
             lane = (first_lane + index) % LANES
             offer = offers[lane]

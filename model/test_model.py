@@ -250,18 +250,18 @@ class HistogramTest(unittest.TestCase):
         offers = [(5, 1)] * 4
         self.assertEqual(model.step(offers), [True] * 4)
         self.assertEqual(model.step(offers), [True] * 4)
-        self.assertEqual(model.step(offers), [False, False, True, False])
         self.assertEqual(model.step(offers), [False, False, False, True])
         self.assertEqual(model.step(offers), [True, False, False, False])
-        self.assertEqual(model.accepted, [3, 2, 3, 3])
+        self.assertEqual(model.step(offers), [False, True, False, False])
+        self.assertEqual(model.accepted, [3, 3, 2, 3])
         self.assertEqual(max(model.peak_occupancy), 7)
 
     def test_stimulus_alignment(self):
-        # Sample 0 is offered in cycle 9, so cycle 11 starts at lane 3.
+        # Sample 0 is offered in cycle 9, so cycle 11 starts at lane 0.
         stimulus = [([(100, 0)] * 4, 0, 0)] * 3
         result = histogram.run(one_bank_lanes(), stimulus)
-        self.assertEqual(result.model.accepted, [2, 2, 2, 3])
-        self.assertEqual(result.model.dropped, [1, 1, 1, 0])
+        self.assertEqual(result.model.accepted, [3, 2, 2, 2])
+        self.assertEqual(result.model.dropped, [0, 1, 1, 1])
 
     def test_unarmed_samples(self):
         stimulus = [([(100, 0)] * 4, 0, 0)] * 20 + [([(100, 0)] * 4, 0, 500)] * 5
