@@ -157,9 +157,11 @@ foreach cell $sram_cells {
     set input [$buffer findITerm A]
 
     # The buffer and its wires come on top of the arrival at the net's loads.
-    # It stands under the SRAM's clock pins, or beside the tap net's load
+    # It stands under the SRAM's clock pins, beside the tap net's load
     # nearest them where the long tap wire would leave its input too slow
-    # (the west SRAM of bank 0 on the root net at 8.00 ns).
+    # (the west SRAM of bank 0 on the root net at 8.00 ns), or in sixths of
+    # the way from there to the pins, which splits a wire that is too long
+    # for either end.
     set register_arrival [mean_arrival $register_clocks slow]
     set latest [expr {$register_arrival - $sram_advance}]
     set best ""
@@ -176,7 +178,13 @@ foreach cell $sram_cells {
                 set beside [list $distance $load_x [expr {$load_y - [dbu 3.78]}]]
             }
         }
-        foreach {place point} [list under $under beside [lrange $beside 1 2]] {
+        set places [list under $under beside [lrange $beside 1 2]]
+        foreach share {1 2 3 4 5} {
+            lappend places "$share/6 of the way" [list \
+                [expr {[lindex $beside 1] + $share * ([lindex $under 0] - [lindex $beside 1]) / 6}] \
+                [expr {[lindex $beside 2] + $share * ([lindex $under 1] - [lindex $beside 2]) / 6}]]
+        }
+        foreach {place point} $places {
             $buffer setLocation {*}$point
             $input connect $tap
             estimate_parasitics -placement
