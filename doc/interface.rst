@@ -101,7 +101,7 @@ All budgets count from the mean clock arrival at the registers, in mode
      - 1
      -
      -
-     - 125 MHz sample clock from the ADC (115 MHz up to release 1.4)
+     - 115 MHz sample clock from the ADC, timed at 8.00 ns
    * - ``clk_link``
      - in
      - 1
@@ -223,8 +223,14 @@ Ordering where requests meet
        after the clear and appear in the next drain.
    * - an update and a clear of one bin
      - as for a drain: updates issued before the clear are lost with it.
-   * - a drain or clear command while a drain or clear runs
+   * - a drain or clear command while a commanded drain or clear runs
+       (STATUS bit 1 or 2 set)
      - ignored, and STATUS bit 5 is set
+   * - a drain or clear command during the banks' clear after a core reset
+     - held in the core registers until all eight banks have cleared, then
+       carried out. STATUS bit 5 is not set. Later packets wait behind it,
+       and ``link_cfg_ready`` falls while the command FIFO is full. A drain
+       then runs from DRAIN_FIRST to bin 4,095 and ends normally
    * - one COMMAND write with both bits set while idle
      - starts a drain. The clear is dropped and STATUS bit 5 is not set
    * - a table or calibration write while samples use it
@@ -374,10 +380,10 @@ Top registers (target 7), core domain:
    * - 0x000
      - ID
      - RO
-     - 0x534B4C21
+     - 0x534B4C30
      - block identifier. Bits 7:4 hold the base revision and bits 3:0 the
        metal revision (0x534B4C01 up to release 1.3, 0x534B4C02 at 1.4,
-       0x534B4C20 at 2.0)
+       0x534B4C20 at 2.0, 0x534B4C21 at 2.1)
    * - 0x001
      - CONTROL
      - RW
@@ -448,9 +454,9 @@ release 1.3, and ID read 0x534B4C02. From release 2.0 it is part of the
 base's logic (Skua-LDM plan, Release 2.0). The 1.x values of ID predate the
 split of its low byte into base and metal revisions, so they read as base
 revision 0. After a core reset the histogram re-arms when the clear ends,
-512 cycles (4.1 us) after the core leaves reset, so a lane that must stay
-masked is masked again within that time or its updates in between are
-added.
+512 cycles (4.5 us at 115 MHz) after the core leaves reset, so a lane that
+must stay masked is masked again within that time or its updates in
+between are added.
 
 From release 2.1, bit 31 of ``fb_word<i>`` is 1 while lane i is masked,
 so that the feedback serializer can leave the lane's words out. A
@@ -657,7 +663,7 @@ Lane registers (targets 0 to 3, or 4 for a write to all lanes):
    * - 0x006
      - PHASE_OFFSET
      - RW
-     - 0, 3,277, 6,554 or 9,830 by ``lane_id``
+     - 0, 3,562, 7,123 or 10,685 by ``lane_id``
      - bits 13:0: interleave offset, 1/4,096 bucket
    * - 0x007
      - WINDOW_START
@@ -711,8 +717,8 @@ Resets
 
 Each domain has its own reset input. Assertion is asynchronous, and release
 is synchronized inside the block. The minimum length of either reset is
-100 ns, which is 8 ``clk_link`` and 12.5 ``clk_core`` cycles (a reset
-counted in core cycles lasts 13), and both clocks
+100 ns, which is 8 ``clk_link`` cycles and 11.5 to 12.5 ``clk_core``
+cycles (a reset counted in core cycles lasts 13), and both clocks
 must run during it. It covers the two-stage synchronizers each way, the
 closing of the configuration port, and the flush of both sides of every
 crossing FIFO. These times hold with ``clk_core`` at 8.00 to 8.70 ns and
@@ -736,7 +742,8 @@ crossing FIFO. These times hold with ``clk_core`` at 8.00 to 8.70 ns and
    * - ``rst_link_n`` low, ``rst_core_n`` high
      - ``link_cfg_ready`` and ``link_ro_valid`` fall at once. The decoder,
        framer, REJECTS and the link sides of the FIFOs are reset, and the
-       core sides are flushed. The histogram keeps running. A drain stops
+       core sides are flushed at a ``clk_core`` edge within three
+       ``clk_core`` cycles. The histogram keeps running. A drain stops
        issuing bank operations at the next frame boundary, every drained
        frame whose CRC word had not been taken is sent again with its own
        number after the reset, the drain then ends, and STATUS bit 4 is set.

@@ -2,16 +2,17 @@ Skua-LDM plan
 =============
 
 Skua-LDM is the fine-bucket satellite-charge spectrometer of a beam-pickup
-digitizer. Four interleaved ADC lanes, 500 MS/s together, each give one
-high-gain and one low-gain 12-bit sample per 125 MHz core cycle. We turn each
+digitizer. Four interleaved ADC lanes, 460 MS/s together, each give one
+high-gain and one low-gain 12-bit sample per 115 MHz core cycle. We turn each
 pair into a 20-bit charge, tag it with its RF bucket, stream the four tagged
 charges east at a fixed latency of 10 cycles, and add them into a
 4,096-bin charge and count histogram, which is drained over an 80 MHz link.
 The block is built in IHP SG13G2 for a 20-year life. Releases 1.0 to 1.4
-served a 460 MS/s digitizer at 115 MHz, and release 2.0 is the same
-spectrometer at 125 MHz on new base layers (Release 2.0 below). Release
-2.1 marks a masked lane's words, in the metal layers of the 2.0 top
-(Release 2.1 below).
+were timed at 115 MHz, and release 2.0 is the same spectrometer timed at
+125 MHz on new base layers (Release 2.0 below). Release 2.1 marks a masked
+lane's words, in the metal layers of the 2.0 top (Release 2.1 below).
+Release 3.0 lays both levels out anew with three repairs (Release 3.0
+below).
 
 The ports, registers, packets and frames are in the Skua-LDM interface
 note, and the floorplan with its sizes and margins in the Skua-LDM
@@ -287,14 +288,10 @@ Phase binner
   ``bin = {d[5:0], sub_bin}``. A window start at or above N leaves ``d``
   negative, so no sample is in the window.
 
-The offsets' reset values, 0, 3,277, 6,554 and 9,830, are the 2.000 ns
-lane spacing at 500 MS/s in 1/4,096 of a 2.5 ns bucket (3,276.8 units a
-lane, rounded). The four samples of a cycle then lie 12.8 sub-bins apart,
-so they still fall in four different banks. ENABLE resets to 1, so the
-histogram arms by itself after reset and these values must be right for
-the rate: with the 460 MS/s values of releases 1.0 to 1.4 (0, 3,562, 7,123
-and 10,685, a 2.174 ns spacing) lanes 1 to 3 would bin 4.5, 8.9 and 13.4
-sub-bins late. The wrap at ``N`` keeps a
+The offsets' reset values, 0, 3,562, 7,123 and 10,685, are the 2.174 ns
+lane spacing of the 460 MS/s digitizer in 1/4,096 of a 2.5 ns bucket
+(3,561.7 units a lane, rounded). ENABLE resets to 1, so the histogram arms
+by itself after reset with these offsets. The wrap at ``N`` keeps a
 ring that is not 1,024 buckets long correct at the turn boundary: with
 N = 800, ``phase_bucket`` = 799 and ``phase_rf`` = 0, lanes 2 and 3 are
 tagged 0 and 1. The detector must give ``phase_bucket`` below N, since a
@@ -317,10 +314,12 @@ Bins, banks and addresses
    * - address (0 to 511)
      - {bin[11:6], bin[2:0]}
 
-At the reset offsets the four samples of a cycle lie 12.8 sub-bins apart
-(819 or 820 units against a bank's 512), so they fall in four different banks at every one of the 4,096
-values of ``phase_rf``, and the sustained uniform-phase workload never puts
-two updates in one bank in a cycle.
+At the reset offsets the lanes lie 3,562 units (about 55.7 sub-bins)
+apart. The bank follows the phase within the bucket, where the four samples
+of a cycle lie at least 534 units apart (lane 3 from lane 2, and lane 1
+from lane 0), more than a bank's 512. They therefore fall in four different
+banks at every one of the 4,096 values of ``phase_rf``, and the sustained
+uniform-phase workload never puts two updates in one bank in a cycle.
 
 Crossbar and allocator
 ----------------------
@@ -395,7 +394,9 @@ returns nothing.
 After a core reset every bank writes 0 to its 512 words on its own, one a
 cycle, and reports done. The top arms the histogram when all eight banks
 have reported done and CONTROL bit 0 is set. Clearing CONTROL bit 0 disarms
-it.
+it. A drain or clear command that arrives earlier is held in the core
+registers until all eight have reported done (interface note, Ordering
+where requests meet).
 
 Histogram bank
 --------------
@@ -493,14 +494,17 @@ counts only drain words.
 Core reset sequence. ``rst_core_n`` is first sampled in ``clk_link`` by a
 two-stage synchronizer, whose output closes ``link_cfg_ready`` and
 ``link_ro_valid`` at a ``clk_link`` edge. At the next edge an acknowledge
-flop sets, and the core reset, both sides of every crossing and the framer's
-frame in progress are reset at once, without waiting for a clock. While
-``rst_link_n`` is low the core reset asserts directly. The core reset request
-is the acknowledge while ``rst_core_n`` is still low, so release starts as
-soon as the pin rises: the core reset synchronizer lets go after two
-``clk_core`` edges and the core sides of the crossings two edges later. The
+flop sets, and the core reset, both sides of every crossing with the
+command FIFO's words, and the framer's frame in progress are reset at once,
+without waiting for a clock. While ``rst_link_n`` is low the core reset
+asserts directly. The core reset request is the acknowledge while
+``rst_core_n`` is still low, so release starts as soon as the pin rises: the
+core reset synchronizer lets go after two ``clk_core`` edges and the core
+sides of the crossings two edges later, and the command FIFO's words leave
+reset after two ``clk_link`` edges (``u_link_storage_sync``). The
 core-running flag then passes back through two ``clk_link`` stages and the
-port reopens at the next edge.
+port reopens at the next edge, provided the command FIFO's words have left
+reset.
 
 Worst-case times, each with one synchronizer stage resolving late. The
 release of ``rst_core_n`` takes four ``clk_core`` edges and three
@@ -526,14 +530,26 @@ A core reset pulse shorter than about 62.5 ns can close the port without
 resetting the core, so the 100 ns minimum covers the worst case with 37.5 ns
 to spare.
 
-Link reset. ``rst_link_n`` asserts the link domain's reset at once. The core
-domain learns of it through a synchronizer, flushes its FIFO sides and,
-in the drain engine, holds its frames for sending again.
+Link reset. ``rst_link_n`` resets the link domain and the link sides of the
+crossings at once. It reaches the core sides only as data, through the
+two-stage synchronizer ``u_core_xfifo_sync`` in ``clk_core``, so their reset
+(``core_xfifo_rst_n``) falls just after a ``clk_core`` edge, two edges after
+``rst_link_n`` falls (three with a synchronizer stage resolving late). Every
+register it clears is cleared before the next edge, so no core register
+outside it samples a half-cleared value. The reset is released two
+``clk_core`` edges after ``rst_link_n`` rises. The command FIFO's words are
+``clk_link`` registers that the core side reads until its own reset, so a
+link reset alone leaves them. They are reset with the core reset request.
+The drain engine flushes its FIFO side and holds its frames for sending
+again. It takes the edge of the frame-taken toggle one stage after the
+toggle's synchronizer, at the fourth ``clk_core`` edge after the toggle
+changes, so the toggle's restart at a link reset meets a detector that the
+synchronized reset has already cleared.
 
 The synchronized core reset fans out to the four partitions, and is timed
 for recovery and removal, so every copy leaves reset in the same cycle.
-``scan_mode`` bypasses both synchronizers, and clock gates take ``scan_en``
-on their test enable.
+``scan_mode`` bypasses the reset synchronizers, and clock gates take
+``scan_en`` on their test enable.
 
 Clock gates. Registers that are written together and hold their value
 otherwise sit behind a clock gate of their own, the kit's
@@ -544,8 +560,9 @@ group's reset, so in scan shift every gated register shifts on every edge.
 The gates are also open while the reset of their own registers is
 asserted, because a two-state simulator would otherwise load a register
 whose reset was held low from power-up only on a clock edge that the gate
-lets through. A link reset alone resets only the crossings, so it opens no
-gate of the frame buffers, whose held frames are sent again after it.
+lets through. A link reset alone opens only the gates of the drain and
+response FIFO words. The frame buffers keep their held frames, which are
+sent again after it.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +595,7 @@ gate of the frame buffers, whose held frames are sent again after it.
    * - command FIFO words
      - 8
      - 48
-     - ``clk_link``, link side of the crossings
+     - ``clk_link``, core reset request through ``u_link_storage_sync``
      - the write to that word
    * - drained word from a bank (``rd_sum``, ``rd_count``)
      - 8
@@ -604,9 +621,10 @@ core registers and the drain engine read the read data and drained words
 only with their valid, so the values they hold between loads are never
 seen at a port.
 
-A read that is waiting in the command or response FIFO when a reset of
-either domain comes is lost with it, and gets no response frame. A write
-waiting there is either carried out whole or lost whole.
+A read that is waiting in the command or response FIFO, or held in the
+core registers, when a reset of either domain comes is lost with it, and
+gets no response frame. A write waiting or held there is either carried out
+whole or lost whole.
 
 Partition ports
 ---------------
@@ -681,7 +699,11 @@ for the two banks hold bank 0 in their low half.
      - in
      - 2, 4, 18, 40
      - east
-     - one operation for each bank. Kind 0 update, 1 drain, 2 clear
+     - one operation for each bank. Kind 0 update, 1 drain, 2 clear. A bank
+       drops every operation offered before its ``clear_done``, because its
+       own clear owns the pipeline. The top offers none then: updates need
+       the armed flag and drain and clear commands wait in the core
+       registers, both until every ``clear_done`` is set
    * - ``rd_valid``, ``rd_sum``, ``rd_count``
      - out
      - 2, 64, 32
@@ -737,14 +759,18 @@ metal layers alone.
    * - 2.0
      - new at both levels, spares placed with the other cells
      - new
-     - release 1.4's at 125 MHz, with the 500 MS/s PHASE_OFFSET reset
-       values and ID 0x534B4C20
+     - release 1.4's at 125 MHz, with PHASE_OFFSET reset to a 2.000 ns
+       spacing and ID 0x534B4C20
    * - 2.1
      - those of 2.0, unchanged
      - the mark of a masked lane and the revision, wired on spares of the
        top
      - release 2.0's, with bit 31 of a masked lane's word set and ID
        0x534B4C21
+   * - 3.0
+     - new at both levels, spares placed with the other cells
+     - new
+     - release 2.1's with the repairs of Release 3.0 and ID 0x534B4C30
 
 Spare plan
 ~~~~~~~~~~
@@ -943,8 +969,8 @@ not forced into the base: it stays open, with what was missing.
 Release 2.0
 -----------
 
-Release 2.0 is the spectrometer of release 1.4 for a 500 MS/s digitizer,
-with ``clk_core`` at 8.00 ns in ``func`` and every other limit as before:
+Release 2.0 is the spectrometer of release 1.4 with ``clk_core`` at
+8.00 ns in ``func`` and every other limit as before:
 throughput 4 samples a cycle, drops under 0.1%, the stream latency of 10
 cycles, the I/O delays in ns (the ADC's and the detector's output timing
 does not shrink with their rate), ``clk_link`` at 80 MHz, shift at 25 MHz,
@@ -957,27 +983,23 @@ The aging derate is the grade's 6% (constraints note), which takes no clock rate
 static IR drop grows with the current, to about 0.064% in the partition
 and 0.145% at the top from release 1.4's figures, against 1.2% and 0.8%.
 
-Function. The lane mask and the revision of release 1.4 are part of the
-RTL, the model and the bench. Ports, registers and the stream latency are
-those of release 1.4, cycle for cycle, except for two reset values and the
-lane mask's timing. The reset values are ``PHASE_OFFSET``'s (Phase binner)
-and ID's, which reads 0x534B4C20. LANE_MASK now reaches the lanes' armed
-registers in the same cycle as ENABLE, one cycle later than at release
-1.4, so that one CONTROL write that clears ENABLE and a lane's mask bit
-together no longer arms that lane for a cycle (interface note, Lane
-mask). A write of the mask alone therefore takes effect one cycle later
-than at release 1.4, and the lane sends one more cycle of updates. The low
-byte of ID holds the base revision in bits 7:4 and the metal revision in
-bits 3:0, so a later metal-only change on the 2.0 base reads 0x534B4C21.
-Times given in core periods are worked at 8.00 ns: the reset reopening
-above, and the bounds of one core period in the constraints (the reset
-pins' assertion and ``lane_id``, 8.00 ns, and the configuration port's
-``link_cfg_ready`` after ``rst_link_n``, 2.4 ns, which is the period less
-its 5.6 ns budget; Skua-LDM constraints note). Release 2.0 serves the
-500 MS/s digitizer only. A 2.0 block on a 460 MS/s digitizer would bin
-lanes 1 to 3 about 4.5, 8.9 and 13.4 sub-bins early after every reset, so
-software there must clear ENABLE, write the 460 MS/s offsets and set
-ENABLE again after each core reset.
+Function. The lane mask and the revision of release 1.4 are part of the RTL,
+the model and the bench. Ports, registers and the stream latency are those
+of release 1.4, cycle for cycle, except for two reset values and the lane
+mask's timing. ``PHASE_OFFSET`` reset to 0, 3,277, 6,554 and 9,830 (a 2.000
+ns spacing), and ID read 0x534B4C20. LANE_MASK now reaches the lanes' armed
+registers in the same cycle as ENABLE, one cycle later than at release 1.4,
+so that one CONTROL write that clears ENABLE and a lane's mask bit together
+no longer arms that lane for a cycle (interface note, Lane mask). A write of
+the mask alone therefore takes effect one cycle later than at release 1.4,
+and the lane sends one more cycle of updates. The low byte of ID holds the
+base revision in bits 7:4 and the metal revision in bits 3:0, so a later
+metal-only change on the 2.0 base reads 0x534B4C21. Times given in core
+periods are worked at 8.00 ns: the reset reopening above, and the bounds of
+one core period in the constraints (the reset pins' assertion and
+``lane_id``, 8.00 ns, and the configuration port's ``link_cfg_ready`` after
+``rst_link_n``, 2.4 ns, which is the period less its 5.6 ns budget; Skua-LDM
+constraints note).
 
 Timing. Every setup path with a fixed budget in ns loses 0.70 ns against
 release 1.4 (a budget given as a share of the period loses half that).
@@ -1098,3 +1120,22 @@ placed, because a cell in the free sites that the half-site decap leaves
 would change the base layers. For the same reason a hold miss is repaired
 with the clusters' delay cells and buffers, not by the flow's hold repair,
 which adds cells.
+
+Release 3.0
+-----------
+
+Release 3.0 lays both levels out anew, base layers included, from the RTL
+of release 2.1 with three repairs:
+
+* A drain or clear command waits in the core registers until every bank
+  has finished its clear after a core reset (Drain and clear).
+* A link reset reaches the core sides of the crossings only through a
+  ``clk_core`` synchronizer, and the command FIFO's words are reset with
+  the core reset request (Clocks and resets).
+* ``PHASE_OFFSET`` resets to the lane spacing of the 460 MS/s digitizer
+  (Phase binner).
+
+ID reads 0x534B4C30 (base revision 3, metal revision 0). Timing stays
+closed at 8.00 ns, which meets the required 8.70 ns. Later changes on this
+base follow the metal-only ECO method above, with the 3.0 layouts in place
+of release 1.3's.
