@@ -221,13 +221,35 @@ proc count_markers {report} {
 }
 
 # Gcell edges over their capacity after global routing stop the flow. The
-# report is written only where some are.
+# report is written only where some are. It also lists edges whose usage
+# has reached their capacity while one layer is a track over and another
+# has one free, which the detailed router closes by its layer choice, so
+# only usage above capacity counts.
 proc check_overflow {report} {
-    set edges [expr {[file exists $report] ? [count_markers $report] : 0}]
-    if {$edges > 0} {
-        error "check global route: $edges gcell edges overflow, see $report"
+    if {![file exists $report]} {
+        puts "check global route: no overflow"
+        return
     }
-    puts "check global route: no overflow"
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers [count_markers $report]
+    set full 0
+    set over 0
+    foreach {line capacity usage} [regexp -all -inline -line {^\s*comment: capacity:(\d+) usage:(\d+)} $text] {
+        if {$usage > $capacity} {
+            incr over
+        } else {
+            incr full
+        }
+    }
+    if {$full + $over != $markers} {
+        error "check global route: [expr {$full + $over}] of $markers markers give capacity and usage, see $report"
+    }
+    if {$over > 0} {
+        error "check global route: $over gcell edges overflow, see $report"
+    }
+    puts "check global route: no overflow, $full gcell edges at capacity"
 }
 
 # POWER GRID
