@@ -108,7 +108,7 @@ CHECK_PYTHON        ?= $(PYTHON_EXE)
 # a new base.
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
-    check-survivors check-spare-flops check-phase-minimum
+    check-survivors check-spare-flops check-phase-minimum check-xfifo-reset check-xfifo-reset-bad
 
 checks-metal-change: checks check-trunk-wires check-base-digest
 
@@ -415,6 +415,42 @@ check-mark-paths-bad:
 	  if grep -v -q 'no max path from lane_mask' $(MARK_DIR)_bad/verdicts.txt; then \
 	    cat $(MARK_DIR)_bad/verdicts.txt; echo "FAIL mark_paths bad: a session on the 2.0 top did not fail for want of the mask's paths"; exit 1; fi; \
 	  echo "pass mark_paths bad: every session failed on the 2.0 top: $$(head -n 1 $(MARK_DIR)_bad/verdicts.txt)"
+
+# CROSSING RESET
+# A link reset clears the core sides of the crossings just after a clk_core
+# edge. Every path from that synchronizer through a reset pin it clears, to
+# a clk_core register outside them, is timed with the clear arcs enabled, in
+# func at each corner, aged and fresh. check-xfifo-reset-bad runs it with
+# clk_core at 3.0 ns and passes only if every corner fails.
+XFIFO_DIR    = $(CHECKS_DIR)/xfifo_reset
+XFIFO_TABLE  = $(CHECKS_DIR)/xfifo_reset.csv
+XFIFO_HEADER = mode,corner,side,endpoints,fresh,aged
+
+.PHONY: check-xfifo-reset check-xfifo-reset-bad
+
+# xfifo_run FOLDER,SETTINGS: one session a corner
+xfifo_run = failed=0; \
+  for corner in $(CHECK_CORNERS); do \
+    role=$${corner%%:*}; name=$${corner\#*:}; base=$(1)/func_$$role; \
+    env DEF=$(CHECK_TOP_DEF) SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) PARTITION_LEF=$(CHECK_PARTITION_LEF) \
+      PARTITION_LIB=$(subst %,$$role,$(CHECK_PARTITION_LIB)) MODE=func CORNER=$$role REPORT=$$base.rpt $(2) \
+      timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/xfifo_reset.tcl > $$base.log 2>&1; status=$$?; \
+    $(call verdict,$$base.log,$$status,xfifo_reset func $$role); \
+  done
+
+check-xfifo-reset:
+	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
+	@rm -rf $(XFIFO_DIR) && mkdir -p $(XFIFO_DIR)
+	@$(call xfifo_run,$(XFIFO_DIR)); \
+	  { echo "$(XFIFO_HEADER)"; cat $(XFIFO_DIR)/*.rpt 2>/dev/null; } > $(XFIFO_TABLE); \
+	  exit $$failed
+
+check-xfifo-reset-bad:
+	@rm -rf $(XFIFO_DIR)_bad && mkdir -p $(XFIFO_DIR)_bad
+	@$(call xfifo_run,$(XFIFO_DIR)_bad,CLOCK_PERIOD=3.0) > $(XFIFO_DIR)_bad/verdicts.txt; \
+	  if [ $$(grep -c '^FAIL xfifo_reset: func' $(XFIFO_DIR)_bad/verdicts.txt) -ne 3 ]; then \
+	    cat $(XFIFO_DIR)_bad/verdicts.txt; echo "FAIL xfifo_reset bad: a corner passed, or failed for another reason, with clk_core at 3.0 ns"; exit 1; fi; \
+	  echo "pass xfifo_reset bad: every corner failed with clk_core at 3.0 ns"
 
 # RELEASE 2.1 CHECKS
 # These serve release 2.1's ECO configuration and run at its commit
