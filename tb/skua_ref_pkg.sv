@@ -9,7 +9,7 @@ package skua_ref_pkg;
   localparam int CHARGE_MAX    = 'hFFFFF;
   localparam int LOG_MAX       = 131071;
 
-  localparam bit [31:0] ID_VALUE      = 32'h534B4C20;
+  localparam bit [31:0] ID_VALUE      = 32'h534B4C30;
   localparam bit [15:0] PACKET_SYNC   = 16'hC35A;
   localparam bit [15:0] FRAME_SYNC    = 16'hA5C3;
 
@@ -44,10 +44,11 @@ package skua_ref_pkg;
   localparam int TARGET_ALL    = 4;
   localparam int TARGET_TOP    = 7;
 
-  localparam int RESET_OFFSET [4] = '{0, 3277, 6554, 9830};
+  localparam int RESET_OFFSET [4] = '{0, 3562, 7123, 10685};
 
-  // Lane spacing of the 500 MS/s digitizer in phase units of a bucket
-  localparam real SAMPLE_NS    = 2.0;
+  // Lane spacing of the 460 MS/s digitizer in phase units of a bucket
+  localparam real SAMPLE_MSPS  = 460.0;
+  localparam real SAMPLE_NS    = 1000.0 / SAMPLE_MSPS;
   localparam real BUCKET_NS    = 2.5;
   localparam int  BUCKET_UNITS = 4096;
 

@@ -165,8 +165,8 @@ module skua_tb;
   endtask
 
   // LANE MODELS AND TOP REGISTERS
-  // The package keeps release 2.0's ID for the benches that share it
-  localparam bit [31:0] ID_RELEASE = 32'h534B4C21;
+  // Base revision 3, metal revision 0
+  localparam bit [31:0] ID_RELEASE = 32'h534B4C30;
 
   lane_model models [4];
 
@@ -308,6 +308,8 @@ module skua_tb;
   int        hist_hold     [HISTORY][4];
   bit [31:0] hist_file     [HISTORY][4];
   bit        hist_has_file [HISTORY];
+  int        hist_rf       [HISTORY];
+  int        hist_bucket   [HISTORY];
   int        hold_kind     [4] = '{default: 0};
 
   // Distribution of codes: mostly uniform, with the ends, the crossfade
@@ -374,6 +376,8 @@ module skua_tb;
     endcase
     phase_rf     <= 12'(rf);
     phase_bucket <= 10'(bucket);
+    hist_rf[slot]     = rf;
+    hist_bucket[slot] = bucket;
     for (int lane = 0; lane < 4; lane++) begin
       adc_hg[lane] <= 12'(hg[lane]);
       adc_lg[lane] <= 12'(lg[lane]);
@@ -719,6 +723,31 @@ module skua_tb;
       mark_either = mark_mask ^ mark_writes[0].mask;
   endfunction
 
+  // PLACEMENT BY SAMPLING TIME
+  // Where a lane's sample belongs by its own sampling time, independent of
+  // the lane model's offsets: bucket tag and bin at the reset window and
+  // ring.
+  function automatic void timed_place(int lane, int rf, int bucket, output int tag, output int bin);
+    int t = rf + lane_spacing(lane);
+    tag = (bucket + (t >> 12)) % 1024;
+    bin = ((tag & 63) << 6) | ((t >> 6) & 63);
+  endfunction
+
+  bit tag_watch     = 0;
+  int tag_words [4] = '{default: 0};
+  int tag_wrong [4] = '{default: 0};
+
+  function automatic void tag_check(int lane, bit [31:0] observed, int rf, int bucket);
+    int tag, bin;
+    timed_place(lane, rf, bucket, tag, bin);
+    tag_words[lane]++;
+    if (int'(observed[29:20]) == tag) return;
+    if (tag_wrong[lane] < 2)
+      fail($sformatf("fb_word%0d tags bucket %0d for phase_rf %0d in bucket %0d, where lane %0d's sampling time, %0.3f ns after lane 0's, gives bucket %0d",
+                     lane, observed[29:20], rf, bucket, lane, real'(lane) * SAMPLE_NS, tag));
+    tag_wrong[lane]++;
+  endfunction
+
   // CORE SIDE MONITOR
   function automatic void check_outputs();
     int  slot = int'((core_cycle - LATENCY - 1) % HISTORY);
@@ -788,6 +817,7 @@ module skua_tb;
                                     expected[30:20]));
       if (hold == HOLD_ALL && observed[30])
         fail($sformatf("bench: fb_word%0d in a window while its position registers change", lane));
+      if (tag_watch && hold == HOLD_NONE) tag_check(lane, observed, hist_rf[slot], hist_bucket[slot]);
       // Under a hold the saturated flag is not known, so only the mark is checked
       if (hold != HOLD_NONE && mark_mask[lane] && !mark_either[lane] && !observed[31])
         stream_fail(lane, $sformatf("fb_word%0d = %h with bit 31 clear while lane %0d is masked", lane, observed, lane));
@@ -1750,6 +1780,7 @@ module skua_tb;
       "ring":        test_ring();
       "mask_mark":   test_mask_mark();
       "mask_reset":  test_mask_reset();
+      "spacing_460": test_spacing_460();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1930,8 +1961,8 @@ module skua_tb;
     sb_mode_t mode = sb_mode;
     for (int lane = 0; lane < 4; lane++) begin
       if (RESET_OFFSET[lane] != lane_spacing(lane))
-        fail($sformatf("bench: lane %0d reset offset %0d, the 500 MS/s spacing gives %0d", lane,
-                       RESET_OFFSET[lane], lane_spacing(lane)));
+        fail($sformatf("bench: lane %0d reset offset %0d, the %0.0f MS/s spacing gives %0d", lane,
+                       RESET_OFFSET[lane], SAMPLE_MSPS, lane_spacing(lane)));
       if (models[lane].phase_offset != 14'(RESET_OFFSET[lane]) || models[lane].window_start != 0
           || models[lane].ring() != 1024 || arm_state[lane] != ARM_ON)
         fail($sformatf("bench: lane %0d not at its reset placement or not armed for the spacing sweep", lane));
@@ -1986,23 +2017,28 @@ module skua_tb;
       error = measured[lane] - real'(lane_spacing(lane));
       late = error / 64.0;
       if (error > 0.25 || error < -0.25)
-        fail($sformatf("lane %0d bins %0.1f sub-bins %s after %s: offset %0.1f units, %0d for %0.3f ns at 500 MS/s",
+        fail($sformatf("lane %0d bins %0.1f sub-bins %s after %s: offset %0.1f units, %0d for %0.3f ns at %0.0f MS/s",
                        lane, late < 0.0 ? -late : late, late < 0.0 ? "early" : "late", after, measured[lane],
-                       lane_spacing(lane), real'(lane) * SAMPLE_NS));
+                       lane_spacing(lane), real'(lane) * SAMPLE_NS, SAMPLE_MSPS));
     end
     note($sformatf("lane offsets binned after %s: %0.1f %0.1f %0.1f %0.1f units (sweep from phase_rf %0d)", after,
                    measured[0], measured[1], measured[2], measured[3], start));
 
     // Every update of the sweep was offered long before the drain
+    check_recorded_bins(first_bin, "the spacing sweep");
+  endtask
+
+  // Bins of a recorded drain against every update the scoreboard holds
+  function automatic void check_recorded_bins(int first_bin, string after);
     for (int bin = first_bin; bin < 4096; bin++) begin
       longint sum = 0;
       foreach (sb_charge[bin][i]) sum += sb_charge[bin][i];
       if (!drained_seen[bin] || drained_count[bin] != sb_cycle[bin].size() || 64'(drained_sum[bin]) != saturate_sum(sum))
-        fail($sformatf("bin %0d drained %0d / %0d after the spacing sweep, expected %0d / %0d", bin, drained_sum[bin],
-                       drained_count[bin], saturate_sum(sum), sb_cycle[bin].size()));
+        fail($sformatf("bin %0d drained %0d / %0d after %s, expected %0d / %0d", bin, drained_sum[bin],
+                       drained_count[bin], after, saturate_sum(sum), sb_cycle[bin].size()));
       score_pop(bin, sb_cycle[bin].size());
     end
-  endtask
+  endfunction
 
   // A bucket outside every lane's window, before and after a configuration
   function automatic int quiet_bucket(lane_model previous [4], lane_model updated [4]);
@@ -3010,11 +3046,99 @@ module skua_tb;
     final_check();
   endtask
 
+  // 460 MS/S LANE PLACEMENT FROM RESET
+  // The digitizer samples at 460 MS/s, clk_core runs at 8.70 ns, and lane i
+  // samples lane_spacing(i) units after lane 0. After a core reset, with
+  // nothing written, every lane must place its samples by its own sampling
+  // time: in the histogram under a fixed phase, and in the stream's bucket
+  // tags from the first word, over a sweep of phase_rf that crosses each
+  // lane's carry into the next bucket.
+  localparam real SPACING_PERIOD_NS = 8.70;
+
+  task automatic test_spacing_460();
+    int  charges [4], tag [4], bin [4], counts [4] = '{default: 0};
+    bit  misplaced [4] = '{default: 0};
+    bit  saturated;
+    watchdog_ns = 900000.0;
+    if (core_period != SPACING_PERIOD_NS)
+      fail($sformatf("bench: clk_core at %0.3f ns, the 460 MS/s digitizer gives %0.2f ns", core_period, SPACING_PERIOD_NS));
+    fixed_rf     = 100 + draw_below(rng_test, 201);
+    fixed_bucket = 5 + draw_below(rng_test, 40);
+    fixed_codes  = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (RESET_OFFSET[lane] != lane_spacing(lane))
+        fail($sformatf("bench: lane %0d reset offset %0d, the %0.0f MS/s spacing gives %0d", lane, RESET_OFFSET[lane],
+                       SAMPLE_MSPS, lane_spacing(lane)));
+      fixed_hg[lane] = 400 + 700 * lane;
+      fixed_lg[lane] = fixed_hg[lane] / 8;
+      charges[lane] = models[lane].charge(fixed_hg[lane], fixed_lg[lane], saturated);
+      timed_place(lane, fixed_rf, fixed_bucket, tag[lane], bin[lane]);
+    end
+    stim_mode = STIM_FIXED;
+    power_on_reset(150.0 + real'(draw_below(rng_test, 150)));
+    wait_port_open();
+
+    // A core reset alone, and no write until the drain
+    tag_watch = 1;
+    pulse_reset(1, 0, 100.0 + real'(draw_below(rng_test, 200)));
+    wait_port_open();
+    wait_armed();
+    run_core_cycles(2000);
+    stim_mode = STIM_OUT;
+    run_core_cycles(LATENCY + 20);
+    for (int bin = 0; bin < 4096; bin++) drained_seen[bin] = 0;
+    sb_mode = SB_RECORD;
+    start_drain(0);
+    wait_drain_done(200000.0);
+    sb_mode = SB_EXACT;
+
+    for (int b = 0; b < 4096; b++) begin
+      int owner = -1;
+      if (!drained_seen[b] || drained_count[b] == 0) continue;
+      for (int lane = 0; lane < 4; lane++)
+        if (64'(drained_sum[b]) == longint'(charges[lane]) * drained_count[b]) owner = lane;
+      if (owner < 0) begin
+        fail($sformatf("bin %0d drained %0d / %0d, not the charge of one lane", b, drained_sum[b], drained_count[b]));
+      end else if (b == bin[owner]) begin
+        counts[owner] += drained_count[b];
+      end else begin
+        misplaced[owner] = 1;
+        fail($sformatf("lane %0d: %0d samples in bin %0d (bucket %0d, sub-bin %0d), where its sampling time, %0.3f ns after lane 0's, gives bin %0d (bucket %0d, sub-bin %0d); phase_rf %0d, phase_bucket %0d",
+                       owner, drained_count[b], b, b >> 6, b & 63, real'(owner) * SAMPLE_NS, bin[owner], bin[owner] >> 6,
+                       bin[owner] & 63, fixed_rf, fixed_bucket));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (counts[lane] != offered_count[lane] && !misplaced[lane])
+        fail($sformatf("lane %0d: %0d of its %0d samples in bin %0d", lane, counts[lane], offered_count[lane], bin[lane]));
+    note($sformatf("fixed phase_rf %0d, phase_bucket %0d: lanes binned %0d %0d %0d %0d samples in bins %0d %0d %0d %0d",
+                   fixed_rf, fixed_bucket, counts[0], counts[1], counts[2], counts[3], bin[0], bin[1], bin[2], bin[3]));
+    check_recorded_bins(0, "the fixed phase");
+
+    // Every phase_rf, so that lanes 1 to 3 each carry into the next bucket
+    sweep_rf  = 0;
+    sweep_end = BUCKET_UNITS;
+    stim_mode = STIM_SWEEP;
+    while (stim_mode == STIM_SWEEP) @(negedge clk_core);
+    run_core_cycles(LATENCY + 4);
+    tag_watch = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (tag_words[lane] < BUCKET_UNITS + 2000)
+        fail($sformatf("bench: only %0d words of lane %0d had their bucket tag checked", tag_words[lane], lane));
+    note($sformatf("bucket tags checked from the core reset on: %0d %0d %0d %0d words, %0d %0d %0d %0d wrong",
+                   tag_words[0], tag_words[1], tag_words[2], tag_words[3],
+                   tag_wrong[0], tag_wrong[1], tag_wrong[2], tag_wrong[3]));
+    check_offsets("the core reset");
+    final_check();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.7;
+    // The 460 MS/s digitizer clocks the core at 115 MHz
+    if (test_name == "spacing_460") core_period = SPACING_PERIOD_NS;
     rng_core = 64'h243F6A8885A308D3 ^ (64'(seed) << 17);
     rng_link = 64'h13198A2E03707344 ^ (64'(seed) << 23);
     rng_test = 64'hA4093822299F31D0 ^ (64'(seed) << 29);

@@ -22,8 +22,8 @@ module skua_control_tb;
   // edge is on the outputs eleven falling edges later.
   localparam int WORD_DELAY = 11;
 
-  // Release 2.1: base revision 2, metal revision 1
-  localparam bit [31:0] RELEASE_ID = 32'h534B4C21;
+  // Base revision 3, metal revision 0
+  localparam bit [31:0] RELEASE_ID = 32'h534B4C30;
 
   // PORTS
   logic        clk_core       = 0;
