@@ -1780,6 +1780,7 @@ module skua_tb;
       "ring":        test_ring();
       "mask_mark":   test_mask_mark();
       "mask_reset":  test_mask_reset();
+      "drain_in_clear": test_drain_in_clear();
       "spacing_460": test_spacing_460();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
@@ -3043,6 +3044,89 @@ module skua_tb;
                    mark_edge[0], mark_edge[1], mark_edge[2], mark_edge[3], mark_ns[0], mark_ns[1], mark_ns[2], mark_ns[3],
                    mark_edge[0] - fb_edge[0], mark_edge[1] - fb_edge[1], mark_edge[2] - fb_edge[2],
                    mark_edge[3] - fb_edge[3], ID_RELEASE));
+    final_check();
+  endtask
+
+  // DRAIN AND CLEAR COMMANDS IN THE CLEAR AFTER A CORE RESET
+  // The port opens about five link cycles after the release, and each bank
+  // replaces every operation offered before its own clear ends, some 512
+  // cycles later. A drain or clear command in that time must wait for the
+  // clear and then run whole, and the packets after it wait behind it. No
+  // sample lies in a window, so a drain returns the cleared histogram.
+  task automatic command_in_clear(int command, int first, int delay_cycles);
+    bit [31:0] value;
+    int  busy_bit = command == 1 ? 1 : 2;
+    int  frames = (4096 - first) / 8;
+    int  after;
+    real start, limit;
+    stim_mode = STIM_OUT;
+    fork
+      pulse_reset(1, 0, 100.0);
+      begin
+        #(5.0 * link_period);
+        if (delay_cycles > 0) begin
+          wait_port_open();
+          run_core_cycles(delay_cycles);
+        end
+        if (command == 1) reg_write(TARGET_TOP, DRAIN_FIRST, first);
+        reg_write(TARGET_TOP, COMMAND, command);
+        after = int'(core_cycle - core_release_cycle);
+        reg_read(TARGET_TOP, STATUS, value);
+      end
+    join
+    start = $realtime;
+    note($sformatf("%s from bin %0d commanded %0d cycles after the core reset, STATUS %h", command == 1 ? "drain" : "clear",
+                   first, after, value));
+    if (after >= 512) fail($sformatf("bench: command taken %0d cycles after the core reset, after the clear", after));
+    if (value[5] || !value[busy_bit])
+      fail($sformatf("STATUS %h after the %s command of cycle %0d after the core reset, expected bit %0d set and bit 5 clear",
+                     value, command == 1 ? "drain" : "clear", after, busy_bit));
+
+    if (command == 1) begin
+      for (int bin = first; bin < 4096; bin++) drained_seen[bin] = 0;
+      // The first frame follows the end of the clear
+      while (drain_frames_got == 0) begin
+        run_link_cycles(4);
+        if (core_cycle - core_release_cycle > 1200) break;
+      end
+      if (drain_frames_got == 0) begin
+        reg_read(TARGET_TOP, STATUS, value);
+        fail($sformatf("no drain frame %0d cycles after the core reset, %0.0f ns after the drain command of cycle %0d (STATUS %h)",
+                       core_cycle - core_release_cycle, $realtime - start, after, value));
+        drain_active = 0;
+        return;
+      end
+      limit = 12.6 * 15.0 * real'(frames) * 1.5 + 5000.0;
+      wait_drain_done(limit);
+      for (int bin = first; bin < 4096; bin++)
+        if (!drained_seen[bin]) begin
+          fail($sformatf("bin %0d missing from the drain commanded in the clear", bin));
+          break;
+        end
+    end else begin
+      wait_status_idle(2, 4096.0 * 1.5 * core_period + 10000.0);
+      clear_active = 0;
+      score_clear_all();
+    end
+    reg_read(TARGET_TOP, STATUS, value);
+    if (value[5] || value[busy_bit])
+      fail($sformatf("STATUS %h after the %s commanded in the clear, expected bits %0d and 5 clear", value,
+                     command == 1 ? "drain" : "clear", busy_bit));
+    wait_armed();
+  endtask
+
+  task automatic test_drain_in_clear();
+    watchdog_ns = 900000.0;
+    bring_up();
+    // As soon as the port opens, and some 300 cycles into the clear. Each
+    // pass starts with a core reset, which also frees an engine left busy.
+    command_in_clear(1, 3584, 0);
+    command_in_clear(1, 3584, 300);
+    command_in_clear(1, 0, 0);
+    command_in_clear(2, 0, 0);
+    command_in_clear(2, 0, 300);
+    check_status(32'h09, 32'h3F);
+    workload_run(1000);
     final_check();
   endtask
 
