@@ -87,6 +87,65 @@ module skua_control_tb;
                                && dut.u_core_regs.held_address === 11'(CONTROL);
   wire [31:0] write_data     = dut.u_core_regs.held_data;
 
+  // LINK RESET ARRIVAL
+  // A zero-delay simulation clears every register on core_xfifo_rst_n at
+  // one time, while a real reset net reaches each flop at its own time.
+  // When that reset falls with the core running and a clk_core edge less
+  // than ARRIVAL_WINDOW_NS away, some registers are kept until just after
+  // the edge and the rest clear at once: in core_regs the held command is
+  // kept and its data clear, and in the drain engine the copied count and
+  // the synchronized taken toggle are kept while its previous value clears.
+  // A fall at an edge is a full period from the next one and is left alone.
+  localparam real ARRIVAL_WINDOW_NS = 1.0;
+
+  real       core_edge_time = -1.0;
+  bit        held_valid_before;
+  bit [15:0] held_header_before;
+  bit [1:0]  copied_before;
+  bit        taken_before;
+  int        link_falls     = 0;
+  int        arrival_splits = 0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  // These registers change only at a rising edge or in reset, and a split
+  // lies in the second half of a cycle, so the falling edge gives their
+  // values from before the reset.
+  always @(negedge clk_core) begin
+    held_valid_before  = dut.u_core_regs.held_valid;
+    held_header_before = dut.u_core_regs.held_header;
+    copied_before      = dut.u_drain_engine.copied;
+    taken_before       = dut.u_drain_engine.u_frame_taken.q;
+  end
+
+  always @(negedge dut.core_xfifo_rst_n) begin
+    if (rst_core_n === 1'b1 && dut.core_rst_n === 1'b1) begin
+      link_falls++;
+      if ($realtime != core_edge_time)
+        fail($sformatf("core_xfifo_rst_n fell %0.3f ns after a clk_core edge with the core running",
+                       $realtime - core_edge_time));
+      if (core_edge_time + core_period - $realtime <= ARRIVAL_WINDOW_NS) begin
+        force dut.u_core_regs.held_valid         = held_valid_before;
+        force dut.u_core_regs.held_header        = held_header_before;
+        force dut.u_drain_engine.copied          = copied_before;
+        force dut.u_drain_engine.u_frame_taken.q = taken_before;
+        arrival_splits++;
+        // Just after the edge the late part takes its reset value, which a
+        // released variable keeps until the design next writes it
+        @(posedge clk_core);
+        #0.1;
+        force dut.u_core_regs.held_valid         = 1'b0;
+        force dut.u_core_regs.held_header        = '0;
+        force dut.u_drain_engine.copied          = '0;
+        force dut.u_drain_engine.u_frame_taken.q = 1'b0;
+        release dut.u_core_regs.held_valid;
+        release dut.u_core_regs.held_header;
+        release dut.u_drain_engine.copied;
+        release dut.u_drain_engine.u_frame_taken.q;
+      end
+    end
+  end
+
   // REPORTING
   string group = "setup";
 
@@ -259,12 +318,37 @@ module skua_control_tb;
   endtask
 
   // READOUT
-  // link_ro_ready stays high, so every word offered is taken. No drain is
-  // started, so every frame is a response.
+  // link_ro_ready stays high, so every word offered is taken. Drain frames
+  // are numbered from 0 after the core reset, and after a link reset the
+  // frames still held in the core come again with their own numbers.
   bit [31:0] rx_words [$];
   int        responses      = 0;
   bit [15:0] response_header;
   bit [31:0] response_value;
+  bit        drain_on       = 0;
+  int        drain_first    = 0;
+  int        drain_next     = 0;
+  int        drain_last_bin = -1;
+  int        drain_again    = 0;
+
+  function automatic void drain_frame();
+    int seq = int'(rx_words[0][11:0]);
+    int first = int'(rx_words[1][31:16]);
+    if (!drain_on) begin
+      fail($sformatf("drain frame %0d with no drain running", seq));
+    end else if (first != drain_first + 8 * seq) begin
+      fail($sformatf("drain frame %0d starts at bin %0d, expected %0d", seq, first, drain_first + 8 * seq));
+    end else if (seq < drain_next) begin
+      drain_again++;
+    end else if (seq > drain_next) begin
+      fail($sformatf("drain frame %0d follows frame %0d, so frame %0d was lost", seq, drain_next - 1, drain_next));
+      drain_next = seq + 1;
+      drain_last_bin = first + 7;
+    end else begin
+      drain_next++;
+      drain_last_bin = first + 7;
+    end
+  endfunction
 
   always @(posedge clk_link) begin
     if (rst_link_n && link_ro_valid === 1'b1) begin
@@ -273,8 +357,10 @@ module skua_control_tb;
         fail($sformatf("readout word %h where a frame header was due", link_ro_data));
         rx_words.delete();
       end else if (rx_words.size() >= 2 && rx_words.size() == int'(rx_words[1][15:8]) + 3) begin
-        if (rx_words[0][15:12] != 4'd2) begin
-          fail($sformatf("frame %h %h is not a response", rx_words[0], rx_words[1]));
+        if (rx_words[0][15:12] == 4'd1) begin
+          drain_frame();
+        end else if (rx_words[0][15:12] != 4'd2) begin
+          fail($sformatf("frame %h %h is neither a drain frame nor a response", rx_words[0], rx_words[1]));
         end else begin
           response_header = rx_words[1][31:16];
           response_value  = rx_words[2];
@@ -368,6 +454,117 @@ module skua_control_tb;
                      offered_before, offered_after, data));
     if (unarmed_after <= unarmed_before)
       fail($sformatf("lane %0d UNARMED stayed at %0d across the write of %h", lane, unarmed_before, data));
+  endtask
+
+  // A CONTROL write of ENABLE alone while ENABLE is set, with rst_link_n
+  // falling lead_ns before the edge that ends the write's execute cycle.
+  // Whether the write is carried out or lost, ENABLE stays 1, and the lanes
+  // stay armed and keep offering updates.
+  task automatic link_reset_at_write(real lead_ns);
+    bit [31:0] value;
+    longint    offered [4], offered_after [4], unarmed;
+    bit [3:0]  armed_low = 0;
+    int        waited = 0;
+    real       start;
+    model_on = 0;
+    send_packet(1, TARGET_TOP, CONTROL, 32'h01);
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!write_executes && waited < 40);
+    if (!write_executes) begin
+      fail("the write of CONTROL = 01 did not execute");
+      return;
+    end
+    fork
+      begin
+        #(core_period / 2.0 - lead_ns);
+        rst_link_n = 0;
+        #(100.0);
+        rst_link_n = 1;
+      end
+      repeat (40) begin
+        @(negedge clk_core);
+        armed_low |= ~armed_register;
+      end
+    join
+    if (armed_low != 0)
+      fail($sformatf("armed registers of lanes %b fell after a link reset %0.1f ns before the edge of a write of CONTROL = 01",
+                     armed_low, lead_ns));
+    rx_words.delete();
+    start = $realtime;
+    while (link_cfg_ready !== 1'b1) begin
+      @(negedge clk_link);
+      if ($realtime - start > 2000.0) begin
+        fail("link_cfg_ready not reopened 2 us after the link reset");
+        return;
+      end
+    end
+    reg_read(TARGET_TOP, CONTROL, value);
+    if (value !== 32'h01) begin
+      fail($sformatf("CONTROL reads %h after a link reset %0.1f ns before the edge of its write of 01", value, lead_ns));
+      send_packet(1, TARGET_TOP, CONTROL, 32'h01);
+    end
+    for (int lane = 0; lane < 4; lane++) read_offered(lane, offered[lane], unarmed);
+    run_core_cycles(100);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_offered(lane, offered_after[lane], unarmed);
+      if (offered_after[lane] < offered[lane] + 100)
+        fail($sformatf("lane %0d offered %0d updates in over 100 cycles after the link reset", lane,
+                       offered_after[lane] - offered[lane]));
+    end
+    note($sformatf("check %s: link reset %0.1f ns before the edge of a CONTROL write, CONTROL %h after it", group,
+                   lead_ns, value));
+  endtask
+
+  // A drain of six frames, with rst_link_n falling lead_ns before an edge
+  // while a frame is copied whole into the drain FIFO and the taken toggle
+  // has stood at 1 for two cycles. That frame is not yet taken, so it must
+  // come again after the reset: no frame may be skipped, and DRAIN_LAST
+  // must name the last frame taken.
+  localparam int DRAIN_FRAMES = 6;
+
+  task automatic link_reset_in_drain(real lead_ns);
+    bit [31:0] value;
+    int        waited = 0;
+    real       start;
+    drain_on    = 1;
+    drain_first = 4096 - 8 * DRAIN_FRAMES;
+    drain_next  = 0;
+    send_packet(1, TARGET_TOP, DRAIN_FIRST, drain_first);
+    send_packet(1, TARGET_TOP, COMMAND, 32'h1);
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!(dut.u_drain_engine.copied !== 2'd0 && dut.u_drain_engine.taken_synced === 1'b1
+                 && dut.u_drain_engine.taken_previous === 1'b1) && waited < 4000);
+    if (waited >= 4000) begin
+      fail("bench: no cycle with a frame copied and the taken toggle at 1 in the drain");
+      return;
+    end
+    #(core_period / 2.0 - lead_ns);
+    rst_link_n = 0;
+    #(100.0);
+    rst_link_n = 1;
+    rx_words.delete();
+    start = $realtime;
+    forever begin
+      reg_read(TARGET_TOP, STATUS, value);
+      if (!value[1]) break;
+      if ($realtime - start > 40000.0) begin
+        fail($sformatf("STATUS %h: the drain still busy 40 us after the link reset", value));
+        break;
+      end
+      run_link_cycles(20);
+    end
+    if (!value[4]) fail($sformatf("STATUS %h does not report the drain cut by the link reset", value));
+    reg_read(TARGET_TOP, DRAIN_LAST, value);
+    if (value !== (32'h80000000 | 32'(drain_last_bin)))
+      fail($sformatf("DRAIN_LAST %h after the link reset, the last frame taken ends at bin %0d", value, drain_last_bin));
+    note($sformatf("check %s: link reset %0.1f ns before an edge in a drain, %0d frames taken, %0d sent again, DRAIN_LAST %h",
+                   group, lead_ns, drain_next, drain_again, value));
+    send_packet(1, TARGET_TOP, STATUS, 32'h10);
+    drain_on = 0;
   endtask
 
   // RESET AND ARMING
@@ -467,6 +664,18 @@ module skua_control_tb;
                    marked_words));
     note($sformatf("cycles with bit 31 wrong, lanes 0 to 3: %0d %0d %0d %0d", mark_errors[0], mark_errors[1],
                    mark_errors[2], mark_errors[3]));
+
+    // Link resets at the execute edge of a write, inside the arrival window
+    // and just outside it
+    group = "r";
+    link_reset_at_write(0.5);
+    link_reset_at_write(0.2);
+    link_reset_at_write(0.9);
+    link_reset_at_write(2.5);
+    link_reset_in_drain(0.5);
+    if (link_falls != 5) fail($sformatf("core_xfifo_rst_n fell %0d times on a link reset alone, expected 5", link_falls));
+    note($sformatf("link resets: %0d falls of core_xfifo_rst_n, %0d split by the arrival model", link_falls,
+                   arrival_splits));
   endtask
 
   // MAIN
