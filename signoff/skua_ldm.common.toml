@@ -36,7 +36,8 @@ plusargs = ["+test=core_cuts +seed=1", "+test=link_cuts +seed=2", "+test=core_cu
 [[extra_bench]]
 top = "skua_tb"
 files = ["tb/skua_ref_pkg.sv", "tb/skua_tb.sv"]
-plusargs = ["+test=mask_mark +seed=12", "+test=mask_reset +seed=13"]
+plusargs = ["+test=mask_mark +seed=12", "+test=mask_reset +seed=13", "+test=drain_in_clear +seed=14",
+            "+test=spacing_460 +seed=15"]
 
 # POWER
 # The chip feeds the block from a ring around it, which joins every TopMetal2
