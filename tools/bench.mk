@@ -50,24 +50,26 @@ bench:
 # fault is its run, the file it changes and a sed script.
 BENCH_FAULT_DIR = build/bench/faults
 BENCH_FAULTS    = mask_ignored mask_reversed mask_lane2_lost mask_not_reset no_read_back old_id \
-                  offsets_460 offset_460_lane3 offsets_swapped id_base_zero
+                  offsets_500 offset_500_lane3 offsets_swapped id_base_zero command_no_wait
+BENCH_EXTRA     = signoff/skua_ldm.common.toml
 
 BENCH_FAULT_mask_ignored     = core_reset skua_ldm.sv s/{4{hist_armed}} & ~lane_mask;/{4{hist_armed}};/
 BENCH_FAULT_mask_reversed    = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[0], lane_mask[1], lane_mask[2], lane_mask[3]};/
 BENCH_FAULT_mask_lane2_lost  = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
 BENCH_FAULT_mask_not_reset   = core_reset core_regs.sv s/control_mask <= '\''0;/control_mask <= control_mask;/
 BENCH_FAULT_no_read_back     = packets core_regs.sv s/{24'\''b0, control_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
-BENCH_FAULT_old_id           = workload core_regs.sv s/534B4C20/534B4C02/
-BENCH_FAULT_offsets_460      = vectors lane_config.sv s/14'\''d3277;/14'\''d3562;/;s/14'\''d6554;/14'\''d7123;/;s/14'\''d9830;/14'\''d10685;/
-BENCH_FAULT_offset_460_lane3 = workload lane_config.sv s/14'\''d9830;/14'\''d10685;/
-BENCH_FAULT_offsets_swapped  = core_reset lane_config.sv s/14'\''d3277;/14'\''d6554;/;t;s/14'\''d6554;/14'\''d3277;/
-BENCH_FAULT_id_base_zero     = resets core_regs.sv s/534B4C20/534B4C00/
-
+BENCH_FAULT_old_id           = workload core_regs.sv s/534B4C30/534B4C21/
+BENCH_FAULT_offsets_500      = vectors lane_config.sv s/14'\''d3562;/14'\''d3277;/;s/14'\''d7123;/14'\''d6554;/;s/14'\''d10685;/14'\''d9830;/
+BENCH_FAULT_offset_500_lane3 = spacing_460 lane_config.sv s/14'\''d10685;/14'\''d9830;/
+BENCH_FAULT_offsets_swapped  = core_reset lane_config.sv s/14'\''d3562;/14'\''d7123;/;t;s/14'\''d7123;/14'\''d3562;/
+BENCH_FAULT_id_base_zero     = resets core_regs.sv s/534B4C30/534B4C00/
+BENCH_FAULT_command_no_wait  = drain_in_clear core_regs.sv s/ \&\& !command_waits//
 .PHONY: bench-bad
 
 bench-bad:
 	@rm -rf $(BENCH_FAULT_DIR)
 	@for fault in $(BENCH_FAULTS); do $(MAKE) --no-print-directory bench-fault-$$fault || exit 1; done
+	@$(MAKE) --no-print-directory bench-control-fault
 	@echo "bench-bad: every fault was caught"
 
 bench-fault-%:
@@ -77,12 +79,14 @@ bench-fault-%:
 	@sed -i '$(wordlist 3,$(words $(BENCH_FAULT_$*)),$(BENCH_FAULT_$*))' $(BENCH_FAULT_DIR)/$*/rtl/$(word 2,$(BENCH_FAULT_$*))
 	@! cmp -s $(BENCH_FAULT_DIR)/$*/rtl/$(word 2,$(BENCH_FAULT_$*)) rtl/$(word 2,$(BENCH_FAULT_$*)) \
 	  || { echo "bench-bad: fault $* changes nothing"; exit 1; }
-	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	@python3 -c 'import json, sys, tomllib; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [name.replace("rtl/", sys.argv[2], 1) if name.startswith("rtl/") else name for name in design["files"]]; \
-	  runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[3]]; \
+	  extra = [run for bench in tomllib.load(open(sys.argv[5], "rb")).get("extra_bench", []) \
+	           if bench["top"] == design["bench"]["top"] for run in bench["plusargs"]]; \
+	  runs = [run for run in design["bench"]["plusargs"] + extra if run.split()[0] == "+test=" + sys.argv[3]]; \
 	  design["bench"]["plusargs"] = runs; json.dump(design, open(sys.argv[4], "w"), indent=2); \
 	  sys.exit(0 if len(runs) == 1 else "no run " + sys.argv[3])' \
-	  $(BENCH_JSON) $(BENCH_FAULT_DIR)/$*/rtl/ $(word 1,$(BENCH_FAULT_$*)) $(BENCH_FAULT_DIR)/$*/design.json
+	  $(BENCH_JSON) $(BENCH_FAULT_DIR)/$*/rtl/ $(word 1,$(BENCH_FAULT_$*)) $(BENCH_FAULT_DIR)/$*/design.json $(BENCH_EXTRA)
 	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_FAULT_DIR)/$*/design.json BENCH_DIR=$(BENCH_FAULT_DIR)/$* \
 	     > $(BENCH_FAULT_DIR)/$*/bench.log 2>&1; then \
 	  cat $(BENCH_FAULT_DIR)/$*/bench.log; echo "bench-bad: fault $* passed $(word 1,$(BENCH_FAULT_$*))"; exit 1; \
@@ -123,7 +127,7 @@ BENCH_CONTROL_SIM     = poppy sim --top skua_control_tb --seed 1 --threads 1 --b
 control_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print("\n".join(f.replace("rtl/", sys.argv[2], 1) if f.startswith("rtl/") else f for f in d["files"]))' $(BENCH_JSON) $(1)
 
-.PHONY: bench-control bench-control-old
+.PHONY: bench-control bench-control-old bench-control-fault
 
 bench-control:
 	@test -f $(BENCH_JSON) || { echo "bench-control: $(BENCH_JSON) is missing"; exit 1; }
@@ -161,3 +165,26 @@ bench-control-old:
 	done
 	@sed -n 's/.*MISMATCH check \([a-z]*\): lane \([0-3]\) .*/check \1, lane \2/p' $(BENCH_CONTROL_OLD_DIR)/run.log | sort | uniq -c
 	@echo "bench-control-old: pass, the test fails on the RTL of $(BENCH_CONTROL_OLD_RTL):$$(grep -m 1 'MISMATCH check a:' $(BENCH_CONTROL_OLD_DIR)/run.log | cut -d']' -f2)"
+
+# The CONTROL test on a copy of rtl/ in which a link reset clears the core
+# sides of the crossings at once, as before release 3.0. It passes only if
+# the test fails there with a mismatch.
+BENCH_CONTROL_FAULT_DIR = build/bench/control-fault
+BENCH_CONTROL_FAULT     = /u_core_xfifo_sync/,/);/s/\.rst_n (core_request_n)/.rst_n (core_request_n \&\& rst_link_n)/
+
+bench-control-fault:
+	@rm -rf $(BENCH_CONTROL_FAULT_DIR) && mkdir -p $(BENCH_CONTROL_FAULT_DIR)
+	@cp -R rtl $(BENCH_CONTROL_FAULT_DIR)/
+	@sed -i '$(BENCH_CONTROL_FAULT)' $(BENCH_CONTROL_FAULT_DIR)/rtl/reset_control.sv
+	@! cmp -s $(BENCH_CONTROL_FAULT_DIR)/rtl/reset_control.sv rtl/reset_control.sv \
+	  || { echo "bench-control-fault: the fault changes nothing"; exit 1; }
+	@{ $(call control_files,$(BENCH_CONTROL_FAULT_DIR)/rtl/) \
+	   && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } > $(BENCH_CONTROL_FAULT_DIR)/files.f
+	@period=$$($(call bench_field,period)); \
+	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_FAULT_DIR)/files.f +period_ns=$$period \
+	     < /dev/null > $(BENCH_CONTROL_FAULT_DIR)/run.log 2>&1; then \
+	  echo "bench-control-fault: FAIL, the test passed with the link reset clearing the core sides at once"; exit 1; \
+	fi
+	@grep -q MISMATCH $(BENCH_CONTROL_FAULT_DIR)/run.log \
+	  || { tail -n 20 $(BENCH_CONTROL_FAULT_DIR)/run.log; echo "bench-control-fault: FAIL, the test failed with no mismatch"; exit 1; }
+	@echo "bench-control-fault: pass, caught:$$(grep -m 1 MISMATCH $(BENCH_CONTROL_FAULT_DIR)/run.log | cut -d']' -f2)"
