@@ -1079,14 +1079,19 @@ patches' strict application sound. Rows RV-1 to RV-11 are the findings.
        in its crossing.
      - low
      - Open. A link reset leaves the mask by design (RTL), and no test
-       shows it.
+       shows it. Group r of the CONTROL test (release 3.0) cuts a CONTROL
+       write with a link reset at the edge where the core registers carry
+       it out, but the write is of ENABLE alone with ENABLE already set and
+       no lane masked, so neither case of the row is tested.
      - none (open)
    * - RV-10
      - The testbench fails any CONTROL write more than 400 cycles after a
        reset, so a write at the end of the 512-cycle clear, where
        ``hist_armed`` and ``lane_mask`` change at one edge, is not tested.
      - low
-     - Open.
+     - Open. Run ``drain_in_clear`` (release 3.0) writes COMMAND in the
+       clear, not CONTROL, and the testbench still stops on a CONTROL write
+       made in the clear more than 400 cycles after the release.
      - none (open)
    * - RV-11
      - The verification note, the interface note's ID row, the
@@ -1096,3 +1101,67 @@ patches' strict application sound. Rows RV-1 to RV-11 are the findings.
      - Corrected (the rule in functional mode, ID 0x534B4C21, at least
        seven ``clk_core`` edges, 56 ns).
      - commits b0127d3, d6d4258 and 632b54c
+
+Release 3.0
+-----------
+
+Release 3.0 repairs three faults of release 2.1. Each is shown by a test
+that fails on the RTL of release 2.1 as taken into ``rtl/`` (commit
+8965141) and passes on the repaired RTL. Rows DR-29 to DR-31 give them
+with the fix and the test or target that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-29
+     - A drain or clear command written during the banks' clear after a
+       core reset (the port opens about five ``clk_link`` cycles after the
+       release, the clear ends some 512 cycles after it) starts at once.
+       Each bank replaces its operations by its own clear, so no drained
+       value comes back, drain busy stays set and later commands are
+       ignored until the next core reset. A clear in that window is
+       dropped the same way.
+     - high
+     - ``core_regs`` holds a COMMAND write that sets bit 0 or 1 until every
+       lane's ``clear_done`` is set, then carries it out. Later packets
+       wait behind it.
+     - bench run ``test=drain_in_clear +seed=14`` (the top configuration's
+       extra bench); ``make bench-bad`` fault ``command_no_wait``
+   * - DR-30
+     - A link reset clears the core sides of the crossings at once, at any
+       point of the ``clk_core`` cycle, while registers on the core reset
+       alone go on sampling the held command, the lane request and the
+       acknowledge as the clear reaches each flop. A CONTROL write can load
+       ENABLE from cleared data, a lane can take a half-cleared request,
+       and a drain frame can be sent twice while the next is lost.
+     - high
+     - A link reset reaches the core sides only through the ``clk_core``
+       synchronizer ``u_core_xfifo_sync``, so ``core_xfifo_rst_n`` falls
+       just after an edge. The command FIFO's words are reset with the core
+       reset request alone (``u_link_storage_sync``), and the drain engine
+       takes the frame-taken edge one stage after its synchronizer.
+     - ``make bench-control`` (group r of the CONTROL test, four-state, in
+       CI); ``make bench-bad`` (``bench-control-fault``);
+       ``check-xfifo-reset`` in ``make checks``, release figures in run
+       release-3.0
+   * - DR-31
+     - ``PHASE_OFFSET`` resets to 0, 3,277, 6,554 and 9,830, the 2.000 ns
+       lane spacing of a 500 MS/s digitizer, against the required
+       460 MS/s. After every core reset lanes 1 to 3 bin 4.5, 8.9 and 13.4
+       sub-bins early and are tagged a bucket low over part of the phase
+       range until software writes the offsets.
+     - high
+     - Reset values 0, 3,562, 7,123 and 10,685 by ``lane_id`` (2.174 ns),
+       and ID 0x534B4C30, in the RTL, the model, the reset vectors and the
+       benches.
+     - bench run ``test=spacing_460 +seed=15`` (the top configuration's
+       extra bench) and the spacing sweeps of ``test=vectors`` and
+       ``test=core_reset``; ``make bench-bad`` faults ``offsets_500``,
+       ``offset_500_lane3``, ``offsets_swapped``, ``id_base_zero`` and
+       ``old_id``

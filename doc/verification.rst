@@ -13,27 +13,30 @@ two files:
      - content
    * - ``tb/skua_ref_pkg.sv``
      - lane reference (registers, tables, combiner, phase binner, tagged
-       word), the lane spacing at 500 MS/s and the three CRCs
+       word), the lane spacing at 460 MS/s and the three CRCs
    * - ``tb/skua_tb.sv``
      - clocks and resets, lane driver and stream checker, packet sender
        with its own decoder model, frame receiver, histogram scoreboard,
-       the twelve runs of release 2.0 (release 2.1 patches in two more)
+       sixteen runs
 
 The bench uses no DPI, writes no file and does not reach inside the design.
 It reads the reference model's vectors from ``tests/cases`` with
 ``$readmemh``. The SRAM macros run on the kit's own models and the clock
 gates on the kit's ``sg13g2_slgcp_1``.
 
-The testbenches in ``tb/`` and ``tests/`` and the vectors in
-``tests/cases`` are final for release 2.0 at commit 0ddf38f. The release's
-sign-off runs take them as they stand there. Release 2.1 leaves them so
-and runs a patched copy (Release 2.1 below).
+The benches in ``tb/`` and ``tests/`` were frozen for release 2.0 at commit
+0ddf38f, and release 2.1 was checked on a patched copy of them (Release 2.1
+below). Release 3.0 took those patches into ``tb/`` and ``tests/`` (commit
+8965141) and added its own tests (Release 3.0 below). The bench in ``tb/``
+is therefore the one that the make targets, CI and the sign-off command
+run, and the sections below describe it as it stands.
 
 Stimulus and clocks
 -------------------
 
 ``clk_core`` runs at the period given by ``+period_ns`` (8.00 ns, from the
-design description). ``clk_link`` runs at 12.5 ns with a start phase and a
+design description), except in ``spacing_460``, which sets it to 8.70 ns.
+``clk_link`` runs at 12.5 ns with a start phase and a
 drift of up to 400 ppm, both drawn from ``+seed``, so the crossings see a
 different alignment in every run. Each process draws from its own random
 stream, and a run repeats exactly in Verilator and in the four-state
@@ -50,7 +53,7 @@ bench failed.
 Every core cycle the lane driver gives each lane a code pair and a phase
 word. Codes are uniform over 12 bits, with extra weight on 0, 4,095, the
 crossfade band below the ceiling and low-gain codes near an eighth of the
-high-gain code. The phase word follows one of four modes:
+high-gain code. The phase word follows one of five modes:
 
 * out of every window (no update offered)
 * uniform: ``phase_rf`` uniform, buckets spread over the window, lanes at
@@ -65,9 +68,10 @@ Checks in every run
 
 Stream:
 
-* every ``fb_word`` equals the bench's reference for the sample taken 10
-  cycles earlier, all 32 bits, and bit 30 shows window membership whether
-  or not the histogram is armed
+* every ``fb_word<i>`` equals the bench's reference for the sample taken 10
+  cycles earlier, all 32 bits, with bit 31 as the saturation or lane i's
+  mask in force (Mark of a masked lane below), and bit 30 shows window
+  membership whether or not the histogram is armed
 * ``fb_valid`` is low while the core is in reset, rises 10 to 16 cycles
   after the release and never falls without a reset, and every word is 0
   while it is low
@@ -79,11 +83,35 @@ Stream:
   first four mismatching words and counts the rest, and the run goes on to
   the checks after it. The run fails on either.
 
+Mark of a masked lane:
+
+* where a hold leaves the saturated flag unknown, only the mark is checked
+* the mask is timed from the ports. A CONTROL write's command enters the
+  command FIFO at the link edge after the one that took its last word.
+  Counted in ``clk_core`` edges after that push, the core registers hold
+  the command at the third, CONTROL takes it at the fourth and
+  ``lane_mask`` at the fifth, and the word loaded at the sixth is the first
+  under the new mask.
+* ENABLE and the mask reach the armed registers at the same edge, so a
+  write of both moves every lane that it changes in one cycle and leaves
+  the other lanes alone. Every arming change must fall exactly three
+  samples after the write's first word under the new mask, where the
+  lane's counters place it.
+* where a ``clk_core`` edge falls at the very time of the push, the
+  pointer is sampled from before it, and the bench also accepts the mark
+  one word earlier
+* a CONTROL write made with a read outstanding stops the run, because a
+  command that waits behind a read in the core registers arrives later
+  than the count above
+* a CONTROL write in the clear after a core reset only decides whether a
+  lane arms when the clear ends, and the in-window samples of a lane that
+  it holds back count in UNARMED. Such a write more than 400 cycles after
+  the release stops the run.
+
 Reset values:
 
-* at bring-up, after the power-up reset, ID reads 0x534B4C20 (0x534B4C21
-  in the patched bench of release 2.1) and every lane's PHASE_OFFSET its
-  reset value
+* at bring-up, after the power-up reset, ID reads 0x534B4C30 and every
+  lane's PHASE_OFFSET its reset value
 
 Link ports:
 
@@ -137,8 +165,9 @@ simulated time, and every wait for the design has a bound.
 Runs
 ----
 
-The last column names the rows of the Skua-LDM design review that a run
-covers.
+The design description lists twelve runs, as many as the sign-off command
+allows a bench. The last column names the rows of the Skua-LDM design
+review that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +191,7 @@ covers.
        missing or malformed file fails the run. Then every table entry of
        every lane is written with its own random word, unused bits included,
        each is read back, and 3,000 cycles of the workload run on them.
-     - the lane path against the reference model, SR-3
+     - the lane path against the reference model, SR-3, DR-31
    * - ``+test=drain_stall +seed=2``
      - drains under the workload while ``link_ro_ready`` is low at random
        and for stretches of up to 1,550 link cycles. A drain and a clear
@@ -184,7 +213,7 @@ covers.
        update is offered before the 512-cycle clear and no update is
        dropped. The lane spacing sweep follows. CONTROL bit 0 then disarms
        and arms again under traffic.
-     - DR-1, DR-3, DR-4, SR-4
+     - DR-1, DR-3, DR-4, SR-4, DR-31
    * - ``+test=link_reset +seed=5``
      - lanes 0 and 2 swap their reset offsets, then a link reset in the
        middle of a frame, one just after a frame's CRC word, and one followed
@@ -238,15 +267,59 @@ covers.
        0, 1,500 and 2,047 acting as 1,024, and a clear command
      - SR-3
 
-Reset values of release 2.0
----------------------------
+The top's configuration (``signoff/skua_ldm.common.toml``) lists four more
+runs of ``skua_tb`` as an extra bench, beside the reset edge bench:
 
-Release 2.0 changes two reset values. PHASE_OFFSET resets to 0, 3,277,
-6,554 and 9,830 in lanes 0 to 3, the 2.000 ns lane spacing at 500 MS/s in
-1/4,096 of a 2.5 ns bucket, and ID to 0x534B4C20 (base revision 2 in bits
-7:4, metal revision 0 in bits 3:0). ENABLE resets to 1 as well, so the
-lanes bin with these offsets as soon as the clear has ended, before
-software has written anything.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``+test=mask_mark +seed=12``
+     - Every sample lies in every lane's window, so the counters place each
+       arming change at its sample. In each lane the mask is set and
+       cleared alone, written with ENABLE in all four ways, written while
+       ENABLE is clear and moved to the next lane in one write. All four
+       lanes are then masked with ENABLE set and clear. The run fails if a
+       lane shows no unsaturated marked word or fewer than eight changes of
+       its mark at their edge, or if no arming change is checked against
+       its write.
+     - DR-25
+   * - ``+test=mask_reset +seed=13``
+     - Each lane in turn is masked before a core reset alone of at least
+       100 ns, released between two core edges, and the earliest CONTROL
+       write after the reset masks it again. Every output must be 0 while
+       ``fb_valid`` is low and the words unmarked until the write takes
+       effect. ``fb_valid`` must rise at the 13th ``clk_core`` edge after
+       ``rst_core_n`` rises, the command must be pushed six ``clk_link``
+       edges after ``link_cfg_ready`` rises and the first marked word must
+       follow the rise of ``fb_valid``. ID is read after every reset.
+     - DR-27
+   * - ``+test=drain_in_clear +seed=14``
+     - drain and clear commands in the banks' clear after a core reset
+       (Release 3.0 below)
+     - DR-29
+   * - ``+test=spacing_460 +seed=15``
+     - each lane's bin and bucket tag from its own sampling time at
+       460 MS/s after a core reset (Release 3.0 below)
+     - DR-31
+
+The sign-off command's bench check and a release run take only the twelve
+runs of the design description. Its coverage and mutant checks run the
+extra benches as well, on the RTL alone.
+
+Reset values
+------------
+
+PHASE_OFFSET resets to 0, 3,562, 7,123 and 10,685 in lanes 0 to 3, the
+2.174 ns lane spacing at 460 MS/s in 1/4,096 of a 2.5 ns bucket, and ID to
+0x534B4C30 (base revision 3 in bits 7:4, metal revision 0 in bits 3:0).
+ENABLE resets to 1, so the lanes bin with these offsets as soon as the
+clear has ended, before software has written anything. Release 2.0 had
+reset the offsets to 0, 3,277, 6,554 and 9,830, the 2.000 ns spacing of a
+500 MS/s digitizer, and release 3.0 returned them to the required 460 MS/s
+(Release 3.0 below).
 
 The bench reads ID and every lane's PHASE_OFFSET after each kind of reset
 and compares them with its register model:
@@ -293,21 +366,21 @@ PHASE_OFFSET write since the reset:
   from that bin add up to 2 (s + offset) + 64, so the offset comes out
   exact to the unit
 * each lane must return its 128 updates, and its offset must be the lane
-  number times 2.000 ns / 2.5 ns times 4,096, rounded. The bench works
-  this out from the sample period, not from its register model, and
+  number times (1,000 / 460) ns / 2.5 ns times 4,096, rounded. The bench
+  works this out from the sample rate, not from its register model, and
   reports the difference in sub-bins.
 
 The sweep's drain is at first only recorded. Its bins are compared with the
 scoreboard after the offsets have been judged, so that a lane that bins
-late is reported as late before the bins it missed are. With the 460 MS/s
-values of releases 1.0 to 1.4 in the RTL (fault ``offsets_460`` below), the
-``vectors`` run reports:
+early or late is reported as such before the bins it missed are. With the
+500 MS/s values of release 2.0 in the RTL (fault ``offsets_500`` of Release
+3.0 below), the ``vectors`` run reports:
 
 .. code-block:: text
 
-   MISMATCH lane 1 bins 4.5 sub-bins late after power-up: offset 3562.0 units, 3277 for 2.000 ns at 500 MS/s
-   MISMATCH lane 2 bins 8.9 sub-bins late after power-up: offset 7123.0 units, 6554 for 4.000 ns at 500 MS/s
-   MISMATCH lane 3 bins 13.4 sub-bins late after power-up: offset 10685.0 units, 9830 for 6.000 ns at 500 MS/s
+   MISMATCH lane 1 bins 4.5 sub-bins early after power-up: offset 3277.0 units, 3562 for 2.174 ns at 460 MS/s
+   MISMATCH lane 2 bins 8.9 sub-bins early after power-up: offset 6554.0 units, 7123 for 4.348 ns at 460 MS/s
+   MISMATCH lane 3 bins 13.4 sub-bins early after power-up: offset 9830.0 units, 10685 for 6.522 ns at 460 MS/s
 
 The reset vectors in ``tests/cases``, which ``model/gen_vectors.py`` writes
 for the reset configuration, also run with no PHASE_OFFSET write after
@@ -335,8 +408,9 @@ The bench also takes these readings of its own:
 * LINK_STATUS bit 0 must be set when a core reset cuts a drain frame of
   which the receiver holds words. With a drain running and no word of a
   frame taken, either value is accepted.
-* a drain is started only once the histogram is armed after a core reset,
-  and STATUS bit 2 is not checked during the clear that follows the reset
+* outside ``drain_in_clear`` a drain is started only once the histogram is
+  armed after a core reset, and STATUS bit 2 is checked during the clear
+  that follows the reset only after a clear command made there
 
 Running
 -------
@@ -351,19 +425,36 @@ them in the four-state simulator (the command lines are in ``tools/``):
    * - command
      - what it runs
    * - ``make bench``
-     - the twelve runs of ``skua_tb``, as release 2.0's design description
-       lists them
+     - the twelve runs of ``skua_tb``, as the design description lists
+       them
    * - ``make bench-edges``
      - the three runs of the reset edge bench, as
        ``signoff/skua_ldm.common.toml`` lists them
    * - ``make bench-bad``
-     - each fault of the table below in a copy of ``rtl/``, with the run
-       named for it, which must fail with a mismatch
+     - each fault of the table under Faults of release 3.0 in a copy of
+       ``rtl/``, with the run named for it, which must fail with a mismatch.
+       The run is looked up in the design description and then in the extra
+       bench of ``skua_tb``. Last comes ``bench-control-fault``.
    * - ``make bench-control``
-     - the directed test of CONTROL on ``rtl/``
+     - the directed test of CONTROL on ``rtl/``, which CI runs
+   * - ``make bench-control-fault``
+     - the same test on a copy of ``rtl/`` in which a link reset clears the
+       core sides of the crossings at once, which must fail with a mismatch
    * - ``make bench-control-old``
      - the same test on ``rtl/`` of commit ed02528, which passes only if
        check a fails there for all four lanes
+
+Neither CI nor ``make signoff`` runs ``make bench-bad``. No target runs the
+extra bench of ``skua_tb`` on ``rtl/`` as it stands. Its runs take part in
+the sign-off command's coverage and mutant checks, which CI runs in
+Verilator, and ``make bench-bad`` runs ``drain_in_clear`` and
+``spacing_460`` in the four-state simulator on faulty copies only.
+
+``make bench-control-old`` was the check of release 2.0 and fails at
+release 3.0. The test now compares every ``fb_word`` with the mark, so on
+the RTL of ed02528, which has no mark, the masked lanes' words fill the
+test's 400 printed mismatches before lane 2 reaches check a, and the target
+reports no mismatch of check a for lane 2 (seen on commit 9c18091).
 
 The data files in ``tests/cases`` must be listed as the bench's data.
 
@@ -371,8 +462,8 @@ Synthesis keeps the RTL's register names, arrays included, so the sign-off
 command's RTL check pairs every register of both levels with the RTL
 without exemption.
 
-Results
--------
+Results of release 2.0
+----------------------
 
 On the RTL of release 2.0 every run passes, in Verilator and in the
 four-state simulator, at both levels (run bench-2.0-1, bench of commit
@@ -474,8 +565,8 @@ fault put in:
      - read of header 8801 returns the CEILING value, PED_HG expected
 
 ``make bench-bad`` keeps a set of such faults as a check of the committed
-bench. Each fault goes into a copy of ``rtl/``, and the run named with it
-must fail with a mismatch. In run bench-2.0-1 it caught all ten:
+bench. At release 2.0 it held ten, and in run bench-2.0-1 it caught all
+ten:
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +658,11 @@ such runs. The row of ``signoff/pending`` stays while it does.
 The record verif-mutants-1 in the runs folder gives the survivors that the
 bench answered and the tests that were added for them.
 
+In the configuration of release 3.0 the top's checks run the twelve runs,
+the three of the reset edge bench and the four of the extra bench of
+``skua_tb``. Their figures at release 3.0 will be those of run release-3.0,
+which are not yet recorded.
+
 Reset edge bench
 ----------------
 
@@ -574,16 +670,24 @@ A second testbench of the top, ``skua_edges_tb`` in
 ``tests/skua_edges_tb.sv``, covers the cycles around resets. It is listed as
 an extra bench in ``signoff/skua_ldm.common.toml``, so the top's coverage
 and mutant checks run its three runs after the twelve of ``skua_tb``. The
-bench check and a release run only ``skua_tb``. The ECO configuration of
-release 2.1 lists the patched copy instead (Release 2.1 below). We wrote it
-from the plan and the interface note, and it takes the lane reference and
-the CRCs from ``tb/skua_ref_pkg.sv``.
+bench check and a release run only the twelve. We wrote it from the plan
+and the interface note, and it takes the lane reference and the CRCs from
+``tb/skua_ref_pkg.sv``. It holds no hierarchical reference into the design,
+so it builds on a netlist as well as on the RTL.
 
 The ADC codes and the phase word change in every core cycle, through every
 reset, and every port is checked in every cycle:
 
-* while ``fb_valid`` is high each ``fb_word`` equals the reference of the
-  sample taken 10 cycles earlier, and while it is low each word is 0
+* while ``fb_valid`` is high each ``fb_word<i>`` equals the reference of
+  the sample taken 10 cycles earlier, with bit 31 as the saturation or
+  lane i's mask in force, and while it is low each word is 0. Each CONTROL
+  write is timed from the ports, as in ``skua_tb``: counted in ``clk_core``
+  edges after its command's push, CONTROL takes it at the fourth and
+  ``lane_mask`` at the fifth, and the word loaded at the sixth is the first
+  under the new mask. Where a ``clk_core`` edge falls at the very time of
+  the push, either mask is accepted in the word loaded one edge earlier.
+  The core reset clears the mask with the stream.
+* ID must read 0x534B4C30
 * ``fb_valid`` falls only with a core reset, after the link port has closed
   and at most five link cycles after ``rst_core_n`` falls. It rises at
   exactly the 13th core edge after ``rst_core_n`` rises: two for the
@@ -614,7 +718,8 @@ reset, and every port is checked in every cycle:
        compared) and 0 after bit 3 is written, CONTROL, DRAIN_FIRST and
        DRAIN_LAST their reset values. LINK_STATUS bit 0 must be set exactly
        when 1 to 14 words of the frame had been taken, and LINK_LAST keeps
-       its value. A drain of six frames ends the run.
+       its value. The run reports the marked words compared in each lane
+       and fails if a lane has none. A drain of six frames ends the run.
    * - ``+test=link_cuts +seed=2``
      - bins 3,072 to 4,095 are filled by 1,200 to 1,600 cycles of the
        uniform workload, after which ACCEPTED must equal each lane's offered
@@ -768,7 +873,7 @@ armed register, so its in-window samples count in UNARMED and reach no bin,
 while its tagged words and every other lane go on as before. At release
 1.4 the checks below were a patch to the locked bench, run on a patched
 copy of the sources (run eco-bench-1). From release 2.0 they are part of
-the bench, with the ID of release 2.0.
+the bench.
 
 The bench keeps its reading of the armed state for each lane:
 
@@ -781,7 +886,7 @@ The bench keeps its reading of the armed state for each lane:
   before. The lanes that one write changes, in either direction, must all
   change in one cycle.
 * a masked lane's in-window samples must count in UNARMED and in no bin,
-  and its tagged words are compared in full as every lane's are
+  and its tagged words are compared in full, with bit 31 set
 
 The mask checks sit in existing runs:
 
@@ -813,36 +918,47 @@ The mask checks sit in existing runs:
        must drain empty.
    * - ``+test=ring +seed=11``
      - lane 3 masked through the clear and the last drain
+   * - ``+test=mask_mark +seed=12``, ``+test=mask_reset +seed=13``
+     - the mark, combined writes of ENABLE and the mask, and the earliest
+       write after a core reset (Runs above)
    * - ``skua_edges_tb``, ``+test=core_cuts``
      - a mask of 1 to 15 is written before each of the 16 cut drains, and
        CONTROL must read 0x01 after every core reset
 
-The bench refuses a CONTROL write that changes ENABLE and LANE_MASK
-together (its ``top_write`` stops with a mismatch on one), so no run of
-``skua_tb`` writes both fields at once. Up to release 1.4 the mask reached
-the armed register one cycle ahead of ENABLE, and such a write could move
-lanes one cycle apart or arm a lane for one cycle. The bench is locked, so
-the combined writes of release 2.0 are checked by a directed test outside
-it. The patched bench of release 2.1 drops this guard and makes such
-writes in its run ``mask_mark`` (Release 2.1 below).
+Up to release 1.4 the mask reached the armed register one cycle ahead of
+ENABLE, and a write of both fields could move lanes one cycle apart or arm
+a lane for one cycle. From release 2.0 both reach the armed registers at
+the same ``clk_core`` edge (interface note, Lane mask). The bench of
+release 2.0 still stopped on a write that changed both, and it was frozen,
+so the combined writes of that release were checked by the directed test
+of CONTROL. The bench now follows the rule of release 2.0, and
+``mask_mark`` makes such writes.
 
 Directed test of CONTROL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``skua_control_tb`` in ``tests/skua_control_tb.sv`` drives the top at its
-ports and takes the CRCs and addresses from ``tb/skua_ref_pkg.sv``. It is
-not among the sign-off command's runs. The phase word and bucket stay at 0,
+ports and takes the CRCs and addresses from ``tb/skua_ref_pkg.sv``. It
+reads and, in group r, forces registers inside the design, and the
+sign-off command refuses a design bench that reaches inside the design, so
+it is not among the sign-off command's runs and its checks count in no
+coverage or mutant figure. ``make bench-control`` runs it in the four-state
+simulator, and CI runs that target. The phase word and bucket stay at 0,
 so every sample of every lane lies in the window at the reset offsets and
-an armed lane offers an update in every cycle. After the histogram first
-arms, the test keeps the expected armed state of each lane and compares it
-in every core cycle with two probes:
+an armed lane offers an update in every cycle. Every ``fb_word`` is
+compared in every core cycle with the lane reference, bit 31 as the
+saturation or the mask in force, and ID must read 0x534B4C30. After the
+histogram first arms, the test keeps the expected armed state of each lane
+and compares it in every core cycle with two probes:
 
 * ``lane_hist_armed[i]`` must take a write's new state at exactly the third
   ``clk_core`` edge after the cycle in which ``u_core_regs`` carries out the
   write, for ENABLE and for the mask alike
 * ``upd_valid`` of ``u_lane<i>`` must follow that state two edges later
 
-Every write is read back from CONTROL. For each lane i in turn:
+Each lane's mark must move exactly three edges after a write that changes
+it, and never otherwise. Every write is read back from CONTROL. For each
+lane i in turn:
 
 .. list-table::
    :header-rows: 1
@@ -866,13 +982,30 @@ Every write is read back from CONTROL. For each lane i in turn:
        mask bit, then set ENABLE and clear it. All four lanes change in the
        same cycle.
 
-On the RTL of commit fa6cdf0 all 34 writes pass, over 2,865 checked core
-cycles. On the RTL of commit ed02528, which has the mask timing of release
-1.4, check a fails for every lane: ``lane_hist_armed[i]`` is 1 at the
-second edge after the write, ``upd_valid`` follows, and ACCEPTED +
-DROPPED grows by one. Checks c and d fail there as well, because the mask
-arrives at the second edge, while check b passes, because the mask arrives
-first and holds the lane unarmed (run control-2.0-1).
+Then, once for all lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - writes and what must hold
+   * - s
+     - three writes with lanes 0 and 1 saturated, whose bit 31 must stay
+       set through the masks
+   * - r
+     - link resets at the edge of a CONTROL write and in a drain (Release
+       3.0 below)
+
+On the RTL of release 3.0 the test passes with 37 writes over 3,009
+checked core cycles and 1,559 marked words, and group r passes. At release
+2.0, on the RTL of commit fa6cdf0, all 34 writes of that test passed
+over 2,865 checked core cycles. On the RTL of commit ed02528, which has the
+mask timing of release 1.4, check a failed for every lane:
+``lane_hist_armed[i]`` was 1 at the second edge after the write,
+``upd_valid`` followed, and ACCEPTED + DROPPED grew by one. Checks c and d
+failed there as well, because the mask arrived at the second edge, while
+check b passed, because the mask arrived first and held the lane unarmed
+(run control-2.0-1).
 
 Not checked
 -----------
@@ -890,25 +1023,47 @@ Not checked
 * the ``shift`` clocking (40 ns)
 * a core reset shorter than 100 ns, and a reset of one domain alone with
   ``scan_mode`` high, for which the specification gives no outcome
-* a CONTROL write that changes ENABLE and LANE_MASK together in the
-  ``skua_tb`` of release 2.0. The directed test of CONTROL makes such
-  writes, with constant samples only.
 * a mask during ``fixed_phase``, ``saturation``, ``drain_stall``,
   ``link_reset`` and ``resets``
-* the lane spacing at buckets other than 58 and across the ring's turn,
-  which the stream check and the scoreboard cover with the reference's
-  offsets, and a sweep after a link reset, which is checked by read-back
+* the lane spacing measured to the unit at buckets other than 58 and across
+  the ring's turn, which the stream check and the scoreboard cover with the
+  reference's offsets, and a sweep after a link reset, which is checked by
+  read-back
+* a CONTROL write made with a read outstanding or behind a drain or clear
+  command held in the clear, since ``skua_tb`` times a write on the
+  assumption that no earlier command waits in the core registers. No run
+  makes either.
+* a CONTROL write at the end of the 512-cycle clear, where ``hist_armed``
+  and ``lane_mask`` change at one edge (design review, RV-10)
+* the earliest CONTROL write after a reset with the link in reset as well.
+  ``mask_reset`` resets the core alone.
+* a mask across a link reset. The reset edge bench masks lanes only in
+  ``core_cuts``, so ``link_cuts`` writes no mask.
+* the mark's timing in the reference model, which was derived from the
+  RTL. It is checked only by the agreement of the benches, whose timing of
+  the mark matches it, and ``run()`` was never compared with a simulation
+  directly.
+* with ``scan_mode`` high, a core reset alone leaves the link side of the
+  command FIFO running, so a write could reach the mask while ``fb_valid``
+  is still low. This test-mode case lies outside the functional rule of
+  the design review's DR-27.
+* the extra runs of ``skua_tb`` and the reset edge bench on a netlist. The
+  sign-off command's gate-level check takes only the twelve runs of the
+  design description, and the top's configuration of release 3.0 has no
+  target that runs the others on the final netlist.
 
 Release 2.1
 -----------
 
-Release 2.1 sets bit 31 of ``fb_word<i>`` while lane i is masked and reads
+Release 2.1 set bit 31 of ``fb_word<i>`` while lane i is masked and read
 ID 0x534B4C21, as a change in the top's metal layers on the 2.0 base. The
-committed RTL, benches, tests and model stay those of release 2.0, and the
-sections above describe them as the configuration of release 2.0 runs
-them. Release 2.1 is checked on a patched copy of the sources. ``make
-eco-sources`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` to
-``build/eco/src`` and applies the patches of ``eco/`` in this order:
+committed RTL, benches, tests and model then stayed those of release 2.0,
+and release 2.1 was checked on a patched copy of the sources. The make
+targets of this section serve that release and run at its commit ec37bd1.
+The head's sources already hold the patches, so ``make eco-sources``
+refuses them there. ``make eco-sources`` copies ``rtl/``, ``tb/``,
+``tests/`` and ``model/`` to ``build/eco/src`` and applies the patches of
+``eco/`` in this order:
 
 .. list-table::
    :header-rows: 1
@@ -965,121 +1120,39 @@ read the patched copy.
 Every target makes the copy again, so two of them must not run at the same
 time.
 
-Patched testbench
-~~~~~~~~~~~~~~~~~
+Patches of the benches
+~~~~~~~~~~~~~~~~~~~~~~
 
-The patched ``skua_tb`` keeps every check of the locked bench but two,
-which follow the mask timing of release 1.4:
-
-* ``top_write`` stops the run on a CONTROL write that changes ENABLE and
-  LANE_MASK together
-* the arm model takes the mask to reach the armed register one cycle ahead
-  of ENABLE
-
-From release 2.0 both fields reach the armed registers at the same
-``clk_core`` edge (interface note, Lane mask). The patched bench follows
-that rule, so a write of both fields moves every lane that it changes in
-one cycle and leaves the other lanes alone. ``mask_mark`` needs this,
-because it writes both fields together. The bench was locked at release
-2.0, so the combined writes of that release were made by the directed test
-of CONTROL.
-
-The patched bench adds these checks and rules:
-
-* every ``fb_word<i>`` is compared in every core cycle with bit 31 as the
-  saturation or lane i's mask in force. Where a hold leaves the saturated
-  flag unknown, only the mark is checked.
-* the mask is timed from the ports. A CONTROL write's command enters the
-  command FIFO at the link edge after the one that took its last word.
-  Counted in ``clk_core`` edges after that push, the core registers hold
-  the command at the third, CONTROL takes it at the fourth and
-  ``lane_mask`` at the fifth, and the word loaded at the sixth is the first
-  under the new mask.
-* every arming change that a write makes must fall exactly three samples
-  after that write's first word under the new mask, where the lane's
-  counters place it
-* where a ``clk_core`` edge falls at the very time of the push, the
-  pointer is sampled from before it, and the bench also accepts the mark
-  one word earlier
-* a CONTROL write made with a read outstanding stops the run, because a
-  command that waits behind a read in the core registers arrives later
-  than the count above
-* a CONTROL write in the clear after a core reset only decides whether a
-  lane arms when the clear ends. The in-window samples of a lane that it
-  holds back count in UNARMED.
-* ID must read 0x534B4C21 wherever the locked bench expects 0x534B4C20.
-  The shared package keeps release 2.0's ID for the benches of release
-  2.0.
-
-It has two new runs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what it does and checks
-   * - ``+test=mask_mark +seed=12``
-     - Every sample lies in every lane's window, so the counters place each
-       arming change at its sample. In each lane the mask is set and
-       cleared alone, written with ENABLE in all four ways, written while
-       ENABLE is clear and moved to the next lane in one write. All four
-       lanes are then masked with ENABLE set and clear. The run fails if a
-       lane shows no unsaturated marked word or fewer than eight changes of
-       its mark at their edge, or if no arming change is checked against
-       its write.
-   * - ``+test=mask_reset +seed=13``
-     - Each lane in turn is masked before a core reset alone of at least
-       100 ns, released between two core edges, and the earliest CONTROL
-       write after the reset masks it again. Every output must be 0 while
-       ``fb_valid`` is low and the words unmarked until the write takes
-       effect. ``fb_valid`` must rise at the 13th ``clk_core`` edge after
-       ``rst_core_n`` rises, the command must be pushed six ``clk_link``
-       edges after ``link_cfg_ready`` rises and the first marked word must
-       follow the rise of ``fb_valid``. ID is read after every reset.
+The patches are now part of ``tb/`` and ``tests/``, so their checks are
+described in the sections above (Checks in every run, Runs, Reset edge
+bench, Directed test of CONTROL), with ID 0x534B4C30 in place of
+release 2.1's 0x534B4C21. The bench patch dropped two checks of the frozen
+bench, which followed the mask timing of release 1.4: ``top_write``
+stopped the run on a CONTROL write that changed ENABLE and LANE_MASK
+together, and the arm model took the mask to reach the armed register one
+cycle ahead of ENABLE. ``mask_mark`` needs both gone, because it writes
+both fields together. The shared package kept release 2.0's ID for the
+benches of release 2.0, and the patched benches read 0x534B4C21 from
+their own constants.
 
 The sign-off command allows a bench twelve runs. The ECO configuration's
-design description therefore keeps the twelve runs of release 2.0, and
-``mask_mark`` and ``mask_reset`` stand in the ECO configuration as a second
+design description therefore kept the twelve runs of release 2.0, and
+``mask_mark`` and ``mask_reset`` stood in the ECO configuration as a second
 extra bench of the same testbench, after the patched reset edge bench. The
-sign-off command's bench check and a release run take only the twelve,
-as in the configuration of release 2.0, and its coverage and mutant checks
-run the extra benches as well, on the RTL alone. ``make eco-bench`` runs all
-of them on the RTL, and ``make eco-bench-netlist`` runs the mark's runs on
-the final netlist (Runs on the final netlist below).
+top's configuration of release 3.0 lists them in the same way.
+``make eco-bench`` ran all of them on the RTL, with the edge bench's runs
+starting from random values in two states, and ``make eco-bench-netlist``
+ran the mark's runs on the final netlist (Runs on the final netlist below).
 
-Reset edge bench and CONTROL test
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The patched reset edge bench expects bit 31 of ``fb_word<i>`` as the
-saturation or lane i's mask in force. It times each CONTROL write from the
-ports, as the patched ``skua_tb`` does, and holds no hierarchical reference
-into the design, so it builds on a netlist as well as on the RTL. The
-command enters the command FIFO at the ``clk_link`` edge after the one that
-took its last word. Counted in ``clk_core`` edges after that push, CONTROL
-takes it at the fourth and ``lane_mask`` at the fifth, and the word loaded
-at the sixth is the first under the new mask. Where a ``clk_core`` edge
-falls at the very time of the push, the bench accepts either mask in the
-word loaded one edge earlier. The core reset clears its mask with the
-stream. ID must read 0x534B4C21, and ``core_cuts`` reports the marked words
-compared in each lane and fails if a lane has none. Every other check is
-unchanged. In ``make eco-bench`` its runs start from random values in two
-states.
-
-The first version of this patch (commit e71808e) took each write from two
-signals of ``u_core_regs`` as it executed. The sign-off rules forbid a bench
-to reach inside the design, and a netlist lacks those signals, so commit
-7be58e0 replaced it with the timing above.
-
-The patched directed test of CONTROL compares every ``fb_word`` in every
-core cycle with the lane reference, bit 31 as the saturation or the mask in
-force. Each lane's mark must move exactly three edges after a write that
-changes it and never otherwise. Three more writes run with lanes 0 and 1
-saturated, 37 writes in all, and ID must read 0x534B4C21.
+The first version of the edge bench's patch (commit e71808e) took each
+write from two signals of ``u_core_regs`` as it executed. The sign-off
+rules forbid a bench to reach inside the design, and a netlist lacks those
+signals, so commit 7be58e0 replaced it with the timing from the ports.
 
 Model
 ~~~~~
 
-The patched model reads ID 0x534B4C21. ``run()`` marks a masked lane's word
+The patched model read ID 0x534B4C21. ``run()`` marks a masked lane's word
 of stimulus i from the ``lane_masks`` value in force at allocator cycle
 i + 12. The word is loaded into the output register at the end of cycle
 i + 9 with ``lane_mask`` of that cycle, and the same register value reaches
@@ -1141,10 +1214,11 @@ both ``core_cuts`` runs of the edge bench on the ECO stage's final netlist
 kit's cell and SRAM models, and with no delays. The ``core_cuts`` runs
 start from random values in two states, as in ``make eco-bench``.
 
-``make checks-eco``, which ``make signoff`` runs after the sign-off command,
-now ends with ``make eco-bench``, ``make eco-bench-bad`` and ``make
-eco-bench-netlist``. A whole run thus covers every patched run on the RTL,
-the faults of the mark and the mark's runs on the final netlist.
+At release 2.1 ``make signoff`` ran ``make checks-eco`` after the sign-off
+command, and it ended with ``make eco-bench``, ``make eco-bench-bad`` and
+``make eco-bench-netlist``. A whole run thus covered every patched run on
+the RTL, the faults of the mark and the mark's runs on the final netlist.
+The build of release 3.0 runs none of these targets.
 
 Results of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1227,32 +1301,371 @@ this word:
 
    MISMATCH fb_word1 = c1600996, expected 41600996 with lane 1 not masked (sample of cycle 1162)
 
-Weak points and what is not checked
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Weak points at release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The patched ``skua_tb`` times a CONTROL write from the ports and assumes
-  that no earlier command waits in the core registers. It fails a CONTROL
-  write made with a read outstanding, and no run makes one.
-* The branch for a ``clk_core`` edge at the very time of the push never
-  ran in any seed.
-* The earliest write after a reset is measured only with the link
-  running. ``mask_reset`` resets the core alone.
-* ``mask_mark``, ``mask_reset`` and the edge bench are not among the runs
-  of the sign-off command's bench check, gate-level check or a release
-  run. Its coverage and mutant checks run them on the RTL, and on the
-  final netlist only ``make eco-bench-netlist`` runs them, with no delays
-  and the partitions as RTL. ``link_cuts`` does not run on the netlist.
+Those that still hold are listed under Not checked above. Two concern the
+runs of that release:
+
+* The branch of the mark's check for a ``clk_core`` edge at the very time
+  of the push never ran in any seed.
 * On the final netlist, ``make eco-bench-netlist`` ran ``core_cuts`` with
   seeds 1 and 3, ``mask_mark`` and ``mask_reset``, all passing, in runs
-  eco-2.1-1 and release-2.1; ``link_cuts`` and the twelve runs of the
-  design description run there only in the sign-off command's gate-level
-  check.
-* The reset edge bench masks lanes only in ``core_cuts``, so on the 2.0 RTL
-  ``link_cuts`` catches only the ID.
-* The model's rule was derived from the RTL. It is checked only by the
-  agreement of the benches, whose timing of the mark matches it, and
-  ``run()`` was never compared with a simulation directly.
-* With ``scan_mode`` high, a core reset alone leaves the link side of the
-  command FIFO running, so a write could reach the mask early, while
-  ``fb_valid`` is still low. This is a test-mode case outside the
-  functional rule of the design review's DR-27, and no run makes it.
+  eco-2.1-1 and release-2.1, with no delays and the partitions as RTL.
+  ``link_cuts`` and the twelve runs of the design description ran there
+  only in the sign-off command's gate-level check. Since the edge bench
+  masks lanes only in ``core_cuts``, ``link_cuts`` caught only the ID on
+  the 2.0 RTL.
+
+Release 3.0
+-----------
+
+Release 3.0 lays both levels out anew from the RTL of release 2.1 with
+three repairs (plan, Release 3.0). Commit 8965141 took the five patches of
+release 2.1 into ``rtl/``, ``model/``, ``tb/`` and ``tests/``. Its RTL is
+therefore release 2.1 before the repairs, and every new test was seen to
+fail on it. Apart from the new tests, the benches changed in their
+constants: the ID of the testbench, the reset edge bench and the CONTROL
+test is 0x534B4C30, and ``RESET_OFFSET`` in ``tb/skua_ref_pkg.sv`` holds the
+460 MS/s values, with ``lane_spacing()`` at the same rate, so the spacing
+sweeps of ``vectors`` and ``core_reset`` take them as right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - test
+     - run by
+   * - A drain or clear command during the banks' clear after a core reset
+       waits in ``core_regs`` until every bank's ``clear_done`` is set.
+     - ``drain_in_clear``
+     - the extra bench of ``skua_tb``; ``make bench-bad``
+       (``command_no_wait``)
+   * - A link reset reaches the core sides of the crossings only through
+       ``u_core_xfifo_sync``, the command FIFO's words are reset with the
+       core reset request alone (``u_link_storage_sync``), and the drain
+       engine takes the frame-taken edge one stage after its synchronizer.
+     - group r of the CONTROL test; ``check-xfifo-reset``
+     - ``make bench-control`` (CI); ``make bench-bad``
+       (``bench-control-fault``); ``make checks``
+   * - PHASE_OFFSET resets to 0, 3,562, 7,123 and 10,685 (460 MS/s), and ID
+       reads 0x534B4C30.
+     - ``spacing_460``; the spacing sweeps and ID reads of the design
+       description's runs
+     - the extra bench of ``skua_tb``; the bench check; ``make bench-bad``
+
+Drain and clear commands in the clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration port opens about five ``clk_link`` cycles after a core
+reset, and the banks' clear ends some 512 cycles after it. Before the
+repair a drain commanded in that time started at once, each bank replaced
+its operations by its own clear, and no drained value came back, so drain
+busy stayed set until the next core reset.
+
+``drain_in_clear`` makes five passes with no sample in any window. Each
+resets the core alone for 100 ns with both clocks running, then writes
+DRAIN_FIRST (for a drain) and COMMAND and reads STATUS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - command
+     - written
+   * - 1
+     - drain from bin 3,584
+     - as soon as the port opens
+   * - 2
+     - drain from bin 3,584
+     - about 300 cycles into the clear
+   * - 3
+     - drain from bin 0
+     - as soon as the port opens
+   * - 4
+     - clear
+     - as soon as the port opens
+   * - 5
+     - clear
+     - about 300 cycles into the clear
+
+Each pass checks:
+
+* the command is taken before the clear ends, or the run reports a bench
+  error
+* the STATUS read that follows the command shows the engine busy (bit 1
+  for a drain, bit 2 for a clear) and bit 5 clear. The read waits behind
+  the held command, so it returns only once the command has started.
+* a drain's first frame arrives within 1,200 cycles of the release, and
+  every bin from DRAIN_FIRST to 4,095 comes out, zero
+* STATUS bits 1, 2 and 5 are low at the end of the pass
+
+After the passes STATUS must read 0x09 in bits 5:0, and a workload of 1,000
+cycles with a full drain ends the run. Since each pass starts with a core
+reset, an engine left busy by a failing pass is freed and the run ends
+within its bound.
+
+On the RTL of 8965141 the run fails with seed 14 in both simulators:
+
+.. code-block:: text
+
+   MISMATCH no drain frame 1226 cycles after the core reset, 9423 ns after the drain command of cycle 25 (STATUS 0000000b)
+
+and in the same way for the command of cycle 325 and the drain from bin 0.
+The two clear passes pass there as well. On the repaired RTL the run
+passes in Verilator and in the four-state simulator (3.6 s, 345 us
+simulated).
+
+Lane placement at 460 MS/s
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``spacing_460`` runs ``clk_core`` at 8.70 ns, the period of the 460 MS/s
+digitizer, whatever ``+period_ns`` gives. ``phase_rf`` is held at a value
+from 100 to 300 and ``phase_bucket`` at 5 to 44 from before a core reset
+alone, and each lane gets its own code pair (high-gain codes 400, 1,100,
+1,800 and 2,500), so the charge in a bin tells which lane filled it.
+Nothing is written until the drain. The phase stays for 2,000 cycles
+after arming, and a drain from bin 0 follows.
+
+The bench places each sample by its lane's own sampling time, ``phase_rf``
+plus i times (1,000 / 460) ns for lane i in 1/4,096 of a 2.5 ns bucket, and
+not by its lane model's offsets:
+
+* each lane's samples must all lie in the bin that this time gives
+* every ``fb_word`` from the core reset on, outside a hold, must carry the
+  bucket that this time gives, through the fixed phase and then a sweep of
+  all 4,096 ``phase_rf`` values, which takes each of lanes 1 to 3 across
+  its carry into the next bucket. At least 6,096 words a lane must be
+  checked.
+* ID and every PHASE_OFFSET read their reset values at the end
+
+On the RTL of 8965141 the run fails with seed 15 in both simulators. Lane 1
+puts its 2,190 samples in bin 1,398 (bucket 21, sub-bin 54), where its
+sampling time, 2.174 ns after lane 0's, gives bin 1,402 (sub-bin 58), and
+lanes 2 and 3 land in bins 1,449 and 1,500 for 1,458 and 1,514. In the
+stream
+
+.. code-block:: text
+
+   fb_word1 tags bucket 512 for phase_rf 635 in bucket 512, where lane 1's sampling time, 2.174 ns after lane 0's, gives bucket 513
+
+and of 18,728 words a lane checked from the core reset on, 0, 1,140, 2,141
+and 3,361 carry a wrong tag in lanes 0 to 3. The run passes on the RTL of
+660da6f onward.
+
+Link reset between clk_core edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the repair a link reset cleared ``core_xfifo_rst_n`` at once, at any
+point of the ``clk_core`` cycle, while registers on the core reset alone
+went on sampling the held command, the lane request and the acknowledge. A
+zero-delay simulation clears every register on that reset at one time and
+cannot show this, so the CONTROL test models the arrival of the reset. When
+``core_xfifo_rst_n`` falls with the core running and a ``clk_core`` edge
+less than 1.0 ns away, ``held_valid`` and ``held_header`` of
+``u_core_regs``, the drain engine's ``copied`` and ``u_frame_taken.q`` keep
+their values until just after that edge, and every other register clears
+at once. A fall at an edge is a full period from the next one and is left
+alone. Group r also requires every fall of ``core_xfifo_rst_n`` with the
+core running to come at a ``clk_core`` edge, and counts exactly five falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what must hold
+   * - ``rst_link_n`` low for 100 ns from 0.5, 0.2, 0.9 and 2.5 ns before
+       the edge that ends the execute cycle of a CONTROL write of 01, with
+       ENABLE set
+     - The armed registers stay set, CONTROL reads 01 once the port
+       reopens, and every lane offers at least 100 updates in the next 100
+       cycles.
+   * - ``rst_link_n`` low for 100 ns from 0.5 ns before an edge in a drain
+       of six frames, while a frame is copied into the drain FIFO and the
+       taken toggle has stood at 1 for two cycles
+     - No frame is skipped, STATUS bit 4 reports the cut once the drain
+       ends, and DRAIN_LAST names the last frame taken.
+
+The 2.5 ns trial lies outside the window. On the RTL of 8965141 the test
+fails, the same way in both simulators:
+
+.. code-block:: text
+
+   core_xfifo_rst_n fell 7.500 ns after a clk_core edge with the core running
+   armed registers of lanes 1111 fell after a link reset 0.5 ns before the edge of a write of CONTROL = 01
+   CONTROL reads 00000000 after a link reset 0.5 ns before the edge of its write of 01
+   drain frame 2 follows frame 0, so frame 1 was lost
+
+With the window set to 0 only the edge check fails there, and the 2.5 ns
+trial passes the ENABLE checks, so it is the model that exposes the defect
+to the port checks. On the RTL of release 3.0 every fall comes at an edge,
+so the model splits none of the five, and the drain trial ends with three
+frames taken and DRAIN_LAST 0x80000FE7.
+
+Timing of the crossing reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the core sides now enter reset just after a ``clk_core`` edge, the
+clear must reach each of their flops, and through its output every
+register that samples it, within the cycle. The own check
+``check-xfifo-reset`` times every path from the output flop of
+``u_core_xfifo_sync`` through the reset pins that it clears to a
+``clk_core`` register outside them, with the clear arcs enabled, in func
+at the three corners, aged and fresh.
+Registers under the same reset hold their reset value at the next edge and
+are left out, and so are clock gates whose registers all lie under it. The
+check fails on a negative slack, on fewer than 100 reset pins reached and
+on a corner with no such path. ``check-xfifo-reset-bad`` runs it with
+``clk_core`` at 3.0 ns and passes only if every corner fails. Both run in
+``make checks``, which ``make signoff`` runs after the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed 3.0 top before its hold ECO
+     - release
+   * - reset pins cleared
+     - 931
+     - (run release-3.0)
+   * - setup, slow corner, aged
+     - +0.284 ns (``u_drain_engine.last_bin``, through the acknowledge)
+     - (run release-3.0)
+   * - hold, fast corner, aged
+     - +0.503 ns
+     - (run release-3.0)
+   * - ``check-xfifo-reset-bad``
+     - must fail at every corner at 3.0 ns. At 7.0 ns the slow corner
+       already fails, by -1.214 ns.
+     - (run release-3.0)
+
+Faults of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-bad`` holds eleven faults of the RTL and the CONTROL test's
+fault. On commit 9c18091 it caught all twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - run
+     - first mismatch
+   * - ``mask_ignored``
+     - LANE_MASK not applied at the armed register
+     - ``core_reset``
+     - bin 2 drained count 1 outside 0..0
+   * - ``mask_reversed``
+     - mask bits applied to the lanes in reverse order
+     - ``full_queue``
+     - no rotation gives the counts of the phase with lanes 2 and 3 masked
+   * - ``mask_lane2_lost``
+     - lane 2's mask bit lost at the armed register
+     - ``core_reset``
+     - lane 2's counters put the disarming at 78 of 67 samples
+   * - ``mask_not_reset``
+     - LANE_MASK without its reset
+     - ``core_reset``
+     - ``fb_word1`` = c160075c, 4160075c expected with lane 1 not masked
+   * - ``no_read_back``
+     - LANE_MASK not read back
+     - ``packets``
+     - CONTROL returned 0x01, 0xF1 expected
+   * - ``old_id``
+     - release 2.1's ID, 0x534B4C21
+     - ``workload``
+     - ID returned 0x534B4C21
+   * - ``offsets_500``
+     - PHASE_OFFSET reset values of 500 MS/s in lanes 1 to 3
+     - ``vectors``
+     - ``fb_word3`` = 20200360, 20300360 expected, in the first words
+       after the power-up reset. The spacing sweep then finds lanes 1 to 3
+       binning 4.5, 8.9 and 13.4 sub-bins early.
+   * - ``offset_500_lane3``
+     - the same in lane 3 alone
+     - ``spacing_460``
+     - ``fb_word3`` = 202001ec, 203001ec expected. Lane 3's samples then
+       lie in bin 1,500 for 1,514, and 3,432 of its 19,094 tags are wrong.
+   * - ``offsets_swapped``
+     - lanes 1 and 2 with each other's reset value
+     - ``core_reset``
+     - ``fb_word1`` = 20205048, 20105048 expected
+   * - ``id_base_zero``
+     - ID's base revision left at 0, 0x534B4C00
+     - ``resets``
+     - ID returned 0x534B4C00 after the power-up from a random state
+   * - ``command_no_wait``
+     - a drain or clear command carried out at once in the clear
+     - ``drain_in_clear``
+     - no drain frame 1,226 cycles after the core reset
+   * - ``bench-control-fault``
+     - a link reset clears the core sides of the crossings at once
+     - CONTROL test
+     - check r: ``core_xfifo_rst_n`` fell 7.500 ns after a ``clk_core``
+       edge with the core running
+
+Results of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the commits named with them. The twelve
+runs, the reset edge bench and the coverage and mutant figures of release
+3.0 will be those of run release-3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what ran
+     - result
+     - commit
+   * - ``drain_in_clear`` on the repaired RTL
+     - passes in Verilator and in the four-state simulator
+     - 67fb2f8
+   * - ``drain_in_clear`` on the RTL of 8965141
+     - the three drain passes fail, the clear passes pass
+     - 67fb2f8
+   * - ``spacing_460`` on the RTL of 660da6f
+     - passes
+     - f0924a4
+   * - ``spacing_460`` on the RTL of 8965141
+     - fails on the bins of lanes 1 to 3 and on their tags
+     - f0924a4
+   * - CONTROL test on the RTL of b5e0141 onward
+     - passes, 37 writes over 3,009 core cycles, 1,559 marked words, group
+       r whole
+     - e7b1f03, 9c18091
+   * - CONTROL test on the RTL of 8965141
+     - fails in both simulators, on the edge check, ENABLE and a lost frame
+     - e7b1f03
+   * - the same with the window at 0
+     - only the edge check fails
+     - e7b1f03
+   * - ``make bench-bad``
+     - all twelve faults caught
+     - 9c18091
+   * - ``make bench-control-old``
+     - fails, no mismatch of check a for lane 2 on the RTL of ed02528
+     - 9c18091
+   * - ``check-xfifo-reset`` on the routed top before its hold ECO
+     - setup +0.284 ns, hold +0.503 ns, aged
+     - be436a5
+
+Weak points
+~~~~~~~~~~~
+
+* The arrival model of the CONTROL test splits only the four registers
+  named. The lane request (``cfg_*``), ``u_cfg_request``, ``drain_start``
+  and ``clear_start`` are not split, so a late arrival there is not
+  modelled. On the repaired RTL the model splits no fall, so its checks
+  act only where the defect is present.
+* The CONTROL test is not a sign-off bench, so the coverage and mutant
+  checks do not count its checks. No mutant is answered by group r.
+* ``drain_in_clear`` runs no traffic during its passes, so a drain there
+  proves only zeros, and a clear in the clear cannot be told from the
+  banks' own. Its clear passes pass on the RTL before the repair.
+* The fixed phase of ``spacing_460`` does not reach the ranges of
+  ``phase_rf`` in which the 460 and 500 MS/s offsets give different
+  buckets, so it checks the bins alone. The sweep of the same run and the
+  random-phase cycles of the other runs cover the tags.
+* The release figures of ``check-xfifo-reset`` are not yet recorded, and
+  it was measured only before the top's hold ECO.
