@@ -682,6 +682,7 @@ module skua_control_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.0;
     if (!$value$plusargs("link_phase_ns=%f", link_phase_ns)) link_phase_ns = 3.1;
+    void'($value$plusargs("error_limit=%d", error_limit));
     note($sformatf("core period %0.3f ns, link phase %0.3f ns", core_period, link_phase_ns));
     for (int lane = 0; lane < 4; lane++) models[lane] = new(lane);
     run_test();
