@@ -116,7 +116,8 @@ bench-edges:
 # the first clock's period. A run passes when poppy exits 0 and the last
 # line is CONTROL PASS. bench-control-old runs the same test on the RTL of
 # commit ed02528, whose mask reaches the armed registers a cycle ahead of
-# ENABLE, and passes only if check a fails there.
+# ENABLE, and passes only if check a fails there for every lane. That RTL
+# has no mark either, so every mismatch is printed there.
 BENCH_CONTROL_DIR     = build/bench/control
 BENCH_CONTROL_OLD_DIR = build/bench/control-old
 BENCH_CONTROL_OLD_RTL = ed02528
@@ -154,7 +155,7 @@ bench-control-old:
 	@{ $(call control_files,$(BENCH_CONTROL_OLD_DIR)/rtl/) \
 	   && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } > $(BENCH_CONTROL_OLD_DIR)/files.f
 	@period=$$($(call bench_field,period)); \
-	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_OLD_DIR)/files.f +period_ns=$$period \
+	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_OLD_DIR)/files.f +period_ns=$$period +error_limit=100000 \
 	     < /dev/null > $(BENCH_CONTROL_OLD_DIR)/run.log 2>&1; then \
 	  echo "bench-control-old: FAIL, the test passed on the RTL of $(BENCH_CONTROL_OLD_RTL)"; exit 1; \
 	fi
