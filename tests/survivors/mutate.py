@@ -22,8 +22,9 @@ def use_copy(module, instance_text):
 
 
 # MUTANTS
-# The five survivors, and mutant 20 of the same draw, which the top's bench
-# catches, to show that the lockstep run finds a lost reset. Every module on
+# The five survivors, and mutant 20 of release 2.0's draw (fb_valid without
+# its reset), which the top's bench catches, to show that the lockstep run
+# finds a lost reset. Every module on
 # the path from the top down to the change is copied with _mutant added to
 # its name, so the copy runs beside the unmutated top and only the named
 # instance takes the changed module.
@@ -38,7 +39,7 @@ MUTANTS = {
             ("rtl/skua_ldm.sv", use_copy("readout_framer", "  readout_framer u_readout_framer (")),
         ],
     },
-    7: {
+    6: {
         "change": "rtl/skua_lane.sv:137 u_lane1.bin_delay is never reset",
         "files": [
             ("rtl/skua_lane.sv", never_reset(
@@ -49,7 +50,7 @@ MUTANTS = {
             ("rtl/skua_ldm.sv", use_copy("skua_lane", "  skua_lane u_lane1 (")),
         ],
     },
-    9: {
+    8: {
         "change": "rtl/lane_counters.sv:20 u_lane1.u_lane_counters.offered_2 is never reset",
         "files": [
             ("rtl/lane_counters.sv", never_reset(
