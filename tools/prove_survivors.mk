@@ -85,9 +85,9 @@ prove-survivors:
 	@echo "prove-survivors: skua_lane with mutant 31 equals the unmutated partition where the top reads it"
 
 # BAD INPUTS
-# Mutant 7 (lane 1's bin_delay without its reset) shows at upd_bin, which
+# Mutant 6 (lane 1's bin_delay without its reset) shows at upd_bin, which
 # the wrapper leaves unmasked, and mutant 31 shows at rd_sum once the mask
-# is off. Mutant 9 (lane 1's offered_2 without its reset) shows at cfg_rdata
+# is off. Mutant 8 (lane 1's offered_2 without its reset) shows at cfg_rdata
 # on the partition alone, where a reset may end before a clock edge. The top
 # has a synchronizer in front of the partition, which this proof leaves out.
 # prove-survivors-bad passes only if all three are found different.
@@ -98,10 +98,10 @@ prove-survivors-bad:
 	  exit $$status
 
 prove-survivors-bad-upd_bin:
-	$(call prove_survivor,mutant7,7,1,1)
+	$(call prove_survivor,mutant6,6,1,1)
 
 prove-survivors-bad-rd_sum:
 	$(call prove_survivor,mutant31_open,31,0,1)
 
 prove-survivors-bad-offered:
-	$(call prove_survivor,mutant9,9,0,1)
+	$(call prove_survivor,mutant8,8,0,1)

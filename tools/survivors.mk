@@ -6,7 +6,7 @@
 # gives the verdict over all of them. poppy takes about two threads even with
 # --threads 1, so two sessions run at a time.
 SURVIVORS_DIR           = $(CHECKS_DIR)/survivors
-SURVIVORS_MUTANTS      ?= 0 7 9 16 31
+SURVIVORS_MUTANTS      ?= 0 6 8 16 31
 SURVIVORS_SEEDS        ?= $(shell seq 1 40)
 SURVIVORS_LENGTH_US    ?= 500
 SURVIVORS_SHORT_RESETS ?= 0
