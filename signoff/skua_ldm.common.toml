@@ -175,12 +175,6 @@ to = ["u_reset_control.core_acknowledge_n", "u_reset_control.link_xfifo_released
 modes = ["func"]
 reason = "the acknowledge's input is held low for two clk_link edges after rst_link_n rises, and the released flag's clear rises only with the acknowledge, so both releases are safe"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_link_n"]
-modes = ["func"]
-reason = "reset pins, released through the reset synchronizers. rst_link_n asserts at once only the link domain and the link sides of the crossings, which reset whole. rst_core_n asserts the core domain whole, together with the command FIFO's words, through the acknowledge"
-
 # A link reset reaches the core sides of the crossings only as data, so they
 # enter reset in step with clk_core while the rest of the core domain runs.
 [[crossing]]
@@ -189,6 +183,12 @@ from = ["rst_link_n"]
 to = ["u_reset_control.u_core_xfifo_sync.first_stage"]
 modes = ["func"]
 reason = "a link reset sampled in clk_core, so that the core sides of the crossings are cleared just after a clk_core edge and no core register outside them samples them while they clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "reset pins, released through the reset synchronizers. rst_link_n asserts at once only the link domain and the link sides of the crossings, which reset whole, and reaches the core sides through the synchronizer above. rst_core_n asserts the core domain whole, together with the command FIFO's words, through the acknowledge"
 
 [[crossing]]
 scheme = "reset"
