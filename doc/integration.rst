@@ -9,52 +9,58 @@ word come in on the west edge, and the tagged stream, the link, the clocks,
 the resets and scan use the east edge. The block has one supply pair,
 ``VDD`` and ``VSS``, on TopMetal2 straps that the chip's ring must join.
 
-The tables below are those of release 2.1 (commit 35e34bf), the block of
-release 2.0 for a 500 MS/s digitizer with one change at its outputs: while
-lane i is masked (LANE_MASK, CONTROL bits 7:4), bit 31 of ``fb_word<i>``
-is 1, as it already is for a saturated charge, so that the chip's feedback
-serializer can leave that lane's words out. ID reads 0x534B4C21 (release
-2.0 read 0x534B4C20). Bits 30:0, ``fb_valid`` and every other port behave
-as at release 2.0, and a lane that is not masked sends the words of
-release 2.0. The mark follows a CONTROL write and a core reset with the
-edges given in the Skua-LDM interface note (section Lane mask), and every
-output stays 0 while ``fb_valid`` is low. The rest is release 2.0's:
-``clk_core`` at 8.00 ns (125 MHz), the ``PHASE_OFFSET`` reset values of
-2.000 ns lane spacing, the reset assertion bound of one period, and the
-other port budgets, the link and the outline of release 1.4 (Skua-LDM
-plan, Release 2.1). The block serves that digitizer only. A write
-of the lane mask alone takes effect one cycle later than at release 1.4.
+The block serves the required 460 MS/s digitizer, whose four lanes give
+one sample pair each per cycle of the 115 MHz ``clk_core`` (8.70 ns). Both
+levels are timed and signed off with ``clk_core`` at 8.00 ns (125 MHz),
+which covers the required period.
 
-The change was made as an ECO in the top's metal layers alone. Twelve
-spare cells of the 2.0 top were wired in and 35 nets routed again, with
-every other wire held, and no cell was added, removed, moved or resized.
-The partition is release 2.0's. The base layers of the patched top equal
-2.0's layer by layer (16 layers, equal by geometry), both rebuilt bases
-equal the committed 2.0 digests, and every trunk net of both levels equals
-2.0's line by line (checks of release-2.1). Outline, pins and supply straps
-are unchanged.
+The tables below are those of release 3.0 (commit 9c18091), a new layout
+of both levels, base layers included, from the RTL of release 2.1 with
+three repairs (Skua-LDM plan, Release 3.0). The mark of release 2.1 is part
+of that RTL: while lane i is masked (LANE_MASK, CONTROL bits 7:4), bit 31
+of ``fb_word<i>`` is 1, as it is for a saturated charge, with the edges
+given in the Skua-LDM interface note (section Lane mask). Against release
+2.1 the ports show these changes:
 
-Run release-2.1 built both levels from a clean clone. The base stages ran
-at commit 6441268, and ``make signoff`` at commit 945140c found them
-current by their signatures, then ran the ECO stage, the whole sign-off
-command on the partition and on the top's ECO configuration
-(``skua_ldm_eco``), and the project's own checks on the patched top. The
-top's figures were recorded as commit 35e34bf, and ``make handoff`` and
-the release runs followed. Every table names the run it comes from, and
-figures of the own checks are marked "checks of release-2.1". The run's
-records are in runs/ (the slack tables runs/release-2.1-slack.csv and
-runs/release-2.1-slack-ports.csv and the mark paths
-runs/release-2.1-mark-paths.csv among them). Releases 1.0 to 2.0 stay
-rebuildable from their own commits, and their figures are in their run
-records.
+* ``PHASE_OFFSET`` resets to 0, 3,562, 7,123 and 10,685 by lane, the
+  2.174 ns lane spacing of the 460 MS/s digitizer.
+* ID reads 0x534B4C30 (base revision 3, metal revision 0).
+* A drain or clear command written during the banks' clear after a core
+  reset waits in the block until the clear has ended and then runs
+  (Skua-LDM interface note, section Ordering where requests meet).
+* A link reset alone clears the core sides of the crossings in step with
+  ``clk_core``, at an edge within three ``clk_core`` cycles, so a register
+  write waiting in the block is carried out whole or lost whole (Resets).
+* The drain engine takes the acknowledge of a sent frame one ``clk_core``
+  cycle later. This shows at the ports only in the timing of the drain
+  frames.
+
+Bits 30:0 of the stream, ``fb_valid``, the latency of 10 cycles, the link
+protocol, the port budgets and the reset times are those of release 2.1.
+
+Release 3.0 is not a metal-only change. Both levels were synthesized,
+placed and routed anew, and none of the spare cells that the new layouts
+hold is in use. The floorplan, pin and supply grid scripts of both levels
+are unchanged since release 2.0, so the outline, the pins and the supply
+straps are those of releases 2.0 and 2.1 (Outline, Pins, Power).
+
+Run release-3.0 is the clean build of commit 9c18091 by ``make signoff``:
+synthesis, layout, fill and views of both levels, the whole sign-off
+command on the partition and on the top's own configuration, and the
+project's own checks (``make -k checks``). On the same build the top's
+figures were then recorded (commit 2ed3bf6), and ``make handoff`` wrote the
+views. Every table names the run it comes from, and figures of the own
+checks are marked "checks of release-3.0". The run's slack tables are
+runs/release-3.0-slack.csv and runs/release-3.0-slack-ports.csv. Release
+2.1 stays rebuildable at commit ec37bd1, and the figures of releases 1.0
+to 2.1 are in their run records.
 
 Outline
 -------
 
-The outline is release 2.0's. In run release-2.1 the ECO configuration's
-frozen check found no change to the outline, the pins or the base layers
-against the rebuilt 2.0 top, and the hand-off LEF measures 3,530.40 x
-2,396.52 um with 387 pins. Run release-2.0, final layout:
+The outline is that of releases 2.0 and 2.1. The final DEF of run
+release-3.0 measures 3,530.40 x 2,396.52 um with 387 pins, the two supply
+pins included. Run release-3.0, final layout:
 
 .. list-table::
    :header-rows: 1
@@ -81,14 +87,13 @@ Every signal pin is a 0.72 x 0.20 um shape at the die edge, on Metal3 or
 Metal5, except the clock pins ``clk_core`` and ``clk_link``, which are
 1.60 x 0.80 um on Metal5 so that the clock trunk's wide rule starts at the
 pin. The table gives the pins from north to south along each edge, with
-the span of their centres measured from the south edge (run release-2.0,
-final layout). The top still places every pin from the list generated from
+the span of their centres measured from the south edge (run release-3.0,
+final layout). The top places every pin from the list generated from
 release 1.1's final DEF (flow/skua_ldm/pins.tcl), so the pins stand where
-release 1.1 had them, and the final DEF of release-2.0 gives the table of
-release 1.1 again. Release 2.1 moved no pin (frozen check, run
-release-2.1). The partition's own east pins moved at release 2.0 (five
-tracks apart, Skua-LDM floorplan note, section Pins), which changes only
-the partition's views, not the block's edge.
+release 1.1 had them, and the final DEF of run release-3.0 gives the table
+of releases 1.1 to 2.1 again. The partition's own east pins are those of
+release 2.0 (five tracks apart, Skua-LDM floorplan note, section Pins),
+which shape only the partition's views, not the block's edge.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +232,8 @@ every strap at both of its ends. The drop figures below hold only when it
 does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
-Straps, run release-2.0, final layout. The ECO of release 2.1 routed on
-Metal2 to Metal5 alone, and the hand-off LEF of run release-2.1 again holds
-39 ``VDD`` and 40 ``VSS`` shapes on TopMetal2:
+Straps, run release-3.0, final layout, the same as at releases 2.0 and
+2.1:
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +265,7 @@ Each rail may drop 2% of the supply inside the block, 1.2% in the
 partition's grid and 0.8% in the top's. Sign-off took the strap ends as
 ideal supplies, so the drop in the chip's own ring and supply comes on top
 of these figures. Static drop at the typical corner (1.2 V), with the
-activity of the workload test, run release-2.1:
+activity of the workload test, run release-3.0:
 
 .. list-table::
    :header-rows: 1
@@ -273,20 +277,20 @@ activity of the workload test, run release-2.1:
      - fed at
    * - partition
      - 1.2%
-     - 0.097% (1.17 mV)
-     - 0.062% (0.75 mV)
+     - 0.063% (0.75 mV)
+     - 0.058% (0.70 mV)
      - its 40 TopMetal1 pin shapes of each net
    * - top
      - 0.8%
-     - 0.145% (1.74 mV)
-     - 0.131% (1.57 mV)
+     - 0.144% (1.72 mV)
+     - 0.130% (1.56 mV)
      - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
        3,518.32 um
 
 The worst points of the two levels do not coincide, so their sum is an
 upper bound on the drop at a partition's cells. Power with the same
 activity, both clocks at their ``func`` periods, typical corner, glitches
-not counted, run release-2.1:
+not counted, run release-3.0:
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +298,11 @@ not counted, run release-2.1:
    * - item
      - power
    * - whole block
-     - 100.14 mW, against the goal of 110 mW
+     - 99.83 mW, against the goal of 110 mW
    * - the top's own cells, included above
-     - 17.81 mW
+     - 18.14 mW
    * - each partition, included above
-     - 20.58 mW
+     - 20.42 mW
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -307,7 +311,7 @@ The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
 AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
 the sign-off power (``check-current-density``, see the checks note). The
-worst use of the limit, checks of release-2.1:
+worst use of the limit, checks of release-3.0:
 
 .. list-table::
    :header-rows: 1
@@ -317,27 +321,28 @@ worst use of the limit, checks of release-2.1:
      - clock nets
      - signal nets
    * - partition
-     - 15.5%, Metal1 rail (68.3 uA on 0.44 um)
-     - 10.3%, single Via1 cut on ``clknet_1_0_0_clk_core``, the first
-       level of the tree (41.0 uA)
-     - 1.1%
+     - 12.8%, Metal1 rail (56.4 uA on 0.44 um)
+     - 10.0%, single Via1 cut on ``clknet_2_0_0_clk_core``, the second
+       level of the tree (39.9 uA)
+     - 1.2%
    * - top
-     - 20.0%, Metal1 rail in the east column (88.2 uA at 3,462.65,
+     - 18.8%, Metal1 rail in the east column (82.7 uA at 3,463.26,
        1,307.88 um)
-     - 9.4%, single Via1 cut on the clock root net (37.8 uA)
-     - 1.8%
+     - 9.5%, single Via1 cut on the clock root net (37.9 uA)
+     - 1.5%
 
-The grids draw the sign-off power with the workload's activity, 20.58 mW
-for each partition and 100.14 mW for the block (17.81 mW of it in the top's
-own cells), taken at 1.08 V. That gives 19.06 mA on each net of a
-partition and 92.72 mA on each net of the top. The timing engine's power
-analysis reads lower with the same activity at the slow corner, 13.56 mW
-for a partition and 11.61 mW for the top's own cells, so the check scales
-them by 1.518 and 1.534. At release 1.1 the two analyses differed, at the
+The grids draw the sign-off power with the workload's activity, 20.42 mW
+for each partition and 99.83 mW for the block (18.14 mW of it in the top's
+own cells), taken at 1.08 V. That gives 18.91 mA on each net of a
+partition and 92.43 mA on each net of the top. The timing engine's power
+analysis reads lower with the same activity at the slow corner, 13.43 mW
+for a partition and 11.89 mW for the top's own cells, so the check scales
+them by 1.521 and 1.526. At release 1.1 the two analyses differed, at the
 same corner, almost only in the scan flops. We have not repeated that
-comparison since. The clock and signal currents do not depend on
-the power. The strap ends carry at most 2.31 mA each, 3.6% of a 4 um
-TopMetal2 strap's limit.
+comparison since. The clock and signal currents do not depend on the
+power, and the check takes ``clk_core`` at the signed-off 125 MHz. The
+strap ends carry at most 2.27 mA each, and the most loaded strap segment
+2.28 mA, 3.6% of a 4 um TopMetal2 strap's limit.
 
 The kit states its limits for 11 years at 105 C and gives no derating. With
 our own estimate by Black's equation, 20 years at 125 C allow about 40% of
@@ -350,33 +355,33 @@ the listed values. Against that estimate the worst use is:
      - worst use of the kit's limit
      - of the 20-year estimate
    * - top supply grid (Metal1 rails)
-     - 20.0%
-     - 50.1%
+     - 18.8%
+     - 47.0%
    * - partition supply grid
-     - 15.5%
-     - 38.8%
+     - 12.8%
+     - 32.1%
    * - clock nets
-     - 10.3%
-     - 25.6%
+     - 10.0%
+     - 25.0%
    * - signal nets
-     - 1.8%
-     - 4.4%
+     - 1.5%
+     - 3.8%
 
 Clocks
 ------
 
-``clk_core`` (8.00 ns, 125 MHz from the ADC) and ``clk_link`` (12.5 ns,
-80 MHz) are asynchronous. They need no phase or frequency relation, and
-every path between them passes through the block's crossing FIFOs and
-synchronizers, so the chip must not time paths between the two clocks
-through the block. Both clocks must run while either reset is low. In scan
-shift both run at 40 ns.
+``clk_core`` (115 MHz from the ADC, signed off at 8.00 ns) and
+``clk_link`` (12.5 ns, 80 MHz) are asynchronous. They need no phase or
+frequency relation, and every path between them passes through the block's
+crossing FIFOs and synchronizers, so the chip must not time paths between
+the two clocks through the block. Both clocks must run while either reset
+is low. In scan shift both run at 40 ns.
 
 The insertion delay below is the mean arrival of the clock at the top's own
 registers, from the pin, with extracted wires. It is the reference from
 which every port budget counts in the top's sign-off. The spread is the
 largest distance of a register behind a port from that mean. Run
-release-2.1, sign-off clocks check, mode ``func`` (``shift`` gives the same
+release-3.0, sign-off clocks check, mode ``func`` (``shift`` gives the same
 arrivals):
 
 .. list-table::
@@ -388,34 +393,34 @@ arrivals):
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.048 ns
-     - 0.174 ns
-     - 0.931 ns
-     - 0.083 ns
+     - 2.191 ns
+     - 0.123 ns
+     - 0.810 ns
+     - 0.030 ns
    * - typical (``typ_1p20V_25C``)
-     - 1.297 ns
-     - 0.109 ns
-     - 0.585 ns
-     - 0.057 ns
+     - 1.358 ns
+     - 0.082 ns
+     - 0.512 ns
+     - 0.023 ns
    * - fast (``fast_1p32V_m40C``)
-     - 0.869 ns
-     - 0.073 ns
-     - 0.389 ns
-     - 0.040 ns
+     - 0.881 ns
+     - 0.057 ns
+     - 0.345 ns
+     - 0.015 ns
 
 The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
 resets), each driving a branch of its own, and the arrivals above are the
 mean over gated and free registers alike. In flat timing the top's 4,028
-gated ``clk_core`` registers arrive 0.037 to 0.063 ns after its 1,200 free
-ones (checks of release-2.1).
+gated ``clk_core`` registers arrive 0.039 to 0.074 ns after its 1,201 free
+ones (checks of release-3.0).
 
-Flat across both levels the partitions' registers arrive 0.156 ns (slow),
-0.163 ns (typical) and 0.161 ns (fast) after the top's own, inside the flat
-check's bound of 0.20 ns (checks of release-2.1). The mean ``clk_core``
+Flat across both levels the partitions' registers arrive 0.049 ns (slow),
+0.109 ns (typical) and 0.141 ns (fast) after the top's own, inside the flat
+check's bound of 0.20 ns (checks of release-3.0). The mean ``clk_core``
 arrival over the registers of both levels, which flat timing counts the
-budgets from, therefore lies about 0.12 ns after the arrival above at every
-corner. A chip that times the block with its timing models (Views) takes
-every arc from the clock pin and depends on neither mean.
+budgets from, therefore lies 0.04 ns (slow) to 0.11 ns (fast) after the
+arrival above. A chip that times the block with its timing models (Views)
+takes every arc from the clock pin and depends on neither mean.
 
 Sign-off allowed 0.26 ns of setup and 0.05 ns of hold uncertainty on both
 clocks, and the chip's clock jitter must fit in it. Every input, the clocks
@@ -437,7 +442,7 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-release-2.1. The slacks are the sign-off run's own, timed on its database,
+release-3.0. The slacks are the sign-off run's own, timed on its database,
 parasitics and views, aged, the least from or to each group of ports:
 
 .. list-table::
@@ -451,38 +456,38 @@ parasitics and views, aged, the least from or to each group of ports:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - +2.245 ns
-     - +0.098 ns
+     - +2.367 ns
+     - +0.052 ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - +1.053 ns
-     - +0.173 ns
+     - +0.903 ns
+     - +0.227 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +1.768 ns
-     - +0.308 ns
+     - +1.721 ns
+     - +0.311 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - +3.501 ns
-     - +0.146 ns
+     - +3.173 ns
+     - +0.131 ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - +4.728 ns
-     - +0.142 ns
+     - +4.200 ns
+     - +0.175 ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.00 ns to every register, hold not timed
-     - +6.941 ns
+     - +6.831 ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - +0.072 ns
+     - +0.066 ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -495,83 +500,52 @@ parasitics and views, aged, the least from or to each group of ports:
      -
 
 These slacks time the paths into and out of the partitions through the
-partition's timing views. The least of them, +0.072 ns of hold on
-``scan_in[27]`` into ``u_lane3``, is also the top's least hold slack in
-sign-off, in both modes. Of the data inputs the ADC inputs keep the least
-hold, +0.098 ns on ``adc_lg2[9]`` into ``u_lane2``. Each phase input passes
-a delay cell (``sg13g2_dlygate4sd3_1``) between its port buffer and its
-fan-out to the four partitions, so its hold does not rest on the balance of
-the two levels' trees. That gives the phase inputs +0.173 ns of hold at the
-fast corner, aged, the same in the slack table check (checks of
-release-2.1). The slack table check fails where the phase inputs' hold
-falls under 0.05 ns.
+partition's timing views. The least of them, +0.052 ns of hold on
+``adc_lg3[6]`` into ``u_lane3``, is also the top's least hold slack in
+sign-off, in both modes, and the slack table check gives the same for the
+ADC inputs. The scan inputs keep +0.066 ns (``scan_in[17]`` into
+``u_lane2``). Each phase input passes a delay cell
+(``sg13g2_dlygate4sd3_1``) between its port buffer and its fan-out to the
+four partitions, so its hold does not rest on the balance of the two
+levels' trees. That gives the phase inputs +0.227 ns of hold at the fast
+corner, aged, the same in the slack table check (checks of release-3.0).
+The slack table check fails where the phase inputs' hold falls under
+0.05 ns.
 
-The delay cell costs the phase inputs about 0.8 ns of setup at the slow
-corner (0.785 ns on ``phase_rf[4]`` in flat timing), so their +1.053 ns
-(``phase_bucket[3]`` into ``u_lane0``) is the least of any port and also
-the top's worst setup in sign-off. The synchronized core reset from
-``u_reset_control`` into the partitions' ``rst_core_n`` pins, which the
-partition's view times as a setup check, keeps +1.626 ns (``u_lane3``).
-Inside the partitions the phase word has a minimum input delay of 0.20 ns,
-and the top delivers at least 0.319 ns at every leaf load at the fast
-corner, aged (0.325 ns fresh, 0.789 ns at the slow corner), in both modes
-(checks of release-2.1, Skua-LDM constraints note, section Minimum input
-delay of the phase word).
+The delay cell costs the phase inputs about 0.7 ns of setup at the slow
+corner (0.703 ns on ``phase_rf[4]`` in the sign-off run), so their
++0.903 ns (``phase_bucket[1]`` into ``u_lane1``) is the least of any port
+and also the top's worst setup in sign-off. The synchronized core reset
+from ``u_reset_control`` into the partitions' ``rst_core_n`` pins, which
+the partition's view times as a setup check, keeps +0.996 ns
+(``u_lane0``). Inside the partitions the phase word has a minimum input
+delay of 0.20 ns, and the top delivers at least 0.305 ns at every leaf load
+at the fast corner, aged (0.311 ns fresh, 0.819 ns at the slow corner), in
+both modes (checks of release-3.0, Skua-LDM constraints note, section
+Minimum input delay of the phase word).
 
 Flat across both levels every path is met, aged, in both modes. The least
-setup is +0.860 ns (``phase_rf[4]`` into ``u_lane0``'s phase binner, slow
-corner). The least hold is +0.029 ns at the stream output ``fb_word1[17]``
-at the fast corner, which flat timing counts from the later mean arrival
-of both levels (Clocks). Fresh, the least are +1.042 ns and +0.069 ns
-(checks of release-2.1).
+setup is +0.808 ns, the read of bank 0's sum SRAM into ``read_sum[0]`` in
+each of the four partitions, at the slow corner. The least hold is
++0.044 ns at the stream output ``fb_word1[17]`` at the fast corner, which
+flat timing counts from the later mean arrival of both levels (Clocks).
+Fresh, the least are +0.998 ns and +0.085 ns (checks of release-3.0).
 
 Mark paths
 ~~~~~~~~~~
 
-The mark of lane i runs from its ``lane_mask`` register through the ECO's
-spare buffers and multiplexer into the register of ``fb_word<i>[31]``.
-The own check ``check-mark-paths`` times every path into these four
-registers, the paths from the ``lane_mask`` registers alone and the paths
-out to the four ports, and it measures the transition of each of the 25
-nets that the ECO changed, its tie nets aside, against the 0.8 ns limit on
-data. Mode ``func``, aged, checks of release-2.1
-(runs/release-2.1-mark-paths.csv):
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup into bit 31
-     - hold into bit 31
-     - setup from ``lane_mask``
-     - setup, hold to the ports
-     - worst transition
-   * - slow
-     - +2.477 ns
-     - +1.065 ns
-     - +5.525 ns
-     - +1.850, +0.684 ns
-     - 0.537 ns (``lane_mask[2]``)
-   * - typical
-     - +4.496 ns
-     - +0.624 ns
-     - +6.418 ns
-     - +2.464, +0.403 ns
-     - 0.321 ns
-   * - fast
-     - +5.615 ns
-     - +0.389 ns
-     - +6.922 ns
-     - +2.816, +0.241 ns
-     - 0.190 ns
-
-The shift mode gives the same hold and transition and more setup. The
-least setup into bit 31 starts at the ``stream_valid`` output of
-``u_lane3``, not at the mask. The check times the ports with the project's
-SDC as its own timer reads it, and its port figures lie below the sign-off
-run's for the same four bits (+2.049 ns setup at the slow corner, +0.322 ns
-hold at the fast corner), which the Port budgets table includes. We have
-not traced that difference.
+The mark of lane i is taken from ``lane_mask[i]``, the register beside
+``hist_armed``, and joins bit 31 of ``fb_word<i>`` inside the word's valid
+term ahead of the output register, so every output stays 0 while
+``fb_valid`` is low. From release 3.0 these are ordinary paths of the
+synthesized top, timed by the sign-off run with every other path, and the
+ECO check of release 2.1 (``check-mark-paths``) is not run. In run
+release-3.0, mode ``func``, aged, the four bit-31 registers keep +3.209 ns
+of setup at the slow corner (from ``u_lane3``'s ``stream_valid`` into
+``fb_word2[31]``) and +0.282 ns of hold at the fast corner (from
+``lane_mask[3]``). At the ports ``fb_word0[31]`` to ``fb_word3[31]`` keep
++2.170 ns of setup and +0.313 ns of hold, inside the stream row of the
+table above.
 
 Resets
 ------
@@ -593,13 +567,24 @@ released in either order.
        resets the core domain: stream, histogram, lane counters, tables,
        queues, drain and the crossing FIFOs. A drain frame in progress on
        the link is cut. After release every bank clears its 512 words, and
-       the histogram arms once all have finished (512 core cycles).
+       the histogram arms once all have finished (512 core cycles). A
+       drain or clear command written before then waits until the clear
+       has ended.
    * - ``rst_link_n``
      - closes both link ports at once and resets the decoder, the framer
-       and the link sides of the FIFOs. The histogram keeps running. A drain
-       sends its unconfirmed frames again after the release and ends.
+       and the link sides of the FIFOs. The core sides are flushed at a
+       ``clk_core`` edge within three ``clk_core`` cycles. The command
+       FIFO's words are kept, since only the core reset clears them. The
+       histogram keeps running. A drain sends its unconfirmed frames again
+       after the release and ends.
    * - both
      - resets both domains as above
+
+The clear of the core sides is timed by the own check
+``check-xfifo-reset`` on every path from its synchronizer through the 931
+reset pins it clears to a ``clk_core`` register outside them: +0.282 ns
+of setup at the slow corner (into ``u_drain_engine.last_bin``) and
++0.504 ns of hold at the fast corner, func, aged (checks of release-3.0).
 
 ``link_cfg_ready`` rises at most 8 ``clk_link`` cycles after the later
 release, and ``link_ro_valid`` stays low until then. The outcome of every
@@ -612,7 +597,7 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (checks of release-2.1, on the final netlists of run release-2.1):
+check (checks of release-3.0, on the final netlists of run release-3.0):
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +629,7 @@ check (checks of release-2.1, on the final netlists of run release-2.1):
    * - 38, 39
      - clk_link
      - top
-     - 357, 358
+     - 358, 359
 
 No chain inverts, and each holds the flops of one clock. The scan check
 writes each chain's flops, in order from its ``scan_in`` bit, to
@@ -655,8 +640,8 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was +0.072 ns of hold on ``scan_in[27]`` into
-``u_lane3`` at the fast corner, as in ``func`` (run release-2.1). The scan
+Its smallest slack was +0.052 ns of hold on ``adc_lg3[6]`` into
+``u_lane3`` at the fast corner, as in ``func`` (run release-3.0). The scan
 check held both resets high while shifting.
 
 SRAMs
@@ -742,8 +727,7 @@ level's own top cell: the partition's in ``skua_lane``, the top's in
 ``skua_ldm`` over the channels, the east column, the west strip and the
 margins. The top draws nothing inside the partitions, on any layer. The
 databases and the DEF files hold no fill, so LEF, netlists and SPEF are
-unchanged by it. The patched top of release 2.1 was filled again after the
-ECO.
+unchanged by it.
 
 The shapes follow the kit's filler rules (AFil, M1Fil to M5Fil, TM1Fil,
 TM2Fil), with sizes and spacings read from the kit's rule values:
@@ -788,8 +772,8 @@ Clock trunk wires (Metal4 and Metal5 at twice minimum width) keep fill
 sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
 ground and 0.074 fF/um to one neighbour at minimum spacing, and the
 keep-out costs little density because the trunks are short (the
-partition's 17.4 mm on Metal4 and 36.1 mm on Metal5, the top's 2.5 and
-1.1 mm, run release-2.1).
+partition's 17.8 mm on Metal4 and 41.8 mm on Metal5, the top's 2.5 and
+1.5 mm, fill reports of run release-3.0).
 
 The partition's TopMetal2 fill is drawn for its four places in this top.
 The top's straps cross the four copies at y offsets 1.02 um apart, so the
@@ -797,9 +781,9 @@ partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
 12.00 um + k x 30 um in its own coordinates), plus 3.0 um. A chip that
 places the partition elsewhere must draw its fill again.
 
-Densities after fill, run release-2.1, from the kit's density deck in the
+Densities after fill, run release-3.0, from the kit's density deck in the
 sign-off run of each level, which the fill reports match to within 0.05
-points. Both columns equal release 2.0's.
+points:
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +794,7 @@ points. Both columns equal release 2.0's.
      - top
    * - Activ
      - 35 to 55%
-     - 39.5%
+     - 39.6%
      - 40.1%
    * - GatPoly
      - 15% or more
@@ -818,35 +802,35 @@ points. Both columns equal release 2.0's.
      - 22.3%
    * - Metal1
      - 35 to 60%
-     - 48.4%
+     - 48.3%
      - 49.1%
    * - Metal2
      - 35 to 60%
-     - 42.8%
-     - 42.4%
+     - 42.5%
+     - 42.2%
    * - Metal3
      - 35 to 60%
-     - 42.9%
-     - 42.4%
+     - 42.8%
+     - 42.3%
    * - Metal4
      - 35 to 60%
-     - 49.6%
-     - 48.3%
+     - 49.1%
+     - 47.7%
    * - Metal5
      - 35 to 60%
      - 37.8%
      - 40.6%
    * - TopMetal1
      - 25 to 70%
-     - 46.0%
-     - 45.8%
+     - 44.9%
+     - 45.1%
    * - TopMetal2
      - 25 to 70%
      - 35.1%
      - 49.0%
 
 The kit's density rules passed at both levels in the sign-off DRC of run
-release-2.1.
+release-3.0.
 
 The chip must not fill inside the block's outline on any layer, and its
 own fill outside must keep the kit's filler spacing to the outline (1.0 um
@@ -862,8 +846,8 @@ estimated the fill's effect with ``check-fill-timing`` (checks note): each
 level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
-capacitance: 12.2% on the partition's nets and 8.0% on the top's.
-Estimates, aged, flat, checks of release-2.1:
+capacitance: 12.0% on the partition's nets and 8.0% on the top's.
+Estimates, aged, flat, checks of release-3.0:
 
 .. list-table::
    :header-rows: 1
@@ -874,66 +858,61 @@ Estimates, aged, flat, checks of release-2.1:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - +0.860, +0.741 ns
-     - +0.281, +0.283 ns
-     - +0.069 ns
-     - +0.037 ns
+     - +0.808, +0.540 ns
+     - +0.269, +0.279 ns
+     - +0.143 ns
+     - +0.068 ns
    * - func, typical
-     - +1.692, +1.617 ns
-     - +0.151, +0.156 ns
-     - +0.046 ns
-     - +0.027 ns
+     - +1.648, +1.557 ns
+     - +0.152, +0.156 ns
+     - +0.094 ns
+     - +0.044 ns
    * - func, fast
-     - +2.155, +2.111 ns
-     - +0.029, +0.056 ns
-     - +0.031 ns
-     - +0.020 ns
+     - +2.103, +2.060 ns
+     - +0.044, +0.069 ns
+     - +0.066 ns
+     - +0.034 ns
    * - shift, slow
-     - +22.938, +22.519 ns
-     - +0.281, +0.283 ns
-     - +0.069 ns
-     - +0.037 ns
+     - +22.605, +22.293 ns
+     - +0.221, +0.097 ns
+     - +0.143 ns
+     - +0.068 ns
    * - shift, typical
-     - +25.617, +25.346 ns
-     - +0.151, +0.156 ns
-     - +0.046 ns
-     - +0.027 ns
+     - +25.420, +25.219 ns
+     - +0.152, +0.102 ns
+     - +0.094 ns
+     - +0.044 ns
    * - shift, fast
-     - +27.121, +26.983 ns
-     - +0.029, +0.056 ns
-     - +0.031 ns
-     - +0.020 ns
+     - +26.957, +26.830 ns
+     - +0.044, +0.066 ns
+     - +0.066 ns
+     - +0.034 ns
 
-``clk_link`` arrives 0.022 to 0.051 ns later. Fresh, setup stays at
-+0.930 ns or more and hold at +0.097 ns or more. The signed-off margins
+``clk_link`` arrives 0.015 to 0.035 ns later. Fresh, setup stays at
++0.873 ns or more and hold at +0.100 ns or more. The signed-off margins
 cover the estimate: no slack turns negative, the least setup keeps more
 than the +0.20 ns that release 2.0 targets (Skua-LDM plan, Release 2.0),
-and the two levels' mean arrivals stay within 0.151 ns of each other,
+and the two levels' mean arrivals stay within 0.113 ns of each other,
 inside the 0.20 ns of the flat check. The least setup with fill is the
-phase input ``phase_rf[4]`` into ``u_lane0``, which falls from +0.860 ns
-flat without fill to +0.741 ns with it at the slow corner. The least hold
-is at the stream outputs at the fast corner, in both modes: +0.029 ns on
-``fb_word1[17]`` without fill, and +0.056 ns on ``fb_word0[1]`` and
-``fb_word1[2]`` with it. The insertion delays of the Clocks table grow by
-up to the figures above.
+synchronized core reset from ``u_reset_control`` into ``u_lane0``'s bank
+registers, whose least slack falls from +0.954 ns flat without fill to
++0.540 ns with it at the slow corner. The least hold in ``func`` is at the
+stream outputs at the fast corner: +0.044 ns on ``fb_word1[17]`` without
+fill and +0.069 ns on ``fb_valid`` with it. In ``shift`` the fill takes
+the most hold from ``rst_link_n`` into ``u_core_xfifo_sync`` at the slow
+corner (+0.221 to +0.097 ns). The insertion delays of the Clocks table
+grow by up to the figures above.
 
 Views
 -----
 
 ``make handoff`` writes the views of each level into
-``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``. Release 2.1's
-were written on the clean build of run release-2.1, 40 files in all. The
-top's views are the patched top's: its GDS is the ECO's filled layout, its
-netlists hold the twelve spare cells in use, and its SPEF and SDC are
-those read by the ECO configuration's sign-off run. The partition's views
-come from its rebuilt 2.0 layout and its own sign-off run.
-
-By the hashes in the two runs' ``MANIFEST.txt``, the LEF of both levels,
-the top's SDC files, the trunk lists and the partition's GDS, netlists and
-Liberty views are byte for byte those of run release-2.0. The partition's
-SPEF differs in its date line alone and its ``func`` SDC in a comment. The
-top's GDS, netlists, Liberty views and SPEF are new, and a chip that holds
-release 2.0's views must take these again.
+``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``, from the
+level's final layout and its own sign-off run. Release 3.0's were written
+on the build of run release-3.0 from a checkout of commit 2ed3bf6, whose
+manifest names that commit, 40 files in all. Both levels are laid out
+anew, so a chip that holds release 2.1's views must take every view of
+both levels again.
 
 .. list-table::
    :header-rows: 1
@@ -964,7 +943,7 @@ release 2.0's views must take these again.
      - the top's Liberty model against flat timing, port by port
    * - ``trunks/``
      - every wire of each level's clock trunk with its layer and width
-       (5,152 segments in the partition, 94 at the top)
+       (5,713 segments in the partition, 87 at the top)
 
 How to read them:
 
@@ -972,8 +951,8 @@ How to read them:
   their arcs again. Each mode's model holds that mode's case analysis
   (``scan_en`` and ``scan_mode`` low in ``func``, both high in ``shift``)
   and clock periods (``clk_core`` at 8 ns and ``clk_link`` at 12.5 ns in
-  ``func``, both at 40 ns in ``shift``), and its ``README`` lists them. Exceptions that a
-  Liberty cell cannot hold (the resets' ``set_max_delay
+  ``func``, both at 40 ns in ``shift``), and its ``README`` lists them.
+  Exceptions that a Liberty cell cannot hold (the resets' ``set_max_delay
   -ignore_clock_latency`` of 8.00 ns, the false path to ``scan_out`` in
   ``func`` and the bounds between the two clocks) are left out of the
   models and must come from the chip's constraints, as ``model_check.txt``
@@ -982,13 +961,13 @@ How to read them:
   timing of the top and the four partitions at every port but the clocks,
   the resets (recovery and removal) and scan ports included, on each
   clock and at each corner. A value that only one side times fails the
-  check. Every other value is judged against 0.020 ns. In run release-2.1
-  the models of the patched top are never optimistic by more than
-  0.001 ns, and are pessimistic by up to 0.023 ns at ``scan_out`` (latest
-  clock to output, slow corner). In each mode 32 ``scan_out`` values at the
-  slow corner and 3 at the typical corner lie over 0.020 ns, all
-  pessimistic, and no data, reset or hold value does. The data ports,
-  ``fb_word*[31]`` among them, agree within 0.014 ns.
+  check. Every other value is judged against 0.020 ns. In run release-3.0
+  the top's models are never optimistic by more than 0.003 ns, and are
+  pessimistic by up to 0.026 ns at ``scan_out`` (latest clock to output,
+  slow corner). In each mode 32 ``scan_out`` values at the slow corner, 32
+  at the typical corner and 9 at the fast corner lie over 0.020 ns, all
+  pessimistic, and no data, reset or hold value does. The data ports agree
+  within 0.013 ns.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -999,32 +978,39 @@ How to read them:
   the arrivals of the Clocks table instead.
 * ``MANIFEST.txt`` names each view's origin with the verdict of the
   sign-off run that read it: PASS for the partition's run and FAIL for the
-  top's, whose whole run in ``make signoff`` failed its record check (see
-  Not signed off). The hand-off was written again on a checkout of
-  35e34bf, whose manifest names that commit, with the same model check.
+  top's whole run in ``make signoff`` (see Not signed off).
 
 Not signed off
 --------------
 
-In run release-2.1 the partition's release run gave ``SIGNOFF PASS
+In run release-3.0 the partition's whole run gave ``SIGNOFF PASS
 skua_lane`` (30 checks, DRC with density, LVS, antenna, drop and every
-timing check among them). The top's ECO configuration is open on its
-mutants bar alone, a 'tool:' row of signoff/pending (below), so the top is
-not signed off. Its whole run in ``make signoff`` ended ``SIGNOFF FAIL
-skua_ldm_eco`` with 30 checks passed, mutants open and record failed,
-because runs/signoff.csv had no row for ``skua_ldm_eco`` yet. The figures
-were recorded as commit 35e34bf. The top's release run then gave
-``SIGNOFF FAIL skua_ldm_eco (not signed off): 31 passed; failed:
-mutants``, since a release run allows nothing open, as at releases 1.2 to
-2.0, and a whole run on the recorded rows gave ``SIGNOFF OPEN
-skua_ldm_eco (not signed off): 31 passed; open: mutants``. The frozen, equivalence and RTL checks passed in both runs of the
-top. The release runs ran 590 of the kit's DRC rules, leaving out the
-extra rules as the sign-off command does in a release of over 10,000
-cells, and the whole runs of both levels ran all 862 and passed. Every one
-of the project's own checks passed, the base layers, the trunk wires and
-the mark paths among them, and so did the patched benches on the RTL and
-on the ECO's final netlist, with all six of their faults caught (checks of
-release-2.1). The items below are still open or were not checked:
+timing check among them). The top's whole run ended ``SIGNOFF FAIL skua_ldm
+(not signed off): 29 passed; failed: crossings, record; open: mutants``,
+so the top is not signed off:
+
+* The crossing check passed 12 of its 13 entries. The synchroniser entry
+  of ``rst_link_n`` into ``u_core_xfifo_sync`` matched no crossing, since
+  the reset pins' entry ahead of it had already taken that one. The
+  entries of the top's configuration were put in order after the run
+  (commit b7ac6fd), and on the same build the crossing check then passed,
+  13 of 13.
+* The record check failed on the count of endpoints under exceptions,
+  12,880 against the 12,866 that runs/signoff.csv then held from release
+  2.0, where no difference is allowed. The top's figures of release 3.0
+  were recorded after the run (commit 2ed3bf6).
+* The mutants bar is open on a 'tool:' row of signoff/pending (below).
+
+The release runs of both levels and a whole run of the top on the recorded
+rows were started on commit 2ed3bf6 with the same build, and their
+verdicts are not given here. A release run allows nothing open, so the
+top's cannot pass while the mutants row stands, as at releases 1.2 to 2.1.
+The top's frozen check and its equivalence and RTL checks (5,946 registers
+each) passed, and the whole runs of both levels ran all 862 of the kit's
+DRC rules and passed. Of the project's own checks only the top's spare
+flip-flops failed (below). The others passed, the survivors, the crossing
+reset and the four-state reset among them (checks of release-3.0). The
+items below are still open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -1034,46 +1020,54 @@ release-2.1). The items below are still open or were not checked:
      - run
    * - the top's own logic against the planned 14,000 cells. The sign-off
        size check passes (28,000 planned, at most 42,000 logic cells).
-     - 19,404 synthesized cells, 17,922 of them logic cells, in the patched
-       RTL's synthesis that the equivalence check compares with the layout
-     - release-2.1
+     - 19,371 synthesized cells, 17,959 of them logic cells, in the RTL's
+       synthesis that the equivalence check compares with the layout
+     - release-3.0
    * - the sign-off bar on mutants at the top (85% caught), missed by one
-       mutant with the design's own testbench, on the patched RTL as on
-       2.0's. No survivor shows at a port under a legal input.
-     - 25 of 30 caught, against 26 needed, the same five survivors (0, 7,
-       9, 16, 31) in every run, 19 of 20 in control logic. The reason is
+       mutant with the design's own testbench. No survivor shows at a port
+       under a legal input.
+     - 25 of 30 caught, against 26 needed, 19 of 20 in control logic. The
+       five survivors (0, 6, 8, 16 and 31 of release 3.0's draw) are the
+       same five mutations as at releases 2.0 and 2.1. The reason is
        recorded in signoff/pending, and the verification note (section
        Survivors of the gated top) gives the survivors and the own checks
        that stand in. The survivor check ran each of the five for 40 seeds
-       with no port differing, on release 2.0's RTL, whose modules that
-       hold the survivors the patches leave unchanged.
-     - release-2.1, eco-mutants-2.1-1, mutants-2.0-2, checks of
-       release-2.1
+       on release 3.0's RTL with no port differing.
+     - release-3.0, mutants-3.0-1, checks of release-3.0
    * - the fill's effect on timing, which the sign-off extraction does not
        see. Our estimate with grounded fill leaves every flat slack
        positive.
-     - flat hold at least +0.056 ns aged, setup at least +0.741 ns, top
-       clock arrival up to 0.069 ns later
-     - checks of release-2.1
+     - flat hold at least +0.066 ns aged, setup at least +0.540 ns, top
+       clock arrival up to 0.143 ns later
+     - checks of release-3.0
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
      - 23.2% partition, 22.3% top, against 15%
-     - release-2.1
+     - release-3.0
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
      - 19 bands kept free
-     - release-2.1
+     - release-3.0
    * - decap against our droop rule (Skua-LDM floorplan note, section
        Decap). Both levels hold less than the rule asks.
-     - 828.5 of 1,135 pF in a partition (73%), 472.0 of 992 pF at the top
-       (48%). Not measured at release 2.1, whose decap cells lie in the
-       base layers that equal 2.0's.
-     - release-2.0
+     - 825.4 of 1,135 pF in a partition (73%), 469.9 of 992 pF at the top
+       (47%), as the decap stage placed it. The final layouts hold the
+       same decap cells.
+     - release-3.0
+   * - the spare flip-flops of the top, each of which a later metal-only
+       change must be able to clock from a free load of an ungated leaf
+       within 200 um (Skua-LDM plan, section Release 2.0). The partition's
+       22 all have one.
+     - 125 of 136 with a free load, 9 without a clock domain, and
+       ``spare_c47_sdfrbpq_1_1`` and ``spare_c58_sdfrbpq_1_1`` with no
+       free load on an ungated ``clk_core`` leaf within 200 um, so
+       ``check-spare-flops`` fails
+     - checks of release-3.0
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is 50.1%.
-     - 20.0% of the kit's limits
-     - checks of release-2.1
+       equation estimate of 40% of the limits, the worst use is 47.0%.
+     - 18.8% of the kit's limits
+     - checks of release-3.0
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed
@@ -1082,21 +1076,22 @@ release-2.1). The items below are still open or were not checked:
        which the sign-off command's antenna check cannot replace across the
        partition's abstract. Run outside ``make``.
      - no marker on release 2.0's filled top; 14 markers on a known antenna.
-       Not run on the patched top of release 2.1, which passed the
-       sign-off antenna check.
+       Not run on release 3.0's layouts, which passed the sign-off antenna
+       check at both levels.
      - top-antenna-2
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
-     - in each mode 32 ``scan_out`` values at the slow corner and 3 at the
-       typical corner over, by at most 0.023 ns, all pessimistic
-     - release-2.1 (``make handoff``)
+     - in each mode 32 ``scan_out`` values at the slow corner, 32 at the
+       typical and 9 at the fast corner over, by at most 0.026 ns, all
+       pessimistic
+     - release-3.0 (``make handoff``)
    * - the partition's timing views against its flat timing, judged at
        0.020 ns, func mode, every port. The shift mode, pin capacitances
        and output slews are not compared.
      - 2,202 values, none optimistic by more than 0.0001 ns, pessimistic by
-       up to 0.0175 ns (latest clock to output at ``cfg_rdata[7]``, slow
+       up to 0.0176 ns (latest clock to output at ``scan_out[1]``, slow
        corner)
-     - checks of release-2.1
+     - checks of release-3.0
    * - test patterns and a timed capture mode. Only the chain shift was
        simulated, and the SRAMs have no test access.
      - none
