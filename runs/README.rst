@@ -84,6 +84,12 @@ of the table.
    eco-2.1-1, 2026-12-27, 945140c, "the ECO stage of release 2.1 on the rebuilt 2.0 base: 12 spares, held routing clean, then frozen, equivalence, RTL and a first whole run of the ECO configuration", 1.053, 0.000, 0.072, 0, 0, -
    eco-mutants-2.1-1, 2026-12-27, 7be58e0, the ECO configuration's mutant check on the patched sources (25 of 30 with release 2.0's five survivors), -, -, -, -, -, -
    release-2.1, 2026-12-27, 35e34bf, "sign-off and release runs of the partition and the ECO configuration on a clean build of 945140c (partition / top)", 0.345 / 1.053, 0.000 / 0.000, 0.090 / 0.072, 0 / 0, 0 / 0, 882047 / -
+   lane-final-3.0-1, 2026-12-27, 2988f51, "partition from synthesis to final views on the 3.0 RTL, after the clock stage first stopped on bank 0's sum SRAM tap", 0.17, 0.00, 0.10, 0, 0, -
+   top-global-3.0-1, 2026-12-27, 2988f51, "top global route: one gcell edge at capacity beside u_lane2 after repair (574 hold cells), flow stopped", 0.29, -, 0.05, 1, -, -
+   top-global-3.0-2, 2026-12-27, 2988f51 with eight-site row gaps, "top global route: the edge moved beside u_lane1 (399 hold cells); the gaps went back to four sites", 0.14, -, 0.06, 1, -, -
+   top-final-3.0-1, 2026-12-27, aeac78e, "top from placement to filled GDS with edges at capacity passed", 0.17, 0.00, 0.04, 0, 0, -
+   mutants-3.0-1, 2026-12-28, 9c18091, "mutant checks of both levels beside lock, design, bench and coverage (top 25 of 30 with the five survivors of every release since 1.2)", -, -, -, -, -, -
+   release-3.0, 2026-12-28, 2ed3bf6, "new layout of both levels, clean build of 9c18091, sign-off and release runs (partition / top)", 0.382 / 0.903, 0.000 / 0.000, 0.090 / 0.052, 0 / 0, 0 / 0, 407659 / 610781
 
 Releases
 --------
@@ -158,6 +164,15 @@ release run in the table above, and for release 1.0 that of its commit.
      - ``SIGNOFF PASS skua_lane`` in its whole and release runs.
        ``SIGNOFF OPEN skua_ldm_eco`` on the mutants row alone (whole run
        after the record), and a failed release run on that row alone
+   * - 3.0
+     - 2ed3bf6, 2026-12-28
+     - both levels laid out anew from the RTL of 2.1 with three repairs
+       (a drain or clear command in the clear after a core reset, a link
+       reset on the core side of the crossings, the 460 MS/s reset
+       offsets), ID 0x534B4C30 (run release-3.0)
+     - ``SIGNOFF PASS skua_lane`` in its whole and release runs.
+       ``SIGNOFF OPEN skua_ldm`` on the mutants row alone (whole run after
+       the record), and a failed release run on that row alone
 
 A release run allows nothing open, so the top's pending mutants row fails
 it from release 1.2 on. Release 2.0's first whole runs failed only their
@@ -180,6 +195,15 @@ record check, as runs/signoff.csv had no row for it; commit 35e34bf
 records the rows before the release runs. The picture of release 2.1's
 top is skua_ldm_final_2.1.png, and its locked files are in
 locked-files-2.1.csv.
+
+Release 3.0 takes the patches of eco/ into rtl/, model/, tb/ and tests/,
+so the release 2.1 ECO flow runs only at commit ec37bd1. At 3.0 the lock
+holds the five limits files alone, and the testbench, the reset edge bench
+and the vectors are the project's own. The top's first whole run of 3.0
+failed its crossing check on the order of two entries and its record
+check; the order was mended in b7ac6fd and the figures recorded in
+2ed3bf6 before the later runs. The pictures of release 3.0's final layouts
+are skua_ldm_final_3.0.png and skua_lane_final_3.0.png.
 
 Every release is rebuilt from its commit. A 1.x release is judged against
 the files locked in its time, its own tb/, vectors and limits files, which
