@@ -63,7 +63,9 @@ Results
    * - top, crossing check on b7ac6fd
      - ``PASS crossings 13 of 13 items passed``
    * - top, whole run (step 3)
-     - see below
+     - ``SIGNOFF OPEN skua_ldm (not signed off): 31 passed; open:
+       mutants``, crossings and record included; DRC with density and the
+       extra rules, LVS and antenna clean
    * - partition, release run (step 3)
      - ``SIGNOFF PASS skua_lane: 30 passed``
    * - top, release run (step 3)
