@@ -1001,10 +1001,12 @@ so the top is not signed off:
   were recorded after the run (commit 2ed3bf6).
 * The mutants bar is open on a 'tool:' row of signoff/pending (below).
 
-The release runs of both levels and a whole run of the top on the recorded
-rows were started on commit 2ed3bf6 with the same build, and their
-verdicts are not given here. A release run allows nothing open, so the
-top's cannot pass while the mutants row stands, as at releases 1.2 to 2.1.
+On commit 2ed3bf6 with the same build, the top's whole run on the recorded
+rows gave ``SIGNOFF OPEN skua_ldm (not signed off): 31 passed; open:
+mutants``, and the release runs gave ``SIGNOFF PASS skua_lane: 30 passed``
+and ``SIGNOFF FAIL skua_ldm (not signed off): 31 passed; failed:
+mutants``. A release run allows nothing open, so the top's cannot pass
+while the mutants row stands, as at releases 1.2 to 2.1.
 The top's frozen check and its equivalence and RTL checks (5,946 registers
 each) passed, and the whole runs of both levels ran all 862 of the kit's
 DRC rules and passed. Of the project's own checks only the top's spare
