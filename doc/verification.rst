@@ -660,8 +660,9 @@ bench answered and the tests that were added for them.
 
 In the configuration of release 3.0 the top's checks run the twelve runs,
 the three of the reset edge bench and the four of the extra bench of
-``skua_tb``. Their figures at release 3.0 will be those of run release-3.0,
-which are not yet recorded.
+``skua_tb``. In run release-3.0 the top's bench passed 16 of 16 items and
+its coverage was 100% of lines and branches by the design's own bench; the
+mutants are the 'tool:' row above (25 of 30, 19 of 20 in control logic).
 
 Reset edge bench
 ----------------
@@ -1524,20 +1525,20 @@ on a corner with no such path. ``check-xfifo-reset-bad`` runs it with
 
    * - figure
      - routed 3.0 top before its hold ECO
-     - release
+     - run release-3.0
    * - reset pins cleared
      - 931
-     - (run release-3.0)
+     - 931
    * - setup, slow corner, aged
      - +0.284 ns (``u_drain_engine.last_bin``, through the acknowledge)
-     - (run release-3.0)
+     - +0.282 ns (``u_drain_engine.last_bin[6]``)
    * - hold, fast corner, aged
      - +0.503 ns
-     - (run release-3.0)
+     - +0.504 ns
    * - ``check-xfifo-reset-bad``
      - must fail at every corner at 3.0 ns. At 7.0 ns the slow corner
        already fails, by -1.214 ns.
-     - (run release-3.0)
+     - every corner failed at 3.0 ns
 
 Faults of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1608,9 +1609,10 @@ fault. On commit 9c18091 it caught all twelve:
 Results of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of the commits named with them. The twelve
-runs, the reset edge bench and the coverage and mutant figures of release
-3.0 will be those of run release-3.0.
+The figures below are those of the commits named with them. In run
+release-3.0 the twelve runs, the reset edge bench and the extra bench
+passed at both levels (16 of 16 bench items at the top, 15 of 15 at the
+partition), with 100% of lines and branches.
 
 .. list-table::
    :header-rows: 1
