@@ -45,8 +45,9 @@ set_output_delay {*}$link_clock -max 5.6 $link_outputs
 set_output_delay {*}$link_clock -min 0.0 $link_outputs
 
 # RESETS
-# Both resets assert asynchronously and are released through synchronizers.
-# Assertion must reach every register within one core cycle.
+# rst_link_n enters only the data inputs of its two synchronizers, one in
+# each clock. rst_core_n asserts the core domain asynchronously and is
+# released through the synchronizers. Both must arrive within one core cycle.
 set_max_delay [get_property [get_clocks clk_core] period] -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 # Release is resynchronized, so there is no hold to meet.
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]

@@ -174,7 +174,9 @@ module config_decoder (
                          : 32'b0};
 
   // The port closes while the command FIFO is full, and packets are at least
-  // three words apart, so every good packet finds a free entry.
-  assert property (@(posedge clk_link) !command_valid || command_ready);
+  // three words apart, so every good packet finds a free entry. The link
+  // domain's reset comes through a synchronizer, so after power-up it is
+  // unknown until the second clk_link edge.
+  assert property (@(posedge clk_link) disable iff (rst_n !== 1'b1) !command_valid || command_ready);
 
 endmodule

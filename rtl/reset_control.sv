@@ -26,10 +26,16 @@ module reset_control (
   logic core_running_synced;
 
   // LINK DOMAIN
+  // A link reset reaches the link domain only as data through this
+  // synchronizer, so the link domain and the link sides of the crossings
+  // enter reset just after a clk_link edge and are cleared before the next
+  // one. The command FIFO's words, which are not in that reset, and every
+  // other clk_link register outside it never load from a register while it
+  // clears. No register takes rst_link_n on its clear outside scan_mode.
   sync_2ff u_link_reset_sync (
     .clk   (clk_link),
-    .rst_n (rst_link_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_link_n),
     .q     (link_reset_synced)
   );
 
@@ -37,16 +43,16 @@ module reset_control (
 
   sync_2ff u_core_pin_sync (
     .clk   (clk_link),
-    .rst_n (rst_link_n),
+    .rst_n (link_rst_n),
     .d     (rst_core_n),
     .q     (core_pin_synced)
   );
 
   // The acknowledge comes one edge after the port has closed. It is held
-  // while the link is in reset, so a core reset then asserts at once and
-  // stays asserted when the link leaves reset first.
-  always_ff @(posedge clk_link or negedge rst_link_n) begin
-    if (!rst_link_n) begin
+  // while the link domain is in reset, so a core reset then asserts at once
+  // and stays asserted when the link leaves reset first.
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       core_acknowledge_n <= 1'b0;
     end else begin
       core_acknowledge_n <= core_pin_synced || port_open;
@@ -54,7 +60,7 @@ module reset_control (
   end
 
   // Link sides of the crossings
-  assign link_xfifo_request_n = scan_mode ? rst_link_n : rst_link_n && core_acknowledge_n;
+  assign link_xfifo_request_n = scan_mode ? rst_link_n : link_reset_synced && core_acknowledge_n;
 
   always_ff @(posedge clk_link or negedge link_xfifo_request_n) begin
     if (!link_xfifo_request_n) begin
@@ -67,7 +73,9 @@ module reset_control (
   assign link_xfifo_rst_n = scan_mode ? rst_link_n : link_xfifo_released;
 
   // CORE DOMAIN
-  assign core_request_n = scan_mode ? rst_core_n : core_acknowledge_n || rst_core_n;
+  // With both pins low the core reset asserts at once, so that it does not
+  // wait for the link domain's synchronizer after power-up.
+  assign core_request_n = scan_mode ? rst_core_n : rst_core_n || (core_acknowledge_n && rst_link_n);
 
   // Command FIFO words
   // The core side reads these words until its own reset, which a link reset
@@ -95,7 +103,8 @@ module reset_control (
   // A link reset reaches them as data through this synchronizer, so they
   // enter reset just after a clk_core edge and are cleared before the next
   // one, and the core registers outside them never sample them while they
-  // clear.
+  // clear. The words of the drain and response FIFOs, which the link side
+  // reads, are not in this reset but in the core reset.
   assign core_xfifo_input = core_reset_synced && rst_link_n;
 
   sync_2ff u_core_xfifo_sync (

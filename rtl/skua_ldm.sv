@@ -308,11 +308,9 @@ module skua_ldm (
   // gate of the top, are also open in scan shift and while their own reset
   // is asserted.
   logic core_gate_test;
-  logic core_xfifo_gate_test;
   logic link_storage_gate_test;
 
   assign core_gate_test = scan_en | ~core_rst_n;
-  assign core_xfifo_gate_test = scan_en | ~core_xfifo_rst_n;
   assign link_storage_gate_test = scan_en | ~link_storage_rst_n;
 
   // A drained word is read by the drain engine only with its bank's valid
@@ -451,6 +449,11 @@ module skua_ldm (
   );
 
   // CROSSINGS
+  // The words of each FIFO are read by the other clock's side, so a link
+  // reset alone clears none of them: the command FIFO's words are reset with
+  // the core reset request in clk_link, and the drain and response FIFOs'
+  // words with the core reset. Either side's pointers enter reset just after
+  // an edge of its own clock.
   async_fifo #(
     .WIDTH      (48),
     .DEPTH_LOG2 (3)
@@ -475,8 +478,8 @@ module skua_ldm (
   ) u_drain_fifo (
     .wr_clk           (clk_core),
     .wr_rst_n         (core_xfifo_rst_n),
-    .wr_storage_rst_n (core_xfifo_rst_n),
-    .wr_test_enable   (core_xfifo_gate_test),
+    .wr_storage_rst_n (core_rst_n),
+    .wr_test_enable   (core_gate_test),
     .wr_valid         (drain_push_valid),
     .wr_data          (drain_push_data),
     .wr_ready         (drain_push_ready),
@@ -493,8 +496,8 @@ module skua_ldm (
   ) u_response_fifo (
     .wr_clk           (clk_core),
     .wr_rst_n         (core_xfifo_rst_n),
-    .wr_storage_rst_n (core_xfifo_rst_n),
-    .wr_test_enable   (core_xfifo_gate_test),
+    .wr_storage_rst_n (core_rst_n),
+    .wr_test_enable   (core_gate_test),
     .wr_valid         (response_push_valid),
     .wr_data          (response_push_data),
     .wr_ready         (response_push_ready),

@@ -13,9 +13,9 @@ set_dont_use [concat $dont_use_cells sg13g2_dlygate*]
 check_macros R0
 check_supplies {VDD VSS}
 # The functional constraints cut the chain outputs by a false path. The first
-# stage that samples rst_core_n in clk_link is bounded by the reset's
-# set_max_delay alone, which check_setup does not count.
-set constrained_apart {scan_out* *u_core_pin_sync.first_stage*/D}
+# stages that sample rst_core_n and rst_link_n in clk_link are bounded by the
+# resets' set_max_delay alone, which check_setup does not count.
+set constrained_apart {scan_out* *u_core_pin_sync.first_stage*/D *u_link_reset_sync.first_stage*/D}
 check_constrained [concat {*/SCD} $constrained_apart]
 
 # GLOBAL PLACEMENT
