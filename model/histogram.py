@@ -20,7 +20,7 @@ FRAME_TURNAROUND = 40   # full buffer to the taken toggle, link model only
 
 UPDATE, DRAIN, CLEAR = 0, 1, 2
 
-IDENTIFIER = 0x534B4C30  # low byte: base revision in bits 7:4, metal revision in bits 3:0
+IDENTIFIER = 0x534B4C40  # low byte: base revision in bits 7:4, metal revision in bits 3:0
 
 
 # TOP REGISTERS

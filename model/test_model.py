@@ -164,8 +164,8 @@ class RegisterTest(unittest.TestCase):
 
 class ControlTest(unittest.TestCase):
     def test_identifier_holds_the_base_and_metal_revisions(self):
-        self.assertEqual(histogram.IDENTIFIER, 0x534B4C30)
-        self.assertEqual((histogram.IDENTIFIER >> 4) & 0xF, 3)   # base revision of the new base
+        self.assertEqual(histogram.IDENTIFIER, 0x534B4C40)
+        self.assertEqual((histogram.IDENTIFIER >> 4) & 0xF, 4)   # base revision of the new base
         self.assertEqual(histogram.IDENTIFIER & 0xF, 0)          # no metal change on that base
 
     def test_one_write_sets_both_fields(self):

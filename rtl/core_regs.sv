@@ -28,7 +28,7 @@ module core_regs (
   input  logic [11:0]  last_bin
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h534B4C30;
+  localparam logic [31:0] IDENTIFIER = 32'h534B4C40;
   localparam logic [2:0]  TARGET_ALL = 3'd4;
   localparam logic [2:0]  TARGET_TOP = 3'd7;
   localparam logic [10:0] ADDRESS_ID = 11'h000;

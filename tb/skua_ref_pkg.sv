@@ -9,7 +9,7 @@ package skua_ref_pkg;
   localparam int CHARGE_MAX    = 'hFFFFF;
   localparam int LOG_MAX       = 131071;
 
-  localparam bit [31:0] ID_VALUE      = 32'h534B4C30;
+  localparam bit [31:0] ID_VALUE      = 32'h534B4C40;
   localparam bit [15:0] PACKET_SYNC   = 16'hC35A;
   localparam bit [15:0] FRAME_SYNC    = 16'hA5C3;
 

@@ -165,8 +165,8 @@ module skua_tb;
   endtask
 
   // LANE MODELS AND TOP REGISTERS
-  // Base revision 3, metal revision 0
-  localparam bit [31:0] ID_RELEASE = 32'h534B4C30;
+  // Base revision 4, metal revision 0
+  localparam bit [31:0] ID_RELEASE = 32'h534B4C40;
 
   lane_model models [4];
 

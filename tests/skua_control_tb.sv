@@ -22,8 +22,8 @@ module skua_control_tb;
   // edge is on the outputs eleven falling edges later.
   localparam int WORD_DELAY = 11;
 
-  // Base revision 3, metal revision 0
-  localparam bit [31:0] RELEASE_ID = 32'h534B4C30;
+  // Base revision 4, metal revision 0
+  localparam bit [31:0] RELEASE_ID = 32'h534B4C40;
 
   // PORTS
   logic        clk_core       = 0;

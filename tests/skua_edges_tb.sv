@@ -12,8 +12,8 @@ module skua_edges_tb;
   int    errors      = 0;
   int    error_limit = 30;
 
-  // Base revision 3, metal revision 0
-  localparam bit [31:0] RELEASE_ID = 32'h534B4C30;
+  // Base revision 4, metal revision 0
+  localparam bit [31:0] RELEASE_ID = 32'h534B4C40;
 
   // PORTS
   logic        clk_core       = 0;
