@@ -58,11 +58,11 @@ BENCH_FAULT_mask_reversed    = full_queue skua_ldm.sv s/& ~lane_mask;/\& ~{lane_
 BENCH_FAULT_mask_lane2_lost  = core_reset skua_ldm.sv s/& ~lane_mask;/\& ~{lane_mask[3], 1'\''b0, lane_mask[1:0]};/
 BENCH_FAULT_mask_not_reset   = core_reset core_regs.sv s/control_mask <= '\''0;/control_mask <= control_mask;/
 BENCH_FAULT_no_read_back     = packets core_regs.sv s/{24'\''b0, control_mask, 3'\''b0, control_enable}/{31'\''b0, control_enable}/
-BENCH_FAULT_old_id           = workload core_regs.sv s/534B4C30/534B4C21/
+BENCH_FAULT_old_id           = workload core_regs.sv s/534B4C40/534B4C30/
 BENCH_FAULT_offsets_500      = vectors lane_config.sv s/14'\''d3562;/14'\''d3277;/;s/14'\''d7123;/14'\''d6554;/;s/14'\''d10685;/14'\''d9830;/
 BENCH_FAULT_offset_500_lane3 = spacing_460 lane_config.sv s/14'\''d10685;/14'\''d9830;/
 BENCH_FAULT_offsets_swapped  = core_reset lane_config.sv s/14'\''d3562;/14'\''d7123;/;t;s/14'\''d7123;/14'\''d3562;/
-BENCH_FAULT_id_base_zero     = resets core_regs.sv s/534B4C30/534B4C00/
+BENCH_FAULT_id_base_zero     = resets core_regs.sv s/534B4C40/534B4C00/
 BENCH_FAULT_command_no_wait  = drain_in_clear core_regs.sv s/ \&\& !command_waits//
 .PHONY: bench-bad
 
