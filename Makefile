@@ -108,7 +108,8 @@ CHECK_PYTHON        ?= $(PYTHON_EXE)
 # a new base.
 checks: check-clock-slew check-clock-trunks check-tm2-spacing check-floorplan-figures \
     check-slack-table check-flat-timing check-views check-scan check-reset-x check-current-density check-fill-timing \
-    check-survivors check-spare-flops check-phase-minimum check-xfifo-reset check-xfifo-reset-bad
+    check-survivors check-spare-flops check-phase-minimum check-xfifo-reset check-xfifo-reset-bad \
+    check-link-reset check-link-reset-bad
 
 checks-metal-change: checks check-trunk-wires check-base-digest
 
@@ -417,40 +418,58 @@ check-mark-paths-bad:
 	  echo "pass mark_paths bad: every session failed on the 2.0 top: $$(head -n 1 $(MARK_DIR)_bad/verdicts.txt)"
 
 # CROSSING RESET
-# A link reset clears the core sides of the crossings just after a clk_core
-# edge. Every path from that synchronizer through a reset pin it clears, to
-# a clk_core register outside them, is timed with the clear arcs enabled, in
-# func at each corner, aged and fresh. check-xfifo-reset-bad runs it with
-# clk_core at 3.0 ns and passes only if every corner fails.
-XFIFO_DIR    = $(CHECKS_DIR)/xfifo_reset
-XFIFO_TABLE  = $(CHECKS_DIR)/xfifo_reset.csv
-XFIFO_HEADER = mode,corner,side,endpoints,fresh,aged
+# A link reset reaches each clock only as data, through a synchronizer:
+# u_core_xfifo_sync clears the core sides of the crossings just after a
+# clk_core edge, and u_link_reset_sync the link domain and the link sides
+# just after a clk_link edge. For each launch, every path through the reset
+# pins that it reaches, to a register or port of its clock outside them, is
+# timed with the clear arcs enabled, in func at each corner, aged and fresh.
+# In the other clock only a synchronizer's first stage may sample the clear.
+# The bad targets shorten the launch's clock until every corner must fail
+# on negative slack.
+XFIFO_DIR        = $(CHECKS_DIR)/xfifo_reset
+XFIFO_TABLE      = $(CHECKS_DIR)/xfifo_reset.csv
+LINK_RESET_DIR   = $(CHECKS_DIR)/link_reset
+LINK_RESET_TABLE = $(CHECKS_DIR)/link_reset.csv
+CLEAR_HEADER     = mode,corner,side,endpoints,fresh,aged
 
-.PHONY: check-xfifo-reset check-xfifo-reset-bad
+.PHONY: check-xfifo-reset check-xfifo-reset-bad check-link-reset check-link-reset-bad
 
-# xfifo_run FOLDER,SETTINGS: one session a corner
-xfifo_run = failed=0; \
+# clear_run FOLDER,LAUNCH,CHECK,SETTINGS: one session a corner
+clear_run = failed=0; \
   for corner in $(CHECK_CORNERS); do \
     role=$${corner%%:*}; name=$${corner\#*:}; base=$(1)/func_$$role; \
     env DEF=$(CHECK_TOP_DEF) SPEF=$(subst %,$$name,$(CHECK_TOP_SPEF)) PARTITION_LEF=$(CHECK_PARTITION_LEF) \
-      PARTITION_LIB=$(subst %,$$role,$(CHECK_PARTITION_LIB)) MODE=func CORNER=$$role REPORT=$$base.rpt $(2) \
+      PARTITION_LIB=$(subst %,$$role,$(CHECK_PARTITION_LIB)) MODE=func CORNER=$$role LAUNCH=$(2) REPORT=$$base.rpt $(4) \
       timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/checks/xfifo_reset.tcl > $$base.log 2>&1; status=$$?; \
-    $(call verdict,$$base.log,$$status,xfifo_reset func $$role); \
+    $(call verdict,$$base.log,$$status,$(3) func $$role); \
   done
 
+# clear_check FOLDER,TABLE,LAUNCH,CHECK
+clear_check = test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }; \
+  rm -rf $(1) && mkdir -p $(1); \
+  $(call clear_run,$(1),$(3),$(4)); \
+  { echo "$(CLEAR_HEADER)"; cat $(1)/*.rpt 2>/dev/null; } > $(2); \
+  exit $$failed
+
+# clear_bad FOLDER,LAUNCH,CHECK,CLOCK,PERIOD
+clear_bad = rm -rf $(1) && mkdir -p $(1); \
+  $(call clear_run,$(1),$(2),$(3),CLOCK_PERIOD=$(5)) > $(1)/verdicts.txt; \
+  if [ $$(grep -c '^FAIL $(3): func .*negative slack' $(1)/verdicts.txt) -ne $(words $(CHECK_CORNERS)) ]; then \
+    cat $(1)/verdicts.txt; echo "FAIL $(3) bad: a corner passed, or failed for another reason, with $(4) at $(5) ns"; exit 1; fi; \
+  echo "pass $(3) bad: every corner failed with $(4) at $(5) ns"
+
 check-xfifo-reset:
-	@test -n "$(CHECK_STA)" || { echo "checks: no timing engine is set (CHECK_STA)"; exit 1; }
-	@rm -rf $(XFIFO_DIR) && mkdir -p $(XFIFO_DIR)
-	@$(call xfifo_run,$(XFIFO_DIR)); \
-	  { echo "$(XFIFO_HEADER)"; cat $(XFIFO_DIR)/*.rpt 2>/dev/null; } > $(XFIFO_TABLE); \
-	  exit $$failed
+	@$(call clear_check,$(XFIFO_DIR),$(XFIFO_TABLE),core,xfifo_reset)
 
 check-xfifo-reset-bad:
-	@rm -rf $(XFIFO_DIR)_bad && mkdir -p $(XFIFO_DIR)_bad
-	@$(call xfifo_run,$(XFIFO_DIR)_bad,CLOCK_PERIOD=3.0) > $(XFIFO_DIR)_bad/verdicts.txt; \
-	  if [ $$(grep -c '^FAIL xfifo_reset: func' $(XFIFO_DIR)_bad/verdicts.txt) -ne 3 ]; then \
-	    cat $(XFIFO_DIR)_bad/verdicts.txt; echo "FAIL xfifo_reset bad: a corner passed, or failed for another reason, with clk_core at 3.0 ns"; exit 1; fi; \
-	  echo "pass xfifo_reset bad: every corner failed with clk_core at 3.0 ns"
+	@$(call clear_bad,$(XFIFO_DIR)_bad,core,xfifo_reset,clk_core,3.0)
+
+check-link-reset:
+	@$(call clear_check,$(LINK_RESET_DIR),$(LINK_RESET_TABLE),link,link_reset)
+
+check-link-reset-bad:
+	@$(call clear_bad,$(LINK_RESET_DIR)_bad,link,link_reset,clk_link,6.0)
 
 # RELEASE 2.1 CHECKS
 # These serve release 2.1's ECO configuration and run at its commit

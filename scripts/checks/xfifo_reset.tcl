@@ -1,6 +1,17 @@
-set check xfifo_reset
+set check reset_clear
 source [file join [file dirname [info script]] views.tcl]
-require_env {DEF CORNER MODE SPEF REPORT FLOW_HOME PARTITION_LEF PARTITION_LIB}
+require_env {LAUNCH DEF CORNER MODE SPEF REPORT FLOW_HOME PARTITION_LEF PARTITION_LIB}
+
+# Each launch is the output flop of a synchronizer that samples rst_link_n
+# as data, with the clock it clears in and the other clock.
+set launches {
+    core {check xfifo_reset clock clk_core other clk_link flop {u_reset_control.u_core_xfifo_sync.q$_DFF_*}}
+    link {check link_reset  clock clk_link other clk_core flop {u_reset_control.u_link_reset_sync.q$_DFF_*}}
+}
+if {![dict exists $launches $::env(LAUNCH)]} {
+    fail "unknown launch $::env(LAUNCH) (core or link)"
+}
+dict with launches $::env(LAUNCH) {}
 
 set role $::env(CORNER)
 set mode $::env(MODE)
@@ -25,43 +36,81 @@ read_mode skua_ldm $mode
 
 # A shorter clock, for the check's own failing case
 if {[info exists ::env(CLOCK_PERIOD)] && $::env(CLOCK_PERIOD) ne ""} {
-    create_clock -name clk_core -period $::env(CLOCK_PERIOD) [get_ports clk_core]
-}
-
-# LAUNCH
-# The synchronizer's second flop drives the core sides' reset. A link reset
-# clears them just after its clock edge, so the clear must reach every flop
-# and, through each flop's output, every register that samples it, within
-# the cycle.
-set launch [get_cells {u_reset_control.u_core_xfifo_sync.q$_DFF_PP0_}]
-if {[llength $launch] != 1} {
-    fail "found [llength $launch] flops for the crossing reset's synchronizer output, not 1"
-}
-set clock_pin [get_pins -of_objects $launch -filter "lib_pin_name == CLK"]
-
-# Reset pins that the launch reaches, from their recovery checks while the
-# clear arcs are off, then the paths through them once the arcs are on.
-set cleared {}
-foreach path [find_timing_paths -from $clock_pin -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint lib_pin_name] eq "RESET_B"} {
-        lappend cleared $endpoint
+    create_clock -name $clock -period $::env(CLOCK_PERIOD) [get_ports $clock]
+    if {$::clock_tree_built} {
+        set_propagated_clock [get_clocks $clock]
     }
 }
+
+# LINK RESET ALONE
+# rst_core_n is held high. The acknowledge's clear reaches the core reset
+# request, and through it the whole core domain, only while rst_core_n is
+# low, and a core reset clears that domain at once by design.
+set_case_analysis 1 [get_ports rst_core_n]
+
+# LAUNCH
+set problems {}
+set launch [get_cells -quiet $flop]
+if {[llength $launch] != 1} {
+    fail "found [llength $launch] flops for $flop, not 1"
+}
+set clock_pin [get_pins -of_objects $launch -filter "lib_pin_name == CLK"]
+set launch_clear [get_pins -quiet -of_objects $launch -filter "lib_pin_name == RESET_B"]
+if {$launch_clear ne "" && [sta::pin_sim_logic_value $launch_clear] ne "1"} {
+    lappend problems "[get_full_name $launch] is cleared through [get_full_name [get_nets -of_objects $launch_clear]],\
+        so the reset does not start at a $clock edge"
+}
+
+# CLEARED SET
+# Reset pins reached from the launch, from their recovery checks while the
+# clear arcs are off. A flop that they clear passes the clear on from its
+# output, which is the same net that its clock pin drives, so the search
+# repeats from the clock pins of the flops just found.
+proc reset_pins_from {cells} {
+    set found {}
+    set clock_pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+    foreach path [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint lib_pin_name] eq "RESET_B"} {
+            lappend found [list $endpoint [get_cells -of_objects [get_property $path startpoint]]]
+        }
+    }
+    return $found
+}
+
+set cleared {}
 set inside {}
-foreach pin $cleared {
-    dict set inside [get_full_name [get_cells -of_objects $pin]] 1
+set relays {}
+set frontier $launch
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach entry [reset_pins_from $frontier] {
+        lassign $entry pin source
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $inside $name] || $name eq [get_full_name $launch]} {
+            continue
+        }
+        dict set inside $name 1
+        lappend cleared $pin
+        lappend next [get_cells -of_objects $pin]
+        if {[get_full_name $source] ne [get_full_name $launch]} {
+            dict incr relays [get_full_name $source]
+        }
+    }
+    set frontier $next
 }
 if {[llength $cleared] < 100} {
-    fail "the crossing reset reaches [llength $cleared] reset pins, fewer than the core sides hold"
+    fail "the launch reaches [llength $cleared] reset pins, fewer than the cleared side holds"
 }
+foreach {relay count} $relays {
+    puts "relay $relay: $count reset pins"
+}
+
 set paths_off [find_timing_paths -from $clock_pin -through $cleared -path_delay max -group_path_count 1]
-if {[llength $paths_off] != 0} {
-    foreach path $paths_off {
-        if {[get_property [get_property $path endpoint] lib_pin_name] ne "RESET_B"} {
-            fail "a path through a reset pin is timed before the clear arcs are enabled"
-        }
+foreach path $paths_off {
+    if {[get_property [get_property $path endpoint] lib_pin_name] ne "RESET_B"} {
+        fail "a path through a reset pin is timed before the clear arcs are enabled"
     }
 }
 set ::sta_preset_clear_arcs_enabled 1
@@ -86,55 +135,79 @@ proc gates_inside {gate} {
     return 1
 }
 
-proc through_clear {side} {
+# ENDPOINTS
+# Registers under the same reset hold their reset value at the next edge.
+# In the other clock only the first flop of a synchronizer may sample the
+# clear, and it only ever sees a level that changed once.
+proc through_clear {side label} {
     set paths [find_timing_paths -from $::clock_pin -through $::cleared -path_delay $side \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     set worst ""
     set count 0
     foreach path $paths {
         set endpoint [get_property $path endpoint]
-        if {[get_property $endpoint lib_pin_name] eq "RESET_B"} {
+        set pin_name [get_property $endpoint lib_pin_name]
+        if {$pin_name eq "RESET_B"} {
             continue
         }
-        # Registers under the same reset hold their reset value at the next
-        # edge, and the link side reads the core sides' words only behind its
-        # synchronized pointers, while its own port is closed.
-        set cell [get_cells -of_objects $endpoint]
-        if {[dict exists $::inside [get_full_name $cell]]} {
-            continue
-        }
-        if {[get_property $endpoint lib_pin_name] eq "GATE" && [gates_inside $cell]} {
-            continue
+        set cell [get_cells -quiet -of_objects $endpoint]
+        if {$cell ne ""} {
+            if {[dict exists $::inside [get_full_name $cell]]} {
+                continue
+            }
+            if {$pin_name eq "GATE" && [gates_inside $cell]} {
+                continue
+            }
         }
         set clock [get_property $path endpoint_clock]
-        if {$clock eq "" || [get_full_name $clock] ne "clk_core"} {
+        set clock [expr {$clock eq "" ? "no clock" : [get_full_name $clock]}]
+        set name [get_full_name $endpoint]
+        if {$clock ne $::clock} {
+            if {$clock eq $::other && $pin_name eq "D" && $cell ne ""
+                    && [regexp {\.first_stage(\[\d+\])?\$[^.]*$} [get_full_name $cell]]} {
+                dict set ::entries $name 1
+            } else {
+                dict set ::crossings $name $clock
+            }
             continue
         }
         incr count
         set slack [get_property $path slack]
-        lappend ::endpoints_$side [list $slack [get_full_name $endpoint]]
+        lappend ::endpoints_${side}_$label [list $slack $name]
         if {$worst eq "" || $slack < [lindex $worst 0]} {
-            set worst [list $slack [get_full_name $endpoint]]
+            set worst [list $slack $name]
         }
     }
     if {$count == 0} {
-        fail "no $side path through the crossing reset's clear in $::mode at $::role"
+        fail "no $side path through the clear in $::clock, $::mode at $::role"
     }
     return [list {*}$worst $count]
 }
 
 # AGED, THEN FRESH
-set aged [list [through_clear max] [through_clear min]]
+set entries {}
+set crossings {}
+set aged [list [through_clear max aged] [through_clear min aged]]
 foreach {side factor} {-late 1.05 -early 0.95} {
     set_timing_derate $side -cell_delay $factor
     set_timing_derate $side -net_delay $factor
 }
-set fresh [list [through_clear max] [through_clear min]]
+set fresh [list [through_clear max fresh] [through_clear min fresh]]
 
 foreach side {max min} {
-    foreach entry [lrange [lsort -real -index 0 [set ::endpoints_$side]] 0 9] {
+    foreach entry [lrange [lsort -real -index 0 [set ::endpoints_${side}_aged]] 0 9] {
         puts [format "%s %.3f %s" $side {*}$entry]
     }
+}
+foreach name [lsort [dict keys $entries]] {
+    puts "entry $other $name"
+}
+foreach name [lsort [dict keys $crossings]] {
+    puts "crossing [dict get $crossings $name] $name"
+}
+if {[dict size $crossings] > 0} {
+    lappend problems "[dict size $crossings] endpoints in another clock sample the clear outside a synchronizer's\
+        first stage, first [lindex [lsort [dict keys $crossings]] 0]"
 }
 
 set stream [open $::env(REPORT) w]
@@ -144,12 +217,16 @@ foreach label {setup hold} value_aged $aged value_fresh $fresh {
 }
 close $stream
 
-set summary [format "%s %s: %d reset pins; through them setup %.3f ns aged to %s (%d endpoints), hold %.3f ns aged to %s" \
+set summary [format "%s %s: %d reset pins; through them setup %.3f ns aged to %s (%d endpoints), hold %.3f ns aged to %s; %d synchronizer entries in %s" \
     $mode $role [llength $cleared] [lindex $aged 0 0] [lindex $aged 0 1] [lindex $aged 0 2] \
-    [lindex $aged 1 0] [lindex $aged 1 1]]
+    [lindex $aged 1 0] [lindex $aged 1 1] [dict size $entries] $other]
 foreach value [list {*}$aged {*}$fresh] {
     if {[lindex $value 0] < 0} {
-        fail $summary
+        lappend problems "negative slack"
+        break
     }
+}
+if {[llength $problems] > 0} {
+    fail "$summary; [join $problems {; }]"
 }
 puts "pass $check: $summary"
