@@ -146,6 +146,205 @@ module skua_control_tb;
     end
   end
 
+  // LINK RESET EDGES
+  real link_edge_time   = -1.0;
+  int  link_resets      = 0;
+  int  link_rst_falls   = 0;
+  int  link_xfifo_falls = 0;
+
+  always @(posedge clk_link) link_edge_time = $realtime;
+
+  always @(negedge dut.link_rst_n) begin
+    if (rst_core_n === 1'b1 && dut.core_rst_n === 1'b1) begin
+      link_rst_falls++;
+      if ($realtime != link_edge_time)
+        fail($sformatf("link_rst_n fell %0.3f ns after a clk_link edge with the core running",
+                       $realtime - link_edge_time));
+    end
+  end
+
+  always @(negedge dut.link_xfifo_rst_n) begin
+    if (rst_core_n === 1'b1 && dut.core_rst_n === 1'b1) begin
+      link_xfifo_falls++;
+      if ($realtime != link_edge_time)
+        fail($sformatf("link_xfifo_rst_n fell %0.3f ns after a clk_link edge with the core running",
+                       $realtime - link_edge_time));
+    end
+  end
+
+  // LINK SIDE ARRIVAL
+  // The same split in clk_link. When link_rst_n or link_xfifo_rst_n falls
+  // with the link running and a clk_link edge less than ARRIVAL_WINDOW_NS
+  // away, the command FIFO's write pointer and bits 7:0 of the decoder's
+  // data clear at once, while the rest of the decoder and port_open are
+  // kept until just after the edge.
+  bit        link_running;
+  bit        word_valid_before;
+  bit [15:0] word_before;
+  bit [15:0] crc_state_before;
+  bit [15:0] header_before;
+  bit [31:0] data_before;
+  bit        port_open_before;
+  int        link_splits = 0;
+
+  // The decoder's state type is local to it
+  var type(dut.u_config_decoder.state) state_before;
+
+  always @(negedge clk_link) begin
+    link_running      = dut.link_rst_n === 1'b1;
+    word_valid_before = dut.u_config_decoder.word_valid;
+    word_before       = dut.u_config_decoder.word;
+    state_before      = dut.u_config_decoder.state;
+    crc_state_before  = dut.u_config_decoder.crc_state;
+    header_before     = dut.u_config_decoder.header;
+    data_before       = dut.u_config_decoder.data;
+    port_open_before  = dut.u_reset_control.port_open;
+  end
+
+  always @(negedge dut.link_rst_n or negedge dut.link_xfifo_rst_n) begin
+    if (link_running && $realtime != link_edge_time
+        && link_edge_time + link_period - $realtime < ARRIVAL_WINDOW_NS) begin
+      // Let the other reset land when both fall in this time step
+      #0;
+      if (dut.link_rst_n === 1'b0) begin
+        force dut.u_config_decoder.word_valid = word_valid_before;
+        force dut.u_config_decoder.word       = word_before;
+        force dut.u_config_decoder.state      = state_before;
+        force dut.u_config_decoder.crc_state  = crc_state_before;
+        force dut.u_config_decoder.header     = header_before;
+        force dut.u_config_decoder.data       = {data_before[31:8], 8'h00};
+        force dut.u_reset_control.port_open   = port_open_before;
+        link_splits++;
+        @(posedge clk_link);
+        #0.1;
+        force dut.u_config_decoder.word_valid = 1'b0;
+        force dut.u_config_decoder.word       = '0;
+        force dut.u_config_decoder.state      = dut.u_config_decoder.SEARCH;
+        force dut.u_config_decoder.crc_state  = 16'hFFFF;
+        force dut.u_config_decoder.header     = '0;
+        force dut.u_config_decoder.data       = '0;
+        force dut.u_reset_control.port_open   = 1'b0;
+        release dut.u_config_decoder.word_valid;
+        release dut.u_config_decoder.word;
+        release dut.u_config_decoder.state;
+        release dut.u_config_decoder.crc_state;
+        release dut.u_config_decoder.header;
+        release dut.u_config_decoder.data;
+        release dut.u_reset_control.port_open;
+      end
+    end
+  end
+
+  // FIFO WORDS
+  // From the fall of rst_link_n in a link reset alone until the ports
+  // reopen, a word of a crossing FIFO may change only at an edge of its
+  // write clock that writes it, and only to the data written.
+  string       fifo_name [3]    = '{"u_command_fifo", "u_drain_fifo", "u_response_fifo"};
+  logic [47:0] fifo_word [3][16];
+  real         written_time [3] = '{default: -1.0};
+  int          written_index [3];
+  logic [47:0] written_data [3];
+  bit          words_watched    = 0;
+  real         link_fall_time   = -1.0;
+  int          words_written    = 0;
+
+  function automatic void note_write(int fifo, int index, logic [47:0] data);
+    written_time[fifo]  = $realtime;
+    written_index[fifo] = index;
+    written_data[fifo]  = data;
+  endfunction
+
+  function automatic void word_changed(int fifo, int index, logic [47:0] value);
+    if (words_watched) begin
+      if (written_time[fifo] == $realtime && written_index[fifo] == index && written_data[fifo] === value)
+        words_written++;
+      else
+        fail($sformatf("%s word %0d changed from %h to %h with no write to it, %0.1f ns after rst_link_n fell",
+                       fifo_name[fifo], index, fifo_word[fifo][index], value, $realtime - link_fall_time));
+    end
+    fifo_word[fifo][index] = value;
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (dut.u_command_fifo.write_enable === 1'b1)
+      note_write(0, int'(dut.u_command_fifo.write_binary[2:0]), dut.u_command_fifo.wr_data);
+  end
+
+  always @(posedge clk_core) begin
+    if (dut.u_drain_fifo.write_enable === 1'b1)
+      note_write(1, int'(dut.u_drain_fifo.write_binary[3:0]), 48'(dut.u_drain_fifo.wr_data));
+    if (dut.u_response_fifo.write_enable === 1'b1)
+      note_write(2, int'(dut.u_response_fifo.write_binary[1:0]), dut.u_response_fifo.wr_data);
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : gen_command_word
+    always @(dut.u_command_fifo.storage[index]) word_changed(0, index, dut.u_command_fifo.storage[index]);
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : gen_drain_word
+    always @(dut.u_drain_fifo.storage[index]) word_changed(1, index, 48'(dut.u_drain_fifo.storage[index]));
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : gen_response_word
+    always @(dut.u_response_fifo.storage[index]) word_changed(2, index, dut.u_response_fifo.storage[index]);
+  end
+
+  always @(negedge rst_link_n) begin
+    if (rst_core_n === 1'b1 && dut.core_rst_n === 1'b1) begin
+      link_resets++;
+      link_fall_time = $realtime;
+      words_watched  = 1;
+      wait (rst_link_n === 1'b1 && dut.port_open === 1'b1);
+      words_watched  = 0;
+    end
+  end
+
+  // CLEAR TIMING
+  // X is the clk_core edge after which every clear_done is set, counted
+  // in clk_core edges from the rise of rst_core_n.
+  int  release_edges   = 0;
+  int  clear_edges     = 0;
+  real clear_edge_time = -1.0;
+
+  always @(posedge rst_core_n) begin
+    release_edges   = 0;
+    clear_edge_time = -1.0;
+  end
+
+  always @(posedge clk_core) release_edges++;
+
+  always @(negedge clk_core) begin
+    if (clear_edge_time < 0.0 && (&dut.clear_done) === 1'b1) begin
+      clear_edge_time = core_edge_time;
+      clear_edges     = release_edges;
+    end
+  end
+
+  // OFFER AND TAKE
+  // The clk_link edge at which the decoder offers the late DRAIN_FIRST
+  // write, whole or with its low byte cleared, and the first clk_core edge
+  // after X at which the core takes command FIFO word 0.
+  localparam bit [31:0] LATE_FIRST = 32'hFF8;
+
+  bit          offer_watched = 0;
+  real         offer_time    = -1.0;
+  real         take_time     = -1.0;
+  logic [47:0] taken_word;
+
+  always @(posedge clk_link) begin
+    if (offer_watched && offer_time < 0.0 && dut.command_push_valid === 1'b1
+        && dut.command_push_data[47:8] === {packet_header(1, TARGET_TOP, DRAIN_FIRST), LATE_FIRST[31:8]})
+      offer_time = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    if (offer_watched && take_time < 0.0 && clear_edge_time >= 0.0 && dut.command_pop_valid === 1'b1
+        && dut.command_pop_ready === 1'b1 && dut.u_command_fifo.read_binary[2:0] === 3'd0) begin
+      take_time  = $realtime;
+      taken_word = dut.command_pop_data;
+    end
+  end
+
   // REPORTING
   string group = "setup";
 
@@ -177,10 +376,14 @@ module skua_control_tb;
     end
   end
 
+  // A stretch set in the high phase lengthens the next low phase once
+  real link_stretch_ns = 0.0;
+
   initial begin
     #(link_phase_ns);
     forever begin
-      #(link_period / 2.0) clk_link = 1;
+      #(link_period / 2.0 + link_stretch_ns) clk_link = 1;
+      link_stretch_ns = 0.0;
       #(link_period / 2.0) clk_link = 0;
     end
   end
@@ -527,7 +730,6 @@ module skua_control_tb;
   task automatic link_reset_in_drain(real lead_ns);
     bit [31:0] value;
     int        waited = 0;
-    real       start;
     drain_on    = 1;
     drain_first = 4096 - 8 * DRAIN_FRAMES;
     drain_next  = 0;
@@ -547,7 +749,17 @@ module skua_control_tb;
     #(100.0);
     rst_link_n = 1;
     rx_words.delete();
-    start = $realtime;
+    end_cut_drain(value);
+    note($sformatf("check %s: link reset %0.1f ns before an edge in a drain, %0d frames taken, %0d sent again, DRAIN_LAST %h",
+                   group, lead_ns, drain_next, drain_again, value));
+  endtask
+
+  // Wait for a drain cut by a link reset to end, check STATUS and
+  // DRAIN_LAST, and clear the cut flag
+  task automatic end_cut_drain(output bit [31:0] last);
+    bit [31:0] value;
+    bit [31:0] last_expected;
+    real       start = $realtime;
     forever begin
       reg_read(TARGET_TOP, STATUS, value);
       if (!value[1]) break;
@@ -558,13 +770,135 @@ module skua_control_tb;
       run_link_cycles(20);
     end
     if (!value[4]) fail($sformatf("STATUS %h does not report the drain cut by the link reset", value));
-    reg_read(TARGET_TOP, DRAIN_LAST, value);
-    if (value !== (32'h80000000 | 32'(drain_last_bin)))
-      fail($sformatf("DRAIN_LAST %h after the link reset, the last frame taken ends at bin %0d", value, drain_last_bin));
-    note($sformatf("check %s: link reset %0.1f ns before an edge in a drain, %0d frames taken, %0d sent again, DRAIN_LAST %h",
-                   group, lead_ns, drain_next, drain_again, value));
+    reg_read(TARGET_TOP, DRAIN_LAST, last);
+    last_expected = drain_last_bin < 0 ? 32'h0 : 32'h80000000 | 32'(drain_last_bin);
+    if (last !== last_expected)
+      fail($sformatf("DRAIN_LAST %h after the link reset, expected %h (%s)", last, last_expected,
+                     drain_last_bin < 0 ? "no frame taken" : $sformatf("the last frame taken ends at bin %0d", drain_last_bin)));
     send_packet(1, TARGET_TOP, STATUS, 32'h10);
     drain_on = 0;
+  endtask
+
+  // A link reset at the offer of a write behind two waiting ones. After a
+  // core reset six writes of DRAIN_FIRST = 008 fill words 0 to 5, COMMAND
+  // = 1 waits in the core for the banks' clear, and the writes of 010 and
+  // 018 wait behind it in words 7 and 0. The core carries out COMMAND at
+  // X+1 and 010 at X+4, and takes word 0 at X+5. The decoder offers
+  // DRAIN_FIRST = ff8 to word 1 at the clk_link edge OFFER_LEAD_NS before
+  // X+5, and rst_link_n falls RESET_LEAD_NS before that edge. DRAIN_FIRST
+  // must then hold a value written whole (010, 018 or ff8). It holds 018
+  // when the link domain enters reset at a clk_link edge: that write is
+  // carried out at X+6 and ff8 is lost.
+  localparam real OFFER_LEAD_NS = 4.65;
+  localparam real RESET_LEAD_NS = 0.5;
+
+  function automatic bit same_time(real first, real second);
+    return first - second < 0.001 && second - first < 0.001;
+  endfunction
+
+  task automatic link_reset_at_offer();
+    bit [31:0] value;
+    real       clear_planned, offer_planned, shift, reset_time, start;
+    string     outcome;
+
+    rst_core_n = 0;
+    #(200.0);
+    @(negedge clk_core);
+    #0.5;
+    rst_core_n = 1;
+    if (clear_edges == 0) begin
+      fail("bench: bring_up measured no X to plan from");
+      return;
+    end
+    clear_planned = core_edge_time + clear_edges * core_period;
+    offer_planned = clear_planned + 5.0 * core_period - OFFER_LEAD_NS;
+
+    drain_on       = 1;
+    drain_first    = 8;
+    drain_next     = 0;
+    drain_again    = 0;
+    drain_last_bin = -1;
+    offer_time     = -1.0;
+    take_time      = -1.0;
+    offer_watched  = 1;
+    repeat (6) send_packet(1, TARGET_TOP, DRAIN_FIRST, 32'h008);
+    send_packet(1, TARGET_TOP, COMMAND, 32'h1);
+    send_packet(1, TARGET_TOP, DRAIN_FIRST, 32'h010);
+    send_packet(1, TARGET_TOP, DRAIN_FIRST, 32'h018);
+
+    // Stretch one low phase of clk_link so that an edge falls at the offer
+    @(posedge clk_link);
+    shift = offer_planned - $realtime - link_period;
+    link_stretch_ns = shift - link_period * $floor(shift / link_period);
+    if ($realtime > offer_planned - 7.0 * link_period) begin
+      fail($sformatf("bench: the writes ahead of DRAIN_FIRST = %h ended at %0.2f ns, too late for its offer at %0.2f ns",
+                     LATE_FIRST, $realtime, offer_planned));
+      offer_watched = 0;
+      return;
+    end
+
+    // Five words taken at consecutive clk_link edges, the offer at the next
+    fork
+      begin
+        #(offer_planned - 6.0 * link_period + 1.0 - $realtime);
+        send_packet(1, TARGET_TOP, DRAIN_FIRST, LATE_FIRST);
+      end
+      begin
+        #(offer_planned - RESET_LEAD_NS - $realtime);
+        reset_time = $realtime;
+        rst_link_n = 0;
+        #(100.0);
+        rst_link_n = 1;
+      end
+    join
+    rx_words.delete();
+    start = $realtime;
+    while (link_cfg_ready !== 1'b1) begin
+      @(negedge clk_link);
+      if ($realtime - start > 2000.0) begin
+        fail("link_cfg_ready not reopened 2 us after the link reset");
+        offer_watched = 0;
+        return;
+      end
+    end
+    offer_watched = 0;
+
+    if (!same_time(clear_edge_time, clear_planned))
+      fail($sformatf("bench: X at %0.2f ns, planned at %0.2f ns as %0d clk_core edges after the release of rst_core_n, as in bring_up",
+                     clear_edge_time, clear_planned, clear_edges));
+    if (take_time < 0.0)
+      fail($sformatf("bench: the core took no command FIFO word 0 after X, X+5 is at %0.2f ns",
+                     clear_edge_time + 5.0 * core_period));
+    else if (!same_time(take_time, clear_edge_time + 5.0 * core_period))
+      fail($sformatf("bench: the core took command FIFO word 0 (%h) at %0.2f ns, X+5 is at %0.2f ns",
+                     taken_word, take_time, clear_edge_time + 5.0 * core_period));
+    if (offer_time < 0.0)
+      fail($sformatf("bench: the decoder never offered DRAIN_FIRST = %h", LATE_FIRST));
+    else if (!same_time(offer_time, clear_edge_time + 5.0 * core_period - OFFER_LEAD_NS))
+      fail($sformatf("bench: the decoder offered DRAIN_FIRST = %h at %0.2f ns, expected %0.2f ns before X+5 at %0.2f ns",
+                     LATE_FIRST, offer_time, OFFER_LEAD_NS, clear_edge_time + 5.0 * core_period));
+    else if (!same_time(offer_time - reset_time, RESET_LEAD_NS))
+      fail($sformatf("bench: rst_link_n fell at %0.2f ns, %0.2f ns before the offer edge at %0.2f ns, expected %0.2f ns",
+                     reset_time, offer_time - reset_time, offer_time, RESET_LEAD_NS));
+
+    reg_read(TARGET_TOP, DRAIN_FIRST, value);
+    case (value)
+      32'h010:    outcome = "018 and ff8 lost";
+      32'h018:    outcome = "018 carried out, ff8 lost";
+      LATE_FIRST: outcome = "018 and ff8 carried out";
+      default: begin
+        outcome = "a value never written";
+        fail($sformatf("DRAIN_FIRST reads %h after a link reset %0.1f ns before the offer of %h at %0.2f ns with 018 waiting in word 0, a value never written whole (010, 018 or ff8)",
+                       value, RESET_LEAD_NS, LATE_FIRST, offer_time));
+      end
+    endcase
+    note($sformatf("check %s: link reset %0.1f ns before the offer of DRAIN_FIRST = %h, %0.2f ns before X+5, DRAIN_FIRST %h after it (%s)",
+                   group, RESET_LEAD_NS, LATE_FIRST, OFFER_LEAD_NS, value, outcome));
+
+    // The drain started by COMMAND = 1 is cut by the link reset
+    end_cut_drain(value);
+    note($sformatf("check %s: drain cut by that link reset, %0d frames taken, %0d sent again, DRAIN_LAST %h",
+                   group, drain_next, drain_again, value));
   endtask
 
   // RESET AND ARMING
@@ -676,6 +1010,17 @@ module skua_control_tb;
     if (link_falls != 5) fail($sformatf("core_xfifo_rst_n fell %0d times on a link reset alone, expected 5", link_falls));
     note($sformatf("link resets: %0d falls of core_xfifo_rst_n, %0d split by the arrival model", link_falls,
                    arrival_splits));
+
+    group = "l";
+    link_reset_at_offer();
+    if (link_resets != 6 || link_rst_falls != link_resets || link_xfifo_falls != link_resets
+        || link_falls != link_resets)
+      fail($sformatf("%0d link resets alone with %0d falls of link_rst_n, %0d of link_xfifo_rst_n and %0d of core_xfifo_rst_n, expected 6 of each",
+                     link_resets, link_rst_falls, link_xfifo_falls, link_falls));
+    if (words_written == 0)
+      fail($sformatf("no FIFO word written in %0d link resets, so the word check saw nothing", link_resets));
+    note($sformatf("link resets: %0d falls of link_rst_n and %0d of link_xfifo_rst_n, %0d split by the link arrival model, %0d FIFO words written in them",
+                   link_rst_falls, link_xfifo_falls, link_splits, words_written));
   endtask
 
   // MAIN
