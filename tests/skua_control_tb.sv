@@ -10,6 +10,7 @@ module skua_control_tb;
   real watchdog_ns   = 1.0e6;
   int  errors        = 0;
   int  error_limit   = 400;
+  bit  settings_read = 0;
 
   // The write executes in one core cycle, CONTROL takes it at the next
   // edge, hist_armed and the mask output register at the one after, and
@@ -369,7 +370,9 @@ module skua_control_tb;
   endtask
 
   // CLOCKS
+  // Both wait for the plusargs, which are read in MAIN at time 0
   initial begin
+    wait (settings_read);
     forever begin
       #(core_period / 2.0) clk_core = 1;
       #(core_period / 2.0) clk_core = 0;
@@ -380,6 +383,7 @@ module skua_control_tb;
   real link_stretch_ns = 0.0;
 
   initial begin
+    wait (settings_read);
     #(link_phase_ns);
     forever begin
       #(link_period / 2.0 + link_stretch_ns) clk_link = 1;
@@ -1028,6 +1032,7 @@ module skua_control_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.0;
     if (!$value$plusargs("link_phase_ns=%f", link_phase_ns)) link_phase_ns = 3.1;
     void'($value$plusargs("error_limit=%d", error_limit));
+    settings_read = 1;
     note($sformatf("core period %0.3f ns, link phase %0.3f ns", core_period, link_phase_ns));
     for (int lane = 0; lane < 4; lane++) models[lane] = new(lane);
     run_test();
