@@ -128,7 +128,7 @@ BENCH_CONTROL_SIM     = poppy sim --top skua_control_tb --seed 1 --threads 1 --b
 control_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print("\n".join(f.replace("rtl/", sys.argv[2], 1) if f.startswith("rtl/") else f for f in d["files"]))' $(BENCH_JSON) $(1)
 
-.PHONY: bench-control bench-control-old bench-control-fault
+.PHONY: bench-control bench-control-old bench-control-3.0 bench-control-fault
 
 bench-control:
 	@test -f $(BENCH_JSON) || { echo "bench-control: $(BENCH_JSON) is missing"; exit 1; }
@@ -139,7 +139,7 @@ bench-control:
 	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_DIR)/files.f +period_ns=$$period \
 	     < /dev/null > $(BENCH_CONTROL_DIR)/run.log 2>&1 \
 	   && [ "$$(tail -n 1 $(BENCH_CONTROL_DIR)/run.log)" = "CONTROL PASS" ]; then \
-	  grep 'CONTROL writes' $(BENCH_CONTROL_DIR)/run.log | cut -d']' -f2; echo "bench-control: pass"; \
+	  grep -E 'CONTROL writes|link resets:|check l:' $(BENCH_CONTROL_DIR)/run.log | cut -d']' -f2; echo "bench-control: pass"; \
 	else \
 	  tail -n 20 $(BENCH_CONTROL_DIR)/run.log; echo "bench-control: FAIL (see $(BENCH_CONTROL_DIR)/run.log)"; exit 1; \
 	fi
@@ -167,25 +167,79 @@ bench-control-old:
 	@sed -n 's/.*MISMATCH check \([a-z]*\): lane \([0-3]\) .*/check \1, lane \2/p' $(BENCH_CONTROL_OLD_DIR)/run.log | sort | uniq -c
 	@echo "bench-control-old: pass, the test fails on the RTL of $(BENCH_CONTROL_OLD_RTL):$$(grep -m 1 'MISMATCH check a:' $(BENCH_CONTROL_OLD_DIR)/run.log | cut -d']' -f2)"
 
-# The CONTROL test on a copy of rtl/ in which a link reset clears the core
-# sides of the crossings at once, as before release 3.0. It passes only if
-# the test fails there with a mismatch.
+# The same test on the RTL of release 3.0, whose link reset clears the link
+# domain and the link sides of the crossings at once and the drain and
+# response FIFOs' words with the core sides. It passes only if three checks
+# fail there: DRAIN_FIRST after the link reset at the offer, the falls at
+# clk_link edges and the FIFO words. That RTL reads an older ID, and the ID
+# mismatch is left out of the count.
+BENCH_CONTROL_30_DIR    = build/bench/control-3.0
+BENCH_CONTROL_30_RTL    = 2ed3bf6
+BENCH_CONTROL_30_CHECKS = 'DRAIN_FIRST reads' 'fell [0-9.]* ns after a clk_link edge' 'with no write to it'
+
+bench-control-3.0:
+	@test -f $(BENCH_JSON) || { echo "bench-control-3.0: $(BENCH_JSON) is missing"; exit 1; }
+	@rm -rf $(BENCH_CONTROL_30_DIR) && mkdir -p $(BENCH_CONTROL_30_DIR)/rtl
+	@for file in $$($(call control_files,rtl/) | grep '^rtl/'); do \
+	  git show $(BENCH_CONTROL_30_RTL):$$file > $(BENCH_CONTROL_30_DIR)/$$file || exit 1; \
+	done
+	@! cmp -s $(BENCH_CONTROL_30_DIR)/rtl/reset_control.sv rtl/reset_control.sv \
+	  || { echo "bench-control-3.0: rtl/reset_control.sv equals that of $(BENCH_CONTROL_30_RTL)"; exit 1; }
+	@{ $(call control_files,$(BENCH_CONTROL_30_DIR)/rtl/) \
+	   && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } > $(BENCH_CONTROL_30_DIR)/files.f
+	@period=$$($(call bench_field,period)); \
+	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_30_DIR)/files.f +period_ns=$$period +error_limit=100000 \
+	     < /dev/null > $(BENCH_CONTROL_30_DIR)/run.log 2>&1; then \
+	  echo "bench-control-3.0: FAIL, the test passed on the RTL of $(BENCH_CONTROL_30_RTL)"; exit 1; \
+	fi
+	@for check in $(BENCH_CONTROL_30_CHECKS); do \
+	  grep -q "MISMATCH check [a-z]*: .*$$check" $(BENCH_CONTROL_30_DIR)/run.log \
+	    || { tail -n 20 $(BENCH_CONTROL_30_DIR)/run.log; \
+	         echo "bench-control-3.0: FAIL, no mismatch \"$$check\" on the RTL of $(BENCH_CONTROL_30_RTL)"; exit 1; }; \
+	  echo "$$(grep -c "MISMATCH check [a-z]*: .*$$check" $(BENCH_CONTROL_30_DIR)/run.log) x$$(grep -m 1 "MISMATCH check [a-z]*: .*$$check" $(BENCH_CONTROL_30_DIR)/run.log | cut -d']' -f2)"; \
+	done
+	@echo "bench-control-3.0: pass, the test fails on the RTL of $(BENCH_CONTROL_30_RTL) with $$(grep MISMATCH $(BENCH_CONTROL_30_DIR)/run.log | grep -vc ': ID reads ') mismatches besides the ID"
+
+# The CONTROL test on copies of rtl/ with a fault of the link reset repair,
+# each of which it must catch with a mismatch of the check named: the link
+# domain's synchronizer cleared by rst_link_n at once, as in release 3.0,
+# and the drain and response FIFOs' words back on the core sides' reset. A
+# fault is the file it changes, a sed script, the number of lines that the
+# script must change and the check's message.
 BENCH_CONTROL_FAULT_DIR = build/bench/control-fault
-BENCH_CONTROL_FAULT     = /u_core_xfifo_sync/,/);/s/\.rst_n (core_request_n)/.rst_n (core_request_n \&\& rst_link_n)/
+BENCH_CONTROL_FAULTS    = link_sync_clear fifo_words_xfifo
+
+BENCH_CONTROL_FAULT_FILE_link_sync_clear  = reset_control.sv
+BENCH_CONTROL_FAULT_EDIT_link_sync_clear  = /u_link_reset_sync (/,/);/{s/\.rst_n (1'\''b1)/.rst_n (rst_link_n)/;s/\.d     (rst_link_n)/.d     (1'\''b1)/}
+BENCH_CONTROL_FAULT_LINES_link_sync_clear = 2
+BENCH_CONTROL_FAULT_CHECK_link_sync_clear = DRAIN_FIRST reads
+
+BENCH_CONTROL_FAULT_FILE_fifo_words_xfifo  = skua_ldm.sv
+BENCH_CONTROL_FAULT_EDIT_fifo_words_xfifo  = s/\.wr_storage_rst_n (core_rst_n)/.wr_storage_rst_n (core_xfifo_rst_n)/
+BENCH_CONTROL_FAULT_LINES_fifo_words_xfifo = 2
+BENCH_CONTROL_FAULT_CHECK_fifo_words_xfifo = with no write to it
 
 bench-control-fault:
-	@rm -rf $(BENCH_CONTROL_FAULT_DIR) && mkdir -p $(BENCH_CONTROL_FAULT_DIR)
-	@cp -R rtl $(BENCH_CONTROL_FAULT_DIR)/
-	@sed -i '$(BENCH_CONTROL_FAULT)' $(BENCH_CONTROL_FAULT_DIR)/rtl/reset_control.sv
-	@! cmp -s $(BENCH_CONTROL_FAULT_DIR)/rtl/reset_control.sv rtl/reset_control.sv \
-	  || { echo "bench-control-fault: the fault changes nothing"; exit 1; }
-	@{ $(call control_files,$(BENCH_CONTROL_FAULT_DIR)/rtl/) \
-	   && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } > $(BENCH_CONTROL_FAULT_DIR)/files.f
+	@rm -rf $(BENCH_CONTROL_FAULT_DIR)
+	@for fault in $(BENCH_CONTROL_FAULTS); do $(MAKE) --no-print-directory bench-control-fault-$$fault || exit 1; done
+	@echo "bench-control-fault: every fault was caught"
+
+bench-control-fault-%:
+	@test -n "$(BENCH_CONTROL_FAULT_FILE_$*)" || { echo "bench-control-fault: no fault named $*"; exit 1; }
+	@rm -rf $(BENCH_CONTROL_FAULT_DIR)/$* && mkdir -p $(BENCH_CONTROL_FAULT_DIR)/$*
+	@cp -R rtl $(BENCH_CONTROL_FAULT_DIR)/$*/
+	@sed -i '$(BENCH_CONTROL_FAULT_EDIT_$*)' $(BENCH_CONTROL_FAULT_DIR)/$*/rtl/$(BENCH_CONTROL_FAULT_FILE_$*)
+	@changed=$$(diff rtl/$(BENCH_CONTROL_FAULT_FILE_$*) $(BENCH_CONTROL_FAULT_DIR)/$*/rtl/$(BENCH_CONTROL_FAULT_FILE_$*) | grep -c '^>'); \
+	[ "$$changed" = "$(BENCH_CONTROL_FAULT_LINES_$*)" ] \
+	  || { echo "bench-control-fault: fault $* changes $$changed lines of $(BENCH_CONTROL_FAULT_FILE_$*), expected $(BENCH_CONTROL_FAULT_LINES_$*)"; exit 1; }
+	@{ $(call control_files,$(BENCH_CONTROL_FAULT_DIR)/$*/rtl/) \
+	   && for file in $(BENCH_CONTROL_FILES) $(BENCH_MODELS); do echo $$file; done; } > $(BENCH_CONTROL_FAULT_DIR)/$*/files.f
 	@period=$$($(call bench_field,period)); \
-	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_FAULT_DIR)/files.f +period_ns=$$period \
-	     < /dev/null > $(BENCH_CONTROL_FAULT_DIR)/run.log 2>&1; then \
-	  echo "bench-control-fault: FAIL, the test passed with the link reset clearing the core sides at once"; exit 1; \
+	if $(BENCH_CONTROL_SIM) -f $(BENCH_CONTROL_FAULT_DIR)/$*/files.f +period_ns=$$period \
+	     < /dev/null > $(BENCH_CONTROL_FAULT_DIR)/$*/run.log 2>&1; then \
+	  echo "bench-control-fault: FAIL, the test passed with fault $*"; exit 1; \
 	fi
-	@grep -q MISMATCH $(BENCH_CONTROL_FAULT_DIR)/run.log \
-	  || { tail -n 20 $(BENCH_CONTROL_FAULT_DIR)/run.log; echo "bench-control-fault: FAIL, the test failed with no mismatch"; exit 1; }
-	@echo "bench-control-fault: pass, caught:$$(grep -m 1 MISMATCH $(BENCH_CONTROL_FAULT_DIR)/run.log | cut -d']' -f2)"
+	@grep -q "MISMATCH check [a-z]*: .*$(BENCH_CONTROL_FAULT_CHECK_$*)" $(BENCH_CONTROL_FAULT_DIR)/$*/run.log \
+	  || { tail -n 20 $(BENCH_CONTROL_FAULT_DIR)/$*/run.log; \
+	       echo "bench-control-fault: FAIL, fault $* gave no mismatch \"$(BENCH_CONTROL_FAULT_CHECK_$*)\""; exit 1; }
+	@echo "bench-control-fault: fault $* caught:$$(grep -m 1 "MISMATCH check [a-z]*: .*$(BENCH_CONTROL_FAULT_CHECK_$*)" $(BENCH_CONTROL_FAULT_DIR)/$*/run.log | cut -d']' -f2)"
