@@ -25,15 +25,20 @@ report_cts -out_file $results/cts/${design}_cts.rpt
 # The tree's root buffer is moved from the sinks' centre to the clock pin, so
 # that the port net is a short stub that the trunk rule covers from the pin on.
 # Every sink is behind it, so the balance is kept. Where the tree starts with
-# several buffers, one is added at the pin in front of them.
+# several buffers, one is added at the pin in front of them. The root is made
+# the largest buffer here, before routing, because a root resized after the
+# route has its trunk routed again round finished wires.
 foreach clock $clock_ports {
     set port [[ord::get_db_block] findBTerm $clock]
     set loads [[$port getNet] getITerms]
     if {[llength $loads] > 1} {
-        insert_buffer -net $clock -buffer_cell sg13g2_buf_16 -buffer_name ${clock}_root -net_name ${clock}_root
+        insert_buffer -net $clock -buffer_cell $clock_root_cell -buffer_name ${clock}_root -net_name ${clock}_root
         set loads [[$port getNet] getITerms]
     }
     set root [[lindex $loads 0] getInst]
+    if {[[$root getMaster] getName] ne $clock_root_cell} {
+        replace_cell [$root getName] $clock_root_cell
+    }
     lassign [$port getFirstPinLocation] found x y
     set master [$root getMaster]
     set x [expr {[[[ord::get_db_block] getCoreArea] xMax] - [$master getWidth]}]

@@ -71,7 +71,6 @@ global_route -start_incremental
 # sg13g2_buf_8, 0.441 ns of slew at the farthest tap at the slow corner,
 # against the limit of 0.4 ns). Its two nets are routed again on the
 # trunk's layers and rule.
-set clock_root_cell sg13g2_buf_16
 set trunk_nets [clock_trunk_nets]
 keep_net_layers [lmap net $trunk_nets {get_nets [$net getName]}] $trunk_layers
 set root [[lindex [[[[ord::get_db_block] findBTerm clk_core] getNet] getITerms] 0] getInst]
@@ -134,6 +133,7 @@ puts "eco: $added delay cells"
 # DETAILED ROUTE
 detailed_route -output_drc $results/eco/${design}_route_drc.rpt -verbose 1
 puts "check detailed route: [count_markers $results/eco/${design}_route_drc.rpt] violations"
+check_trunk_vias
 check_antennas -report_file $results/eco/${design}_antenna.rpt
 
 # TIMING

@@ -15,6 +15,7 @@ read_global_route_segments $results/route/${design}_global.segments
 # DETAILED ROUTE
 detailed_route -output_drc $results/route/${design}_route_drc.rpt -verbose 1
 puts "check detailed route: [count_markers $results/route/${design}_route_drc.rpt] violations"
+check_trunk_vias
 check_antennas -report_file $results/route/${design}_antenna.rpt
 
 write_def $results/route/${design}_routed.def

@@ -98,6 +98,7 @@ set clock_leaf_fanout 8                 ;# the cells' Liberty fanout limit
 set trunk_layers Metal4-Metal5
 
 set partition_clock_pin clk_core
+set clock_root_cell sg13g2_buf_16       ;# root of each tree, at the clock pin
 set partition_tap_offset 80.0           ;# um east of a partition's edge
 
 # Nets from the clock port to each partition's clock pin, through the tree's
@@ -127,6 +128,41 @@ proc clock_trunk_nets {} {
         }
     }
     return $found
+}
+
+# A trunk net routed round its neighbours climbs through many vias, which the
+# hold ECO of one layout showed as 0.5 ns more insertion delay to the partitions
+# (292 vias on a net of five pins, run top-layout-4.0-1). Each stage that
+# routes checks them.
+set trunk_vias_per_pin 8
+
+proc check_trunk_vias {} {
+    global trunk_vias_per_pin
+    set over {}
+    foreach net [clock_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend over "[$net getName] has no wire"
+            continue
+        }
+        set vias 0
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                incr vias
+            }
+        }
+        set bound [expr {$trunk_vias_per_pin * [llength [$net getITerms]]}]
+        if {$vias > $bound} {
+            lappend over "[$net getName] has $vias vias against $bound"
+        }
+    }
+    if {[llength $over] > 0} {
+        error "check trunk vias: [join $over {; }]"
+    }
+    puts "check trunk vias: clean"
 }
 
 # REPAIR
