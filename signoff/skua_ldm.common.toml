@@ -165,18 +165,16 @@ to = ["u_reset_control.u_core_pin_sync.first_stage"]
 modes = ["func"]
 reason = "the core reset pin is first sampled in clk_link, so that the configuration port closes before the core enters reset"
 
-# Two single flops of reset_control take rst_link_n on their clear. Neither
-# can go metastable at release: the acknowledge's input is still low then,
-# and the released flag leaves reset only on the acknowledge's clk_link edge.
+# A link reset reaches each clock only as data, so the link domain and the
+# link sides of the crossings enter reset in step with clk_link, and the core
+# sides in step with clk_core, while the other clock's registers run.
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["rst_link_n"]
-to = ["u_reset_control.core_acknowledge_n", "u_reset_control.link_xfifo_released"]
+to = ["u_reset_control.u_link_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the acknowledge's input is held low for two clk_link edges after rst_link_n rises, and the released flag's clear rises only with the acknowledge, so both releases are safe"
+reason = "a link reset sampled in clk_link, so that the link domain and the link sides of the crossings are cleared just after a clk_link edge, and the command FIFO's words, which that reset leaves, never load from them while they clear"
 
-# A link reset reaches the core sides of the crossings only as data, so they
-# enter reset in step with clk_core while the rest of the core domain runs.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_link_n"]
@@ -188,7 +186,7 @@ reason = "a link reset sampled in clk_core, so that the core sides of the crossi
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
-reason = "reset pins, released through the reset synchronizers. rst_link_n asserts at once only the link domain and the link sides of the crossings, which reset whole, and reaches the core sides through the synchronizer above. rst_core_n asserts the core domain whole, together with the command FIFO's words, through the acknowledge"
+reason = "reset pins, released through the reset synchronizers. rst_core_n asserts, through the acknowledge, the core domain whole with both sides of the crossings and every FIFO word. While rst_link_n is low too, the core reset request falls at once, and that request is the only clear that rst_link_n reaches outside its two synchronizers"
 
 [[crossing]]
 scheme = "reset"
