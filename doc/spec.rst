@@ -494,9 +494,9 @@ counts only drain words.
 Core reset sequence. ``rst_core_n`` is first sampled in ``clk_link`` by a
 two-stage synchronizer, whose output closes ``link_cfg_ready`` and
 ``link_ro_valid`` at a ``clk_link`` edge. At the next edge an acknowledge
-flop sets, and the core reset, both sides of every crossing with the
-command FIFO's words, and the framer's frame in progress are reset at once,
-without waiting for a clock. While ``rst_link_n`` is low the core reset
+flop sets, and the core reset, both sides of every crossing with every
+FIFO word, and the framer's frame in progress are reset at once, without
+waiting for a clock. While ``rst_link_n`` is low the core reset
 asserts directly. The core reset request is the acknowledge while
 ``rst_core_n`` is still low, so release starts as soon as the pin rises: the
 core reset synchronizer lets go after two ``clk_core`` edges and the core
@@ -530,21 +530,35 @@ A core reset pulse shorter than about 62.5 ns can close the port without
 resetting the core, so the 100 ns minimum covers the worst case with 37.5 ns
 to spare.
 
-Link reset. ``rst_link_n`` resets the link domain and the link sides of the
-crossings at once. It reaches the core sides only as data, through the
-two-stage synchronizer ``u_core_xfifo_sync`` in ``clk_core``, so their reset
-(``core_xfifo_rst_n``) falls just after a ``clk_core`` edge, two edges after
-``rst_link_n`` falls (three with a synchronizer stage resolving late). Every
-register it clears is cleared before the next edge, so no core register
-outside it samples a half-cleared value. The reset is released two
-``clk_core`` edges after ``rst_link_n`` rises. The command FIFO's words are
-``clk_link`` registers that the core side reads until its own reset, so a
-link reset alone leaves them. They are reset with the core reset request.
-The drain engine flushes its FIFO side and holds its frames for sending
-again. It takes the edge of the frame-taken toggle one stage after the
-toggle's synchronizer, at the fourth ``clk_core`` edge after the toggle
-changes, so the toggle's restart at a link reset meets a detector that the
-synchronized reset has already cleared.
+Link reset. ``rst_link_n`` is asynchronous to both clocks and reaches each
+of them only as data, through a two-stage synchronizer of that clock. In
+``clk_link``, ``u_link_reset_sync`` asserts the reset of the link domain and
+of the link sides of the crossings just after the second ``clk_link`` edge
+after ``rst_link_n`` falls (the third with a synchronizer stage resolving
+late), so every register it clears is cleared before the next edge. Both
+ports close at that edge, and words taken at the edges before it are taken.
+In ``clk_core``, ``u_core_xfifo_sync`` asserts the reset of the core sides
+(``core_xfifo_rst_n``) just after the second ``clk_core`` edge (third). No
+register outside either reset samples a half-cleared value: the command
+FIFO's words, which the core side reads until its own reset, are reset with
+the core reset request, and the drain and response FIFOs' words, which the
+link side reads, with the core reset, so a link reset alone clears no FIFO
+word. Either side's Gray pointer jumps to 0 when it clears, which the other
+side's synchronizer can take as any mixture of the two values. The link
+side clears at least one ``clk_link`` period after the fall, so its mixture
+reaches the core's registers no sooner than the fourth ``clk_core`` edge,
+and the core side clears after the second ``clk_core`` edge, so its mixture
+reaches the link's registers no sooner than the third ``clk_link`` edge.
+Each side is in reset by then, since a stage resolves late only when the
+fall lies at an edge of its own clock. Both resets are released two edges of
+their clock after ``rst_link_n`` rises. The drain engine flushes its FIFO
+side and holds its frames for sending again. It takes the edge of the
+frame-taken toggle one stage after the toggle's synchronizer, at the fourth
+``clk_core`` edge after the toggle changes, so the toggle's restart at a
+link reset meets a detector that the synchronized reset has already cleared.
+After power-up the link domain is unknown until the second ``clk_link``
+edge, so both clocks must run during the reset; with both pins low the core
+reset request asserts at once.
 
 The synchronized core reset fans out to the four partitions, and is timed
 for recovery and removal, so every copy leaves reset in the same cycle.
@@ -560,9 +574,8 @@ group's reset, so in scan shift every gated register shifts on every edge.
 The gates are also open while the reset of their own registers is
 asserted, because a two-state simulator would otherwise load a register
 whose reset was held low from power-up only on a clock edge that the gate
-lets through. A link reset alone opens only the gates of the drain and
-response FIFO words. The frame buffers keep their held frames, which are
-sent again after it.
+lets through. A link reset alone opens no gate, so the frame buffers keep
+their held frames, which are sent again after it.
 
 .. list-table::
    :header-rows: 1
@@ -585,12 +598,12 @@ sent again after it.
    * - drain FIFO words
      - 16
      - 33
-     - ``clk_core``, core side of the crossings
+     - ``clk_core``, core reset
      - the write to that word
    * - response FIFO words
      - 4
      - 48
-     - ``clk_core``, core side of the crossings
+     - ``clk_core``, core reset
      - the write to that word
    * - command FIFO words
      - 8
@@ -771,6 +784,10 @@ metal layers alone.
      - new at both levels, spares placed with the other cells
      - new
      - release 2.1's with the repairs of Release 3.0 and ID 0x534B4C30
+   * - 4.0
+     - the partition's of 3.0, new at the top
+     - the partition's of 3.0, new at the top
+     - release 3.0's with the repair of Release 4.0 and ID 0x534B4C40
 
 Spare plan
 ~~~~~~~~~~
@@ -1139,3 +1156,17 @@ ID reads 0x534B4C30 (base revision 3, metal revision 0). Timing stays
 closed at 8.00 ns, which meets the required 8.70 ns. Later changes on this
 base follow the metal-only ECO method above, with the 3.0 layouts in place
 of release 1.3's.
+
+Release 4.0
+-----------
+
+Release 4.0 lays the top out anew from the RTL of release 3.0 with one
+repair, and keeps the partition of release 3.0. Release 3.0 cleared the
+link domain and the link sides of the crossings at once when
+``rst_link_n`` fell, flop by flop at the reset net's own arrival times,
+while the command FIFO's words, which that reset leaves, kept loading at
+``clk_link`` edges. A fall just before an edge could write a half-cleared
+packet over a waiting word. A link reset now reaches the link domain too
+only through a synchronizer, and no FIFO word is cleared by a link reset
+alone (Clocks and resets). ID reads 0x534B4C40 (base revision 4, metal
+revision 0). Timing stays closed at 8.00 ns.
