@@ -380,10 +380,10 @@ Top registers (target 7), core domain:
    * - 0x000
      - ID
      - RO
-     - 0x534B4C30
+     - 0x534B4C40
      - block identifier. Bits 7:4 hold the base revision and bits 3:0 the
        metal revision (0x534B4C01 up to release 1.3, 0x534B4C02 at 1.4,
-       0x534B4C20 at 2.0, 0x534B4C21 at 2.1)
+       0x534B4C20 at 2.0, 0x534B4C21 at 2.1, 0x534B4C30 at 3.0)
    * - 0x001
      - CONTROL
      - RW
@@ -715,8 +715,13 @@ in a table's range read 0 and ignore writes. The reset values are in the plan
 Resets
 ------
 
-Each domain has its own reset input. Assertion is asynchronous, and release
-is synchronized inside the block. The minimum length of either reset is
+Each domain has its own reset input, asynchronous to both clocks. The core
+reset asserts the core domain without waiting for a clock. The link reset
+enters each clock through a synchronizer, so the link domain enters reset
+at the second ``clk_link`` edge after ``rst_link_n`` falls (the third with
+a synchronizer stage resolving late), and after power-up the link outputs
+are known from that edge. Release is synchronized inside the block. The
+minimum length of either reset is
 100 ns, which is 8 ``clk_link`` cycles and 11.5 to 12.5 ``clk_core``
 cycles (a reset counted in core cycles lasts 13), and both clocks
 must run during it. It covers the two-stage synchronizers each way, the
@@ -740,10 +745,14 @@ crossing FIFO. These times hold with ``clk_core`` at 8.00 to 8.70 ns and
        is set. The decoder drops any partial packet, which REJECTS does not
        count.
    * - ``rst_link_n`` low, ``rst_core_n`` high
-     - ``link_cfg_ready`` and ``link_ro_valid`` fall at once. The decoder,
-       framer, REJECTS and the link sides of the FIFOs are reset, and the
-       core sides are flushed at a ``clk_core`` edge within three
-       ``clk_core`` cycles. The histogram keeps running. A drain stops
+     - ``link_cfg_ready`` and ``link_ro_valid`` fall at the second
+       ``clk_link`` edge after the fall (25 ns at most, 37.5 ns with a
+       synchronizer stage resolving late), and words taken at the edges
+       before it are taken. At that edge the decoder, framer, REJECTS and
+       the link sides of the FIFOs are reset, and the core sides are
+       flushed at a ``clk_core`` edge within three ``clk_core`` cycles of
+       the fall. A configuration write that has reached the block by then
+       is carried out whole or lost whole. The histogram keeps running. A drain stops
        issuing bank operations at the next frame boundary, every drained
        frame whose CRC word had not been taken is sent again with its own
        number after the reset, the drain then ends, and STATUS bit 4 is set.
