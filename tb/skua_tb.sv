@@ -126,6 +126,8 @@ module skua_tb;
   int unsigned core_cycle = 0;
   int unsigned core_edges = 0;          // rising clk_core edges
   int unsigned link_edges = 0;          // rising clk_link edges
+  real         link_rise_due  = -1.0;   // the coming or current rising clk_link edge
+  real         link_rise_time = -1.0;   // the last rising clk_link edge
 
   task automatic run_core_clock();
     forever begin
@@ -151,7 +153,10 @@ module skua_tb;
       high_ps = 6250 + drift_ps / 2;
       low_ps  = 12500 + drift_ps - high_ps;
       link_period = real'(high_ps + low_ps) / 1000.0;
-      #(real'(low_ps) / 1000.0) clk_link = 1;
+      link_rise_due = $realtime + real'(low_ps) / 1000.0;
+      #(real'(low_ps) / 1000.0);
+      link_rise_time = $realtime;
+      clk_link = 1;
       #(real'(high_ps) / 1000.0) clk_link = 0;
     end
   endtask
@@ -189,7 +194,6 @@ module skua_tb;
   real         core_assert_time    = 0;
   real         core_release_time   = 0;
   real         link_release_time   = 0;
-  real         link_assert_time    = 0;
   int          core_reset_epoch    = 0;
   int          link_reset_epoch    = 0;
   bit          core_quiet          = 1;
@@ -252,7 +256,7 @@ module skua_tb;
   bit        ready_hold      = 0;
   bit        rx_pending      = 0;
   bit [31:0] rx_pending_word = 0;
-  int        rx_pending_epoch = 0;
+  bit        rx_pending_entering = 0;
   bit [31:0] rx_words [$];
   int unsigned rx_start_cycle = 0;
   int        stall_cycles    = 0;
@@ -942,20 +946,11 @@ module skua_tb;
     fb_seen_high = 0;
   endtask
 
+  // A fall at the very time of a rising clk_link edge may enter reset at
+  // the second or the third edge, so the bench moves it off the edge.
   task automatic link_reset_assert();
+    if ($realtime - link_rise_due < 0.0005 && link_rise_due - $realtime < 0.0005) #0.05;
     rst_link_n = 0;
-    link_assert_time = $realtime;
-    link_reset_epoch++;
-    port_closed = 1;
-    rx_abort();
-    decoder_reset();
-    rejects_model = 0;
-    link_status   = 0;
-    link_status_maybe = 0;
-    link_last_bin = -1;
-    tickets_may_drop();
-    response_seq_next = 0;
-    if (drain_active) drain_resend_allowed = 1;
   endtask
 
   task automatic link_reset_release();
@@ -973,7 +968,6 @@ module skua_tb;
     rst_link_n = 0;
     core_assert_time = 0;
     core_reset_epoch++;
-    link_reset_epoch++;
     core_quiet = 1;
     arm_state = '{default: ARM_RISING};
     arm_after_reset = 1;
@@ -997,15 +991,67 @@ module skua_tb;
     if (link) link_reset_release();
   endtask
 
+  // LINK DOMAIN RESET
+  // rst_link_n reaches the link domain as data through two clk_link flops,
+  // so the link domain enters reset at the second rising edge after the
+  // fall, and in scan mode at once. Transfers at the edges before it are
+  // ordinary. At that edge the ports close, no word is taken, and the
+  // decoder, framer and link registers reset. After power-up the flops are
+  // unknown until the second edge.
+  logic link_sync_first = 1'bx;
+  logic link_sync_last  = 1'bx;
+
+  // Known from the falling edge before it
+  function automatic bit link_enters_next();
+    return link_sync_first === 1'b0 && link_sync_last !== 1'b0;
+  endfunction
+
+  function automatic bit link_down();
+    return link_sync_last === 1'b0 || (scan_mode && !rst_link_n);
+  endfunction
+
+  // A word offered at a falling edge is taken at the next rising edge,
+  // unless the link domain enters reset there (entering, found at the
+  // falling edge) or scan mode has let the reset in at once
+  function automatic bit link_takes(bit entering);
+    return !entering && !(scan_mode && !rst_link_n);
+  endfunction
+
+  function automatic void link_domain_resets();
+    link_reset_epoch++;
+    rx_abort();
+    decoder_reset();
+    rejects_model = 0;
+    link_status   = 0;
+    link_status_maybe = 0;
+    link_last_bin = -1;
+    tickets_may_drop();
+    response_seq_next = 0;
+    if (drain_active) drain_resend_allowed = 1;
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (link_enters_next()) link_domain_resets();
+    link_sync_last  = link_sync_first;
+    link_sync_first = rst_link_n;
+  end
+
+  // Outside scan mode no reset reaches a port register without a clk_link
+  // edge, so both ports change only at rising edges.
+  always @(link_cfg_ready or link_ro_valid)
+    if (!scan_mode && $realtime > 0.0 && $realtime != link_rise_time)
+      fail($sformatf("link_cfg_ready %b and link_ro_valid %b changed %s", link_cfg_ready, link_ro_valid,
+                     link_rise_time < 0.0 ? "before the first rising clk_link edge"
+                     : $sformatf("%0.3f ns after a rising clk_link edge", $realtime - link_rise_time)));
+
   // LINK SIDE MONITOR
   // Checks the port closing and reopening around resets.
   always @(negedge clk_link) begin
     real later_release;
     bit  closing;
     later_release = core_release_time > link_release_time ? core_release_time : link_release_time;
-    closing = (!rst_link_n && $realtime > link_assert_time)
-              || (!rst_core_n && $realtime > core_assert_time + 3.0 * link_period + 0.5);
-    if ($isunknown({link_cfg_ready, link_ro_valid}) && $realtime > 50.0)
+    closing = link_down() || (!rst_core_n && $realtime > core_assert_time + 3.0 * link_period + 0.5);
+    if ($isunknown({link_cfg_ready, link_ro_valid}) && link_sync_last !== 1'bx)
       fail("link_cfg_ready or link_ro_valid is unknown");
     if (closing) begin
       if (link_cfg_ready !== 1'b0) fail("link_cfg_ready high while a domain is in reset");
@@ -1168,18 +1214,19 @@ module skua_tb;
   endfunction
 
   // Presents one word from a falling link edge until a rising edge takes
-  // it. A link reset at that edge leaves the word presented.
+  // it. The edge at which the link domain enters reset leaves the word
+  // presented.
   task automatic send_word(bit [15:0] word);
     int waited = 0;
-    int epoch;
+    bit entering;
     @(negedge clk_link);
     link_cfg_data  = word;
     link_cfg_valid = 1;
     forever begin
       if (link_cfg_ready === 1'b1) begin
-        epoch = link_reset_epoch;
+        entering = link_enters_next();
         @(posedge clk_link);
-        if (epoch == link_reset_epoch && rst_link_n) begin
+        if (link_takes(entering)) begin
           decoder_feed(word);
           break;
         end
@@ -1469,7 +1516,7 @@ module skua_tb;
 
   always @(negedge clk_link) begin
     bit ready;
-    if (offer_waiting && offer_link_epoch == link_reset_epoch && offer_core_epoch == core_reset_epoch
+    if (offer_waiting && offer_link_epoch == link_reset_epoch && !link_down() && offer_core_epoch == core_reset_epoch
         && (link_ro_valid !== 1'b1 || link_ro_data !== offer_word))
       fail($sformatf("readout word %h withdrawn or changed before it was taken", offer_word));
     ready = 1;
@@ -1490,7 +1537,7 @@ module skua_tb;
     if (ready_hold) ready = 0;
     if (!ready) stall_cycles++;
     link_ro_ready = ready;
-    offer_waiting    = link_ro_valid === 1'b1 && !ready && rst_link_n && rst_core_n;
+    offer_waiting    = link_ro_valid === 1'b1 && !ready && rst_core_n;
     offer_word       = link_ro_data;
     offer_link_epoch = link_reset_epoch;
     offer_core_epoch = core_reset_epoch;
@@ -1498,13 +1545,13 @@ module skua_tb;
     if (link_ro_valid === 1'b1 && ready) begin
       rx_pending       = 1;
       rx_pending_word  = link_ro_data;
-      rx_pending_epoch = link_reset_epoch;
+      rx_pending_entering = link_enters_next();
       if ($isunknown(link_ro_data)) fail($sformatf("link_ro_data has unknown bits: %h", link_ro_data));
     end
   end
 
   always @(posedge clk_link) begin
-    if (rx_pending && rx_pending_epoch == link_reset_epoch && rst_link_n) rx_take(rx_pending_word);
+    if (rx_pending && link_takes(rx_pending_entering)) rx_take(rx_pending_word);
     rx_pending = 0;
   end
 
@@ -2331,14 +2378,21 @@ module skua_tb;
     int waited = 0;
     while (drain_frames_got < frames_before) @(negedge clk_link);
     if (at_boundary) begin
-      // Right after a CRC word was taken
-      while (rx_words.size() != 0) @(posedge clk_link);
-      @(negedge clk_link);
+      // A frame's CRC word is taken at the edge after the fall, so the link
+      // domain enters reset right after it
+      do begin
+        @(negedge clk_link);
+        #0.1;
+      end while (!(rx_pending && rx_words.size() == 14));
     end else begin
+      // In mid-frame. The receiver holds back every word from there on, so
+      // the word offered must stand until the link domain enters reset.
       while (rx_words.size() <= 2 || rx_words.size() >= 12) @(posedge clk_link);
+      ready_hold = 1;
       #(real'(draw_below(rng_test, 1000)) / 100.0);
     end
     pulse_reset(0, 1, 100.0 + real'(draw_below(rng_test, 200)));
+    ready_hold = 0;
     wait_port_open();
     if (again) begin
       // A second link reset while the held frames are sent again
@@ -2394,7 +2448,9 @@ module skua_tb;
   endtask
 
   // Sends the words from index first on while a reset of the chosen
-  // domains hits before that word is taken.
+  // domains hits before that word is taken. A link reset falls a link cycle
+  // ahead of the word, so that its second rising edge is the one that would
+  // take it.
   task automatic reset_in_packet(bit [15:0] words [$], int first, bit core, bit link);
     bit [15:0] head [$], rest [$];
     for (int lane = 0; lane < 4; lane++) hold_begin(lane, HOLD_CHARGE);
@@ -2403,7 +2459,10 @@ module skua_tb;
       else rest.push_back(words[i]);
     if (head.size() > 0) send_raw(head);
     fork
-      send_raw(rest);
+      begin
+        if (link) @(negedge clk_link);
+        send_raw(rest);
+      end
       begin
         @(negedge clk_link);
         #(0.2 + real'(draw_below(rng_test, 500)) / 100.0);
