@@ -111,6 +111,7 @@ module skua_edges_tb;
   // knows exactly which edge lets the synchronizer go.
   int unsigned core_edges = 0;
   int unsigned link_edges = 0;
+  real         link_rise_time = -1.0;
 
   always @(posedge clk_core) core_edges++;
   always @(posedge clk_link) link_edges++;
@@ -128,7 +129,9 @@ module skua_edges_tb;
     repeat (8) void'(draw(state));
     #(real'(draw_below(state, 12500)) / 1000.0);
     forever begin
-      #(link_period / 2.0) clk_link = 1;
+      #(link_period / 2.0);
+      link_rise_time = $realtime;
+      clk_link = 1;
       #(link_period / 2.0) clk_link = 0;
     end
   endtask
@@ -201,7 +204,6 @@ module skua_edges_tb;
   // RESET STATE
   int unsigned core_fall_link_edge = 0;        // link edges when rst_core_n fell
   real         core_fall_time      = 0;
-  real         link_fall_time      = 0;
   int unsigned core_release_edge   = 0;        // core edges when rst_core_n rose
   real         later_release_time  = 0;
   int unsigned later_release_link_edge = 0;
@@ -382,10 +384,34 @@ module skua_edges_tb;
     drive_inputs();
   end
 
+  // LINK DOMAIN RESET
+  // rst_link_n reaches the link domain as data through two clk_link flops,
+  // so the link domain enters reset at the second rising edge after the
+  // fall. Transfers at the edges before it are ordinary, and at that edge
+  // both ports close and the framer and link registers reset. The bench
+  // lets link resets fall away from rising edges, so the count is exact.
+  // After power-up the flops are unknown until the second edge.
+  logic link_sync_first = 1'bx;
+  logic link_sync_last  = 1'bx;
+
+  // Known from the falling edge before it
+  function automatic bit link_enters_next();
+    return link_sync_first === 1'b0 && link_sync_last !== 1'b0;
+  endfunction
+
+  // No reset reaches a port register without a clk_link edge, so both ports
+  // change only at rising edges.
+  always @(link_cfg_ready or link_ro_valid)
+    if ($realtime > 0.0 && $realtime != link_rise_time)
+      fail($sformatf("link_cfg_ready %b and link_ro_valid %b changed %s", link_cfg_ready, link_ro_valid,
+                     link_rise_time < 0.0 ? "before the first rising clk_link edge"
+                     : $sformatf("%0.3f ns after a rising clk_link edge", $realtime - link_rise_time)));
+
   // LINK PORT MONITOR
-  // The port closes at once with a link reset, and within three link edges
-  // of rst_core_n falling. It reopens at most eight link edges after the
-  // later release, and link_ro_valid waits for link_cfg_ready.
+  // The port closes at the edge at which the link domain enters reset, and
+  // within three link edges of rst_core_n falling. It reopens at most eight
+  // link edges after the later release, and link_ro_valid waits for
+  // link_cfg_ready.
   bit          port_closed      = 1;
   bit          port_late_flagged = 0;
   bit          offer_seen       = 0;
@@ -394,14 +420,15 @@ module skua_edges_tb;
   int          offer_link_epoch = 0;
 
   function automatic bit port_must_close();
-    return (!rst_link_n && $realtime > link_fall_time) || (!rst_core_n && link_edges - core_fall_link_edge >= 3);
+    return link_sync_last === 1'b0 || (!rst_core_n && link_edges - core_fall_link_edge >= 3);
   endfunction
 
   function automatic void check_link_port();
     bit must_close = port_must_close();
+    if (link_sync_last === 1'bx) return;
     if (offer_seen && offer_link_epoch == link_epoch) begin
       // An offer that was not taken stays, unless a reset ends it
-      if (offer_core_epoch == core_epoch && rst_core_n && rst_link_n) begin
+      if (offer_core_epoch == core_epoch && rst_core_n) begin
         if (link_ro_valid !== 1'b1 || link_ro_data !== offer_word)
           fail($sformatf("readout word %h withdrawn or changed before it was taken", offer_word));
       end else if (link_ro_valid === 1'b1 && link_ro_data !== offer_word) begin
@@ -437,7 +464,7 @@ module skua_edges_tb;
   int          ready_percent   = 80;
   bit          snap_valid      = 0;
   bit [31:0]   snap_word       = 0;
-  int          snap_link_epoch = 0;
+  bit          snap_entering   = 0;
   bit [31:0]   rx_words [$];
   int          response_seq_next = 0;
   bit [31:0]   response_header_q [$];
@@ -449,7 +476,7 @@ module skua_edges_tb;
     link_ro_ready    = ready;
     snap_valid       = link_ro_valid === 1'b1;
     snap_word        = link_ro_data;
-    snap_link_epoch  = link_epoch;
+    snap_entering    = link_enters_next();
     offer_seen       = snap_valid && !ready;
     offer_word       = snap_word;
     offer_core_epoch = core_epoch;
@@ -462,10 +489,11 @@ module skua_edges_tb;
   end
 
   // The bench drives link_ro_ready only at falling edges, and the design
-  // changes link_ro_valid only at rising edges or with a link reset, so the
-  // values seen at the falling edge are those of the transfer.
+  // changes link_ro_valid only at rising edges, so the values seen at the
+  // falling edge are those of the transfer. The edge at which the link
+  // domain enters reset takes no word.
   always @(posedge clk_link) begin
-    if (snap_valid && link_ro_ready && snap_link_epoch == link_epoch && rst_link_n) rx_take(snap_word);
+    if (snap_valid && link_ro_ready && !snap_entering) rx_take(snap_word);
     snap_valid = 0;
   end
 
@@ -630,14 +658,22 @@ module skua_edges_tb;
 
   task automatic link_reset_assert();
     rst_link_n = 0;
-    link_fall_time = $realtime;
+  endtask
+
+  function automatic void link_domain_resets();
     link_epoch++;
     rx_abort();
     response_seq_next = 0;
     link_status_model = 0;
     last_bin_link     = -1;
     frames_since_link = 0;
-  endtask
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (link_enters_next()) link_domain_resets();
+    link_sync_last  = link_sync_first;
+    link_sync_first = rst_link_n;
+  end
 
   task automatic link_reset_release();
     rst_link_n = 1;
