@@ -434,8 +434,40 @@ proc csv_field {text} {
 # FREE LOADS
 # With REACH, every tied flop of a domain is given a free load of its own:
 # candidate leaves within reach, nearest pairs first, each leaf up to its
-# room, so that the two flops of a cluster never count on one free load.
+# room, so that the two flops of a cluster never count on one free load. A
+# flop left over by that order takes a load from a flop that can move to
+# another leaf with room (an augmenting path), so the count is the largest
+# that the leaves' room allows.
+proc take_free_load {name seen_name} {
+    upvar $seen_name seen
+    foreach candidate [dict get $::candidates $name] {
+        lassign $candidate distance leaf entry
+        if {[dict exists $seen $leaf]} {
+            continue
+        }
+        dict set seen $leaf 1
+        set holders [expr {[dict exists $::holders $leaf] ? [dict get $::holders $leaf] : {}}]
+        if {[llength $holders] < [dict get $::room $leaf]} {
+            dict lappend ::holders $leaf $name
+            dict set ::assigned $name [list $entry $distance]
+            return 1
+        }
+        foreach other $holders {
+            if {[take_free_load $other seen]} {
+                set holders [dict get $::holders $leaf]
+                dict set ::holders $leaf [lreplace $holders [lsearch -exact $holders $other] \
+                    [lsearch -exact $holders $other] $name]
+                dict set ::assigned $name [list $entry $distance]
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set assigned [dict create]
+set candidates [dict create]
+set holders [dict create]
 if {$reach ne ""} {
     set pairs {}
     foreach inst $flops {
@@ -467,14 +499,26 @@ if {$reach ne ""} {
         lassign $pair distance name entry
         set leaf [[lindex $entry 0] getName]
         if {![dict exists $room $leaf]} {
-            dict set room $leaf [expr {$fanout_limit - [lindex $entry 1]}]
+            dict set room $leaf [expr {max(0, $fanout_limit - [lindex $entry 1])}]
         }
-        if {[dict exists $assigned $name] || [dict get $room $leaf] <= 0} {
+        dict lappend candidates $name [list $distance $leaf $entry]
+        set holders_now [expr {[dict exists $holders $leaf] ? [dict get $holders $leaf] : {}}]
+        if {[dict exists $assigned $name] || [llength $holders_now] >= [dict get $room $leaf]} {
             continue
         }
         dict set assigned $name [list $entry $distance]
-        dict incr room $leaf -1
+        dict lappend holders $leaf $name
     }
+    set moved 0
+    dict for {name options} $candidates {
+        if {![dict exists $assigned $name]} {
+            set seen [dict create]
+            if {[take_free_load $name seen]} {
+                incr moved
+            }
+        }
+    }
+    puts "free loads: [dict size $assigned] flops given one, $moved of them by moving another flop's"
 }
 
 set rows {}
