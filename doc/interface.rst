@@ -747,12 +747,14 @@ crossing FIFO. These times hold with ``clk_core`` at 8.00 to 8.70 ns and
    * - ``rst_link_n`` low, ``rst_core_n`` high
      - ``link_cfg_ready`` and ``link_ro_valid`` fall at the second
        ``clk_link`` edge after the fall (25 ns at most, 37.5 ns with a
-       synchronizer stage resolving late), and words taken at the edges
-       before it are taken. At that edge the decoder, framer, REJECTS and
-       the link sides of the FIFOs are reset, and the core sides are
-       flushed at a ``clk_core`` edge within three ``clk_core`` cycles of
-       the fall. A configuration write that has reached the block by then
-       is carried out whole or lost whole. The histogram keeps running. A drain stops
+       synchronizer stage resolving late). Words taken at the edges before
+       it are taken, and a word taken at that edge is lost with its packet.
+       At that edge the decoder, framer, REJECTS and the link sides of the
+       FIFOs are reset, and the core sides are flushed at a ``clk_core``
+       edge within three ``clk_core`` cycles of the fall. A configuration
+       write that has reached the block by then is carried out whole or
+       lost whole, and a drain frame whose CRC word was taken after the
+       fall may come again. The histogram keeps running. A drain stops
        issuing bank operations at the next frame boundary, every drained
        frame whose CRC word had not been taken is sent again with its own
        number after the reset, the drain then ends, and STATUS bit 4 is set.
