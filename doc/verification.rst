@@ -27,9 +27,10 @@ gates on the kit's ``sg13g2_slgcp_1``.
 The benches in ``tb/`` and ``tests/`` were frozen for release 2.0 at commit
 0ddf38f, and release 2.1 was checked on a patched copy of them (Release 2.1
 below). Release 3.0 took those patches into ``tb/`` and ``tests/`` (commit
-8965141) and added its own tests (Release 3.0 below). The bench in ``tb/``
-is therefore the one that the make targets, CI and the sign-off command
-run, and the sections below describe it as it stands.
+8965141) and added its own tests (Release 3.0 below), and release 4.0
+changed the link reset checks of all three benches (Release 4.0 below).
+The bench in ``tb/`` is therefore the one that the make targets, CI and the
+sign-off command run, and the sections below describe it as it stands.
 
 Stimulus and clocks
 -------------------
@@ -110,17 +111,29 @@ Mark of a masked lane:
 
 Reset values:
 
-* at bring-up, after the power-up reset, ID reads 0x534B4C30 and every
+* at bring-up, after the power-up reset, ID reads 0x534B4C40 and every
   lane's PHASE_OFFSET its reset value
 
 Link ports:
 
-* ``link_cfg_ready`` and ``link_ro_valid`` are low from a link reset on, and
+* the bench models the link reset's synchronizer as two ``clk_link`` flops
+  that sample ``rst_link_n``. The link domain therefore enters reset at the
+  second rising ``clk_link`` edge after the fall, and at once with
+  ``scan_mode`` high. Words and readout words taken at the edges before it
+  are ordinary transfers. At that edge no word is taken, and the decoder
+  model, REJECTS, the link registers, the receiver and the read tickets
+  reset.
+* ``link_cfg_ready`` and ``link_ro_valid`` are low from that edge on, and
   from three link cycles after a core reset on, until both domains are out
   of reset. ``link_cfg_ready`` then rises within 8 link cycles of the later
   release, and ``link_ro_valid`` stays low until it has.
+* outside scan mode both ports change only at rising ``clk_link`` edges.
+  After power-up they may be unknown until the second edge.
 * a readout word offered and not taken stays offered, unchanged, until it
-  is taken or a reset comes
+  is taken, the link domain enters reset or a core reset comes
+* a link reset due at the very time of a rising ``clk_link`` edge could
+  enter at the second or the third edge, so the bench moves it 0.05 ns
+  later and every entry edge is known exactly
 
 Packets and registers:
 
@@ -215,19 +228,25 @@ review that a run covers.
        and arms again under traffic.
      - DR-1, DR-3, DR-4, SR-4, DR-31
    * - ``+test=link_reset +seed=5``
-     - lanes 0 and 2 swap their reset offsets, then a link reset in the
-       middle of a frame, one just after a frame's CRC word, and one followed
-       by a second while the held frames are sent again, each during a drain
-       under the workload. STATUS bit 4 and DRAIN_LAST report the cut, the
-       drain resumes from DRAIN_LAST, and every bin comes out exactly once.
+     - lanes 0 and 2 swap their reset offsets, then three link resets,
+       each during a drain under the workload. The first comes in the middle
+       of a frame, and the receiver holds back every word from there on, so
+       the word offered must stand until the link domain enters reset. The
+       second falls just before the edge that takes a frame's CRC word, so
+       that frame is sent again and discarded by its number. The third is
+       followed by a second reset while the held frames are sent again.
+       STATUS bit 4 and DRAIN_LAST report the cut, the drain resumes from
+       DRAIN_LAST, and every bin comes out exactly once.
        After each link reset ID and every lane's PHASE_OFFSET read as
        before it.
      - DR-6, SR-2
    * - ``+test=packets +seed=6``
      - A reset of the core, the link or both comes before each word of a
        write and of a read, and the host sends the rest of the packet after
-       it. Then come truncated packets, single-bit errors in each word, 600
-       random words, writes to read-only, unused and reserved addresses,
+       it. A link reset falls a link cycle ahead of the word, so that the
+       edge that would take it is the one at which the link domain enters
+       reset. Then come truncated packets, single-bit errors in each word,
+       600 random words, writes to read-only, unused and reserved addresses,
        masks of short registers, target 4, and a write and a read of one
        register back to back. Last, with ``link_ro_ready`` held low, six reads
        fill the response path and three pairs of a lane write and a read of
@@ -314,7 +333,7 @@ Reset values
 
 PHASE_OFFSET resets to 0, 3,562, 7,123 and 10,685 in lanes 0 to 3, the
 2.174 ns lane spacing at 460 MS/s in 1/4,096 of a 2.5 ns bucket, and ID to
-0x534B4C30 (base revision 3 in bits 7:4, metal revision 0 in bits 3:0).
+0x534B4C40 (base revision 4 in bits 7:4, metal revision 0 in bits 3:0).
 ENABLE resets to 1, so the lanes bin with these offsets as soon as the
 clear has ended, before software has written anything. Release 2.0 had
 reset the offsets to 0, 3,277, 6,554 and 9,830, the 2.000 ns spacing of a
@@ -431,15 +450,21 @@ them in the four-state simulator (the command lines are in ``tools/``):
      - the three runs of the reset edge bench, as
        ``signoff/skua_ldm.common.toml`` lists them
    * - ``make bench-bad``
-     - each fault of the table under Faults of release 3.0 in a copy of
+     - each fault of the table under Faults of release 4.0 in a copy of
        ``rtl/``, with the run named for it, which must fail with a mismatch.
        The run is looked up in the design description and then in the extra
        bench of ``skua_tb``. Last comes ``bench-control-fault``.
    * - ``make bench-control``
      - the directed test of CONTROL on ``rtl/``, which CI runs
    * - ``make bench-control-fault``
-     - the same test on a copy of ``rtl/`` in which a link reset clears the
-       core sides of the crossings at once, which must fail with a mismatch
+     - the same test on two copies of ``rtl/``, each with one fault of the
+       link reset repair (Faults of release 4.0), each of which must fail
+       with a mismatch of the check named for it
+   * - ``make bench-control-3.0``
+     - the same test on ``rtl/`` of commit 2ed3bf6 (release 3.0), which
+       passes only if the DRAIN_FIRST check of group l, the ``clk_link``
+       edge check and the FIFO word check all fail there. The ID mismatch
+       is not counted.
    * - ``make bench-control-old``
      - the same test on ``rtl/`` of commit ed02528, which passes only if
        check a fails there for all four lanes
@@ -664,6 +689,14 @@ the three of the reset edge bench and the four of the extra bench of
 its coverage was 100% of lines and branches by the design's own bench; the
 mutants are the 'tool:' row above (25 of 30, 19 of 20 in control logic).
 
+The configuration of release 4.0 runs the same benches. In run bench-4.0-1
+the top's twelve runs, the three runs of the reset edge bench and the four
+extra runs passed, and they covered 943 of 943 lines and 354 of 354
+branches. The mutant check caught 25 of 30 over all modules and 19 of 20
+in control logic. The survivors, 0, 6, 8, 16 and 31 of the draw as at
+release 3.0, are the five mutations of the table under Survivors of the
+gated top, where release 2.0's draw numbers them 0, 7, 9, 16 and 31.
+
 Reset edge bench
 ----------------
 
@@ -688,18 +721,23 @@ reset, and every port is checked in every cycle:
   under the new mask. Where a ``clk_core`` edge falls at the very time of
   the push, either mask is accepted in the word loaded one edge earlier.
   The core reset clears the mask with the stream.
-* ID must read 0x534B4C30
+* ID must read 0x534B4C40
 * ``fb_valid`` falls only with a core reset, after the link port has closed
   and at most five link cycles after ``rst_core_n`` falls. It rises at
   exactly the 13th core edge after ``rst_core_n`` rises: two for the
   synchronizer, one that takes the first sample and ten of latency. The
   bench releases the pin at least 0.5 ns away from a core edge, so that the
   count is exact.
-* ``link_cfg_ready`` and ``link_ro_valid`` are low from a link reset on and
-  from the third link edge after ``rst_core_n`` falls, and the port reopens
-  within eight link edges of the later release
-* a readout word offered and not taken stays unchanged until it is taken
-  or a reset ends the offer
+* ``link_cfg_ready`` and ``link_ro_valid`` are low from the rising
+  ``clk_link`` edge at which the link domain enters reset, which the bench
+  models as ``skua_tb`` does, and from the third link edge after
+  ``rst_core_n`` falls. The port reopens within eight link edges of the
+  later release. Both ports change only at rising ``clk_link`` edges and
+  are not judged before the second edge after power-up, and the bench's
+  link resets fall away from rising edges.
+* a readout word offered and not taken stays unchanged until it is taken,
+  the link domain enters reset or a core reset ends the offer. The framer
+  and link register models reset at the entry edge.
 * every frame passes its header check and CRC-32. A new drain frame
   carries the next sequence number and the next eight bins, and a frame
   sent again after a link reset equals its first copy.
@@ -940,7 +978,7 @@ Directed test of CONTROL
 
 ``skua_control_tb`` in ``tests/skua_control_tb.sv`` drives the top at its
 ports and takes the CRCs and addresses from ``tb/skua_ref_pkg.sv``. It
-reads and, in group r, forces registers inside the design, and the
+reads and, in groups r and l, forces registers inside the design, and the
 sign-off command refuses a design bench that reaches inside the design, so
 it is not among the sign-off command's runs and its checks count in no
 coverage or mutant figure. ``make bench-control`` runs it in the four-state
@@ -948,7 +986,7 @@ simulator, and CI runs that target. The phase word and bucket stay at 0,
 so every sample of every lane lies in the window at the reset offsets and
 an armed lane offers an update in every cycle. Every ``fb_word`` is
 compared in every core cycle with the lane reference, bit 31 as the
-saturation or the mask in force, and ID must read 0x534B4C30. After the
+saturation or the mask in force, and ID must read 0x534B4C40. After the
 histogram first arms, the test keeps the expected armed state of each lane
 and compares it in every core cycle with two probes:
 
@@ -996,9 +1034,16 @@ Then, once for all lanes:
    * - r
      - link resets at the edge of a CONTROL write and in a drain (Release
        3.0 below)
+   * - l
+     - a link reset at the offer of a DRAIN_FIRST write, with an earlier
+       write waiting in command FIFO word 0 (Release 4.0 below)
 
-On the RTL of release 3.0 the test passes with 37 writes over 3,009
-checked core cycles and 1,559 marked words, and group r passes. At release
+Through the link resets of both groups the test also checks that the link
+domain's resets fall at ``clk_link`` edges, models their arrival, and
+checks the words of the three crossing FIFOs (Release 4.0 below).
+
+On the current RTL the test passes with 37 writes over 3,009 checked core
+cycles and 1,559 marked words, and groups r and l pass. At release
 2.0, on the RTL of commit fa6cdf0, all 34 writes of that test passed
 over 2,865 checked core cycles. On the RTL of commit ed02528, which has the
 mask timing of release 1.4, check a failed for every lane:
@@ -1050,8 +1095,10 @@ Not checked
   the design review's DR-27.
 * the extra runs of ``skua_tb`` and the reset edge bench on a netlist. The
   sign-off command's gate-level check takes only the twelve runs of the
-  design description, and the top's configuration of release 3.0 has no
-  target that runs the others on the final netlist.
+  design description, and the top's configuration has no target that runs
+  the others on the final netlist.
+* a link reset that falls at the very time of a rising ``clk_link`` edge,
+  which no run makes (Link ports above)
 
 Release 2.1
 -----------
@@ -1126,9 +1173,9 @@ Patches of the benches
 
 The patches are now part of ``tb/`` and ``tests/``, so their checks are
 described in the sections above (Checks in every run, Runs, Reset edge
-bench, Directed test of CONTROL), with ID 0x534B4C30 in place of
-release 2.1's 0x534B4C21. The bench patch dropped two checks of the frozen
-bench, which followed the mask timing of release 1.4: ``top_write``
+bench, Directed test of CONTROL), with the current ID (Reset values) in
+place of release 2.1's 0x534B4C21. The bench patch dropped two checks of
+the frozen bench, which followed the mask timing of release 1.4: ``top_write``
 stopped the run on a CONTROL write that changed ENABLE and LANE_MASK
 together, and the arm model took the mask to reach the armed register one
 cycle ahead of ENABLE. ``mask_mark`` needs both gone, because it writes
@@ -1140,7 +1187,7 @@ The sign-off command allows a bench twelve runs. The ECO configuration's
 design description therefore kept the twelve runs of release 2.0, and
 ``mask_mark`` and ``mask_reset`` stood in the ECO configuration as a second
 extra bench of the same testbench, after the patched reset edge bench. The
-top's configuration of release 3.0 lists them in the same way.
+top's configuration still lists them in the same way.
 ``make eco-bench`` ran all of them on the RTL, with the edge bench's runs
 starting from random values in two states, and ``make eco-bench-netlist``
 ran the mark's runs on the final netlist (Runs on the final netlist below).
@@ -1219,7 +1266,7 @@ At release 2.1 ``make signoff`` ran ``make checks-eco`` after the sign-off
 command, and it ended with ``make eco-bench``, ``make eco-bench-bad`` and
 ``make eco-bench-netlist``. A whole run thus covered every patched run on
 the RTL, the faults of the mark and the mark's runs on the final netlist.
-The build of release 3.0 runs none of these targets.
+From release 3.0 the build runs none of these targets.
 
 Results of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1669,5 +1716,251 @@ Weak points
   ``phase_rf`` in which the 460 and 500 MS/s offsets give different
   buckets, so it checks the bins alone. The sweep of the same run and the
   random-phase cycles of the other runs cover the tags.
-* The release figures of ``check-xfifo-reset`` are not yet recorded, and
-  it was measured only before the top's hold ECO.
+
+Release 4.0
+-----------
+
+Release 4.0 repairs the link reset (plan, Release 4.0). Release 3.0
+cleared the link domain and the link sides of the crossings at once when
+``rst_link_n`` fell, while the command FIFO's words went on loading at
+``clk_link`` edges, so a fall just before an edge could write a
+half-cleared packet over a word that waited for the core. The link reset
+now reaches the link domain only through ``u_link_reset_sync``, and a link
+reset alone clears no FIFO word. Besides the new ID, 0x534B4C40, the
+benches changed as follows, and every new check was seen to fail on the
+RTL of release 3.0 (commit 2ed3bf6) or on a faulty copy of the new RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - test
+     - run by
+   * - The link domain and the link sides of the crossings enter reset
+       just after a ``clk_link`` edge, so no packet is written half
+       cleared.
+     - group l of the CONTROL test, the ``clk_link`` edge check and the
+       link side arrival model
+     - ``make bench-control`` (CI); ``make bench-control-3.0``;
+       ``make bench-bad`` (``link_sync_clear``)
+   * - A link reset alone clears no word of the three crossing FIFOs.
+     - the FIFO word check of the CONTROL test
+     - ``make bench-control`` (CI); ``make bench-control-3.0``;
+       ``make bench-bad`` (``fifo_words_xfifo``)
+   * - The ports close at the second ``clk_link`` edge after
+       ``rst_link_n`` falls, and transfers before it are taken.
+     - the link port checks of ``skua_tb`` and of the reset edge bench
+     - the sign-off command's bench, coverage and mutant checks;
+       ``make bench``; ``make bench-edges``
+
+Link reset at the offer of a write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Group l puts a link reset where release 3.0 failed. After a core reset,
+six writes of DRAIN_FIRST = 0x008 fill command FIFO words 0 to 5, COMMAND
+= 1 takes word 6 and waits in the core for the banks' clear, and writes of
+0x010 and 0x018 follow in words 7 and 0. X is the ``clk_core`` edge after
+which every bank's ``clear_done`` is set. The core carries out COMMAND at
+X+1 and 0x010 at X+4, and it takes word 0 at X+5. A last write of
+DRAIN_FIRST = 0xFF8 is timed so that the decoder offers it to the FIFO at
+the ``clk_link`` edge 4.65 ns before X+5, and ``rst_link_n`` falls 0.5 ns
+before that edge.
+
+The test plans X from the count of core edges that its bring-up measured
+and stretches one low phase of ``clk_link`` once, so that an edge falls at
+the planned offer. It reports a bench error where X, the take of word 0,
+the offer edge or the reset's lead miss the plan by 1 ps or more.
+
+DRAIN_FIRST must then read a value that was written whole: 0x010, 0x018 or
+0xFF8. On the current RTL it reads 0x018. The core carries that write out
+at X+6, and 0xFF8 is lost in the crossing, whose core side enters reset
+just after that edge. The drain that COMMAND started is cut by the same
+reset, and STATUS bit 4 and DRAIN_LAST are checked as in group r.
+
+On the RTL of release 3.0 the fall cleared the command FIFO's write pointer
+while the decoder still offered its packet, so the offer edge wrote 0xFF8
+with its low byte cleared over word 0, and the core carried out 0xF00:
+
+.. code-block:: text
+
+   DRAIN_FIRST reads 00000f00 after a link reset 0.5 ns before the offer of 00000ff8 at 62479.35 ns with 018 waiting in word 0, a value never written whole (010, 018 or ff8)
+
+Link reset edges, arrival and FIFO words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three more checks run through all six link resets alone of groups r and l:
+
+* Every fall of ``link_rst_n`` and of ``link_xfifo_rst_n`` with the core
+  running must come in the time step of a ``clk_link`` edge. At the end
+  each of ``link_rst_n``, ``link_xfifo_rst_n`` and ``core_xfifo_rst_n``
+  must have fallen exactly six times.
+* A zero-delay simulation clears every register on a reset at one time, so
+  the link side has an arrival model like the core side's of group r. When
+  ``link_rst_n`` or ``link_xfifo_rst_n`` falls between edges with the link
+  running and a ``clk_link`` edge less than 1.0 ns away, the command FIFO's
+  write pointer and bits 7:0 of the decoder's data clear at once. The rest
+  of the decoder and ``port_open`` keep their values until 0.1 ns after
+  that edge. A fall at an edge is left alone.
+* From the fall of ``rst_link_n`` until the ports reopen, a word of the
+  command, drain or response FIFO may change only at an edge of its write
+  clock that writes that word, and only to the data written. The check
+  fails if the six resets saw no word written, since it would then have
+  judged nothing. On the current RTL it sees three.
+
+On the current RTL every fall comes at an edge, and the model splits none.
+
+The test on release 3.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-control-3.0`` runs the current test on ``rtl/`` of commit
+2ed3bf6. There the link arrival model splits three of the six falls, and
+each of the three checks fails. The target prints each check's count and
+first mismatch:
+
+.. code-block:: text
+
+   1 x MISMATCH check l: DRAIN_FIRST reads 00000f00 after a link reset 0.5 ns before the offer of 00000ff8 at 62479.35 ns with 018 waiting in word 0, a value never written whole (010, 018 or ff8)
+   12 x MISMATCH check r: link_rst_n fell 5.150 ns after a clk_link edge with the core running
+   21 x MISMATCH check r: u_response_fifo word 0 changed from b801000000c1 to 000000000000 with no write to it, 8.5 ns after rst_link_n fell
+
+The 12 edge mismatches are the falls of ``link_rst_n`` and
+``link_xfifo_rst_n`` in the six resets. Of the 21 word changes, 20 are in
+the response FIFO and one in the drain FIFO, whose words release 3.0
+cleared with the core sides.
+
+Link resets in the sign-off benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``skua_tb`` and the reset edge bench model the link reset's two-stage
+synchronizer. They check both ports closed from the edge at which the link
+domain enters reset, take transfers at earlier edges as ordinary ones,
+allow unknown ports only until the second ``clk_link`` edge after
+power-up, and check that the ports change only at rising ``clk_link``
+edges (Checks in every run, Reset edge bench). Their link resets are
+placed off the rising edges. In ``skua_tb`` the resets in ``packets`` fall
+a link cycle earlier than before, so that each still cuts before its word,
+and ``link_reset`` holds the receiver in mid-frame and takes a frame's CRC
+word at the edge after the fall (Runs).
+
+Both benches were seen to fail on three copies of the RTL. With
+``u_link_reset_sync`` cleared by ``rst_link_n`` at once, as in release 3.0,
+the ports change between edges. With a third stage they are still open at
+the entry edge, and with a single stage a readout word is withdrawn before
+the entry. In the reset edge bench ``link_cuts`` fails on all three.
+
+The CONTROL test's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit 2bbf119 both clocks of the CONTROL test started at time 0
+from their defaults, before the test had read its plusargs, so a run with
+``+link_phase_ns=1.0`` gave the same times as the default 3.1 ns. The
+clocks now start once the plusargs are read, so ``+link_phase_ns`` moves
+``clk_link`` and ``+period_ns`` sets the first ``clk_core`` half period
+too.
+
+Faults of release 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-bad`` holds the eleven faults of the RTL in the table under
+Faults of release 3.0, two of them moved to the new ID, and then runs
+``bench-control-fault``, whose fault of release 3.0 (the core sides
+cleared at once) has given way to two faults of the link reset repair.
+Each control fault must change exactly two lines of its file, or the
+target fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - run
+     - caught by
+   * - ``old_id``
+     - release 3.0's ID, 0x534B4C30
+     - ``workload``
+     - the ID read
+   * - ``id_base_zero``
+     - ID's base revision left at 0, 0x534B4C00
+     - ``resets``
+     - the ID read after the power-up from a random state
+   * - ``link_sync_clear``
+     - ``u_link_reset_sync`` cleared by ``rst_link_n`` at once, as in
+       release 3.0 (``reset_control.sv``)
+     - CONTROL test
+     - check l: DRAIN_FIRST reads 00000f00
+   * - ``fifo_words_xfifo``
+     - the drain and response FIFOs' words on ``core_xfifo_rst_n`` again
+       (``skua_ldm.sv``)
+     - CONTROL test
+     - check r: ``u_response_fifo`` word 0 changed from b801000000c1 to
+       000000000000 with no write to it
+
+Results of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the run or commit named with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what ran
+     - result
+     - run or commit
+   * - the top's bench: the twelve runs, the reset edge bench and the four
+       extra runs
+     - 12 of 12, 3 of 3 and 4 of 4 pass
+     - bench-4.0-1
+   * - the top's coverage
+     - 100%, 943 of 943 lines and 354 of 354 branches
+     - bench-4.0-1
+   * - the top's mutants
+     - 25 of 30 caught, 19 of 20 in control logic, survivors 0, 6, 8, 16
+       and 31 as at release 3.0
+     - bench-4.0-1
+   * - ``make bench-bad``
+     - the eleven faults and both faults of ``bench-control-fault`` caught
+     - bench-4.0-1
+   * - CONTROL test on the current RTL
+     - passes, 37 writes over 3,009 core cycles, 1,559 marked words,
+       DRAIN_FIRST 0x018 in group l
+     - 38f2945
+   * - ``make bench-control-3.0``
+     - the DRAIN_FIRST check fails once, the edge check 12 times and the
+       word check 21 times, 34 mismatches besides the ID
+     - 38f2945
+   * - ``make bench-control-fault``
+     - ``link_sync_clear`` and ``fifo_words_xfifo`` caught
+     - cb482a1
+   * - ``skua_tb`` on the current RTL
+     - the twelve runs and the four extra runs pass
+     - d8b25fd
+   * - ``skua_tb`` on the RTL with the link synchronizer cleared at once,
+       with a third stage and with a single stage
+     - each fails
+     - d8b25fd
+   * - reset edge bench on the current RTL, and ``link_cuts`` on the same
+       three copies
+     - the three runs pass, and ``link_cuts`` fails on each copy
+     - ecaf5ea
+
+Weak points at release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The word check does not catch release 3.0's defect in the command FIFO
+  itself, because the half-cleared packet was put there by a real write at
+  a ``clk_link`` edge. Only group l's DRAIN_FIRST check catches it, at the
+  one point it was built for.
+* The drain FIFO's words are mostly zero when the test's link resets come,
+  so clearing them changes little. On release 3.0's RTL one of the 21 word
+  changes was in the drain FIFO.
+* The link side arrival model never fires on the current RTL. Like the
+  core side's, it acts only where the defect is present.
+* The configuration port has no check against closing one edge early,
+  since a word that the port refuses is simply offered again. Of the
+  faulty synchronizers above, only the readout side catches the single
+  stage.
+* A drain frame whose CRC word was taken after the fall of ``rst_link_n``
+  can be sent again. The interface note allows it (Resets), and the
+  benches check only that its content equals the first copy.
+* As at release 3.0, the CONTROL test counts in no coverage or mutant
+  figure, and no mutant is answered by groups r or l.
