@@ -357,10 +357,12 @@ Exceptions
      - ``set_max_delay -ignore_clock_latency`` of one ``clk_core``
        period (8.00 ns) from ``rst_core_n`` and ``rst_link_n``, with
        ``set_false_path -hold``
-     - both assert asynchronously, and release passes through the reset
-       synchronizers. Assertion reaches every register within one core
-       cycle, and ``link_cfg_ready`` falls within 2.4 ns of
-       ``rst_link_n`` (8.00 ns less its 5.6 ns budget).
+     - ``rst_link_n`` enters only the data inputs of its two
+       synchronizers, one in each clock, and with ``rst_core_n`` low the
+       core reset request (Crossings). ``rst_core_n`` asserts the core
+       domain asynchronously, and both are released through the
+       synchronizers, so neither has a hold to meet. Both must arrive
+       within one core cycle.
    * - top, both
      - ``set_max_delay -ignore_clock_latency`` both ways between
        ``clk_core`` and ``clk_link``, with ``set_false_path -hold``
@@ -400,9 +402,11 @@ sign-off configuration:
    * - ``rst_core_n`` into ``u_core_pin_sync``
      - synchronizer
      - func
-   * - ``rst_link_n`` into the acknowledge flop and the link FIFO release
-       flop of ``reset_control``
-     - other
+   * - ``rst_link_n`` into ``u_link_reset_sync`` (``clk_link``)
+     - synchronizer
+     - func
+   * - ``rst_link_n`` into ``u_core_xfifo_sync`` (``clk_core``)
+     - synchronizer
      - func
    * - ``rst_core_n``, ``rst_link_n``
      - reset
@@ -429,12 +433,20 @@ sign-off configuration:
      - static
      - func
 
-The acknowledge flop and the link FIFO release flop take ``rst_link_n`` on
-their clear as single flops. Their release is safe all the same. The
-acknowledge's input is still low at the first two ``clk_link`` edges after
-``rst_link_n`` rises, and the release flop's clear rises only with the
-acknowledge, at a ``clk_link`` edge. The sign-off tool takes that entry on
-its reason alone.
+A link reset reaches each clock only as data. ``u_link_reset_sync`` clears
+the link domain and the link sides of the crossings just after a
+``clk_link`` edge, and ``u_core_xfifo_sync`` the core sides just after a
+``clk_core`` edge, while the other clock's registers run. Outside scan mode
+no flop takes ``rst_link_n`` on its clear, so release 3.0's 'other' entry
+for the acknowledge flop and the link FIFO release flop
+(``core_acknowledge_n`` and ``link_xfifo_released``) is gone.
+
+The reset pins' entry gives as its reason what each pin asserts.
+``rst_core_n`` asserts, through the acknowledge, the core domain whole with
+both sides of the crossings and every FIFO word. ``rst_link_n`` asserts
+only the core reset request, and only while ``rst_core_n`` is low too, as
+at power-up. That request is the one clear that it reaches outside its two
+synchronizers.
 
 The chain inputs into the partitions count as asynchronous in func,
 because their setup is cut. They are static there, since the tester holds
@@ -443,6 +455,54 @@ them and ``scan_en`` keeps every scan flop on its functional input.
 The partition has one crossing, ``lane_id``, listed as static. Its write
 data bits ``cfg_wdata[31:26]`` are allowed as unread inputs, because no
 lane register is wider than 26 bits.
+
+Crossing reset timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each synchronizer's output flop launches its clear at a clock edge, so the
+clear is an ordinary one-cycle path of that clock. It must reach every reset
+pin that it clears, and through each cleared flop every register that
+samples one, before the next edge. The timer's default ends such a path
+at the reset pin's recovery check, so two own checks time the paths beyond
+it with the clear arcs enabled, in func at the three corners, aged and
+fresh (checks note, Crossing reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - launch
+     - reaches
+     - failing case
+   * - ``check-xfifo-reset``
+     - output flop of ``u_core_xfifo_sync``, ``clk_core``
+     - the core sides of the three crossings
+     - ``check-xfifo-reset-bad``, ``clk_core`` at 3.0 ns
+   * - ``check-link-reset``
+     - output flop of ``u_link_reset_sync``, ``clk_link``
+     - the link domain (decoder, framer, ``port_open`` and the
+       acknowledge), and through ``link_xfifo_released`` the link sides of
+       the three crossings
+     - ``check-link-reset-bad``, ``clk_link`` at 6.0 ns
+
+Both hold ``rst_core_n`` high, as in a link reset alone. Registers that the
+same launch clears, and clock gates whose registers all lie under it, hold
+their reset value at the next edge and are left out. Every other register
+and output port of the launch's clock is timed, the FIFO words among them,
+since no link reset clears them, and at the link side the link ports and
+the command FIFO's clock gates. In the other clock only a synchronizer's first
+stage may take the clear, and any other endpoint there fails the check.
+A check also fails on negative slack, on a launch flop with a clear of its
+own, on fewer than 100 reset pins found and on a corner without a path
+through them. Each failing case must fail at every corner on negative
+slack.
+
+In run release-4.0 ``check-link-reset`` reached FIGURE reset pins and kept
+FIGURE ns of setup at the slow corner (into FIGURE) and FIGURE ns of hold
+at the fast corner, aged, and ``check-link-reset-bad`` failed at FIGURE of
+the three corners. ``check-xfifo-reset`` reached FIGURE reset pins with
+FIGURE ns of setup (into FIGURE) and FIGURE ns of hold, and
+``check-xfifo-reset-bad`` failed at FIGURE of the three corners.
 
 Partition views and macros
 --------------------------
