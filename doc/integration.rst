@@ -14,51 +14,46 @@ one sample pair each per cycle of the 115 MHz ``clk_core`` (8.70 ns). Both
 levels are timed and signed off with ``clk_core`` at 8.00 ns (125 MHz),
 which covers the required period.
 
-The tables below are those of release 3.0 (commit 9c18091), a new layout
-of both levels, base layers included, from the RTL of release 2.1 with
-three repairs (Skua-LDM plan, Release 3.0). The mark of release 2.1 is part
-of that RTL: while lane i is masked (LANE_MASK, CONTROL bits 7:4), bit 31
-of ``fb_word<i>`` is 1, as it is for a saturated charge, with the edges
-given in the Skua-LDM interface note (section Lane mask). Against release
-2.1 the ports show these changes:
+The tables below are those of release 4.0 (commit FIGURE), a new layout
+of the top from the RTL of release 3.0 with its link reset repaired
+(Skua-LDM plan, Release 4.0). Against release 3.0 the ports show these
+changes:
 
-* ``PHASE_OFFSET`` resets to 0, 3,562, 7,123 and 10,685 by lane, the
-  2.174 ns lane spacing of the 460 MS/s digitizer.
-* ID reads 0x534B4C30 (base revision 3, metal revision 0).
-* A drain or clear command written during the banks' clear after a core
-  reset waits in the block until the clear has ended and then runs
-  (Skua-LDM interface note, section Ordering where requests meet).
-* A link reset alone clears the core sides of the crossings in step with
-  ``clk_core``, at an edge within three ``clk_core`` cycles, so a register
-  write waiting in the block is carried out whole or lost whole (Resets).
-* The drain engine takes the acknowledge of a sent frame one ``clk_core``
-  cycle later. This shows at the ports only in the timing of the drain
-  frames.
+* ID reads 0x534B4C40 (base revision 4, metal revision 0).
+* A link reset reaches ``clk_link`` through a synchronizer, so
+  ``link_cfg_ready`` and ``link_ro_valid`` fall at the second ``clk_link``
+  edge after ``rst_link_n`` falls instead of at once. Words taken at the
+  edges before it are taken, and a word taken at that edge is lost with its
+  packet (Resets).
+* A drain frame whose CRC word was taken after the fall of ``rst_link_n``
+  may come again after the reset.
+* After power-up the link outputs are unknown until the second
+  ``clk_link`` edge.
 
-Bits 30:0 of the stream, ``fb_valid``, the latency of 10 cycles, the link
-protocol, the port budgets and the reset times are those of release 2.1.
+The stream, ``fb_valid``, the latency of 10 cycles, the link protocol, the
+port budgets and the times of a core reset are those of release 3.0.
 
-Release 3.0 is not a metal-only change. Both levels were synthesized,
-placed and routed anew, and none of the spare cells that the new layouts
-hold is in use. The floorplan, pin and supply grid scripts of both levels
-are unchanged since release 2.0, so the outline, the pins and the supply
-straps are those of releases 2.0 and 2.1 (Outline, Pins, Power).
+Release 4.0 is not a metal-only change of the top. It was synthesized,
+placed and routed anew, and none of the spare cells that it holds is in
+use. Its floorplan, pin and supply grid scripts are unchanged since release
+2.0, so the outline, the pins and the supply straps are those of releases
+2.0 to 3.0 (Outline, Pins, Power). The partition is release 3.0's,
+unchanged, and its own figures below are those of run release-3.0.
 
-Run release-3.0 is the clean build of commit 9c18091 by ``make signoff``:
-synthesis, layout, fill and views of both levels, the whole sign-off
-command on the partition and on the top's own configuration, and the
-project's own checks (``make -k checks``). On the same build the top's
-figures were then recorded (commit 2ed3bf6), and ``make handoff`` wrote the
-views. Every table names the run it comes from, and figures of the own
-checks are marked "checks of release-3.0". The run's slack tables are
-runs/release-3.0-slack.csv and runs/release-3.0-slack-ports.csv. Release
-2.1 stays rebuildable at commit ec37bd1, and the figures of releases 1.0
-to 2.1 are in their run records.
+Run release-4.0 is the release build of commit FIGURE by ``make signoff``:
+synthesis, layout, fill and views, the whole sign-off command on the
+partition and on the top's own configuration, and the project's own checks
+(``make -k checks``). Every table names the run it comes from, and figures
+of the own checks are marked "checks of release-4.0" (or "checks of
+release-3.0" for the partition's). The run's slack tables are
+runs/release-4.0-slack.csv and runs/release-4.0-slack-ports.csv. Release
+3.0 stays rebuildable at commit 2ed3bf6, and the figures of releases 1.0
+to 3.0 are in their run records.
 
 Outline
 -------
 
-The outline is that of releases 2.0 and 2.1. The final DEF of run
+The outline is that of releases 2.0 to 3.0. The final DEF of run
 release-3.0 measures 3,530.40 x 2,396.52 um with 387 pins, the two supply
 pins included. Run release-3.0, final layout:
 
@@ -233,7 +228,7 @@ does, because sign-off fed each net at both ends of each strap, 2 um inside
 the end, and nowhere else.
 
 Straps, run release-3.0, final layout, the same as at releases 2.0 and
-2.1:
+2.1 and from the same grid script at release 4.0:
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +260,8 @@ Each rail may drop 2% of the supply inside the block, 1.2% in the
 partition's grid and 0.8% in the top's. Sign-off took the strap ends as
 ideal supplies, so the drop in the chip's own ring and supply comes on top
 of these figures. Static drop at the typical corner (1.2 V), with the
-activity of the workload test, run release-3.0:
+activity of the workload test, the partition's in run release-3.0 and the
+top's in run release-4.0:
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +278,14 @@ activity of the workload test, run release-3.0:
      - its 40 TopMetal1 pin shapes of each net
    * - top
      - 0.8%
-     - 0.144% (1.72 mV)
-     - 0.130% (1.56 mV)
+     - FIGURE% (FIGURE mV)
+     - FIGURE% (FIGURE mV)
      - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
        3,518.32 um
 
-The worst points of the two levels do not coincide, so their sum is an
-upper bound on the drop at a partition's cells. Power with the same
-activity, both clocks at their ``func`` periods, typical corner, glitches
-not counted, run release-3.0:
+The sum of the two levels' figures is an upper bound on the drop at a
+partition's cells. Power with the same activity, both clocks at their
+``func`` periods, typical corner, glitches not counted, run release-4.0:
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +293,11 @@ not counted, run release-3.0:
    * - item
      - power
    * - whole block
-     - 99.83 mW, against the goal of 110 mW
+     - FIGURE mW, against the goal of 110 mW
    * - the top's own cells, included above
-     - 18.14 mW
+     - FIGURE mW
    * - each partition, included above
-     - 20.42 mW
+     - FIGURE mW
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -311,7 +306,8 @@ The average current of every strap, rail, via array and clock wire was
 compared with the kit's DC limits (technology LEF, ``DCCURRENTDENSITY
 AVERAGE``) at the slow corner, 1.08 V and 125 C, with the supply grids at
 the sign-off power (``check-current-density``, see the checks note). The
-worst use of the limit, checks of release-3.0:
+worst use of the limit, checks of release-3.0 for the partition and of
+release-4.0 for the top:
 
 .. list-table::
    :header-rows: 1
@@ -326,23 +322,23 @@ worst use of the limit, checks of release-3.0:
        level of the tree (39.9 uA)
      - 1.2%
    * - top
-     - 18.8%, Metal1 rail in the east column (82.7 uA at 3,463.26,
-       1,307.88 um)
-     - 9.5%, single Via1 cut on the clock root net (37.9 uA)
-     - 1.5%
+     - FIGURE%, FIGURE (FIGURE uA)
+     - FIGURE%, FIGURE (FIGURE uA)
+     - FIGURE%
 
 The grids draw the sign-off power with the workload's activity, 20.42 mW
-for each partition and 99.83 mW for the block (18.14 mW of it in the top's
-own cells), taken at 1.08 V. That gives 18.91 mA on each net of a
-partition and 92.43 mA on each net of the top. The timing engine's power
-analysis reads lower with the same activity at the slow corner, 13.43 mW
-for a partition and 11.89 mW for the top's own cells, so the check scales
-them by 1.521 and 1.526. At release 1.1 the two analyses differed, at the
-same corner, almost only in the scan flops. We have not repeated that
-comparison since. The clock and signal currents do not depend on the
-power, and the check takes ``clk_core`` at the signed-off 125 MHz. The
-strap ends carry at most 2.27 mA each, and the most loaded strap segment
-2.28 mA, 3.6% of a 4 um TopMetal2 strap's limit.
+for each partition (run release-3.0) and FIGURE mW for the block (FIGURE mW
+of it in the top's own cells), taken at 1.08 V. That gives 18.91 mA on
+each net of a partition and FIGURE mA on each net of the top. The timing
+engine's power analysis reads lower with the same activity at the slow
+corner, 13.43 mW for a partition and FIGURE mW for the top's own cells, so
+the check scales them by 1.521 and FIGURE. At release 1.1 the two
+analyses differed, at the same corner, almost only in the scan flops. We
+have not repeated that comparison since. The clock and signal currents do
+not depend on the power, and the check takes ``clk_core`` at the
+signed-off 125 MHz. The strap ends carry at most FIGURE mA each, and the
+most loaded strap segment FIGURE mA, FIGURE% of a 4 um TopMetal2 strap's
+limit.
 
 The kit states its limits for 11 years at 105 C and gives no derating. With
 our own estimate by Black's equation, 20 years at 125 C allow about 40% of
@@ -354,18 +350,24 @@ the listed values. Against that estimate the worst use is:
    * - class
      - worst use of the kit's limit
      - of the 20-year estimate
-   * - top supply grid (Metal1 rails)
-     - 18.8%
-     - 47.0%
+   * - top supply grid
+     - FIGURE%
+     - FIGURE%
    * - partition supply grid
      - 12.8%
      - 32.1%
-   * - clock nets
+   * - top clock nets
+     - FIGURE%
+     - FIGURE%
+   * - partition clock nets
      - 10.0%
      - 25.0%
-   * - signal nets
-     - 1.5%
-     - 3.8%
+   * - top signal nets
+     - FIGURE%
+     - FIGURE%
+   * - partition signal nets
+     - 1.2%
+     - 3.0%
 
 Clocks
 ------
@@ -381,7 +383,7 @@ The insertion delay below is the mean arrival of the clock at the top's own
 registers, from the pin, with extracted wires. It is the reference from
 which every port budget counts in the top's sign-off. The spread is the
 largest distance of a register behind a port from that mean. Run
-release-3.0, sign-off clocks check, mode ``func`` (``shift`` gives the same
+release-4.0, sign-off clocks check, mode ``func`` (``shift`` gives the same
 arrivals):
 
 .. list-table::
@@ -393,34 +395,35 @@ arrivals):
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - 2.191 ns
-     - 0.123 ns
-     - 0.810 ns
-     - 0.030 ns
+     - FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - typical (``typ_1p20V_25C``)
-     - 1.358 ns
-     - 0.082 ns
-     - 0.512 ns
-     - 0.023 ns
+     - FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - fast (``fast_1p32V_m40C``)
-     - 0.881 ns
-     - 0.057 ns
-     - 0.345 ns
-     - 0.015 ns
+     - FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
 
 The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
 resets), each driving a branch of its own, and the arrivals above are the
-mean over gated and free registers alike. In flat timing the top's 4,028
-gated ``clk_core`` registers arrive 0.039 to 0.074 ns after its 1,201 free
-ones (checks of release-3.0).
+mean over gated and free registers alike. In flat timing the top's FIGURE
+gated ``clk_core`` registers arrive FIGURE to FIGURE ns after its FIGURE
+free ones (checks of release-4.0).
 
-Flat across both levels the partitions' registers arrive 0.049 ns (slow),
-0.109 ns (typical) and 0.141 ns (fast) after the top's own, inside the flat
-check's bound of 0.20 ns (checks of release-3.0). The mean ``clk_core``
-arrival over the registers of both levels, which flat timing counts the
-budgets from, therefore lies 0.04 ns (slow) to 0.11 ns (fast) after the
-arrival above. A chip that times the block with its timing models (Views)
-takes every arc from the clock pin and depends on neither mean.
+Flat across both levels the partitions' registers arrive FIGURE ns (slow),
+FIGURE ns (typical) and FIGURE ns (fast) after the top's own, inside the
+flat check's bound of 0.20 ns (checks of release-4.0). The mean
+``clk_core`` arrival over the registers of both levels, which flat timing
+counts the budgets from, therefore lies FIGURE ns (slow) to FIGURE ns
+(fast) after the arrival above. A chip that times the block with its
+timing models (Views) takes every arc from the clock pin and depends on
+neither mean.
 
 Sign-off allowed 0.26 ns of setup and 0.05 ns of hold uncertainty on both
 clocks, and the chip's clock jitter must fit in it. Every input, the clocks
@@ -442,7 +445,7 @@ comes out of the budget.
 
 Budgets of mode ``func`` as signed off (constraints/skua_ldm_func.sdc and
 the sign-off limits of the top), with the worst slack at the ports in run
-release-3.0. The slacks are the sign-off run's own, timed on its database,
+release-4.0. The slacks are the sign-off run's own, timed on its database,
 parasitics and views, aged, the least from or to each group of ports:
 
 .. list-table::
@@ -456,38 +459,38 @@ parasitics and views, aged, the least from or to each group of ports:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - +2.367 ns
-     - +0.052 ns
+     - FIGURE ns
+     - FIGURE ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - +0.903 ns
-     - +0.227 ns
+     - FIGURE ns
+     - FIGURE ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - +1.721 ns
-     - +0.311 ns
+     - FIGURE ns
+     - FIGURE ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - +3.173 ns
-     - +0.131 ns
+     - FIGURE ns
+     - FIGURE ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - +4.200 ns
-     - +0.175 ns
+     - FIGURE ns
+     - FIGURE ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.00 ns to every register, hold not timed
-     - +6.831 ns
+     - FIGURE ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - +0.066 ns
+     - FIGURE ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -500,36 +503,28 @@ parasitics and views, aged, the least from or to each group of ports:
      -
 
 These slacks time the paths into and out of the partitions through the
-partition's timing views. The least of them, +0.052 ns of hold on
-``adc_lg3[6]`` into ``u_lane3``, is also the top's least hold slack in
-sign-off, in both modes, and the slack table check gives the same for the
-ADC inputs. The scan inputs keep +0.066 ns (``scan_in[17]`` into
-``u_lane2``). Each phase input passes a delay cell
-(``sg13g2_dlygate4sd3_1``) between its port buffer and its fan-out to the
-four partitions, so its hold does not rest on the balance of the two
-levels' trees. That gives the phase inputs +0.227 ns of hold at the fast
-corner, aged, the same in the slack table check (checks of release-3.0).
-The slack table check fails where the phase inputs' hold falls under
-0.05 ns.
+partition's timing views. The top's least hold slack in sign-off is
+FIGURE ns (FIGURE), and its worst setup FIGURE ns (FIGURE). Each phase
+input passes a delay cell (``sg13g2_dlygate4sd3_1``) between its port
+buffer and its fan-out to the four partitions, so its hold does not rest on
+the balance of the two levels' trees. The delay cell costs the phase inputs
+about 0.7 ns of setup at the slow corner. The slack table check gives the
+ports' slacks again and fails where the phase inputs' hold falls under
+0.05 ns (checks of release-4.0).
 
-The delay cell costs the phase inputs about 0.7 ns of setup at the slow
-corner (0.703 ns on ``phase_rf[4]`` in the sign-off run), so their
-+0.903 ns (``phase_bucket[1]`` into ``u_lane1``) is the least of any port
-and also the top's worst setup in sign-off. The synchronized core reset
-from ``u_reset_control`` into the partitions' ``rst_core_n`` pins, which
-the partition's view times as a setup check, keeps +0.996 ns
-(``u_lane0``). Inside the partitions the phase word has a minimum input
-delay of 0.20 ns, and the top delivers at least 0.305 ns at every leaf load
-at the fast corner, aged (0.311 ns fresh, 0.819 ns at the slow corner), in
-both modes (checks of release-3.0, Skua-LDM constraints note, section
-Minimum input delay of the phase word).
+The synchronized core reset from ``u_reset_control`` into the partitions'
+``rst_core_n`` pins, which the partition's view times as a setup check,
+keeps FIGURE ns (FIGURE). Inside the partitions the phase word has a
+minimum input delay of 0.20 ns, and the top delivers at least FIGURE ns at
+every leaf load at the fast corner, aged (FIGURE ns fresh, FIGURE ns at the
+slow corner), in both modes (checks of release-4.0, Skua-LDM constraints
+note, section Minimum input delay of the phase word).
 
-Flat across both levels every path is met, aged, in both modes. The least
-setup is +0.808 ns, the read of bank 0's sum SRAM into ``read_sum[0]`` in
-each of the four partitions, at the slow corner. The least hold is
-+0.044 ns at the stream output ``fb_word1[17]`` at the fast corner, which
-flat timing counts from the later mean arrival of both levels (Clocks).
-Fresh, the least are +0.998 ns and +0.085 ns (checks of release-3.0).
+Flat across both levels, aged, in both modes, the least setup is FIGURE ns
+(FIGURE) at the slow corner and the least hold FIGURE ns (FIGURE) at the
+fast corner, which flat timing counts from the later mean arrival of both
+levels (Clocks). Fresh, the least are FIGURE ns and FIGURE ns (checks of
+release-4.0).
 
 Mark paths
 ~~~~~~~~~~
@@ -540,22 +535,23 @@ term ahead of the output register, so every output stays 0 while
 ``fb_valid`` is low. From release 3.0 these are ordinary paths of the
 synthesized top, timed by the sign-off run with every other path, and the
 ECO check of release 2.1 (``check-mark-paths``) is not run. In run
-release-3.0, mode ``func``, aged, the four bit-31 registers keep +3.209 ns
-of setup at the slow corner (from ``u_lane3``'s ``stream_valid`` into
-``fb_word2[31]``) and +0.282 ns of hold at the fast corner (from
-``lane_mask[3]``). At the ports ``fb_word0[31]`` to ``fb_word3[31]`` keep
-+2.170 ns of setup and +0.313 ns of hold, inside the stream row of the
-table above.
+release-4.0, mode ``func``, aged, the four bit-31 registers keep FIGURE ns
+of setup at the slow corner (FIGURE) and FIGURE ns of hold at the fast
+corner (FIGURE). At the ports ``fb_word0[31]`` to ``fb_word3[31]`` keep
+FIGURE ns of setup and FIGURE ns of hold.
 
 Resets
 ------
 
 Each clock domain has its own reset, ``rst_core_n`` and ``rst_link_n``,
-both active low. They assert asynchronously and are released through
-synchronizers inside the block, so the chip needs no timing between a reset
-and either clock. Each must stay low for at least 100 ns with both clocks
-running, and at power-up both must be asserted that long. They may be
-released in either order.
+both active low and asynchronous to both clocks. ``rst_core_n`` asserts the
+core domain without waiting for a clock, while ``rst_link_n`` reaches each
+clock only as data, through a synchronizer of that clock. Both are released
+through synchronizers inside the block, so the chip needs no timing between
+a reset and either clock. Each must stay low for at least 100 ns with both
+clocks running, and at power-up both must be asserted that long, also with
+both clocks running, because the link outputs are unknown until the second
+``clk_link`` edge. The resets may be released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -571,20 +567,29 @@ released in either order.
        drain or clear command written before then waits until the clear
        has ended.
    * - ``rst_link_n``
-     - closes both link ports at once and resets the decoder, the framer
-       and the link sides of the FIFOs. The core sides are flushed at a
-       ``clk_core`` edge within three ``clk_core`` cycles. The command
-       FIFO's words are kept, since only the core reset clears them. The
-       histogram keeps running. A drain sends its unconfirmed frames again
-       after the release and ends.
+     - closes both link ports at the second ``clk_link`` edge after the
+       fall, 25 ns later at most (37.5 ns with a synchronizer stage
+       resolving late). Words taken at the edges before it are taken, and a
+       word taken at that edge is lost with its packet. At that edge the
+       decoder, the framer and the link sides of the FIFOs are reset, and
+       the core sides are flushed at a ``clk_core`` edge within three
+       ``clk_core`` cycles of the fall. No FIFO word is cleared, and a
+       register write that has reached the block is carried out whole or
+       lost whole. The histogram keeps running. A drain sends its
+       unconfirmed frames again after the release and ends, and a frame
+       whose CRC word was taken after the fall may come again with its own
+       number.
    * - both
      - resets both domains as above
 
-The clear of the core sides is timed by the own check
-``check-xfifo-reset`` on every path from its synchronizer through the 931
-reset pins it clears to a ``clk_core`` register outside them: +0.282 ns
-of setup at the slow corner (into ``u_drain_engine.last_bin``) and
-+0.504 ns of hold at the fast corner, func, aged (checks of release-3.0).
+Each side's clear starts at an edge of its own clock and is timed by an
+own check on every path from its synchronizer through the reset pins it
+clears to a register of that clock outside them (Skua-LDM constraints note,
+section Crossing reset timing). In func, aged, ``check-link-reset`` found
+FIGURE reset pins in ``clk_link``, with FIGURE ns of setup at the slow
+corner (into FIGURE) and FIGURE ns of hold at the fast corner, and
+``check-xfifo-reset`` FIGURE reset pins in ``clk_core``, with FIGURE ns
+(into FIGURE) and FIGURE ns (checks of release-4.0).
 
 ``link_cfg_ready`` rises at most 8 ``clk_link`` cycles after the later
 release, and ``link_ro_valid`` stays low until then. The outcome of every
@@ -597,7 +602,7 @@ Scan
 
 Every flop of both levels is in one of 40 chains. The chains were traced
 through the final netlists and shifted in simulation by the project's scan
-check (checks of release-3.0, on the final netlists of run release-3.0):
+check (checks of release-4.0, on the final netlists of run release-4.0):
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +630,11 @@ check (checks of release-3.0, on the final netlists of run release-3.0):
    * - 32 to 37
      - clk_core
      - top
-     - 871 or 872
+     - FIGURE
    * - 38, 39
      - clk_link
      - top
-     - 358, 359
+     - FIGURE
 
 No chain inverts, and each holds the flops of one clock. The scan check
 writes each chain's flops, in order from its ``scan_in`` bit, to
@@ -640,9 +645,8 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was +0.052 ns of hold on ``adc_lg3[6]`` into
-``u_lane3`` at the fast corner, as in ``func`` (run release-3.0). The scan
-check held both resets high while shifting.
+Its smallest slack was FIGURE ns of hold (FIGURE) at the fast corner (run
+release-4.0). The scan check held both resets high while shifting.
 
 SRAMs
 -----
@@ -760,7 +764,7 @@ Activ fill can only go where no cell lies, since no device layer may be
 drawn over a cell: in the partition that is the SRAMs' 40 um halos, at the
 top the channels and margins. The fill cells of the rows already carry
 Activ and GatPoly. GatPoly is left unfilled, because the cells' own gate
-and fill-cell poly give 23.2% (partition) and 22.3% (top) against the
+and fill-cell poly give 23.2% (partition) and FIGURE% (top) against the
 kit's minimum of 15%, and poly fill would take room from Activ fill, whose
 margin is the thinner.
 
@@ -772,8 +776,9 @@ Clock trunk wires (Metal4 and Metal5 at twice minimum width) keep fill
 sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
 ground and 0.074 fF/um to one neighbour at minimum spacing, and the
 keep-out costs little density because the trunks are short (the
-partition's 17.8 mm on Metal4 and 41.8 mm on Metal5, the top's 2.5 and
-1.5 mm, fill reports of run release-3.0).
+partition's 17.8 mm on Metal4 and 41.8 mm on Metal5 in the fill reports
+of run release-3.0, the top's FIGURE and FIGURE mm in those of run
+release-4.0).
 
 The partition's TopMetal2 fill is drawn for its four places in this top.
 The top's straps cross the four copies at y offsets 1.02 um apart, so the
@@ -781,9 +786,9 @@ partition keeps 19 bands of 7.06 um free of TopMetal2 fill (y = 4.94 to
 12.00 um + k x 30 um in its own coordinates), plus 3.0 um. A chip that
 places the partition elsewhere must draw its fill again.
 
-Densities after fill, run release-3.0, from the kit's density deck in the
-sign-off run of each level, which the fill reports match to within 0.05
-points:
+Densities after fill, from the kit's density deck in the sign-off run of
+each level, the partition's in run release-3.0 and the top's in run
+release-4.0, which the fill reports match to within 0.05 points:
 
 .. list-table::
    :header-rows: 1
@@ -795,42 +800,43 @@ points:
    * - Activ
      - 35 to 55%
      - 39.6%
-     - 40.1%
+     - FIGURE%
    * - GatPoly
      - 15% or more
      - 23.2%
-     - 22.3%
+     - FIGURE%
    * - Metal1
      - 35 to 60%
      - 48.3%
-     - 49.1%
+     - FIGURE%
    * - Metal2
      - 35 to 60%
      - 42.5%
-     - 42.2%
+     - FIGURE%
    * - Metal3
      - 35 to 60%
      - 42.8%
-     - 42.3%
+     - FIGURE%
    * - Metal4
      - 35 to 60%
      - 49.1%
-     - 47.7%
+     - FIGURE%
    * - Metal5
      - 35 to 60%
      - 37.8%
-     - 40.6%
+     - FIGURE%
    * - TopMetal1
      - 25 to 70%
      - 44.9%
-     - 45.1%
+     - FIGURE%
    * - TopMetal2
      - 25 to 70%
      - 35.1%
-     - 49.0%
+     - FIGURE%
 
-The kit's density rules passed at both levels in the sign-off DRC of run
-release-3.0.
+The kit's density rules passed at the partition in the sign-off DRC of
+run release-3.0, and at the top the sign-off DRC of run release-4.0 gave
+FIGURE.
 
 The chip must not fill inside the block's outline on any layer, and its
 own fill outside must keep the kit's filler spacing to the outline (1.0 um
@@ -846,8 +852,8 @@ estimated the fill's effect with ``check-fill-timing`` (checks note): each
 level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
-capacitance: 12.0% on the partition's nets and 8.0% on the top's.
-Estimates, aged, flat, checks of release-3.0:
+capacitance: 12.0% on the partition's nets and FIGURE% on the top's.
+Estimates, aged, flat, checks of release-4.0:
 
 .. list-table::
    :header-rows: 1
@@ -858,49 +864,42 @@ Estimates, aged, flat, checks of release-3.0:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - +0.808, +0.540 ns
-     - +0.269, +0.279 ns
-     - +0.143 ns
-     - +0.068 ns
+     - FIGURE, FIGURE ns
+     - FIGURE, FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - func, typical
-     - +1.648, +1.557 ns
-     - +0.152, +0.156 ns
-     - +0.094 ns
-     - +0.044 ns
+     - FIGURE, FIGURE ns
+     - FIGURE, FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - func, fast
-     - +2.103, +2.060 ns
-     - +0.044, +0.069 ns
-     - +0.066 ns
-     - +0.034 ns
+     - FIGURE, FIGURE ns
+     - FIGURE, FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - shift, slow
-     - +22.605, +22.293 ns
-     - +0.221, +0.097 ns
-     - +0.143 ns
-     - +0.068 ns
+     - FIGURE, FIGURE ns
+     - FIGURE, FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - shift, typical
-     - +25.420, +25.219 ns
-     - +0.152, +0.102 ns
-     - +0.094 ns
-     - +0.044 ns
+     - FIGURE, FIGURE ns
+     - FIGURE, FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
    * - shift, fast
-     - +26.957, +26.830 ns
-     - +0.044, +0.066 ns
-     - +0.066 ns
-     - +0.034 ns
+     - FIGURE, FIGURE ns
+     - FIGURE, FIGURE ns
+     - FIGURE ns
+     - FIGURE ns
 
-``clk_link`` arrives 0.015 to 0.035 ns later. Fresh, setup stays at
-+0.873 ns or more and hold at +0.100 ns or more. The signed-off margins
-cover the estimate: no slack turns negative, the least setup keeps more
-than the +0.20 ns that release 2.0 targets (Skua-LDM plan, Release 2.0),
-and the two levels' mean arrivals stay within 0.113 ns of each other,
-inside the 0.20 ns of the flat check. The least setup with fill is the
-synchronized core reset from ``u_reset_control`` into ``u_lane0``'s bank
-registers, whose least slack falls from +0.954 ns flat without fill to
-+0.540 ns with it at the slow corner. The least hold in ``func`` is at the
-stream outputs at the fast corner: +0.044 ns on ``fb_word1[17]`` without
-fill and +0.069 ns on ``fb_valid`` with it. In ``shift`` the fill takes
-the most hold from ``rst_link_n`` into ``u_core_xfifo_sync`` at the slow
-corner (+0.221 to +0.097 ns). The insertion delays of the Clocks table
+``clk_link`` arrives FIGURE to FIGURE ns later. Fresh, setup stays at
+FIGURE ns or more and hold at FIGURE ns or more. With fill the least setup
+is FIGURE ns (FIGURE) and the least hold FIGURE ns (FIGURE), and the two
+levels' mean arrivals stay within FIGURE ns of each other. The flat check
+allows them 0.20 ns, and release 2.0 targets at least +0.20 ns of setup
+(Skua-LDM plan, Release 2.0). The insertion delays of the Clocks table
 grow by up to the figures above.
 
 Views
@@ -908,11 +907,11 @@ Views
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``, from the
-level's final layout and its own sign-off run. Release 3.0's were written
-on the build of run release-3.0 from a checkout of commit 2ed3bf6, whose
-manifest names that commit, 40 files in all. Both levels are laid out
-anew, so a chip that holds release 2.1's views must take every view of
-both levels again.
+level's final layout and its own sign-off run. Release 4.0's were written
+on the build of run release-4.0 from a checkout of commit FIGURE, whose
+manifest names that commit, FIGURE files in all. The top is laid out anew,
+so a chip that holds release 3.0's views must take every view of the top
+again.
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +942,7 @@ both levels again.
      - the top's Liberty model against flat timing, port by port
    * - ``trunks/``
      - every wire of each level's clock trunk with its layer and width
-       (5,713 segments in the partition, 87 at the top)
+       (5,713 segments in the partition, FIGURE at the top)
 
 How to read them:
 
@@ -961,13 +960,10 @@ How to read them:
   timing of the top and the four partitions at every port but the clocks,
   the resets (recovery and removal) and scan ports included, on each
   clock and at each corner. A value that only one side times fails the
-  check. Every other value is judged against 0.020 ns. In run release-3.0
-  the top's models are never optimistic by more than 0.003 ns, and are
-  pessimistic by up to 0.026 ns at ``scan_out`` (latest clock to output,
-  slow corner). In each mode 32 ``scan_out`` values at the slow corner, 32
-  at the typical corner and 9 at the fast corner lie over 0.020 ns, all
-  pessimistic, and no data, reset or hold value does. The data ports agree
-  within 0.013 ns.
+  check. Every other value is judged against 0.020 ns. In run release-4.0
+  the top's models are never optimistic by more than FIGURE ns, and are
+  pessimistic by up to FIGURE ns (FIGURE). In each mode FIGURE values lie
+  over 0.020 ns, and the data ports agree within FIGURE ns.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -977,42 +973,27 @@ How to read them:
   names. A chip flow without those procedures can time the ports against
   the arrivals of the Clocks table instead.
 * ``MANIFEST.txt`` names each view's origin with the verdict of the
-  sign-off run that read it: PASS for the partition's run and FAIL for the
-  top's whole run in ``make signoff`` (see Not signed off).
+  sign-off run that read it, the whole runs of ``make signoff`` (see Not
+  signed off).
 
 Not signed off
 --------------
 
-In run release-3.0 the partition's whole run gave ``SIGNOFF PASS
-skua_lane`` (30 checks, DRC with density, LVS, antenna, drop and every
-timing check among them). The top's whole run ended ``SIGNOFF FAIL skua_ldm
-(not signed off): 29 passed; failed: crossings, record; open: mutants``,
-so the top is not signed off:
+In run release-4.0 the partition's whole run gave FIGURE and the top's
+whole run gave FIGURE, and the release runs gave FIGURE and FIGURE. A
+release run allows nothing open, so the top's cannot pass while the
+mutants row of signoff/pending stands, as at releases 1.2 to 3.0. The
+top's equivalence and RTL checks paired FIGURE registers each. Of the
+project's own checks FIGURE failed (checks of release-4.0).
 
-* The crossing check passed 12 of its 13 entries. The synchroniser entry
-  of ``rst_link_n`` into ``u_core_xfifo_sync`` matched no crossing, since
-  the reset pins' entry ahead of it had already taken that one. The
-  entries of the top's configuration were put in order after the run
-  (commit b7ac6fd), and on the same build the crossing check then passed,
-  13 of 13.
-* The record check failed on the count of endpoints under exceptions,
-  12,880 against the 12,866 that runs/signoff.csv then held from release
-  2.0, where no difference is allowed. The top's figures of release 3.0
-  were recorded after the run (commit 2ed3bf6).
-* The mutants bar is open on a 'tool:' row of signoff/pending (below).
-
-On commit 2ed3bf6 with the same build, the top's whole run on the recorded
-rows gave ``SIGNOFF OPEN skua_ldm (not signed off): 31 passed; open:
-mutants``, and the release runs gave ``SIGNOFF PASS skua_lane: 30 passed``
-and ``SIGNOFF FAIL skua_ldm (not signed off): 31 passed; failed:
-mutants``. A release run allows nothing open, so the top's cannot pass
-while the mutants row stands, as at releases 1.2 to 2.1.
-The top's frozen check and its equivalence and RTL checks (5,946 registers
-each) passed, and the whole runs of both levels ran all 862 of the kit's
-DRC rules and passed. Of the project's own checks only the top's spare
-flip-flops failed (below). The others passed, the survivors, the crossing
-reset and the four-state reset among them (checks of release-3.0). The
-items below are still open or were not checked:
+A spare flip-flop that the nearest-first order leaves without a free load
+now takes one from a flop that can move to another leaf with room, so the
+spare flip-flop check finds the largest matching that the leaves allow.
+With it every spare flip-flop of a clock domain has a free load of its own
+within 200 um, 127 of 127 on release 3.0's top and 128 of 128 on a layout
+of the new top, and the two flops that release 3.0 reported without one
+are no longer a miss. The items below are still open or were not
+checked:
 
 .. list-table::
    :header-rows: 1
@@ -1022,54 +1003,43 @@ items below are still open or were not checked:
      - run
    * - the top's own logic against the planned 14,000 cells. The sign-off
        size check passes (28,000 planned, at most 42,000 logic cells).
-     - 19,371 synthesized cells, 17,959 of them logic cells, in the RTL's
+     - FIGURE synthesized cells, FIGURE of them logic cells, in the RTL's
        synthesis that the equivalence check compares with the layout
-     - release-3.0
+     - release-4.0
    * - the sign-off bar on mutants at the top (85% caught), missed by one
        mutant with the design's own testbench. No survivor shows at a port
        under a legal input.
      - 25 of 30 caught, against 26 needed, 19 of 20 in control logic. The
-       five survivors (0, 6, 8, 16 and 31 of release 3.0's draw) are the
-       same five mutations as at releases 2.0 and 2.1. The reason is
-       recorded in signoff/pending, and the verification note (section
-       Survivors of the gated top) gives the survivors and the own checks
-       that stand in. The survivor check ran each of the five for 40 seeds
-       on release 3.0's RTL with no port differing.
-     - release-3.0, mutants-3.0-1, checks of release-3.0
+       five survivors (0, 6, 8, 16 and 31 of the draw) are the same five
+       mutations as at releases 2.0 to 3.0. The reason is recorded in
+       signoff/pending, and the verification note (section Survivors of
+       the gated top) gives the survivors and the own checks that stand
+       in.
+     - bench-4.0-1
    * - the fill's effect on timing, which the sign-off extraction does not
-       see. Our estimate with grounded fill leaves every flat slack
-       positive.
-     - flat hold at least +0.066 ns aged, setup at least +0.540 ns, top
-       clock arrival up to 0.143 ns later
-     - checks of release-3.0
+       see
+     - flat hold at least FIGURE ns aged, setup at least FIGURE ns, top
+       clock arrival up to FIGURE ns later
+     - checks of release-4.0
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
-     - 23.2% partition, 22.3% top, against 15%
-     - release-3.0
+     - 23.2% partition, FIGURE% top, against 15%
+     - release-3.0, release-4.0
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
      - 19 bands kept free
      - release-3.0
    * - decap against our droop rule (Skua-LDM floorplan note, section
        Decap). Both levels hold less than the rule asks.
-     - 825.4 of 1,135 pF in a partition (73%), 469.9 of 992 pF at the top
-       (47%), as the decap stage placed it. The final layouts hold the
+     - 825.4 of 1,135 pF in a partition (73%), FIGURE of 992 pF at the top
+       (FIGURE%), as the decap stage placed it. The final layouts hold the
        same decap cells.
-     - release-3.0
-   * - the spare flip-flops of the top, each of which a later metal-only
-       change must be able to clock from a free load of an ungated leaf
-       within 200 um (Skua-LDM plan, section Release 2.0). The partition's
-       22 all have one.
-     - 125 of 136 with a free load, 9 without a clock domain, and
-       ``spare_c47_sdfrbpq_1_1`` and ``spare_c58_sdfrbpq_1_1`` with no
-       free load on an ungated ``clk_core`` leaf within 200 um, so
-       ``check-spare-flops`` fails
-     - checks of release-3.0
+     - release-3.0, release-4.0
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is 47.0%.
-     - 18.8% of the kit's limits
-     - checks of release-3.0
+       equation estimate of 40% of the limits, the worst use is FIGURE%.
+     - FIGURE% of the kit's limits
+     - checks of release-4.0
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
      - not analysed
@@ -1078,15 +1048,12 @@ items below are still open or were not checked:
        which the sign-off command's antenna check cannot replace across the
        partition's abstract. Run outside ``make``.
      - no marker on release 2.0's filled top; 14 markers on a known antenna.
-       Not run on release 3.0's layouts, which passed the sign-off antenna
-       check at both levels.
+       Not run on the layouts of releases 3.0 and 4.0.
      - top-antenna-2
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
-     - in each mode 32 ``scan_out`` values at the slow corner, 32 at the
-       typical and 9 at the fast corner over, by at most 0.026 ns, all
-       pessimistic
-     - release-3.0 (``make handoff``)
+     - in each mode FIGURE values over, by at most FIGURE ns
+     - release-4.0 (``make handoff``)
    * - the partition's timing views against its flat timing, judged at
        0.020 ns, func mode, every port. The shift mode, pin capacitances
        and output slews are not compared.
