@@ -233,6 +233,10 @@ room beside the decap without moving any of it (runs/eco-room-2.0.csv;
 Partition
 ---------
 
+Release 4.0 lays out the top alone. Its partition is release 3.0's,
+unchanged, and the filled GDS of the partition is equal by content to
+release 3.0's.
+
 Size
 ~~~~
 
@@ -635,8 +639,11 @@ tree above). The spare list (``make spare-flops``) gives each tied
 flip-flop a free load of its own on an ungated leaf of its domain, the clock
 of its nearest ungated register, within 200 um, so that the two flops of a
 cluster never count on the same load, and times those leaves with the
-spares joined against the 0.4 ns clock transition. It fails on a flop
-without one. On the global route of run placed-2.0-1 every flop has its
+spares joined against the 0.4 ns clock transition. The loads are handed out
+nearest pair first. A flop left without one then takes the load of a flop
+that can move to another leaf with room (an augmenting path), so the list
+finds the largest matching that the leaves' room allows. It fails on a flop
+without a load. On the global route of run placed-2.0-1 every flop has its
 load at most 152.2 um away (median 48.6 um), on leaves of at most 0.190 ns
 of transition with the spares joined (runs/spare-flops-2.0-skua_lane.csv).
 Release 1.4's final partition fails it, with 21 of its 22 flops short of a
@@ -840,7 +847,11 @@ registers. ``clk_link`` has a tree of its own over its 715 registers. Once
 the trees are built, each root buffer is moved beside its clock pin
 (``clkbuf_0_clk_core`` at 3,508.32 1,303.26 um in run top-final-4), so the
 port net is a short stub that the trunk rule covers from the pin on. Every
-sink stays behind the root, so the balance is kept.
+sink stays behind the root, so the balance is kept. The root of
+``clk_core`` drives the trunk to all four partitions' taps, up to 1 mm from
+the pin, so the clock stage also makes every root ``sg13g2_buf_16``, the
+largest buffer. It must be sized before routing, because a root resized
+later has its trunk routed again round finished wires (Hold ECO).
 
 The top's registers include 4,412 behind 124 clock gates (the groups are
 listed in the specification, Clocks and resets). The gates are ordinary
@@ -979,6 +990,12 @@ net would be drawn at the default width. The detailed router bridges what
 is left (57 nets in run top-final-4), and the rows are filled with plain
 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``).
 
+A trunk net that the router takes round its neighbours climbs through many
+vias, which add resistance where the tree can least afford it. Both
+stages that route the top in detail, the detailed route and the hold ECO,
+therefore count the vias of every trunk net and stop on a net with more
+than eight vias for each of its pins.
+
 Run top-final-4, usage of the first global route and detailed wire before
 the hold ECO:
 
@@ -1045,6 +1062,32 @@ One cell took ``fb_word0[7]`` from -0.037 ns to +0.042 ns, 0.079 ns where
 the ECO counts 0.09 ns, so flat hold ends 8 ps under the ECO's target. It is
 met at every corner in both modes.
 
+Until the clock stage sized the root, the hold ECO replaced a ``clk_core``
+root that the tree builder had sized below ``sg13g2_buf_16`` (run top-final-6:
+``sg13g2_buf_8``, 0.441 ns of slew at the farthest tap at the slow corner,
+against the limit of 0.4 ns) and routed its nets again. On the first layout
+of release 4.0 that route went round the column's finished Metal4 wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clknet_0_clk_core``, run top-layout-4.0-1
+     - before the ECO
+     - after the ECO
+   * - vias
+     - 29
+     - 292
+   * - resistance
+     - 0.97 kOhm
+     - 6.35 kOhm
+
+The partitions' registers then arrived 0.235 ns later than the top's, and
+hold into the partitions fell to -0.21 ns. Since the clock stage now sizes
+the root (Clock tree), the trunk is routed with the rest of the design and
+the ECO no longer routes it again. The next layout routed with no marker
+and clean trunk vias, and at the final stage the partitions were later by
+0.087 ns (slow) and 0.075 ns (fast) (commit 03b93a9).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1073,3 +1116,10 @@ have a free load of their own, 120 on ``clk_core`` leaves and 8 on
 transitions of at most 0.197 ns with the spares joined
 (runs/spare-flops-2.0-skua_ldm.csv). Release 1.4's patched top fails the
 same list, with 115 of its 136 flops short of a leaf.
+
+On release 3.0's top the nearest-first order alone left
+``spare_c47_sdfrbpq_1_1`` and ``spare_c58_sdfrbpq_1_1`` without a free load,
+and on a layout of the new top ``spare_c25`` and ``spare_c36``. With the
+matching every flop of a domain has one, 127 of 127 on release 3.0's top
+and 128 of 128 on the new one, two of them by moving another flop's load.
+With the reach cut to 80 um the list still fails, with 105 loads given.
