@@ -1062,31 +1062,37 @@ One cell took ``fb_word0[7]`` from -0.037 ns to +0.042 ns, 0.079 ns where
 the ECO counts 0.09 ns, so flat hold ends 8 ps under the ECO's target. It is
 met at every corner in both modes.
 
-Until the clock stage sized the root, the hold ECO replaced a ``clk_core``
-root that the tree builder had sized below ``sg13g2_buf_16`` (run top-final-6:
-``sg13g2_buf_8``, 0.441 ns of slew at the farthest tap at the slow corner,
-against the limit of 0.4 ns) and routed its nets again. On the first layout
+Until the clock stage sized the root, the hold ECO replaced a
+``clk_core`` root that the tree builder had sized below ``sg13g2_buf_16``
+(run top-final-6: ``sg13g2_buf_8``, 0.441 ns of slew at the farthest tap
+at the slow corner, against the limit of 0.4 ns) and routed its nets
+again. On the first layout
 of release 4.0 that route went round the column's finished Metal4 wires:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clknet_0_clk_core``, run top-layout-4.0-1
-     - before the ECO
+   * - ``clknet_0_clk_core``
+     - routed, before the ECO
      - after the ECO
+     - release 3.0, final
    * - vias
      - 29
      - 292
+     - 26
    * - resistance
-     - 0.97 kOhm
+     -
      - 6.35 kOhm
+     - 0.97 kOhm
 
-The partitions' registers then arrived 0.235 ns later than the top's, and
-hold into the partitions fell to -0.21 ns. Since the clock stage now sizes
-the root (Clock tree), the trunk is routed with the rest of the design and
-the ECO no longer routes it again. The next layout routed with no marker
-and clean trunk vias, and at the final stage the partitions were later by
-0.087 ns (slow) and 0.075 ns (fast) (commit 03b93a9).
+At the final stage of run top-layout-4.0-1 the partitions' registers then
+arrived 0.235 ns later than the top's at the slow corner, against the bound
+of 0.20 ns, and hold into the partitions fell to -0.206 ns (``adc_lg3[6]``
+into ``u_lane3``, fast corner). Since the clock stage now sizes the root
+(Clock tree), the trunk is routed with the rest of the design and the ECO
+no longer routes it again. The next layout, on commit 03b93a9, routed with
+no marker and clean trunk vias, and at its final stage the partitions were
+later by 0.087 ns (slow) and 0.075 ns (fast).
 
 Spare cells
 ~~~~~~~~~~~
