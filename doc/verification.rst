@@ -1845,8 +1845,10 @@ word at the edge after the fall (Runs).
 Both benches were seen to fail on three copies of the RTL. With
 ``u_link_reset_sync`` cleared by ``rst_link_n`` at once, as in release 3.0,
 the ports change between edges. With a third stage they are still open at
-the entry edge, and with a single stage a readout word is withdrawn before
-the entry. In the reset edge bench ``link_cuts`` fails on all three.
+the entry edge, and the port monitors report them there. With a single
+stage only ``link_reset`` fails, on a readout word withdrawn before the
+entry, while ``packets`` and ``resets`` pass. In the reset edge bench
+``link_cuts`` fails on all three.
 
 The CONTROL test's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1908,14 +1910,19 @@ The figures below are those of the run or commit named with them.
      - run or commit
    * - the top's bench: the twelve runs, the reset edge bench and the four
        extra runs
-     - 12 of 12, 3 of 3 and 4 of 4 pass
+     - 12 of 12, 3 of 3 and 4 of 4 pass, and the sign-off command's bench
+       check 16 of 16
+     - bench-4.0-1
+   * - further seeds of every test, ``resets`` from random values in four
+       and two states, both edge tests with seeds 4 to 11
+     - 67 of 67 pass
      - bench-4.0-1
    * - the top's coverage
      - 100%, 943 of 943 lines and 354 of 354 branches
      - bench-4.0-1
    * - the top's mutants
      - 25 of 30 caught, 19 of 20 in control logic, survivors 0, 6, 8, 16
-       and 31 as at release 3.0
+       and 31 and control survivor 108 as at release 3.0
      - bench-4.0-1
    * - ``make bench-bad``
      - the eleven faults and both faults of ``bench-control-fault`` caught
