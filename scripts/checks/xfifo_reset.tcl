@@ -115,15 +115,20 @@ foreach path $paths_off {
 }
 set ::sta_preset_clear_arcs_enabled 1
 
-# A clock gate whose registers are all under the reset clocks nothing that
-# can take a value while it is asserted. The gate of a gated register
-# stands beside its registers in the hierarchy, behind its own clock tree.
-proc gates_inside {gate} {
-    set name [get_full_name $gate]
-    if {![regsub {\.u_clock_gate\.u_cell$} $name "" group]} {
-        return 0
+# CLOCK GATES
+# The gate of a gated register stands beside its registers in the
+# hierarchy, behind its own clock tree.
+proc gate_registers {gate} {
+    if {![regsub {\.u_clock_gate\.u_cell$} [get_full_name $gate] "" group]} {
+        return {}
     }
-    set registers [get_cells -quiet [string map {[ \\[ ] \\]} $group].q*]
+    return [get_cells -quiet [string map {[ \\[ ] \\]} $group].q*]
+}
+
+# A clock gate whose registers are all under the reset clocks nothing that
+# can take a value while it is asserted.
+proc gates_inside {gate} {
+    set registers [gate_registers $gate]
     if {[llength $registers] == 0} {
         return 0
     }
@@ -135,6 +140,47 @@ proc gates_inside {gate} {
     return 1
 }
 
+# With the cleared flops at their reset values and the core reset released,
+# as in a link reset alone, a gate whose enable and test enable are both low
+# passes no edge while the reset lasts (the write pointers, for one, hold at
+# 0). Its registers cannot load at the next edge, so their setup is taken at
+# the edge after it. The gate's own enable is timed at the next edge.
+set held {}
+foreach cell [get_cells -of_objects $cleared] {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] == 1 && [get_property $outputs lib_pin_name] eq "Q"} {
+        lappend held $outputs
+    }
+}
+set released [get_pins -quiet {u_reset_control.u_core_reset_sync.q$_DFF_*/Q u_reset_control.u_link_storage_sync.q$_DFF_*/Q}]
+if {[llength $released] != 2} {
+    fail "found [llength $released] outputs of the core reset's synchronizers, not 2"
+}
+set_case_analysis 0 $held
+set_case_analysis 1 $released
+set closed {}
+set gates [get_cells -quiet *.u_clock_gate.u_cell]
+set shut_count 0
+foreach gate $gates {
+    set shut 1
+    foreach name {GATE SCE} {
+        set pin [get_pins -quiet -of_objects $gate -filter "lib_pin_name == $name"]
+        if {$pin eq "" || [sta::pin_sim_logic_value $pin] ne "0"} {
+            set shut 0
+        }
+    }
+    if {$shut} {
+        incr shut_count
+        foreach register [gate_registers $gate] {
+            dict set closed [get_full_name $register] 1
+        }
+    }
+}
+unset_case_analysis $held
+unset_case_analysis $released
+puts "gates: $shut_count of [llength $gates] closed by the clear, [dict size $closed] registers behind them"
+set period [get_property [get_clocks $clock] period]
+
 # ENDPOINTS
 # Registers under the same reset hold their reset value at the next edge.
 # In the other clock only the first flop of a synchronizer may sample the
@@ -144,6 +190,8 @@ proc through_clear {side label} {
         -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     set worst ""
     set count 0
+    set later ""
+    set later_count 0
     foreach path $paths {
         set endpoint [get_property $path endpoint]
         set pin_name [get_property $endpoint lib_pin_name]
@@ -171,8 +219,16 @@ proc through_clear {side label} {
             }
             continue
         }
-        incr count
         set slack [get_property $path slack]
+        if {$side eq "max" && $cell ne "" && [dict exists $::closed [get_full_name $cell]]} {
+            set slack [expr {$slack + $::period}]
+            incr later_count
+            if {$later eq "" || $slack < [lindex $later 0]} {
+                set later [list $slack $name]
+            }
+            continue
+        }
+        incr count
         lappend ::endpoints_${side}_$label [list $slack $name]
         if {$worst eq "" || $slack < [lindex $worst 0]} {
             set worst [list $slack $name]
@@ -181,12 +237,17 @@ proc through_clear {side label} {
     if {$count == 0} {
         fail "no $side path through the clear in $::clock, $::mode at $::role"
     }
+    if {$later ne ""} {
+        set ::later_$label [list {*}$later $later_count]
+    }
     return [list {*}$worst $count]
 }
 
 # AGED, THEN FRESH
 set entries {}
 set crossings {}
+set later_aged {}
+set later_fresh {}
 set aged [list [through_clear max aged] [through_clear min aged]]
 foreach {side factor} {-late 1.05 -early 0.95} {
     set_timing_derate $side -cell_delay $factor
@@ -220,7 +281,14 @@ close $stream
 set summary [format "%s %s: %d reset pins; through them setup %.3f ns aged to %s (%d endpoints), hold %.3f ns aged to %s; %d synchronizer entries in %s" \
     $mode $role [llength $cleared] [lindex $aged 0 0] [lindex $aged 0 1] [lindex $aged 0 2] \
     [lindex $aged 1 0] [lindex $aged 1 1] [dict size $entries] $other]
-foreach value [list {*}$aged {*}$fresh] {
+if {$later_aged ne ""} {
+    append summary [format "; %d endpoints behind gates that the clear closes, setup %.3f ns aged at the edge after next" \
+        [lindex $later_aged 2] [lindex $later_aged 0]]
+}
+foreach value [list {*}$aged {*}$fresh $later_aged $later_fresh] {
+    if {$value eq ""} {
+        continue
+    }
     if {[lindex $value 0] < 0} {
         lappend problems "negative slack"
         break
