@@ -100,6 +100,14 @@ Checks
        added, against the same without it
      - no negative slack with the fill
      - constraints note, Derates
+   * - ``check-xfifo-reset``, ``check-link-reset``
+     - ``xfifo_reset.tcl``
+     - setup and hold, fresh and aged, of every path from the link reset's
+       synchronizer in ``clk_core`` and in ``clk_link`` through the reset
+       pins that it clears, with the clear arcs enabled
+     - no negative slack, and in the other clock no endpoint but a
+       synchronizer's first stage
+     - this note, Crossing reset
 
 The Tcl checks share ``views.tcl``, which reads the kit's views for a
 corner, the parasitics and the mode's SDC. Every script fails with a line
@@ -357,6 +365,61 @@ for ten link cycles and then released, and 600 core cycles after. The three
 control outputs are sampled on every edge of either clock from four link
 cycles into reset onwards.
 
+Crossing reset
+~~~~~~~~~~~~~~
+
+A link reset enters each clock only as data, through a synchronizer of its
+own: ``u_core_xfifo_sync`` clears the core sides of the crossings just after
+a ``clk_core`` edge, and ``u_link_reset_sync`` clears the link domain and the
+link sides just after a ``clk_link`` edge. Every register that samples a
+cleared register must then see the whole clear at the next edge of its
+clock. ``check-xfifo-reset`` times the core launch and ``check-link-reset``
+the link launch, in func at the three corners, aged and fresh as in the
+slack table.
+
+The reset pins of a launch are found from their recovery checks with the
+timer's clear arcs off. A flop that they clear passes the clear on from its
+output, so the search is repeated from each new flop until no pin is added.
+In the link domain ``link_xfifo_released`` is such a flop, and it clears the
+link sides of the three FIFOs. The clear arcs are then enabled and every
+path from the launch through those pins is timed. ``rst_core_n`` is held
+high, as in a link reset alone. Otherwise the acknowledge's clear would
+reach the core reset request, which only matters while ``rst_core_n`` is
+low and a core reset clears the core domain at once.
+
+The endpoints are sorted as follows:
+
+* reset pins, and registers that the same launch clears, are left out,
+  because they hold their reset value at the next edge
+* clock gates whose registers all lie under the reset are left out
+* registers and output ports of the launch's clock are timed at the next
+  edge. Among them are the FIFO words, which no link reset clears, and at
+  the link side ``link_ro_valid``, ``link_ro_data`` and ``link_cfg_ready``,
+  which close at that edge.
+* a register behind a clock gate that the clear closes takes no clock at
+  the next edge, so its setup is taken at the edge after it. The gate's
+  enable is still timed at the next edge.
+* in the other clock, the data input of a synchronizer's first stage
+  (``first_stage`` of a ``sync_2ff``) is listed and not timed. Any other
+  endpoint there fails the check, because no register may load across the
+  clocks from a register while it clears.
+
+A gate counts as closed when its enable and its test enable are both low
+with every cleared flop at its reset value and the core reset released,
+as in a link reset alone. The write pointers then hold at 0, so every FIFO
+word but the first is closed, and in the command FIFO the first as well,
+since the decoder offers no word in reset.
+
+The check also fails on a launch flop that has a clear of its own with
+``rst_core_n`` high, since its output would then not change only at its
+clock edge, on fewer than 100 reset pins found, and on a corner without a
+path through them. ``make check-xfifo-reset`` and ``make check-link-reset``
+write ``build/checks/xfifo_reset.csv`` and ``link_reset.csv``, one row for
+each corner and side with the number of endpoints and the fresh and aged
+slack. ``check-xfifo-reset-bad`` runs the core launch with ``clk_core`` at
+3.0 ns and ``check-link-reset-bad`` the link launch with ``clk_link`` at
+6.0 ns, and each passes only if every corner fails on negative slack.
+
 Survivors in lockstep
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -433,8 +496,9 @@ Failing inputs
 
 Each check was shown once to fail on a bad input (run checks-1, run
 release-1.1 for the two checks added with it, run current-density-2 for
-the sign-off power, run survivors-1 for the survivors in lockstep and run
-views-1 for the partition views):
+the sign-off power, run survivors-1 for the survivors in lockstep, run
+views-1 for the partition views, and the sign-off data of release 4.0's
+top and of run release-3.0 for the crossing reset):
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +560,21 @@ views-1 for the partition views):
    * - fill timing
      - a partition GDS whose top cell holds no fill
      - FAIL, no metal fill in the top cell ``skua_lane``
+   * - crossing reset, core
+     - ``clk_core`` at 3.0 ns (``check-xfifo-reset-bad``)
+     - FAIL at every corner, worst -4.840 ns aged at the slow corner
+   * - crossing reset, core
+     - release 3.0's top, whose drain and response words lie under the
+       core sides' reset
+     - FAIL at every corner, 137 ``clk_link`` registers of the framer and
+       of the drain FIFO's read side load from words while they clear
+   * - crossing reset, link
+     - ``clk_link`` at 6.0 ns (``check-link-reset-bad``)
+     - FAIL at every corner, worst -5.203 ns aged at the slow corner
+   * - crossing reset, link
+     - release 3.0's top, whose ``u_link_reset_sync`` is cleared from
+       ``rst_link_n``
+     - FAIL at every corner, the launch flop cleared through its reset pin
    * - survivors in lockstep
      - mutant 0 with reset pulses of 3 to 62 ns
        (``SURVIVORS_SHORT_RESETS=1``), and mutant 20 with legal resets
