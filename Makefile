@@ -463,7 +463,7 @@ check-xfifo-reset:
 	@$(call clear_check,$(XFIFO_DIR),$(XFIFO_TABLE),core,xfifo_reset)
 
 check-xfifo-reset-bad:
-	@$(call clear_bad,$(XFIFO_DIR)_bad,core,xfifo_reset,clk_core,3.0)
+	@$(call clear_bad,$(XFIFO_DIR)_bad,core,xfifo_reset,clk_core,2.5)
 
 check-link-reset:
 	@$(call clear_check,$(LINK_RESET_DIR),$(LINK_RESET_TABLE),link,link_reset)
