@@ -417,7 +417,7 @@ path through them. ``make check-xfifo-reset`` and ``make check-link-reset``
 write ``build/checks/xfifo_reset.csv`` and ``link_reset.csv``, one row for
 each corner and side with the number of endpoints and the fresh and aged
 slack. ``check-xfifo-reset-bad`` runs the core launch with ``clk_core`` at
-3.0 ns and ``check-link-reset-bad`` the link launch with ``clk_link`` at
+2.5 ns and ``check-link-reset-bad`` the link launch with ``clk_link`` at
 6.0 ns, and each passes only if every corner fails on negative slack.
 
 Survivors in lockstep
@@ -561,7 +561,7 @@ top and of run release-3.0 for the crossing reset):
      - a partition GDS whose top cell holds no fill
      - FAIL, no metal fill in the top cell ``skua_lane``
    * - crossing reset, core
-     - ``clk_core`` at 3.0 ns (``check-xfifo-reset-bad``)
+     - ``clk_core`` at 2.5 ns (``check-xfifo-reset-bad``)
      - FAIL at every corner, worst -4.840 ns aged at the slow corner
    * - crossing reset, core
      - release 3.0's top, whose drain and response words lie under the

@@ -477,7 +477,7 @@ fresh (checks note, Crossing reset):
    * - ``check-xfifo-reset``
      - output flop of ``u_core_xfifo_sync``, ``clk_core``
      - the core sides of the three crossings
-     - ``check-xfifo-reset-bad``, ``clk_core`` at 3.0 ns
+     - ``check-xfifo-reset-bad``, ``clk_core`` at 2.5 ns
    * - ``check-link-reset``
      - output flop of ``u_link_reset_sync``, ``clk_link``
      - the link domain (decoder, framer, ``port_open`` and the
