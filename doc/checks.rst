@@ -562,7 +562,7 @@ top and of run release-3.0 for the crossing reset):
      - FAIL, no metal fill in the top cell ``skua_lane``
    * - crossing reset, core
      - ``clk_core`` at 2.5 ns (``check-xfifo-reset-bad``)
-     - FAIL at every corner, worst -4.840 ns aged at the slow corner
+     - FAIL at every corner, worst -5.340 ns aged at the slow corner
    * - crossing reset, core
      - release 3.0's top, whose drain and response words lie under the
        core sides' reset
