@@ -27,16 +27,16 @@ skua_ldm,bench_workload_start_ns,6024
 skua_ldm,cell_area_um2,610781
 skua_ldm,core_area_um2,8.33275e+06
 skua_ldm,die_area_um2,8.46067e+06
-skua_ldm,excepted_endpoints,12880
+skua_ldm,excepted_endpoints,12868
 skua_ldm,exceptions,12
-skua_ldm,hold_slack_ns,0.05157
+skua_ldm,hold_slack_ns,0.067605
 skua_ldm,max_delays_ns,48
 skua_ldm,period_ns,8
-skua_ldm,power_mw,99.8304
-skua_ldm,setup_slack_ns,0.902916
+skua_ldm,power_mw,99.8084
+skua_ldm,setup_slack_ns,0.727037
 skua_ldm,synth_cells,19371
 skua_ldm,timed_endpoints,37653
-skua_ldm,wire_length_um,2.50482e+06
+skua_ldm,wire_length_um,2.5624e+06
 skua_ldm_eco,bench_cycles,16020
 skua_ldm_eco,bench_drop_ppm,0
 skua_ldm_eco,bench_latency_cycles,10
