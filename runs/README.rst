@@ -92,6 +92,7 @@ of the table.
    release-3.0, 2026-12-28, 2ed3bf6, "new layout of both levels, clean build of 9c18091, sign-off and release runs (partition / top)", 0.382 / 0.903, 0.000 / 0.000, 0.090 / 0.052, 0 / 0, 0 / 0, 407659 / 610781
    top-layout-4.0-1, 2026-12-28, 624ecb4, "top layout of the link reset repair to GDS; the hold ECO routed the clock trunk again with 292 vias, hold -0.206 ns into the partitions (fixed in 03b93a9)", 0.27, 0.00, -0.206, 0, 0, -
    bench-4.0-1, 2026-12-28, d8b25fd and ecaf5ea, "the benches of the link reset repair, the CONTROL test on release 3.0's RTL, and bench, coverage and mutants in the sign-off form", -, -, -, -, -, -
+   top-antenna-3, 2026-12-28, 7b5659e on 6d199ec data, the kit's antenna deck without diode credit on the filled top of release 4.0 (no marker), -, -, -, -, -, -
 
 Releases
 --------
