@@ -497,12 +497,13 @@ own, on fewer than 100 reset pins found and on a corner without a path
 through them. Each failing case must fail at every corner on negative
 slack.
 
-In run release-4.0 ``check-link-reset`` reached FIGURE reset pins and kept
-FIGURE ns of setup at the slow corner (into FIGURE) and FIGURE ns of hold
-at the fast corner, aged, and ``check-link-reset-bad`` failed at FIGURE of
-the three corners. ``check-xfifo-reset`` reached FIGURE reset pins with
-FIGURE ns of setup (into FIGURE) and FIGURE ns of hold, and
-``check-xfifo-reset-bad`` failed at FIGURE of the three corners.
+In run release-4.0 ``check-link-reset`` reached 329 reset pins and kept
++1.297 ns of setup at the slow corner (into ``link_cfg_ready``) and
++0.465 ns of hold at the fast corner, aged, and ``check-link-reset-bad``
+failed at each of the three corners. ``check-xfifo-reset`` reached 211
+reset pins with +0.160 ns of setup (into
+``u_drain_fifo.gen_word[0].u_word.q``) and +0.480 ns of hold, and
+``check-xfifo-reset-bad`` failed at each of the three corners.
 
 Partition views and macros
 --------------------------
