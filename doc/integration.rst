@@ -278,8 +278,8 @@ top's in run release-4.0:
      - its 40 TopMetal1 pin shapes of each net
    * - top
      - 0.8%
-     - FIGURE% (FIGURE mV)
-     - FIGURE% (FIGURE mV)
+     - 0.146% (1.75 mV)
+     - 0.130% (1.56 mV)
      - 78 ``VDD`` and 80 ``VSS`` points at the strap ends, x 12.08 and
        3,518.32 um
 
@@ -293,11 +293,11 @@ partition's cells. Power with the same activity, both clocks at their
    * - item
      - power
    * - whole block
-     - FIGURE mW, against the goal of 110 mW
+     - 99.81 mW, against the goal of 110 mW
    * - the top's own cells, included above
-     - FIGURE mW
+     - 18.12 mW
    * - each partition, included above
-     - FIGURE mW
+     - 20.42 mW
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -327,7 +327,7 @@ release-4.0 for the top:
      - FIGURE%
 
 The grids draw the sign-off power with the workload's activity, 20.42 mW
-for each partition (run release-3.0) and FIGURE mW for the block (FIGURE mW
+for each partition (run release-3.0) and 99.81 mW for the block (18.12 mW
 of it in the top's own cells), taken at 1.08 V. That gives 18.91 mA on
 each net of a partition and FIGURE mA on each net of the top. The timing
 engine's power analysis reads lower with the same activity at the slow
@@ -395,32 +395,32 @@ arrivals):
      - ``clk_link`` arrival
      - ``clk_link`` spread
    * - slow (``slow_1p08V_125C``)
-     - FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - 2.248 ns
+     - 0.140 ns
+     - 0.939 ns
+     - 0.099 ns
    * - typical (``typ_1p20V_25C``)
-     - FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - 1.424 ns
+     - 0.082 ns
+     - 0.585 ns
+     - 0.073 ns
    * - fast (``fast_1p32V_m40C``)
-     - FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - 0.957 ns
+     - 0.056 ns
+     - 0.386 ns
+     - 0.055 ns
 
 The top's tree holds 124 clock gates (Skua-LDM plan, section Clocks and
 resets), each driving a branch of its own, and the arrivals above are the
-mean over gated and free registers alike. In flat timing the top's FIGURE
-gated ``clk_core`` registers arrive FIGURE to FIGURE ns after its FIGURE
+mean over gated and free registers alike. In flat timing the top's 4,028
+gated ``clk_core`` registers arrive 0.035 to 0.069 ns after its 1,201
 free ones (checks of release-4.0).
 
-Flat across both levels the partitions' registers arrive FIGURE ns (slow),
-FIGURE ns (typical) and FIGURE ns (fast) after the top's own, inside the
+Flat across both levels the partitions' registers arrive 0.041 ns (slow),
+0.089 ns (typical) and 0.106 ns (fast) after the top's own, inside the
 flat check's bound of 0.20 ns (checks of release-4.0). The mean
 ``clk_core`` arrival over the registers of both levels, which flat timing
-counts the budgets from, therefore lies FIGURE ns (slow) to FIGURE ns
+counts the budgets from, therefore lies 0.03 ns (slow) to 0.08 ns
 (fast) after the arrival above. A chip that times the block with its
 timing models (Views) takes every arc from the clock pin and depends on
 neither mean.
@@ -459,38 +459,38 @@ parasitics and views, aged, the least from or to each group of ports:
    * - ``adc_hg0`` to ``adc_hg3``, ``adc_lg0`` to ``adc_lg3``
      - clk_core
      - in 3.5 ns
-     - FIGURE ns
-     - FIGURE ns
+     - +2.349 ns
+     - +0.071 ns
    * - ``phase_rf``, ``phase_bucket``
      - clk_core
      - in 4.7 ns
-     - FIGURE ns
-     - FIGURE ns
+     - +0.727 ns
+     - +0.227 ns
    * - ``fb_word0`` to ``fb_word3``, ``fb_valid``
      - clk_core
      - out 4.3 ns
-     - FIGURE ns
-     - FIGURE ns
+     - +2.022 ns
+     - +0.293 ns
    * - ``link_ro_ready``, ``link_cfg_data``, ``link_cfg_valid``
      - clk_link
      - in 5.6 ns
-     - FIGURE ns
-     - FIGURE ns
+     - +3.266 ns
+     - +0.150 ns
    * - ``link_ro_data``, ``link_ro_valid``, ``link_cfg_ready``
      - clk_link
      - out 5.6 ns
-     - FIGURE ns
-     - FIGURE ns
+     - +5.064 ns
+     - +0.133 ns
    * - ``rst_core_n``, ``rst_link_n``
      - none
      - 8.00 ns to every register, hold not timed
-     - FIGURE ns
+     - +6.926 ns
      -
    * - ``scan_in``
      - as the chain
      - in 10 ns, setup not timed
      -
-     - FIGURE ns
+     - +0.075 ns
    * - ``scan_out``
      - as the chain
      - not timed
@@ -504,7 +504,9 @@ parasitics and views, aged, the least from or to each group of ports:
 
 These slacks time the paths into and out of the partitions through the
 partition's timing views. The top's least hold slack in sign-off is
-FIGURE ns (FIGURE), and its worst setup FIGURE ns (FIGURE). Each phase
++0.068 ns (``rst_core_n`` into ``u_reset_control.u_core_pin_sync``, mode
+``shift``), and its worst setup +0.727 ns (``phase_rf[8]`` into
+``u_lane0``). Each phase
 input passes a delay cell (``sg13g2_dlygate4sd3_1``) between its port
 buffer and its fan-out to the four partitions, so its hold does not rest on
 the balance of the two levels' trees. The delay cell costs the phase inputs
@@ -514,17 +516,17 @@ ports' slacks again and fails where the phase inputs' hold falls under
 
 The synchronized core reset from ``u_reset_control`` into the partitions'
 ``rst_core_n`` pins, which the partition's view times as a setup check,
-keeps FIGURE ns (FIGURE). Inside the partitions the phase word has a
+keeps +1.739 ns (``u_lane0``). Inside the partitions the phase word has a
 minimum input delay of 0.20 ns, and the top delivers at least FIGURE ns at
 every leaf load at the fast corner, aged (FIGURE ns fresh, FIGURE ns at the
 slow corner), in both modes (checks of release-4.0, Skua-LDM constraints
 note, section Minimum input delay of the phase word).
 
-Flat across both levels, aged, in both modes, the least setup is FIGURE ns
-(FIGURE) at the slow corner and the least hold FIGURE ns (FIGURE) at the
-fast corner, which flat timing counts from the later mean arrival of both
-levels (Clocks). Fresh, the least are FIGURE ns and FIGURE ns (checks of
-release-4.0).
+Flat across both levels, aged, in both modes, the least setup is +0.632 ns
+(``phase_rf[8]`` into ``u_lane0``) at the slow corner and the least hold
++0.044 ns (the stream output ``fb_word1[13]``) at the fast corner, which
+flat timing counts from the later mean arrival of both levels (Clocks).
+Fresh, the least are +0.828 ns and +0.070 ns (checks of release-4.0).
 
 Mark paths
 ~~~~~~~~~~
@@ -535,10 +537,11 @@ term ahead of the output register, so every output stays 0 while
 ``fb_valid`` is low. From release 3.0 these are ordinary paths of the
 synthesized top, timed by the sign-off run with every other path, and the
 ECO check of release 2.1 (``check-mark-paths``) is not run. In run
-release-4.0, mode ``func``, aged, the four bit-31 registers keep FIGURE ns
-of setup at the slow corner (FIGURE) and FIGURE ns of hold at the fast
-corner (FIGURE). At the ports ``fb_word0[31]`` to ``fb_word3[31]`` keep
-FIGURE ns of setup and FIGURE ns of hold.
+release-4.0, mode ``func``, aged, the four bit-31 registers keep +3.587 ns
+of setup at the slow corner (from ``u_lane3``'s ``stream_valid`` into
+``fb_word3[31]``) and +0.277 ns of hold at the fast corner (from
+``lane_mask[2]``). At the ports ``fb_word0[31]`` to ``fb_word3[31]`` keep
++2.092 ns of setup and +0.310 ns of hold.
 
 Resets
 ------
@@ -586,10 +589,11 @@ Each side's clear starts at an edge of its own clock and is timed by an
 own check on every path from its synchronizer through the reset pins it
 clears to a register of that clock outside them (Skua-LDM constraints note,
 section Crossing reset timing). In func, aged, ``check-link-reset`` found
-FIGURE reset pins in ``clk_link``, with FIGURE ns of setup at the slow
-corner (into FIGURE) and FIGURE ns of hold at the fast corner, and
-``check-xfifo-reset`` FIGURE reset pins in ``clk_core``, with FIGURE ns
-(into FIGURE) and FIGURE ns (checks of release-4.0).
+329 reset pins in ``clk_link``, with +1.297 ns of setup at the slow corner
+(into ``link_cfg_ready``) and +0.465 ns of hold at the fast corner, and
+``check-xfifo-reset`` 211 reset pins in ``clk_core``, with +0.160 ns (into
+``u_drain_fifo.gen_word[0].u_word.q``) and +0.480 ns (checks of
+release-4.0).
 
 ``link_cfg_ready`` rises at most 8 ``clk_link`` cycles after the later
 release, and ``link_ro_valid`` stays low until then. The outcome of every
@@ -630,11 +634,11 @@ check (checks of release-4.0, on the final netlists of run release-4.0):
    * - 32 to 37
      - clk_core
      - top
-     - FIGURE
+     - 871 or 872
    * - 38, 39
      - clk_link
      - top
-     - FIGURE
+     - 358, 359
 
 No chain inverts, and each holds the flops of one clock. The scan check
 writes each chain's flops, in order from its ``scan_in`` bit, to
@@ -645,7 +649,8 @@ their synchronizers, so the tester drives them like data. ``scan_en`` high
 shifts the chains and opens every clock gate, and low captures. The shift
 mode (constraints/skua_ldm_shift.sdc) runs both clocks at 40 ns (25 MHz)
 and gives every port 10 ns each way, counted from the same mean arrivals.
-Its smallest slack was FIGURE ns of hold (FIGURE) at the fast corner (run
+Its smallest slack was +0.068 ns of hold (``rst_core_n`` into
+``u_reset_control.u_core_pin_sync``) at the fast corner (run
 release-4.0). The scan check held both resets high while shifting.
 
 SRAMs
@@ -764,7 +769,7 @@ Activ fill can only go where no cell lies, since no device layer may be
 drawn over a cell: in the partition that is the SRAMs' 40 um halos, at the
 top the channels and margins. The fill cells of the rows already carry
 Activ and GatPoly. GatPoly is left unfilled, because the cells' own gate
-and fill-cell poly give 23.2% (partition) and FIGURE% (top) against the
+and fill-cell poly give 23.2% (partition) and 22.3% (top) against the
 kit's minimum of 15%, and poly fill would take room from Activ fill, whose
 margin is the thinner.
 
@@ -777,7 +782,7 @@ sides adds at most 0.031 fF/um to a trunk wire that has 0.094 fF/um to
 ground and 0.074 fF/um to one neighbour at minimum spacing, and the
 keep-out costs little density because the trunks are short (the
 partition's 17.8 mm on Metal4 and 41.8 mm on Metal5 in the fill reports
-of run release-3.0, the top's FIGURE and FIGURE mm in those of run
+of run release-3.0, the top's 2.7 and 1.0 mm in those of run
 release-4.0).
 
 The partition's TopMetal2 fill is drawn for its four places in this top.
@@ -852,7 +857,7 @@ estimated the fill's effect with ``check-fill-timing`` (checks note): each
 level extracted with and without its metal fill as grounded shapes, the
 difference added to each net of the sign-off SPEF, and the top timed flat
 with the four partitions. Grounded fill is an upper bound on the added
-capacitance: 12.0% on the partition's nets and FIGURE% on the top's.
+capacitance: 12.0% on the partition's nets and 7.8% on the top's.
 Estimates, aged, flat, checks of release-4.0:
 
 .. list-table::
@@ -864,40 +869,42 @@ Estimates, aged, flat, checks of release-4.0:
      - mean ``clk_core`` arrival, top registers
      - mean ``clk_core`` arrival, partition registers
    * - func, slow
-     - FIGURE, FIGURE ns
-     - FIGURE, FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - +0.632, +0.456 ns
+     - +0.269, +0.254 ns
+     - +0.091 ns
+     - +0.058 ns
    * - func, typical
-     - FIGURE, FIGURE ns
-     - FIGURE, FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - +1.534, +1.427 ns
+     - +0.152, +0.149 ns
+     - +0.060 ns
+     - +0.037 ns
    * - func, fast
-     - FIGURE, FIGURE ns
-     - FIGURE, FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - +2.050, +1.975 ns
+     - +0.044, +0.060 ns
+     - +0.038 ns
+     - +0.029 ns
    * - shift, slow
-     - FIGURE, FIGURE ns
-     - FIGURE, FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - +22.845, +22.560 ns
+     - +0.171, +0.156 ns
+     - +0.091 ns
+     - +0.058 ns
    * - shift, typical
-     - FIGURE, FIGURE ns
-     - FIGURE, FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - +25.565, +25.383 ns
+     - +0.097, +0.082 ns
+     - +0.060 ns
+     - +0.037 ns
    * - shift, fast
-     - FIGURE, FIGURE ns
-     - FIGURE, FIGURE ns
-     - FIGURE ns
-     - FIGURE ns
+     - +27.009, +26.907 ns
+     - +0.044, +0.041 ns
+     - +0.038 ns
+     - +0.029 ns
 
-``clk_link`` arrives FIGURE to FIGURE ns later. Fresh, setup stays at
-FIGURE ns or more and hold at FIGURE ns or more. With fill the least setup
-is FIGURE ns (FIGURE) and the least hold FIGURE ns (FIGURE), and the two
-levels' mean arrivals stay within FIGURE ns of each other. The flat check
+``clk_link`` arrives 0.021 to 0.052 ns later. Fresh, setup stays at
++0.662 ns or more and hold at +0.062 ns or more. With fill the least setup
+is +0.456 ns (``phase_rf[8]`` into ``u_lane0``, ``func``, slow corner) and
+the least hold +0.041 ns (``rst_core_n`` into
+``u_reset_control.u_core_pin_sync``, ``shift``, fast corner), and the two
+levels' mean arrivals stay within 0.099 ns of each other. The flat check
 allows them 0.20 ns, and release 2.0 targets at least +0.20 ns of setup
 (Skua-LDM plan, Release 2.0). The insertion delays of the Clocks table
 grow by up to the figures above.
@@ -983,7 +990,7 @@ In run release-4.0 the partition's whole run gave FIGURE and the top's
 whole run gave FIGURE, and the release runs gave FIGURE and FIGURE. A
 release run allows nothing open, so the top's cannot pass while the
 mutants row of signoff/pending stands, as at releases 1.2 to 3.0. The
-top's equivalence and RTL checks paired FIGURE registers each. Of the
+top's equivalence and RTL checks paired 5,946 registers each. Of the
 project's own checks FIGURE failed (checks of release-4.0).
 
 A spare flip-flop that the nearest-first order leaves without a free load
@@ -1003,7 +1010,7 @@ checked:
      - run
    * - the top's own logic against the planned 14,000 cells. The sign-off
        size check passes (28,000 planned, at most 42,000 logic cells).
-     - FIGURE synthesized cells, FIGURE of them logic cells, in the RTL's
+     - 19,382 synthesized cells, 17,972 of them logic cells, in the RTL's
        synthesis that the equivalence check compares with the layout
      - release-4.0
    * - the sign-off bar on mutants at the top (85% caught), missed by one
@@ -1018,12 +1025,12 @@ checked:
      - bench-4.0-1
    * - the fill's effect on timing, which the sign-off extraction does not
        see
-     - flat hold at least FIGURE ns aged, setup at least FIGURE ns, top
-       clock arrival up to FIGURE ns later
+     - flat hold at least +0.041 ns aged, setup at least +0.456 ns, top
+       clock arrival up to 0.091 ns later
      - checks of release-4.0
    * - GatPoly fill. None is drawn, since the cells' own poly meets the
        kit's minimum.
-     - 23.2% partition, FIGURE% top, against 15%
+     - 23.2% partition, 22.3% top, against 15%
      - release-3.0, release-4.0
    * - the partition's TopMetal2 fill, drawn for its four places in this
        top. Elsewhere it must be drawn again.
@@ -1031,8 +1038,8 @@ checked:
      - release-3.0
    * - decap against our droop rule (Skua-LDM floorplan note, section
        Decap). Both levels hold less than the rule asks.
-     - 825.4 of 1,135 pF in a partition (73%), FIGURE of 992 pF at the top
-       (FIGURE%), as the decap stage placed it. The final layouts hold the
+     - 825.4 of 1,135 pF in a partition (73%), 470.3 of 992 pF at the top
+       (47%), as the decap stage placed it. The final layouts hold the
        same decap cells.
      - release-3.0, release-4.0
    * - current density for 20 years at 125 C. The kit's limits hold for
