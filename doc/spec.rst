@@ -1169,4 +1169,6 @@ while the command FIFO's words, which that reset leaves, kept loading at
 packet over a waiting word. A link reset now reaches the link domain too
 only through a synchronizer, and no FIFO word is cleared by a link reset
 alone (Clocks and resets). ID reads 0x534B4C40 (base revision 4, metal
-revision 0). Timing stays closed at 8.00 ns.
+revision 0). Timing stays closed at 8.00 ns. Later changes on this base
+follow the metal-only ECO method above, with the 4.0 layouts in place of
+release 1.3's.
