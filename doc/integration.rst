@@ -14,7 +14,7 @@ one sample pair each per cycle of the 115 MHz ``clk_core`` (8.70 ns). Both
 levels are timed and signed off with ``clk_core`` at 8.00 ns (125 MHz),
 which covers the required period.
 
-The tables below are those of release 4.0 (commit FIGURE), a new layout
+The tables below are those of release 4.0 (commit 7b5659e), a new layout
 of the top from the RTL of release 3.0 with its link reset repaired
 (Skua-LDM plan, Release 4.0). Against release 3.0 the ports show these
 changes:
@@ -40,7 +40,7 @@ use. Its floorplan, pin and supply grid scripts are unchanged since release
 2.0 to 3.0 (Outline, Pins, Power). The partition is release 3.0's,
 unchanged, and its own figures below are those of run release-3.0.
 
-Run release-4.0 is the release build of commit FIGURE by ``make signoff``:
+Run release-4.0 is the release build of commit 7b5659e by ``make signoff``:
 synthesis, layout, fill and views, the whole sign-off command on the
 partition and on the top's own configuration, and the project's own checks
 (``make -k checks``). Every table names the run it comes from, and figures
@@ -322,22 +322,24 @@ release-4.0 for the top:
        level of the tree (39.9 uA)
      - 1.2%
    * - top
-     - FIGURE%, FIGURE (FIGURE uA)
-     - FIGURE%, FIGURE (FIGURE uA)
-     - FIGURE%
+     - 16.2%, Metal1 rail in the east column at 3,469.59, 1,307.88 um
+       (71.4 uA)
+     - 10.4%, single Via1 cut on the clock root net ``clknet_0_clk_core``
+       (41.6 uA)
+     - 1.6%
 
 The grids draw the sign-off power with the workload's activity, 20.42 mW
 for each partition (run release-3.0) and 99.81 mW for the block (18.12 mW
 of it in the top's own cells), taken at 1.08 V. That gives 18.91 mA on
-each net of a partition and FIGURE mA on each net of the top. The timing
+each net of a partition and 92.42 mA on each net of the top. The timing
 engine's power analysis reads lower with the same activity at the slow
-corner, 13.43 mW for a partition and FIGURE mW for the top's own cells, so
-the check scales them by 1.521 and FIGURE. At release 1.1 the two
+corner, 13.43 mW for a partition and 11.90 mW for the top's own cells, so
+the check scales them by 1.521 and 1.523. At release 1.1 the two
 analyses differed, at the same corner, almost only in the scan flops. We
 have not repeated that comparison since. The clock and signal currents do
 not depend on the power, and the check takes ``clk_core`` at the
-signed-off 125 MHz. The strap ends carry at most FIGURE mA each, and the
-most loaded strap segment FIGURE mA, FIGURE% of a 4 um TopMetal2 strap's
+signed-off 125 MHz. The strap ends carry at most 2.28 mA each, and the
+most loaded strap segment 2.29 mA, 3.6% of a 4 um TopMetal2 strap's
 limit.
 
 The kit states its limits for 11 years at 105 C and gives no derating. With
@@ -351,20 +353,20 @@ the listed values. Against that estimate the worst use is:
      - worst use of the kit's limit
      - of the 20-year estimate
    * - top supply grid
-     - FIGURE%
-     - FIGURE%
+     - 16.2%
+     - 40.6%
    * - partition supply grid
      - 12.8%
      - 32.1%
    * - top clock nets
-     - FIGURE%
-     - FIGURE%
+     - 10.4%
+     - 26.0%
    * - partition clock nets
      - 10.0%
      - 25.0%
    * - top signal nets
-     - FIGURE%
-     - FIGURE%
+     - 1.6%
+     - 4.1%
    * - partition signal nets
      - 1.2%
      - 3.0%
@@ -517,8 +519,8 @@ ports' slacks again and fails where the phase inputs' hold falls under
 The synchronized core reset from ``u_reset_control`` into the partitions'
 ``rst_core_n`` pins, which the partition's view times as a setup check,
 keeps +1.739 ns (``u_lane0``). Inside the partitions the phase word has a
-minimum input delay of 0.20 ns, and the top delivers at least FIGURE ns at
-every leaf load at the fast corner, aged (FIGURE ns fresh, FIGURE ns at the
+minimum input delay of 0.20 ns, and the top delivers at least 0.283 ns at
+every leaf load at the fast corner, aged (0.290 ns fresh, 0.730 ns at the
 slow corner), in both modes (checks of release-4.0, Skua-LDM constraints
 note, section Minimum input delay of the phase word).
 
@@ -805,43 +807,43 @@ release-4.0, which the fill reports match to within 0.05 points:
    * - Activ
      - 35 to 55%
      - 39.6%
-     - FIGURE%
+     - 40.1%
    * - GatPoly
      - 15% or more
      - 23.2%
-     - FIGURE%
+     - 22.3%
    * - Metal1
      - 35 to 60%
      - 48.3%
-     - FIGURE%
+     - 49.1%
    * - Metal2
      - 35 to 60%
      - 42.5%
-     - FIGURE%
+     - 42.2%
    * - Metal3
      - 35 to 60%
      - 42.8%
-     - FIGURE%
+     - 42.2%
    * - Metal4
      - 35 to 60%
      - 49.1%
-     - FIGURE%
+     - 47.6%
    * - Metal5
      - 35 to 60%
      - 37.8%
-     - FIGURE%
+     - 40.7%
    * - TopMetal1
      - 25 to 70%
      - 44.9%
-     - FIGURE%
+     - 44.9%
    * - TopMetal2
      - 25 to 70%
      - 35.1%
-     - FIGURE%
+     - 49.0%
 
 The kit's density rules passed at the partition in the sign-off DRC of
 run release-3.0, and at the top the sign-off DRC of run release-4.0 gave
-FIGURE.
+a pass on all 862 rules and the density deck.
 
 The chip must not fill inside the block's outline on any layer, and its
 own fill outside must keep the kit's filler spacing to the outline (1.0 um
@@ -986,12 +988,13 @@ How to read them:
 Not signed off
 --------------
 
-In run release-4.0 the partition's whole run gave FIGURE and the top's
-whole run gave FIGURE, and the release runs gave FIGURE and FIGURE. A
-release run allows nothing open, so the top's cannot pass while the
-mutants row of signoff/pending stands, as at releases 1.2 to 3.0. The
-top's equivalence and RTL checks paired 5,946 registers each. Of the
-project's own checks FIGURE failed (checks of release-4.0).
+In run release-4.0 the partition's whole run gave ``SIGNOFF PASS
+skua_lane: 30 passed`` and the top's whole run gave ``SIGNOFF OPEN skua_ldm
+(not signed off): 31 passed; open: mutants``, and the release runs gave
+FIGURE and FIGURE. A release run allows nothing open, so the top's cannot
+pass while the mutants row of signoff/pending stands, as at releases 1.2 to
+3.0. The top's equivalence and RTL checks paired 5,946 registers each. Of
+the project's own checks none failed (checks of release-4.0).
 
 A spare flip-flop that the nearest-first order leaves without a free load
 now takes one from a flop that can move to another leaf with room, so the
@@ -1044,8 +1047,8 @@ checked:
      - release-3.0, release-4.0
    * - current density for 20 years at 125 C. The kit's limits hold for
        11 years at 105 C, with no derating given. Against our own Black's
-       equation estimate of 40% of the limits, the worst use is FIGURE%.
-     - FIGURE% of the kit's limits
+       equation estimate of 40% of the limits, the worst use is 40.6%.
+     - 16.2% of the kit's limits
      - checks of release-4.0
    * - RMS and peak current of signal and clock nets, and current density
        in the shift mode
