@@ -917,8 +917,9 @@ Views
 ``make handoff`` writes the views of each level into
 ``build/handoff/skua_ldm/`` and ``build/handoff/skua_lane/``, from the
 level's final layout and its own sign-off run. Release 4.0's were written
-on the build of run release-4.0 from a checkout of commit FIGURE, whose
-manifest names that commit, FIGURE files in all. The top is laid out anew,
+on the working build, whose layouts and sign-off files equal those of run
+release-4.0, from a checkout of commit 40781f9, whose manifest names that
+commit, 40 files in all. The top is laid out anew,
 so a chip that holds release 3.0's views must take every view of the top
 again.
 
@@ -951,7 +952,7 @@ again.
      - the top's Liberty model against flat timing, port by port
    * - ``trunks/``
      - every wire of each level's clock trunk with its layer and width
-       (5,713 segments in the partition, FIGURE at the top)
+       (5,713 segments in the partition, 84 at the top)
 
 How to read them:
 
@@ -970,9 +971,11 @@ How to read them:
   the resets (recovery and removal) and scan ports included, on each
   clock and at each corner. A value that only one side times fails the
   check. Every other value is judged against 0.020 ns. In run release-4.0
-  the top's models are never optimistic by more than FIGURE ns, and are
-  pessimistic by up to FIGURE ns (FIGURE). In each mode FIGURE values lie
-  over 0.020 ns, and the data ports agree within FIGURE ns.
+  the top's models are never optimistic by more than 0.003 ns, and are
+  pessimistic by up to 0.029 ns (the latest clock to output at
+  ``scan_out[25]``, slow corner). In each mode 96 values lie over 0.020
+  ns, all of them pessimistic latest clock to output times of scan
+  outputs, and the data ports agree within 0.017 ns.
 * For flat timing, link the top's netlist with the partition's and read each
   level's SPEF, the partition's once for each of ``u_lane0`` to
   ``u_lane3`` by its instance path.
@@ -991,7 +994,8 @@ Not signed off
 In run release-4.0 the partition's whole run gave ``SIGNOFF PASS
 skua_lane: 30 passed`` and the top's whole run gave ``SIGNOFF OPEN skua_ldm
 (not signed off): 31 passed; open: mutants``, and the release runs gave
-FIGURE and FIGURE. A release run allows nothing open, so the top's cannot
+``SIGNOFF PASS skua_lane: 30 passed`` and ``SIGNOFF FAIL skua_ldm (not
+signed off): 31 passed; failed: mutants``. A release run allows nothing open, so the top's cannot
 pass while the mutants row of signoff/pending stands, as at releases 1.2 to
 3.0. The top's equivalence and RTL checks paired 5,946 registers each. Of
 the project's own checks none failed (checks of release-4.0).
@@ -1057,12 +1061,12 @@ checked:
    * - the kit's antenna deck without its diode credit, on the merged GDS,
        which the sign-off command's antenna check cannot replace across the
        partition's abstract. Run outside ``make``.
-     - no marker on release 2.0's filled top; 14 markers on a known antenna.
-       Not run on the layouts of releases 3.0 and 4.0.
-     - top-antenna-2
+     - no marker on release 4.0's filled top; 14 markers on a known
+       antenna (run top-antenna-2). Not run on release 3.0's.
+     - top-antenna-3
    * - the top's timing models against flat timing, judged at 0.020 ns,
        both modes, every port but the clocks
-     - in each mode FIGURE values over, by at most FIGURE ns
+     - in each mode 96 values over, by at most 0.029 ns, all pessimistic
      - release-4.0 (``make handoff``)
    * - the partition's timing views against its flat timing, judged at
        0.020 ns, func mode, every port. The shift mode, pin capacitances
