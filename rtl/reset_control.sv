@@ -31,7 +31,8 @@ module reset_control (
   // enter reset just after a clk_link edge and are cleared before the next
   // one. The command FIFO's words, which are not in that reset, and every
   // other clk_link register outside it never load from a register while it
-  // clears. No register takes rst_link_n on its clear outside scan_mode.
+  // clears. Outside scan_mode rst_link_n reaches a clear only through the
+  // core reset request, and only while rst_core_n is low.
   sync_2ff u_link_reset_sync (
     .clk   (clk_link),
     .rst_n (1'b1),
