@@ -93,6 +93,7 @@ of the table.
    top-layout-4.0-1, 2026-12-28, 624ecb4, "top layout of the link reset repair to GDS; the hold ECO routed the clock trunk again with 292 vias, hold -0.206 ns into the partitions (fixed in 03b93a9)", 0.27, 0.00, -0.206, 0, 0, -
    bench-4.0-1, 2026-12-28, d8b25fd and ecaf5ea, "the benches of the link reset repair, the CONTROL test on release 3.0's RTL, and bench, coverage and mutants in the sign-off form", -, -, -, -, -, -
    top-antenna-3, 2026-12-28, 7b5659e on 6d199ec data, the kit's antenna deck without diode credit on the filled top of release 4.0 (no marker), -, -, -, -, -, -
+   release-4.0, 2026-12-28, 7b5659e, "new top on the 3.0 partition, clean build of 6d199ec, sign-off and release runs (partition / top)", 0.382 / 0.727, 0.000 / 0.000, 0.090 / 0.068, 0 / 0, 0 / 0, 407659 / 615876
 
 Releases
 --------
@@ -176,6 +177,15 @@ release run in the table above, and for release 1.0 that of its commit.
      - ``SIGNOFF PASS skua_lane`` in its whole and release runs.
        ``SIGNOFF OPEN skua_ldm`` on the mutants row alone (whole run after
        the record), and a failed release run on that row alone
+   * - 4.0
+     - 7b5659e, 2026-12-28
+     - the top laid out anew on the partition of 3.0 with the repair of
+       the link reset in ``clk_link`` (the link domain reset through a
+       synchronizer, no FIFO word cleared by a link reset alone), ID
+       0x534B4C40 (run release-4.0)
+     - ``SIGNOFF PASS skua_lane`` in its whole and release runs.
+       ``SIGNOFF OPEN skua_ldm`` on the mutants row alone, and a failed
+       release run on that row alone
 
 A release run allows nothing open, so the top's pending mutants row fails
 it from release 1.2 on. Release 2.0's first whole runs failed only their
@@ -206,7 +216,11 @@ and the vectors are the project's own. The top's first whole run of 3.0
 failed its crossing check on the order of two entries and its record
 check; the order was mended in b7ac6fd and the figures recorded in
 2ed3bf6 before the later runs. The pictures of release 3.0's final layouts
-are skua_ldm_final_3.0.png and skua_lane_final_3.0.png.
+are skua_ldm_final_3.0.png and skua_lane_final_3.0.png. Release 4.0 keeps
+that partition and lays the top out anew (skua_ldm_final_4.0.png); the
+working build's first top layout of 4.0 is recorded as run
+top-layout-4.0-1, and the record rows of the new top were taken from the
+working build's run of the same layout, equal to the release build's.
 
 Every release is rebuilt from its commit. A 1.x release is judged against
 the files locked in its time, its own tb/, vectors and limits files, which
